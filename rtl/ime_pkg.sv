@@ -16,7 +16,7 @@ package ime_pkg;
   localparam int CREDITS = 4;
 
   // Unit latencies in core_clk cycles
-  localparam int KS_LATENCY = 24;
+  localparam int KS_LATENCY = 23;
   localparam int MAC_LATENCY = 4;
 
   // GF(2^32) reduction: x^32 + x^7 + x^3 + x^2 + 1
