@@ -1,0 +1,14 @@
+# Tool commands of the flow: synthesis, layout, simulation and equivalence
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 4
+
+SYNTH_RUN = gatesyn tools/synth.tcl
+SYNTH_EXTRA_VT ?=
+PNR_RUN = laypnr -no_splash -threads $(THREADS) -exit
+SIM_RUN = poppy sim
+EQUIV_RUN = eqcheck
+
+# Every tool above must be installed
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
