@@ -1,0 +1,40 @@
+# iowaite_ime: build, test and sign-off entry points
+SHELL := /bin/bash
+TOP := iowaite_ime
+BUILD := build
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_JOBS ?= 8
+
+include tools/tools.mk
+include flow/flow.mk
+-include scripts/checks.mk
+
+.PHONY: all test lint unit model signoff-ci signoff-early signoff clean
+
+all: place
+
+# Landing checks: lock, design and bench; the flow at full size; early sign-off on the placed design;
+# the floorplan and scan check
+test: signoff-ci place check-floorplan signoff-early
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
+
+signoff-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module $(TOP) $(RTL_FILES) tb/models/*.sv
+
+unit:
+	scripts/run_unit.sh
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,47 @@
+# iowaite_ime constraints shared by every mode (ps, fF)
+
+# Clocks
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they carry twice the derate of the cells, on their
+# checks too. An early derate would shrink their hold time, so checks are derated late only.
+set typical_only [get_lib_cells */fakeram*]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_check $typical_only
+
+# Drivers and loads at the boundary
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 10 [get_ports fe_* -filter "direction == output"]
+
+# Clock domain crossings
+# core_clk and reg_clk are asynchronous. Every path between them ends in a two-flop synchronizer or
+# carries data that the four-phase handshake holds for several cycles of both clocks. We bound each
+# crossing to one core period, well inside that hold time, and drop hold, which has no meaning there.
+set crossing_bound 700
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+
+# Register port
+# reg_write, reg_addr and reg_wdata reach the core decoder, and core data reaches reg_rdata behind a
+# reg_clk mask. The four-phase handshake holds them stable, so the core side of these ports is a crossing
+# too. Its bound adds one core period to the port's own 5 ns budget, which counts in the arrival.
+set reg_budget 5000
+set held_inputs [get_ports {reg_write reg_addr* reg_wdata*}]
+set held_outputs [get_ports reg_rdata*]
+set_max_delay [expr {$reg_budget + $crossing_bound}] -ignore_clock_latency -from $held_inputs -to [get_clocks core_clk]
+set_max_delay [expr {$reg_budget + $crossing_bound}] -ignore_clock_latency -from [get_clocks core_clk] -to $held_outputs
+set_false_path -hold -from $held_inputs -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to $held_outputs

@@ -1,0 +1,40 @@
+# iowaite_ime scan shift mode: both clocks at 100 MHz, scan enabled
+set core_period 10000
+set reg_period 10000
+source constraints/iowaite_ime_common.sdc
+
+# Mode pins
+# Every flop shifts, clock gates are held open, and the reset ports drive the flops directly.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set reg_edge [at_mean_arrival reg_clk]
+
+# Core domain ports, reset included, because test_mode passes core_rst_n straight to the flops
+set core_in [get_ports {fe_* sched_* core_rst_n} -filter "direction == input"]
+set core_out [get_ports {fe_* sched_*} -filter "direction == output"]
+set scan_core_in {}
+set scan_core_out {}
+for {set chain 1} {$chain < 32} {incr chain} {
+  lappend scan_core_in "scan_in\[$chain\]"
+  lappend scan_core_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_edge -max 5000 $core_in
+set_input_delay {*}$core_edge -min 0 $core_in
+set_input_delay {*}$core_edge -max 5000 [get_ports $scan_core_in]
+set_input_delay {*}$core_edge -min 0 [get_ports $scan_core_in]
+set_output_delay {*}$core_edge -max 5000 $core_out
+set_output_delay {*}$core_edge -min 0 $core_out
+set_output_delay {*}$core_edge -max 5000 [get_ports $scan_core_out]
+set_output_delay {*}$core_edge -min 0 [get_ports $scan_core_out]
+
+# Register domain ports and chain 0
+set reg_in [get_ports {reg_req reg_write reg_addr* reg_wdata* reg_rst_n scan_in[0]}]
+set reg_out [get_ports {reg_ack reg_rdata* scan_out[0]}]
+set_input_delay {*}$reg_edge -max $reg_budget $reg_in
+set_input_delay {*}$reg_edge -min 0 $reg_in
+set_output_delay {*}$reg_edge -max $reg_budget $reg_out
+set_output_delay {*}$reg_edge -min 0 $reg_out
