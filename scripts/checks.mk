@@ -1,0 +1,46 @@
+# The project's own checks, for the targets that sign-off does not measure. The layout checks take the
+# final layout unless CHECK_DB names another database, DEF or netlist, and the clock tree check takes
+# extracted parasitics from CHECK_SPEF where it is given.
+CHECK_OUT = $(BUILD)/checks
+CHECK_DB ?= $(FINAL_DEF)
+CHECK_SPEF ?=
+
+.PHONY: checks check-utilization check-clock-gating check-vt check-clock-tree check-scan-shift check-reset-x
+
+checks: check-utilization check-clock-gating check-vt check-clock-tree check-scan-shift check-reset-x
+
+# The tool's log goes to a file and the check's own report to the terminal, or the log's end where the
+# check did not finish
+define layout_check
+	@mkdir -p $(CHECK_OUT)
+	@rm -f $(CHECK_OUT)/$(1).txt
+	@CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_REPORT=$(CHECK_OUT)/$(1).txt \
+	  $(PNR_RUN) scripts/check_$(1).tcl > $(CHECK_OUT)/$(1).log 2>&1; status=$$?; \
+	  cat $(CHECK_OUT)/$(1).txt 2> /dev/null; \
+	  grep -qs '^CHECK' $(CHECK_OUT)/$(1).txt || \
+	  { tail -20 $(CHECK_OUT)/$(1).log; echo "CHECK $(subst _,-,$(1)) FAIL none -"; }; exit $$status
+endef
+
+# Cells and macros over the core within a point of 63%, and the outline 1.6 times taller than wide
+check-utilization:
+	$(call layout_check,utilization)
+
+# Flops behind clock gates: at least 92%
+check-clock-gating:
+	$(call layout_check,clock_gating)
+
+# SLVT cells among the standard cells: at most 28%
+check-vt:
+	$(call layout_check,vt)
+
+# Insertion delay at most 380 ps and skew at most 60 ps, in every mode at SS and FF
+check-clock-tree:
+	$(call layout_check,clock_tree)
+
+# Shift through all 32 chains of the stitched netlist at 100 MHz
+check-scan-shift:
+	python3 scripts/check_scan_shift.py $(CHECK_DB) --layout "$(PNR_RUN)" --jobs $(THREADS) --out $(CHECK_OUT)/scan
+
+# No unknown control output after both resets, in four-state simulation of the RTL
+check-reset-x:
+	python3 scripts/check_reset_x.py --simulator "$(SIM_RUN)" --out $(CHECK_OUT)/reset_x
