@@ -21,7 +21,10 @@ define layout_check
 	  { tail -20 $(CHECK_OUT)/$(1).log; echo "CHECK $(subst _,-,$(1)) FAIL none -"; }; exit $$status
 endef
 
-# Cells and macros over the core within a point of 63%, and the outline 1.6 times taller than wide
+# Cells and macros over the core within a point of 63%, and the outline 1.6 times taller than wide.
+# The outline is sized at the floorplan from the synthesized netlist, so the floorplan is judged; the
+# final figure, with the tree, hold and repair buffers, is reported by sign-off's placement check.
+check-utilization: CHECK_DB = $(FLOW_OUT)/floorplan.def
 check-utilization:
 	$(call layout_check,utilization)
 
