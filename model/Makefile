@@ -1,0 +1,6 @@
+# Protocol models
+
+.PHONY: all
+
+all:
+	sh run.sh
