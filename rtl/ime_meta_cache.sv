@@ -1,0 +1,1126 @@
+// Metadata cache for counters or stored tags: 2 ways, 32 sets, 64-byte lines.
+// A probe reads both tag macros, compares, and reads the hit way's data macro once the
+// lookup has seen both caches hit; a counter increment writes the entry back two cycles
+// later. Misses allocate one of two fill slots, which evict (with write-back when dirty),
+// fetch the line through the scheduler, and copy it from its parked write-buffer line.
+// Every port user reserves its macro cycles ahead in small busy vectors, so nothing that
+// has started ever waits.
+module ime_meta_cache #(
+  parameter int KIND = 0,
+  parameter int FILL_LINE_BASE = 123,
+  parameter int FILL_ID_BASE = 64
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_en,
+
+  input  logic [39:0]  cfg_base,
+
+  // Probe from the lookup pipeline
+  input  logic         probe_valid,
+  input  logic         probe_load,
+  input  logic [1:0]   probe_op,
+  input  logic [39:0]  probe_addr,
+  output logic         probe_ready,
+  output logic         probe_hit,
+  output logic [9:0]   probe_pos,
+  input  logic         probe_go,
+  output logic [31:0]  probe_word,
+
+  // Stored-tag update, read-modify-write of one word
+  input  logic         upd_valid,
+  input  logic [9:0]   upd_pos,
+  input  logic [31:0]  upd_value,
+  output logic         upd_ready,
+
+  // Ways with a stored-tag update outstanding, never evicted
+  input  logic [63:0]  pinned,
+
+  output logic         fill_done,
+
+  // Fill read commands
+  output logic         fcmd_valid,
+  input  logic         fcmd_ready,
+  output logic [39:0]  fcmd_addr,
+  output logic [7:0]   fcmd_id,
+
+  // Write-back: command and line buffer are granted together
+  output logic         wbk_valid,
+  input  logic         wbk_ready,
+  output logic [39:0]  wbk_addr,
+  output logic         wbk_beat_valid,
+  output logic [255:0] wbk_beat_data,
+
+  // Fill data parked in the write buffer, and its copy
+  input  logic         fill_parked_valid,
+  input  logic         fill_parked_slot,
+  output logic         fcp_req,
+  output logic [7:0]   fcp_addr,
+  input  logic         fcp_gnt,
+  input  logic [255:0] wb_rdata,
+
+  input  logic         flush_start,
+  output logic         flush_busy,
+  output logic         fills_active,
+  output logic         idle
+);
+
+  localparam logic [1:0] OP_RD = 2'd0;
+  localparam logic [1:0] OP_INC = 2'd1;
+  localparam logic [1:0] OP_PIN = 2'd2;
+  localparam logic [1:0] OP_PREFETCH = 2'd3;
+
+  localparam int VEC = 8;
+
+  // Macro ports
+  logic         data_ce [2];
+  logic         data_we [2];
+  logic [5:0]   data_addr [2];
+  logic [255:0] data_wdata [2];
+  logic [255:0] data_rdata [2];
+  logic         tag_ce [2];
+  logic         tag_we [2];
+  logic [4:0]   tag_addr [2];
+  logic [45:0]  tag_wdata [2];
+  logic [45:0]  tag_rdata [2];
+
+  if (KIND == 0) begin : g_counter
+    ime_sram_64x256 ctr_data0 (.clk(clk), .ce(data_ce[0]), .we(data_we[0]), .addr(data_addr[0]), .wdata(data_wdata[0]), .rdata(data_rdata[0]));
+    ime_sram_64x256 ctr_data1 (.clk(clk), .ce(data_ce[1]), .we(data_we[1]), .addr(data_addr[1]), .wdata(data_wdata[1]), .rdata(data_rdata[1]));
+    ime_sram_32x46 ctr_tag0 (.clk(clk), .ce(tag_ce[0]), .we(tag_we[0]), .addr(tag_addr[0]), .wdata(tag_wdata[0]), .rdata(tag_rdata[0]));
+    ime_sram_32x46 ctr_tag1 (.clk(clk), .ce(tag_ce[1]), .we(tag_we[1]), .addr(tag_addr[1]), .wdata(tag_wdata[1]), .rdata(tag_rdata[1]));
+  end else begin : g_tag
+    ime_sram_64x256 mac_data0 (.clk(clk), .ce(data_ce[0]), .we(data_we[0]), .addr(data_addr[0]), .wdata(data_wdata[0]), .rdata(data_rdata[0]));
+    ime_sram_64x256 mac_data1 (.clk(clk), .ce(data_ce[1]), .we(data_we[1]), .addr(data_addr[1]), .wdata(data_wdata[1]), .rdata(data_rdata[1]));
+    ime_sram_32x46 mac_tag0 (.clk(clk), .ce(tag_ce[0]), .we(tag_we[0]), .addr(tag_addr[0]), .wdata(tag_wdata[0]), .rdata(tag_rdata[0]));
+    ime_sram_32x46 mac_tag1 (.clk(clk), .ce(tag_ce[1]), .we(tag_we[1]), .addr(tag_addr[1]), .wdata(tag_wdata[1]), .rdata(tag_rdata[1]));
+  end
+
+  // Line state
+  logic [31:0] valid [2];
+  logic [31:0] dirty [2];
+  logic [31:0] filling [2];
+  logic [31:0] lru;
+
+  // Busy vectors: bit k reserves the port k cycles from now
+  logic [VEC-1:0] dp_busy;
+  logic [VEC-1:0] rq_busy;
+  logic [VEC-1:0] tp_busy;
+  logic [VEC-1:0] probe_block;
+  logic [4:0]     block_set;
+  logic [VEC-1:0] dp_take;
+  logic [VEC-1:0] rq_take;
+  logic [VEC-1:0] tp_take;
+  logic [VEC-1:0] block_take;
+
+  // Probe pipeline
+  logic        s1_valid;
+  logic [1:0]  s1_op;
+  logic [4:0]  s1_set;
+  logic [39:0] s1_line;
+  logic        s1_pf;
+  logic [39:0] s1_meta;
+  logic [3:0]  s1_word;
+  logic        s2_valid;
+  logic [1:0]  s2_op;
+  logic [4:0]  s2_set;
+  logic [34:0] s2_tag;
+  logic [3:0]  s2_word;
+  logic        s3_valid;
+  logic [1:0]  s3_op;
+  logic [4:0]  s3_set;
+  logic [3:0]  s3_word;
+  logic        s3_hit;
+  logic        s3_way;
+  logic        s4_valid;
+  logic        s4_any;
+  logic        s5_any;
+  logic        s6_any;
+  logic        s7_any;
+  logic        s4_inc;
+  logic        s4_way;
+  logic [4:0]  s4_set;
+  logic [3:0]  s4_word;
+  logic        s5_inc;
+  logic        s5_way;
+  logic [4:0]  s5_set;
+  logic [3:0]  s5_word;
+
+  logic [4:0]  probe_set;
+
+  // Next-line prefetch: a demand miss fetches the line after it, and the first hit on a
+  // prefetched line fetches the two lines after that, so a sequential stream keeps two lines in
+  // hand (a line already present or on its way costs only a tag read)
+  logic        pf_start;
+  logic [1:0]  pf_count;
+  logic [39:0] pf_line;
+  logic [31:0] pf_way [2];
+  logic        f_pf [2];
+  logic [31:0] res_word;
+  logic [255:0] rq;
+
+  // Update pipeline
+  logic        u1_valid;
+  logic        u2_valid;
+  logic [9:0]  u_pos;
+  logic [31:0] u_value;
+
+  // Fill slots
+  typedef enum logic [2:0] {
+    F_IDLE,
+    F_VICTIM,
+    F_VTAG,
+    F_WBREQ,
+    F_WBREAD,
+    F_CMD,
+    F_WAIT,
+    F_COPY
+  } fill_state_t;
+
+  fill_state_t f_state [2];
+  logic [34:0] f_tag [2];
+  logic [4:0]  f_set [2];
+  logic        f_way [2];
+  logic [34:0] f_vtag [2];
+  logic        f_beat [2];
+  logic        f_parked [2];
+
+  // Flush walker
+  typedef enum logic [2:0] {
+    W_IDLE,
+    W_CHECK,
+    W_VTAG,
+    W_WBREQ,
+    W_WBREAD,
+    W_NEXT
+  } flush_state_t;
+
+  flush_state_t w_state;
+  logic [5:0]   w_index;
+  logic [34:0]  w_vtag;
+  logic         w_beat;
+
+  // Victim tag capture, write-back data capture
+  logic         vtag_pending;
+  logic         vtag_owner_flush;
+  logic         vtag_owner_slot;
+  logic         vtag_way;
+  logic         wbk_read_pending;
+
+  // Copy capture
+  logic         fcp_cap_pending;
+  logic         fcp_cap_slot;
+  logic         fcp_cap_beat;
+  logic         fcp_wr_pending;
+  logic         fcp_wr_slot;
+  logic         fcp_wr_beat;
+
+  // Probe address to set at launch (the low bits of the sum need only the low bits); the whole
+  // metadata line address is added one stage later, while the tags are read
+  assign probe_set = cfg_base[4:0] + probe_addr[8:4];
+
+  assign s1_meta = s1_line + (s1_pf ? 40'd0 : cfg_base);
+
+  // Victim choice for each fill slot. A set stays out of eviction while a probe that writes it
+  // (increment) or pins it is in flight: a pin reaches the pinned vector two cycles after the
+  // probe's last stage.
+  logic        victim_ok [2];
+  logic        victim_way [2];
+  logic        s2_mod;
+  logic        s3_mod;
+  logic        s4_mod;
+  logic        s5_mod;
+  logic        s6_mod;
+  logic        s7_mod;
+  logic [4:0]  s6_set;
+  logic [4:0]  s7_set;
+
+  assign s2_mod = s2_valid && (s2_op == OP_INC || s2_op == OP_PIN);
+  assign s3_mod = s3_valid && (s3_op == OP_INC || s3_op == OP_PIN);
+
+  function automatic logic set_busy(input logic [4:0] set);
+    return (s2_mod && s2_set == set) || (s3_mod && s3_set == set) || (s4_mod && s4_set == set)
+           || (s5_mod && s5_set == set) || (s6_mod && s6_set == set) || (s7_mod && s7_set == set)
+           || ((u1_valid || u2_valid) && u_pos[9:5] == set);
+  endfunction
+
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      logic [4:0] set;
+      logic       free0;
+      logic       free1;
+      logic       evict0;
+      logic       evict1;
+      set = f_set[f];
+      free0 = !valid[0][set] && !filling[0][set];
+      free1 = !valid[1][set] && !filling[1][set];
+      evict0 = valid[0][set] && !filling[0][set] && !pinned[{set, 1'b0}];
+      evict1 = valid[1][set] && !filling[1][set] && !pinned[{set, 1'b1}];
+      victim_ok[f] = 1'b1;
+      if (free0) begin
+        victim_way[f] = 1'b0;
+      end else if (free1) begin
+        victim_way[f] = 1'b1;
+      end else if (lru[set] ? evict1 : evict0) begin
+        victim_way[f] = lru[set];
+      end else if (lru[set] ? evict0 : evict1) begin
+        victim_way[f] = !lru[set];
+      end else begin
+        victim_way[f] = 1'b0;
+        victim_ok[f] = 1'b0;
+      end
+      if (set_busy(set)) begin
+        victim_ok[f] = 1'b0;
+      end
+    end
+  end
+
+  // Copy of a parked fill line: wb read now, capture at +1, macro write at +2
+  logic fcp_slot;
+
+  always_comb begin
+    fcp_req = 1'b0;
+    fcp_addr = '0;
+    fcp_slot = 1'b0;
+    for (int f = 0; f < 2; f++) begin
+      if (!fcp_req && f_state[f] == F_COPY && !rq_busy[1] && !dp_busy[2] && !tp_busy[2] && !fcp_cap_pending) begin
+        fcp_req = 1'b1;
+        fcp_slot = f[0];
+        fcp_addr = {7'(FILL_LINE_BASE + f), f_beat[f]};
+      end
+    end
+  end
+
+  // Port arbitration for this cycle, highest priority first
+  logic       fcp_start;
+  logic       upd_start;
+  logic       wbr_start;
+  logic       wbr_flush;
+  logic       wbr_slot;
+  logic       vtag_start;
+  logic       vtag_flush;
+  logic       vtag_slot;
+  logic       probe_start;
+  logic       victim_start;
+  logic       victim_slot;
+
+  always_comb begin
+    logic [VEC-1:0] dp;
+    logic [VEC-1:0] rq_b;
+    logic [VEC-1:0] tp;
+    dp = dp_busy;
+    rq_b = rq_busy;
+    tp = tp_busy;
+    fcp_start = 1'b0;
+    upd_start = 1'b0;
+    wbr_start = 1'b0;
+    wbr_flush = 1'b0;
+    wbr_slot = 1'b0;
+    vtag_start = 1'b0;
+    vtag_flush = 1'b0;
+    vtag_slot = 1'b0;
+    victim_start = 1'b0;
+    victim_slot = 1'b0;
+
+    if (fcp_req && fcp_gnt) begin
+      fcp_start = 1'b1;
+      rq_b[1] = 1'b1;
+      dp[2] = 1'b1;
+      tp[2] = 1'b1;
+    end
+
+    // Tag update: read now, capture at +1, write at +2; one at a time
+    if (upd_valid && !u1_valid && !u2_valid && !dp[0] && !rq_b[1] && !dp[2]) begin
+      upd_start = 1'b1;
+      dp[0] = 1'b1;
+      rq_b[1] = 1'b1;
+      dp[2] = 1'b1;
+    end
+
+    // Write-back data reads
+    if (!dp[0] && !wbk_read_pending) begin
+      for (int f = 0; f < 2; f++) begin
+        if (!wbr_start && f_state[f] == F_WBREAD) begin
+          wbr_start = 1'b1;
+          wbr_slot = f[0];
+        end
+      end
+      if (!wbr_start && w_state == W_WBREAD) begin
+        wbr_start = 1'b1;
+        wbr_flush = 1'b1;
+      end
+      if (wbr_start) begin
+        dp[0] = 1'b1;
+      end
+    end
+
+    // Victim tag reads
+    if (!tp[0] && !vtag_pending) begin
+      for (int f = 0; f < 2; f++) begin
+        if (!vtag_start && f_state[f] == F_VTAG) begin
+          vtag_start = 1'b1;
+          vtag_slot = f[0];
+        end
+      end
+      if (!vtag_start && w_state == W_VTAG) begin
+        vtag_start = 1'b1;
+        vtag_flush = 1'b1;
+      end
+      if (vtag_start) begin
+        tp[0] = 1'b1;
+      end
+    end
+
+    // Victim selection uses no port, but waits for an empty probe pipeline
+    for (int f = 0; f < 2; f++) begin
+      if (!victim_start && f_state[f] == F_VICTIM && victim_ok[f]) begin
+        victim_start = 1'b1;
+        victim_slot = f[0];
+      end
+    end
+
+    // Probe: tag read at +1, data read at +3, and for an increment capture at +4 and write at +5
+    probe_ready = !tp[1] && !dp[3] && !(probe_block[0] && probe_set == block_set) && !pf_start;
+
+    if (probe_op == OP_INC) begin
+      probe_ready = probe_ready && !rq_b[4] && !dp[5];
+    end
+  end
+
+  assign probe_start = probe_valid && probe_ready;
+
+  // A prefetch probe only reads the tags; it takes the cycle from the lookup (which sees the cache not
+  // ready) and waits for a free fill slot, which a probe in the first stages may still take
+  assign pf_start = (pf_count != 2'd0) && !tp_busy[1] && !(probe_block[0] && pf_line[4:0] == block_set)
+                    && ((f_state[0] == F_IDLE) || (f_state[1] == F_IDLE)) && !s1_valid && !s2_valid;
+
+  assign upd_ready = upd_start;
+
+  always_comb begin
+    dp_take = '0;
+    rq_take = '0;
+    tp_take = '0;
+    block_take = '0;
+    if (fcp_start) begin
+      rq_take[1] = 1'b1;
+      dp_take[2] = 1'b1;
+      tp_take[2] = 1'b1;
+    end
+    if (upd_start) begin
+      dp_take[0] = 1'b1;
+      rq_take[1] = 1'b1;
+      dp_take[2] = 1'b1;
+    end
+    if (wbr_start) begin
+      dp_take[0] = 1'b1;
+    end
+    if (vtag_start) begin
+      tp_take[0] = 1'b1;
+    end
+    if (probe_start) begin
+      tp_take[1] = 1'b1;
+      dp_take[3] = 1'b1;
+      if (probe_op == OP_INC) begin
+        rq_take[4] = 1'b1;
+        dp_take[5] = 1'b1;
+        // Later probes of this set must read the entry after this write
+        block_take[1] = 1'b1;
+        block_take[2] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dp_busy <= '0;
+      rq_busy <= '0;
+      tp_busy <= '0;
+      probe_block <= '0;
+    end else begin
+      dp_busy <= (dp_busy | dp_take) >> 1;
+      rq_busy <= (rq_busy | rq_take) >> 1;
+      tp_busy <= (tp_busy | tp_take) >> 1;
+      probe_block <= (probe_block | block_take) >> 1;
+      if (block_take[1]) begin
+        block_set <= probe_set;
+      end
+    end
+  end
+
+  // Probe pipeline registers
+  logic probe_pipe_en;
+  logic probe_pipe_clk;
+
+  // The first stage loads whenever the lookup has a candidate, launched or not, so the gate
+  // enable does not wait for the launch decision
+  assign probe_pipe_en = probe_load | pf_start | s1_valid | s2_valid | s3_valid | s4_any | s5_any | s6_any;
+
+  ime_clock_gate u_probe_cg (
+    .clk     (clk),
+    .en      (probe_pipe_en),
+    .test_en (test_en),
+    .gclk    (probe_pipe_clk)
+  );
+
+  always_ff @(posedge probe_pipe_clk) begin
+    if (pf_start) begin
+      s1_op <= OP_PREFETCH;
+      s1_set <= pf_line[4:0];
+      s1_line <= pf_line;
+      s1_pf <= 1'b1;
+      s1_word <= '0;
+    end else begin
+      s1_op <= probe_op;
+      s1_set <= probe_set;
+      s1_line <= {4'd0, probe_addr[39:4]};
+      s1_pf <= 1'b0;
+      s1_word <= probe_addr[3:0];
+    end
+    s2_op <= s1_op;
+    s2_set <= s1_set;
+    s2_tag <= s1_meta[39:5];
+    s2_word <= s1_word;
+    s3_op <= s2_op;
+    s3_set <= s2_set;
+    s3_word <= s2_word;
+    s4_way <= s3_way;
+    s4_set <= s3_set;
+    s4_word <= s3_word;
+    s5_way <= s4_way;
+    s5_set <= s4_set;
+    s5_word <= s4_word;
+    s6_set <= s5_set;
+    s7_set <= s6_set;
+  end
+
+  // Hit: tag macro output against the probe tag
+  logic hit0;
+  logic hit1;
+
+  assign hit0 = valid[0][s2_set] && !filling[0][s2_set] && (tag_rdata[0][34:0] == s2_tag);
+  assign hit1 = valid[1][s2_set] && !filling[1][s2_set] && (tag_rdata[1][34:0] == s2_tag);
+
+  always_ff @(posedge probe_pipe_clk) begin
+    s3_hit <= hit0 | hit1;
+    s3_way <= hit1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+      s4_any <= 1'b0;
+      s5_any <= 1'b0;
+      s6_any <= 1'b0;
+      s7_any <= 1'b0;
+      s4_mod <= 1'b0;
+      s5_mod <= 1'b0;
+      s6_mod <= 1'b0;
+      s7_mod <= 1'b0;
+      s4_inc <= 1'b0;
+      s5_inc <= 1'b0;
+    end else begin
+      s4_any <= s3_valid;
+      s5_any <= s4_any;
+      s6_any <= s5_any;
+      s7_any <= s6_any;
+      s4_mod <= s3_mod;
+      s5_mod <= s4_mod;
+      s6_mod <= s5_mod;
+      s7_mod <= s6_mod;
+      s1_valid <= probe_start | pf_start;
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+      s4_valid <= s3_valid && probe_go && s3_hit && (s3_op != OP_PIN);
+      s4_inc <= s3_valid && probe_go && s3_hit && (s3_op == OP_INC);
+      s5_inc <= s4_inc;
+    end
+  end
+
+  assign probe_hit = s3_hit;
+  assign probe_pos = {s3_set, s3_way, s3_word};
+
+  // Word select after the data read
+  logic [255:0] s4_rdata;
+  logic         rd_way_q;
+  logic [255:0] rd_bus;
+
+  // At most one data macro is read in a cycle, so one way select serves every reader
+  always_ff @(posedge clk) begin
+    if (s3_valid && probe_go && s3_hit && (s3_op != OP_PIN)) begin
+      rd_way_q <= s3_way;
+    end else if (upd_start) begin
+      rd_way_q <= upd_pos[4];
+    end else if (wbr_start) begin
+      rd_way_q <= wbr_flush ? w_index[0] : f_way[wbr_slot];
+    end
+  end
+
+  assign rd_bus = rd_way_q ? data_rdata[1] : data_rdata[0];
+  logic [31:0]  s4_word_value;
+
+  assign s4_rdata = rd_bus;
+  assign s4_word_value = s4_rdata[32 * s4_word[2:0] +: 32];
+
+  logic word_clk;
+
+  ime_clock_gate u_word_cg (
+    .clk     (clk),
+    .en      (s4_valid),
+    .test_en (test_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    res_word <= s4_word_value;
+  end
+
+  assign probe_word = res_word;
+
+  // Read-modify-write register: increments, tag updates and fill copies
+  logic        rq_load;
+  logic [255:0] rq_next;
+
+  always_comb begin
+    rq_load = 1'b0;
+    rq_next = s4_rdata;
+    if (s4_inc) begin
+      rq_load = 1'b1;
+      rq_next = s4_rdata;
+    end
+    if (u1_valid) begin
+      rq_load = 1'b1;
+      rq_next = rd_bus;
+    end
+    if (fcp_cap_pending) begin
+      rq_load = 1'b1;
+      rq_next = wb_rdata;
+    end
+  end
+
+  logic rq_clk;
+
+  ime_clock_gate u_rq_cg (
+    .clk     (clk),
+    .en      (rq_load),
+    .test_en (test_en),
+    .gclk    (rq_clk)
+  );
+
+  always_ff @(posedge rq_clk) begin
+    rq <= rq_next;
+  end
+
+  // Word replacement for increments (the lost-write mark, all ones, stays) and tag updates
+  logic [2:0]   mod_word;
+  logic [31:0]  inc_old;
+  logic [31:0]  mod_value;
+  logic [255:0] mod_line;
+
+  assign mod_word = s5_inc ? s5_word[2:0] : u_pos[2:0];
+  assign inc_old = rq[32 * s5_word[2:0] +: 32];
+
+  always_comb begin
+    if (s5_inc) begin
+      mod_value = (inc_old == 32'hFFFF_FFFF) ? inc_old : inc_old + 32'd1;
+    end else begin
+      mod_value = u_value;
+    end
+    // Word select by a loop with constant slices: a slice at a variable offset on the left
+    // lost the value in the open synthesis front end used by sign-off.
+    mod_line = rq;
+    for (int w = 0; w < 8; w++) begin
+      if ((s5_inc || u2_valid) && mod_word == w[2:0]) begin
+        mod_line[32 * w +: 32] = mod_value;
+      end
+    end
+  end
+
+  // Tag update pipeline
+  // Only the tag cache takes updates
+  if (KIND == 1) begin : g_update
+    logic upd_clk;
+
+    ime_clock_gate u_upd_cg (
+      .clk     (clk),
+      .en      (upd_start),
+      .test_en (test_en),
+      .gclk    (upd_clk)
+    );
+
+    always_ff @(posedge upd_clk) begin
+      u_pos <= upd_pos;
+      u_value <= upd_value;
+    end
+  end else begin : g_no_update
+    assign u_pos = '0;
+    assign u_value = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      u1_valid <= 1'b0;
+      u2_valid <= 1'b0;
+    end else begin
+      u1_valid <= upd_start;
+      u2_valid <= u1_valid;
+    end
+  end
+
+  // Fill copy tracking
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fcp_cap_pending <= 1'b0;
+      fcp_wr_pending <= 1'b0;
+    end else begin
+      fcp_cap_pending <= fcp_start;
+      fcp_wr_pending <= fcp_cap_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fcp_start) begin
+      fcp_cap_slot <= fcp_slot;
+      fcp_cap_beat <= f_beat[fcp_slot];
+    end
+    if (fcp_cap_pending) begin
+      fcp_wr_slot <= fcp_cap_slot;
+      fcp_wr_beat <= fcp_cap_beat;
+    end
+  end
+
+  // Write-back reads and victim tag reads complete one cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vtag_pending <= 1'b0;
+      wbk_read_pending <= 1'b0;
+    end else begin
+      vtag_pending <= vtag_start;
+      wbk_read_pending <= wbr_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (vtag_start) begin
+      vtag_owner_flush <= vtag_flush;
+      vtag_owner_slot <= vtag_slot;
+      vtag_way <= vtag_flush ? w_index[0] : f_way[vtag_slot];
+    end
+  end
+
+  assign wbk_beat_valid = wbk_read_pending;
+  assign wbk_beat_data = rd_bus;
+
+  // Macro port drive
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      data_ce[w] = 1'b0;
+      data_we[w] = 1'b0;
+      data_addr[w] = '0;
+      data_wdata[w] = mod_line;
+      tag_ce[w] = 1'b0;
+      tag_we[w] = 1'b0;
+      tag_addr[w] = s1_set;
+      tag_wdata[w] = '0;
+    end
+
+    // Probe tag read
+    if (s1_valid) begin
+      tag_ce[0] = 1'b1;
+      tag_ce[1] = 1'b1;
+      tag_addr[0] = s1_set;
+      tag_addr[1] = s1_set;
+    end
+
+    // Victim tag read
+    if (vtag_start) begin
+      for (int w = 0; w < 2; w++) begin
+        tag_ce[w] = 1'b1;
+        tag_addr[w] = vtag_flush ? w_index[5:1] : f_set[vtag_slot];
+      end
+    end
+
+    // Fill tag write with the second beat
+    if (fcp_wr_pending && fcp_wr_beat) begin
+      for (int w = 0; w < 2; w++) begin
+        if (w[0] == f_way[fcp_wr_slot]) begin
+          tag_ce[w] = 1'b1;
+          tag_we[w] = 1'b1;
+          tag_addr[w] = f_set[fcp_wr_slot];
+          tag_wdata[w] = {11'd0, f_tag[fcp_wr_slot]};
+        end
+      end
+    end
+
+    // Probe data read of the hit way
+    if (s3_valid && probe_go && s3_hit && (s3_op != OP_PIN)) begin
+      data_ce[s3_way] = 1'b1;
+      data_addr[s3_way] = {s3_set, s3_word[3]};
+    end
+
+    // Increment write
+    if (s5_inc) begin
+      data_ce[s5_way] = 1'b1;
+      data_we[s5_way] = 1'b1;
+      data_addr[s5_way] = {s5_set, s5_word[3]};
+    end
+
+    // Tag update read and write
+    if (upd_start) begin
+      data_ce[upd_pos[4]] = 1'b1;
+      data_addr[upd_pos[4]] = {upd_pos[9:5], upd_pos[3]};
+    end
+    if (u2_valid) begin
+      data_ce[u_pos[4]] = 1'b1;
+      data_we[u_pos[4]] = 1'b1;
+      data_addr[u_pos[4]] = {u_pos[9:5], u_pos[3]};
+    end
+
+    // Write-back data read
+    if (wbr_start) begin
+      if (wbr_flush) begin
+        data_ce[w_index[0]] = 1'b1;
+        data_addr[w_index[0]] = {w_index[5:1], w_beat};
+      end else begin
+        data_ce[f_way[wbr_slot]] = 1'b1;
+        data_addr[f_way[wbr_slot]] = {f_set[wbr_slot], f_beat[wbr_slot]};
+      end
+    end
+
+    // Fill copy write
+    if (fcp_wr_pending) begin
+      data_ce[f_way[fcp_wr_slot]] = 1'b1;
+      data_we[f_way[fcp_wr_slot]] = 1'b1;
+      data_addr[f_way[fcp_wr_slot]] = {f_set[fcp_wr_slot], fcp_wr_beat};
+    end
+  end
+
+  // Miss handling: start a fill unless one is already fetching this line
+  logic miss_seen;
+  logic miss_dup;
+  logic miss_slot_free;
+  logic miss_slot;
+  logic miss_take;
+
+  always_comb begin
+    miss_seen = s2_valid && !(hit0 | hit1);
+    miss_dup = 1'b0;
+    for (int f = 0; f < 2; f++) begin
+      if (f_state[f] != F_IDLE && f_tag[f] == s2_tag && f_set[f] == s2_set) begin
+        miss_dup = 1'b1;
+      end
+    end
+    miss_slot_free = (f_state[0] == F_IDLE) || (f_state[1] == F_IDLE);
+    miss_slot = (f_state[0] == F_IDLE) ? 1'b0 : 1'b1;
+    miss_take = miss_seen && !miss_dup && miss_slot_free && !flush_busy;
+  end
+
+  logic        pf_demand;
+  logic        pf_touch;
+  logic [39:0] s2_line;
+
+  assign s2_line = {s2_tag, s2_set};
+  assign pf_demand = miss_seen && (s2_op != OP_PREFETCH);
+  assign pf_touch = s2_valid && (s2_op != OP_PREFETCH) && ((hit0 && pf_way[0][s2_set]) || (hit1 && pf_way[1][s2_set]));
+
+  // A demand miss right after one on the line before starts a stream two lines deep; any
+  // other takes only the next line, so a stride does not fill the cache with unused lines
+  logic [7:0] last_miss;
+
+  always_ff @(posedge clk) begin
+    if (pf_demand) begin
+      last_miss <= s2_line[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pf_count <= '0;
+    end else if (pf_count == 2'd0 && pf_demand) begin
+      pf_count <= (s2_line[7:0] == last_miss + 8'd1) ? 2'd2 : 2'd1;
+      pf_line <= s2_line + 40'd1;
+    end else if (pf_count == 2'd0 && pf_touch) begin
+      pf_count <= 2'd2;
+      pf_line <= s2_line + 40'd1;
+    end else if (pf_start) begin
+      pf_count <= pf_count - 2'd1;
+      pf_line <= pf_line + 40'd1;
+    end
+  end
+
+  // Fill slot state machines
+  logic wbk_req_flush;
+  logic wbk_req_slot;
+
+  always_comb begin
+    wbk_valid = 1'b0;
+    wbk_addr = '0;
+    wbk_req_flush = 1'b0;
+    wbk_req_slot = 1'b0;
+    // The victim tag lands one cycle after its read, so a request waits for it
+    for (int f = 0; f < 2; f++) begin
+      if (!wbk_valid && f_state[f] == F_WBREQ && !vtag_pending) begin
+        wbk_valid = 1'b1;
+        wbk_addr = {f_vtag[f], f_set[f]};
+        wbk_req_slot = f[0];
+      end
+    end
+    if (!wbk_valid && w_state == W_WBREQ && !vtag_pending) begin
+      wbk_valid = 1'b1;
+      wbk_addr = {w_vtag, w_index[5:1]};
+      wbk_req_flush = 1'b1;
+    end
+  end
+
+  logic fcmd_slot;
+
+  always_comb begin
+    fcmd_valid = 1'b0;
+    fcmd_addr = '0;
+    fcmd_id = '0;
+    fcmd_slot = 1'b0;
+    for (int f = 0; f < 2; f++) begin
+      if (!fcmd_valid && f_state[f] == F_CMD) begin
+        fcmd_valid = 1'b1;
+        fcmd_addr = {f_tag[f], f_set[f]};
+        fcmd_id = 8'(FILL_ID_BASE + f);
+        fcmd_slot = f[0];
+      end
+    end
+  end
+
+  logic fill_state_en;
+  logic fill_state_clk;
+
+  assign fill_state_en = !rst_n || miss_take || (f_state[0] != F_IDLE) || (f_state[1] != F_IDLE) || fill_parked_valid;
+
+  ime_clock_gate u_fill_cg (
+    .clk     (clk),
+    .en      (fill_state_en),
+    .test_en (test_en),
+    .gclk    (fill_state_clk)
+  );
+
+  always_ff @(posedge fill_state_clk) begin
+    if (!rst_n) begin
+      for (int f = 0; f < 2; f++) begin
+        f_state[f] <= F_IDLE;
+        f_parked[f] <= 1'b0;
+        f_beat[f] <= 1'b0;
+      end
+    end else begin
+      for (int f = 0; f < 2; f++) begin
+        if (fill_parked_valid && fill_parked_slot == f[0]) begin
+          f_parked[f] <= 1'b1;
+        end
+        case (f_state[f])
+          F_IDLE: begin
+            if (miss_take && miss_slot == f[0]) begin
+              f_state[f] <= F_VICTIM;
+              f_tag[f] <= s2_tag;
+              f_set[f] <= s2_set;
+              f_pf[f] <= (s2_op == OP_PREFETCH);
+              f_parked[f] <= 1'b0;
+            end
+          end
+          F_VICTIM: begin
+            if (victim_start && victim_slot == f[0]) begin
+              f_way[f] <= victim_way[f];
+              f_beat[f] <= 1'b0;
+              if (valid[victim_way[f]][f_set[f]] && dirty[victim_way[f]][f_set[f]]) begin
+                f_state[f] <= F_VTAG;
+              end else begin
+                f_state[f] <= F_CMD;
+              end
+            end
+          end
+          F_VTAG: begin
+            if (vtag_start && !vtag_flush && vtag_slot == f[0]) begin
+              f_state[f] <= F_WBREQ;
+            end
+          end
+          F_WBREQ: begin
+            if (wbk_ready && !wbk_req_flush && wbk_req_slot == f[0]) begin
+              f_state[f] <= F_WBREAD;
+            end
+          end
+          F_WBREAD: begin
+            if (wbr_start && !wbr_flush && wbr_slot == f[0]) begin
+              f_beat[f] <= !f_beat[f];
+              if (f_beat[f]) begin
+                f_state[f] <= F_CMD;
+              end
+            end
+          end
+          F_CMD: begin
+            if (fcmd_ready && fcmd_slot == f[0]) begin
+              f_state[f] <= F_WAIT;
+            end
+          end
+          F_WAIT: begin
+            if (f_parked[f] || (fill_parked_valid && fill_parked_slot == f[0])) begin
+              f_state[f] <= F_COPY;
+              f_beat[f] <= 1'b0;
+            end
+          end
+          F_COPY: begin
+            if (fcp_start && fcp_slot == f[0]) begin
+              f_beat[f] <= !f_beat[f];
+            end
+            if (fcp_wr_pending && fcp_wr_beat && fcp_wr_slot == f[0]) begin
+              f_state[f] <= F_IDLE;
+            end
+          end
+          default: begin
+            f_state[f] <= F_IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  // Victim tags come back one cycle after their read
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 2; f++) begin
+      if (vtag_pending && !vtag_owner_flush && vtag_owner_slot == f[0]) begin
+        f_vtag[f] <= tag_rdata[vtag_way][34:0];
+      end
+    end
+    if (vtag_pending && vtag_owner_flush) begin
+      w_vtag <= tag_rdata[vtag_way][34:0];
+    end
+  end
+
+  assign fill_done = fcp_wr_pending && fcp_wr_beat;
+  assign fills_active = (f_state[0] != F_IDLE) || (f_state[1] != F_IDLE);
+
+  // Flush walker: write back every dirty way once, waiting on pinned ones
+  logic w_valid_way;
+  logic w_dirty_way;
+  logic w_pinned;
+
+  assign w_valid_way = valid[w_index[0]][w_index[5:1]] && !filling[w_index[0]][w_index[5:1]];
+  assign w_dirty_way = dirty[w_index[0]][w_index[5:1]];
+  assign w_pinned = pinned[w_index];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_state <= W_IDLE;
+      w_index <= '0;
+      w_beat <= 1'b0;
+    end else begin
+      case (w_state)
+        W_IDLE: begin
+          if (flush_start) begin
+            w_state <= W_CHECK;
+            w_index <= '0;
+          end
+        end
+        W_CHECK: begin
+          if (!w_valid_way || !w_dirty_way) begin
+            w_state <= W_NEXT;
+          end else if (!w_pinned && !set_busy(w_index[5:1]) && (f_state[0] == F_IDLE) && (f_state[1] == F_IDLE)) begin
+            w_state <= W_VTAG;
+          end
+        end
+        W_VTAG: begin
+          if (vtag_start && vtag_flush) begin
+            w_state <= W_WBREQ;
+          end
+        end
+        W_WBREQ: begin
+          if (wbk_ready && wbk_req_flush) begin
+            w_state <= W_WBREAD;
+            w_beat <= 1'b0;
+          end
+        end
+        W_WBREAD: begin
+          if (wbr_start && wbr_flush) begin
+            w_beat <= !w_beat;
+            if (w_beat) begin
+              w_state <= W_NEXT;
+            end
+          end
+        end
+        W_NEXT: begin
+          w_index <= w_index + 6'd1;
+          if (w_index == 6'd63) begin
+            w_state <= W_IDLE;
+          end else begin
+            w_state <= W_CHECK;
+          end
+        end
+        default: begin
+          w_state <= W_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign flush_busy = (w_state != W_IDLE);
+
+  // Line state updates
+  logic state_en;
+  logic state_clk;
+
+  assign state_en = !rst_n || (s3_valid && probe_go) || victim_start || fill_done || s5_inc || u2_valid || pf_touch
+                    || (wbk_ready && wbk_valid);
+
+  ime_clock_gate u_state_cg (
+    .clk     (clk),
+    .en      (state_en),
+    .test_en (test_en),
+    .gclk    (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    if (!rst_n) begin
+      for (int w = 0; w < 2; w++) begin
+        valid[w] <= '0;
+        dirty[w] <= '0;
+        filling[w] <= '0;
+      end
+      lru <= '0;
+      pf_way[0] <= '0;
+      pf_way[1] <= '0;
+    end else begin
+      if (pf_touch) begin
+        pf_way[hit1][s2_set] <= 1'b0;
+      end
+      if (s3_valid && probe_go && s3_hit) begin
+        lru[s3_set] <= !s3_way;
+      end
+      if (victim_start) begin
+        valid[victim_way[victim_slot]][f_set[victim_slot]] <= 1'b0;
+        filling[victim_way[victim_slot]][f_set[victim_slot]] <= 1'b1;
+      end
+      // The line stays dirty if written during its own write-back, so clear at the grant
+      if (wbk_ready && wbk_valid) begin
+        if (wbk_req_flush) begin
+          dirty[w_index[0]][w_index[5:1]] <= 1'b0;
+        end else begin
+          dirty[f_way[wbk_req_slot]][f_set[wbk_req_slot]] <= 1'b0;
+        end
+      end
+      if (s5_inc) begin
+        dirty[s5_way][s5_set] <= 1'b1;
+      end
+      if (u2_valid) begin
+        dirty[u_pos[4]][u_pos[9:5]] <= 1'b1;
+      end
+      if (fill_done) begin
+        valid[f_way[fcp_wr_slot]][f_set[fcp_wr_slot]] <= 1'b1;
+        filling[f_way[fcp_wr_slot]][f_set[fcp_wr_slot]] <= 1'b0;
+        dirty[f_way[fcp_wr_slot]][f_set[fcp_wr_slot]] <= 1'b0;
+        lru[f_set[fcp_wr_slot]] <= !f_way[fcp_wr_slot];
+        pf_way[f_way[fcp_wr_slot]][f_set[fcp_wr_slot]] <= f_pf[fcp_wr_slot];
+      end
+    end
+  end
+
+  assign idle = (pf_count == 2'd0) && (f_state[0] == F_IDLE) && (f_state[1] == F_IDLE) && (w_state == W_IDLE)
+                && !s1_valid && !s2_valid && !s3_valid && !s4_valid && !s5_inc && !u1_valid && !u2_valid;
+
+endmodule
