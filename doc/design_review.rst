@@ -4,13 +4,19 @@ iowaite-ime design review
 
 The plan was reviewed once before design work. Each finding came with a concrete case worked
 through the plan, and the plan was fixed before the RTL was started. A second review of the plan
-found five more cases (R2-1 to R2-5), which the interface specification settles. A row stays
-open until the test or run that covers it exists and passes. None has run yet, and all rows are
-open.
+found five more cases (R2-1 to R2-5), which the interface specification settles. The two protocol
+models then found nine more (M-1 to M-9), described in the specification, section Protocol
+models.
+
+A row is closed only when the test or run that covers it exists and passes. The bench runs
+workload, load30, idle, release, hazard, tamper, keys, reset and short pass in Verilator on the
+current RTL. The miss run does not pass, because it fails or hangs depending on the RTL version
+and the seed. ``make model`` passes both models, and each rule, when removed, trips a check.
+Placement and routing runs exist, and sign-off does not yet pass on the routed block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 32 7 29 19 7
+   :widths: 6 27 7 22 30 8
 
    * - Id
      - Failing case
@@ -26,8 +32,8 @@ open.
      - serious
      - A write line stays matchable until its command is accepted and its counter and tag are
        in the caches. Reads and merge reads wait for the newest matching line.
-     - ``+test=hazard``, lookup and drain model
-     - open
+     - ``+test=hazard`` (passes). ``make model``: both models, the rule removed trips a check.
+     - closed
    * - DR-2
      - The tag update wrote back the whole entry read at lookup. In a write stream A to A+7 at
        five-cycle spacing, six of eight tags were lost. Two reads to the same set could also
@@ -35,15 +41,17 @@ open.
      - serious
      - Updates are read-modify-writes made when the value is ready, in order for each entry. A
        way with a pending update is pinned.
-     - ``+test=miss``, lookup and drain model
+     - ``make model`` passes. The bench's sequential write stream over two metadata lines is in
+       ``+test=miss``, which does not pass.
      - open
    * - DR-3
      - A blocking miss stalls all requests for 46 to 100 cycles. A sequential stream misses
        once in 16 lines, giving (16 x 5 + 46) / 16 = 7.9 cycles a line.
      - serious
-     - Non-blocking lookup with an 8-entry miss table, two fills per cache and next-line
-       prefetch. Same-line order is kept.
-     - ``+test=workload`` (``line_cycles``)
+     - Non-blocking lookup with an 8-entry job table, two fills per cache and next-line
+       prefetch.
+     - ``+test=workload`` measures 5.2 to 5.5 cycles a line at two lanes against 5.0. The
+       hardened single lane runs at 10 cycles a line by design.
      - open
    * - DR-4
      - A read returning out of order took eight accesses on the single reorder-buffer port. A
@@ -51,38 +59,39 @@ open.
        be lost and release wrong plaintext without poison.
      - serious
      - Each read owns a write-buffer line that holds its early ciphertext, ID and expected
-       hash. No SRAM group then exceeds four accesses a line. A two-entry buffer takes keystream
-       write collisions.
-     - ``+test=workload``, ``+test=short``
+       hash. No SRAM group then exceeds four accesses a line. A hold in each half of the
+       reorder buffer takes keystream write collisions.
+     - ``+test=short`` and ``+test=workload`` pass their checks. The rate is open as in DR-3.
      - open
    * - DR-5
      - A read queued behind four lines got its keystream about 45 cycles after lookup, while a
        page hit can return in 27. The data was checked against an expected hash not yet written.
      - serious
      - The read command waits until its last block has entered a lane, the scheduler promises
-       a shortest return, and a line that still arrives first parks.
-     - ``+test=short``
-     - open
+       a shortest return, and a line that still arrives first is checked late.
+     - ``+test=short`` (passes)
+     - closed
    * - DR-6
      - Full line X was draining while the scheduler held off its command. A second write to X
        merged into it, X was freed at command acceptance, and the new bytes were lost.
      - serious
      - A line closes to merges when its drain starts. Lines of one address drain in order.
-     - ``+test=hazard``
-     - open
+     - ``+test=hazard`` (passes)
+     - closed
    * - DR-7
      - Key 3 wrote half of line A and key 7 the other half. The writes merged, and each key could
        read the other's bytes in the clear.
      - serious
      - A merge needs the address and the key ID to match.
-     - ``+test=hazard``
-     - open
+     - ``+test=hazard`` (passes)
+     - closed
    * - DR-8
      - Counters wrapped after 2^32 writes to one line (15 s at full rate), and a core reset
        dropped dirty counter lines while the keys stayed valid. Both repeat a keystream and pad.
      - serious
      - Counters saturate, with a warning at 2^31. Core reset clears the key-valid bits.
-     - ``+test=tamper``, ``+test=reset``
+     - ``+test=reset`` passes (keys invalid after core reset). Saturation and the warning are
+       in ``+test=miss``, which does not pass.
      - open
    * - DR-9
      - Port delays counted from the clock pin, with about 350 ps of insertion at the west
@@ -90,95 +99,185 @@ open.
      - serious
      - Port delays count from the mean clock arrival, and port registers stay within 30 ps of
        it.
-     - sign-off timing, clock-tree run
+     - The routed run puts the port registers 19 ps from the mean. Sign-off timing does not
+       yet pass.
      - open
    * - DR-10
      - One 545 ps stage budget left out the skew and the SRAM setup. A 15-level XOR stage between
        regions failed by 40 to 150 ps, and a stage after an SRAM had 315 ps, not 390.
      - serious
      - Budgets by stage type, and the hit way is registered before the data macro is read.
-     - placement run, sign-off timing
+     - The placement run at two lanes closes to -26.2 ps, inside the 5% bar of -35 ps. The
+       routed block at one lane meets setup at SS. Sign-off timing does not yet pass.
      - open
    * - DR-11
      - On the platform's clock wire model (0.73 ps/um) the tree to the southwest sinks took
        415 ps against the 380 ps limit.
      - serious
      - Trunk and branches on M6 and M7 with a non-default rule, budgeted by distance.
-     - clock-tree run
-     - open
+     - Clock-tree check on the routed run: insertion 278 to 329 ps at SS, spread about 50 ps
+       against 380 ps and 60 ps.
+     - closed
    * - DR-12
      - One to three hold buffers on each of about 2,400 SRAM inputs were missing from the size
        estimate.
      - minor
      - 4,000 cells added, about 88,000 in all.
-     - synthesis and placement runs
+     - Synthesis gives about 92,000 cells at one lane, before the hold cells that routing adds,
+       against the sheet's 82,000 placed cells. Most of the excess over the plan is 18,000
+       flop-output inverters that the estimate also left out.
      - open
    * - DR-13
      - A write buffer indexed by address bits [4:0] put a 2 KB or 4 KB stride into one set, at
        about 8 cycles a line.
      - minor
      - Fully associative with a free list.
-     - ``+test=workload``
+     - The 4 KB stride is in ``+test=miss``, which does not pass.
      - open
    * - DR-14
      - An in-order line was parked because an older line was still being released.
      - minor
-     - A line bypasses when all older reads have been released or have passed their check.
-     - ``+test=release``
-     - open
+     - Every line now parks in its own write-buffer line, and the head releases from there as
+       soon as its check is known, one cycle before the result.
+     - ``+test=release`` measures 6 cycles against 8.
+     - closed
    * - DR-15
      - The write buffer's address and key flops (5,376) exceeded its 5,100-flop budget, and the
        total neared the 21,700-flop scan cap.
      - minor
      - Write buffer budgeted at 6,500 flops, the ID and expected hash of each read moved
        into the mask SRAM, total 19,800.
-     - synthesis run
-     - open
+     - Trial synthesis gives 15,162 registers at one lane and 18,339 at two lanes, against
+       21,700.
+     - closed
    * - DR-16
      - The parts of the insertion budget added up to 350 ps, not 380.
      - minor
      - Restated by distance, as DR-11.
-     - clock-tree run
-     - open
+     - As DR-11.
+     - closed
    * - R2-1
      - All reorder-buffer slots are held by reads of A waiting for a partial line of A, whose
        merge read needs a slot. Nothing moves.
      - serious
      - Slot 63 is reserved for merge reads.
-     - ``+test=hazard``, message model
-     - open
+     - ``+test=hazard`` (passes). ``make model``: the rule removed trips a check.
+     - closed
    * - R2-2
      - Two lines of A drain back to back and both read counter C before the first update lands,
        so both are written with C + 1 and the keystream repeats.
      - serious
      - The counter is incremented at lookup, and each write command carries the next counter.
-     - ``+test=hazard``, lookup and drain model
-     - open
+     - ``+test=hazard`` (passes). ``make model``: the rule removed trips a check.
+     - closed
    * - R2-3
      - Dirty metadata cannot be written back before a planned reset. Lines written since their
        metadata was fetched read back poisoned, and the same keys would reuse counters.
      - serious
      - CTRL.FLUSH writes back dirty lines. Memory written before an unflushed core reset is
        specified as lost.
-     - ``+test=reset``
-     - open
+     - Every passing run ends with a flush and a check of the whole memory image.
+       ``+test=reset`` passes.
+     - closed
    * - R2-4
      - A read of A waits for an open partial line of A. A later write to A merges into that line
        before it drains, and the read returns bytes written after it.
      - serious
      - A read closes the matching line to merges.
-     - ``+test=hazard``, message model
-     - open
+     - ``+test=hazard`` (passes). ``make model``: the rule removed trips a check.
+     - closed
    * - R2-5
      - A write to a saturated line is dropped, but memory keeps the old data with a valid tag,
        so later reads return stale data with no sign of the lost write.
      - serious
      - The refused write leaves the counter at all ones, and a read that finds it is poisoned.
-     - ``+test=tamper``
+     - Saturation is in ``+test=miss``, which does not pass.
+     - open
+   * - M-1
+     - Write A = X, read A, write A = Y. The read waits for the first line. The second line drains
+       at the same moment, takes the next counter and sends its command before the read looks
+       up, so the read returns Y.
+     - serious
+     - A line of A starts its drain only after every older read of A has sent its command.
+     - ``make model`` (rule removed trips a check). ``+test=hazard`` holds the command port
+       across a read between two writes and passes. The RTL instead takes the write in only
+       after the read has left the job table, and stalls the last block of a job while a read
+       command waits, so the read's command is queued first. That form is not model-checked.
+     - closed
+   * - M-2
+     - Partial A (k0), then partial A (k1). If both drain at once, the younger takes the merge
+       slot and waits for the older, which waits for the slot. With a full younger line, its
+       command can reach the scheduler first.
+     - serious
+     - A line starts its drain only after every older line of its address has finished.
+     - ``make model`` (rule removed trips a check). The RTL applies the rule to partial lines.
+       A full line waits only until older lines of its address have their counters and relies
+       on in-order write commands. The bench sequence (partial A (k0), partial A (k1), full
+       A = Z (k1), read A (k1) returns Z) is not written.
+     - open
+   * - M-3
+     - Partial A (k1) opens line L0, partial A (k0) opens L1, full A = Z (k1) merges into L0.
+       L0 drains before L1, so a later read A (k1) is poisoned although Z was the last write.
+     - serious
+     - A new line closes every older open line of its address.
+     - ``make model`` (rule removed trips a check). The RTL lacks the rule, since allocation
+       closes no older line. The bench sequence is not written.
+     - open
+   * - M-4
+     - Partial A, read A, partial B with every write-buffer line taken. The merge read for A has
+       no place for data that arrives before its keystream, and the rest waits behind it.
+     - serious
+     - The merge read has its own write-buffer line (127), so 127 lines serve requests.
+     - ``make model`` (rule removed trips a check). ``+test=short`` returns merge reads early
+       and passes, but does not fill the buffer first. That bench sequence is not written.
+     - open
+   * - M-5
+     - One credit and two reads of B. The younger is looked up first and its data takes the
+       credit and parks. With the credit held to release, the older read never gets its data.
+     - serious
+     - A credit comes back when a line is taken in, and a parked line counts as taken in.
+     - ``make model`` (rule removed trips a check). ``+test=workload`` runs reads out of order
+       at the credit limit and passes. The bench sequence (five reads, four credits, the four
+       younger lines first) is not written.
+     - open
+   * - M-6
+     - Partial A (k0, byte 0) and partial A (k0, byte 1) to a never-written line. Merged, they
+       read back as data. Drained apart, the first merge read fails and the line is poisoned.
+     - minor
+     - The interface specification leaves the outcome free.
+     - Interface specification, section Ordering outcomes. The bench's reference model avoids
+       such sequences instead of accepting both outcomes.
+     - open
+   * - M-7
+     - Write lookups of A+1 and then A in consecutive cycles. The second reads the counter entry
+       before the first has written its increment back, so the next write of A+1 reuses a
+       counter.
+     - serious
+     - Forward the counter entry from the value stage to a data read of the same way.
+     - ``make model`` checks the forward (removed, it trips a check). The RTL instead holds a
+       probe of the same set for two cycles, which is not model-checked. The bench's full-rate
+       stream over one metadata line is in ``+test=miss``, which does not pass.
+     - open
+   * - M-8
+     - Writes A and A+1 miss and fill the two-entry miss table, then read B misses and cannot
+       park. Stage 1 stalls and the replays of A cannot enter.
+     - serious
+     - A new lookup enters only while the miss table has a free entry, and replays go first.
+     - ``make model`` (rule removed trips a check). In the RTL every job holds its table entry
+       from insertion, so a miss needs no free entry. The bench sequence (eight lookups parked
+       on a slow fill, then a read of another metadata line) is not written.
+     - open
+   * - M-9
+     - The merge read of A+1 waits for a tag fill, and a read of A parks behind it. When the
+       fill returns, the two park behind each other in turn and never finish.
+     - serious
+     - A replay is the oldest lookup of its line and never waits for the others.
+     - ``make model`` (rule removed trips the progress check). The RTL keeps no order in its
+       job table and probes a missed job again after a fill of its cache. Its progress is not
+       model-checked, and ``+test=miss`` has hung on some RTL versions with two fills of one
+       MAC-cache set taking turns.
      - open
 
-The message model and the lookup and drain model are the two protocol models run by
-``make model``. The same review checked and found sound the pin counts, the 17 macros and their
-area, the core size, the bandwidth figure, the lane loop, the hash powers, the release sequence,
-the MAC unit load, the key store, the scheduler ID space, the scan capacity and the synchronous
-resets.
+The same review checked and found sound the pin counts, the 17 macros and their area, the core
+size, the bandwidth figure, the lane loop, the hash powers, the release sequence, the MAC unit
+load, the key store, the scheduler ID space, the scan capacity and the synchronous resets.

@@ -5,13 +5,13 @@ iowaite-ime
 iowaite-ime is the inline memory encryption and integrity engine of one DDR5 subchannel. It
 encrypts each 64-byte line written to memory with AES-128 in counter mode, tags it with a 32-bit
 polynomial MAC, and checks and decrypts the lines read back. It is hardened as one flat level in
-ASAP7 at 1.41 GHz.
+ASAP7 at 1.41 GHz, with one keystream lane.
 
-- `Specification <specification.rst>`_: units, memories, floorplan, clocking, resets, power and
-  test, with the main sizes and margins derived.
+- `Specification <specification.rst>`_: units, memories, ordering rules, floorplan, clocking,
+  resets, power, test and the protocol models, with the main sizes and margins derived.
 - `Interface specification <interface.rst>`_: ports, formats, the cryptography, the memory
   image, ordering outcomes, the register map and the resets.
 - `Integration notes <integration.rst>`_: clocks, port timing, power, reset and key-change
   procedures and the hand-off views.
-- `Design review <design_review.rst>`_: the faults found in the plan, their fixes and the tests
-  that cover them.
+- `Design review <design_review.rst>`_: the faults found in the plan and by the protocol models,
+  their fixes and the tests that cover them.

@@ -12,10 +12,10 @@ Clocks
 ======
 
 ``core_clk`` runs at 709 ps and enters at the northeast corner, next to where the channel clock
-leaves the PHY. The block's tree is planned at about 280 ps of insertion delay, within the
-limit derived in the specification, section Clocking. The timing views carry that insertion, so
-the chip tree can balance the block's registers against the leaves of the front end and the
-scheduler. ``reg_clk`` (10 ns) enters on the south edge and is asynchronous to ``core_clk``. In
+leaves the PHY. The block's tree was planned at about 280 ps of insertion delay, within the
+limit derived in the specification, section Clocking, and the routed block measures 278 to
+329 ps at SS. The timing views carry that insertion, so the chip tree can balance the block's
+registers against the leaves of the front end and the scheduler. ``reg_clk`` (10 ns) enters on the south edge and is asynchronous to ``core_clk``. In
 scan shift both clocks run at 10 ns.
 
 Port timing

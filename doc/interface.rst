@@ -169,15 +169,17 @@ Read commands carry one of these IDs:
 ==========  ===============================================
 ID          Read
 ==========  ===============================================
-0 to 62     Front-end read, by reorder-buffer slot
+0 to 50     Front-end read, by reorder-buffer slot
 63          Merge read of a partial write line
-64 to 127   Metadata fill, chosen freely by the block
+64, 65      Counter-cache fill
+66, 67      MAC-cache fill
 ==========  ===============================================
 
-IDs of 128 and above are not used. The ID of a write command carries no information and the
-scheduler ignores it. Each write command has two beats on ``sched_wdata``, beat 0 and then beat
-1 with ``sched_wdata_last`` high, in command order. The block may offer them before, with or
-after the command, and the scheduler pairs them in order.
+IDs 51 to 62 and 68 and above are not used, and no two reads in flight carry the same ID. The
+ID of a write command carries no information and the scheduler ignores it. Each write command
+has two beats on ``sched_wdata``, beat 0 and then beat 1 with ``sched_wdata_last`` high, in
+command order. The block may offer them before, with or after the command, and the scheduler
+pairs them in order.
 
 The scheduler returns a line as two beats on consecutive cycles, beat 0 and then beat 1 with
 ``sched_rdata_last`` high, both with the command's ID. Lines may return in any order relative to
@@ -188,9 +190,10 @@ Credits
 
 Read data flows on credits. After a core reset the scheduler holds none. The block then pulses
 ``sched_rdata_credit`` four times, one cycle a credit, and afterwards once for each line it has
-taken in. The scheduler starts a line only while it holds a credit and spends the credit at the
-line's first beat. Data and metadata lines alike need a credit, and the scheduler holds at most
-four.
+taken in. A line counts as taken in once both beats are stored in the block, whether it is then
+released at once or waits for older reads, so a credit never waits for a release. The scheduler
+starts a line only while it holds a credit and spends the credit at the line's first beat. Data
+and metadata lines alike need a credit, and the scheduler holds at most four.
 
 Shortest return and order
 -------------------------
@@ -250,7 +253,7 @@ write commands.
 Metadata traffic
 ----------------
 
-The counter and MAC caches fetch a metadata line with one read command (ID 64 to 127), and write
+The counter and MAC caches fetch a metadata line with one read command (ID 64 to 67), and write
 a dirty line back with one whole-line write command. Dirty lines are written back on eviction
 and when a flush runs, and at no other time. The block may prefetch metadata lines that no
 request has needed yet.
@@ -278,8 +281,10 @@ cases where requests meet on one line or one resource are listed below.
      - The memory holds both, applied in request order, byte by byte by strobe.
    * - Merge
      - A write merges into a buffered line only if the address and key ID both match and the
-       line is still open. A line closes when its drain starts or when a read of its address
-       arrives, and a read therefore never sees a write that came after it.
+       line is still open. A line closes when its drain starts, when a read of its address
+       arrives, or when a later write of its address takes a new line. A read therefore never
+       sees a write that came after it, and a write never lands in a line older than the newest
+       line of its address.
    * - Partial line
      - A line whose byte mask is not all ones at drain first issues a merge read (ID 63) under
        the old counter, fills its missing bytes from the verified old line and drains as a full
@@ -287,6 +292,13 @@ cases where requests meet on one line or one resource are listed below.
        (tag ^ 32'hFFFF_FFFF), its missing bytes are unspecified, later reads of it are
        poisoned, and ERR_MERGE counts it. A partial write to a line that has not been written
        before therefore leaves a poisoned line.
+   * - Partial writes that cover a line
+     - Two or more partial writes under one key, with no read between them, whose strobes
+       together cover a line that holds no valid data for that key (never written, poisoned,
+       or last written under another key). If they merge before the drain, the line is full
+       and later reads return the data. If one drains alone, its merge read fails and the line
+       is poisoned. Either outcome is correct, and ERR_MERGE counts the failed merge read in
+       the second case.
    * - Two key IDs on one line
      - The line is encrypted under the key of its latest write. A read with another key ID
        fails its check and is poisoned. A write with key k2 does not merge into a line buffered
@@ -302,7 +314,8 @@ cases where requests meet on one line or one resource are listed below.
    * - Metadata fills and evictions
      - Not visible, except in timing and in the metadata commands east.
    * - Credits
-     - The block grants no more than four credits beyond the lines it has taken in.
+     - The block grants no more than four credits beyond the lines it has taken in, and returns
+       the credit of a line once it has taken the line in, before its release.
    * - Shortest return
      - A line that returns earlier than the scheduler promises is handled correctly and only
        released later.
@@ -310,12 +323,12 @@ cases where requests meet on one line or one resource are listed below.
 The following are left free, and a testbench accepts any of them:
 
 - whether two writes to one line merge, which changes only the number of write commands east
-  and the counter, never the data that a read returns,
+  and the counter, except for partial writes that cover a line (see above),
 - the order of commands to different line addresses, and where metadata commands fall among
   data commands,
 - the timing of credit pulses after a line is taken in, and of write beats relative to their
   command,
-- the ID of each metadata fill, and which metadata lines are prefetched,
+- which of its two fill IDs a cache uses, and which metadata lines are prefetched,
 - whether a read of a line with the lost-write mark issues its DRAM read, and whether a refused
   partial line issues its merge read,
 - whether a register write in flight at a core reset takes effect.
@@ -340,7 +353,11 @@ the next transfer may start once ``reg_ack`` is low. Addresses are multiples of 
 with either low bit set, and any address not in the map, reads 0 and ignores writes.
 
 The access itself is made in the core domain. A transfer normally takes 8 to 12 reg_clk cycles.
-A key word write waits for an idle cycle of its key macro, which can take longer under load.
+A key word write is a read-modify-write of its key macro, and it waits for as long as pipeline
+reads occupy that macro in every cycle. ``reg_rdata`` reads 0 whenever ``reg_ack`` is low, and
+also while it is high for a write or an aborted transfer. The one exception is a register reset,
+where ``reg_ack`` falls at once and ``reg_rdata`` may keep its value until the first ``reg_clk``
+edge of the reset.
 
 Register map
 ------------
@@ -370,7 +387,9 @@ Address               Name                Access     Reset    Contents
 ====================  ==================  =========  =======  ==================================
 
 Bits not listed read 0. WC means that any write clears the register, whatever its data. The five
-error counters are 16 bits wide and stop at 16'hFFFF. The ID reads 32'h494D_4502 at two lanes.
+error counters are 16 bits wide and stop at 16'hFFFF. An event in the same cycle as the clearing
+write counts after the clear, so the counter then reads 1. The hardened block has one lane and
+its ID reads 32'h494D_4501 (32'h494D_4502 at two lanes).
 
 Writing 1 to CTRL.FLUSH starts a flush, which writes back all dirty metadata lines. FLUSH reads
 1 while the flush runs and 0 once all its write-back commands have been accepted east.
@@ -385,7 +404,8 @@ Bit    STATUS field   Meaning
 1      flush_busy     A flush is running (the same as CTRL.FLUSH).
 2      key_busy       A request with key ID KEY_SELECT is in flight.
 3      ctr_warn       Sticky. Set when a write uses a counter with bit 31 set.
-                      Writing 1 to bit 3 clears it.
+                      Writing 1 to bit 3 clears it. If a write line sets it in
+                      the cycle of the clear, the bit stays set.
 31     reg_abort      Sticky. A transfer was ended by a core reset. Kept on the
                       reg_clk side and cleared when STATUS is read.
 =====  =============  ==============================================================
@@ -405,9 +425,9 @@ FIPS-197 key 000102030405060708090a0b0c0d0e0f is written as 32'h0001_0203 to KEY
 32'h0c0d_0e0f to KEY_ENC3. HPOWn holds H^n.
 
 Writing any key word clears valid[KEY_SELECT], so a half-written key is never used. KEY_CMD = 1
-sets the bit again and KEY_CMD = 2 clears it. Other KEY_CMD values are ignored. A reset clears
-the valid bits but not the key store. Software therefore writes all words of a key before it
-sets the key valid. To change the key of ID k, software:
+sets the bit again and KEY_CMD = 2 clears it. Only these exact 32-bit values act, and any other
+value (3, or 32'h0000_0101) is ignored. A reset clears the valid bits but not the key store.
+Software therefore writes all words of a key before it sets the key valid. To change the key of ID k, software:
 
 1. writes k to KEY_SELECT,
 2. stops sending requests with key ID k,
@@ -430,9 +450,10 @@ Core reset alone
 
 ``core_rst_n`` clears the whole core domain: the write buffer, the reorder buffer, the
 valid and dirty bits of both caches, the key-valid bits, the configuration registers, the error
-counters and the credits. Dirty metadata is lost. From the first ``core_clk`` edge with
-``core_rst_n`` low until the block's synchronized reset is released, two to three cycles after
-``core_rst_n`` rises, the outputs are:
+counters and the credits. Dirty metadata is lost. The outputs below are gated with the block's
+synchronized reset. They fall as soon as ``core_rst_n`` falls, without waiting for a clock edge,
+and stay low at least until that reset is released, two to three ``core_clk`` cycles after
+``core_rst_n`` rises.
 
 ==============================================================  =====
 Output                                                          Value
@@ -443,9 +464,27 @@ Output                                                          Value
 ==============================================================  =====
 
 ``fe_req_ready`` rises no later than 100 core cycles after ``core_rst_n`` rises, and the block
-grants its four credits again. A register transfer that is in flight when the core reset starts,
-or that starts while it lasts, is completed by the reg_clk side with ``reg_rdata`` = 0, and
-STATUS.reg_abort is set. A write so ended may or may not have taken effect.
+grants its four credits again.
+
+The two clocks are asynchronous, so a register transfer near a core reset can end in one of two
+ways. Every transfer ends with an acknowledge and never hangs, is never acknowledged with wrong
+data, and never makes its access twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Register transfer
+     - Outcome
+   * - Its request reached the core before the reset, and the core finished it
+     - Completes normally with valid data, even if the reset follows.
+   * - Caught by the reset
+     - Completes with ``reg_rdata`` = 0 and STATUS.reg_abort set. A write so ended may or may
+       not have taken effect.
+   * - Request raised in about the last two ``reg_clk`` cycles of the reset
+     - Aborted as above, or served normally just after the reset.
+   * - Request raised at or after the first ``reg_clk`` edge after ``core_rst_n`` rises
+     - Served normally.
 
 Memory written before a core reset without a completed flush is lost, because its counters and
 tags may not have reached memory. After such a reset software writes new keys. The old keys
@@ -454,10 +493,11 @@ would repeat counter values that the lost writes had already used.
 Register-side reset alone
 -------------------------
 
-``reg_rst_n`` clears the reg_clk side of the handshake. ``reg_ack`` is 0 from the first
-``reg_clk`` edge with ``reg_rst_n`` low until the synchronized reset is released. The core domain
-keeps all its state. A transfer in flight is completed on the core side, where its access may
-take effect, and ERR_REG counts it. STATUS.reg_abort is cleared.
+``reg_rst_n`` clears the reg_clk side of the handshake. ``reg_ack`` falls as soon as
+``reg_rst_n`` falls and stays 0 until the synchronized reset is released. The core domain keeps
+all its state. A transfer that the core had already taken up when it saw the reset is finished
+on the core side, where its access may take effect, and ERR_REG counts it. A request that had
+not yet crossed to the core is lost without a count. STATUS.reg_abort is cleared.
 
 Both resets
 -----------

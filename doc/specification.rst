@@ -10,18 +10,18 @@ they go to the scheduler. Reads are decrypted and checked against their stored t
 returned to the front end in request order. A read whose check fails is returned poisoned.
 
 The block is hardened as one flat level, ``iowaite_ime``, in ASAP7 at 709 ps (1.41 GHz) at the
-slow corner (SS, 0.63 V, 100 C). It holds about 88,000 cells and 17 single-port SRAM macros.
-Everything the block shows at its ports and registers is defined in the interface
-specification. This document describes how the block is built and how its sizes and margins
-were derived.
+slow corner (SS, 0.63 V, 100 C), with one keystream lane. It synthesizes to about 92,000 cells
+and holds 17 single-port SRAM macros. Everything the block shows at its ports and registers is
+defined in the interface specification. This document describes how the block is built and how
+its sizes and margins were derived.
 
 Sizing
 ======
 
-The parameter ``LANES`` sets the number of AES keystream lanes. It is 2 in the hardened block,
-and 1 is also supported. A lane accepts a new 128-bit block every second cycle, and each line
-needs five blocks, four of keystream and one for the MAC pad. AES therefore sets the line
-rate, and it is the one resource that runs at 100% at that rate.
+The parameter ``LANES`` sets the number of AES keystream lanes, 1 or 2. A lane accepts a new
+128-bit block every second cycle, and each line needs five blocks, four of keystream and one for
+the MAC pad. AES therefore sets the line rate, and it is the one resource that runs at 100% at
+that rate.
 
 ======  ==================  ===============  ===========================
 LANES   AES blocks a cycle  cycles per line  bandwidth at 1.41 GHz
@@ -31,9 +31,30 @@ LANES   AES blocks a cycle  cycles per line  bandwidth at 1.41 GHz
 ======  ==================  ===============  ===========================
 
 A DDR5-5600 subchannel is 32 bits wide, and its peak is 5600 MT/s x 4 B = 22.4 GB/s. At two
-lanes the block carries 64 B x 1.41 GHz / 5 = 18.0 GB/s, which is 80% of that peak, for reads
-and writes combined. The other resources (each SRAM port and the MAC unit) are planned at 80%
-or less at this rate for any read share and any return order.
+lanes the block would carry 64 B x 1.41 GHz / 5 = 18.0 GB/s, which is 80% of that peak, for reads
+and writes combined. The other resources (each SRAM port and the MAC unit) are sized for 80% or
+less at that rate for any read share and any return order, so at one lane they run at 40% or less.
+
+The hardened size is LANES = 1. The hand-off sheet plans two lanes, accepts one or two, and asks
+for about 82,000 placed cells. We harden at whichever size comes nearest that figure in trial
+synthesis. The trial runs (run record "Trial synthesis and the choice of LANES") gave these counts.
+
+================================  ==========  ==========
+RTL                               LANES = 2   LANES = 1
+================================  ==========  ==========
+first full RTL                    140,074     93,854
+control units cut down            116,417     about 92,000
+================================  ==========  ==========
+
+Both sizes are above the plan's 88,000 cells, mostly because about 18,000 cells are single
+inverters at flop outputs. The ASAP7 flops have only an inverted output, and synthesis keeps every
+register at its own polarity so that equivalence checking can pair registers. The plan's estimate
+left these inverters out.
+
+At one lane the block sustains one line every ten cycles (9.0 GB/s). The two-lane size is still
+built and tested. The RTL default is ``LANES = 2`` and the testbench uses it, while the layout flow
+sets ``LANES = 1``. At two lanes the workload run measures 5.2 to 5.5 cycles a line against the
+goal of 5.0, so that goal stays open.
 
 Data flow
 =========
@@ -41,19 +62,24 @@ Data flow
 Write path
 ----------
 
-A write request and its two 256-bit beats enter on the west side. The request takes a line in
-the write buffer, unless an open line with the same line address and key ID is already
-resident, in which case the beats merge into it by byte enable. The beats go into the data
+A write request and its two 256-bit beats enter on the west side. The request takes one of the 32
+write lines of the write buffer, unless an open line with the same line address and key ID is
+already resident, in which case the beats merge into it by byte enable. The beats go into the data
 macros and the byte mask of the line is updated by read-modify-write.
 
-Lines drain oldest first. When a line starts its drain it is closed to merges, and it looks up
-its counter and stored tag. The counter cache increments the counter at that lookup, so the
-line owns counter C + 1 from then on and a later line of the same address cannot take the
-same value. If the byte mask is not all ones, the line first issues a merge read under the old
-counter C. That read takes the reserved reorder-buffer slot, and its verified old bytes fill the
-gaps in the line. The full line then gets its four keystream blocks and its pad under C + 1,
-is encrypted and hashed, and leaves east as one write command with two data beats. The new tag
-is written into the MAC cache when the MAC unit delivers it.
+One drain engine takes the write lines in allocation order. When a line starts its drain it is
+closed to merges. If its byte mask is not all ones, the line first issues a merge read under the
+old counter C. That read uses the reserved slot 63 and the reserved write-buffer line 127, and its
+verified old bytes fill the gaps in the line. The full line then takes one of twelve write
+contexts, which use reorder-buffer slots 51 to 62 for their keystream, and looks up its counter
+and stored tag. The counter cache increments the counter at that lookup, so the line owns counter
+C + 1 from then on and a later line of the same address cannot take the same value.
+
+The context's four keystream blocks go into the reorder buffer and its pad into the line's mask
+entry. A send engine takes the contexts in allocation order. It reads the line and its keystream,
+XORs them into the scheduler interface's line buffer and sends one write command with two data
+beats east. The same buffer feeds the ciphertext to the MAC unit, and the new tag is written into
+the MAC cache by read-modify-write when the MAC unit delivers it.
 
 A write line stays allocated, and a later read can still match it, until its command has been
 accepted east and both its counter and its tag are in the caches. Only then is the line
@@ -62,30 +88,31 @@ returned to the free list.
 Read path
 ---------
 
-A read request takes a reorder-buffer slot and a write-buffer line, both in request order.
-If an unfinished write line has the same address, the read closes the newest such line to
-merges and waits until it is finished. The read then looks up its counter and stored tag.
-The lookup is non-blocking. A miss waits in the miss table while later requests to other
-lines go on.
+A read request takes the next of the 51 front-end reorder-buffer slots (0 to 50) in request order,
+and with it the write-buffer line that belongs to that slot. If an unfinished write line has the
+same address, the read closes the newest such line to merges and waits until it is finished. The
+read then looks up its counter and stored tag (see Lookup and metadata).
 
 With the counter known, the read sends its five blocks into the keystream lanes. The four
 keystream blocks are written into its reorder-buffer slot, and the pad is combined with the
 stored tag into the expected hash, which goes into the read's mask entry together with its
 front-end ID. The read command is sent east only after the last of the five blocks has entered
-a lane. In the normal case the keystream is then ready before the data can return.
+a lane. In the normal case the expected hash is then in place before the data can return.
 
-When the data arrives, the keystream is read from the slot, the beats are decrypted and the
-ciphertext is hashed. The MAC unit gives read checks priority over write tags. A line goes
-straight to the front end when all older reads have been released or have passed their check.
-Otherwise its ciphertext parks in its write-buffer line and is read again at release. A line
-that arrives before its keystream parks the same way. Responses leave in request order, with
-poison when the computed and expected hashes differ.
+Every arriving line is parked in the write-buffer line of its slot and released from there. When
+the expected hash is already in the mask entry, the MAC unit checks the line on the same cycles
+in which it is parked. Otherwise, for a line that came back before its keystream, the parked line
+is read again and checked later. The oldest slot is released once its check is done and its
+keystream is written. The release reads the parked ciphertext and the keystream together and
+XORs them into the output register. Responses leave in request order, with poison when the check
+fails.
 
 Units
 =====
 
 Each unit is one module, instanced once in ``iowaite_ime`` except the lanes and the metadata
-cache, which are instanced twice. Cell and flop counts are estimates for LANES = 2.
+cache. The cell and flop columns are the plan's estimates for LANES = 2. The run record of the
+trial synthesis gives the measured split by unit.
 
 .. list-table::
    :header-rows: 1
@@ -96,35 +123,47 @@ cache, which are instanced twice. Cell and flop counts are estimates for LANES =
      - Cells
      - Flops
    * - ``u_keystream`` (``ime_keystream``), lanes ``u_lane[0]``, ``u_lane[1]`` (``ime_aes_lane``)
-     - AES-128 with the key expanded on the fly beside the data. Five round units of two
-       stages each, passed twice, plus a return stage, give an 11-cycle loop in which new and
-       returning blocks take turns. Composite-field S-boxes, cut at byte-wide points so each
-       stage holds 256 bits of state and key. Latency 23 cycles.
+     - AES-128 with the key expanded on the fly beside the data. One entry register, shared by
+       the lanes, adds the cipher key to the block and moves block and key into the tower basis,
+       where they stay inside the lanes. Each lane is a ring of five round units of two stages,
+       cut right after the byte inversion. A block runs rounds 1 to 5, waits one cycle in the
+       return stage and runs rounds 6 to 10 on the same units, so new and returning blocks take
+       turns. A shared output register converts the result back. The latency is 23 cycles
+       (1 + 10 + 1 + 10 + 1). With two lanes ``in_ready`` is always high. With one lane it is high
+       in the first cycle after reset and then every second cycle.
      - 19,000 a lane
      - 3,000 a lane
    * - ``u_mac_unit`` (``ime_mac_unit``)
-     - Eight word multipliers by H^8 to H^1 for each beat and a ninth for the first beat's sum
-       by H^8. Two stages a multiply, reduction after the eight-way sum. Latency 4 cycles.
+     - Beat data and H powers first go into clock-gated input registers, so the ``key1`` output
+       can feed the H powers in directly. The next stage forms the eight word products of a beat
+       and their unreduced sum. The stage after reduces the first beat's sum and multiplies it by
+       H^8. The last stage adds the two, reduces once, and applies the pad and the zero flag.
+       ``out_valid`` comes exactly 4 cycles after the first beat, and a new line can start every
+       second cycle.
      - 20,000
      - 1,000
    * - ``u_write_buffer`` (``ime_write_buffer``)
-     - 128 lines, fully associative with a free list. Address, key ID and line state in flops.
-       Combining, drain, merge reads and parking of early read data.
+     - The 128 lines of ``wb_data`` and ``wb_mask`` (see Write-buffer lines). Address, key ID and
+       state of the 32 write lines in flops, matched fully associatively. Drain engine, the twelve
+       write contexts, send engine, merge, parking of arriving lines, tag updates.
      - 11,000
      - 6,500
    * - ``u_counter_cache``, ``u_mac_cache`` (``ime_meta_cache``)
      - 2-way, 32 sets of 64-byte metadata lines (16 entries of 32 bits). Valid, dirty, LRU and
-       pin bits in flops. Tag read and compare, then a read of the hit way.
+       pin bits in flops. Tag read and compare, then a read of the hit way. Two fill slots with
+       write-back of the victim, and next-line prefetch.
      - 2,500 each
      - 700 each
    * - ``u_reorder_buffer`` (``ime_reorder_buffer``)
-     - 64 slots of keystream. State, key ID and owned write-buffer line of each slot in flops.
+     - 64 slots of keystream in ``rob0`` to ``rob3``. State and key ID of the 51 read slots and
+       of the merge slot in flops. In-order release, poison, and a one-block hold in each half
+       that takes lane output while a read has the port.
      - 3,000
      - 1,200
-   * - ``u_request`` (``ime_request``), lookup pipeline (``ime_lookup``), ``u_sched_if``
+   * - ``u_request`` (``ime_request``), ``u_lookup`` (``ime_lookup``), ``u_sched_if``
        (``ime_sched_if``)
-     - West intake, lookup order and its 8-entry job table, hazards, east commands, credits and
-       the edge registers.
+     - West intake, the 8-entry lookup job table, block issue to the lanes, the east command
+       queue, credits, the arrival path and the line buffer, and the edge registers.
      - 6,000
      - 3,000
    * - ``u_key_store`` (``ime_key_store``), ``u_reg_port`` (``ime_reg_port``)
@@ -163,14 +202,15 @@ whole-word write. Partial updates are read-modify-writes.
    * - ``wb_data0``, ``wb_data1``
      - fakeram_256x128
      - 128 lines x 2 beats. One entry is one 256-bit beat across both macros. Write data,
-       or the ciphertext of a parked read.
+       parked read lines, fill lines and the merge read's old line.
    * - ``wb_mask``
      - fakeram7_128x64
-     - One entry a line. The byte mask of a write line, or the front-end ID and expected hash
-       of the read that owns the line.
+     - One entry a line. The byte mask of a write line, or the front-end ID (bits [43:32]) and
+       expected hash (bits [31:0]) of the read that owns the line.
    * - ``rob0`` to ``rob3``
      - fakeram7_128x64
-     - Keystream of 64 slots x 2 entries of 256 bits across the four macros.
+     - Keystream of 64 slots x 2 entries of 256 bits. Slot s uses entries 2s and 2s + 1.
+       ``rob0`` and ``rob1`` hold the even blocks, ``rob2`` and ``rob3`` the odd ones.
    * - ``ctr_data0/1``, ``mac_data0/1``
      - fakeram7_64x256
      - Metadata lines, one macro a way, one entry is half a line.
@@ -182,29 +222,52 @@ whole-word write. Partial updates are read-modify-writes.
      - Indexed by key ID. Entry k of ``key0`` is {Kenc, Kmac} with Kenc in bits [255:128].
        Entry k of ``key1`` holds H^n in bits [32n-1:32n-32] for n = 1 to 8.
 
+Write-buffer lines
+------------------
+
+The 128 lines of the write buffer are split by use. A read line is tied to its reorder slot, so
+it needs no match logic, and only the write lines are searched by address.
+
+==========  =====  ==============================================================
+Lines       Count  Use
+==========  =====  ==============================================================
+0 to 31     32     Write lines, fully associative on address and key ID
+32 to 71    40     Not used
+72 to 122   51     Read lines, line 72 + s for reorder slot s (0 to 50)
+123 to 126  4      Metadata fills (counter cache 123, 124, MAC cache 125, 126)
+127         1      The merge read's old line
+==========  =====  ==============================================================
+
+Reorder-buffer slots 0 to 50 hold front-end reads, 51 to 62 the keystream of the twelve write
+contexts, and 63 the merge read.
+
 Port load
 ---------
 
-The port of each SRAM group is counted in accesses per line. Each read owns a write-buffer
-line from intake to release, which gives its parked data and its check values a place that no
+The port of each SRAM group is counted in accesses per line. Each read owns its write-buffer line
+from intake to release, which gives its parked data and its check values a place that no
 other line competes for.
 
 =================  ===========================================  ====================================
 Group              Write line                                   Read line
 =================  ===========================================  ====================================
-write buffer data  2 in, 2 at drain (2 more for each merge)     2 to park, 2 at release (if parked)
-byte mask          read-modify-write in, 1 read at drain        1 write, 1 read at arrival, 1 late
-reorder buffer     none                                         2 writes from AES, 2 reads
+write buffer data  2 in, 2 at send                              2 to park, 2 at release
+byte mask          1 write in, pad written, pad read at send    1 write, 1 read at arrival, 1 at
+                                                                release
+reorder buffer     2 writes from AES, 2 reads at send           2 writes from AES, 2 reads
 metadata data      1 read, 1 read-modify-write for the update   1 read
 metadata tags      1 read, 1 write on a fill                    1 read, 1 write on a fill
 key store          1 read of each macro                         1 read of each macro
 =================  ===========================================  ====================================
 
 No group sees more than four accesses a line, which is 80% of the cycles at one line every
-five cycles. Keystream writes and arrival reads have fixed timing, because neither AES nor the
-read data can stall. A two-entry keystream write buffer absorbs their rare collisions, and the
-read-data credits bound the arrival bursts. A slot is not read for release before its keystream
-and expected hash have been written.
+five cycles. The rate is stated for full lines. A write that merges into a resident line adds a
+read-modify-write of its beats and mask, and a partial line adds its merge read. A read line
+checked late, because it came back before its keystream, reads its parked data and mask entry
+once more. Keystream writes and arrival parking have fixed timing, because
+neither AES nor the read data can stall. A one-block hold in each half of the reorder buffer
+absorbs a keystream write that meets a read, and the read-data credits bound the arrival bursts.
+A slot is not read for release before its keystream and expected hash have been written.
 
 The fakeram libraries are typical-only, so the figures that rest on them are estimates, and
 sign-off derates them by 10%.
@@ -217,16 +280,28 @@ covers sixteen consecutive data lines. The counter cache and the MAC cache are t
 one 2-way cache with 32 sets. The set index is the low five bits of the metadata line address,
 and the tag macro holds the rest of the address.
 
-Lookups are issued in order, reads at intake and write lines at the start of their drain, and
-they do not block. A request whose metadata line is being filled
-waits in an 8-entry miss table, and later requests to other lines carry on. Requests to the same
-data line or to the same metadata line stay in order. Each cache has up to two fills in flight,
-and a stream that touches a new metadata line prefetches the next one.
+Reads from the intake, and drains and merge reads from the write buffer, wait in an 8-entry job
+table. Reads leave the last two entries free for drains and merge reads. The ready jobs take turns
+to probe both caches at once. When both hit, the counter (and for a read the stored tag) comes
+back five cycles after the probe, the key is read and the five blocks enter the lanes. A job that
+misses keeps its entry and is probed again once a fill of the cache it missed has completed. The
+table does not keep the order of jobs. The order of requests to one data line comes from the
+waits in the ordering rules below.
 
-A way with a pending counter or tag update is pinned and cannot be evicted. Updates are
-read-modify-writes of the 256-bit entry, made when the value is ready and in order for each
-entry. A dirty line is written back on eviction and when software starts a flush, and nothing
-else writes metadata.
+Each cache has two fill slots. A fill evicts its victim (with a write-back when the line is dirty),
+reads the metadata line through the scheduler, parks it in one of the four fill lines of the write
+buffer and copies it into the cache. A demand miss also prefetches the next metadata line, and
+the line after that when the previous demand miss was on the line before. The first hit on a
+prefetched line prefetches the two lines after it.
+
+A counter increment is written back two cycles after its data read. A probe of the same set waits
+those two cycles, so it reads the incremented entry. A drain pins its way of the tag cache until
+its tag update is written, and a pinned way is never evicted. Only the oldest write context that
+still waits for its lookup may pin the second way of a tag set. Younger contexts could otherwise
+pin both ways of the set the oldest one needs, and since contexts send in order, none would move.
+Tag updates are read-modify-writes of the 256-bit entry, made when the MAC unit delivers the tag,
+in line order. A dirty line is written back on eviction and when software starts a flush, and
+nothing else writes metadata.
 
 A counter saturates instead of wrapping. The last value used for encryption is 32'hFFFF_FFFE.
 A write that finds 32'hFFFF_FFFE is refused and leaves 32'hFFFF_FFFF behind as the mark of a
@@ -237,50 +312,93 @@ Ordering rules
 ==============
 
 These rules give the outcomes listed in the interface specification, section Ordering outcomes.
+Several were added by the protocol models (see Protocol models), and their findings are numbered
+M-1 to M-9 in the design review.
 
-- A write merges into a resident line only if the address and the key ID both match and the
-  line is still open. A line closes when its drain starts or when a read of its address
-  arrives. Otherwise the write takes a new line, and lines of one address drain in order.
+Write lines:
+
+- A write merges into a resident line only if the address and the key ID both match and the line
+  is still open. Otherwise it takes a new line. A line closes when its drain starts, and the
+  newest line of an address also closes when a read of that address is taken in.
+- Lines drain one at a time in allocation order. A partial line starts its merge read only after
+  every older line of its address has finished (command accepted east, counter and tag in the
+  caches). A full line enters the lookup once every older line of its address has its counter,
+  and write commands go east in allocation order, so the counters and the memory still follow
+  request order (M-2).
+- A write line stays matchable until its command is accepted and its counter and tag are in the
+  caches.
+- Merge reads use slot 63 and line 127, which no front-end request can hold (M-4). A merge read
+  that fails its check is counted and not retried, and its line is written with the tag inverted.
+  Later reads of the line are then poisoned.
+
+The models also ask that a new line of an address close every older open line of that address
+(M-3). The RTL does not do this. With two key IDs on one address, a write can therefore still
+merge into an older open line of its own key and be overwritten in memory by a younger line of
+the other key. The design review lists this as open.
+
+Reads:
+
 - A read, or a merge read, that matches an unfinished write line waits for the newest such line
   to finish. Because the scheduler keeps same-address order, the read then returns the new data
   with the new tag.
-- A write after a read is safe because the read took its counter and expected hash at its
-  lookup, before the write's drain could increment the counter.
-- Lookups and commands for one data line follow request order. In particular a read's command
-  goes east before the command of any later write to the same line.
-- Merge reads use the reserved slot 63 and are not released west. Because front-end reads can
-  only hold slots 0 to 62, a drain cannot wait for a slot held by a read that waits for that
-  drain.
-- A merge read that fails its check is counted, and its line is written with the tag inverted.
-  Later reads of the line are then poisoned.
+- A write to a line is not taken in while a read of that line is still in the job table, that is
+  until the read has its counter and its last block is in a lane. The block issuer does not enter
+  a last block while a read command waits for the east queue, so the read's command is queued
+  east before any later write to its line can get its pad (M-1). A write after a read is
+  therefore safe, because the read took its counter and expected hash first.
 - A read command is issued only after its last keystream block has entered a lane. A faster
-  return than the scheduler promises is still correct, and the line only parks.
+  return than the scheduler promises is still correct, and the line is only checked later.
+- A credit goes back to the scheduler when a line has been stored, not when it is released
+  (M-5). A parked line counts as consumed.
+
+Metadata:
+
+- Every job holds its table entry from insertion, so a miss never needs a free entry to wait in,
+  and a full table stops only new jobs at the intake (M-8).
+- A job that missed is probed again, in turn with the other ready jobs, after a fill of the cache
+  it missed completes, or at once if no fill of that cache is active. The models' rule that a
+  replay is the oldest lookup of its line (M-9) has no counterpart, because the table keeps no
+  order between jobs.
+- A metadata write-back has priority over every other command east, so it leaves before any fill
+  of the same line, and the scheduler's same-address order returns the written-back data.
+
+Keys:
+
 - Core reset clears the key-valid bits. A request with an invalid key ID is poisoned (read) or
   dropped (write) and counted. A key is changed only while no request for its key ID is in
-  flight, which STATUS.key_busy reports.
+  flight, which STATUS.key_busy reports. A key is busy from the acceptance of a request with it
+  until the read is released or its write line has finished, writes merged into the line
+  included.
 
 Read release
 ============
 
 The release bound (interface specification, section Performance) holds the MAC compare and the
-reorder-buffer read close together. Cycle 0 is the cycle of the last beat on ``sched_rdata``.
+release reads close together. Cycle 0 is the cycle of the last beat on ``sched_rdata``, and the
+table assumes counter and MAC cache hits and nothing older pending.
 
-=======  ============================================================================
+=======  ====================================================================================
 Cycle    Work
-=======  ============================================================================
--1       First beat on ``sched_rdata``. ID, expected hash and H powers read.
-0        Last beat on ``sched_rdata``. First keystream entry read.
-1        Last beat in the input register. Second keystream entry read.
-2 to 3   Products and sum of the last beat.
-3 to 4   Sum of the first beat times H^8.
-5        Final hash and compare.
-6        Release decision and output register.
-7        First beat on ``fe_rsp_data``.
-=======  ============================================================================
+=======  ====================================================================================
+-1       First beat on ``sched_rdata``.
+0        First beat in the input register. Its slot shows that the expected hash is in place,
+         and the H powers are read from ``key1``. Last beat on ``sched_rdata``.
+1        First beat in the arrival register. It is parked, and it enters the MAC input
+         registers with the H powers. The mask entry (ID and expected hash) is read.
+2        Last beat in the arrival register, parked, and into the MAC unit with the expected
+         hash. Products and sum of the first beat.
+3        First beat's sum times H^8. Products and sum of the last beat.
+4        Final sum, reduction and compare against the expected hash. The result is known a
+         cycle ahead, so the head slot starts its release. The first parked beat and the first
+         keystream entry are read.
+5        Check result out of the MAC unit. It sets the poison as the first beat (ciphertext XOR
+         keystream) is loaded into the output register. Second beat and entry read.
+6        First beat on ``fe_rsp_data``.
+=======  ====================================================================================
 
-That is seven cycles, one inside the bound, with counter and MAC cache hits and nothing older
-pending. The compare stage starts from an SRAM output and is one of the stages held to the
-320 ps budget below.
+That is six cycles, two inside the bound, and the bench's release run measures exactly 6. The
+stages that start from an SRAM output (H powers into the MAC input registers, parked data and
+keystream into the output register) are held to the 320 ps budget below.
 
 Timing budgets
 ==============
@@ -318,6 +436,12 @@ notes, section Port timing.
 Floorplan
 =========
 
+.. figure:: layout.png
+   :width: 40%
+   :alt: Layout of iowaite_ime
+
+   Layout of the hardened block.
+
 Outline
 -------
 
@@ -348,7 +472,7 @@ The block is laid out in three horizontal bands.
   half. Each pair of data macros faces one shared channel with its pin edges, and the two tag
   macros of the cache sit at the south mouth of that channel, next to the lookup logic.
 - Logic band, about 132 um. From west to east it holds the west interface and write-buffer
-  control, the lookup pipeline, the two lanes in the centre, the MAC unit east of the lanes and
+  control, the lookup pipeline, the lanes in the centre, the MAC unit east of the lanes and
   the scheduler interface at the east edge.
 - South band, about 90 um. The write buffer and its mask are at the west end, because write
   data enters and read data leaves on the west. The reorder buffer is next to them, and
@@ -425,7 +549,8 @@ On the platform's default clock wire model (about 0.73 ps/um) the same route cos
 330 ps before gate and leaf, which overruns the limit. The upper layers and the rule are
 therefore needed. Nearer sinks are padded up to the same depth, and skew is held to 60 ps.
 The port registers are kept within 30 ps of the mean clock arrival, because the port budgets
-count from that mean.
+count from that mean. The routed run measured 278 to 329 ps of insertion at SS, a spread of
+about 50 ps over the registers, and port registers 19 ps from the mean.
 
 Register clock
 --------------
@@ -453,15 +578,23 @@ Resets
 released through an ``ime_reset_sync`` in its domain, whose two flops are the only ones with
 an asynchronous reset. In test mode the synchronizer passes the port straight through, which
 makes reset controllable during scan. ``core_rst_n`` is the subchannel reset, shared with the
-front end and the scheduler, so no transfer on the west or east side crosses it.
+front end and the scheduler, so no transfer on the west or east side crosses it. The west and
+east valid, ready and credit outputs are gated with the synchronized reset, so they fall as soon
+as ``core_rst_n`` falls.
 
-A reset of one domain alone aborts that domain's side of a register transfer, and the other side
-completes it with an error status. The minimum length is set by the slower clock. A core reset
-must be seen by the reg_clk side through its two-flop synchronizer, and the handshake must then
-settle, which takes about five reg_clk cycles. That is far more than the two-flop release and
-the single reset cycle that the core pipeline needs, and it also covers a reg_clk reset seen
-from the core side. The lengths and outcomes are stated in the interface specification, section
-Resets.
+A register transfer caught by a core reset is completed by the reg_clk side with zero data and
+STATUS.reg_abort. That side waits two reg_clk cycles before it aborts, by which time its
+synchronizer shows the core state from after the request rose, so a core reset that ended just
+before the request does not abort it. After its own reset the core side waits for the request
+to be low, and it rejects a request that is still up, because the reg_clk side is completing that
+one as aborted. A transfer caught by a register reset is finished on the core side and counted
+in ERR_REG.
+
+The minimum length is set by the slower clock. A core reset must be seen by the reg_clk side
+through its two-flop synchronizer, and the handshake must then settle, which takes about five
+reg_clk cycles. That is far more than the two-flop release and the single reset cycle that the
+core pipeline needs, and it also covers a reg_clk reset seen from the core side. The lengths and
+outcomes are stated in the interface specification, section Resets.
 
 Power
 =====
@@ -491,8 +624,8 @@ Test
 
 Scan uses 32 chains of at most 700 flops, shifted at 100 MHz on both clocks. Chain 0 holds the
 reg_clk domain, which has under a hundred flops. Chains 1 to 31 hold the core domain, which
-caps the core at 31 x 700 = 21,700 flops. The estimate of 19,800 flops leaves 1,900 (9%) of
-room, and the first synthesis checks the flop total against that cap.
+caps the core at 31 x 700 = 21,700 flops. Trial synthesis gave 15,162 registers at one lane and
+18,339 at two lanes, both inside the cap.
 
 The test enable of each ``ime_clock_gate`` is tied to ``scan_en``, and gated flops shift with
 the rest. The RTL declares the scan ports and drives ``scan_out`` to 0. The chains are stitched
@@ -503,7 +636,8 @@ Verification
 
 The testbench is self-checking and written from the interface specification alone. It drives
 both sides with models of the front end and of the scheduler and its memory, and checks each
-response and the memory image against a reference model.
+response and the memory image against a reference model. Every run ends with a flush and a
+check of the whole memory image.
 
 .. list-table::
    :header-rows: 1
@@ -513,8 +647,8 @@ response and the memory image against a reference model.
      - Traffic
      - Result
    * - ``+test=workload``
-     - Sustained read and write mix with out-of-order returns, a read-only phase, a sequential
-       stream larger than both caches and a 4 KB stride.
+     - Sustained read and write mix with out-of-order returns and a sequential stream larger
+       than both caches, then reads alone at the credit limit.
      - ``FIGURE line_cycles``, full-load activity
    * - ``+test=load30``
      - The same mix at 30% of the full rate.
@@ -523,30 +657,30 @@ response and the memory image against a reference model.
      - Clocks running, no traffic after setup.
      - idle activity
    * - ``+test=release``
-     - Consecutive in-order reads with cache hits and nothing older pending.
+     - Reads with cache hits and nothing older pending, alone, in bursts of four and after a
+       write of the same line.
      - ``FIGURE release_cycles``
    * - ``+test=hazard``
      - Reads, writes and partial writes to one line at every cycle offset, drains under
-       command back-pressure, two key IDs on one line, a full reorder buffer during merge reads.
+       command back-pressure, two key IDs on one line, a read between two writes of one line
+       while the command port is held.
      - responses and memory image
    * - ``+test=miss``
-     - Misses, fills, prefetches and evictions with pending updates, sequential writes across
-       two metadata lines.
-     - no poison on read back
+     - Misses, fills, prefetches and evictions with pending updates, a 4 KB stride, sequential
+       writes across two metadata lines, a flush mid-run, the counter warning and saturation.
+     - no poison on read back, counters
    * - ``+test=tamper``
-     - Altered ciphertext, tags and counters in the memory image, counters preset near
-       saturation.
+     - Altered ciphertext, tags and counters in the memory image, then rewritten lines.
      - poison and error counts
    * - ``+test=keys``
      - Key programming, key changes against ``key_busy``, invalid key IDs, the register map.
      - register values, poison
    * - ``+test=reset``
-     - Each reset alone and both together at minimum length, mid-traffic, from a random state,
-       in each cycle of a register transfer, and a flush before a planned reset.
+     - Each reset alone and both together at minimum length, mid-traffic, and in each cycle of
+       a register transfer.
      - port states, first transfer after release
    * - ``+test=short``
-     - The scheduler at its shortest return and one cycle below it, and bursts at the credit
-       limit while AES output lands.
+     - The scheduler at its shortest return and below it, with partial writes.
      - correct data, late release only
 
 Scripts in the project cover what sign-off does not measure: a scan shift through each
@@ -556,3 +690,73 @@ clock-pin slew.
 
 Protocol models
 ===============
+
+The ordering and replay rules are the main job of the control units, so they were checked in
+two Murphi models before that RTL was written. ``make model`` builds and runs both with Rumur,
+outside CI. Each model runs at a small size at which requests still collide. Each counterexample
+became a rule of this specification, and the design review gives it as a bench sequence (rows
+M-1 to M-9). Most of those sequences are not yet in the testbench.
+
+The message model follows the messages between the front end, the block and the scheduler one
+transaction step at a time, and a message that a state does not expect is an error. Reads, full
+writes and partial writes, with two key IDs, go to two data lines that share one counter line
+and one tag line. The block has three write-buffer lines, two reorder slots and the merge slot,
+a counter cache and a tag cache of one line each, and one credit. The scheduler holds up to three
+commands and keeps the order of commands to one address. The model checks ownership of the merge
+slot and of arriving data, read data against a reference memory, response order, counter reuse,
+the credit count, deadlock and progress. It leaves out cycle timing, the two beats of a line,
+saturation and the lost-write mark, resets and the FLUSH register.
+
+The pipeline model follows the lookup and drain pipeline cycle by cycle. Three data lines map
+to two metadata lines, and the block has three write-buffer lines, two reorder slots, the merge
+slot, a two-entry miss table, and two caches of one set and two ways with pins, fills and
+write-back buffers. The lookup has three stages (tag compare, data read, value), and commands
+go east in the order write-back, fill, merge read, read, write. It checks that no pinned way is
+evicted, that no read takes a stale counter or tag, that the n-th write of a line takes counter
+n, that updates of one line happen in line order, deadlock and progress. It leaves out keys,
+byte values, the merge itself, credits, the release path, prefetch, saturation, FLUSH and
+resets, and its latencies are far shorter than the block's.
+
+=========================  ==========================================  ==========  ========
+Run                        Size                                        States      Seconds
+=========================  ==========================================  ==========  ========
+messages, collisions       4 requests, no eviction, no key change      16,904,314  100
+messages, evictions        3 requests, 1 eviction, with progress       2,611,339   80
+messages, key change       3 requests, 1 key change                    1,352,503   8
+pipeline                   3 requests, 1 foreign fill                  6,336,331   133
+pipeline, progress         2 requests, 1 foreign fill, with progress   143,661     16
+=========================  ==========================================  ==========  ========
+
+All five pass on four threads. With four requests neither the pipeline model nor the message
+model with an eviction finished within five minutes, so those runs were cut to the sizes above.
+Each rule is also removed on purpose in one of 25 further runs, and each of those runs trips its
+check. ``make model`` takes about ten minutes with the compiles.
+
+The models added these rules, described under Ordering rules and in the interface
+specification.
+
+=====  ==================================================================================
+Id     Rule
+=====  ==================================================================================
+M-1    A write line of an address starts its drain only after every older read of that
+       address has sent its command.
+M-2    A line starts its drain only after every older line of its address has finished.
+M-3    A new line closes every older open line of its address.
+M-4    The merge read has a write-buffer line of its own.
+M-5    A credit comes back when a line is taken in, not when it is released.
+M-6    Two partial writes that together cover a never-written line may read back as the
+       data or as poison.
+M-7    A counter entry is forwarded from the value stage to a data read of the same way.
+M-8    A new lookup enters the pipeline only while the miss table has a free entry, and
+       replays go first.
+M-9    A replayed lookup is the oldest of its line and never waits for the others.
+=====  ==================================================================================
+
+The models also settled two points that the plan left open. A victim way must keep its old data
+until its fill returns. The RTL chooses a victim only while no probe or update of its set is on
+its way through the cache, and no probe hits a way that is being filled. A merge read that fails is not
+retried, because a never-written line can never verify.
+
+The models were not run against the RTL, which came later and differs from them in places. The
+RTL keeps M-1, M-2, M-7 and M-8 in other forms, has no counterpart of M-9, and lacks M-3. The
+design review lists each difference with its status.
