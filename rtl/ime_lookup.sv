@@ -36,6 +36,8 @@ module ime_lookup
   output logic         war_hit,
 
   input  logic [31:0]  line_free_vec,
+  input  logic         pin_first_valid,
+  input  logic [5:0]   pin_first_slot,
 
   // Counter cache
   output logic         ctr_probe_valid,
@@ -52,9 +54,11 @@ module ime_lookup
   // Tag cache
   output logic         mac_probe_valid,
   output logic [1:0]   mac_probe_op,
+  output logic         mac_probe_pinany,
   output logic [39:0]  mac_probe_addr,
   input  logic         mac_probe_ready,
   input  logic         mac_probe_hit,
+  input  logic         mac_probe_pinwait,
   input  logic [9:0]   mac_probe_pos,
   output logic         mac_probe_go,
   input  logic [31:0]  mac_probe_word,
@@ -138,6 +142,7 @@ module ime_lookup
   logic [6:0]  e_wait_line [ENTRIES];
   logic        e_miss_ctr [ENTRIES];
   logic        e_miss_mac [ENTRIES];
+  logic        e_pinwait [ENTRIES];
 
   // Free entries for insertion
   logic [3:0] free_count;
@@ -243,6 +248,9 @@ module ime_lookup
       mac_probe_op = OP_RD;
     end
   end
+
+  // Only the oldest write context waiting for its lookup may pin a tag set's second way
+  assign mac_probe_pinany = pin_first_valid && (e_slot[cand] == pin_first_slot);
 
   assign launch = cand_ok && e_valid[cand] && (e_state[cand] == ST_READY) && ctr_probe_ready && mac_probe_ready
                   && (credits != 3'd0);
@@ -620,6 +628,10 @@ module ime_lookup
   assign wake_ctr = ctr_fill_done || !ctr_fills_active;
   assign wake_mac = mac_fill_done || !mac_fills_active;
 
+  logic pin_wake;
+
+  assign pin_wake = |line_free_vec;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       e_valid <= '0;
@@ -627,6 +639,7 @@ module ime_lookup
         e_state[i] <= ST_READY;
         e_miss_ctr[i] <= 1'b0;
         e_miss_mac[i] <= 1'b0;
+        e_pinwait[i] <= 1'b0;
       end
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
@@ -655,7 +668,9 @@ module ime_lookup
               end
             end
             ST_WAIT_FILL: begin
-              if ((e_miss_ctr[i] && wake_ctr) || (e_miss_mac[i] && wake_mac)) begin
+              // A drain refused its pin waits for a write line to retire (its pins go with it)
+              if (e_pinwait[i] ? (pin_wake || mac_fill_done)
+                               : ((e_miss_ctr[i] && wake_ctr) || (e_miss_mac[i] && wake_mac))) begin
                 e_state[i] <= ST_READY;
               end
             end
@@ -664,6 +679,7 @@ module ime_lookup
                 e_state[i] <= ST_WAIT_FILL;
                 e_miss_ctr[i] <= !ctr_probe_hit;
                 e_miss_mac[i] <= !mac_probe_hit;
+                e_pinwait[i] <= mac_probe_pinwait && ctr_probe_hit;
               end
             end
           endcase
@@ -675,9 +691,18 @@ module ime_lookup
   assign idle = (e_valid == '0) && (st_valid == '0) && (aq_count == 3'd0) && !bi_active && !key_pending
                 && (pq_count == 4'd0) && !cmd_pend;
 
+  // Checked only once a reset has acted, so a random start state is never judged
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The pad queue covers every job inside the lanes
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(pq_push && !pq_pop && pq_count == 4'(PQ)));
       assert (!(r_to_issue && aq_count == 3'(AQ) && !aq_pop));
     end

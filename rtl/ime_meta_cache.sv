@@ -23,6 +23,8 @@ module ime_meta_cache #(
   input  logic [39:0]  probe_addr,
   output logic         probe_ready,
   output logic         probe_hit,
+  input  logic         probe_pinany,
+  output logic         probe_pinwait,
   output logic [9:0]   probe_pos,
   input  logic         probe_go,
   output logic [31:0]  probe_word,
@@ -131,6 +133,12 @@ module ime_meta_cache #(
   logic [4:0]  s3_set;
   logic [3:0]  s3_word;
   logic        s3_hit;
+  logic        s1_pinany;
+  logic        s2_pinany;
+  logic        s3_pinwait;
+  logic [7:4]  sp_pin;
+  logic        s6_way;
+  logic        s7_way;
   logic        s3_way;
   logic        s4_valid;
   logic        s4_any;
@@ -244,6 +252,20 @@ module ime_meta_cache #(
            || ((u1_valid || u2_valid) && u_pos[9:5] == set);
   endfunction
 
+  // A filled way stays out of eviction for a while, so the jobs that waited for it can hit it
+  // before a fill to the same set takes it again (two jobs on one free way thrashed otherwise)
+  localparam int PROTECT = 31;
+
+  logic       prot_valid [2];
+  logic [4:0] prot_set [2];
+  logic       prot_way [2];
+  logic [4:0] prot_time [2];
+
+  function automatic logic protected_way(input logic [4:0] set, input logic way);
+    return (prot_valid[0] && prot_set[0] == set && prot_way[0] == way)
+           || (prot_valid[1] && prot_set[1] == set && prot_way[1] == way);
+  endfunction
+
   always_comb begin
     for (int f = 0; f < 2; f++) begin
       logic [4:0] set;
@@ -254,8 +276,8 @@ module ime_meta_cache #(
       set = f_set[f];
       free0 = !valid[0][set] && !filling[0][set];
       free1 = !valid[1][set] && !filling[1][set];
-      evict0 = valid[0][set] && !filling[0][set] && !pinned[{set, 1'b0}];
-      evict1 = valid[1][set] && !filling[1][set] && !pinned[{set, 1'b1}];
+      evict0 = valid[0][set] && !filling[0][set] && !pinned[{set, 1'b0}] && !protected_way(set, 1'b0);
+      evict1 = valid[1][set] && !filling[1][set] && !pinned[{set, 1'b1}] && !protected_way(set, 1'b1);
       victim_ok[f] = 1'b1;
       if (free0) begin
         victim_way[f] = 1'b0;
@@ -468,15 +490,18 @@ module ime_meta_cache #(
       s1_set <= pf_line[4:0];
       s1_line <= pf_line;
       s1_pf <= 1'b1;
+      s1_pinany <= 1'b0;
       s1_word <= '0;
     end else begin
       s1_op <= probe_op;
       s1_set <= probe_set;
       s1_line <= {4'd0, probe_addr[39:4]};
       s1_pf <= 1'b0;
+      s1_pinany <= probe_pinany;
       s1_word <= probe_addr[3:0];
     end
     s2_op <= s1_op;
+    s2_pinany <= s1_pinany;
     s2_set <= s1_set;
     s2_tag <= s1_meta[39:5];
     s2_word <= s1_word;
@@ -491,6 +516,8 @@ module ime_meta_cache #(
     s5_word <= s4_word;
     s6_set <= s5_set;
     s7_set <= s6_set;
+    s6_way <= s5_way;
+    s7_way <= s6_way;
   end
 
   // Hit: tag macro output against the probe tag
@@ -500,9 +527,53 @@ module ime_meta_cache #(
   assign hit0 = valid[0][s2_set] && !filling[0][s2_set] && (tag_rdata[0][34:0] == s2_tag);
   assign hit1 = valid[1][s2_set] && !filling[1][s2_set] && (tag_rdata[1][34:0] == s2_tag);
 
+  // Pin refusal (tag cache): a write context that is not the oldest one waiting for its lookup
+  // may not pin a way while the set's other way is pinned or being pinned; it then sees a miss
+  // without a fill. So a set never has both ways pinned by contexts younger than the oldest
+  // one, which could then never get its line. A pin reaches the pinned vector by stage 7.
+  logic pin_other0;
+  logic pin_other1;
+  logic pin_refuse;
+
+  always_comb begin
+    pin_other0 = pinned[{s2_set, 1'b0}];
+    pin_other1 = pinned[{s2_set, 1'b1}];
+    if (s3_valid && s3_op == OP_PIN && s3_hit && s3_set == s2_set) begin
+      if (s3_way) pin_other1 = 1'b1; else pin_other0 = 1'b1;
+    end
+    if (sp_pin[4] && s4_set == s2_set) begin
+      if (s4_way) pin_other1 = 1'b1; else pin_other0 = 1'b1;
+    end
+    if (sp_pin[5] && s5_set == s2_set) begin
+      if (s5_way) pin_other1 = 1'b1; else pin_other0 = 1'b1;
+    end
+    if (sp_pin[6] && s6_set == s2_set) begin
+      if (s6_way) pin_other1 = 1'b1; else pin_other0 = 1'b1;
+    end
+    if (sp_pin[7] && s7_set == s2_set) begin
+      if (s7_way) pin_other1 = 1'b1; else pin_other0 = 1'b1;
+    end
+    pin_refuse = (KIND == 1) && s2_valid && (s2_op == OP_PIN) && !s2_pinany
+                 && ((hit0 && pin_other1) || (hit1 && pin_other0));
+  end
+
   always_ff @(posedge probe_pipe_clk) begin
-    s3_hit <= hit0 | hit1;
+    s3_hit <= (hit0 | hit1) && !pin_refuse;
+    s3_pinwait <= pin_refuse;
     s3_way <= hit1;
+  end
+
+  assign probe_pinwait = s3_pinwait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sp_pin <= '0;
+    end else begin
+      sp_pin[4] <= s3_valid && probe_go && s3_hit && (s3_op == OP_PIN);
+      sp_pin[5] <= sp_pin[4];
+      sp_pin[6] <= sp_pin[5];
+      sp_pin[7] <= sp_pin[6];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -828,14 +899,27 @@ module ime_meta_cache #(
   // A demand miss right after one on the line before starts a stream two lines deep; any
   // other takes only the next line, so a stride does not fill the cache with unused lines
   logic [7:0] last_miss;
+  logic       pf_en;
+  logic       pf_clk;
 
-  always_ff @(posedge clk) begin
-    if (pf_demand) begin
+  assign pf_en = !rst_n || pf_demand || pf_touch || pf_start;
+
+  ime_clock_gate u_pf_cg (
+    .clk     (clk),
+    .en      (pf_en),
+    .test_en (test_en),
+    .gclk    (pf_clk)
+  );
+
+  always_ff @(posedge pf_clk) begin
+    if (!rst_n) begin
+      last_miss <= '0;
+    end else if (pf_demand) begin
       last_miss <= s2_line[7:0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pf_clk) begin
     if (!rst_n) begin
       pf_count <= '0;
     end else if (pf_count == 2'd0 && pf_demand) begin
@@ -982,7 +1066,16 @@ module ime_meta_cache #(
   end
 
   // Victim tags come back one cycle after their read
-  always_ff @(posedge clk) begin
+  logic vtag_clk;
+
+  ime_clock_gate u_vtag_cg (
+    .clk     (clk),
+    .en      (vtag_pending),
+    .test_en (test_en),
+    .gclk    (vtag_clk)
+  );
+
+  always_ff @(posedge vtag_clk) begin
     for (int f = 0; f < 2; f++) begin
       if (vtag_pending && !vtag_owner_flush && vtag_owner_slot == f[0]) begin
         f_vtag[f] <= tag_rdata[vtag_way][34:0];
@@ -994,6 +1087,36 @@ module ime_meta_cache #(
   end
 
   assign fill_done = fcp_wr_pending && fcp_wr_beat;
+
+  logic prot_clk;
+
+  ime_clock_gate u_prot_cg (
+    .clk     (clk),
+    .en      (!rst_n || fill_done || prot_valid[0] || prot_valid[1]),
+    .test_en (test_en),
+    .gclk    (prot_clk)
+  );
+
+  always_ff @(posedge prot_clk) begin
+    if (!rst_n) begin
+      prot_valid[0] <= 1'b0;
+      prot_valid[1] <= 1'b0;
+    end else begin
+      for (int f = 0; f < 2; f++) begin
+        if (fill_done && fcp_wr_slot == f[0]) begin
+          prot_valid[f] <= 1'b1;
+          prot_set[f] <= f_set[f];
+          prot_way[f] <= f_way[f];
+          prot_time[f] <= 5'(PROTECT);
+        end else if (prot_valid[f]) begin
+          prot_time[f] <= prot_time[f] - 5'd1;
+          if (prot_time[f] == 5'd0) begin
+            prot_valid[f] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
   assign fills_active = (f_state[0] != F_IDLE) || (f_state[1] != F_IDLE);
 
   // Flush walker: write back every dirty way once, waiting on pinned ones
@@ -1005,7 +1128,16 @@ module ime_meta_cache #(
   assign w_dirty_way = dirty[w_index[0]][w_index[5:1]];
   assign w_pinned = pinned[w_index];
 
-  always_ff @(posedge clk) begin
+  logic walk_clk;
+
+  ime_clock_gate u_walk_cg (
+    .clk     (clk),
+    .en      (!rst_n || flush_start || (w_state != W_IDLE)),
+    .test_en (test_en),
+    .gclk    (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
     if (!rst_n) begin
       w_state <= W_IDLE;
       w_index <= '0;

@@ -395,8 +395,20 @@ module ime_reorder_buffer (
   assign evt_merge = chk_valid && (chk_slot == MERGE_SLOT) && !chk_ok;
 
   // Slot state updates
+  logic slot_en;
+  logic slot_clk;
 
-  always_ff @(posedge clk) begin
+  assign slot_en = !rst_n || alloc_valid || merge_alloc || ksw_done_valid || mw_done_valid || poison_mask_done
+                   || arr_start || parked_valid || lck_req || chk_valid || rel_start || merge_release;
+
+  ime_clock_gate u_slot_cg (
+    .clk     (clk),
+    .en      (slot_en),
+    .test_en (test_en),
+    .gclk    (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     if (!rst_n) begin
       for (int i = 0; i < NS; i++) begin
         sl_state[i] <= SL_FREE;
@@ -488,9 +500,18 @@ module ime_reorder_buffer (
     end
   end
 
+  // Checked only once a reset has acted, so a random start state is never judged
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A hold is never asked to take a second block
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(lo_hold && read_now && lo_in));
       assert (!(hi_hold && read_now && hi_in));
     end

@@ -243,11 +243,20 @@ module ime_sched_if (
   // Command output register, loaded from the queue
   logic cmd_take;
   logic cmd_load;
+  logic cmd_valid_q;
+  logic wdata_valid_q;
+  logic wd_take_q;
+  logic credit_q;
   logic cmd_drain_q;
   logic [6:0] cmd_line_q;
 
-  assign cmd_take = sched_cmd_valid && sched_cmd_ready;
-  assign cmd_load = (cq_count != 2'd0) && (!sched_cmd_valid || sched_cmd_ready);
+  // The scheduler's readies only reach one register each (boundary timing), so a handshake is
+  // seen a cycle late: the output valid drops for that cycle, and the register reloads at its end.
+  // That limits each port to one transfer every two cycles, well above the line rate.
+  logic cmd_take_q;
+
+  assign cmd_take = cmd_take_q;
+  assign cmd_load = (cq_count != 2'd0) && (!cmd_valid_q || cmd_take_q);
 
   logic cq_clk;
 
@@ -300,21 +309,21 @@ module ime_sched_if (
   end
 
   // Valids and the credit are held low for the whole reset, from its asynchronous assertion on
-  logic cmd_valid_q;
-  logic wdata_valid_q;
-  logic credit_q;
-
-  assign sched_cmd_valid = cmd_valid_q && rst_n;
-  assign sched_wdata_valid = wdata_valid_q && rst_n;
+  assign sched_cmd_valid = cmd_valid_q && !cmd_take_q && rst_n;
+  assign sched_wdata_valid = wdata_valid_q && !wd_take_q && rst_n;
   assign sched_rdata_credit = credit_q && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_valid_q <= 1'b0;
-    end else if (cmd_load) begin
-      cmd_valid_q <= 1'b1;
-    end else if (cmd_take) begin
-      cmd_valid_q <= 1'b0;
+      cmd_take_q <= 1'b0;
+    end else begin
+      cmd_take_q <= sched_cmd_valid && sched_cmd_ready;
+      if (cmd_load) begin
+        cmd_valid_q <= 1'b1;
+      end else if (cmd_take_q) begin
+        cmd_valid_q <= 1'b0;
+      end
     end
   end
 
@@ -622,11 +631,8 @@ module ime_sched_if (
   end
 
   // East write data register
-  logic wd_take;
-
-  assign wd_take = sched_wdata_valid && sched_wdata_ready;
   assign wd_load = cb_busy && cb_to_east && (cb_sent != 2'b11) && cb_loaded[cb_sent[0]]
-                   && (!sched_wdata_valid || sched_wdata_ready);
+                   && (!wdata_valid_q || wd_take_q);
   assign wd_beat = cb_sent[0];
 
   logic wd_clk;
@@ -646,10 +652,14 @@ module ime_sched_if (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wdata_valid_q <= 1'b0;
-    end else if (wd_load) begin
-      wdata_valid_q <= 1'b1;
-    end else if (wd_take) begin
-      wdata_valid_q <= 1'b0;
+      wd_take_q <= 1'b0;
+    end else begin
+      wd_take_q <= sched_wdata_valid && sched_wdata_ready;
+      if (wd_load) begin
+        wdata_valid_q <= 1'b1;
+      end else if (wd_take_q) begin
+        wdata_valid_q <= 1'b0;
+      end
     end
   end
 

@@ -134,6 +134,9 @@ module ime_write_buffer (
   input  logic         upd_ready,
   output logic         upd_space,
   output logic [63:0]  tag_pinned,
+  // Reorder slot of the oldest write context still waiting for its lookup
+  output logic         pin_first_valid,
+  output logic [5:0]   pin_first_slot,
 
   // Fill copies for the two caches
   input  logic         ctr_fcp_req,
@@ -1222,6 +1225,10 @@ module ime_write_buffer (
   // Tag-cache ways with an update outstanding, from lookup until the update is written; the
   // cache covers the cycles before a context records its position by holding back evictions
   logic [63:0] pinned_next;
+  logic        ctx_en;
+  logic        ctx_clk;
+  logic        pin_en;
+  logic        pin_clk;
 
   always_comb begin
     pinned_next = '0;
@@ -1237,11 +1244,43 @@ module ime_write_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pin_clk) begin
     if (!rst_n) begin
       tag_pinned <= '0;
     end else begin
       tag_pinned <= pinned_next;
+    end
+  end
+
+  // Oldest context without its lookup result. Only that one may pin the second way of a tag set:
+  // every way pinned by younger contexts would stall the oldest, and sends go in order. A cycle
+  // late is safe (a context is then treated as younger than it is).
+  logic       pf_found;
+  logic [3:0] pf_ctx;
+
+  always_comb begin
+    pf_found = 1'b0;
+    pf_ctx = '0;
+    for (int k = 0; k < CTX; k++) begin
+      logic [4:0] j;
+      j = 5'(cx_head) + 5'(k);
+      if (j >= 5'(CTX)) begin
+        j = j - 5'(CTX);
+      end
+      if (!pf_found && cx_live[j[3:0]] && !cx_lookup_done[j[3:0]]) begin
+        pf_found = 1'b1;
+        pf_ctx = j[3:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_first_valid <= 1'b0;
+      pin_first_slot <= '0;
+    end else begin
+      pin_first_valid <= pf_found;
+      pin_first_slot <= 6'(CTX_SLOT) + {2'd0, pf_ctx};
     end
   end
 
@@ -1262,7 +1301,33 @@ module ime_write_buffer (
 
   assign cx_retire = (cx_count != 5'd0) && cx_done[cx_head];
 
+  // Context state; the pinned vector follows a cycle after any change here or in the update queue
+  assign ctx_en = !rst_n || cx_take || wtag_valid || drain_res_valid || ksw_done_valid || pw_gnt || s_data_gnt
+                  || (s_state == S_IDLE && cx_send_valid) || cx_retire;
+
+  ime_clock_gate u_ctx_cg (
+    .clk     (clk),
+    .en      (ctx_en),
+    .test_en (test_en),
+    .gclk    (ctx_clk)
+  );
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_en <= 1'b1;
+    end else begin
+      pin_en <= ctx_en || (upd_valid && upd_ready);
+    end
+  end
+
+  ime_clock_gate u_pin_cg (
+    .clk     (clk),
+    .en      (pin_en || !rst_n),
+    .test_en (test_en),
+    .gclk    (pin_clk)
+  );
+
+  always_ff @(posedge ctx_clk) begin
     if (!rst_n) begin
       cx_alloc <= '0;
       cx_send <= '0;
@@ -1359,7 +1424,20 @@ module ime_write_buffer (
 
   assign line_free_vec = free_now;
 
-  always_ff @(posedge clk) begin
+  logic line_en;
+  logic line_clk;
+
+  assign line_en = !rst_n || ia_alloc || ia_merge || ia_close || bw_line_done || d_start || drain_res_valid
+                   || wcmd_acc_valid || (upd_valid && upd_ready) || (|free_now);
+
+  ime_clock_gate u_line_cg (
+    .clk     (clk),
+    .en      (line_en),
+    .test_en (test_en),
+    .gclk    (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
     if (!rst_n) begin
       for (int i = 0; i < WL; i++) begin
         l_state[i] <= L_FREE;
@@ -1450,9 +1528,18 @@ module ime_write_buffer (
                 && (uq_count == 2'd0) && (d_state == D_IDLE) && (s_state == S_IDLE) && !s_pad_pending
                 && (k_state == K_IDLE);
 
+  // Checked only once a reset has acted, so a random start state is never judged
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A pad never arrives while the previous one still waits for the port
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(pad_valid && pw_full && !pw_gnt));
     end
   end

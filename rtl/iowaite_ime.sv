@@ -1,6 +1,6 @@
 // Inline memory encryption and integrity engine for one DDR5 subchannel
 module iowaite_ime #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -184,6 +184,10 @@ module iowaite_ime #(
   logic         mac_fill_done;
   logic         mac_fills_active;
   logic [63:0]  tag_pinned;
+  logic         pin_first_valid;
+  logic [5:0]   pin_first_slot;
+  logic         mac_probe_pinany;
+  logic         mac_probe_pinwait;
 
   // Keystream
   logic         ks_in_valid;
@@ -498,6 +502,8 @@ module iowaite_ime #(
     .upd_ready         (upd_ready),
     .upd_space         (upd_space),
     .tag_pinned        (tag_pinned),
+    .pin_first_valid   (pin_first_valid),
+    .pin_first_slot    (pin_first_slot),
     .ctr_fcp_req       (ctr_fcp_req),
     .ctr_fcp_addr      (ctr_fcp_addr),
     .ctr_fcp_gnt       (ctr_fcp_gnt),
@@ -535,6 +541,8 @@ module iowaite_ime #(
     .war_addr          (war_addr),
     .war_hit           (war_hit),
     .line_free_vec     (line_free_vec),
+    .pin_first_valid   (pin_first_valid),
+    .pin_first_slot    (pin_first_slot),
     .ctr_probe_valid   (ctr_probe_valid),
     .probe_load        (probe_load),
     .ctr_probe_op      (ctr_probe_op),
@@ -547,9 +555,11 @@ module iowaite_ime #(
     .ctr_fills_active  (ctr_fills_active),
     .mac_probe_valid   (mac_probe_valid),
     .mac_probe_op      (mac_probe_op),
+    .mac_probe_pinany  (mac_probe_pinany),
     .mac_probe_addr    (mac_probe_addr),
     .mac_probe_ready   (mac_probe_ready),
     .mac_probe_hit     (mac_probe_hit),
+    .mac_probe_pinwait (mac_probe_pinwait),
     .mac_probe_pos     (mac_probe_pos),
     .mac_probe_go      (mac_probe_go),
     .mac_probe_word    (mac_probe_word),
@@ -605,6 +615,8 @@ module iowaite_ime #(
     .probe_addr        (ctr_probe_addr),
     .probe_ready       (ctr_probe_ready),
     .probe_hit         (ctr_probe_hit),
+    .probe_pinany      (1'b0),
+    .probe_pinwait     (),
     .probe_pos         (ctr_probe_pos),
     .probe_go          (ctr_probe_go),
     .probe_word        (ctr_probe_word),
@@ -650,6 +662,8 @@ module iowaite_ime #(
     .probe_addr        (mac_probe_addr),
     .probe_ready       (mac_probe_ready),
     .probe_hit         (mac_probe_hit),
+    .probe_pinany      (mac_probe_pinany),
+    .probe_pinwait     (mac_probe_pinwait),
     .probe_pos         (mac_probe_pos),
     .probe_go          (mac_probe_go),
     .probe_word        (mac_probe_word),
