@@ -439,6 +439,9 @@ module ime_meta_cache #(
     if (vtag_start) begin
       tp_take[0] = 1'b1;
     end
+    if (pf_start) begin
+      tp_take[1] = 1'b1;
+    end
     if (probe_start) begin
       tp_take[1] = 1'b1;
       dp_take[3] = 1'b1;
