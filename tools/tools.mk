@@ -8,6 +8,11 @@ PNR_RUN = laypnr -no_splash -threads $(THREADS) -exit
 SIM_RUN = poppy sim
 EQUIV_RUN = eqcheck
 
+# Equivalence of a layout netlist to the RTL: reference, job file and proof
+EQUIV_CHECK = THREADS=$(THREADS) tools/equiv.sh
+EQUIV_SCRIPTS = tools/equiv.sh
+EQUIV_WALL_S ?= 1800
+
 # Every tool above must be installed
 .PHONY: tools-present
 tools-present:
