@@ -20,7 +20,11 @@ set_timing_derate -late 1.10 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_check $typical_only
 
 # Drivers and loads at the boundary
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing models are written with ::boundary_driver at 0, because the driver would count in
+# every arc of the model and the chip's own cells drive these ports.
+if {![info exists ::boundary_driver] || $::boundary_driver} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 10 [get_ports fe_* -filter "direction == output"]
 

@@ -39,12 +39,19 @@ set_output_delay {*}$reg_edge -min 0 $south_out
 
 # Scan ports
 # They carry nothing while scan_en is 0, and no budget applies to them in this mode. We bound their
-# wires to one core period and drop hold only to keep them timed.
+# wires to one core period. The scan inputs keep their hold check against the clock of their chain, as
+# in shift mode, so that the layout repairs the first link of each chain along with the functional
+# paths. Hold is dropped at the scan outputs only.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
+set scan_core_in {}
+for {set chain 1} {$chain < 32} {incr chain} {
+  lappend scan_core_in "scan_in\[$chain\]"
+}
+set_input_delay {*}$core_edge 0 [get_ports $scan_core_in]
+set_input_delay {*}$reg_edge 0 [get_ports {scan_in[0]}]
 set_max_delay $core_period -ignore_clock_latency -from $scan_inputs
 set_max_delay $core_period -ignore_clock_latency -to $scan_outputs
-set_false_path -hold -from $scan_inputs
 set_false_path -hold -to $scan_outputs
 
 # Resets

@@ -38,3 +38,21 @@ set_input_delay {*}$reg_edge -max $reg_budget $reg_in
 set_input_delay {*}$reg_edge -min 0 $reg_in
 set_output_delay {*}$reg_edge -max $reg_budget $reg_out
 set_output_delay {*}$reg_edge -min 0 $reg_out
+
+# Resets
+# With test_mode at 1 the reset ports drive the registers of both domains directly, and shift holds them
+# inactive. A reset that reaches the other clock's registers is bounded like the held register inputs
+# of the functional mode, by its own 5 ns budget plus one core period, and its hold is dropped.
+set_max_delay [expr {5000 + $crossing_bound}] -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks reg_clk]
+set_max_delay [expr {$reg_budget + $crossing_bound}] -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_clocks core_clk]
+set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_ports reg_rst_n] -to [get_clocks core_clk]
+
+# The reset synchronizers are passed by in this mode, so the release of their clears is not timed here.
+# The functional mode times it.
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}] -to [all_registers -async_pins]
+
+# The resets also gate the outputs, which only matters in functional mode, where they pass the
+# synchronizers first. In shift mode the resets stay inactive, and the 5 ns input and output budgets
+# leave no time for these paths.
+set_false_path -from [get_ports {core_rst_n reg_rst_n}] -to [all_outputs]

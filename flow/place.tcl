@@ -12,6 +12,9 @@ global_placement -skip_io -density $place_density
 source flow/scan_stitch.tcl
 source flow/pins.tcl
 
+# Every port meets a buffer of its own first, not the logic behind it
+buffer_ports -inputs -outputs
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Repair and legalization

@@ -37,16 +37,57 @@ set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set m7_strap {-width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.4}
 set m6_m7_cut_pitch 0.078
 
-# Routing
+# Routing: the clock layers hold the nets between tree cells, and the leaves route with the signals
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
+set route_trial_adjustment 0.25
+set route_layer_fill 0.55
+set route_adjustment_min 0.10
+set route_adjustment_max 0.40
+set route_crowded_share 1e-4
+
+# Decaps and fillers of each threshold flavour, since a row's implant follows its cells
+set decap_cells {}
+set filler_cells {}
+foreach flavour [concat L [string map {SLVT SL RVT R} $extra_vt]] {
+  lappend decap_cells {*}[lmap size {10 6 4 2 1} { string cat DECAPx${size}_ASAP7_75t_ $flavour }]
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+set physical_cells [concat $tap_cell $decap_cells $filler_cells]
 
 # Scan
 set scan_chains 32
 set scan_chain_limit 700
 set scan_strip 10.8
+set scan_order_corner FF
+set scan_link_length 12
+set scan_link_buffer BUFx2_ASAP7_75t_L
 
 # Placement
 set place_density 0.62
 set tap_distance 25
 set max_fanout 32
+
+# Clock tree
+# The trunk and branches run on M6 and M7, whose resistance the estimates take for every clock wire.
+set clock_rc_layers {M6 M7}
+set clock_ndr_layers M6:M7
+set clock_max_skew 50
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_tolerance 10
+set sram_clock_rounds 3
+set port_register_aim 25
+
+# Repair after the tree: slack kept in hand for the routed wires, and the platform's delay cells, which
+# the dont-use list bars with the other small cells, for hold
+set setup_margin 10
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ECO on the routed database: hold margin, and a delay cell for the ends that repair leaves
+set eco_hold_margin 3
+set eco_hold_rounds 3
+set eco_hold_cell HB1xp67_ASAP7_75t_L

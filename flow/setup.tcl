@@ -1,20 +1,32 @@
-# Timing views at the slow corner
+# Timing views: the slow corner alone, or every corner named in timing_corners (SS for setup, FF for hold)
 source flow/settings.tcl
 
+if {![info exists timing_corners]} {
+  set timing_corners SS
+}
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+}
+
 # Cell views first, so that their ps and fF set the units
-foreach family {INVBUF_LVT_SS_nldm_220122 SIMPLE_LVT_SS_nldm_211120 AO_LVT_SS_nldm_211120 OA_LVT_SS_nldm_211120} {
-  read_liberty $lib_dir/asap7sc7p5t_$family.lib.gz
-}
-read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-foreach vt $extra_vt {
-  foreach family {INVBUF SIMPLE AO OA} {
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${family}_${vt}_SS_nldm_2*.lib.gz] 0]
+foreach corner $timing_corners {
+  set scope [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+  foreach {family release} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_${family}_LVT_${corner}_nldm_${release}.lib.gz
   }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
+  read_liberty {*}$scope $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+  foreach vt $extra_vt {
+    foreach family {INVBUF SIMPLE AO OA} {
+      read_liberty {*}$scope [lindex [glob $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_2*.lib.gz] 0]
+    }
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  read_liberty {*}$scope $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
+
+  # The SRAM views are typical only and serve every corner
+  foreach macro $macro_masters {
+    read_liberty {*}$scope $lib_dir/$macro.lib
+  }
 }
 
 # The RVT library only gives the boundary driver of the constraints

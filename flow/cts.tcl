@@ -1,0 +1,168 @@
+# Clock tree stage: trees for core_clk and reg_clk, SRAM clocks on the register tree, then timing
+# repair with the propagated clocks at both corners and legalization
+set timing_corners {SS FF}
+source flow/setup.tcl
+source flow/clock_report.tcl
+set out $::env(FLOW_OUT)
+
+read_db $out/place.odb
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+
+# The platform's clock wire estimate (51 ohm/um) is far above the upper layers that carry the tree.
+set_wire_rc -clock -layers $clock_rc_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# SRAM clock pins leave the clock net here and join the register tree afterwards. Left on it, the tree
+# builder gives the macros a tree of their own, clocked well before the flops beside them.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend sram_clocks $pin [$pin getNet]
+  $pin disconnect
+}
+
+# Tree
+# The builder may spend skew on data paths unless it is bounded, and the plan allows 60 ps.
+clock_tree_synthesis -max_skew $clock_max_skew -apply_ndr none -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+# Trunk and branches
+# Nets between tree cells carry the long runs, so they take the upper layers at double width and spacing.
+create_ndr -name clock_trunk -width [list $clock_ndr_layers *2] -spacing [list $clock_ndr_layers *2]
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![regexp {^(BUF|HB|INV|CKINV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+    }
+  }
+  if {!$leaf} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "clock trunk: $trunk_nets nets on $clock_layers with double width and spacing"
+
+# SRAM clocks
+# Each macro gets a strong buffer of its own beside the leaf buffer nearest its clock pin, driven from
+# the same branch. The buffer, not the branch, then drives the run to the macro, so the registers on
+# that branch keep their arrival. Only leaves reached through buffers count, so no macro ends up behind
+# a clock gate. A macro that is still clocked later than the registers on average moves up one level of
+# the tree, because a late macro clock costs hold buffers on every one of its inputs.
+proc clock_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      set sinks [lmap load [$output getITerms] {
+        expr {[string match SDF* [[[$load getInst] getMaster] getName]] ? $load : [continue]}
+      }]
+      if {[llength $sinks]} {
+        lappend leaves $inst
+      }
+      lappend leaves {*}[clock_leaves $output]
+    }
+  }
+  return $leaves
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffers {}
+foreach {pin root} $sram_clocks {
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set best 1e18
+  foreach leaf [clock_leaves $root] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  if {$nearest eq ""} {
+    error "no ungated leaf under [$root getName] for [[$pin getInst] getName]"
+  }
+  set name sram_clock_[string map {. _} [regsub {\.u_macro$} [[$pin getInst] getName] ""]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] $name]
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend sram_buffers $buffer $pin
+}
+detailed_placement
+estimate_parasitics -placement
+
+set target [mean [dict values [register_latencies core_clk SS]]]
+for {set round 0} {$round < $sram_clock_rounds} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  foreach {buffer pin} $sram_buffers {
+    set latency [pin_latency [get_pins [$pin getName]] core_clk SS]
+    set source [[$buffer findITerm A] getNet]
+    set driver [lindex [lmap iterm [$source getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    if {$latency <= $target + $sram_clock_tolerance || $driver eq ""
+        || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    incr moved
+  }
+  if {!$moved} break
+}
+set hung {}
+foreach {buffer pin} $sram_buffers {
+  lappend hung [format "%-48s from %-28s %6.1f ps" [[$pin getInst] getName] [[[$buffer findITerm A] getNet] getName] \
+    [pin_latency [get_pins [$pin getName]] core_clk SS]]
+}
+puts [format "sram clocks: register mean %.1f ps at SS\n  %s" $target [join $hung "\n  "]]
+
+# Scan chains in the order of the tree
+source flow/scan_order.tcl
+detailed_placement
+
+# Registers on port paths near the mean arrival
+estimate_parasitics -placement
+source flow/port_skew.tcl
+
+# Port budgets follow the tree from here on
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set reports $out/reports
+file mkdir $reports
+report_clock_tree $reports/cts_tree_before_repair.txt
+
+# Repair: setup at the slow corner, then hold at both with a margin for the routed wires
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+# Reports
+estimate_parasitics -placement
+report_clock_tree $reports/cts_tree.txt
+report_stage_timing $reports/cts_timing.txt
+report_cts -out_file $reports/cts_builder.txt
+
+write_db $out/cts.odb
+write_def $out/cts.def

@@ -1,0 +1,115 @@
+# ECO stage: timing repair on the routed database with extracted wires, then an incremental route of
+# the nets it touched, and the final database, DEF and netlist
+set timing_corners {SS FF}
+source flow/setup.tcl
+source flow/clock_report.tcl
+set out $::env(FLOW_OUT)
+set reports $out/reports
+file mkdir $reports
+
+read_db $out/route.odb
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layers $clock_rc_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+report_stage_timing $reports/eco_timing_before.txt
+
+# What stands before the edits: each cell's master, each net's pins
+set block [ord::get_db_block]
+remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { $iterm getName }]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Edits
+# Cells stay where they stand, so that only new and resized cells need room.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -skip_cell_moves
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
+
+# Ends that still miss hold get a delay cell at their pin, one round at a time
+for {set round 0} {$round < $eco_hold_rounds} {incr round} {
+  set stragglers [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+  if {![llength $stragglers]} break
+  foreach path_end $stragglers {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin is_port]} continue
+    insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_full_name $pin] -buffer_name eco_hold -net_name eco_hold
+  }
+}
+
+# Legalization moves only the new and resized cells
+set standing {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend standing $inst
+  }
+}
+detailed_placement
+foreach inst $standing {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed, or whose cells moved, are routed again
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    if {![dict exists $masters $inst_name] || [dict get $masters $inst_name] ne [[[$iterm getInst] getMaster] getName]} {
+      set changed 1
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets routed again"
+
+# Decaps and fillers go back before the route, as in the routing stage
+filler_placement [concat $decap_cells $filler_cells]
+global_connect
+check_placement
+
+global_route -end_incremental
+detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -output_drc $reports/eco_drc.rpt -verbose 1
+if {[check_wiring] > 0} {
+  finish_route
+}
+set violations [detailed_route_num_drvs]
+set wiring_faults [check_wiring]
+
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells $physical_cells $out/final.v
+
+# Reports on the extracted layout
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_clock_tree $reports/eco_clocks.txt
+report_stage_timing $reports/eco_timing.txt
+set summary [open $reports/eco_summary.txt w]
+puts $summary "router violations $violations"
+puts $summary "wiring faults $wiring_faults"
+puts $summary "antenna violations [check_antennas]"
+puts $summary "fully routed [design_is_routed]"
+close $summary
+
+file copy -force $out/final.odb $out/eco.odb
