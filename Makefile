@@ -13,12 +13,16 @@ include flow/flow.mk
 
 all: place
 
-# Landing checks: lock, design and bench; the flow at full size; early sign-off on the placed design;
-# the floorplan and scan check
-test: signoff-ci place check-floorplan signoff-early
+# Landing checks: lock, design, bench and mutants; the flow at full size through detailed routing and
+# its gate (router violations, unrouted nets, negative slack not in signoff/pending); the floorplan and
+# scan check; early sign-off on the placed design; equivalence of the routed netlist to the RTL
+test: signoff-ci route check-route check-floorplan signoff-early equiv
+
+check-route: route
+	python3 scripts/check_route.py $(FLOW_OUT)/reports signoff/pending
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
 
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early

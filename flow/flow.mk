@@ -139,3 +139,7 @@ final-image: $(FINAL_IMAGE)
 
 $(FINAL_IMAGE): $(FLOW_OUT)/gds.inputs
 	IMAGE_DEF=$(FINAL_DEF) IMAGE_STEM=$(FLOW_OUT)/final QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl
+
+# The small picture in the README, generated from the final layout and committed
+doc-image: $(FINAL_DEF)
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_STEM=doc/layout IMAGE_WIDTH=320 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl

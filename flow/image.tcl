@@ -16,6 +16,12 @@ set options {}
 foreach option $plain {
   lappend options -display_option $option
 }
-save_image -width 1200 {*}$options $::env(IMAGE_STEM).png
-save_image -width 1200 {*}$options -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
-  $::env(IMAGE_STEM)_congestion.png
+set width 1200
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width {*}$options $::env(IMAGE_STEM).png
+if {![info exists ::env(IMAGE_WIDTH)]} {
+  save_image -width $width {*}$options -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+    $::env(IMAGE_STEM)_congestion.png
+}
