@@ -9,9 +9,8 @@ models then found nine more (M-1 to M-9), described in the specification, sectio
 models.
 
 A row is closed only when the test or run that covers it exists and passes. The bench runs
-workload, load30, idle, release, hazard, tamper, keys, reset and short pass in Verilator on the
-current RTL. The miss run does not pass, because it fails or hangs depending on the RTL version
-and the seed. ``make model`` passes both models, and each rule, when removed, trips a check.
+workload, load30, idle, release, hazard, miss, tamper, keys, reset and short all pass in
+sign-off's bench check on the frozen RTL of the first layout (LANES = 1). ``make model`` passes both models, and each rule, when removed, trips a check.
 Placement and routing runs exist, and sign-off does not yet pass on the routed block.
 
 .. list-table::
@@ -42,8 +41,8 @@ Placement and routing runs exist, and sign-off does not yet pass on the routed b
      - Updates are read-modify-writes made when the value is ready, in order for each entry. A
        way with a pending update is pinned.
      - ``make model`` passes. The bench's sequential write stream over two metadata lines is in
-       ``+test=miss``, which does not pass.
-     - open
+       ``+test=miss``, which passes.
+     - closed
    * - DR-3
      - A blocking miss stalls all requests for 46 to 100 cycles. A sequential stream misses
        once in 16 lines, giving (16 x 5 + 46) / 16 = 7.9 cycles a line.
@@ -91,8 +90,8 @@ Placement and routing runs exist, and sign-off does not yet pass on the routed b
      - serious
      - Counters saturate, with a warning at 2^31. Core reset clears the key-valid bits.
      - ``+test=reset`` passes (keys invalid after core reset). Saturation and the warning are
-       in ``+test=miss``, which does not pass.
-     - open
+       in ``+test=miss``, which passes.
+     - closed
    * - DR-9
      - Port delays counted from the clock pin, with about 350 ps of insertion at the west
        registers, left a west output 53 to 83 ps short before any wire.
@@ -132,8 +131,8 @@ Placement and routing runs exist, and sign-off does not yet pass on the routed b
        about 8 cycles a line.
      - minor
      - Fully associative with a free list.
-     - The 4 KB stride is in ``+test=miss``, which does not pass.
-     - open
+     - The 4 KB stride is in ``+test=miss``, which passes.
+     - closed
    * - DR-14
      - An in-order line was parked because an older line was still being released.
      - minor
@@ -191,8 +190,9 @@ Placement and routing runs exist, and sign-off does not yet pass on the routed b
        so later reads return stale data with no sign of the lost write.
      - serious
      - The refused write leaves the counter at all ones, and a read that finds it is poisoned.
-     - Saturation is in ``+test=miss``, which does not pass.
-     - open
+     - Saturation, the refused write, the mark and the poisoned read are in ``+test=miss``,
+       which passes.
+     - closed
    * - M-1
      - Write A = X, read A, write A = Y. The read waits for the first line. The second line drains
        at the same moment, takes the next counter and sends its command before the read looks
@@ -256,7 +256,8 @@ Placement and routing runs exist, and sign-off does not yet pass on the routed b
      - Forward the counter entry from the value stage to a data read of the same way.
      - ``make model`` checks the forward (removed, it trips a check). The RTL instead holds a
        probe of the same set for two cycles, which is not model-checked. The bench's full-rate
-       stream over one metadata line is in ``+test=miss``, which does not pass.
+       stream over one metadata line is in ``+test=miss``, which passes, but the stall form itself
+       is not model-checked.
      - open
    * - M-8
      - Writes A and A+1 miss and fill the two-entry miss table, then read B misses and cannot

@@ -1,0 +1,8 @@
+run,date,rtl,lanes,stage,cells,flops,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+trial1,2026-12-25,first full RTL,2,place,140074,21447,-271,-126000,,0,,33355,trial-synthesis.rst
+lanes1,2026-12-25,first full RTL (10 min later),1,synth,93854,15162,,,,,,27089,trial-synthesis.rst
+slvt,2026-12-25,control cut round 1,2,place,,,-98,-39900,,0,,,placement-slvt.rst
+place3,2026-12-25,control cut round 2,2,place,116417,18339,-26.2,-88.3,-5.6,0,,33142,placement-slvt.rst
+route1,2026-12-25,frozen RTL of the session (LANES = 1),1,route,108262,15310,-10.4,-76,1.9,0,0,,routed-first.rst
+route6,2026-12-25,frozen RTL of the session (LANES = 1),1,route,108262,15310,16.5,0,5.2,0,0,,routed-first.rst
+mutants1,2026-12-25,frozen RTL of the session (LANES = 1),1,rtl,,,,,,,,,mutants-first.rst
