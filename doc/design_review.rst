@@ -160,8 +160,9 @@ Placement and routing runs exist, and sign-off does not yet pass on the routed b
        merge read needs a slot. Nothing moves.
      - serious
      - Slot 63 is reserved for merge reads.
-     - ``+test=hazard`` (passes). ``make model``: the rule removed trips a check.
-     - closed
+     - ``make model``: the rule removed trips the deadlock check. The bench has no directed
+       sequence of many reads of A behind a partial line of A yet.
+     - open
    * - R2-2
      - Two lines of A drain back to back and both read counter C before the first update lands,
        so both are written with C + 1 and the keystream repeats.
@@ -176,8 +177,9 @@ Placement and routing runs exist, and sign-off does not yet pass on the routed b
      - CTRL.FLUSH writes back dirty lines. Memory written before an unflushed core reset is
        specified as lost.
      - Every passing run ends with a flush and a check of the whole memory image.
-       ``+test=reset`` passes.
-     - closed
+       ``+test=reset`` passes. The bench has no sequence of flush, core reset, keys written
+       again and a read of the old data yet.
+     - open
    * - R2-4
      - A read of A waits for an open partial line of A. A later write to A merges into that line
        before it drains, and the read returns bytes written after it.
