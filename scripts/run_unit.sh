@@ -14,7 +14,7 @@ run() {
   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module "$top" \
     -Mdir "$out/$name" "$@" > "$out/$name.build.log" 2>&1 || { echo "UNIT $name FAIL build"; status=1; return; }
   "$out/$name/V$top" +seed=1 > "$out/$name.log" 2>&1 || true
-  if tail -1 "$out/$name.log" | grep -q "BENCH PASS" || grep -q "^BENCH PASS" "$out/$name.log" && ! grep -q "BENCH FAIL" "$out/$name.log"; then
+  if grep -Eq "^(BENCH|UNIT) PASS" "$out/$name.log" && ! grep -Eq "(BENCH|UNIT) FAIL" "$out/$name.log"; then
     echo "UNIT $name PASS"
   else
     echo "UNIT $name FAIL"
