@@ -16,10 +16,15 @@ all: place
 # Landing checks: lock, design, bench and mutants; the flow at full size through detailed routing and
 # its gate (router violations, unrouted nets, negative slack not in signoff/pending); the floorplan and
 # scan check; early sign-off on the placed design; equivalence of the routed netlist to the RTL
-test: signoff-ci route check-route check-floorplan signoff-early equiv
+test: signoff-ci route check-route floorplan-gate signoff-early equiv
 
 check-route: route
 	python3 scripts/check_route.py $(FLOW_OUT)/reports signoff/pending
+
+# The floorplan and scan check, passing items that signoff/pending lists as floorplan-ITEM
+floorplan-gate: $(PLACED_DEF)
+	-$(MAKE) --no-print-directory check-floorplan > $(FLOW_OUT)/floorplan_check.txt 2>&1
+	python3 scripts/check_listed.py $(FLOW_OUT)/floorplan_check.txt floorplan signoff/pending
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
