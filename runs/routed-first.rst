@@ -32,3 +32,9 @@ Not run here: sign-off's own timing, which extracts afresh and judges every mode
 shift mode is repaired only through the shared SDC, and the flow reported hold misses on the scan
 input ports in shift mode (-65 ps on 16 first flops) before the reorder. Wiring checks left 8
 loops on clock leaf nets after finish_route.
+
+The landing checks on a clean clone (run ci1), on the RTL as landed, which adds one fix to the
+metadata cache's port reservation, gave a routed setup WNS of -2.8 ps at SS (TNS -2.8 ps), hold
++1.6 ps at SS and +4.1 ps at FF, 0 router violations, insertion 293-342 ps at SS with a 49 ps
+spread and the port registers 28.9 ps from the mean. The slack stands in signoff/pending until the
+ECO stage joins the landing flow.

@@ -14,28 +14,31 @@ for 1.41 GHz at SS, 0.63 V, 100 C, with 17 SRAM macros.
 ## Targets and results
 
 Figures come from the runs named. "flow" means the layout flow's own reports on extracted
-parasitics (`build/flow/reports/`, run route6 in `runs/runs.csv`), "bench" sign-off's bench check, and
+parasitics (`build/flow/reports/`), here from run ci1 in `runs/runs.csv`, the landing checks on a clean
+clone, on the RTL of commit e2cc5dd; "bench" is sign-off's bench check, and
 "own" the project's checks in `scripts/`. A whole sign-off run has not been made yet, so no figure here
 is signed off. With one flat level, flat timing is the level's own timing.
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
-| core_clk at SS, 0.63 V, 100 C | 709 ps | setup WNS +16.5 ps (routed) | flow, route6 |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +19.4 ps SS, +5.2 ps FF | flow, route6 |
-| clock insertion delay | <= 380 ps | 276-325 ps at SS | flow, route6 |
-| clock skew | <= 60 ps | 49 ps register spread at SS | flow, route6 |
-| port registers from the mean arrival | <= 30 ps | 32.1 ps at SS (open) | flow, route6 |
-| router violations, unrouted nets | 0 | 0, fully routed | flow, route6 |
+| core_clk at SS, 0.63 V, 100 C | 709 ps | setup WNS -2.8 ps (routed; open) | flow, ci1 |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +1.6 ps SS, +4.1 ps FF | flow, ci1 |
+| clock insertion delay | <= 380 ps | 293-342 ps at SS | flow, ci1 |
+| clock skew | <= 60 ps | 49 ps register spread at SS | flow, ci1 |
+| port registers from the mean arrival | <= 30 ps | 28.9 ps at SS | flow, ci1 |
+| router violations, unrouted nets | 0 | 0, fully routed | flow, ci1 |
 | signals on M1-M7 | M1-M7 | signals M2-M7, clocks M4-M7 | own check_floorplan |
-| utilization, outline | 63%, height 1.6 x width | 63.0%, 1.598 at the floorplan; 66.5% routed | own check-utilization |
-| scan chains | <= 32 of <= 700 | 32: 13 (reg_clk) and 31 of 589-590 | own check_floorplan |
-| flops behind clock gates | >= 92% | 96.5% | own check-clock-gating, routed |
-| SLVT share of cells | <= 28% | 12.1% | own check-vt, routed |
+| utilization, outline | 63%, height 1.6 x width | 63.0%, 1.604 at the floorplan | own check_floorplan, ci1 |
+| scan chains | <= 32 of <= 700 | 32: 13 (reg_clk) and 31 of 494-495 | own check_floorplan, ci1 |
+| flops behind clock gates | >= 92% | 96.5% | own check-clock-gating, route6 |
+| SLVT share of cells | <= 28% | 13.9% placed | own check_floorplan, ci1 |
 | read release | <= 8 cycles | 6 | bench, release run |
 | sustained line rate | <= 5.0 cycles a line | 9.99 at LANES = 1 (open: the goal is for 2 lanes, where it measured 5.2-5.5) | bench, workload run |
-| bench runs | all pass | 10 of 10 | bench |
+| bench runs | all pass | 10 of 10 | bench, ci1 |
+| mutants | 26 of 30, 14 of 20 | both bars passed, 8 survivors | sign-off mutants, ci1 |
+| early sign-off on the placed design | pass | placement, constrained, exceptions, sdc pass | ci1 |
 | equivalence, routed netlist to RTL | proved | equivalent | flow, route6 |
-| placed cells | about 82,000 | 108,262 placed, 91,976 synthesized (open) | flow, route6 |
+| placed cells | about 82,000 | 109,532 routed, 91,976 synthesized (open) | flow, ci1 |
 | SRAM macros | 17 | 17 | flow |
 | static IR drop | <= 3% a rail | not run | |
 | idle and 30%-load power | <= 15%, <= 45% of full load | not run | |
