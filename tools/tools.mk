@@ -5,6 +5,8 @@ THREADS ?= 4
 SYNTH_RUN = gatesyn tools/synth.tcl
 SYNTH_EXTRA_VT ?=
 PNR_RUN = laypnr -no_splash -threads $(THREADS) -exit
+LAYOUT_HOOKS = tools/layout.tcl
+export LAYOUT_HOOKS
 SIM_RUN = poppy sim
 EQUIV_RUN = eqcheck
 
