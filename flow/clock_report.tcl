@@ -1,7 +1,7 @@
 # Clock tree and timing reports of the stages after the tree
 
-# Latency of a clock pin at one corner, midway between early and late, in ps; empty where the clock
-# does not reach the pin with a rising edge
+# Latency of a clock pin at one corner, midway between early and late, in ps, or empty where the
+# clock does not reach the pin with a rising edge
 proc pin_latency {pin clock corner} {
   set head "($clock ^) r "
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]

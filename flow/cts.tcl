@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 
 # Tree
 # The builder may spend skew on data paths unless it is bounded, and the plan allows 60 ps.
-clock_tree_synthesis -max_skew $clock_max_skew -apply_ndr none -buf_list $clock_buffers \
+clock_tree_synthesis {*}[tree_options $clock_max_skew] -apply_ndr none -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
 # Trunk and branches

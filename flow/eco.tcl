@@ -11,7 +11,7 @@ read_db $out/route.odb
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layers $clock_rc_layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -35,9 +35,9 @@ foreach net [$block getNets] {
 # Edits
 # Cells stay where they stand, so that only new and resized cells need room.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_cell_moves
+repair_timing -setup -setup_margin 0 {*}[eco_repair_options setup]
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
+repair_timing -hold -hold_margin $eco_hold_margin {*}[eco_repair_options hold]
 
 # Ends that still miss hold get a delay cell at their pin, one round at a time
 for {set round 0} {$round < $eco_hold_rounds} {incr round} {
@@ -91,25 +91,22 @@ check_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
   -output_drc $reports/eco_drc.rpt -verbose 1
-if {[check_wiring] > 0} {
-  finish_route
-}
+set wiring_faults [close_routes]
 set violations [detailed_route_num_drvs]
-set wiring_faults [check_wiring]
 
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells $physical_cells $out/final.v
 
 # Reports on the extracted layout
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_clock_tree $reports/eco_clocks.txt
 report_stage_timing $reports/eco_timing.txt
 set summary [open $reports/eco_summary.txt w]
 puts $summary "router violations $violations"
 puts $summary "wiring faults $wiring_faults"
 puts $summary "antenna violations [check_antennas]"
-puts $summary "fully routed [design_is_routed]"
+puts $summary "fully routed [fully_routed]"
 close $summary
 
 file copy -force $out/final.odb $out/eco.odb

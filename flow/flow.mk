@@ -48,7 +48,7 @@ stamp = mkdir -p $(@D); { $(foreach setting,$(2),echo '$(setting)';) sha256sum $
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 run_stage = $(PNR_RUN) -log $(FLOW_OUT)/$(1).log flow/$(1).tcl > /dev/null || (tail -30 $(FLOW_OUT)/$(1).log; rm -f $<; exit 1)
 
-LAYOUT_SCRIPTS = flow/settings.tcl flow/setup.tcl
+LAYOUT_SCRIPTS = flow/settings.tcl flow/setup.tcl $(LAYOUT_HOOKS)
 
 $(FLOW_OUT)/synth.inputs: FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),LANES=$(LANES) SYNTH_EXTRA_VT=$(SYNTH_EXTRA_VT))
@@ -120,10 +120,10 @@ $(VIEWS_OUT)/iowaite_ime.lef: $(FLOW_OUT)/views.inputs
 $(FLOW_OUT)/equiv.inputs: $(LAST_DB) FORCE
 	$(call stamp,$(FINAL_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPTS),LANES=$(LANES))
 
-# The sources must still be those that synthesis read, or the proof would compare two designs.
+# The sources must be those that synthesis read, or the proof would compare two designs.
 $(FLOW_OUT)/equiv/passed: $(FLOW_OUT)/equiv.inputs
-	@grep '  ' $(FLOW_OUT)/synth.inputs | sha256sum --check --quiet \
-		|| { echo "sources changed since synthesis: run the flow again"; rm -f $<; exit 1; }
+	@sha256sum $(RTL_FILES) tools/synth.tcl $(SDC_FILES) | cmp -s - <(grep '  ' $(FLOW_OUT)/synth.inputs) \
+		|| { echo "sources differ from those of synthesis: run the flow again"; rm -f $<; exit 1; }
 	EQUIV_DIR=$(FLOW_OUT)/equiv EQUIV_TOP=$(TOP) EQUIV_PARAMETERS="LANES=$(LANES)" EQUIV_MACROS="$(MACRO_MASTERS)" \
 	EQUIV_VT="LVT SLVT" EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_CHECK) $(FINAL_NETLIST) $(RTL_FILES) \
 		> $(FLOW_OUT)/equiv.log 2>&1 || (tail -20 $(FLOW_OUT)/equiv.log; rm -f $<; exit 1)

@@ -71,12 +71,8 @@ check_placement
 detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
   -output_drc $reports/route_drc.rpt -verbose 1
 
-# Rings of wire that the router leaves are opened
-if {[check_wiring] > 0} {
-  finish_route
-}
+set wiring_faults [close_routes]
 set violations [detailed_route_num_drvs]
-set wiring_faults [check_wiring]
 
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $out/final.odb
@@ -84,14 +80,14 @@ write_def $out/final.def
 write_verilog -remove_cells $physical_cells $out/final.v
 
 # Reports on the extracted layout
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_clock_tree $reports/route_clocks.txt
 report_stage_timing $reports/route_timing.txt
 set summary [open $reports/route_summary.txt w]
 puts $summary "router violations $violations"
 puts $summary "wiring faults $wiring_faults"
 puts $summary "antenna violations [check_antennas]"
-puts $summary "fully routed [design_is_routed]"
+puts $summary "fully routed [fully_routed]"
 close $summary
 
 file copy -force $out/final.odb $out/route.odb

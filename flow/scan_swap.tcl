@@ -1,6 +1,6 @@
 # Scan flops: every DFFHQN is replaced by its SDFH twin, with the same name, clock, data and inverted output.
 # The twins have two more pins, so odb cannot swap the master in place. Chains are stitched after the first
-# global placement; until then SE joins scan_en and SI stays open.
+# global placement. Until then SE joins scan_en and SI stays open.
 
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]

@@ -1,5 +1,6 @@
 # Timing views: the slow corner alone, or every corner named in timing_corners (SS for setup, FF for hold)
 source flow/settings.tcl
+source $::env(LAYOUT_HOOKS)
 
 if {![info exists timing_corners]} {
   set timing_corners SS

@@ -11,7 +11,7 @@ file mkdir $views
 
 read_db $out/final.odb
 source $platform_dir/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 write_spef $views/iowaite_ime_$name.spef
 
 # Constraints without the boundary driver
