@@ -7,3 +7,4 @@ route1,2026-12-25,frozen RTL of the session (LANES = 1),1,route,108262,15310,-10
 route6,2026-12-25,frozen RTL of the session (LANES = 1),1,route,108262,15310,16.5,0,5.2,0,0,,routed-first.rst
 mutants1,2026-12-25,frozen RTL of the session (LANES = 1),1,rtl,,,,,,,,,mutants-first.rst
 ci1,2026-12-26,landed RTL (commit e2cc5dd),1,route,109532,15310,-2.8,-2.8,1.6,0,0,,routed-first.rst
+ci3,2026-12-26,landed RTL (commit e2cc5dd) and flow (a98b280),1,route,109532,15310,-2.8,-2.8,1.6,0,0,,routed-first.rst

@@ -15,7 +15,7 @@ for 1.41 GHz at SS, 0.63 V, 100 C, with 17 SRAM macros.
 
 Figures come from the runs named. "flow" means the layout flow's own reports on extracted
 parasitics (`build/flow/reports/`), here from run ci1 in `runs/runs.csv`, the landing checks on a clean
-clone, on the RTL of commit e2cc5dd; "bench" is sign-off's bench check, and
+clone, on the RTL of commit e2cc5dd (repeated as run ci3 on the final flow with the same figures); "bench" is sign-off's bench check, and
 "own" the project's checks in `scripts/`. A whole sign-off run has not been made yet, so no figure here
 is signed off. With one flat level, flat timing is the level's own timing.
 
@@ -52,7 +52,7 @@ at one, and the rule of the trial netlist takes the size nearest the planned 82,
 
 | command | what it does |
 | --- | --- |
-| `make test` | the landing checks, run by CI (`.ci/run`): sign-off's lock, design and bench checks, the flow at full size through detailed routing and GDS, the floorplan and scan check, sign-off's early check on the placed design, and equivalence of the routed netlist to the RTL |
+| `make test` | the landing checks, run by CI (`.ci/run`, about 20 minutes on 15 cores): sign-off's lock, design and bench checks, the flow at full size through detailed routing and GDS, the floorplan and scan check, sign-off's early check on the placed design, and equivalence of the routed netlist to the RTL |
 | `make route gds` | the layout flow: synthesis, floorplan, placement, clock tree, routing, GDS, each stage in `build/flow/` and rerun only when its inputs change |
 | `make views` | the hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC |
 | `make signoff` | the whole sign-off run and the project's own checks |
