@@ -95,7 +95,8 @@ foreach {pin root} $sram_clocks {
     error "no ungated leaf under [$root getName] for [[$pin getInst] getName]"
   }
   set name sram_clock_[string map {. _} [regsub {\.u_macro$} [[$pin getInst] getName] ""]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] $name]
+  # The buffer and its net need distinct names, or the written netlist declares one name twice.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] ${name}_buffer]
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK

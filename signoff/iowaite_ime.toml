@@ -41,8 +41,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
 
-# Power: 1.5 mW per macro for IR, since the macro views carry no power data
+# Power: the workload run's measurement window, and 1.5 mW per macro for IR, since the macro views
+# carry no power data
 [power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 macro_mw.fakeram_256x128 = 1.5
 macro_mw.fakeram7_128x64 = 1.5
 macro_mw.fakeram7_64x256 = 1.5
