@@ -124,8 +124,9 @@ Port                Dir  Width  Description
 
 Each write request has two beats on ``fe_wdata``, beat 0 with ``fe_wdata_last`` low and then beat
 1 with it high. Beats follow the order of the write requests and may be offered before, with or
-after their request. A byte is written only where its strobe is set. The block does not
-interpret ``fe_req_id``, and IDs may repeat.
+after their request. The block counts the beats itself and does not read ``fe_wdata_last``. A
+byte is written only where its strobe is set. The block does not interpret ``fe_req_id``, and IDs
+may repeat.
 
 A read is answered with two beats on consecutive cycles, beat 0 and then beat 1 with
 ``fe_rsp_last`` high. Both carry the read's ID and the same poison bit. Responses come in the

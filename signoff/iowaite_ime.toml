@@ -34,6 +34,12 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram_32x46"
 model = ["tb/models/fakeram_32x46.sv"]
 
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["fe_wdata_last"]
+reason = "the block counts the two beats of each write itself; the front end's last flag is part of its port and unread"
+
 # Scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
