@@ -39,13 +39,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
 # Register port
-# reg_write, reg_addr and reg_wdata reach the core decoder, and core data reaches reg_rdata behind a
-# reg_clk mask. The four-phase handshake holds them stable, so the core side of these ports is a crossing
-# too. Its bound adds one core period to the port's own 5 ns budget, which counts in the arrival.
+# Core data reaches reg_rdata behind a reg_clk mask. The four-phase handshake holds it stable, so the
+# core side of this port is a crossing too. Its bound adds one core period to the port's own 5 ns budget,
+# which counts in the arrival.
 set reg_budget 5000
-set held_inputs [get_ports {reg_write reg_addr* reg_wdata*}]
 set held_outputs [get_ports reg_rdata*]
-set_max_delay [expr {$reg_budget + $crossing_bound}] -ignore_clock_latency -from $held_inputs -to [get_clocks core_clk]
 set_max_delay [expr {$reg_budget + $crossing_bound}] -ignore_clock_latency -from [get_clocks core_clk] -to $held_outputs
-set_false_path -hold -from $held_inputs -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to $held_outputs

@@ -1,6 +1,6 @@
 // Register port: configuration, status, error counters and key writes behind a four-phase
-// handshake from reg_clk. The reg_clk side only carries the handshake. The core side takes the
-// address and data once the synchronized request rises (the requester holds them until reg_ack),
+// handshake from reg_clk. The reg_clk side carries the handshake and holds the address and data
+// from the request's first edge. The core side takes them once the synchronized request rises,
 // does the access, loads the read data into a register that stays put until the next request, and
 // then raises done. After its own reset the core side first waits for the request to be low, and
 // rejects one that is still up, since the reg_clk side is completing that one as aborted.
@@ -83,6 +83,26 @@ module ime_reg_port #(
     .core_reject     (reject_q),
     .core_rdata      (rdata_q)
   );
+
+  // Transfer held on the reg_clk side from the first edge of the request, so that the core side
+  // takes registers of one domain behind the request synchronizer and never the ports themselves
+  logic        held_clk;
+  logic        held_write;
+  logic [15:0] held_addr;
+  logic [31:0] held_wdata;
+
+  ime_clock_gate u_held_gate (
+    .clk     (reg_clk),
+    .en      (reg_req & ~request),
+    .test_en (test_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_write <= reg_write;
+    held_addr <= reg_addr;
+    held_wdata <= reg_wdata;
+  end
 
   // Request and reg_clk reset state into the core domain
   logic request_sync;
@@ -207,9 +227,9 @@ module ime_reg_port #(
   );
 
   always_ff @(posedge capture_clk) begin
-    write_q <= reg_write;
-    addr_q <= reg_addr;
-    wdata_q <= reg_wdata;
+    write_q <= held_write;
+    addr_q <= held_addr;
+    wdata_q <= held_wdata;
   end
 
   // Write strobes

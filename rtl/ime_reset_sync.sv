@@ -19,7 +19,22 @@ module ime_reset_sync (
     end
   end
 
-  // In test the reset port drives the design directly
-  assign rst_n_out = test_mode ? rst_n_in : held;
+  // In test the reset port drives the design directly. The bypass is built from kit cells because
+  // synthesis otherwise adds a consensus term that keeps the raw reset in the cone of every
+  // register outside test, where no crossing check can prove it inert.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_L u_test_mode_n (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (rst_n_in),
+    .A2 (test_mode),
+    .B1 (held),
+    .B2 (test_mode_n),
+    .Y  (rst_n_out)
+  );
 
 endmodule

@@ -40,6 +40,45 @@ what = "unread_input"
 names = ["fe_wdata_last"]
 reason = "the block counts the two beats of each write itself; the front end's last flag is part of its port and unread"
 
+# Clock-domain crossings of the register port, and the two reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.held"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through two core_clk stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_port.u_handshake.u_reset_sync.meta", "u_reg_port.u_handshake.u_reset_sync.held"]
+modes = ["func"]
+reason = "register-port reset, asserted asynchronously and released through two reg_clk stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.u_handshake.request_q", "u_reg_port.u_handshake.u_reset_sync.held"]
+to = ["u_reg_port.u_reg_sync.meta*"]
+reason = "request level and reg_clk reset state into core_clk, two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.done_q", "u_reg_port.reject_q", "u_core_reset.held"]
+to = ["u_reg_port.u_handshake.u_core_sync.meta*"]
+reason = "done, reject and core reset state into reg_clk, two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_write", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
+to = ["u_reg_port.write_q", "u_reg_port.addr_q", "u_reg_port.wdata_q"]
+reason = "loaded at the request's first reg_clk edge and held until the next request; the core takes them when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.rdata_q"]
+to = ["reg_rdata"]
+reason = "held in the core domain from done until the request falls; reg_rdata shows it only once the synchronized done has set the acknowledge"
+
 # Scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
