@@ -221,10 +221,11 @@ Placement and routing runs exist, and sign-off does not yet pass on the routed b
      - Partial A (k1) opens line L0, partial A (k0) opens L1, full A = Z (k1) merges into L0.
        L0 drains before L1, so a later read A (k1) is poisoned although Z was the last write.
      - serious
-     - A new line closes every older open line of its address.
-     - ``make model`` (rule removed trips a check). The RTL lacks the rule, since allocation
-       closes no older line. The bench sequence is not written.
-     - open
+     - A new line closes every older open line of its address. The RTL closes them to merges
+       when it allocates the new line, so the full write takes a line of its own.
+     - ``make model`` (rule removed trips a check). ``+test=hazard`` sends the sequence while
+       both older lines of A are still open, and passes.
+     - closed
    * - M-4
      - Partial A, read A, partial B with every write-buffer line taken. The merge read for A has
        no place for data that arrives before its keystream, and the rest waits behind it.

@@ -331,10 +331,12 @@ Write lines:
   that fails its check is counted and not retried, and its line is written with the tag inverted.
   Later reads of the line are then poisoned.
 
-The models also ask that a new line of an address close every older open line of that address
-(M-3). The RTL does not do this. With two key IDs on one address, a write can therefore still
-merge into an older open line of its own key and be overwritten in memory by a younger line of
-the other key. The design review lists this as open.
+A new line of an address also closes every older open line of that address (M-3). Without this,
+a write with two key IDs on one address could merge into an older open line of its own key and
+then be overwritten in memory by a younger line of the other key. For example, a partial write of
+A with key k1 opens line L0 and a partial write of A with k0 opens L1. A full write of A (data Z)
+with k1 then takes a new line L2 instead of merging into L0, and a later read of A with k1
+returns Z without poison.
 
 Reads:
 
@@ -758,5 +760,5 @@ its way through the cache, and no probe hits a way that is being filled. A merge
 retried, because a never-written line can never verify.
 
 The models were not run against the RTL, which came later and differs from them in places. The
-RTL keeps M-1, M-2, M-7 and M-8 in other forms, has no counterpart of M-9, and lacks M-3. The
-design review lists each difference with its status.
+RTL keeps M-3 as stated, keeps M-1, M-2, M-7 and M-8 in other forms, and has no counterpart of
+M-9. The design review lists each difference with its status.

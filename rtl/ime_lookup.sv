@@ -564,15 +564,45 @@ module ime_lookup
 
   assign pad_word = ks_out_block[31:0];
   assign pad_valid = pq_pop;
-  assign pad_kind = pq_kind[pq_rd];
-  assign pad_slot = pq_slot[pq_rd];
-  assign pad_lost = pq_lost[pq_rd];
+
+  // Queue reads span all 8 pointer values, and the entries past the last one read as zero, so that
+  // no read leaves the arrays
+  logic [1:0]  kind_by_entry [8];
+  logic [5:0]  slot_by_entry [8];
+  logic [7:0]  lost_by_entry;
+  logic [11:0] feid_by_entry [8];
+  logic [31:0] tag_by_entry [8];
+  logic [11:0] pad_feid;
+  logic [31:0] pad_tag;
 
   always_comb begin
-    if (pq_kind[pq_rd] == KIND_DRAIN) begin
+    for (int q = 0; q < 8; q++) begin
+      kind_by_entry[q] = '0;
+      slot_by_entry[q] = '0;
+      feid_by_entry[q] = '0;
+      tag_by_entry[q] = '0;
+    end
+    lost_by_entry = '0;
+    for (int q = 0; q < PQ; q++) begin
+      kind_by_entry[q] = pq_kind[q];
+      slot_by_entry[q] = pq_slot[q];
+      lost_by_entry[q] = pq_lost[q];
+      feid_by_entry[q] = pq_feid[q];
+      tag_by_entry[q] = pq_tag[q];
+    end
+  end
+
+  assign pad_kind = kind_by_entry[pq_rd];
+  assign pad_slot = slot_by_entry[pq_rd];
+  assign pad_lost = lost_by_entry[pq_rd];
+  assign pad_feid = feid_by_entry[pq_rd];
+  assign pad_tag = tag_by_entry[pq_rd];
+
+  always_comb begin
+    if (pad_kind == KIND_DRAIN) begin
       pad_data = {32'd0, pad_word};
     end else begin
-      pad_data = {20'd0, pq_feid[pq_rd], pad_word ^ pq_tag[pq_rd]};
+      pad_data = {20'd0, pad_feid, pad_word ^ pad_tag};
     end
   end
 

@@ -266,6 +266,11 @@ module ime_meta_cache #(
            || (prot_valid[1] && prot_set[1] == set && prot_way[1] == way);
   endfunction
 
+  // The choice is made a cycle ahead and registered. A probe in stage 1 then already counts as in
+  // flight, and a victim start of either slot drops the choice, since it changes the set state.
+  logic victim_ok_c [2];
+  logic victim_way_c [2];
+
   always_comb begin
     for (int f = 0; f < 2; f++) begin
       logic [4:0] set;
@@ -278,21 +283,21 @@ module ime_meta_cache #(
       free1 = !valid[1][set] && !filling[1][set];
       evict0 = valid[0][set] && !filling[0][set] && !pinned[{set, 1'b0}] && !protected_way(set, 1'b0);
       evict1 = valid[1][set] && !filling[1][set] && !pinned[{set, 1'b1}] && !protected_way(set, 1'b1);
-      victim_ok[f] = 1'b1;
+      victim_ok_c[f] = 1'b1;
       if (free0) begin
-        victim_way[f] = 1'b0;
+        victim_way_c[f] = 1'b0;
       end else if (free1) begin
-        victim_way[f] = 1'b1;
+        victim_way_c[f] = 1'b1;
       end else if (lru[set] ? evict1 : evict0) begin
-        victim_way[f] = lru[set];
+        victim_way_c[f] = lru[set];
       end else if (lru[set] ? evict0 : evict1) begin
-        victim_way[f] = !lru[set];
+        victim_way_c[f] = !lru[set];
       end else begin
-        victim_way[f] = 1'b0;
-        victim_ok[f] = 1'b0;
+        victim_way_c[f] = 1'b0;
+        victim_ok_c[f] = 1'b0;
       end
-      if (set_busy(set)) begin
-        victim_ok[f] = 1'b0;
+      if (set_busy(set) || (s1_valid && (s1_op == OP_INC || s1_op == OP_PIN) && s1_set == set)) begin
+        victim_ok_c[f] = 1'b0;
       end
     end
   end
@@ -410,6 +415,23 @@ module ime_meta_cache #(
   end
 
   assign probe_start = probe_valid && probe_ready;
+
+  // Registered victim choice
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_ok[0] <= 1'b0;
+      victim_ok[1] <= 1'b0;
+    end else begin
+      for (int f = 0; f < 2; f++) begin
+        victim_ok[f] <= (f_state[f] == F_VICTIM) && victim_ok_c[f] && !victim_start;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    victim_way[0] <= victim_way_c[0];
+    victim_way[1] <= victim_way_c[1];
+  end
 
   // A prefetch probe only reads the tags; it takes the cycle from the lookup (which sees the cache not
   // ready) and waits for a free fill slot, which a probe in the first stages may still take
@@ -901,11 +923,39 @@ module ime_meta_cache #(
 
   // A demand miss right after one on the line before starts a stream two lines deep; any
   // other takes only the next line, so a stride does not fill the cache with unused lines
-  logic [7:0] last_miss;
-  logic       pf_en;
-  logic       pf_clk;
+  logic [7:0]  last_miss;
+  logic        pf_en;
+  logic        pf_clk;
+  logic        pfq_demand;
+  logic        pfq_touch;
+  logic [39:0] pfq_line;
+  logic [7:0]  pfq_low;
+  logic        pfq_clk;
 
-  assign pf_en = !rst_n || pf_demand || pf_touch || pf_start;
+  // Triggers are registered first, which keeps the tag compare off the prefetch address
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pfq_demand <= 1'b0;
+      pfq_touch <= 1'b0;
+    end else begin
+      pfq_demand <= pf_demand;
+      pfq_touch <= pf_touch;
+    end
+  end
+
+  ime_clock_gate u_pfq_cg (
+    .clk     (clk),
+    .en      (s2_valid),
+    .test_en (test_en),
+    .gclk    (pfq_clk)
+  );
+
+  always_ff @(posedge pfq_clk) begin
+    pfq_line <= s2_line + 40'd1;
+    pfq_low <= s2_line[7:0];
+  end
+
+  assign pf_en = !rst_n || pfq_demand || pfq_touch || pf_start;
 
   ime_clock_gate u_pf_cg (
     .clk     (clk),
@@ -917,20 +967,20 @@ module ime_meta_cache #(
   always_ff @(posedge pf_clk) begin
     if (!rst_n) begin
       last_miss <= '0;
-    end else if (pf_demand) begin
-      last_miss <= s2_line[7:0];
+    end else if (pfq_demand) begin
+      last_miss <= pfq_low;
     end
   end
 
   always_ff @(posedge pf_clk) begin
     if (!rst_n) begin
       pf_count <= '0;
-    end else if (pf_count == 2'd0 && pf_demand) begin
-      pf_count <= (s2_line[7:0] == last_miss + 8'd1) ? 2'd2 : 2'd1;
-      pf_line <= s2_line + 40'd1;
-    end else if (pf_count == 2'd0 && pf_touch) begin
+    end else if (pf_count == 2'd0 && pfq_demand) begin
+      pf_count <= (pfq_low == last_miss + 8'd1) ? 2'd2 : 2'd1;
+      pf_line <= pfq_line;
+    end else if (pf_count == 2'd0 && pfq_touch) begin
       pf_count <= 2'd2;
-      pf_line <= s2_line + 40'd1;
+      pf_line <= pfq_line;
     end else if (pf_start) begin
       pf_count <= pf_count - 2'd1;
       pf_line <= pf_line + 40'd1;
@@ -1257,5 +1307,21 @@ module ime_meta_cache #(
 
   assign idle = (pf_count == 2'd0) && (f_state[0] == F_IDLE) && (f_state[1] == F_IDLE) && (w_state == W_IDLE)
                 && !s1_valid && !s2_valid && !s3_valid && !s4_valid && !s5_inc && !u1_valid && !u2_valid;
+
+  // Checked only once a reset has acted, so a random start state is never judged
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A line is never held in both ways
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && s2_valid) begin
+      assert (!(hit0 && hit1));
+    end
+  end
 
 endmodule

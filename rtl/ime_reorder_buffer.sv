@@ -181,8 +181,51 @@ module ime_reorder_buffer (
   logic       head_poison;
   logic       head_spec;
   logic [2:0] head_state;
+  logic       head_mask;
+  logic       head_ks;
+  logic       head_chk_pending;
+  logic       head_in_check;
+  logic [5:0] head_key;
 
-  assign head_state = sl_state[head];
+  // Reads by the head or an arriving slot span all 64 slot numbers, so that no read leaves the
+  // arrays. Numbers past the last slot repeat the last four slot states, which keeps the upper
+  // quarter of each select a 4:1 select on the release path, and read no key.
+  logic [2:0]   state_by_slot [64];
+  logic [5:0]   key_by_slot [64];
+  logic [63:0]  mask_by_slot;
+  logic [63:0]  ks_by_slot;
+  logic [63:0]  chk_pending_by_slot;
+  logic [63:0]  in_check_by_slot;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      key_by_slot[i] = '0;
+    end
+    for (int i = 0; i < RS; i++) begin
+      key_by_slot[i] = sl_key[i];
+    end
+    for (int i = 0; i < NS; i++) begin
+      state_by_slot[i] = sl_state[i];
+      mask_by_slot[i] = sl_mask[i];
+      ks_by_slot[i] = sl_ks[i];
+      chk_pending_by_slot[i] = sl_chk_pending[i];
+      in_check_by_slot[i] = sl_in_check[i];
+    end
+    for (int i = NS; i < 64; i++) begin
+      state_by_slot[i] = sl_state[NS - 4 + i % 4];
+      mask_by_slot[i] = sl_mask[NS - 4 + i % 4];
+      ks_by_slot[i] = sl_ks[NS - 4 + i % 4];
+      chk_pending_by_slot[i] = sl_chk_pending[NS - 4 + i % 4];
+      in_check_by_slot[i] = sl_in_check[NS - 4 + i % 4];
+    end
+  end
+
+  assign head_state = state_by_slot[head];
+  assign head_mask = mask_by_slot[head];
+  assign head_ks = ks_by_slot[head];
+  assign head_chk_pending = chk_pending_by_slot[head];
+  assign head_in_check = in_check_by_slot[head];
+  assign head_key = key_by_slot[head];
   assign head_bypass = chk_valid && (chk_slot == head) && (head_state == SL_PARKED);
 
   // The head may also start its release one cycle before its check result, which then decides
@@ -191,16 +234,16 @@ module ime_reorder_buffer (
     head_ready = 1'b0;
     head_poison = 1'b0;
     head_spec = 1'b0;
-    if (count != 6'd0 && sl_mask[head]) begin
+    if (count != 6'd0 && head_mask) begin
       if (head_state == SL_POISON || head_state == SL_BAD) begin
         head_ready = 1'b1;
         head_poison = 1'b1;
       end
-      if ((head_state == SL_OK || head_bypass) && sl_ks[head]) begin
+      if ((head_state == SL_OK || head_bypass) && head_ks) begin
         head_ready = 1'b1;
         head_poison = head_bypass && !chk_ok;
       end
-      if (head_state == SL_PARKED && !head_bypass && chk_next_valid && chk_next_slot == head && sl_ks[head]) begin
+      if (head_state == SL_PARKED && !head_bypass && chk_next_valid && chk_next_slot == head && head_ks) begin
         head_ready = 1'b1;
         head_spec = 1'b1;
       end
@@ -374,17 +417,17 @@ module ime_reorder_buffer (
 
   // Arrival: key for the H powers, and whether the expected hash is already in place
   assign arr_key = (arr_slot < 6'(RS)) ? sl_key[arr_slot] : merge_key;
-  assign arr_check = slot_here(arr_slot) && sl_mask[sx(arr_slot)] && (sl_state[sx(arr_slot)] == SL_PEND);
+  assign arr_check = slot_here(arr_slot) && mask_by_slot[sx(arr_slot)] && (state_by_slot[sx(arr_slot)] == SL_PEND);
 
   // Late check of the head, or of the merge slot, when the arrival could not check it
   logic late_head;
   logic late_merge;
 
-  assign late_head = (count != 6'd0) && (head_state == SL_PARKED) && sl_mask[head] && !sl_chk_pending[head] && !sl_in_check[head];
+  assign late_head = (count != 6'd0) && (head_state == SL_PARKED) && head_mask && !head_chk_pending && !head_in_check;
   assign late_merge = (sl_state[MI] == SL_PARKED) && sl_mask[MI] && !sl_chk_pending[MI] && !sl_in_check[MI];
   assign lck_req = (late_head || late_merge) && !lck_busy;
   assign lck_slot = late_head ? head : MERGE_SLOT;
-  assign lck_key = late_head ? sl_key[head] : merge_key;
+  assign lck_key = late_head ? head_key : merge_key;
 
   // Merge slot status
   assign merge_checked = (sl_state[MI] == SL_OK) || (sl_state[MI] == SL_BAD);

@@ -419,6 +419,25 @@ module ime_write_buffer (
   logic           cx_fail [CTX];
   logic [9:0]     cx_pos [CTX];
 
+  // Context reads span all 16 values of a context index, and the entries past the last context read
+  // as zero, so that no read leaves the arrays
+  logic [6:0]  line_by_ctx [16];
+  logic [9:0]  pos_by_ctx [16];
+  logic [15:0] fail_by_ctx;
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      line_by_ctx[c] = '0;
+      pos_by_ctx[c] = '0;
+    end
+    fail_by_ctx = '0;
+    for (int c = 0; c < CTX; c++) begin
+      line_by_ctx[c] = cx_line[c];
+      pos_by_ctx[c] = cx_pos[c];
+      fail_by_ctx[c] = cx_fail[c];
+    end
+  end
+
   // Send engine
   typedef enum logic [1:0] {
     S_IDLE,
@@ -436,7 +455,7 @@ module ime_write_buffer (
   logic [6:0]  s_line;
   logic [5:0]  s_slot;
 
-  assign s_line = cx_line[cx_send];
+  assign s_line = line_by_ctx[cx_send];
   assign s_slot = 6'(CTX_SLOT) + {2'd0, cx_send};
 
   // One line-info read port: the drain engine takes it the cycle after it starts a line, the send
@@ -751,7 +770,7 @@ module ime_write_buffer (
 
   always_comb begin
     if (pad_kind == KIND_DRAIN) begin
-      pad_line = cx_line[4'(pad_slot - 6'(CTX_SLOT))];
+      pad_line = line_by_ctx[4'(pad_slot - 6'(CTX_SLOT))];
     end else if (pad_kind == KIND_MERGE) begin
       pad_line = MERGE_LINE;
     end else begin
@@ -1052,8 +1071,17 @@ module ime_write_buffer (
   logic cx_send_valid;
 
   assign cx_send_valid = (cx_send != cx_alloc) || (cx_count == 5'(CTX));
-  assign s_want = (s_state == S_IDLE) && !s_pad_pending && cx_send_valid && cx_lookup_done[cx_send]
-                  && !cx_refused[cx_send] && cx_ks[cx_send] && cx_pad[cx_send] && !cx_sent[cx_send];
+
+  logic [CTX-1:0] send_ready;
+  logic [CTX-1:0] send_skip;
+  logic [15:0]    send_ready_by_ctx;
+  logic [15:0]    send_skip_by_ctx;
+
+  assign send_ready = cx_lookup_done & ~cx_refused & cx_ks & cx_pad & ~cx_sent;
+  assign send_skip = cx_lookup_done & cx_refused;
+  assign send_ready_by_ctx = 16'(send_ready);
+  assign send_skip_by_ctx = 16'(send_skip);
+  assign s_want = (s_state == S_IDLE) && !s_pad_pending && cx_send_valid && send_ready_by_ctx[cx_send];
 
   logic k_go;
 
@@ -1196,9 +1224,9 @@ module ime_write_buffer (
   );
 
   always_ff @(posedge uq_clk) begin
-    uq_pos[uq_wr] <= cx_pos[wtag_ctx];
-    uq_value[uq_wr] <= cx_fail[wtag_ctx] ? ~wtag_value : wtag_value;
-    uq_line[uq_wr] <= cx_line[wtag_ctx];
+    uq_pos[uq_wr] <= pos_by_ctx[wtag_ctx];
+    uq_value[uq_wr] <= fail_by_ctx[wtag_ctx] ? ~wtag_value : wtag_value;
+    uq_line[uq_wr] <= line_by_ctx[wtag_ctx];
   end
 
   always_ff @(posedge clk) begin
@@ -1255,8 +1283,13 @@ module ime_write_buffer (
   // Oldest context without its lookup result. Only that one may pin the second way of a tag set:
   // every way pinned by younger contexts would stall the oldest, and sends go in order. A cycle
   // late is safe (a context is then treated as younger than it is).
-  logic       pf_found;
-  logic [3:0] pf_ctx;
+  logic           pf_found;
+  logic [3:0]     pf_ctx;
+  logic [CTX-1:0] waiting;
+  logic [15:0]    waiting_by_ctx;
+
+  assign waiting = cx_live & ~cx_lookup_done;
+  assign waiting_by_ctx = 16'(waiting);
 
   always_comb begin
     pf_found = 1'b0;
@@ -1267,7 +1300,7 @@ module ime_write_buffer (
       if (j >= 5'(CTX)) begin
         j = j - 5'(CTX);
       end
-      if (!pf_found && cx_live[j[3:0]] && !cx_lookup_done[j[3:0]]) begin
+      if (!pf_found && waiting_by_ctx[j[3:0]]) begin
         pf_found = 1'b1;
         pf_ctx = j[3:0];
       end
@@ -1286,6 +1319,7 @@ module ime_write_buffer (
 
   // Write contexts: allocated at the drain job, retired in order once refused or tagged
   logic [CTX-1:0] cx_done;
+  logic [15:0]    done_by_ctx;
   logic           cx_take;
   logic           cx_retire;
   logic [3:0]     res_ctx;
@@ -1299,7 +1333,8 @@ module ime_write_buffer (
     end
   end
 
-  assign cx_retire = (cx_count != 5'd0) && cx_done[cx_head];
+  assign done_by_ctx = 16'(cx_done);
+  assign cx_retire = (cx_count != 5'd0) && done_by_ctx[cx_head];
 
   // Context state; the pinned vector follows a cycle after any change here or in the update queue
   assign ctx_en = !rst_n || cx_take || wtag_valid || drain_res_valid || ksw_done_valid || pw_gnt || s_data_gnt
@@ -1371,7 +1406,7 @@ module ime_write_buffer (
       end
       // Refused drains are skipped by the send pointer
       if ((s_state == S_BEAT1 && s_data_gnt)
-          || (s_state == S_IDLE && cx_send_valid && cx_lookup_done[cx_send] && cx_refused[cx_send])) begin
+          || (s_state == S_IDLE && cx_send_valid && send_skip_by_ctx[cx_send])) begin
         cx_send <= (cx_send == 4'(CTX - 1)) ? 4'd0 : cx_send + 4'd1;
       end
       if (cx_retire) begin
@@ -1405,7 +1440,7 @@ module ime_write_buffer (
   logic [WL-1:0] free_now;
   logic [6:0]    res_line;
 
-  assign res_line = cx_line[res_ctx];
+  assign res_line = line_by_ctx[res_ctx];
 
   always_comb begin
     for (int i = 0; i < WL; i++) begin
@@ -1428,7 +1463,7 @@ module ime_write_buffer (
   logic line_clk;
 
   assign line_en = !rst_n || ia_alloc || ia_merge || ia_close || bw_line_done || d_start || drain_res_valid
-                   || wcmd_acc_valid || (upd_valid && upd_ready) || (|free_now);
+                   || wcmd_acc_valid || (upd_valid && upd_ready);
 
   ime_clock_gate u_line_cg (
     .clk     (clk),
@@ -1459,8 +1494,11 @@ module ime_write_buffer (
           l_tag_done[i] <= 1'b0;
           l_full[i] <= 1'b0;
         end else begin
+          // A new line of the address closes the older ones, so a later write of their key cannot merge
+          // into a line that drains ahead of the new one
           if (ia_alloc && match_addr[i]) begin
             l_newest[i] <= 1'b0;
+            l_closed[i] <= 1'b1;
           end
           if (ia_merge && ia_merge_ok && ia_line == 7'(i)) begin
             l_state[i] <= L_BUSY;
