@@ -18,8 +18,9 @@ all: place
 # scan check; early sign-off on the placed design; equivalence of the routed netlist to the RTL
 test: signoff-ci route check-route floorplan-gate signoff-early equiv
 
-check-route: route
-	python3 scripts/check_route.py $(FLOW_OUT)/reports signoff/pending
+check-route: $(LAST_DB)
+	python3 scripts/check_route.py $(FLOW_OUT)/reports signoff/pending --stage $(LAST_STAGE) \
+		$(if $(filter eco,$(LAST_STAGE)),--modes $(ECO_MODES))
 
 # The floorplan and scan check, passing items that signoff/pending lists as floorplan-ITEM
 floorplan-gate: $(PLACED_DEF)
@@ -32,8 +33,16 @@ signoff-ci:
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full
+# The whole sign-off: every result rebuilt as far as its inputs changed (all of them in a clean
+# checkout), through the ECO, GDS, views and equivalence, then the command and the project's own checks.
+# Both run to the end, and either one fails the target.
+signoff: $(FINAL_GDS) views equiv
+	@grep -qF '"$(FLOW_OUT)/final.def"' $(SIGNOFF_CONFIG) \
+		|| { echo "$(SIGNOFF_CONFIG) judges another layout than $(FLOW_OUT)"; exit 1; }
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory -k checks CHECK_SPEF=$(FLOW_OUT)/final.spef || status=1; \
+	exit $$status
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module $(TOP) $(RTL_FILES) tb/models/*.sv

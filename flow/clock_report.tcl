@@ -85,9 +85,11 @@ proc report_clock_tree {file} {
 
 proc report_stage_timing {file} {
   set report [open $file w]
-  foreach {corner side} {SS max FF min SS min FF max} {
-    puts $report [format "%-4s %-3s worst %8.1f ps  total %10.1f ps" $corner $side \
-      [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
+  foreach side {max min} {
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+      puts $report [format "%-4s %-3s worst %8.1f ps  total %10.1f ps" $corner $side \
+        [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
+    }
   }
   puts $report ""
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}

@@ -1,21 +1,31 @@
-# ECO stage: timing repair on the routed database with extracted wires, then an incremental route of
-# the nets it touched, and the final database, DEF and netlist
-set timing_corners {SS FF}
+# ECO pass in one mode: setup and hold repair on the routed database, timed on its extracted wires at
+# every corner, then an incremental route of the nets that changed, fill, and the final database, DEF and
+# netlist. The passes run one mode after the other, each on the database of the one before.
+set timing_corners {SS TT FF}
 source flow/setup.tcl
 source flow/clock_report.tcl
 set out $::env(FLOW_OUT)
+set mode $::env(ECO_MODE)
 set reports $out/reports
 file mkdir $reports
 
-read_db $out/route.odb
+read_db $out/$::env(ECO_INPUT).odb
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layers $clock_rc_layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
-extract_for_timing $platform_dir/rcx_patterns.rules
+
+# Parasitics
+# The kit has one set of extraction rules, so one extraction serves every corner. The constraints are
+# read after it, as sign-off reads them.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/eco_$mode.spef
+foreach corner $timing_corners {
+  read_spef -corner $corner $out/eco_$mode.spef
+}
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc constraints/iowaite_ime_$mode.sdc
 set_propagated_clock [all_clocks]
-report_stage_timing $reports/eco_timing_before.txt
+report_stage_timing $reports/eco_${mode}_before.txt
 
 # What stands before the edits: each cell's master, each net's pins
 set block [ord::get_db_block]
@@ -35,7 +45,7 @@ foreach net [$block getNets] {
 # Edits
 # Cells stay where they stand, so that only new and resized cells need room.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 {*}[eco_repair_options setup]
+repair_timing -setup -setup_margin $eco_setup_margin {*}[eco_repair_options setup]
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin {*}[eco_repair_options hold]
 
@@ -65,7 +75,7 @@ foreach inst $standing {
   $inst setPlacementStatus PLACED
 }
 
-# Nets whose pins changed, or whose cells moved, are routed again
+# New nets, and nets whose pins changed or whose cells moved or changed size, are routed again
 set rerouted 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -76,12 +86,15 @@ foreach net [$block getNets] {
       set changed 1
     }
   }
-  if {$changed && [$net getWire] ne "NULL" && ![$net isSpecial]} {
-    odb::dbWire_destroy [$net getWire]
+  if {$changed && ![$net isSpecial]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     incr rerouted
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets routed again"
+set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+puts "eco $mode: $added cells added, $rerouted nets routed again"
 
 # Decaps and fillers go back before the route, as in the routing stage
 filler_placement [concat $decap_cells $filler_cells]
@@ -94,19 +107,23 @@ detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_ro
 set wiring_faults [close_routes]
 set violations [detailed_route_num_drvs]
 
-write_db $out/final.odb
+write_db $out/eco_$mode.odb
 write_def $out/final.def
 write_verilog -remove_cells $physical_cells $out/final.v
 
-# Reports on the extracted layout
-extract_for_timing $platform_dir/rcx_patterns.rules
-report_clock_tree $reports/eco_clocks.txt
-report_stage_timing $reports/eco_timing.txt
+# Reports on the new extraction, which the mode reports of the last pass read as well
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/final.spef
+foreach corner $timing_corners {
+  read_spef -corner $corner $out/final.spef
+}
+report_clock_tree $reports/eco_${mode}_clocks.txt
 set summary [open $reports/eco_summary.txt w]
+puts $summary "last pass $mode"
+puts $summary "cells added $added"
+puts $summary "nets routed again $rerouted"
 puts $summary "router violations $violations"
 puts $summary "wiring faults $wiring_faults"
 puts $summary "antenna violations [check_antennas]"
 puts $summary "fully routed [fully_routed]"
 close $summary
-
-file copy -force $out/final.odb $out/eco.odb

@@ -1,5 +1,5 @@
-# Layout flow of iowaite_ime: synthesis, floorplan, placement, clock tree, routing and GDS, then the
-# hand-off views, the ECO stage and equivalence
+# Layout flow of iowaite_ime: synthesis, floorplan, placement, clock tree, routing, ECO and GDS, then the
+# hand-off views and equivalence
 FLOW_OUT ?= $(BUILD)/flow
 VIEWS_OUT ?= $(BUILD)/views
 LANES ?= 1
@@ -9,8 +9,8 @@ FLOW_SDC ?= constraints/iowaite_ime_func.sdc
 SDC_FILES = $(wildcard constraints/*.sdc)
 MACRO_MASTERS = fakeram_256x128 fakeram7_128x64 fakeram7_64x256 fakeram_32x46
 
-# The routed database that the GDS, the views and equivalence take: route, or eco once the ECO is used
-LAST_STAGE ?= route
+# The routed database that the GDS, the views and equivalence take
+LAST_STAGE ?= eco
 
 SYNTH_NETLIST = $(FLOW_OUT)/synth.v
 FLOORPLAN_DB = $(FLOW_OUT)/floorplan.odb
@@ -83,11 +83,26 @@ $(FLOW_OUT)/route.inputs: $(CTS_DEF) FORCE
 $(ROUTED_DB): $(FLOW_OUT)/route.inputs
 	$(call run_stage,route)
 
-$(FLOW_OUT)/eco.inputs: $(ROUTED_DB) FORCE
-	$(call stamp,$(ROUTED_DB) $(LAYOUT_SCRIPTS) flow/eco.tcl flow/clock_report.tcl $(SDC_FILES))
+# ECO: repair on the extracted routed layout, then its timing in every mode
+ECO_MODES = func shift
 
+$(FLOW_OUT)/eco.inputs: $(ROUTED_DB) FORCE
+	$(call stamp,$(ROUTED_DB) $(LAYOUT_SCRIPTS) flow/eco.tcl flow/eco_timing.tcl flow/clock_report.tcl $(SDC_FILES))
+
+# Each mode's pass starts from the database of the pass before it, and the last one gives the final files.
 $(ECO_DB): $(FLOW_OUT)/eco.inputs
-	$(call run_stage,eco)
+	input=route; \
+	for mode in $(ECO_MODES); do \
+		ECO_MODE=$$mode ECO_INPUT=$$input $(PNR_RUN) -log $(FLOW_OUT)/eco_$$mode.log flow/eco.tcl > /dev/null \
+			|| { tail -30 $(FLOW_OUT)/eco_$$mode.log; rm -f $<; exit 1; }; \
+		input=eco_$$mode; \
+	done; \
+	cp $(FLOW_OUT)/$$input.odb $(FLOW_OUT)/final.odb
+	for mode in $(ECO_MODES); do \
+		TIMING_MODE=$$mode $(PNR_RUN) -log $(FLOW_OUT)/eco_timing_$$mode.log flow/eco_timing.tcl > /dev/null \
+			|| { tail -30 $(FLOW_OUT)/eco_timing_$$mode.log; rm -f $<; exit 1; }; \
+	done
+	cp $(FLOW_OUT)/final.odb $@
 
 # GDS: the routed DEF with the cells' own layouts, merged by KLayout
 $(FLOW_OUT)/gds.inputs: $(LAST_DB) FORCE
@@ -100,7 +115,7 @@ $(FINAL_GDS): $(FLOW_OUT)/gds.inputs
 
 # Hand-off views: timing models and parasitics at each corner, the abstract, the netlist, the
 # constraints and the GDS
-VIEW_CORNERS = SS FF
+VIEW_CORNERS = SS TT FF
 
 $(FLOW_OUT)/views.inputs: $(LAST_DB) $(FINAL_GDS) FORCE
 	$(call stamp,$(FLOW_OUT)/final.odb $(FINAL_NETLIST) $(FINAL_GDS) $(LAYOUT_SCRIPTS) flow/views_timing.tcl \

@@ -58,34 +58,37 @@ foreach cache {ctr mac} {
   set x [expr {$x + $data_width + $macro_pair_gap}]
 }
 
-# South band: write buffer at the west end, mask and reorder buffer next, keys under the lanes
+# South band: write buffer and mask at the west end, then the keys under the lanes
+# The reorder buffer stands on the two key macros, the first pair on key0 and the second on key1, and
+# shares their pin channel. Six columns side by side left pin channels of 7 um at one lane, too narrow
+# for the hold buffers in front of the pins.
 lassign [macro_size wb_data0] buffer_width buffer_height
+lassign [macro_size wb_mask] mask_width mask_height
 lassign [macro_size rob0] slot_width slot_height
 lassign [macro_size key0] key_width key_height
-set south_channel [expr {($right - $left - 2 * $buffer_width - 2 * $slot_width - 2 * $key_width - 2 * $macro_pair_gap) / 3}]
+set south_channel [expr {($right - $left - 2 * $buffer_width - $mask_width - 2 * $key_width - $macro_pair_gap) / 3}]
 set y [expr {$core_y0 + $macro_edge_clearance}]
 set x $left
 put_macro wb_data0 $x $y MY
 set x [expr {$x + $buffer_width + $south_channel}]
 put_macro wb_data1 $x $y R0
 set x [expr {$x + $buffer_width + $macro_pair_gap}]
-
-set column_y $y
-foreach name {wb_mask rob0 rob1} {
-  put_macro $name $x $column_y MY
-  set column_y [expr {$column_y + $slot_height + $cache_band_pitch}]
-}
-set x [expr {$x + $slot_width + $south_channel}]
-set column_y $y
-foreach name {rob2 rob3} {
-  put_macro $name $x $column_y R0
-  set column_y [expr {$column_y + $slot_height + $cache_band_pitch}]
-}
-set x [expr {$x + $slot_width + $macro_pair_gap}]
+put_macro wb_mask $x $y MY
+set x [expr {$x + $mask_width + $south_channel}]
 
 put_macro key0 $x $y MY
+set column_y [expr {$y + $key_height + $cache_band_pitch}]
+foreach name {rob0 rob1} {
+  put_macro $name [expr {[[[find_macro key0] getBBox] xMax] / $dbu - $slot_width}] $column_y MY
+  set column_y [expr {$column_y + $slot_height + $cache_band_pitch}]
+}
 set x [expr {$x + $key_width + $south_channel}]
 put_macro key1 $x $y R0
+set column_y [expr {$y + $key_height + $cache_band_pitch}]
+foreach name {rob2 rob3} {
+  put_macro $name [expr {[[[find_macro key1] getBBox] xMin] / $dbu}] $column_y R0
+  set column_y [expr {$column_y + $slot_height + $cache_band_pitch}]
+}
 
 puts [format "macros: cache channels %.2f um, south channels %.2f um" $cache_channel $south_channel]
 foreach inst [[ord::get_db_block] getInsts] {

@@ -4,7 +4,8 @@
 # strips of the first stitch. Links that now run far get a buffer beside the flop that launches them,
 # so that the flop's own net, which also carries its function, stays short.
 
-# The flops of a chain in shift order, followed from its scan input through buffers
+# The flops of a chain in shift order, followed from its scan input through buffers and inverters,
+# including the clock inverters that placement repair may put on a link
 proc chain_flops {chain} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -18,7 +19,7 @@ proc chain_flops {chain} {
       foreach iterm [$current getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
           lappend pending [[$inst findITerm Y] getNet]
         } elseif {[[$iterm getMTerm] getName] eq "SI" && ![dict exists $seen [$inst getId]]} {
           set next $inst
@@ -120,7 +121,7 @@ set swept 1
 while {$swept} {
   set swept 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
     odb::dbInst_destroy $inst

@@ -237,7 +237,7 @@ proc scan_loads {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend loads {*}[scan_loads [$output getNet]]
