@@ -168,7 +168,7 @@ trial synthesis gives the measured split by unit.
      - 3,000
    * - ``u_key_store`` (``ime_key_store``), ``u_reg_port`` (``ime_reg_port``)
      - Keys in SRAM, key-valid bits, configuration, status and counters in the core domain.
-       The reg_clk side holds only the handshake.
+       The reg_clk side holds the handshake and the address and data of the transfer.
      - 1,500
      - 700
    * - hold and port buffers
@@ -477,21 +477,22 @@ The block is laid out in three horizontal bands.
   control, the lookup pipeline, the lanes in the centre, the MAC unit east of the lanes and
   the scheduler interface at the east edge.
 - South band, about 90 um. The write buffer and its mask are at the west end, because write
-  data enters and read data leaves on the west. The reorder buffer is next to them, and
-  ``key0`` and ``key1`` sit under the lanes.
+  data enters and read data leaves on the west. ``key0`` and ``key1`` sit under the lanes, and
+  the four reorder-buffer macros stand on top of them, two on each, facing the same pin
+  channel.
 
 The macro pins lie on one edge of each macro (M4). We mirror one macro of each pair to make
 the pins face a shared channel, and put back edges against back edges between groups. Macros
 keep a 2.2 um halo and stay 8.6 um clear of the block edges, and back-to-back groups stand
 4.3 um apart. Routing passes over the macros on M5 and above.
 
-The south band is the tightest row. Its macros take 133 um of width (2 x 16.72 for the write
-buffer, 2 x 16.72 for the two columns of 128x64 macros, 2 x 33.25 for the keys), and the edge
-clearances and gaps take 26 um more. At the estimated 173 um the three pin channels share about
-14 um, so each holds little more than the two halos, and the hold buffers of the SRAM inputs
-sit at the channel mouths. A channel gains a third of any growth in core width. A measured cell
-area of 19,500 um2 gives a 183 um core and 8 um channels. The north band is easier, with two
-channels of about 9 um at 173 um.
+The south band is the tightest row. Its macros take 117 um of width (2 x 16.72 for the write
+buffer, 16.72 for the mask, 2 x 33.25 for the keys), and the edge clearances and the gap between
+the write buffer and the mask take 21 um more. In the core of 167 um at one lane the three pin
+channels are about 13 um each, so the hold buffers of the SRAM inputs fit in front of the pins.
+Six columns side by side, with the reorder buffer beside the keys, left channels of only 7 um at
+that width, which is why the reorder buffer stands on the keys. The north band has two channels
+of about 12 um.
 
 Pins
 ----
@@ -559,8 +560,10 @@ Register clock
 
 ``reg_clk`` (10 ns, asynchronous to ``core_clk``) enters on the south edge near the register
 port and clocks only the handshake side of that port. The crossing is a four-phase handshake
-with two-flop synchronizers in both directions and data held stable by the requester and by the
-core. The core domain's reset also reaches the reg_clk side through a synchronizer, so that side
+with two-flop synchronizers in both directions. The reg_clk side loads the address, write flag and
+data into its own registers at the first edge of the request, and the core takes them from there
+once the synchronized request rises, so that no core register samples a port of the other domain.
+Read data is held by the core until the request falls. The core domain's reset also reaches the reg_clk side through a synchronizer, so that side
 can end a transfer that the core will not answer.
 
 Modes

@@ -119,6 +119,11 @@ for {set round 0} {$round < $sram_clock_rounds} {incr round} {
     set driver [lindex [lmap iterm [$source getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
     if {$latency <= $target + $sram_clock_tolerance || $driver eq ""
         || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
+
+    # A level up must bring the macro nearer the registers' mean, or it stays
+    set level [expr {[pin_latency [get_pins [$buffer getName]/A] core_clk SS]
+                     - [pin_latency [get_pins [$driver getName]/A] core_clk SS]}]
+    if {abs($latency - $level - $target) >= abs($latency - $target)} continue
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]
     incr moved

@@ -19,7 +19,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 # pdngen stacks M6 to M7 cuts 34 nm apart where the deck asks for 45, so the cut pitch is set by hand.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $m6_m7_cut_pitch $m6_m7_cut_pitch]
 
-# Macros: their M4 supply rails join the M5 straps that cross them
+# Macros: their M4 supply rails join the M5 straps that cross them. The straps stand 2.7 um apart, so
+# that a tag macro, only 6 um wide, has two of each net across it; with one it saw a 4% drop.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
   -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -32,9 +32,9 @@ set clock_corner 6.0
 
 # Power grid
 set rail_width 0.018
-set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-set m7_strap {-width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.4}
+set m7_strap {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4}
 set m6_m7_cut_pitch 0.078
 
 # Routing: the clock layers hold the nets between tree cells, and the leaves route with the signals
