@@ -267,6 +267,7 @@ package ime_ref_pkg;
     int key_serial [64];
     bit key_valid [64];
     int serial_count = 0;
+    ime_key_t loaded_keys [$];
 
     logic [511:0] mem [logic [39:0]];
     ime_line lines [logic [39:0]];
@@ -355,10 +356,19 @@ package ime_ref_pkg;
       mac_base = mac_value;
     endfunction
 
+    // The serial names the key material, so the same key written again keeps its serial and counter reuse
+    // under it is still caught
     function void key_load(int id, ime_key_t value);
-      serial_count++;
+      int serial;
+      serial = 0;
+      foreach (loaded_keys[i]) if (loaded_keys[i] == value) serial = i + 1;
+      if (serial == 0) begin
+        loaded_keys.push_back(value);
+        serial_count++;
+        serial = serial_count;
+      end
       key_value[id] = value;
-      key_serial[id] = serial_count;
+      key_serial[id] = serial;
       key_valid[id] = 0;
     endfunction
 
@@ -553,7 +563,8 @@ package ime_ref_pkg;
       end else if (entry.state == LINE_VALID && entry.serial == serial) begin
         entry.plain = merge_bytes(entry.plain, data, strobes);
       end else begin
-        if (entry.open) fail($sformatf("bench: partial write to %h cannot be predicted", addr));
+        // A line open under another key cannot take this write, so its merge read fails for certain
+        if (entry.open && entry.serial == serial) fail($sformatf("bench: partial write to %h cannot be predicted", addr));
         entry.plain = merge_bytes(entry.plain, data, strobes);
         entry.state = LINE_POISON;
         write_event.known = strobes;

@@ -11,6 +11,8 @@ module ime_sched_model
   input  int           wdata_ready_pct,
   input  logic         cmd_hold,
   input  logic         in_order,
+  input  logic [39:0]  hold_addr,
+  input  int           hold_lines,
   input  logic         trace,
   input  logic         sched_cmd_valid,
   output logic         sched_cmd_ready,
@@ -28,7 +30,8 @@ module ime_sched_model
   input  logic         sched_rdata_credit,
   output int           reads_pending,
   output int           writes_pending,
-  output int           credits
+  output int           credits,
+  output int           held_passed
 );
   timeunit 1ns;
   timeprecision 1ps;
@@ -79,6 +82,7 @@ module ime_sched_model
     wdata_payload = '0;
     reads_pending = 0;
     writes_pending = 0;
+    held_passed = 0;
     for (int i = 0; i < 128; i++) id_busy[i] = 0;
   end
 
@@ -92,6 +96,7 @@ module ime_sched_model
   function automatic int pick_read();
     int eligible [$];
     foreach (reads[i]) begin
+      if (hold_lines > 0 && reads[i].addr == hold_addr && held_passed < hold_lines) continue;
       if (reads[i].loaded && reads[i].due <= cycle) eligible.push_back(i);
       if (in_order) break;
     end
@@ -213,6 +218,7 @@ module ime_sched_model
           if (trace) $display("trace %0d: east return %h id %0d", cycle, reads[pick].addr, reads[pick].id);
           current = reads[pick];
           reads.delete(pick);
+          if (hold_lines > 0 && current.addr != hold_addr && current.id < 64) held_passed++;
           credits--;
           lines_sent++;
           sending = 1;
@@ -227,6 +233,7 @@ module ime_sched_model
       end
     end
 
+    if (hold_lines == 0) held_passed = 0;
     reads_pending = reads.size() + (sending ? 1 : 0);
     writes_pending = write_addr.size() + beat_data.size();
     sched_cmd_ready <= !cmd_hold && ($urandom_range(99) < cmd_ready_pct);

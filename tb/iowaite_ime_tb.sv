@@ -37,6 +37,10 @@ module iowaite_ime_tb;
   localparam int KEY_A = 5;
   localparam int KEY_B = 42;
   localparam int KEY_NEVER = 17;
+  localparam int FRONT_END_SLOTS = 51;
+  localparam int WRITE_LINES = 32;
+  localparam logic [39:0] FULL_BUFFER_BASE = 40'h00_0000_3000;
+  localparam logic [39:0] FLUSHED_BASE = 40'h00_0000_8000;
   localparam logic [39:0] CTR_BASE = 40'h80_0000_0000;
   localparam logic [39:0] MAC_BASE = 40'hC0_0000_0000;
 
@@ -140,6 +144,9 @@ module iowaite_ime_tb;
   int sched_wdata_ready_pct = 100;
   logic sched_cmd_hold = 1'b0;
   logic sched_in_order = 1'b0;
+  logic [39:0] sched_hold_addr = '0;
+  int sched_hold_lines = 0;
+  int sched_held_passed;
   int sched_reads_pending;
   int sched_writes_pending;
   int sched_credits;
@@ -155,6 +162,8 @@ module iowaite_ime_tb;
     .wdata_ready_pct    (sched_wdata_ready_pct),
     .cmd_hold           (sched_cmd_hold),
     .in_order           (sched_in_order),
+    .hold_addr          (sched_hold_addr),
+    .hold_lines         (sched_hold_lines),
     .trace              (trace),
     .sched_cmd_valid    (sched_cmd_valid),
     .sched_cmd_ready    (sched_cmd_ready),
@@ -172,7 +181,8 @@ module iowaite_ime_tb;
     .sched_rdata_credit (sched_rdata_credit),
     .reads_pending      (sched_reads_pending),
     .writes_pending     (sched_writes_pending),
-    .credits            (sched_credits)
+    .credits            (sched_credits),
+    .held_passed        (sched_held_passed)
   );
 
   // Front-end queues
@@ -578,6 +588,14 @@ module iowaite_ime_tb;
   task automatic wait_room(int depth);
     while (requests.size() >= depth) @(posedge core_clk);
   endtask
+
+  // Reads taken in by the block and not yet answered
+  function automatic int reads_in_block();
+    int queued;
+    queued = 0;
+    foreach (requests[i]) if (!requests[i].write) queued++;
+    return model.expected.size() - queued;
+  endfunction
 
   task automatic wait_responses();
     int waited;
@@ -992,6 +1010,7 @@ module iowaite_ime_tb;
   task automatic test_hazard();
     logic [39:0] base;
     logic [39:0] addr;
+    int most_reads;
     traffic_t traffic;
     initial_reset(60.0);
     setup_block(2);
@@ -1091,6 +1110,64 @@ module iowaite_ime_tb;
     push_read(addr + 1, KEY_A);
     wait_responses();
 
+    // Sequence r2_1_slots: reads of A take every front-end slot, the newer ones behind a partial line of A
+    addr = base + 60;
+    sched_min_delay = 700;
+    sched_max_delay = 800;
+    for (int i = 0; i < 46; i++) push_read(addr, KEY_A);
+    push_write(addr, KEY_A, random_line(), random_strobes());
+    for (int i = 0; i < 24; i++) push_read(addr, KEY_A);
+    most_reads = 0;
+    while (requests.size() > 0 || model.expected.size() > 0) begin
+      @(posedge core_clk);
+      if (reads_in_block() > most_reads) most_reads = reads_in_block();
+      if (core_cycle - last_progress > 5000) break;
+    end
+    wait_responses();
+    $display("hazard: r2_1_slots held %0d reads in the block at once", most_reads);
+    if (most_reads < FRONT_END_SLOTS) begin
+      model.fail($sformatf("r2_1_slots: at most %0d reads in the block, every one of %0d slots expected", most_reads,
+                           FRONT_END_SLOTS));
+    end
+    sched_min_delay = 24;
+    sched_max_delay = 48;
+
+    // Sequence m5_credits: five reads on four credits, and the scheduler returns the four younger lines first
+    for (int i = 0; i < 5; i++) push_read(base + 40'(i), KEY_A);
+    wait_responses();
+    sched_hold_addr = base;
+    sched_hold_lines = 4;
+    for (int i = 0; i < 5; i++) push_read(base + 40'(i), KEY_A);
+    wait_responses();
+    if (sched_held_passed != 4) model.fail($sformatf("m5_credits: %0d younger lines returned first", sched_held_passed));
+    sched_hold_lines = 0;
+
+    // Sequence m2_two_keys: partial A (k0), partial A (k1), full A = Z (k1), then read A (k1) returns Z
+    addr = base + 56;
+    sched_cmd_hold = 1'b1;
+    push_write(base + 62, KEY_A, random_line(), random_strobes());
+    push_write(addr, KEY_A, random_line(), random_strobes());
+    push_write(addr, KEY_B, random_line(), random_strobes());
+    push_write(addr, KEY_B, random_line(), '1);
+    wait_cycles(80);
+    sched_cmd_hold = 1'b0;
+    push_read(addr, KEY_B);
+    push_read(addr, KEY_A);
+    wait_responses();
+
+    // Sequence m3_close_older: partial A (k1), partial A (k0), full A = Z (k1), then read A (k1) returns Z
+    addr = base + 57;
+    sched_cmd_hold = 1'b1;
+    push_write(base + 63, KEY_A, random_line(), random_strobes());
+    push_write(addr, KEY_A, random_line(), random_strobes());
+    push_write(addr, KEY_B, random_line(), random_strobes());
+    push_write(addr, KEY_A, random_line(), '1);
+    wait_cycles(80);
+    sched_cmd_hold = 1'b0;
+    push_read(addr, KEY_A);
+    push_read(addr, KEY_B);
+    wait_responses();
+
     // Random collisions on a few lines, with back-pressure east
     traffic = default_traffic();
     traffic.count = 300;
@@ -1152,6 +1229,113 @@ module iowaite_ime_tb;
     traffic.hot_lines = 4096;
     traffic.partial_pct = 20;
     run_traffic(traffic);
+    wait_responses();
+
+    // Sequence m7_counter_forward: write lookups of A+1 then A in consecutive cycles, then A+1 again
+    for (int i = 0; i < 32; i++) begin
+      logic [39:0] pair;
+      pair = data_base + 40'h6_0000 + 40'(16*(i / 4) + 2*(i % 4));
+      push_write(pair + 1, KEY_A, random_line(), '1);
+      push_write(pair, KEY_A, random_line(), '1);
+      push_write(pair + 1, KEY_A, random_line(), '1, i % 6);
+      if (i % 4 == 3) push_read(pair + 1, KEY_A);
+    end
+    wait_responses();
+
+    // Sequence m8_parked_lookups: eight lookups wait on slow fills, then a read of another metadata line
+    sched_min_delay = 150;
+    sched_max_delay = 200;
+    for (int round = 0; round < 3; round++) begin
+      logic [39:0] cold;
+      cold = data_base + 40'h7_0000 + 40'(4096 * round);
+      preset_region(cold, 12, 64);
+      for (int i = 0; i < 6; i++) push_read(cold + 40'(64*i), KEY_A);
+      for (int i = 6; i < 8; i++) push_write(cold + 40'(64*i), KEY_A, random_line(), '1);
+      push_read(cold + 40'(64*8), KEY_A);
+      push_write(cold + 40'(64*9), KEY_A, random_line(), random_strobes());
+      push_read(cold + 40'(64*10), KEY_A);
+      push_read(cold + 40'(64*6), KEY_A);
+      wait_responses();
+    end
+
+    // Sequence m9_same_set_fills: a merge read and reads wait on fills of one MAC-cache set that take turns
+    for (int round = 0; round < 3; round++) begin
+      logic [39:0] cold;
+      cold = data_base + 40'h8_8000 + 40'(2048 * round);
+      for (int way = 0; way < 4; way++) preset_region(cold + 40'(512*way), 2);
+      push_write(cold + 1, KEY_A, random_line(), random_strobes());
+      push_read(cold, KEY_A);
+      for (int way = 1; way < 4; way++) begin
+        push_read(cold + 40'(512*way), KEY_A);
+        push_write(cold + 40'(512*way + 1), KEY_A, random_line(), random_strobes());
+      end
+      push_read(cold + 1, KEY_A);
+      for (int way = 1; way < 4; way++) push_read(cold + 40'(512*way + 1), KEY_A);
+      wait_responses();
+    end
+    sched_min_delay = 24;
+    sched_max_delay = 200;
+
+    // Sequence address_walk: one line for each line-address bit, clear of both metadata regions
+    for (int b = 4; b < 39; b++) begin
+      logic [39:0] walk;
+      walk = 40'h30_0000_0007 ^ (40'h1 << b);
+      model.preset_line(walk, KEY_A, random_line(), 32'(1 + $urandom_range(1000)));
+      push_read(walk, KEY_A);
+      push_write(walk, KEY_A, random_line(), '1);
+      push_read(walk, KEY_A, 4);
+    end
+    wait_responses();
+
+    // Sequence refused_lines: saturated lines refused on write lines 28 and 31, each with a read waiting for it
+    // The partial lines ahead wait for their merge reads, so the lines are taken in order from the empty buffer.
+    for (int i = 0; i < 11; i++) begin
+      model.preset_line(data_base + 40'h9_0000 + 40'(i), KEY_A, random_line(), i % 2 == 0 ? 32'hFFFF_FFFE : 32'hFFFF_FFFF);
+    end
+    preset_region(data_base + 40'h9_0200, 30);
+    preset_region(data_base + 40'h9_4000, 1);
+    wait_status_idle();
+    sched_cmd_hold = 1'b1;
+    for (int i = 0; i < 28; i++) push_write(data_base + 40'h9_0200 + 40'(i), KEY_A, random_line(), random_strobes());
+    push_write(data_base + 40'h9_0008, KEY_A, random_line(), '1);
+    push_read(data_base + 40'h9_0008, KEY_A);
+    for (int i = 28; i < 30; i++) push_write(data_base + 40'h9_0200 + 40'(i), KEY_A, random_line(), random_strobes());
+    push_write(data_base + 40'h9_0009, KEY_A, random_line(), '1);
+    push_read(data_base + 40'h9_0009, KEY_A);
+    while (requests.size() > 0) @(posedge core_clk);
+    wait_cycles(100);
+    sched_cmd_hold = 1'b0;
+    for (int i = 0; i < 30; i++) push_read(data_base + 40'h9_0200 + 40'(i), KEY_A);
+    push_read(data_base + 40'h9_0008, KEY_A);
+    push_read(data_base + 40'h9_0009, KEY_A);
+    wait_responses();
+    wait_status_idle();
+
+    // Sequence refused_lines, second part: a line refused while line 28 and a read of it wait on a slow fill
+    sched_min_delay = 150;
+    sched_max_delay = 200;
+    sched_cmd_hold = 1'b1;
+    for (int i = 0; i < 28; i++) push_write(data_base + 40'h9_0200 + 40'(i), KEY_A, random_line(), random_strobes());
+    push_write(data_base + 40'h9_4000, KEY_A, random_line(), '1);
+    push_read(data_base + 40'h9_4000, KEY_A);
+    push_write(data_base + 40'h9_000A, KEY_A, random_line(), '1);
+    while (requests.size() > 0) @(posedge core_clk);
+    wait_cycles(100);
+    sched_cmd_hold = 1'b0;
+    wait_responses();
+    wait_status_idle();
+    sched_min_delay = 24;
+    sched_max_delay = 200;
+    sched_cmd_ready_pct = 20;
+    for (int i = 0; i < 48; i++) begin
+      if (i % 6 == 5) push_write(data_base + 40'h9_0000 + 40'(i / 6), KEY_A, random_line(), '1);
+      else push_write(data_base + 40'h9_0100 + 40'(i), KEY_A, random_line(), '1);
+    end
+    while (requests.size() > 0) @(posedge core_clk);
+    wait_cycles(200);
+    sched_cmd_ready_pct = 100;
+    for (int i = 0; i < 8; i++) push_read(data_base + 40'h9_0000 + 40'(i), KEY_A);
+    for (int i = 0; i < 48; i++) push_read(data_base + 40'h9_0100 + 40'(i), KEY_A);
     wait_responses();
 
     // Counter warning at 2^31
@@ -1389,6 +1573,7 @@ module iowaite_ime_tb;
     int ack_cycles;
     traffic_t traffic;
     logic [39:0] base;
+    ime_key_t kept_key;
     initial_reset(RESET_MIN_NS);
     setup_block(1);
     base = 40'h00_0000_6000;
@@ -1515,6 +1700,9 @@ module iowaite_ime_tb;
       end
     join
     if (broken || value !== '0) model.fail($sformatf("ID read started during a core reset gave %h", value));
+    // Sequence abort_kept: a write to STATUS leaves reg_abort set
+    reg_wr(REG_STATUS, 32'h0000_0008);
+    reg_expect(REG_STATUS, 32'h8000_0000, 32'h8000_0000, "STATUS.reg_abort after a write to STATUS");
     reg_reset_pulse(RESET_MIN_NS);
     reg_expect(REG_STATUS, 32'h8000_0000, '0, "STATUS.reg_abort after a register reset");
 
@@ -1541,6 +1729,24 @@ module iowaite_ime_tb;
     stop_traffic = 0;
     traffic.count = 150;
     run_traffic(traffic);
+    wait_responses();
+    wait_status_idle();
+
+    // Sequence r2_3_flush_reset: flush, core reset, same keys, old lines read back and rewritten with new counters
+    kept_key = random_key();
+    load_key(KEY_A, kept_key);
+    for (int i = 0; i < 48; i++) push_write(FLUSHED_BASE + 40'(i % 32), KEY_A, random_line(), '1);
+    for (int i = 0; i < 8; i++) push_write(FLUSHED_BASE + 40'(4*i), KEY_A, random_line(), random_strobes());
+    for (int i = 0; i < 8; i++) push_read(FLUSHED_BASE + 40'(i), KEY_A);
+    wait_responses();
+    wait_status_idle();
+    flush();
+    core_reset_pulse(RESET_MIN_NS);
+    configure(CTR_BASE, MAC_BASE);
+    load_key(KEY_A, kept_key);
+    for (int i = 0; i < 32; i++) push_read(FLUSHED_BASE + 40'(i), KEY_A);
+    for (int i = 0; i < 32; i++) push_write(FLUSHED_BASE + 40'(i), KEY_A, random_line(), '1);
+    for (int i = 0; i < 32; i++) push_read(FLUSHED_BASE + 40'(i), KEY_A);
     finish_run();
   endtask
 
@@ -1564,6 +1770,20 @@ module iowaite_ime_tb;
     sched_max_delay = 23;
     stop_traffic = 0;
     run_traffic(traffic);
+    wait_responses();
+
+    // Sequence m4_full_buffer: every write line holds a partial line, then partial A, read A and partial B
+    preset_region(FULL_BUFFER_BASE, WRITE_LINES + 2);
+    sched_cmd_hold = 1'b1;
+    for (int i = 0; i < WRITE_LINES; i++) push_write(FULL_BUFFER_BASE + 40'(i), KEY_A, random_line(), random_strobes());
+    push_write(FULL_BUFFER_BASE + 40'(WRITE_LINES), KEY_A, random_line(), random_strobes());
+    push_read(FULL_BUFFER_BASE + 40'(WRITE_LINES), KEY_A);
+    push_write(FULL_BUFFER_BASE + 40'(WRITE_LINES + 1), KEY_A, random_line(), random_strobes());
+    wait_cycles(300);
+    if (requests.size() == 0) model.fail("m4_full_buffer: the write buffer took every request while it was full");
+    sched_cmd_hold = 1'b0;
+    for (int i = 0; i < WRITE_LINES + 2; i++) push_read(FULL_BUFFER_BASE + 40'(i), KEY_A);
+    wait_responses();
     finish_run();
   endtask
 
