@@ -10,8 +10,9 @@ models.
 
 A row is closed only when the test or run that covers it exists and passes. The bench runs
 workload, load30, idle, release, hazard, miss, tamper, keys, reset and short all pass in
-sign-off's bench check on the frozen RTL of the first layout (LANES = 1). ``make model`` passes both models, and each rule, when removed, trips a check.
-Placement and routing runs exist, and sign-off does not yet pass on the routed block.
+sign-off's bench check on the frozen RTL (LANES = 1). A named sequence is marked in the bench
+with a comment of its name. ``make model`` passes both models, and each rule, when removed, trips
+a check.
 
 .. list-table::
    :header-rows: 1
@@ -160,9 +161,10 @@ Placement and routing runs exist, and sign-off does not yet pass on the routed b
        merge read needs a slot. Nothing moves.
      - serious
      - Slot 63 is reserved for merge reads.
-     - ``make model``: the rule removed trips the deadlock check. The bench has no directed
-       sequence of many reads of A behind a partial line of A yet.
-     - open
+     - ``make model``: the rule removed trips the deadlock check. ``+test=hazard``, sequence
+       r2_1_slots, holds more reads of A behind a partial line of A than there are front-end
+       slots, and passes.
+     - closed
    * - R2-2
      - Two lines of A drain back to back and both read counter C before the first update lands,
        so both are written with C + 1 and the keystream repeats.
@@ -177,9 +179,10 @@ Placement and routing runs exist, and sign-off does not yet pass on the routed b
      - CTRL.FLUSH writes back dirty lines. Memory written before an unflushed core reset is
        specified as lost.
      - Every passing run ends with a flush and a check of the whole memory image.
-       ``+test=reset`` passes. The bench has no sequence of flush, core reset, keys written
-       again and a read of the old data yet.
-     - open
+       ``+test=reset``, sequence r2_3_flush_reset: flush, core reset, the same keys again, old
+       data read back unpoisoned, and each new write command checked against every counter
+       already used. It passes, and fails without the flush.
+     - closed
    * - R2-4
      - A read of A waits for an open partial line of A. A later write to A merges into that line
        before it drains, and the read returns bytes written after it.
@@ -214,35 +217,36 @@ Placement and routing runs exist, and sign-off does not yet pass on the routed b
      - A line starts its drain only after every older line of its address has finished.
      - ``make model`` (rule removed trips a check). The RTL applies the rule to partial lines.
        A full line waits only until older lines of its address have their counters and relies
-       on in-order write commands. The bench sequence (partial A (k0), partial A (k1), full
-       A = Z (k1), read A (k1) returns Z) is not written.
-     - open
+       on in-order write commands. ``+test=hazard``, sequence m2_two_keys (partial A (k0),
+       partial A (k1), full A = Z (k1), read A (k1) returns Z), passes.
+     - closed
    * - M-3
      - Partial A (k1) opens line L0, partial A (k0) opens L1, full A = Z (k1) merges into L0.
        L0 drains before L1, so a later read A (k1) is poisoned although Z was the last write.
      - serious
      - A new line closes every older open line of its address. The RTL closes them to merges
        when it allocates the new line, so the full write takes a line of its own.
-     - ``make model`` (rule removed trips a check). ``+test=hazard`` sends the sequence while
-       both older lines of A are still open, and passes.
+     - ``make model`` (rule removed trips a check). ``+test=hazard``, sequence m3_close_older,
+       sends the case while both older lines of A are still open. It failed on the RTL before the
+       fix (the read came back poisoned) and passes now.
      - closed
    * - M-4
      - Partial A, read A, partial B with every write-buffer line taken. The merge read for A has
        no place for data that arrives before its keystream, and the rest waits behind it.
      - serious
      - The merge read has its own write-buffer line (127), so 127 lines serve requests.
-     - ``make model`` (rule removed trips a check). ``+test=short`` returns merge reads early
-       and passes, but does not fill the buffer first. That bench sequence is not written.
-     - open
+     - ``make model`` (rule removed trips a check). ``+test=short``, sequence m4_full_buffer,
+       fills the write buffer with partial lines before partial A, read A and partial B, and
+       passes.
+     - closed
    * - M-5
      - One credit and two reads of B. The younger is looked up first and its data takes the
        credit and parks. With the credit held to release, the older read never gets its data.
      - serious
      - A credit comes back when a line is taken in, and a parked line counts as taken in.
-     - ``make model`` (rule removed trips a check). ``+test=workload`` runs reads out of order
-       at the credit limit and passes. The bench sequence (five reads, four credits, the four
-       younger lines first) is not written.
-     - open
+     - ``make model`` (rule removed trips a check). ``+test=hazard``, sequence m5_credits (five
+       reads, four credits, the four younger lines returned first), passes.
+     - closed
    * - M-6
      - Partial A (k0, byte 0) and partial A (k0, byte 1) to a never-written line. Merged, they
        read back as data. Drained apart, the first merge read fails and the line is poisoned.
@@ -258,9 +262,10 @@ Placement and routing runs exist, and sign-off does not yet pass on the routed b
      - serious
      - Forward the counter entry from the value stage to a data read of the same way.
      - ``make model`` checks the forward (removed, it trips a check). The RTL instead holds a
-       probe of the same set for two cycles, which is not model-checked. The bench's full-rate
-       stream over one metadata line is in ``+test=miss``, which passes, but the stall form itself
-       is not model-checked.
+       probe of the same set for two cycles, which is not model-checked. ``+test=miss``,
+       sequence m7_counter_forward (write lookups of A+1 and A back to back, then A+1 again, with
+       every counter checked against those already used), passes. The stall form itself is not
+       model-checked.
      - open
    * - M-8
      - Writes A and A+1 miss and fill the two-entry miss table, then read B misses and cannot
@@ -268,8 +273,10 @@ Placement and routing runs exist, and sign-off does not yet pass on the routed b
      - serious
      - A new lookup enters only while the miss table has a free entry, and replays go first.
      - ``make model`` (rule removed trips a check). In the RTL every job holds its table entry
-       from insertion, so a miss needs no free entry. The bench sequence (eight lookups parked
-       on a slow fill, then a read of another metadata line) is not written.
+       from insertion, so a miss needs no free entry. ``+test=miss``, sequence
+       m8_parked_lookups, sends many misses on cold metadata lines with fills of 150 to 200
+       cycles and passes. The bench sees only the ports, so it does not show how many lookups
+       were parked.
      - open
    * - M-9
      - The merge read of A+1 waits for a tag fill, and a read of A parks behind it. When the
@@ -279,7 +286,8 @@ Placement and routing runs exist, and sign-off does not yet pass on the routed b
      - ``make model`` (rule removed trips the progress check). The RTL keeps no order in its
        job table and probes a missed job again after a fill of its cache. Its progress is not
        model-checked, and ``+test=miss`` has hung on some RTL versions with two fills of one
-       MAC-cache set taking turns.
+       MAC-cache set taking turns. Sequence m9_same_set_fills (four lines on one two-way MAC-cache
+       set) now passes, which shows progress for that case only.
      - open
 
 The same review checked and found sound the pin counts, the 17 macros and their area, the core

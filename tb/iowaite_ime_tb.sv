@@ -934,6 +934,7 @@ module iowaite_ime_tb;
   // The same mix at 30% of the full line rate
   task automatic test_load30();
     traffic_t traffic;
+    logic [31:0] id;
     initial_reset(60.0);
     setup_block(2);
     traffic = default_traffic();
@@ -941,7 +942,11 @@ module iowaite_ime_tb;
     traffic.reads_pct = 55;
     traffic.stream_pct = 60;
     traffic.stream_lines = 512;
-    traffic.gap_max = 31;
+
+    // The full rate is about ten cycles a line for each lane, so 30% load is a mean gap of 32 cycles at
+    // one lane and 16 at two
+    reg_rd(REG_ID, id);
+    traffic.gap_max = 64 / int'(id[3:0]);
     preset_region(traffic.stream_base, traffic.stream_lines);
     preset_region(traffic.hot_base, traffic.hot_lines);
     window_first = 50;
