@@ -45,4 +45,5 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set reg_budget 5000
 set held_outputs [get_ports reg_rdata*]
 set_max_delay [expr {$reg_budget + $crossing_bound}] -ignore_clock_latency -from [get_clocks core_clk] -to $held_outputs
+# Hold has no meaning on data that stays put for the whole transfer
 set_false_path -hold -from [get_clocks core_clk] -to $held_outputs

@@ -102,7 +102,15 @@ foreach {pin root} $sram_clocks {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation {*}[$nearest getLocation]
+  # A clock pin far from every leaf (the counter data macros' pins are about 90 um from the nearest
+  # one) gets its buffer halfway there, since the whole run behind the buffer broke 60 ps of slew.
+  lassign [$nearest getLocation] x y
+  set reach 40
+  if {$best > $reach * $dbu} {
+    set x [expr {($x + $pin_x) / 2}]
+    set y [expr {($y + $pin_y) / 2}]
+  }
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend sram_buffers $buffer $pin
 }
