@@ -4,6 +4,8 @@ TOP := iowaite_ime
 BUILD := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv, which the record check compares with
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
@@ -40,7 +42,7 @@ signoff: $(FINAL_GDS) views equiv
 	@grep -qF '"$(FLOW_OUT)/final.def"' $(SIGNOFF_CONFIG) \
 		|| { echo "$(SIGNOFF_CONFIG) judges another layout than $(FLOW_OUT)"; exit 1; }
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_SPEF=$(FLOW_OUT)/final.spef || status=1; \
 	exit $$status
 
