@@ -7,6 +7,8 @@ SYNTH_EXTRA_VT ?=
 PNR_RUN = laypnr -no_splash -threads $(THREADS) -exit
 LAYOUT_HOOKS = tools/layout.tcl
 export LAYOUT_HOOKS
+POWER_HOOKS = tools/power.tcl
+export POWER_HOOKS
 SIM_RUN = poppy sim
 EQUIV_RUN = eqcheck
 
