@@ -1,5 +1,7 @@
-# Clock insertion delay and skew at the register clock pins, in every mode at the slow and fast corners
+# Clock insertion delay and skew, port-register spread and clock-pin slew, in every mode at SS, TT and FF
 source flow/settings.tcl
+source $::env(LAYOUT_HOOKS)
+source flow/clock_report.tcl
 set design $::env(CHECK_DB)
 
 # Results go to the terminal and to a report of their own
@@ -10,7 +12,7 @@ proc say {line} {
 }
 
 set modes {func shift}
-set corners {SS FF}
+set corners {SS TT FF}
 
 # Cell views of each corner with the RVT buffers of the boundary driver, then the SRAMs, whose
 # typical view serves every corner
@@ -68,33 +70,159 @@ source $platform_dir/setRC.tcl
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
 } else {
-  estimate_parasitics -placement
+  extract_for_timing $platform_dir/rcx_patterns.rules
 }
 
-# Latency of the rising edge at every register clock pin, macros included
+# Limits
+# Insertion delay and skew come from the hand-off sheet. The port-register bound and the clock-pin slew
+# bound at the typical corner are those of the sign-off timing check for ASAP7: 5% of the period, or
+# 30 ps where that is more, and 60 ps.
 set insertion_limit 380.0
 set skew_limit 60.0
+set port_share 0.05
+set port_floor 30.0
+set slew_limit 60.0
+set slew_corner TT
+set block [ord::get_db_block]
+
+# Clock pins of the tree's sinks, by clock
+# A sink is a flop or an SRAM. A clock gate's clock pin belongs to the tree, and its latency is no sink's.
+foreach clock {core_clk reg_clk} {
+  set sinks($clock) {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set master [[$block findInst [get_full_name [$pin instance]]] getMaster]
+    if {[string match ICG* [$master getName]]} continue
+    lappend sinks($clock) $pin
+    set flop([get_full_name $pin]) [expr {![$master isBlock]}]
+  }
+}
+
+# Slew at the clock pins of flops and SRAMs, and at the other clock inputs of the tree (buffers and
+# clock gates), by corner. Slew does not depend on the mode, since neither mode's case analysis changes a cell of the
+# tree, so the functional scenes serve.
+set_mode func
+foreach corner $corners {
+  foreach clock {core_clk reg_clk} {
+    foreach kind {clock tree} {
+      set slew($corner,$clock,$kind) {0.0 none}
+    }
+  }
+}
+foreach pin [all_registers -clock_pins] {
+  set clock_pin([get_full_name $pin]) 1
+}
+foreach pin [get_pins -hierarchical *] {
+  if {![get_property $pin is_clock] || [get_property $pin direction] ne "input"} continue
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks]} continue
+  set clock [get_name [lindex $clocks 0]]
+  set kind [expr {[info exists clock_pin([get_full_name $pin])] ? "clock" : "tree"}]
+  foreach corner $corners {
+    with_output_to_variable text [list report_slews -scenes func_$corner -digits 2 $pin]
+    foreach value [regexp -all -inline {[\d.]+:[\d.]+} $text] {
+      set value [lindex [split $value :] 1]
+      if {$value > [lindex $slew($corner,$clock,$kind) 0]} {
+        set slew($corner,$clock,$kind) [list $value [get_full_name $pin]]
+      }
+    }
+  }
+}
+
+# Insertion delay and skew over all sinks, macros included, and the spread of the flops alone
+say [format "%-5s %-2s %-8s %6s %8s %8s %8s %8s %9s %8s %8s %9s %9s" mode "" clock sinks "min ps" "max ps" skew \
+  "flop spr" "port regs" "port off" bound "pin slew" "tree slew"]
+set failures {}
+set notes {}
 set worst_insertion 0.0
 set worst_skew 0.0
 foreach mode $modes {
   set_mode $mode
+  set port_pins [port_registers]
   foreach corner $corners {
-    foreach clock [get_clocks *] {
-      with_output_to_variable latency [list report_clock_latency -clock $clock -scenes ${mode}_$corner -digits 2]
-      if {![regexp {rise -> rise.*?\n\s*(-?[\d.]+)\s+(-?[\d.]+) latency\n\s*(-?[\d.]+) skew} $latency -> early late skew]} {
-        say "no register clock pins found for [get_name $clock] in ${mode}_$corner"
-        set early 0
-        set late 1e9
-        set skew 1e9
+    set scene ${mode}_$corner
+    foreach clock {core_clk reg_clk} {
+      set flop_latency {}
+      set sink_latency {}
+      set least 1e9
+      set most -1e9
+      foreach pin $sinks($clock) {
+        set latency [pin_latency $pin $clock $scene]
+        if {$latency eq ""} continue
+        lappend sink_latency $latency
+        if {$latency < $least} {
+          set least $latency
+          set least_pin [get_full_name $pin]
+        }
+        if {$latency > $most} {
+          set most $latency
+          set most_pin [get_full_name $pin]
+        }
+        if {$flop([get_full_name $pin])} {
+          dict set flop_latency [get_full_name $pin] $latency
+        }
       }
-      say [format "%-6s %-3s %-9s insertion %8.1f to %8.1f ps, skew %7.1f ps" $mode $corner [get_name $clock] $early $late $skew]
-      set worst_insertion [expr {max($worst_insertion, $late)}]
+      if {![llength $sink_latency]} {
+        say "$scene $clock: no sink reached by a rising edge"
+        lappend failures "$scene $clock unreached"
+        continue
+      }
+      set skew [expr {$most - $least}]
+      set flop_values [dict values $flop_latency]
+      set flop_spread [expr {[tcl::mathfunc::max {*}$flop_values] - [tcl::mathfunc::min {*}$flop_values]}]
+
+      # Registers on port paths against the mean arrival of the flops
+      set mean [mean $flop_values]
+      set period [get_property [get_clocks $clock] period]
+      set port_bound [expr {max($port_share * $period, $port_floor)}]
+      set port_count 0
+      set port_offset 0.0
+      set port_worst ""
+      foreach pin $port_pins {
+        if {[dict exists $flop_latency $pin]} {
+          incr port_count
+          set offset [expr {abs([dict get $flop_latency $pin] - $mean)}]
+          if {$offset > $port_offset} {
+            set port_offset $offset
+            set port_worst $pin
+          }
+        }
+      }
+
+      lassign $slew($corner,$clock,clock) clock_slew clock_slew_pin
+      lassign $slew($corner,$clock,tree) tree_slew tree_slew_pin
+
+      say [format "%-5s %-2s %-8s %6d %8.1f %8.1f %8.1f %8.1f %9d %8.1f %8.1f %9.1f %9.1f" $mode $corner $clock \
+        [llength $sink_latency] $least $most $skew $flop_spread $port_count $port_offset $port_bound $clock_slew \
+        $tree_slew]
+      if {$mode eq [lindex $modes 0]} {
+        lappend notes "$corner $clock: earliest sink $least_pin, latest $most_pin"
+        lappend notes "$corner $clock: worst clock pin slew at $clock_slew_pin, in the tree at $tree_slew_pin"
+      }
+      if {$most > $insertion_limit} {
+        lappend failures [format "%s %s insertion %.1f ps" $scene $clock $most]
+      }
+      if {$skew > $skew_limit} {
+        lappend failures [format "%s %s skew %.1f ps" $scene $clock $skew]
+      }
+      if {$port_offset > $port_bound} {
+        lappend failures [format "%s %s port register %s %.1f ps off the mean" $scene $clock $port_worst $port_offset]
+      }
+      if {$corner eq $slew_corner && $clock_slew > $slew_limit} {
+        lappend failures [format "%s %s clock pin slew %.1f ps at %s" $scene $clock $clock_slew $clock_slew_pin]
+      }
+      set worst_insertion [expr {max($worst_insertion, $most)}]
       set worst_skew [expr {max($worst_skew, $skew)}]
     }
   }
 }
 
-set passed [expr {$worst_insertion <= $insertion_limit && $worst_skew <= $skew_limit}]
+foreach note $notes {
+  say $note
+}
+foreach failure $failures {
+  say "over: $failure"
+}
+set passed [expr {![llength $failures]}]
 say [format "CHECK clock-tree %s %.1f/%.1f %.0f/%.0f" [expr {$passed ? "PASS" : "FAIL"}] \
   $worst_insertion $worst_skew $insertion_limit $skew_limit]
 close $report

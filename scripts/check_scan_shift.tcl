@@ -17,6 +17,18 @@ if {[file extension $database] eq ".def"} {
   read_db $database
 }
 set block [ord::get_db_block]
+
+# An instance that shares its name with a net can't be compiled by the simulator, so it gets a suffix
+# in this copy. Only names change.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename ${name}_cell
+    incr renamed
+  }
+}
+puts "instances renamed apart from nets: $renamed"
 write_verilog $out/netlist.v
 
 # Chains, followed from each scan_in through buffers and inverters. Every scan flop inverts (QN), and so

@@ -5,9 +5,9 @@ CHECK_OUT = $(BUILD)/checks
 CHECK_DB ?= $(FINAL_DEF)
 CHECK_SPEF ?=
 
-.PHONY: checks check-utilization check-clock-gating check-vt check-clock-tree check-scan-shift check-reset-x
+.PHONY: checks check-utilization check-clock-gating check-vt check-clock-tree check-scan-shift check-reset-x check-power
 
-checks: check-utilization check-clock-gating check-vt check-clock-tree check-scan-shift check-reset-x
+checks: check-utilization check-clock-gating check-vt check-clock-tree check-scan-shift check-reset-x check-power
 
 # The tool's log goes to a file and the check's own report to the terminal, or the log's end where the
 # check did not finish
@@ -36,7 +36,8 @@ check-clock-gating:
 check-vt:
 	$(call layout_check,vt)
 
-# Insertion delay at most 380 ps and skew at most 60 ps, in every mode at SS and FF
+# Insertion delay at most 380 ps and skew at most 60 ps over the flops and SRAMs, registers on port paths
+# near the mean arrival, and clock-pin slew at TT, in every mode at SS, TT and FF
 check-clock-tree:
 	$(call layout_check,clock_tree)
 
@@ -47,3 +48,10 @@ check-scan-shift:
 # No unknown control output after both resets, in four-state simulation of the RTL
 check-reset-x:
 	python3 scripts/check_reset_x.py --simulator "$(SIM_RUN)" --out $(CHECK_OUT)/reset_x
+
+# Standard-cell power at idle and 30% load within 15% and 45% of full load, from the workload, load30 and
+# idle runs of the testbench on the routed netlist. It takes about 20 minutes with 4 jobs, most of them in
+# the simulator's build of the netlist, so it runs in make signoff and not in the landing checks.
+check-power:
+	python3 scripts/check_power.py $(CHECK_DB) --layout "$(PNR_RUN)" --spef "$(CHECK_SPEF)" --jobs $(THREADS) \
+	  --out $(CHECK_OUT)/power

@@ -1,0 +1,229 @@
+#!/usr/bin/env python3
+"""Standard-cell power of the routed netlist at full load, 30% load and idle, from the testbench's own runs."""
+import argparse
+import json
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).parent))
+from check_scan_shift import cell_models  # noqa: E402
+
+RUNS = ["workload", "load30", "idle"]
+PERIOD_NS = 0.709
+SCOPE = "power_activity/bench/dut"
+
+# The bench can't write files, so this top dumps the block's nets over the measured window, when it is
+# given one. The simulator ignores $dumpoff, so the run ends a few cycles after the window instead.
+WRAPPER = """\
+`timescale 1ns/1ps
+module power_activity;
+
+  iowaite_ime_tb bench ();
+
+  real from_ns;
+  real to_ns;
+  string dump;
+
+  initial begin
+    if ($value$plusargs("power_dump=%s", dump)) begin
+      if (!$value$plusargs("power_from_ns=%f", from_ns)) $fatal(1, "no +power_from_ns");
+      if (!$value$plusargs("power_to_ns=%f", to_ns)) $fatal(1, "no +power_to_ns");
+      #(from_ns);
+      $dumpfile(dump);
+      $dumpvars(0, power_activity.bench.dut);
+      #(to_ns - from_ns + 10.0);
+      $display("POWER window %0.1f to %0.1f ns dumped", from_ns, to_ns);
+      $finish;
+    end
+  end
+
+endmodule
+"""
+
+# Only the block is dumped, since the bench's own variables add nothing to its power. Verilator 5.046
+# can't trace this bench with its gate optimization on (an internal error in V3Localize at the bench's
+# clock fork), so the build turns that optimization off.
+CONFIG = """\
+`verilator_config
+tracing_off -scope "power_activity.bench" -levels 1
+"""
+
+
+def run(command, log, **options):
+    started = time.time()
+    with open(log, "w") as out:
+        result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, **options)
+    if result.returncode != 0:
+        print(f"{shlex.join(command)} failed, see {log}")
+        print("CHECK power FAIL none -")
+        sys.exit(1)
+    return time.time() - started
+
+
+def verilate(top, files, build, log, jobs, options=()):
+    # A lower optimization than the default shortens the build of the large generated files, which here
+    # takes longer than the runs.
+    command = ["verilator", "--binary", "--timing", "-j", str(jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
+               "--timescale", "1ns/1ps", "--top-module", top, "--Mdir", str(build), "-o", top]
+    return run(command + list(options) + [str(path) for path in files], log)
+
+
+def windows(log):
+    """The run's measuring window in ns, from the FIGURE lines that it prints."""
+    text = Path(log).read_text()
+    found = dict(re.findall(r"^FIGURE (power_from_ns|power_to_ns) ([\d.]+)", text, re.M))
+    if "BENCH PASS" not in text or len(found) != 2:
+        return None
+    return float(found["power_from_ns"]), float(found["power_to_ns"])
+
+
+def power_table(path):
+    """Group rows of a power report, in mW: {group: (internal, switching, leakage, total)}."""
+    rows = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) >= 5 and words[0] in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
+            rows[words[0]] = tuple(float(word) * 1e3 for word in words[1:5])
+    return rows
+
+
+def annotated_share(path):
+    counts = dict(re.findall(r"^(\w+)\s+(\d+)\s*$", Path(path).read_text(), re.M))
+    counts = {name: int(value) for name, value in counts.items()}
+    total = sum(counts.values())
+    return 1.0 - counts.get("unannotated", 0) / total if total else 0.0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("database", help="routed database (.odb or .def)")
+    parser.add_argument("--layout", required=True, help="command that runs an OpenROAD Tcl script")
+    parser.add_argument("--spef", default="", help="extracted parasitics; extracted afresh when empty")
+    parser.add_argument("--out", default="build/checks/power")
+    parser.add_argument("--jobs", type=int, default=4, help="compile jobs and simulations side by side")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--idle-limit", type=float, default=0.15, help="idle power over full-load power")
+    parser.add_argument("--load30-limit", type=float, default=0.45, help="30%%-load power over full-load power")
+    parser.add_argument("--judge-only", action="store_true", help="judge the power reports already in --out")
+    args = parser.parse_args()
+
+    out = Path(args.out).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    if args.judge_only:
+        judge(args, out, {name: windows(out / f"{name}.log") for name in RUNS}, {})
+
+    # The netlist and the power step read one copy of the layout, since the flow may write a new one
+    # while the check runs.
+    layout_copy = out / ("layout" + Path(args.database).suffix)
+    shutil.copyfile(args.database, layout_copy)
+    environment = dict(os.environ, CHECK_DB=str(layout_copy), CHECK_SPEF=args.spef, POWER_OUT=str(out))
+    layout = shlex.split(args.layout) + ["scripts/check_power.tcl"]
+    timings = {}
+
+    # Netlist of the layout
+    timings["netlist"] = run(layout, out / "netlist.log", env=dict(environment, POWER_STEP="netlist"))
+    netlist = out / "netlist.v"
+
+    # Netlist simulation
+    design = json.loads(Path("design.json").read_text())
+    bench_files = design["bench"]["files"]
+    macro_models = sorted(Path("tb/models").glob("*.sv"))
+    defined = set()
+    for path in macro_models:
+        defined.update(re.findall(r"^module\s+(\w+)", path.read_text(), re.M))
+    models = macro_models + [cell_models(os.environ["PLATFORM_DIR"], out, defined)]
+    defined.update(re.findall(r"^module\s+(\w+)", models[-1].read_text(), re.M))
+    # Tap, fill and decap cells have no logic, and the netlist shows them without pins.
+    pinless = set(re.findall(r"^\s*([A-Za-z]\w*)\s+\S+\s*\(\s*\);", netlist.read_text(), re.M))
+    physical = out / "physical.v"
+    physical.write_text("".join(f"module {name};\nendmodule\n" for name in sorted(pinless - defined)))
+    wrapper = out / "power_activity.sv"
+    wrapper.write_text(WRAPPER)
+    config = out / "power_activity.vlt"
+    config.write_text(CONFIG)
+    timings["build"] = verilate("power_activity", [config] + bench_files + [wrapper, netlist, physical] + models,
+                                out / "gates", out / "build.log", args.jobs, ["--trace", "--trace-underscore", "-fno-gate"])
+    simulator = str(out / "gates" / "power_activity")
+    plusargs = [f"+verilator+seed+{args.seed}", "+verilator+rand+reset+2", f"+period_ns={PERIOD_NS}"]
+
+    # Each run twice: whole, for its window and its verdict on the netlist, then up to the window's end
+    # with the dump. The two follow the same course, since the seed and the plusargs of the bench are
+    # the same.
+    def whole(name):
+        return run([simulator, f"+test={name}"] + plusargs, out / f"{name}.log")
+
+    def dumped(name):
+        start, end = window[name]
+        return run([simulator, f"+test={name}", f"+power_from_ns={start}", f"+power_to_ns={end}",
+                    f"+power_dump={out / f'{name}.vcd'}"] + plusargs, out / f"{name}_dump.log")
+
+    workers = min(args.jobs, len(RUNS))
+    with ThreadPoolExecutor(max_workers=workers) as pool:
+        for name, seconds in zip(RUNS, pool.map(whole, RUNS)):
+            timings[f"{name}_run"] = seconds
+    window = {}
+    for name in RUNS:
+        window[name] = windows(out / f"{name}.log")
+        if window[name] is None:
+            print(f"{name}: the run on the netlist did not pass or printed no window, see {out / f'{name}.log'}")
+            print("CHECK power FAIL none -")
+            sys.exit(1)
+    with ThreadPoolExecutor(max_workers=workers) as pool:
+        for name, seconds in zip(RUNS, pool.map(dumped, RUNS)):
+            timings[f"{name}_dump"] = seconds
+
+    # Power over each window, in the VCD's picoseconds
+    runs = []
+    for name in RUNS:
+        start, end = window[name]
+        runs += [name, str(round(start * 1000)), str(round(end * 1000)), str(out / f"{name}.vcd")]
+    timings["power"] = run(layout, out / "power.log",
+                           env=dict(environment, POWER_STEP="report", POWER_RUNS=" ".join(runs), POWER_SCOPE=SCOPE))
+    judge(args, out, window, timings)
+
+
+def judge(args, out, window, timings):
+    # Standard cells alone: the SRAM macros' group is taken off every column. The macros' timing views
+    # state about 3.8 mW each that hardly moves with activity, and the targets count standard cells only.
+    cells = {}
+    macros = {}
+    for name in RUNS:
+        table = power_table(out / f"{name}.power.txt")
+        cells[name] = [total - macro for total, macro in zip(table["Total"], table["Macro"])] + [table["Clock"][3]]
+        macros[name] = table["Macro"][3]
+    full = cells["workload"][3]
+    lines = [f"{'run':<9} {'window ns':>17} {'cells mW':>9} {'internal':>9} {'switching':>9} {'leakage':>9}"
+             f" {'clock mW':>9} {'clock %':>8} {'of full':>8} {'macros mW':>9} {'annotated':>9}"]
+    for name in RUNS:
+        internal, switching, leakage, total, clock = cells[name]
+        start, end = window[name]
+        lines.append(f"{name:<9} {start:>8.1f}-{end:<8.1f} {total:>9.3f} {internal:>9.3f} {switching:>9.3f}"
+                     f" {leakage:>9.4f} {clock:>9.3f} {100 * clock / total:>7.1f}% {100 * total / full:>7.1f}%"
+                     f" {macros[name]:>9.3f} {100 * annotated_share(out / f'{name}.annotation.txt'):>8.1f}%")
+    idle = cells["idle"][3] / full
+    load30 = cells["load30"][3] / full
+    annotated = min(annotated_share(out / f"{name}.annotation.txt") for name in RUNS)
+    lines.append("Standard cells at the typical corner with extracted parasitics, the SRAM macros excluded.")
+    lines.append("run times: " + ", ".join(f"{step} {seconds:.0f} s" for step, seconds in timings.items()))
+    # Pins that the dump misses take a default activity, so a run that covers less than 95% of them
+    # measures nothing.
+    if annotated < 0.95:
+        lines.append(f"only {100 * annotated:.1f}% of the pins have activity from the dump, 95% needed")
+    passed = idle <= args.idle_limit and load30 <= args.load30_limit and annotated >= 0.95
+    lines.append(f"CHECK power {'PASS' if passed else 'FAIL'} {idle:.3f}/{load30:.3f} {args.idle_limit}/{args.load30_limit}")
+    report = "\n".join(lines)
+    (out / "report.txt").write_text(report + "\n")
+    print(report)
+    sys.exit(not passed)
+
+
+if __name__ == "__main__":
+    main()
