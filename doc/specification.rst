@@ -465,6 +465,14 @@ The cells are estimated at 16,000 um2. The 19,800 scan flops take 7,200 um2 at 0
 (16,000 + 14,224) / 0.63 = 48,000 um2, which at 1.6 gives 173 um wide and 277 um tall. The
 outline is fixed at RTL freeze from the measured area.
 
+The RTL is frozen at commit 6afa6fe, at one lane. Its synthesized netlist holds 93,053 cells, 15,515
+of them flops, in 26,970 um2 with the macros, so 12,746 um2 of standard cells. Counting every flop
+as its scan twin (SDFHx1) gives 14,277 um2, and with the macros' 14,224 um2 the core is
+(14,277 + 14,224) / 0.63 = 45,240 um2. With a die 1.6 times taller than wide and a 2.16 um margin
+on each side, the core is 167.2 um x 270.5 um and the die 171.5 um x 274.9 um. The floorplan script derives the outline from these figures on every run, so
+the layout follows the netlist. Later RTL changes need a reason from a report, a review row or a
+failing test.
+
 Bands
 -----
 

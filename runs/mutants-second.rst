@@ -44,5 +44,6 @@ tell by reading the RTL, so they stay listed here rather than answered by a test
   used.
 
 The bench's ten runs took 10.2 s together in that work. The load30 run was later changed to offer
-30% of the one-lane rate, which lengthens it a little; the mutant check was not run again on that
-bench.
+30% of the one-lane rate. The landing checks on a clean clone of commit 3040380 (run ci4) ran the
+mutant check again with that bench, in 397 s, and got the same verdicts and the same four
+survivors.
