@@ -99,23 +99,23 @@ a check.
      - serious
      - Port delays count from the mean clock arrival, and port registers stay within 30 ps of
        it.
-     - The routed run puts the port registers 19 ps from the mean. Sign-off timing does not
-       yet pass.
-     - open
+     - Sign-off run signoff1: port registers 26.8 ps from the mean arrival, and setup and hold
+       met at every corner in both modes.
+     - closed
    * - DR-10
      - One 545 ps stage budget left out the skew and the SRAM setup. A 15-level XOR stage between
        regions failed by 40 to 150 ps, and a stage after an SRAM had 315 ps, not 390.
      - serious
      - Budgets by stage type, and the hit way is registered before the data macro is read.
-     - The placement run at two lanes closes to -26.2 ps, inside the 5% bar of -35 ps. The
-       routed block at one lane meets setup at SS. Sign-off timing does not yet pass.
-     - open
+     - The placement run at two lanes closes to -26.2 ps, inside the 5% bar of -35 ps. Sign-off
+       run signoff1 at one lane: setup +34.9 ps at SS, hold +4.9 ps at FF.
+     - closed
    * - DR-11
      - On the platform's clock wire model (0.73 ps/um) the tree to the southwest sinks took
        415 ps against the 380 ps limit.
      - serious
      - Trunk and branches on M6 and M7 with a non-default rule, budgeted by distance.
-     - Clock-tree check on the routed run: insertion 278 to 329 ps at SS, spread about 50 ps
+     - Sign-off run signoff1: mean insertion 305 ps at SS and 42.6 ps of skew at the registers,
        against 380 ps and 60 ps.
      - closed
    * - DR-12

@@ -8,3 +8,7 @@ route6,2026-12-25,frozen RTL of the session (LANES = 1),1,route,108262,15310,16.
 mutants1,2026-12-25,frozen RTL of the session (LANES = 1),1,rtl,,,,,,,,,mutants-first.rst
 ci1,2026-12-26,landed RTL (commit e2cc5dd),1,route,109532,15310,-2.8,-2.8,1.6,0,0,,routed-first.rst
 ci3,2026-12-26,landed RTL (commit e2cc5dd) and flow (a98b280),1,route,109532,15310,-2.8,-2.8,1.6,0,0,,routed-first.rst
+full2,2026-12-26,landed RTL (commit e2cc5dd) before the ECO stage,1,signoff without bench,,,-1.9,-2.8,8.5,0,0,,signoff-first.rst
+signoff1,2026-12-26,frozen RTL (commit 6afa6fe) and flow (6e37ed1),1,signoff,110054,15515,34.9,0,4.9,0,0,26970,signoff-first.rst
+ci4,2026-12-26,frozen RTL (commit 6afa6fe) and flow (3040380),1,eco,110054,15515,27.2,0,6.4,0,0,26970,signoff-first.rst
+slack2,2026-12-26,frozen RTL (commit 6afa6fe) and flow (6e37ed1),1,signoff slack only,110054,15515,34.9,0,4.9,,,,signoff-first.rst
