@@ -664,7 +664,8 @@ check of the whole memory image.
        than both caches, then reads alone at the credit limit.
      - ``FIGURE line_cycles``, full-load activity
    * - ``+test=load30``
-     - The same mix at 30% of the full rate.
+     - The same mix at 30% of the full rate of the lanes built (the ID register gives the
+       count).
      - 30% activity
    * - ``+test=idle``
      - Clocks running, no traffic after setup.
@@ -676,12 +677,15 @@ check of the whole memory image.
    * - ``+test=hazard``
      - Reads, writes and partial writes to one line at every cycle offset, drains under
        command back-pressure, two key IDs on one line, a read between two writes of one line
-       while the command port is held.
+       while the command port is held, more reads of one line than there are slots behind a
+       partial write, the credit and two-key cases of the protocol models.
      - responses and memory image
    * - ``+test=miss``
      - Misses, fills, prefetches and evictions with pending updates, a 4 KB stride, sequential
-       writes across two metadata lines, a flush mid-run, the counter warning and saturation.
-     - no poison on read back, counters
+       writes across two metadata lines, a flush mid-run, the counter warning and saturation,
+       back-to-back lookups of neighbouring lines, many lookups parked on slow fills, four lines
+       on one MAC-cache set.
+     - no poison on read back, counters never reused
    * - ``+test=tamper``
      - Altered ciphertext, tags and counters in the memory image, then rewritten lines.
      - poison and error counts
@@ -690,10 +694,11 @@ check of the whole memory image.
      - register values, poison
    * - ``+test=reset``
      - Each reset alone and both together at minimum length, mid-traffic, and in each cycle of
-       a register transfer.
+       a register transfer; flush, core reset, the same keys again and the old data read back.
      - port states, first transfer after release
    * - ``+test=short``
-     - The scheduler at its shortest return and below it, with partial writes.
+     - The scheduler at its shortest return and below it, with partial writes, and a write
+       buffer full of partial lines.
      - correct data, late release only
 
 Scripts in the project cover what sign-off does not measure: a scan shift through each
@@ -707,8 +712,8 @@ Protocol models
 The ordering and replay rules are the main job of the control units, so they were checked in
 two Murphi models before that RTL was written. ``make model`` builds and runs both with Rumur,
 outside CI. Each model runs at a small size at which requests still collide. Each counterexample
-became a rule of this specification, and the design review gives it as a bench sequence (rows
-M-1 to M-9). Most of those sequences are not yet in the testbench.
+became a rule of this specification, and the design review names the bench sequence that sends it
+(rows M-1 to M-9). M-6 has none, because its outcome is left free.
 
 The message model follows the messages between the front end, the block and the scheduler one
 transaction step at a time, and a message that a state does not expect is an error. Reads, full
