@@ -45,7 +45,7 @@ timing is the level's own timing.
 | no unknown control output after reset | none | none | own check-reset-x |
 | read release | <= 8 cycles | 6 | sign-off bench, signoff1 |
 | sustained line rate | <= 5.0 cycles a line | 10.01 at LANES = 1 (open: the goal is for two lanes, where it measured 5.2-5.5) | sign-off goals, signoff1 |
-| bench, gate simulation | all pass | 10 of 10 runs; synthesized and final netlists from four starts | sign-off, signoff1 |
+| bench, gate simulation | all pass | 10 of 10 runs, also in the four-state simulator on the same RTL and bench; synthesized and final netlists from four starts | sign-off, signoff1; own run of the four-state simulator |
 | coverage | 90% lines and branches | 99.1% lines, 97.8% branches | sign-off coverage, signoff1 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (4 survivors, `runs/mutants-second.rst`) | sign-off, signoff1 and ci4 |
 | equivalence, crossings, structure | proved, listed | pass (90 crossings under 6 entries) | sign-off, signoff1 |
