@@ -36,6 +36,12 @@ stage had moved them a level up the tree on an estimate that routing did not bea
 buffers sat about 90 um from the pins. A macro now moves up only when that brings it nearer the
 registers' mean, and a buffer far from every leaf stands halfway to its pin.
 
+The checkout of the signoff1 run predated the final clock-tree and power scripts, so its own
+checks ran the older clock-tree script, which failed at 66.5 ps of skew by its own way of counting.
+The committed clock-tree, power and scan checks then ran with make on the same layout: clock tree
+331 ps and 52.8 ps at SS with 43.7 ps of clock-pin slew at TT, power at idle 9.9% and at 30% load
+35.3% of full load, and all 32 chains shift.
+
 ================================  ======================  =====================
 item                              before                  signoff1
 ================================  ======================  =====================
