@@ -31,9 +31,10 @@ module ime_lookup
   input  logic [5:0]   wb_job_key,
   input  logic [5:0]   wb_job_slot,
 
-  // Write-after-read check for the intake
+  // Reads in the table that a new write line of the intake's address must let go first
   input  logic [39:0]  war_addr,
-  output logic         war_hit,
+  output logic [7:0]   war_entries,
+  output logic [7:0]   job_valid,
 
   input  logic [31:0]  line_free_vec,
   input  logic         pin_first_valid,
@@ -185,25 +186,25 @@ module ime_lookup
   assign rd_insert = rd_job_valid && rd_job_ready;
   assign rd_entry = wb_insert ? free_second : free_first;
 
-  // Write-after-read: a write waits while a read of its line has not read its counter
-  logic war_match;
+  // Write-after-read: the entries holding a read of the intake's address, registered for its act
+  // cycle. The write buffer holds a new write line's drain until they have left the table.
+  logic [ENTRIES-1:0] war_match;
 
   always_comb begin
-    war_match = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (e_valid[i] && e_kind[i] == KIND_READ && e_addr[i] == war_addr) begin
-        war_match = 1'b1;
-      end
+      war_match[i] = e_valid[i] && e_kind[i] == KIND_READ && e_addr[i] == war_addr;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      war_hit <= 1'b0;
+      war_entries <= '0;
     end else begin
-      war_hit <= war_match;
+      war_entries <= war_match;
     end
   end
+
+  assign job_valid = e_valid;
 
   // Probe launch: the candidate is chosen a cycle ahead, round-robin after the last one, so the
   // launch decision starts from registers

@@ -70,7 +70,6 @@ module ime_request (
   output logic         rd_job_wait,
   output logic [6:0]   rd_job_wait_line,
   output logic [39:0]  war_addr,
-  input  logic         war_hit,
 
   output logic         evt_key,
   input  logic [5:0]   cfg_key_select,
@@ -277,12 +276,10 @@ module ime_request (
     if (in_act && h_write && bj_ready) begin
       if (!h_key_ok) begin
         act_write_drop = 1'b1;
-      end else if (!war_hit) begin
-        if (q_merge_hit) begin
-          act_write_merge = ia_merge_ok;
-        end else begin
-          act_write_alloc = free_ok;
-        end
+      end else if (q_merge_hit) begin
+        act_write_merge = ia_merge_ok;
+      end else begin
+        act_write_alloc = free_ok;
       end
     end
   end
@@ -290,7 +287,7 @@ module ime_request (
   assign rq_pop = act_read_ok || act_read_poison || act_write_drop || act_write_merge || act_write_alloc;
 
   assign ia_alloc = act_write_alloc;
-  assign ia_merge = in_act && h_write && h_key_ok && !war_hit && q_merge_hit && bj_ready;
+  assign ia_merge = in_act && h_write && h_key_ok && q_merge_hit && bj_ready;
   assign ia_close = act_read_ok && q_raw_hit;
   always_comb begin
     if (h_write) begin

@@ -27,6 +27,8 @@ module ime_write_buffer (
   input  logic         ia_close,
   input  logic [6:0]   ia_line,
   output logic         raw_line_busy,
+  input  logic [7:0]   war_entries,
+  input  logic [7:0]   job_valid,
 
   // Intake beat jobs and the beats themselves
   input  logic         bj_valid,
@@ -215,6 +217,7 @@ module ime_write_buffer (
 
   // Line state
   logic [1:0]    l_state [WL];
+  logic [7:0]    l_war [WL];
   logic [WL-1:0] l_closed;
   logic [WL-1:0] l_newest;
   logic [WL-1:0] l_lookup;
@@ -466,9 +469,10 @@ module ime_write_buffer (
   logic [39:0] info_addr;
   logic [5:0] info_key;
 
-  // A line the intake may merge into this cycle (by its registered match) waits a cycle
+  // A line the intake may merge into this cycle (by its registered match) waits a cycle, and a line
+  // waits while a read of its address that is older than the line is still in the lookup table
   assign d_start_ok = (d_state == D_IDLE) && (dq_count != 7'd0) && (l_state[dq_head[4:0]] == L_OPEN)
-                      && !(iq_act && q_merge_hit && q_merge_line == dq_head);
+                      && !(iq_act && q_merge_hit && q_merge_line == dq_head) && (l_war[dq_head[4:0]] == '0);
   assign d_start = d_start_ok;
   assign info_line = (d_state == D_LOAD) ? d_line : s_line;
   assign info_addr = l_addr[info_line[4:0]];
@@ -1535,6 +1539,44 @@ module ime_write_buffer (
   end
 
   assign raw_line_busy = (l_state[ia_line[4:0]] != L_FREE);
+
+  // Older reads of each write line's address
+  // A write line records the lookup entries that held a read of its address when the write was
+  // taken in, and each bit clears when its entry leaves the table. So the line's counter is read
+  // after theirs, and a younger read, which waits for the line, never holds the line back.
+  logic [7:0] war_held;
+  logic       war_en;
+  logic       war_clk;
+
+  always_comb begin
+    war_held = '0;
+    for (int i = 0; i < WL; i++) begin
+      war_held = war_held | l_war[i];
+    end
+  end
+
+  assign war_en = !rst_n || ia_alloc || ia_merge || ((war_held & ~job_valid) != '0);
+
+  ime_clock_gate u_war_cg (
+    .clk     (clk),
+    .en      (war_en),
+    .test_en (test_en),
+    .gclk    (war_clk)
+  );
+
+  always_ff @(posedge war_clk) begin
+    for (int i = 0; i < WL; i++) begin
+      if (!rst_n) begin
+        l_war[i] <= '0;
+      end else if (ia_alloc && free_line == 7'(i)) begin
+        l_war[i] <= war_entries & job_valid;
+      end else if (ia_merge && ia_merge_ok && ia_line == 7'(i)) begin
+        l_war[i] <= (l_war[i] | war_entries) & job_valid;
+      end else begin
+        l_war[i] <= l_war[i] & job_valid;
+      end
+    end
+  end
 
   // A merge needs the line still open when the intake acts
   assign ia_merge_ok = (l_state[ia_line[4:0]] == L_OPEN || l_state[ia_line[4:0]] == L_BUSY) && !l_closed[ia_line[4:0]];

@@ -140,7 +140,8 @@ module iowaite_ime #(
   logic         rd_job_wait;
   logic [6:0]   rd_job_wait_line;
   logic [39:0]  war_addr;
-  logic         war_hit;
+  logic [7:0]   war_entries;
+  logic [7:0]   job_valid;
 
   // Write buffer to lookup
   logic [31:0]  line_free_vec;
@@ -394,7 +395,6 @@ module iowaite_ime #(
     .rd_job_wait      (rd_job_wait),
     .rd_job_wait_line (rd_job_wait_line),
     .war_addr         (war_addr),
-    .war_hit          (war_hit),
     .evt_key          (evt_key),
     .cfg_key_select   (cfg_key_select),
     .key_busy         (request_key_busy),
@@ -421,6 +421,8 @@ module iowaite_ime #(
     .ia_close          (ia_close),
     .ia_line           (ia_line),
     .raw_line_busy     (raw_line_busy),
+    .war_entries       (war_entries),
+    .job_valid         (job_valid),
     .bj_valid          (bj_valid),
     .bj_ready          (bj_ready),
     .bj_kind           (bj_kind),
@@ -539,7 +541,8 @@ module iowaite_ime #(
     .wb_job_key        (wb_job_key),
     .wb_job_slot       (wb_job_slot),
     .war_addr          (war_addr),
-    .war_hit           (war_hit),
+    .war_entries       (war_entries),
+    .job_valid         (job_valid),
     .line_free_vec     (line_free_vec),
     .pin_first_valid   (pin_first_valid),
     .pin_first_slot    (pin_first_slot),
