@@ -15,7 +15,7 @@ include flow/flow.mk
 
 all: place
 
-# Landing checks: lock, design, bench and mutants; the flow at full size through detailed routing and
+# Landing checks: lock, design, bench, mutants and coverage; the flow at full size through detailed routing and
 # its gate (router violations, unrouted nets, negative slack not in signoff/pending); the floorplan and
 # scan check; early sign-off on the placed design; equivalence of the routed netlist to the RTL
 test: signoff-ci route check-route floorplan-gate signoff-early equiv
@@ -30,7 +30,7 @@ floorplan-gate: $(PLACED_DEF)
 	python3 scripts/check_listed.py $(FLOW_OUT)/floorplan_check.txt floorplan signoff/pending
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
 
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
