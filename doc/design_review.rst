@@ -205,9 +205,11 @@ a check.
      - serious
      - A line of A starts its drain only after every older read of A has sent its command.
      - ``make model`` (rule removed trips a check). ``+test=hazard`` holds the command port
-       across a read between two writes and passes. The RTL instead takes the write in only
-       after the read has left the job table, and stalls the last block of a job while a read
-       command waits, so the read's command is queued first. That form is not model-checked.
+       across a read between two writes and passes. The RTL instead starts the drain of a line
+       only after every read of its address that was in the job table when the write was taken in
+       has left the table, and stalls the last block of a job while a read command waits, so the
+       read's command is queued first. With the drain hold removed, ``+test=hazard``,
+       ``+test=miss`` and ``+test=reset`` fail (run line-rate1). That form is not model-checked.
      - closed
    * - M-2
      - Partial A (k0), then partial A (k1). If both drain at once, the younger takes the merge

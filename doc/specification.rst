@@ -343,11 +343,19 @@ Reads:
 - A read, or a merge read, that matches an unfinished write line waits for the newest such line
   to finish. Because the scheduler keeps same-address order, the read then returns the new data
   with the new tag.
-- A write to a line is not taken in while a read of that line is still in the job table, that is
-  until the read has its counter and its last block is in a lane. The block issuer does not enter
-  a last block while a read command waits for the east queue, so the read's command is queued
-  east before any later write to its line can get its pad (M-1). A write after a read is
-  therefore safe, because the read took its counter and expected hash first.
+- A write to a line with an older read of that line still in the job table is taken in at once,
+  but its line does not start its drain until each such read has left the table, that is until
+  the read has its counter and its last block is in a lane. The line records the table entries
+  that held a read of its address when the write was taken in (or merged), and each mark clears
+  when its entry is freed. A read that arrives after the line waits for the line instead, so the
+  two never wait for each other. The block issuer does not enter a last block while a read command
+  waits for the east queue, so the read's command is queued east before any later write to its
+  line can get its pad (M-1). A write after a read is therefore safe, because the read took its
+  counter and expected hash first.
+
+  The rule used to stop the write at the intake. Because the intake takes requests in order, one
+  write behind a read that waited for a metadata fill then held every later request for the length
+  of the fill. In the workload run that cost nine lane slots in a row (run line-rate1).
 - A read command is issued only after its last keystream block has entered a lane. A faster
   return than the scheduler promises is still correct, and the line is only checked later.
 - A credit goes back to the scheduler when a line has been stored, not when it is released
