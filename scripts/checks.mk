@@ -55,3 +55,15 @@ check-reset-x:
 check-power:
 	python3 scripts/check_power.py $(CHECK_DB) --layout "$(PNR_RUN)" --spef "$(CHECK_SPEF)" --jobs $(THREADS) \
 	  --out $(CHECK_OUT)/power
+
+# Size as built: synthesized cells and flops by unit against the plan, and the cells that layout adds, by
+# kind. It fails where a cell falls in no kind or a kind the flow makes is missing.
+SIZE_NETLIST ?= $(SYNTH_NETLIST)
+SIZE_REPORT ?= $(CHECK_OUT)/size_report.txt
+SIZE_LEF = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) \
+	$(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+.PHONY: size-report
+size-report:
+	@mkdir -p $(dir $(SIZE_REPORT))
+	python3 scripts/size_report.py $(SIZE_NETLIST) $(CHECK_DB) --lef $(SIZE_LEF) --out $(SIZE_REPORT)
