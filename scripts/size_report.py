@@ -56,6 +56,7 @@ PHYSICAL = {"tap cells", "row end cells", "decap cells", "filler cells"}
 
 MACRO = re.compile(r"fakeram")
 FLOP = re.compile(r"(DFF|SDF)")
+SCAN = re.compile(r"SDF")
 INVERTER = re.compile(r"(INV|CKINV)")
 ICG = re.compile(r"ICG")
 
@@ -264,7 +265,7 @@ for name, master in components.items():
             kinds["macros"] += 1
         elif master == before:
             changes["unchanged"] += 1
-        elif FLOP.match(before):
+        elif FLOP.match(before) and SCAN.match(master):
             changes["flops swapped to scan flops"] += 1
         elif re.sub(r"_ASAP7_75t_\w+$", "", master) == re.sub(r"_ASAP7_75t_\w+$", "", before):
             changes["threshold flavour changed"] += 1
