@@ -10,8 +10,8 @@ they go to the scheduler. Reads are decrypted and checked against their stored t
 returned to the front end in request order. A read whose check fails is returned poisoned.
 
 The block is hardened as one flat level, ``iowaite_ime``, in ASAP7 at 709 ps (1.41 GHz) at the
-slow corner (SS, 0.63 V, 100 C), with one keystream lane. It synthesizes to about 92,000 cells
-and holds 17 single-port SRAM macros. Everything the block shows at its ports and registers is
+slow corner (SS, 0.63 V, 100 C), with one keystream lane. It synthesizes to 93,036 standard
+cells, places as 110,054 and holds 17 single-port SRAM macros. Everything the block shows at its ports and registers is
 defined in the interface specification. This document describes how the block is built and how
 its sizes and margins were derived.
 
@@ -46,10 +46,10 @@ first full RTL                    140,074     93,854
 control units cut down            116,417     about 92,000
 ================================  ==========  ==========
 
-Both sizes are above the plan's 88,000 cells, mostly because about 18,000 cells are single
-inverters at flop outputs. The ASAP7 flops have only an inverted output, and synthesis keeps every
-register at its own polarity so that equivalence checking can pair registers. The plan's estimate
-left these inverters out.
+Both sizes are above the plan's 88,000 cells. Part of the excess is single inverters at flop
+outputs, which the plan's estimate left out (9,174 cells of the frozen netlist at one lane). The
+sheet's 82,000 placed cells is an estimate that the full function exceeds at one lane, so the
+planned size is that of the frozen netlist and its layout (section Size as built).
 
 At one lane the block sustains one line every ten cycles (9.0 GB/s). The two-lane size is still
 built and tested. The RTL default is ``LANES = 2`` and the testbench uses it, while the layout flow
@@ -111,8 +111,8 @@ Units
 =====
 
 Each unit is one module, instanced once in ``iowaite_ime`` except the lanes and the metadata
-cache. The cell and flop columns are the plan's estimates for LANES = 2. The run record of the
-trial synthesis gives the measured split by unit.
+cache. The cell and flop columns are the plan's estimates for LANES = 2. Section Size as built
+sets the frozen netlist against them.
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +185,101 @@ SRAMs, clock gates and synchronizers are instanced only through the wrappers ``i
 ``ime_clock_gate``, ``ime_sync`` and ``ime_reset_sync``. All flops except those in the
 synchronizers have a synchronous reset or none, because ASAP7 has no scan flop with an
 asynchronous reset.
+
+Size as built
+=============
+
+The frozen netlist at one lane holds 93,036 standard cells, 15,515 of them flops, and the 17
+macros. The routed layout of run signoff1 holds 110,054 placed standard cells. These figures are
+the planned size of the block. The hand-off sheet's 82,000 placed cells is an estimate, and the
+full function exceeds it at one lane. Nothing is padded or cut to meet it. The ``cells`` figure
+of the locked limits (164,000) is a ceiling at twice the sheet's estimate, because synthesis
+settings alone move the count by half, and it is not the planned size.
+
+All figures in this section come from the size report (``make size-report``, run size1), which
+reads the synthesized netlist and the DEF of the final layout.
+
+By unit
+-------
+
+The synthesized netlist is flat. Registers, clock gates and macros keep their instance path
+(``u_mac_unit.acc_q[3]$_DFF_P_``), while the other logic cells are only numbered. The report
+therefore places each numbered cell by what it connects to. An inverter on a flop's output counts
+with that flop. Other logic counts with the one unit whose registers, clock gates or macros it
+feeds, or else with the one unit that feeds it. Logic between several units on both sides
+(1,171 cells) and the 32 ties of the scan outputs count as other, together with the core reset
+synchronizer. Each cell is counted in exactly one row.
+
+The plan columns are for one lane. The plan's lane covers the whole keystream, so it compares
+with the lane and its shared entry and output stages together (23,044 cells and 3,508 flops).
+At two lanes the plan adds up to 88,500 cells and 19,800 flops.
+
+====================================  ==========  ==========  =========  =======  ================
+Unit                                  Plan cells  Plan flops  Cells      Flops    Output inverters
+====================================  ==========  ==========  =========  =======  ================
+keystream lane (``u_lane[0]``)        19,000      3,000       21,777     3,103    1,549
+keystream entry and output stages                             1,267      405      141
+MAC unit                              20,000      1,000       18,715     722      270
+write buffer                          11,000      6,500       14,268     3,121    1,623
+counter cache                         2,500       700         7,108      1,117    628
+MAC cache                             2,500       700         7,653      1,168    623
+reorder buffer                        3,000       1,200       6,132      1,250    1,192
+request and scheduler interface       6,000       3,000       12,153     3,971    2,594
+key store and register port           1,500       700         2,682      652      550
+status                                                        49         4        2
+other                                                         1,232      2        2
+hold and port buffers                 4,000                   in layout
+total                                 69,500      16,800      93,036     15,515   9,174
+====================================  ==========  ==========  =========  =======  ================
+
+The netlist is 27,500 cells above the plan's 65,500 synthesized cells at one lane. A third of
+that is the 9,174 inverters at flop outputs, which the plan left out. The ASAP7 flops have only
+an inverted output, and synthesis keeps every register at its own polarity so that equivalence
+checking can pair registers. Most of the rest is in the control units. The two metadata caches
+hold 9,761 cells more than planned, the request and scheduler interface 6,153, the write
+buffer 3,268 and the reorder buffer 3,132. The MAC unit is 1,285 cells under its estimate.
+The netlist has 15,515 flops against the plan's 16,800, mainly because the write buffer keeps
+address and key flops for its 32 write lines only (3,121 flops against 6,500).
+
+Added in layout
+---------------
+
+Layout names every cell it adds after the step that adds it, and a synthesized cell keeps its
+name even when repair resizes it. The report sorts the cells of the final layout by name and
+cell type, and fails if a cell fits no kind or more than one, or if a kind that the flow makes is
+missing.
+
+=========================================  =======  ==========================================
+Kind                                       Cells    Added by
+=========================================  =======  ==========================================
+synthesized standard cells                 93,036   synthesis
+removed in layout                          -2,104   repair, scan stitching
+tie cells                                  84       repair at placement
+port buffers                               1,283    placement, on the signal ports
+fanout and slew buffers                    703      design-rule repair from placement on
+setup repair buffers and inverters         7,366    setup repair from placement on
+setup repair rebuilt logic                 1,234    setup repair from placement on
+clock tree buffers                         1,329    clock tree (17 of them for the SRAM clocks)
+hold buffers                               5,323    hold repair from the clock tree on
+scan link buffers                          1,800    scan order (1,769 long links, 31 scan
+                                                    outputs)
+placed standard cells                      110,054
+=========================================  =======  ==========================================
+
+The removed cells are 1,223 buffers and inverters of synthesis that repair took out, 849 logic
+cells that setup repair replaced when it rebuilt their cones, and the 32 ties of the scan
+outputs, which stitching replaces with the chains. Slew repair later replaced one of the 32 scan
+output buffers. The hold and port buffers together (6,606) compare with the plan's
+4,000. The tree has no inverters, and the chains have no lockup cells, because they
+are ordered by clock latency. Resizing adds no cells, but of the 90,932 synthesized cells that
+remain, 6,773 have a new size and 8,734 only a new threshold flavour, and 15,511 flops are scan
+flops. The four reset synchronizer flops keep their asynchronous reset and stay outside the
+chains. The placed count is the
+``placed_cells`` figure of run signoff1.
+
+Physical cells are not counted as placed cells. The layout also holds 1,482 tap cells, 6,312 row
+end cells, 59,721 decap cells and 59,116 filler cells, which with the placed cells and the 17
+macros make up its 236,702 instances.
 
 Memories
 ========
