@@ -122,11 +122,12 @@ a check.
      - One to three hold buffers on each of about 2,400 SRAM inputs were missing from the size
        estimate.
      - minor
-     - 4,000 cells added, about 88,000 in all.
-     - Synthesis gives about 92,000 cells at one lane, before the hold cells that routing adds,
-       against the sheet's 82,000 placed cells. Most of the excess over the plan is 18,000
-       flop-output inverters that the estimate also left out.
-     - open
+     - 4,000 cells added, about 88,000 in all. At RTL freeze the planned size became that of
+       the frozen netlist and its layout.
+     - Run size1 on the layout of signoff1: 5,323 hold buffers and 1,283 port buffers against
+       the 4,000 added. The frozen netlist holds 93,036 cells and the layout 110,054 placed
+       cells, counted by unit and by kind in the specification, section Size as built.
+     - closed
    * - DR-13
      - A write buffer indexed by address bits [4:0] put a 2 KB or 4 KB stride into one set, at
        about 8 cycles a line.
