@@ -10,8 +10,9 @@ they go to the scheduler. Reads are decrypted and checked against their stored t
 returned to the front end in request order. A read whose check fails is returned poisoned.
 
 The block is hardened as one flat level, ``iowaite_ime``, in ASAP7 at 709 ps (1.41 GHz) at the
-slow corner (SS, 0.63 V, 100 C), with one keystream lane. It synthesizes to 93,036 standard
-cells, places as 110,054 and holds 17 single-port SRAM macros. Everything the block shows at its ports and registers is
+slow corner (SS, 0.63 V, 100 C), with one keystream lane. Its netlist holds 93,036 standard
+cells, its layout 110,054 placed cells (section Size as built), and it holds 17 single-port SRAM
+macros. Everything the block shows at its ports and registers is
 defined in the interface specification. This document describes how the block is built and how
 its sizes and margins were derived.
 
