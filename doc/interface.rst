@@ -522,9 +522,9 @@ Two figures are measured by the testbench:
      - Definition
      - Limit
    * - ``line_cycles``
-     - Average core cycles per line over a steady window of the workload run, reads and writes
-       of full lines together, with out-of-order returns, hits and misses, and a sequential
-       stream larger than the caches.
+     - Core cycles from the 300th to the 1,500th request taken in at the west port of the
+       workload run, divided by 1,200. The run mixes reads and writes of full lines, with
+       out-of-order returns, hits and misses, and a sequential stream larger than the caches.
      - 5.0 at LANES = 2, 10.0 at LANES = 1
    * - ``release_cycles``
      - Largest number of cycles from the last beat of a line on ``sched_rdata`` (cycle 0) to its

@@ -14,3 +14,4 @@ ci4,2026-12-26,frozen RTL (commit 6afa6fe) and flow (3040380),1,eco,110054,15515
 slack2,2026-12-26,frozen RTL (commit 6afa6fe) and flow (6e37ed1),1,signoff slack only,110054,15515,34.9,0,4.9,,,,signoff-first.rst
 ci5,2026-12-26,frozen RTL (commit 6afa6fe) and flow (3040380),1,eco,110054,15515,27.2,0,6.4,0,0,26970,signoff-first.rst
 size1,2026-12-26,frozen RTL (commit 6afa6fe) and flow (6e37ed1),1,size report on the signoff1 layout,110054,15515,,,,,,,size-as-built.rst
+line-rate1,2026-12-26,frozen RTL (commit 6afa6fe) and commit 1d66124,1,rtl,,,,,,,,,line-rate.rst
