@@ -8,8 +8,8 @@ the lane went without a block for about twelve cycles.
 
 We bound a probe (``tb/probes/lane_slot_probe.sv``) into the testbench. It counts, inside the
 window, the cycles in which the lane could take a block, and prints each one in which no block
-was offered. The bench was built with Verilator as sign-off builds it, with the probe file added
-to the file list, and run with ``+test=workload`` and seed 1.
+was offered. The bench was built with Verilator, with the probe file added to the bench's file list, and run
+with ``+test=workload`` and seed 1, once on each RTL.
 
 =======================  =====================  ====================
                          RTL 6afa6fe (signoff1)  RTL 1d66124
