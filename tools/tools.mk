@@ -9,6 +9,8 @@ LAYOUT_HOOKS = tools/layout.tcl
 export LAYOUT_HOOKS
 POWER_HOOKS = tools/power.tcl
 export POWER_HOOKS
+VIEWS_HOOKS = tools/views.tcl
+export VIEWS_HOOKS
 SIM_RUN = poppy sim
 EQUIV_RUN = eqcheck
 
