@@ -113,19 +113,26 @@ $(FINAL_GDS): $(FLOW_OUT)/gds.inputs
 		-rd macro_cells="$(MACRO_MASTERS)" -r flow/gds.py > $(FLOW_OUT)/gds.log 2>&1 \
 		|| (tail -30 $(FLOW_OUT)/gds.log; rm -f $<; exit 1)
 
-# Hand-off views: timing models and parasitics at each corner, the abstract, the netlist, the
-# constraints and the GDS
+# Hand-off views: timing models and parasitics at each corner, the constraints of each mode, the
+# abstract, the netlist and the GDS. The folder is emptied first, so that no view of an older layout
+# stays beside the new ones, and the abstract comes last.
 VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
 
 $(FLOW_OUT)/views.inputs: $(LAST_DB) $(FINAL_GDS) FORCE
-	$(call stamp,$(FLOW_OUT)/final.odb $(FINAL_NETLIST) $(FINAL_GDS) $(LAYOUT_SCRIPTS) flow/views_timing.tcl \
-		flow/views_abstract.tcl $(SDC_FILES))
+	$(call stamp,$(FLOW_OUT)/final.odb $(FINAL_NETLIST) $(FINAL_GDS) $(LAYOUT_SCRIPTS) $(VIEWS_HOOKS) \
+		flow/views_timing.tcl flow/views_sdc.tcl flow/views_abstract.tcl $(SDC_FILES))
 
 $(VIEWS_OUT)/iowaite_ime.lef: $(FLOW_OUT)/views.inputs
+	rm -rf $(VIEWS_OUT)
 	mkdir -p $(VIEWS_OUT)
 	for corner in $(VIEW_CORNERS); do \
 		VIEW_CORNER=$$corner $(PNR_RUN) -log $(FLOW_OUT)/views_$$corner.log flow/views_timing.tcl > /dev/null \
 			|| { tail -30 $(FLOW_OUT)/views_$$corner.log; rm -f $<; exit 1; }; \
+	done
+	for mode in $(VIEW_MODES); do \
+		VIEW_MODE=$$mode $(PNR_RUN) -log $(FLOW_OUT)/views_$$mode.log flow/views_sdc.tcl > /dev/null \
+			|| { tail -30 $(FLOW_OUT)/views_$$mode.log; rm -f $<; exit 1; }; \
 	done
 	cp $(FINAL_NETLIST) $(VIEWS_OUT)/iowaite_ime.v
 	cp $(FINAL_GDS) $(VIEWS_OUT)/iowaite_ime.gds
