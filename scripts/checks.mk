@@ -5,9 +5,11 @@ CHECK_OUT = $(BUILD)/checks
 CHECK_DB ?= $(FINAL_DEF)
 CHECK_SPEF ?=
 
-.PHONY: checks check-utilization check-clock-gating check-vt check-clock-tree check-scan-shift check-reset-x check-power
+.PHONY: checks check-utilization check-clock-gating check-vt check-clock-tree check-scan-shift check-reset-x check-power \
+	check-views
 
-checks: check-utilization check-clock-gating check-vt check-clock-tree check-scan-shift check-reset-x check-power
+checks: check-utilization check-clock-gating check-vt check-clock-tree check-scan-shift check-reset-x check-power \
+	check-views
 
 # The tool's log goes to a file and the check's own report to the terminal, or the log's end where the
 # check did not finish
@@ -55,3 +57,11 @@ check-reset-x:
 check-power:
 	python3 scripts/check_power.py $(CHECK_DB) --layout "$(PNR_RUN)" --spef "$(CHECK_SPEF)" --jobs $(THREADS) \
 	  --out $(CHECK_OUT)/power
+
+# The hand-off views read back as the chip reads them: the abstract and the GDS against the routed
+# layout, the ports of every view, and the timing models against the block's own timing at SS and FF.
+# VIEWS_CHECK_DIR names another set, such as the bad inputs of tests/cases.
+VIEWS_CHECK_DIR ?= $(VIEWS_OUT)
+
+check-views: views
+	python3 scripts/check_views.py $(VIEWS_CHECK_DIR) --def $(FINAL_DEF) --layout "$(PNR_RUN)" --out $(CHECK_OUT)/views
