@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Standard-cell power of the routed netlist at full load, 30% load and idle, from the testbench's own runs."""
+"""Power of the routed netlist at full load, 30% load and idle, from the testbench's own runs, standard cells and macros apart."""
 import argparse
 import json
 import os
@@ -9,6 +9,7 @@ import shutil
 import subprocess
 import sys
 import time
+import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -102,6 +103,16 @@ def annotated_share(path):
     return 1.0 - counts.get("unannotated", 0) / total if total else 0.0
 
 
+def macro_allowance(netlist, config):
+    """Macro instances by master, and the power that the sign-off configuration adds to each in mW."""
+    allowance = tomllib.loads(Path(config).read_text())["power"]["macro_mw"]
+    counts = {}
+    for master in re.findall(r"^\s*(\w+)\s+\S+\s*\(", Path(netlist).read_text(), re.M):
+        if master in allowance:
+            counts[master] = counts.get(master, 0) + 1
+    return counts, sum(count * allowance[master] for master, count in counts.items())
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("database", help="routed database (.odb or .def)")
@@ -112,6 +123,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--idle-limit", type=float, default=0.15, help="idle power over full-load power")
     parser.add_argument("--load30-limit", type=float, default=0.45, help="30%%-load power over full-load power")
+    parser.add_argument("--config", default="signoff/iowaite_ime.toml", help="sign-off configuration with the macro allowance")
     parser.add_argument("--judge-only", action="store_true", help="judge the power reports already in --out")
     args = parser.parse_args()
 
@@ -191,33 +203,47 @@ def main():
 
 
 def judge(args, out, window, timings):
-    # Standard cells alone: the SRAM macros' group is taken off every column. The macros' timing views
-    # state about 3.8 mW each that hardly moves with activity, and the targets count standard cells only.
+    # Standard cells alone: the SRAM macros' group is taken off every column, since the targets count
+    # standard cells only. The macros are reported apart, as their timing views' figure (about 3.8 mW
+    # each, which hardly moves with activity) plus the allowance that the sign-off configuration gives
+    # each macro for IR analysis.
     cells = {}
     macros = {}
     for name in RUNS:
         table = power_table(out / f"{name}.power.txt")
         cells[name] = [total - macro for total, macro in zip(table["Total"], table["Macro"])] + [table["Clock"][3]]
         macros[name] = table["Macro"][3]
+    counts, allowance = macro_allowance(out / "netlist.v", args.config)
     full = cells["workload"][3]
     lines = [f"{'run':<9} {'window ns':>17} {'cells mW':>9} {'internal':>9} {'switching':>9} {'leakage':>9}"
-             f" {'clock mW':>9} {'clock %':>8} {'of full':>8} {'macros mW':>9} {'annotated':>9}"]
+             f" {'clock mW':>9} {'clock %':>8} {'of full':>8} {'annotated':>9}"]
     for name in RUNS:
         internal, switching, leakage, total, clock = cells[name]
         start, end = window[name]
         lines.append(f"{name:<9} {start:>8.1f}-{end:<8.1f} {total:>9.3f} {internal:>9.3f} {switching:>9.3f}"
                      f" {leakage:>9.4f} {clock:>9.3f} {100 * clock / total:>7.1f}% {100 * total / full:>7.1f}%"
-                     f" {macros[name]:>9.3f} {100 * annotated_share(out / f'{name}.annotation.txt'):>8.1f}%")
+                     f" {100 * annotated_share(out / f'{name}.annotation.txt'):>8.1f}%")
+    lines.append("Standard cells at the typical corner with extracted parasitics, the SRAM macros excluded.")
+    lines.append("")
+    lines.append(f"{'run':<9} {'macro views':>11} {'allowance':>10} {'macros mW':>10} {'cells mW':>9} {'block mW':>9}")
+    for name in RUNS:
+        lines.append(f"{name:<9} {macros[name]:>11.3f} {allowance:>10.3f} {macros[name] + allowance:>9.3f}* "
+                     f"{cells[name][3]:>9.3f} {cells[name][3] + macros[name] + allowance:>8.3f}*")
+    lines.append(f"* estimate, since the SRAM views are typical only and their power hardly follows activity. Macros are "
+                 f"the views' figure plus the allowance of the sign-off configuration ({sum(counts.values())} macros: "
+                 + ", ".join(f"{count} {master}" for master, count in sorted(counts.items())) + ").")
     idle = cells["idle"][3] / full
     load30 = cells["load30"][3] / full
     annotated = min(annotated_share(out / f"{name}.annotation.txt") for name in RUNS)
-    lines.append("Standard cells at the typical corner with extracted parasitics, the SRAM macros excluded.")
-    lines.append("run times: " + ", ".join(f"{step} {seconds:.0f} s" for step, seconds in timings.items()))
+    if timings:
+        lines.append("run times: " + ", ".join(f"{step} {seconds:.0f} s" for step, seconds in timings.items()))
     # Pins that the dump misses take a default activity, so a run that covers less than 95% of them
     # measures nothing.
     if annotated < 0.95:
         lines.append(f"only {100 * annotated:.1f}% of the pins have activity from the dump, 95% needed")
-    passed = idle <= args.idle_limit and load30 <= args.load30_limit and annotated >= 0.95
+    if sum(counts.values()) == 0:
+        lines.append("no macro found in the netlist")
+    passed = idle <= args.idle_limit and load30 <= args.load30_limit and annotated >= 0.95 and sum(counts.values()) > 0
     lines.append(f"CHECK power {'PASS' if passed else 'FAIL'} {idle:.3f}/{load30:.3f} {args.idle_limit}/{args.load30_limit}")
     report = "\n".join(lines)
     (out / "report.txt").write_text(report + "\n")

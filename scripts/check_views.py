@@ -11,7 +11,7 @@ from pathlib import Path
 import klayout.db as kdb
 
 TOP = "iowaite_ime"
-CORNERS = ["SS", "FF"]
+CORNERS = ["SS", "TT", "FF"]
 MODES = ["func", "shift"]
 TOP_LAYER = "M7"
 
@@ -30,7 +30,7 @@ def item(name, passed, text):
 
 def view_files(views):
     names = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v"]
-    names += [f"{TOP}_{corner.lower()}.{kind}" for corner in CORNERS + ["TT"] for kind in ("lib", "spef")]
+    names += [f"{TOP}_{corner.lower()}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
     names += [f"{TOP}_{mode}.sdc" for mode in MODES]
     return {name: views / name for name in names}
 
@@ -236,7 +236,7 @@ def check_ports(views, lef_pins):
     signal = {name: direction.lower() for name, (direction, _) in lef_pins.items() if name not in ("VDD", "VSS")}
     item("netlist/ports", ports == signal, f"{len(ports)} ports, abstract {len(signal)}; "
          f"differing {sorted(set(ports.items()) ^ set(signal.items()))[:5]}")
-    for corner in CORNERS + ["TT"]:
+    for corner in CORNERS:
         model = liberty_ports(views[f"{TOP}_{corner.lower()}.lib"])
         item(f"liberty/{corner}/ports", model == ports, f"{len(model)} pins; differing {sorted(set(model.items()) ^ set(ports.items()))[:5]}")
 

@@ -106,6 +106,19 @@ if {$::env(VIEWS_STEP) eq "block"} {
     }
   }
 
+  # Paths into and out of the SRAM macros, whose views are typical only, for the record
+  set macros [get_cells * -filter "ref_name =~ fakeram*"]
+  set macro_inputs [get_pins -of_objects $macros -filter "direction == input && name != clk"]
+  set macro_outputs [get_pins -of_objects $macros -filter "direction == output"]
+  foreach check {max min} {
+    set path_end [worst_port_path [list -to $macro_inputs] $check]
+    puts $report [format "block sram into %s - %.3f - - - %s" $check [get_property $path_end slack] \
+      [get_full_name [get_property $path_end endpoint]]]
+    set path_end [worst_port_path [list -through $macro_outputs] $check]
+    puts $report [format "block sram out %s - %.3f - - - %s" $check [get_property $path_end slack] \
+      [get_full_name [get_property $path_end endpoint]]]
+  }
+
   # Clock ports: arrival and slew as the driver leaves them, taken from the setup path of an input
   foreach clock {core_clk reg_clk} {
     lassign [dict get $clock_paths $clock] from to

@@ -51,15 +51,16 @@ check-scan-shift:
 check-reset-x:
 	python3 scripts/check_reset_x.py --simulator "$(SIM_RUN)" --out $(CHECK_OUT)/reset_x
 
-# Standard-cell power at idle and 30% load within 15% and 45% of full load, from the workload, load30 and
-# idle runs of the testbench on the routed netlist. It takes about 20 minutes with 4 jobs, most of them in
-# the simulator's build of the netlist, so it runs in make signoff and not in the landing checks.
+# Power at full load, 30% load and idle from the workload, load30 and idle runs of the testbench on the
+# routed netlist, standard cells and macros apart. The standard cells' idle and 30%-load power must be
+# within 15% and 45% of their full-load power. It takes about 20 minutes with 4 jobs, most of them in the
+# simulator's build of the netlist, so it runs in make signoff and not in the landing checks.
 check-power:
 	python3 scripts/check_power.py $(CHECK_DB) --layout "$(PNR_RUN)" --spef "$(CHECK_SPEF)" --jobs $(THREADS) \
 	  --out $(CHECK_OUT)/power
 
 # The hand-off views read back as the chip reads them: the abstract and the GDS against the routed
-# layout, the ports of every view, and the timing models against the block's own timing at SS and FF.
+# layout, the ports of every view, and the timing models against the block's own timing at SS, TT and FF.
 # VIEWS_CHECK_DIR names another set, such as the bad inputs of tests/cases.
 VIEWS_CHECK_DIR ?= $(VIEWS_OUT)
 
