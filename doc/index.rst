@@ -11,7 +11,9 @@ ASAP7 at 1.41 GHz, with one keystream lane.
   resets, power, test and the protocol models, with the main sizes and margins derived.
 - `Interface specification <interface.rst>`_: ports, formats, the cryptography, the memory
   image, ordering outcomes, the register map and the resets.
-- `Integration notes <integration.rst>`_: clocks, port timing, power, reset and key-change
-  procedures and the hand-off views.
+- `Integration notes <integration.rst>`_: outline, pins, clocks, port timing, power, resets,
+  scan and the hand-off views, with the figures as built.
+- `Release notes <release.rst>`_: the contents of the hand-off, how to rebuild it, its known
+  limits and open items.
 - `Design review <design_review.rst>`_: the faults found in the plan and by the protocol models,
   their fixes and the tests that cover them.

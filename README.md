@@ -71,9 +71,9 @@ changes need a reason from a report, a review row or a failing test.
 | --- | --- |
 | `make test` | the landing checks, run by CI (`.ci/run`, about 22 minutes on 15 cores): sign-off's lock, design, bench and mutant checks, the flow at full size through detailed routing and the ECO, the route gate (router violations, unrouted nets, negative slack at every corner and mode not in `signoff/pending`), the floorplan and scan check, sign-off's early check on the placed design, and equivalence of the final netlist to the RTL |
 | `make eco gds` | the layout flow: synthesis, floorplan, placement, clock tree, routing, the ECO on the routed layout, GDS, each stage in `build/flow/` and rerun only when the content of its inputs changes |
-| `make views` | the hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make views` | the hand-off views in `build/views`: GDS, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes; `make check-views` reads them back against the layout and the block's own timing |
 | `make signoff` | every result rebuilt to GDS, views and equivalence, then the whole sign-off run and the project's own checks (about 90 minutes from a clean checkout); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make checks` | the project's own checks (clock gating, SLVT share, utilization, clock tree, scan shift, reset X, power at idle and 30% load) |
+| `make checks` | the project's own checks (clock gating, SLVT share, utilization, clock tree, scan shift, reset X, power at idle, 30% load and full load, the views' readback) |
 | `make model` | the two protocol models (Murphi; outside CI) |
 | `make unit` | the unit benches of the AES lanes, the MAC unit, the register port and the reference model |
 
@@ -93,5 +93,5 @@ with their versions and steps in `tools/README.rst`. Rumur is needed only for `m
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `model/` | the protocol models |
-| `doc/` | specification, interface specification, integration notes, design review |
+| `doc/` | specification, interface specification, integration notes, release notes, design review |
 | `runs/` | the run table and the records of the runs that decided something |
