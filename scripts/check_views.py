@@ -375,6 +375,19 @@ def check_timing(views, out, layout, corner):
              f"(differences {model_least - least:+.1f} and {model_most - most:+.1f} ps)")
 
 
+def check_mode(views, out, layout, mode, corner):
+    """The other mode's constraints must read at every corner, and the block must meet them there."""
+    report = out / f"{mode}_{corner.lower()}.txt"
+    common = {"VIEWS_DIR": str(views[f"{TOP}.lef"].parent), "VIEWS_CORNER": corner, "VIEWS_MODE": mode}
+    status = run_layout(layout, dict(common, VIEWS_STEP="mode", VIEWS_REPORT=str(report)), out / f"{mode}_{corner.lower()}.log")
+    rows = read_rows(report) if report.exists() else []
+    if status != 0 or len(rows) != 1:
+        item(f"sdc/{mode}/{corner}", False, f"the {mode} constraints did not read, see {out / f'{mode}_{corner.lower()}.log'}")
+        return
+    setup, hold = float(rows[0][3]), float(rows[0][4])
+    item(f"sdc/{mode}/{corner}", setup >= 0 and hold >= 0, f"reads; worst setup slack {setup:+.1f} ps, hold {hold:+.1f} ps")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("views", help="folder of the hand-off views")
@@ -400,6 +413,9 @@ def main():
     check_ports(views, lef_pins)
     for corner in CORNERS:
         check_timing(views, out, args.layout, corner)
+    for mode in MODES[1:]:
+        for corner in CORNERS:
+            check_mode(views, out, args.layout, mode, corner)
 
     failed = [name for name, passed in results if not passed]
     print(f"CHECK views {'PASS' if not failed else 'FAIL'} {len(failed)} -")

@@ -148,6 +148,13 @@ if {$::env(VIEWS_STEP) eq "block"} {
     puts $report [format "block %s insertion - %s %.3f %.3f - %s -" $clock $clock [expr {$least - $port_early}] \
       [expr {$most - $port_late}] $clock]
   }
+} elseif {$::env(VIEWS_STEP) eq "mode"} {
+  # Another mode's constraints on the same netlist and parasitics
+  read_verilog $views/iowaite_ime.v
+  link_design iowaite_ime
+  read_spef $views/iowaite_ime_$name.spef
+  read_sdc $views/iowaite_ime_$::env(VIEWS_MODE).sdc
+  puts $report [format "mode %s %s %.3f %.3f" $::env(VIEWS_MODE) $corner [worst_slack -max] [worst_slack -min]]
 } else {
   # The model in a top of its own, with the block's arrivals and slews at the ports and the clocks'
   # uncertainty and case analysis from its constraints
