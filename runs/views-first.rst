@@ -79,9 +79,10 @@ Not checked
 -----------
 
 The views were not read by any tool other than the ones of this flow, and the chip's own timing with
-the block in place was not run. The shift mode's SDC is read back on the netlist and SPEF at each corner
-(worst setup +118.7 ps at SS, hold +6.4 ps at FF), but only the functional mode has models. The sign-off report of run signoff1 was emptied by a later sign-off
-run before the integration notes' tables were written, so the generator took that run's mean clock
-arrivals and IR drops as they had been read from its report earlier in this run. The port slack of the delivered constraints differs from sign-off's
-by the choice of the reference register (``fe_wdata_ready`` at SS: +68.0 ps here, +103.8 ps in
-sign-off), which the integration notes explain.
+the block in place was not run. The shift mode's SDC is read back on the netlist and SPEF at each
+corner (worst setup +118.7 ps at SS, hold +6.4 ps at FF), but only the functional mode has models.
+The sign-off report of run signoff1 was emptied by a later sign-off run before the integration
+notes' tables were written, so the generator took that run's mean clock arrivals and IR drops as
+they had been read from its report earlier in this run. The port slack of the delivered constraints
+differs from sign-off's by the choice of the reference register (``fe_wdata_ready`` at SS: +68.0 ps
+here, +103.8 ps in sign-off), which the integration notes explain.

@@ -39,6 +39,7 @@ timing is the level's own timing.
 | idle and 30%-load power | <= 15%, <= 45% of full load | idle 9.9% (4.79 mW), 30% load 35.3% (17.07 mW) of full load (48.38 mW), standard cells at TT | own check-power, signoff1 layout |
 | signals on M1-M7 | M1-M7 | M2-M7 | sign-off routing, signoff1 |
 | utilization, outline | 63%, height 1.6 x width | 63.0% and 1.603 at the floorplan, 67.0% final | own check-utilization; sign-off placement |
+| hand-off views against the layout and the block's own timing | agree | abstract, GDS and ports match the routed layout, nothing above M7; Liberty within 0.8 ps of flat timing at SS, TT and FF | own check-views, views1 |
 | scan chains | <= 32 of <= 700 | 32: 62 (reg_clk) and 31 of 498-499; shift through every chain passes | own check-scan-shift, signoff1 layout |
 | flops behind clock gates | >= 92% | 96.4% | own check-clock-gating, signoff1 |
 | SLVT share of cells | <= 28% | 15.2% | own check-vt, signoff1 |
