@@ -12,7 +12,8 @@ current layout. Run views1 built the hand-off views from that layout with ``make
 back with ``make check-views`` and ran the project's own power and clock-tree checks on the same
 layout. The block is not signed off yet (see the README), and it may be laid out again. The tables
 between the ``figures`` comments are therefore written by ``scripts/integration_figures.py`` from
-the build folder, and a new layout renews them with one command::
+the build folder. After ``make signoff`` on a new layout, one command renews them with the names
+that the new runs get in the run table::
 
    python3 scripts/integration_figures.py --run views1 --signoff-run signoff1
 
@@ -85,7 +86,8 @@ the mean are those of the project's clock-tree check, which allows 60 ps and 30 
 
 .. figures: clocks
 
-From run views1, with the mean arrival from run signoff1, written by ``scripts/integration_figures.py``.
+From run views1, with the mean arrival from run signoff1, written by
+``scripts/integration_figures.py``.
 
 ======  =======================  =================  =========  ===================  ======================  =========
 Corner  core_clk insertion (ps)  mean arrival (ps)  skew (ps)  port registers (ps)  reg_clk insertion (ps)  skew (ps)
@@ -214,7 +216,8 @@ count standard cells only.
 
 .. figures: power
 
-From run views1, written by ``scripts/integration_figures.py``. Figures marked * are estimates resting on the typical-only SRAM views.
+From run views1, written by ``scripts/integration_figures.py``. Figures marked * are estimates
+resting on the typical-only SRAM views.
 
 ========================  ===================  ============  ============================  ===========  ==========
 Load                      Standard cells (mW)  Of full load  Macro views + allowance (mW)  Macros (mW)  Block (mW)
@@ -231,10 +234,11 @@ Resets
 
 ``core_rst_n`` is the subchannel reset and must reach the front end and the scheduler as well, so
 that no transfer crosses it. ``reg_rst_n`` resets the register requester with the block's register
-side. Both are active low and may be asserted asynchronously, and each must be held for at least
-50 ns (5 ``reg_clk`` cycles and 70 ``core_clk`` cycles). Both clocks must run during a reset, because each reset is released through a synchronizer. After
-``core_rst_n`` rises, ``fe_req_ready`` rises within 100 core cycles. The outcomes at the ports are
-given in the interface specification, section Resets.
+side. Both are active low and may be asserted asynchronously, and each must be held for at least 50
+ns (5 ``reg_clk`` cycles and 70 ``core_clk`` cycles). Both clocks must run during a reset, because
+each reset is released through a synchronizer. After ``core_rst_n`` rises, ``fe_req_ready`` rises
+within 100 core cycles. The outcomes at the ports are given in the interface specification, section
+Resets.
 
 A core reset loses the dirty counter and tag lines held in the block. Before a planned reset:
 
@@ -262,11 +266,12 @@ Scan
 
 The block has 32 scan chains between ``scan_in[n]`` and ``scan_out[n]``. Chain 0 holds the
 ``reg_clk`` domain (62 flops) and chains 1 to 31 the core domain (498 or 499 flops each), 15,511
-flops in all (the project's scan check on the layout of run signoff1). In shift mode ``scan_en`` and ``test_mode`` are 1 and
-both clocks run at 10 ns. ``scan_en`` opens every clock gate, and ``test_mode`` passes both resets
-straight to the registers. In functional mode both pins must be tied to 0. The chain order comes from the
-layout, so patterns are generated on the delivered netlist. The scan flops have an inverted output
-only, so a chain may invert its data, and the netlist gives the polarity of each.
+flops in all (the project's scan check on the layout of run signoff1). In shift mode ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 10 ns. ``scan_en`` opens every clock gate, and
+``test_mode`` passes both resets straight to the registers. In functional mode both pins must be
+tied to 0. The chain order comes from the layout, so patterns are generated on the delivered
+netlist. The scan flops have an inverted output only, so a chain may invert its data, and the
+netlist gives the polarity of each.
 
 SRAM paths
 ==========
@@ -279,7 +284,8 @@ the same path at +27.2 ps, as the table shows.
 
 .. figures: sram
 
-From run views1, written by ``scripts/integration_figures.py``. Every figure is an estimate, since the SRAM views are typical only.
+From run views1, written by ``scripts/integration_figures.py``. Every figure is an estimate, since
+the SRAM views are typical only.
 
 ======  ==========================  =========  ============================  =========
 Corner  Into the SRAMs, setup (ps)  hold (ps)  Out of the SRAMs, setup (ps)  hold (ps)

@@ -4,6 +4,7 @@ import argparse
 import json
 import re
 import sys
+import textwrap
 from collections import Counter, defaultdict
 from pathlib import Path
 
@@ -149,6 +150,7 @@ def replace_block(text, name, body, source):
     pattern = re.compile(rf"(\.\. figures: {name}\n)(.*?)(\n\.\. end of figures\n)", re.S)
     if not pattern.search(text):
         sys.exit(f"no block '{name}' in the document")
+    source = textwrap.fill(source, 100)
     return pattern.sub(lambda match: f"{match.group(1)}\n{source}\n\n{body}\n{match.group(3)}", text)
 
 
