@@ -15,3 +15,4 @@ slack2,2026-12-26,frozen RTL (commit 6afa6fe) and flow (6e37ed1),1,signoff slack
 ci5,2026-12-26,frozen RTL (commit 6afa6fe) and flow (3040380),1,eco,110054,15515,27.2,0,6.4,0,0,26970,signoff-first.rst
 size1,2026-12-26,frozen RTL (commit 6afa6fe) and flow (6e37ed1),1,size report on the signoff1 layout,110054,15515,,,,,,,size-as-built.rst
 line-rate1,2026-12-26,frozen RTL (commit 6afa6fe) and commit 1d66124,1,rtl,,,,,,,,,line-rate.rst
+views1,2026-12-26,frozen RTL (commit 6afa6fe) and flow (6e37ed1) with the views of commit d7ccb63,1,views and readback,110054,15515,,,,,,26970,views-first.rst

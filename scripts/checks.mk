@@ -5,9 +5,11 @@ CHECK_OUT = $(BUILD)/checks
 CHECK_DB ?= $(FINAL_DEF)
 CHECK_SPEF ?=
 
-.PHONY: checks check-utilization check-clock-gating check-vt check-clock-tree check-scan-shift check-reset-x check-power
+.PHONY: checks check-utilization check-clock-gating check-vt check-clock-tree check-scan-shift check-reset-x check-power \
+	check-views
 
-checks: check-utilization check-clock-gating check-vt check-clock-tree check-scan-shift check-reset-x check-power
+checks: check-utilization check-clock-gating check-vt check-clock-tree check-scan-shift check-reset-x check-power \
+	check-views
 
 # The tool's log goes to a file and the check's own report to the terminal, or the log's end where the
 # check did not finish
@@ -49,9 +51,10 @@ check-scan-shift:
 check-reset-x:
 	python3 scripts/check_reset_x.py --simulator "$(SIM_RUN)" --out $(CHECK_OUT)/reset_x
 
-# Standard-cell power at idle and 30% load within 15% and 45% of full load, from the workload, load30 and
-# idle runs of the testbench on the routed netlist. It takes about 20 minutes with 4 jobs, most of them in
-# the simulator's build of the netlist, so it runs in make signoff and not in the landing checks.
+# Power at full load, 30% load and idle from the workload, load30 and idle runs of the testbench on the
+# routed netlist, standard cells and macros apart. The standard cells' idle and 30%-load power must be
+# within 15% and 45% of their full-load power. It takes about 20 minutes with 4 jobs, most of them in the
+# simulator's build of the netlist, so it runs in make signoff and not in the landing checks.
 check-power:
 	python3 scripts/check_power.py $(CHECK_DB) --layout "$(PNR_RUN)" --spef "$(CHECK_SPEF)" --jobs $(THREADS) \
 	  --out $(CHECK_OUT)/power
@@ -67,3 +70,11 @@ SIZE_LEF = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) \
 size-report:
 	@mkdir -p $(dir $(SIZE_REPORT))
 	python3 scripts/size_report.py $(SIZE_NETLIST) $(CHECK_DB) --lef $(SIZE_LEF) --out $(SIZE_REPORT)
+
+# The hand-off views read back as the chip reads them: the abstract and the GDS against the routed
+# layout, the ports of every view, and the timing models against the block's own timing at SS, TT and FF.
+# VIEWS_CHECK_DIR names another set, such as the bad inputs of tests/cases.
+VIEWS_CHECK_DIR ?= $(VIEWS_OUT)
+
+check-views: views
+	python3 scripts/check_views.py $(VIEWS_CHECK_DIR) --def $(FINAL_DEF) --layout "$(PNR_RUN)" --out $(CHECK_OUT)/views

@@ -39,6 +39,7 @@ timing is the level's own timing.
 | idle and 30%-load power | <= 15%, <= 45% of full load | idle 9.9% (4.79 mW), 30% load 35.3% (17.07 mW) of full load (48.38 mW), standard cells at TT | own check-power, signoff1 layout |
 | signals on M1-M7 | M1-M7 | M2-M7 | sign-off routing, signoff1 |
 | utilization, outline | 63%, height 1.6 x width | 63.0% and 1.603 at the floorplan, 67.0% final | own check-utilization; sign-off placement |
+| hand-off views against the layout and the block's own timing | agree | abstract, GDS and ports match the routed layout, nothing above M7; Liberty within 0.8 ps of flat timing at SS, TT and FF | own check-views, views1 |
 | scan chains | <= 32 of <= 700 | 32: 62 (reg_clk) and 31 of 498-499; shift through every chain passes | own check-scan-shift, signoff1 layout |
 | flops behind clock gates | >= 92% | 96.4% | own check-clock-gating, signoff1 |
 | SLVT share of cells | <= 28% | 15.2% | own check-vt, signoff1 |
@@ -74,9 +75,9 @@ changes need a reason from a report, a review row or a failing test.
 | --- | --- |
 | `make test` | the landing checks, run by CI (`.ci/run`): sign-off's lock, design, bench, mutant and coverage checks, the flow at full size through detailed routing and the ECO, the route gate (router violations, unrouted nets, negative slack at every corner and mode not in `signoff/pending`), the floorplan and scan check, sign-off's early check on the placed design, and equivalence of the final netlist to the RTL |
 | `make eco gds` | the layout flow: synthesis, floorplan, placement, clock tree, routing, the ECO on the routed layout, GDS, each stage in `build/flow/` and rerun only when the content of its inputs changes |
-| `make views` | the hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make views` | the hand-off views in `build/views`: GDS, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes; `make check-views` reads them back against the layout and the block's own timing |
 | `make signoff` | every result rebuilt to GDS, views and equivalence, then the whole sign-off run and the project's own checks (about 90 minutes from a clean checkout); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make checks` | the project's own checks (clock gating, SLVT share, utilization, clock tree, scan shift, reset X, power at idle and 30% load) |
+| `make checks` | the project's own checks (clock gating, SLVT share, utilization, clock tree, scan shift, reset X, power at idle, 30% load and full load, the views' readback) |
 | `make size-report` | synthesized cells and flops by unit against the plan, and the cells that layout adds by kind (`runs/size-as-built.txt`) |
 | `make model` | the two protocol models (Murphi; outside CI) |
 | `make unit` | the unit benches of the AES lanes, the MAC unit, the register port and the reference model |
@@ -97,5 +98,5 @@ with their versions and steps in `tools/README.rst`. Rumur is needed only for `m
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `model/` | the protocol models |
-| `doc/` | specification, interface specification, integration notes, design review |
+| `doc/` | specification, interface specification, integration notes, release notes, design review |
 | `runs/` | the run table and the records of the runs that decided something |
