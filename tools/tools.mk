@@ -1,6 +1,6 @@
 # Tool commands of the flow: synthesis, layout, simulation and equivalence
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-THREADS ?= 4
+THREADS ?= 8
 
 SYNTH_RUN = gatesyn tools/synth.tcl
 SYNTH_EXTRA_VT ?=
