@@ -45,6 +45,15 @@ foreach net [$block getNets] {
 # Edits
 # Cells stay where they stand, so that only new and resized cells need room.
 global_route -start_incremental
+
+# Slew and load first, with scan_en and test_mode free. Under the modes' case analysis their trees
+# carry no transition, so no repair sees a long scan_en branch, while sign-off times its slew. The
+# mode's constraints are then read again as before.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+read_sdc constraints/iowaite_ime_$mode.sdc
+set_propagated_clock [all_clocks]
+
 repair_timing -setup -setup_margin $eco_setup_margin {*}[eco_repair_options setup]
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin {*}[eco_repair_options hold]

@@ -92,6 +92,7 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # ECO on the routed database: margins for what sign-off's own extraction and timing read differently,
 # and a delay cell for the ends that hold repair leaves
 set eco_setup_margin 10
+set eco_slew_margin 10
 set eco_hold_margin 5
 set eco_hold_rounds 3
 set eco_hold_cell HB1xp67_ASAP7_75t_L
