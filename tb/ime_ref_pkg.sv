@@ -578,6 +578,47 @@ package ime_ref_pkg;
       entry.events.push_back(write_event);
     endfunction
 
+    // Merge window. The bench calls these only where the interface specification fixes the outcome.
+
+    // The write directly follows a write of the same line and key, and the bench holds that write's last
+    // beat until this request has been offered, so the two leave as one line write under one counter
+    function void accept_merged_write(logic [39:0] addr, int key_id, logic [511:0] data, logic [63:0] strobes);
+      ime_line entry;
+      write_event_t write_event;
+      entry = line_of(addr);
+      if (!key_valid[key_id] || !entry.open || entry.state == LINE_LOST || entry.events.size() == 0
+          || entry.events[entry.events.size() - 1].serial != key_serial[key_id]) begin
+        fail($sformatf("bench: write to %h has no open line of its key to merge into", addr));
+        return;
+      end
+      writes_accepted++;
+      write_event = entry.events.pop_back();
+      entry.plain = merge_bytes(entry.plain, data, strobes);
+      write_event.plain = entry.plain;
+
+      // Partial writes to a line without valid data: together they may cover it, and then no merge read runs
+      if (write_event.inverted) begin
+        write_event.known |= strobes;
+        if (&write_event.known) begin
+          write_event.inverted = 0;
+          entry.state = LINE_VALID;
+          merge_fail_max--;
+          entry.merge_fail_open = 0;
+        end
+      end
+      entry.events.push_back(write_event);
+    endfunction
+
+    // The write command that carries the line's pending writes has been accepted east, so the line is
+    // closed and a failed merge read of it has been counted
+    function void line_sent(logic [39:0] addr);
+      ime_line entry;
+      entry = line_of(addr);
+      entry.open = 0;
+      if (entry.merge_fail_open) merge_fail_min++;
+      entry.merge_fail_open = 0;
+    endfunction
+
     // East side
 
     function void check_response(logic [11:0] id, bit poison, logic [511:0] data);

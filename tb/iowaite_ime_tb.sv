@@ -192,6 +192,7 @@ module iowaite_ime_tb;
     int key;
     logic [11:0] id;
     int gap;
+    bit frees_beat;
   } request_t;
 
   typedef struct {
@@ -199,6 +200,8 @@ module iowaite_ime_tb;
     logic [31:0] strobes;
     bit last;
     int write_index;
+    bit held;
+    int hold_cycles;
   } beat_t;
 
   typedef struct {
@@ -235,6 +238,13 @@ module iowaite_ime_tb;
   int active_keys [2];
   int active_key_count;
   longint last_progress;
+
+  // Merge window: a held beat waits for the next request that frees one, plus its hold cycles
+  longint beat_release [$];
+  bit merge_watch;
+  longint watch_write_cycles [$];
+  longint watch_last_beat_cycles [$];
+  int east_line_writes [logic [39:0]];
 
   // Response assembly and figures
   bit rsp_second;
@@ -435,6 +445,7 @@ module iowaite_ime_tb;
         fe_req_addr <= requests[0].addr;
         fe_req_key <= 6'(requests[0].key);
         fe_req_id <= requests[0].id;
+        if (requests[0].frees_beat) beat_release.push_back(core_cycle);
         request_valid = 1;
       end
       fe_req_valid <= request_valid;
@@ -442,12 +453,13 @@ module iowaite_ime_tb;
       // Write data, at most wdata_lead writes ahead of their requests
       data_valid = fe_wdata_valid;
       if (data_valid && fe_wdata_ready) begin
+        if (beats[0].held) void'(beat_release.pop_front());
         void'(beats.pop_front());
         model.protocol_checks++;
         data_valid = 0;
       end
       if (!data_valid && beats.size() > 0 && beats[0].write_index < writes_accepted_west + wdata_lead &&
-          $urandom_range(99) >= wdata_stall_pct) begin
+          beat_free(beats[0]) && $urandom_range(99) >= wdata_stall_pct) begin
         fe_wdata <= beats[0].data;
         fe_wdata_strb <= beats[0].strobes;
         fe_wdata_last <= beats[0].last;
@@ -1173,6 +1185,10 @@ module iowaite_ime_tb;
     push_read(addr, KEY_B);
     wait_responses();
 
+    // Sequence m6_merge_window: writes inside the merging rule leave as one line write, writes split by a
+    // read, another key or their command east as several, and the review case M-6 both ways
+    merge_window(base + 40'h80, base + 40'h200);
+
     // Random collisions on a few lines, with back-pressure east
     traffic = default_traffic();
     traffic.count = 300;
@@ -1790,6 +1806,257 @@ module iowaite_ime_tb;
     for (int i = 0; i < WRITE_LINES + 2; i++) push_read(FULL_BUFFER_BASE + 40'(i), KEY_A);
     wait_responses();
     finish_run();
+  endtask
+
+
+  // Merge window
+
+  function automatic bit beat_free(beat_t beat);
+    return !beat.held || (beat_release.size() > 0 && core_cycle >= beat_release[0] + longint'(beat.hold_cycles));
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && merge_watch) begin
+      if (fe_req_valid && fe_req_ready && fe_req_write) watch_write_cycles.push_back(core_cycle);
+      if (fe_wdata_valid && fe_wdata_ready && fe_wdata_last) watch_last_beat_cycles.push_back(core_cycle);
+      if (sched_cmd_valid && sched_cmd_ready && sched_cmd_write) begin
+        if (east_line_writes.exists(sched_cmd_addr)) east_line_writes[sched_cmd_addr]++;
+        else east_line_writes[sched_cmd_addr] = 1;
+      end
+    end
+  end
+
+  function automatic int east_writes_to(logic [39:0] addr);
+    return east_line_writes.exists(addr) ? east_line_writes[addr] : 0;
+  endfunction
+
+  // The last beat of the newest write waits for the next request that frees it
+  task automatic hold_last_beat(int cycles);
+    beat_t beat;
+    beat = beats.pop_back();
+    beat.held = 1;
+    beat.hold_cycles = cycles;
+    beats.push_back(beat);
+  endtask
+
+  task automatic free_held_beat();
+    request_t request;
+    request = requests.pop_back();
+    request.frees_beat = 1;
+    requests.push_back(request);
+  endtask
+
+  // A write that directly follows a write of its line and key whose last beat is held until this request is
+  // offered, which puts it inside the merging rule
+  task automatic push_merging_write(logic [39:0] addr, int key, logic [511:0] data, logic [63:0] strobes);
+    request_t request;
+    beat_t beat;
+    request.write = 1;
+    request.addr = addr;
+    request.key = key;
+    request.id = next_id;
+    request.gap = 0;
+    request.frees_beat = 1;
+    next_id++;
+    model.accept_merged_write(addr, key, data, strobes);
+    requests.push_back(request);
+    for (int b = 0; b < 2; b++) begin
+      beat.data = data[256*b +: 256];
+      beat.strobes = strobes[32*b +: 32];
+      beat.last = b == 1;
+      beat.write_index = write_pushed;
+      beat.held = 0;
+      beat.hold_cycles = 0;
+      beats.push_back(beat);
+    end
+    write_pushed++;
+  endtask
+
+  task automatic merge_start(output int writes_before, output logic [31:0] errors_before, input logic [39:0] addr);
+    wait_responses();
+    wait_status_idle();
+    reg_rd(REG_ERR_MERGE, errors_before);
+    writes_before = east_writes_to(addr);
+    watch_write_cycles.delete();
+    watch_last_beat_cycles.delete();
+    beat_release.delete();
+    merge_watch = 1;
+  endtask
+
+  // Waits for the write command of the pending line east, so that the next write must take a new line
+  task automatic wait_line_sent(logic [39:0] addr, int writes_before);
+    int waited;
+    waited = 0;
+    while (east_writes_to(addr) == writes_before && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 5000) model.fail($sformatf("merge window: no write command to %h within 5000 cycles", addr));
+    model.line_sent(addr);
+  endtask
+
+  // Checks the line writes east and the failed merge reads of one group of writes, with -1 for a count that
+  // the rule leaves free, then reads the line back. The first joined writes after the first one must each
+  // have been accepted no later than the last beat of the write before them.
+  task automatic merge_finish(output int writes, input logic [39:0] addr, input int key, input string name,
+                              input int writes_before, input logic [31:0] errors_before, input int joined,
+                              input int expected_writes, input int expected_errors);
+    logic [31:0] errors;
+    wait_responses();
+    wait_status_idle();
+    merge_watch = 0;
+    writes = east_writes_to(addr) - writes_before;
+    for (int k = 0; k < joined; k++) begin
+      if (watch_write_cycles.size() <= k + 1 || watch_last_beat_cycles.size() <= k) begin
+        model.fail($sformatf("merge window %s: acceptances of write %0d not seen", name, k + 1));
+      end else if (watch_write_cycles[k + 1] > watch_last_beat_cycles[k]) begin
+        model.fail($sformatf("merge window %s: bench accepted write %0d %0d cycles after the last beat before it", name,
+                             k + 1, watch_write_cycles[k + 1] - watch_last_beat_cycles[k]));
+      end
+    end
+    if (expected_writes >= 0 && writes != expected_writes) begin
+      model.fail($sformatf("merge window %s: %0d line writes to %h east, expected %0d", name, writes, addr,
+                           expected_writes));
+    end
+    reg_rd(REG_ERR_MERGE, errors);
+    if (expected_errors >= 0 && errors - errors_before != 32'(expected_errors)) begin
+      model.fail($sformatf("merge window %s: ERR_MERGE rose by %0d, expected %0d", name, errors - errors_before,
+                           expected_errors));
+    end
+    push_read(addr, key);
+    wait_responses();
+  endtask
+
+  // Sequence m6_merge_window
+  task automatic merge_window(logic [39:0] valid_base, logic [39:0] fresh_base);
+    logic [39:0] addr;
+    logic [63:0] strobes;
+    logic [31:0] errors_before;
+    int writes_before;
+    int writes;
+    string merged;
+    string outcome;
+    string held;
+    preset_region(valid_base, 16);
+
+    // Full then partial on a written line, the second request 0 to 3 cycles ahead of the first's last beat
+    held = "";
+    for (int hold = 0; hold < 4; hold++) begin
+      addr = valid_base + 40'(hold);
+      merge_start(writes_before, errors_before, addr);
+      push_write(addr, KEY_A, random_line(), '1);
+      hold_last_beat(hold);
+      push_merging_write(addr, KEY_A, random_line(), random_strobes());
+      merge_finish(writes, addr, KEY_A, $sformatf("hold %0d", hold), writes_before, errors_before, 1, 1, 0);
+      if (watch_write_cycles.size() == 2 && watch_last_beat_cycles.size() > 0) begin
+        held = {held, $sformatf(" %0d", watch_last_beat_cycles[0] - watch_write_cycles[1])};
+      end
+    end
+    $display("hazard: m6_merge_window, first write's last beat accepted N cycles after the second request:%s", held);
+
+    // Three writes in a chain leave as one line
+    addr = valid_base + 4;
+    merge_start(writes_before, errors_before, addr);
+    push_write(addr, KEY_A, random_line(), random_strobes());
+    hold_last_beat(0);
+    push_merging_write(addr, KEY_A, random_line(), random_strobes());
+    hold_last_beat(1);
+    push_merging_write(addr, KEY_A, random_line(), random_strobes());
+    merge_finish(writes, addr, KEY_A, "chain", writes_before, errors_before, 2, 1, 0);
+
+    // Every write line in turn: commands are held east, so each pair takes the next free line
+    addr = fresh_base + 40'h100;
+    merge_start(writes_before, errors_before, addr);
+    sched_cmd_hold = 1'b1;
+    for (int line = 0; line < WRITE_LINES; line++) begin
+      push_write(addr + 40'(line), KEY_A, random_line(), '1);
+      hold_last_beat(line % 4);
+      push_merging_write(addr + 40'(line), KEY_A, random_line(), random_strobes());
+    end
+    while ((requests.size() > 0 || beats.size() > 0) && core_cycle - last_progress < 5000) @(posedge core_clk);
+    wait_cycles(20);
+    sched_cmd_hold = 1'b0;
+    wait_responses();
+    wait_status_idle();
+    merge_watch = 0;
+    for (int line = 0; line < WRITE_LINES; line++) begin
+      if (watch_write_cycles.size() < 2 * WRITE_LINES || watch_last_beat_cycles.size() < 2 * WRITE_LINES) begin
+        model.fail("merge window, every line: acceptances not seen");
+        break;
+      end
+      if (watch_write_cycles[2 * line + 1] > watch_last_beat_cycles[2 * line]) begin
+        model.fail($sformatf("merge window, line %0d: bench accepted the second write %0d cycles late", line,
+                             watch_write_cycles[2 * line + 1] - watch_last_beat_cycles[2 * line]));
+      end
+      if (east_writes_to(addr + 40'(line)) != 1) begin
+        model.fail($sformatf("merge window, line %0d: %0d line writes to %h east, expected 1", line,
+                             east_writes_to(addr + 40'(line)), addr + 40'(line)));
+      end
+      push_read(addr + 40'(line), KEY_A);
+    end
+    wait_responses();
+
+    // Review case M-6 on never-written lines: two halves that cover the line, then complementary strobes,
+    // then bytes 0 and 1, each merged and then drained apart
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      case (pattern)
+        0: strobes = 64'h0000_0000_FFFF_FFFF;
+        1: begin
+          strobes = {$urandom(), $urandom()};
+          if (&strobes || strobes == '0) strobes = 64'h5555_5555_5555_5555;
+        end
+        default: strobes = 64'h1;
+      endcase
+      for (int apart = 0; apart < 2; apart++) begin
+        addr = fresh_base + 40'(2 * pattern + apart);
+        merge_start(writes_before, errors_before, addr);
+        push_write(addr, KEY_A, random_line(), strobes);
+        if (apart) begin
+          wait_line_sent(addr, writes_before);
+          push_write(addr, KEY_A, random_line(), pattern == 2 ? 64'h2 : ~strobes);
+          merge_finish(writes, addr, KEY_A, $sformatf("M-6 pattern %0d apart", pattern), writes_before, errors_before,
+                       0, 2, 2);
+        end else begin
+          hold_last_beat(pattern);
+          push_merging_write(addr, KEY_A, random_line(), pattern == 2 ? 64'h2 : ~strobes);
+          merge_finish(writes, addr, KEY_A, $sformatf("M-6 pattern %0d merged", pattern), writes_before, errors_before,
+                       1, 1, pattern == 2 ? 1 : 0);
+        end
+      end
+    end
+
+    // A read of the line, or a write of it under another key, between two writes closes the first line
+    addr = valid_base + 5;
+    merge_start(writes_before, errors_before, addr);
+    push_write(addr, KEY_A, random_line(), '1);
+    hold_last_beat(0);
+    push_read(addr, KEY_A);
+    push_write(addr, KEY_A, random_line(), random_strobes());
+    free_held_beat();
+    merge_finish(writes, addr, KEY_A, "read between", writes_before, errors_before, 0, 2, 0);
+    addr = valid_base + 6;
+    merge_start(writes_before, errors_before, addr);
+    push_write(addr, KEY_A, random_line(), '1);
+    hold_last_beat(0);
+    push_write(addr, KEY_B, random_line(), '1);
+    push_write(addr, KEY_A, random_line(), '1);
+    free_held_beat();
+    merge_finish(writes, addr, KEY_A, "key between", writes_before, errors_before, 0, 3, 0);
+
+    // Outside the rule merging is free: the second request 0 to 7 cycles after the first's last beat
+    merged = "";
+    for (int gap = 0; gap < 8; gap++) begin
+      addr = valid_base + 40'(8 + gap);
+      merge_start(writes_before, errors_before, addr);
+      push_write(addr, KEY_A, random_line(), '1);
+      push_write(addr, KEY_A, random_line(), random_strobes(), gap);
+      merge_finish(writes, addr, KEY_A, $sformatf("gap %0d", gap), writes_before, errors_before, 0, -1, 0);
+      if (watch_write_cycles.size() == 2 && watch_last_beat_cycles.size() > 0) begin
+        outcome = writes == 1 ? "merged" : "apart";
+        merged = {merged, $sformatf(" %0d:%s", watch_write_cycles[1] - watch_last_beat_cycles[0], outcome)};
+      end
+    end
+    $display("hazard: m6_merge_window, second write accepted N cycles after the first's last beat:%s", merged);
   endtask
 
 endmodule
