@@ -1973,7 +1973,8 @@ module iowaite_ime_tb;
       hold_last_beat(line % 4);
       push_merging_write(addr + 40'(line), KEY_A, random_line(), random_strobes());
     end
-    while ((requests.size() > 0 || beats.size() > 0) && core_cycle - last_progress < 5000) @(posedge core_clk);
+    // The wait is bounded, because a buffer that fills while commands are held drains only after the release
+    for (int waited = 0; waited < 2000 && (requests.size() > 0 || beats.size() > 0); waited++) @(posedge core_clk);
     wait_cycles(20);
     sched_cmd_hold = 1'b0;
     wait_responses();
