@@ -251,10 +251,20 @@ a check.
      - Partial A (k0, byte 0) and partial A (k0, byte 1) to a never-written line. Merged, they
        read back as data. Drained apart, the first merge read fails and the line is poisoned.
      - minor
-     - The interface specification leaves the outcome free.
-     - Interface specification, section Ordering outcomes. The bench's reference model avoids
-       such sequences instead of accepting both outcomes.
-     - open
+     - The interface specification (section Ordering outcomes, Merging) now says when two
+       writes merge. The second merges when it directly follows the first with the same
+       address and key and is accepted no later than the first write's last beat. It never
+       merges once the first write's command has been accepted east. Writes whose strobes
+       together cover the line (bytes 0 to 31, then 32 to 63) then read back as data with no
+       failed merge read, or, drained apart, as poison with ERR_MERGE raised by two. Bytes 0
+       and 1 alone leave the line poisoned either way, with ERR_MERGE raised by one merged and
+       by two apart, so the case as first stated needs its strobes to cover the line.
+     - ``+test=hazard``, sequence m6_merge_window: both cases each way on never-written lines,
+       with the line writes east and ERR_MERGE counted, and the window at 0 to 3 cycles, on
+       every write line and after a read or another key between the writes. It passes, and it
+       catches mutant 92, which kept a new line from merging (run mutants3). Outside the rule
+       the outcome stays free, and the random traffic still avoids such partial writes.
+     - closed
    * - M-7
      - Write lookups of A+1 and then A in consecutive cycles. The second reads the counter entry
        before the first has written its increment back, so the next write of A+1 reuses a

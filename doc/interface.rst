@@ -285,7 +285,8 @@ cases where requests meet on one line or one resource are listed below.
        line is still open. A line closes when its drain starts, when a read of its address
        arrives, or when a later write of its address takes a new line. A read therefore never
        sees a write that came after it, and a write never lands in a line older than the newest
-       line of its address.
+       line of its address. When two writes must merge, and when they must not, is given under
+       Merging below.
    * - Partial line
      - A line whose byte mask is not all ones at drain first issues a merge read (ID 63) under
        the old counter, fills its missing bytes from the verified old line and drains as a full
@@ -296,10 +297,12 @@ cases where requests meet on one line or one resource are listed below.
    * - Partial writes that cover a line
      - Two or more partial writes under one key, with no read between them, whose strobes
        together cover a line that holds no valid data for that key (never written, poisoned,
-       or last written under another key). If they merge before the drain, the line is full
-       and later reads return the data. If one drains alone, its merge read fails and the line
-       is poisoned. Either outcome is correct, and ERR_MERGE counts the failed merge read in
-       the second case.
+       or last written under another key). If they merge (see Merging), the line is full,
+       drains without a merge read, and later reads return the data. If the second write is
+       accepted after the write command that carries the first has been accepted east, both
+       merge reads fail, ERR_MERGE counts two and the line is poisoned. Partial writes that do
+       not cover such a line leave it poisoned whether they merge or not, and ERR_MERGE counts
+       one for each write command they take east.
    * - Two key IDs on one line
      - The line is encrypted under the key of its latest write. A read with another key ID
        fails its check and is poisoned. A write with key k2 does not merge into a line buffered
@@ -321,10 +324,50 @@ cases where requests meet on one line or one resource are listed below.
      - A line that returns earlier than the scheduler promises is handled correctly and only
        released later.
 
+Merging
+-------
+
+A write W2 is merged into the line that holds an earlier write W1 when all of these hold:
+
+- W2 directly follows W1 in request order, with no other request accepted between them,
+- both have the same line address and key ID, and the key ID is valid when each is accepted,
+- W2 is accepted on ``fe_req`` no later than the cycle in which W1's second beat is accepted
+  on ``fe_wdata``.
+
+The two writes then leave as one write command east under one new counter, or are refused as one
+line when the counter is saturated (see Counters). The line holds W1's bytes overwritten by the
+bytes that W2 enables, and a merge read runs only if the two together leave bytes unwritten.
+The rule applies along a chain, so W1, W2 and W3 leave as one command when W2 meets it with W1
+and W3 meets it with W2.
+
+The window comes from the write buffer. W1's line stays open while its beats are written, and
+its drain starts three cycles after W1's second beat at the earliest, when the drain engine is
+idle. A request looks up the lines in one cycle and acts in the next, and the drain engine can
+take one lookup cycle from it, so a request accepted in the cycle of that beat still acts before
+the drain starts. A front end that wants two writes merged holds back the first write's second
+beat until it has offered the second request.
+
+A write never merges into the line of an earlier write W1 of its address when a read of that
+address, or a write of that address under another key ID, was accepted between them, or when it
+is accepted after the write command that carries W1 has been accepted east. Lines of one address
+drain in order, so with no older write of the address pending that command is the first write
+command to the address after W1.
+
+For example, a partial write of bytes 0 to 31 of a never-written line A is followed at once by a
+partial write of bytes 32 to 63 of A with the same key, and the first write's second beat is
+accepted in the same cycle as the second request. The two leave as one full line, no merge read
+runs and a read of A returns the data. If the second write is accepted only
+after the first write's command has gone east, each write fails its merge read, ERR_MERGE counts
+two and a read of A is poisoned.
+
+Free outcomes
+-------------
+
 The following are left free, and a testbench accepts any of them:
 
-- whether two writes to one line merge, which changes only the number of write commands east
-  and the counter, except for partial writes that cover a line (see above),
+- whether two writes to one line merge when neither rule under Merging decides it, which
+  changes the number of write commands east and the counter, and for partial writes to a line
+  without valid data for their key, ERR_MERGE and whether the line reads back as data,
 - the order of commands to different line addresses, and where metadata commands fall among
   data commands,
 - the timing of credit pulses after a line is taken in, and of write beats relative to their

@@ -320,6 +320,10 @@ Write lines:
 - A write merges into a resident line only if the address and the key ID both match and the line
   is still open. Otherwise it takes a new line. A line closes when its drain starts, and the
   newest line of an address also closes when a read of that address is taken in.
+- A line is busy from its allocation until the beats of every write in it are written, and only
+  then may its drain start, three cycles after its last beat arrives at the earliest. A write of
+  the same line and key that directly follows, and arrives no later than that beat, therefore
+  always merges (interface specification, section Ordering outcomes, Merging).
 - Lines drain one at a time in allocation order. A partial line starts its merge read only after
   every older line of its address has finished (command accepted east, counter and tag in the
   caches). A full line enters the lookup once every older line of its address has its counter,
@@ -678,8 +682,9 @@ check of the whole memory image.
      - Reads, writes and partial writes to one line at every cycle offset, drains under
        command back-pressure, two key IDs on one line, a read between two writes of one line
        while the command port is held, more reads of one line than there are slots behind a
-       partial write, the credit and two-key cases of the protocol models.
-     - responses and memory image
+       partial write, the credit and two-key cases of the protocol models, writes inside and
+       outside the merging window.
+     - responses, memory image, line writes east
    * - ``+test=miss``
      - Misses, fills, prefetches and evictions with pending updates, a 4 KB stride, sequential
        writes across two metadata lines, a flush mid-run, the counter warning and saturation,
@@ -713,7 +718,7 @@ The ordering and replay rules are the main job of the control units, so they wer
 two Murphi models before that RTL was written. ``make model`` builds and runs both with Rumur,
 outside CI. Each model runs at a small size at which requests still collide. Each counterexample
 became a rule of this specification, and the design review names the bench sequence that sends it
-(rows M-1 to M-9). M-6 has none, because its outcome is left free.
+(rows M-1 to M-9).
 
 The message model follows the messages between the front end, the block and the scheduler one
 transaction step at a time, and a message that a state does not expect is an error. Reads, full
@@ -762,8 +767,9 @@ M-2    A line starts its drain only after every older line of its address has fi
 M-3    A new line closes every older open line of its address.
 M-4    The merge read has a write-buffer line of its own.
 M-5    A credit comes back when a line is taken in, not when it is released.
-M-6    Two partial writes that together cover a never-written line may read back as the
-       data or as poison.
+M-6    Two partial writes that together cover a never-written line read back as the data
+       if they merge and as poison if not. The interface specification gives the window
+       in which they merge.
 M-7    A counter entry is forwarded from the value stage to a data read of the same way.
 M-8    A new lookup enters the pipeline only while the miss table has a free entry, and
        replays go first.
