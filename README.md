@@ -47,7 +47,7 @@ timing is the level's own timing.
 | sustained line rate | <= 5.0 cycles a line | 10.01 at LANES = 1 (open: the goal is for two lanes, where it measured 5.2-5.5) | sign-off goals, signoff1 |
 | bench, gate simulation | all pass | 10 of 10 runs, also in the four-state simulator on the same RTL and bench; synthesized and final netlists from four starts | sign-off, signoff1; own run of the four-state simulator |
 | coverage | 90% lines and branches | 99.1% lines, 97.8% branches | sign-off coverage, signoff1 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (4 survivors, `runs/mutants-second.rst`) | sign-off, signoff1 and ci4 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (3 survivors, `runs/mutants-third.rst`) | sign-off, mutants3 |
 | equivalence, crossings, structure | proved, listed | pass (90 crossings under 6 entries) | sign-off, signoff1 |
 | placed cells | about 82,000 | 110,054 placed, 93,036 synthesized (open, `planned-size`) | sign-off, signoff1 |
 | SRAM macros | 17 | 17 | sign-off macros, signoff1 |
