@@ -16,3 +16,5 @@ ci5,2026-12-26,frozen RTL (commit 6afa6fe) and flow (3040380),1,eco,110054,15515
 size1,2026-12-26,frozen RTL (commit 6afa6fe) and flow (6e37ed1),1,size report on the signoff1 layout,110054,15515,,,,,,,size-as-built.rst
 line-rate1,2026-12-26,frozen RTL (commit 6afa6fe) and commit 1d66124,1,rtl,,,,,,,,,line-rate.rst
 views1,2026-12-26,frozen RTL (commit 6afa6fe) and flow (6e37ed1) with the views of commit d7ccb63,1,views and readback,110054,15515,,,,,,26970,views-first.rst
+mutants3a,2026-12-26,frozen RTL (commit 6afa6fe) and bench (b6995b7),1,rtl,,,,,,,,,mutants-third.rst
+mutants3,2026-12-26,frozen RTL (commit 6afa6fe) and bench (8d61a21),1,rtl,,,,,,,,,mutants-third.rst
