@@ -5,7 +5,8 @@ CHECK_OUT = $(BUILD)/checks
 CHECK_DB ?= $(FINAL_DEF)
 CHECK_SPEF ?=
 
-.PHONY: checks check-utilization check-clock-gating check-vt check-clock-tree check-scan-shift check-reset-x check-power
+.PHONY: checks check-utilization check-clock-gating check-vt check-clock-tree check-scan-shift check-reset-x check-power \
+	scan-enable-cut
 
 checks: check-utilization check-clock-gating check-vt check-clock-tree check-scan-shift check-reset-x check-power
 
@@ -44,6 +45,12 @@ check-clock-tree:
 # Shift through all 32 chains of the stitched netlist at 100 MHz
 check-scan-shift:
 	python3 scripts/check_scan_shift.py $(CHECK_DB) --layout "$(PNR_RUN)" --jobs $(THREADS) --out $(CHECK_OUT)/scan
+
+# Bad input of the scan check: the final database with one scan enable cut in chain 7
+# (tests/cases/scan_enable_cut.tcl), written beside the good one
+scan-enable-cut:
+	@mkdir -p $(CHECK_OUT)
+	GOOD_DB=$(FLOW_OUT)/final.odb BAD_DB=$(CHECK_OUT)/scan_enable_cut.odb $(PNR_RUN) tests/cases/scan_enable_cut.tcl
 
 # No unknown control output after both resets, in four-state simulation of the RTL
 check-reset-x:

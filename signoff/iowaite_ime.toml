@@ -96,3 +96,39 @@ macro_mw.fakeram_256x128 = 1.5
 macro_mw.fakeram7_128x64 = 1.5
 macro_mw.fakeram7_64x256 = 1.5
 macro_mw.fakeram_32x46 = 1.5
+
+# Faults of the project's own checks: each bad input from tests/cases put in place of the layout or
+# RTL in sign-off's copy, where the check must fail with that figure
+[[fault]]
+name = "clock_gating_low"
+build = "cp tests/cases/clock_gating_low.v build/flow/final.v"
+command = "make check-clock-gating CHECK_DB=build/flow/final.v"
+says = "CHECK clock-gating FAIL 66.67"
+needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "vt_high"
+build = "cp tests/cases/vt_high.v build/flow/final.v"
+command = "make check-vt CHECK_DB=build/flow/final.v"
+says = "CHECK vt FAIL 42.86"
+needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "utilization_wide"
+build = "cp tests/cases/utilization_wide.def build/flow/floorplan.def"
+command = "make check-utilization"
+says = "CHECK utilization FAIL 0.06/0.6240"
+needs = ["build/flow/floorplan.def"]
+
+[[fault]]
+name = "scan_enable_cut"
+build = "make scan-enable-cut && cp build/checks/scan_enable_cut.odb build/flow/final.odb"
+command = "make check-scan-shift CHECK_DB=build/flow/final.odb"
+says = "CHECK scan-shift FAIL 1 0"
+needs = ["build/flow/final.odb"]
+
+[[fault]]
+name = "reset_x_credit_unreset"
+build = "patch -s -p1 -d rtl < tests/cases/reset_x_credit_unreset.patch"
+command = "make check-reset-x"
+says = "sched_rdata_credit is X"
