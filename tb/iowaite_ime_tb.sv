@@ -928,6 +928,7 @@ module iowaite_ime_tb;
     wait_responses();
     $display("workload: reads alone at %0.2f cycles per line",
              real'(window_last_cycle - window_first_cycle) / real'(window_last - window_first));
+    sequence_dr3_cold_stream();
     finish_run();
   endtask
 
@@ -1136,6 +1137,7 @@ module iowaite_ime_tb;
     end
     sched_min_delay = 24;
     sched_max_delay = 48;
+    sequence_r2_1_merge_slot();
 
     // Sequence m5_credits: five reads on four credits, and the scheduler returns the four younger lines first
     for (int i = 0; i < 5; i++) push_read(base + 40'(i), KEY_A);
@@ -1280,6 +1282,7 @@ module iowaite_ime_tb;
     end
     sched_min_delay = 24;
     sched_max_delay = 200;
+    sequence_m9_pinned_set();
 
     // Sequence address_walk: one line for each line-address bit, clear of both metadata regions
     for (int b = 4; b < 39; b++) begin
@@ -1790,6 +1793,82 @@ module iowaite_ime_tb;
     for (int i = 0; i < WRITE_LINES + 2; i++) push_read(FULL_BUFFER_BASE + 40'(i), KEY_A);
     wait_responses();
     finish_run();
+  endtask
+
+  // Directed sequences for the planted faults of the design review
+
+  // Sequence dr3_cold_stream: reads of 256 consecutive lines whose metadata is not cached. With next-line
+  // prefetch the stream keeps the lanes busy, so it must run within 15% of ten cycles a line for each lane.
+  task automatic sequence_dr3_cold_stream();
+    logic [39:0] base;
+    logic [31:0] id;
+    int first;
+    longint first_cycle;
+    longint last_cycle;
+    real cycles_per_line;
+    real limit;
+    base = 40'h00_0060_0000;
+    preset_region(base, 256);
+    reg_rd(REG_ID, id);
+    limit = 11.5 / real'(id[3:0]);
+    first = accepted_requests;
+    for (int i = 0; i < 256; i++) push_read(base + 40'(i), key_for(base + 40'(i)));
+    while (accepted_requests < first + 32) @(posedge core_clk);
+    first_cycle = core_cycle;
+    while (accepted_requests < first + 224) @(posedge core_clk);
+    last_cycle = core_cycle;
+    wait_responses();
+    cycles_per_line = real'(last_cycle - first_cycle) / 192.0;
+    $display("workload: dr3_cold_stream at %0.2f cycles per line", cycles_per_line);
+    if (cycles_per_line > limit) begin
+      model.fail($sformatf("dr3_cold_stream: %0.2f cycles per line, limit %0.2f", cycles_per_line, limit));
+    end
+  endtask
+
+  // Sequence r2_1_merge_slot: a read of A waits for a partial line of A, whose merge read must wait for an
+  // older full line of A that misses on slow fills. Reads of cached lines meanwhile take every other
+  // front-end slot, and their data waits behind the read of A, so only a slot of its own lets the merge
+  // read start.
+  task automatic sequence_r2_1_merge_slot();
+    logic [39:0] line_a;
+    logic [39:0] others;
+    line_a = 40'h00_0005_0080;
+    others = 40'h00_0004_0100;
+    preset_region(line_a, 1);
+    preset_region(others, FRONT_END_SLOTS);
+    for (int i = 0; i < FRONT_END_SLOTS; i++) push_read(others + 40'(i), KEY_A);
+    wait_responses();
+    sched_min_delay = 900;
+    sched_max_delay = 1000;
+    push_write(line_a, KEY_A, random_line(), '1);
+    push_write(line_a, KEY_A, random_line(), random_strobes(), 20);
+    push_read(line_a, KEY_A);
+    for (int i = 0; i < FRONT_END_SLOTS; i++) push_read(others + 40'(i), KEY_A);
+    wait_responses();
+    sched_min_delay = 24;
+    sched_max_delay = 48;
+  endtask
+
+  // Sequence m9_pinned_set: write O misses on a MAC-cache set whose other way holds the line of write P,
+  // and P pins that way, but P sends only after O. A read X that misses on the same set a little later
+  // leaves one way for two fills, so each fill must stay in the cache until the job that waited for it
+  // has hit. Four rounds on four sets vary the delay of X.
+  task automatic sequence_m9_pinned_set();
+    logic [39:0] base;
+    for (int round = 0; round < 4; round++) begin
+      base = 40'h20_0000_0140 + 40'(32 * round);
+      for (int i = 0; i < 3; i++) preset_region(base + 40'(512*i), 1);
+      push_read(base + 40'd512, KEY_A);
+      wait_responses();
+      sched_min_delay = 100;
+      sched_max_delay = 150;
+      push_write(base, KEY_A, random_line(), '1);
+      push_write(base + 40'd512, KEY_A, random_line(), '1);
+      push_read(base + 40'd1024, KEY_A, 10 + 20 * round);
+      wait_responses();
+      sched_min_delay = 24;
+      sched_max_delay = 200;
+    end
   endtask
 
 endmodule
