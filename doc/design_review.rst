@@ -12,7 +12,9 @@ A row is closed only when the test or run that covers it exists and passes. The 
 workload, load30, idle, release, hazard, miss, tamper, keys, reset and short all pass in
 sign-off's bench check on the frozen RTL (LANES = 1). A named sequence is marked in the bench
 with a comment of its name. ``make model`` passes both models, and each rule, when removed, trips
-a check.
+a check. Each serious functional row also has a fault in sign-off, a small patch under
+``tests/faults`` that puts the failing case back into the RTL, and in run faults1 the bench run
+named for it failed every time.
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +35,7 @@ a check.
      - A write line stays matchable until its command is accepted and its counter and tag are
        in the caches. Reads and merge reads wait for the newest matching line.
      - ``+test=hazard`` (passes). ``make model``: both models, the rule removed trips a check.
+       Fault dr1_free_at_command (the line freed at command acceptance) fails ``+test=hazard``.
      - closed
    * - DR-2
      - The tag update wrote back the whole entry read at lookup. In a write stream A to A+7 at
@@ -42,7 +45,7 @@ a check.
      - Updates are read-modify-writes made when the value is ready, in order for each entry. A
        way with a pending update is pinned.
      - ``make model`` passes. The bench's sequential write stream over two metadata lines is in
-       ``+test=miss``, which passes.
+       ``+test=miss``, which passes. Fault dr2_stale_tag_entry fails ``+test=miss``.
      - closed
    * - DR-3
      - A blocking miss stalls all requests for 46 to 100 cycles. A sequential stream misses
@@ -51,7 +54,9 @@ a check.
      - Non-blocking lookup with an 8-entry job table, two fills per cache and next-line
        prefetch.
      - ``+test=workload`` measures 5.2 to 5.5 cycles a line at two lanes against 5.0. The
-       hardened single lane runs at 10 cycles a line by design.
+       hardened single lane runs at 10 cycles a line by design. Fault dr3_no_prefetch fails
+       ``+test=workload``, whose sequence dr3_cold_stream holds a cold sequential read stream to
+       within 15% of the lane rate.
      - open
    * - DR-4
      - A read returning out of order took eight accesses on the single reorder-buffer port. A
@@ -62,6 +67,7 @@ a check.
        hash. No SRAM group then exceeds four accesses a line. A hold in each half of the
        reorder buffer takes keystream write collisions.
      - ``+test=short`` and ``+test=workload`` pass their checks. The rate is open as in DR-3.
+       Fault dr4_keystream_dropped (no hold in the low half) fails ``+test=workload``.
      - open
    * - DR-5
      - A read queued behind four lines got its keystream about 45 cycles after lookup, while a
@@ -69,21 +75,21 @@ a check.
      - serious
      - The read command waits until its last block has entered a lane, the scheduler promises
        a shortest return, and a line that still arrives first is checked late.
-     - ``+test=short`` (passes)
+     - ``+test=short`` (passes). Fault dr5_check_before_hash fails ``+test=short``.
      - closed
    * - DR-6
      - Full line X was draining while the scheduler held off its command. A second write to X
        merged into it, X was freed at command acceptance, and the new bytes were lost.
      - serious
      - A line closes to merges when its drain starts. Lines of one address drain in order.
-     - ``+test=hazard`` (passes)
+     - ``+test=hazard`` (passes). Fault dr6_merge_while_draining fails ``+test=hazard``.
      - closed
    * - DR-7
      - Key 3 wrote half of line A and key 7 the other half. The writes merged, and each key could
        read the other's bytes in the clear.
      - serious
      - A merge needs the address and the key ID to match.
-     - ``+test=hazard`` (passes)
+     - ``+test=hazard`` (passes). Fault dr7_merge_any_key fails ``+test=hazard``.
      - closed
    * - DR-8
      - Counters wrapped after 2^32 writes to one line (15 s at full rate), and a core reset
@@ -91,7 +97,8 @@ a check.
      - serious
      - Counters saturate, with a warning at 2^31. Core reset clears the key-valid bits.
      - ``+test=reset`` passes (keys invalid after core reset). Saturation and the warning are
-       in ``+test=miss``, which passes.
+       in ``+test=miss``, which passes. Faults dr8_counter_wrap and dr8_keys_kept fail ``+test=miss``
+       and ``+test=reset``.
      - closed
    * - DR-9
      - Port delays counted from the clock pin, with about 350 ps of insertion at the west
@@ -163,14 +170,17 @@ a check.
      - Slot 63 is reserved for merge reads.
      - ``make model``: the rule removed trips the deadlock check. ``+test=hazard``, sequence
        r2_1_slots, holds more reads of A behind a partial line of A than there are front-end
-       slots, and passes.
+       slots, and passes. Fault r2_1_merge_needs_read_slot fails ``+test=hazard`` in sequence
+       r2_1_merge_slot, because the job table keeps r2_1_slots from filling every slot with
+       waiting reads.
      - closed
    * - R2-2
      - Two lines of A drain back to back and both read counter C before the first update lands,
        so both are written with C + 1 and the keystream repeats.
      - serious
      - The counter is incremented at lookup, and each write command carries the next counter.
-     - ``+test=hazard`` (passes). ``make model``: the rule removed trips a check.
+     - ``+test=hazard`` (passes). ``make model``: the rule removed trips a check. Fault
+       r2_2_counter_read_only fails ``+test=hazard``.
      - closed
    * - R2-3
      - Dirty metadata cannot be written back before a planned reset. Lines written since their
@@ -181,14 +191,17 @@ a check.
      - Every passing run ends with a flush and a check of the whole memory image.
        ``+test=reset``, sequence r2_3_flush_reset: flush, core reset, the same keys again, old
        data read back unpoisoned, and each new write command checked against every counter
-       already used. It passes, and fails without the flush.
+       already used. It passes, and fails without the flush. Fault r2_3_flush_skips_dirty fails
+       ``+test=reset``.
      - closed
    * - R2-4
      - A read of A waits for an open partial line of A. A later write to A merges into that line
        before it drains, and the read returns bytes written after it.
      - serious
      - A read closes the matching line to merges.
-     - ``+test=hazard`` (passes). ``make model``: the rule removed trips a check.
+     - ``+test=hazard`` (passes). ``make model``: the rule removed trips a check. Fault
+       r2_4_merge_after_read fails ``+test=hazard``. It also lets merges pass the M-1 wait, since a
+       write is held while the read is in the job table and the rule alone changes nothing seen.
      - closed
    * - R2-5
      - A write to a saturated line is dropped, but memory keeps the old data with a valid tag,
@@ -196,7 +209,7 @@ a check.
      - serious
      - The refused write leaves the counter at all ones, and a read that finds it is poisoned.
      - Saturation, the refused write, the mark and the poisoned read are in ``+test=miss``,
-       which passes.
+       which passes. Fault r2_5_no_lost_write_mark fails ``+test=miss``.
      - closed
    * - M-1
      - Write A = X, read A, write A = Y. The read waits for the first line. The second line drains
@@ -265,7 +278,7 @@ a check.
        probe of the same set for two cycles, which is not model-checked. ``+test=miss``,
        sequence m7_counter_forward (write lookups of A+1 and A back to back, then A+1 again, with
        every counter checked against those already used), passes. The stall form itself is not
-       model-checked.
+       model-checked. Fault m7_no_same_set_hold fails ``+test=miss``.
      - open
    * - M-8
      - Writes A and A+1 miss and fill the two-entry miss table, then read B misses and cannot
@@ -276,7 +289,7 @@ a check.
        from insertion, so a miss needs no free entry. ``+test=miss``, sequence
        m8_parked_lookups, sends many misses on cold metadata lines with fills of 150 to 200
        cycles and passes. The bench sees only the ports, so it does not show how many lookups
-       were parked.
+       were parked. Fault m8_miss_keeps_credit fails ``+test=miss``.
      - open
    * - M-9
      - The merge read of A+1 waits for a tag fill, and a read of A parks behind it. When the
@@ -287,7 +300,8 @@ a check.
        job table and probes a missed job again after a fill of its cache. Its progress is not
        model-checked, and ``+test=miss`` has hung on some RTL versions with two fills of one
        MAC-cache set taking turns. Sequence m9_same_set_fills (four lines on one two-way MAC-cache
-       set) now passes, which shows progress for that case only.
+       set) now passes, which shows progress for that case only. Faults m9_no_fill_protection and
+       m9_replay_waits_for_fill fail ``+test=miss`` (sequence m9_pinned_set) and ``+test=tamper``.
      - open
 
 The same review checked and found sound the pin counts, the 17 macros and their area, the core

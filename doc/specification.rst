@@ -661,7 +661,8 @@ check of the whole memory image.
      - Result
    * - ``+test=workload``
      - Sustained read and write mix with out-of-order returns and a sequential stream larger
-       than both caches, then reads alone at the credit limit.
+       than both caches, then reads alone at the credit limit, and a sequential read stream over
+       metadata that is not cached, which must stay within 15% of the lane rate.
      - ``FIGURE line_cycles``, full-load activity
    * - ``+test=load30``
      - The same mix at 30% of the full rate of the lanes built (the ID register gives the
@@ -678,13 +679,14 @@ check of the whole memory image.
      - Reads, writes and partial writes to one line at every cycle offset, drains under
        command back-pressure, two key IDs on one line, a read between two writes of one line
        while the command port is held, more reads of one line than there are slots behind a
-       partial write, the credit and two-key cases of the protocol models.
+       partial write, a merge read that waits while reads take every other front-end slot, the
+       credit and two-key cases of the protocol models.
      - responses and memory image
    * - ``+test=miss``
      - Misses, fills, prefetches and evictions with pending updates, a 4 KB stride, sequential
        writes across two metadata lines, a flush mid-run, the counter warning and saturation,
        back-to-back lookups of neighbouring lines, many lookups parked on slow fills, four lines
-       on one MAC-cache set.
+       on one MAC-cache set, and two fills that share the one unpinned way of a MAC-cache set.
      - no poison on read back, counters never reused
    * - ``+test=tamper``
      - Altered ciphertext, tags and counters in the memory image, then rewritten lines.
@@ -700,6 +702,9 @@ check of the whole memory image.
      - The scheduler at its shortest return and below it, with partial writes, and a write
        buffer full of partial lines.
      - correct data, late release only
+
+Sign-off also puts each serious functional case of the design review back into the RTL, one
+small patch at a time (``tests/faults``), and the run named for it must then fail.
 
 Scripts in the project cover what sign-off does not measure: a scan shift through each
 chain, a four-state simulation in which no control output is unknown after reset, utilization,

@@ -72,7 +72,7 @@ changes need a reason from a report, a review row or a failing test.
 | `make test` | the landing checks, run by CI (`.ci/run`, about 22 minutes on 15 cores): sign-off's lock, design, bench and mutant checks, the flow at full size through detailed routing and the ECO, the route gate (router violations, unrouted nets, negative slack at every corner and mode not in `signoff/pending`), the floorplan and scan check, sign-off's early check on the placed design, and equivalence of the final netlist to the RTL |
 | `make eco gds` | the layout flow: synthesis, floorplan, placement, clock tree, routing, the ECO on the routed layout, GDS, each stage in `build/flow/` and rerun only when the content of its inputs changes |
 | `make views` | the hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC |
-| `make signoff` | every result rebuilt to GDS, views and equivalence, then the whole sign-off run and the project's own checks (about 90 minutes from a clean checkout); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every result rebuilt to GDS, views and equivalence, then the whole sign-off run and the project's own checks (about 90 minutes from a clean checkout, and about 30 more for the 23 planted faults of run faults1); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the project's own checks (clock gating, SLVT share, utilization, clock tree, scan shift, reset X, power at idle and 30% load) |
 | `make model` | the two protocol models (Murphi; outside CI) |
 | `make unit` | the unit benches of the AES lanes, the MAC unit, the register port and the reference model |
