@@ -18,3 +18,4 @@ line-rate1,2026-12-26,frozen RTL (commit 6afa6fe) and commit 1d66124,1,rtl,,,,,,
 views1,2026-12-26,frozen RTL (commit 6afa6fe) and flow (6e37ed1) with the views of commit d7ccb63,1,views and readback,110054,15515,,,,,,26970,views-first.rst
 mutants3a,2026-12-26,frozen RTL (commit 6afa6fe) and bench (b6995b7),1,rtl,,,,,,,,,mutants-third.rst
 mutants3,2026-12-26,frozen RTL (commit 6afa6fe) and bench (8d61a21),1,rtl,,,,,,,,,mutants-third.rst
+faults1,2026-12-26,frozen RTL (commit 6afa6fe) with the bench of d15f22c,1,signoff faults only,,,,,,,,,faults-first.rst

@@ -96,3 +96,113 @@ macro_mw.fakeram_256x128 = 1.5
 macro_mw.fakeram7_128x64 = 1.5
 macro_mw.fakeram7_64x256 = 1.5
 macro_mw.fakeram_32x46 = 1.5
+
+# Faults: the serious functional cases of the design review put back into the RTL, each caught by the
+# bench run that sends the case
+[[fault]]
+patch = "tests/faults/dr1_free_at_command.patch"
+fails = "bench:run/test=hazard"
+
+[[fault]]
+patch = "tests/faults/dr2_stale_tag_entry.patch"
+fails = "bench:run/test=miss"
+
+[[fault]]
+patch = "tests/faults/dr3_no_prefetch.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/dr4_keystream_dropped.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/dr5_check_before_hash.patch"
+fails = "bench:run/test=short"
+
+[[fault]]
+patch = "tests/faults/dr6_merge_while_draining.patch"
+fails = "bench:run/test=hazard"
+
+[[fault]]
+patch = "tests/faults/dr7_merge_any_key.patch"
+fails = "bench:run/test=hazard"
+
+[[fault]]
+patch = "tests/faults/dr8_counter_wrap.patch"
+fails = "bench:run/test=miss"
+
+[[fault]]
+patch = "tests/faults/dr8_keys_kept.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/faults/r2_1_merge_needs_read_slot.patch"
+fails = "bench:run/test=hazard"
+
+[[fault]]
+patch = "tests/faults/r2_2_counter_read_only.patch"
+fails = "bench:run/test=hazard"
+
+[[fault]]
+patch = "tests/faults/r2_3_flush_skips_dirty.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/faults/r2_4_merge_after_read.patch"
+fails = "bench:run/test=hazard"
+
+[[fault]]
+patch = "tests/faults/r2_5_no_lost_write_mark.patch"
+fails = "bench:run/test=miss"
+
+[[fault]]
+patch = "tests/faults/m7_no_same_set_hold.patch"
+fails = "bench:run/test=miss"
+
+[[fault]]
+patch = "tests/faults/m8_miss_keeps_credit.patch"
+fails = "bench:run/test=miss"
+
+[[fault]]
+patch = "tests/faults/m9_no_fill_protection.patch"
+fails = "bench:run/test=miss"
+
+[[fault]]
+patch = "tests/faults/m9_replay_waits_for_fill.patch"
+fails = "bench:run/test=tamper"
+
+# Faults of the project's own checks: each bad input from tests/cases put in place of the layout or
+# RTL in sign-off's copy, where the check must fail with that figure
+[[fault]]
+name = "clock_gating_low"
+build = "cp tests/cases/clock_gating_low.v build/flow/final.v"
+command = "make check-clock-gating CHECK_DB=build/flow/final.v"
+says = "CHECK clock-gating FAIL 66.67"
+needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "vt_high"
+build = "cp tests/cases/vt_high.v build/flow/final.v"
+command = "make check-vt CHECK_DB=build/flow/final.v"
+says = "CHECK vt FAIL 42.86"
+needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "utilization_wide"
+build = "cp tests/cases/utilization_wide.def build/flow/floorplan.def"
+command = "make check-utilization"
+says = "CHECK utilization FAIL 0.06/0.6240"
+needs = ["build/flow/floorplan.def"]
+
+[[fault]]
+name = "scan_enable_cut"
+build = "make scan-enable-cut && cp build/checks/scan_enable_cut.odb build/flow/final.odb"
+command = "make check-scan-shift CHECK_DB=build/flow/final.odb"
+says = "CHECK scan-shift FAIL 1 0"
+needs = ["build/flow/final.odb"]
+
+[[fault]]
+name = "reset_x_credit_unreset"
+build = "patch -s -p1 -d rtl < tests/cases/reset_x_credit_unreset.patch"
+command = "make check-reset-x"
+says = "sched_rdata_credit is X"

@@ -76,7 +76,7 @@ changes need a reason from a report, a review row or a failing test.
 | `make test` | the landing checks, run by CI (`.ci/run`): sign-off's lock, design, bench, mutant and coverage checks, the flow at full size through detailed routing and the ECO, the route gate (router violations, unrouted nets, negative slack at every corner and mode not in `signoff/pending`), the floorplan and scan check, sign-off's early check on the placed design, and equivalence of the final netlist to the RTL |
 | `make eco gds` | the layout flow: synthesis, floorplan, placement, clock tree, routing, the ECO on the routed layout, GDS, each stage in `build/flow/` and rerun only when the content of its inputs changes |
 | `make views` | the hand-off views in `build/views`: GDS, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes; `make check-views` reads them back against the layout and the block's own timing |
-| `make signoff` | every result rebuilt to GDS, views and equivalence, then the whole sign-off run and the project's own checks (about 90 minutes from a clean checkout); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every result rebuilt to GDS, views and equivalence, then the whole sign-off run and the project's own checks (about 90 minutes from a clean checkout, and about 30 more for the 23 planted faults of run faults1); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the project's own checks (clock gating, SLVT share, utilization, clock tree, scan shift, reset X, power at idle, 30% load and full load, the views' readback) |
 | `make size-report` | synthesized cells and flops by unit against the plan, and the cells that layout adds by kind (`runs/size-as-built.txt`) |
 | `make model` | the two protocol models (Murphi; outside CI) |
