@@ -201,8 +201,8 @@ named for it failed every time.
      - serious
      - A read closes the matching line to merges.
      - ``+test=hazard`` (passes). ``make model``: the rule removed trips a check. Fault
-       r2_4_merge_after_read fails ``+test=hazard``. It also lets merges pass the M-1 wait, since a
-       write is held while the read is in the job table and the rule alone changes nothing seen.
+       r2_4_merge_after_read (the close removed) fails ``+test=hazard``: the merged line then
+       waits for the read that waits for it, and the run stops making progress.
      - closed
    * - R2-5
      - A write to a saturated line is dropped, but memory keeps the old data with a valid tag,

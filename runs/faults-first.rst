@@ -55,9 +55,12 @@ the bench in which every fault could be switched on at run time, outside the pro
   way of a MAC-cache set by a write that sends after an older write missing on that set, and a
   read missing on the same set then shares the other way with it. The two fills take turns in that
   way for good (caught in five of six seeds).
-- The rule of R2-4 alone (a read closes the line it waits for) changes nothing that the ports
-  show, because the write-after-read wait of M-1 holds every write to the line while the read is
-  in the job table. The fault therefore lets merges pass that wait as well.
+- The rule of R2-4 alone (a read closes the line it waits for) changed nothing that the ports
+  showed on this RTL, because the write-after-read wait of M-1 held every write to the line while
+  the read was in the job table, so the fault let merges pass that wait as well. Commit 1d66124
+  later moved that wait to the drain of the new line (run record "Line rate at one lane"). The
+  patch is now the close alone, and the hazard run then stops making progress, because the merged
+  line waits for the read that waits for it.
 
 The scan bad input had to follow the chain through the hold buffers that the ECO now puts on scan
 links, so ``tests/cases/scan_enable_cut.tcl`` walks through buffers and inverters. Utilization had
