@@ -1188,6 +1188,61 @@ module iowaite_ime_tb;
     finish_run();
   endtask
 
+  // Pipeline model cases on the lookup job table and the metadata caches
+
+  // Sequence m7_wake_together: writes of A+1 and A miss on one cold metadata line, wake on the same fill
+  // and probe in consecutive cycles, so the second increment must see the first
+  task automatic m7_wake_together(logic [39:0] base);
+    for (int round = 0; round < 8; round++) begin
+      logic [39:0] pair;
+      pair = base + 40'(16 * round) + 40'(2 * (round % 4));
+      preset_region(pair, 2);
+      push_write(pair + 1, KEY_A, random_line(), '1);
+      push_write(pair, KEY_A, random_line(), '1);
+      push_write(pair + 1, KEY_A, random_line(), '1, 6);
+      push_read(pair, KEY_A);
+      push_read(pair + 1, KEY_A);
+    end
+    wait_responses();
+  endtask
+
+  // Sequence m10_fill_behind_write_back: line X is dirty and least recently used in its set of both caches.
+  // A fill for Z evicts it while the line buffer holds the write data of line W, then a read of X misses
+  // and fills the other way. The fill of X must not go east ahead of the write-back of X.
+  task automatic m10_fill_behind_write_back(logic [39:0] base);
+    // Presets first, since a miss prefetches the next metadata line
+    for (int round = 0; round < 3; round++) begin
+      for (int way = 0; way < 3; way++) preset_region(base + 40'(16 * round) + 40'(512 * way), 1);
+    end
+    for (int round = 0; round < 3; round++) begin
+      logic [39:0] x;
+      logic [39:0] y;
+      logic [39:0] z;
+      logic [39:0] w;
+      x = base + 40'(16 * round);
+      y = x + 40'h200;
+      z = x + 40'h400;
+      w = base + 40'(16 * (round + 8));
+      push_write(x, KEY_A, random_line(), '1);
+      push_write(w, KEY_A, random_line(), '1);
+      wait_responses();
+      wait_cycles(200);
+      push_read(y, KEY_A);
+      wait_responses();
+      wait_cycles(100);
+
+      sched_wdata_ready_pct = 0;
+      push_write(w, KEY_A, random_line(), '1);
+      wait_cycles(100);
+      push_read(z, KEY_A);
+      wait_cycles(40 + 8 * round);
+      push_read(x, KEY_A);
+      wait_cycles(800);
+      sched_wdata_ready_pct = 100;
+      wait_responses();
+    end
+  endtask
+
   // Misses, evictions, a 4 KB stride, flush mid-run, counter warning and saturation
   task automatic test_miss();
     logic [39:0] data_base;
@@ -1280,6 +1335,8 @@ module iowaite_ime_tb;
     end
     sched_min_delay = 24;
     sched_max_delay = 200;
+    m7_wake_together(data_base + 40'hA_0000);
+    m10_fill_behind_write_back(data_base + 40'hB_0000);
 
     // Sequence address_walk: one line for each line-address bit, clear of both metadata regions
     for (int b = 4; b < 39; b++) begin
