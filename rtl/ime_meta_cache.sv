@@ -1012,6 +1012,12 @@ module ime_meta_cache #(
   end
 
   logic fcmd_slot;
+  logic wbk_unsent;
+
+  // A fill command waits while a write-back of this cache is not yet granted (M-10). The victim may be
+  // the line it fetches, and fill commands do not need the line buffer, so the fill could pass it.
+  assign wbk_unsent = (f_state[0] == F_VTAG) || (f_state[0] == F_WBREQ) || (f_state[1] == F_VTAG)
+                      || (f_state[1] == F_WBREQ);
 
   always_comb begin
     fcmd_valid = 1'b0;
@@ -1019,7 +1025,7 @@ module ime_meta_cache #(
     fcmd_id = '0;
     fcmd_slot = 1'b0;
     for (int f = 0; f < 2; f++) begin
-      if (!fcmd_valid && f_state[f] == F_CMD) begin
+      if (!fcmd_valid && f_state[f] == F_CMD && !wbk_unsent) begin
         fcmd_valid = 1'b1;
         fcmd_addr = {f_tag[f], f_set[f]};
         fcmd_id = 8'(FILL_ID_BASE + f);
