@@ -41,8 +41,8 @@ proc port_registers {} {
       dict set pins [get_full_name $clock_pin] 1
     }
   }
-  foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
-    set start [get_property $path_end startpoint]
+  # Every register that launches to an output, not only the start of each output's worst path
+  foreach start [get_fanin -to [all_outputs] -startpoints_only -flat] {
     if {[get_property $start is_register_clock]} {
       dict set pins [get_full_name $start] 1
     }
