@@ -34,18 +34,23 @@ messages_key_poison_bypass;messages.m;stuck;first;out of request order;REQUESTS=
 messages_merge_slot_freed_early;messages.m;stuck;first;one owner;REQUESTS=3 EVICTIONS=1 KEY_CHANGES=0 FAULT=13
 messages_credit_twice;messages.m;stuck;first;more credits;REQUESTS=3 EVICTIONS=1 KEY_CHANGES=0 FAULT=14
 messages_merge_retry;messages.m;stuck;first;every request can complete;REQUESTS=2 KEY_CHANGES=0 PROGRESS=1 FAULT=15
-pipeline;pipeline.m;stuttering;pass;;REQUESTS=3
-pipeline_progress;pipeline.m;stuttering;pass;;REQUESTS=2 PROGRESS=1
-pipeline_no_counter_forward;pipeline.m;stuttering;first;lost an update;REQUESTS=2 FAULT=1
-pipeline_no_pins;pipeline.m;stuttering;first;update pending;REQUESTS=2 FAULT=2
-pipeline_tag_at_command;pipeline.m;stuttering;first;stale tag;REQUESTS=2 FAULT=3
-pipeline_tag_from_lookup;pipeline.m;stuttering;first;lost an update;REQUESTS=2 FAULT=4
-pipeline_drain_start_order;pipeline.m;stuttering;first;out of order;REQUESTS=2 FAULT=5
-pipeline_fill_before_write_back;pipeline.m;stuttering;all;one counter|stale counter|stale tag;REQUESTS=2 FOREIGN_FILLS=2 FAULT=6
-pipeline_write_passes_read;pipeline.m;stuttering;first;stale counter;REQUESTS=3 FAULT=7
-pipeline_miss_table_stall;pipeline.m;stuttering;first;deadlock;REQUESTS=3 FAULT=8
-pipeline_free_at_tag;pipeline.m;stuttering;all;another write|does not hold the last write;REQUESTS=2 FAULT=9
-pipeline_replay_behind_younger;pipeline.m;stuttering;first;every request can complete;REQUESTS=2 PROGRESS=1 FAULT=10
+pipeline_resident;pipeline.m;stuttering;pass;;REQUESTS=3 USE_C=0
+pipeline_cold;pipeline.m;stuttering;pass;;REQUESTS=3 WARM=0 USE_B=0 USE_C=0 PARTIALS=0
+pipeline_evictions;pipeline.m;stuttering;pass;;REQUESTS=2 USE_A1=0 JOBS=2 ISSUE_CYCLES=1
+pipeline_write_back_order;pipeline.m;stuttering;pass;;REQUESTS=4 SCRIPT=1 ISSUE_CYCLES=1
+pipeline_pinned_set;pipeline.m;stuttering;pass;;REQUESTS=4 SCRIPT=4 JOBS=2
+pipeline_table_reserve;pipeline.m;stuttering;pass;;REQUESTS=5 SCRIPT=2
+pipeline_progress;pipeline.m;stuttering;pass;;REQUESTS=2 USE_A1=0 READS=0 PARTIALS=0 JOBS=2 ISSUE_CYCLES=1 PROGRESS=1
+pipeline_fixed_timing;pipeline.m;stuttering;pass;;REQUESTS=4 SCRIPT=4 WARM=0 FIXED=1 PROGRESS=1
+pipeline_fixed_slow_fills;pipeline.m;stuttering;pass;;REQUESTS=4 SCRIPT=4 WARM=0 FIXED=1 LATENCY=40 PROGRESS=1
+pipeline_no_set_hold;pipeline.m;stuttering;first;lost an update|one counter;REQUESTS=2 WARM=0 USE_B=0 USE_C=0 READS=0 PARTIALS=0 FAULT=1
+pipeline_no_pins;pipeline.m;stuttering;first;update pending;REQUESTS=3 SCRIPT=3 JOBS=2 ISSUE_CYCLES=1 FAULT=2
+pipeline_line_free_at_command;pipeline.m;stuttering;first;stale tag;REQUESTS=2 USE_C=0 PARTIALS=0 FAULT=3
+pipeline_tag_from_lookup;pipeline.m;stuttering;first;lost an update;REQUESTS=2 WARM=0 USE_B=0 USE_C=0 READS=0 PARTIALS=0 FAULT=4
+pipeline_wake_only_on_fill;pipeline.m;stuttering;first;deadlock;REQUESTS=4 SCRIPT=4 JOBS=2 FAULT=5
+pipeline_reads_take_all;pipeline.m;stuttering;first;deadlock;REQUESTS=5 SCRIPT=2 FAULT=6
+pipeline_no_write_after_read;pipeline.m;stuttering;first;stale counter;REQUESTS=2 WARM=0 USE_A1=0 USE_B=0 USE_C=0 PARTIALS=0 FAULT=7
+pipeline_fill_passes_write_back;pipeline.m;stuttering;first;stale counter;REQUESTS=4 SCRIPT=1 ISSUE_CYCLES=1 FAULT=8
 "
 
 # Generate every checker, then compile them side by side
