@@ -6,11 +6,12 @@ The plan was reviewed once before design work. Each finding came with a concrete
 through the plan, and the plan was fixed before the RTL was started. A second review of the plan
 found five more cases (R2-1 to R2-5), which the interface specification settles. The two protocol
 models then found nine more (M-1 to M-9), described in the specification, section Protocol
-models.
+models. The pipeline model, brought to the RTL's own rules, then found M-10 in the RTL.
 
 A row is closed only when the test or run that covers it exists and passes. The bench runs
 workload, load30, idle, release, hazard, miss, tamper, keys, reset and short all pass in
-sign-off's bench check on the frozen RTL (LANES = 1). A named sequence is marked in the bench
+sign-off's bench check on the frozen RTL (LANES = 1) and on the RTL with the M-10 fix (run
+bench1). A named sequence is marked in the bench
 with a comment of its name. ``make model`` passes both models, and each rule, when removed, trips
 a check.
 
@@ -260,35 +261,51 @@ a check.
        before the first has written its increment back, so the next write of A+1 reuses a
        counter.
      - serious
-     - Forward the counter entry from the value stage to a data read of the same way.
-     - ``make model`` checks the forward (removed, it trips a check). The RTL instead holds a
-       probe of the same set for two cycles, which is not model-checked. ``+test=miss``,
-       sequence m7_counter_forward (write lookups of A+1 and A back to back, then A+1 again, with
-       every counter checked against those already used), passes. The stall form itself is not
-       model-checked.
-     - open
+     - The RTL holds every probe of the set for two cycles after a drain's probe, so the next
+       data read of the entry follows the increment's write.
+     - ``make model``, run pipeline_cold, checks the hold as built (cold writes of A+1 and A
+       woken by one fill probe back to back), and pipeline_no_set_hold, without the hold, loses
+       an increment. ``+test=miss``, sequences m7_counter_forward and m7_wake_together, passes.
+       The bench sequence was not run on RTL without the hold.
+     - closed
    * - M-8
      - Writes A and A+1 miss and fill the two-entry miss table, then read B misses and cannot
        park. Stage 1 stalls and the replays of A cannot enter.
      - serious
-     - A new lookup enters only while the miss table has a free entry, and replays go first.
-     - ``make model`` (rule removed trips a check). In the RTL every job holds its table entry
-       from insertion, so a miss needs no free entry. ``+test=miss``, sequence
-       m8_parked_lookups, sends many misses on cold metadata lines with fills of 150 to 200
-       cycles and passes. The bench sees only the ports, so it does not show how many lookups
-       were parked.
-     - open
+     - In the RTL every job holds its table entry from insertion, so a miss needs no free entry,
+       and reads leave the last two entries to merge reads and drains.
+     - ``make model``, runs pipeline_table_reserve and pipeline_pinned_set, pass with the RTL's
+       table rules (three or two entries, one left to the write buffer), and
+       pipeline_reads_take_all, where reads may take every entry, deadlocks. ``+test=miss``, sequence m8_parked_lookups,
+       passes.
+     - closed
    * - M-9
      - The merge read of A+1 waits for a tag fill, and a read of A parks behind it. When the
        fill returns, the two park behind each other in turn and never finish.
      - serious
-     - A replay is the oldest lookup of its line and never waits for the others.
-     - ``make model`` (rule removed trips the progress check). The RTL keeps no order in its
-       job table and probes a missed job again after a fill of its cache. Its progress is not
-       model-checked, and ``+test=miss`` has hung on some RTL versions with two fills of one
-       MAC-cache set taking turns. Sequence m9_same_set_fills (four lines on one two-way MAC-cache
-       set) now passes, which shows progress for that case only.
+     - The RTL keeps no order in its job table. A missed job probes again after a fill of its
+       cache, and a filled way is protected from eviction for 32 cycles.
+     - ``make model`` checks progress as built in pipeline_progress (two writes, free timing)
+       and in pipeline_fixed_timing and pipeline_fixed_slow_fills (a merge read and reads on
+       three metadata lines of one set, one pinned, fixed fill latencies of 4 and 40 cycles), and
+       all pass. ``+test=miss``, sequence m9_same_set_fills, passes. Open: without the
+       protection the model still passes, so it does not reproduce the two fills of one tag set
+       taking turns that ``+test=miss`` hung on before the protection, and progress is checked
+       only at these sizes and timings.
      - open
+   * - M-10
+     - Line X is dirty and least recently used in its set. A fill for Z takes its way, and the
+       write-back of X waits for the line buffer, which holds another line's write data. A read
+       of X misses, the other fill slot fetches X and its command goes east first. The
+       scheduler returns the old X, a counter is reused and the read is poisoned.
+     - serious
+     - A fill command waits while a write-back of its cache is not yet granted (RTL change in
+       the metadata cache).
+     - ``make model``, run pipeline_write_back_order, passes with the fix, and
+       pipeline_fill_passes_write_back, without it, takes a stale counter. ``+test=miss``,
+       sequence m10_fill_behind_write_back, fails on the frozen RTL (three reads of X
+       poisoned) and passes with the fix.
+     - closed
 
 The same review checked and found sound the pin counts, the 17 macros and their area, the core
 size, the bandwidth figure, the lane loop, the hash powers, the release sequence, the MAC unit

@@ -313,7 +313,7 @@ Ordering rules
 
 These rules give the outcomes listed in the interface specification, section Ordering outcomes.
 Several were added by the protocol models (see Protocol models), and their findings are numbered
-M-1 to M-9 in the design review.
+M-1 to M-10 in the design review.
 
 Write lines:
 
@@ -358,11 +358,17 @@ Metadata:
 - Every job holds its table entry from insertion, so a miss never needs a free entry to wait in,
   and a full table stops only new jobs at the intake (M-8).
 - A job that missed is probed again, in turn with the other ready jobs, after a fill of the cache
-  it missed completes, or at once if no fill of that cache is active. The models' rule that a
+  it missed completes, or at once if no fill of that cache is active. A filled way is kept from
+  eviction for 32 cycles, so that the jobs that waited for it can hit it. The models' rule that a
   replay is the oldest lookup of its line (M-9) has no counterpart, because the table keeps no
   order between jobs.
-- A metadata write-back has priority over every other command east, so it leaves before any fill
-  of the same line, and the scheduler's same-address order returns the written-back data.
+- A drain's probe holds every later probe of its set for two cycles, so the next data read of
+  the entry comes after its increment is written (M-7).
+- A metadata write-back has priority over every other command east, but it also needs the line
+  buffer, which write data may hold, and a fill command does not. A fill command therefore waits
+  while a write-back of its cache is not yet granted (M-10). The write-back then leaves before
+  any fill of the same line, and the scheduler's same-address order returns the written-back
+  data.
 
 Keys:
 
@@ -471,7 +477,9 @@ as its scan twin (SDFHx1) gives 14,277 um2, and with the macros' 14,224 um2 the 
 (14,277 + 14,224) / 0.63 = 45,240 um2. With a die 1.6 times taller than wide and a 2.16 um margin
 on each side, the core is 167.2 um x 270.5 um and the die 171.5 um x 274.9 um. The floorplan script derives the outline from these figures on every run, so
 the layout follows the netlist. Later RTL changes need a reason from a report, a review row or a
-failing test.
+failing test. The first one, commit ae7d8d4, holds a metadata fill command behind an ungranted
+write-back of its cache (M-10 in the design review). It adds a few gates and no flop, and the
+layout figures in this document still come from the netlist of 6afa6fe.
 
 Bands
 -----
@@ -710,48 +718,45 @@ Protocol models
 ===============
 
 The ordering and replay rules are the main job of the control units, so they were checked in
-two Murphi models before that RTL was written. ``make model`` builds and runs both with Rumur,
-outside CI. Each model runs at a small size at which requests still collide. Each counterexample
-became a rule of this specification, and the design review names the bench sequence that sends it
-(rows M-1 to M-9). M-6 has none, because its outcome is left free.
+two Murphi models. ``make model`` builds and runs both with Rumur, outside CI. Each model runs
+at a small size at which requests still collide, and each counterexample became a rule of this
+specification and a bench sequence that the design review names (rows M-1 to M-10). M-6 has
+none, because its outcome is left free. The model README gives the sizes, the runs and what
+each model leaves out.
 
-The message model follows the messages between the front end, the block and the scheduler one
-transaction step at a time, and a message that a state does not expect is an error. Reads, full
-writes and partial writes, with two key IDs, go to two data lines that share one counter line
-and one tag line. The block has three write-buffer lines, two reorder slots and the merge slot,
-a counter cache and a tag cache of one line each, and one credit. The scheduler holds up to three
-commands and keeps the order of commands to one address. The model checks ownership of the merge
-slot and of arriving data, read data against a reference memory, response order, counter reuse,
-the credit count, deadlock and progress. It leaves out cycle timing, the two beats of a line,
-saturation and the lost-write mark, resets and the FLUSH register.
+The message model was written before the control logic. It follows the messages between the
+front end, the block and the scheduler one transaction step at a time, and a message that a
+state does not expect is an error. Reads, full writes and partial writes, with two key IDs,
+go to two data lines that share one counter line and one tag line. The block has three
+write-buffer lines, two reorder slots and the merge slot, a counter cache and a tag cache of
+one line each, and one credit. The scheduler holds up to three commands and keeps the order of
+commands to one address. The model checks ownership of the merge slot and of arriving data,
+read data against a reference memory, response order, counter reuse, the credit count,
+deadlock and progress. It leaves out cycle timing, the two beats of a line, saturation and the
+lost-write mark, resets and the FLUSH register.
 
-The pipeline model follows the lookup and drain pipeline cycle by cycle. Three data lines map
-to two metadata lines, and the block has three write-buffer lines, two reorder slots, the merge
-slot, a two-entry miss table, and two caches of one set and two ways with pins, fills and
-write-back buffers. The lookup has three stages (tag compare, data read, value), and commands
-go east in the order write-back, fill, merge read, read, write. It checks that no pinned way is
-evicted, that no read takes a stale counter or tag, that the n-th write of a line takes counter
-n, that updates of one line happen in line order, deadlock and progress. It leaves out keys,
-byte values, the merge itself, credits, the release path, prefetch, saturation, FLUSH and
-resets, and its latencies are far shorter than the block's.
+The pipeline model was first written from the plan, with a miss table and ordered replays,
+and found M-7 to M-9. It now follows the RTL cycle by cycle: the job table with its states,
+the candidate chosen a cycle ahead, the two-cycle hold of a set after a drain's probe, the
+wake-up after a fill, and in each cache the two fill slots with victim choice, write-back,
+copy and protection, the port reservations, and in the tag cache the pins, the pin refusal
+and the tag update. One set of two ways holds three metadata lines, four data lines map to
+them, and the table has three entries (two in some runs). The write buffer around the lookup keeps its drain
+order, write contexts and intake rules, and the scheduler and the lanes may answer at any
+cycle, or at fixed times for the progress runs that must see livelocks. The model checks
+counter uniqueness, the counter and tag that reads take, that no way with a pending tag update
+is evicted, the order of updates of one line, deadlock and progress. It leaves out keys, byte
+values, the merge itself, the lanes and reorder buffer, credits, saturation, prefetch, the
+flush walker and resets.
 
-=========================  ==========================================  ==========  ========
-Run                        Size                                        States      Seconds
-=========================  ==========================================  ==========  ========
-messages, collisions       4 requests, no eviction, no key change      16,904,314  100
-messages, evictions        3 requests, 1 eviction, with progress       2,611,339   80
-messages, key change       3 requests, 1 key change                    1,352,503   8
-pipeline                   3 requests, 1 foreign fill                  6,336,331   133
-pipeline, progress         2 requests, 1 foreign fill, with progress   143,661     16
-=========================  ==========================================  ==========  ========
-
-All five pass on four threads. With four requests neither the pipeline model nor the message
-model with an eviction finished within five minutes, so those runs were cut to the sizes above.
-Each rule is also removed on purpose in one of 25 further runs, and each of those runs trips its
-check. ``make model`` takes about ten minutes with the compiles.
+The message model passes in three runs at three or four requests. The pipeline model passes in
+nine runs of two to five requests, three of them with the progress check. Each rule is also
+removed on purpose in one of 23 further runs, and each trips its check. ``make model`` takes
+about twenty minutes with the compiles.
 
 The models added these rules, described under Ordering rules and in the interface
-specification.
+specification. M-7 to M-9 are the plan-level forms, which the RTL keeps in other forms (see
+Ordering rules, Metadata).
 
 =====  ==================================================================================
 Id     Rule
@@ -768,6 +773,8 @@ M-7    A counter entry is forwarded from the value stage to a data read of the s
 M-8    A new lookup enters the pipeline only while the miss table has a free entry, and
        replays go first.
 M-9    A replayed lookup is the oldest of its line and never waits for the others.
+M-10   A fill command of a metadata cache waits while a write-back of that cache is not yet
+       granted.
 =====  ==================================================================================
 
 The models also settled two points that the plan left open. A victim way must keep its old data
@@ -775,6 +782,6 @@ until its fill returns. The RTL chooses a victim only while no probe or update o
 its way through the cache, and no probe hits a way that is being filled. A merge read that fails is not
 retried, because a never-written line can never verify.
 
-The models were not run against the RTL, which came later and differs from them in places. The
-RTL keeps M-3 as stated, keeps M-1, M-2, M-7 and M-8 in other forms, and has no counterpart of
-M-9. The design review lists each difference with its status.
+The RTL keeps M-3 and M-10 as stated and M-1, M-2, M-7 and M-8 in other forms, which the
+pipeline model checks as built, and has no counterpart of M-9. Its progress is checked only at
+the model's sizes and timings, and M-9 stays open in the design review for that reason.

@@ -13,3 +13,4 @@ signoff1,2026-12-26,frozen RTL (commit 6afa6fe) and flow (6e37ed1),1,signoff,110
 ci4,2026-12-26,frozen RTL (commit 6afa6fe) and flow (3040380),1,eco,110054,15515,27.2,0,6.4,0,0,26970,signoff-first.rst
 slack2,2026-12-26,frozen RTL (commit 6afa6fe) and flow (6e37ed1),1,signoff slack only,110054,15515,34.9,0,4.9,,,,signoff-first.rst
 ci5,2026-12-26,frozen RTL (commit 6afa6fe) and flow (3040380),1,eco,110054,15515,27.2,0,6.4,0,0,26970,signoff-first.rst
+bench1,2026-12-26,commit ae7d8d4 (M-10 fix),1,sign-off design and bench,,,,,,,,,lookup-model.rst

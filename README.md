@@ -63,7 +63,10 @@ The RTL is frozen at commit 6afa6fe. Its netlist holds 93,053 cells (15,515 flop
 standard cells, or 14,277 um2 with every flop counted as its scan twin, and the 17 macros take
 14,224 um2. At 63% that sets a core of 45,240 um2, 167.2 um x 270.5 um, and a die of
 171.5 um x 274.9 um, 1.6 times taller than wide (the specification, section Outline). Later RTL
-changes need a reason from a report, a review row or a failing test.
+changes need a reason from a report, a review row or a failing test. Commit ae7d8d4 is such a change: a metadata fill command
+now waits while a write-back of its cache is not yet granted (design review row M-10, found by
+the pipeline model and by the bench sequence m10_fill_behind_write_back). The layout and
+sign-off figures above are those of 6afa6fe and need a new layout.
 
 ## Using the repository
 
