@@ -224,7 +224,8 @@ named for it failed every time.
        only after every read of its address that was in the job table when the write was taken in
        has left the table, and stalls the last block of a job while a read command waits, so the
        read's command is queued first. With the drain hold removed, ``+test=hazard``,
-       ``+test=miss`` and ``+test=reset`` fail (run line-rate1). That form is not model-checked.
+       ``+test=miss`` and ``+test=reset`` fail (run line-rate1), and fault m1_drain_not_held plants
+       that removal for sign-off. That form is not model-checked.
      - closed
    * - M-2
      - Partial A (k0), then partial A (k1). If both drain at once, the younger takes the merge
@@ -331,7 +332,7 @@ named for it failed every time.
      - ``make model``, run pipeline_write_back_order, passes with the fix, and
        pipeline_fill_passes_write_back, without it, takes a stale counter. ``+test=miss``,
        sequence m10_fill_behind_write_back, fails on the frozen RTL (three reads of X
-       poisoned) and passes with the fix.
+       poisoned) and passes with the fix. Fault m10_fill_passes_write_back removes the fix.
      - closed
 
 The same review checked and found sound the pin counts, the 17 macros and their area, the core

@@ -171,6 +171,14 @@ fails = "bench:run/test=miss"
 patch = "tests/faults/m9_replay_waits_for_fill.patch"
 fails = "bench:run/test=tamper"
 
+[[fault]]
+patch = "tests/faults/m10_fill_passes_write_back.patch"
+fails = "bench:run/test=miss"
+
+[[fault]]
+patch = "tests/faults/m1_drain_not_held.patch"
+fails = "bench:run/test=hazard"
+
 # Faults of the project's own checks: each bad input from tests/cases put in place of the layout or
 # RTL in sign-off's copy, where the check must fail with that figure
 [[fault]]
