@@ -302,7 +302,7 @@ a check.
      - A fill command waits while a write-back of its cache is not yet granted (RTL change in
        the metadata cache).
      - ``make model``, run pipeline_write_back_order, passes with the fix, and
-       pipeline_fill_passes_write_back, without it, takes a stale counter. ``+test=miss``,
+       pipeline_fill_passes_write_back, without it, takes a stale counter or tag. ``+test=miss``,
        sequence m10_fill_behind_write_back, fails on the frozen RTL (three reads of X
        poisoned) and passes with the fix.
      - closed

@@ -18,7 +18,7 @@ second fill slot took the other way, and its fill command of X went east first. 
 returned the old X, so the counter cache lost an increment and the tag cache an update. The
 metadata cache now holds every fill command while one of its write-backs is in the victim-tag
 or request state (commit ae7d8d4, seven lines, no flop). The model run
-pipeline_fill_passes_write_back keeps the old rule and takes a stale counter.
+pipeline_fill_passes_write_back keeps the old rule and takes a stale counter or tag.
 
 The bench sequence m10_fill_behind_write_back in ``+test=miss`` builds the same case: X written
 and then made least recently used by a read of Y in the same set, scheduler write data held,
@@ -40,7 +40,7 @@ Check                                  frozen RTL (6afa6fe)        with the fix 
 =====================================  ==========================  ==========================
 ``+test=miss`` with the new sequences  fail, 4 checks              pass
 sign-off design and bench (bench1)     not run                     pass, 10 of 10 runs
-pipeline model, write-back order       stale counter               pass, 790,057 states
+pipeline model, write-back order       stale counter or tag        pass, 790,057 states
 =====================================  ==========================  ==========================
 
 The ten runs took 9.1 s of simulation on the bench build of the brief and 170 s for sign-off's
