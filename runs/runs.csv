@@ -20,3 +20,5 @@ mutants3a,2026-12-26,frozen RTL (commit 6afa6fe) and bench (b6995b7),1,rtl,,,,,,
 mutants3,2026-12-26,frozen RTL (commit 6afa6fe) and bench (8d61a21),1,rtl,,,,,,,,,mutants-third.rst
 faults1,2026-12-26,frozen RTL (commit 6afa6fe) with the bench of d15f22c,1,signoff faults only,,,,,,,,,faults-first.rst
 bench1,2026-12-26,commit ae7d8d4 (M-10 fix),1,sign-off design and bench,,,,,,,,,lookup-model.rst
+signoff2,2026-12-26,commit 1d66124 (write-after-read at the drain),1,signoff,,15778,15.4,0,8.2,0,0,27170,signoff-second.rst
+slew1,2026-12-26,commit ae7d8d4 (M-10) with the ECO's slew repair,1,signoff slack and electrical only,,15778,,,,,,,signoff-second.rst
