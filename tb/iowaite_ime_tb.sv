@@ -1190,6 +1190,7 @@ module iowaite_ime_tb;
     // Sequence m6_merge_window: writes inside the merging rule leave as one line write, writes split by a
     // read, another key or their command east as several, and the review case M-6 both ways
     merge_window(base + 40'h80, base + 40'h200);
+    m1_every_line(base + 40'h600);
 
     // Random collisions on a few lines, with back-pressure east
     traffic = default_traffic();
@@ -1204,6 +1205,54 @@ module iowaite_ime_tb;
     wdata_stall_pct = 20;
     run_traffic(traffic);
     finish_run();
+  endtask
+
+  // Sequence m1_every_line: with commands held east, the second of two writes of A takes each write line in
+  // turn while a read of A between them waits in the lookup table for the first write's line. The read must
+  // return the first write's data, and the second write's data is read back after the release.
+  task automatic m1_every_line(logic [39:0] base);
+    logic [39:0] pair;
+    logic [39:0] saturated;
+    logic [39:0] after;
+    preset_region(base, 64);
+    saturated = base + 40'h40;
+    model.preset_line(saturated, KEY_A, random_line(), CTR_LAST_GOOD);
+    after = base + 40'h1E;
+
+    // Warm both caches, since a miss would wait on a fill held east
+    for (int i = 0; i <= 64; i++) push_read(base + 40'(i), KEY_A);
+    wait_responses();
+
+    for (int line = 0; line < WRITE_LINES; line++) begin
+      pair = base + 40'h20 + 40'(line);
+      sched_cmd_hold = 1'b1;
+
+      // Line 0: a refused write holds it while the first write of A takes line 1, then frees it
+      if (line == 0) begin
+        push_write(saturated, KEY_A, random_line(), '1);
+        push_write(pair, KEY_A, random_line(), '1);
+        push_read(pair, KEY_A, 2);
+        while (requests.size() > 0) @(posedge core_clk);
+        wait_cycles(60);
+      end else begin
+        for (int i = 0; i < line - 1; i++) push_write(base + 40'(i), KEY_A, random_line(), '1);
+        push_write(pair, KEY_A, random_line(), '1);
+        push_read(pair, KEY_A, 2);
+      end
+      push_write(pair, KEY_A, random_line(), '1, 2);
+
+      // The next allocation clocks every line's read set; on line 31 it waits for the release
+      push_write(after, KEY_A, random_line(), '1);
+      for (int waited = 0; waited < 1000 && requests.size() > (line == WRITE_LINES - 1 ? 1 : 0); waited++) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(40);
+      sched_cmd_hold = 1'b0;
+      wait_responses();
+      push_read(pair, KEY_A);
+      wait_responses();
+    end
+    wait_status_idle();
   endtask
 
   // Pipeline model cases on the lookup job table and the metadata caches
