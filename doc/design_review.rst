@@ -223,7 +223,9 @@ named for it failed every time.
        only after every read of its address that was in the job table when the write was taken in
        has left the table, and stalls the last block of a job while a read command waits, so the
        read's command is queued first. With the drain hold removed, ``+test=hazard``,
-       ``+test=miss`` and ``+test=reset`` fail (run line-rate1). That form is not model-checked.
+       ``+test=miss`` and ``+test=reset`` fail (run line-rate1). Its sequence m1_every_line puts
+       the held write on each of the 32 write lines in turn, and fails when the hold of any one
+       line is lost (run war1). That form is not model-checked.
      - closed
    * - M-2
      - Partial A (k0), then partial A (k1). If both drain at once, the younger takes the merge

@@ -796,7 +796,7 @@ check of the whole memory image.
        while the command port is held, more reads of one line than there are slots behind a
        partial write, a merge read that waits while reads take every other front-end slot, the
        credit and two-key cases of the protocol models, writes inside and outside the merging
-       window.
+       window, and a write behind an older waiting read of its line on every write line.
      - responses, memory image, line writes east
    * - ``+test=miss``
      - Misses, fills, prefetches and evictions with pending updates, a 4 KB stride, sequential
