@@ -91,3 +91,31 @@ written for them.
 
 Only the RTL checks were run (lock, design, bench, mutants and coverage). The lock check had
 nothing to compare in this work, and the new sequence has not run on the netlists.
+
+Write-after-read hold
+---------------------
+
+Once the write-after-read hold moved to the drain (RTL 1d66124, run record "Line rate at one
+lane"), the check left mutant 1 of the all-modules draw alive. It inverts bit 1 of the index at
+which the hold branch of ``l_war`` reads (ime_write_buffer.sv:1576), so one write line K takes
+the read set of line K ^ 2 at the next clock of the sets, usually an empty one, and drains ahead
+of the older read. Before, the hazard run held a write behind a waiting read only in its read
+between two writes at the held command port, where the second write takes line 1.
+
+The hazard run's new sequence m1_every_line holds the commands east and, for each write line K in
+turn, takes in a write of A, a read of A that waits in the lookup table for that write's line, and
+a second write of A on line K. Writes to other lines fill the lines below K, and for K = 0 a write
+to a saturated line holds line 0 until it is refused. One more write follows, so the read sets are
+clocked while the read still waits. The read must return the first write's data unpoisoned, and
+the second write's data is read back after the release. Run war1 built the bench of commit
+708886c on a scratch copy of the RTL whose hold branch reads line K ^ 2 for a K given by a
+plusarg, and the hazard run failed for each K from 0 to 31 on the read of round K:
+
+.. code-block:: text
+
+   K=0:  BENCH FAIL: cycle 48280: read of 0000020620 id 361: poison 1, expected READ_DATA
+   K=17: BENCH FAIL: cycle 53515: read of 0000020631 id 43e: poison 1, expected READ_DATA
+   K=31: BENCH FAIL: cycle 59948: read of 000002063f id 5cd: poison 1, expected READ_DATA
+
+For K = 1 the earlier read between two writes fails first (cycle 17660). On the real RTL the
+hazard run passes in 65,388 cycles.
