@@ -119,3 +119,17 @@ plusarg, and the hazard run failed for each K from 0 to 31 on the read of round 
 
 For K = 1 the earlier read between two writes fails first (cycle 17660). On the real RTL the
 hazard run passes in 65,388 cycles.
+
+Sign-off's check on the bench of commit 708886c
+(``signoff run signoff/iowaite_ime.toml --only design,bench,mutants -j 4``, run mutants3b) then
+caught mutant 1 in ``+test=hazard``. Both bars pass, and only mutants 2, 8 and 95 of the list
+above survive (3, 94 and 98 proved equivalent again). The ten bench runs took 12.6 s together,
+the hazard run 2.1 s of it, and the mutant check 710 s on four threads. Coverage, the lock check
+and the netlist runs were not part of this run.
+
+=============  ==============  ==============  ==============
+draw           mutants3        mutants3b       bar
+=============  ==============  ==============  ==============
+all modules    28 of 30        28 of 30        26 of 30
+control logic  19 of 20        19 of 20        14 of 20
+=============  ==============  ==============  ==============

@@ -20,3 +20,4 @@ mutants3a,2026-12-26,frozen RTL (commit 6afa6fe) and bench (b6995b7),1,rtl,,,,,,
 mutants3,2026-12-26,frozen RTL (commit 6afa6fe) and bench (8d61a21),1,rtl,,,,,,,,,mutants-third.rst
 faults1,2026-12-26,frozen RTL (commit 6afa6fe) with the bench of d15f22c,1,signoff faults only,,,,,,,,,faults-first.rst
 war1,2026-12-26,RTL of 738a59e with the hold of one write line K reading line K ^ 2 (scratch copy) and bench 708886c,1,rtl,,,,,,,,,mutants-third.rst
+mutants3b,2026-12-26,RTL of 738a59e and bench 708886c,1,rtl,,,,,,,,,mutants-third.rst
