@@ -100,3 +100,27 @@ proc report_stage_timing {file} {
   puts $report $text
   close $report
 }
+
+# Registers of the given clock pins that the tree clocks later than target + aim move one level up the
+# tree, past their leaf buffer, where the clock at that buffer's input is no earlier than target - aim.
+# A heavily loaded leaf can hold 60 ps, and a register moved past it would then be as early as it was
+# late. A leaf that a clock gate drives stays, since moving past the gate would change the function.
+# Returns the moves, one line each.
+proc move_late_sinks {pins latencies target aim} {
+  set block [ord::get_db_block]
+  set moved {}
+  foreach pin $pins {
+    if {![dict exists $latencies $pin] || [dict get $latencies $pin] <= $target + $aim} continue
+    set inst [$block findInst [get_full_name [[get_pins $pin] instance]]]
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set driver [lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
+    set above [pin_latency [get_pins [$driver getName]/A] core_clk SS]
+    if {$above eq "" || $above < $target - $aim} continue
+    $clock_pin disconnect
+    $clock_pin connect [[$driver findITerm A] getNet]
+    lappend moved [format "%s %.1f ps" [$inst getName] [expr {[dict get $latencies $pin] - $target}]]
+  }
+  return $moved
+}

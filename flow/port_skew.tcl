@@ -1,20 +1,16 @@
-# Port registers: port budgets count from the mean clock arrival at the registers, so the registers on
-# port paths must stay close to it. One that the tree clocks later than the mean by more than
-# port_register_aim moves one level up the tree, past its leaf buffer. A leaf that a clock gate drives
-# stays, since moving past the gate would change the function.
+# Late registers: port budgets count from the mean clock arrival at the registers, and the plan allows
+# 60 ps of skew, so registers that the tree clocks well after the mean move one level up the tree. Port
+# registers move beyond port_register_aim, all others beyond late_register_aim, in a few rounds on fresh
+# estimates, because a group behind two late buffers needs two moves.
 set latencies [register_latencies core_clk SS]
 set target [mean [dict values $latencies]]
-set block [ord::get_db_block]
-set moved {}
-foreach pin [port_registers] {
-  if {![dict exists $latencies $pin] || [dict get $latencies $pin] <= $target + $port_register_aim} continue
-  set inst [$block findInst [get_full_name [[get_pins $pin] instance]]]
-  set clock_pin [$inst findITerm CLK]
-  set leaf [$clock_pin getNet]
-  set driver [lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
-  if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
-  $clock_pin disconnect
-  $clock_pin connect [[$driver findITerm A] getNet]
-  lappend moved [format "%s %.1f ps" [$inst getName] [expr {[dict get $latencies $pin] - $target}]]
-}
+set moved [move_late_sinks [port_registers] $latencies $target $port_register_aim]
 puts "port registers: mean [format %.1f $target] ps at SS, [llength $moved] moved up past their leaf buffer\n  [join $moved "\n  "]"
+
+for {set round 0} {$round < $late_register_rounds} {incr round} {
+  estimate_parasitics -placement
+  set latencies [register_latencies core_clk SS]
+  set moved [move_late_sinks [dict keys $latencies] $latencies $target $late_register_aim]
+  puts "late registers, round $round: [llength $moved] moved up past their leaf buffer\n  [join [lrange $moved 0 19] "\n  "]"
+  if {![llength $moved]} break
+}
