@@ -102,11 +102,12 @@ proc report_stage_timing {file} {
 }
 
 # Registers of the given clock pins that the tree clocks later than target + aim move one level up the
-# tree, past their leaf buffer, where the clock at that buffer's input is no earlier than target - aim.
-# A heavily loaded leaf can hold 60 ps, and a register moved past it would then be as early as it was
-# late. A leaf that a clock gate drives stays, since moving past the gate would change the function.
-# Returns the moves, one line each.
-proc move_late_sinks {pins latencies target aim} {
+# tree, past their leaf buffer, where the clock at that buffer's input is no earlier than target - aim
+# and the buffer that drives it stands within reach um of the register. A heavily loaded leaf can hold
+# 60 ps, and a register moved past it would then be as early as it was late, and a register far from
+# its new driver gets a slow clock edge. A leaf that a clock gate drives stays, since moving past the
+# gate would change the function. Returns the moves, one line each.
+proc move_late_sinks {pins latencies target aim reach} {
   set block [ord::get_db_block]
   set moved {}
   foreach pin $pins {
@@ -118,9 +119,49 @@ proc move_late_sinks {pins latencies target aim} {
     if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
     set above [pin_latency [get_pins [$driver getName]/A] core_clk SS]
     if {$above eq "" || $above < $target - $aim} continue
+    set branch [[$driver findITerm A] getNet]
+    set parent [lindex [lmap iterm [$branch getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    if {$parent eq ""} continue
+    lassign [$parent getLocation] parent_x parent_y
+    lassign [$inst getLocation] x y
+    if {abs($x - $parent_x) + abs($y - $parent_y) > $reach * [$block getDbUnitsPerMicron]} continue
     $clock_pin disconnect
     $clock_pin connect [[$driver findITerm A] getNet]
     lappend moved [format "%s %.1f ps" [$inst getName] [expr {[dict get $latencies $pin] - $target}]]
+  }
+  return $moved
+}
+
+# Leaf buffers whose registers the tree clocks later than target + aim on average move one level up the
+# tree: the leaf's input joins the net above its parent buffer, where that saves no more than brings the
+# registers to target - aim. The leaf keeps driving its own registers, so their clock edges stay sharp.
+# A parent that is a clock gate stays, since moving past the gate would change the function. Returns the
+# moves, one line each.
+proc move_late_leaves {latencies target aim} {
+  set block [ord::get_db_block]
+  set by_leaf {}
+  foreach {pin latency} $latencies {
+    set inst [$block findInst [get_full_name [[get_pins $pin] instance]]]
+    set leaf [lindex [lmap iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
+    }] 0]
+    if {$leaf ne "" && [regexp {^(BUF|HB)} [[$leaf getMaster] getName]]} {
+      dict lappend by_leaf [$leaf getName] $latency
+    }
+  }
+  set moved {}
+  dict for {name values} $by_leaf {
+    set late [mean $values]
+    if {$late <= $target + $aim} continue
+    set leaf [$block findInst $name]
+    set branch [[$leaf findITerm A] getNet]
+    set parent [lindex [lmap iterm [$branch getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    if {$parent eq "" || ![regexp {^(BUF|HB)} [[$parent getMaster] getName]]} continue
+    set saved [expr {[pin_latency [get_pins $name/A] core_clk SS] - [pin_latency [get_pins [$parent getName]/A] core_clk SS]}]
+    if {$late - $saved < $target - $aim} continue
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect [[$parent findITerm A] getNet]
+    lappend moved [format "%s %.1f ps, %d registers" $name [expr {$late - $target}] [llength $values]]
   }
   return $moved
 }

@@ -46,12 +46,6 @@ foreach net [$block getNets] {
 # Cells stay where they stand, so that only new and resized cells need room.
 global_route -start_incremental
 
-# Registers that the routed tree clocks late move one level up it, past their leaf buffer, as the clock
-# tree stage did on its estimates. The routed wires show lateness that the estimates did not.
-set latencies [register_latencies core_clk SS]
-set moved [move_late_sinks [dict keys $latencies] $latencies [mean [dict values $latencies]] $eco_late_register_aim]
-puts "eco $mode: [llength $moved] late registers moved up past their leaf buffer\n  [join [lrange $moved 0 19] "\n  "]"
-
 # Slew and load first, with scan_en and test_mode free. Under the modes' case analysis their trees
 # carry no transition, so no repair sees a long scan_en branch, while sign-off times its slew. The
 # mode's constraints are then read again as before.

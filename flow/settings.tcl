@@ -82,8 +82,9 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_tolerance 10
 set sram_clock_rounds 3
 set port_register_aim 25
-set late_register_aim 20
-set late_register_rounds 2
+set port_register_reach 1000
+set late_leaf_aim 20
+set late_leaf_rounds 3
 
 # Repair after the tree: slack kept in hand for the routed wires, and the platform's delay cells, which
 # the dont-use list bars with the other small cells, for hold
@@ -95,7 +96,6 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # and a delay cell for the ends that hold repair leaves
 set eco_setup_margin 10
 set eco_slew_margin 10
-set eco_late_register_aim 22
 set eco_hold_margin 5
 set eco_hold_rounds 3
 set eco_hold_cell HB1xp67_ASAP7_75t_L
