@@ -36,10 +36,26 @@ Causes and fixes
   the start of each output's worst path. Sign-off counts 1,583. The flow now takes every register
   in the fan-in of an output (1,644, with the reset synchronizers' ports).
 - Skew. After routing, 32 registers on seven neighbouring leaf buffers arrived 42 to 45 ps after
-  the mean, and 12 more about 31 ps after it, while the earliest were 17 ps before it. The clock-tree
-  stage now moves every register later than the mean by 20 ps one level up the tree, past its leaf
-  buffer, in up to two rounds on fresh estimates, as it did before for port registers alone. The
-  ECO does the same on the extracted routed layout for registers later than 22 ps.
+  the mean, and 12 more about 31 ps after it, while the earliest were 17 ps before it. We tried
+  three fixes on the same netlist before the one that stands:
+
+  ==========================================================  ==========  ===========  ===================
+  clock-tree stage and ECO                                    skew (SS)   port regs    result
+  ==========================================================  ==========  ===========  ===================
+  as in signoff2                                              61.0 ps     31.0 ps      skew over 60 ps
+  late registers moved past their leaf, at both stages        70.1 ps     45.8 ps      moved ones 45 ps early
+  the same, only where the level above is not early           40.5 ps     23.4 ps      64.4 ps clock slew
+  the same, only within 30 um of the new driver               70.2 ps     53.2 ps      late groups remain
+  late leaf buffers move up a level, tree stage only          45.0 ps     19.8 ps      stands
+  ==========================================================  ==========  ===========  ===================
+
+  Moving single registers onto the net above their leaf buffer was too coarse. A heavily loaded leaf
+  held up to 60 ps, so moved registers came out early, and a register far from its new driver got a
+  slow edge (64.4 ps at TT, against 60 ps). The clock-tree stage now moves a whole leaf buffer up one
+  level when its registers are late by 20 ps on average, so the leaf still drives its own registers.
+  The figures are the flow's own, over registers, after the ECO. The project's clock-tree check,
+  over flops and SRAMs, then passes on that layout: 321.9 ps latest sink, 45.6 ps skew and 28.0 ps
+  between a port register and the mean at SS, and 40.4 ps of clock-pin slew at TT (run tree1).
 - Record. Cell area and setup slack moved with the RTL change, and the next whole run renews the
   record.
 
