@@ -10,8 +10,8 @@ they go to the scheduler. Reads are decrypted and checked against their stored t
 returned to the front end in request order. A read whose check fails is returned poisoned.
 
 The block is hardened as one flat level, ``iowaite_ime``, in ASAP7 at 709 ps (1.41 GHz) at the
-slow corner (SS, 0.63 V, 100 C), with one keystream lane. Its netlist holds 93,036 standard
-cells, its layout 110,054 placed cells (section Size as built), and it holds 17 single-port SRAM
+slow corner (SS, 0.63 V, 100 C), with one keystream lane. Its netlist holds 94,020 standard
+cells, its layout 112,064 placed cells (section Size as built), and it holds 17 single-port SRAM
 macros. Everything the block shows at its ports and registers is
 defined in the interface specification. This document describes how the block is built and how
 its sizes and margins were derived.
@@ -197,15 +197,17 @@ asynchronous reset.
 Size as built
 =============
 
-The frozen netlist at one lane holds 93,036 standard cells, 15,515 of them flops, and the 17
-macros. The routed layout of run signoff1 holds 110,054 placed standard cells. These figures are
-the planned size of the block. The hand-off sheet's 82,000 placed cells is an estimate, and the
-full function exceeds it at one lane. Nothing is padded or cut to meet it. The ``cells`` figure
-of the locked limits (164,000) is a ceiling at twice the sheet's estimate, because synthesis
-settings alone move the count by half, and it is not the planned size.
+The netlist at one lane holds 94,020 standard cells, 15,778 of them flops, and the 17 macros. The
+routed layout of run signoff3 holds 112,064 placed standard cells. These figures are the planned
+size of the block. The hand-off sheet's 82,000 placed cells is an estimate, and the full function
+exceeds it at one lane. Nothing is padded or cut to meet it. The ``cells`` figure of the locked
+limits (164,000) is a ceiling at twice the sheet's estimate, because synthesis settings alone move
+the count by half, and it is not the planned size. The frozen netlist of commit 6afa6fe held
+93,036 cells and 15,515 flops (run size1), and the two later RTL changes (section Outline) account
+for the difference.
 
-All figures in this section come from the size report (``make size-report``, run size1), which
-reads the synthesized netlist and the DEF of the final layout.
+All figures in this section come from the size report (``make size-report``, run size2 on the
+layout of run signoff3), which reads the synthesized netlist and the DEF of the final layout.
 
 By unit
 -------
@@ -215,39 +217,40 @@ The synthesized netlist is flat. Registers, clock gates and macros keep their in
 therefore places each numbered cell by what it connects to. An inverter on a flop's output counts
 with that flop. Other logic counts with the one unit whose registers, clock gates or macros it
 feeds, or else with the one unit that feeds it. Logic between several units on both sides
-(1,171 cells) and the 32 ties of the scan outputs count as other, together with the core reset
+(1,160 cells) and the 32 ties of the scan outputs count as other, together with the core reset
 synchronizer. Each cell is counted in exactly one row.
 
 The plan columns are for one lane. The plan's lane covers the whole keystream, so it compares
-with the lane and its shared entry and output stages together (23,044 cells and 3,508 flops).
+with the lane and its shared entry and output stages together (23,249 cells and 3,508 flops).
 At two lanes the plan adds up to 88,500 cells and 19,800 flops.
 
 ====================================  ==========  ==========  =========  =======  ================
 Unit                                  Plan cells  Plan flops  Cells      Flops    Output inverters
 ====================================  ==========  ==========  =========  =======  ================
-keystream lane (``u_lane[0]``)        19,000      3,000       21,777     3,103    1,549
-keystream entry and output stages                             1,267      405      141
-MAC unit                              20,000      1,000       18,715     722      270
-write buffer                          11,000      6,500       14,268     3,121    1,623
-counter cache                         2,500       700         7,108      1,117    628
-MAC cache                             2,500       700         7,653      1,168    623
-reorder buffer                        3,000       1,200       6,132      1,250    1,192
-request and scheduler interface       6,000       3,000       12,153     3,971    2,594
-key store and register port           1,500       700         2,682      652      550
-status                                                        49         4        2
-other                                                         1,232      2        2
+keystream lane (``u_lane[0]``)        19,000      3,000       21,947     3,103    1,571
+keystream entry and output stages                             1,302      405      179
+MAC unit                              20,000      1,000       18,892     722      182
+write buffer                          11,000      6,500       15,739     3,377    1,870
+counter cache                         2,500       700         7,072      1,117    654
+MAC cache                             2,500       700         7,422      1,168    591
+reorder buffer                        3,000       1,200       6,207      1,250    1,187
+request and scheduler interface       6,000       3,000       11,496     3,978    1,860
+key store and register port           1,500       700         2,674      652      547
+status                                                        48         4        1
+other                                                         1,221      2        2
 hold and port buffers                 4,000                   in layout
-total                                 69,500      16,800      93,036     15,515   9,174
+total                                 69,500      16,800      94,020     15,778   8,644
 ====================================  ==========  ==========  =========  =======  ================
 
-The netlist is 27,500 cells above the plan's 65,500 synthesized cells at one lane. A third of
-that is the 9,174 inverters at flop outputs, which the plan left out. The ASAP7 flops have only
+The netlist is 28,520 cells above the plan's 65,500 synthesized cells at one lane. Almost a third
+of that is the 8,644 inverters at flop outputs, which the plan left out. The ASAP7 flops have only
 an inverted output, and synthesis keeps every register at its own polarity so that equivalence
 checking can pair registers. Most of the rest is in the control units. The two metadata caches
-hold 9,761 cells more than planned, the request and scheduler interface 6,153, the write
-buffer 3,268 and the reorder buffer 3,132. The MAC unit is 1,285 cells under its estimate.
-The netlist has 15,515 flops against the plan's 16,800, mainly because the write buffer keeps
-address and key flops for its 32 write lines only (3,121 flops against 6,500).
+hold 9,494 cells more than planned, the request and scheduler interface 5,496, the write buffer
+4,739 and the reorder buffer 3,207. The MAC unit is 1,108 cells under its estimate. The netlist
+has 15,778 flops against the plan's 16,800, mainly because the write buffer keeps address and key
+flops for its 32 write lines only (3,377 flops against 6,500, with the 256 flops of the
+write-after-read marks).
 
 Added in layout
 ---------------
@@ -260,34 +263,31 @@ missing.
 =========================================  =======  ==========================================
 Kind                                       Cells    Added by
 =========================================  =======  ==========================================
-synthesized standard cells                 93,036   synthesis
-removed in layout                          -2,104   repair, scan stitching
-tie cells                                  84       repair at placement
+synthesized standard cells                 94,020   synthesis
+removed in layout                          -2,028   repair, scan stitching
+tie cells                                  83       repair at placement
 port buffers                               1,283    placement, on the signal ports
-fanout and slew buffers                    703      design-rule repair from placement on
-setup repair buffers and inverters         7,366    setup repair from placement on
-setup repair rebuilt logic                 1,234    setup repair from placement on
-clock tree buffers                         1,329    clock tree (17 of them for the SRAM clocks)
-hold buffers                               5,323    hold repair from the clock tree on
-scan link buffers                          1,800    scan order (1,769 long links, 31 scan
-                                                    outputs)
-placed standard cells                      110,054
+fanout and slew buffers                    713      design-rule repair from placement on
+setup repair buffers and inverters         7,296    setup repair from placement on
+setup repair rebuilt logic                 1,587    setup repair from placement on
+clock tree buffers                         1,493    clock tree (17 of them for the SRAM clocks)
+hold buffers                               5,852    hold repair from the clock tree on
+scan link buffers                          1,765    scan order, on long links and scan outputs
+placed standard cells                      112,064
 =========================================  =======  ==========================================
 
-The removed cells are 1,223 buffers and inverters of synthesis that repair took out, 849 logic
+The removed cells are 947 buffers and inverters of synthesis that repair took out, 1,049 logic
 cells that setup repair replaced when it rebuilt their cones, and the 32 ties of the scan
-outputs, which stitching replaces with the chains. Slew repair later replaced one of the 32 scan
-output buffers. The hold and port buffers together (6,606) compare with the plan's
-4,000. The tree has no inverters, and the chains have no lockup cells, because they
-are ordered by clock latency. Resizing adds no cells, but of the 90,932 synthesized cells that
-remain, 6,773 have a new size and 8,734 only a new threshold flavour, and 15,511 flops are scan
-flops. The four reset synchronizer flops keep their asynchronous reset and stay outside the
-chains. The placed count is the
-``placed_cells`` figure of run signoff1.
+outputs, which stitching replaces with the chains. The hold and port buffers together (7,135)
+compare with the plan's 4,000. The tree has no inverters, and the chains have no lockup cells,
+because they are ordered by clock latency. Resizing adds no cells, but of the 91,992 synthesized
+cells that remain, 7,868 have a new size and 8,561 only a new threshold flavour, and 15,774 flops
+are scan flops. The four reset synchronizer flops keep their asynchronous reset and stay outside
+the chains.
 
 Physical cells are not counted as placed cells. The layout also holds 1,482 tap cells, 6,312 row
-end cells, 59,721 decap cells and 59,116 filler cells, which with the placed cells and the 17
-macros make up its 236,702 instances.
+end cells, 59,768 decap cells and 62,002 filler cells, which with the placed cells and the 17
+macros make up its 241,645 instances.
 
 Memories
 ========
@@ -586,15 +586,25 @@ The cells are estimated at 16,000 um2. The 19,800 scan flops take 7,200 um2 at 0
 (16,000 + 14,224) / 0.63 = 48,000 um2, which at 1.6 gives 173 um wide and 277 um tall. The
 outline is fixed at RTL freeze from the measured area.
 
-The RTL is frozen at commit 6afa6fe, at one lane. Its synthesized netlist holds 93,053 cells, 15,515
-of them flops, in 26,970 um2 with the macros, so 12,746 um2 of standard cells. Counting every flop
-as its scan twin (SDFHx1) gives 14,277 um2, and with the macros' 14,224 um2 the core is
+The RTL was frozen at commit 6afa6fe, at one lane. Its synthesized netlist held 93,053 cells,
+15,515 of them flops, in 26,970 um2 with the macros, so 12,746 um2 of standard cells. Counting every
+flop as its scan twin (SDFHx1) gives 14,277 um2, and with the macros' 14,224 um2 the core is
 (14,277 + 14,224) / 0.63 = 45,240 um2. With a die 1.6 times taller than wide and a 2.16 um margin
-on each side, the core is 167.2 um x 270.5 um and the die 171.5 um x 274.9 um. The floorplan script derives the outline from these figures on every run, so
-the layout follows the netlist. Later RTL changes need a reason from a report, a review row or a
-failing test. The first one, commit ae7d8d4, holds a metadata fill command behind an ungranted
-write-back of its cache (M-10 in the design review). It adds a few gates and no flop, and the
-layout figures in this document still come from the netlist of 6afa6fe.
+on each side, the core is 167.2 um x 270.5 um and the die 171.5 um x 274.9 um. The flow's settings
+now fix that core size, so the die stays the one that the specification's area goal gives for the
+frozen netlist.
+
+Later RTL changes need a reason from a report, a review row or a failing test. Two were made:
+
+- Commit 1d66124 takes a write in while an older read of its line waits in the lookup table, and
+  holds the new line's drain instead (section Ordering rules). The reason is the line-rate goal,
+  which the old intake stall missed at 10.01 cycles a line (run record "Line rate at one lane").
+  It adds 256 flops, eight for each write line.
+- Commit ae7d8d4 holds a metadata fill command behind an ungranted write-back of its cache
+  (design review row M-10, found by the pipeline model). It adds a few gates and no flop.
+
+The netlist of run signoff3 holds 94,037 cells, 15,778 of them registers, and 14,497 um2 of
+scan-counted cells, so the frozen core is filled to 63.5%.
 
 Bands
 -----
