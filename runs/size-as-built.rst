@@ -77,3 +77,20 @@ and the missing taps, ties and clock tree each failed as a missing kind::
 
 Not checked: the per-unit split of the cells that layout adds, and the area by unit. The run with
 the units kept is not part of the flow and has no script in the repository.
+
+Run size2
+---------
+
+Run size2 counted the netlist and the final layout of run signoff3 (commit 0449ef1), after the two
+RTL changes that followed the freeze, with the same report. ``runs/size-as-built.txt`` now holds
+that report. It passed with every cell in exactly one unit and one kind.
+
+=========================  ===========  ===========
+figure                     size1        size2
+=========================  ===========  ===========
+synthesized cells          93,036       94,020
+flops                      15,515       15,778
+placed cells               110,054      112,064
+hold buffers               5,323        5,852
+clock tree buffers         1,329        1,493
+=========================  ===========  ===========
