@@ -26,3 +26,4 @@ war1,2026-12-26,RTL of 738a59e with the hold of one write line K reading line K 
 mutants3b,2026-12-26,RTL of 738a59e and bench 708886c,1,rtl,,,,,,,,,mutants-third.rst
 tree1,2026-12-26,commit 0449ef1 (late leaf buffers),1,eco and own clock-tree check,,,15.7,0,6.9,0,0,,signoff-second.rst
 size2,2026-12-26,commit 0449ef1 (run signoff3 layout),1,size report,112064,15778,,,,,,,size-as-built.rst
+ci6,2026-12-26,commit ee25451 (layout of 0449ef1),1,eco,112064,15778,15.7,0,6.9,0,0,,signoff-second.rst

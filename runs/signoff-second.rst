@@ -62,3 +62,12 @@ Causes and fixes
 Mutants passed in signoff2 with five survivors. Survivor 1 is new: it reads another write line's
 write-after-read mask in the hold branch of the new logic. A directed sequence for it is written
 separately.
+
+Landing checks with coverage
+----------------------------
+
+The landing checks now run sign-off's coverage check with the lock, design, bench and mutant
+checks. Run ci6 ran ``.ci/run`` on a clean clone of commit ee25451 with an empty HOME and a bare
+environment, beside the whole sign-off run signoff3 on the same machine. It passed in 1,743 s
+(29 minutes): sign-off's checks in about ten minutes (mutants 597 s), then the flow, the route and
+floorplan gates, the early check and equivalence. It rebuilt the layout of signoff3 byte for byte.
