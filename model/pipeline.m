@@ -42,7 +42,7 @@ const
   FAULT_TAG_FROM_LOOKUP: 4;
   FAULT_WAKE_ONLY_ON_FILL: 5;
   FAULT_READS_TAKE_ALL: 6;
-  FAULT_NO_WRITE_AFTER_READ: 7;
+  FAULT_DRAIN_PASSES_READ: 7;
   FAULT_FILL_PASSES_WRITE_BACK: 8;
 
   -- Nonzero checks that every request can still complete from every state (slow)
@@ -152,6 +152,8 @@ type
     cmd_done: boolean;
     mac_way: way_t;
     lookup_entry: entry_t;
+    -- job entries that held a read of the line when a write was taken in or merged
+    war: array[job_t] of boolean;
   end;
 
   engine_state_t: enum { D_IDLE, D_CHECK, D_MJOB, D_MWAIT, D_JOB };
@@ -496,6 +498,10 @@ var pick: wb_t;
 var free_entry: 0..JOBS;
 var new_pinned: array[way_t] of boolean;
 var oldest: 0..WB_LINES;
+var job_valid: array[job_t] of boolean;
+var war_entries: array[job_t] of boolean;
+var taken: array[job_t] of boolean;
+var merging: boolean;
 var j: job_t;
 var w: way_t;
 var d: data_line_t;
@@ -517,6 +523,15 @@ begin
     if oldest = WB_LINES & i < context_count & !wb[contexts[i]].lookup_done then
       oldest := contexts[i];
     end;
+  end;
+
+  -- reads of the offered write's line in the job table
+  for i: job_t do
+    job_valid[i] := job[i].valid;
+    war_entries[i] := job[i].valid & job[i].kind = READ
+                      & (next_request.kind = FULL_WRITE | next_request.kind = PARTIAL_WRITE)
+                      & job[i].line = next_request.line;
+    taken[i] := false;
   end;
 
   for c: cache_id_t do
@@ -1168,6 +1183,17 @@ begin
           found := true;
         end;
       end;
+
+      -- the oldest line waits while a read marked in it is in the table, or for one cycle
+      -- while the intake merges a write into it
+      if found then
+        merging := (next_request.kind = FULL_WRITE | next_request.kind = PARTIAL_WRITE)
+                   & next_request.line = wb[pick].line & !wb[pick].closed;
+        if merging
+           | (FAULT != FAULT_DRAIN_PASSES_READ & exists i: job_t do wb[pick].war[i] end) then
+          found := false;
+        end;
+      end;
       if found then
         wb[pick].state := DRAIN_WAIT;
         engine_line := pick;
@@ -1197,6 +1223,7 @@ begin
         x.pinwait := false;
       end;
       wb_insert := true;
+      taken[wb_entry] := true;
       merge_job_done := false;
       engine := D_MWAIT;
     end;
@@ -1219,6 +1246,7 @@ begin
         x.pinwait := false;
       end;
       wb_insert := true;
+      taken[wb_entry] := true;
       wb[engine_line].state := LOOKUP;
       wb[engine_line].lookup_done := false;
       wb[engine_line].issued := false;
@@ -1232,8 +1260,8 @@ begin
     end;
   end;
 
-  -- intake: a read takes a job entry and waits for the newest line of its address; a write
-  -- waits while a read of its line is in the table
+  -- intake: a read takes a job entry, waits for the newest line of its address and closes it,
+  -- and a write is taken at once, its line marked with the reads of its address in the table
   if next_request.kind = READ_REQUEST then
     if wb_insert then
       free_entry := first_free_job(wb_entry);
@@ -1252,6 +1280,7 @@ begin
           found := true;
         end;
       end;
+      taken[free_entry] := true;
       alias x: job[free_entry] do
         x.valid := true;
         x.kind := READ;
@@ -1273,9 +1302,7 @@ begin
       undefine next_request;
       next_request.kind := NO_REQUEST;
     end;
-  elsif next_request.kind != NO_REQUEST
-        & (FAULT = FAULT_NO_WRITE_AFTER_READ
-           | !(exists i: job_t do job[i].valid & job[i].kind = READ & job[i].line = next_request.line end)) then
+  elsif next_request.kind != NO_REQUEST then
     d := next_request.line;
     found := false;
     for l: wb_t do
@@ -1286,6 +1313,9 @@ begin
     end;
     if found then
       wb[pick].partial := wb[pick].partial & next_request.kind = PARTIAL_WRITE;
+      for i: job_t do
+        wb[pick].war[i] := wb[pick].war[i] | war_entries[i];
+      end;
       wb[pick].seq := issued;
       last_line[d] := issued + 1;
       issued := issued + 1;
@@ -1312,11 +1342,22 @@ begin
         l.closed := false;
         l.newest := true;
         l.previous := last_line[d];
+        l.war := war_entries;
       end;
       last_line[d] := issued + 1;
       issued := issued + 1;
       undefine next_request;
       next_request.kind := NO_REQUEST;
+    end;
+  end;
+
+  -- A mark clears the cycle after its entry has left the table. An entry freed and taken again
+  -- in one cycle clears it too, because the new job is not the read that was marked.
+  for l: wb_t do
+    if wb[l].state != FREE then
+      for i: job_t do
+        wb[l].war[i] := wb[l].war[i] & job_valid[i] & !taken[i];
+      end;
     end;
   end;
 end;

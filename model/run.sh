@@ -49,7 +49,7 @@ pipeline_line_free_at_command;pipeline.m;stuttering;first;stale tag;REQUESTS=2 U
 pipeline_tag_from_lookup;pipeline.m;stuttering;first;lost an update;REQUESTS=2 WARM=0 USE_B=0 USE_C=0 READS=0 PARTIALS=0 FAULT=4
 pipeline_wake_only_on_fill;pipeline.m;stuttering;first;deadlock;REQUESTS=4 SCRIPT=4 JOBS=2 FAULT=5
 pipeline_reads_take_all;pipeline.m;stuttering;first;deadlock;REQUESTS=5 SCRIPT=2 FAULT=6
-pipeline_no_write_after_read;pipeline.m;stuttering;first;stale counter;REQUESTS=2 WARM=0 USE_A1=0 USE_B=0 USE_C=0 PARTIALS=0 FAULT=7
+pipeline_drain_passes_read;pipeline.m;stuttering;first;stale counter;REQUESTS=2 WARM=0 USE_A1=0 USE_B=0 USE_C=0 PARTIALS=0 FAULT=7
 pipeline_fill_passes_write_back;pipeline.m;stuttering;first;stale counter|stale tag;REQUESTS=4 SCRIPT=1 ISSUE_CYCLES=1 FAULT=8
 "
 
