@@ -1365,7 +1365,7 @@ end;
 -- Scripts: 1 makes the set's dirty way the victim of a fill and then misses on it (M-10),
 -- 2 sends reads that wait for a partial write line, 3 makes a way with a pending tag update the
 -- least recently used one, 4 has a merge read and reads on three metadata lines of the set,
--- one of them pinned (M-9)
+-- one of them pinned (M-9), 5 has a write between two reads of its line (M-1)
 function scripted(n: seq_t; kind: request_kind_t; line: data_line_t): boolean;
 begin
   switch SCRIPT
@@ -1392,6 +1392,9 @@ begin
     case 2: return kind = READ_REQUEST & line = 0;
     else return kind = READ_REQUEST & line = 3;
     end;
+  case 5:
+    if n = 1 then return kind = FULL_WRITE & line = 0; end;
+    return kind = READ_REQUEST & line = 0;
   else
     return true;
   end;
