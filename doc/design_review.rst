@@ -226,8 +226,10 @@ named for it failed every time.
        read's command is queued first. With the drain hold removed, ``+test=hazard``,
        ``+test=miss`` and ``+test=reset`` fail (run line-rate1), and fault m1_drain_not_held plants
        that removal for sign-off. Its sequence m1_every_line puts the held write on each of the 32
-       write lines in turn, and fails when the hold of any one line is lost (run war1). That form is
-       not model-checked.
+       write lines in turn, and fails when the hold of any one line is lost (run war1). The pipeline
+       model checks the drain hold cycle by cycle, including a read of A waiting in the table, a
+       write of A and a second read of A. With the hold removed, a waiting read takes the younger
+       write's counter (run model2). The issuer's stall is outside the model.
      - closed
    * - M-2
      - Partial A (k0), then partial A (k1). If both drain at once, the younger takes the merge

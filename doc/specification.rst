@@ -871,7 +871,7 @@ values, the merge itself, the lanes and reorder buffer, credits, saturation, pre
 flush walker and resets.
 
 The message model passes in three runs at three or four requests. The pipeline model passes in
-nine runs of two to five requests, three of them with the progress check. Each rule is also
+ten runs of two to five requests, four of them with the progress check. Each rule is also
 removed on purpose in one of 23 further runs, and each trips its check. ``make model`` takes
 about twenty minutes with the compiles.
 
