@@ -51,3 +51,41 @@ changed RTL, which needs a new layout.
 The sequence m7_wake_together, which the model's counterexample for M-7 gave, passes on both
 RTL versions. It was not run on RTL without the set hold, so it is not shown to catch that
 fault.
+
+Write-after-read at the drain (run model2)
+------------------------------------------
+
+Commit 1d66124 moved the write-after-read rule of the RTL from the intake to the drain (see Line
+rate at one lane). The pipeline model still kept a write out while a read of its line was in the
+job table, so it no longer checked the RTL. It now takes the write at once and marks its line
+with the table entries that held a read of its address, as ``l_war`` does, and a merge adds
+marks. A mark clears the cycle after its entry leaves the table. The drain engine holds the
+oldest open line while a mark is set, and for one cycle while the intake merges into it.
+
+The old broken-rule run is replaced by pipeline_drain_passes_read, which drops the hold at the
+old run's size (reads and full writes of A, two requests, cold caches). Read A misses, write A
+is taken, its line drains first and the read takes the new counter::
+
+  pipeline_drain_passes_read              2307 states    0 s  caught: lookup took a stale counter
+
+Script 5 (read A, write A, read A, cold, fills of 40 cycles, fixed timing) is added as a
+progress run, because no other progress run has a read ahead of a write of its line. A scratch
+invariant that fails once a marked line has a read waiting for it tripped in this run and in
+pipeline_cold, so both reach the case.
+
+==============================  ===============================  ===============================
+Run                             before (intake rule)             model2 (drain hold)
+==============================  ===============================  ===============================
+pipeline_resident               920,125 states, 52 s             929,215 states, 54 s
+pipeline_cold                   588,697 states, 39 s             654,793 states, 43 s
+pipeline_evictions              1,109,603 states, 73 s           1,110,195 states, 70 s
+pipeline_progress               243,849 states, 167 s            244,375 states, 172 s
+pipeline_write_between_reads    not run                          1,532 states, pass
+broken M-1 rule                 stale counter                    stale counter
+==============================  ===============================  ===============================
+
+Every other run has the state count it had before. All 13 passing runs pass and all 23
+broken-rule runs are caught, and the longest run takes 172 s. The block issuer's hold of a last
+block behind a waiting read command is not modelled. The model takes a request in one cycle
+where the RTL queries and acts in two, and its table can free an entry and take it again in one
+cycle, which the RTL cannot. A mark then clears at once.

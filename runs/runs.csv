@@ -25,3 +25,4 @@ slew1,2026-12-26,commit ae7d8d4 (M-10) with the ECO's slew repair,1,signoff slac
 war1,2026-12-26,RTL of 738a59e with the hold of one write line K reading line K ^ 2 (scratch copy) and bench 708886c,1,rtl,,,,,,,,,mutants-third.rst
 mutants3b,2026-12-26,RTL of 738a59e and bench 708886c,1,rtl,,,,,,,,,mutants-third.rst
 tree1,2026-12-26,commit 0449ef1 (late leaf buffers),1,eco and own clock-tree check,,,15.7,0,6.9,0,0,,signoff-second.rst
+model2,2026-12-26,RTL of commit 1d66124 (write-after-read at the drain) with the pipeline model of 97ea03f,1,protocol models,,,,,,,,,lookup-model.rst
