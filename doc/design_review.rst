@@ -54,11 +54,12 @@ named for it failed every time.
      - serious
      - Non-blocking lookup with an 8-entry job table, two fills per cache and next-line
        prefetch.
-     - ``+test=workload`` measures 5.2 to 5.5 cycles a line at two lanes against 5.0. The
-       hardened single lane runs at 10 cycles a line by design. Fault dr3_no_prefetch fails
-       ``+test=workload``, whose sequence dr3_cold_stream holds a cold sequential read stream to
-       within 15% of the lane rate.
-     - open
+     - ``+test=workload`` measures 9.99 cycles a line at the one lane built, against the
+       specification's 10.0 (run signoff3), and the lane loses no slot in the window (run
+       line-rate1). An earlier two-lane build measured 5.2 to 5.5 against 5.0, which is not the
+       size built. Fault dr3_no_prefetch fails ``+test=workload``, whose sequence dr3_cold_stream
+       holds a cold sequential read stream to within 15% of the lane rate.
+     - closed
    * - DR-4
      - A read returning out of order took eight accesses on the single reorder-buffer port. A
        reordered read-only stream ran at 8 cycles a line, and a delayed keystream write could
@@ -67,9 +68,9 @@ named for it failed every time.
      - Each read owns a write-buffer line that holds its early ciphertext, ID and expected
        hash. No SRAM group then exceeds four accesses a line. A hold in each half of the
        reorder buffer takes keystream write collisions.
-     - ``+test=short`` and ``+test=workload`` pass their checks. The rate is open as in DR-3.
+     - ``+test=short`` and ``+test=workload`` pass their checks, and the rate is met as in DR-3.
        Fault dr4_keystream_dropped (no hold in the low half) fails ``+test=workload``.
-     - open
+     - closed
    * - DR-5
      - A read queued behind four lines got its keystream about 45 cycles after lookup, while a
        page hit can return in 27. The data was checked against an expected hash not yet written.
