@@ -7,15 +7,14 @@ fixed slot between the request front end (west) and the DRAM scheduler (east), w
 port and scan on the south edge and its clock entering at the northeast corner, where the channel
 clock leaves the PHY. The block routes on M1 to M7 and leaves M8 and M9 to the chip grid.
 
-The figures below come from two runs of the run table. Run signoff1 is the whole sign-off of the
-current layout. Run views1 built the hand-off views from that layout with ``make views``, read them
-back with ``make check-views`` and ran the project's own power and clock-tree checks on the same
-layout. The block is not signed off yet (see the README), and it may be laid out again. The tables
-between the ``figures`` comments are therefore written by ``scripts/integration_figures.py`` from
-the build folder. After ``make signoff`` on a new layout, one command renews them with the names
-that the new runs get in the run table::
+The figures below come from run signoff3 of the run table, ``make signoff`` from a clean
+checkout of commit 0449ef1, which gave SIGNOFF PASS. The same run built the hand-off views with
+``make views``, read them back with ``make check-views`` and ran the project's own power and
+clock-tree checks on the layout. The tables between the ``figures`` comments are written by
+``scripts/integration_figures.py`` from the build folder. After ``make signoff`` on a new layout,
+one command renews them with the names that the new runs get in the run table::
 
-   python3 scripts/integration_figures.py --run views1 --signoff-run signoff1
+   python3 scripts/integration_figures.py --run signoff3 --signoff-run signoff3
 
 Outline
 =======
@@ -37,16 +36,16 @@ outline on the pin's own layer.
 
 .. figures: pins
 
-From the routed layout of run signoff1, written by ``scripts/integration_figures.py``.
+From the routed layout of run signoff3, written by ``scripts/integration_figures.py``.
 
 ========  =====  ====  ===========================  ==============================================
 Edge      Layer  Pins  Centres along the edge (um)  Groups
 ========  =====  ====  ===========================  ==============================================
-west      M4     316   101.5 to 207.3               fe_wdata 146, fe_rsp 141, fe_req 29
-west      M6     307   116.5 to 207.3               fe_wdata 145, fe_rsp 130, fe_req 32
-east      M4     288   121.5 to 203.3               sched_rdata 134, sched_wdata 130, sched_cmd 24
-east      M6     289   121.7 to 203.1               sched_rdata 133, sched_wdata 129, sched_cmd 27
-south     M5     151   14.4 to 162.6                register port 85, scan 66
+west      M4     314   101.5 to 207.3               fe_rsp 146, fe_wdata 142, fe_req 26
+west      M6     309   123.8 to 207.3               fe_wdata 149, fe_rsp 125, fe_req 35
+east      M4     289   139.0 to 207.3               sched_rdata 139, sched_wdata 125, sched_cmd 25
+east      M6     288   139.0 to 207.3               sched_wdata 134, sched_rdata 128, sched_cmd 26
+south     M5     151   9.8 to 168.9                 register port 85, scan 66
 north     M5     2     165.7 to 165.9               clock and reset 2
 top face  M7     30    straps across the block      supply 30
 ========  =====  ====  ===========================  ==============================================
@@ -58,15 +57,15 @@ and reset pins are:
 
 .. figures: clock-pins
 
-From the routed layout of run signoff1, written by ``scripts/integration_figures.py``.
+From the routed layout of run signoff3, written by ``scripts/integration_figures.py``.
 
 ==============  =====  =====  ===========  =============
 Pin             Edge   Layer  Centre (um)  Shape (um)
 ==============  =====  =====  ===========  =============
 ``core_clk``    north  M5     x = 165.660  0.024 x 0.084
 ``core_rst_n``  north  M5     x = 165.852  0.024 x 0.084
-``reg_clk``     south  M5     x = 92.892   0.024 x 0.084
-``reg_rst_n``   south  M5     x = 96.156   0.024 x 0.084
+``reg_clk``     south  M5     x = 98.844   0.024 x 0.084
+``reg_rst_n``   south  M5     x = 103.260  0.024 x 0.084
 ==============  =====  =====  ===========  =============
 
 .. end of figures
@@ -86,22 +85,22 @@ the mean are those of the project's clock-tree check, which allows 60 ps and 30 
 
 .. figures: clocks
 
-From run views1, with the mean arrival from run signoff1, written by
+From run signoff3, with the mean arrival from run signoff3, written by
 ``scripts/integration_figures.py``.
 
 ======  =======================  =================  =========  ===================  ======================  =========
 Corner  core_clk insertion (ps)  mean arrival (ps)  skew (ps)  port registers (ps)  reg_clk insertion (ps)  skew (ps)
 ======  =======================  =================  =========  ===================  ======================  =========
-SS      269.3 to 334.7           305.4              52.8       27.6                 88.8 to 97.5            3.3
-TT      208.8 to 255.0           233.3              35.1       20.9                 66.7 to 72.8            2.1
-FF      171.6 to 209.9           192.7              29.7       17.0                 54.0 to 59.9            2.7
+SS      263.6 to 325.1           296.5              45.6       28.0                 99.9 to 111.9           5.4
+TT      200.1 to 244.7           225.5              33.9       17.2                 75.1 to 84.7            4.6
+FF      163.3 to 200.8           186.0              28.7       15.2                 62.1 to 69.9            3.9
 ======  =======================  =================  =========  ===================  ======================  =========
 
 .. end of figures
 
 The chip balances the block's mean arrival against the leaves of the front end and the scheduler,
 because the port budgets below count from that mean. At SS, for example, the chip's tree must reach
-``core_clk`` about 305 ps before it reaches the front end's registers.
+``core_clk`` about 296 ps before it reaches the front end's registers.
 
 Port timing
 ===========
@@ -127,33 +126,32 @@ and east port is registered at the edge, with only buffers between the register 
 
 The table gives, for each side, the slack of the port path with the least slack against these
 budgets, read from the delivered netlist, parasitics and functional constraints, as the chip reads
-them. The timing models agree with each of these paths within 0.8 ps.
+them. The timing models agree with each of these paths within 2.3 ps, and within 0.6 ps at SS.
 
 .. figures: ports
 
-From run views1, written by ``scripts/integration_figures.py``.
+From run signoff3, written by ``scripts/integration_figures.py``.
 
-=====  ======  ======  ============================  ===============================  =============================  ============================
-Side   Budget  Corner  Input setup (ps)              Output setup (ps)                Input hold (ps)                Output hold (ps)
-=====  ======  ======  ============================  ===============================  =============================  ============================
-west   320 ps  SS      +42.1 (``fe_req_valid``)      +68.0 (``fe_wdata_ready``)       +39.2 (``fe_wdata[75]``)       +64.7 (``fe_rsp_data[58]``)
-east   285 ps  SS      +124.3 (``sched_rdata[81]``)  +78.4 (``sched_rdata_credit``)   +58.8 (``sched_wdata_ready``)  +61.4 (``sched_wdata[254]``)
-south  5 ns    SS      +4680.6 (``reg_addr[14]``)    +557.1 (``reg_rdata[8]``)        +33.1 (``reg_addr[8]``)        +105.7 (``reg_rdata[31]``)
-west   320 ps  TT      +141.2 (``fe_req_valid``)     +148.0 (``fe_wdata_ready``)      +19.6 (``fe_wdata[203]``)      +41.9 (``fe_rsp_data[58]``)
-east   285 ps  TT      +209.3 (``sched_rdata[81]``)  +163.7 (``sched_rdata_credit``)  +33.0 (``sched_wdata_ready``)  +38.5 (``sched_wdata[254]``)
-south  5 ns    TT      +4778.0 (``reg_addr[14]``)    +600.5 (``reg_rdata[8]``)        +19.2 (``reg_wdata[1]``)       +71.9 (``reg_rdata[31]``)
-west   320 ps  FF      +193.7 (``fe_req_valid``)     +193.7 (``fe_wdata_ready``)      +8.9 (``fe_wdata[203]``)       +27.6 (``fe_rsp_data[58]``)
-east   285 ps  FF      +258.7 (``sched_rdata[81]``)  +210.5 (``sched_rdata_credit``)  +18.0 (``sched_wdata_ready``)  +24.4 (``sched_wdata[200]``)
-south  5 ns    FF      +4829.1 (``reg_addr[14]``)    +625.3 (``reg_rdata[8]``)        +8.7 (``reg_addr[8]``)         +51.7 (``reg_rdata[31]``)
-=====  ======  ======  ============================  ===============================  =============================  ============================
+=====  ======  ======  ==============================  ===============================  ===========================  ===========================
+Side   Budget  Corner  Input setup (ps)                Output setup (ps)                Input hold (ps)              Output hold (ps)
+=====  ======  ======  ==============================  ===============================  ===========================  ===========================
+west   320 ps  SS      +45.9 (``fe_wdata_valid``)      +66.3 (``fe_req_ready``)         +46.1 (``fe_req_write``)     +100.5 (``fe_rsp_id[0]``)
+east   285 ps  SS      +125.2 (``sched_rdata_valid``)  +72.4 (``sched_rdata_credit``)   +41.8 (``sched_rdata[68]``)  +53.2 (``sched_wdata[20]``)
+south  5 ns    SS      +4625.7 (``reg_addr[13]``)      +522.3 (``reg_rdata[3]``)        +26.4 (``reg_wdata[2]``)     +155.5 (``reg_ack``)
+west   320 ps  TT      +136.6 (``fe_wdata_valid``)     +146.5 (``fe_req_ready``)        +27.9 (``fe_wdata[161]``)    +66.3 (``fe_rsp_valid``)
+east   285 ps  TT      +207.2 (``sched_rdata_valid``)  +160.8 (``sched_rdata_credit``)  +26.3 (``sched_rdata[76]``)  +33.7 (``sched_wdata[20]``)
+south  5 ns    TT      +4733.7 (``reg_addr[13]``)      +579.4 (``reg_rdata[3]``)        +16.6 (``reg_wdata[2]``)     +109.4 (``reg_ack``)
+west   320 ps  FF      +188.5 (``fe_wdata_valid``)     +192.8 (``fe_req_ready``)        +14.3 (``fe_wdata[161]``)    +43.6 (``fe_rsp_valid``)
+east   285 ps  FF      +248.1 (``sched_rdata_valid``)  +211.8 (``sched_rdata_credit``)  +13.9 (``sched_rdata[68]``)  +20.8 (``sched_wdata[20]``)
+south  5 ns    FF      +4791.3 (``reg_addr[13]``)      +611.6 (``reg_rdata[3]``)        +6.9 (``reg_wdata[2]``)      +82.2 (``reg_ack``)
+=====  ======  ======  ==============================  ===============================  ===========================  ===========================
 
 .. end of figures
 
 The constraints name one register as the reference of the mean arrival, chosen over all three
 corners (``-reference_pin`` in the delivered SDC). Sign-off picks its reference in each corner
 alone, and the clock reconvergence credit between that register and a port's own register moves
-the port's slack by tens of picoseconds. Sign-off read +103.8 ps at ``fe_wdata_ready`` at SS (run
-signoff1), where the delivered SDC gives the figure above. The timing models do not depend on the
+the port's slack by tens of picoseconds, so sign-off's port slacks differ from the ones above. The timing models do not depend on the
 choice, since their arcs count from the clock pin.
 
 Using the timing models
@@ -194,7 +192,7 @@ and as built it takes nearly 2%. What is left to the chip's grid and bumps is:
 
 .. figures: ir
 
-From run signoff1, written by ``scripts/integration_figures.py``.
+From run signoff3, written by ``scripts/integration_figures.py``.
 
 ====  =================  ======================
 Rail  Drop in the block  Left to the chip of 3%
@@ -216,15 +214,15 @@ count standard cells only.
 
 .. figures: power
 
-From run views1, written by ``scripts/integration_figures.py``. Figures marked * are estimates
+From run signoff3, written by ``scripts/integration_figures.py``. Figures marked * are estimates
 resting on the typical-only SRAM views.
 
 ========================  ===================  ============  ============================  ===========  ==========
 Load                      Standard cells (mW)  Of full load  Macro views + allowance (mW)  Macros (mW)  Block (mW)
 ========================  ===================  ============  ============================  ===========  ==========
-full load (workload run)  48.38                100.0%        67.6 + 25.5                   93.1*        141.5*
-30% load (load30 run)     17.07                35.3%         67.0 + 25.5                   92.5*        109.5*
-idle (idle run)           4.79                 9.9%          66.7 + 25.5                   92.2*        97.0*
+full load (workload run)  48.77                100.0%        67.6 + 25.5                   93.1*        141.9*
+30% load (load30 run)     17.26                35.4%         67.0 + 25.5                   92.5*        109.7*
+idle (idle run)           4.89                 10.0%         66.7 + 25.5                   92.2*        97.1*
 ========================  ===================  ============  ============================  ===========  ==========
 
 .. end of figures
@@ -265,8 +263,8 @@ Scan
 ====
 
 The block has 32 scan chains between ``scan_in[n]`` and ``scan_out[n]``. Chain 0 holds the
-``reg_clk`` domain (62 flops) and chains 1 to 31 the core domain (498 or 499 flops each), 15,511
-flops in all (the project's scan check on the layout of run signoff1). In shift mode ``scan_en`` and
+``reg_clk`` domain (62 flops) and chains 1 to 31 the core domain (506 or 507 flops each), 15,774
+flops in all (the project's scan check on the layout of run signoff3). In shift mode ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 10 ns. ``scan_en`` opens every clock gate, and
 ``test_mode`` passes both resets straight to the registers. In functional mode both pins must be
 tied to 0. The chain order comes from the layout, so patterns are generated on the delivered
@@ -278,21 +276,21 @@ SRAM paths
 
 The 17 SRAM macros have typical-only timing views. The constraints derate them by 10% at every
 corner, twice the cells' OCV, so every slack on a path into or out of a macro is an estimate. The
-worst setup path of the block at SS ends at an SRAM, the mask macro's address. Sign-off read it at
-+34.9 ps (run signoff1). The delivered SPEF comes from the layout flow's own extraction, which reads
-the same path at +27.2 ps, as the table shows.
+worst setup path of the block at SS ends at an SRAM, the write data of a MAC-cache data macro.
+Sign-off read it at +24.4 ps (run signoff3). The delivered SPEF comes from the layout flow's own
+extraction, which reads the worst path into the SRAMs at +15.7 ps, as the table shows.
 
 .. figures: sram
 
-From run views1, written by ``scripts/integration_figures.py``. Every figure is an estimate, since
+From run signoff3, written by ``scripts/integration_figures.py``. Every figure is an estimate, since
 the SRAM views are typical only.
 
 ======  ==========================  =========  ============================  =========
 Corner  Into the SRAMs, setup (ps)  hold (ps)  Out of the SRAMs, setup (ps)  hold (ps)
 ======  ==========================  =========  ============================  =========
-SS      +27.2                       +67.2      +40.8                         +144.8
-TT      +167.5                      +32.1      +122.2                        +156.4
-FF      +206.4                      +9.2       +158.5                        +163.3
+SS      +15.7                       +63.5      +40.9                         +157.1
+TT      +152.0                      +34.7      +122.8                        +166.7
+FF      +193.6                      +15.4      +165.1                        +171.9
 ======  ==========================  =========  ============================  =========
 
 .. end of figures
@@ -328,8 +326,8 @@ Not run
   at its pins.
 - Crosstalk. The block is extracted without coupling capacitance.
 - Dynamic IR drop and electromigration. The kit gives no current limits.
-- DRC on the whole die. Sign-off's deck ran on 101 of the die's 504 windows in run signoff1, and
-  81,419 markers of rules that stock blocks also break were not judged. The SRAM macros are black
+- DRC on the whole die. Sign-off's deck ran on 101 of the die's 504 windows in run signoff3, and
+  79,964 markers of rules that stock blocks also break were not judged. The SRAM macros are black
   boxes to DRC and LVS.
 - LVS with device extraction. The kit has no LVS deck, so the metal was traced to the cells' pins.
 - Antenna checks. The kit has no antenna rules, and the abstract carries no antenna values.
