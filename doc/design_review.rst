@@ -10,12 +10,11 @@ models. The pipeline model, brought to the RTL's own rules, then found M-10 in t
 
 A row is closed only when the test or run that covers it exists and passes. The bench runs
 workload, load30, idle, release, hazard, miss, tamper, keys, reset and short all pass in
-sign-off's bench check on the frozen RTL (LANES = 1) and on the RTL with the M-10 fix (run
-bench1). A named sequence is marked in the bench
-with a comment of its name. ``make model`` passes both models, and each rule, when removed, trips
-a check. Each serious functional row also has a fault in sign-off, a small patch under
-``tests/faults`` that puts the failing case back into the RTL, and in run faults1 the bench run
-named for it failed every time.
+sign-off's bench check on the RTL of commit 0449ef1 (LANES = 1, run signoff3). A named sequence is
+marked in the bench with a comment of its name. ``make model`` passes both models, and each rule,
+when removed, trips a check (run model2). Each serious functional row also has a fault in
+sign-off, a small patch under ``tests/faults`` that puts the failing case back into the RTL, and in
+run signoff3 the bench run named for each of the 20 faults failed.
 
 .. list-table::
    :header-rows: 1
