@@ -110,3 +110,4 @@ with their versions and steps in `tools/README.rst`. Rumur is needed only for `m
 | `model/` | the protocol models |
 | `doc/` | specification, interface specification, integration notes, release notes, design review |
 | `runs/` | the run table and the records of the runs that decided something |
+| `tests/` | bad inputs of the own checks (`tests/cases/`) and the faults that sign-off plants in the RTL (`tests/faults/`) |
