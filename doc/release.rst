@@ -4,7 +4,9 @@ iowaite-ime release notes
 
 Release 1.0 hands iowaite-ime to chip integration as a hard macro. It is built from commit
 0449ef1, whose whole sign-off run from a clean checkout (run signoff3, ``make signoff``) gives
-SIGNOFF PASS, with the project's own checks passing on the same layout. The figures in the README
+SIGNOFF PASS, with the project's own checks passing on the same layout. Sign-off's release bars
+(``signoff run signoff/iowaite_ime.toml --release``, run release1) passed on the same build: 30
+checks, the record within 2% of run signoff3, and 25 of 25 planted faults caught. The figures in the README
 and in the integration notes are those of run signoff3 and of the own checks that the same run
 made.
 
@@ -78,8 +80,6 @@ Open items
 - Review row M-9 (progress of missed lookups) is checked by the pipeline model only at its sizes
   and timings, and the model does not reproduce the two fills of one tag set taking turns that the
   bench shows. The bench sequences and faults of that row pass and are caught.
-- The release bars. ``signoff run signoff/iowaite_ime.toml --release`` was started on the build of
-  run signoff3 after that run passed, and had not ended when these notes were written.
 - Static IR drop inside the block is 1.98%, which leaves 1.02% of the 3% budget to the chip grid
   and bumps.
 - Chip-level timing with the block in place has not been run.

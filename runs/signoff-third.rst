@@ -57,3 +57,17 @@ three that the run record "Third mutant run" argues by reading, not by proof. Th
 101 of the 504 windows, and the SRAM macros stayed black boxes to DRC and LVS.
 
 The landing checks of run ci6 rebuilt the same layout, byte for byte, from another clean clone.
+
+Release bars
+------------
+
+Run release1 was ``signoff run signoff/iowaite_ime.toml --release -j 6`` on the build of run
+signoff3, started after that run had passed. It took 100 minutes and passed:
+
+.. code-block:: text
+
+   PASS  faults       25 of 25 items passed, 1335 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS iowaite_ime: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures equal those of signoff3 (setup +24.4 ps, hold +6.1 ps, 9.99 cycles a line, 141.1 mW).

@@ -11,9 +11,9 @@ for 1.41 GHz at SS, 0.63 V, 100 C, with 17 SRAM macros.
 
 **Status: signed off.** Release 1.0 is built from commit 0449ef1. Its whole sign-off run
 signoff3, `make signoff` from a clean checkout on an empty build folder, gives SIGNOFF PASS, and the
-project's own checks pass on the same layout. The release bars of sign-off (`signoff run
---release`) were started on that build after the run and had not ended when these figures were
-written. What stays open is listed in the release notes (`doc/release.rst`): review row M-9 holds
+project's own checks pass on the same layout. Sign-off's release bars (`signoff run --release`,
+run release1) then also gave SIGNOFF PASS on that build, with the record within its tolerance and
+all 25 planted faults caught. What stays open is listed in the release notes (`doc/release.rst`): review row M-9 holds
 only at the model's sizes, three mutants survive by reading alone, and every figure that rests on
 the typical-only SRAM views is an estimate. The layout and sign-off scripts are in `flow/` and
 `signoff/`, and `tools/README.rst` names the tools that run each step.
