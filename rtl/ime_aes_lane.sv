@@ -1,19 +1,23 @@
 // AES-128 lane: five round units in a ring that every block passes twice
 //
-// A block enters from the shared entry register, runs rounds 1 to 5, waits one cycle in the
-// return stage and runs rounds 6 to 10 on the same units. The ring is 11 stages long, so
+// A block is loaded into the lane's own entry register, runs rounds 1 to 5, waits one cycle in
+// the return stage and runs rounds 6 to 10 on the same units. The ring is 11 stages long, so
 // entering and returning blocks reach the first unit on alternate cycles, and the lane takes a
-// new block every second cycle. State and key stay in the tower basis throughout.
+// new block every second cycle. State and key arrive in the tower basis and stay in it.
+// The lane is hardened on its own, so every input ends on the entry register and every output
+// leaves the last round unit's register. Its scan chains are stitched in the layout.
 module ime_aes_lane #(
   parameter int TAG_W = 16
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_en,
-  input  logic             entry_valid,
-  input  logic [127:0]     entry_state,
-  input  logic [127:0]     entry_key,
-  input  logic [TAG_W-1:0] entry_tag,
+  input  logic             scan_en,
+  input  logic [5:0]       scan_in,
+  output logic [5:0]       scan_out,
+  input  logic             in_load,
+  input  logic [127:0]     in_state,
+  input  logic [127:0]     in_key,
+  input  logic [TAG_W-1:0] in_tag,
   output logic             done_valid,
   output logic [127:0]     done_state,
   output logic [TAG_W-1:0] done_tag
@@ -21,6 +25,33 @@ module ime_aes_lane #(
 
   localparam int UNITS = 5;
   localparam int RING_W = 128 + 128 + TAG_W;
+
+  // Chains are stitched after placement
+  assign scan_out = '0;
+
+  // Entry register
+  logic              entry_valid;
+  logic [127:0]      entry_state;
+  logic [127:0]      entry_key;
+  logic [TAG_W-1:0]  entry_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= in_load;
+    end
+  end
+
+  ime_aes_stage #(
+    .W (RING_W)
+  ) u_stage_entry (
+    .clk     (clk),
+    .en      (in_load),
+    .test_en (scan_en),
+    .d       ({in_tag, in_key, in_state}),
+    .q       ({entry_tag, entry_key, entry_state})
+  );
 
   // Each copy of the return select drives at most 64 multiplexers
   localparam int SELECT_COPIES = (RING_W + 1 + 63) / 64;
@@ -54,7 +85,7 @@ module ime_aes_lane #(
   ) u_stage_return (
     .clk     (clk),
     .en      (return_load),
-    .test_en (test_en),
+    .test_en (scan_en),
     .d       ({unit_tag[UNITS], unit_key[UNITS], unit_state[UNITS]}),
     .q       (return_data)
   );
@@ -86,7 +117,7 @@ module ime_aes_lane #(
     ) u_round (
       .clk        (clk),
       .rst_n      (rst_n),
-      .test_en    (test_en),
+      .test_en    (scan_en),
       .in_valid   (unit_valid[u-1]),
       .in_state   (unit_state[u-1]),
       .in_key     (unit_key[u-1]),

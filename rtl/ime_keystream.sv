@@ -1,29 +1,31 @@
-// AES-128 keystream unit: LANES lanes behind one entry register and one output register
+// AES-128 keystream unit: LANES lanes behind one entry stage and one output register
 //
 // A free-running phase bit shares the entry cycles between the lanes: lane 0 takes blocks on
-// even cycles and lane 1 on odd ones. The entry register adds the cipher key to the block and
-// moves both into the tower basis. A result leaves every lane exactly 22 cycles after it was
-// accepted, so at most one lane finishes in a cycle and the phase picks it for the output.
+// even cycles and lane 1 on odd ones. The entry stage adds the cipher key to the block and
+// moves both into the tower basis, and the lane that takes the block registers the result. A
+// result leaves every lane exactly 22 cycles after it was accepted, so at most one lane
+// finishes in a cycle and the phase picks it for the output.
 module ime_keystream
   import ime_aes_pkg::*;
 #(
   parameter int LANES = 2,
   parameter int TAG_W = 16
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             test_en,
-  input  logic             in_valid,
-  output logic             in_ready,
-  input  logic [127:0]     in_block,
-  input  logic [127:0]     in_key,
-  input  logic [TAG_W-1:0] in_tag,
-  output logic             out_valid,
-  output logic [127:0]     out_block,
-  output logic [TAG_W-1:0] out_tag
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_en,
+  input  logic [6*LANES-1:0] scan_in,
+  output logic [6*LANES-1:0] scan_out,
+  input  logic               in_valid,
+  output logic               in_ready,
+  input  logic [127:0]       in_block,
+  input  logic [127:0]       in_key,
+  input  logic [TAG_W-1:0]   in_tag,
+  output logic               out_valid,
+  output logic [127:0]       out_block,
+  output logic [TAG_W-1:0]   out_tag
 );
 
-  localparam int ENTRY_W = 128 + 128 + TAG_W;
   localparam int OUT_W = 128 + TAG_W;
 
   // Each copy of the output select drives at most 64 multiplexers
@@ -40,54 +42,39 @@ module ime_keystream
     end
   end
 
-  // Entry register with the initial AddRoundKey
+  // Entry stage with the initial AddRoundKey; each lane holds its own entry register
   logic               accept;
-  logic [LANES-1:0]   entry_valid;
+  logic [LANES-1:0]   lane_load;
   logic [127:0]       entry_state;
   logic [127:0]       entry_key;
-  logic [TAG_W-1:0]   entry_tag;
 
   assign in_ready = (LANES == 2) | ~phase;
   assign accept = in_valid & in_ready;
+  assign entry_state = state_to_tower(in_block ^ in_key);
+  assign entry_key = state_to_tower(in_key);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-    end else begin
-      for (int l = 0; l < LANES; l++) begin
-        entry_valid[l] <= accept & (phase == l[0]);
-      end
-    end
+  for (genvar l = 0; l < LANES; l++) begin : load
+    assign lane_load[l] = accept & (phase == l[0]);
   end
-
-  ime_aes_stage #(
-    .W (ENTRY_W)
-  ) u_stage_entry (
-    .clk     (clk),
-    .en      (accept),
-    .test_en (test_en),
-    .d       ({in_tag, state_to_tower(in_key), state_to_tower(in_block ^ in_key)}),
-    .q       ({entry_tag, entry_key, entry_state})
-  );
 
   // Lanes
   logic [LANES-1:0]       done_valid;
   logic [LANES*128-1:0]   done_state;
   logic [LANES*TAG_W-1:0] done_tag;
 
-  ime_aes_lane #(
-    .TAG_W (TAG_W)
-  ) u_lane [LANES-1:0] (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_en     (test_en),
-    .entry_valid (entry_valid),
-    .entry_state (entry_state),
-    .entry_key   (entry_key),
-    .entry_tag   (entry_tag),
-    .done_valid  (done_valid),
-    .done_state  (done_state),
-    .done_tag    (done_tag)
+  ime_aes_lane u_lane [LANES-1:0] (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (test_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .in_load    (lane_load),
+    .in_state   (entry_state),
+    .in_key     (entry_key),
+    .in_tag     (in_tag),
+    .done_valid (done_valid),
+    .done_state (done_state),
+    .done_tag   (done_tag)
   );
 
   // Output register, back in the standard basis

@@ -1,6 +1,13 @@
 // Inline memory encryption and integrity engine for one DDR5 subchannel
+
+// Keystream lanes: one unless the design's build sets IME_LANES. The bench instantiates the top
+// without overrides, so the lane count of a build comes from this define.
+`ifndef IME_LANES
+`define IME_LANES 1
+`endif
+
 module iowaite_ime #(
-  parameter int LANES = 1
+  parameter int LANES = `IME_LANES
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -54,8 +61,13 @@ module iowaite_ime #(
   output logic [31:0]  scan_out
 );
 
-  // Chains are stitched after placement
-  assign scan_out = '0;
+  // Chains are stitched after placement. Chains 1 to 6 of each lane are the lane's own, wired
+  // through it here, so that a hardened lane keeps its chains whole.
+  localparam int LANE_CHAINS = 6 * LANES;
+
+  logic [LANE_CHAINS-1:0] lane_scan_out;
+
+  assign scan_out = {{(31 - LANE_CHAINS){1'b0}}, lane_scan_out, 1'b0};
 
   logic rst_n;
 
@@ -704,6 +716,8 @@ module iowaite_ime #(
     .clk       (core_clk),
     .rst_n     (rst_n),
     .test_en   (scan_en),
+    .scan_in   (scan_in[LANE_CHAINS:1]),
+    .scan_out  (lane_scan_out),
     .in_valid  (ks_in_valid),
     .in_ready  (ks_in_ready),
     .in_block  (ks_in_block),

@@ -1,0 +1,79 @@
+# iowaite-ime two-lane grade, top level: limits from the partition hand-off sheet
+# The hardened lanes are limited in ime_aes_lane.limits.toml. Static IR drop is shared between the
+# levels, whose drops add: 2.0% here and 1.0% in a lane.
+kind = "block"
+kit = "asap7"
+cells = 146000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+# Clocks: core 1.41 GHz, register clock 100 MHz, scan shift 100 MHz
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.709
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.021]
+
+# Port budgets: west front end, east scheduler, south register port
+[[timing.port]]
+name = ["fe_*"]
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["sched_*"]
+modes = ["func"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Sustained line rate at two lanes (a line every five cycles) and read release, from the testbench
+[[goal]]
+figure = "bench_line_cycles"
+max = 5.0
+
+[[goal]]
+figure = "bench_release_cycles"
+max = 8
