@@ -1,4 +1,4 @@
-# Synthesis of iowaite_ime with gatesyn, run from the repository root by tools/tools.mk
+# Synthesis of each level of iowaite_ime with gatesyn, run from the repository root by tools/tools.mk
 set out $::env(SYNTH_OUT)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
@@ -18,7 +18,20 @@ foreach vt $::env(SYNTH_EXTRA_VT) {
 # The boundary driver of the constraints is an RVT buffer, read for timing only
 lappend cell_libs $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 read_liberty {*}$cell_libs
-read_liberty {*}[lmap macro $::env(SYNTH_MACROS) { string cat $lib_dir/$macro.lib }]
+if {[llength $::env(SYNTH_MACROS)]} {
+  read_liberty {*}[lmap macro $::env(SYNTH_MACROS) { string cat $lib_dir/$macro.lib }]
+}
+
+# Hardened blocks of a level above them: their timing view, where one is built, and a black box in the RTL
+set block_options {}
+if {[info exists ::env(SYNTH_BLOCKS)]} {
+  foreach {block view} $::env(SYNTH_BLOCKS) {
+    lappend block_options -blackbox $block
+    if {[file exists $view]} {
+      read_liberty $view
+    }
+  }
+}
 read_lef -tech $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
@@ -37,7 +50,12 @@ set parameters {}
 foreach parameter $::env(SYNTH_PARAMETERS) {
   lappend parameters -parameter $parameter
 }
-read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_FILES)
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend parameters -define $define
+  }
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$block_options {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
