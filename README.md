@@ -44,7 +44,7 @@ timing. Figures that rest on the typical-only SRAM views are estimates.
 | signals on M1-M7 | M1-M7 | M2-M7, nothing on M8-M9 | sign-off routing, signoff3 |
 | utilization, outline | 63%, height 1.6 x width | 63.5% and 1.603 at the floorplan, die 171.5 um x 274.9 um (47,140 um2, goal at most 47,150) | own check-utilization; sign-off placement and goals |
 | hand-off views against the layout and the block's own timing | agree | abstract, GDS and ports match the routed layout, nothing above M7; Liberty within 2.3 ps of the block's own timing at SS, TT and FF (0.6 ps at SS) | own check-views, signoff3 |
-| scan chains | <= 32 of <= 700 | 32 chains, 64 (reg_clk) and 31 of 508 or 509 flops; shift through every chain passes | own check-scan-shift, signoff3 |
+| scan chains | <= 32 of <= 700 | 32 chains, 62 (reg_clk) and 31 of 506 or 507 flops, 15,774 in all; shift through every chain passes | own check-scan-shift, signoff3 |
 | flops behind clock gates | >= 92% | 96.4% | own check-clock-gating, signoff3 |
 | SLVT share of cells | <= 28% | 15.2% | own check-vt, signoff3 |
 | no unknown control output after reset | none | none | own check-reset-x, signoff3 |
