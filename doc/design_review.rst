@@ -342,3 +342,70 @@ run signoff3 the bench run named for each of the 20 faults failed.
 The same review checked and found sound the pin counts, the 17 macros and their area, the core
 size, the bandwidth figure, the lane loop, the hash powers, the release sequence, the MAC unit
 load, the key store, the scheduler ID space, the scan capacity and the synchronous resets.
+
+Two-lane grade
+==============
+
+The plan of the two-lane grade, in which the lane is hardened once and placed twice, was reviewed
+in the same way after release 1.0. The reading checked the level sizes (about 72,000 cells at the
+top and 22,000 a lane, each within what sign-off takes in one level), the flop total, the lane
+chains within the 32-chain limit, and 18.05 GB/s as 80.6% of the subchannel's peak, and found
+these five cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 7 22 30 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - TL-1
+     - The lane boundary cut a full stage: the top's entry register, up to 100 ps of wire, then
+       the lane's ring select and half a round. Launch and capture sit on two trees, so the
+       stage had about 480 ps less the wire for logic sized for 530 ps, up to 150 ps short.
+     - serious
+     - Each lane holds its own entry register. The key addition and the basis change stay in
+       the keystream, so a boundary input path is about four XOR levels and wire, and every
+       output leaves a lane register. The latency stays 22 cycles.
+     - The bench passes at both sizes on this RTL. Flat timing over both levels, both modes,
+       SS and FF, with the boundary paths listed (the project's flat timing check).
+     - open
+   * - TL-2
+     - At two lanes the standard cells draw about twice the power of one lane (48.8 mW, so about
+       90 mW), and release 1.0's grid, at 1.98% with one lane, would miss both shares of the 3%
+       budget (2.0% at the top, 1.0% in a lane).
+     - serious
+     - Both grids are sized from an IR run at two-lane activity on the first placement, before
+       routing.
+     - IR at two-lane activity on the placed levels, then sign-off's ir check at each level.
+     - open
+   * - TL-3
+     - A design file sets defines, not parameters, and the bench sets no override, so the
+       two-lane design file built the top at one lane (ID 32'h494D_4501). The lane was also
+       instantiated with a ``TAG_W`` override, which a hardened level may not have.
+     - serious
+     - ``LANES`` takes its default from the define ``IME_LANES`` (1 without it), which the
+       two-lane design file sets. The lane is instantiated with no override.
+     - The bench at two lanes reads the ID register as 32'h494D_4502 and measures about five
+       cycles a line. Sign-off's design and levels checks of ``iowaite_ime_2lane``.
+     - open
+   * - TL-4
+     - At two lanes a line's keystream writes land in consecutive cycles. Three read lines
+       returning back to back hold the reorder buffer's port for six cycles, in which three
+       keystream writes fall due, and the two-entry keystream write buffer overflows.
+     - serious
+     - The buffer is sized from the two-lane write rate and the read credits granted, and an
+       assertion on overflow fails the bench. AES never stalls.
+     - A fault that shrinks the buffer back to two entries, caught at two lanes. The workload
+       run at five cycles a line.
+     - open
+   * - TL-5
+     - The plan set the core, not the die, 1.6 times taller than wide: a core of 177.7 x 284.3 um
+       with the 2.16 um margin gave a die of 1.586.
+     - minor
+     - The die is 1.6 times taller than wide, with the core at 63%.
+     - The project's utilization and floorplan checks at the top.
+     - open
