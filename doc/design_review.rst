@@ -409,3 +409,17 @@ these five cases.
      - The die is 1.6 times taller than wide, with the core at 63%.
      - The project's utilization and floorplan checks at the top.
      - open
+   * - TL-6
+     - Found at the first placements of the two-lane top, not by the reading. The lane pair
+       covers 117.5 um x 114.5 um of a logic band 130 um tall, and with the lanes on M1 to M6 and
+       M7 over them kept for the grid, no signal could cross them. Every path between the west
+       and east halves detoured by 100 um or more, and setup at SS read -99 to -503 ps at
+       placement (runs top2-place1 to top2-place4).
+     - serious
+     - The lane routes its signals and tree on M2 to M5, with every pin on M4, and keeps M6 for
+       its supply straps. Its abstract blocks M1 to M5 only, so the top routes across both lanes
+       on M6 (west to east, between the lanes' straps) and M7 (north to south, between its own
+       straps).
+     - The lane alone on M2 to M5: setup +32.3 ps at SS, hold +9.9 ps at FF, no router
+       violation (run lane5). The top's placement and routing on the new abstract.
+     - open
