@@ -1,0 +1,80 @@
+# Layout flow of the AES lane ime_aes_lane, hardened as a level of its own: synthesis, floorplan,
+# placement, clock tree, routing, ECO and GDS, then the hand-off views and equivalence
+LANE_TOP = ime_aes_lane
+LANE_OUT = $(BUILD)/lane/flow
+LANE_VIEWS = $(BUILD)/lane/views
+LANE_DESIGN = designs/$(LANE_TOP).json
+LANE_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LANE_DESIGN)"))["files"]))')
+LANE_SDC = constraints/$(LANE_TOP)_func.sdc
+LANE_SDC_FILES = $(wildcard constraints/$(LANE_TOP)_*.sdc)
+LANE_MODES = func shift
+LANE_CORNERS = SS TT FF
+
+LANE_SYNTH = $(LANE_OUT)/synth.v
+LANE_FLOORPLAN = $(LANE_OUT)/floorplan.odb
+LANE_PLACED_DEF = $(LANE_OUT)/place.def
+LANE_CTS_DEF = $(LANE_OUT)/cts.def
+LANE_ROUTED = $(LANE_OUT)/route.odb
+LANE_ECO = $(LANE_OUT)/eco.odb
+LANE_FINAL_DEF = $(LANE_OUT)/final.def
+LANE_FINAL_NETLIST = $(LANE_OUT)/final.v
+LANE_GDS = $(LANE_OUT)/final.gds
+
+# Where the top level reads the lane's views while both levels are built
+LANE_HANDOFF ?=
+
+.PHONY: lane-views-early lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-gds lane-views lane-equiv \
+	lane-signoff-early lane-signoff lane-handoff lane-image
+
+lane: lane-eco
+lane-synth: $(LANE_SYNTH)
+lane-floorplan: $(LANE_FLOORPLAN)
+lane-place: $(LANE_PLACED_DEF)
+lane-cts: $(LANE_CTS_DEF)
+lane-route: $(LANE_ROUTED)
+lane-eco: $(LANE_ECO)
+lane-gds: $(LANE_GDS)
+lane-views: $(LANE_VIEWS)/$(LANE_TOP).lef
+lane-equiv: $(LANE_OUT)/equiv/passed
+
+# Stages read their database and write the next one in LANE_OUT; the stamps are those of flow.mk.
+lane_env = FLOW_OUT=$(LANE_OUT) FLOW_SDC=$(LANE_SDC) SYNTH_NETLIST=$(LANE_SYNTH) VIEWS_OUT=$(LANE_VIEWS)
+lane_stage = $(lane_env) $(PNR_RUN) -log $(LANE_OUT)/$(1).log flow/lane/$(1).tcl > /dev/null \
+	|| (tail -30 $(LANE_OUT)/$(1).log; rm -f $<; exit 1)
+LANE_SCRIPTS = flow/lane/settings.tcl flow/lane/setup.tcl $(LAYOUT_HOOKS)
+
+# Synthesis
+$(LANE_OUT)/synth.inputs: FORCE
+	$(call stamp,$(LANE_FILES) tools/synth.tcl $(LANE_SDC_FILES),SYNTH_EXTRA_VT=$(SYNTH_EXTRA_VT))
+
+$(LANE_SYNTH): $(LANE_OUT)/synth.inputs
+	SYNTH_OUT=$(LANE_OUT) SYNTH_TOP=$(LANE_TOP) SYNTH_FILES="$(LANE_FILES)" SYNTH_PARAMETERS="" SYNTH_DEFINES="" \
+	SYNTH_SDC=$(LANE_SDC) SYNTH_MACROS="" SYNTH_THREADS=$(THREADS) SYNTH_EXTRA_VT="$(SYNTH_EXTRA_VT)" \
+	$(SYNTH_RUN) > $(LANE_OUT)/synth.log 2>&1 || (tail -30 $(LANE_OUT)/synth.log; rm -f $<; exit 1)
+
+# Floorplan
+$(LANE_OUT)/floorplan.inputs: $(LANE_SYNTH) FORCE
+	$(call stamp,$(LANE_SYNTH) $(LANE_SCRIPTS) flow/lane/floorplan.tcl flow/lane/pins.tcl flow/lane/pdn.tcl \
+		flow/scan_swap.tcl $(LANE_SDC_FILES))
+
+$(LANE_FLOORPLAN): $(LANE_OUT)/floorplan.inputs
+	$(call lane_stage,floorplan)
+
+# Early views from the database of an earlier stage (floorplan for the abstract alone, place or cts for
+# timing models too), so that the top can start before the lane is routed
+LANE_EARLY_STAGE ?= floorplan
+LANE_EARLY = $(LANE_OUT)/early
+
+lane-views-early: $(LANE_OUT)/$(LANE_EARLY_STAGE).odb
+	rm -rf $(LANE_EARLY)
+	mkdir -p $(LANE_EARLY)
+	if [ $(LANE_EARLY_STAGE) != floorplan ]; then \
+		for corner in $(LANE_CORNERS); do \
+			$(lane_env) VIEWS_OUT=$(LANE_EARLY) VIEW_STAGE=$(LANE_EARLY_STAGE) VIEW_CORNER=$$corner \
+				$(PNR_RUN) -log $(LANE_EARLY)/timing_$$corner.log flow/lane/views_timing.tcl > /dev/null \
+				|| { tail -30 $(LANE_EARLY)/timing_$$corner.log; exit 1; }; \
+		done; \
+	fi
+	$(lane_env) VIEWS_OUT=$(LANE_EARLY) VIEW_STAGE=$(LANE_EARLY_STAGE) $(PNR_RUN) -log $(LANE_EARLY)/abstract.log \
+		flow/lane/views_abstract.tcl > /dev/null || { tail -30 $(LANE_EARLY)/abstract.log; exit 1; }
+	echo $(LANE_EARLY_STAGE) > $(LANE_EARLY)/stage
