@@ -23,7 +23,7 @@ LANE_GDS = $(LANE_OUT)/final.gds
 # Where the top level reads the lane's views while both levels are built
 LANE_HANDOFF ?=
 
-.PHONY: lane-views-early lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-gds lane-views lane-equiv \
+.PHONY: lane-handoff lane-ir lane-views-early lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-gds lane-views lane-equiv \
 	lane-signoff-early lane-signoff lane-handoff lane-image
 
 lane: lane-eco
@@ -60,21 +60,9 @@ $(LANE_OUT)/floorplan.inputs: $(LANE_SYNTH) FORCE
 $(LANE_FLOORPLAN): $(LANE_OUT)/floorplan.inputs
 	$(call lane_stage,floorplan)
 
-# Early views from the database of an earlier stage (floorplan for the abstract alone, place or cts for
-# timing models too), so that the top can start before the lane is routed
-LANE_EARLY_STAGE ?= floorplan
-LANE_EARLY = $(LANE_OUT)/early
+# Placement
+$(LANE_OUT)/place.inputs: $(LANE_FLOORPLAN) FORCE
+	$(call stamp,$(LANE_FLOORPLAN) $(LANE_SCRIPTS) flow/lane/place.tcl flow/lane/scan_stitch.tcl $(LANE_SDC_FILES))
 
-lane-views-early: $(LANE_OUT)/$(LANE_EARLY_STAGE).odb
-	rm -rf $(LANE_EARLY)
-	mkdir -p $(LANE_EARLY)
-	if [ $(LANE_EARLY_STAGE) != floorplan ]; then \
-		for corner in $(LANE_CORNERS); do \
-			$(lane_env) VIEWS_OUT=$(LANE_EARLY) VIEW_STAGE=$(LANE_EARLY_STAGE) VIEW_CORNER=$$corner \
-				$(PNR_RUN) -log $(LANE_EARLY)/timing_$$corner.log flow/lane/views_timing.tcl > /dev/null \
-				|| { tail -30 $(LANE_EARLY)/timing_$$corner.log; exit 1; }; \
-		done; \
-	fi
-	$(lane_env) VIEWS_OUT=$(LANE_EARLY) VIEW_STAGE=$(LANE_EARLY_STAGE) $(PNR_RUN) -log $(LANE_EARLY)/abstract.log \
-		flow/lane/views_abstract.tcl > /dev/null || { tail -30 $(LANE_EARLY)/abstract.log; exit 1; }
-	echo $(LANE_EARLY_STAGE) > $(LANE_EARLY)/stage
+$(LANE_PLACED_DEF): $(LANE_OUT)/place.inputs
+	$(call lane_stage,place)
