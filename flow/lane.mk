@@ -66,3 +66,8 @@ $(LANE_OUT)/place.inputs: $(LANE_FLOORPLAN) FORCE
 
 $(LANE_PLACED_DEF): $(LANE_OUT)/place.inputs
 	$(call lane_stage,place)
+
+# Static IR drop at full two-lane load on the placed lane (IR_STAGE for a later database)
+lane-ir: $(LANE_PLACED_DEF)
+	$(lane_env) $(PNR_RUN) -log $(LANE_OUT)/ir.log flow/lane/ir.tcl > /dev/null || { tail -30 $(LANE_OUT)/ir.log; exit 1; }
+	grep -iE "total|drop|worst" $(LANE_OUT)/reports/place_ir.txt
