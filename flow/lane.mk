@@ -71,3 +71,11 @@ $(LANE_PLACED_DEF): $(LANE_OUT)/place.inputs
 lane-ir: $(LANE_PLACED_DEF)
 	$(lane_env) $(PNR_RUN) -log $(LANE_OUT)/ir.log flow/lane/ir.tcl > /dev/null || { tail -30 $(LANE_OUT)/ir.log; exit 1; }
 	grep -iE "total|drop|worst" $(LANE_OUT)/reports/place_ir.txt
+
+# Clock tree
+$(LANE_OUT)/cts.inputs: $(LANE_PLACED_DEF) FORCE
+	$(call stamp,$(LANE_OUT)/place.odb $(LANE_SCRIPTS) flow/lane/cts.tcl flow/scan_order.tcl flow/port_skew.tcl \
+		flow/clock_report.tcl $(LANE_SDC_FILES))
+
+$(LANE_CTS_DEF): $(LANE_OUT)/cts.inputs
+	$(call lane_stage,cts)
