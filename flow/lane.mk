@@ -79,3 +79,35 @@ $(LANE_OUT)/cts.inputs: $(LANE_PLACED_DEF) FORCE
 
 $(LANE_CTS_DEF): $(LANE_OUT)/cts.inputs
 	$(call lane_stage,cts)
+
+# Early views from the database of an earlier stage (floorplan for the abstract alone, place or cts for
+# timing models too), so that the top can start before the lane is routed
+LANE_EARLY_STAGE ?= floorplan
+LANE_EARLY = $(LANE_OUT)/early
+
+lane-views-early: $(LANE_OUT)/$(LANE_EARLY_STAGE).odb
+	rm -rf $(LANE_EARLY)
+	mkdir -p $(LANE_EARLY)
+	if [ $(LANE_EARLY_STAGE) != floorplan ]; then \
+		for corner in $(LANE_CORNERS); do \
+			$(lane_env) VIEWS_OUT=$(LANE_EARLY) VIEW_STAGE=$(LANE_EARLY_STAGE) VIEW_CORNER=$$corner \
+				$(PNR_RUN) -log $(LANE_EARLY)/timing_$$corner.log flow/lane/views_timing.tcl > /dev/null \
+				|| { tail -30 $(LANE_EARLY)/timing_$$corner.log; exit 1; }; \
+		done; \
+	fi
+	$(lane_env) VIEWS_OUT=$(LANE_EARLY) VIEW_STAGE=$(LANE_EARLY_STAGE) $(PNR_RUN) -log $(LANE_EARLY)/abstract.log \
+		flow/lane/views_abstract.tcl > /dev/null || { tail -30 $(LANE_EARLY)/abstract.log; exit 1; }
+	echo $(LANE_EARLY_STAGE) > $(LANE_EARLY)/stage
+
+# Hand-off to the top while both levels are built: the final views where they exist, else the early
+# ones, under plain names in LANE_HANDOFF
+lane-handoff:
+	@test -n "$(LANE_HANDOFF)" || { echo "name the folder: make lane-handoff LANE_HANDOFF=DIR"; exit 1; }
+	mkdir -p $(LANE_HANDOFF)
+	source=$(LANE_VIEWS); stage=final; \
+	if [ ! -f $$source/$(LANE_TOP).lef ]; then source=$(LANE_EARLY); stage=$$(cat $$source/stage); fi; \
+	for file in $(LANE_TOP).lef $(LANE_TOP).v $(LANE_TOP).gds $(foreach corner,$(LANE_CORNERS),$(LANE_TOP)_$(corner).lib \
+		$(LANE_TOP)_$(corner).spef); do \
+		if [ -f $$source/$$file ]; then cp $$source/$$file $(LANE_HANDOFF)/$$file; echo "$$file from $$stage"; fi; \
+	done
+
