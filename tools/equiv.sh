@@ -2,7 +2,8 @@
 # Equivalence of a layout netlist to the RTL: gatesyn writes the reference, eqcheck proves the netlist
 # Usage: tools/equiv.sh NETLIST RTL_FILES..
 # From make: EQUIV_DIR (a folder beside the synthesis stages), EQUIV_TOP, EQUIV_PARAMETERS, PLATFORM_DIR,
-# EQUIV_MACROS, EQUIV_VT, EQUIV_WALL_S, THREADS
+# EQUIV_MACROS, EQUIV_VT, EQUIV_WALL_S, THREADS, and EQUIV_CLOCKS where the clock ports are not the
+# block's core_clk and reg_clk
 set -euo pipefail
 netlist=$1
 shift
@@ -63,6 +64,14 @@ if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/$inputs/ref.findings
   golden_x=dont_care
 fi
 
+clocks=(${EQUIV_CLOCKS:-core_clk reg_clk})
+
+# With several clocks eqcheck cannot check glitches on clocks and resets, so that rule is off.
+control_rule=""
+if [ "${#clocks[@]}" -gt 1 ]; then
+  control_rule="control_rule: off"
+fi
+
 quoted() {
   local list=""
   for item in "$@"; do
@@ -80,8 +89,8 @@ liberty_files: $(quoted "${cell_libs[@]}" "${macro_libs[@]}")
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
-clock: ['core_clk', 'reg_clk']
-control_rule: off
+clock: $(quoted "${clocks[@]}")
+$control_rule
 constants: {scan_en: 0}
 hints: ['stages']
 threads: $THREADS
