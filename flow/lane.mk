@@ -68,9 +68,12 @@ $(LANE_PLACED_DEF): $(LANE_OUT)/place.inputs
 	$(call lane_stage,place)
 
 # Static IR drop at full two-lane load on the placed lane (IR_STAGE for a later database)
+IR_STAGE ?= place
+
 lane-ir: $(LANE_PLACED_DEF)
-	$(lane_env) $(PNR_RUN) -log $(LANE_OUT)/ir.log flow/lane/ir.tcl > /dev/null || { tail -30 $(LANE_OUT)/ir.log; exit 1; }
-	grep -iE "total|drop|worst" $(LANE_OUT)/reports/place_ir.txt
+	$(lane_env) IR_STAGE=$(IR_STAGE) $(PNR_RUN) -log $(LANE_OUT)/ir.log flow/lane/ir.tcl > /dev/null \
+		|| { tail -30 $(LANE_OUT)/ir.log; exit 1; }
+	grep -E "^Total |feed points|Worstcase IR|Percentage" $(LANE_OUT)/reports/$(IR_STAGE)_ir.txt
 
 # Clock tree
 $(LANE_OUT)/cts.inputs: $(LANE_PLACED_DEF) FORCE
@@ -111,3 +114,79 @@ lane-handoff:
 		if [ -f $$source/$$file ]; then cp $$source/$$file $(LANE_HANDOFF)/$$file; echo "$$file from $$stage"; fi; \
 	done
 
+
+# Routing
+$(LANE_OUT)/route.inputs: $(LANE_CTS_DEF) FORCE
+	$(call stamp,$(LANE_OUT)/cts.odb $(LANE_SCRIPTS) flow/lane/route.tcl flow/clock_report.tcl $(LANE_SDC_FILES))
+
+$(LANE_ROUTED): $(LANE_OUT)/route.inputs
+	$(call lane_stage,route)
+
+# ECO: repair on the extracted routed lane in each mode, each pass on the database of the one before,
+# then the final timing in every mode
+$(LANE_OUT)/eco.inputs: $(LANE_ROUTED) FORCE
+	$(call stamp,$(LANE_ROUTED) $(LANE_SCRIPTS) flow/lane/eco.tcl flow/lane/eco_timing.tcl flow/clock_report.tcl \
+		$(LANE_SDC_FILES))
+
+$(LANE_ECO): $(LANE_OUT)/eco.inputs
+	input=route; \
+	for mode in $(LANE_MODES); do \
+		$(lane_env) ECO_MODE=$$mode ECO_INPUT=$$input $(PNR_RUN) -log $(LANE_OUT)/eco_$$mode.log flow/lane/eco.tcl \
+			> /dev/null || { tail -30 $(LANE_OUT)/eco_$$mode.log; rm -f $<; exit 1; }; \
+		input=eco_$$mode; \
+	done; \
+	cp $(LANE_OUT)/$$input.odb $(LANE_OUT)/final.odb
+	for mode in $(LANE_MODES); do \
+		$(lane_env) TIMING_MODE=$$mode $(PNR_RUN) -log $(LANE_OUT)/eco_timing_$$mode.log flow/lane/eco_timing.tcl \
+			> /dev/null || { tail -30 $(LANE_OUT)/eco_timing_$$mode.log; rm -f $<; exit 1; }; \
+	done
+	cp $(LANE_OUT)/final.odb $@
+
+# GDS: the final DEF with the cells' own layouts, merged by KLayout
+$(LANE_OUT)/gds.inputs: $(LANE_ECO) FORCE
+	$(call stamp,$(LANE_FINAL_DEF) flow/gds.py)
+
+$(LANE_GDS): $(LANE_OUT)/gds.inputs
+	klayout -zz -rd design_def=$(LANE_FINAL_DEF) -rd gds_out=$@ -rd platform_dir=$(PLATFORM_DIR) -rd macro_cells="" \
+		-r flow/gds.py > $(LANE_OUT)/gds.log 2>&1 || (tail -30 $(LANE_OUT)/gds.log; rm -f $<; exit 1)
+
+# Hand-off views of the routed lane: timing models and parasitics at each corner, the constraints of
+# each mode, the netlist, the GDS and the abstract, which comes last
+$(LANE_OUT)/views.inputs: $(LANE_ECO) $(LANE_GDS) FORCE
+	$(call stamp,$(LANE_OUT)/final.odb $(LANE_FINAL_NETLIST) $(LANE_GDS) $(LANE_SCRIPTS) $(VIEWS_HOOKS) \
+		flow/lane/views_timing.tcl flow/lane/views_sdc.tcl flow/lane/views_abstract.tcl $(LANE_SDC_FILES))
+
+$(LANE_VIEWS)/$(LANE_TOP).lef: $(LANE_OUT)/views.inputs
+	rm -rf $(LANE_VIEWS)
+	mkdir -p $(LANE_VIEWS)
+	for corner in $(LANE_CORNERS); do \
+		$(lane_env) VIEW_CORNER=$$corner $(PNR_RUN) -log $(LANE_OUT)/views_$$corner.log flow/lane/views_timing.tcl \
+			> /dev/null || { tail -30 $(LANE_OUT)/views_$$corner.log; rm -f $<; exit 1; }; \
+	done
+	for mode in $(LANE_MODES); do \
+		$(lane_env) VIEW_MODE=$$mode $(PNR_RUN) -log $(LANE_OUT)/views_$$mode.log flow/lane/views_sdc.tcl \
+			> /dev/null || { tail -30 $(LANE_OUT)/views_$$mode.log; rm -f $<; exit 1; }; \
+	done
+	cp $(LANE_GDS) $(LANE_VIEWS)/$(LANE_TOP).gds
+	$(call lane_stage,views_abstract)
+
+# Equivalence of the last netlist to the RTL, from the sources that synthesis read
+$(LANE_OUT)/equiv.inputs: $(LANE_ECO) FORCE
+	$(call stamp,$(LANE_FINAL_NETLIST) $(LANE_SYNTH) $(LANE_FILES) $(EQUIV_SCRIPTS))
+
+$(LANE_OUT)/equiv/passed: $(LANE_OUT)/equiv.inputs
+	@sha256sum $(LANE_FILES) tools/synth.tcl $(LANE_SDC_FILES) | cmp -s - <(grep '  ' $(LANE_OUT)/synth.inputs) \
+		|| { echo "sources differ from those of synthesis: run the flow again"; rm -f $<; exit 1; }
+	EQUIV_DIR=$(LANE_OUT)/equiv EQUIV_TOP=$(LANE_TOP) EQUIV_PARAMETERS="" EQUIV_MACROS="" EQUIV_CLOCKS=clk \
+	EQUIV_VT="LVT SLVT" EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_CHECK) $(LANE_FINAL_NETLIST) $(LANE_FILES) \
+		> $(LANE_OUT)/equiv.log 2>&1 || (tail -20 $(LANE_OUT)/equiv.log; rm -f $<; exit 1)
+
+# Sign-off of the lane: its constraints and taps on the placed lane, or the whole run on the final
+# layout
+LANE_SIGNOFF = signoff/$(LANE_TOP).toml
+
+lane-signoff-early: $(LANE_PLACED_DEF)
+	signoff run $(LANE_SIGNOFF) --early $(LANE_PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lane-early
+
+lane-signoff: $(LANE_GDS) lane-views lane-equiv
+	signoff run $(LANE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lane-full
