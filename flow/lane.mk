@@ -23,7 +23,7 @@ LANE_GDS = $(LANE_OUT)/final.gds
 # Where the top level reads the lane's views while both levels are built
 LANE_HANDOFF ?=
 
-.PHONY: lane-handoff lane-ir lane-views-early lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-gds lane-views lane-equiv \
+.PHONY: lane-ci lane-check-route lane-handoff lane-ir lane-views-early lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-gds lane-views lane-equiv \
 	lane-signoff-early lane-signoff lane-handoff lane-image
 
 lane: lane-eco
@@ -190,3 +190,10 @@ lane-signoff-early: $(LANE_PLACED_DEF)
 
 lane-signoff: $(LANE_GDS) lane-views lane-equiv
 	signoff run $(LANE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lane-full
+
+# Landing checks of the lane: the flow through the ECO and its gate (router violations, unrouted nets,
+# negative slack in either mode), early sign-off on the placed lane, equivalence of the final netlist
+lane-check-route: $(LANE_ECO)
+	python3 scripts/check_route.py $(LANE_OUT)/reports signoff/pending --stage eco --modes $(LANE_MODES)
+
+lane-ci: lane-check-route lane-signoff-early lane-equiv
