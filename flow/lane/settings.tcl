@@ -20,11 +20,9 @@ set row_height 0.27
 set x_grid 0.432
 set y_grid 2.16
 
-# Pins: every signal and scan pin on the east edge, which faces the keystream logic, on M4 and M6
-# Each layer holds a pin every slot_pitch, the two layers staggered by half of it, and the M6 pins
-# keep clear of the M6 supply straps.
-set pin_layers {M4 M6}
-set pin_slot_pitch 0.256
+# Pins: every signal and scan pin on the east edge, which faces the keystream logic, on M4
+set pin_layers {M4 M4}
+set pin_slot_pitch 0.384
 set pin_length 0.4
 
 # Power grid: M1 and M2 rails, M5 and M6 mesh; the M6 straps are the supply pins, which the top's M7
@@ -33,9 +31,10 @@ set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
-# Routing: every net on M2 to M6, and the nets between tree cells on M5 and M6
-set signal_layers M2-M6
-set clock_layers M5-M6
+# Routing: every net on M2 to M5, and the nets between tree cells on M4 and M5. M6 holds only the
+# supply straps, so that the top can route across the lanes on M6 and M7.
+set signal_layers M2-M5
+set clock_layers M4-M5
 set route_trial_adjustment 0.25
 set route_layer_fill 0.55
 set route_adjustment_min 0.10
@@ -65,8 +64,8 @@ set tap_distance 25
 set max_fanout 32
 
 # Clock tree
-set clock_rc_layers {M5 M6}
-set clock_ndr_layers M5:M6
+set clock_rc_layers {M4 M5}
+set clock_ndr_layers M4:M5
 set clock_max_skew 30
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cluster_size 24
