@@ -194,6 +194,6 @@ lane-signoff: $(LANE_GDS) lane-views lane-equiv
 # Landing checks of the lane: the flow through the ECO and its gate (router violations, unrouted nets,
 # negative slack in either mode), early sign-off on the placed lane, equivalence of the final netlist
 lane-check-route: $(LANE_ECO)
-	python3 scripts/check_route.py $(LANE_OUT)/reports signoff/pending --stage eco --modes $(LANE_MODES)
+	python3 scripts/check_route.py $(LANE_OUT)/reports signoff/pending --stage eco --modes $(LANE_MODES) --level $(LANE_TOP)
 
 lane-ci: lane-check-route lane-signoff-early lane-equiv

@@ -10,6 +10,7 @@ parser.add_argument("reports", nargs="?", default="build/flow/reports")
 parser.add_argument("pending", nargs="?", default="signoff/pending")
 parser.add_argument("--stage", default="route", help="stage whose reports are judged: route or eco")
 parser.add_argument("--modes", nargs="*", default=[], help="modes timed in reports of their own (STAGE_timing_MODE.txt)")
+parser.add_argument("--level", default="iowaite_ime", help="the level whose pending rows count")
 args = parser.parse_args()
 
 reports = Path(args.reports)
@@ -19,7 +20,7 @@ pending = [line.split()[0] for line in pending_file.read_text().splitlines()
 
 
 def listed(check):
-    return any(re.fullmatch(key.replace("*", ".*"), f"iowaite_ime:{check}") or key.startswith(f"iowaite_ime:{check}:")
+    return any(re.fullmatch(key.replace("*", ".*"), f"{args.level}:{check}") or key.startswith(f"{args.level}:{check}:")
                for key in pending)
 
 
