@@ -777,6 +777,126 @@ The test enable of each ``ime_clock_gate`` is tied to ``scan_en``, and gated flo
 the rest. The RTL declares the scan ports and drives ``scan_out`` to 0. The chains are stitched
 by location after the first global placement. One load of the longest chain takes 700 x 10 ns = 7 us.
 
+Two-lane grade
+==============
+
+Release 1.0 is the one-lane block, hardened flat. The two-lane grade carries one line every five
+cycles, twice the rate of one lane. At two lanes synthesis gives about 116,000 cells, more than
+one level of sign-off takes on our machine, so the grade is built in two levels. The AES lane,
+the one unit that repeats, is hardened once as ``ime_aes_lane`` and placed twice in the top
+level ``iowaite_ime_2lane`` as ``u_keystream.u_lane[0]`` and ``u_keystream.u_lane[1]``. The RTL
+top stays ``iowaite_ime``. ``LANES`` takes its default from the define ``IME_LANES``, 1 when none
+is given, and the two-lane design file sets it to 2, so the testbench builds either size without
+an override. The lane is instantiated with no parameter override.
+
+Partition
+---------
+
+Each lane holds its own entry register. The keystream at the top adds the cipher key to the block
+and moves block and key into the tower basis, and the lane whose phase it is registers the
+result. Every lane input therefore ends on a lane register after a short path from a top
+register, and every lane output leaves the last round unit's stage register (``done_valid``
+through one AND gate). The latency stays 22 cycles at both sizes.
+
+=================  =========  ===============================================================
+Lane port          Width      Use
+=================  =========  ===============================================================
+``clk``            1          ``core_clk``
+``rst_n``          1          core reset, synchronous, from the top's synchronizer
+``in_load``        1          the lane takes the block in this cycle
+``in_state``       128        block plus key, in the tower basis
+``in_key``         128        cipher key, in the tower basis
+``in_tag``         16         job tag, carried along
+``done_valid``     1          a result leaves in this cycle
+``done_state``     128        result, in the tower basis
+``done_tag``       16         job tag of the result
+``scan_en``        1          scan shift enable, also the clock gates' test enable
+``scan_in``        6          the lane's scan chains
+``scan_out``       6          the lane's scan chains (tied low in the RTL)
+=================  =========  ===============================================================
+
+Port budgets
+------------
+
+A boundary stage is split at the lane pin. Both sides count from the mean clock arrival at the
+registers, because the top's tree reaches each lane's clock pin early by the lane's own insertion
+delay (section Two-lane clock below). The top takes 450 ps of an input stage and 420 ps of an
+output stage, and the lane the rest.
+
+======================================  =========  =========
+Term (ps, SS)                           Input      Output
+======================================  =========  =========
+top register clock to output            71
+key addition and basis change           150
+output select and basis change back                185
+wire of up to 40 um and a buffer        80         80
+top register off the mean, at most      30         30
+setup at the top register                          25
+OCV, 5%                                 19         15
+estimate at the top                     350        335
+top budget (SDC delay at the lane pin)  450        420
+lane share: 709 - budget - 21           238        268
+======================================  =========  =========
+
+The lane's share covers its input buffer and the entry register's setup, or the stage
+register's clock to output and the output buffer. At the first lane layout (run lane-signoff1)
+the inputs kept 55 to 87 ps inside the lane, ``in_load`` 32.9 ps, because the entry register's
+clock gates sample it about 90 ps before the registers, and the results kept 52 to 97 ps. The
+project's flat timing check over both levels judges every boundary path as built.
+
+Lane layout
+-----------
+
+The lane is 52.272 um x 114.480 um, on the top's 0.432 um x 2.16 um macro grid, sized at 62% of
+its synthesized area with flops counted as scan flops (67.1% once placed). All 433 signal pins
+sit on the east edge on M4, from y = 29.6 um to 84.9 um, each byte of ``in_state``, ``in_key``
+and ``done_state`` side by side, the controls and ``clk`` in the middle and the scan ports at the
+ends. The top places lane 0 as it is and lane 1 mirrored about the y axis, so that both pin edges
+face the keystream channel between them.
+
+The lane routes its signals and its tree on M2 to M5. M6 holds only its supply straps (0.288 um
+wide, a pair every 5.4 um), which are its supply pins, and its abstract blocks M1 to M5 alone. The
+top therefore routes its own signals across both lanes, west to east on M6 between the lanes'
+straps and north to south on M7 between its own. With the lanes on M6 as well, the pair was a
+wall across the logic band (design review, row TL-6).
+
+Two-lane clock
+--------------
+
+The lane's tree runs from its ``clk`` pin, with a mean insertion of 150.4 ps at SS, 111.1 ps at
+TT and 89.6 ps at FF and 17.4 ps of skew at its registers (run lane1). The top's tree reaches each
+lane's clock pin earlier than its own leaves by that insertion, so that the registers of both
+levels and the SRAM clock pins share one mean, within the 60 ps skew and under the 380 ps
+insertion limit at SS.
+
+Two-lane power and scan
+-----------------------
+
+The sheet's 3% static IR budget a rail is shared between the levels, since their drops add:
+2.0% at the top, from its M7 supply pins to its cells and to the lanes' M6 pins, and 1.0% in a
+lane, from its M6 pins to its cells. The top's M7 straps cross the lanes' M6 straps and feed them
+through vias at every crossing. At the first lane layout the lane's own drop was 0.50% on VDD and
+0.49% on VSS with every data net switching in half the cycles and no clock gate closed (33.9 mW,
+run lane1).
+
+Each lane has six scan chains of 575 or 576 flops on its own scan ports. The RTL wires the
+block's chains 1 to 6 through lane 0 and 7 to 12 through lane 1, so a lane chain is a whole
+block chain. Chain 0 holds the ``reg_clk`` domain and chains 13 to 31 the top's own core flops
+(649 or 650 each), so the block keeps at most 32 chains of at most 700 flops.
+
+Two-lane size
+-------------
+
+Trial synthesis of each level (runs lane1 and top2-place1) gave these counts against the plan.
+
+===================================  ==========  ==========  ==========  ==========
+Level                                cells       flops       plan cells  plan flops
+===================================  ==========  ==========  ==========  ==========
+``ime_aes_lane``, each copy          22,218      3,453       22,000      3,400
+``iowaite_ime_2lane`` without lanes  72,456      12,412      72,000      12,300
+whole block                          116,892     19,318      116,000     19,100
+===================================  ==========  ==========  ==========  ==========
+
 Verification
 ============
 
