@@ -32,3 +32,4 @@ signoff3,2026-12-26,commit 0449ef1 (closure),1,signoff,112064,15778,24.4,0,6.1,0
 release1,2026-12-26,commit 0449ef1 (closure build),1,signoff --release,112064,15778,24.4,0,6.1,0,0,30433,signoff-third.rst
 lane1,2026-12-26,ime_aes_lane of commit ea33a24 (flow of c93aebd),1,eco,24331,3453,29.6,0,7.7,0,0,3738,lane-flow-first.rst
 lane-signoff1,2026-12-26,ime_aes_lane of commit ea33a24 (layout of lane1),1,signoff,24331,3453,32.9,0,7.7,0,0,3738,lane-signoff-first.rst
+lane5,2026-12-26,ime_aes_lane of commit ea33a24 (flow of 4469725: signals on M2-M5),1,eco,24413,3453,32.3,0,9.9,0,0,3738,lane-layers.rst
