@@ -368,8 +368,20 @@ five cycles. The rate is stated for full lines. A write that merges into a resid
 read-modify-write of its beats and mask, and a partial line adds its merge read. A read line
 checked late, because it came back before its keystream, reads its parked data and mask entry
 once more. Keystream writes and arrival parking have fixed timing, because
-neither AES nor the read data can stall. A one-block hold in each half of the reorder buffer
-absorbs a keystream write that meets a read, and the read-data credits bound the arrival bursts.
+neither AES nor the read data can stall. The read-data credits bound the arrival bursts.
+
+A one-block hold in each half of the reorder buffer absorbs a keystream write that meets a read,
+and one block a half is enough at both sizes. The even blocks of a line go to the low half and the
+odd ones to the high half, so at two lanes, where a line's four blocks leave in four consecutive
+cycles, a half gets at most one block in two cycles (at one lane, one in four). A release reads
+both halves for two cycles and starts only when both holds are empty, so each half meets at most
+one block during it and holds that block. A single read (a write's send or a merge read) waits
+while a block would meet a full hold. Read returns park in the write buffer and never take the
+reorder-buffer port, so the four read credits do not add to the holds, however many lines return
+back to back. Four assertions in the reorder buffer stop the testbench if a half gets two blocks in
+consecutive cycles or a hold would take a second block, because a lost keystream block would
+release wrong data without poison.
+
 A slot is not read for release before its keystream and expected hash have been written.
 
 The fakeram libraries are typical-only, so the figures that rest on them are estimates, and

@@ -552,13 +552,15 @@ module ime_reorder_buffer (
     end
   end
 
-  // A hold is never asked to take a second block
-  always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
-      assert (!(lo_hold && read_now && lo_in));
-      assert (!(hi_hold && read_now && hi_in));
-    end
-  end
+  // One block a half is enough at both sizes. A half gets at most one block in two cycles (its
+  // blocks alternate with the other half's, and one lane gives one block in two cycles). A release,
+  // the only two-cycle read, starts with both holds empty, and a single read waits while a block
+  // meets a full hold. Read returns park in the write buffer and never take this port, so the read
+  // credits do not enter the sizing. An overflow would lose keystream, so it stops the bench.
+  lo_half_rate : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) lo_in |=> !lo_in);
+  hi_half_rate : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) hi_in |=> !hi_in);
+  lo_hold_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(lo_hold && read_now && lo_in));
+  hi_hold_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(hi_hold && read_now && hi_in));
 
   assign idle = (count == 6'd0) && (sl_state[MI] == SL_FREE) && !lo_hold && !hi_hold && !rel_second && !rel_beat1;
 
