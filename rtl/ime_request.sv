@@ -26,8 +26,8 @@ module ime_request (
   // Write-buffer line query and actions
   output logic [39:0]  iq_addr,
   output logic [5:0]   iq_key,
+  output logic         iq_query,
   output logic         iq_act,
-  input  logic         iq_gnt,
   input  logic         q_merge_hit,
   input  logic [6:0]   q_merge_line,
   input  logic         q_raw_hit,
@@ -234,17 +234,18 @@ module ime_request (
     end
   end
 
-  // Query, then act; a request that cannot act queries again, so the drain engine gets its turn
+  // Query, then act; a request that cannot act queries again
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_act <= 1'b0;
     end else if (!in_act) begin
-      in_act <= h_valid && iq_gnt;
+      in_act <= h_valid;
     end else begin
       in_act <= 1'b0;
     end
   end
 
+  assign iq_query = h_valid && !in_act;
   assign iq_act = in_act;
   assign iq_addr = h_addr;
   assign iq_key = h_key;

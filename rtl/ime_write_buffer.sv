@@ -13,8 +13,8 @@ module ime_write_buffer (
   // Intake: line match, allocation, merge claim and read close
   input  logic [39:0]  iq_addr,
   input  logic [5:0]   iq_key,
+  input  logic         iq_query,
   input  logic         iq_act,
-  output logic         iq_gnt,
   output logic         q_merge_hit,
   output logic [6:0]   q_merge_line,
   output logic         q_raw_hit,
@@ -272,15 +272,16 @@ module ime_write_buffer (
   logic         d_full;
   logic         d_fail;
 
-  // Line match against the intake's address or the drain engine's registered one; the
-  // drain engine may take it from an intake query, never from an intake action
+  // Line match against the intake's address or the drain engine's registered one. The drain
+  // engine takes every cycle in which the intake does not query, its act cycle included, so a
+  // drain never delays a request. The act closes older lines by the match of its query.
   logic          cam_drain;
   logic [39:0]   cam_addr;
   logic [WL-1:0] match_addr;
   logic [WL-1:0] match_key;
+  logic [WL-1:0] q_match_addr;
 
-  assign cam_drain = (d_state == D_QUERY) && !iq_act;
-  assign iq_gnt = !cam_drain;
+  assign cam_drain = (d_state == D_QUERY) && !iq_query;
   assign cam_addr = cam_drain ? d_addr : iq_addr;
 
   always_comb begin
@@ -341,6 +342,19 @@ module ime_write_buffer (
       q_drain_any <= m_drain_any;
       q_drain_lookup <= m_drain_lookup;
     end
+  end
+
+  logic match_clk;
+
+  ime_clock_gate u_match_cg (
+    .clk     (clk),
+    .en      (iq_query),
+    .test_en (test_en),
+    .gclk    (match_clk)
+  );
+
+  always_ff @(posedge match_clk) begin
+    q_match_addr <= match_addr;
   end
 
   // Free list: lowest free write line; the drain queue holds every write line
@@ -1500,7 +1514,7 @@ module ime_write_buffer (
         end else begin
           // A new line of the address closes the older ones, so a later write of their key cannot merge
           // into a line that drains ahead of the new one
-          if (ia_alloc && match_addr[i]) begin
+          if (ia_alloc && q_match_addr[i]) begin
             l_newest[i] <= 1'b0;
             l_closed[i] <= 1'b1;
           end

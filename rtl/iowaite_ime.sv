@@ -113,7 +113,7 @@ module iowaite_ime #(
   logic [39:0]  iq_addr;
   logic [5:0]   iq_key;
   logic         iq_act;
-  logic         iq_gnt;
+  logic         iq_query;
   logic         q_merge_hit;
   logic [6:0]   q_merge_line;
   logic         q_raw_hit;
@@ -370,7 +370,7 @@ module iowaite_ime #(
     .iq_addr          (iq_addr),
     .iq_key           (iq_key),
     .iq_act           (iq_act),
-    .iq_gnt           (iq_gnt),
+    .iq_query         (iq_query),
     .q_merge_hit      (q_merge_hit),
     .q_merge_line     (q_merge_line),
     .q_raw_hit        (q_raw_hit),
@@ -420,7 +420,7 @@ module iowaite_ime #(
     .iq_addr           (iq_addr),
     .iq_key            (iq_key),
     .iq_act            (iq_act),
-    .iq_gnt            (iq_gnt),
+    .iq_query          (iq_query),
     .q_merge_hit       (q_merge_hit),
     .q_merge_line      (q_merge_line),
     .q_raw_hit         (q_raw_hit),
