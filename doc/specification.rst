@@ -73,7 +73,10 @@ Write path
 A write request and its two 256-bit beats enter on the west side. The request takes one of the 32
 write lines of the write buffer, unless an open line with the same line address and key ID is
 already resident, in which case the beats merge into it by byte enable. The beats go into the data
-macros and the byte mask of the line is updated by read-modify-write.
+macros and the byte mask of the line is updated by read-modify-write. The beats take the data
+port only in cycles that parking, releases, sends and fill copies leave free, so the write buffer
+queues the beat work of up to four accepted requests. A write is then taken in while the port is
+busy, and the requests behind it go on to the lookup.
 
 One drain engine takes the write lines in allocation order. When a line starts its drain it is
 closed to merges. If its byte mask is not all ones, the line first issues a merge read under the

@@ -162,6 +162,7 @@ module ime_write_buffer (
   localparam int DEPTH = 32;
   localparam int CTX = 12;
   localparam int CTX_SLOT = 51;
+  localparam int BQ = 4;
   localparam logic [6:0] MERGE_LINE = 7'd127;
   localparam logic [5:0] MERGE_SLOT = 6'd63;
 
@@ -493,13 +494,13 @@ module ime_write_buffer (
   assign info_key = l_key[info_line[4:0]];
 
   // Beat writer
-  logic [1:0]  bq_kind [2];
-  logic [6:0]  bq_line [2];
-  logic [11:0] bq_feid [2];
-  logic [5:0]  bq_slot [2];
-  logic        bq_rd;
-  logic        bq_wr;
-  logic [1:0]  bq_count;
+  logic [1:0]  bq_kind [BQ];
+  logic [6:0]  bq_line [BQ];
+  logic [11:0] bq_feid [BQ];
+  logic [5:0]  bq_slot [BQ];
+  logic [1:0]  bq_rd;
+  logic [1:0]  bq_wr;
+  logic [2:0]  bq_count;
   logic        bw_beat;
   logic        bw_mask_phase;
   logic [63:0] bw_strb;
@@ -825,8 +826,9 @@ module ime_write_buffer (
   assign mw_done_slot = pw_slot;
   assign mw_done_lost = pw_lost;
 
-  // Beat writer: the two beats of each accepted write, then its mask
-  assign bj_ready = (bq_count != 2'd2);
+  // Beat writer: the two beats of each accepted write, then its mask. Four queued jobs let the
+  // intake take writes while the data port serves parks and releases, so reads behind them go on.
+  assign bj_ready = (bq_count != 3'(BQ));
 
   always_ff @(posedge clk) begin
     if (bj_valid && bj_ready) begin
@@ -841,7 +843,7 @@ module ime_write_buffer (
   logic bw_write_job;
   logic bw_drop;
 
-  assign bw_active = (bq_count != 2'd0);
+  assign bw_active = (bq_count != 3'd0);
   assign bw_write_job = (bq_kind[bq_rd] == BJ_NEW) || (bq_kind[bq_rd] == BJ_MERGE);
   assign bw_drop = bw_active && (bq_kind[bq_rd] == BJ_DROP);
   assign bw_data_req = bw_active && !bw_mask_phase && bw_write_job && beat_valid && !bw_rmw_pending;
@@ -885,7 +887,7 @@ module ime_write_buffer (
       bw_mask_phase <= 1'b0;
     end else begin
       if (bj_valid && bj_ready) begin
-        bq_wr <= !bq_wr;
+        bq_wr <= bq_wr + 2'd1;
       end
       if (beat_pop) begin
         bw_beat <= !bw_beat;
@@ -894,11 +896,11 @@ module ime_write_buffer (
         end
       end
       if (bw_done) begin
-        bq_rd <= !bq_rd;
+        bq_rd <= bq_rd + 2'd1;
         bw_mask_phase <= 1'b0;
         bw_beat <= 1'b0;
       end
-      bq_count <= bq_count + {1'b0, bj_valid && bj_ready} - {1'b0, bw_done};
+      bq_count <= bq_count + {2'd0, bj_valid && bj_ready} - {2'd0, bw_done};
     end
   end
 
@@ -908,8 +910,16 @@ module ime_write_buffer (
   logic bw_line_full;
 
   assign bw_line_done = bw_done && bw_write_job;
-  assign bw_line_again = (bq_count == 2'd2) && (bq_line[!bq_rd] == bq_line[bq_rd])
-                         && ((bq_kind[!bq_rd] == BJ_NEW) || (bq_kind[!bq_rd] == BJ_MERGE));
+  always_comb begin
+    bw_line_again = 1'b0;
+    for (int k = 1; k < BQ; k++) begin
+      logic [1:0] j;
+      j = bq_rd + 2'(k);
+      if (3'(k) < bq_count && bq_line[j] == bq_line[bq_rd] && (bq_kind[j] == BJ_NEW || bq_kind[j] == BJ_MERGE)) begin
+        bw_line_again = 1'b1;
+      end
+    end
+  end
   assign bw_line_full = bw_mask_rmw_pending ? ((mask_rdata | bw_strb) == '1) : (bw_strb == '1);
 
   // Drain engine
@@ -1618,7 +1628,7 @@ module ime_write_buffer (
     end
   end
 
-  assign idle = no_write_lines && (bq_count == 2'd0) && !pw_full && (cx_count == 5'd0)
+  assign idle = no_write_lines && (bq_count == 3'd0) && !pw_full && (cx_count == 5'd0)
                 && (uq_count == 2'd0) && (d_state == D_IDLE) && (s_state == S_IDLE) && !s_pad_pending
                 && (k_state == K_IDLE);
 
