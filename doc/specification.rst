@@ -55,8 +55,9 @@ planned size is that of the frozen netlist and its layout (section Size as built
 At one lane the block sustains one line every ten cycles (9.0 GB/s), which is the line-rate goal
 of the specification's limits at the size built. The RTL default is ``LANES = 1``, which the
 testbench and the layout flow use. The two-lane size still builds, and the keystream's unit bench
-runs at both sizes. An earlier two-lane build measured 5.2 to 5.5 cycles a line in the workload
-run, against five.
+runs at both sizes. The two-lane build measures 5.14 cycles a line in the workload run against
+five, and its cold stream runs at 6.51 against a limit of 5.75 (run line-rate2, whose record
+names the causes that remain).
 
 The workload run measures the rate over a window of requests taken in at the west port
 (interface specification, section Performance), so both ends of the window are the same event

@@ -30,3 +30,8 @@ ci6,2026-12-26,commit ee25451 (layout of 0449ef1),1,eco,112064,15778,15.7,0,6.9,
 model2,2026-12-26,RTL of commit 1d66124 (write-after-read at the drain) with the pipeline model of 97ea03f,1,protocol models,,,,,,,,,lookup-model.rst
 signoff3,2026-12-26,commit 0449ef1 (closure),1,signoff,112064,15778,24.4,0,6.1,0,0,30433,signoff-third.rst
 release1,2026-12-26,commit 0449ef1 (closure build),1,signoff --release,112064,15778,24.4,0,6.1,0,0,30433,signoff-third.rst
+line-rate2,2026-12-26,commit ea33a24 and commit addd5ed with the lane-slot probe bound in,2,rtl,,,,,,,,,line-rate-two.rst
+line-rate2a,2026-12-26,commit ea33a24 and commit addd5ed with the lane-slot probe bound in,1,rtl,,,,,,,,,line-rate-two.rst
+faults2,2026-12-26,commit addd5ed with each of three planted faults (scratch copies) at both sizes,2,rtl,,,,,,,,,line-rate-two.rst
+unit2,2026-12-26,commit addd5ed,2,unit benches,,,,,,,,,line-rate-two.rst
+rtl1,2026-12-26,commit addd5ed,1,sign-off lock design and bench,,,,,,,,,line-rate-two.rst

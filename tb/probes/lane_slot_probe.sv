@@ -1,32 +1,195 @@
-// Lane slot count over the workload run's rate window, bound into the testbench for diagnosis only
+// Lane slots over the workload run's rate windows, bound into the testbench for diagnosis only
 module lane_slot_probe;
-  int window_cycles;
-  int blocks_taken;
-  int slots_lost;
-  bit reported;
-  bit in_window;
+
+  // Windows: the mixed traffic, the reads alone, and the cold stream's 192 measured reads
+  string window_name;
+  int    cold_first;
+  int    window_cycles;
+  int    blocks_taken;
+  int    slots_lost;
+  bit    in_window;
+  bit    was_in_window;
+  bit    in_gap;
+
+  // Intake outcome a cycle, and what held the write buffer's beat writer
+  string intake_cause;
+  string letter;
+  string beat_letter;
+  string history;
+  string table_history;
+  string beat_history;
+  int    intake_count [string];
+  int    port_use [string];
+  int    mask_port_cycles;
+  int    rob_port_cycles;
+
+  // Job table by state
+  int table_ready;
+  int table_busy;
+  int table_line;
+  int table_fill;
+  int table_reads;
+
+  initial begin
+    cold_first = -1;
+  end
 
   always @(posedge iowaite_ime_tb.core_clk) begin
-    in_window = iowaite_ime_tb.window_first == 300
-                && iowaite_ime_tb.accepted_requests >= iowaite_ime_tb.window_first
-                && iowaite_ime_tb.accepted_requests < iowaite_ime_tb.window_last;
+    // Which window, if any
+    in_window = 1'b0;
+    if (iowaite_ime_tb.window_first >= 0 && iowaite_ime_tb.accepted_requests >= iowaite_ime_tb.window_first
+        && iowaite_ime_tb.accepted_requests < iowaite_ime_tb.window_last) begin
+      in_window = 1'b1;
+      window_name = (iowaite_ime_tb.window_first == 300) ? "mixed" : "reads alone";
+      if (window_name == "reads alone") begin
+        cold_first = iowaite_ime_tb.window_last + 50;
+      end
+    end else if (cold_first > 0 && iowaite_ime_tb.accepted_requests >= cold_first + 32
+                 && iowaite_ime_tb.accepted_requests < cold_first + 224) begin
+      in_window = 1'b1;
+      window_name = "cold stream";
+    end
+
+    // Intake
+    if (!iowaite_ime_tb.dut.u_request.h_valid) begin
+      intake_cause = "front end empty";
+      letter = "e";
+    end else if (!iowaite_ime_tb.dut.u_request.in_act) begin
+      intake_cause = !iowaite_ime_tb.dut.u_write_buffer.cam_drain ? "query" : "query refused (drain match)";
+      letter = !iowaite_ime_tb.dut.u_write_buffer.cam_drain ? "q" : "D";
+    end else if (iowaite_ime_tb.dut.u_request.rq_pop) begin
+      intake_cause = "taken";
+      letter = iowaite_ime_tb.dut.u_request.h_write ? "W" : "R";
+    end else if (!iowaite_ime_tb.dut.u_request.h_write && !iowaite_ime_tb.dut.u_request.slot_ok) begin
+      intake_cause = "read: reorder slots full";
+      letter = "S";
+    end else if (!iowaite_ime_tb.dut.u_request.h_write && iowaite_ime_tb.dut.u_request.h_key_ok) begin
+      intake_cause = "read: job table full";
+      letter = "J";
+    end else if (!iowaite_ime_tb.dut.u_request.bj_ready) begin
+      intake_cause = "beat queue full";
+      letter = "B";
+    end else if (iowaite_ime_tb.dut.u_request.q_merge_hit) begin
+      intake_cause = "write: merge refused";
+      letter = "M";
+    end else begin
+      intake_cause = "write: no free line";
+      letter = "L";
+    end
+
+    // Beat writer
+    if (!iowaite_ime_tb.dut.u_write_buffer.bw_active) begin
+      beat_letter = ".";
+    end else if (iowaite_ime_tb.dut.u_write_buffer.bw_data_gnt) begin
+      beat_letter = "g";
+    end else if (iowaite_ime_tb.dut.u_write_buffer.bw_mask_gnt) begin
+      beat_letter = "m";
+    end else if (iowaite_ime_tb.dut.u_write_buffer.bw_mask_phase || iowaite_ime_tb.dut.u_write_buffer.bw_mask_rmw_pending) begin
+      beat_letter = "x";
+    end else if (iowaite_ime_tb.dut.u_write_buffer.bw_rmw_pending) begin
+      beat_letter = "w";
+    end else if (!iowaite_ime_tb.dut.u_write_buffer.beat_valid) begin
+      beat_letter = "n";
+    end else if (iowaite_ime_tb.dut.u_write_buffer.park_valid) begin
+      beat_letter = "p";
+    end else if (iowaite_ime_tb.dut.u_write_buffer.data_second_rel || iowaite_ime_tb.dut.u_write_buffer.rel_start) begin
+      beat_letter = "r";
+    end else if (iowaite_ime_tb.dut.u_write_buffer.s_data_gnt) begin
+      beat_letter = "s";
+    end else if (iowaite_ime_tb.dut.u_write_buffer.ctr_fcp_gnt || iowaite_ime_tb.dut.u_write_buffer.mac_fcp_gnt) begin
+      beat_letter = "f";
+    end else if (iowaite_ime_tb.dut.u_write_buffer.k_data_gnt) begin
+      beat_letter = "k";
+    end else begin
+      beat_letter = "d";
+    end
+
+    table_ready = 0;
+    table_busy = 0;
+    table_line = 0;
+    table_fill = 0;
+    table_reads = 0;
+    for (int i = 0; i < 8; i++) begin
+      if (iowaite_ime_tb.dut.u_lookup.e_valid[i]) begin
+        case (iowaite_ime_tb.dut.u_lookup.e_state[i])
+          2'd0: table_ready++;
+          2'd1: table_line++;
+          2'd2: table_fill++;
+          default: table_busy++;
+        endcase
+        if (iowaite_ime_tb.dut.u_lookup.e_kind[i] == 2'd0) begin
+          table_reads++;
+        end
+      end
+    end
+
+    history = {history, letter};
+    beat_history = {beat_history, beat_letter};
+    table_history = {table_history, $sformatf("%0d", table_ready + table_busy + table_line + table_fill)};
+    if (history.len() > 60) begin
+      history = history.substr(1, history.len() - 1);
+      beat_history = beat_history.substr(1, beat_history.len() - 1);
+      table_history = table_history.substr(1, table_history.len() - 1);
+    end
+
     if (in_window) begin
       window_cycles++;
+      if (intake_cause != "taken" && intake_cause != "query") begin
+        intake_count[intake_cause]++;
+      end
+      if (iowaite_ime_tb.dut.u_write_buffer.data_ce) begin
+        if (iowaite_ime_tb.dut.u_write_buffer.park_valid) port_use["park"]++;
+        else if (iowaite_ime_tb.dut.u_write_buffer.data_second_rel || iowaite_ime_tb.dut.u_write_buffer.rel_start) port_use["release"]++;
+        else if (iowaite_ime_tb.dut.u_write_buffer.s_data_gnt) port_use["send"]++;
+        else if (iowaite_ime_tb.dut.u_write_buffer.ctr_fcp_gnt || iowaite_ime_tb.dut.u_write_buffer.mac_fcp_gnt) port_use["fill copy"]++;
+        else if (iowaite_ime_tb.dut.u_write_buffer.k_data_gnt) port_use["late check"]++;
+        else if (iowaite_ime_tb.dut.u_write_buffer.bw_data_gnt || iowaite_ime_tb.dut.u_write_buffer.bw_rmw_pending) port_use["write beat"]++;
+        else port_use["merge"]++;
+      end
+      if (iowaite_ime_tb.dut.u_write_buffer.mask_ce) mask_port_cycles++;
+      if (iowaite_ime_tb.dut.u_reorder_buffer.lo_ce) rob_port_cycles++;
       if (iowaite_ime_tb.dut.u_keystream.in_ready) begin
         if (iowaite_ime_tb.dut.u_keystream.in_valid) begin
           blocks_taken++;
+          in_gap = 1'b0;
         end else begin
           slots_lost++;
-          $display("probe: lane slot lost at cycle %0d, issue queue %0d, issuer active %b",
-                   iowaite_ime_tb.core_cycle, iowaite_ime_tb.dut.u_lookup.aq_count,
-                   iowaite_ime_tb.dut.u_lookup.bi_active);
+          if (!in_gap) begin
+            in_gap = 1'b1;
+            $display("probe: %s: gap at cycle %0d, jobs %0d ready %0d busy %0d wait-line %0d wait-fill (%0d reads), credits %0d, reorder slots %0d, write contexts %0d",
+                     window_name, iowaite_ime_tb.core_cycle, table_ready, table_busy, table_line, table_fill, table_reads,
+                     iowaite_ime_tb.dut.u_lookup.credits, iowaite_ime_tb.dut.u_reorder_buffer.count,
+                     iowaite_ime_tb.dut.u_write_buffer.cx_count);
+            $display("probe:   intake %s", history);
+            $display("probe:   jobs   %s", table_history);
+            $display("probe:   beats  %s", beat_history);
+          end
         end
       end
-    end else if (window_cycles > 0 && !reported) begin
-      reported = 1;
-      $display("probe: window %0d cycles, %0d blocks taken, %0d lane slots lost", window_cycles, blocks_taken,
-               slots_lost);
+    end else if (was_in_window) begin
+      $display("probe: %s: window %0d cycles, %0d blocks taken, %0d lane slots lost", window_name, window_cycles,
+               blocks_taken, slots_lost);
+      foreach (port_use[user]) begin
+        $display("probe: %s: write-buffer data port '%s' %0d cycles", window_name, user, port_use[user]);
+      end
+      $display("probe: %s: mask port %0d cycles, reorder-buffer low half %0d cycles", window_name, mask_port_cycles,
+               rob_port_cycles);
+      foreach (intake_count[cause]) begin
+        $display("probe: %s: intake '%s' %0d cycles", window_name, cause, intake_count[cause]);
+      end
+      window_cycles = 0;
+      blocks_taken = 0;
+      slots_lost = 0;
+      mask_port_cycles = 0;
+      rob_port_cycles = 0;
+      port_use.delete();
+      intake_count.delete();
+      in_gap = 1'b0;
+      if (window_name == "cold stream") begin
+        cold_first = -1;
+      end
     end
+    was_in_window = in_window;
   end
 endmodule
 
