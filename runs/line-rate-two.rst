@@ -58,7 +58,10 @@ sends and fill copies starved the send engine: the intake then waited 407 cycles
 line and the figure rose to 5.48 (563 slots lost). Giving its mask writes priority on the mask
 port gave 5.09 at two lanes (a mean of 5.14 over seeds 1 to 5 against 5.21), but the one-lane
 build then lost four slots to a probe stall in the lookup and measured 10.01 against its goal of
-10.0, so it was not kept.
+10.0, so it was not kept. On addd5ed the probe found the data port idle in 318 cycles of the
+window while the next write's beat waited behind the previous write's mask. A mask stage that
+lets the next job write its beats meanwhile passed all ten runs at two lanes but gave 5.24 at
+seed 1 and a mean of 5.19 over seeds 1 to 5, against 5.21, so it was not kept either.
 
 Results
 -------
@@ -107,6 +110,9 @@ Fault                           Two lanes                                   One 
                                 in ``workload`` and ``miss``                and ``keys``, the other
                                                                             eight runs pass
 ==============================  ==========================================  ==========================
+
+The ten runs at seeds 2 and 3 on addd5ed all pass at one lane, and at two lanes all but the
+workload, whose cold stream runs at 6.74 and 6.46.
 
 On addd5ed the unit benches (``scripts/run_unit.sh``, run unit2) pass for the keystream at both
 sizes, the MAC unit, the register port and the reference model. The smoke bench fails with three

@@ -21,6 +21,7 @@ module lane_slot_probe;
   int    intake_count [string];
   int    port_use [string];
   int    mask_port_cycles;
+  int    mask_wait_cycles;
   int    rob_port_cycles;
 
   // Job table by state
@@ -147,6 +148,10 @@ module lane_slot_probe;
         else port_use["merge"]++;
       end
       if (iowaite_ime_tb.dut.u_write_buffer.mask_ce) mask_port_cycles++;
+      if (iowaite_ime_tb.dut.u_write_buffer.bw_mask_phase && !iowaite_ime_tb.dut.u_write_buffer.data_ce
+          && iowaite_ime_tb.dut.u_write_buffer.bq_count >= 2 && iowaite_ime_tb.dut.u_write_buffer.beat_valid) begin
+        mask_wait_cycles++;
+      end
       if (iowaite_ime_tb.dut.u_reorder_buffer.lo_ce) rob_port_cycles++;
       if (iowaite_ime_tb.dut.u_keystream.in_ready) begin
         if (iowaite_ime_tb.dut.u_keystream.in_valid) begin
@@ -174,6 +179,8 @@ module lane_slot_probe;
       end
       $display("probe: %s: mask port %0d cycles, reorder-buffer low half %0d cycles", window_name, mask_port_cycles,
                rob_port_cycles);
+      $display("probe: %s: data port idle while the next write's beat waits behind a mask %0d cycles", window_name,
+               mask_wait_cycles);
       foreach (intake_count[cause]) begin
         $display("probe: %s: intake '%s' %0d cycles", window_name, cause, intake_count[cause]);
       end
@@ -181,6 +188,7 @@ module lane_slot_probe;
       blocks_taken = 0;
       slots_lost = 0;
       mask_port_cycles = 0;
+      mask_wait_cycles = 0;
       rob_port_cycles = 0;
       port_use.delete();
       intake_count.delete();
