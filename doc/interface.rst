@@ -344,8 +344,8 @@ The window comes from the write buffer. W1's line stays open while its beats are
 its drain starts three cycles after W1's second beat at the earliest, when the drain engine is
 idle. A request looks up the lines in one cycle and acts in the next, and the drain engine looks
 up only in cycles without a request lookup, so a request accepted in the cycle of that beat still
-acts before the drain starts. A front end that wants two writes merged holds back the first write's second
-beat until it has offered the second request.
+acts before the drain starts. A front end that wants two writes merged holds back the first
+write's second beat until it has offered the second request.
 
 A write never merges into the line of an earlier write W1 of its address when a read of that
 address, or a write of that address under another key ID, was accepted between them, or when it
