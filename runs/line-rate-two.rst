@@ -111,6 +111,10 @@ Fault                           Two lanes                                   One 
                                                                             eight runs pass
 ==============================  ==========================================  ==========================
 
+Eight of the one-lane sign-off's planted faults touch the write buffer, the intake, the top or the
+reorder buffer (``dr1``, ``dr4``, ``dr5``, ``dr6``, ``dr7``, ``m1``, ``r2_1`` and ``r2_4``). Each
+still fails its named run at one lane on addd5ed. The other twelve were not rerun.
+
 The ten runs at seeds 2 and 3 on addd5ed all pass at one lane, and at two lanes all but the
 workload, whose cold stream runs at 6.74 and 6.46.
 
