@@ -55,8 +55,9 @@ planned size is that of the frozen netlist and its layout (section Size as built
 At one lane the block sustains one line every ten cycles (9.0 GB/s), which is the line-rate goal
 of the specification's limits at the size built. The RTL default is ``LANES = 1``, which the
 testbench and the layout flow use. The two-lane size still builds, and the keystream's unit bench
-runs at both sizes. An earlier two-lane build measured 5.2 to 5.5 cycles a line in the workload
-run, against five.
+runs at both sizes. The two-lane build measures 5.14 cycles a line in the workload run against
+five, and its cold stream runs at 6.51 against a limit of 5.75 (run line-rate2, whose record
+names the causes that remain).
 
 The workload run measures the rate over a window of requests taken in at the west port
 (interface specification, section Performance), so both ends of the window are the same event
@@ -73,7 +74,10 @@ Write path
 A write request and its two 256-bit beats enter on the west side. The request takes one of the 32
 write lines of the write buffer, unless an open line with the same line address and key ID is
 already resident, in which case the beats merge into it by byte enable. The beats go into the data
-macros and the byte mask of the line is updated by read-modify-write.
+macros and the byte mask of the line is updated by read-modify-write. The beats take the data
+port only in cycles that parking, releases, sends and fill copies leave free, so the write buffer
+queues the beat work of up to four accepted requests. A write is then taken in while the port is
+busy, and the requests behind it go on to the lookup.
 
 One drain engine takes the write lines in allocation order. When a line starts its drain it is
 closed to merges. If its byte mask is not all ones, the line first issues a merge read under the
@@ -368,8 +372,20 @@ five cycles. The rate is stated for full lines. A write that merges into a resid
 read-modify-write of its beats and mask, and a partial line adds its merge read. A read line
 checked late, because it came back before its keystream, reads its parked data and mask entry
 once more. Keystream writes and arrival parking have fixed timing, because
-neither AES nor the read data can stall. A one-block hold in each half of the reorder buffer
-absorbs a keystream write that meets a read, and the read-data credits bound the arrival bursts.
+neither AES nor the read data can stall. The read-data credits bound the arrival bursts.
+
+A one-block hold in each half of the reorder buffer absorbs a keystream write that meets a read,
+and one block a half is enough at both sizes. The even blocks of a line go to the low half and the
+odd ones to the high half, so at two lanes, where a line's four blocks leave in four consecutive
+cycles, a half gets at most one block in two cycles (at one lane, one in four). A release reads
+both halves for two cycles and starts only when both holds are empty, so each half meets at most
+one block during it and holds that block. A single read (a write's send or a merge read) waits
+while a block would meet a full hold. Read returns park in the write buffer and never take the
+reorder-buffer port, so the four read credits do not add to the holds, however many lines return
+back to back. Four assertions in the reorder buffer stop the testbench if a half gets two blocks in
+consecutive cycles or a hold would take a second block, because a lost keystream block would
+release wrong data without poison.
+
 A slot is not read for release before its keystream and expected hash have been written.
 
 The fakeram libraries are typical-only, so the figures that rest on them are estimates, and

@@ -33,3 +33,8 @@ release1,2026-12-26,commit 0449ef1 (closure build),1,signoff --release,112064,15
 lane1,2026-12-26,ime_aes_lane of commit ea33a24 (flow of c93aebd),1,eco,24331,3453,29.6,0,7.7,0,0,3738,lane-flow-first.rst
 lane-signoff1,2026-12-26,ime_aes_lane of commit ea33a24 (layout of lane1),1,signoff,24331,3453,32.9,0,7.7,0,0,3738,lane-signoff-first.rst
 lane5,2026-12-26,ime_aes_lane of commit ea33a24 (flow of 4469725: signals on M2-M5),1,eco,24413,3453,32.3,0,9.9,0,0,3738,lane-layers.rst
+line-rate2,2026-12-26,commit ea33a24 and commit addd5ed with the lane-slot probe bound in,2,rtl,,,,,,,,,line-rate-two.rst
+line-rate2a,2026-12-26,commit ea33a24 and commit addd5ed with the lane-slot probe bound in,1,rtl,,,,,,,,,line-rate-two.rst
+faults2,2026-12-26,commit addd5ed with each of three planted faults (scratch copies) at both sizes,2,rtl,,,,,,,,,line-rate-two.rst
+unit2,2026-12-26,commit addd5ed,2,unit benches,,,,,,,,,line-rate-two.rst
+rtl1,2026-12-26,commit addd5ed,1,sign-off lock design and bench,,,,,,,,,line-rate-two.rst
