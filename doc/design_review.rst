@@ -397,10 +397,14 @@ these five cases.
        returning back to back hold the reorder buffer's port for six cycles, in which three
        keystream writes fall due, and the two-entry keystream write buffer overflows.
      - serious
-     - The buffer is sized from the two-lane write rate and the read credits granted, and an
-       assertion on overflow fails the bench. AES never stalls.
-     - A fault that shrinks the buffer back to two entries, caught at two lanes. The workload
-       run at five cycles a line.
+     - Read returns park in the write buffer and never take the reorder buffer's port, so the
+       read credits do not add to the keystream holds. A half of the port gets at most one block
+       in two cycles, and a release starts only with both holds empty, so one hold a half is
+       enough at two lanes (specification, section Port load). Assertions on the half rate and
+       on hold overflow stop the bench. AES never stalls.
+     - Fault tl4_release_over_hold (a release starts over a full hold) trips the overflow
+       assertion in ``+test=short`` at both sizes (run faults2). The workload run at two lanes
+       gives 5.14 cycles a line against five (run line-rate2), so the rate stays open.
      - open
    * - TL-5
      - The plan set the core, not the die, 1.6 times taller than wide: a core of 177.7 x 284.3 um

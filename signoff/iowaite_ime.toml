@@ -179,6 +179,18 @@ fails = "bench:run/test=miss"
 patch = "tests/faults/m1_drain_not_held.patch"
 fails = "bench:run/test=hazard"
 
+[[fault]]
+patch = "tests/faults/tl4_release_over_hold.patch"
+fails = "bench:run/test=short"
+
+[[fault]]
+patch = "tests/faults/lr2_alloc_live_match.patch"
+fails = "bench:run/test=miss"
+
+[[fault]]
+patch = "tests/faults/lr2_beat_queue_next_only.patch"
+fails = "bench:run/test=miss"
+
 # Faults of the project's own checks: each bad input from tests/cases put in place of the layout or
 # RTL in sign-off's copy, where the check must fail with that figure
 [[fault]]
