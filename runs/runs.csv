@@ -38,3 +38,4 @@ line-rate2a,2026-12-26,commit ea33a24 and commit addd5ed with the lane-slot prob
 faults2,2026-12-26,commit addd5ed with each of three planted faults (scratch copies) at both sizes,2,rtl,,,,,,,,,line-rate-two.rst
 unit2,2026-12-26,commit addd5ed,2,unit benches,,,,,,,,,line-rate-two.rst
 rtl1,2026-12-26,commit addd5ed,1,sign-off lock design and bench,,,,,,,,,line-rate-two.rst
+lane-signoff2,2026-12-26,ime_aes_lane of commit ea33a24 (layout of lane5) with the top RTL of cb788ae,2,signoff,24413,3453,38.0,0,9.4,0,0,3710,lane-signoff-second.rst
