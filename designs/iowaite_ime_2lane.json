@@ -87,7 +87,8 @@
     "fakeram_256x128",
     "fakeram7_128x64",
     "fakeram7_64x256",
-    "fakeram_32x46"
+    "fakeram_32x46",
+    "ime_aes_lane"
   ],
   "platform": "asap7",
   "flow": {
