@@ -1,0 +1,319 @@
+# Clock tree stage of the two-lane top: trees for core_clk and reg_clk, SRAM and lane clocks on the
+# register tree, then timing repair with the propagated clocks at both corners and legalization
+set timing_corners {SS FF}
+source flow/top2/setup.tcl
+source flow/top2/clock_report.tcl
+set out $::env(FLOW_OUT)
+
+read_db $out/place.odb
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+
+# The platform's clock wire estimate (51 ohm/um) is far above the upper layers that carry the tree.
+set_wire_rc -clock -layers $clock_rc_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# SRAM and lane clock pins leave the clock net here and join the register tree afterwards. Left on it,
+# the tree builder gives the macros a tree of their own, clocked well before the flops beside them.
+set block [ord::get_db_block]
+set sram_clocks {}
+set lane_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  if {[[$inst getMaster] getName] eq $lane_block} {
+    lappend lane_clocks $pin [$pin getNet]
+  } else {
+    lappend sram_clocks $pin [$pin getNet]
+  }
+  $pin disconnect
+}
+
+# Tree
+# The builder may spend skew on data paths unless it is bounded, and the plan allows 60 ps.
+clock_tree_synthesis {*}[tree_options $clock_max_skew] -apply_ndr none -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+# Trunk and branches
+# Nets between tree cells carry the long runs, so they take the upper layers at double width and spacing.
+create_ndr -name clock_trunk -width [list $clock_ndr_layers *2] -spacing [list $clock_ndr_layers *2]
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![regexp {^(BUF|HB|INV|CKINV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+    }
+  }
+  if {!$leaf} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "clock trunk: $trunk_nets nets on $clock_layers with double width and spacing"
+
+# SRAM clocks
+# Each macro gets a strong buffer of its own beside the leaf buffer nearest its clock pin, driven from
+# the same branch. The buffer, not the branch, then drives the run to the macro, so the registers on
+# that branch keep their arrival. Only leaves reached through buffers count, so no macro ends up behind
+# a clock gate. A macro that is still clocked later than the registers on average moves up one level of
+# the tree, because a late macro clock costs hold buffers on every one of its inputs.
+proc clock_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      set sinks [lmap load [$output getITerms] {
+        expr {[string match SDF* [[[$load getInst] getMaster] getName]] ? $load : [continue]}
+      }]
+      if {[llength $sinks]} {
+        lappend leaves $inst
+      }
+      lappend leaves {*}[clock_leaves $output]
+    }
+  }
+  return $leaves
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffers {}
+foreach {pin root} $sram_clocks {
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set best 1e18
+  foreach leaf [clock_leaves $root] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  if {$nearest eq ""} {
+    error "no ungated leaf under [$root getName] for [[$pin getInst] getName]"
+  }
+  set name sram_clock_[string map {. _} [regsub {\.u_macro$} [[$pin getInst] getName] ""]]
+  # The buffer and its net need distinct names, or the written netlist declares one name twice.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] ${name}_buffer]
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  # A clock pin far from every leaf (the counter data macros' pins are about 90 um from the nearest
+  # one) gets its buffer halfway there, since the whole run behind the buffer broke 60 ps of slew.
+  lassign [$nearest getLocation] x y
+  set reach 40
+  if {$best > $reach * $dbu} {
+    set x [expr {($x + $pin_x) / 2}]
+    set y [expr {($y + $pin_y) / 2}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend sram_buffers $buffer $pin
+}
+detailed_placement
+estimate_parasitics -placement
+
+set target [mean [dict values [register_latencies core_clk SS]]]
+for {set round 0} {$round < $sram_clock_rounds} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  foreach {buffer pin} $sram_buffers {
+    set latency [pin_latency [get_pins [$pin getName]] core_clk SS]
+    set source [[$buffer findITerm A] getNet]
+    set driver [lindex [lmap iterm [$source getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    if {$latency <= $target + $sram_clock_tolerance || $driver eq ""
+        || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
+
+    # A level up must bring the macro nearer the registers' mean, or it stays
+    set level [expr {[pin_latency [get_pins [$buffer getName]/A] core_clk SS]
+                     - [pin_latency [get_pins [$driver getName]/A] core_clk SS]}]
+    if {abs($latency - $level - $target) >= abs($latency - $target)} continue
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    incr moved
+  }
+  if {!$moved} break
+}
+set hung {}
+foreach {buffer pin} $sram_buffers {
+  lappend hung [format "%-48s from %-28s %6.1f ps" [[$pin getInst] getName] [[[$buffer findITerm A] getNet] getName] \
+    [pin_latency [get_pins [$pin getName]] core_clk SS]]
+}
+puts [format "sram clocks: register mean %.1f ps at SS\n  %s" $target [join $hung "\n  "]]
+
+# Scan chains in the order of the tree
+source flow/scan_order.tcl
+detailed_placement
+
+# Registers on port paths near the mean arrival
+estimate_parasitics -placement
+source flow/port_skew.tcl
+
+# Lane clocks
+# A lane's registers sit behind its own tree, so its clock pin must see the clock earlier than the top's
+# registers by the lane's tree delay (its timing model's clock tree arcs at SS). The pin is fed by a
+# chain of strong buffers, one every lane_clock_step um, from the ungated tree net whose arrival leaves
+# room for the chain. The source is chosen on an estimate of the chain and then again on the measured
+# error, a few rounds at most.
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+      lappend nets {*}[tree_nets $output]
+    }
+  }
+  return $nets
+}
+
+proc net_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  list [$box xMin] [$box yMin]
+}
+
+# Arrival at SS at the sinks of a net, as the mean over its buffer inputs
+proc net_arrival {net} {
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set latency [pin_latency [get_pins [$iterm getName]] core_clk SS]
+    if {$latency ne ""} {
+      lappend arrivals $latency
+    }
+  }
+  expr {[llength $arrivals] ? [mean $arrivals] : ""}
+}
+
+proc chain_stages {net pin} {
+  lassign [net_driver_location $net] x0 y0
+  set box [$pin getBBox]
+  set length [expr {(abs([$box xMin] - $x0) + abs([$box yMin] - $y0)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  expr {max(1, int(ceil($length / $::lane_clock_step)))}
+}
+
+proc build_chain {source pin name} {
+  set block [ord::get_db_block]
+  lassign [net_driver_location $source] x0 y0
+  set box [$pin getBBox]
+  set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+  set stages [chain_stages $source $pin]
+  set net $source
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::lane_clock_buffer] ${name}_buffer_$stage]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set share [expr {double($stage) / $stages}]
+    $buffer setLocation [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]
+    $buffer setPlacementStatus PLACED
+  }
+  $pin connect $net
+  return $stages
+}
+
+proc remove_chain {pin} {
+  set net [$pin getNet]
+  $pin disconnect
+  while {$net ne "NULL" && [string match lane_clock_* [$net getName]]} {
+    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    set above [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+estimate_parasitics -placement
+set register_mean [mean [dict values [register_latencies core_clk SS]]]
+lassign [lane_tree_delay SS $lane_clock_slew] lane_early lane_late
+set lane_target [expr {$register_mean - ($lane_early + $lane_late) / 2}]
+set hung {}
+foreach {pin root} $lane_clocks {
+  set name lane_clock_[regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _]
+  set candidates {}
+  foreach net [tree_nets $root] {
+    set arrival [net_arrival $net]
+    if {$arrival ne ""} {
+      lappend candidates [list $net $arrival]
+    }
+  }
+  set bias 0.0
+  set sources {}
+  set tried {}
+  for {set round 0} {$round < $lane_clock_rounds} {incr round} {
+    set best ""
+    set best_error 1e9
+    foreach candidate $candidates {
+      lassign $candidate net arrival
+      set error [expr {abs($arrival + [chain_stages $net $pin] * $lane_clock_stage_ps + $bias - $lane_target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $net
+      }
+    }
+    if {$best in $sources} break
+    lappend sources $best
+    if {[$pin getNet] ne "NULL"} {
+      remove_chain $pin
+    }
+    set stages [build_chain $best $pin $name]
+    estimate_parasitics -placement
+    set measured [pin_latency [get_pins [$pin getName]] core_clk SS]
+    lappend tried [format "%s %d stages %.1f ps" [$best getName] $stages $measured]
+    if {abs($measured - $lane_target) <= $lane_clock_tolerance} break
+    set bias [expr {$bias + $measured - $lane_target}]
+  }
+  lappend hung [format "%s target %.1f ps, tried %s" [[$pin getInst] getName] $lane_target [join $tried ", "]]
+}
+puts [format "lane clocks: register mean %.1f ps at SS, lane tree %.1f to %.1f ps\n  %s" $register_mean $lane_early \
+  $lane_late [join $hung "\n  "]]
+detailed_placement
+
+# Port budgets follow the tree from here on
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set reports $out/reports
+file mkdir $reports
+report_clock_tree $reports/cts_tree_before_repair.txt
+report_two_levels $reports/cts_levels_before_repair.txt
+
+# Repair: setup at the slow corner, then hold at both with a margin for the routed wires
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+# Reports
+estimate_parasitics -placement
+report_clock_tree $reports/cts_tree.txt
+report_two_levels $reports/cts_levels.txt
+report_stage_timing $reports/cts_timing.txt
+report_cts -out_file $reports/cts_builder.txt
+
+write_db $out/cts.odb
+write_def $out/cts.def

@@ -1,0 +1,139 @@
+# ECO pass of the two-lane top in one mode: setup and hold repair on the routed database, timed on its extracted wires at
+# every corner, then an incremental route of the nets that changed, fill, and the final database, DEF and
+# netlist. The passes run one mode after the other, each on the database of the one before.
+set timing_corners {SS TT FF}
+source flow/top2/setup.tcl
+source flow/top2/clock_report.tcl
+set out $::env(FLOW_OUT)
+set mode $::env(ECO_MODE)
+set reports $out/reports
+file mkdir $reports
+
+read_db $out/$::env(ECO_INPUT).odb
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layers $clock_rc_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Parasitics
+# The kit has one set of extraction rules, so one extraction serves every corner. The constraints are
+# read after it, as sign-off reads them.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/eco_$mode.spef
+foreach corner $timing_corners {
+  read_spef -corner $corner $out/eco_$mode.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/iowaite_ime_$mode.sdc
+set_propagated_clock [all_clocks]
+report_stage_timing $reports/eco_${mode}_before.txt
+
+# What stands before the edits: each cell's master, each net's pins
+set block [ord::get_db_block]
+remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { $iterm getName }]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Edits
+# Cells stay where they stand, so that only new and resized cells need room.
+global_route -start_incremental
+
+# Slew and load first, with scan_en and test_mode free. Under the modes' case analysis their trees
+# carry no transition, so no repair sees a long scan_en branch, while sign-off times its slew. The
+# mode's constraints are then read again as before.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+read_sdc constraints/iowaite_ime_$mode.sdc
+set_propagated_clock [all_clocks]
+
+repair_timing -setup -setup_margin $eco_setup_margin {*}[eco_repair_options setup]
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $eco_hold_margin {*}[eco_repair_options hold]
+
+# Ends that still miss hold get a delay cell at their pin, one round at a time
+for {set round 0} {$round < $eco_hold_rounds} {incr round} {
+  set stragglers [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+  if {![llength $stragglers]} break
+  foreach path_end $stragglers {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin is_port]} continue
+    insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_full_name $pin] -buffer_name eco_hold -net_name eco_hold
+  }
+}
+
+# Legalization moves only the new and resized cells
+set standing {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend standing $inst
+  }
+}
+detailed_placement
+foreach inst $standing {
+  $inst setPlacementStatus PLACED
+}
+
+# New nets, and nets whose pins changed or whose cells moved or changed size, are routed again
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    if {![dict exists $masters $inst_name] || [dict get $masters $inst_name] ne [[[$iterm getInst] getMaster] getName]} {
+      set changed 1
+    }
+  }
+  if {$changed && ![$net isSpecial]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+puts "eco $mode: $added cells added, $rerouted nets routed again"
+
+# Decaps and fillers go back before the route, as in the routing stage
+filler_placement [concat $decap_cells $filler_cells]
+global_connect
+check_placement
+
+global_route -end_incremental
+detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -output_drc $reports/eco_drc.rpt -verbose 1
+set wiring_faults [close_routes]
+set violations [detailed_route_num_drvs]
+
+write_db $out/eco_$mode.odb
+write_def $out/final.def
+write_verilog -remove_cells $physical_cells $out/final.v
+
+# Reports on the new extraction, which the mode reports of the last pass read as well
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/final.spef
+foreach corner $timing_corners {
+  read_spef -corner $corner $out/final.spef
+}
+report_clock_tree $reports/eco_${mode}_clocks.txt
+report_two_levels $reports/eco_${mode}_levels.txt
+set summary [open $reports/eco_summary.txt w]
+puts $summary "last pass $mode"
+puts $summary "cells added $added"
+puts $summary "nets routed again $rerouted"
+puts $summary "router violations $violations"
+puts $summary "wiring faults $wiring_faults"
+puts $summary "antenna violations [check_antennas]"
+puts $summary "fully routed [fully_routed]"
+close $summary

@@ -1,0 +1,43 @@
+# iowaite_ime_2lane layout settings, where they differ from the one-level block's (um unless named)
+
+# Hardened lane
+set lane_block $::env(LANE_BLOCK)
+set lane_views $::env(LANE_VIEWS)
+
+# Floorplan
+# The die, not the core, is 1.6 times taller than wide. Utilization counts the standard cells of both
+# levels, every flop as its scan twin, and the SRAMs, over the top's core.
+set die_aspect 1.6
+set core_size {177.984 287.280}
+set lane_cell_estimate 3500
+
+# Lanes: side by side in the middle of the logic band, pin edges facing across a channel that holds the
+# keystream's entry and output logic
+set lane_channel 25.92
+set lane_halo 2.16
+set lane_key_clearance 2.16
+
+# Power grid: M7 straps cross the lanes' M6 supply pins and feed them at every crossing
+set lane_power_layer M6
+
+# Routing: M7 over the lanes carries the grid only
+set lane_blocked_layers M7
+
+# Scan: the lanes' chains, 1 to 12, are wired through them in the RTL; the top stitches its own flops into
+# chain 0 (reg_clk) and chains 13 to 31
+set lane_chains {1 2 3 4 5 6 7 8 9 10 11 12}
+set top_core_chains {13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31}
+
+# Placement
+set place_modes {-timing_driven}
+
+# Clock tree
+# Each lane's clock pin is fed by a chain of strong buffers from the tree net whose arrival leaves room
+# for the chain. A stage of lane_clock_step um is taken as lane_clock_stage_ps at SS when the source is
+# chosen, and the lane's tree delay is read from its timing model at lane_clock_slew.
+set lane_clock_buffer BUFx16f_ASAP7_75t_L
+set lane_clock_step 40
+set lane_clock_stage_ps 18
+set lane_clock_slew 20
+set lane_clock_tolerance 8
+set lane_clock_rounds 4
