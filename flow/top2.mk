@@ -49,7 +49,7 @@ top2-floorplan: $(TOP2_FLOORPLAN)
 
 $(TOP2_OUT)/floorplan.inputs: $(TOP2_SYNTH) FORCE
 	$(call stamp,$(TOP2_SYNTH) $(TOP2_SCRIPTS) $(TOP2_LANE_VIEW_FILES) flow/top2/floorplan.tcl flow/macros.tcl \
-		flow/top2/macros.tcl flow/top2/pins.tcl flow/top2/pdn.tcl flow/top2/lane_blockage.tcl flow/scan_swap.tcl \
+		flow/top2/macros.tcl flow/top2/pins.tcl flow/top2/pdn.tcl flow/top2/lanes.tcl flow/scan_swap.tcl \
 		$(SDC_FILES))
 
 $(TOP2_FLOORPLAN): $(TOP2_OUT)/floorplan.inputs
@@ -62,7 +62,7 @@ TOP2_PLACED_DEF = $(TOP2_OUT)/place.def
 top2-place: $(TOP2_PLACED_DEF)
 
 $(TOP2_OUT)/place.inputs: $(TOP2_FLOORPLAN) FORCE
-	$(call stamp,$(TOP2_FLOORPLAN) $(TOP2_SCRIPTS) flow/top2/place.tcl flow/top2/scan_stitch.tcl flow/top2/pins.tcl \
+	$(call stamp,$(TOP2_FLOORPLAN) $(TOP2_SCRIPTS) flow/top2/place.tcl flow/top2/lanes.tcl flow/top2/scan_stitch.tcl flow/top2/pins.tcl \
 		$(SDC_FILES))
 
 $(TOP2_PLACED_DEF): $(TOP2_OUT)/place.inputs
@@ -80,7 +80,7 @@ TOP2_CTS_DEF = $(TOP2_OUT)/cts.def
 top2-cts: $(TOP2_CTS_DEF)
 
 $(TOP2_OUT)/cts.inputs: $(TOP2_PLACED_DEF) FORCE
-	$(call stamp,$(TOP2_OUT)/place.odb $(TOP2_SCRIPTS) flow/top2/cts.tcl flow/scan_order.tcl flow/port_skew.tcl \
+	$(call stamp,$(TOP2_OUT)/place.odb $(TOP2_SCRIPTS) flow/top2/cts.tcl flow/top2/lanes.tcl flow/scan_order.tcl flow/port_skew.tcl \
 		flow/clock_report.tcl flow/top2/clock_report.tcl $(SDC_FILES))
 
 $(TOP2_CTS_DEF): $(TOP2_OUT)/cts.inputs
@@ -93,7 +93,7 @@ TOP2_ROUTED = $(TOP2_OUT)/route.odb
 top2-route: $(TOP2_ROUTED)
 
 $(TOP2_OUT)/route.inputs: $(TOP2_CTS_DEF) FORCE
-	$(call stamp,$(TOP2_OUT)/cts.odb $(TOP2_SCRIPTS) flow/top2/route.tcl flow/clock_report.tcl \
+	$(call stamp,$(TOP2_OUT)/cts.odb $(TOP2_SCRIPTS) flow/top2/route.tcl flow/top2/lanes.tcl flow/clock_report.tcl \
 		flow/top2/clock_report.tcl $(SDC_FILES))
 
 $(TOP2_ROUTED): $(TOP2_OUT)/route.inputs
@@ -106,7 +106,7 @@ TOP2_ECO = $(TOP2_OUT)/eco.odb
 top2-eco: $(TOP2_ECO)
 
 $(TOP2_OUT)/eco.inputs: $(TOP2_ROUTED) FORCE
-	$(call stamp,$(TOP2_ROUTED) $(TOP2_SCRIPTS) flow/top2/eco.tcl flow/top2/eco_timing.tcl flow/clock_report.tcl \
+	$(call stamp,$(TOP2_ROUTED) $(TOP2_SCRIPTS) flow/top2/eco.tcl flow/top2/lanes.tcl flow/top2/eco_timing.tcl flow/clock_report.tcl \
 		flow/top2/clock_report.tcl $(SDC_FILES))
 
 $(TOP2_ECO): $(TOP2_OUT)/eco.inputs
@@ -142,3 +142,9 @@ $(TOP2_GDS): $(TOP2_OUT)/gds.inputs
 top2-signoff-early: $(TOP2_PLACED_DEF)
 	signoff run signoff/iowaite_ime_2lane.toml -D lane_views=$(LANE_VIEWS) --early $(TOP2_PLACED_DEF) \
 		-j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/top2-early
+
+# IR drop at two-lane activity on the clock-tree database, for sizing the grid
+.PHONY: top2-ir
+top2-ir: $(TOP2_CTS_DEF)
+	$(TOP2_ENV) $(PNR_RUN) -log $(TOP2_OUT)/ir.log flow/top2/ir.tcl > /dev/null || (tail -30 $(TOP2_OUT)/ir.log; exit 1)
+	cat $(TOP2_OUT)/reports/ir.txt

@@ -2,6 +2,7 @@
 # register tree, then timing repair with the propagated clocks at both corners and legalization
 set timing_corners {SS FF}
 source flow/top2/setup.tcl
+source flow/top2/lanes.tcl
 source flow/top2/clock_report.tcl
 set out $::env(FLOW_OUT)
 
@@ -119,6 +120,7 @@ foreach {pin root} $sram_clocks {
   $buffer setPlacementStatus PLACED
   lappend sram_buffers $buffer $pin
 }
+adopt_channel_cells
 detailed_placement
 estimate_parasitics -placement
 
@@ -152,6 +154,7 @@ puts [format "sram clocks: register mean %.1f ps at SS\n  %s" $target [join $hun
 
 # Scan chains in the order of the tree
 source flow/scan_order.tcl
+adopt_channel_cells
 detailed_placement
 
 # Registers on port paths near the mean arrival
@@ -212,8 +215,10 @@ proc build_chain {source pin name} {
   set block [ord::get_db_block]
   lassign [net_driver_location $source] x0 y0
   set box [$pin getBBox]
-  set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
   set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+  # The last buffer stands inside the keystream channel, whose fence it joins, and not in the lane's halo.
+  lassign [channel_box] channel_x0 - channel_x1
+  set x1 [expr {max($channel_x0 + $::lane_halo * [$block getDbUnitsPerMicron], min($channel_x1 - $::lane_halo * [$block getDbUnitsPerMicron], ([$box xMin] + [$box xMax]) / 2))}]
   set stages [chain_stages $source $pin]
   set net $source
   for {set stage 1} {$stage <= $stages} {incr stage} {
@@ -251,6 +256,7 @@ foreach {pin root} $lane_clocks {
   set name lane_clock_[regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _]
   set candidates {}
   foreach net [tree_nets $root] {
+    if {[string match lane_clock_* [$net getName]]} continue
     set arrival [net_arrival $net]
     if {$arrival ne ""} {
       lappend candidates [list $net $arrival]
@@ -286,6 +292,7 @@ foreach {pin root} $lane_clocks {
 }
 puts [format "lane clocks: register mean %.1f ps at SS, lane tree %.1f to %.1f ps\n  %s" $register_mean $lane_early \
   $lane_late [join $hung "\n  "]]
+adopt_channel_cells
 detailed_placement
 
 # Port budgets follow the tree from here on
@@ -304,6 +311,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
+adopt_channel_cells
 detailed_placement
 check_placement
 global_connect

@@ -1,6 +1,7 @@
 # Placement stage of the two-lane top: global placement, scan stitching, pins, timing-driven placement,
 # repair and legalization
 source flow/top2/setup.tcl
+source flow/top2/lanes.tcl
 set out $::env(FLOW_OUT)
 
 read_db $out/floorplan.odb
@@ -24,6 +25,7 @@ estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
 repair_design
 repair_timing -setup
+adopt_channel_cells
 detailed_placement
 check_placement
 global_connect

@@ -2,6 +2,7 @@
 # on M2 to M7, and the final database, DEF and netlist
 set timing_corners {SS FF}
 source flow/top2/setup.tcl
+source flow/top2/lanes.tcl
 source flow/top2/clock_report.tcl
 set out $::env(FLOW_OUT)
 set reports $out/reports
@@ -51,6 +52,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
+adopt_channel_cells
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
