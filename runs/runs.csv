@@ -30,3 +30,11 @@ ci6,2026-12-26,commit ee25451 (layout of 0449ef1),1,eco,112064,15778,15.7,0,6.9,
 model2,2026-12-26,RTL of commit 1d66124 (write-after-read at the drain) with the pipeline model of 97ea03f,1,protocol models,,,,,,,,,lookup-model.rst
 signoff3,2026-12-26,commit 0449ef1 (closure),1,signoff,112064,15778,24.4,0,6.1,0,0,30433,signoff-third.rst
 release1,2026-12-26,commit 0449ef1 (closure build),1,signoff --release,112064,15778,24.4,0,6.1,0,0,30433,signoff-third.rst
+top2-synth1,2026-12-26,commit 72f4cce (IME_LANES = 2; lanes as black boxes),2,synth,72456,12412,,,,,,23999,top2-floorplan.rst
+top2-place1,2026-12-26,commit 72f4cce with the lane views of the clock-tree stage,2,place,,12412,-130.3,-26519,,11248,,,top2-floorplan.rst
+top2-place2,2026-12-26,commit 72f4cce with the lane views of the clock-tree stage,2,place,,12412,-98.9,-9161,,21123,,,top2-floorplan.rst
+top2-place3,2026-12-26,commit 72f4cce with the lane views of the clock-tree stage,2,place,,12412,-203.2,-47410,,0,,,top2-floorplan.rst
+top2-cts3,2026-12-26,commit 72f4cce with the lane views of the clock-tree stage,2,cts (global route failed),,12412,-161.4,-47901,10.0,15105,,,top2-floorplan.rst
+top2-place4,2026-12-26,commit 72f4cce with the lane views of the clock-tree stage,2,place,,12412,-502.9,-91961,,,,,top2-floorplan.rst
+top2-cts4,2026-12-26,commit 72f4cce with the lane views of the clock-tree stage,2,cts,,12412,-315.0,-94207,2.1,4478,,,top2-floorplan.rst
+top2-ir1,2026-12-26,commit 72f4cce with the lane views of the clock-tree stage,2,IR on the clock-tree database,,,,,,,,,top2-ir.rst
