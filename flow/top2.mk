@@ -8,7 +8,7 @@ TOP2_SDC = constraints/iowaite_ime_func.sdc
 
 # Views of the hardened lane: abstract, Liberty by corner, netlist and GDS. LANE_VIEWS is the folder that
 # the lane's own flow publishes them to.
-LANE_VIEWS ?= /var/cache/iowaite-ime/s4/lane-views
+LANE_VIEWS ?= /var/cache/iowaite-ime/s4/lane-views-m5
 TOP2_LANE = ime_aes_lane
 TOP2_LANE_LEF = $(LANE_VIEWS)/$(TOP2_LANE).lef
 TOP2_LANE_LIB_SS = $(LANE_VIEWS)/$(TOP2_LANE)_SS.lib
@@ -49,7 +49,7 @@ top2-floorplan: $(TOP2_FLOORPLAN)
 
 $(TOP2_OUT)/floorplan.inputs: $(TOP2_SYNTH) FORCE
 	$(call stamp,$(TOP2_SYNTH) $(TOP2_SCRIPTS) $(TOP2_LANE_VIEW_FILES) flow/top2/floorplan.tcl flow/macros.tcl \
-		flow/top2/macros.tcl flow/top2/pins.tcl flow/top2/pdn.tcl flow/top2/lanes.tcl flow/scan_swap.tcl \
+		flow/top2/macros.tcl flow/top2/pins.tcl flow/top2/pdn.tcl flow/scan_swap.tcl \
 		$(SDC_FILES))
 
 $(TOP2_FLOORPLAN): $(TOP2_OUT)/floorplan.inputs
@@ -106,7 +106,7 @@ TOP2_ECO = $(TOP2_OUT)/eco.odb
 top2-eco: $(TOP2_ECO)
 
 $(TOP2_OUT)/eco.inputs: $(TOP2_ROUTED) FORCE
-	$(call stamp,$(TOP2_ROUTED) $(TOP2_SCRIPTS) flow/top2/eco.tcl flow/top2/lanes.tcl flow/top2/eco_timing.tcl flow/clock_report.tcl \
+	$(call stamp,$(TOP2_ROUTED) $(TOP2_SCRIPTS) flow/top2/eco.tcl flow/top2/eco_timing.tcl flow/clock_report.tcl \
 		flow/top2/clock_report.tcl $(SDC_FILES))
 
 $(TOP2_ECO): $(TOP2_OUT)/eco.inputs

@@ -3,7 +3,6 @@
 # netlist. The passes run one mode after the other, each on the database of the one before.
 set timing_corners {SS TT FF}
 source flow/top2/setup.tcl
-source flow/top2/lanes.tcl
 source flow/top2/clock_report.tcl
 set out $::env(FLOW_OUT)
 set mode $::env(ECO_MODE)
@@ -80,7 +79,6 @@ foreach inst [$block getInsts] {
     lappend standing $inst
   }
 }
-adopt_channel_cells
 detailed_placement
 foreach inst $standing {
   $inst setPlacementStatus PLACED

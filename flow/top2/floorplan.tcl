@@ -80,10 +80,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 source flow/top2/pdn.tcl
-source flow/top2/lanes.tcl
-block_lane_layers
 source flow/scan_swap.tcl
-fence_channel
 
 write_db $out/floorplan.odb
 write_def $out/floorplan.def

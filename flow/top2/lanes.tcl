@@ -1,114 +1,66 @@
-# The lanes' surroundings: M7 over them carries the grid only, and the channel between them holds the
-# keystream's entry and output logic and nothing else
+# The lanes' surroundings: the channel between their pin edges, and the top's wires that cross them on M6
+# and M7
 
-# A routing blockage on each layer of lane_blocked_layers over every lane, made after the grid so that
-# the straps still cross
-proc block_lane_layers {} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::lane_block} continue
-    set box [$inst getBBox]
-    foreach name $::lane_blocked_layers {
-      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      incr count
-    }
-  }
-  puts "lane blockages: $count on $::lane_blocked_layers"
+proc lane_insts {} {
+  lmap inst [[ord::get_db_block] getInsts] { expr {[[$inst getMaster] getName] eq $::lane_block ? $inst : [continue]} }
 }
 
-# Keystream channel
-# Left open, the channel filled with any logic, and 2,981 nets had to leave it through its two mouths,
-# which hold about 2,556 tracks. It is fenced for the keystream's own cells: the u_keystream registers,
-# the logic between the lanes' data inputs and the registers that feed it, and the logic between the
-# lanes' outputs and the registers that take them. The walk stops at registers, macros and ports, and
-# after channel_depth cells.
-proc lane_data_pin {iterm} {
-  set name [[$iterm getMTerm] getName]
-  expr {![regexp {^(clk|rst_n|scan_en|scan_in|scan_out)} $name]}
-}
-
-proc stops_walk {inst} {
-  set master [$inst getMaster]
-  expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG|ASYNC|TIE)} [$master getName]]}
-}
-
-proc channel_cells {} {
-  set block [ord::get_db_block]
-  set members {}
-  set front {}
-  foreach inst [$block getInsts] {
-    if {[string match u_keystream.* [$inst getName]] && ![[$inst getMaster] isBlock]} {
-      dict set members [$inst getName] $inst
-    }
-    if {[[$inst getMaster] getName] ne $::lane_block} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [lane_data_pin $iterm]} {
-        lappend front [list [$iterm getNet] [$iterm isOutputSignal] 0]
-      }
-    }
-  }
-  while {[llength $front]} {
-    set front [lassign $front entry]
-    lassign $entry net forward depth
-    if {$depth >= $::channel_depth || [llength [$net getBTerms]]} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] == $forward} continue
-      set inst [$iterm getInst]
-      if {[dict exists $members [$inst getName]] || [stops_walk $inst]} continue
-      dict set members [$inst getName] $inst
-      foreach next [$inst getITerms] {
-        if {[$next getNet] eq "NULL" || [$next isOutputSignal] != $forward} continue
-        if {[[$next getNet] getSigType] in {POWER GROUND CLOCK}} continue
-        lappend front [list [$next getNet] $forward [expr {$depth + 1}]]
-      }
-    }
-  }
-  dict values $members
-}
-
+# Keystream channel between the lanes' pin edges, less the lanes' halo
 proc channel_box {} {
-  set lanes {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $::lane_block} {
-      lappend lanes [$inst getBBox]
-    }
-  }
-  lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $lanes] west east
+  lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} [lmap inst [lane_insts] { $inst getBBox }]] west east
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set halo [expr {round($::lane_halo * $dbu)}]
   list [expr {[$west xMax] + $halo}] [$west yMin] [expr {[$east xMin] - $halo}] [$west yMax]
 }
 
-proc fence_channel {} {
+# Wires over the lanes
+# No cell can stand over a lane, so a net that crosses one runs up to about 120 um without a buffer, and
+# only M6 and M7 are free there. For each net whose global route passes through a lane (more than
+# lane_edge_reach um inside its outline, so that pin access at the edge does not count), the report gives
+# the layers of its route there, and the worst path through the longest of them with the wire delay as the
+# timer sees it.
+proc report_lane_crossings {file} {
   set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block keystream_channel]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region {*}[channel_box]
-  set group [odb::dbGroup_create $region keystream_channel]
-  set cells [channel_cells]
-  foreach inst $cells {
-    $group addInst $inst
-  }
-  puts "keystream channel: [llength $cells] cells fenced in [channel_box]"
-}
-
-# Cells that repair or the tree put inside the channel join its fence before legalization, since the
-# fence would otherwise push them out and away from the nets they serve.
-proc adopt_channel_cells {} {
-  set block [ord::get_db_block]
-  set group [$block findGroup keystream_channel]
-  if {$group eq "NULL"} return
-  lassign [channel_box] x0 y0 x1 y1
-  set adopted 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
-    lassign [$inst getLocation] x y
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      $group addInst $inst
-      incr adopted
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($::lane_edge_reach * $dbu)}]
+  set boxes [lmap inst [lane_insts] {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] + $reach}] [expr {[$box yMin] + $reach}] [expr {[$box xMax] - $reach}] [expr {[$box yMax] - $reach}]
+  }]
+  set layers {}
+  set crossing {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set inside 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      foreach lane $boxes {
+        lassign $lane x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          dict incr layers [[$guide getLayer] getName]
+          set inside 1
+        }
+      }
+    }
+    if {$inside} {
+      set bbox [$net getTermBBox]
+      lappend crossing [list [$net getName] [expr {([$bbox dx] + [$bbox dy]) / double($dbu)}]]
     }
   }
-  puts "keystream channel: $adopted cells adopted"
+  set crossing [lsort -real -decreasing -index 1 $crossing]
+
+  set report [open $file w]
+  puts $report "nets crossing a lane: [llength $crossing]"
+  puts $report "route cells over the lanes by layer: [lsort -stride 2 $layers]"
+  puts $report [format "%-60s %10s %10s" net "span um" "slack ps"]
+  foreach entry [lrange $crossing 0 19] {
+    lassign $entry name span
+    set path [lindex [find_timing_paths -through [get_nets $name] -path_delay max] 0]
+    set slack [expr {$path eq "" ? "-" : [format %.1f [get_property $path slack]]}]
+    puts $report [format "%-60s %10.1f %10s" $name $span $slack]
+  }
+  close $report
+  foreach entry [lrange $crossing 0 2] {
+    report_checks -through [get_nets [lindex $entry 0]] -fields {cap slew fanout} -digits 1 >> $file
+  }
 }

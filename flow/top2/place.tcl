@@ -25,7 +25,6 @@ estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
 repair_design
 repair_timing -setup
-adopt_channel_cells
 detailed_placement
 check_placement
 global_connect
@@ -81,5 +80,10 @@ close $table
 write_db $out/place.odb
 write_def $out/place.def
 
-# Congestion: a global route on the placed cells, for the report only
+# Congestion: a global route on the placed cells, for the reports only. Slack on its wires, whose layers
+# the placement estimate does not know, shows what the long runs over the lanes cost on M6 and M7.
 global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/place_groute_wns.txt
+report_tns >> $reports/place_groute_wns.txt
+report_lane_crossings $reports/place_lanes.txt

@@ -52,11 +52,11 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
-adopt_channel_cells
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage_timing $reports/groute_timing.txt
+report_lane_crossings $reports/groute_lanes.txt
 
 # Antennas
 # The kit states no antenna rules, so this finds nothing on ASAP7, but it stays for a kit that does.

@@ -12,7 +12,8 @@ set core_size {177.984 287.280}
 set lane_cell_estimate 3500
 
 # Lanes: side by side in the middle of the logic band, pin edges facing across a channel that holds the
-# keystream's entry and output logic
+# keystream's entry and output logic. The channel is not fenced, since the top's wires leave it over the
+# lanes as well as through its ends.
 set lane_channel 25.92
 set lane_halo 2.16
 set lane_key_clearance 2.16
@@ -20,8 +21,9 @@ set lane_key_clearance 2.16
 # Power grid: M7 straps cross the lanes' M6 supply pins and feed them at every crossing
 set lane_power_layer M6
 
-# Routing: M7 over the lanes carries the grid only
-set lane_blocked_layers M7
+# Routing: the lane keeps M1 to M5 and its M6 supply straps, so the top's wires cross it west to east on
+# M6 and north to south on M7. A route more than lane_edge_reach inside a lane counts as crossing it.
+set lane_edge_reach 1.0
 
 # Scan: the lanes' chains, 1 to 12, are wired through them in the RTL; the top stitches its own flops into
 # chain 0 (reg_clk) and chains 13 to 31
@@ -49,6 +51,3 @@ set ir_top_power_mw 52
 set ir_lane_power_mw 19
 set ir_sram_power_mw 5.5
 set ir_source_step 5.4
-
-# Keystream channel: cells of the lanes' input and output logic, counted from the lane pins
-set channel_depth 8
