@@ -120,7 +120,6 @@ foreach {pin root} $sram_clocks {
   $buffer setPlacementStatus PLACED
   lappend sram_buffers $buffer $pin
 }
-adopt_channel_cells
 detailed_placement
 estimate_parasitics -placement
 
@@ -154,12 +153,49 @@ puts [format "sram clocks: register mean %.1f ps at SS\n  %s" $target [join $hun
 
 # Scan chains in the order of the tree
 source flow/scan_order.tcl
-adopt_channel_cells
 detailed_placement
 
 # Registers on port paths near the mean arrival
 estimate_parasitics -placement
 source flow/port_skew.tcl
+
+# Port registers behind a clock gate
+# A late port register clocked straight from a clock gate has no leaf buffer to pass, so the gate's own
+# clock input moves one level up the tree instead, where its registers stay no earlier than the mean less
+# port_register_aim on average.
+proc net_driver {net} {
+  lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0
+}
+
+estimate_parasitics -placement
+set latencies [register_latencies core_clk SS]
+set target [mean [dict values $latencies]]
+set gates {}
+foreach pin [port_registers] {
+  if {![dict exists $latencies $pin] || [dict get $latencies $pin] <= $target + $port_register_aim} continue
+  set gate [net_driver [[[$block findInst [get_full_name [[get_pins $pin] instance]]] findITerm CLK] getNet]]
+  if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+    dict set gates [$gate getName] $gate
+  }
+}
+set moved {}
+dict for {name gate} $gates {
+  set leaf [net_driver [[$gate findITerm CLK] getNet]]
+  if {$leaf eq "" || ![regexp {^(BUF|HB)} [[$leaf getMaster] getName]]} continue
+  set behind {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set clock_pin [get_pins -quiet -of_objects [get_cells -quiet [[$iterm getInst] getName]] -filter "name == CLK"]
+    if {[llength $clock_pin] && [dict exists $latencies [get_full_name $clock_pin]]} {
+      lappend behind [dict get $latencies [get_full_name $clock_pin]]
+    }
+  }
+  set saved [expr {[pin_latency [get_pins $name/CLK] core_clk SS] - [pin_latency [get_pins [$leaf getName]/A] core_clk SS]}]
+  if {![llength $behind] || [mean $behind] - $saved < $target - $port_register_aim} continue
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
+  lappend moved [format "%s %.1f ps late, %d registers, %.1f ps up" $name [expr {[mean $behind] - $target}] [llength $behind] $saved]
+}
+puts "port register gates: [llength $moved] moved up a level\n  [join $moved "\n  "]"
 
 # Lane clocks
 # A lane's registers sit behind its own tree, so its clock pin must see the clock earlier than the top's
@@ -211,16 +247,44 @@ proc chain_stages {net pin} {
   expr {max(1, int(ceil($length / $::lane_clock_step)))}
 }
 
+# A chain buffer that would stand over a macro or a lane, where no row is, moves to the nearest edge of
+# its halo instead. Its wire still crosses on the clock layers.
+proc clear_of_blocks {x y} {
+  set block [ord::get_db_block]
+  set halo [expr {round($::lane_halo * [$block getDbUnitsPerMicron])}]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      set x0 [expr {[$box xMin] - $halo}]
+      set y0 [expr {[$box yMin] - $halo}]
+      set x1 [expr {[$box xMax] + $halo}]
+      set y1 [expr {[$box yMax] + $halo}]
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+      set exits [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -integer -index 0 $exits] 0] - x y
+      set moved 1
+    }
+    if {!$moved} break
+  }
+  list $x $y
+}
+
+# Chain buffers are legalized once and then held FIRM, so that no later legalization moves them and
+# changes the lane's arrival.
 proc build_chain {source pin name} {
   set block [ord::get_db_block]
   lassign [net_driver_location $source] x0 y0
   set box [$pin getBBox]
   set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
-  # The last buffer stands inside the keystream channel, whose fence it joins, and not in the lane's halo.
+  # The last buffer stands inside the keystream channel, clear of the lane's halo
   lassign [channel_box] channel_x0 - channel_x1
   set x1 [expr {max($channel_x0 + $::lane_halo * [$block getDbUnitsPerMicron], min($channel_x1 - $::lane_halo * [$block getDbUnitsPerMicron], ([$box xMin] + [$box xMax]) / 2))}]
   set stages [chain_stages $source $pin]
   set net $source
+  set buffers {}
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::lane_clock_buffer] ${name}_buffer_$stage]
     [$buffer findITerm A] connect $net
@@ -228,10 +292,15 @@ proc build_chain {source pin name} {
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     set share [expr {double($stage) / $stages}]
-    $buffer setLocation [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]
+    $buffer setLocation {*}[clear_of_blocks [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]]
     $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
   }
   $pin connect $net
+  detailed_placement
+  foreach buffer $buffers {
+    $buffer setPlacementStatus FIRM
+  }
   return $stages
 }
 
@@ -255,8 +324,9 @@ set hung {}
 foreach {pin root} $lane_clocks {
   set name lane_clock_[regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _]
   set candidates {}
+  # The port's own net is left out: a chain on it loads the root and delays every register.
   foreach net [tree_nets $root] {
-    if {[string match lane_clock_* [$net getName]]} continue
+    if {[string match lane_clock_* [$net getName]] || [llength [$net getBTerms]]} continue
     set arrival [net_arrival $net]
     if {$arrival ne ""} {
       lappend candidates [list $net $arrival]
@@ -265,6 +335,8 @@ foreach {pin root} $lane_clocks {
   set bias 0.0
   set sources {}
   set tried {}
+  set kept ""
+  set kept_error 1e9
   for {set round 0} {$round < $lane_clock_rounds} {incr round} {
     set best ""
     set best_error 1e9
@@ -282,18 +354,29 @@ foreach {pin root} $lane_clocks {
       remove_chain $pin
     }
     set stages [build_chain $best $pin $name]
+    set built $best
     estimate_parasitics -placement
     set measured [pin_latency [get_pins [$pin getName]] core_clk SS]
     lappend tried [format "%s %d stages %.1f ps" [$best getName] $stages $measured]
+    if {abs($measured - $lane_target) < $kept_error} {
+      set kept $best
+      set kept_error [expr {abs($measured - $lane_target)}]
+    }
     if {abs($measured - $lane_target) <= $lane_clock_tolerance} break
     set bias [expr {$bias + $measured - $lane_target}]
+  }
+
+  # The chain that came nearest stays
+  if {$kept ne $built} {
+    remove_chain $pin
+    build_chain $kept $pin $name
+    estimate_parasitics -placement
+    lappend tried [format "back to %s %.1f ps" [$kept getName] [pin_latency [get_pins [$pin getName]] core_clk SS]]
   }
   lappend hung [format "%s target %.1f ps, tried %s" [[$pin getInst] getName] $lane_target [join $tried ", "]]
 }
 puts [format "lane clocks: register mean %.1f ps at SS, lane tree %.1f to %.1f ps\n  %s" $register_mean $lane_early \
   $lane_late [join $hung "\n  "]]
-adopt_channel_cells
-detailed_placement
 
 # Port budgets follow the tree from here on
 estimate_parasitics -placement
@@ -311,7 +394,6 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
-adopt_channel_cells
 detailed_placement
 check_placement
 global_connect
