@@ -11,6 +11,8 @@ POWER_HOOKS = tools/power.tcl
 export POWER_HOOKS
 VIEWS_HOOKS = tools/views.tcl
 export VIEWS_HOOKS
+ECO_HOOKS = tools/eco.tcl
+export ECO_HOOKS
 SIM_RUN = poppy sim
 EQUIV_RUN = eqcheck
 
