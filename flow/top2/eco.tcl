@@ -4,6 +4,7 @@
 set timing_corners {SS TT FF}
 source flow/top2/setup.tcl
 source flow/top2/clock_report.tcl
+source $::env(ECO_HOOKS)
 set out $::env(FLOW_OUT)
 set mode $::env(ECO_MODE)
 set reports $out/reports
@@ -46,6 +47,53 @@ foreach net [$block getNets] {
 # Cells stay where they stand, so that only new and resized cells need room.
 global_route -start_incremental
 
+# Lane clocks on the extracted wires
+# The routed tree comes out some 50 ps later than the clock-tree stage's estimate, and not evenly: the
+# lanes' single-stage chains gain less than the top's deeper branches. In the functional pass each lane's
+# chain buffer takes the size that brings the lane's registers nearest the mean of both levels, which
+# changes no wire. Moving late leaves or SRAM clock buffers up a level on the routed tree was tried and
+# spread the top's registers further and clocked the MAC cache's data macros 80 ps before their drivers.
+proc net_driver {net} {
+  lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0
+}
+
+proc both_level_mean {latencies} {
+  set sum [tcl::mathop::+ {*}[dict values $latencies]]
+  set count [dict size $latencies]
+  lassign [lane_tree_delay SS $::lane_clock_slew] early late
+  set lane_registers [lane_register_count]
+  foreach pin [block_clock_pins lane] {
+    set sum [expr {$sum + $lane_registers * ([pin_latency $pin core_clk SS] + ($early + $late) / 2)}]
+    incr count $lane_registers
+  }
+  expr {$sum / $count}
+}
+
+if {$mode eq "func"} {
+  lassign [lane_tree_delay SS $lane_clock_slew] lane_early lane_late
+  set latencies [register_latencies core_clk SS]
+  set sized {}
+  foreach lane [$block getInsts] {
+    if {[[$lane getMaster] getName] ne $lane_block} continue
+    set pin [get_pins -of_objects [get_cells [$lane getName]] -filter "name == clk"]
+    set buffer [net_driver [[$lane findITerm clk] getNet]]
+    set best ""
+    set best_error 1e9
+    foreach size $clock_buffers {
+      replace_cell [get_cells [$buffer getName]] [get_lib_cells $size]
+      set mean [both_level_mean $latencies]
+      set error [expr {abs([pin_latency $pin core_clk SS] + ($lane_early + $lane_late) / 2 - $mean)}]
+      if {$error < $best_error} {
+        set best $size
+        set best_error $error
+      }
+    }
+    replace_cell [get_cells [$buffer getName]] [get_lib_cells $best]
+    lappend sized [format "%s %s, %.1f ps from the mean" [$buffer getName] $best $best_error]
+  }
+  puts "lane clock buffers:\n  [join $sized "\n  "]"
+}
+
 # Slew and load first, with scan_en and test_mode free. Under the modes' case analysis their trees
 # carry no transition, so no repair sees a long scan_en branch, while sign-off times its slew. The
 # mode's constraints are then read again as before.
@@ -69,7 +117,14 @@ for {set round 0} {$round < $eco_hold_rounds} {incr round} {
   }
 }
 
-# Legalization moves only the new and resized cells
+# Legalization moves only the new and resized cells, the lanes' chain buffers among them
+set resized_chain {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    lappend resized_chain $inst
+  }
+}
 set standing {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -82,6 +137,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $standing {
   $inst setPlacementStatus PLACED
+}
+foreach inst $resized_chain {
+  $inst setPlacementStatus FIRM
 }
 
 # New nets, and nets whose pins changed or whose cells moved or changed size, are routed again
@@ -114,6 +172,24 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
   -output_drc $reports/eco_drc.rpt -verbose 1
 set wiring_faults [close_routes]
+
+# In the functional pass, repair again on the extracted wires of that route, rounds of repair, routing
+# and extraction, since the repairs above stand on the wires from before their own changes and leave
+# cells where they are. Fillers are taken out for it and put back, and the route then closes round them.
+if {$mode eq "func"} {
+  remove_fillers
+  repair_on_routes $platform_dir/rcx_patterns.rules $eco_setup_margin $eco_hold_margin \
+    [lindex [split $signal_layers -] 0] [lindex [split $signal_layers -] 1]
+  filler_placement [concat $decap_cells $filler_cells]
+  global_connect
+  check_placement
+  detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -output_drc $reports/eco_drc.rpt -verbose 1
+  set wiring_faults [close_routes]
+  set added [llength [lmap inst [$block getInsts] {
+    expr {[dict exists $masters [$inst getName]] || [[$inst getMaster] getName] in $physical_cells ? [continue] : $inst}
+  }]]
+}
 set violations [detailed_route_num_drvs]
 
 write_db $out/eco_$mode.odb
