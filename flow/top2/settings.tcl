@@ -44,10 +44,10 @@ set lane_clock_slew 20
 set lane_clock_tolerance 8
 set lane_clock_rounds 4
 
-# IR drop at two-lane activity: the top's cells, each lane and each SRAM at full load (mW), fed along
-# the M7 straps every ir_source_step um. An SRAM draws what its view gives at full load (93 mW over 17
-# macros at one lane, with the 1.5 mW allowance).
+# IR drop at two-lane activity: the top's cells, each lane and each SRAM (mW), fed along the M7 straps
+# every ir_source_step um. A lane draws what its own layout's IR run gives, and an SRAM the
+# specification's 1.5 mW, since the SRAM views carry no power data.
 set ir_top_power_mw 52
-set ir_lane_power_mw 19
-set ir_sram_power_mw 5.5
+set ir_lane_power_mw 33.9
+set ir_sram_power_mw 1.5
 set ir_source_step 5.4
