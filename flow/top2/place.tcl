@@ -9,6 +9,28 @@ set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 
+# Core reset synchronizer
+# The path from core_rst_n to the synchronizer's clear pins is bounded at 700 ps. Where its loads pulled
+# it, at (63, 88), that path ran 320 um from the north-east corner through 26 buffers and missed by 39 ps
+# on the routed wires (632 ps in scan shift, where the port passes straight through the bypass). The
+# synchronizer and its bypass are fenced in the rows beside the port, reset_fence um wide, and the reset
+# they release is a full-cycle path that repair buffers.
+set block [ord::get_db_block]
+set reset_port [[$block findBTerm core_rst_n] getBBox]
+set core [$block getCoreArea]
+set fence [expr {round($reset_fence * $dbu)}]
+set reset_region [odb::dbRegion_create $block core_reset]
+$reset_region setRegionType EXCLUSIVE
+odb::dbBox_create $reset_region [expr {max([$core xMin], [$reset_port xMin] - $fence)}] [expr {[$core yMax] - $fence}] \
+  [$core xMax] [$core yMax]
+set reset_group [odb::dbGroup_create $reset_region core_reset]
+foreach inst [$block getInsts] {
+  if {[string match u_core_reset.* [$inst getName]]} {
+    $reset_group addInst $inst
+  }
+}
+puts "core reset: [llength [$reset_group getInsts]] cells fenced beside core_rst_n"
+
 # A first placement gives the flops a place for stitching and the pins their neighbours
 global_placement -skip_io -density $place_density
 source flow/top2/scan_stitch.tcl

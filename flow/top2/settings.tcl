@@ -32,6 +32,7 @@ set top_core_chains {13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31}
 
 # Placement
 set place_modes {-timing_driven}
+set reset_fence 8.0
 
 # Clock tree
 # Each lane's clock pin is fed by a chain of strong buffers from the tree net whose arrival leaves room
