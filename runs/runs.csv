@@ -38,3 +38,17 @@ top2-cts3,2026-12-26,commit 72f4cce with the lane views of the clock-tree stage,
 top2-place4,2026-12-26,commit 72f4cce with the lane views of the clock-tree stage,2,place,,12412,-502.9,-91961,,,,,top2-floorplan.rst
 top2-cts4,2026-12-26,commit 72f4cce with the lane views of the clock-tree stage,2,cts,,12412,-315.0,-94207,2.1,4478,,,top2-floorplan.rst
 top2-ir1,2026-12-26,commit 72f4cce with the lane views of the clock-tree stage,2,IR on the clock-tree database,,,,,,,,,top2-ir.rst
+top2-place5,2026-12-26,"RTL of 72f4cce, lane views on M2-M5, flow of 25cc9fe",2,place,,12412,-47.9,-878,,0,,53160,top2-route.rst
+top2-cts5,2026-12-26,"RTL of 72f4cce, lane views on M2-M5, flow of 59da403 without its chain choice and gate move",2,cts,,12412,-57.9,-861,8.1,,,53160,top2-route.rst
+top2-cts7,2026-12-26,"RTL of 72f4cce, lane views on M2-M5, flow of 59da403",2,cts,,12412,-58.9,-1902,10.0,,,53160,top2-route.rst
+top2-route7,2026-12-26,"RTL of 72f4cce, lane views on M2-M5, flow of 59da403",2,route,,12412,-97.2,-34587,1.3,79,0,53160,top2-route.rst
+top2-eco7,2026-12-26,"RTL of 72f4cce, lane views on M2-M5, flow of 59da403",2,eco,,12412,-64.3,-25728,5.0,,0,53160,top2-route.rst
+top2-eco8,2026-12-26,"RTL of 72f4cce, lane views on M2-M5, flow of 59da403 with late leaves moved in the ECO (taken back)",2,eco,,12412,-96.4,-52161,5.1,,0,53160,top2-route.rst
+top2-eco9,2026-12-26,"RTL of 72f4cce, lane views on M2-M5, flow of 59da403 with the lane chain sizing of 7d7b1a8",2,eco,,12412,-73.7,-35501,5.2,,0,53160,top2-route.rst
+top2-eco11,2026-12-26,"RTL of 72f4cce, lane views on M2-M5, flow of 4ea403e",2,eco,,12412,-70.8,-33958,5.2,79,0,53160,top2-route.rst
+top2-place12,2026-12-26,"RTL of 72f4cce, lane views on M2-M5, flow of ea47bea",2,place,,12412,-7.7,-11,,0,,53160,top2-route.rst
+top2-cts12,2026-12-26,"RTL of 72f4cce, lane views on M2-M5, flow of ea47bea",2,cts,,12412,-44.9,-1295,10.0,,,53160,top2-route.rst
+top2-route12,2026-12-26,"RTL of 72f4cce, lane views on M2-M5, flow of ea47bea",2,route,93564,12412,-58.5,-2761,7.6,10,0,53160,top2-route.rst
+top2-eco12,2026-12-26,"RTL of 72f4cce, lane views on M2-M5, flow of ea47bea",2,eco and GDS,93564,12412,-55.0,-1298,5.4,10,0,53160,top2-route.rst
+top2-eco13,2026-12-26,"RTL of 72f4cce, lane views on M2-M5, flow of ea47bea with late clock gates moved in the ECO (taken back)",2,eco,,12412,-55.0,-1025,5.4,10,0,53160,top2-route.rst
+top2-ir2,2026-12-26,"RTL of 72f4cce, lane views on M2-M5, flow of ea47bea",2,IR on the clock-tree database,,,,,,,,,top2-ir.rst
