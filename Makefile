@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include scripts/checks.mk
 -include flow/lane.mk
+-include flow/top2.mk
 
 .PHONY: all test lint unit model signoff-ci signoff-early signoff clean
 
