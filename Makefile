@@ -10,6 +10,7 @@ SIGNOFF_FLAGS ?=
 include tools/tools.mk
 include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/checks2.mk
 
 .PHONY: all test lint unit model signoff-ci signoff-early signoff clean
 

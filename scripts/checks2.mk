@@ -1,0 +1,69 @@
+# The project's own checks over both levels of the two-lane block: the top iowaite_ime_2lane and the
+# hardened lane ime_aes_lane, placed twice. They read each level's final files unless told otherwise.
+CHECK2_OUT = $(BUILD)/checks2
+CHECK2_LANE_FLOW ?= $(BUILD)/lane/flow
+CHECK2_TOP_FLOW ?= $(BUILD)/top2/flow
+CHECK2_JOBS ?= 3
+LANE_INSTANCES = u_keystream.u_lane[0] u_keystream.u_lane[1]
+
+# A level's parasitics: one file, or one for each corner where its flow writes final_SS.spef and so on
+level_spef = $(if $(wildcard $(1)/final_SS.spef),$(1)/final_{corner}.spef,$(1)/final.spef)
+LANE_NETLIST ?= $(CHECK2_LANE_FLOW)/final.v
+LANE_SPEF ?= $(call level_spef,$(CHECK2_LANE_FLOW))
+TOP2_NETLIST ?= $(CHECK2_TOP_FLOW)/final.v
+TOP2_SPEF ?= $(call level_spef,$(CHECK2_TOP_FLOW))
+
+# The top's constraints by mode: its own files where it has them, else those of release 1.0
+TOP2_MODE_SDC ?= $(if $(wildcard constraints/iowaite_ime_2lane_func.sdc),constraints/iowaite_ime_2lane_{mode}.sdc,constraints/iowaite_ime_{mode}.sdc)
+
+.PHONY: checks2 check2-flat-timing check2-clock-tree check2-utilization check2-estimate
+
+checks2: check2-flat-timing check2-clock-tree check2-utilization
+
+# Both levels linked into one netlist, each lane copy with its own parasitics
+check2_levels = --layout "$(PNR_RUN)" --netlist $(TOP2_NETLIST) --spef '$(TOP2_SPEF)' \
+	$(foreach instance,$(LANE_INSTANCES),--block '$(instance)' $(LANE_NETLIST) '$(LANE_SPEF)') \
+	--sdc '$(TOP2_MODE_SDC)' --jobs $(CHECK2_JOBS)
+
+# Setup and hold over the whole block in both modes at SS and FF, one session each, with every path
+# across a lane's pins listed with its slack (flat_timing/MODE_CORNER.txt.paths)
+check2-flat-timing: THREADS = 1
+check2-flat-timing:
+	python3 scripts/check_levels.py flat-timing $(check2_levels) --corners "SS FF" --out $(CHECK2_OUT)/flat_timing
+
+# Insertion delay at most 380 ps at SS and skew at most 60 ps over the flops and SRAMs of both levels,
+# port registers near the mean arrival, and the slew at every pin of the tree, in both modes at SS, TT and FF
+check2-clock-tree: THREADS = 1
+check2-clock-tree:
+	python3 scripts/check_levels.py levels-clock-tree $(check2_levels) --corners "SS TT FF" --out $(CHECK2_OUT)/clock_tree
+
+# A placed level's netlist and parasitics, estimated from the placement, for the checks before routing:
+# make check2-estimate CHECK2_LEVEL_DB=.../place.odb CHECK2_ESTIMATE=build/checks2/top_place, then
+# TOP2_NETLIST and TOP2_SPEF from that folder. Lane views that the level needs are named in CHECK2_BLOCK_LIBS.
+CHECK2_LEVEL_DB ?=
+CHECK2_ESTIMATE ?= $(CHECK2_OUT)/estimate
+CHECK2_BLOCK_LIBS ?=
+check2-estimate:
+	@mkdir -p $(CHECK2_ESTIMATE)
+	CHECK_DB=$(CHECK2_LEVEL_DB) CHECK_OUT=$(CHECK2_ESTIMATE) CHECK_BLOCK_LIBS="$(CHECK2_BLOCK_LIBS)" \
+	  $(PNR_RUN) scripts/estimate_level.tcl > $(CHECK2_ESTIMATE)/estimate.log 2>&1 \
+	  || { tail -20 $(CHECK2_ESTIMATE)/estimate.log; exit 1; }
+
+# Standard cells of both levels, flops counted as their scan twins, and the SRAMs over the top's core
+# within a point of 63%, and the die 1.6 times taller than wide, on both levels' floorplans
+CHECK2_LANE_LEF ?= $(firstword $(wildcard $(CHECK2_LANE_FLOW)/../views/ime_aes_lane.lef) $(BUILD)/lane/views/ime_aes_lane.lef)
+
+# The tool's log goes to a file and the check's own report to the terminal, or the log's end where the
+# check did not finish
+define level_check
+	@mkdir -p $(CHECK2_OUT)
+	@rm -f $(CHECK2_OUT)/$(1).txt
+	@CHECK_REPORT=$(CHECK2_OUT)/$(1).txt $(2) $(PNR_RUN) scripts/check_$(1).tcl > $(CHECK2_OUT)/$(1).log 2>&1; status=$$?; \
+	  cat $(CHECK2_OUT)/$(1).txt 2> /dev/null; \
+	  grep -qs '^CHECK' $(CHECK2_OUT)/$(1).txt || \
+	  { tail -20 $(CHECK2_OUT)/$(1).log; echo "CHECK $(3) FAIL none -"; }; exit $$status
+endef
+
+check2-utilization:
+	$(call level_check,utilization_levels,CHECK_DB=$(CHECK2_TOP_FLOW)/floorplan.def \
+	  CHECK_BLOCK_DB=$(CHECK2_LANE_FLOW)/floorplan.def CHECK_BLOCK_LEF=$(CHECK2_LANE_LEF),levels-utilization)
