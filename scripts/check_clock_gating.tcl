@@ -9,23 +9,33 @@ proc say {line} {
   puts $::report $line
 }
 
-if {[file extension $design] in {.def .v}} {
-  read_lef $lef_dir/asap7_tech_1x_201209.lef
-  read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
-  foreach vt $extra_vt {
-    read_lef $lef_dir/asap7sc7p5t_28_[string map {SLVT SL RVT R} $vt]_1x_220121a.lef
+# Both levels of the two-lane block, when a top netlist and its lane copies are named, linked from the
+# timing views as the other checks over both levels link them
+set check_name clock-gating
+if {[info exists ::env(LEVELS_NETLIST)]} {
+  set check_name levels-clock-gating
+  source scripts/levels.tcl
+  read_corner_libraries TT
+  read_levels
+} else {
+  if {[file extension $design] in {.def .v}} {
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+    foreach vt $extra_vt {
+      read_lef $lef_dir/asap7sc7p5t_28_[string map {SLVT SL RVT R} $vt]_1x_220121a.lef
+    }
+    foreach macro $macro_masters {
+      read_lef $lef_dir/$macro.lef
+    }
   }
-  foreach macro $macro_masters {
-    read_lef $lef_dir/$macro.lef
+  switch [file extension $design] {
+    .def { read_def $design }
+    .v {
+      read_verilog $design
+      link_design iowaite_ime
+    }
+    default { read_db $design }
   }
-}
-switch [file extension $design] {
-  .def { read_def $design }
-  .v {
-    read_verilog $design
-    link_design iowaite_ime
-  }
-  default { read_db $design }
 }
 set block [ord::get_db_block]
 
@@ -75,6 +85,6 @@ foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $ungated] {
 set limit 92.0
 set share [expr {$flops ? 100.0 * $gated / $flops : 0.0}]
 say "$gated of $flops flops behind clock gates"
-say [format "CHECK clock-gating %s %.2f %.0f" [expr {$share >= $limit ? "PASS" : "FAIL"}] $share $limit]
+say [format "CHECK $check_name %s %.2f %.0f" [expr {$share >= $limit ? "PASS" : "FAIL"}] $share $limit]
 close $report
 exit [expr {$share < $limit}]

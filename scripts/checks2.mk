@@ -16,9 +16,9 @@ TOP2_SPEF ?= $(call level_spef,$(CHECK2_TOP_FLOW))
 # The top's constraints by mode: its own files where it has them, else those of release 1.0
 TOP2_MODE_SDC ?= $(if $(wildcard constraints/iowaite_ime_2lane_func.sdc),constraints/iowaite_ime_2lane_{mode}.sdc,constraints/iowaite_ime_{mode}.sdc)
 
-.PHONY: checks2 check2-flat-timing check2-clock-tree check2-utilization check2-estimate
+.PHONY: checks2 check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-estimate
 
-checks2: check2-flat-timing check2-clock-tree check2-utilization
+checks2: check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt
 
 # Both levels linked into one netlist, each lane copy with its own parasitics
 check2_levels = --layout "$(PNR_RUN)" --netlist $(TOP2_NETLIST) --spef '$(TOP2_SPEF)' \
@@ -67,3 +67,14 @@ endef
 check2-utilization:
 	$(call level_check,utilization_levels,CHECK_DB=$(CHECK2_TOP_FLOW)/floorplan.def \
 	  CHECK_BLOCK_DB=$(CHECK2_LANE_FLOW)/floorplan.def CHECK_BLOCK_LEF=$(CHECK2_LANE_LEF),levels-utilization)
+
+# Flops of both levels behind clock gates: at least 92%; SLVT cells among the standard cells of both
+# levels: at most 28%. Both read the final netlists, the lane once for each copy.
+check2_netlists = CHECK_DB=$(TOP2_NETLIST) LEVELS_NETLIST=$(TOP2_NETLIST) LEVELS_TOP=$(TOP) \
+	LEVELS_BLOCKS="$(foreach instance,$(LANE_INSTANCES),{$(instance)} $(LANE_NETLIST) -)"
+
+check2-clock-gating:
+	$(call level_check,clock_gating,$(check2_netlists),levels-clock-gating)
+
+check2-vt:
+	$(call level_check,vt,$(check2_netlists),levels-vt)

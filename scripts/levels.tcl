@@ -8,11 +8,13 @@
 #   LEVELS_BLOCKS   instance, netlist and parasitics of each block copy, three words each
 source flow/settings.tcl
 
-# Results go to the terminal and to a report of their own
-set report [open $::env(CHECK_REPORT) w]
-proc say {line} {
-  puts $line
-  puts $::report $line
+# Results go to the terminal and to a report of their own, unless the check has opened its report
+if {[info commands say] eq ""} {
+  set report [open $::env(CHECK_REPORT) w]
+  proc say {line} {
+    puts $line
+    puts $::report $line
+  }
 }
 
 # A file that is missing stops the session, so that the check fails rather than times less
