@@ -16,9 +16,9 @@ TOP2_SPEF ?= $(call level_spef,$(CHECK2_TOP_FLOW))
 # The top's constraints by mode: its own files where it has them, else those of release 1.0
 TOP2_MODE_SDC ?= $(if $(wildcard constraints/iowaite_ime_2lane_func.sdc),constraints/iowaite_ime_2lane_{mode}.sdc,constraints/iowaite_ime_{mode}.sdc)
 
-.PHONY: checks2 check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-estimate
+.PHONY: checks2 check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-reset-x check2-estimate
 
-checks2: check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt
+checks2: check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-reset-x
 
 # Both levels linked into one netlist, each lane copy with its own parasitics
 check2_levels = --layout "$(PNR_RUN)" --netlist $(TOP2_NETLIST) --spef '$(TOP2_SPEF)' \
@@ -78,3 +78,8 @@ check2-clock-gating:
 
 check2-vt:
 	$(call level_check,vt,$(check2_netlists),levels-vt)
+
+# No unknown control output after both resets, in four-state simulation of the RTL at two lanes
+check2-reset-x:
+	python3 scripts/check_reset_x.py --simulator "$(SIM_RUN)" --design designs/iowaite_ime_2lane.json \
+	  --name levels-reset-x --out $(CHECK2_OUT)/reset_x
