@@ -16,7 +16,7 @@ TOP2_SPEF ?= $(call level_spef,$(CHECK2_TOP_FLOW))
 # The top's constraints by mode: its own files where it has them, else those of release 1.0
 TOP2_MODE_SDC ?= $(if $(wildcard constraints/iowaite_ime_2lane_func.sdc),constraints/iowaite_ime_2lane_{mode}.sdc,constraints/iowaite_ime_{mode}.sdc)
 
-.PHONY: checks2 check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-reset-x check2-estimate
+.PHONY: checks2 check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-reset-x check2-floorplan-lane check2-floorplan-top check2-estimate
 
 checks2: check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-reset-x
 
@@ -83,3 +83,29 @@ check2-vt:
 check2-reset-x:
 	python3 scripts/check_reset_x.py --simulator "$(SIM_RUN)" --design designs/iowaite_ime_2lane.json \
 	  --name levels-reset-x --out $(CHECK2_OUT)/reset_x
+
+# Floorplan and scan checks of each level, on its floorplan and placement DEFs and its own settings: the
+# lane's pins on its east edge and supply pins on M6, M1-M6, six chains; the top's lanes upright and
+# mirrored side by side, SRAM bands and keep-outs, M1-M7 with M7 over the lanes held for the grid, and
+# 32 chains, 1 to 12 through the lanes. The top's utilization counts the cells of both levels.
+CHECK2_LANE_SETTINGS ?= flow/lane/settings.tcl
+CHECK2_TOP_SETTINGS ?= flow/top2/settings.tcl
+CHECK2_LANE_PLACED ?= $(CHECK2_LANE_FLOW)/place.def
+CHECK2_TOP_PLACED ?= $(CHECK2_TOP_FLOW)/place.def
+
+define floorplan_check
+	@mkdir -p $(CHECK2_OUT)
+	@$(2) $(PNR_RUN) scripts/check_floorplan_$(1).tcl > $(CHECK2_OUT)/floorplan_$(1).log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|CHECK) ' $(CHECK2_OUT)/floorplan_$(1).log; \
+	  grep -qs '^CHECK' $(CHECK2_OUT)/floorplan_$(1).log || \
+	  { tail -20 $(CHECK2_OUT)/floorplan_$(1).log; echo "CHECK floorplan-$(1) FAIL none -"; }; exit $$status
+endef
+
+check2-floorplan-lane:
+	$(call floorplan_check,lane,LEVEL_SETTINGS=$(CHECK2_LANE_SETTINGS) FLOORPLAN_DEF=$(CHECK2_LANE_FLOW)/floorplan.def \
+	  PLACED_DEF=$(CHECK2_LANE_PLACED))
+
+check2-floorplan-top:
+	$(call floorplan_check,top2,LEVEL_SETTINGS=$(CHECK2_TOP_SETTINGS) LANE_BLOCK=ime_aes_lane \
+	  LANE_VIEWS=$(dir $(CHECK2_LANE_LEF)) LANE_LEF=$(CHECK2_LANE_LEF) LANE_FLOORPLAN_DEF=$(CHECK2_LANE_FLOW)/floorplan.def \
+	  LANE_PLACED_DEF=$(CHECK2_LANE_PLACED) FLOORPLAN_DEF=$(CHECK2_TOP_FLOW)/floorplan.def PLACED_DEF=$(CHECK2_TOP_PLACED))
