@@ -32,7 +32,7 @@ chains                  lane: six of at most 700 flops on clk, every scan flop o
 SLVT share              each level's placed cells, at most 28%
 ======================  ===================================================================
 
-Run checks2e read the lane's floorplan (15:51) and placement (15:52) and the top's floorplan (16:07)
+Run checks2e read the lane's floorplan (15:51) and placement (15:52) and the top's floorplan (16:12)
 and placement (16:14), with the settings files that the two levels' flows hold now. Both pass::
 
    PASS utilization: cells, flops as scan flops, 62.0% of the core (target 62%)

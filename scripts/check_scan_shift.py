@@ -318,6 +318,9 @@ def main():
     parser.add_argument("--out", default="build/checks/scan")
     parser.add_argument("--jobs", type=int, default=4, help="compile jobs")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--block", default="", help="database of a hardened block that the chains pass through")
+    parser.add_argument("--block-chains", type=int, default=6, help="chains of that block")
+    parser.add_argument("--name", default="scan-shift", help="name of the check in its verdict")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -325,22 +328,50 @@ def main():
     environment = dict(os.environ, CHECK_DB=args.database, CHECK_OUT=str(out))
     run(shlex.split(args.layout) + ["scripts/check_scan_shift.tcl"], out / "export.log", env=environment)
 
+    # A hardened block's own chains, netlist and scan flops, which every copy adds
+    block_chains = {}
+    block_flops = 0
+    sources = []
+    if args.block:
+        block_out = out / "block"
+        block_out.mkdir(exist_ok=True)
+        run(shlex.split(args.layout) + ["scripts/check_scan_shift.tcl"], block_out / "export.log",
+            env=dict(os.environ, CHECK_DB=args.block, CHECK_OUT=str(block_out), CHECK_CHAINS=str(args.block_chains)))
+        for line in (block_out / "chains.txt").read_text().splitlines():
+            words = line.split()
+            if words[0] == "scan_flops":
+                block_flops = int(words[1])
+            elif words[0] == "chain":
+                block_chains[f"scan_in[{words[1]}]"] = (int(words[2]), int(words[3]), " ".join(words[4:]))
+        sources.append(block_out / "netlist.v")
+
     # Chains as stitched
     lengths = [0] * CHAINS
     inverted = [0] * CHAINS
     problems = []
+    copies = 0
     for line in (out / "chains.txt").read_text().splitlines():
         words = line.split()
         if words[0] == "scan_flops":
             scan_flops = int(words[1])
+        elif words[0] == "via":
+            chain, pin = int(words[1]), words[3]
+            copies += 1
+            length, polarity, end = block_chains.get(pin, (0, 0, "no block chain"))
+            lengths[chain] += length
+            inverted[chain] ^= polarity
+            if end != pin.replace("scan_in", "scan_out"):
+                problems.append(f"chain {chain} passes {words[2]} at {pin}, whose chain ends at {end}")
         else:
             chain, length, polarity, end = int(words[1]), int(words[2]), int(words[3]), " ".join(words[4:])
-            lengths[chain] = length
-            inverted[chain] = polarity
+            lengths[chain] += length
+            inverted[chain] ^= polarity
             if end != f"scan_out[{chain}]":
                 problems.append(f"chain {chain} ends at {end} after {length} flops")
             if length > CHAIN_LIMIT:
                 problems.append(f"chain {chain} has {length} flops, more than {CHAIN_LIMIT}")
+    if args.block:
+        scan_flops += copies // max(len(block_chains), 1) * block_flops
     if sum(lengths) != scan_flops:
         problems.append(f"{sum(lengths)} flops on the chains, {scan_flops} scan flops in the netlist")
     for problem in problems:
@@ -355,7 +386,9 @@ def main():
     models.append(str(cell_models(os.environ["PLATFORM_DIR"], out, defined)))
     defined.update(re.findall(r"^module\s+(\w+)", Path(models[-1]).read_text(), re.M))
     # Tap, fill and decap cells have no logic, and the netlist shows them without pins.
-    pinless = set(re.findall(r"^\s*([A-Za-z]\w*)\s+\S+\s*\(\s*\);", netlist.read_text(), re.M))
+    pinless = set()
+    for source in [netlist] + sources:
+        pinless |= set(re.findall(r"^\s*([A-Za-z]\w*)\s+\S+\s*\(\s*\);", source.read_text(), re.M))
     physical = out / "physical.v"
     physical.write_text("".join(f"module {name};\nendmodule\n" for name in sorted(pinless - defined)))
 
@@ -369,7 +402,8 @@ def main():
     build = out / "obj"
     run(["verilator", "--binary", "--timing", "-j", str(args.jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "--x-assign", "unique", "--x-initial", "unique", "--top-module", "scan_shift_tb",
-         "--Mdir", str(build), "-o", "scan_shift_tb", str(bench), str(netlist), str(physical)] + models,
+         "--Mdir", str(build), "-o", "scan_shift_tb", str(bench), str(netlist), str(physical)]
+        + [str(source) for source in sources] + models,
         out / "verilate.log")
     simulation = out / "simulate.log"
     run([str(build / "scan_shift_tb"), f"+verilator+seed+{args.seed}", "+verilator+rand+reset+2"], simulation)
@@ -382,7 +416,7 @@ def main():
     found = re.search(r"^SCAN failing (\d+)", report, re.M)
     failing = int(found.group(1)) if found else CHAINS
     verdict = "PASS" if failing == 0 and not problems else "FAIL"
-    print(f"CHECK scan-shift {verdict} {failing + len(problems)} 0")
+    print(f"CHECK {args.name} {verdict} {failing + len(problems)} 0")
     sys.exit(verdict != "PASS")
 
 

@@ -2,6 +2,10 @@
 source flow/settings.tcl
 set database $::env(CHECK_DB)
 set out $::env(CHECK_OUT)
+# A hardened block has chains of its own
+if {[info exists ::env(CHECK_CHAINS)]} {
+  set scan_chains $::env(CHECK_CHAINS)
+}
 
 if {[file extension $database] eq ".def"} {
   read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -32,14 +36,17 @@ puts "instances renamed apart from nets: $renamed"
 write_verilog $out/netlist.v
 
 # Chains, followed from each scan_in through buffers and inverters. Every scan flop inverts (QN), and so
-# does every inverter on a link, so the chain's polarity is the parity of both.
+# does every inverter on a link, so the chain's polarity is the parity of both. A chain that enters a
+# hardened block at its scan_in[j] goes on from its scan_out[j], and the block's own chain j is listed.
 proc next_links {net inverted} {
   set links {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+    if {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+      lappend links [list block [list $inst [[$iterm getMTerm] getName]] $inverted]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set flip [expr {$inverted ^ [regexp {INV} $master]}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -79,6 +86,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$kind eq "port"} {
       set end $next
       break
+    }
+    if {$kind eq "block"} {
+      lassign $next inst pin
+      puts $table "via $chain [$inst getName] $pin"
+      set net [[$inst findITerm [string map {scan_in scan_out} $pin]] getNet]
+      continue
     }
     incr length
     set inverted [expr {!$inverted}]

@@ -16,9 +16,9 @@ TOP2_SPEF ?= $(call level_spef,$(CHECK2_TOP_FLOW))
 # The top's constraints by mode: its own files where it has them, else those of release 1.0
 TOP2_MODE_SDC ?= $(if $(wildcard constraints/iowaite_ime_2lane_func.sdc),constraints/iowaite_ime_2lane_{mode}.sdc,constraints/iowaite_ime_{mode}.sdc)
 
-.PHONY: checks2 check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-reset-x check2-floorplan-lane check2-floorplan-top check2-estimate
+.PHONY: checks2 check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-reset-x check2-scan-shift check2-floorplan-lane check2-floorplan-top check2-estimate
 
-checks2: check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-reset-x
+checks2: check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-reset-x check2-scan-shift
 
 # Both levels linked into one netlist, each lane copy with its own parasitics
 check2_levels = --layout "$(PNR_RUN)" --netlist $(TOP2_NETLIST) --spef '$(TOP2_SPEF)' \
@@ -109,3 +109,19 @@ check2-floorplan-top:
 	$(call floorplan_check,top2,LEVEL_SETTINGS=$(CHECK2_TOP_SETTINGS) LANE_BLOCK=ime_aes_lane \
 	  LANE_VIEWS=$(dir $(CHECK2_LANE_LEF)) LANE_LEF=$(CHECK2_LANE_LEF) LANE_FLOORPLAN_DEF=$(CHECK2_LANE_FLOW)/floorplan.def \
 	  LANE_PLACED_DEF=$(CHECK2_LANE_PLACED) FLOORPLAN_DEF=$(CHECK2_TOP_FLOW)/floorplan.def PLACED_DEF=$(CHECK2_TOP_PLACED))
+
+# Shift through all 32 chains of the block at 100 MHz, the top's netlist with the lane's for both copies,
+# chains 1 to 12 through the lanes' own chains, at most 700 flops a chain
+CHECK2_TOP_DB ?= $(CHECK2_TOP_FLOW)/final.odb
+CHECK2_LANE_DB ?= $(CHECK2_LANE_FLOW)/final.odb
+
+check2-scan-shift: THREADS = $(CHECK2_JOBS)
+check2-scan-shift:
+	python3 scripts/check_scan_shift.py $(CHECK2_TOP_DB) --block $(CHECK2_LANE_DB) --name levels-scan-shift \
+	  --layout "$(PNR_RUN)" --jobs $(CHECK2_JOBS) --out $(CHECK2_OUT)/scan
+
+# Bad input of the scan check over both levels: the lane's database with one scan enable cut in its chain 1
+# (tests/cases/scan_enable_cut.tcl), which the block's chains 2 and 8 pass through
+scan-enable-cut-lane:
+	@mkdir -p $(CHECK2_OUT)
+	CUT_CHAIN=1 GOOD_DB=$(CHECK2_LANE_DB) BAD_DB=$(CHECK2_OUT)/lane_scan_enable_cut.odb $(PNR_RUN) tests/cases/scan_enable_cut.tcl

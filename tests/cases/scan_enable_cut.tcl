@@ -1,6 +1,8 @@
 # Bad input for check-scan-shift: one scan flop of chain 7 loses its scan enable, so it captures
 # functional data in shift mode while the stitch order stays intact. The layout tool runs it with
 # GOOD_DB and BAD_DB set (make scan-enable-cut), and BAD_DB then goes to the check as CHECK_DB.
+# CUT_CHAIN names another chain, such as chain 1 of the lane for check2-scan-shift, where both lane
+# copies then carry the cut (make scan-enable-cut-lane).
 read_db $::env(GOOD_DB)
 set block [ord::get_db_block]
 
@@ -27,11 +29,12 @@ proc next_flop {net depth} {
   return ""
 }
 
-set net [[$block findBTerm "scan_in\[7\]"] getNet]
+set chain [expr {[info exists ::env(CUT_CHAIN)] ? $::env(CUT_CHAIN) : 7}]
+set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
 for {set step 0} {$step < 200} {incr step} {
   set flop [next_flop $net 4]
   if {$flop eq ""} {
-    error "chain 7 ends after $step flops"
+    error "chain $chain ends after $step flops"
   }
   set net [[$flop findITerm QN] getNet]
 }
