@@ -19,6 +19,7 @@ from check_scan_shift import cell_models  # noqa: E402
 RUNS = ["workload", "load30", "idle"]
 PERIOD_NS = 0.709
 SCOPE = "power_activity/bench/dut"
+CHECK_NAME = "power"
 
 # The bench can't write files, so this top dumps the block's nets over the measured window, when it is
 # given one. The simulator ignores $dumpoff, so the run ends a few cycles after the window instead.
@@ -63,7 +64,7 @@ def run(command, log, **options):
         result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, **options)
     if result.returncode != 0:
         print(f"{shlex.join(command)} failed, see {log}")
-        print("CHECK power FAIL none -")
+        print(f"CHECK {CHECK_NAME} FAIL none -")
         sys.exit(1)
     return time.time() - started
 
@@ -81,14 +82,22 @@ def windows(log):
     """The run's measuring window in ns, from the FIGURE lines that it prints."""
     text = Path(log).read_text()
     found = dict(re.findall(r"^FIGURE (power_from_ns|power_to_ns) ([\d.]+)", text, re.M))
-    if "BENCH PASS" not in text or len(found) != 2:
+    if len(found) != 2:
         return None
     return float(found["power_from_ns"]), float(found["power_to_ns"])
+
+
+def bench_passed(log):
+    return "BENCH PASS" in Path(log).read_text()
 
 
 def power_table(path):
     """Group rows of a power report, in mW: {group: (internal, switching, leakage, total)}."""
     rows = {}
+    if not Path(path).is_file():
+        print(f"no power report {path}")
+        print(f"CHECK {CHECK_NAME} FAIL none -")
+        sys.exit(1)
     for line in Path(path).read_text().splitlines():
         words = line.split()
         if len(words) >= 5 and words[0] in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
@@ -125,12 +134,21 @@ def main():
     parser.add_argument("--load30-limit", type=float, default=0.45, help="30%%-load power over full-load power")
     parser.add_argument("--config", default="signoff/iowaite_ime.toml", help="sign-off configuration with the macro allowance")
     parser.add_argument("--judge-only", action="store_true", help="judge the power reports already in --out")
+    parser.add_argument("--design", default="design.json", help="design file, whose bench and defines are simulated")
+    parser.add_argument("--block", default="", help="routed database of a hardened block that the top places")
+    parser.add_argument("--block-spef", default="", help="that block's extracted parasitics")
+    parser.add_argument("--block-instances", default="", help="the block's instances in the top, each timed with its own activity")
+    parser.add_argument("--block-clock", default="clk", help="the block's clock port")
+    parser.add_argument("--name", default="power", help="name of the check in its verdict")
     args = parser.parse_args()
+    global CHECK_NAME
+    CHECK_NAME = args.name
 
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
+    copies = block_copies(args, out)
     if args.judge_only:
-        judge(args, out, {name: windows(out / f"{name}.log") for name in RUNS}, {})
+        judge(args, out, {name: windows(out / f"{name}.log") for name in RUNS}, {}, copies)
 
     # The netlist and the power step read one copy of the layout, since the flow may write a new one
     # while the check runs.
@@ -140,13 +158,22 @@ def main():
     layout = shlex.split(args.layout) + ["scripts/check_power.tcl"]
     timings = {}
 
-    # Netlist of the layout
+    # Netlist of the layout, and of the hardened block that it places
     timings["netlist"] = run(layout, out / "netlist.log", env=dict(environment, POWER_STEP="netlist"))
     netlist = out / "netlist.v"
+    sources = [netlist]
+    if args.block:
+        block_copy = out / "block" / ("layout" + Path(args.block).suffix)
+        block_copy.parent.mkdir(exist_ok=True)
+        shutil.copyfile(args.block, block_copy)
+        run(layout, out / "block" / "netlist.log",
+            env=dict(environment, CHECK_DB=str(block_copy), POWER_OUT=str(out / "block"), POWER_STEP="netlist"))
+        sources.append(out / "block" / "netlist.v")
 
     # Netlist simulation
-    design = json.loads(Path("design.json").read_text())
+    design = json.loads(Path(args.design).read_text())
     bench_files = design["bench"]["files"]
+    defines = [f"-D{name}={value}" for name, value in design["bench"].get("defines", {}).items()]
     macro_models = sorted(Path("tb/models").glob("*.sv"))
     defined = set()
     for path in macro_models:
@@ -154,15 +181,18 @@ def main():
     models = macro_models + [cell_models(os.environ["PLATFORM_DIR"], out, defined)]
     defined.update(re.findall(r"^module\s+(\w+)", models[-1].read_text(), re.M))
     # Tap, fill and decap cells have no logic, and the netlist shows them without pins.
-    pinless = set(re.findall(r"^\s*([A-Za-z]\w*)\s+\S+\s*\(\s*\);", netlist.read_text(), re.M))
+    pinless = set()
+    for source in sources:
+        pinless |= set(re.findall(r"^\s*([A-Za-z]\w*)\s+\S+\s*\(\s*\);", source.read_text(), re.M))
     physical = out / "physical.v"
     physical.write_text("".join(f"module {name};\nendmodule\n" for name in sorted(pinless - defined)))
     wrapper = out / "power_activity.sv"
     wrapper.write_text(WRAPPER)
     config = out / "power_activity.vlt"
     config.write_text(CONFIG)
-    timings["build"] = verilate("power_activity", [config] + bench_files + [wrapper, netlist, physical] + models,
-                                out / "gates", out / "build.log", args.jobs, ["--trace", "--trace-underscore", "-fno-gate"])
+    timings["build"] = verilate("power_activity", [config] + bench_files + [wrapper] + sources + [physical] + models,
+                                out / "gates", out / "build.log", args.jobs,
+                                ["--trace", "--trace-underscore", "-fno-gate"] + defines)
     simulator = str(out / "gates" / "power_activity")
     plusargs = [f"+verilator+seed+{args.seed}", "+verilator+rand+reset+2", f"+period_ns={PERIOD_NS}"]
 
@@ -185,8 +215,8 @@ def main():
     for name in RUNS:
         window[name] = windows(out / f"{name}.log")
         if window[name] is None:
-            print(f"{name}: the run on the netlist did not pass or printed no window, see {out / f'{name}.log'}")
-            print("CHECK power FAIL none -")
+            print(f"{name}: the run on the netlist printed no window, see {out / f'{name}.log'}")
+            print(f"CHECK {CHECK_NAME} FAIL none -")
             sys.exit(1)
     with ThreadPoolExecutor(max_workers=workers) as pool:
         for name, seconds in zip(RUNS, pool.map(dumped, RUNS)):
@@ -199,20 +229,45 @@ def main():
         runs += [name, str(round(start * 1000)), str(round(end * 1000)), str(out / f"{name}.vcd")]
     timings["power"] = run(layout, out / "power.log",
                            env=dict(environment, POWER_STEP="report", POWER_RUNS=" ".join(runs), POWER_SCOPE=SCOPE))
-    judge(args, out, window, timings)
+
+    # Each copy of the block with its own parasitics and the activity of its own instance
+    for index, (instance, folder) in enumerate(copies):
+        timings[f"power_{index}"] = run(layout, folder / "power.log", env=dict(
+            environment, CHECK_DB=str(out / "block" / ("layout" + Path(args.block).suffix)), CHECK_SPEF=args.block_spef,
+            POWER_OUT=str(folder), POWER_STEP="report", POWER_RUNS=" ".join(runs), POWER_CLOCK_PORT=args.block_clock,
+            POWER_CLOCK_PERIOD=str(PERIOD_NS * 1000),
+            POWER_SCOPE=f"{SCOPE}/{instance}"))
+    judge(args, out, window, timings, copies)
 
 
-def judge(args, out, window, timings):
+def block_copies(args, out):
+    """Each instance of the hardened block with the folder of its power reports."""
+    copies = []
+    for index, instance in enumerate(args.block_instances.split()):
+        folder = out / f"copy{index}"
+        folder.mkdir(exist_ok=True)
+        copies.append((instance, folder))
+    return copies
+
+
+def judge(args, out, window, timings, copies=()):
     # Standard cells alone: the SRAM macros' group is taken off every column, since the targets count
     # standard cells only. The macros are reported apart, as their timing views' figure (about 3.8 mW
     # each, which hardly moves with activity) plus the allowance that the sign-off configuration gives
     # each macro for IR analysis.
     cells = {}
     macros = {}
+    levels = {}
     for name in RUNS:
         table = power_table(out / f"{name}.power.txt")
         cells[name] = [total - macro for total, macro in zip(table["Total"], table["Macro"])] + [table["Clock"][3]]
         macros[name] = table["Macro"][3]
+        levels[name] = [cells[name][3]]
+        for instance, folder in copies:
+            copy = power_table(folder / f"{name}.power.txt")
+            copy_cells = [total - macro for total, macro in zip(copy["Total"], copy["Macro"])] + [copy["Clock"][3]]
+            cells[name] = [mine + theirs for mine, theirs in zip(cells[name], copy_cells)]
+            levels[name].append(copy_cells[3])
     counts, allowance = macro_allowance(out / "netlist.v", args.config)
     full = cells["workload"][3]
     lines = [f"{'run':<9} {'window ns':>17} {'cells mW':>9} {'internal':>9} {'switching':>9} {'leakage':>9}"
@@ -224,6 +279,10 @@ def judge(args, out, window, timings):
                      f" {leakage:>9.4f} {clock:>9.3f} {100 * clock / total:>7.1f}% {100 * total / full:>7.1f}%"
                      f" {100 * annotated_share(out / f'{name}.annotation.txt'):>8.1f}%")
     lines.append("Standard cells at the typical corner with extracted parasitics, the SRAM macros excluded.")
+    if copies:
+        lines.append("Cells by level, mW: " + "; ".join(
+            f"{name} top {levels[name][0]:.3f}, " + ", ".join(f"{instance} {value:.3f}" for (instance, _), value
+                                                               in zip(copies, levels[name][1:])) for name in RUNS))
     lines.append("")
     lines.append(f"{'run':<9} {'macro views':>11} {'allowance':>10} {'macros mW':>10} {'cells mW':>9} {'block mW':>9}")
     for name in RUNS:
@@ -234,7 +293,8 @@ def judge(args, out, window, timings):
                  + ", ".join(f"{count} {master}" for master, count in sorted(counts.items())) + ").")
     idle = cells["idle"][3] / full
     load30 = cells["load30"][3] / full
-    annotated = min(annotated_share(out / f"{name}.annotation.txt") for name in RUNS)
+    annotated = min(annotated_share(folder / f"{name}.annotation.txt") for name in RUNS
+                    for folder in [out] + [folder for _, folder in copies])
     if timings:
         lines.append("run times: " + ", ".join(f"{step} {seconds:.0f} s" for step, seconds in timings.items()))
     # Pins that the dump misses take a default activity, so a run that covers less than 95% of them
@@ -243,8 +303,14 @@ def judge(args, out, window, timings):
         lines.append(f"only {100 * annotated:.1f}% of the pins have activity from the dump, 95% needed")
     if sum(counts.values()) == 0:
         lines.append("no macro found in the netlist")
-    passed = idle <= args.idle_limit and load30 <= args.load30_limit and annotated >= 0.95 and sum(counts.values()) > 0
-    lines.append(f"CHECK power {'PASS' if passed else 'FAIL'} {idle:.3f}/{load30:.3f} {args.idle_limit}/{args.load30_limit}")
+    # A run that fails its own checks on the netlist is measured and reported, but passes nothing, since its
+    # activity may not be that of the block at work.
+    failing = [name for name in RUNS if not bench_passed(out / f"{name}.log")]
+    if failing:
+        lines.append(f"the bench failed on the netlist in {', '.join(failing)}, see {out}")
+    passed = idle <= args.idle_limit and load30 <= args.load30_limit and annotated >= 0.95 and sum(counts.values()) > 0 \
+        and not failing
+    lines.append(f"CHECK {args.name} {'PASS' if passed else 'FAIL'} {idle:.3f}/{load30:.3f} {args.idle_limit}/{args.load30_limit}")
     report = "\n".join(lines)
     (out / "report.txt").write_text(report + "\n")
     print(report)

@@ -38,8 +38,13 @@ if {$::env(POWER_STEP) eq "netlist"} {
 }
 
 # Constraints and parasitics
+# A hardened block is timed on its own with only its clock, since the activity comes from the dump.
 set ::clock_tree_built 1
-read_sdc constraints/iowaite_ime_func.sdc
+if {[info exists ::env(POWER_CLOCK_PORT)]} {
+  create_clock -name core_clk -period $::env(POWER_CLOCK_PERIOD) [get_ports $::env(POWER_CLOCK_PORT)]
+} else {
+  read_sdc constraints/iowaite_ime_func.sdc
+}
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {

@@ -16,9 +16,9 @@ TOP2_SPEF ?= $(call level_spef,$(CHECK2_TOP_FLOW))
 # The top's constraints by mode: its own files where it has them, else those of release 1.0
 TOP2_MODE_SDC ?= $(if $(wildcard constraints/iowaite_ime_2lane_func.sdc),constraints/iowaite_ime_2lane_{mode}.sdc,constraints/iowaite_ime_{mode}.sdc)
 
-.PHONY: checks2 check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-reset-x check2-scan-shift check2-floorplan-lane check2-floorplan-top check2-estimate
+.PHONY: checks2 check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-reset-x check2-scan-shift check2-power check2-floorplan-lane check2-floorplan-top check2-estimate
 
-checks2: check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-reset-x check2-scan-shift
+checks2: check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-reset-x check2-scan-shift check2-power
 
 # Both levels linked into one netlist, each lane copy with its own parasitics
 check2_levels = --layout "$(PNR_RUN)" --netlist $(TOP2_NETLIST) --spef '$(TOP2_SPEF)' \
@@ -119,6 +119,18 @@ check2-scan-shift: THREADS = $(CHECK2_JOBS)
 check2-scan-shift:
 	python3 scripts/check_scan_shift.py $(CHECK2_TOP_DB) --block $(CHECK2_LANE_DB) --name levels-scan-shift \
 	  --layout "$(PNR_RUN)" --jobs $(CHECK2_JOBS) --out $(CHECK2_OUT)/scan
+
+# Standard-cell power of both levels at full load, 30% load and idle, from the testbench's workload, load30
+# and idle runs at two lanes on the final netlists, each lane copy with its own activity: idle at most 15%
+# and 30% load at most 45% of full load. It takes about half an hour with 3 jobs.
+CHECK2_POWER_CONFIG ?= $(firstword $(wildcard signoff/iowaite_ime_2lane.toml) signoff/iowaite_ime.toml)
+
+check2-power: THREADS = $(CHECK2_JOBS)
+check2-power:
+	python3 scripts/check_power.py $(CHECK2_TOP_DB) --layout "$(PNR_RUN)" --spef "$(subst {corner},TT,$(TOP2_SPEF))" \
+	  --block $(CHECK2_LANE_DB) --block-spef "$(subst {corner},TT,$(LANE_SPEF))" --block-instances "$(LANE_INSTANCES)" \
+	  --design designs/iowaite_ime_2lane.json --config $(CHECK2_POWER_CONFIG) --name levels-power \
+	  --jobs $(CHECK2_JOBS) --out $(CHECK2_OUT)/power
 
 # Bad input of the scan check over both levels: the lane's database with one scan enable cut in its chain 1
 # (tests/cases/scan_enable_cut.tcl), which the block's chains 2 and 8 pass through
