@@ -66,6 +66,9 @@ Each check failed on its bad input:
   ``over: setup uncertainty of core_clk below 21 ps`` in every session.
 - ``tests/cases/heavy_nets_spef.py clock`` (1,477 clock nets at six times their capacitance):
   ``CHECK levels-clock-tree FAIL 804.5/238.7/218.8 380/60/-``.
+- ``tests/cases/clock_tree_slew_limit.sdc`` (a 40 ps slew limit on every clock path) on the
+  release layout: ``over: 89 tree pins over the clock-path slew limit`` at func SS, 48 at TT and 40
+  at FF, ``CHECK levels-clock-tree-func-SS FAIL 321.9/45.6/67.9 380/60/40``.
 - ``tests/cases/utilization_levels_sideways.py`` with the lane's floorplan:
   ``CHECK levels-utilization FAIL 13.65/0.6252 63+-1/1.60+-0.01``.
 

@@ -85,6 +85,7 @@ foreach side {max min} {
   set check [expr {$side eq "max" ? "setup" : "hold"}]
   set ends [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1]
   set worst [dict create]
+  set worst_path [dict create]
   set negative 0
   set total 0.0
   foreach end $ends {
@@ -95,6 +96,7 @@ foreach side {max min} {
     set where [expr {$from eq $to ? $from : "$from > $to"}]
     if {![dict exists $worst $where] || $slack < [dict get $worst $where]} {
       dict set worst $where $slack
+      dict set worst_path $where "[get_full_name [get_property $end startpoint]] > [get_full_name [get_property $end endpoint]]"
     }
     if {$slack < 0} {
       incr negative
@@ -103,7 +105,8 @@ foreach side {max min} {
   }
   say [format "%-5s %-2s %-5s %7d ends, %5d negative, total %10.1f ps" $mode $corner $check [llength $ends] $negative $total]
   foreach where [lsort [dict keys $worst]] {
-    say [format "%-5s %-2s %-5s worst %8.1f ps  %s" $mode $corner $check [dict get $worst $where] $where]
+    say [format "%-5s %-2s %-5s worst %8.1f ps  %-44s %s" $mode $corner $check [dict get $worst $where] $where \
+      [dict get $worst_path $where]]
   }
   set overall [expr {[dict size $worst] ? [tcl::mathfunc::min {*}[dict values $worst]] : "none"}]
   set figure($check) $overall

@@ -72,9 +72,10 @@ verdict pin_layers [expr {[llength $wrong_layer] == 0}] "[llength $wrong_layer] 
 verdict supply_pins [expr {[dict size $supply] == 1 && [dict exists $supply M6]}] "supply pin shapes by layer: $supply"
 
 # Routing layers: signals, clocks and the grid stay on M1 to M6, since M7 over the lane is the top's
-set top_signal [lindex [split $signal_layers -] end]
-set top_clock [lindex [split $clock_layers -] end]
-verdict routing_layers [expr {$top_signal eq "M6" && $top_clock eq "M6"}] "signals $signal_layers, clocks $clock_layers"
+set tech [ord::get_db_tech]
+set top_signal [[$tech findLayer [lindex [split $signal_layers -] end]] getRoutingLevel]
+set top_clock [[$tech findLayer [lindex [split $clock_layers -] end]] getRoutingLevel]
+verdict routing_layers [expr {$top_signal <= 6 && $top_clock <= 6}] "signals $signal_layers, clocks $clock_layers"
 set supply_level [top_supply_level]
 verdict grid_layers [expr {$supply_level <= 6}] "supply shapes up to routing level $supply_level (M6 is 6)"
 

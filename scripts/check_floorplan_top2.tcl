@@ -161,30 +161,34 @@ foreach bterm [$block getBTerms] {
 verdict pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] pins off their edge [lrange $misplaced 0 4]"
 verdict pin_layers [expr {[llength $wrong_layer] == 0}] "[llength $wrong_layer] pins off their layers [lrange $wrong_layer 0 4]"
 
-# Routing layers: signals and the grid on M1 to M7, and M7 over each lane held for the grid by a
-# routing blockage
+# Routing layers: signals and the grid on M1 to M7
 set top_signal [lindex [split $signal_layers -] end]
 set top_clock [lindex [split $clock_layers -] end]
 verdict routing_layers [expr {$top_signal eq "M7" && $top_clock eq "M7"}] "signals $signal_layers, clocks $clock_layers"
 set supply_level [top_supply_level]
 verdict grid_layers [expr {$supply_level <= 7}] "supply shapes up to routing level $supply_level (M7 is 7)"
-set open_lanes {}
-foreach inst $lanes {
-  set box [$inst getBBox]
-  set covered 0
-  foreach obstruction [$block getObstructions] {
-    set area [$obstruction getBBox]
-    if {[[$area getTechLayer] getName] in $lane_blocked_layers && [$area xMin] <= [$box xMin] && [$area xMax] >= [$box xMax]
-        && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
-      set covered 1
+# Where the settings hold layers over the lanes for the grid, a routing blockage must cover each lane
+if {[info exists lane_blocked_layers]} {
+  set open_lanes {}
+  foreach inst $lanes {
+    set box [$inst getBBox]
+    set covered 0
+    foreach obstruction [$block getObstructions] {
+      set area [$obstruction getBBox]
+      if {[[$area getTechLayer] getName] in $lane_blocked_layers && [$area xMin] <= [$box xMin] && [$area xMax] >= [$box xMax]
+          && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      lappend open_lanes [$inst getName]
     }
   }
-  if {!$covered} {
-    lappend open_lanes [$inst getName]
-  }
+  verdict lane_layers [expr {[llength $lanes] && ![llength $open_lanes]}] \
+    "[llength $open_lanes] lanes without a blockage on $lane_blocked_layers [lrange $open_lanes 0 1]"
+} else {
+  puts "INFO no layer is held over the lanes by the settings"
 }
-verdict lane_layers [expr {[llength $lanes] && ![llength $open_lanes]}] \
-  "[llength $open_lanes] lanes without a blockage on $lane_blocked_layers [lrange $open_lanes 0 1]"
 
 # Scan chains: chain 0 on reg_clk and chains 13 to 31 through the top's flops on core_clk; chains 1 to 12
 # through one lane chain each

@@ -96,7 +96,7 @@ CHECK2_TOP_PLACED ?= $(CHECK2_TOP_FLOW)/place.def
 define floorplan_check
 	@mkdir -p $(CHECK2_OUT)
 	@$(2) $(PNR_RUN) scripts/check_floorplan_$(1).tcl > $(CHECK2_OUT)/floorplan_$(1).log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|CHECK) ' $(CHECK2_OUT)/floorplan_$(1).log; \
+	  grep -E '^(PASS|FAIL|INFO|CHECK) ' $(CHECK2_OUT)/floorplan_$(1).log; \
 	  grep -qs '^CHECK' $(CHECK2_OUT)/floorplan_$(1).log || \
 	  { tail -20 $(CHECK2_OUT)/floorplan_$(1).log; echo "CHECK floorplan-$(1) FAIL none -"; }; exit $$status
 endef
