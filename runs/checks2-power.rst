@@ -37,6 +37,27 @@ stand for the top's clock-tree database with estimated wires. The whole check to
 the simulations with 3 jobs, most of it in the simulator's build; the dumped runs and the three power
 reports of this run were finished from that build with the check's own steps.
 
+Run checks2i then took the first routed databases of both levels (the top's of 16:56 and the lane's
+of 15:58, as in run checks2h) through the whole check, 25 minutes with 3 jobs (991 s in the
+simulator's build, 456 s in the three power reports):
+
+==========  ============  ============  ============  ========  ============
+Run         Top mW        Lane 0 mW     Lane 1 mW     All mW    Of full load
+==========  ============  ============  ============  ========  ============
+workload    33.699        27.592        27.624        88.915    100%
+load30      14.921        9.333         9.204         33.459    37.6%
+idle        5.048         0.741         0.741         6.530     7.3%
+==========  ============  ============  ============  ========  ============
+
+::
+
+   the bench failed on the netlist in workload, see .../checks2/final1/power
+   CHECK levels-power FAIL 0.073/0.376 0.15/0.45
+
+The routed top draws 4 mW more than its tree database with estimated wires, and the lanes the same,
+since their database did not change. The clock takes 15.7% of full-load power, and the lanes' clock
+gates leave them 0.74 mW each at idle.
+
 Bad input
 ---------
 

@@ -1,11 +1,4 @@
-# Timing session over the levels of a hierarchy: the top's netlist linked with the netlist of each
-# hardened block, linked from Liberty alone, with each level's parasitics read into its own instances.
-# With no blocks named, the session times a single flat level.
-#
-#   LEVELS_TOP      top module
-#   LEVELS_NETLIST  top netlist
-#   LEVELS_SPEF     top parasitics
-#   LEVELS_BLOCKS   instance, netlist and parasitics of each block copy, three words each
+# The levels of the two-lane block in one timing session, linked from Liberty alone
 source flow/settings.tcl
 
 # Results go to the terminal and to a report of their own, unless the check has opened its report
@@ -47,7 +40,8 @@ proc read_corner_libraries {corner} {
   return $files
 }
 
-# Block copies as {instance netlist parasitics} triples
+# Block copies as {instance netlist parasitics} triples, from LEVELS_BLOCKS; with none, the top
+# netlist is timed as one flat level
 proc level_blocks {} {
   set blocks {}
   if {[info exists ::env(LEVELS_BLOCKS)]} {
