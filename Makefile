@@ -12,6 +12,7 @@ include flow/flow.mk
 -include scripts/checks.mk
 -include flow/lane.mk
 -include flow/top2.mk
+-include scripts/checks2.mk
 
 .PHONY: all test lint unit model signoff-ci signoff-early signoff clean
 
