@@ -2,8 +2,9 @@
 # Equivalence of a layout netlist to the RTL: gatesyn writes the reference, eqcheck proves the netlist
 # Usage: tools/equiv.sh NETLIST RTL_FILES..
 # From make: EQUIV_DIR (a folder beside the synthesis stages), EQUIV_TOP, EQUIV_PARAMETERS, PLATFORM_DIR,
-# EQUIV_MACROS, EQUIV_VT, EQUIV_WALL_S, THREADS, and EQUIV_CLOCKS where the clock ports are not the
-# block's core_clk and reg_clk
+# EQUIV_MACROS, EQUIV_VT, EQUIV_WALL_S, THREADS, EQUIV_CLOCKS where the clock ports are not the
+# block's core_clk and reg_clk, EQUIV_DEFINES, and EQUIV_BLOCKS ("module liberty" pairs of hardened
+# blocks, compared at their pins like the SRAMs)
 set -euo pipefail
 netlist=$1
 shift
@@ -19,6 +20,12 @@ lib_dir=$PLATFORM_DIR/lib/NLDM
 macro_libs=()
 for macro in $EQUIV_MACROS; do
   macro_libs+=("$lib_dir/$macro.lib")
+done
+boxes=()
+blocks=(${EQUIV_BLOCKS:-})
+for ((index = 0; index < ${#blocks[@]}; index += 2)); do
+  boxes+=(--blackbox "${blocks[index]}")
+  macro_libs+=("$(realpath "${blocks[index + 1]}")")
 done
 cell_libs=()
 for vt in $EQUIV_VT; do
@@ -38,7 +45,10 @@ parameters=()
 for parameter in $EQUIV_PARAMETERS; do
   parameters+=(-G "$parameter")
 done
-gatesyn ref --top "$EQUIV_TOP" "${parameters[@]}" "${library_flags[@]}" --remove-port scan_out \
+for define in ${EQUIV_DEFINES:-}; do
+  parameters+=(-D "$define")
+done
+gatesyn ref --top "$EQUIV_TOP" "${parameters[@]}" "${boxes[@]}" "${library_flags[@]}" --remove-port scan_out \
   --findings "$work/$inputs/ref.findings" -o "$work/$inputs/ref.v" "$@"
 
 # The netlist keeps the chain ends as internal wires
