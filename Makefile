@@ -14,14 +14,43 @@ include flow/flow.mk
 -include flow/top2.mk
 -include scripts/checks2.mk
 
-.PHONY: all test lint unit model signoff-ci signoff-early signoff clean
+.PHONY: all test test-levels test-function-top2 test-function-others test-one-level lint unit model signoff-ci \
+	signoff-ci-2lane signoff-ci-lane signoff-early signoff clean
 
 all: place
 
-# Landing checks: lock, design, bench, mutants and coverage; the flow at full size through detailed routing and
-# its gate (router violations, unrouted nets, negative slack not in signoff/pending); the floorplan and
-# scan check; early sign-off on the placed design; equivalence of the routed netlist to the RTL
-test: signoff-ci route check-route floorplan-gate signoff-early equiv
+# Landing checks, in three chains side by side: the two-lane grade's layout (the lane, then the top on the
+# lane's views), each through detailed routing and the ECO with its route gate (router violations,
+# unrouted nets, negative slack not in signoff/pending), its floorplan and scan check, early sign-off on
+# the placed level and equivalence of its final netlist; sign-off's lock, design, bench, mutant and
+# coverage checks of the two-lane top; and the same checks of the one-level block and of the lane. The
+# one-level block's layout leaves the landing checks, since it does not fit beside the two levels:
+# test-one-level runs its former landing checks, and make signoff rebuilds it.
+TEST_LEVEL_THREADS ?= 8
+TEST_SIGNOFF_JOBS ?= 4
+
+test:
+	$(MAKE) --no-print-directory -j 3 -O test-levels test-function-top2 test-function-others
+
+test-levels:
+	$(MAKE) --no-print-directory -j 1 THREADS=$(TEST_LEVEL_THREADS) SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS) \
+		lane-ci check2-floorplan-lane top2-ci check2-floorplan-top
+
+test-function-top2:
+	$(MAKE) --no-print-directory -j 1 SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS) signoff-ci-2lane
+
+test-function-others:
+	$(MAKE) --no-print-directory -j 1 SIGNOFF_JOBS=3 signoff-ci signoff-ci-lane
+
+test-one-level: signoff-ci route check-route floorplan-gate signoff-early equiv
+
+signoff-ci-2lane:
+	signoff run signoff/iowaite_ime_2lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/ci-2lane
+
+signoff-ci-lane:
+	signoff run signoff/ime_aes_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/ci-lane
 
 check-route: $(LAST_DB)
 	python3 scripts/check_route.py $(FLOW_OUT)/reports signoff/pending --stage $(LAST_STAGE) \

@@ -6,17 +6,15 @@ TOP2_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(T
 TOP2_DEFINES = IME_LANES=2
 TOP2_SDC = constraints/iowaite_ime_func.sdc
 
-# Views of the hardened lane: abstract, Liberty by corner, netlist and GDS. LANE_VIEWS is the folder that
-# the lane's own flow publishes them to.
-LANE_VIEWS ?= /var/cache/iowaite-ime/s4/lane-views-m5
+# Views of the hardened lane: abstract, Liberty by corner, netlist and GDS, from the lane's own flow
+# (flow/lane.mk), which the top's synthesis waits for
 TOP2_LANE = ime_aes_lane
 TOP2_LANE_LEF = $(LANE_VIEWS)/$(TOP2_LANE).lef
 TOP2_LANE_LIB_SS = $(LANE_VIEWS)/$(TOP2_LANE)_SS.lib
 TOP2_LANE_LIBS = $(foreach corner,SS TT FF,$(LANE_VIEWS)/$(TOP2_LANE)_$(corner).lib)
 TOP2_LANE_GDS = $(LANE_VIEWS)/$(TOP2_LANE).gds
 TOP2_LANE_NETLIST = $(LANE_VIEWS)/$(TOP2_LANE).v
-# Before the lane has views, synthesis takes it as a black box without timing
-TOP2_LANE_VIEW_FILES = $(wildcard $(TOP2_LANE_LEF) $(TOP2_LANE_LIBS) $(TOP2_LANE_NETLIST))
+TOP2_LANE_VIEW_FILES = $(TOP2_LANE_LEF) $(TOP2_LANE_LIBS) $(TOP2_LANE_NETLIST)
 
 TOP2_SYNTH = $(TOP2_OUT)/synth.v
 
@@ -30,8 +28,8 @@ top2_stage = $(TOP2_ENV) $(PNR_RUN) -log $(TOP2_OUT)/$(1).log flow/top2/$(1).tcl
 
 top2-synth: $(TOP2_SYNTH)
 
-$(TOP2_OUT)/synth.inputs: FORCE
-	$(call stamp,$(TOP2_FILES) $(wildcard $(TOP2_LANE_LIB_SS)) tools/synth.tcl $(SDC_FILES),DEFINES=$(TOP2_DEFINES) \
+$(TOP2_OUT)/synth.inputs: $(LANE_VIEWS)/$(LANE_TOP).lef FORCE
+	$(call stamp,$(TOP2_FILES) $(TOP2_LANE_LIB_SS) tools/synth.tcl $(SDC_FILES),DEFINES=$(TOP2_DEFINES) \
 		SYNTH_EXTRA_VT=$(SYNTH_EXTRA_VT))
 
 $(TOP2_SYNTH): $(TOP2_OUT)/synth.inputs
@@ -148,3 +146,27 @@ top2-signoff-early: $(TOP2_PLACED_DEF)
 top2-ir: $(TOP2_CTS_DEF)
 	$(TOP2_ENV) $(PNR_RUN) -log $(TOP2_OUT)/ir.log flow/top2/ir.tcl > /dev/null || (tail -30 $(TOP2_OUT)/ir.log; exit 1)
 	cat $(TOP2_OUT)/reports/ir.txt
+
+# Equivalence of the top's final netlist to the RTL at two lanes, the lanes compared at their pins by
+# their timing view, from the sources that synthesis read
+.PHONY: top2-equiv
+top2-equiv: $(TOP2_OUT)/equiv/passed
+
+$(TOP2_OUT)/equiv.inputs: $(TOP2_ECO) FORCE
+	$(call stamp,$(TOP2_OUT)/final.v $(TOP2_SYNTH) $(TOP2_FILES) $(TOP2_LANE_LIB_SS) $(EQUIV_SCRIPTS))
+
+$(TOP2_OUT)/equiv/passed: $(TOP2_OUT)/equiv.inputs
+	EQUIV_DIR=$(TOP2_OUT)/equiv EQUIV_TOP=$(TOP) EQUIV_PARAMETERS="" EQUIV_DEFINES="$(TOP2_DEFINES)" \
+	EQUIV_MACROS="$(MACRO_MASTERS)" EQUIV_BLOCKS="$(TOP2_LANE) $(TOP2_LANE_LIB_SS)" EQUIV_VT="LVT SLVT" \
+	EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_CHECK) $(TOP2_OUT)/final.v $(TOP2_FILES) \
+		> $(TOP2_OUT)/equiv.log 2>&1 || (tail -20 $(TOP2_OUT)/equiv.log; rm -f $<; exit 1)
+
+# Landing checks of the top: the flow through the ECO and its gate (router violations, unrouted nets,
+# negative slack in either mode, unless signoff/pending lists them for the top), early sign-off on the
+# placed top, equivalence of the final netlist
+.PHONY: top2-check-route top2-ci
+top2-check-route: $(TOP2_ECO)
+	python3 scripts/check_route.py $(TOP2_OUT)/reports signoff/pending --stage eco --modes $(ECO_MODES) \
+		--level iowaite_ime_2lane
+
+top2-ci: top2-check-route top2-signoff-early top2-equiv

@@ -5,7 +5,7 @@ patience = 3
 
 # The lane's views, as its own flow publishes them
 [vars]
-lane_views = "/var/cache/iowaite-ime/s4/lane-views-m5"
+lane_views = "build/lane/views"
 
 [files]
 synth = "build/top2/flow/synth.v"
