@@ -172,11 +172,11 @@ ID          Read
 ==========  ===============================================
 0 to 50     Front-end read, by reorder-buffer slot
 63          Merge read of a partial write line
-64, 65      Counter-cache fill
-66, 67      MAC-cache fill
+64 to 66    Counter-cache fill
+68 to 70    MAC-cache fill
 ==========  ===============================================
 
-IDs 51 to 62 and 68 and above are not used, and no two reads in flight carry the same ID. The
+IDs 51 to 62, 67 and 71 and above are not used, and no two reads in flight carry the same ID. The
 ID of a write command carries no information and the scheduler ignores it. Each write command
 has two beats on ``sched_wdata``, beat 0 and then beat 1 with ``sched_wdata_last`` high, in
 command order. The block may offer them before, with or after the command, and the scheduler
@@ -254,7 +254,7 @@ write commands.
 Metadata traffic
 ----------------
 
-The counter and MAC caches fetch a metadata line with one read command (ID 64 to 67), and write
+The counter and MAC caches fetch a metadata line with one read command (ID 64 to 70), and write
 a dirty line back with one whole-line write command. Dirty lines are written back on eviction
 and when a flush runs, and at no other time. The block may prefetch metadata lines that no
 request has needed yet.
@@ -372,7 +372,7 @@ The following are left free, and a testbench accepts any of them:
   data commands,
 - the timing of credit pulses after a line is taken in, and of write beats relative to their
   command,
-- which of its two fill IDs a cache uses, and which metadata lines are prefetched,
+- which of its three fill IDs a cache uses, and which metadata lines are prefetched,
 - whether a read of a line with the lost-write mark issues its DRAM read, and whether a refused
   partial line issues its merge read,
 - whether a register write in flight at a core reset takes effect.

@@ -162,7 +162,7 @@ sets the frozen netlist against them.
      - 6,500
    * - ``u_counter_cache``, ``u_mac_cache`` (``ime_meta_cache``)
      - 2-way, 32 sets of 64-byte metadata lines (16 entries of 32 bits). Valid, dirty, LRU and
-       pin bits in flops. Tag read and compare, then a read of the hit way. Two fill slots with
+       pin bits in flops. Tag read and compare, then a read of the hit way. Three fill slots with
        write-back of the victim, and next-line prefetch.
      - 2,500 each
      - 700 each
@@ -339,9 +339,13 @@ it needs no match logic, and only the write lines are searched by address.
 Lines       Count  Use
 ==========  =====  ==============================================================
 0 to 31     32     Write lines, fully associative on address and key ID
-32 to 71    40     Not used
+32 to 63    32     Not used
+64 to 66    3      Counter-cache fills, the line of the same number as the fill ID
+67          1      Not used
+68 to 70    3      MAC-cache fills, the line of the same number as the fill ID
+71          1      Not used
 72 to 122   51     Read lines, line 72 + s for reorder slot s (0 to 50)
-123 to 126  4      Metadata fills (counter cache 123, 124, MAC cache 125, 126)
+123 to 126  4      Not used
 127         1      The merge read's old line
 ==========  =====  ==============================================================
 
@@ -407,11 +411,24 @@ misses keeps its entry and is probed again once a fill of the cache it missed ha
 table does not keep the order of jobs. The order of requests to one data line comes from the
 waits in the ordering rules below.
 
-Each cache has two fill slots. A fill evicts its victim (with a write-back when the line is dirty),
-reads the metadata line through the scheduler, parks it in one of the four fill lines of the write
-buffer and copies it into the cache. A demand miss also prefetches the next metadata line, and
-the line after that when the previous demand miss was on the line before. The first hit on a
-prefetched line prefetches the two lines after it.
+Each cache has three fill slots. A fill evicts its victim (with a write-back when the line is
+dirty), reads the metadata line through the scheduler, parks it in the fill line of its slot in
+the write buffer and copies it into the cache. A demand miss also prefetches the next metadata
+line. When the previous demand miss was on the line before, or on another word of the same
+metadata line, it prefetches the three lines after it instead, because the requests then form a
+stream. The first hit on a prefetched line prefetches the three lines after that line. A
+prefetch that finds its line present or already on its way costs one tag read. A prefetch waits
+for a free fill slot.
+
+The prefetch depth follows from the stream rate and the scheduler's slowest return. At two lanes
+a stream uses up one metadata line (sixteen data lines) in 80 cycles, and the scheduler may take
+200 cycles to return a line, to which the fill adds its own steps (victim, command, parking and
+copy, about 15 cycles). Three lines in hand last 240 cycles, where two lasted 160 and the stream
+stopped for about 50 cycles at each slow return. Three lines in flight need three fill slots, and
+the first demand miss of a stream needs a fourth, so the stream's third line leaves when the first
+one has been copied, which is still 225 cycles ahead of its use. A stream is seen at its second
+request, while its first line is still on its way. With a stream found only at the first hit on
+its second line, the third line left 80 cycles before its use (run line-rate3).
 
 A counter increment is written back two cycles after its data read. A probe of the same set waits
 those two cycles, so it reads the incremented entry. A drain pins its way of the tag cache until
@@ -1005,7 +1022,7 @@ lost-write mark, resets and the FLUSH register.
 The pipeline model was first written from the plan, with a miss table and ordered replays,
 and found M-7 to M-9. It now follows the RTL cycle by cycle: the job table with its states,
 the candidate chosen a cycle ahead, the two-cycle hold of a set after a drain's probe, the
-wake-up after a fill, and in each cache the two fill slots with victim choice, write-back,
+wake-up after a fill, and in each cache two fill slots with victim choice, write-back,
 copy and protection, the port reservations, and in the tag cache the pins, the pin refusal
 and the tag update. One set of two ways holds three metadata lines, four data lines map to
 them, and the table has three entries (two in some runs). The write buffer around the lookup keeps its drain
@@ -1014,7 +1031,8 @@ cycle, or at fixed times for the progress runs that must see livelocks. The mode
 counter uniqueness, the counter and tag that reads take, that no way with a pending tag update
 is evicted, the order of updates of one line, deadlock and progress. It leaves out keys, byte
 values, the merge itself, the lanes and reorder buffer, credits, saturation, prefetch, the
-flush walker and resets.
+flush walker and resets. The RTL has had three fill slots since run line-rate3, and the model,
+which keeps two, has not been run with three.
 
 The message model passes in three runs at three or four requests. The pipeline model passes in
 ten runs of two to five requests, four of them with the progress check. Each rule is also

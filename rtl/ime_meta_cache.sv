@@ -1,13 +1,13 @@
 // Metadata cache for counters or stored tags: 2 ways, 32 sets, 64-byte lines.
 // A probe reads both tag macros, compares, and reads the hit way's data macro once the
 // lookup has seen both caches hit; a counter increment writes the entry back two cycles
-// later. Misses allocate one of two fill slots, which evict (with write-back when dirty),
+// later. Misses allocate one of three fill slots, which evict (with write-back when dirty),
 // fetch the line through the scheduler, and copy it from its parked write-buffer line.
 // Every port user reserves its macro cycles ahead in small busy vectors, so nothing that
 // has started ever waits.
 module ime_meta_cache #(
   parameter int KIND = 0,
-  parameter int FILL_LINE_BASE = 123,
+  parameter int FILL_LINE_BASE = 64,
   parameter int FILL_ID_BASE = 64
 ) (
   input  logic         clk,
@@ -55,7 +55,7 @@ module ime_meta_cache #(
 
   // Fill data parked in the write buffer, and its copy
   input  logic         fill_parked_valid,
-  input  logic         fill_parked_slot,
+  input  logic [1:0]   fill_parked_slot,
   output logic         fcp_req,
   output logic [7:0]   fcp_addr,
   input  logic         fcp_gnt,
@@ -73,6 +73,7 @@ module ime_meta_cache #(
   localparam logic [1:0] OP_PREFETCH = 2'd3;
 
   localparam int VEC = 8;
+  localparam int FILLS = 3;
 
   // Macro ports
   logic         data_ce [2];
@@ -157,13 +158,15 @@ module ime_meta_cache #(
   logic [4:0]  probe_set;
 
   // Next-line prefetch: a demand miss fetches the line after it, and the first hit on a
-  // prefetched line fetches the two lines after that, so a sequential stream keeps two lines in
-  // hand (a line already present or on its way costs only a tag read)
+  // prefetched line fetches the three lines after that, so a sequential stream keeps three lines
+  // in hand (a line already present or on its way costs only a tag read). Three lines last 240
+  // cycles at two lanes, which covers the scheduler's slowest return of 200 cycles and the fill's
+  // own steps; two did not.
   logic        pf_start;
   logic [1:0]  pf_count;
   logic [39:0] pf_line;
   logic [31:0] pf_way [2];
-  logic        f_pf [2];
+  logic        f_pf [FILLS];
   logic [31:0] res_word;
   logic [255:0] rq;
 
@@ -185,13 +188,13 @@ module ime_meta_cache #(
     F_COPY
   } fill_state_t;
 
-  fill_state_t f_state [2];
-  logic [34:0] f_tag [2];
-  logic [4:0]  f_set [2];
-  logic        f_way [2];
-  logic [34:0] f_vtag [2];
-  logic        f_beat [2];
-  logic        f_parked [2];
+  fill_state_t f_state [FILLS];
+  logic [34:0] f_tag [FILLS];
+  logic [4:0]  f_set [FILLS];
+  logic        f_way [FILLS];
+  logic [34:0] f_vtag [FILLS];
+  logic        f_beat [FILLS];
+  logic        f_parked [FILLS];
 
   // Flush walker
   typedef enum logic [2:0] {
@@ -211,16 +214,16 @@ module ime_meta_cache #(
   // Victim tag capture, write-back data capture
   logic         vtag_pending;
   logic         vtag_owner_flush;
-  logic         vtag_owner_slot;
+  logic [1:0]   vtag_owner_slot;
   logic         vtag_way;
   logic         wbk_read_pending;
 
   // Copy capture
   logic         fcp_cap_pending;
-  logic         fcp_cap_slot;
+  logic [1:0]   fcp_cap_slot;
   logic         fcp_cap_beat;
   logic         fcp_wr_pending;
-  logic         fcp_wr_slot;
+  logic [1:0]   fcp_wr_slot;
   logic         fcp_wr_beat;
 
   // Probe address to set at launch (the low bits of the sum need only the low bits); the whole
@@ -232,8 +235,8 @@ module ime_meta_cache #(
   // Victim choice for each fill slot. A set stays out of eviction while a probe that writes it
   // (increment) or pins it is in flight: a pin reaches the pinned vector two cycles after the
   // probe's last stage.
-  logic        victim_ok [2];
-  logic        victim_way [2];
+  logic        victim_ok [FILLS];
+  logic        victim_way [FILLS];
   logic        s2_mod;
   logic        s3_mod;
   logic        s4_mod;
@@ -256,23 +259,45 @@ module ime_meta_cache #(
   // before a fill to the same set takes it again (two jobs on one free way thrashed otherwise)
   localparam int PROTECT = 31;
 
-  logic       prot_valid [2];
-  logic [4:0] prot_set [2];
-  logic       prot_way [2];
-  logic [4:0] prot_time [2];
+  logic       prot_valid [FILLS];
+  logic [4:0] prot_set [FILLS];
+  logic       prot_way [FILLS];
+  logic [4:0] prot_time [FILLS];
 
   function automatic logic protected_way(input logic [4:0] set, input logic way);
-    return (prot_valid[0] && prot_set[0] == set && prot_way[0] == way)
-           || (prot_valid[1] && prot_set[1] == set && prot_way[1] == way);
+    logic hit;
+    hit = 1'b0;
+    for (int f = 0; f < FILLS; f++) begin
+      hit = hit || (prot_valid[f] && prot_set[f] == set && prot_way[f] == way);
+    end
+    return hit;
   endfunction
+
+  // Fill slot summary
+  logic [FILLS-1:0] f_idle;
+  logic [FILLS-1:0] f_unsent;
+  logic [FILLS-1:0] prot_live;
+  logic [1:0]       first_idle;
+
+  always_comb begin
+    first_idle = '0;
+    for (int f = FILLS - 1; f >= 0; f--) begin
+      f_idle[f] = (f_state[f] == F_IDLE);
+      f_unsent[f] = (f_state[f] == F_VTAG) || (f_state[f] == F_WBREQ);
+      prot_live[f] = prot_valid[f];
+      if (f_idle[f]) begin
+        first_idle = 2'(f);
+      end
+    end
+  end
 
   // The choice is made a cycle ahead and registered. A probe in stage 1 then already counts as in
   // flight, and a victim start of either slot drops the choice, since it changes the set state.
-  logic victim_ok_c [2];
-  logic victim_way_c [2];
+  logic victim_ok_c [FILLS];
+  logic victim_way_c [FILLS];
 
   always_comb begin
-    for (int f = 0; f < 2; f++) begin
+    for (int f = 0; f < FILLS; f++) begin
       logic [4:0] set;
       logic       free0;
       logic       free1;
@@ -303,16 +328,16 @@ module ime_meta_cache #(
   end
 
   // Copy of a parked fill line: wb read now, capture at +1, macro write at +2
-  logic fcp_slot;
+  logic [1:0] fcp_slot;
 
   always_comb begin
     fcp_req = 1'b0;
     fcp_addr = '0;
-    fcp_slot = 1'b0;
-    for (int f = 0; f < 2; f++) begin
+    fcp_slot = '0;
+    for (int f = 0; f < FILLS; f++) begin
       if (!fcp_req && f_state[f] == F_COPY && !rq_busy[1] && !dp_busy[2] && !tp_busy[2] && !fcp_cap_pending) begin
         fcp_req = 1'b1;
-        fcp_slot = f[0];
+        fcp_slot = 2'(f);
         fcp_addr = {7'(FILL_LINE_BASE + f), f_beat[f]};
       end
     end
@@ -323,13 +348,13 @@ module ime_meta_cache #(
   logic       upd_start;
   logic       wbr_start;
   logic       wbr_flush;
-  logic       wbr_slot;
+  logic [1:0] wbr_slot;
   logic       vtag_start;
   logic       vtag_flush;
-  logic       vtag_slot;
+  logic [1:0] vtag_slot;
   logic       probe_start;
   logic       victim_start;
-  logic       victim_slot;
+  logic [1:0] victim_slot;
 
   always_comb begin
     logic [VEC-1:0] dp;
@@ -342,12 +367,12 @@ module ime_meta_cache #(
     upd_start = 1'b0;
     wbr_start = 1'b0;
     wbr_flush = 1'b0;
-    wbr_slot = 1'b0;
+    wbr_slot = '0;
     vtag_start = 1'b0;
     vtag_flush = 1'b0;
-    vtag_slot = 1'b0;
+    vtag_slot = '0;
     victim_start = 1'b0;
-    victim_slot = 1'b0;
+    victim_slot = '0;
 
     if (fcp_req && fcp_gnt) begin
       fcp_start = 1'b1;
@@ -366,10 +391,10 @@ module ime_meta_cache #(
 
     // Write-back data reads
     if (!dp[0] && !wbk_read_pending) begin
-      for (int f = 0; f < 2; f++) begin
+      for (int f = 0; f < FILLS; f++) begin
         if (!wbr_start && f_state[f] == F_WBREAD) begin
           wbr_start = 1'b1;
-          wbr_slot = f[0];
+          wbr_slot = 2'(f);
         end
       end
       if (!wbr_start && w_state == W_WBREAD) begin
@@ -383,10 +408,10 @@ module ime_meta_cache #(
 
     // Victim tag reads
     if (!tp[0] && !vtag_pending) begin
-      for (int f = 0; f < 2; f++) begin
+      for (int f = 0; f < FILLS; f++) begin
         if (!vtag_start && f_state[f] == F_VTAG) begin
           vtag_start = 1'b1;
-          vtag_slot = f[0];
+          vtag_slot = 2'(f);
         end
       end
       if (!vtag_start && w_state == W_VTAG) begin
@@ -399,10 +424,10 @@ module ime_meta_cache #(
     end
 
     // Victim selection uses no port, but waits for an empty probe pipeline
-    for (int f = 0; f < 2; f++) begin
+    for (int f = 0; f < FILLS; f++) begin
       if (!victim_start && f_state[f] == F_VICTIM && victim_ok[f]) begin
         victim_start = 1'b1;
-        victim_slot = f[0];
+        victim_slot = 2'(f);
       end
     end
 
@@ -419,24 +444,26 @@ module ime_meta_cache #(
   // Registered victim choice
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      victim_ok[0] <= 1'b0;
-      victim_ok[1] <= 1'b0;
+      for (int f = 0; f < FILLS; f++) begin
+        victim_ok[f] <= 1'b0;
+      end
     end else begin
-      for (int f = 0; f < 2; f++) begin
+      for (int f = 0; f < FILLS; f++) begin
         victim_ok[f] <= (f_state[f] == F_VICTIM) && victim_ok_c[f] && !victim_start;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    victim_way[0] <= victim_way_c[0];
-    victim_way[1] <= victim_way_c[1];
+    for (int f = 0; f < FILLS; f++) begin
+      victim_way[f] <= victim_way_c[f];
+    end
   end
 
   // A prefetch probe only reads the tags; it takes the cycle from the lookup (which sees the cache not
   // ready) and waits for a free fill slot, which a probe in the first stages may still take
   assign pf_start = (pf_count != 2'd0) && !tp_busy[1] && !(probe_block[0] && pf_line[4:0] == block_set)
-                    && ((f_state[0] == F_IDLE) || (f_state[1] == F_IDLE)) && !s1_valid && !s2_valid;
+                    && (|f_idle) && !s1_valid && !s2_valid;
 
   assign upd_ready = upd_start;
 
@@ -897,19 +924,19 @@ module ime_meta_cache #(
   logic miss_seen;
   logic miss_dup;
   logic miss_slot_free;
-  logic miss_slot;
+  logic [1:0] miss_slot;
   logic miss_take;
 
   always_comb begin
     miss_seen = s2_valid && !(hit0 | hit1);
     miss_dup = 1'b0;
-    for (int f = 0; f < 2; f++) begin
+    for (int f = 0; f < FILLS; f++) begin
       if (f_state[f] != F_IDLE && f_tag[f] == s2_tag && f_set[f] == s2_set) begin
         miss_dup = 1'b1;
       end
     end
-    miss_slot_free = (f_state[0] == F_IDLE) || (f_state[1] == F_IDLE);
-    miss_slot = (f_state[0] == F_IDLE) ? 1'b0 : 1'b1;
+    miss_slot_free = |f_idle;
+    miss_slot = first_idle;
     miss_take = miss_seen && !miss_dup && miss_slot_free && !flush_busy;
   end
 
@@ -921,15 +948,20 @@ module ime_meta_cache #(
   assign pf_demand = miss_seen && (s2_op != OP_PREFETCH);
   assign pf_touch = s2_valid && (s2_op != OP_PREFETCH) && ((hit0 && pf_way[0][s2_set]) || (hit1 && pf_way[1][s2_set]));
 
-  // A demand miss right after one on the line before starts a stream two lines deep; any
-  // other takes only the next line, so a stride does not fill the cache with unused lines
-  logic [7:0]  last_miss;
   logic        pf_en;
   logic        pf_clk;
+  // A demand miss that follows one on the line before, or on another word of the same line,
+  // starts a stream three lines deep; any other takes only the next line, so a stride does not
+  // fill the cache with unused lines. The second case finds a stream while its first line is
+  // still on its way.
   logic        pfq_demand;
   logic        pfq_touch;
   logic [39:0] pfq_line;
   logic [7:0]  pfq_low;
+  logic [3:0]  pfq_word;
+  logic [7:0]  last_miss;
+  logic [3:0]  last_word;
+  logic        pfq_stream;
   logic        pfq_clk;
 
   // Triggers are registered first, which keeps the tag compare off the prefetch address
@@ -953,6 +985,7 @@ module ime_meta_cache #(
   always_ff @(posedge pfq_clk) begin
     pfq_line <= s2_line + 40'd1;
     pfq_low <= s2_line[7:0];
+    pfq_word <= s2_word;
   end
 
   assign pf_en = !rst_n || pfq_demand || pfq_touch || pf_start;
@@ -967,19 +1000,23 @@ module ime_meta_cache #(
   always_ff @(posedge pf_clk) begin
     if (!rst_n) begin
       last_miss <= '0;
+      last_word <= '0;
     end else if (pfq_demand) begin
       last_miss <= pfq_low;
+      last_word <= pfq_word;
     end
   end
+
+  assign pfq_stream = (pfq_low == last_miss + 8'd1) || (pfq_low == last_miss && pfq_word != last_word);
 
   always_ff @(posedge pf_clk) begin
     if (!rst_n) begin
       pf_count <= '0;
     end else if (pf_count == 2'd0 && pfq_demand) begin
-      pf_count <= (pfq_low == last_miss + 8'd1) ? 2'd2 : 2'd1;
+      pf_count <= pfq_stream ? 2'd3 : 2'd1;
       pf_line <= pfq_line;
     end else if (pf_count == 2'd0 && pfq_touch) begin
-      pf_count <= 2'd2;
+      pf_count <= 2'd3;
       pf_line <= pfq_line;
     end else if (pf_start) begin
       pf_count <= pf_count - 2'd1;
@@ -989,19 +1026,19 @@ module ime_meta_cache #(
 
   // Fill slot state machines
   logic wbk_req_flush;
-  logic wbk_req_slot;
+  logic [1:0] wbk_req_slot;
 
   always_comb begin
     wbk_valid = 1'b0;
     wbk_addr = '0;
     wbk_req_flush = 1'b0;
-    wbk_req_slot = 1'b0;
+    wbk_req_slot = '0;
     // The victim tag lands one cycle after its read, so a request waits for it
-    for (int f = 0; f < 2; f++) begin
+    for (int f = 0; f < FILLS; f++) begin
       if (!wbk_valid && f_state[f] == F_WBREQ && !vtag_pending) begin
         wbk_valid = 1'b1;
         wbk_addr = {f_vtag[f], f_set[f]};
-        wbk_req_slot = f[0];
+        wbk_req_slot = 2'(f);
       end
     end
     if (!wbk_valid && w_state == W_WBREQ && !vtag_pending) begin
@@ -1011,25 +1048,24 @@ module ime_meta_cache #(
     end
   end
 
-  logic fcmd_slot;
+  logic [1:0] fcmd_slot;
   logic wbk_unsent;
 
   // A fill command waits while a write-back of this cache is not yet granted (M-10). The victim may be
   // the line it fetches, and fill commands do not need the line buffer, so the fill could pass it.
-  assign wbk_unsent = (f_state[0] == F_VTAG) || (f_state[0] == F_WBREQ) || (f_state[1] == F_VTAG)
-                      || (f_state[1] == F_WBREQ);
+  assign wbk_unsent = |f_unsent;
 
   always_comb begin
     fcmd_valid = 1'b0;
     fcmd_addr = '0;
     fcmd_id = '0;
-    fcmd_slot = 1'b0;
-    for (int f = 0; f < 2; f++) begin
+    fcmd_slot = '0;
+    for (int f = 0; f < FILLS; f++) begin
       if (!fcmd_valid && f_state[f] == F_CMD && !wbk_unsent) begin
         fcmd_valid = 1'b1;
         fcmd_addr = {f_tag[f], f_set[f]};
         fcmd_id = 8'(FILL_ID_BASE + f);
-        fcmd_slot = f[0];
+        fcmd_slot = 2'(f);
       end
     end
   end
@@ -1037,7 +1073,7 @@ module ime_meta_cache #(
   logic fill_state_en;
   logic fill_state_clk;
 
-  assign fill_state_en = !rst_n || miss_take || (f_state[0] != F_IDLE) || (f_state[1] != F_IDLE) || fill_parked_valid;
+  assign fill_state_en = !rst_n || miss_take || !(&f_idle) || fill_parked_valid;
 
   ime_clock_gate u_fill_cg (
     .clk     (clk),
@@ -1048,19 +1084,19 @@ module ime_meta_cache #(
 
   always_ff @(posedge fill_state_clk) begin
     if (!rst_n) begin
-      for (int f = 0; f < 2; f++) begin
+      for (int f = 0; f < FILLS; f++) begin
         f_state[f] <= F_IDLE;
         f_parked[f] <= 1'b0;
         f_beat[f] <= 1'b0;
       end
     end else begin
-      for (int f = 0; f < 2; f++) begin
-        if (fill_parked_valid && fill_parked_slot == f[0]) begin
+      for (int f = 0; f < FILLS; f++) begin
+        if (fill_parked_valid && fill_parked_slot == 2'(f)) begin
           f_parked[f] <= 1'b1;
         end
         case (f_state[f])
           F_IDLE: begin
-            if (miss_take && miss_slot == f[0]) begin
+            if (miss_take && miss_slot == 2'(f)) begin
               f_state[f] <= F_VICTIM;
               f_tag[f] <= s2_tag;
               f_set[f] <= s2_set;
@@ -1069,7 +1105,7 @@ module ime_meta_cache #(
             end
           end
           F_VICTIM: begin
-            if (victim_start && victim_slot == f[0]) begin
+            if (victim_start && victim_slot == 2'(f)) begin
               f_way[f] <= victim_way[f];
               f_beat[f] <= 1'b0;
               if (valid[victim_way[f]][f_set[f]] && dirty[victim_way[f]][f_set[f]]) begin
@@ -1080,17 +1116,17 @@ module ime_meta_cache #(
             end
           end
           F_VTAG: begin
-            if (vtag_start && !vtag_flush && vtag_slot == f[0]) begin
+            if (vtag_start && !vtag_flush && vtag_slot == 2'(f)) begin
               f_state[f] <= F_WBREQ;
             end
           end
           F_WBREQ: begin
-            if (wbk_ready && !wbk_req_flush && wbk_req_slot == f[0]) begin
+            if (wbk_ready && !wbk_req_flush && wbk_req_slot == 2'(f)) begin
               f_state[f] <= F_WBREAD;
             end
           end
           F_WBREAD: begin
-            if (wbr_start && !wbr_flush && wbr_slot == f[0]) begin
+            if (wbr_start && !wbr_flush && wbr_slot == 2'(f)) begin
               f_beat[f] <= !f_beat[f];
               if (f_beat[f]) begin
                 f_state[f] <= F_CMD;
@@ -1098,21 +1134,21 @@ module ime_meta_cache #(
             end
           end
           F_CMD: begin
-            if (fcmd_ready && fcmd_slot == f[0]) begin
+            if (fcmd_ready && fcmd_slot == 2'(f)) begin
               f_state[f] <= F_WAIT;
             end
           end
           F_WAIT: begin
-            if (f_parked[f] || (fill_parked_valid && fill_parked_slot == f[0])) begin
+            if (f_parked[f] || (fill_parked_valid && fill_parked_slot == 2'(f))) begin
               f_state[f] <= F_COPY;
               f_beat[f] <= 1'b0;
             end
           end
           F_COPY: begin
-            if (fcp_start && fcp_slot == f[0]) begin
+            if (fcp_start && fcp_slot == 2'(f)) begin
               f_beat[f] <= !f_beat[f];
             end
-            if (fcp_wr_pending && fcp_wr_beat && fcp_wr_slot == f[0]) begin
+            if (fcp_wr_pending && fcp_wr_beat && fcp_wr_slot == 2'(f)) begin
               f_state[f] <= F_IDLE;
             end
           end
@@ -1135,8 +1171,8 @@ module ime_meta_cache #(
   );
 
   always_ff @(posedge vtag_clk) begin
-    for (int f = 0; f < 2; f++) begin
-      if (vtag_pending && !vtag_owner_flush && vtag_owner_slot == f[0]) begin
+    for (int f = 0; f < FILLS; f++) begin
+      if (vtag_pending && !vtag_owner_flush && vtag_owner_slot == 2'(f)) begin
         f_vtag[f] <= tag_rdata[vtag_way][34:0];
       end
     end
@@ -1151,18 +1187,19 @@ module ime_meta_cache #(
 
   ime_clock_gate u_prot_cg (
     .clk     (clk),
-    .en      (!rst_n || fill_done || prot_valid[0] || prot_valid[1]),
+    .en      (!rst_n || fill_done || (|prot_live)),
     .test_en (test_en),
     .gclk    (prot_clk)
   );
 
   always_ff @(posedge prot_clk) begin
     if (!rst_n) begin
-      prot_valid[0] <= 1'b0;
-      prot_valid[1] <= 1'b0;
+      for (int f = 0; f < FILLS; f++) begin
+        prot_valid[f] <= 1'b0;
+      end
     end else begin
-      for (int f = 0; f < 2; f++) begin
-        if (fill_done && fcp_wr_slot == f[0]) begin
+      for (int f = 0; f < FILLS; f++) begin
+        if (fill_done && fcp_wr_slot == 2'(f)) begin
           prot_valid[f] <= 1'b1;
           prot_set[f] <= f_set[f];
           prot_way[f] <= f_way[f];
@@ -1176,7 +1213,7 @@ module ime_meta_cache #(
       end
     end
   end
-  assign fills_active = (f_state[0] != F_IDLE) || (f_state[1] != F_IDLE);
+  assign fills_active = !(&f_idle);
 
   // Flush walker: write back every dirty way once, waiting on pinned ones
   logic w_valid_way;
@@ -1212,7 +1249,7 @@ module ime_meta_cache #(
         W_CHECK: begin
           if (!w_valid_way || !w_dirty_way) begin
             w_state <= W_NEXT;
-          end else if (!w_pinned && !set_busy(w_index[5:1]) && (f_state[0] == F_IDLE) && (f_state[1] == F_IDLE)) begin
+          end else if (!w_pinned && !set_busy(w_index[5:1]) && (&f_idle)) begin
             w_state <= W_VTAG;
           end
         end
@@ -1311,7 +1348,7 @@ module ime_meta_cache #(
     end
   end
 
-  assign idle = (pf_count == 2'd0) && (f_state[0] == F_IDLE) && (f_state[1] == F_IDLE) && (w_state == W_IDLE)
+  assign idle = (pf_count == 2'd0) && (&f_idle) && (w_state == W_IDLE)
                 && !s1_valid && !s2_valid && !s3_valid && !s4_valid && !s5_inc && !u1_valid && !u2_valid;
 
   // Checked only once a reset has acted, so a random start state is never judged

@@ -89,9 +89,9 @@ module ime_sched_if (
   output logic         parked_valid,
   output logic [5:0]   parked_slot,
   output logic         ctr_fill_parked_valid,
-  output logic         ctr_fill_parked_slot,
+  output logic [1:0]   ctr_fill_parked_slot,
   output logic         mac_fill_parked_valid,
-  output logic         mac_fill_parked_slot,
+  output logic [1:0]   mac_fill_parked_slot,
 
   // Key store, H powers
   output logic         k1_rd,
@@ -364,12 +364,14 @@ module ime_sched_if (
   logic [6:0] br_line;
   logic       br_check;
 
-  assign br_fill = (br_id[7:2] == 6'b010000);
+  // Fill IDs are 64 to 66 (counter cache) and 68 to 70 (MAC cache), and each parks in the
+  // write-buffer line of the same number
+  assign br_fill = (br_id[7:3] == 5'b01000) && (br_id[1:0] != 2'd3);
   assign br_slot_line = !br_id[7] && !br_id[6] && ((br_id[5:0] < 6'(READ_SLOTS)) || (br_id[5:0] == MERGE_ID));
 
   always_comb begin
     if (br_fill) begin
-      br_line = 7'd123 + {5'd0, br_id[1:0]};
+      br_line = br_id[6:0];
     end else if (br_id[5:0] == MERGE_ID) begin
       br_line = MERGE_LINE;
     end else begin
@@ -388,7 +390,7 @@ module ime_sched_if (
   logic [6:0]   ar_line;
   logic         ar_check;
   logic         ar_fill;
-  logic [1:0]   ar_fill_index;
+  logic [2:0]   ar_fill_index;
   logic [5:0]   ar_slot;
   logic         ar_clk;
   logic         line_check;
@@ -406,7 +408,7 @@ module ime_sched_if (
     ar_last <= br_last;
     ar_line <= br_line;
     ar_fill <= br_fill;
-    ar_fill_index <= br_id[1:0];
+    ar_fill_index <= br_id[2:0];
     ar_slot <= br_id[5:0];
     ar_check <= br_last ? line_check : br_check;
   end
@@ -434,10 +436,10 @@ module ime_sched_if (
 
   assign parked_valid = ar_valid && ar_last && !ar_fill;
   assign parked_slot = ar_slot;
-  assign ctr_fill_parked_valid = ar_valid && ar_last && ar_fill && !ar_fill_index[1];
-  assign ctr_fill_parked_slot = ar_fill_index[0];
-  assign mac_fill_parked_valid = ar_valid && ar_last && ar_fill && ar_fill_index[1];
-  assign mac_fill_parked_slot = ar_fill_index[0];
+  assign ctr_fill_parked_valid = ar_valid && ar_last && ar_fill && !ar_fill_index[2];
+  assign ctr_fill_parked_slot = ar_fill_index[1:0];
+  assign mac_fill_parked_valid = ar_valid && ar_last && ar_fill && ar_fill_index[2];
+  assign mac_fill_parked_slot = ar_fill_index[1:0];
 
   // Credits: four after reset, then one for each line stored
   logic [3:0] credit_pending;

@@ -1,5 +1,5 @@
 // Write buffer: 32 fully associative write lines, 51 read lines tied to reorder-buffer
-// slots, four fill lines and one merge line, all in the wb_data and wb_mask macros.
+// slots, six fill lines and one merge line, all in the wb_data and wb_mask macros.
 // Write lines merge front-end beats by read-modify-write, drain in allocation order
 // (a partial line first runs a merge read on slot 63), and stay matchable until their
 // write command is accepted and their tag is in the tag cache. The unit also owns both

@@ -321,9 +321,9 @@ module iowaite_ime #(
   logic         mac_wbk_beat_valid;
   logic [255:0] mac_wbk_beat_data;
   logic         ctr_fill_parked_valid;
-  logic         ctr_fill_parked_slot;
+  logic [1:0]   ctr_fill_parked_slot;
   logic         mac_fill_parked_valid;
-  logic         mac_fill_parked_slot;
+  logic [1:0]   mac_fill_parked_slot;
 
   // MAC unit
   logic         mac_in_valid;
@@ -617,7 +617,7 @@ module iowaite_ime #(
 
   ime_meta_cache #(
     .KIND           (0),
-    .FILL_LINE_BASE (123),
+    .FILL_LINE_BASE (64),
     .FILL_ID_BASE   (64)
   ) u_counter_cache (
     .clk               (core_clk),
@@ -664,8 +664,8 @@ module iowaite_ime #(
 
   ime_meta_cache #(
     .KIND           (1),
-    .FILL_LINE_BASE (125),
-    .FILL_ID_BASE   (66)
+    .FILL_LINE_BASE (68),
+    .FILL_ID_BASE   (68)
   ) u_mac_cache (
     .clk               (core_clk),
     .rst_n             (rst_n),
