@@ -55,8 +55,8 @@ planned size is that of the frozen netlist and its layout (section Size as built
 At one lane the block sustains one line every ten cycles (9.0 GB/s), which is the line-rate goal
 of the specification's limits at the size built. The RTL default is ``LANES = 1``, which the
 testbench and the layout flow use. The two-lane size still builds, and the keystream's unit bench
-runs at both sizes. The two-lane build measures 5.14 cycles a line in the workload run against
-five, and its cold stream runs at 6.51 against a limit of 5.75 (run line-rate2, whose record
+runs at both sizes. The two-lane build measures 5.17 cycles a line in the workload run against
+five, and its cold stream runs at 5.66 against a limit of 5.75 (run line-rate3, whose record
 names the causes that remain).
 
 The workload run measures the rate over a window of requests taken in at the west port
@@ -391,6 +391,14 @@ consecutive cycles or a hold would take a second block, because a lost keystream
 release wrong data without poison.
 
 A slot is not read for release before its keystream and expected hash have been written.
+
+A release reads the mask entry in its first cycle, and it takes the mask port ahead of a pending
+pad write, which waits one cycle. The pad register holds one pad, and pads come at most one every
+five cycles, so the wait never meets the next pad. A release starts only when no line is parked
+in either of its two cycles, so the parking of an arriving line leaves the mask port free in the
+next cycle, and the pad is written then. In the cold stream a release that waited for the pad
+write lost its window between two parked lines, and the head then waited for the next window
+while the read slots filled (run line-rate3).
 
 The fakeram libraries are typical-only, so the figures that rest on them are estimates, and
 sign-off derates them by 10%.

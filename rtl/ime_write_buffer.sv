@@ -541,7 +541,7 @@ module ime_write_buffer (
   logic data_reserved;
   logic bw_mask_rmw_pending;
 
-  assign rel_wb_ok = !park_valid && !park_next && !data_reserved && !amr_valid && !bw_mask_rmw_pending && !pw_full;
+  assign rel_wb_ok = !park_valid && !park_next && !data_reserved && !amr_valid && !bw_mask_rmw_pending;
 
   logic d_data_req;
 
@@ -710,11 +710,11 @@ module ime_write_buffer (
     d_mask_gnt = 1'b0;
     k_mask_gnt = 1'b0;
     bw_mask_gnt = 1'b0;
-    if (!busy && pw_full) begin
-      pw_gnt = 1'b1;
+    if (rel_start) begin
       busy = 1'b1;
     end
-    if (rel_start) begin
+    if (!busy && pw_full) begin
+      pw_gnt = 1'b1;
       busy = 1'b1;
     end
     if (!busy && s_pad_pending) begin
