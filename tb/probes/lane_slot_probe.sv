@@ -31,8 +31,68 @@ module lane_slot_probe;
   int table_fill;
   int table_reads;
 
+  // Lost slots by the cause seen where each gap starts
+  string gap_cause;
+  int    lost_by_cause [string];
+  int    gap_length;
+
+  // Read slot phases: intake to read command, command to arrival, arrival to release
+  longint slot_alloc [64];
+  longint slot_cmd [64];
+  longint slot_arrive [64];
+  longint phase_sum [3];
+  int     phase_count;
+  longint phase_max [3];
+
+  // Cycles in which the head's line had arrived and was not released, by reason
+  int    head_wait [string];
+
   initial begin
     cold_first = -1;
+  end
+
+  always @(posedge iowaite_ime_tb.core_clk) begin
+    automatic int h = iowaite_ime_tb.dut.u_reorder_buffer.head;
+    if (in_window && iowaite_ime_tb.dut.u_reorder_buffer.count != 0 && slot_arrive[h] > slot_alloc[h]
+        && !iowaite_ime_tb.dut.u_reorder_buffer.rel_start && !iowaite_ime_tb.dut.u_reorder_buffer.rel_second) begin
+      if (!iowaite_ime_tb.dut.u_reorder_buffer.head_mask) head_wait["mask not written"]++;
+      else if (!iowaite_ime_tb.dut.u_reorder_buffer.head_ks) head_wait["keystream not in"]++;
+      else if (!iowaite_ime_tb.dut.u_reorder_buffer.head_ready) head_wait["check not done"]++;
+      else if (iowaite_ime_tb.dut.u_write_buffer.park_valid) head_wait["write-buffer port: park"]++;
+      else if (iowaite_ime_tb.dut.u_write_buffer.park_next) head_wait["write-buffer port: park next cycle"]++;
+      else if (iowaite_ime_tb.dut.u_write_buffer.data_reserved) head_wait["write-buffer port: second release beat or merge"]++;
+      else if (iowaite_ime_tb.dut.u_write_buffer.amr_valid) head_wait["mask port: arrival read"]++;
+      else if (iowaite_ime_tb.dut.u_write_buffer.pw_full) head_wait["mask port: pad write"]++;
+      else if (!iowaite_ime_tb.dut.u_reorder_buffer.rel_wb_ok) head_wait["mask port: write beat"]++;
+      else head_wait["keystream hold"]++;
+    end
+  end
+
+  always @(posedge iowaite_ime_tb.core_clk) begin
+    if (iowaite_ime_tb.dut.u_reorder_buffer.alloc_valid) begin
+      slot_alloc[iowaite_ime_tb.dut.u_reorder_buffer.slot_next] = iowaite_ime_tb.core_cycle;
+    end
+    if (iowaite_ime_tb.dut.rcmd_valid && iowaite_ime_tb.dut.rcmd_ready) begin
+      slot_cmd[iowaite_ime_tb.dut.rcmd_id[5:0]] = iowaite_ime_tb.core_cycle;
+    end
+    if (iowaite_ime_tb.dut.sched_rdata_valid && !iowaite_ime_tb.dut.sched_rdata_last
+        && iowaite_ime_tb.dut.sched_rdata_id < 64) begin
+      slot_arrive[iowaite_ime_tb.dut.sched_rdata_id[5:0]] = iowaite_ime_tb.core_cycle;
+    end
+    if (in_window && iowaite_ime_tb.dut.u_reorder_buffer.rel_start) begin
+      automatic int h = iowaite_ime_tb.dut.u_reorder_buffer.head;
+      automatic longint d [3];
+      d[0] = slot_cmd[h] - slot_alloc[h];
+      d[1] = slot_arrive[h] - slot_cmd[h];
+      d[2] = iowaite_ime_tb.core_cycle - slot_arrive[h];
+      if (d[0] >= 0 && d[1] >= 0 && d[2] >= 0) begin
+        for (int k = 0; k < 3; k++) begin
+          phase_sum[k] += d[k];
+          if (d[k] > phase_max[k]) phase_max[k] = d[k];
+        end
+        phase_count++;
+      end
+    end
   end
 
   always @(posedge iowaite_ime_tb.core_clk) begin
@@ -156,11 +216,17 @@ module lane_slot_probe;
       if (iowaite_ime_tb.dut.u_keystream.in_ready) begin
         if (iowaite_ime_tb.dut.u_keystream.in_valid) begin
           blocks_taken++;
+          if (in_gap && gap_length > 8) begin
+            $display("probe: %s: gap of %0d slots ends at cycle %0d (%s)", window_name, gap_length,
+                     iowaite_ime_tb.core_cycle, gap_cause);
+          end
           in_gap = 1'b0;
         end else begin
           slots_lost++;
           if (!in_gap) begin
             in_gap = 1'b1;
+            gap_length = 0;
+            gap_cause = classify_gap(history, table_ready, table_busy, table_fill);
             $display("probe: %s: gap at cycle %0d, jobs %0d ready %0d busy %0d wait-line %0d wait-fill (%0d reads), credits %0d, reorder slots %0d, write contexts %0d",
                      window_name, iowaite_ime_tb.core_cycle, table_ready, table_busy, table_line, table_fill, table_reads,
                      iowaite_ime_tb.dut.u_lookup.credits, iowaite_ime_tb.dut.u_reorder_buffer.count,
@@ -169,6 +235,8 @@ module lane_slot_probe;
             $display("probe:   jobs   %s", table_history);
             $display("probe:   beats  %s", beat_history);
           end
+          gap_length++;
+          lost_by_cause[gap_cause]++;
         end
       end
     end else if (was_in_window) begin
@@ -181,6 +249,22 @@ module lane_slot_probe;
                rob_port_cycles);
       $display("probe: %s: data port idle while the next write's beat waits behind a mask %0d cycles", window_name,
                mask_wait_cycles);
+      foreach (lost_by_cause[cause]) begin
+        $display("probe: %s: lane slots lost behind '%s' %0d", window_name, cause, lost_by_cause[cause]);
+      end
+      if (phase_count > 0) begin
+        $display("probe: %s: read slot mean (max) cycles, intake to command %0.1f (%0d), command to arrival %0.1f (%0d), arrival to release %0.1f (%0d), %0d reads",
+                 window_name, real'(phase_sum[0]) / phase_count, phase_max[0], real'(phase_sum[1]) / phase_count,
+                 phase_max[1], real'(phase_sum[2]) / phase_count, phase_max[2], phase_count);
+      end
+      foreach (head_wait[cause]) begin
+        $display("probe: %s: head arrived and not released, '%s' %0d cycles", window_name, cause, head_wait[cause]);
+      end
+      head_wait.delete();
+      lost_by_cause.delete();
+      phase_sum = '{0, 0, 0};
+      phase_max = '{0, 0, 0};
+      phase_count = 0;
       foreach (intake_count[cause]) begin
         $display("probe: %s: intake '%s' %0d cycles", window_name, cause, intake_count[cause]);
       end
@@ -199,6 +283,37 @@ module lane_slot_probe;
     end
     was_in_window = in_window;
   end
+  // A gap is put down to waiting fills when no job is ready or busy, else to what most often held the
+  // intake over the last 60 cycles
+  function automatic string classify_gap(string past, int ready, int busy, int fill);
+    int counts [string];
+    string best;
+    int best_count;
+    if (fill > 0 && ready == 0 && busy == 0) return "metadata fill";
+    for (int i = 0; i < past.len(); i++) begin
+      string c;
+      c = past.substr(i, i);
+      if (c != "q" && c != "R" && c != "W") counts[c]++;
+    end
+    best = "";
+    best_count = 0;
+    foreach (counts[c]) begin
+      if (counts[c] > best_count) begin
+        best = c;
+        best_count = counts[c];
+      end
+    end
+    case (best)
+      "S": return "reorder slots full";
+      "J": return "job table full";
+      "B": return "beat queue full";
+      "D": return "drain match";
+      "M": return "merge refused";
+      "L": return "no free write line";
+      "e": return "front end empty";
+      default: return ready > 0 ? "ready job not launched" : "other";
+    endcase
+  endfunction
 endmodule
 
 bind iowaite_ime_tb lane_slot_probe u_lane_slot_probe ();
