@@ -38,3 +38,7 @@ line-rate2a,2026-12-26,commit ea33a24 and commit addd5ed with the lane-slot prob
 faults2,2026-12-26,commit addd5ed with each of three planted faults (scratch copies) at both sizes,2,rtl,,,,,,,,,line-rate-two.rst
 unit2,2026-12-26,commit addd5ed,2,unit benches,,,,,,,,,line-rate-two.rst
 rtl1,2026-12-26,commit addd5ed,1,sign-off lock design and bench,,,,,,,,,line-rate-two.rst
+line-rate3,2026-12-26,commits cb788ae 495affe and 1943cd7 with the lane-slot probe bound in,2,rtl,,,,,,,,,line-rate-three.rst
+line-rate3a,2026-12-26,commit 1943cd7 with the lane-slot probe bound in,1,rtl,,,,,,,,,line-rate-three.rst
+faults3,2026-12-26,commit 1943cd7 with each of six planted faults (scratch copies),2,rtl,,,,,,,,,line-rate-three.rst
+rtl2,2026-12-26,commit 1943cd7,1,sign-off design and bench,,,,,,,,,line-rate-three.rst
