@@ -61,3 +61,7 @@ top2-route12,2026-12-26,"RTL of 72f4cce, lane views on M2-M5, flow of ea47bea",2
 top2-eco12,2026-12-26,"RTL of 72f4cce, lane views on M2-M5, flow of ea47bea",2,eco and GDS,93564,12412,-55.0,-1298,5.4,10,0,53160,top2-route.rst
 top2-eco13,2026-12-26,"RTL of 72f4cce, lane views on M2-M5, flow of ea47bea with late clock gates moved in the ECO (taken back)",2,eco,,12412,-55.0,-1025,5.4,10,0,53160,top2-route.rst
 top2-ir2,2026-12-26,"RTL of 72f4cce, lane views on M2-M5, flow of ea47bea",2,IR on the clock-tree database,,,,,,,,,top2-ir.rst
+line-rate3,2026-12-26,commits cb788ae 495affe and 1943cd7 with the lane-slot probe bound in,2,rtl,,,,,,,,,line-rate-three.rst
+line-rate3a,2026-12-26,commit 1943cd7 with the lane-slot probe bound in,1,rtl,,,,,,,,,line-rate-three.rst
+faults3,2026-12-26,commit 1943cd7 with each of six planted faults (scratch copies),2,rtl,,,,,,,,,line-rate-three.rst
+rtl2,2026-12-26,commit 1943cd7,1,sign-off design and bench,,,,,,,,,line-rate-three.rst
