@@ -109,3 +109,113 @@ macro_mw.fakeram_256x128 = 1.5
 macro_mw.fakeram7_128x64 = 1.5
 macro_mw.fakeram7_64x256 = 1.5
 macro_mw.fakeram_32x46 = 1.5
+
+# Faults: the serious functional cases of the design review and the faults of the two-lane RTL work, put
+# back into the RTL one at a time, each caught by the bench run named at two lanes
+[[fault]]
+patch = "tests/faults/dr1_free_at_command.patch"
+fails = "bench:run/test=hazard"
+
+[[fault]]
+patch = "tests/faults/dr2_stale_tag_entry.patch"
+fails = "bench:run/test=miss"
+
+[[fault]]
+patch = "tests/faults/dr3_no_prefetch.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/dr4_keystream_dropped.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/dr5_check_before_hash.patch"
+fails = "bench:run/test=short"
+
+[[fault]]
+patch = "tests/faults/dr6_merge_while_draining.patch"
+fails = "bench:run/test=hazard"
+
+[[fault]]
+patch = "tests/faults/dr7_merge_any_key.patch"
+fails = "bench:run/test=hazard"
+
+[[fault]]
+patch = "tests/faults/dr8_counter_wrap.patch"
+fails = "bench:run/test=miss"
+
+[[fault]]
+patch = "tests/faults/dr8_keys_kept.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/faults/r2_1_merge_needs_read_slot.patch"
+fails = "bench:run/test=hazard"
+
+[[fault]]
+patch = "tests/faults/r2_2_counter_read_only.patch"
+fails = "bench:run/test=hazard"
+
+[[fault]]
+patch = "tests/faults/r2_3_flush_skips_dirty.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/faults/r2_4_merge_after_read.patch"
+fails = "bench:run/test=hazard"
+
+[[fault]]
+patch = "tests/faults/r2_5_no_lost_write_mark.patch"
+fails = "bench:run/test=miss"
+
+[[fault]]
+patch = "tests/faults/m7_no_same_set_hold.patch"
+fails = "bench:run/test=miss"
+
+[[fault]]
+patch = "tests/faults/m8_miss_keeps_credit.patch"
+fails = "bench:run/test=miss"
+
+[[fault]]
+patch = "tests/faults/m9_no_fill_protection.patch"
+fails = "bench:run/test=miss"
+
+[[fault]]
+patch = "tests/faults/m9_replay_waits_for_fill.patch"
+fails = "bench:run/test=tamper"
+
+[[fault]]
+patch = "tests/faults/m10_fill_passes_write_back.patch"
+fails = "bench:run/test=miss"
+
+[[fault]]
+patch = "tests/faults/m1_drain_not_held.patch"
+fails = "bench:run/test=hazard"
+
+[[fault]]
+patch = "tests/faults/tl4_release_over_hold.patch"
+fails = "bench:run/test=short"
+
+[[fault]]
+patch = "tests/faults/lr2_alloc_live_match.patch"
+fails = "bench:run/test=miss"
+
+[[fault]]
+patch = "tests/faults/lr2_beat_queue_next_only.patch"
+fails = "bench:run/test=miss"
+
+[[fault]]
+patch = "tests/faults/tl7_prefetch_two_deep.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/tl7_third_fill_id_dropped.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/lr3_pad_write_with_release.patch"
+fails = "bench:run/test=hazard"
+
+[[fault]]
+patch = "tests/faults/lr3_release_behind_pad.patch"
+fails = "bench:run/test=workload"
