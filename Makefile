@@ -30,7 +30,7 @@ TEST_LEVEL_THREADS ?= 8
 TEST_SIGNOFF_JOBS ?= 4
 
 test:
-	$(MAKE) --no-print-directory -j 3 -O test-levels test-function-top2 test-function-others
+	$(MAKE) --no-print-directory -k -j 3 -O test-levels test-function-top2 test-function-others
 
 test-levels:
 	$(MAKE) --no-print-directory -j 1 THREADS=$(TEST_LEVEL_THREADS) SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS) \
