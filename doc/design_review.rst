@@ -389,9 +389,10 @@ these five cases.
      - serious
      - ``LANES`` takes its default from the define ``IME_LANES`` (1 without it), which the
        two-lane design file sets. The lane is instantiated with no override.
-     - The bench at two lanes reads the ID register as 32'h494D_4502 and measures about five
-       cycles a line. Sign-off's design and levels checks of ``iowaite_ime_2lane``.
-     - open
+     - The bench at two lanes reads the lane count from the ID register and runs at 5.17 cycles
+       a line (run line-rate3), where one lane gives 9.99. Sign-off's design check of
+       ``iowaite_ime_2lane`` passes (14 of 14), with the lane instantiated without override.
+     - closed
    * - TL-4
      - At two lanes a line's keystream writes land in consecutive cycles. Three read lines
        returning back to back hold the reorder buffer's port for six cycles, in which three
@@ -426,4 +427,22 @@ these five cases.
        straps).
      - The lane alone on M2 to M5: setup +32.3 ps at SS, hold +9.9 ps at FF, no router
        violation (run lane5). The top's placement and routing on the new abstract.
+     - open
+   * - TL-7
+     - Found by the two-lane workload run, not by the reading. At two lanes a sequential stream
+       uses one metadata line every 80 cycles. Two prefetched lines last 160 cycles, but the
+       scheduler may return a fill in 200 cycles and the fill itself takes about 15 more, so the
+       cold stream stopped for about 50 cycles at each slow return: 6.51 cycles a line against
+       the bench's bar of 5.75 (run line-rate2).
+     - serious
+     - Each metadata cache has three fill slots (fill IDs 64 to 66 and 68 to 70, parked in the
+       write-buffer lines of the same numbers), a stream is prefetched three lines deep (240
+       cycles), and a stream is recognised at its second request. A release takes the mask port
+       ahead of a pending pad write.
+     - The workload run at two lanes passes at seeds 1 to 5 (cold stream 5.32 to 5.66, run
+       line-rate3). Faults tl7_prefetch_two_deep, tl7_third_fill_id_dropped,
+       lr3_release_behind_pad (``+test=workload``) and lr3_pad_write_with_release
+       (``+test=hazard``). Open: the slot count alone (tl7_two_fill_slots) and the next-line-only
+       prefetch (tl7_stream_next_line_only) fail only at other seeds, and the pipeline model still
+       has two fill slots a cache.
      - open
