@@ -41,10 +41,12 @@ shift  SS      setup   -614.7, top               ``core_rst_n`` to the reg_clk s
 shift  FF      setup   -48.1, top                the same path
 =====  ======  ======  ========================  =====================================================
 
-Of the 295 input ends of each lane copy, the worst at func SS come from the scan inputs, whose
+Of the 590 input ends of both lane copies, 13 miss setup at func SS. Six are scan inputs, whose
 functional bound (one core period, clock latency ignored) now has to carry the wire to the middle of
-the die, and from the keystream's entry logic (``u_lookup.bi_block`` and ``u_write_buffer.d_state``
-into the lane's entry stage and its clock gates, -29 to -63 ps on the top's tree database). The
+the die (-98.8 ps at ``scan_in[2]``). Seven come from the keystream's entry logic into the lane's
+entry stage and its clock gates: ``u_write_buffer.cx_send[0]`` to the entry gates' enables of lane 1
+(-35.0 ps) and ``u_lookup.bi_block[2]`` into lane 0 (-5.5 ps). On the top's clock-tree database with
+estimated wires these had read -29 to -63 ps. The
 lane's inputs pass its own hold buffers first (``hold2208``, ``hold2213``), and hold at the lane's
 inputs has 153 to 174 ps to spare at SS, so those buffers cost setup that the boundary needs. The
 lanes' outputs have over 300 ps of setup slack. The top's own report of the same database reads the
@@ -74,7 +76,35 @@ port register 40.1 ps from the mean (``u_sched_if.br_id[7]``) are the top's own.
 the tree is 90.2 ps at SS at the clock gate ``u_mac_cache.u_fill_cg``; no SDC sets a clock-path limit,
 and the clock pins stay under 60 ps at TT (47.9 ps at ``mac_data1``).
 
-Not run here
-------------
+Second routed top
+-----------------
 
-The power check on these databases was started after this record (see the power run record).
+Run checks2j took the top's next routed database (``final.odb``, ``final.v`` and ``final.spef`` of
+17:43, after its flow fenced the core reset synchronizer beside ``core_rst_n``) with the same lane.
+
+=========================  =====================================  ==========================  =======
+Check                      Figure                                 Limit                       Verdict
+=========================  =====================================  ==========================  =======
+flat timing, setup         -55.0 ps func SS (100 ends, -1.08 ns)  >= 0                        FAIL
+flat timing, hold          -4.7 ps at FF (12 ends), both modes    >= 0                        FAIL
+clock tree                 396.4 ps latest sink, 92.0 ps skew     380 ps, 60 ps               FAIL
+                           at SS; port register 43.9 ps off the
+                           mean; clock pin 61.9 ps at TT          35.5 ps; 60 ps
+utilization                63.04%, die 1.5995                     63% +-1, 1.6 +-0.01         PASS
+clock gating               96.98%                                 >= 92%                      PASS
+SLVT share                 16.90%                                 <= 28%                      PASS
+scan shift                 32 chains of 62 to 650, 19,314 flops   32 of <= 700                PASS
+floorplan and scan, top    15 items                               settings                    PASS
+=========================  =====================================  ==========================  =======
+
+The shift path from ``core_rst_n`` now meets (+85.6 ps at SS). At func SS the worst is the top's own
+``u_write_buffer.dq_rd[4]`` to ``u_d_cg``'s enable (-55.0 ps), and the scan inputs into the lanes
+are down to -16.7 ps (lane 0) and -25.8 ps (lane 1). Hold at FF misses on west input ports
+(``fe_wdata_strb[21]`` to ``u_request.wd_strb1[21]``, -4.7 ps). Inside the lanes the slack is the
+lane's own (+29.6 ps setup at SS, +11.8 ps hold at FF). The lanes' registers sit at 314 to 315 ps at
+SS against the top's 355.4 ps mean, and the top's own spread is 82.8 ps, so the skew over both levels
+is 92.0 ps. The worst tree slew is 100.4 ps at SS at ``u_reorder_buffer.u_rsp_cg``.
+
+A copy of that top taken while its flow was still writing (``final.v`` and ``final.odb`` of 17:32
+with ``final.spef`` of 17:16) failed both timing checks on parasitics, as it should: ``12305 driven
+nets without parasitics and 105 partly annotated``.
