@@ -58,6 +58,10 @@ The routed top draws 4 mW more than its tree database with estimated wires, and 
 since their database did not change. The clock takes 15.7% of full-load power, and the lanes' clock
 gates leave them 0.74 mW each at idle.
 
+Release 1.0's ``make check-power`` on the closure layout (its ``final.def`` and ``final.spef``)
+gives the same table, to the last digit, as in run signoff3, and passes as before
+(``CHECK power PASS 0.100/0.354 0.15/0.45``, 21 minutes with 3 jobs).
+
 Bad input
 ---------
 
