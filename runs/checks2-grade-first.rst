@@ -100,8 +100,9 @@ floorplan and scan, top    15 items                               settings      
 The shift path from ``core_rst_n`` now meets (+85.6 ps at SS). At func SS the worst is the top's own
 ``u_write_buffer.dq_rd[4]`` to ``u_d_cg``'s enable (-55.0 ps), and the scan inputs into the lanes
 are down to -16.7 ps (lane 0) and -25.8 ps (lane 1). Hold at FF misses on west input ports
-(``fe_wdata_strb[21]`` to ``u_request.wd_strb1[21]``, -4.7 ps). Inside the lanes the slack is the
-lane's own (+29.6 ps setup at SS, +11.8 ps hold at FF). The lanes' registers sit at 314 to 315 ps at
+(``fe_wdata_strb[21]`` to ``u_request.wd_strb1[21]``, -4.7 ps). Inside the lanes setup is the lane's own
+(+29.6 ps at SS), and hold at FF reads +11.8 ps flat where the lane alone reports +7.7 ps, so the
+4 to 6 ps by which flat hold can read worse than a block's own did not show here. The lanes' registers sit at 314 to 315 ps at
 SS against the top's 355.4 ps mean, and the top's own spread is 82.8 ps, so the skew over both levels
 is 92.0 ps. The worst tree slew is 100.4 ps at SS at ``u_reorder_buffer.u_rsp_cg``.
 

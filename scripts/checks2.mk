@@ -64,6 +64,8 @@ define level_check
 	  { tail -20 $(CHECK2_OUT)/$(1).log; echo "CHECK $(3) FAIL none -"; }; exit $$status
 endef
 
+check2-utilization check2-clock-gating check2-vt check2-floorplan-lane check2-floorplan-top: THREADS = 1
+
 check2-utilization:
 	$(call level_check,utilization_levels,CHECK_DB=$(CHECK2_TOP_FLOW)/floorplan.def \
 	  CHECK_BLOCK_DB=$(CHECK2_LANE_FLOW)/floorplan.def CHECK_BLOCK_LEF=$(CHECK2_LANE_LEF),levels-utilization)
