@@ -12,6 +12,7 @@ from pathlib import Path
 CHAINS = 32
 CHAIN_LIMIT = 700
 PERIOD_NS = 10
+CHECK_NAME = "scan-shift"
 CELL_FAMILIES = ["INVBUF", "SIMPLE", "AO", "OA", "SEQ"]
 
 BENCH = """\
@@ -95,7 +96,7 @@ def run(command, log, **options):
         result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, **options)
     if result.returncode != 0:
         print(f"{shlex.join(command)} failed, see {log}")
-        print("CHECK scan-shift FAIL none 0")
+        print(f"CHECK {CHECK_NAME} FAIL none 0")
         sys.exit(1)
 
 
@@ -322,6 +323,8 @@ def main():
     parser.add_argument("--block-chains", type=int, default=6, help="chains of that block")
     parser.add_argument("--name", default="scan-shift", help="name of the check in its verdict")
     args = parser.parse_args()
+    global CHECK_NAME
+    CHECK_NAME = args.name
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
