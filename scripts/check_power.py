@@ -150,6 +150,12 @@ def main():
     if args.judge_only:
         judge(args, out, {name: windows(out / f"{name}.log") for name in RUNS}, {}, copies)
 
+    for path in [args.database, args.block, args.spef, args.block_spef]:
+        if path and not Path(path).is_file():
+            print(f"no file {path}")
+            print(f"CHECK {CHECK_NAME} FAIL none -")
+            sys.exit(1)
+
     # The netlist and the power step read one copy of the layout, since the flow may write a new one
     # while the check runs.
     layout_copy = out / ("layout" + Path(args.database).suffix)
