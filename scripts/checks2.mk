@@ -88,8 +88,8 @@ check2-reset-x:
 
 # Floorplan and scan checks of each level, on its floorplan and placement DEFs and its own settings: the
 # lane's pins on its east edge and supply pins on M6, M1-M6, six chains; the top's lanes upright and
-# mirrored side by side, SRAM bands and keep-outs, M1-M7 with M7 over the lanes held for the grid, and
-# 32 chains, 1 to 12 through the lanes. The top's utilization counts the cells of both levels.
+# mirrored side by side, SRAMs fixed, keep-outs, M1-M7 and any layer that the settings hold over the
+# lanes, and 32 chains, 1 to 12 through the lanes. The top's utilization counts the cells of both levels.
 CHECK2_LANE_SETTINGS ?= flow/lane/settings.tcl
 CHECK2_TOP_SETTINGS ?= flow/top2/settings.tcl
 CHECK2_LANE_PLACED ?= $(CHECK2_LANE_FLOW)/place.def
