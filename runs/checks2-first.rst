@@ -35,6 +35,13 @@ Sign-off extracts its own parasitics, and the flow's ``final.spef`` is a little 
 extraction: the same session with sign-off's ``parasitics/SS.spef`` gives +24.2 ps at func SS, where
 sign-off reported +24.4 ps. The checks read the flows' files, so they err on the slow side.
 
+With these checks in, release 1.0's own checks were run again on the closure layout
+(``CHECK_DB``, ``CHECK_SPEF`` and ``FLOW_OUT`` pointed there) and gave the release's verdicts and
+figures to the last digit: utilization 63.50/1.6026, clock tree 321.9/45.6, clock gating 96.43,
+SLVT 15.18, scan shift with the same chain table, reset-x, and power 0.100/0.354 with the same table.
+``make check-views`` was not run, because it first builds the views into the layout's own folder,
+which was not this work's to write.
+
 Both levels, first look
 -----------------------
 
