@@ -109,3 +109,29 @@ is 92.0 ps. The worst tree slew is 100.4 ps at SS at ``u_reorder_buffer.u_rsp_cg
 A copy of that top taken while its flow was still writing (``final.v`` and ``final.odb`` of 17:32
 with ``final.spef`` of 17:16) failed both timing checks on parasitics, as it should: ``12305 driven
 nets without parasitics and 105 partly annotated``.
+
+All checks in one call
+----------------------
+
+Run checks2k ran ``make -k checks2`` once, 32 minutes with 3 jobs, on the top's routed database of
+17:46 (the same flow as run checks2j, written again) and the lane's of 15:58. Every check ran to its
+verdict:
+
+::
+
+   CHECK flat-timing FAIL -55.0/-1.4 0/0
+   CHECK levels-clock-tree FAIL 396.4/91.9/100.7 380/60/-
+   CHECK levels-utilization PASS 63.04/1.5995 63+-1/1.60+-0.01
+   CHECK levels-clock-gating PASS 96.98 92
+   CHECK levels-vt PASS 16.91 28
+   CHECK levels-reset-x PASS 0 0
+   CHECK levels-scan-shift PASS 0 0
+   CHECK levels-power FAIL 0.074/0.376 0.15/0.45
+
+Flat setup misses at func SS only (126 ends, -1.35 ns in all): the top's ``u_write_buffer.dq_rd[4]``
+to ``u_d_cg``'s enable (-55.0 ps) and the scan inputs into the lanes (-15.0 and -25.6 ps). Hold misses
+at FF on two west input ends (``fe_wdata[228]`` to ``u_request.wd_data1[228]``, -1.4 ps). The clock
+tree's latest sink is 396.4 ps at SS, its skew over both levels 91.9 ps (the top's own registers
+spread 73.2 ps, the lanes sit at 315 ps against the top's 354.0 ps mean), the farthest port register
+44.9 ps from the mean, and a clock pin reads 61.4 ps of slew at TT. Standard-cell power is 87.9 mW at
+full load, idle 7.4% and 30% load 37.6%, and the check fails on the two-lane workload run alone.
