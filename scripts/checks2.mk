@@ -64,6 +64,8 @@ define level_check
 	  { tail -20 $(CHECK2_OUT)/$(1).log; echo "CHECK $(3) FAIL none -"; }; exit $$status
 endef
 
+check2-utilization check2-clock-gating check2-vt check2-floorplan-lane check2-floorplan-top: THREADS = 1
+
 check2-utilization:
 	$(call level_check,utilization_levels,CHECK_DB=$(CHECK2_TOP_FLOW)/floorplan.def \
 	  CHECK_BLOCK_DB=$(CHECK2_LANE_FLOW)/floorplan.def CHECK_BLOCK_LEF=$(CHECK2_LANE_LEF),levels-utilization)
@@ -86,8 +88,8 @@ check2-reset-x:
 
 # Floorplan and scan checks of each level, on its floorplan and placement DEFs and its own settings: the
 # lane's pins on its east edge and supply pins on M6, M1-M6, six chains; the top's lanes upright and
-# mirrored side by side, SRAM bands and keep-outs, M1-M7 with M7 over the lanes held for the grid, and
-# 32 chains, 1 to 12 through the lanes. The top's utilization counts the cells of both levels.
+# mirrored side by side, SRAMs fixed, keep-outs, M1-M7 and any layer that the settings hold over the
+# lanes, and 32 chains, 1 to 12 through the lanes. The top's utilization counts the cells of both levels.
 CHECK2_LANE_SETTINGS ?= flow/lane/settings.tcl
 CHECK2_TOP_SETTINGS ?= flow/top2/settings.tcl
 CHECK2_LANE_PLACED ?= $(CHECK2_LANE_FLOW)/place.def
