@@ -15,7 +15,7 @@ include flow/flow.mk
 -include scripts/checks2.mk
 
 .PHONY: all test test-levels test-function-top2 test-function-others test-one-level lint unit model signoff-ci \
-	signoff-ci-2lane signoff-ci-lane signoff-early signoff clean
+	signoff-ci-2lane signoff-ci-lane signoff-early signoff signoff-2lane clean
 
 all: place
 
@@ -33,14 +33,14 @@ test:
 	$(MAKE) --no-print-directory -k -j 3 -O test-levels test-function-top2 test-function-others
 
 test-levels:
-	$(MAKE) --no-print-directory -j 1 THREADS=$(TEST_LEVEL_THREADS) SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS) \
+	$(MAKE) --no-print-directory -k -j 1 THREADS=$(TEST_LEVEL_THREADS) SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS) \
 		lane-ci check2-floorplan-lane top2-ci check2-floorplan-top
 
 test-function-top2:
 	$(MAKE) --no-print-directory -j 1 SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS) signoff-ci-2lane
 
 test-function-others:
-	$(MAKE) --no-print-directory -j 1 SIGNOFF_JOBS=3 signoff-ci signoff-ci-lane
+	$(MAKE) --no-print-directory -k -j 1 SIGNOFF_JOBS=3 signoff-ci signoff-ci-lane
 
 test-one-level: signoff-ci route check-route floorplan-gate signoff-early equiv
 
@@ -76,6 +76,16 @@ signoff: $(FINAL_GDS) views equiv
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_SPEF=$(FLOW_OUT)/final.spef || status=1; \
+	exit $$status
+
+# The whole sign-off of the two-lane grade: the lane to GDS and views, then the top on them, each level's
+# whole run (the lane first, since the top's levels check reads its verdict), then the project's own
+# checks over both levels and each level's floorplan check
+signoff-2lane: lane-gds lane-views lane-equiv top2-gds top2-equiv
+	status=0; \
+	signoff run signoff/ime_aes_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lane-full || status=1; \
+	signoff run signoff/iowaite_ime_2lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top2-full || status=1; \
+	$(MAKE) --no-print-directory -k checks2 check2-floorplan-lane check2-floorplan-top || status=1; \
 	exit $$status
 
 lint:
