@@ -9,14 +9,25 @@ for 1.41 GHz at SS, 0.63 V, 100 C, with 17 SRAM macros.
 
 <img src="doc/layout.png" alt="layout" width="240">
 
-**Status: signed off.** Release 1.0 is built from commit 0449ef1. Its whole sign-off run
-signoff3, `make signoff` from a clean checkout on an empty build folder, gives SIGNOFF PASS, and the
-project's own checks pass on the same layout. Sign-off's release bars (`signoff run --release`,
-run release1) then also gave SIGNOFF PASS on that build, with the record within its tolerance and
-all 25 planted faults caught. What stays open is listed in the release notes (`doc/release.rst`): review row M-9 holds
-only at the model's sizes, three mutants survive by reading alone, and every figure that rests on
-the typical-only SRAM views is an estimate. The layout and sign-off scripts are in `flow/` and
-`signoff/`, and `tools/README.rst` names the tools that run each step.
+**Status.** Release 1.0, the one-lane block hardened flat, is signed off: it is built from commit
+0449ef1, and its whole sign-off run signoff3 (`make signoff` from a clean checkout on an empty build
+folder) gave SIGNOFF PASS, with the project's own checks passing on the same layout and sign-off's
+release bars passing on that build (run release1). What stays open in it is listed in the release
+notes (`doc/release.rst`).
+
+The two-lane grade (release 2.0) is **not signed off**. It is built in two levels: the AES lane
+`ime_aes_lane` is hardened once and placed twice in the top level `iowaite_ime_2lane` (the RTL top
+`iowaite_ime` with `IME_LANES=2`). Both levels are routed with GDS, the lane's hand-off views are
+built by make, and each level has had its first whole sign-off run. The lane passes every check of
+its own (run lane-signoff4). The top is routed with no router violation but misses setup by 70.2 ps
+at SS and its clock tree misses the skew and insertion limits; every miss stands in
+`signoff/pending` with its figure. The grade's RTL is frozen (section RTL freeze), and it runs at
+5.17 cycles a line against the goal of five. The specification describes the grade in its section
+Two-lane grade. The main RTL now carries the grade's changes at both sizes, so release 1.0's
+sign-off must run again on it before release 2.0 (see the one-level figures below).
+
+The layout and sign-off scripts are in `flow/` and `signoff/`, and `tools/README.rst` names the
+tools that run each step.
 
 ## Targets and results
 
@@ -79,14 +90,37 @@ or a failing test. Two were made, and the outline stayed:
 - Commit ae7d8d4: a metadata fill command waits while a write-back of its cache is not yet
   granted (design review row M-10, found by the pipeline model).
 
+### Two-lane grade
+
+The grade's RTL is frozen at commit ff3b436, whose last RTL change is 1943cd7, and the outline
+with it. The die is 182.304 um x 291.600 um (1.5995 times taller than wide) around a core of
+177.984 um x 287.280 um. The frozen netlists give 11,382 um2 of the top's cells counted as scan
+flops (74,398 cells, 12,716 flops), 3,489 um2 for each lane's synthesized cells (22,218 cells, 3,453
+flops) and 14,224 um2 of SRAMs, which fill 63.7% of that core (run top2-route2). The grade's RTL
+changes were made for both sizes, each with its reason:
+
+- Commit ea33a24: each lane holds its own entry register, the lane count comes from the define
+  `IME_LANES`, and the lane is instantiated without override (review rows TL-1 and TL-3).
+- Commit bb6ef13: the keystream holds of the reorder buffer are sized for two lanes, with
+  assertions on their rate and overflow (review row TL-4).
+- Commits 17c472f and addd5ed: the drain's line match moves to the intake's act cycle and the beat
+  queue holds four writes, which had cost the two-lane workload lane slots (`runs/line-rate-two.rst`).
+- Commits 495affe and 1943cd7: three fill slots a metadata cache with a three-line stream
+  prefetch, and a release ahead of a pending pad write, without which the two-lane cold stream
+  failed its bar (review row TL-7, `runs/line-rate-three.rst`).
+
 ## Using the repository
 
 | command | what it does |
 | --- | --- |
-| `make test` | the landing checks, run by CI (`.ci/run`, 29 minutes on a clean clone in run ci6): sign-off's lock, design, bench, mutant and coverage checks, the flow at full size through detailed routing and the ECO, the route gate (router violations, unrouted nets, negative slack at every corner and mode not in `signoff/pending`), the floorplan and scan check, sign-off's early check on the placed design, and equivalence of the final netlist to the RTL |
+| `make test` | the landing checks, run by CI (`.ci/run`), in three chains side by side: the lane's flow through detailed routing and the ECO, then the top's on the lane's views, each with its route gate (router violations, unrouted nets, negative slack not in `signoff/pending`), floorplan and scan check, early sign-off and equivalence; sign-off's lock, design, bench, mutant and coverage checks of the two-lane top; and the same checks of the one-level block and of the lane. The one-level layout no longer fits beside the two levels and has left the landing checks: `make test-one-level` runs its former landing checks, and `make signoff` rebuilds it |
 | `make eco gds` | the layout flow: synthesis, floorplan, placement, clock tree, routing, the ECO on the routed layout, GDS, each stage in `build/flow/` and rerun only when the content of its inputs changes |
 | `make views` | the hand-off views in `build/views`: GDS, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes; `make check-views` reads them back against the layout and the block's own timing |
 | `make signoff` | every result rebuilt to GDS, views and equivalence, then the whole sign-off run and the project's own checks (about two hours from a clean checkout in run signoff3, 20 minutes of it the 25 planted faults); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make lane-eco lane-gds lane-views` | the lane's flow in `build/lane/flow` and its hand-off views in `build/lane/views` (abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) |
+| `make top2-eco top2-gds` | the two-lane top's flow in `build/top2/flow`, on the lane's views |
+| `make signoff-2lane` | both levels rebuilt, the lane's and the top's whole sign-off runs, then the own checks over both levels (`make checks2`) and the floorplan checks of both levels |
+| `make checks2` | the own checks over both levels: flat timing from both levels' netlists and parasitics with the boundary paths listed, the clock tree through both levels, utilization, clock gating, SLVT share, power at idle, 30% and full load, scan shift through every chain, reset X at two lanes |
 | `make checks` | the project's own checks (clock gating, SLVT share, utilization, clock tree, scan shift, reset X, power at idle, 30% load and full load, the views' readback) |
 | `make size-report` | synthesized cells and flops by unit against the plan, and the cells that layout adds by kind (`runs/size-as-built.txt`) |
 | `make model` | the two protocol models (Murphi; outside CI) |
