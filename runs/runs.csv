@@ -65,3 +65,4 @@ line-rate3,2026-12-26,commits cb788ae 495affe and 1943cd7 with the lane-slot pro
 line-rate3a,2026-12-26,commit 1943cd7 with the lane-slot probe bound in,1,rtl,,,,,,,,,line-rate-three.rst
 faults3,2026-12-26,commit 1943cd7 with each of six planted faults (scratch copies),2,rtl,,,,,,,,,line-rate-three.rst
 rtl2,2026-12-26,commit 1943cd7,1,sign-off design and bench,,,,,,,,,line-rate-three.rst
+ci7,2026-12-26,commit ffddbb1 (clean clone),2,landing checks,,,,,,,,,ci-two-levels.rst
