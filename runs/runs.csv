@@ -66,3 +66,4 @@ line-rate3a,2026-12-26,commit 1943cd7 with the lane-slot probe bound in,1,rtl,,,
 faults3,2026-12-26,commit 1943cd7 with each of six planted faults (scratch copies),2,rtl,,,,,,,,,line-rate-three.rst
 rtl2,2026-12-26,commit 1943cd7,1,sign-off design and bench,,,,,,,,,line-rate-three.rst
 ci7,2026-12-26,commit ffddbb1 (clean clone),2,landing checks,,,,,,,,,ci-two-levels.rst
+onelevel4,2026-12-26,commit 865d5ac (the grade's frozen RTL at one lane),1,eco,112538,16082,27.1,0,6.2,0,0,,one-level-grade-rtl.rst
