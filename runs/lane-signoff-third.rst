@@ -37,7 +37,9 @@ mutants, all and control       100%, 95% (one survivor)
 router violations, DRC         0, 0 (16,393 markers of rules that stock blocks break)
 =============================  ==============================
 
-The survivor holds the lane's entry valid flop out of reset. The bench resets the lane only while
-no block is in flight, so a lost clear there changes nothing it can see. The DRC deck ran on half
+The survivor keeps the lane's entry valid flop out of reset. The flop then takes ``in_load``
+during reset, which is low while the core is in reset, so it clears one cycle later anyway. Only a
+block loaded in the last cycle before reset could show the difference, and no run reaches that
+case; it stands as a listed weakness, argued by reading and not proved. The DRC deck ran on half
 of the lane's windows, as it chose them. Every figure that rests on the typical-only SRAM views of
 the top's bench is an estimate.
