@@ -904,11 +904,14 @@ wall across the logic band (design review, row TL-6).
 Two-lane clock
 --------------
 
-The lane's tree runs from its ``clk`` pin, with a mean insertion of 150.4 ps at SS, 111.1 ps at
-TT and 89.6 ps at FF and 17.4 ps of skew at its registers (run lane1). The top's tree reaches each
-lane's clock pin earlier than its own leaves by that insertion, so that the registers of both
-levels and the SRAM clock pins share one mean, within the 60 ps skew and under the 380 ps
-insertion limit at SS.
+The lane's tree runs from its ``clk`` pin on M4 and M5. Its mean insertion is 186.7 ps at SS,
+138.9 ps at TT and 112.7 ps at FF in the lane's own report (run lane5), which counts the boundary
+driver at the clock port, and 25 ps of spread at its registers. Flat in the top, with the top's
+tree driving the pin, lane 0's registers sit 160 ps after its clock pin at SS (run top2-route2).
+The top's tree reaches each lane's clock pin earlier than its own leaves by the insertion that the
+lane's timing view gives, so that the registers of both levels and the SRAM clock pins share one
+mean, within the 60 ps skew and under the 380 ps insertion limit at SS. At the first routed top
+this is not yet met (section Two-lane size and the run records).
 
 Two-lane power and scan
 -----------------------
@@ -928,15 +931,22 @@ block chain. Chain 0 holds the ``reg_clk`` domain and chains 13 to 31 the top's 
 Two-lane size
 -------------
 
-Trial synthesis of each level (runs lane1 and top2-place1) gave these counts against the plan.
+Trial synthesis of each level (runs lane1 and top2-place1) and the frozen netlists (runs lane5 and
+top2-route2) gave these counts against the plan.
 
-===================================  ==========  ==========  ==========  ==========
-Level                                cells       flops       plan cells  plan flops
-===================================  ==========  ==========  ==========  ==========
-``ime_aes_lane``, each copy          22,218      3,453       22,000      3,400
-``iowaite_ime_2lane`` without lanes  72,456      12,412      72,000      12,300
-whole block                          116,892     19,318      116,000     19,100
-===================================  ==========  ==========  ==========  ==========
+===================================  ==========  ==========  ==========  ==========  ==========
+Level                                trial       flops       frozen      flops       plan cells
+===================================  ==========  ==========  ==========  ==========  ==========
+``ime_aes_lane``, each copy          22,218      3,453       22,218      3,453       22,000
+``iowaite_ime_2lane`` without lanes  72,456      12,412      74,398      12,716      72,000
+whole block                          116,892     19,318      119,034     19,622      116,000
+===================================  ==========  ==========  ==========  ==========  ==========
+
+The top grew with the third fill slot of each metadata cache and the deeper write queues (design
+review, rows TL-7 and the line-rate fixes). The outline was fixed at the freeze: a die of
+182.304 um x 291.600 um (1.5995 times taller than wide) around a core of 177.984 um x 287.280 um,
+which the frozen netlists fill to 63.7% (the top's cells counted as scan flops, 11,382 um2, both
+lanes' synthesized cells, 2 x 3,489 um2, and the SRAMs, 14,224 um2).
 
 Verification
 ============
