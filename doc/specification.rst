@@ -926,7 +926,7 @@ run lane1).
 Each lane has six scan chains of 575 or 576 flops on its own scan ports. The RTL wires the
 block's chains 1 to 6 through lane 0 and 7 to 12 through lane 1, so a lane chain is a whole
 block chain. Chain 0 holds the ``reg_clk`` domain and chains 13 to 31 the top's own core flops
-(649 or 650 each), so the block keeps at most 32 chains of at most 700 flops.
+(665 or 666 each on the frozen netlist), so the block keeps at most 32 chains of at most 700 flops.
 
 Two-lane size
 -------------
