@@ -370,8 +370,12 @@ these five cases.
      - Each lane holds its own entry register. The key addition and the basis change stay in
        the keystream, so a boundary input path is about four XOR levels and wire, and every
        output leaves a lane register. The latency stays 22 cycles.
-     - The bench passes at both sizes on this RTL. Flat timing over both levels, both modes,
-       SS and FF, with the boundary paths listed (the project's flat timing check).
+     - The bench passes at both sizes on this RTL, and the lane alone meets timing with the
+       budgets of the specification (run lane-signoff4). The project's flat timing check over
+       both levels (run checks2-frozen) lists 295 input and 147 output ends a lane: the outputs
+       keep +155 ps of setup at SS, and the worst inputs are the scan inputs of the lanes' chains
+       (-35.4 and -53.3 ps in the functional mode, where they carry nothing). Open while flat
+       timing fails.
      - open
    * - TL-2
      - At two lanes the standard cells draw about twice the power of one lane (48.8 mW, so about
@@ -380,7 +384,10 @@ these five cases.
      - serious
      - Both grids are sized from an IR run at two-lane activity on the first placement, before
        routing.
-     - IR at two-lane activity on the placed levels, then sign-off's ir check at each level.
+     - The lane's grid was sized by an IR run at full two-lane load on the placed lane (0.83%)
+       and sign-off's ir check gives 0.29% against 1.0% (run lane-signoff4). The top's own IR run
+       at two-lane activity gives 1.27% (run top2-route); sign-off's ir check of the top is in
+       run top2-signoff1.
      - open
    * - TL-3
      - A design file sets defines, not parameters, and the bench sets no override, so the
@@ -412,8 +419,9 @@ these five cases.
        with the 2.16 um margin gave a die of 1.586.
      - minor
      - The die is 1.6 times taller than wide, with the core at 63%.
-     - The project's utilization and floorplan checks at the top.
-     - open
+     - The project's utilization check over both levels: 63.73% and a die 1.5995 times taller
+       than wide (run checks2-frozen); the top's floorplan check passes.
+     - closed
    * - TL-6
      - Found at the first placements of the two-lane top, not by the reading. The lane pair
        covers 117.5 um x 114.5 um of a logic band 130 um tall, and with the lanes on M1 to M6 and
@@ -426,8 +434,10 @@ these five cases.
        on M6 (west to east, between the lanes' straps) and M7 (north to south, between its own
        straps).
      - The lane alone on M2 to M5: setup +32.3 ps at SS, hold +9.9 ps at FF, no router
-       violation (run lane5). The top's placement and routing on the new abstract.
-     - open
+       violation (run lane5), and its whole sign-off passes (run lane-signoff4). At the top,
+       setup at placement went from -502.9 ps to -7.7 ps on the same RTL, and 2,001 nets cross
+       the lanes on M6 and M7 with no router violation (run top2-route).
+     - closed
    * - TL-7
      - Found by the two-lane workload run, not by the reading. At two lanes a sequential stream
        uses one metadata line every 80 cycles. Two prefetched lines last 160 cycles, but the
