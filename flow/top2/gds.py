@@ -9,14 +9,16 @@ import pya
 
 platform = platform_dir  # noqa: F821 (given by klayout -rd)
 
-# The platform's layer map and reader settings, with the LEFs the layout was made with
+# The platform's layer map and reader settings, with the LEFs the layout was made with. The reader takes
+# a relative LEF path from the DEF's folder, so the lane's abstract is named by its absolute path: without
+# it the lane was a shell of no size, and the mirrored copy landed one lane width to the west.
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 lef_dir = os.path.join(platform, "lef")
 options.lefdef_config.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + sorted(
     glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef"))
-) + [os.path.join(lef_dir, name + ".lef") for name in macro_cells.split()] + [lane_lef]  # noqa: F821
+) + [os.path.join(lef_dir, name + ".lef") for name in macro_cells.split()] + [os.path.abspath(lane_lef)]  # noqa: F821
 
 # Cells are read as empty shells named after their FOREIGN entry, and filled from the cells' GDS below.
 options.lefdef_config.macro_resolution_mode = 2
