@@ -68,3 +68,5 @@ rtl2,2026-12-26,commit 1943cd7,1,sign-off design and bench,,,,,,,,,line-rate-thr
 ci7,2026-12-26,commit ffddbb1 (clean clone),2,landing checks,,,,,,,,,ci-two-levels.rst
 onelevel4,2026-12-26,commit 865d5ac (the grade's frozen RTL at one lane),1,eco,112538,16082,27.1,0,6.2,0,0,,one-level-grade-rtl.rst
 lane-signoff4,2026-12-26,ime_aes_lane of commit ea33a24 (layout of lane5) with the top RTL of 865d5ac,2,signoff,24413,3453,38.0,0,9.4,0,0,3710,lane-signoff-third.rst
+top2-place13,2026-12-26,frozen RTL of 865d5ac on the lane of lane5,2,place,,12716,-82.6,-3638,,0,,53160,top2-frozen.rst
+top2-route2,2026-12-26,frozen RTL of 865d5ac on the lane of lane5 (flow of 865d5ac),2,eco and GDS,96683,12716,-70.2,-4430,5.3,,0,53160,top2-frozen.rst
