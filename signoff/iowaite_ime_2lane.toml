@@ -91,6 +91,16 @@ from = ["u_reg_port.rdata_q"]
 to = ["reg_rdata"]
 reason = "held in the core domain from done until the request falls; reg_rdata shows it only once the synchronized done has set the acknowledge"
 
+# The block's chains 1 to 12 enter the lanes straight from their scan inputs, which the SDC bounds by a
+# maximum delay and so counts as asynchronous. In functional mode scan_en holds every lane flop on its
+# functional input, so nothing crosses there.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_keystream.u_lane[*].scan_in"]
+modes = ["func"]
+reason = "scan inputs of the lanes' chains; scan_en is 0 in functional mode, so the lane flops never take them"
+
 # Scan: the top's own flops are swapped and stitched after placement into chain 0 and chains 13 to 31.
 # Chains 1 to 12 run through the lanes, whose chains are stitched in the lane's own layout.
 [[inserted]]
