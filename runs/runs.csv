@@ -70,3 +70,4 @@ onelevel4,2026-12-26,commit 865d5ac (the grade's frozen RTL at one lane),1,eco,1
 lane-signoff4,2026-12-26,ime_aes_lane of commit ea33a24 (layout of lane5) with the top RTL of 865d5ac,2,signoff,24413,3453,38.0,0,9.4,0,0,3710,lane-signoff-third.rst
 top2-place13,2026-12-26,frozen RTL of 865d5ac on the lane of lane5,2,place,,12716,-82.6,-3638,,0,,53160,top2-frozen.rst
 top2-route2,2026-12-26,frozen RTL of 865d5ac on the lane of lane5 (flow of 865d5ac),2,eco and GDS,96683,12716,-70.2,-4430,5.3,,0,53160,top2-frozen.rst
+checks2-frozen,2026-12-26,frozen RTL of 865d5ac: top2-route2 with the lane of lane5,2,own checks over both levels,,19622,-70.2,-4618,-0.5,,,,checks2-frozen.rst
