@@ -29,7 +29,7 @@ sign-off must run again on it before release 2.0 (see the one-level figures belo
 The layout and sign-off scripts are in `flow/` and `signoff/`, and `tools/README.rst` names the
 tools that run each step.
 
-## Targets and results
+## Targets and results of release 1.0
 
 Figures come from the runs named in `runs/runs.csv`. "sign-off" is run signoff3, `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of commit 0449ef1 on an empty build folder, at SS, TT
@@ -68,6 +68,35 @@ timing. Figures that rest on the typical-only SRAM views are estimates.
 | equivalence, crossings, structure | proved, listed | pass (90 crossings under 6 entries) | sign-off, signoff3 |
 | placed cells | the netlist's own (the sheet's 82,000 is an estimate) | 112,064 placed, 94,020 synthesized, 15,778 flops | sign-off placement, signoff3; own size-report, size2 |
 | SRAM macros | 17 | 17 | sign-off macros, signoff3 |
+
+## Targets and results of the two-lane grade, first pass
+
+Figures of the frozen grade: the lane's whole sign-off run lane-signoff4, the top's whole sign-off
+run top2-signoff2, the own checks over both levels of run checks2-frozen, and the flow's own figures
+of the top (run top2-route2). Neither level's layout has been closed yet, and a miss stands in
+`signoff/pending` with its figure.
+
+| target | limit | lane | top and both levels | from |
+| --- | --- | --- | --- | --- |
+| core_clk setup at SS | >= 0 | +38.0 ps | -63.0 ps at func SS, -3.6 ps at TT; flat -70.2 ps | sign-off; own flat timing |
+| hold at FF | >= 0 | +9.4 ps | met in sign-off (+5.3 ps at FF in the flow); flat -0.5 ps at FF | sign-off; own flat timing |
+| clock insertion and skew over both levels | 380 ps, 60 ps | 25.2 ps skew in the lane | 419.8 ps latest, 116.3 ps skew at SS | own clock tree |
+| port registers from the mean | <= 35.5 ps | 19.2 ps | 50.4 ps at func SS | sign-off clocks |
+| router violations, DRC, LVS | clean | 0, 0, pass | 0 router violations, LVS pass; DRC had not finished when this landed | sign-off |
+| static IR drop | 1.0% lane, 2.0% top | 0.29% | 1.93% on VDD, 1.74% on VSS (with the lane's, 2.2% of the sheet's 3%) | sign-off |
+| power, standard cells of both levels | reported | 28.4 mW a lane | 90.1 mW at full load | own power, TT |
+| idle and 30%-load power | <= 15%, <= 45% | | 7.4%, 34.1% | own power |
+| signals on M1-M7 (lane M1-M6) | layers | M2-M5, supply on M6 | M2-M7, nothing above M7 | sign-off routing |
+| utilization, outline | 63%, die 1.6 x width | 66.6% (lane's own density) | 63.73%, die 182.304 um x 291.600 um (1.5995) | own utilization |
+| scan chains | <= 32 of <= 700 | 6 of 575 or 576 | 32: 62, 12 lane chains, 19 of 665 or 666; shift passes | own scan shift |
+| flops behind clock gates | >= 92% | | 96.69% of 19,622 | own clock gating |
+| SLVT share | <= 28% | | 13.99% | own vt |
+| no unknown control output after reset | none | | none at two lanes | own reset X |
+| sustained line rate at two lanes | <= 5.0 cycles a line | | 5.17 (lost slots named in `runs/line-rate-three.rst`) | sign-off bench |
+| read release | <= 8 cycles | | 6 cycles | sign-off bench |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 100%, 95% | coverage passes; mutants had not finished when this landed | sign-off |
+| equivalence | proved | pass | pass | sign-off; flow |
+| synthesized cells, flops | the netlists' own | 22,218, 3,453 | 74,398, 12,716 at the top | synthesis |
 
 The block is hardened at LANES = 1. Trial synthesis gave 116,417 cells at two lanes and about 92,000
 at one, and the rule of the trial netlist takes the size nearest the sheet's 82,000 placed cells
