@@ -386,9 +386,9 @@ these five cases.
        routing.
      - The lane's grid was sized by an IR run at full two-lane load on the placed lane (0.83%)
        and sign-off's ir check gives 0.29% against 1.0% (run lane-signoff4). The top's own IR run
-       at two-lane activity gives 1.27% (run top2-route); sign-off's ir check of the top is in
-       run top2-signoff1.
-     - open
+       at two-lane activity gives 1.27% (run top2-route), and sign-off's ir check of the top
+       gives 1.93% on VDD and 1.74% on VSS against 2.0% (run top2-signoff2).
+     - closed
    * - TL-3
      - A design file sets defines, not parameters, and the bench sets no override, so the
        two-lane design file built the top at one lane (ID 32'h494D_4501). The lane was also
