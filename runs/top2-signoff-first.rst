@@ -52,3 +52,11 @@ Failures by class
 
 Layout, routing, LVS, equivalence, the bench and its gate simulation, coverage, power, the IR drop
 of the top's share and the SRAMs' and lanes' macro checks all pass.
+
+Not finished
+------------
+
+The run was still in its mutant, DRC and fault checks (27 planted RTL faults) when this record
+landed, about 100 minutes after it started, so mutants, drc, faults, levels, goals and record are
+not judged here. The bench's figures are known: 5.17 cycles a line against the goal of five (listed
+in ``signoff/pending``) and a release of 6 cycles against 8.
