@@ -53,10 +53,16 @@ Failures by class
 Layout, routing, LVS, equivalence, the bench and its gate simulation, coverage, power, the IR drop
 of the top's share and the SRAMs' and lanes' macro checks all pass.
 
+Later lines of the same run::
+
+    PASS  drc          3 of 3 items passed, 5586 s
+    PASS  mutants      2 of 2 items passed, 5633 s
+    FAIL  goals        1 of 2 items passed, 0 s
+            fail bench_line_cycles: 5.17 (at most 5)
+
 Not finished
 ------------
 
-The run was still in its mutant, DRC and fault checks (27 planted RTL faults) when this record
-landed, about 100 minutes after it started, so mutants, drc, faults, levels, goals and record are
-not judged here. The bench's figures are known: 5.17 cycles a line against the goal of five (listed
-in ``signoff/pending``) and a release of 6 cycles against 8.
+The run was still in its fault checks (27 planted RTL faults) when this record landed, about 100
+minutes after it started, so faults, levels and record are not judged here. The release run gives
+6 cycles against 8.

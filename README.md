@@ -19,8 +19,8 @@ The two-lane grade (release 2.0) is **not signed off**. It is built in two level
 `ime_aes_lane` is hardened once and placed twice in the top level `iowaite_ime_2lane` (the RTL top
 `iowaite_ime` with `IME_LANES=2`). Both levels are routed with GDS, the lane's hand-off views are
 built by make, and each level has had its first whole sign-off run. The lane passes every check of
-its own (run lane-signoff4). Of the top's run (top2-signoff2), the mutant, DRC, fault, levels, goals
-and record checks had not finished when this landed. The top is routed with no router violation but misses setup by 70.2 ps
+its own (run lane-signoff4). Of the top's run (top2-signoff2), the fault, levels and record checks had
+not finished when this landed. The top is routed with no router violation but misses setup by 70.2 ps
 at SS and its clock tree misses the skew and insertion limits; every miss stands in
 `signoff/pending` with its figure. The grade's RTL is frozen (section RTL freeze), and it runs at
 5.17 cycles a line against the goal of five. The specification describes the grade in its section
@@ -83,7 +83,7 @@ of the top (run top2-route2). Neither level's layout has been closed yet, and a 
 | hold at FF | >= 0 | +9.4 ps | met in sign-off (+5.3 ps at FF in the flow); flat -0.5 ps at FF | sign-off; own flat timing |
 | clock insertion and skew over both levels | 380 ps, 60 ps | 25.2 ps skew in the lane | 419.8 ps latest, 116.3 ps skew at SS | own clock tree |
 | port registers from the mean | <= 35.5 ps | 19.2 ps | 50.4 ps at func SS | sign-off clocks |
-| router violations, DRC, LVS | clean | 0, 0, pass | 0 router violations, LVS pass; DRC had not finished when this landed | sign-off |
+| router violations, DRC, LVS | clean | 0, 0, pass | 0 router violations, DRC pass, LVS pass | sign-off |
 | static IR drop | 1.0% lane, 2.0% top | 0.29% | 1.93% on VDD, 1.74% on VSS (with the lane's, 2.2% of the sheet's 3%) | sign-off |
 | power, standard cells of both levels | reported | 28.4 mW a lane | 90.1 mW at full load | own power, TT |
 | idle and 30%-load power | <= 15%, <= 45% | | 7.4%, 34.1% | own power |
@@ -95,7 +95,7 @@ of the top (run top2-route2). Neither level's layout has been closed yet, and a 
 | no unknown control output after reset | none | | none at two lanes | own reset X |
 | sustained line rate at two lanes | <= 5.0 cycles a line | | 5.17 (lost slots named in `runs/line-rate-three.rst`) | sign-off bench |
 | read release | <= 8 cycles | | 6 cycles | sign-off bench |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 100%, 95% | coverage passes; mutants had not finished when this landed | sign-off |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 100%, 95% | coverage and mutants pass (survivors 3, 9 and 94) | sign-off |
 | equivalence | proved | pass | pass | sign-off; flow |
 | synthesized cells, flops | the netlists' own | 22,218, 3,453 | 74,398, 12,716 at the top | synthesis |
 
