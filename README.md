@@ -20,7 +20,7 @@ The two-lane grade (release 2.0) is **not signed off**. It is built in two level
 `iowaite_ime` with `IME_LANES=2`). Both levels are routed with GDS, the lane's hand-off views are
 built by make, and each level has had its first whole sign-off run. The lane passes every check of
 its own (run lane-signoff4). Of the top's run (top2-signoff2), the fault, levels and record checks had
-not finished when this landed. The top is routed with no router violation but misses setup by 70.2 ps
+not finished when this landed. The top is routed with no router violation but misses setup by 63.0 ps
 at SS and its clock tree misses the skew and insertion limits; every miss stands in
 `signoff/pending` with its figure. The grade's RTL is frozen (section RTL freeze), and it runs at
 5.17 cycles a line against the goal of five. The specification describes the grade in its section
