@@ -78,10 +78,10 @@ signoff: $(FINAL_GDS) views equiv
 	$(MAKE) --no-print-directory -k checks CHECK_SPEF=$(FLOW_OUT)/final.spef || status=1; \
 	exit $$status
 
-# The whole sign-off of the two-lane grade: the lane to GDS and views, then the top on them, each level's
+# The whole sign-off of the two-lane grade: the lane to GDS and views, then the top on them to GDS and views, each level's
 # whole run (the lane first, since the top's levels check reads its verdict), then the project's own
 # checks over both levels and each level's floorplan check
-signoff-2lane: lane-gds lane-views lane-equiv top2-gds top2-equiv
+signoff-2lane: lane-gds lane-views lane-equiv top2-gds top2-views top2-equiv
 	status=0; \
 	signoff run signoff/ime_aes_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lane-full || status=1; \
 	signoff run signoff/iowaite_ime_2lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top2-full || status=1; \

@@ -170,3 +170,33 @@ top2-check-route: $(TOP2_ECO)
 		--level iowaite_ime_2lane
 
 top2-ci: top2-check-route top2-signoff-early top2-equiv
+
+# Hand-off views of the routed top, as the lane's: timing models and parasitics at each corner (each in a
+# session of its own), the constraints of each mode, the netlist, the GDS and the abstract, which comes
+# last. The folder is emptied first, so that no view of an older layout stays beside the new ones.
+TOP2_VIEWS = $(BUILD)/top2/views
+TOP2_VIEW_NAME = iowaite_ime_2lane
+TOP2_VIEW_ENV = $(TOP2_ENV) VIEWS_OUT=$(TOP2_VIEWS) VIEW_NAME=$(TOP2_VIEW_NAME)
+
+.PHONY: top2-views
+top2-views: $(TOP2_VIEWS)/$(TOP2_VIEW_NAME).lef
+
+$(TOP2_OUT)/views.inputs: $(TOP2_ECO) $(TOP2_GDS) FORCE
+	$(call stamp,$(TOP2_OUT)/final.odb $(TOP2_OUT)/final.v $(TOP2_GDS) $(TOP2_SCRIPTS) $(TOP2_LANE_VIEW_FILES) \
+		$(VIEWS_HOOKS) flow/top2/views_timing.tcl flow/top2/views_sdc.tcl flow/top2/views_abstract.tcl $(SDC_FILES))
+
+$(TOP2_VIEWS)/$(TOP2_VIEW_NAME).lef: $(TOP2_OUT)/views.inputs
+	rm -rf $(TOP2_VIEWS)
+	mkdir -p $(TOP2_VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+		$(TOP2_VIEW_ENV) VIEW_CORNER=$$corner $(PNR_RUN) -log $(TOP2_OUT)/views_$$corner.log flow/top2/views_timing.tcl \
+			> /dev/null || { tail -30 $(TOP2_OUT)/views_$$corner.log; rm -f $<; exit 1; }; \
+	done
+	for mode in $(VIEW_MODES); do \
+		$(TOP2_VIEW_ENV) VIEW_MODE=$$mode $(PNR_RUN) -log $(TOP2_OUT)/views_$$mode.log flow/top2/views_sdc.tcl \
+			> /dev/null || { tail -30 $(TOP2_OUT)/views_$$mode.log; rm -f $<; exit 1; }; \
+	done
+	cp $(TOP2_OUT)/final.v $(TOP2_VIEWS)/$(TOP2_VIEW_NAME).v
+	cp $(TOP2_GDS) $(TOP2_VIEWS)/$(TOP2_VIEW_NAME).gds
+	$(TOP2_VIEW_ENV) $(PNR_RUN) -log $(TOP2_OUT)/views_abstract.log flow/top2/views_abstract.tcl > /dev/null \
+		|| { tail -30 $(TOP2_OUT)/views_abstract.log; rm -f $<; exit 1; }
