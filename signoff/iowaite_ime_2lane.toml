@@ -38,12 +38,12 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram_32x46"
 model = ["tb/models/fakeram_32x46.sv"]
 
-# The hardened AES lane, placed twice; its RTL stays among the design's files
+# The hardened AES lane, placed twice; its RTL stays among the design's files. Its layout is judged by the
+# lane's own whole run (build/signoff/lane-full, on the same GDS), which the levels check reads.
 [[macro]]
 name = "ime_aes_lane"
 lef = "$lane_views/ime_aes_lane.lef"
 gds = "$lane_views/ime_aes_lane.gds"
-netlist = "$lane_views/ime_aes_lane.v"
 lib = { SS = "$lane_views/ime_aes_lane_SS.lib", TT = "$lane_views/ime_aes_lane_TT.lib", FF = "$lane_views/ime_aes_lane_FF.lib" }
 
 # Netlist structure
