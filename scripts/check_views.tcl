@@ -3,9 +3,16 @@
 set corner $::env(VIEWS_CORNER)
 set timing_corners [list $corner]
 source flow/setup.tcl
-set views $::env(VIEWS_DIR)
-set name [string tolower $corner]
+set view_cell $::env(VIEWS_CELL)
 set report [open $::env(VIEWS_REPORT) w]
+
+# Hardened blocks inside are timed by their own views at the same corner
+set blocks $::env(VIEWS_BLOCKS)
+if {$::env(VIEWS_STEP) ne "model"} {
+  foreach library $::env(VIEWS_BLOCK_LIBS) {
+    read_liberty $library
+  }
+}
 
 # Arrival of a clock at a pin, early and late, from the clock's rising edge
 proc clock_arrival {pin clock} {
@@ -49,6 +56,20 @@ proc port_slew {port check} {
   tcl::mathfunc::max [get_property $port slew_${check}_rise] [get_property $port slew_${check}_fall]
 }
 
+# Hardened blocks that a path passes, or - for none
+proc blocks_passed {path_end} {
+  set passed {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_cells -quiet -of_objects $pin] eq ""} continue
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master in $::blocks && $master ni $passed} {
+      lappend passed $master
+    }
+  }
+  expr {$passed eq "" ? "-" : [join $passed ,]}
+}
+
 # Worst path of one side, direction and check: port, slack, arrival and slew at the port
 proc worst_port_path {ports side} {
   set worst ""
@@ -61,10 +82,10 @@ proc worst_port_path {ports side} {
 }
 
 if {$::env(VIEWS_STEP) eq "block"} {
-  read_verilog $views/iowaite_ime.v
-  link_design iowaite_ime
-  read_spef $views/iowaite_ime_$name.spef
-  read_sdc $views/iowaite_ime_func.sdc
+  read_verilog $::env(VIEWS_NETLIST)
+  link_design $view_cell
+  read_spef $::env(VIEWS_SPEF)
+  read_sdc $::env(VIEWS_SDC)
 
   # Port paths with the least slack on each side. An input path is given with its arrival and slew at
   # the port, which the model's top takes over, and an output path with its arrival at the port.
@@ -91,8 +112,9 @@ if {$::env(VIEWS_STEP) eq "block"} {
       set port [get_property $start pin]
       set clock [get_name [get_property $path_end startpoint_clock]]
       set endpoint [get_full_name [get_property $path_end endpoint]]
-      puts $report [format "block %s input %s %s %.3f %.3f %.3f %s %s" $side $check [get_full_name $port] \
-        [get_property $path_end slack] [get_property $start arrival] [port_slew $port $check] $clock $endpoint]
+      puts $report [format "block %s input %s %s %.3f %.3f %.3f %s %s %s" $side $check [get_full_name $port] \
+        [get_property $path_end slack] [get_property $start arrival] [port_slew $port $check] $clock $endpoint \
+        [blocks_passed $path_end]]
       if {$check eq "max"} {
         dict set clock_paths $clock [list [get_full_name $port] $endpoint]
       }
@@ -100,10 +122,16 @@ if {$::env(VIEWS_STEP) eq "block"} {
       set path_end [worst_port_path [list -to $outputs] $check]
       set port [get_property [lindex [get_property $path_end points] end] pin]
       set clock [get_name [get_property $path_end startpoint_clock]]
-      puts $report [format "block %s output %s %s %.3f %.3f - %s %s" $side $check [get_full_name $port] \
+      puts $report [format "block %s output %s %s %.3f %.3f - %s %s %s" $side $check [get_full_name $port] \
         [get_property $path_end slack] [port_arrival $port $clock $check] $clock \
-        [get_full_name [get_property $path_end startpoint]]]
+        [get_full_name [get_property $path_end startpoint]] [blocks_passed $path_end]]
     }
+  }
+
+  # Worst setup slack of the paths that each clock captures, for the model's minimum period
+  foreach clock {core_clk reg_clk} {
+    set worst [worst_port_path [list -to [get_clocks $clock]] max]
+    puts $report [format "block %s worst max - %.3f - - %s -" $clock [get_property $worst slack] $clock]
   }
 
   # Paths into and out of the SRAM macros, whose views are typical only, for the record
@@ -119,6 +147,27 @@ if {$::env(VIEWS_STEP) eq "block"} {
       [get_full_name [get_property $path_end endpoint]]]
   }
 
+  # Paths into and out of the hardened blocks, which lie inside the model, for the record
+  foreach block $blocks {
+    set instances [get_cells * -filter "ref_name == $block"]
+    set clock_pins [get_pins -of_objects $instances -filter "direction == input && is_clock"]
+    set block_inputs {}
+    foreach pin [get_pins -of_objects $instances -filter "direction == input"] {
+      if {$pin ni $clock_pins} {
+        lappend block_inputs $pin
+      }
+    }
+    set block_outputs [get_pins -of_objects $instances -filter "direction == output"]
+    foreach check {max min} {
+      set path_end [worst_port_path [list -to $block_inputs] $check]
+      puts $report [format "block %s block_path %s into %.3f - - - %s" $block $check [get_property $path_end slack] \
+        [get_full_name [get_property $path_end endpoint]]]
+      set path_end [worst_port_path [list -through $block_outputs] $check]
+      puts $report [format "block %s block_path %s from %.3f - - - %s" $block $check [get_property $path_end slack] \
+        [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+
   # Clock ports: arrival and slew as the driver leaves them, taken from the setup path of an input
   foreach clock {core_clk reg_clk} {
     lassign [dict get $clock_paths $clock] from to
@@ -127,7 +176,9 @@ if {$::env(VIEWS_STEP) eq "block"} {
       [port_slew [get_ports $clock] max] $clock]
   }
 
-  # Insertion delay from the clock port to the registers and macros, without OCV, as the model states it
+  # Insertion delay from the clock port to the registers and macros, without OCV, as the model states it.
+  # A hardened block's clock pin is given apart, with its arrival and transition, since its registers
+  # lie behind the block's own clock-tree paths.
   set_timing_derate -early 1.0
   set_timing_derate -late 1.0
   foreach cell [get_lib_cells */fakeram*] {
@@ -140,8 +191,15 @@ if {$::env(VIEWS_STEP) eq "block"} {
     set least ""
     set most ""
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-      if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
+      set master [get_property [$pin instance] ref_name]
+      if {[string match ICG* $master]} continue
       lassign [clock_arrival $pin $clock] early late
+      if {$master in $blocks} {
+        puts $report [format "block %s block_sink - %s %.3f %.3f %.3f %.3f %s" $clock [get_full_name $pin] \
+          [expr {$early - $port_early}] [expr {$late - $port_late}] [get_property $pin slew_min_rise] \
+          [get_property $pin slew_max_rise] $master]
+        continue
+      }
       set least [expr {$least eq "" ? $early : min($least, $early)}]
       set most [expr {$most eq "" ? $late : max($most, $late)}]
     }
@@ -150,15 +208,15 @@ if {$::env(VIEWS_STEP) eq "block"} {
   }
 } elseif {$::env(VIEWS_STEP) eq "mode"} {
   # Another mode's constraints on the same netlist and parasitics
-  read_verilog $views/iowaite_ime.v
-  link_design iowaite_ime
-  read_spef $views/iowaite_ime_$name.spef
-  read_sdc $views/iowaite_ime_$::env(VIEWS_MODE).sdc
+  read_verilog $::env(VIEWS_NETLIST)
+  link_design $view_cell
+  read_spef $::env(VIEWS_SPEF)
+  read_sdc $::env(VIEWS_SDC)
   puts $report [format "mode %s %s %.3f %.3f" $::env(VIEWS_MODE) $corner [worst_slack -max] [worst_slack -min]]
 } else {
   # The model in a top of its own, with the block's arrivals and slews at the ports and the clocks'
   # uncertainty and case analysis from its constraints
-  read_liberty $views/iowaite_ime_$name.lib
+  read_liberty $::env(VIEWS_LIB)
   read_verilog $::env(VIEWS_TOP)
   link_design views_top
   source $::env(VIEWS_BOUNDARY)
