@@ -16,9 +16,11 @@ TOP2_SPEF ?= $(call level_spef,$(CHECK2_TOP_FLOW))
 # The top's constraints by mode: its own files where it has them, else those of release 1.0
 TOP2_MODE_SDC ?= $(if $(wildcard constraints/iowaite_ime_2lane_func.sdc),constraints/iowaite_ime_2lane_{mode}.sdc,constraints/iowaite_ime_{mode}.sdc)
 
-.PHONY: checks2 check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-reset-x check2-scan-shift check2-power check2-floorplan-lane check2-floorplan-top check2-estimate
+.PHONY: checks2 check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-reset-x check2-scan-shift check2-power check2-floorplan-lane check2-floorplan-top check2-estimate \
+	check2-views
 
-checks2: check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-reset-x check2-scan-shift check2-power
+checks2: check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-reset-x check2-scan-shift check2-power \
+	check2-views
 
 # Both levels linked into one netlist, each lane copy with its own parasitics
 check2_levels = --layout "$(PNR_RUN)" --netlist $(TOP2_NETLIST) --spef '$(TOP2_SPEF)' \
@@ -139,3 +141,16 @@ check2-power:
 scan-enable-cut-lane:
 	@mkdir -p $(CHECK2_OUT)
 	CUT_CHAIN=1 GOOD_DB=$(CHECK2_LANE_DB) BAD_DB=$(CHECK2_OUT)/lane_scan_enable_cut.odb $(PNR_RUN) tests/cases/scan_enable_cut.tcl
+
+# The top's hand-off views read back as the chip reads them, as check-views reads the one-level block's:
+# the abstract and the GDS against the routed top with both lanes in it, the ports of every view, and
+# the models against the top's own timing at SS, TT and FF, which times the lanes by their views at the
+# same corner. It reads the views that make top2-views wrote and builds none. CHECK2_VIEWS_DIR names
+# another set, such as a bad input of tests/cases.
+CHECK2_VIEWS_DIR ?= $(TOP2_VIEWS)
+CHECK2_LANE_VIEWS ?= $(LANE_VIEWS)
+
+check2-views:
+	python3 scripts/check_views.py $(CHECK2_VIEWS_DIR) --name $(TOP2_VIEW_NAME) --cell $(TOP) --corner-case upper \
+	  --block $(CHECK2_LANE_VIEWS)/ime_aes_lane.lef '$(CHECK2_LANE_VIEWS)/ime_aes_lane_{corner}.lib' \
+	  --def $(CHECK2_TOP_FLOW)/final.def --layout "$(PNR_RUN)" --check views-top2 --out $(CHECK2_OUT)/views
