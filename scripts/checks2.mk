@@ -17,7 +17,7 @@ TOP2_SPEF ?= $(call level_spef,$(CHECK2_TOP_FLOW))
 TOP2_MODE_SDC ?= $(if $(wildcard constraints/iowaite_ime_2lane_func.sdc),constraints/iowaite_ime_2lane_{mode}.sdc,constraints/iowaite_ime_{mode}.sdc)
 
 .PHONY: checks2 check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-reset-x check2-scan-shift check2-power check2-floorplan-lane check2-floorplan-top check2-estimate \
-	check2-views
+	check2-views views-top2-bad
 
 checks2: check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-reset-x check2-scan-shift check2-power \
 	check2-views
@@ -154,3 +154,11 @@ check2-views:
 	python3 scripts/check_views.py $(CHECK2_VIEWS_DIR) --name $(TOP2_VIEW_NAME) --cell $(TOP) --corner-case upper \
 	  --block $(CHECK2_LANE_VIEWS)/ime_aes_lane.lef '$(CHECK2_LANE_VIEWS)/ime_aes_lane_{corner}.lib' \
 	  --def $(CHECK2_TOP_FLOW)/final.def --layout "$(PNR_RUN)" --check views-top2 --out $(CHECK2_OUT)/views
+
+# Bad input of the views check at the top (tests/cases/views_top2_bad.py), written from the good views
+# into views_top2_bad/top and views_top2_bad/lane: one pin dropped from the abstract, the east outputs'
+# clock-to-output arcs 10% slower in the TT model, the mirrored lane one lane width to the west in the
+# GDS, and the lane's clock-tree paths 100 ps longer in its TT model. Check it with
+# make check2-views CHECK2_VIEWS_DIR=build/checks2/views_top2_bad/top CHECK2_LANE_VIEWS=build/checks2/views_top2_bad/lane
+views-top2-bad:
+	python3 tests/cases/views_top2_bad.py $(TOP2_VIEWS) $(LANE_VIEWS) $(CHECK2_OUT)/views_top2_bad
