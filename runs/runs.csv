@@ -73,3 +73,4 @@ top2-route2,2026-12-26,frozen RTL of 865d5ac on the lane of lane5 (flow of 865d5
 checks2-frozen,2026-12-26,frozen RTL of 865d5ac: top2-route2 with the lane of lane5,2,own checks over both levels,,19622,-70.2,-4618,-0.5,,,,checks2-frozen.rst
 top2-signoff1,2026-12-26,frozen RTL of 865d5ac (layout of top2-route2 with the mirrored lane misplaced in the GDS),2,signoff (stopped after LVS),96683,12716,,,,,,53160,top2-signoff-first.rst
 top2-signoff2,2026-12-26,frozen RTL of 865d5ac (layout of top2-route2),2,signoff (first full pass),96683,12716,-63.0,,,,0,53160,top2-signoff-first.rst
+views-top2a,2026-12-26,frozen RTL of 865d5ac: views of top2-route2 with the lane of lane5,2,own check of the top's views,,,,,,,,,views-top2.rst
