@@ -13,6 +13,8 @@ VIEWS_HOOKS = tools/views.tcl
 export VIEWS_HOOKS
 ECO_HOOKS = tools/eco.tcl
 export ECO_HOOKS
+TREE_HOOKS = tools/tree.tcl
+export TREE_HOOKS
 SIM_RUN = poppy sim
 EQUIV_RUN = eqcheck
 
