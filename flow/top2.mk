@@ -78,7 +78,7 @@ TOP2_CTS_DEF = $(TOP2_OUT)/cts.def
 top2-cts: $(TOP2_CTS_DEF)
 
 $(TOP2_OUT)/cts.inputs: $(TOP2_PLACED_DEF) FORCE
-	$(call stamp,$(TOP2_OUT)/place.odb $(TOP2_SCRIPTS) flow/top2/cts.tcl flow/top2/lanes.tcl flow/scan_order.tcl flow/port_skew.tcl \
+	$(call stamp,$(TOP2_OUT)/place.odb $(TOP2_SCRIPTS) flow/top2/cts.tcl $(TREE_HOOKS) flow/top2/lanes.tcl flow/scan_order.tcl flow/port_skew.tcl \
 		flow/clock_report.tcl flow/top2/clock_report.tcl $(SDC_FILES))
 
 $(TOP2_CTS_DEF): $(TOP2_OUT)/cts.inputs

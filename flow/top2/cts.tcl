@@ -4,6 +4,7 @@ set timing_corners {SS FF}
 source flow/top2/setup.tcl
 source flow/top2/lanes.tcl
 source flow/top2/clock_report.tcl
+source $::env(TREE_HOOKS)
 set out $::env(FLOW_OUT)
 
 read_db $out/place.odb
@@ -54,6 +55,12 @@ foreach net [$block getNets] {
   }
 }
 puts "clock trunk: $trunk_nets nets on $clock_layers with double width and spacing"
+
+# The routers keep the trunk on the clock layers. Left free, trunk nets that cross a lane went round it
+# on M4 and M5, where the estimates had priced M6 and M7, and came out up to 55 ps slower a stage.
+keep_nets_to_layers [lmap net [$block getNets] {
+  expr {[$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq "clock_trunk" ? [$net getName] : [continue]}
+}] $clock_layers
 
 # SRAM clocks
 # Each macro gets a strong buffer of its own beside the leaf buffer nearest its clock pin, driven from
@@ -196,6 +203,61 @@ dict for {name gate} $gates {
   lappend moved [format "%s %.1f ps late, %d registers, %.1f ps up" $name [expr {[mean $behind] - $target}] [llength $behind] $saved]
 }
 puts "port register gates: [llength $moved] moved up a level\n  [join $moved "\n  "]"
+
+# Launch registers of clock-gate enables
+# A gate stands a few levels above its registers, so its enable has that much less time than a path
+# between registers. A register that launches a failing enable moves one level up the tree, unless its
+# own inputs would then fail or it would come earlier than the mean less gate_launch_aim.
+proc setup_slack {pin} {
+  set worst ""
+  foreach path_end [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set worst [get_property $path_end slack]
+  }
+  expr {$worst eq "" ? 1e9 : $worst}
+}
+
+set moved {}
+set raised {}
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set target [mean [dict values [register_latencies core_clk SS]]]
+  set starts {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set end [get_full_name [get_property $path_end endpoint]]
+    set start [get_property $path_end startpoint]
+    if {[regexp {/ENA$} $end] && ![get_property $start is_port]} {
+      set name [get_full_name [$start instance]]
+      if {![dict exists $raised $name]} {
+        dict set starts $name [get_property $path_end slack]
+      }
+    }
+  }
+  set count 0
+  dict for {name slack} $starts {
+    dict set raised $name 1
+    set inst [$block findInst $name]
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {$inst eq "NULL" || ![llength $clock_pin]} continue
+    set leaf [net_driver [[$inst findITerm CLK] getNet]]
+    if {$leaf eq "" || ![regexp {^(BUF|HB)} [[$leaf getMaster] getName]]} continue
+    set latency [pin_latency $clock_pin core_clk SS]
+    set level [expr {$latency - [pin_latency [get_pins [$leaf getName]/A] core_clk SS]}]
+    set inputs 1e9
+    foreach input {D SI} {
+      set pin [get_pins -quiet $name/$input]
+      if {[llength $pin]} {
+        set inputs [expr {min($inputs, [setup_slack $pin])}]
+      }
+    }
+    if {$latency - $level < $target - $gate_launch_aim || $inputs - $level < $setup_margin} continue
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect [[$leaf findITerm A] getNet]
+    lappend moved [format "%s %.1f ps, %.1f ps up" $name $slack $level]
+    incr count
+  }
+  if {!$count} break
+}
+puts "clock gate enable launches: [llength $moved] moved up a level\n  [join $moved "\n  "]"
 
 # Lane clocks
 # A lane's registers sit behind its own tree, so its clock pin must see the clock earlier than the top's

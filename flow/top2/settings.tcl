@@ -45,6 +45,10 @@ set lane_clock_slew 20
 set lane_clock_tolerance 8
 set lane_clock_rounds 4
 
+# A register that launches a clock gate's enable may move up the tree to no earlier than the mean less
+# gate_launch_aim, which keeps 10 ps of the plan's 60 ps skew for the routed wires.
+set gate_launch_aim 20
+
 # IR drop at two-lane activity: the top's cells, each lane and each SRAM (mW), fed along the M7 straps
 # every ir_source_step um. A lane draws what its own layout's IR run gives, and an SRAM the
 # specification's 1.5 mW, since the SRAM views carry no power data.
