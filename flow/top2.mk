@@ -200,3 +200,9 @@ $(TOP2_VIEWS)/$(TOP2_VIEW_NAME).lef: $(TOP2_OUT)/views.inputs
 	cp $(TOP2_GDS) $(TOP2_VIEWS)/$(TOP2_VIEW_NAME).gds
 	$(TOP2_VIEW_ENV) $(PNR_RUN) -log $(TOP2_OUT)/views_abstract.log flow/top2/views_abstract.tcl > /dev/null \
 		|| { tail -30 $(TOP2_OUT)/views_abstract.log; rm -f $<; exit 1; }
+
+# The picture of the routed top in the README, drawn by OpenROAD since the layout tool draws none
+.PHONY: top2-doc-image
+top2-doc-image: $(TOP2_ECO)
+	$(TOP2_ENV) IMAGE_DEF=$(TOP2_OUT)/final.def IMAGE_STEM=doc/layout_top2 IMAGE_WIDTH=320 QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/top2/image.tcl

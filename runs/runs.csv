@@ -74,3 +74,9 @@ checks2-frozen,2026-12-26,frozen RTL of 865d5ac: top2-route2 with the lane of la
 top2-signoff1,2026-12-26,frozen RTL of 865d5ac (layout of top2-route2 with the mirrored lane misplaced in the GDS),2,signoff (stopped after LVS),96683,12716,,,,,,53160,top2-signoff-first.rst
 top2-signoff2,2026-12-26,frozen RTL of 865d5ac (layout of top2-route2),2,signoff (first full pass),96683,12716,-63.0,,,,0,53160,top2-signoff-first.rst
 views-top2a,2026-12-26,frozen RTL of 865d5ac: views of top2-route2 with the lane of lane5,2,own check of the top's views,,,,,,,,,views-top2.rst
+top2-clock1,2026-12-26,frozen RTL of 865d5ac: trunk nets held to the clock layers,2,eco,,,-57.0,-1827,5.2,,0,,top2-clock.rst
+top2-clock2,2026-12-26,frozen RTL of 865d5ac: and clock gates copied by the tree builder (equivalence gave no answer),2,eco,,,-75.8,-9117,4.8,,0,,top2-clock.rst
+top2-clock3,2026-12-26,frozen RTL of 865d5ac: and repair closing the ends within reach,2,eco,,,-70.9,-272,5.2,,0,,top2-clock.rst
+top2-clock4,2026-12-26,frozen RTL of 865d5ac: and enable launch registers up a level (25 ps bound),2,eco,,,-33.3,-130,6.2,,0,,top2-clock.rst
+top2-clock5,2026-12-26,frozen RTL of 865d5ac: as top2-clock4 with a 20 ps bound,2,eco,,,-35.2,-1375,,,,,top2-clock.rst
+top2-route3,2026-12-27,frozen RTL of 865d5ac: the flow of de2d231 (no copied gates) on the lane of lane5,2,eco and GDS,,12716,-63.3,-182,5.5,,0,53160,top2-clock.rst
