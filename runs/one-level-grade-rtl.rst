@@ -24,3 +24,42 @@ each metadata cache and the deeper queues add 304 flops, and the frozen outline 
 64.2% of its core, just over the point that the utilization check allows. Release 1.0's whole
 sign-off and its own checks were not run on this RTL; they must run before release 2.0, and the
 utilization figure is the first item they will judge.
+
+Whole sign-off on the grade's RTL
+---------------------------------
+
+Run onelevel5 was ``make signoff THREADS=4 SIGNOFF_JOBS=4`` on a clean checkout of commit e3c21e9 with an
+empty build folder, in a folder of its own (2 h 43 min from synthesis to the last own check). Its
+lock check found no lock beside that folder, so it was judged N/A there, and ``signoff lock`` passes
+in the project's own folder. 27 checks passed, faults and record failed:
+
+=============================  ===================  ===================
+figure                         signoff3 (0449ef1)   onelevel5 (e3c21e9)
+=============================  ===================  ===================
+synthesized cells              94,020               96,051
+placed cells                   112,064              112,521
+setup at SS, func              +24.4 ps             +27.3 ps
+hold at FF                     +6.1 ps              +3.9 ps
+line rate, release             9.99, 6 cycles       9.99, 6 cycles
+IR drop                        1.98%                1.97%
+power at full load             141.1 mW             141.1 mW
+coverage, lines and branches   99.2%, 98.0%         99.1%, 97.8%
+mutants, all and control       28 of 30, 19 of 20   28 of 30, 19 of 20
+utilization (own check)        63.5%, pass          64.17%, FAIL
+=============================  ===================  ===================
+
+- The record check failed on two figures that the grade's RTL moved: 96,051 synthesized cells
+  against 94,020 recorded (2.2%), and 1.171e6 um of wire against 1.196e6 (2.1%). Their rows of
+  ``runs/signoff.csv`` were renewed by a run of the design, size and routing checks with
+  ``--record`` on the same build (run onelevel5-record).
+- The fault check could not copy the project, since the disk was full at the time. A run of that
+  check alone (onelevel5-faults, 54 min) caught 26 of 28. Fault ``m9_replay_waits_for_fill`` is no
+  longer caught by the tamper run that the configuration names: with three fill slots a cache the
+  tamper run's replays no longer wait on a fill, and the fault now stops the hazard run instead
+  (STATUS.idle never set). The configuration now names the hazard run, and the tamper run's lost
+  catch is a listed weakness. The fault ``utilization_wide`` cannot be judged, because the
+  utilization check fails without it, and stands in ``signoff/pending``.
+- The utilization check fails: 64.17% of the core against 63% with a point either way. The outline
+  is release 1.0's, which the locked die-area goal (at most 47,150 um2) holds, and the grade adds
+  304 flops at one lane. The one-lane block on the grade's RTL therefore cannot meet both the goal
+  and the utilization band, and stands in ``signoff/pending``.

@@ -29,6 +29,6 @@ iowaite_ime,max_delays_ns,7.109
 iowaite_ime,period_ns,0.709
 iowaite_ime,power_mw,141.118
 iowaite_ime,setup_slack_ns,0.024416
-iowaite_ime,synth_cells,94020
+iowaite_ime,synth_cells,96051
 iowaite_ime,timed_endpoints,69466
-iowaite_ime,wire_length_um,1.19563e+06
+iowaite_ime,wire_length_um,1.17065e+06

@@ -169,7 +169,8 @@ fails = "bench:run/test=miss"
 
 [[fault]]
 patch = "tests/faults/m9_replay_waits_for_fill.patch"
-fails = "bench:run/test=tamper"
+# With three fill slots a cache the tamper run no longer waits on a fill; the hazard run stops instead
+fails = "bench:run/test=hazard"
 
 [[fault]]
 patch = "tests/faults/m10_fill_passes_write_back.patch"
