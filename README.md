@@ -17,15 +17,22 @@ notes (`doc/release.rst`).
 
 The two-lane grade (release 2.0) is **not signed off**. It is built in two levels: the AES lane
 `ime_aes_lane` is hardened once and placed twice in the top level `iowaite_ime_2lane` (the RTL top
-`iowaite_ime` with `IME_LANES=2`). Both levels are routed with GDS, the lane's hand-off views are
-built by make, and each level has had its first whole sign-off run. The lane passes every check of
-its own (run lane-signoff4). Of the top's run (top2-signoff2), the fault, levels and record checks had
-not finished when this landed. The top is routed with no router violation but misses setup by 63.0 ps
-at SS and its clock tree misses the skew and insertion limits; every miss stands in
-`signoff/pending` with its figure. The grade's RTL is frozen (section RTL freeze), and it runs at
-5.17 cycles a line against the goal of five. The specification describes the grade in its section
-Two-lane grade. The main RTL now carries the grade's changes at both sizes, so release 1.0's
-sign-off must run again on it before release 2.0 (see the one-level figures below).
+`iowaite_ime` with `IME_LANES=2`). Both levels are routed with GDS, and both levels' hand-off views
+are built by make (the top's are read back by `make check2-views`). The lane passes every check of
+its own whole sign-off run (lane-signoff4). The top's whole run top2-signoff3, on the layout of run
+top2-route3, fails only on items that `signoff/pending` lists, as far as it had run at landing (its faults check was still running): setup misses by 60.9 ps at SS on 6 of
+28,449 ends, most of them clock-gate enables, the port registers lie up to 46.5 ps from the tree's
+mean, and the grade runs at 5.17 cycles a line against the goal of five. Over both levels the clock
+tree still misses its skew and insertion limits (run checks2-route3). The grade's RTL is frozen
+(section RTL freeze). The specification describes the grade in its section Two-lane grade.
+
+The main RTL carries the grade's changes at both sizes. Release 1.0's whole sign-off ran again on it
+(run onelevel5, `runs/one-level-grade-rtl.rst`): timing, function and layout pass, the record was
+renewed for the cells and wire that the grade added, and the one-lane block now fills 64.17% of
+release 1.0's frozen core, over the utilization band, which the locked die-area goal does not let
+it widen. That item stands in `signoff/pending`.
+
+<img src="doc/layout_top2.png" alt="two-lane top" width="240">
 
 The layout and sign-off scripts are in `flow/` and `signoff/`, and `tools/README.rst` names the
 tools that run each step.
@@ -70,32 +77,36 @@ timing. Figures that rest on the typical-only SRAM views are estimates.
 | placed cells | the netlist's own (the sheet's 82,000 is an estimate) | 112,064 placed, 94,020 synthesized, 15,778 flops | sign-off placement, signoff3; own size-report, size2 |
 | SRAM macros | 17 | 17 | sign-off macros, signoff3 |
 
-## Targets and results of the two-lane grade, first pass
+## Targets and results of the two-lane grade
 
 Figures of the frozen grade: the lane's whole sign-off run lane-signoff4, the top's whole sign-off
-run top2-signoff2, the own checks over both levels of run checks2-frozen, and the flow's own figures
-of the top (run top2-route2). Neither level's layout has been closed yet, and a miss stands in
-`signoff/pending` with its figure.
+run top2-signoff3 on the layout of run top2-route3, and the own checks over both levels of run
+checks2-route3 on the same layout. Neither level's layout is closed yet, and a miss stands in
+`signoff/pending` with its figure. The first pass (runs top2-signoff2 and checks2-frozen) is
+recorded in `runs/top2-signoff-first.rst`, and the clock-tree work between the two passes in
+`runs/top2-clock.rst`.
 
 | target | limit | lane | top and both levels | from |
 | --- | --- | --- | --- | --- |
-| core_clk setup at SS | >= 0 | +38.0 ps | -63.0 ps at func SS, -3.6 ps at TT; flat -70.2 ps | sign-off; own flat timing |
-| hold at FF | >= 0 | +9.4 ps | met in sign-off (+5.3 ps at FF in the flow); flat -0.5 ps at FF | sign-off; own flat timing |
-| clock insertion and skew over both levels | 380 ps, 60 ps | 25.2 ps skew in the lane | 419.8 ps latest, 116.3 ps skew at SS | own clock tree |
-| port registers from the mean | <= 35.5 ps | 19.2 ps | 50.4 ps at func SS | sign-off clocks |
-| router violations, DRC, LVS | clean | 0, 0, pass | 0 router violations, DRC pass, LVS pass | sign-off |
+| core_clk setup at SS | >= 0 | +38.0 ps | -60.9 ps at func SS on 6 ends, met at TT; flat -63.3 ps on 11 ends | sign-off; own flat timing |
+| hold at FF | >= 0 | +9.4 ps | met in sign-off; flat +5.5 ps at FF | sign-off; own flat timing |
+| clock insertion and skew over both levels | 380 ps, 60 ps | 25.2 ps skew in the lane | 389.7 ps latest, 86.5 ps skew at SS | own clock tree |
+| port registers from the mean | <= 35.5 ps | 19.2 ps | 46.5 ps at func SS (70 of 1,583 over), 36.7 ps at TT, met at FF | sign-off clocks |
+| router violations, DRC, LVS | clean | 0, 0, pass | 0 router violations, DRC pass (114 of 570 windows), LVS pass | sign-off |
 | static IR drop | 1.0% lane, 2.0% top | 0.29% | 1.93% on VDD, 1.74% on VSS (with the lane's, 2.2% of the sheet's 3%) | sign-off |
-| power, standard cells of both levels | reported | 28.4 mW a lane | 90.1 mW at full load | own power, TT |
-| idle and 30%-load power | <= 15%, <= 45% | | 7.4%, 34.1% | own power |
+| power, standard cells of both levels | reported | 28.4 mW a lane | 91.4 mW at full load | own power, TT |
+| idle and 30%-load power | <= 15%, <= 45% | | 7.7%, 34.2% | own power |
 | signals on M1-M7 (lane M1-M6) | layers | M2-M5, supply on M6 | M2-M7, nothing above M7 | sign-off routing |
 | utilization, outline | 63%, die 1.6 x width | 66.6% (lane's own density) | 63.73%, die 182.304 um x 291.600 um (1.5995) | own utilization |
 | scan chains | <= 32 of <= 700 | 6 of 575 or 576 | 32: 62, 12 lane chains, 19 of 665 or 666; shift passes | own scan shift |
 | flops behind clock gates | >= 92% | | 96.69% of 19,622 | own clock gating |
-| SLVT share | <= 28% | | 13.99% | own vt |
+| SLVT share | <= 28% | | 19.67% | own vt |
 | no unknown control output after reset | none | | none at two lanes | own reset X |
 | sustained line rate at two lanes | <= 5.0 cycles a line | | 5.17 (lost slots named in `runs/line-rate-three.rst`) | sign-off bench |
 | read release | <= 8 cycles | | 6 cycles | sign-off bench |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 100%, 95% | coverage and mutants pass (survivors 3, 9 and 94) | sign-off |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 100%, 95% | coverage passes; mutants 28 of 30 and 19 of 20 (survivors 3, 9 and 94) | sign-off |
+| planted faults | each caught | none planted | 27 design-review and two-lane faults; the check had not finished when this landed | sign-off faults |
+| hand-off views | read back | used by the top's flow and sign-off | every item passes (run checks2-route3) | own check2-views |
 | equivalence | proved | pass | pass | sign-off; flow |
 | synthesized cells, flops | the netlists' own | 22,218, 3,453 | 74,398, 12,716 at the top | synthesis |
 
@@ -149,8 +160,10 @@ changes were made for both sizes, each with its reason:
 | `make signoff` | every result rebuilt to GDS, views and equivalence, then the whole sign-off run and the project's own checks (about two hours from a clean checkout in run signoff3, 20 minutes of it the 25 planted faults); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make lane-eco lane-gds lane-views` | the lane's flow in `build/lane/flow` and its hand-off views in `build/lane/views` (abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) |
 | `make top2-eco top2-gds` | the two-lane top's flow in `build/top2/flow`, on the lane's views |
-| `make signoff-2lane` | both levels rebuilt, the lane's and the top's whole sign-off runs, then the own checks over both levels (`make checks2`) and the floorplan checks of both levels |
-| `make checks2` | the own checks over both levels: flat timing from both levels' netlists and parasitics with the boundary paths listed, the clock tree through both levels, utilization, clock gating, SLVT share, power at idle, 30% and full load, scan shift through every chain, reset X at two lanes |
+| `make top2-views` | the top's hand-off views in `build/top2/views` (abstract, Liberty at SS, TT and FF each written in a session of its own, SPEF, SDC of both modes, netlist, GDS); `make check2-views` reads them back against the top's layout and its own timing |
+| `make top2-doc-image` | the picture of the routed top, `doc/layout_top2.png` (drawn by OpenROAD from the final DEF; the committed picture is of run top2-route3) |
+| `make signoff-2lane` | both levels rebuilt to GDS and views, the lane's and the top's whole sign-off runs, then the own checks over both levels (`make checks2`) and the floorplan checks of both levels |
+| `make checks2` | the own checks over both levels: flat timing from both levels' netlists and parasitics with the boundary paths listed, the clock tree through both levels, utilization, clock gating, SLVT share, power at idle, 30% and full load, scan shift through every chain, reset X at two lanes, the top's views read back |
 | `make checks` | the project's own checks (clock gating, SLVT share, utilization, clock tree, scan shift, reset X, power at idle, 30% load and full load, the views' readback) |
 | `make size-report` | synthesized cells and flops by unit against the plan, and the cells that layout adds by kind (`runs/size-as-built.txt`) |
 | `make model` | the two protocol models (Murphi; outside CI) |
