@@ -4,8 +4,8 @@ Second whole sign-off of the two-lane top
 Run top2-signoff3 was ``signoff run signoff/iowaite_ime_2lane.toml -j 4 --record`` on main at commit
 de2d231, on the layout of run top2-route3 (the clock-tree changes of ``runs/top2-clock.rst``) and the
 lane views of run lane5, whose own whole run lane-signoff4 passed on the same GDS. The top's hand-off
-views were built by ``make top2-views`` before it. The faults and record checks had not finished
-when this record was first written.
+views were built by ``make top2-views`` before it. It took 2 h 41 min, 57 minutes of it the 27
+planted faults.
 
 Two things changed in the configuration since top2-signoff2. The lane's macro entry no longer
 names the lane's Verilog netlist, which the layout checks take for a SPICE netlist; the lane's layout
@@ -27,6 +27,13 @@ Lines from the report::
     PASS  levels       1 of 1 items passed, 0 s
     OPEN  goals        1 of 2 items passed, 0 s
             fail bench_line_cycles: 5.17 (at most 5)
+    FAIL  faults       25 of 27 items passed, 3415 s
+            fail m9_replay_waits_for_fill: no item of bench:run/test=tamper went from pass to fail
+            (fail run/test=short: BENCH FAIL: cycle 24219: no progress for 20000 cycles)
+            fail lr2_beat_queue_next_only: no item of bench:run/test=miss went from pass to fail
+            (fail run/test=hazard: BENCH FAIL: cycle 76732: no progress for 20000 cycles)
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL iowaite_ime_2lane (not signed off): 26 passed; failed: faults; open: slack, clocks, goals
 
 Against top2-signoff2:
 
@@ -39,7 +46,7 @@ port registers from the mean    50.4 ps (357 over)  46.5 ps (70 over)
   at TT, FF                     45.1, 43.2 ps       36.7 ps, met
 IR drop, VDD and VSS            1.93%, 1.74%        1.93%, 1.74%
 levels                          N/A                 pass
-faults                          not finished        not finished
+faults                          not finished        25 of 27
 ==============================  ==================  ==================
 
 The own checks over both levels ran on the same layout (run checks2-route3, ``make -k checks2
@@ -70,4 +77,8 @@ Failures by class
 - Clock: the port registers' spread and, over both levels, the insertion and skew limits; the
   gated branches of three levels still come out later than the rest after routing.
 - Goal: 5.17 cycles a line at two lanes (``runs/line-rate-three.rst``).
+- Faults: two planted faults still stop the bench, but in another run than the configuration names
+  (m9 in the short run, lr2_beat_queue_next_only in the hazard run). The named runs no longer catch
+  them, which is a weakness of the bench at two lanes; the configuration is left as it ran.
+- Hold at FF is met by 1.5 ps in sign-off, a thin margin.
 Each stands in ``signoff/pending`` with its figure.

@@ -20,9 +20,9 @@ The two-lane grade (release 2.0) is **not signed off**. It is built in two level
 `iowaite_ime` with `IME_LANES=2`). Both levels are routed with GDS, and both levels' hand-off views
 are built by make (the top's are read back by `make check2-views`). The lane passes every check of
 its own whole sign-off run (lane-signoff4). The top's whole run top2-signoff3, on the layout of run
-top2-route3, fails only on items that `signoff/pending` lists, as far as it had run at landing (its faults check was still running): setup misses by 60.9 ps at SS on 6 of
+top2-route3, fails only on items that `signoff/pending` lists (SIGNOFF FAIL, since the faults check is not a pending item): setup misses by 60.9 ps at SS on 6 of
 28,449 ends, most of them clock-gate enables, the port registers lie up to 46.5 ps from the tree's
-mean, and the grade runs at 5.17 cycles a line against the goal of five. Over both levels the clock
+mean, two planted faults are caught by other bench runs than the ones named, and the grade runs at 5.17 cycles a line against the goal of five. Over both levels the clock
 tree still misses its skew and insertion limits (run checks2-route3). The grade's RTL is frozen
 (section RTL freeze). The specification describes the grade in its section Two-lane grade.
 
@@ -105,7 +105,7 @@ recorded in `runs/top2-signoff-first.rst`, and the clock-tree work between the t
 | sustained line rate at two lanes | <= 5.0 cycles a line | | 5.17 (lost slots named in `runs/line-rate-three.rst`) | sign-off bench |
 | read release | <= 8 cycles | | 6 cycles | sign-off bench |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 100%, 95% | coverage passes; mutants 28 of 30 and 19 of 20 (survivors 3, 9 and 94) | sign-off |
-| planted faults | each caught | none planted | 27 design-review and two-lane faults; the check had not finished when this landed | sign-off faults |
+| planted faults | each caught | none planted | 25 of 27 caught by the run named; m9_replay_waits_for_fill and lr2_beat_queue_next_only are caught by other runs (short, hazard), listed | sign-off faults |
 | hand-off views | read back | used by the top's flow and sign-off | every item passes (run checks2-route3) | own check2-views |
 | equivalence | proved | pass | pass | sign-off; flow |
 | synthesized cells, flops | the netlists' own | 22,218, 3,453 | 74,398, 12,716 at the top | synthesis |
