@@ -20,7 +20,7 @@ The two-lane grade (release 2.0) is **not signed off**. It is built in two level
 `iowaite_ime` with `IME_LANES=2`). Both levels are routed with GDS, and both levels' hand-off views
 are built by make (the top's are read back by `make check2-views`). The lane passes every check of
 its own whole sign-off run (lane-signoff4). The top's whole run top2-signoff3, on the layout of run
-top2-route3, fails only on items that `signoff/pending` lists (SIGNOFF FAIL, since the faults check is not a pending item): setup misses by 60.9 ps at SS on 6 of
+top2-route3, gave SIGNOFF FAIL, and every item that failed now stands in `signoff/pending`: setup misses by 60.9 ps at SS on 6 of
 28,449 ends, most of them clock-gate enables, the port registers lie up to 46.5 ps from the tree's
 mean, two planted faults are caught by other bench runs than the ones named, and the grade runs at 5.17 cycles a line against the goal of five. Over both levels the clock
 tree still misses its skew and insertion limits (run checks2-route3). The grade's RTL is frozen
