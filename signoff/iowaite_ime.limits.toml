@@ -77,8 +77,10 @@ max = 10.0
 figure = "bench_release_cycles"
 max = 8
 
-# Outline at RTL freeze: frozen netlist cells counted as scan flops (14,277 um2) and the 17 macros
-# (14,224 um2) at 63% utilization, 1.6 times taller than wide, with the core margin
+# Outline at the RTL freeze of the two-lane grade, whose RTL the one-lane block shares: its cells
+# counted as scan flops (14,801 um2) and the 17 macros (14,224 um2) at 63% utilization, with the die
+# 1.6 times taller than wide and the 2.16 um core margin (about 173.2 um x 277.1 um). The allowance
+# above 47,998 um2 is for the site and row grid.
 [[goal]]
 figure = "die_area_um2"
-max = 47150
+max = 48050

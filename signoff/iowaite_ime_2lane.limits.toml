@@ -77,3 +77,11 @@ max = 5.0
 [[goal]]
 figure = "bench_release_cycles"
 max = 8
+
+# Outline at the grade's RTL freeze: the top's cells counted as scan flops (11,382 um2), both lanes'
+# cells (2 x 3,489 um2) and the 17 macros (14,224 um2) at 63% utilization, with the die 1.6 times
+# taller than wide and the 2.16 um core margin (about 183.3 um x 293.3 um). The allowance above
+# 53,761 um2 is for the site and row grid.
+[[goal]]
+figure = "die_area_um2"
+max = 53810
