@@ -12,6 +12,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The hardened lane's timing views already carry its 5% on cells and wires, so the two-lane top takes
+# its arcs at 1.0 and counts that OCV once. The flat netlist of both levels has no such cell.
+set lane_models [get_lib_cells -quiet */ime_aes_lane]
+if {[llength $lane_models]} {
+  set_timing_derate -early 1.0 -cell_delay $lane_models
+  set_timing_derate -late 1.0 -cell_delay $lane_models
+}
+
 # The SRAM macros have a typical view only, so they carry twice the derate of the cells, on their
 # checks too. An early derate would shrink their hold time, so checks are derated late only.
 set typical_only [get_lib_cells */fakeram*]

@@ -22,6 +22,32 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 set failures {}
 
+# Lanes' scan inputs in functional mode
+# The top's constraints hold scan_en at 0, so no lane flop takes its scan input in this mode. The timer
+# does not carry the held scan_en into a flop's scan-input check, so setup from the scan ports to the
+# lanes' scan-input pins is dropped for each flop whose scan enable is seen held at 0. Hold stays,
+# and shift mode times them all.
+set lane_scan_pins {}
+if {$mode eq "func"} {
+  foreach instance [lmap block [level_blocks] { lindex $block 0 }] {
+    set found [get_pins -quiet [string map {[ \\[ ] \\]} $instance]/*/SI]
+    if {![llength $found]} {
+      lappend failures "no scan-input pin found in $instance"
+    }
+    sta::find_logic_constants
+    foreach pin $found {
+      set enable [get_pins -quiet [string map {[ \\[ ] \\]} [regsub {/SI$} [get_full_name $pin] /SE]]]
+      if {[llength $enable] == 1 && [sta::pin_sim_logic_value $enable] eq "0"} {
+        lappend lane_scan_pins $pin
+      }
+    }
+  }
+  if {[llength $lane_scan_pins]} {
+    set_false_path -setup -from [get_ports scan_in*] -to $lane_scan_pins
+  }
+}
+say "$mode $corner: [llength $lane_scan_pins] scan inputs of lane flops untimed for setup from the scan ports"
+
 # The derates and uncertainty in effect, read back from the constraints as the timer holds them:
 # 5% early and late on cells and nets, 10% on every SRAM's delays and late on its checks, and the
 # sheet's 21 ps setup and 8 ps hold uncertainty on every clock
