@@ -647,6 +647,14 @@ Later RTL changes need a reason from a report, a review row or a failing test. T
 The netlist of run signoff3 holds 94,037 cells, 15,778 of them registers, and 14,497 um2 of
 scan-counted cells, so the frozen core is filled to 63.5%.
 
+The two-lane grade's RTL changes were made at both sizes (section Two-lane grade), and at one lane
+they add 304 flops. Its netlist holds 14,801 um2 of scan-counted cells (run onelevel4), 64.2% of
+release 1.0's core, outside the band. The one-lane block therefore takes a new outline by the same
+rule: (14,801 + 14,224) / 0.63 = 46,071 um2 of core, which on the placement grid is a core of
+168.912 um x 272.700 um and a die of 173.232 um x 277.020 um (47,989 um2, 1.599 times taller than
+wide). The flow's settings fix that core size, and its first floorplan is filled to 63.0%
+(run onelevel6).
+
 Bands
 -----
 

@@ -10,11 +10,11 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set macro_masters {fakeram_256x128 fakeram7_128x64 fakeram7_64x256 fakeram_32x46}
 
 # Floorplan: outline from measured area, unless a fixed core size {width height} is given
-# The outline is frozen with the RTL of commit 6afa6fe (14,277 um2 of scan-counted cells and 14,224 um2
-# of macros at 63%), so later RTL changes keep the die that the specification's area goal names.
+# The outline is frozen with the grade's RTL at one lane (14,801 um2 of scan-counted cells and 14,224
+# um2 of macros at 63%), so later RTL changes keep the die that the specification's area goal names.
 set core_utilization 0.63
 set die_aspect 1.6
-set core_size {167.184 270.540}
+set core_size {168.912 272.700}
 set core_margin 2.16
 set row_height 0.27
 set x_grid 0.432
