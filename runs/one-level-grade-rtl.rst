@@ -63,3 +63,27 @@ utilization (own check)        63.5%, pass          64.17%, FAIL
   is release 1.0's, which the locked die-area goal (at most 47,150 um2) holds, and the grade adds
   304 flops at one lane. The one-lane block on the grade's RTL therefore cannot meet both the goal
   and the utilization band, and stands in ``signoff/pending``.
+
+New outline
+-----------
+
+The locked die-area goal of the one-lane block now follows the grade's RTL: at most 48,050 um2,
+the 63% rule applied to its 14,801 um2 of scan-counted cells and the 14,224 um2 of SRAMs. The
+flow's core size became 168.912 um x 272.700 um (die 173.232 um x 277.020 um, 47,989 um2). Run
+onelevel6 was ``make eco check-route THREADS=4`` on commit 227d4e6 in a build folder of its own
+(13.5 minutes beside other runs), then the utilization and floorplan checks.
+
+=============================  ===================  ===================
+figure                         onelevel4 (865d5ac)  onelevel6 (227d4e6)
+=============================  ===================  ===================
+die                            171.504 x 274.860    173.232 x 277.020
+cells and SRAMs over the core  64.17%, FAIL         63.01%, pass
+setup at SS, func (flow)       +27.1 ps             +12.0 ps
+hold at FF (flow)              +6.2 ps              +9.8 ps
+router violations              0                    0
+floorplan and scan check       pass                 pass (17 of 17)
+=============================  ===================  ===================
+
+The bad input of the utilization check (``tests/cases/utilization_wide.def``) fails it again, with
+``CHECK utilization FAIL 0.06/0.6240``, now that the block itself passes. Release 1.0's whole
+sign-off has not run in this outline yet.
