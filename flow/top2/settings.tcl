@@ -56,3 +56,7 @@ set ir_top_power_mw 52
 set ir_lane_power_mw 33.9
 set ir_sram_power_mw 1.5
 set ir_source_step 5.4
+
+# ECO on the routed top: sign-off read hold at FF 4 ps below the flow (run top2-signoff3), so the top
+# keeps a wider hold margin than the one-level block
+set eco_hold_margin 10
