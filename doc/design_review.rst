@@ -456,3 +456,17 @@ these five cases.
        prefetch (tl7_stream_next_line_only) fail only at other seeds, and the pipeline model still
        has two fill slots a cache.
      - open
+   * - U-1
+     - Found by the unit benches, not by the reading. The smoke bench loads two keys and reads
+       KEY_VALID_LO, then reads line 0x100 with key 1 after a full and a partial write. Its
+       register task raises ``reg_req`` at the ``reg_clk`` edge itself, which the simulator runs
+       as a blocking assignment, so the held transfer never loads and every access goes to the
+       ID register. KEY_VALID_LO reads 32'h494D_4501 and both reads come back poisoned.
+     - minor
+     - None in the design, which takes a request driven after the edge as the interface
+       specification (sections Conventions and Register port) has it. The smoke bench is locked
+       and keeps its three errors, listed as pending.
+     - ``make unit`` (run unit3): the smoke bench fails with three errors, and a scratch copy
+       with its register drive 1 ns after the edge passes. ``+test=keys`` passes, and the
+       register-port unit bench passed in run unit2.
+     - open
