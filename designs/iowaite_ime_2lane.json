@@ -75,7 +75,8 @@
       "+test=tamper",
       "+test=keys",
       "+test=reset",
-      "+test=short"
+      "+test=short",
+      "+test=workload +seed=3"
     ],
     "defines": {
       "IME_LANES": "2"

@@ -192,7 +192,9 @@ fails = "bench:run/test=miss"
 
 [[fault]]
 patch = "tests/faults/m9_replay_waits_for_fill.patch"
-fails = "bench:run/test=tamper"
+# Caught by the no-progress watchdog alone: a job that missed waits for good and no check of data
+# or order sees it. With three fill slots a cache the tamper run no longer waits on a fill.
+fails = "bench:run/test=short"
 
 [[fault]]
 patch = "tests/faults/m10_fill_passes_write_back.patch"
@@ -212,7 +214,9 @@ fails = "bench:run/test=miss"
 
 [[fault]]
 patch = "tests/faults/lr2_beat_queue_next_only.patch"
-fails = "bench:run/test=miss"
+# Caught by the no-progress watchdog alone: traffic stops with write lines that never finish, and no
+# check of data or order fails first at any seed from 1 to 5
+fails = "bench:run/test=hazard"
 
 [[fault]]
 patch = "tests/faults/tl7_prefetch_two_deep.patch"
@@ -221,6 +225,16 @@ fails = "bench:run/test=workload"
 [[fault]]
 patch = "tests/faults/tl7_third_fill_id_dropped.patch"
 fails = "bench:run/test=workload"
+
+# These two slow the cold stream past its limit at seed 3 but not at seed 1, so the workload run at
+# seed 3 is a bench run of its own
+[[fault]]
+patch = "tests/faults/tl7_two_fill_slots.patch"
+fails = "bench:run/test=workload,seed=3"
+
+[[fault]]
+patch = "tests/faults/tl7_stream_next_line_only.patch"
+fails = "bench:run/test=workload,seed=3"
 
 [[fault]]
 patch = "tests/faults/lr3_pad_write_with_release.patch"
