@@ -319,9 +319,10 @@ run signoff3 the bench run named for each of the 20 faults failed.
      - ``make model`` checks progress as built in pipeline_progress (two writes, free timing)
        and in pipeline_fixed_timing and pipeline_fixed_slow_fills (a merge read and reads on
        three metadata lines of one set, one pinned, fixed fill latencies of 4 and 40 cycles), and
-       all pass. ``+test=miss``, sequences m9_same_set_fills and m9_pinned_set, passes. Faults
-       m9_no_fill_protection and m9_replay_waits_for_fill fail ``+test=miss`` (sequence
-       m9_pinned_set) and ``+test=tamper``. Open: without the protection the model still passes,
+       all pass. ``+test=miss``, sequences m9_same_set_fills and m9_pinned_set, passes. Fault
+       m9_no_fill_protection fails ``+test=miss`` (sequence m9_pinned_set). Fault
+       m9_replay_waits_for_fill stops ``+test=hazard`` at one lane and ``+test=short`` at two,
+       by the progress checks alone and only at some seeds (run faults4). Open: without the protection the model still passes,
        so it does not reproduce the two fills of one tag set taking turns that the bench shows,
        and progress is checked only at the model's sizes and timings.
      - open
@@ -452,9 +453,10 @@ these five cases.
      - The workload run at two lanes passes at seeds 1 to 5 (cold stream 5.32 to 5.66, run
        line-rate3). Faults tl7_prefetch_two_deep, tl7_third_fill_id_dropped,
        lr3_release_behind_pad (``+test=workload``) and lr3_pad_write_with_release
-       (``+test=hazard``). Open: the slot count alone (tl7_two_fill_slots) and the next-line-only
-       prefetch (tl7_stream_next_line_only) fail only at other seeds, and the pipeline model still
-       has two fill slots a cache.
+       (``+test=hazard``). The slot count alone (tl7_two_fill_slots) and the next-line-only
+       prefetch (tl7_stream_next_line_only) pass at seed 1 and fail the workload run at seed 3
+       (6.07 and 5.91), which is a bench run of its own (run faults4). Open: the pipeline model
+       still has two fill slots a cache.
      - open
    * - U-1
      - Found by the unit benches, not by the reading. The smoke bench loads two keys and reads

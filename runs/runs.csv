@@ -84,3 +84,5 @@ onelevel5,2026-12-27,commit e3c21e9 (the grade's frozen RTL at one lane),1,signo
 checks2-route3,2026-12-27,frozen RTL of 865d5ac: top2-route3 with the lane of lane5,2,own checks over both levels,,19622,-63.3,-257.5,5.5,,,,top2-signoff-second.rst
 top2-signoff3,2026-12-27,frozen RTL of 865d5ac (layout of top2-route3),2,signoff (second full pass; faults 25 of 27),74379,12716,-60.9,-174,1.5,,0,53160,top2-signoff-second.rst
 unit3,2026-12-27,commit 15f21e8,1,unit benches (smoke bench and a scratch copy with a later register drive),,,,,,,,,unit-smoke.rst
+faults4,2026-12-27,commit 15f21e8 with each of four planted faults (scratch copies) at two lanes and two at one lane,2,rtl (every bench run at seeds 1 to 5),,,,,,,,,faults-two-lanes.rst
+rtl3,2026-12-27,commit 9ee2449 (workload run at seed 3 added),2,signoff design and bench,,,,,,,,,faults-two-lanes.rst

@@ -169,7 +169,9 @@ fails = "bench:run/test=miss"
 
 [[fault]]
 patch = "tests/faults/m9_replay_waits_for_fill.patch"
-# With three fill slots a cache the tamper run no longer waits on a fill; the hazard run stops instead
+# With three fill slots a cache the tamper run no longer waits on a fill; the hazard run stops instead.
+# The catch is by the end-of-run idle check alone (STATUS.idle never set), and no check of data or
+# order sees it.
 fails = "bench:run/test=hazard"
 
 [[fault]]
@@ -190,6 +192,7 @@ fails = "bench:run/test=miss"
 
 [[fault]]
 patch = "tests/faults/lr2_beat_queue_next_only.patch"
+# Caught by the no-progress watchdog alone, and no check of data or order sees it
 fails = "bench:run/test=miss"
 
 # Faults of the project's own checks: each bad input from tests/cases put in place of the layout or

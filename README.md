@@ -22,7 +22,7 @@ are built by make (the top's are read back by `make check2-views`). The lane pas
 its own whole sign-off run (lane-signoff4). The top's whole run top2-signoff3, on the layout of run
 top2-route3, gave SIGNOFF FAIL, and every item that failed now stands in `signoff/pending`: setup misses by 60.9 ps at SS on 6 of
 28,449 ends, most of them clock-gate enables, the port registers lie up to 46.5 ps from the tree's
-mean, two planted faults are caught by other bench runs than the ones named, and the grade runs at 5.17 cycles a line against the goal of five. Over both levels the clock
+mean, two planted faults were caught by other bench runs than the ones named (the configuration now names those runs), and the grade runs at 5.17 cycles a line against the goal of five. Over both levels the clock
 tree still misses its skew and insertion limits (run checks2-route3). The grade's RTL is frozen
 (section RTL freeze). The specification describes the grade in its section Two-lane grade.
 
@@ -105,7 +105,7 @@ recorded in `runs/top2-signoff-first.rst`, and the clock-tree work between the t
 | sustained line rate at two lanes | <= 5.0 cycles a line | | 5.17 (lost slots named in `runs/line-rate-three.rst`) | sign-off bench |
 | read release | <= 8 cycles | | 6 cycles | sign-off bench |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 100%, 95% | coverage passes; mutants 28 of 30 and 19 of 20 (survivors 3, 9 and 94) | sign-off |
-| planted faults | each caught | none planted | 25 of 27 caught by the run named; m9_replay_waits_for_fill and lr2_beat_queue_next_only are caught by other runs (short, hazard), listed | sign-off faults |
+| planted faults | each caught | none planted | 25 of 27 caught by the run named; m9_replay_waits_for_fill and lr2_beat_queue_next_only were caught by other runs (short, hazard), which the configuration now names; the faults check has not run since on its 29 faults (`runs/faults-two-lanes.rst`) | sign-off faults |
 | hand-off views | read back | used by the top's flow and sign-off | every item passes (run checks2-route3) | own check2-views |
 | equivalence | proved | pass | pass | sign-off; flow |
 | synthesized cells, flops | the netlists' own | 22,218, 3,453 | 74,398, 12,716 at the top | synthesis |
