@@ -918,8 +918,30 @@ driver at the clock port, and 25 ps of spread at its registers. Flat in the top,
 tree driving the pin, lane 0's registers sit 160 ps after its clock pin at SS (run top2-route2).
 The top's tree reaches each lane's clock pin earlier than its own leaves by the insertion that the
 lane's timing view gives, so that the registers of both levels and the SRAM clock pins share one
-mean, within the 60 ps skew and under the 380 ps insertion limit at SS. At the first routed top
-this is not yet met (section Two-lane size and the run records).
+mean, within the 60 ps skew and under the 380 ps insertion limit at SS.
+
+The tree over both levels is budgeted at SS without OCV, from the clock pin at the northeast corner.
+
+===============================================================  ==========  ==========
+Part                                                             Delay (ps)  Arrival
+===============================================================  ==========  ==========
+clock pin and root buffer                                        30          30
+trunk on M6 and M7 under the double-width rule, three levels     130         160
+branch into a region, one level                                  60          220
+clock gate, standing among its registers                         45          265
+leaf buffer and net                                              55          320
+mean at the registers and SRAM clock pins of both levels                     320
+latest sink, 30 ps after the mean (limit 380)                                350
+===============================================================  ==========  ==========
+
+A lane takes the place of the gate and leaf levels. Its own tree delays the clock by about 160 ps
+at SS from its pin to its registers, so the top feeds each lane pin at about 160 ps, from a trunk
+net through a chain of strong buffers. A clock gate drives at most about 64 registers, one gate
+for each byte or field group in the RTL, because a gate whose registers spread over 100 um or more
+needs a subtree of its own. Such a gate then stands 90 to 150 ps ahead of its registers, its enable
+loses that time, and its deep branches come out latest once routed (the two-lane top's first
+layouts). The 60 ps of skew leave 30 ps either side of the mean, which the port registers must
+keep within 35.5 ps.
 
 Two-lane power and scan
 -----------------------
