@@ -265,6 +265,8 @@ module ime_lookup
   logic [2:0] st_index [1:5];
   logic [9:0] s4_pos;
   logic [9:0] s5_pos;
+  logic [1:0] s5_kind;
+  logic [5:0] s5_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -295,6 +297,8 @@ module ime_lookup
     st_index[5] <= st_index[4];
     s4_pos <= mac_probe_pos;
     s5_pos <= s4_pos;
+    s5_kind <= e_kind[st_index[4]];
+    s5_slot <= e_slot[st_index[4]];
   end
 
   logic go;
@@ -303,7 +307,9 @@ module ime_lookup
   assign ctr_probe_go = go;
   assign mac_probe_go = go;
 
-  // Results five cycles after launch
+  // Results five cycles after launch. The entry's kind and slot are taken a stage early, so the
+  // drain result that frees a write line (and wakes the entries that wait for it) starts from
+  // registers; a job's payload never changes between launch and its result.
   logic [2:0]  r_index;
   logic [1:0]  r_kind;
   logic [31:0] r_ctr;
@@ -312,14 +318,14 @@ module ime_lookup
   logic        r_to_issue;
 
   assign r_index = st_index[5];
-  assign r_kind = e_kind[r_index];
+  assign r_kind = s5_kind;
   assign r_ctr = ctr_probe_word;
   assign r_saturated = (r_ctr[31:1] == 31'h7FFF_FFFF);
   assign r_lost = (r_ctr == 32'hFFFF_FFFF);
   assign r_to_issue = st_valid[5] && !((r_kind != KIND_READ) && r_saturated);
 
   assign drain_res_valid = st_valid[5] && (r_kind == KIND_DRAIN);
-  assign drain_res_slot = e_slot[r_index];
+  assign drain_res_slot = s5_slot;
   assign drain_res_refused = r_saturated;
   assign drain_res_pos = s5_pos;
   assign merge_res_valid = st_valid[5] && (r_kind == KIND_MERGE) && r_saturated;
@@ -736,6 +742,7 @@ module ime_lookup
     if (rst_n && reset_seen) begin
       assert (!(pq_push && !pq_pop && pq_count == 4'(PQ)));
       assert (!(r_to_issue && aq_count == 3'(AQ) && !aq_pop));
+      assert (!st_valid[5] || (s5_kind == e_kind[r_index] && s5_slot == e_slot[r_index]));
     end
   end
 
