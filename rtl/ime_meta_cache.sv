@@ -156,6 +156,7 @@ module ime_meta_cache #(
   logic [3:0]  s5_word;
 
   logic [4:0]  probe_set;
+  logic        port_hold;
 
   // Next-line prefetch: a demand miss fetches the line after it, and the first hit on a
   // prefetched line fetches the three lines after that, so a sequential stream keeps three lines
@@ -432,7 +433,7 @@ module ime_meta_cache #(
     end
 
     // Probe: tag read at +1, data read at +3, and for an increment capture at +4 and write at +5
-    probe_ready = !tp[1] && !dp[3] && !(probe_block[0] && probe_set == block_set) && !pf_start;
+    probe_ready = !tp[1] && !dp[3] && !(probe_block[0] && probe_set == block_set) && !pf_start && !port_hold;
 
     if (probe_op == OP_INC) begin
       probe_ready = probe_ready && !rq_b[4] && !dp[5];
@@ -440,6 +441,40 @@ module ime_meta_cache #(
   end
 
   assign probe_start = probe_valid && probe_ready;
+
+  // Port patience. A probe books its ports three to five cycles ahead, so lookups that retry in
+  // every cycle (misses during a flush, refused pins) can keep a victim tag read, a write-back
+  // read or a fill copy out for good. After PORT_PATIENCE cycles in which one of them waited for
+  // a booked port, new probes are held until it starts.
+  localparam int PORT_PATIENCE = 7;
+
+  logic       port_wait;
+  logic [2:0] port_wait_count;
+
+  always_comb begin
+    port_wait = 1'b0;
+    for (int f = 0; f < FILLS; f++) begin
+      if ((f_state[f] == F_VTAG && !vtag_start) || (f_state[f] == F_WBREAD && !wbr_start)
+          || (f_state[f] == F_COPY && !fcp_req)) begin
+        port_wait = 1'b1;
+      end
+    end
+    if ((w_state == W_VTAG && !vtag_start) || (w_state == W_WBREAD && !wbr_start)) begin
+      port_wait = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_wait_count <= '0;
+    end else if (!port_wait) begin
+      port_wait_count <= '0;
+    end else if (port_wait_count != 3'(PORT_PATIENCE)) begin
+      port_wait_count <= port_wait_count + 3'd1;
+    end
+  end
+
+  assign port_hold = (port_wait_count == 3'(PORT_PATIENCE));
 
   // Registered victim choice
   always_ff @(posedge clk) begin
