@@ -14,7 +14,7 @@ include flow/flow.mk
 -include flow/top2.mk
 -include scripts/checks2.mk
 
-.PHONY: all test test-levels test-function-top2 test-function-others test-one-level lint unit model signoff-ci \
+.PHONY: all test test-levels test-function-top2 test-function-others test-one-level lint unit directed model signoff-ci \
 	signoff-ci-2lane signoff-ci-lane signoff-early signoff signoff-2lane clean
 
 all: place
@@ -93,6 +93,12 @@ lint:
 
 unit:
 	scripts/run_unit.sh
+
+# Directed testbenches beside the locked bench, at both sizes unless DIRECTED_LANES names one
+DIRECTED_LANES ?= 1 2
+
+directed:
+	BUILD=$(BUILD) DIRECTED_LANES="$(DIRECTED_LANES)" scripts/run_directed.sh
 
 # Protocol models, outside CI
 model:

@@ -97,6 +97,12 @@ macro_mw.fakeram7_128x64 = 1.5
 macro_mw.fakeram7_64x256 = 1.5
 macro_mw.fakeram_32x46 = 1.5
 
+# A metadata flush with lookups that miss and retry while it runs (design review row TL-9)
+[[extra_bench]]
+top = "ime_flush_traffic_tb"
+files = ["tb/ime_ref_pkg.sv", "tb/ime_sched_model.sv", "tb/directed/ime_flush_traffic_tb.sv"]
+plusargs = ["+seed=1"]
+
 # Faults: the serious functional cases of the design review put back into the RTL, each caught by the
 # bench run that sends the case
 [[fault]]
@@ -227,3 +233,11 @@ name = "reset_x_credit_unreset"
 build = "patch -s -p1 -d rtl < tests/cases/reset_x_credit_unreset.patch"
 command = "make check-reset-x"
 says = "sched_rdata_credit is X"
+
+# The flush with retrying misses runs in a directed testbench, which the bench check does not run, so
+# its fault is judged by the project's own command
+[[fault]]
+name = "tl9_probe_port_no_patience"
+build = "patch -s -p1 < tests/faults/tl9_probe_port_no_patience.patch"
+command = "make directed DIRECTED_LANES=1"
+says = "DIRECTED flush_traffic_lanes1 FAIL"

@@ -120,6 +120,13 @@ macro_mw.fakeram7_128x64 = 1.5
 macro_mw.fakeram7_64x256 = 1.5
 macro_mw.fakeram_32x46 = 1.5
 
+# A metadata flush with lookups that miss and retry while it runs (design review row TL-9)
+[[extra_bench]]
+top = "ime_flush_traffic_tb"
+files = ["tb/ime_ref_pkg.sv", "tb/ime_sched_model.sv", "tb/directed/ime_flush_traffic_tb.sv"]
+plusargs = ["+seed=1"]
+defines = { IME_LANES = "2" }
+
 # Faults: the serious functional cases of the design review and the faults of the two-lane RTL work, put
 # back into the RTL one at a time, each caught by the bench run named at two lanes
 [[fault]]
@@ -229,3 +236,11 @@ fails = "bench:run/test=hazard"
 [[fault]]
 patch = "tests/faults/lr3_release_behind_pad.patch"
 fails = "bench:run/test=workload"
+
+# The flush with retrying misses runs in a directed testbench, which the bench check does not run, so
+# its fault is judged by the project's own command
+[[fault]]
+name = "tl9_probe_port_no_patience"
+build = "patch -s -p1 < tests/faults/tl9_probe_port_no_patience.patch"
+command = "make directed DIRECTED_LANES=2"
+says = "DIRECTED flush_traffic_lanes2 FAIL"

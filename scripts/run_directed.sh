@@ -1,0 +1,29 @@
+#!/usr/bin/env bash
+# Directed testbenches of the top at both sizes. Each must end with BENCH PASS.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+out=${BUILD:-build}/directed
+mkdir -p "$out"
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+status=0
+
+run() {
+  local name=$1 top=$2 lanes=$3
+  shift 3
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module "$top" \
+    +define+IME_LANES="$lanes" -Mdir "$out/$name" $rtl tb/models/*.sv tb/ime_ref_pkg.sv tb/ime_sched_model.sv "$@" \
+    > "$out/$name.build.log" 2>&1 || { echo "DIRECTED $name FAIL build"; status=1; return; }
+  "$out/$name/V$top" +seed=1 +period_ns=0.709 > "$out/$name.log" 2>&1 || true
+  if grep -q "^BENCH PASS" "$out/$name.log" && ! grep -q "BENCH FAIL" "$out/$name.log"; then
+    echo "DIRECTED $name PASS"
+  else
+    grep -m1 "BENCH FAIL" "$out/$name.log" || true
+    echo "DIRECTED $name FAIL"
+    status=1
+  fi
+}
+
+for lanes in ${DIRECTED_LANES:-1 2}; do
+  run flush_traffic_lanes$lanes ime_flush_traffic_tb "$lanes" tb/directed/ime_flush_traffic_tb.sv
+done
+exit $status
