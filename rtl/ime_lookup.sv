@@ -297,8 +297,14 @@ module ime_lookup
     st_index[5] <= st_index[4];
     s4_pos <= mac_probe_pos;
     s5_pos <= s4_pos;
-    s5_kind <= e_kind[st_index[4]];
-    s5_slot <= e_slot[st_index[4]];
+  end
+
+  // The stage gate's clock arrives late, so these launch from the ungated clock
+  always_ff @(posedge clk) begin
+    if (st_valid[4]) begin
+      s5_kind <= e_kind[st_index[4]];
+      s5_slot <= e_slot[st_index[4]];
+    end
   end
 
   logic go;
