@@ -6,7 +6,7 @@ const
   DATA_LINES: 4;
   META_LINES: 3;
   WAYS: 2;
-  SLOTS: 2;
+  SLOTS: 3;
   JOBS: 3;
   READ_RESERVE: 1;
   WB_LINES: 3;
@@ -1365,7 +1365,8 @@ end;
 -- Scripts: 1 makes the set's dirty way the victim of a fill and then misses on it (M-10),
 -- 2 sends reads that wait for a partial write line, 3 makes a way with a pending tag update the
 -- least recently used one, 4 has a merge read and reads on three metadata lines of the set,
--- one of them pinned (M-9), 5 has a write between two reads of its line (M-1)
+-- one of them pinned (M-9), 5 has a write between two reads of its line (M-1), 6 misses on all
+-- three metadata lines, so that three fills of a cache run at once in its two ways
 function scripted(n: seq_t; kind: request_kind_t; line: data_line_t): boolean;
 begin
   switch SCRIPT
@@ -1395,6 +1396,12 @@ begin
   case 5:
     if n = 1 then return kind = FULL_WRITE & line = 0; end;
     return kind = READ_REQUEST & line = 0;
+  case 6:
+    switch n
+    case 0: return kind = FULL_WRITE & line = 2;
+    case 1: return kind = READ_REQUEST & line = 0;
+    else return kind = READ_REQUEST & line = 3;
+    end;
   else
     return true;
   end;

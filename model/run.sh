@@ -44,6 +44,8 @@ pipeline_progress;pipeline.m;stuttering;pass;;REQUESTS=2 USE_A1=0 READS=0 PARTIA
 pipeline_fixed_timing;pipeline.m;stuttering;pass;;REQUESTS=4 SCRIPT=4 WARM=0 FIXED=1 PROGRESS=1
 pipeline_fixed_slow_fills;pipeline.m;stuttering;pass;;REQUESTS=4 SCRIPT=4 WARM=0 FIXED=1 LATENCY=40 PROGRESS=1
 pipeline_write_between_reads;pipeline.m;stuttering;pass;;REQUESTS=3 SCRIPT=5 WARM=0 FIXED=1 LATENCY=40 PROGRESS=1
+pipeline_three_fills_fixed;pipeline.m;stuttering;pass;;REQUESTS=3 SCRIPT=6 WARM=0 FIXED=1 PROGRESS=1
+pipeline_three_fills_slow;pipeline.m;stuttering;pass;;REQUESTS=3 SCRIPT=6 WARM=0 FIXED=1 LATENCY=40 PROGRESS=1
 pipeline_no_set_hold;pipeline.m;stuttering;first;lost an update|one counter;REQUESTS=2 WARM=0 USE_B=0 USE_C=0 READS=0 PARTIALS=0 FAULT=1
 pipeline_no_pins;pipeline.m;stuttering;first;update pending;REQUESTS=3 SCRIPT=3 JOBS=2 ISSUE_CYCLES=1 FAULT=2
 pipeline_line_free_at_command;pipeline.m;stuttering;first;stale tag;REQUESTS=2 USE_C=0 PARTIALS=0 FAULT=3

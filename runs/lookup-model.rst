@@ -89,3 +89,39 @@ broken-rule runs are caught, and the longest run takes 172 s. The block issuer's
 block behind a waiting read command is not modelled. The model takes a request in one cycle
 where the RTL queries and acts in two, and its table can free an entry and take it again in one
 cycle, which the RTL cannot. A mark then clears at once.
+
+Three fill slots (run model3)
+-----------------------------
+
+The RTL has had three fill slots a cache since run line-rate3 (commit 495affe), and the pipeline
+model kept two. The model now has three (``SLOTS``), and ``make model`` ran all 36 runs with them
+on four threads (26.6 minutes on the shared machine, 1,202 s of it checking). Every pipeline run gave exactly the state count it had with two slots, and a
+scratch invariant that fails once the third slot leaves its idle state did not trip in them. At
+those sizes no third fill ever starts, because no run has misses on three metadata lines at once.
+So the thirteen passing runs say nothing new about three slots, and the 23 broken-rule runs are
+caught as before.
+
+Script 6 (full write of B, then reads of A and C, cold caches) misses on all three metadata lines
+of the set, so three fills of a cache run at once in its two ways, and the third waits for a
+victim while both ways are filling. The scratch invariant trips in it, as does a second one that
+fails when the third slot waits for a victim with both ways filling. Two progress runs at fixed
+timing were added to ``make model``:
+
+===============================  =========================================  ========  =======
+Run                              Size                                       States    Seconds
+===============================  =========================================  ========  =======
+pipeline_three_fills_fixed       script 6, cold, fixed timing, progress     6,966     3
+pipeline_three_fills_slow        as above with fills of 40 cycles           24,033    17
+===============================  =========================================  ========  =======
+
+Both pass: counters, the counter and tag each read takes, pins, update order, deadlock and
+progress. There is no counterexample, so no new test. The same script with free timing did not
+finish within five minutes (3.26 million states explored at 291 s, and as many at 282 s with
+one issue cycle a job), nor did a free mix of three reads and full writes of A, B and C on
+cold caches (4.47 million at 335 s) or that mix at fixed timing with the progress check, whose
+liveness pass had not ended after 489 s with 1.15 million states. So three fills at once are
+checked only at fixed timing, and the free-timing runs still check at most two fills at once.
+
+The model does not hold probes for a waiting victim tag read, write-back read or fill copy
+(review row TL-9). With three table entries it cannot have the six jobs that probe in every
+cycle, so it cannot reach that starvation either, and the directed testbench covers it instead.
