@@ -453,6 +453,51 @@ these five cases.
        line-rate3). Faults tl7_prefetch_two_deep, tl7_third_fill_id_dropped,
        lr3_release_behind_pad (``+test=workload``) and lr3_pad_write_with_release
        (``+test=hazard``). Open: the slot count alone (tl7_two_fill_slots) and the next-line-only
-       prefetch (tl7_stream_next_line_only) fail only at other seeds, and the pipeline model still
-       has two fill slots a cache.
+       prefetch (tl7_stream_next_line_only) fail only at other seeds. The pipeline model's
+       three fill slots are row TL-10.
+     - open
+   * - TL-8
+     - Found by the top's sign-off, not by the reading. A finished lookup took its kind and slot
+       from the table through the stage-5 index, a drain's result then freed its write line
+       through the write buffer's context table, and the table entries waiting for that line
+       selected it to wake up. That is about 408 ps of logic behind a flop whose clock comes
+       through the stage gate 54 ps late. Setup at func SS read -32.3 ps at ``e_state[2]`` and
+       -23 ps at ``e_state[4]`` and ``e_state[7]`` (run top2-signoff3).
+     - serious
+     - The job's kind and slot are registered at stage 4 on the ungated clock, and the result
+       starts from them. They cannot change between launch and result, so the ports see the
+       same cycles, and an assertion compares them with the table.
+     - Synthesized netlist at SS with ideal clocks: the path from the stage-5 index went from
+       21 cells and +49.8 ps to 10 cells and +311.5 ps, and the new worst path through the
+       drain result has +56.2 ps (run lookup1). Bench at both sizes passes with 5.17 and 9.99
+       cycles a line, and the netlist is proved equal to the RTL. Open until a layout of this
+       RTL is timed.
+     - open
+   * - TL-9
+     - Found by reasoning on an open item of run line-rate3, then by a directed testbench. A
+       probe books the tag port one cycle and the data port three to five cycles ahead, and a
+       victim tag read, write-back read or fill copy only takes cycles that no probe booked. A
+       job that misses while no fill of its cache is active probes again six cycles later, so
+       six of them can probe in every cycle. During a flush no miss starts a fill: with 48
+       dirty lines flushing and 24 requests missing, the flush's write-back read and victim tag
+       read never started and nothing moved for 20,000 cycles, at both sizes.
+     - serious
+     - Each cache holds new probes once a victim tag read, write-back read or fill copy has
+       waited seven cycles for a booked port, until it starts. Waits for the line buffer or the
+       scheduler do not count.
+     - Directed testbench ``ime_flush_traffic_tb`` (``make directed``, both sizes) passes, and
+       fault tl9_probe_port_no_patience fails it at both sizes. Bench line rate unchanged (5.17
+       and 9.99). The refused-pin case of run line-rate3 has no test of its own (run lookup1).
+     - closed
+   * - TL-10
+     - Found by running the pipeline model with the RTL's three fill slots, which it had kept at
+       two. None of its runs missed on three metadata lines at once, so no third fill ever started
+       and every run gave its old state count. Three fills at once, the third waiting for a victim
+       while both ways fill, were not checked at all.
+     - minor
+     - Script 6 of the model (write B, read A, read C, cold) starts three fills of a cache at
+       once. Free timing does not finish within five minutes at that size, so it runs at fixed
+       timing with the progress check, with fills of 4 and of 40 cycles.
+     - Runs pipeline_three_fills_fixed and pipeline_three_fills_slow pass (run model3). No
+       counterexample, so no new test. Free timing still checks at most two fills at once.
      - open

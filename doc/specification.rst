@@ -447,6 +447,13 @@ Tag updates are read-modify-writes of the 256-bit entry, made when the MAC unit 
 in line order. A dirty line is written back on eviction and when software starts a flush, and
 nothing else writes metadata.
 
+A probe books the tag port one cycle ahead and the data port three cycles ahead (five for an
+increment), before victim tag reads, write-back reads and fill copies choose their cycles. A job
+that misses while no fill of its cache is active probes again six cycles later, and during a
+flush every miss is such a job, so six of them could keep the flush's own reads out for good.
+A cache therefore holds new probes once a victim tag read, write-back read or fill copy has
+waited seven cycles for a booked port, until it starts (review row TL-9).
+
 A counter saturates instead of wrapping. The last value used for encryption is 32'hFFFF_FFFE.
 A write that finds 32'hFFFF_FFFE is refused and leaves 32'hFFFF_FFFF behind as the mark of a
 lost write, and a read that finds the mark is poisoned. The interface specification gives the
@@ -1040,7 +1047,7 @@ lost-write mark, resets and the FLUSH register.
 The pipeline model was first written from the plan, with a miss table and ordered replays,
 and found M-7 to M-9. It now follows the RTL cycle by cycle: the job table with its states,
 the candidate chosen a cycle ahead, the two-cycle hold of a set after a drain's probe, the
-wake-up after a fill, and in each cache two fill slots with victim choice, write-back,
+wake-up after a fill, and in each cache three fill slots with victim choice, write-back,
 copy and protection, the port reservations, and in the tag cache the pins, the pin refusal
 and the tag update. One set of two ways holds three metadata lines, four data lines map to
 them, and the table has three entries (two in some runs). The write buffer around the lookup keeps its drain
@@ -1049,13 +1056,13 @@ cycle, or at fixed times for the progress runs that must see livelocks. The mode
 counter uniqueness, the counter and tag that reads take, that no way with a pending tag update
 is evicted, the order of updates of one line, deadlock and progress. It leaves out keys, byte
 values, the merge itself, the lanes and reorder buffer, credits, saturation, prefetch, the
-flush walker and resets. The RTL has had three fill slots since run line-rate3, and the model,
-which keeps two, has not been run with three.
+flush walker, resets and the hold of probes for a waiting port (review row TL-9). Three fills of a
+cache at once are checked at fixed timing only (run model3).
 
 The message model passes in three runs at three or four requests. The pipeline model passes in
-ten runs of two to five requests, four of them with the progress check. Each rule is also
+twelve runs of two to five requests, six of them with the progress check. Each rule is also
 removed on purpose in one of 23 further runs, and each trips its check. ``make model`` takes
-about twenty minutes with the compiles.
+about twenty minutes with the compiles, and longer on a loaded machine.
 
 The models added these rules, described under Ordering rules and in the interface
 specification. M-7 to M-9 are the plan-level forms, which the RTL keeps in other forms (see

@@ -83,3 +83,4 @@ top2-route3,2026-12-27,frozen RTL of 865d5ac: the flow of de2d231 (no copied gat
 onelevel5,2026-12-27,commit e3c21e9 (the grade's frozen RTL at one lane),1,signoff (whole; faults and record failed),112521,16082,27.3,0,3.9,,0,47140,one-level-grade-rtl.rst
 checks2-route3,2026-12-27,frozen RTL of 865d5ac: top2-route3 with the lane of lane5,2,own checks over both levels,,19622,-63.3,-257.5,5.5,,,,top2-signoff-second.rst
 top2-signoff3,2026-12-27,frozen RTL of 865d5ac (layout of top2-route3),2,signoff (second full pass; faults 25 of 27),74379,12716,-60.9,-174,1.5,,0,53160,top2-signoff-second.rst
+lookup1,2026-12-27,commit c25fe48 (IME_LANES = 2; lanes as timing views),2,synth,73658,12728,,,,,,31615,lookup-closure.rst
