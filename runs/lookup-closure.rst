@@ -79,8 +79,8 @@ Check                              old arbitration             port patience (c2
 =================================  ==========================  ==========================
 ``make directed``, one lane        no progress, cycle 26,635   pass, 13,813 cycles
 ``make directed``, two lanes       no progress, cycle 26,861   pass, 13,418 cycles
-bench, two lanes (so-bench2)       5.17 cycles a line          pass, 5.17 cycles a line
-bench, one lane (so-bench1)        9.99 cycles a line          pass, 9.99 cycles a line
+bench, two lanes                   5.17 cycles a line          pass, 5.17 cycles a line
+bench, one lane                    9.99 cycles a line          pass, 9.99 cycles a line
 =================================  ==========================  ==========================
 
 The old columns of the bench are the figures of runs line-rate3 and rtl2. The fault
@@ -103,7 +103,7 @@ Check                                       Result
 lint, one and two lanes                     the same 30 warnings as on 15f21e8
 sign-off bench check, two lanes             14 of 14 items pass, 5.17 cycles a line
 sign-off bench check, one lane              14 of 14 items pass, 9.99 cycles a line
-``make directed``                           pass at both sizes (on de2c7bb)
+``make directed``                           pass at both sizes
 ``make unit``                               every bench passes but the locked smoke bench,
                                             which is known to fail
 synthesis of the top (two lanes)            73,658 cells, 12,728 flops

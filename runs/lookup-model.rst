@@ -115,7 +115,8 @@ pipeline_three_fills_slow        as above with fills of 40 cycles           24,0
 ===============================  =========================================  ========  =======
 
 Both pass: counters, the counter and tag each read takes, pins, update order, deadlock and
-progress. There is no counterexample, so no new test. The same script with free timing did not
+progress. ``make model`` then ran once more with them, 38 runs in 18.6 minutes: all 15 passing
+runs pass and all 23 broken-rule runs are caught. There is no counterexample, so no new test. The same script with free timing did not
 finish within five minutes (3.26 million states explored at 291 s, and as many at 282 s with
 one issue cycle a job), nor did a free mix of three reads and full writes of A, B and C on
 cold caches (4.47 million at 335 s) or that mix at fixed timing with the progress check, whose
