@@ -390,17 +390,28 @@ module ime_write_buffer (
   logic [4:0] dq_rd;
   logic       dq_pop;
   logic [6:0] dq_head;
-  logic       dq_clk;
+  logic [3:0] dq_clk;
 
-  ime_clock_gate u_dq_cg (
-    .clk     (clk),
-    .en      (ia_alloc),
-    .test_en (test_en),
-    .gclk    (dq_clk)
-  );
+  // One gate for eight entries
+  for (genvar g = 0; g < 4; g++) begin : g_dq_group
+    logic [6:0] entry_q [8];
 
-  always_ff @(posedge dq_clk) begin
-    dq_line[dq_wr] <= free_line;
+    ime_clock_gate u_dq_cg (
+      .clk     (clk),
+      .en      (ia_alloc && (dq_wr[4:3] == 2'(g))),
+      .test_en (test_en),
+      .gclk    (dq_clk[g])
+    );
+
+    always_ff @(posedge dq_clk[g]) begin
+      if (dq_wr[4:3] == 2'(g)) begin
+        entry_q[dq_wr[2:0]] <= free_line;
+      end
+    end
+
+    for (genvar k = 0; k < 8; k++) begin : g_entry
+      assign dq_line[8*g + k] = entry_q[k];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -786,6 +797,7 @@ module ime_write_buffer (
   // Pads: a drain's pad goes to its own line, a read's (with the front-end ID) to the read line
   logic [6:0] pad_line;
   logic       pw_clk;
+  logic       pw_data_clk;
 
   always_comb begin
     if (pad_kind == KIND_DRAIN) begin
@@ -804,12 +816,22 @@ module ime_write_buffer (
     .gclk    (pw_clk)
   );
 
+  ime_clock_gate u_pw_data_cg (
+    .clk     (clk),
+    .en      (pad_valid),
+    .test_en (test_en),
+    .gclk    (pw_data_clk)
+  );
+
   always_ff @(posedge pw_clk) begin
     pw_line <= pad_line;
-    pw_data <= pad_data;
     pw_kind <= pad_kind;
     pw_slot <= pad_slot;
     pw_lost <= pad_lost;
+  end
+
+  always_ff @(posedge pw_data_clk) begin
+    pw_data <= pad_data;
   end
 
   always_ff @(posedge clk) begin
@@ -951,7 +973,7 @@ module ime_write_buffer (
 
   // Old plaintext of the merge read: parked ciphertext and slot 63 keystream, read together
   logic pt_capture;
-  logic pt_clk;
+  logic [3:0] pt_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -961,19 +983,24 @@ module ime_write_buffer (
     end
   end
 
-  ime_clock_gate u_pt_cg (
-    .clk     (clk),
-    .en      (pt_capture),
-    .test_en (test_en),
-    .gclk    (pt_clk)
-  );
+  for (genvar g = 0; g < 4; g++) begin : g_pt_quarter
+    logic [63:0] part_q;
 
-  always_ff @(posedge pt_clk) begin
-    pt_old <= wb_rdata ^ rob_rdata;
+    ime_clock_gate u_pt_cg (
+      .clk     (clk),
+      .en      (pt_capture),
+      .test_en (test_en),
+      .gclk    (pt_clk[g])
+    );
+
+    always_ff @(posedge pt_clk[g]) begin
+      part_q <= wb_rdata[64*g +: 64] ^ rob_rdata[64*g +: 64];
+    end
+
+    assign pt_old[64*g +: 64] = part_q;
   end
 
   logic d_mask_load;
-  logic d_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -983,21 +1010,53 @@ module ime_write_buffer (
     end
   end
 
-  ime_clock_gate u_d_cg (
+  // Drain registers, gated by what loads them. The start decision reads the drain queue's head and its
+  // line state, which leaves no time for a gate's enable, so d_line's gate opens on every cycle that
+  // the engine is idle with a line queued, and d_start selects on D.
+  logic d_idle_queued;
+  logic d_line_clk;
+  logic d_info_clk;
+  logic d_mask_clk;
+
+  assign d_idle_queued = (d_state == D_IDLE) && (dq_count != 7'd0);
+
+  ime_clock_gate u_d_line_cg (
     .clk     (clk),
-    .en      (d_start | (d_state == D_LOAD) | d_mask_load),
+    .en      (d_idle_queued),
     .test_en (test_en),
-    .gclk    (d_clk)
+    .gclk    (d_line_clk)
   );
 
-  always_ff @(posedge d_clk) begin
+  ime_clock_gate u_d_info_cg (
+    .clk     (clk),
+    .en      (d_state == D_LOAD),
+    .test_en (test_en),
+    .gclk    (d_info_clk)
+  );
+
+  ime_clock_gate u_d_mask_cg (
+    .clk     (clk),
+    .en      ((d_state == D_LOAD) | d_mask_load),
+    .test_en (test_en),
+    .gclk    (d_mask_clk)
+  );
+
+  always_ff @(posedge d_line_clk) begin
     if (d_start) begin
       d_line <= dq_head;
     end
+  end
+
+  always_ff @(posedge d_info_clk) begin
     if (d_state == D_LOAD) begin
       d_addr <= info_addr;
       d_key <= info_key;
       d_full <= l_full[d_line[4:0]];
+    end
+  end
+
+  always_ff @(posedge d_mask_clk) begin
+    if (d_state == D_LOAD) begin
       d_mask <= '1;
     end
     if (d_mask_load) begin
@@ -1240,21 +1299,33 @@ module ime_write_buffer (
   logic        uq_wr;
   logic [1:0]  uq_count;
   logic [3:0]  wtag_ctx;
-  logic        uq_clk;
+  logic [1:0]  uq_clk;
 
   assign wtag_ctx = 4'(wtag_slot - 6'(CTX_SLOT));
 
-  ime_clock_gate u_uq_cg (
-    .clk     (clk),
-    .en      (wtag_valid),
-    .test_en (test_en),
-    .gclk    (uq_clk)
-  );
+  for (genvar e = 0; e < 2; e++) begin : g_uq_entry
+    logic [9:0]  pos_q;
+    logic [31:0] value_q;
+    logic [6:0]  line_q;
 
-  always_ff @(posedge uq_clk) begin
-    uq_pos[uq_wr] <= pos_by_ctx[wtag_ctx];
-    uq_value[uq_wr] <= fail_by_ctx[wtag_ctx] ? ~wtag_value : wtag_value;
-    uq_line[uq_wr] <= line_by_ctx[wtag_ctx];
+    ime_clock_gate u_uq_cg (
+      .clk     (clk),
+      .en      (wtag_valid && (uq_wr == 1'(e))),
+      .test_en (test_en),
+      .gclk    (uq_clk[e])
+    );
+
+    always_ff @(posedge uq_clk[e]) begin
+      if (uq_wr == 1'(e)) begin
+        pos_q <= pos_by_ctx[wtag_ctx];
+        value_q <= fail_by_ctx[wtag_ctx] ? ~wtag_value : wtag_value;
+        line_q <= line_by_ctx[wtag_ctx];
+      end
+    end
+
+    assign uq_pos[e] = pos_q;
+    assign uq_value[e] = value_q;
+    assign uq_line[e] = line_q;
   end
 
   always_ff @(posedge clk) begin
@@ -1282,7 +1353,7 @@ module ime_write_buffer (
   // cache covers the cycles before a context records its position by holding back evictions
   logic [63:0] pinned_next;
   logic        ctx_en;
-  logic        ctx_clk;
+  logic [1:0]  ctx_clk;
   logic        pin_en;
   logic        pin_clk;
 
@@ -1368,12 +1439,15 @@ module ime_write_buffer (
   assign ctx_en = !rst_n || cx_take || wtag_valid || drain_res_valid || ksw_done_valid || pw_gnt || s_data_gnt
                   || (s_state == S_IDLE && cx_send_valid) || cx_retire;
 
-  ime_clock_gate u_ctx_cg (
-    .clk     (clk),
-    .en      (ctx_en),
-    .test_en (test_en),
-    .gclk    (ctx_clk)
-  );
+  // Two gates on the same enable: pointers with the lookup results, and the progress flags
+  for (genvar g = 0; g < 2; g++) begin : g_ctx_part
+    ime_clock_gate u_ctx_cg (
+      .clk     (clk),
+      .en      (ctx_en),
+      .test_en (test_en),
+      .gclk    (ctx_clk[g])
+    );
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1390,7 +1464,7 @@ module ime_write_buffer (
     .gclk    (pin_clk)
   );
 
-  always_ff @(posedge ctx_clk) begin
+  always_ff @(posedge ctx_clk[0]) begin
     if (!rst_n) begin
       cx_alloc <= '0;
       cx_send <= '0;
@@ -1399,38 +1473,18 @@ module ime_write_buffer (
       cx_live <= '0;
       cx_lookup_done <= '0;
       cx_refused <= '0;
-      cx_ks <= '0;
-      cx_pad <= '0;
-      cx_sent <= '0;
-      cx_tagged <= '0;
     end else begin
       if (cx_take) begin
         cx_alloc <= (cx_alloc == 4'(CTX - 1)) ? 4'd0 : cx_alloc + 4'd1;
         cx_live[cx_alloc] <= 1'b1;
         cx_lookup_done[cx_alloc] <= 1'b0;
         cx_refused[cx_alloc] <= 1'b0;
-        cx_ks[cx_alloc] <= 1'b0;
-        cx_pad[cx_alloc] <= 1'b0;
-        cx_sent[cx_alloc] <= 1'b0;
-        cx_tagged[cx_alloc] <= 1'b0;
-      end
-      if (wtag_valid) begin
-        cx_tagged[wtag_ctx] <= 1'b1;
       end
       if (drain_res_valid) begin
         cx_lookup_done[res_ctx] <= 1'b1;
         if (drain_res_refused) begin
           cx_refused[res_ctx] <= 1'b1;
         end
-      end
-      if (ksw_done_valid && ksw_done_slot >= 6'(CTX_SLOT) && ksw_done_slot < 6'(CTX_SLOT + CTX)) begin
-        cx_ks[4'(ksw_done_slot - 6'(CTX_SLOT))] <= 1'b1;
-      end
-      if (pw_gnt && pw_kind == KIND_DRAIN) begin
-        cx_pad[4'(pw_slot - 6'(CTX_SLOT))] <= 1'b1;
-      end
-      if (s_state == S_BEAT1 && s_data_gnt) begin
-        cx_sent[cx_send] <= 1'b1;
       end
       // Refused drains are skipped by the send pointer
       if ((s_state == S_BEAT1 && s_data_gnt)
@@ -1445,22 +1499,63 @@ module ime_write_buffer (
     end
   end
 
-  logic cx_clk;
-
-  ime_clock_gate u_cx_cg (
-    .clk     (clk),
-    .en      (cx_take | drain_res_valid),
-    .test_en (test_en),
-    .gclk    (cx_clk)
-  );
-
-  always_ff @(posedge cx_clk) begin
-    if (cx_take) begin
-      cx_line[cx_alloc] <= d_line;
-      cx_fail[cx_alloc] <= d_fail;
+  always_ff @(posedge ctx_clk[1]) begin
+    if (!rst_n) begin
+      cx_ks <= '0;
+      cx_pad <= '0;
+      cx_sent <= '0;
+      cx_tagged <= '0;
+    end else begin
+      if (cx_take) begin
+        cx_ks[cx_alloc] <= 1'b0;
+        cx_pad[cx_alloc] <= 1'b0;
+        cx_sent[cx_alloc] <= 1'b0;
+        cx_tagged[cx_alloc] <= 1'b0;
+      end
+      if (wtag_valid) begin
+        cx_tagged[wtag_ctx] <= 1'b1;
+      end
+      if (ksw_done_valid && ksw_done_slot >= 6'(CTX_SLOT) && ksw_done_slot < 6'(CTX_SLOT + CTX)) begin
+        cx_ks[4'(ksw_done_slot - 6'(CTX_SLOT))] <= 1'b1;
+      end
+      if (pw_gnt && pw_kind == KIND_DRAIN) begin
+        cx_pad[4'(pw_slot - 6'(CTX_SLOT))] <= 1'b1;
+      end
+      if (s_state == S_BEAT1 && s_data_gnt) begin
+        cx_sent[cx_send] <= 1'b1;
+      end
     end
-    if (drain_res_valid) begin
-      cx_pos[res_ctx] <= drain_res_pos;
+  end
+
+  // One gate for four contexts
+  logic [2:0] cx_clk;
+
+  for (genvar g = 0; g < CTX / 4; g++) begin : g_cx_group
+    logic [6:0] line_q [4];
+    logic       fail_q [4];
+    logic [9:0] pos_q [4];
+
+    ime_clock_gate u_cx_cg (
+      .clk     (clk),
+      .en      ((cx_take && (cx_alloc[3:2] == 2'(g))) || (drain_res_valid && (res_ctx[3:2] == 2'(g)))),
+      .test_en (test_en),
+      .gclk    (cx_clk[g])
+    );
+
+    always_ff @(posedge cx_clk[g]) begin
+      if (cx_take && (cx_alloc[3:2] == 2'(g))) begin
+        line_q[cx_alloc[1:0]] <= d_line;
+        fail_q[cx_alloc[1:0]] <= d_fail;
+      end
+      if (drain_res_valid && (res_ctx[3:2] == 2'(g))) begin
+        pos_q[res_ctx[1:0]] <= drain_res_pos;
+      end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_context
+      assign cx_line[4*g + k] = line_q[k];
+      assign cx_fail[4*g + k] = fail_q[k];
+      assign cx_pos[4*g + k] = pos_q[k];
     end
   end
 
@@ -1487,61 +1582,121 @@ module ime_write_buffer (
 
   assign line_free_vec = free_now;
 
+  // Four gates, one a pair of fields. The drain's start is too late for an enable (its line comes from
+  // the drain queue's head), so the gates open whenever the drain engine could start a line, and the
+  // start itself selects on D.
+  logic upd_fire;
   logic line_en;
-  logic line_clk;
+  logic flag_en;
+  logic track_en;
+  logic [3:0] line_group_en;
+  logic [3:0] line_clk;
 
-  assign line_en = !rst_n || ia_alloc || ia_merge || ia_close || bw_line_done || d_start || drain_res_valid
-                   || wcmd_acc_valid || (upd_valid && upd_ready);
+  assign upd_fire = upd_valid && upd_ready;
+  assign line_en = !rst_n || ia_alloc || ia_merge || ia_close || bw_line_done || d_idle_queued || drain_res_valid
+                   || wcmd_acc_valid || upd_fire;
+  assign flag_en = !rst_n || ia_alloc || ia_close || bw_line_done;
+  assign track_en = !rst_n || ia_alloc || d_idle_queued || drain_res_valid || wcmd_acc_valid;
+  assign line_group_en = {track_en, flag_en, line_en, line_en};
 
-  ime_clock_gate u_line_cg (
-    .clk     (clk),
-    .en      (line_en),
-    .test_en (test_en),
-    .gclk    (line_clk)
-  );
+  for (genvar g = 0; g < 4; g++) begin : g_line_state
+    ime_clock_gate u_line_cg (
+      .clk     (clk),
+      .en      (line_group_en[g]),
+      .test_en (test_en),
+      .gclk    (line_clk[g])
+    );
+  end
 
-  always_ff @(posedge line_clk) begin
-    if (!rst_n) begin
-      for (int i = 0; i < WL; i++) begin
+  // State
+  always_ff @(posedge line_clk[0]) begin
+    for (int i = 0; i < WL; i++) begin
+      if (!rst_n) begin
         l_state[i] <= L_FREE;
+      end else if (ia_alloc && free_line == 7'(i)) begin
+        l_state[i] <= L_BUSY;
+      end else begin
+        if (ia_merge && ia_merge_ok && ia_line == 7'(i)) begin
+          l_state[i] <= L_BUSY;
+        end
+        if (bw_line_done && bq_line[bq_rd] == 7'(i) && !bw_line_again
+            && !(ia_merge && ia_merge_ok && ia_line == 7'(i))) begin
+          l_state[i] <= L_OPEN;
+        end
+        if (d_start && dq_head == 7'(i)) begin
+          l_state[i] <= L_DRAIN;
+        end
+        if (free_now[i]) begin
+          l_state[i] <= L_FREE;
+        end
       end
-      l_closed <= '0;
+    end
+  end
+
+  // Newest line of an address, tag written
+  always_ff @(posedge line_clk[1]) begin
+    if (!rst_n) begin
       l_newest <= '0;
-      l_lookup <= '0;
-      l_cmd_done <= '0;
       l_tag_done <= '0;
+    end else begin
+      for (int i = 0; i < WL; i++) begin
+        if (ia_alloc && free_line == 7'(i)) begin
+          l_newest[i] <= 1'b1;
+          l_tag_done[i] <= 1'b0;
+        end else begin
+          if (ia_alloc && q_match_addr[i]) begin
+            l_newest[i] <= 1'b0;
+          end
+          if (upd_fire && uq_line[uq_rd] == 7'(i)) begin
+            l_tag_done[i] <= 1'b1;
+          end
+          if (free_now[i]) begin
+            l_newest[i] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Closed and full
+  // A new line of the address closes the older ones, so a later write of their key cannot merge into a
+  // line that drains ahead of the new one
+  always_ff @(posedge line_clk[2]) begin
+    if (!rst_n) begin
+      l_closed <= '0;
       l_full <= '0;
     end else begin
       for (int i = 0; i < WL; i++) begin
         if (ia_alloc && free_line == 7'(i)) begin
-          l_state[i] <= L_BUSY;
           l_closed[i] <= 1'b0;
-          l_newest[i] <= 1'b1;
-          l_lookup[i] <= 1'b0;
-          l_cmd_done[i] <= 1'b0;
-          l_tag_done[i] <= 1'b0;
           l_full[i] <= 1'b0;
         end else begin
-          // A new line of the address closes the older ones, so a later write of their key cannot merge
-          // into a line that drains ahead of the new one
           if (ia_alloc && q_match_addr[i]) begin
-            l_newest[i] <= 1'b0;
             l_closed[i] <= 1'b1;
-          end
-          if (ia_merge && ia_merge_ok && ia_line == 7'(i)) begin
-            l_state[i] <= L_BUSY;
           end
           if (ia_close && ia_line == 7'(i)) begin
             l_closed[i] <= 1'b1;
           end
           if (bw_line_done && bq_line[bq_rd] == 7'(i)) begin
             l_full[i] <= bw_line_full;
-            if (!bw_line_again && !(ia_merge && ia_merge_ok && ia_line == 7'(i))) begin
-              l_state[i] <= L_OPEN;
-            end
           end
+        end
+      end
+    end
+  end
+
+  // Lookup and command progress
+  always_ff @(posedge line_clk[3]) begin
+    if (!rst_n) begin
+      l_lookup <= '0;
+      l_cmd_done <= '0;
+    end else begin
+      for (int i = 0; i < WL; i++) begin
+        if (ia_alloc && free_line == 7'(i)) begin
+          l_lookup[i] <= 1'b0;
+          l_cmd_done[i] <= 1'b0;
+        end else begin
           if (d_start && dq_head == 7'(i)) begin
-            l_state[i] <= L_DRAIN;
             l_lookup[i] <= 1'b1;
           end
           if (drain_res_valid && res_line == 7'(i)) begin
@@ -1549,13 +1704,6 @@ module ime_write_buffer (
           end
           if (wcmd_acc_valid && wcmd_acc_line == 7'(i)) begin
             l_cmd_done[i] <= 1'b1;
-          end
-          if (upd_valid && upd_ready && uq_line[uq_rd] == 7'(i)) begin
-            l_tag_done[i] <= 1'b1;
-          end
-          if (free_now[i]) begin
-            l_state[i] <= L_FREE;
-            l_newest[i] <= 1'b0;
           end
         end
       end
@@ -1570,7 +1718,7 @@ module ime_write_buffer (
   // after theirs, and a younger read, which waits for the line, never holds the line back.
   logic [7:0] war_held;
   logic       war_en;
-  logic       war_clk;
+  logic [3:0] war_clk;
 
   always_comb begin
     war_held = '0;
@@ -1581,24 +1729,33 @@ module ime_write_buffer (
 
   assign war_en = !rst_n || ia_alloc || ia_merge || ((war_held & ~job_valid) != '0);
 
-  ime_clock_gate u_war_cg (
-    .clk     (clk),
-    .en      (war_en),
-    .test_en (test_en),
-    .gclk    (war_clk)
-  );
+  // One gate for eight lines
+  for (genvar g = 0; g < 4; g++) begin : g_war_group
+    logic [7:0] held_q [8];
 
-  always_ff @(posedge war_clk) begin
-    for (int i = 0; i < WL; i++) begin
-      if (!rst_n) begin
-        l_war[i] <= '0;
-      end else if (ia_alloc && free_line == 7'(i)) begin
-        l_war[i] <= war_entries & job_valid;
-      end else if (ia_merge && ia_merge_ok && ia_line == 7'(i)) begin
-        l_war[i] <= (l_war[i] | war_entries) & job_valid;
-      end else begin
-        l_war[i] <= l_war[i] & job_valid;
+    ime_clock_gate u_war_cg (
+      .clk     (clk),
+      .en      (war_en),
+      .test_en (test_en),
+      .gclk    (war_clk[g])
+    );
+
+    always_ff @(posedge war_clk[g]) begin
+      for (int k = 0; k < 8; k++) begin
+        if (!rst_n) begin
+          held_q[k] <= '0;
+        end else if (ia_alloc && free_line == 7'(8*g + k)) begin
+          held_q[k] <= war_entries & job_valid;
+        end else if (ia_merge && ia_merge_ok && ia_line == 7'(8*g + k)) begin
+          held_q[k] <= (held_q[k] | war_entries) & job_valid;
+        end else begin
+          held_q[k] <= held_q[k] & job_valid;
+        end
       end
+    end
+
+    for (genvar k = 0; k < 8; k++) begin : g_line
+      assign l_war[8*g + k] = held_q[k];
     end
   end
 
