@@ -101,20 +101,35 @@ module ime_request (
   assign fe_wdata_ready = wdata_ready_q && rst_n;
   assign rq_push = fe_req_valid && fe_req_ready;
 
-  logic rq_clk;
+  // One gate an entry, placed among that entry's registers
+  logic [1:0] rq_clk;
 
-  ime_clock_gate u_rq_cg (
-    .clk     (clk),
-    .en      (rq_push),
-    .test_en (test_en),
-    .gclk    (rq_clk)
-  );
+  for (genvar e = 0; e < 2; e++) begin : g_rq_entry
+    ime_clock_gate u_rq_cg (
+      .clk     (clk),
+      .en      (rq_push && (rq_wr == 1'(e))),
+      .test_en (test_en),
+      .gclk    (rq_clk[e])
+    );
 
-  always_ff @(posedge rq_clk) begin
-    rq_write[rq_wr] <= fe_req_write;
-    rq_addr[rq_wr] <= fe_req_addr;
-    rq_key[rq_wr] <= fe_req_key;
-    rq_id[rq_wr] <= fe_req_id;
+    logic        write_q;
+    logic [39:0] addr_q;
+    logic [5:0]  key_q;
+    logic [11:0] id_q;
+
+    always_ff @(posedge rq_clk[e]) begin
+      if (rq_wr == 1'(e)) begin
+        write_q <= fe_req_write;
+        addr_q <= fe_req_addr;
+        key_q <= fe_req_key;
+        id_q <= fe_req_id;
+      end
+    end
+
+    assign rq_write[e] = write_q;
+    assign rq_addr[e] = addr_q;
+    assign rq_key[e] = key_q;
+    assign rq_id[e] = id_q;
   end
 
   logic [1:0] rq_count_next;
@@ -149,42 +164,33 @@ module ime_request (
 
   assign wd_push = fe_wdata_valid && fe_wdata_ready;
 
-  logic wd_clk0;
-  logic wd_clk1;
+  // The enable comes almost straight from fe_wdata_valid, late in the cycle, so each beat has one gate
+  // a 32-bit word (36 registers), which placement can put beside its own registers.
+  localparam int WORDS = 8;
 
-  ime_clock_gate u_wd0_cg (
-    .clk     (clk),
-    .en      (wd_push && !wd_wr),
-    .test_en (test_en),
-    .gclk    (wd_clk0)
-  );
+  logic [WORDS-1:0] wd_clk [2];
 
-  ime_clock_gate u_wd1_cg (
-    .clk     (clk),
-    .en      (wd_push && wd_wr),
-    .test_en (test_en),
-    .gclk    (wd_clk1)
-  );
+  for (genvar b = 0; b < 2; b++) begin : g_wd_beat
+    for (genvar w = 0; w < WORDS; w++) begin : g_word
+      ime_clock_gate u_wd_cg (
+        .clk     (clk),
+        .en      (wd_push && (wd_wr == 1'(b))),
+        .test_en (test_en),
+        .gclk    (wd_clk[b][w])
+      );
 
-  logic [255:0] wd_data0;
-  logic [255:0] wd_data1;
-  logic [31:0]  wd_strb0;
-  logic [31:0]  wd_strb1;
+      logic [31:0] data_part;
+      logic [3:0]  strb_part;
 
-  always_ff @(posedge wd_clk0) begin
-    wd_data0 <= fe_wdata;
-    wd_strb0 <= fe_wdata_strb;
+      always_ff @(posedge wd_clk[b][w]) begin
+        data_part <= fe_wdata[32*w +: 32];
+        strb_part <= fe_wdata_strb[4*w +: 4];
+      end
+
+      assign wd_data[b][32*w +: 32] = data_part;
+      assign wd_strb[b][4*w +: 4] = strb_part;
+    end
   end
-
-  always_ff @(posedge wd_clk1) begin
-    wd_data1 <= fe_wdata;
-    wd_strb1 <= fe_wdata_strb;
-  end
-
-  assign wd_data[0] = wd_data0;
-  assign wd_data[1] = wd_data1;
-  assign wd_strb[0] = wd_strb0;
-  assign wd_strb[1] = wd_strb1;
 
   logic [1:0] wd_count_next;
 
