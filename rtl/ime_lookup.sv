@@ -336,20 +336,35 @@ module ime_lookup
   logic [31:0] aq_tag [AQ];
   logic        aq_lost [AQ];
   logic        aq_pop;
-  logic        aq_clk;
 
-  ime_clock_gate u_aq_cg (
-    .clk     (clk),
-    .en      (r_to_issue),
-    .test_en (test_en),
-    .gclk    (aq_clk)
-  );
+  // One gate an entry
+  for (genvar e = 0; e < AQ; e++) begin : g_aq_entry
+    logic        entry_clk;
+    logic [2:0]  index_q;
+    logic [31:0] ctr_q;
+    logic [31:0] tag_q;
+    logic        lost_q;
 
-  always_ff @(posedge aq_clk) begin
-    aq_index[aq_wr_ptr] <= r_index;
-    aq_ctr[aq_wr_ptr] <= (r_kind == KIND_DRAIN) ? r_ctr + 32'd1 : r_ctr;
-    aq_tag[aq_wr_ptr] <= mac_probe_word;
-    aq_lost[aq_wr_ptr] <= (r_kind == KIND_READ) && r_lost;
+    ime_clock_gate u_aq_cg (
+      .clk     (clk),
+      .en      (r_to_issue && (aq_wr_ptr == 2'(e))),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (aq_wr_ptr == 2'(e)) begin
+        index_q <= r_index;
+        ctr_q <= (r_kind == KIND_DRAIN) ? r_ctr + 32'd1 : r_ctr;
+        tag_q <= mac_probe_word;
+        lost_q <= (r_kind == KIND_READ) && r_lost;
+      end
+    end
+
+    assign aq_index[e] = index_q;
+    assign aq_ctr[e] = ctr_q;
+    assign aq_tag[e] = tag_q;
+    assign aq_lost[e] = lost_q;
   end
 
   always_ff @(posedge clk) begin
@@ -401,20 +416,40 @@ module ime_lookup
   assign aq_pop = key_pending;
 
   // Key and job move into the issuer together, one cycle after the key read
-  logic bi_load_clk;
+  // Six gates on the same enable: a half key each, the address, and the counter with the tag
+  logic [5:0] bi_load_clk;
 
-  ime_clock_gate u_bi_load_cg (
-    .clk     (clk),
-    .en      (key_pending),
-    .test_en (test_en),
-    .gclk    (bi_load_clk)
-  );
+  for (genvar g = 0; g < 6; g++) begin : g_bi_load
+    ime_clock_gate u_bi_load_cg (
+      .clk     (clk),
+      .en      (key_pending),
+      .test_en (test_en),
+      .gclk    (bi_load_clk[g])
+    );
+  end
 
-  always_ff @(posedge bi_load_clk) begin
-    key_enc <= k0_enc;
-    key_mac <= k0_mac;
+  for (genvar h = 0; h < 2; h++) begin : g_key_half
+    logic [63:0] enc_q;
+    logic [63:0] mac_q;
+
+    always_ff @(posedge bi_load_clk[h]) begin
+      enc_q <= k0_enc[64*h +: 64];
+    end
+
+    always_ff @(posedge bi_load_clk[2 + h]) begin
+      mac_q <= k0_mac[64*h +: 64];
+    end
+
+    assign key_enc[64*h +: 64] = enc_q;
+    assign key_mac[64*h +: 64] = mac_q;
+  end
+
+  always_ff @(posedge bi_load_clk[4]) begin
     bi_index <= aq_index[aq_rd_ptr];
     bi_addr <= e_addr[aq_index[aq_rd_ptr]];
+  end
+
+  always_ff @(posedge bi_load_clk[5]) begin
     bi_ctr <= aq_ctr[aq_rd_ptr];
     bi_tag <= aq_tag[aq_rd_ptr];
     bi_lost <= aq_lost[aq_rd_ptr];
@@ -517,24 +552,41 @@ module ime_lookup
   logic        pq_lost [PQ];
   logic        pq_push;
   logic        pq_pop;
-  logic        pq_clk;
 
   assign pq_push = bi_fire && bi_last;
   assign pq_pop = ks_out_valid && (ks_out_tag[2:0] == 3'd4);
 
-  ime_clock_gate u_pq_cg (
-    .clk     (clk),
-    .en      (pq_push),
-    .test_en (test_en),
-    .gclk    (pq_clk)
-  );
+  // One gate an entry
+  for (genvar e = 0; e < PQ; e++) begin : g_pq_entry
+    logic        entry_clk;
+    logic [1:0]  kind_q;
+    logic [5:0]  slot_q;
+    logic [11:0] feid_q;
+    logic [31:0] tag_q;
+    logic        lost_q;
 
-  always_ff @(posedge pq_clk) begin
-    pq_kind[pq_wr] <= bi_kind;
-    pq_slot[pq_wr] <= bi_slot;
-    pq_feid[pq_wr] <= e_feid[bi_index];
-    pq_tag[pq_wr] <= bi_tag;
-    pq_lost[pq_wr] <= bi_lost;
+    ime_clock_gate u_pq_cg (
+      .clk     (clk),
+      .en      (pq_push && (pq_wr == 3'(e))),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (pq_wr == 3'(e)) begin
+        kind_q <= bi_kind;
+        slot_q <= bi_slot;
+        feid_q <= e_feid[bi_index];
+        tag_q <= bi_tag;
+        lost_q <= bi_lost;
+      end
+    end
+
+    assign pq_kind[e] = kind_q;
+    assign pq_slot[e] = slot_q;
+    assign pq_feid[e] = feid_q;
+    assign pq_tag[e] = tag_q;
+    assign pq_lost[e] = lost_q;
   end
 
   logic [3:0] pq_count;
@@ -623,33 +675,52 @@ module ime_lookup
   end
 
   // Payload fields, written only at insertion
-  logic table_clk;
+  // One gate an entry
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_table_entry
+    logic        entry_clk;
+    logic        wb_here;
+    logic        rd_here;
+    logic [1:0]  kind_q;
+    logic [39:0] addr_q;
+    logic [5:0]  key_q;
+    logic [5:0]  slot_q;
+    logic [11:0] feid_q;
+    logic [6:0]  wait_line_q;
 
-  ime_clock_gate u_table_cg (
-    .clk     (clk),
-    .en      (wb_insert | rd_insert),
-    .test_en (test_en),
-    .gclk    (table_clk)
-  );
+    assign wb_here = wb_insert && (wb_entry == 3'(i));
+    assign rd_here = rd_insert && (rd_entry == 3'(i));
 
-  always_ff @(posedge table_clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (wb_insert && wb_entry == 3'(i)) begin
-        e_kind[i] <= wb_job_merge ? KIND_MERGE : KIND_DRAIN;
-        e_addr[i] <= wb_job_addr;
-        e_key[i] <= wb_job_key;
-        e_slot[i] <= wb_job_slot;
-        e_feid[i] <= '0;
-        e_wait_line[i] <= '0;
-      end else if (rd_insert && rd_entry == 3'(i)) begin
-        e_kind[i] <= KIND_READ;
-        e_addr[i] <= rd_job_addr;
-        e_key[i] <= rd_job_key;
-        e_slot[i] <= rd_job_slot;
-        e_feid[i] <= rd_job_feid;
-        e_wait_line[i] <= rd_job_wait_line;
+    ime_clock_gate u_table_cg (
+      .clk     (clk),
+      .en      (wb_here || rd_here),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (wb_here) begin
+        kind_q <= wb_job_merge ? KIND_MERGE : KIND_DRAIN;
+        addr_q <= wb_job_addr;
+        key_q <= wb_job_key;
+        slot_q <= wb_job_slot;
+        feid_q <= '0;
+        wait_line_q <= '0;
+      end else if (rd_here) begin
+        kind_q <= KIND_READ;
+        addr_q <= rd_job_addr;
+        key_q <= rd_job_key;
+        slot_q <= rd_job_slot;
+        feid_q <= rd_job_feid;
+        wait_line_q <= rd_job_wait_line;
       end
     end
+
+    assign e_kind[i] = kind_q;
+    assign e_addr[i] = addr_q;
+    assign e_key[i] = key_q;
+    assign e_slot[i] = slot_q;
+    assign e_feid[i] = feid_q;
+    assign e_wait_line[i] = wait_line_q;
   end
 
   // Entry state

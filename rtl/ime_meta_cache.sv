@@ -194,7 +194,6 @@ module ime_meta_cache #(
   logic        f_way [FILLS];
   logic [34:0] f_vtag [FILLS];
   logic        f_beat [FILLS];
-  logic        f_parked [FILLS];
 
   // Flush walker
   typedef enum logic [2:0] {
@@ -522,21 +521,24 @@ module ime_meta_cache #(
   end
 
   // Probe pipeline registers
-  logic probe_pipe_en;
-  logic probe_pipe_clk;
+  logic       probe_pipe_en;
+  logic [2:0] probe_pipe_clk;
 
   // The first stage loads whenever the lookup has a candidate, launched or not, so the gate
   // enable does not wait for the launch decision
   assign probe_pipe_en = probe_load | pf_start | s1_valid | s2_valid | s3_valid | s4_any | s5_any | s6_any;
 
-  ime_clock_gate u_probe_cg (
-    .clk     (clk),
-    .en      (probe_pipe_en),
-    .test_en (test_en),
-    .gclk    (probe_pipe_clk)
-  );
+  // Three gates on the same enable: stage 1, stage 2, and stages 3 to 7
+  for (genvar g = 0; g < 3; g++) begin : g_probe_part
+    ime_clock_gate u_probe_cg (
+      .clk     (clk),
+      .en      (probe_pipe_en),
+      .test_en (test_en),
+      .gclk    (probe_pipe_clk[g])
+    );
+  end
 
-  always_ff @(posedge probe_pipe_clk) begin
+  always_ff @(posedge probe_pipe_clk[0]) begin
     if (pf_start) begin
       s1_op <= OP_PREFETCH;
       s1_set <= pf_line[4:0];
@@ -552,11 +554,17 @@ module ime_meta_cache #(
       s1_pinany <= probe_pinany;
       s1_word <= probe_addr[3:0];
     end
+  end
+
+  always_ff @(posedge probe_pipe_clk[1]) begin
     s2_op <= s1_op;
     s2_pinany <= s1_pinany;
     s2_set <= s1_set;
     s2_tag <= s1_meta[39:5];
     s2_word <= s1_word;
+  end
+
+  always_ff @(posedge probe_pipe_clk[2]) begin
     s3_op <= s2_op;
     s3_set <= s2_set;
     s3_word <= s2_word;
@@ -723,17 +731,22 @@ module ime_meta_cache #(
     end
   end
 
-  logic rq_clk;
+  for (genvar g = 0; g < 4; g++) begin : g_rq_quarter
+    logic        quarter_clk;
+    logic [63:0] quarter_q;
 
-  ime_clock_gate u_rq_cg (
-    .clk     (clk),
-    .en      (rq_load),
-    .test_en (test_en),
-    .gclk    (rq_clk)
-  );
+    ime_clock_gate u_rq_cg (
+      .clk     (clk),
+      .en      (rq_load),
+      .test_en (test_en),
+      .gclk    (quarter_clk)
+    );
 
-  always_ff @(posedge rq_clk) begin
-    rq <= rq_next;
+    always_ff @(posedge quarter_clk) begin
+      quarter_q <= rq_next[64*g +: 64];
+    end
+
+    assign rq[64*g +: 64] = quarter_q;
   end
 
   // Word replacement for increments (the lost-write mark, all ones, stays) and tag updates
@@ -1071,111 +1084,144 @@ module ime_meta_cache #(
   end
 
   logic fill_state_en;
-  logic fill_state_clk;
 
   assign fill_state_en = !rst_n || miss_take || !(&f_idle) || fill_parked_valid;
 
-  ime_clock_gate u_fill_cg (
-    .clk     (clk),
-    .en      (fill_state_en),
-    .test_en (test_en),
-    .gclk    (fill_state_clk)
-  );
+  // One gate for each fill slot, all on the same enable
+  for (genvar f = 0; f < FILLS; f++) begin : g_fill_slot
+    logic        slot_clk;
+    fill_state_t state_q;
+    logic        parked_q;
+    logic        beat_q;
+    logic [34:0] tag_q;
+    logic [4:0]  set_q;
+    logic        pf_q;
+    logic        way_q;
 
-  always_ff @(posedge fill_state_clk) begin
-    if (!rst_n) begin
-      for (int f = 0; f < FILLS; f++) begin
-        f_state[f] <= F_IDLE;
-        f_parked[f] <= 1'b0;
-        f_beat[f] <= 1'b0;
-      end
-    end else begin
-      for (int f = 0; f < FILLS; f++) begin
+    ime_clock_gate u_fill_cg (
+      .clk     (clk),
+      .en      (fill_state_en),
+      .test_en (test_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (!rst_n) begin
+        state_q <= F_IDLE;
+        parked_q <= 1'b0;
+        beat_q <= 1'b0;
+      end else begin
         if (fill_parked_valid && fill_parked_slot == 2'(f)) begin
-          f_parked[f] <= 1'b1;
+          parked_q <= 1'b1;
         end
-        case (f_state[f])
+        case (state_q)
           F_IDLE: begin
             if (miss_take && miss_slot == 2'(f)) begin
-              f_state[f] <= F_VICTIM;
-              f_tag[f] <= s2_tag;
-              f_set[f] <= s2_set;
-              f_pf[f] <= (s2_op == OP_PREFETCH);
-              f_parked[f] <= 1'b0;
+              state_q <= F_VICTIM;
+              tag_q <= s2_tag;
+              set_q <= s2_set;
+              pf_q <= (s2_op == OP_PREFETCH);
+              parked_q <= 1'b0;
             end
           end
           F_VICTIM: begin
             if (victim_start && victim_slot == 2'(f)) begin
-              f_way[f] <= victim_way[f];
-              f_beat[f] <= 1'b0;
-              if (valid[victim_way[f]][f_set[f]] && dirty[victim_way[f]][f_set[f]]) begin
-                f_state[f] <= F_VTAG;
+              way_q <= victim_way[f];
+              beat_q <= 1'b0;
+              if (valid[victim_way[f]][set_q] && dirty[victim_way[f]][set_q]) begin
+                state_q <= F_VTAG;
               end else begin
-                f_state[f] <= F_CMD;
+                state_q <= F_CMD;
               end
             end
           end
           F_VTAG: begin
             if (vtag_start && !vtag_flush && vtag_slot == 2'(f)) begin
-              f_state[f] <= F_WBREQ;
+              state_q <= F_WBREQ;
             end
           end
           F_WBREQ: begin
             if (wbk_ready && !wbk_req_flush && wbk_req_slot == 2'(f)) begin
-              f_state[f] <= F_WBREAD;
+              state_q <= F_WBREAD;
             end
           end
           F_WBREAD: begin
             if (wbr_start && !wbr_flush && wbr_slot == 2'(f)) begin
-              f_beat[f] <= !f_beat[f];
-              if (f_beat[f]) begin
-                f_state[f] <= F_CMD;
+              beat_q <= !beat_q;
+              if (beat_q) begin
+                state_q <= F_CMD;
               end
             end
           end
           F_CMD: begin
             if (fcmd_ready && fcmd_slot == 2'(f)) begin
-              f_state[f] <= F_WAIT;
+              state_q <= F_WAIT;
             end
           end
           F_WAIT: begin
-            if (f_parked[f] || (fill_parked_valid && fill_parked_slot == 2'(f))) begin
-              f_state[f] <= F_COPY;
-              f_beat[f] <= 1'b0;
+            if (parked_q || (fill_parked_valid && fill_parked_slot == 2'(f))) begin
+              state_q <= F_COPY;
+              beat_q <= 1'b0;
             end
           end
           F_COPY: begin
             if (fcp_start && fcp_slot == 2'(f)) begin
-              f_beat[f] <= !f_beat[f];
+              beat_q <= !beat_q;
             end
             if (fcp_wr_pending && fcp_wr_beat && fcp_wr_slot == 2'(f)) begin
-              f_state[f] <= F_IDLE;
+              state_q <= F_IDLE;
             end
           end
           default: begin
-            f_state[f] <= F_IDLE;
+            state_q <= F_IDLE;
           end
         endcase
       end
     end
+
+    assign f_state[f] = state_q;
+    assign f_beat[f] = beat_q;
+    assign f_tag[f] = tag_q;
+    assign f_set[f] = set_q;
+    assign f_pf[f] = pf_q;
+    assign f_way[f] = way_q;
   end
 
   // Victim tags come back one cycle after their read
-  logic vtag_clk;
+  // One gate for each owner: the fill slots and the flush walk
+  for (genvar f = 0; f < FILLS; f++) begin : g_vtag_slot
+    logic        slot_clk;
+    logic        slot_load;
+    logic [34:0] vtag_q;
+
+    assign slot_load = vtag_pending && !vtag_owner_flush && (vtag_owner_slot == 2'(f));
+
+    ime_clock_gate u_vtag_cg (
+      .clk     (clk),
+      .en      (slot_load),
+      .test_en (test_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (slot_load) begin
+        vtag_q <= tag_rdata[vtag_way][34:0];
+      end
+    end
+
+    assign f_vtag[f] = vtag_q;
+  end
+
+  logic w_vtag_clk;
 
   ime_clock_gate u_vtag_cg (
     .clk     (clk),
-    .en      (vtag_pending),
+    .en      (vtag_pending && vtag_owner_flush),
     .test_en (test_en),
-    .gclk    (vtag_clk)
+    .gclk    (w_vtag_clk)
   );
 
-  always_ff @(posedge vtag_clk) begin
-    for (int f = 0; f < FILLS; f++) begin
-      if (vtag_pending && !vtag_owner_flush && vtag_owner_slot == 2'(f)) begin
-        f_vtag[f] <= tag_rdata[vtag_way][34:0];
-      end
-    end
+  always_ff @(posedge w_vtag_clk) begin
     if (vtag_pending && vtag_owner_flush) begin
       w_vtag <= tag_rdata[vtag_way][34:0];
     end
@@ -1291,40 +1337,43 @@ module ime_meta_cache #(
 
   // Line state updates
   logic state_en;
-  logic state_clk;
 
   assign state_en = !rst_n || (s3_valid && probe_go) || victim_start || fill_done || s5_inc || u2_valid || pf_touch
                     || (wbk_ready && wbk_valid);
 
-  ime_clock_gate u_state_cg (
-    .clk     (clk),
-    .en      (state_en),
-    .test_en (test_en),
-    .gclk    (state_clk)
-  );
+  // Five gates on the same enable, one for each field
+  logic [4:0] state_clk;
 
-  always_ff @(posedge state_clk) begin
+  for (genvar g = 0; g < 5; g++) begin : g_state_field
+    ime_clock_gate u_state_cg (
+      .clk     (clk),
+      .en      (state_en),
+      .test_en (test_en),
+      .gclk    (state_clk[g])
+    );
+  end
+
+  // Valid
+  always_ff @(posedge state_clk[0]) begin
     if (!rst_n) begin
-      for (int w = 0; w < 2; w++) begin
-        valid[w] <= '0;
-        dirty[w] <= '0;
-        filling[w] <= '0;
-      end
-      lru <= '0;
-      pf_way[0] <= '0;
-      pf_way[1] <= '0;
+      valid[0] <= '0;
+      valid[1] <= '0;
     end else begin
-      if (pf_touch) begin
-        pf_way[hit1][s2_set] <= 1'b0;
-      end
-      if (s3_valid && probe_go && s3_hit) begin
-        lru[s3_set] <= !s3_way;
-      end
       if (victim_start) begin
         valid[victim_way[victim_slot]][f_set[victim_slot]] <= 1'b0;
-        filling[victim_way[victim_slot]][f_set[victim_slot]] <= 1'b1;
       end
-      // The line stays dirty if written during its own write-back, so clear at the grant
+      if (fill_done) begin
+        valid[f_way[fcp_wr_slot]][f_set[fcp_wr_slot]] <= 1'b1;
+      end
+    end
+  end
+
+  // Dirty. The line stays dirty if written during its own write-back, so clear at the grant
+  always_ff @(posedge state_clk[1]) begin
+    if (!rst_n) begin
+      dirty[0] <= '0;
+      dirty[1] <= '0;
+    end else begin
       if (wbk_ready && wbk_valid) begin
         if (wbk_req_flush) begin
           dirty[w_index[0]][w_index[5:1]] <= 1'b0;
@@ -1339,10 +1388,50 @@ module ime_meta_cache #(
         dirty[u_pos[4]][u_pos[9:5]] <= 1'b1;
       end
       if (fill_done) begin
-        valid[f_way[fcp_wr_slot]][f_set[fcp_wr_slot]] <= 1'b1;
-        filling[f_way[fcp_wr_slot]][f_set[fcp_wr_slot]] <= 1'b0;
         dirty[f_way[fcp_wr_slot]][f_set[fcp_wr_slot]] <= 1'b0;
+      end
+    end
+  end
+
+  // Filling
+  always_ff @(posedge state_clk[2]) begin
+    if (!rst_n) begin
+      filling[0] <= '0;
+      filling[1] <= '0;
+    end else begin
+      if (victim_start) begin
+        filling[victim_way[victim_slot]][f_set[victim_slot]] <= 1'b1;
+      end
+      if (fill_done) begin
+        filling[f_way[fcp_wr_slot]][f_set[fcp_wr_slot]] <= 1'b0;
+      end
+    end
+  end
+
+  // Replacement order
+  always_ff @(posedge state_clk[3]) begin
+    if (!rst_n) begin
+      lru <= '0;
+    end else begin
+      if (s3_valid && probe_go && s3_hit) begin
+        lru[s3_set] <= !s3_way;
+      end
+      if (fill_done) begin
         lru[f_set[fcp_wr_slot]] <= !f_way[fcp_wr_slot];
+      end
+    end
+  end
+
+  // Prefetched, not yet touched
+  always_ff @(posedge state_clk[4]) begin
+    if (!rst_n) begin
+      pf_way[0] <= '0;
+      pf_way[1] <= '0;
+    end else begin
+      if (pf_touch) begin
+        pf_way[hit1][s2_set] <= 1'b0;
+      end
+      if (fill_done) begin
         pf_way[f_way[fcp_wr_slot]][f_set[fcp_wr_slot]] <= f_pf[fcp_wr_slot];
       end
     end

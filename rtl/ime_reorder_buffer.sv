@@ -286,34 +286,51 @@ module ime_reorder_buffer (
   // A block that cannot be written now, or arrives while its hold is being written, is held
   logic lo_hold_load;
   logic hi_hold_load;
-  logic lo_clk;
-  logic hi_clk;
 
   assign lo_hold_load = lo_in && (read_now || lo_hold);
   assign hi_hold_load = hi_in && (read_now || hi_hold);
 
-  ime_clock_gate u_lo_cg (
-    .clk     (clk),
-    .en      (lo_hold_load),
-    .test_en (test_en),
-    .gclk    (lo_clk)
-  );
+  // One gate for each 64-bit half of a hold; the entry rides with the first
+  for (genvar g = 0; g < 2; g++) begin : g_hold_part
+    logic        lo_part_clk;
+    logic        hi_part_clk;
+    logic [63:0] lo_part_q;
+    logic [63:0] hi_part_q;
 
-  ime_clock_gate u_hi_cg (
-    .clk     (clk),
-    .en      (hi_hold_load),
-    .test_en (test_en),
-    .gclk    (hi_clk)
-  );
+    ime_clock_gate u_lo_cg (
+      .clk     (clk),
+      .en      (lo_hold_load),
+      .test_en (test_en),
+      .gclk    (lo_part_clk)
+    );
 
-  always_ff @(posedge lo_clk) begin
-    lo_hold_data <= ksw_data;
-    lo_hold_entry <= in_entry;
-  end
+    ime_clock_gate u_hi_cg (
+      .clk     (clk),
+      .en      (hi_hold_load),
+      .test_en (test_en),
+      .gclk    (hi_part_clk)
+    );
 
-  always_ff @(posedge hi_clk) begin
-    hi_hold_data <= ksw_data;
-    hi_hold_entry <= in_entry;
+    always_ff @(posedge lo_part_clk) begin
+      lo_part_q <= ksw_data[64*g +: 64];
+    end
+
+    always_ff @(posedge hi_part_clk) begin
+      hi_part_q <= ksw_data[64*g +: 64];
+    end
+
+    assign lo_hold_data[64*g +: 64] = lo_part_q;
+    assign hi_hold_data[64*g +: 64] = hi_part_q;
+
+    if (g == 0) begin : g_entry
+      always_ff @(posedge lo_part_clk) begin
+        lo_hold_entry <= in_entry;
+      end
+
+      always_ff @(posedge hi_part_clk) begin
+        hi_hold_entry <= in_entry;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -379,6 +396,9 @@ module ime_reorder_buffer (
   // Response registers at the west edge
   logic [11:0] rsp_id_q;
   logic        rsp_clk;
+  logic        rsp_poison;
+
+  assign rsp_poison = rel_beat0 ? rel_poison_now : rel_poison_q;
 
   ime_clock_gate u_rsp_cg (
     .clk     (clk),
@@ -387,16 +407,34 @@ module ime_reorder_buffer (
     .gclk    (rsp_clk)
   );
 
-  always_ff @(posedge rsp_clk) begin
-    if (rel_beat0 ? rel_poison_now : rel_poison_q) begin
-      fe_rsp_data <= '0;
-    end else begin
-      fe_rsp_data <= wb_rdata ^ rob_rdata;
+  // Data in quarters, each with its own gate
+  for (genvar g = 0; g < 4; g++) begin : g_rsp_quarter
+    logic        data_clk;
+    logic [63:0] data_q;
+
+    ime_clock_gate u_rsp_data_cg (
+      .clk     (clk),
+      .en      (rel_beat0 | rel_beat1),
+      .test_en (test_en),
+      .gclk    (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      if (rsp_poison) begin
+        data_q <= '0;
+      end else begin
+        data_q <= wb_rdata[64*g +: 64] ^ rob_rdata[64*g +: 64];
+      end
     end
+
+    assign fe_rsp_data[64*g +: 64] = data_q;
+  end
+
+  always_ff @(posedge rsp_clk) begin
     if (rel_beat0) begin
       rsp_id_q <= mask_rdata[43:32];
     end
-    fe_rsp_poison <= rel_beat0 ? rel_poison_now : rel_poison_q;
+    fe_rsp_poison <= rsp_poison;
     fe_rsp_last <= rel_beat1;
   end
 
@@ -444,7 +482,7 @@ module ime_reorder_buffer (
   assign slot_en = !rst_n || alloc_valid || merge_alloc || ksw_done_valid || mw_done_valid || poison_mask_done
                    || arr_start || parked_valid || lck_req || chk_valid || rel_start || merge_release;
 
-  ime_clock_gate u_slot_cg (
+  ime_clock_gate u_pointer_cg (
     .clk     (clk),
     .en      (slot_en),
     .test_en (test_en),
@@ -453,81 +491,137 @@ module ime_reorder_buffer (
 
   always_ff @(posedge slot_clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < NS; i++) begin
-        sl_state[i] <= SL_FREE;
-      end
-      sl_ks <= '0;
-      sl_mask <= '0;
-      sl_chk_pending <= '0;
-      sl_in_check <= '0;
       alloc_ptr <= '0;
       head <= '0;
       count <= '0;
     end else begin
       if (alloc_valid) begin
         alloc_ptr <= next_slot(alloc_ptr);
-        sl_state[alloc_ptr] <= alloc_poison ? SL_POISON : SL_PEND;
-        sl_ks[alloc_ptr] <= 1'b0;
-        sl_mask[alloc_ptr] <= 1'b0;
-        sl_chk_pending[alloc_ptr] <= 1'b0;
-        sl_in_check[alloc_ptr] <= 1'b0;
-      end
-      if (merge_alloc) begin
-        sl_state[MI] <= SL_PEND;
-      end
-      if (ksw_done_valid && slot_here(ksw_done_slot)) begin
-        sl_ks[sx(ksw_done_slot)] <= 1'b1;
-      end
-      if (mw_done_valid) begin
-        sl_mask[sx(mw_done_slot)] <= 1'b1;
-        if (mw_done_lost) begin
-          sl_state[sx(mw_done_slot)] <= SL_POISON;
-        end
-      end
-      if (poison_mask_done) begin
-        sl_mask[poison_mask_slot] <= 1'b1;
-      end
-      if (arr_start && arr_start_check && slot_here(arr_slot)) begin
-        sl_chk_pending[sx(arr_slot)] <= 1'b1;
-      end
-      if (parked_valid && slot_here(parked_slot)) begin
-        sl_state[sx(parked_slot)] <= SL_PARKED;
-      end
-      if (lck_req) begin
-        sl_in_check[sx(lck_slot)] <= 1'b1;
-      end
-      if (chk_valid && slot_here(chk_slot) && !(rel_beat0 && rel_spec_q && chk_slot == rel_slot_q)) begin
-        sl_state[sx(chk_slot)] <= chk_ok ? SL_OK : SL_BAD;
-        sl_chk_pending[sx(chk_slot)] <= 1'b0;
-        sl_in_check[sx(chk_slot)] <= 1'b0;
       end
       if (rel_start) begin
-        sl_state[head] <= SL_FREE;
         head <= next_slot(head);
-      end
-      if (merge_release) begin
-        sl_state[MI] <= SL_FREE;
-        sl_ks[MI] <= 1'b0;
-        sl_mask[MI] <= 1'b0;
-        sl_chk_pending[MI] <= 1'b0;
-        sl_in_check[MI] <= 1'b0;
       end
       count <= count + {5'd0, alloc_valid} - {5'd0, rel_start};
     end
   end
 
+  // Per-slot state, one gate for eight slots, all on the same enable. Each slot compares the update
+  // slots with its own number, so an update to a slot number that is not here changes nothing.
+  logic chk_update;
+
+  assign chk_update = chk_valid && slot_here(chk_slot) && !(rel_beat0 && rel_spec_q && chk_slot == rel_slot_q);
+
+  for (genvar g = 0; g < (NS + 7) / 8; g++) begin : g_slot_group
+    localparam int SIZE = (8 * g + 8 <= NS) ? 8 : NS - 8 * g;
+
+    logic            group_clk;
+    logic [2:0]      state_q [SIZE];
+    logic [SIZE-1:0] ks_q;
+    logic [SIZE-1:0] mask_q;
+    logic [SIZE-1:0] chk_pending_q;
+    logic [SIZE-1:0] in_check_q;
+
+    ime_clock_gate u_slot_cg (
+      .clk     (clk),
+      .en      (slot_en),
+      .test_en (test_en),
+      .gclk    (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      for (int k = 0; k < SIZE; k++) begin
+        if (!rst_n) begin
+          state_q[k] <= SL_FREE;
+          ks_q[k] <= 1'b0;
+          mask_q[k] <= 1'b0;
+          chk_pending_q[k] <= 1'b0;
+          in_check_q[k] <= 1'b0;
+        end else begin
+          if (alloc_valid && alloc_ptr == 6'(8*g + k)) begin
+            state_q[k] <= alloc_poison ? SL_POISON : SL_PEND;
+            ks_q[k] <= 1'b0;
+            mask_q[k] <= 1'b0;
+            chk_pending_q[k] <= 1'b0;
+            in_check_q[k] <= 1'b0;
+          end
+          if (merge_alloc && MI == 6'(8*g + k)) begin
+            state_q[k] <= SL_PEND;
+          end
+          if (ksw_done_valid && slot_here(ksw_done_slot) && sx(ksw_done_slot) == 6'(8*g + k)) begin
+            ks_q[k] <= 1'b1;
+          end
+          if (mw_done_valid && sx(mw_done_slot) == 6'(8*g + k)) begin
+            mask_q[k] <= 1'b1;
+            if (mw_done_lost) begin
+              state_q[k] <= SL_POISON;
+            end
+          end
+          if (poison_mask_done && poison_mask_slot == 6'(8*g + k)) begin
+            mask_q[k] <= 1'b1;
+          end
+          if (arr_start && arr_start_check && slot_here(arr_slot) && sx(arr_slot) == 6'(8*g + k)) begin
+            chk_pending_q[k] <= 1'b1;
+          end
+          if (parked_valid && slot_here(parked_slot) && sx(parked_slot) == 6'(8*g + k)) begin
+            state_q[k] <= SL_PARKED;
+          end
+          if (lck_req && sx(lck_slot) == 6'(8*g + k)) begin
+            in_check_q[k] <= 1'b1;
+          end
+          if (chk_update && sx(chk_slot) == 6'(8*g + k)) begin
+            state_q[k] <= chk_ok ? SL_OK : SL_BAD;
+            chk_pending_q[k] <= 1'b0;
+            in_check_q[k] <= 1'b0;
+          end
+          if (rel_start && head == 6'(8*g + k)) begin
+            state_q[k] <= SL_FREE;
+          end
+          if (merge_release && MI == 6'(8*g + k)) begin
+            state_q[k] <= SL_FREE;
+            ks_q[k] <= 1'b0;
+            mask_q[k] <= 1'b0;
+            chk_pending_q[k] <= 1'b0;
+            in_check_q[k] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    for (genvar k = 0; k < SIZE; k++) begin : g_slot
+      assign sl_state[8*g + k] = state_q[k];
+      assign sl_ks[8*g + k] = ks_q[k];
+      assign sl_mask[8*g + k] = mask_q[k];
+      assign sl_chk_pending[8*g + k] = chk_pending_q[k];
+      assign sl_in_check[8*g + k] = in_check_q[k];
+    end
+  end
+
   // Keys of read slots; the merge slot takes the key of its line
-  logic key_clk;
+  // One gate for eight slots
+  for (genvar g = 0; g < (RS + 7) / 8; g++) begin : g_key_group
+    localparam int SIZE = (8 * g + 8 <= RS) ? 8 : RS - 8 * g;
 
-  ime_clock_gate u_key_cg (
-    .clk     (clk),
-    .en      (alloc_valid),
-    .test_en (test_en),
-    .gclk    (key_clk)
-  );
+    logic       key_clk;
+    logic [5:0] key_q [SIZE];
 
-  always_ff @(posedge key_clk) begin
-    sl_key[alloc_ptr] <= alloc_key;
+    ime_clock_gate u_key_cg (
+      .clk     (clk),
+      .en      (alloc_valid && (alloc_ptr[5:3] == 3'(g))),
+      .test_en (test_en),
+      .gclk    (key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      for (int k = 0; k < SIZE; k++) begin
+        if (alloc_ptr == 6'(8*g + k)) begin
+          key_q[k] <= alloc_key;
+        end
+      end
+    end
+
+    for (genvar k = 0; k < SIZE; k++) begin : g_slot
+      assign sl_key[8*g + k] = key_q[k];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -258,21 +258,37 @@ module ime_sched_if (
   assign cmd_take = cmd_take_q;
   assign cmd_load = (cq_count != 2'd0) && (!cmd_valid_q || cmd_take_q);
 
-  logic cq_clk;
+  logic [QD-1:0] cq_clk;
 
-  ime_clock_gate u_cq_cg (
-    .clk     (clk),
-    .en      (push),
-    .test_en (test_en),
-    .gclk    (cq_clk)
-  );
+  for (genvar e = 0; e < QD; e++) begin : g_cq_entry
+    logic        write_q;
+    logic [39:0] addr_q;
+    logic [7:0]  id_q;
+    logic        drain_q;
+    logic [6:0]  line_q;
 
-  always_ff @(posedge cq_clk) begin
-    cq_write[cq_wr] <= push_write;
-    cq_addr[cq_wr] <= push_addr;
-    cq_id[cq_wr] <= push_id;
-    cq_drain[cq_wr] <= push_drain;
-    cq_line[cq_wr] <= push_line;
+    ime_clock_gate u_cq_cg (
+      .clk     (clk),
+      .en      (push && (cq_wr == 1'(e))),
+      .test_en (test_en),
+      .gclk    (cq_clk[e])
+    );
+
+    always_ff @(posedge cq_clk[e]) begin
+      if (cq_wr == 1'(e)) begin
+        write_q <= push_write;
+        addr_q <= push_addr;
+        id_q <= push_id;
+        drain_q <= push_drain;
+        line_q <= push_line;
+      end
+    end
+
+    assign cq_write[e] = write_q;
+    assign cq_addr[e] = addr_q;
+    assign cq_id[e] = id_q;
+    assign cq_drain[e] = drain_q;
+    assign cq_line[e] = line_q;
   end
 
   always_ff @(posedge clk) begin
@@ -345,9 +361,27 @@ module ime_sched_if (
   );
 
   always_ff @(posedge br_clk) begin
-    br_data <= sched_rdata;
     br_id <= sched_rdata_id;
     br_last <= sched_rdata_last;
+  end
+
+  // Data in quarters, each with its own gate
+  for (genvar g = 0; g < 4; g++) begin : g_br_quarter
+    logic        data_clk;
+    logic [63:0] data_q;
+
+    ime_clock_gate u_br_data_cg (
+      .clk     (clk),
+      .en      (sched_rdata_valid),
+      .test_en (test_en),
+      .gclk    (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data_q <= sched_rdata[64*g +: 64];
+    end
+
+    assign br_data[64*g +: 64] = data_q;
   end
 
   always_ff @(posedge clk) begin
@@ -404,13 +438,30 @@ module ime_sched_if (
 
   // The check decision of the first beat holds for the second
   always_ff @(posedge ar_clk) begin
-    ar_data <= br_data;
     ar_last <= br_last;
     ar_line <= br_line;
     ar_fill <= br_fill;
     ar_fill_index <= br_id[2:0];
     ar_slot <= br_id[5:0];
     ar_check <= br_last ? line_check : br_check;
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_ar_quarter
+    logic        data_clk;
+    logic [63:0] data_q;
+
+    ime_clock_gate u_ar_data_cg (
+      .clk     (clk),
+      .en      (br_valid),
+      .test_en (test_en),
+      .gclk    (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data_q <= br_data[64*g +: 64];
+    end
+
+    assign ar_data[64*g +: 64] = data_q;
   end
 
   always_ff @(posedge clk) begin
@@ -607,29 +658,37 @@ module ime_sched_if (
     end
   end
 
-  logic cb0_clk;
-  logic cb1_clk;
+  // Beat buffer: one gate for each quarter of a beat
+  for (genvar g = 0; g < 4; g++) begin : g_cb_quarter
+    logic        beat0_clk;
+    logic        beat1_clk;
+    logic [63:0] beat0_q;
+    logic [63:0] beat1_q;
 
-  ime_clock_gate u_cb0_cg (
-    .clk     (clk),
-    .en      (beat_in_valid && !beat_in_index),
-    .test_en (test_en),
-    .gclk    (cb0_clk)
-  );
+    ime_clock_gate u_cb0_cg (
+      .clk     (clk),
+      .en      (beat_in_valid && !beat_in_index),
+      .test_en (test_en),
+      .gclk    (beat0_clk)
+    );
 
-  ime_clock_gate u_cb1_cg (
-    .clk     (clk),
-    .en      (beat_in_valid && beat_in_index),
-    .test_en (test_en),
-    .gclk    (cb1_clk)
-  );
+    ime_clock_gate u_cb1_cg (
+      .clk     (clk),
+      .en      (beat_in_valid && beat_in_index),
+      .test_en (test_en),
+      .gclk    (beat1_clk)
+    );
 
-  always_ff @(posedge cb0_clk) begin
-    cb_beat0 <= beat_in_data;
-  end
+    always_ff @(posedge beat0_clk) begin
+      beat0_q <= beat_in_data[64*g +: 64];
+    end
 
-  always_ff @(posedge cb1_clk) begin
-    cb_beat1 <= beat_in_data;
+    always_ff @(posedge beat1_clk) begin
+      beat1_q <= beat_in_data[64*g +: 64];
+    end
+
+    assign cb_beat0[64*g +: 64] = beat0_q;
+    assign cb_beat1[64*g +: 64] = beat1_q;
   end
 
   // East write data register
@@ -637,17 +696,27 @@ module ime_sched_if (
                    && (!wdata_valid_q || wd_take_q);
   assign wd_beat = cb_sent[0];
 
-  logic wd_clk;
+  logic [3:0] wd_clk;
 
-  ime_clock_gate u_wd_cg (
-    .clk     (clk),
-    .en      (wd_load),
-    .test_en (test_en),
-    .gclk    (wd_clk)
-  );
+  for (genvar g = 0; g < 4; g++) begin : g_wd_quarter
+    logic [63:0] data_q;
 
-  always_ff @(posedge wd_clk) begin
-    sched_wdata <= wd_beat ? cb_beat1 : cb_beat0;
+    ime_clock_gate u_wd_cg (
+      .clk     (clk),
+      .en      (wd_load),
+      .test_en (test_en),
+      .gclk    (wd_clk[g])
+    );
+
+    always_ff @(posedge wd_clk[g]) begin
+      data_q <= wd_beat ? cb_beat1[64*g +: 64] : cb_beat0[64*g +: 64];
+    end
+
+    assign sched_wdata[64*g +: 64] = data_q;
+  end
+
+  // The last flag rides with the first quarter's gate
+  always_ff @(posedge wd_clk[0]) begin
     sched_wdata_last <= wd_beat;
   end
 
