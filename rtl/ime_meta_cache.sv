@@ -617,7 +617,7 @@ module ime_meta_cache #(
                  && ((hit0 && pin_other1) || (hit1 && pin_other0));
   end
 
-  always_ff @(posedge probe_pipe_clk) begin
+  always_ff @(posedge probe_pipe_clk[2]) begin
     s3_hit <= (hit0 | hit1) && !pin_refuse;
     s3_pinwait <= pin_refuse;
     s3_way <= hit1;
