@@ -204,10 +204,12 @@ dict for {name gate} $gates {
 }
 puts "port register gates: [llength $moved] moved up a level\n  [join $moved "\n  "]"
 
-# Launch registers of clock-gate enables
+# Late launch registers
 # A gate stands a few levels above its registers, so its enable has that much less time than a path
-# between registers. A register that launches a failing enable moves one level up the tree, unless its
-# own inputs would then fail or it would come earlier than the mean less gate_launch_aim.
+# between registers, and a register on a deep leaf launches every one of its paths late. A register
+# that launches an end within launch_move_slack of failing moves one level up the tree, unless its own
+# inputs would then fail or it would come earlier than the mean less gate_launch_aim. The bound is
+# above zero because the routed wires take more than these estimates give.
 proc setup_slack {pin} {
   set worst ""
   foreach path_end [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
@@ -222,10 +224,10 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   set target [mean [dict values [register_latencies core_clk SS]]]
   set starts {}
-  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-    set end [get_full_name [get_property $path_end endpoint]]
+  foreach path_end [find_timing_paths -path_delay max -slack_max $launch_move_slack -group_path_count 2000 \
+                      -endpoint_path_count 1] {
     set start [get_property $path_end startpoint]
-    if {[regexp {/ENA$} $end] && ![get_property $start is_port]} {
+    if {![get_property $start is_port]} {
       set name [get_full_name [$start instance]]
       if {![dict exists $raised $name]} {
         dict set starts $name [get_property $path_end slack]
@@ -257,7 +259,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   if {!$count} break
 }
-puts "clock gate enable launches: [llength $moved] moved up a level\n  [join $moved "\n  "]"
+puts "late launch registers: [llength $moved] moved up a level\n  [join $moved "\n  "]"
 
 # Lane clocks
 # A lane's registers sit behind its own tree, so its clock pin must see the clock earlier than the top's

@@ -45,9 +45,12 @@ set lane_clock_slew 20
 set lane_clock_tolerance 8
 set lane_clock_rounds 4
 
-# A register that launches a clock gate's enable may move up the tree to no earlier than the mean less
-# gate_launch_aim, which keeps 10 ps of the plan's 60 ps skew for the routed wires.
+# A register that launches an end within launch_move_slack of failing may move up the tree to no earlier
+# than the mean less gate_launch_aim, which keeps 10 ps of the plan's 60 ps skew for the routed wires.
+# Ends lost about 20 ps from the tree's estimates to global routing in the first layouts of the split
+# clock gates.
 set gate_launch_aim 20
+set launch_move_slack 20
 
 # IR drop at two-lane activity: the top's cells, each lane and each SRAM (mW), fed along the M7 straps
 # every ir_source_step um. A lane draws what its own layout's IR run gives, and an SRAM the
