@@ -150,6 +150,20 @@ changes were made for both sizes, each with its reason:
   prefetch, and a release ahead of a pending pad write, without which the two-lane cold stream
   failed its bar (review row TL-7, `runs/line-rate-three.rst`).
 
+Changes during closure, each for both sizes:
+
+- Commits 4acd365, 235cecd, 128f458 and 3b33a34: clock-gate groups wider than about 64 registers
+  are split by entry, field or quarter, so that each gate can stand among its registers, and the
+  write buffer's drain start leaves every gate enable (it selects on the registers' inputs). The
+  reason is the enable misses of run top2-route3 (`u_d_cg` -63.3 ps, `u_wd0_cg` -31.0 ps,
+  `u_line_cg` -12.7 ps), whose gates stood 90 to 150 ps ahead of their registers.
+- Commits f50a679 and c25fe48: the lookup registers a job's kind and slot at stage 4 on the
+  ungated clock, so the drain result that frees a write line starts from registers (review row
+  TL-8, setup -32.3 ps in run top2-signoff3).
+- Commit 501ac1c: a metadata cache holds new probes once a victim tag read, write-back read or
+  fill copy has waited seven cycles for a booked port, without which a flush with misses never
+  ended (review row TL-9, directed testbench `ime_flush_traffic_tb`).
+
 ## Using the repository
 
 | command | what it does |
