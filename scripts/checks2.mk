@@ -33,6 +33,16 @@ check2-flat-timing: THREADS = 1
 check2-flat-timing:
 	python3 scripts/check_levels.py flat-timing $(check2_levels) --corners "SS FF" --out $(CHECK2_OUT)/flat_timing
 
+# Lane pins in functional mode at SS and FF, each timed with the lanes as their models (as the top's
+# sign-off times them) and flat, pin by pin (boundary/func_CORNER.pins). It fails where a model is more
+# than 5 ps more optimistic than flat. It reads the views that the lane's flow published.
+.PHONY: check2-boundary
+checks2: check2-boundary
+check2-boundary: THREADS = 1
+check2-boundary:
+	python3 scripts/boundary_timing.py $(check2_levels) --lane-model '$(LANE_VIEWS)/ime_aes_lane_{corner}.lib' \
+	  --modes func --corners "SS FF" --out $(CHECK2_OUT)/boundary
+
 # Insertion delay at most 380 ps at SS and skew at most 60 ps over the flops and SRAMs of both levels,
 # port registers near the mean arrival, and the slew at every pin of the tree, in both modes at SS, TT and FF
 check2-clock-tree: THREADS = 1
