@@ -458,6 +458,21 @@ these five cases.
        (6.07 and 5.91), which is a bench run of its own (run faults4). Open: the pipeline model
        still has two fill slots a cache.
      - open
+   * - TL-8
+     - Found in the top's constraints after the reading. The lane's timing views already carry its
+       5% OCV, and the top's constraints derated every cell, the lane models included. Each lane
+       output's clock-to-output arc was taken at 1.05 x 1.05 late and 0.95 x 0.95 early, so at SS
+       the top saw the lane outputs 16 to 19 ps worse for setup and 11 to 14 ps worse for hold
+       than flat timing over both levels gives.
+     - minor
+     - The top's constraints take the lane models at 1.0 (commit 2b2cf58), so the OCV is counted
+       once, in the views. Flat over both levels the lane's own cells take the top's 5%.
+     - The project's boundary timing check over both levels (``make check2-boundary``, run
+       ocv-once) times every data pin of both lanes with the views and flat, at SS and FF. The
+       views now read between 2.1 ps pessimistic and 1.3 ps optimistic against flat, where they
+       had been up to 19.2 ps pessimistic. The check fails where a view is more than 5 ps more
+       optimistic than flat.
+     - closed
    * - U-1
      - Found by the unit benches, not by the reading. The smoke bench loads two keys and reads
        KEY_VALID_LO, then reads line 0x100 with key 1 after a full and a partial write. Its

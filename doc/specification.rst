@@ -893,6 +893,14 @@ the inputs kept 55 to 87 ps inside the lane, ``in_load`` 32.9 ps, because the en
 clock gates sample it about 90 ps before the registers, and the results kept 52 to 97 ps. The
 project's flat timing check over both levels judges every boundary path as built.
 
+The lane's 5% OCV is counted once, in its timing views. They are written from the routed lane
+under its own constraints, so every clock-to-output arc and every input check of a view already
+carries the lane's derates on its cells and wires. The top's constraints therefore take the lane
+models at 1.0 and derate only the top's own cells, wires and SRAMs, and the chip must read the views
+the same way. Flat over both levels there is no lane model, and the lane's cells take the top's 5%.
+Both ways agree within 2.1 ps at every data pin of both lanes at SS and FF (run ocv-once), where
+the views had been up to 19 ps pessimistic on the outputs while the top derated them again.
+
 Lane layout
 -----------
 

@@ -87,3 +87,4 @@ onelevel6,2026-12-27,commit 227d4e6 (the grade's RTL at one lane; new outline),1
 unit3,2026-12-27,commit 15f21e8,1,unit benches (smoke bench and a scratch copy with a later register drive),,,,,,,,,unit-smoke.rst
 faults4,2026-12-27,commit 15f21e8 with each of four planted faults (scratch copies) at two lanes and two at one lane,2,rtl (every bench run at seeds 1 to 5),,,,,,,,,faults-two-lanes.rst
 rtl3,2026-12-27,commit 9ee2449 (workload run at seed 3 added),2,signoff design and bench,,,,,,,,,faults-two-lanes.rst
+ocv-once,2026-12-27,frozen RTL of 865d5ac: top2-route3 with the lane of lane5 and the constraints of 2b2cf58,2,boundary timing over both levels (lane views against flat; slack the lesser of both),,,48.1,0,33.6,,,,ocv-once.rst
