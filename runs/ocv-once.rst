@@ -82,6 +82,22 @@ The check fails on its bad input, ``tests/cases/boundary_lane_fast_func.sdc`` (t
 fast on their arcs and checks): ``CHECK boundary-timing FAIL 34.1``, with all 138 timed outputs of
 each lane more than 5 ps more optimistic than flat at both corners.
 
+Sign-off's constraint check
+---------------------------
+
+Sign-off's constraint check of the top, run on the same layout and views with the constraints of
+commit 2b2cf58 (``signoff run signoff/iowaite_ime_2lane.toml --only sdc -j 4``, 48 min), fails on the
+new derate in both modes::
+
+    FAIL  sdc          19 of 21 items passed, 2886 s
+            fail derate/func: ime_aes_lane -early, ime_aes_lane -late: under 5% (depth-based derates need timing.depth_derates)
+            fail derate/shift: ime_aes_lane -early, ime_aes_lane -late: under 5% (depth-based derates need timing.depth_derates)
+
+Its timing sessions read the lane models at 1.0 as ours do. The check takes any instance derate
+under 5% for a depth-based one unless the configuration gives ``timing.depth_derates`` a reason.
+The miss is listed as pending. Giving that key the reason above is the likely fix, but it was not
+tried, since the check takes most of an hour.
+
 Not checked
 -----------
 
