@@ -21,6 +21,11 @@ sdc = ["constraints/iowaite_ime_func.sdc"]
 name = "shift"
 sdc = ["constraints/iowaite_ime_shift.sdc"]
 
+# The lane's timing views carry its own OCV (5% early and late on cells and wires, folded into every
+# arc), so the top's constraints take the two lane instances at 1.0 and count that OCV once
+[timing]
+depth_derates = "the ime_aes_lane instances are hardened lanes whose timing views already carry the lane's 5% early and late derates on cells and wires; the top derates them at 1.0 so that their OCV counts once (runs/ocv-once.rst: views and flat timing agree within 2.1 ps on every lane pin)"
+
 # SRAM macros: the kit ships typical views only; two of them ship no model
 [[macro]]
 name = "fakeram_256x128"
