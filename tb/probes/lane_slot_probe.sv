@@ -23,6 +23,8 @@ module lane_slot_probe;
   int    mask_port_cycles;
   int    mask_wait_cycles;
   int    rob_port_cycles;
+  int    port_cycles;
+  int    fill_copy_wait;
 
   // Job table by state
   int table_ready;
@@ -198,15 +200,25 @@ module lane_slot_probe;
       if (intake_cause != "taken" && intake_cause != "query") begin
         intake_count[intake_cause]++;
       end
+      // Data port by kind: a line's own accesses, then the rest
       if (iowaite_ime_tb.dut.u_write_buffer.data_ce) begin
-        if (iowaite_ime_tb.dut.u_write_buffer.park_valid) port_use["park"]++;
-        else if (iowaite_ime_tb.dut.u_write_buffer.data_second_rel || iowaite_ime_tb.dut.u_write_buffer.rel_start) port_use["release"]++;
-        else if (iowaite_ime_tb.dut.u_write_buffer.s_data_gnt) port_use["send"]++;
-        else if (iowaite_ime_tb.dut.u_write_buffer.ctr_fcp_gnt || iowaite_ime_tb.dut.u_write_buffer.mac_fcp_gnt) port_use["fill copy"]++;
-        else if (iowaite_ime_tb.dut.u_write_buffer.k_data_gnt) port_use["late check"]++;
-        else if (iowaite_ime_tb.dut.u_write_buffer.bw_data_gnt || iowaite_ime_tb.dut.u_write_buffer.bw_rmw_pending) port_use["write beat"]++;
-        else port_use["merge"]++;
+        if (iowaite_ime_tb.dut.u_write_buffer.park_valid) begin
+          if (iowaite_ime_tb.dut.u_write_buffer.park_line >= 7'd64 && iowaite_ime_tb.dut.u_write_buffer.park_line < 7'd72) port_use["other: fill parking"]++;
+          else if (iowaite_ime_tb.dut.u_write_buffer.park_line == 7'd127) port_use["other: merge read parking"]++;
+          else port_use["own: read parking"]++;
+        end
+        else if (iowaite_ime_tb.dut.u_write_buffer.data_second_rel || iowaite_ime_tb.dut.u_write_buffer.rel_start) port_use["own: release"]++;
+        else if (iowaite_ime_tb.dut.u_write_buffer.s_data_gnt) port_use["own: send"]++;
+        else if (iowaite_ime_tb.dut.u_write_buffer.ctr_fcp_gnt || iowaite_ime_tb.dut.u_write_buffer.mac_fcp_gnt) port_use["other: fill copy"]++;
+        else if (iowaite_ime_tb.dut.u_write_buffer.k_data_gnt) port_use["other: late check"]++;
+        else if (iowaite_ime_tb.dut.u_write_buffer.bw_rmw_pending) port_use["own: write beat"]++;
+        else if (iowaite_ime_tb.dut.u_write_buffer.bw_data_gnt && iowaite_ime_tb.dut.u_write_buffer.bw_data_rmw) port_use["other: merging write, old beat read"]++;
+        else if (iowaite_ime_tb.dut.u_write_buffer.bw_data_gnt) port_use["own: write beat"]++;
+        else port_use["other: partial line merge"]++;
       end
+      port_cycles++;
+      if (!iowaite_ime_tb.dut.u_write_buffer.data_ce) port_use["idle"]++;
+      if (iowaite_ime_tb.dut.u_write_buffer.ctr_fcp_req || iowaite_ime_tb.dut.u_write_buffer.mac_fcp_req) fill_copy_wait++;
       if (iowaite_ime_tb.dut.u_write_buffer.mask_ce) mask_port_cycles++;
       if (iowaite_ime_tb.dut.u_write_buffer.bw_mask_phase && !iowaite_ime_tb.dut.u_write_buffer.data_ce
           && iowaite_ime_tb.dut.u_write_buffer.bq_count >= 2 && iowaite_ime_tb.dut.u_write_buffer.beat_valid) begin
@@ -243,8 +255,10 @@ module lane_slot_probe;
       $display("probe: %s: window %0d cycles, %0d blocks taken, %0d lane slots lost", window_name, window_cycles,
                blocks_taken, slots_lost);
       foreach (port_use[user]) begin
-        $display("probe: %s: write-buffer data port '%s' %0d cycles", window_name, user, port_use[user]);
+        $display("probe: %s: write-buffer data port '%s' %0d cycles (%0.1f%%)", window_name, user, port_use[user],
+                 100.0 * port_use[user] / port_cycles);
       end
+      $display("probe: %s: cycles with a fill copy asking for the data port %0d", window_name, fill_copy_wait);
       $display("probe: %s: mask port %0d cycles, reorder-buffer low half %0d cycles", window_name, mask_port_cycles,
                rob_port_cycles);
       $display("probe: %s: data port idle while the next write's beat waits behind a mask %0d cycles", window_name,
@@ -274,6 +288,8 @@ module lane_slot_probe;
       mask_port_cycles = 0;
       mask_wait_cycles = 0;
       rob_port_cycles = 0;
+      port_cycles = 0;
+      fill_copy_wait = 0;
       port_use.delete();
       intake_count.delete();
       in_gap = 1'b0;
