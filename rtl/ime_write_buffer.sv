@@ -162,7 +162,8 @@ module ime_write_buffer (
   localparam int DEPTH = 32;
   localparam int CTX = 12;
   localparam int CTX_SLOT = 51;
-  localparam int BQ = 4;
+  localparam int BQ = 8;
+  localparam int BQW = $clog2(BQ);
   localparam logic [6:0] MERGE_LINE = 7'd127;
   localparam logic [5:0] MERGE_SLOT = 6'd63;
 
@@ -498,9 +499,9 @@ module ime_write_buffer (
   logic [6:0]  bq_line [BQ];
   logic [11:0] bq_feid [BQ];
   logic [5:0]  bq_slot [BQ];
-  logic [1:0]  bq_rd;
-  logic [1:0]  bq_wr;
-  logic [2:0]  bq_count;
+  logic [BQW-1:0] bq_rd;
+  logic [BQW-1:0] bq_wr;
+  logic [BQW:0]   bq_count;
   logic        bw_beat;
   logic        bw_mask_phase;
   logic [63:0] bw_strb;
@@ -826,9 +827,10 @@ module ime_write_buffer (
   assign mw_done_slot = pw_slot;
   assign mw_done_lost = pw_lost;
 
-  // Beat writer: the two beats of each accepted write, then its mask. Four queued jobs let the
-  // intake take writes while the data port serves parks and releases, so reads behind them go on.
-  assign bj_ready = (bq_count != 3'(BQ));
+  // Beat writer: the two beats of each accepted write, then its mask. Eight queued jobs let the
+  // intake take a stretch of writes while the data port serves parks and releases, so reads
+  // behind them go on.
+  assign bj_ready = (bq_count != (BQW+1)'(BQ));
 
   always_ff @(posedge clk) begin
     if (bj_valid && bj_ready) begin
@@ -843,7 +845,7 @@ module ime_write_buffer (
   logic bw_write_job;
   logic bw_drop;
 
-  assign bw_active = (bq_count != 3'd0);
+  assign bw_active = (bq_count != '0);
   assign bw_write_job = (bq_kind[bq_rd] == BJ_NEW) || (bq_kind[bq_rd] == BJ_MERGE);
   assign bw_drop = bw_active && (bq_kind[bq_rd] == BJ_DROP);
   assign bw_data_req = bw_active && !bw_mask_phase && bw_write_job && beat_valid && !bw_rmw_pending;
@@ -880,14 +882,14 @@ module ime_write_buffer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bq_rd <= 1'b0;
-      bq_wr <= 1'b0;
+      bq_rd <= '0;
+      bq_wr <= '0;
       bq_count <= '0;
       bw_beat <= 1'b0;
       bw_mask_phase <= 1'b0;
     end else begin
       if (bj_valid && bj_ready) begin
-        bq_wr <= bq_wr + 2'd1;
+        bq_wr <= bq_wr + 1'b1;
       end
       if (beat_pop) begin
         bw_beat <= !bw_beat;
@@ -896,11 +898,11 @@ module ime_write_buffer (
         end
       end
       if (bw_done) begin
-        bq_rd <= bq_rd + 2'd1;
+        bq_rd <= bq_rd + 1'b1;
         bw_mask_phase <= 1'b0;
         bw_beat <= 1'b0;
       end
-      bq_count <= bq_count + {2'd0, bj_valid && bj_ready} - {2'd0, bw_done};
+      bq_count <= bq_count + (BQW+1)'(bj_valid && bj_ready) - (BQW+1)'(bw_done);
     end
   end
 
@@ -913,9 +915,9 @@ module ime_write_buffer (
   always_comb begin
     bw_line_again = 1'b0;
     for (int k = 1; k < BQ; k++) begin
-      logic [1:0] j;
-      j = bq_rd + 2'(k);
-      if (3'(k) < bq_count && bq_line[j] == bq_line[bq_rd] && (bq_kind[j] == BJ_NEW || bq_kind[j] == BJ_MERGE)) begin
+      logic [BQW-1:0] j;
+      j = bq_rd + BQW'(k);
+      if ((BQW+1)'(k) < bq_count && bq_line[j] == bq_line[bq_rd] && (bq_kind[j] == BJ_NEW || bq_kind[j] == BJ_MERGE)) begin
         bw_line_again = 1'b1;
       end
     end
@@ -1628,7 +1630,7 @@ module ime_write_buffer (
     end
   end
 
-  assign idle = no_write_lines && (bq_count == 3'd0) && !pw_full && (cx_count == 5'd0)
+  assign idle = no_write_lines && (bq_count == '0) && !pw_full && (cx_count == 5'd0)
                 && (uq_count == 2'd0) && (d_state == D_IDLE) && (s_state == S_IDLE) && !s_pad_pending
                 && (k_state == K_IDLE);
 
