@@ -61,6 +61,12 @@ module ime_meta_cache #(
   input  logic         fcp_gnt,
   input  logic [255:0] wb_rdata,
 
+  // Fill line at the scheduler interface's boundary register, taken straight in when the ports allow
+  input  logic         fill_arrive,
+  input  logic [1:0]   fill_arrive_slot,
+  input  logic [255:0] fill_arrive_data,
+  output logic         fill_direct,
+
   input  logic         flush_start,
   output logic         flush_busy,
   output logic         fills_active,
@@ -327,6 +333,38 @@ module ime_meta_cache #(
     end
   end
 
+  // Direct fill: both beats into the read-modify-write register at 0 and +1, macro writes at +1 and +2,
+  // the tag with the second. Otherwise the line parks in the write buffer and is copied from there.
+  logic       fill_waits;
+  logic       fill_direct_second;
+  logic [1:0] fill_direct_slot;
+
+  always_comb begin
+    fill_waits = 1'b0;
+    for (int f = 0; f < FILLS; f++) begin
+      if (fill_arrive_slot == 2'(f) && f_state[f] == F_WAIT && !f_parked[f]) begin
+        fill_waits = 1'b1;
+      end
+    end
+  end
+
+  assign fill_direct = fill_arrive && fill_waits && !rq_busy[0] && !rq_busy[1] && !dp_busy[1] && !dp_busy[2]
+                       && !tp_busy[2] && !fcp_cap_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_direct_second <= 1'b0;
+    end else begin
+      fill_direct_second <= fill_direct;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_direct) begin
+      fill_direct_slot <= fill_arrive_slot;
+    end
+  end
+
   // Copy of a parked fill line: wb read now, capture at +1, macro write at +2
   logic [1:0] fcp_slot;
 
@@ -335,7 +373,8 @@ module ime_meta_cache #(
     fcp_addr = '0;
     fcp_slot = '0;
     for (int f = 0; f < FILLS; f++) begin
-      if (!fcp_req && f_state[f] == F_COPY && !rq_busy[1] && !dp_busy[2] && !tp_busy[2] && !fcp_cap_pending) begin
+      if (!fcp_req && f_state[f] == F_COPY && !rq_busy[1] && !dp_busy[2] && !tp_busy[2] && !fcp_cap_pending
+          && !fill_direct) begin
         fcp_req = 1'b1;
         fcp_slot = 2'(f);
         fcp_addr = {7'(FILL_LINE_BASE + f), f_beat[f]};
@@ -373,6 +412,13 @@ module ime_meta_cache #(
     vtag_slot = '0;
     victim_start = 1'b0;
     victim_slot = '0;
+
+    if (fill_direct) begin
+      rq_b[1] = 1'b1;
+      dp[1] = 1'b1;
+      dp[2] = 1'b1;
+      tp[2] = 1'b1;
+    end
 
     if (fcp_req && fcp_gnt) begin
       fcp_start = 1'b1;
@@ -474,6 +520,12 @@ module ime_meta_cache #(
     block_take = '0;
     if (fcp_start) begin
       rq_take[1] = 1'b1;
+      dp_take[2] = 1'b1;
+      tp_take[2] = 1'b1;
+    end
+    if (fill_direct) begin
+      rq_take[1] = 1'b1;
+      dp_take[1] = 1'b1;
       dp_take[2] = 1'b1;
       tp_take[2] = 1'b1;
     end
@@ -721,6 +773,10 @@ module ime_meta_cache #(
       rq_load = 1'b1;
       rq_next = wb_rdata;
     end
+    if (fill_direct || fill_direct_second) begin
+      rq_load = 1'b1;
+      rq_next = fill_arrive_data;
+    end
   end
 
   logic rq_clk;
@@ -799,7 +855,7 @@ module ime_meta_cache #(
       fcp_wr_pending <= 1'b0;
     end else begin
       fcp_cap_pending <= fcp_start;
-      fcp_wr_pending <= fcp_cap_pending;
+      fcp_wr_pending <= fcp_cap_pending || fill_direct || fill_direct_second;
     end
   end
 
@@ -811,6 +867,14 @@ module ime_meta_cache #(
     if (fcp_cap_pending) begin
       fcp_wr_slot <= fcp_cap_slot;
       fcp_wr_beat <= fcp_cap_beat;
+    end
+    if (fill_direct) begin
+      fcp_wr_slot <= fill_arrive_slot;
+      fcp_wr_beat <= 1'b0;
+    end
+    if (fill_direct_second) begin
+      fcp_wr_slot <= fill_direct_slot;
+      fcp_wr_beat <= 1'b1;
     end
   end
 
@@ -1139,7 +1203,9 @@ module ime_meta_cache #(
             end
           end
           F_WAIT: begin
-            if (f_parked[f] || (fill_parked_valid && fill_parked_slot == 2'(f))) begin
+            if (fcp_wr_pending && fcp_wr_beat && fcp_wr_slot == 2'(f)) begin
+              f_state[f] <= F_IDLE;
+            end else if (f_parked[f] || (fill_parked_valid && fill_parked_slot == 2'(f))) begin
               f_state[f] <= F_COPY;
               f_beat[f] <= 1'b0;
             end

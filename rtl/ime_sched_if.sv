@@ -93,6 +93,14 @@ module ime_sched_if (
   output logic         mac_fill_parked_valid,
   output logic [1:0]   mac_fill_parked_slot,
 
+  // Fill lines written straight into their cache from the boundary register
+  output logic         ctr_fill_arrive,
+  output logic         mac_fill_arrive,
+  output logic [1:0]   fill_arrive_slot,
+  output logic [255:0] fill_arrive_data,
+  input  logic         ctr_fill_direct,
+  input  logic         mac_fill_direct,
+
   // Key store, H powers
   output logic         k1_rd,
   output logic [5:0]   k1_id,
@@ -379,6 +387,28 @@ module ime_sched_if (
     end
   end
 
+  // A fill line skips parking when its cache takes both beats from the boundary register. The
+  // cache answers at the first beat, and the answer holds for the second.
+  logic fill_direct_first;
+  logic fill_direct;
+  logic br_park;
+
+  assign ctr_fill_arrive = br_valid && !br_last && br_fill && !br_id[2];
+  assign mac_fill_arrive = br_valid && !br_last && br_fill && br_id[2];
+  assign fill_arrive_slot = br_id[1:0];
+  assign fill_arrive_data = br_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_direct_first <= 1'b0;
+    end else if (br_valid) begin
+      fill_direct_first <= !br_last && (ctr_fill_direct || mac_fill_direct);
+    end
+  end
+
+  assign fill_direct = br_last ? fill_direct_first : (ctr_fill_direct || mac_fill_direct);
+  assign br_park = br_slot_line || (br_fill && !fill_direct);
+
   assign arr_slot = br_id[5:0];
   assign br_check = br_slot_line && arr_check;
   assign arr_start = br_valid && !br_last && br_slot_line;
@@ -418,7 +448,7 @@ module ime_sched_if (
       ar_valid <= 1'b0;
       line_check <= 1'b0;
     end else begin
-      ar_valid <= br_valid && (br_slot_line || br_fill);
+      ar_valid <= br_valid && br_park;
       if (br_valid && !br_last) begin
         line_check <= br_check;
       end
@@ -429,7 +459,7 @@ module ime_sched_if (
   assign park_line = ar_line;
   assign park_beat = ar_last;
   assign park_data = ar_data;
-  assign park_next = br_valid && (br_slot_line || br_fill);
+  assign park_next = br_valid && br_park;
   assign amr_valid = ar_valid && ar_check && !ar_last;
   assign amr_line = ar_line;
   assign amr_next = br_valid && !br_last && br_check;
@@ -444,6 +474,9 @@ module ime_sched_if (
   // Credits: four after reset, then one for each line stored
   logic [3:0] credit_pending;
   logic       credit_pulse;
+  logic       fill_taken;
+
+  assign fill_taken = br_valid && br_last && fill_direct_first;
 
   assign credit_pulse = (credit_pending != 4'd0);
 
@@ -452,7 +485,7 @@ module ime_sched_if (
       credit_pending <= 4'(CREDITS);
       credit_q <= 1'b0;
     end else begin
-      credit_pending <= credit_pending - {3'd0, credit_pulse} + {3'd0, ar_valid && ar_last};
+      credit_pending <= credit_pending - {3'd0, credit_pulse} + {3'd0, (ar_valid && ar_last) || fill_taken};
       credit_q <= credit_pulse;
     end
   end

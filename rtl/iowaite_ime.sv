@@ -324,6 +324,12 @@ module iowaite_ime #(
   logic [1:0]   ctr_fill_parked_slot;
   logic         mac_fill_parked_valid;
   logic [1:0]   mac_fill_parked_slot;
+  logic         ctr_fill_arrive;
+  logic         mac_fill_arrive;
+  logic [1:0]   fill_arrive_slot;
+  logic [255:0] fill_arrive_data;
+  logic         ctr_fill_direct;
+  logic         mac_fill_direct;
 
   // MAC unit
   logic         mac_in_valid;
@@ -656,6 +662,10 @@ module iowaite_ime #(
     .fcp_addr          (ctr_fcp_addr),
     .fcp_gnt           (ctr_fcp_gnt),
     .wb_rdata          (wb_rdata),
+    .fill_arrive       (ctr_fill_arrive),
+    .fill_arrive_slot  (fill_arrive_slot),
+    .fill_arrive_data  (fill_arrive_data),
+    .fill_direct       (ctr_fill_direct),
     .flush_start       (cache_flush_start),
     .flush_busy        (ctr_flush_busy),
     .fills_active      (ctr_fills_active),
@@ -703,6 +713,10 @@ module iowaite_ime #(
     .fcp_addr          (mac_fcp_addr),
     .fcp_gnt           (mac_fcp_gnt),
     .wb_rdata          (wb_rdata),
+    .fill_arrive       (mac_fill_arrive),
+    .fill_arrive_slot  (fill_arrive_slot),
+    .fill_arrive_data  (fill_arrive_data),
+    .fill_direct       (mac_fill_direct),
     .flush_start       (cache_flush_start),
     .flush_busy        (mac_flush_busy),
     .fills_active      (mac_fills_active),
@@ -867,6 +881,12 @@ module iowaite_ime #(
     .ctr_fill_parked_slot  (ctr_fill_parked_slot),
     .mac_fill_parked_valid (mac_fill_parked_valid),
     .mac_fill_parked_slot  (mac_fill_parked_slot),
+    .ctr_fill_arrive       (ctr_fill_arrive),
+    .mac_fill_arrive       (mac_fill_arrive),
+    .fill_arrive_slot      (fill_arrive_slot),
+    .fill_arrive_data      (fill_arrive_data),
+    .ctr_fill_direct       (ctr_fill_direct),
+    .mac_fill_direct       (mac_fill_direct),
     .k1_rd                 (k1_rd),
     .k1_id                 (k1_id),
     .k1_hpow               (k1_hpow),
