@@ -212,7 +212,7 @@ fails = "bench:run/test=miss"
 
 [[fault]]
 patch = "tests/faults/lr2_beat_queue_next_only.patch"
-fails = "bench:run/test=miss"
+fails = "bench:run/test=hazard"
 
 [[fault]]
 patch = "tests/faults/tl7_prefetch_two_deep.patch"
@@ -229,3 +229,11 @@ fails = "bench:run/test=hazard"
 [[fault]]
 patch = "tests/faults/lr3_release_behind_pad.patch"
 fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/lr4_beat_queue_scan_four.patch"
+fails = "bench:run/test=hazard"
+
+[[fault]]
+patch = "tests/faults/lr4_fill_direct_over_reservations.patch"
+fails = "bench:run/test=miss"
