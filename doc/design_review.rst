@@ -456,3 +456,20 @@ these five cases.
        prefetch (tl7_stream_next_line_only) fail only at other seeds, and the pipeline model still
        has two fill slots a cache.
      - open
+   * - TL-8
+     - Found by the two-lane workload run, not by the reading. In the mixed window the write
+       buffer's data port was 85% busy at 5.17 cycles a line. A line's own four accesses took
+       77%, and metadata fills took 7.6% more, since each fill line was parked in the write
+       buffer and copied into its cache. The beat writer, last in line for the port, filled its
+       four-entry queue in stretches of writes, and the in-order intake then stopped the reads
+       behind them, so the lanes lost 200 slots (run line-rate3).
+     - serious
+     - A fill line goes straight from the scheduler interface's boundary register into its
+       cache when the cache's data and tag ports are free in its two cycles, and parks and is
+       copied only otherwise. The beat writer queues eight accepted requests.
+     - Fault lr4_fill_direct_over_reservations (the direct fill ignores the cache's
+       reservations) fails ``+test=miss`` and every other run with poisoned reads and wrong
+       counters, and lr4_beat_queue_scan_four fails ``+test=hazard`` by the no-progress watchdog
+       (run faults4). The workload run gives 5.02 cycles a line at seed 1 and 4.99 to 5.12 over
+       seeds 1 to 5 (run line-rate4), so the rate stays open.
+     - open

@@ -76,7 +76,7 @@ write lines of the write buffer, unless an open line with the same line address 
 already resident, in which case the beats merge into it by byte enable. The beats go into the data
 macros and the byte mask of the line is updated by read-modify-write. The beats take the data
 port only in cycles that parking, releases, sends and fill copies leave free, so the write buffer
-queues the beat work of up to four accepted requests. A write is then taken in while the port is
+queues the beat work of up to eight accepted requests. A write is then taken in while the port is
 busy, and the requests behind it go on to the lookup.
 
 One drain engine takes the write lines in allocation order. When a line starts its drain it is
@@ -375,7 +375,9 @@ No group sees more than four accesses a line, which is 80% of the cycles at one 
 five cycles. The rate is stated for full lines. A write that merges into a resident line adds a
 read-modify-write of its beats and mask, and a partial line adds its merge read. A read line
 checked late, because it came back before its keystream, reads its parked data and mask entry
-once more. Keystream writes and arrival parking have fixed timing, because
+once more. A metadata fill that its cache cannot take straight in parks and is copied, which
+is four more accesses, and about half the fills do so in the workload run (run line-rate4).
+Keystream writes and arrival parking have fixed timing, because
 neither AES nor the read data can stall. The read-data credits bound the arrival bursts.
 
 A one-block hold in each half of the reorder buffer absorbs a keystream write that meets a read,
@@ -420,8 +422,10 @@ table does not keep the order of jobs. The order of requests to one data line co
 waits in the ordering rules below.
 
 Each cache has three fill slots. A fill evicts its victim (with a write-back when the line is
-dirty), reads the metadata line through the scheduler, parks it in the fill line of its slot in
-the write buffer and copies it into the cache. A demand miss also prefetches the next metadata
+dirty) and reads the metadata line through the scheduler. When the first beat reaches the
+scheduler interface's boundary register, the cache takes both beats straight into its data macro
+if its data port is free in the next two cycles and its tag port in the second. Otherwise the line
+parks in the fill line of its slot in the write buffer and is copied into the cache from there. A demand miss also prefetches the next metadata
 line. When the previous demand miss was on the line before, or on another word of the same
 metadata line, it prefetches the three lines after it instead, because the requests then form a
 stream. The first hit on a prefetched line prefetches the three lines after that line. A

@@ -83,3 +83,8 @@ top2-route3,2026-12-27,frozen RTL of 865d5ac: the flow of de2d231 (no copied gat
 onelevel5,2026-12-27,commit e3c21e9 (the grade's frozen RTL at one lane),1,signoff (whole; faults and record failed),112521,16082,27.3,0,3.9,,0,47140,one-level-grade-rtl.rst
 checks2-route3,2026-12-27,frozen RTL of 865d5ac: top2-route3 with the lane of lane5,2,own checks over both levels,,19622,-63.3,-257.5,5.5,,,,top2-signoff-second.rst
 top2-signoff3,2026-12-27,frozen RTL of 865d5ac (layout of top2-route3),2,signoff (second full pass; faults 25 of 27),74379,12716,-60.9,-174,1.5,,0,53160,top2-signoff-second.rst
+line-rate4,2026-12-27,commits 15f21e8 3165b51 and 8cdbcd4 with the lane-slot probe bound in,2,rtl,,,,,,,,,line-rate-four.rst
+line-rate4a,2026-12-27,commit 8cdbcd4 with the lane-slot probe bound in,1,rtl,,,,,,,,,line-rate-four.rst
+faults4,2026-12-27,commit 8cdbcd4 with each of three planted faults (scratch copies) at both sizes,2,rtl,,,,,,,,,line-rate-four.rst
+rtl3,2026-12-27,commit 8cdbcd4,2,sign-off bench at both sizes,,,,,,,,,line-rate-four.rst
+top2-synth4,2026-12-27,commit 8cdbcd4,2,synth,75123,12836,,,,,,31777,line-rate-four.rst
