@@ -110,6 +110,12 @@ Fault                                   Two lanes, seed 1
                                         only); ``miss`` now passes
 ======================================  =====================================================
 
+At one lane (run faults4a, runs ``workload``, ``hazard``, ``miss``, ``keys``, ``reset`` and
+``short``) ``lr4_fill_direct_over_reservations`` fails five of the six with poisoned reads and
+unknown counters (``miss`` among them), ``lr2_beat_queue_next_only`` still fails ``miss`` by the
+no-progress watchdog, and ``lr4_beat_queue_scan_four`` passes all six, so the one-lane
+configuration does not list it.
+
 The patch of ``lr2_beat_queue_next_only`` was rewritten for the wider queue pointer, and its run in
 the two-lane configuration is now ``hazard``. Both queue faults are caught only by the no-progress
 watchdog. The other planted faults still apply to 8cdbcd4 and were not rerun.
@@ -121,7 +127,8 @@ Open
   queue). Half the fills still park and are copied, because the cache decides in the cycle the
   first beat is registered and the probes reserve its data port up to five cycles ahead. Seed 2
   stays at 5.12.
-- The deeper queue itself is covered only by ``line_cycles``. A fault that takes the queue back to
+- The queue's scan beyond the fourth entry is caught at two lanes only, and only by the watchdog.
+  The deeper queue itself is covered only by ``line_cycles``. A fault that takes the queue back to
   four entries passes every bench run and shows only as the figure.
 - The reads-alone phase, which the bench does not judge, still loses slots behind full read slots
   and a full job table (5.24 to 5.95 over seeds 1 to 5).

@@ -88,3 +88,4 @@ line-rate4a,2026-12-27,commit 8cdbcd4 with the lane-slot probe bound in,1,rtl,,,
 faults4,2026-12-27,commit 8cdbcd4 with each of three planted faults (scratch copies) at both sizes,2,rtl,,,,,,,,,line-rate-four.rst
 rtl3,2026-12-27,commit 8cdbcd4,2,sign-off bench at both sizes,,,,,,,,,line-rate-four.rst
 top2-synth4,2026-12-27,commit 8cdbcd4,2,synth,75123,12836,,,,,,31777,line-rate-four.rst
+faults4a,2026-12-27,commit 8cdbcd4 with each of three planted faults (scratch copies),1,rtl,,,,,,,,,line-rate-four.rst

@@ -192,6 +192,10 @@ fails = "bench:run/test=miss"
 patch = "tests/faults/lr2_beat_queue_next_only.patch"
 fails = "bench:run/test=miss"
 
+[[fault]]
+patch = "tests/faults/lr4_fill_direct_over_reservations.patch"
+fails = "bench:run/test=miss"
+
 # Faults of the project's own checks: each bad input from tests/cases put in place of the layout or
 # RTL in sign-off's copy, where the check must fail with that figure
 [[fault]]
