@@ -89,3 +89,9 @@ faults4,2026-12-27,commit 15f21e8 with each of four planted faults (scratch copi
 rtl3,2026-12-27,commit 9ee2449 (workload run at seed 3 added),2,signoff design and bench,,,,,,,,,faults-two-lanes.rst
 lookup1,2026-12-27,commit c25fe48 (IME_LANES = 2; lanes as timing views),2,synth,73658,12728,,,,,,31615,lookup-closure.rst
 ocv-once,2026-12-27,frozen RTL of 865d5ac: top2-route3 with the lane of lane5 and the constraints of 2b2cf58,2,boundary timing over both levels (lane views against flat; slack the lesser of both),,,48.1,0,33.6,,,,ocv-once.rst
+line-rate4,2026-12-27,commits 15f21e8 3165b51 and 8cdbcd4 with the lane-slot probe bound in,2,rtl,,,,,,,,,line-rate-four.rst
+line-rate4a,2026-12-27,commit 8cdbcd4 with the lane-slot probe bound in,1,rtl,,,,,,,,,line-rate-four.rst
+faults4,2026-12-27,commit 8cdbcd4 with each of three planted faults (scratch copies) at both sizes,2,rtl,,,,,,,,,line-rate-four.rst
+rtl3,2026-12-27,commit 8cdbcd4,2,sign-off bench at both sizes,,,,,,,,,line-rate-four.rst
+top2-synth4,2026-12-27,commit 8cdbcd4,2,synth,75123,12836,,,,,,31777,line-rate-four.rst
+faults4a,2026-12-27,commit 8cdbcd4 with each of three planted faults (scratch copies),1,rtl,,,,,,,,,line-rate-four.rst

@@ -263,3 +263,11 @@ name = "tl9_probe_port_no_patience"
 build = "patch -s -p1 < tests/faults/tl9_probe_port_no_patience.patch"
 command = "make directed DIRECTED_LANES=2"
 says = "DIRECTED flush_traffic_lanes2 FAIL"
+
+[[fault]]
+patch = "tests/faults/lr4_beat_queue_scan_four.patch"
+fails = "bench:run/test=hazard"
+
+[[fault]]
+patch = "tests/faults/lr4_fill_direct_over_reservations.patch"
+fails = "bench:run/test=miss"
