@@ -37,6 +37,52 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis {*}[tree_options $clock_max_skew] -apply_ndr none -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
+# Small gated groups
+# The tree builder puts buffers behind a clock gate even where the gate could drive its few registers
+# itself, and those registers then come about 40 ps after the mean (u_reorder_buffer.head behind its
+# pointer gate at 404 ps, against a mean of 364, in the first layout of the split gates). A gate with at
+# most gate_direct_sinks registers drives them directly, and the buffers behind it go.
+proc gated_subtree {net} {
+  set buffers {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+      lassign [gated_subtree [[$inst findITerm Y] getNet]] more_buffers more_sinks
+      lappend buffers {*}$more_buffers
+      lappend sinks {*}$more_sinks
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  list $buffers $sinks
+}
+
+set flattened {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  lassign [gated_subtree $gated] buffers sinks
+  if {![llength $buffers] || [llength $sinks] > $gate_direct_sinks} continue
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $gated
+  }
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+  }
+  lappend flattened [format "%s %d registers, %d buffers" [$inst getName] [llength $sinks] [llength $buffers]]
+}
+puts "small gated groups: [llength $flattened] gates drive their registers directly\n  [join $flattened "\n  "]"
+estimate_parasitics -placement
+
 # Trunk and branches
 # Nets between tree cells carry the long runs, so they take the upper layers at double width and spacing.
 create_ndr -name clock_trunk -width [list $clock_ndr_layers *2] -spacing [list $clock_ndr_layers *2]
