@@ -212,6 +212,41 @@ detailed_placement
 estimate_parasitics -placement
 source flow/port_skew.tcl
 
+# Late gated groups
+# A gate whose registers come later than the mean by late_leaf_aim on average moves its own clock input
+# one level up the tree, past the buffer that feeds it, unless its registers would then come earlier
+# than the mean less late_leaf_aim. A few rounds on fresh estimates, as for the late leaves.
+for {set round 0} {$round < $late_leaf_rounds} {incr round} {
+  estimate_parasitics -placement
+  set latencies [register_latencies core_clk SS]
+  set target [mean [dict values $latencies]]
+  set raised {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set behind {}
+    foreach sink [lindex [gated_subtree $gated] 1] {
+      set pin [[$sink getInst] getName]/[[$sink getMTerm] getName]
+      if {[dict exists $latencies $pin]} {
+        lappend behind [dict get $latencies $pin]
+      }
+    }
+    if {![llength $behind] || [mean $behind] <= $target + $late_leaf_aim} continue
+    set feed [[$inst findITerm CLK] getNet]
+    set leaf [lindex [lmap iterm [$feed getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    if {$leaf eq "" || ![regexp {^(BUF|HB)} [[$leaf getMaster] getName]]} continue
+    set saved [expr {[pin_latency [get_pins [$inst getName]/CLK] core_clk SS] - [pin_latency [get_pins [$leaf getName]/A] core_clk SS]}]
+    if {[mean $behind] - $saved < $target - $late_leaf_aim} continue
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect [[$leaf findITerm A] getNet]
+    lappend raised [format "%s %.1f ps late, %d registers, %.1f ps up" [$inst getName] [expr {[mean $behind] - $target}] \
+      [llength $behind] $saved]
+  }
+  puts "late gated groups, round $round: [llength $raised] gates moved up a level\n  [join $raised "\n  "]"
+  if {![llength $raised]} break
+}
+
 # Port registers behind a clock gate
 # A late port register clocked straight from a clock gate has no leaf buffer to pass, so the gate's own
 # clock input moves one level up the tree instead, where its registers stay no earlier than the mean less
