@@ -7,8 +7,10 @@ set lane_views $::env(LANE_VIEWS)
 # Floorplan
 # The die, not the core, is 1.6 times taller than wide. Utilization counts the standard cells of both
 # levels, every flop as its scan twin, and the SRAMs, over the top's core.
+# The closure's RTL grew the top's scan-counted cells to 11,597 um2, which the freeze's core filled to
+# 64.15%, so the die is the largest that the area goal allows on the placement grid.
 set die_aspect 1.6
-set core_size {177.984 287.280}
+set core_size {178.848 289.440}
 set lane_cell_estimate 3500
 
 # Lanes: side by side in the middle of the logic band, pin edges facing across a channel that holds the
