@@ -997,6 +997,13 @@ review, rows TL-7 and the line-rate fixes). The outline was fixed at the freeze:
 which the frozen netlists fill to 63.7% (the top's cells counted as scan flops, 11,382 um2, both
 lanes' synthesized cells, 2 x 3,489 um2, and the SRAMs, 14,224 um2).
 
+The closure's RTL changes (the split clock gates, the lookup's registered result, the deeper beat
+queue and the direct metadata fills) bring the top to 75,882 cells and 11,597 um2 counted as scan
+flops. The freeze's core would then be filled to 64.15%, outside the band, and the 63% rule would
+give a die of about 54,100 um2, over the area goal of 53,810 um2. The top therefore takes the largest
+die that the goal allows on the placement grid: 183.168 um x 293.760 um (53,807 um2, 1.604 times
+taller than wide) around a core of 178.848 um x 289.440 um, filled to 63.4%.
+
 Verification
 ============
 
