@@ -60,9 +60,9 @@ proc gated_subtree {net} {
   list $buffers $sinks
 }
 
+set gates [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]
 set flattened {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+foreach inst $gates {
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
   lassign [gated_subtree $gated] buffers sinks
