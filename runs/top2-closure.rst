@@ -1,0 +1,80 @@
+Closure of the two-lane top
+===========================
+
+The top's second pass (runs top2-route3 and top2-signoff3) missed setup at SS by 60.9 ps on six
+ends, all clock-gate enables and one lookup path, and its tree over both levels came out at 389.7
+ps latest with 86.5 ps of skew. The cause of the enable misses was the width of the gated groups.
+One gate drove up to 568 registers spread over up to 160 um through a subtree of three levels, so
+the gate's own clock arrived 90 to 150 ps ahead of its registers and its enable lost that time,
+on top of the 80 ps setup of the large gate cells. Those deep subtrees were also the latest sinks
+once routed. A scan of the routed top gave, for example:
+
+=============================  =========  ===========  ==============  ================  ==========
+gate                           registers  box (um)     gate clock (ps)  registers (ps)   enable (ps)
+=============================  =========  ===========  ==============  ================  ==========
+``u_write_buffer.u_d_cg``      118        114 x 160    233             351 to 378        -63.3
+``u_request.u_wd0_cg``         288        47 x 164     250             383 to 399        -31.0
+``u_write_buffer.u_line_cg``   256        27 x 77      292             374 to 388        -12.7
+``u_lookup.u_table_cg``        568        95 x 119     224             366 to 386        +81.3
+=============================  =========  ===========  ==============  ================  ==========
+
+RTL
+---
+
+The wide groups were split in the RTL into gates of about 64 registers each, by entry, field or
+quarter, so that synthesis keeps every gate, the equivalence proof sees them, and placement puts
+each gate among its registers (commits 4acd365, 235cecd, 128f458 and 3b33a34; 236 gates where
+there were 117). The write buffer's drain start left every gate enable and selects on the
+registers' inputs instead. The lookup's table path was fixed at its cause (commits f50a679 and
+c25fe48), and the line-rate work added an eight-entry beat queue and direct metadata fills
+(``runs/line-rate-four.rst``). Synthesis of the closure's RTL gives 75,882 cells and 12,848
+registers at the top, against 74,398 and 12,716 at the freeze, and the top's scan-counted cells
+grew from 11,382 to 11,597 um2. The freeze's core would then be filled to 64.15%, outside the
+band, so the outline grew to the largest die that the area goal allows on the placement grid
+(183.168 um x 293.760 um, 53,807 um2, 63.36% by the own utilization check).
+
+Flow
+----
+
+Two trial layouts of the split gates (runs top2-trial1 and top2-trial2, in a build folder of
+their own, on the freeze's outline and without the line-rate RTL) showed that the split alone did
+not close the top. The gate enables passed, but global routing read 498 ends short of the 10 ps
+margin and -8.5 ns in all, against 177 ends and -2.8 ns for top2-route3. Most misses started at
+registers that sat late in the tree: ``u_reorder_buffer.head`` at 404 ps behind its pointer gate
+and that gate's buffer, against a mean of 364 ps, and ``u_sched_if.br_id`` and the drain state,
+on paths to SRAM pins, the table state and gate enables. The clock-tree stage gained three steps:
+
+- A register that launches any end within 20 ps of failing moves one level up the tree, under
+  the bounds that already held for the launch registers of gate enables (its own inputs keep the
+  setup margin, and it comes no earlier than the mean less 20 ps). Before, only the launches of
+  failing enables moved.
+- A gate with at most 16 registers drives them itself, and the buffers that the tree builder put
+  behind it go.
+- A gate whose registers come 20 ps or more after the mean moves its clock input up a level.
+
+Run top2-route4 is ``make top2-eco THREADS=4`` on commit 2d70b58 with the closure's RTL, the new
+outline and these steps (33 minutes from synthesis). Four head registers of the reorder buffer
+moved up a level (30.6 to 32.6 ps), one gate lost its three buffers, and no gate was late enough to
+move.
+
+===================================  ==============  ==============  ==============
+figure (SS unless named)             top2-route3     top2-trial2     top2-route4
+===================================  ==============  ==============  ==============
+RTL                                  freeze          gates, lookup   closure
+die                                  182.3 x 291.6   182.3 x 291.6   183.2 x 293.8
+setup after the tree (estimate)      -85.1 ps        -46.6 ps        +0.9 ps
+setup at global route, repaired      -82.0 ps        -77.9 ps        -2.9 ps
+ends short of 10 ps there            177             498             1
+setup after routing and the ECO      -63.3 ps        not finished    +11.5 ps
+total negative setup                 -182 ps                         0
+hold at FF after the ECO             +5.5 ps                         +10.1 ps
+both levels, latest and skew         389.7, 86.5                     390.2, 62.7 (flow)
+port registers from the mean         46.5 ps                         33.8 ps (flow)
+router violations                    0                               0
+===================================  ==============  ==============  ==============
+
+Which of the changes between top2-trial2 and top2-route4 gave most of the gain was not measured:
+the line-rate RTL, the outline 1.3% larger and the small and late gate steps came together in one
+run.
+The flow's clock figures count the derates, and the own check over both levels (which does not)
+is the one that judges the tree.
