@@ -95,7 +95,7 @@ faults4,2026-12-27,commit 8cdbcd4 with each of three planted faults (scratch cop
 rtl3,2026-12-27,commit 8cdbcd4,2,sign-off bench at both sizes,,,,,,,,,line-rate-four.rst
 top2-synth4,2026-12-27,commit 8cdbcd4,2,synth,75123,12836,,,,,,31777,line-rate-four.rst
 faults4a,2026-12-27,commit 8cdbcd4 with each of three planted faults (scratch copies),1,rtl,,,,,,,,,line-rate-four.rst
-top2-trial1,2026-12-27,commit 12dd0f4 (split clock gates and the lookup's registered result; freeze outline),2,eco (func pass),,,-48.6,-4916,10.1,,,53160,top2-closure.rst
+top2-trial1,2026-12-27,commits af4f693 and 8400c35 merged (split clock gates and the lookup's registered result; freeze outline),2,eco (func pass),,,-48.6,-4916,10.1,,,53160,top2-closure.rst
 top2-trial2,2026-12-27,as top2-trial1 with launch moves for every end near failing,2,global route (stopped in the ECO),,,-77.9,-8463,,,,53160,top2-closure.rst
 top2-route4,2026-12-27,commit 2d70b58 (closure RTL; new outline; small and late gate steps),2,eco,75882,12848,11.5,0,10.1,0,0,53807,top2-closure.rst
 onelevel7,2026-12-27,commit 2d70b58 (closure RTL at one lane; new outline),1,eco,97707,16214,12.1,0,5.2,,0,47989,one-level-grade-rtl.rst
