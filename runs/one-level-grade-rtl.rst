@@ -87,3 +87,12 @@ floorplan and scan check       pass                 pass (17 of 17)
 The bad input of the utilization check (``tests/cases/utilization_wide.def``) fails it again, with
 ``CHECK utilization FAIL 0.06/0.6240``, now that the block itself passes. Release 1.0's whole
 sign-off has not run in this outline yet.
+
+On the closure's RTL
+--------------------
+
+Run onelevel7 was ``make eco check-route floorplan-gate THREADS=4`` and the utilization check on
+commit 2d70b58, the closure's RTL at one lane in the new outline. Synthesis gives 97,707 cells and
+16,214 registers (15,009 um2 counted as scan flops), which fill the core to 63.46%. The route gate
+passes (``eco: violations 0, setup 12.1 ps, hold 5.2 ps``), and so do the floorplan and scan check
+(17 of 17) and the utilization check. Release 1.0's whole sign-off has not run on this RTL.
