@@ -36,7 +36,8 @@ proc chain_flops {chain} {
 
 # The first stage of a synchronizer must not end a chain, since its output is not settled
 proc synchronizer_input {inst} {
-  regexp {(^|\.)meta(\[\d+\])?\$} [$inst getName]
+  # The database escapes a bit index in a name (meta\[0\]), and the netlist does not
+  regexp {(^|\.)meta(\\?\[\d+\\?\])?\$} [$inst getName]
 }
 
 set block [ord::get_db_block]

@@ -71,7 +71,8 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 
 # No chain may end on the first stage of a synchronizer, whose output is not yet settled
 proc synchronizer_input {inst} {
-  regexp {(^|\.)meta(\[\d+\])?\$} [$inst getName]
+  # The database escapes a bit index in a name (meta\[0\]), and the netlist does not
+  regexp {(^|\.)meta(\\?\[\d+\\?\])?\$} [$inst getName]
 }
 
 # Links

@@ -327,7 +327,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {!$ended || $length > $scan_chain_limit || $strangers} {
     lappend broken "$chain (length $length, ends at scan_out $ended, $strangers flops off $want_clock)"
   }
-  if {$last ne "" && [regexp {(^|\.)meta(\[\d+\])?\$} [$last getName]]} {
+  if {$last ne "" && [regexp {(^|\.)meta(\\?\[\d+\\?\])?\$} [$last getName]]} {
     lappend broken "$chain (ends on [$last getName])"
   }
 }

@@ -208,7 +208,7 @@ foreach entry $chains {
   if {!$ended || $length > $scan_chain_limit || $strangers || [llength $crossed] != $through_lane} {
     lappend broken "$chain (length $length, ends at scan_out $ended, $strangers flops off [lindex $clocks $chain], lanes $crossed)"
   }
-  if {$last ne "" && [regexp {(^|\.)meta(\[\d+\])?\$} [$last getName]]} {
+  if {$last ne "" && [regexp {(^|\.)meta(\\?\[\d+\\?\])?\$} [$last getName]]} {
     lappend broken "$chain (ends on [$last getName])"
   }
   if {!$through_lane} {
