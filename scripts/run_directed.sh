@@ -10,7 +10,10 @@ status=0
 run() {
   local name=$1 top=$2 lanes=$3
   shift 3
+  # The C++ is compiled with little optimization. At the default level the top's bench took about
+  # eleven minutes to compile, and each of these runs for seconds.
   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module "$top" \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     +define+IME_LANES="$lanes" -Mdir "$out/$name" $rtl tb/models/*.sv tb/ime_ref_pkg.sv tb/ime_sched_model.sv "$@" \
     > "$out/$name.build.log" 2>&1 || { echo "DIRECTED $name FAIL build"; status=1; return; }
   "$out/$name/V$top" +seed=1 +period_ns=0.709 > "$out/$name.log" 2>&1 || true
@@ -25,5 +28,7 @@ run() {
 
 for lanes in ${DIRECTED_LANES:-1 2}; do
   run flush_traffic_lanes$lanes ime_flush_traffic_tb "$lanes" tb/directed/ime_flush_traffic_tb.sv
+  run flush_fills_lanes$lanes ime_flush_fills_tb "$lanes" tb/directed/ime_flush_fills_tb.sv
+  run fill_wake_lanes$lanes ime_fill_wake_tb "$lanes" tb/directed/ime_fill_wake_tb.sv
 done
 exit $status
