@@ -550,3 +550,64 @@ these five cases.
        (run faults4). The workload run gives 5.02 cycles a line at seed 1 and 4.99 to 5.12 over
        seeds 1 to 5 (run line-rate4), so the rate stays open.
      - open
+
+Closure changes
+===============
+
+The closure's RTL changes were read once more, in the same way, against the ordering rules of the
+specification: the eight-entry beat queue (commit 3165b51), the direct metadata fills as merged
+with the clock-gate split (commits 8cdbcd4 and 9ecc262), the probe hold for a waiting port
+(commit 501ac1c) and the registered kind and slot of a lookup result (commits f50a679 and
+c25fe48). The reading found one case that a testbench shows (run review-closure).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 7 22 30 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - TL-11
+     - A job probes while the line it needs is still on its way, so its cache reports a miss
+       and the fill slot already fetching that line is taken as its fill. When that fill
+       completes in the cycle of the cache's stage 2 or the lookup's stage 3, the job enters
+       its wait state one cycle later and never sees the completion. It then waits for another fill of the cache,
+       or for the cache to have none active, although its line is present. The rule that a job
+       is probed again after the fill it missed on completes is broken. At seed 1 of
+       ``ime_fill_wake_tb``, 18 of 8,589 fill waits at two lanes began after their fill had
+       completed, and they lasted up to 96 cycles (11 waits and up to 101 cycles at one lane).
+       Data is never wrong. The case predates the direct fills, which shortened it: the same
+       testbench on commit 3165b51 gives 57 such waits and up to 190 cycles.
+     - minor
+     - None yet. A job whose probe missed on a line being fetched could go back to ready when a
+       fill of the cache it missed completes in either of those two cycles, instead of
+       entering the wait.
+     - Directed testbench ``ime_fill_wake_tb`` (``make directed``, both sizes) fails at seed 1
+       on every wait that began after its fill completed and lasted over 16 cycles (12 such
+       waits at two lanes, 5 at one). The locked bench's miss run at two lanes shows 47 late
+       waits, 16 of them over 40 cycles (run review-closure).
+     - open
+
+The reading checked these cases and found them sound, each shown by a run where one was
+possible (run review-closure). A fill taken straight in books the data port for both of its
+writes, the tag port for the second and the read-modify-write register for both captures, ahead
+of every other user in its cycle, so no probe, increment, tag update, write-back read or fill
+copy meets it. A fill racing a flush is safe because the flush writes back only valid ways that
+no fill holds, starts a write-back only while every fill slot is idle, and no miss starts a fill
+during a flush. The new testbench ``ime_flush_fills_tb`` starts the flush behind 32 missing
+reads, with three to six fills arriving during the walk, and every read and the memory image
+stay correct at both sizes and under east back-pressure, while fault
+lr4_fill_direct_over_reservations fails it. A fill taken straight in returns its credit at its
+second beat, one credit a line as for a parked line, and the scheduler model's credit count
+holds. The eight-entry queue's line-again scan covers every queued job after the head, and a
+merge is queued in the same cycle as its claim, so a line never opens for draining with a write
+still queued for it. Probes are held only while a victim tag read, write-back read or fill copy
+waits for its own cache's ports. Probe bookings reach at most five cycles ahead, so the waiter
+starts soon after the hold begins, and the testbench's runs saw holds of at most four cycles in
+a row. A fill copy that waits for the write buffer, or a command that waits for the scheduler,
+does not hold probes, so the hold cannot wait on the east side. A lookup entry stays busy from
+its launch to its result, so its kind and slot cannot change between stages 4 and 5, and the
+registered copies are loaded only for a job at stage 4.
