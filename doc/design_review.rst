@@ -503,7 +503,7 @@ these five cases.
      - Runs pipeline_three_fills_fixed and pipeline_three_fills_slow pass (run model3). No
        counterexample, so no new test. Free timing still checks at most two fills at once.
      - open
-   * - TL-8
+   * - TL-12
      - Found in the top's constraints after the reading. The lane's timing views already carry its
        5% OCV, and the top's constraints derated every cell, the lane models included. Each lane
        output's clock-to-output arc was taken at 1.05 x 1.05 late and 0.95 x 0.95 early, so at SS
@@ -533,7 +533,7 @@ these five cases.
        with its register drive 1 ns after the edge passes. ``+test=keys`` passes, and the
        register-port unit bench passed in run unit2.
      - open
-   * - TL-8
+   * - TL-13
      - Found by the two-lane workload run, not by the reading. In the mixed window the write
        buffer's data port was 85% busy at 5.17 cycles a line. A line's own four accesses took
        77%, and metadata fills took 7.6% more, since each fill line was parked in the write
@@ -550,6 +550,34 @@ these five cases.
        (run faults4). The workload run gives 5.02 cycles a line at seed 1 and 4.99 to 5.12 over
        seeds 1 to 5 (run line-rate4), so the rate stays open.
      - open
+   * - TL-14
+     - Found by the top's sign-off, not by the reading. A clock gate drove up to 568 registers
+       spread over up to 160 um, through a subtree of three levels, so the gate's own clock
+       arrived 90 to 150 ps ahead of its registers and its enable lost that time. Setup at func
+       SS missed by 60.9 ps at ``u_write_buffer.u_d_cg`` and 26.1 ps at ``u_request.u_wd0_cg``
+       (run top2-signoff3), and the deep gated branches were the latest sinks of the tree.
+     - serious
+     - Each wide group is split into gates of about 64 registers by entry, field or quarter,
+       so that every gate stands among its registers, and the write buffer's drain start leaves
+       every gate enable (commits 4acd365, 235cecd, 128f458 and 3b33a34). Registers load in
+       exactly the cycles they did.
+     - The synthesized netlist is proved equal to the RTL, the bench passes at both sizes with
+       unchanged line rates, and the share of flops behind gates stays at 96.7%. Layout
+       top2-route4 meets setup at SS in the flow (+11.5 ps) with no enable among its worst ends
+       (``runs/top2-closure.rst``).
+     - closed
+   * - TL-15
+     - Found by sign-off's crossing check on layout top2-route4, not by the reading. Scan chain 0
+       ended on ``u_reg_port.u_handshake.u_core_sync.meta[0]``, the first stage of a
+       synchronizer. The flow orders chains so that none ends there, and the floorplan check
+       judges it, but both looked for the name as the netlist writes it (``meta[0]``), and the
+       database escapes the index (``meta\[0\]``).
+     - minor
+     - The flow and the floorplan checks match both forms (commit ab71cef).
+     - The floorplan check of the two-lane top fails on top2-route4's final DEF with ``0 (ends
+       on u_reg_port.u_handshake.u_core_sync.meta\[0\]$_SDFF_PP0_)``, and passes on the layout
+       built after the fix (run top2-route5).
+     - closed
 
 Closure changes
 ===============
