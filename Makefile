@@ -96,9 +96,10 @@ unit:
 
 # Directed testbenches beside the locked bench, at both sizes unless DIRECTED_LANES names one
 DIRECTED_LANES ?= 1 2
+DIRECTED_BENCHES ?= flush_traffic early_return
 
 directed:
-	BUILD=$(BUILD) DIRECTED_LANES="$(DIRECTED_LANES)" scripts/run_directed.sh
+	BUILD=$(BUILD) DIRECTED_LANES="$(DIRECTED_LANES)" DIRECTED_BENCHES="$(DIRECTED_BENCHES)" scripts/run_directed.sh
 
 # Protocol models, outside CI
 model:

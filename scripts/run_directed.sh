@@ -24,6 +24,8 @@ run() {
 }
 
 for lanes in ${DIRECTED_LANES:-1 2}; do
-  run flush_traffic_lanes$lanes ime_flush_traffic_tb "$lanes" tb/directed/ime_flush_traffic_tb.sv
+  for bench in ${DIRECTED_BENCHES:-flush_traffic early_return}; do
+    run ${bench}_lanes$lanes ime_${bench}_tb "$lanes" tb/directed/ime_${bench}_tb.sv
+  done
 done
 exit $status
