@@ -95,3 +95,4 @@ faults4,2026-12-27,commit 8cdbcd4 with each of three planted faults (scratch cop
 rtl3,2026-12-27,commit 8cdbcd4,2,sign-off bench at both sizes,,,,,,,,,line-rate-four.rst
 top2-synth4,2026-12-27,commit 8cdbcd4,2,synth,75123,12836,,,,,,31777,line-rate-four.rst
 faults4a,2026-12-27,commit 8cdbcd4 with each of three planted faults (scratch copies),1,rtl,,,,,,,,,line-rate-four.rst
+mut4,2026-12-27,"commit 2d70b58 with each of the five survivors of run fn2-s6 planted (scratch copies), directed benches",2,rtl,,,,,,,,,mutants-fourth.rst
