@@ -101,3 +101,4 @@ top2-route4,2026-12-27,commit 2d70b58 (closure RTL; new outline; small and late 
 onelevel7,2026-12-27,commit 2d70b58 (closure RTL at one lane; new outline),1,eco,97707,16214,12.1,0,5.2,,0,47989,one-level-grade-rtl.rst
 review-closure,2026-12-27,commit 2d70b58 (directed testbenches and the locked bench with a probe),2,rtl,,,,,,,,,review-closure.rst
 review-closure-1,2026-12-27,commit 2d70b58 (directed testbenches),1,rtl,,,,,,,,,review-closure.rst
+mut4,2026-12-27,"commit 2d70b58 with each of the five survivors of run fn2-s6 planted (scratch copies), directed benches",2,rtl,,,,,,,,,mutants-fourth.rst

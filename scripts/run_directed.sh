@@ -27,8 +27,8 @@ run() {
 }
 
 for lanes in ${DIRECTED_LANES:-1 2}; do
-  run flush_traffic_lanes$lanes ime_flush_traffic_tb "$lanes" tb/directed/ime_flush_traffic_tb.sv
-  run flush_fills_lanes$lanes ime_flush_fills_tb "$lanes" tb/directed/ime_flush_fills_tb.sv
-  run fill_wake_lanes$lanes ime_fill_wake_tb "$lanes" tb/directed/ime_fill_wake_tb.sv
+  for bench in ${DIRECTED_BENCHES:-flush_traffic flush_fills fill_wake early_return}; do
+    run ${bench}_lanes$lanes ime_${bench}_tb "$lanes" tb/directed/ime_${bench}_tb.sv
+  done
 done
 exit $status

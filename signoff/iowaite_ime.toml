@@ -103,6 +103,16 @@ top = "ime_flush_traffic_tb"
 files = ["tb/ime_ref_pkg.sv", "tb/ime_sched_model.sv", "tb/directed/ime_flush_traffic_tb.sv"]
 plusargs = ["+seed=1"]
 
+[[extra_bench]]
+top = "ime_flush_fills_tb"
+files = ["tb/ime_ref_pkg.sv", "tb/ime_sched_model.sv", "tb/directed/ime_flush_fills_tb.sv"]
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top = "ime_early_return_tb"
+files = ["tb/ime_ref_pkg.sv", "tb/ime_sched_model.sv", "tb/directed/ime_early_return_tb.sv"]
+plusargs = ["+seed=1"]
+
 # Faults: the serious functional cases of the design review put back into the RTL, each caught by the
 # bench run that sends the case
 [[fault]]
@@ -246,5 +256,5 @@ says = "sched_rdata_credit is X"
 [[fault]]
 name = "tl9_probe_port_no_patience"
 build = "patch -s -p1 < tests/faults/tl9_probe_port_no_patience.patch"
-command = "make directed DIRECTED_LANES=1"
+command = "make directed DIRECTED_LANES=1 DIRECTED_BENCHES=flush_traffic"
 says = "DIRECTED flush_traffic_lanes1 FAIL"

@@ -132,6 +132,18 @@ files = ["tb/ime_ref_pkg.sv", "tb/ime_sched_model.sv", "tb/directed/ime_flush_tr
 plusargs = ["+seed=1"]
 defines = { IME_LANES = "2" }
 
+[[extra_bench]]
+top = "ime_flush_fills_tb"
+files = ["tb/ime_ref_pkg.sv", "tb/ime_sched_model.sv", "tb/directed/ime_flush_fills_tb.sv"]
+plusargs = ["+seed=1"]
+defines = { IME_LANES = "2" }
+
+[[extra_bench]]
+top = "ime_early_return_tb"
+files = ["tb/ime_ref_pkg.sv", "tb/ime_sched_model.sv", "tb/directed/ime_early_return_tb.sv"]
+plusargs = ["+seed=1"]
+defines = { IME_LANES = "2" }
+
 # Faults: the serious functional cases of the design review and the faults of the two-lane RTL work, put
 # back into the RTL one at a time, each caught by the bench run named at two lanes
 [[fault]]
@@ -261,7 +273,7 @@ fails = "bench:run/test=workload"
 [[fault]]
 name = "tl9_probe_port_no_patience"
 build = "patch -s -p1 < tests/faults/tl9_probe_port_no_patience.patch"
-command = "make directed DIRECTED_LANES=2"
+command = "make directed DIRECTED_LANES=2 DIRECTED_BENCHES=flush_traffic"
 says = "DIRECTED flush_traffic_lanes2 FAIL"
 
 [[fault]]
