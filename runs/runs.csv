@@ -102,3 +102,4 @@ onelevel7,2026-12-27,commit 2d70b58 (closure RTL at one lane; new outline),1,eco
 review-closure,2026-12-27,commit 2d70b58 (directed testbenches and the locked bench with a probe),2,rtl,,,,,,,,,review-closure.rst
 review-closure-1,2026-12-27,commit 2d70b58 (directed testbenches),1,rtl,,,,,,,,,review-closure.rst
 mut4,2026-12-27,"commit 2d70b58 with each of the five survivors of run fn2-s6 planted (scratch copies), directed benches",2,rtl,,,,,,,,,mutants-fourth.rst
+lane-signoff5,2026-12-27,ime_aes_lane of lane5 with the closure RTL of a38537b,2,signoff (whole; PASS),24413,3453,38.0,0,9.4,0,0,3710,lane-signoff-fourth.rst

@@ -1,7 +1,7 @@
 name,figure,value
-ime_aes_lane,bench_line_cycles,5.17
-ime_aes_lane,bench_power_from_ns,6335.3
-ime_aes_lane,bench_power_to_ns,10729.7
+ime_aes_lane,bench_line_cycles,5.02
+ime_aes_lane,bench_power_from_ns,6115.5
+ime_aes_lane,bench_power_to_ns,10385.1
 ime_aes_lane,cell_area_um2,3709.97
 ime_aes_lane,core_area_um2,5628.58
 ime_aes_lane,die_area_um2,5984.1
@@ -10,7 +10,7 @@ ime_aes_lane,exceptions,5
 ime_aes_lane,hold_slack_ns,0.009443
 ime_aes_lane,max_delays_ns,0.709
 ime_aes_lane,period_ns,0.709
-ime_aes_lane,power_mw,28.323
+ime_aes_lane,power_mw,29.1429
 ime_aes_lane,setup_slack_ns,0.03797
 ime_aes_lane,synth_cells,22218
 ime_aes_lane,timed_endpoints,14234
