@@ -163,6 +163,10 @@ Changes during closure, each for both sizes:
 - Commit 501ac1c: a metadata cache holds new probes once a victim tag read, write-back read or
   fill copy has waited seven cycles for a booked port, without which a flush with misses never
   ended (review row TL-9, directed testbench `ime_flush_traffic_tb`).
+- Commits 3165b51 and 8cdbcd4: the beat queue holds eight writes, and a metadata fill goes
+  straight into its cache when its ports are free, parking in the write buffer only otherwise.
+  Fills and a full beat queue had cost the two-lane mixed window 200 lane slots (review row TL-13,
+  `runs/line-rate-four.rst`).
 
 ## Using the repository
 
@@ -180,6 +184,8 @@ Changes during closure, each for both sizes:
 | `make checks2` | the own checks over both levels: flat timing from both levels' netlists and parasitics with the boundary paths listed, the clock tree through both levels, utilization, clock gating, SLVT share, power at idle, 30% and full load, scan shift through every chain, reset X at two lanes, the top's views read back |
 | `make checks` | the project's own checks (clock gating, SLVT share, utilization, clock tree, scan shift, reset X, power at idle, 30% load and full load, the views' readback) |
 | `make size-report` | synthesized cells and flops by unit against the plan, and the cells that layout adds by kind (`runs/size-as-built.txt`) |
+| `make directed` | the directed testbenches beside the locked bench (flush with retrying misses, flush with fills arriving, fill wake-up, early returns), at both sizes; `DIRECTED_BENCHES` and `DIRECTED_LANES` pick some |
+| `make check2-boundary` | every data pin of both lanes timed with the lanes' timing views and flat over both levels, side by side |
 | `make model` | the two protocol models (Murphi; outside CI) |
 | `make unit` | the unit benches of the AES lanes, the MAC unit, the register port and the reference model |
 
