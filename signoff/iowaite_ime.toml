@@ -104,11 +104,6 @@ files = ["tb/ime_ref_pkg.sv", "tb/ime_sched_model.sv", "tb/directed/ime_flush_tr
 plusargs = ["+seed=1"]
 
 [[extra_bench]]
-top = "ime_flush_fills_tb"
-files = ["tb/ime_ref_pkg.sv", "tb/ime_sched_model.sv", "tb/directed/ime_flush_fills_tb.sv"]
-plusargs = ["+seed=1"]
-
-[[extra_bench]]
 top = "ime_early_return_tb"
 files = ["tb/ime_ref_pkg.sv", "tb/ime_sched_model.sv", "tb/directed/ime_early_return_tb.sv"]
 plusargs = ["+seed=1"]

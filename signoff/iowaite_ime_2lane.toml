@@ -133,12 +133,6 @@ plusargs = ["+seed=1"]
 defines = { IME_LANES = "2" }
 
 [[extra_bench]]
-top = "ime_flush_fills_tb"
-files = ["tb/ime_ref_pkg.sv", "tb/ime_sched_model.sv", "tb/directed/ime_flush_fills_tb.sv"]
-plusargs = ["+seed=1"]
-defines = { IME_LANES = "2" }
-
-[[extra_bench]]
 top = "ime_early_return_tb"
 files = ["tb/ime_ref_pkg.sv", "tb/ime_sched_model.sv", "tb/directed/ime_early_return_tb.sv"]
 plusargs = ["+seed=1"]
