@@ -78,3 +78,35 @@ the line-rate RTL, the outline 1.3% larger and the small and late gate steps cam
 run.
 The flow's clock figures count the derates, and the own check over both levels (which does not)
 is the one that judges the tree.
+
+The scan chain's end and run top2-route5
+----------------------------------------
+
+Sign-off's crossing check failed top2-route4 (run top2-signoff4, stopped after its first checks):
+scan chain 0 ended on ``u_reg_port.u_handshake.u_core_sync.meta[0]``, the first stage of a
+synchronizer. The flow keeps such a flop off a chain's end, but matched its name as the netlist
+writes it, and the database escapes the index (``meta\[0\]``). The floorplan checks had the same
+blind spot. After the fix (commit ab71cef, review row TL-15) the top's floorplan check fails
+top2-route4's final DEF on exactly that chain, and passes the new layout.
+
+Run top2-route5 is ``make top2-eco top2-gds THREADS=4`` on commit a38537b in a build folder of
+its own (38 minutes, the lane rebuilt beside it with the same DEF, netlist and parasitics as run
+lane5). Chain 0 is stitched differently from the placement on, and the layout came out a little
+worse than top2-route4 with the same tree steps (the same four launch registers moved, the same
+gate lost its buffers):
+
+===================================  ==============  ==============
+figure (SS unless named)             top2-route4     top2-route5
+===================================  ==============  ==============
+setup after the tree (estimate)      +0.9 ps         -1.7 ps
+ends short of 10 ps at global route  1               15
+setup after routing and the ECO      +11.5 ps        -2.0 ps, 1 end
+hold at FF after the ECO             +10.1 ps        +10.1 ps
+both levels, latest and skew (flow)  390.2, 62.7     397.9, 68.1
+port registers from the mean (flow)  33.8 ps         34.8 ps
+router violations                    0               0
+===================================  ==============  ==============
+
+The one end that misses is an SRAM read of the counter cache's tags (``ctr_tag0``) through the
+tag compare into the enable of the line-state gate of field 3. Since the split that gate stands
+among its registers, and the path keeps only the gate's 80 ps setup after the SRAM's read.
