@@ -114,7 +114,10 @@ On the design, early_return checks its 306 reads in 8,594 cycles at one lane and
 The runs of mutants 95 and 98 that are marked not run were stopped for time. For the equivalent
 mutants a pass was expected and shows only that the scratch copies build and run.
 
-Sign-off's mutant check was not run again, and it does not run the directed testbenches, so
-mutant 4 still counts as a survivor there. Mutants 90, 95 and 98 rest on the arguments above and
+The early-return testbench then joined the sign-off configurations as an extra bench, which the
+mutant check runs with the locked bench. Run top2-mutants5 (``signoff run
+signoff/iowaite_ime_2lane.toml --only mutants,coverage -j 4`` on commit f523556, 18 minutes) catches
+mutant 4 there: 29 of 30 of the whole draw and 17 of 20 of the control draw, with 32, 90, 95 and
+98 surviving as above. Coverage passes (lines 99.1%, branches 97.2%). Mutants 90, 95 and 98 rest on the arguments above and
 not on a proof, and mutant 98 changes timing at the ports, which only a bound on fill latency
 could catch.

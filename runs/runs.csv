@@ -106,3 +106,4 @@ lane-signoff5,2026-12-27,ime_aes_lane of lane5 with the closure RTL of a38537b,2
 top2-route5,2026-12-27,commit a38537b (closure RTL; scan chains kept off synchronizer inputs),2,eco,75882,12848,-2.0,-2.0,10.1,0,0,53807,top2-closure.rst
 checks2-route5,2026-12-27,commit a38537b: top2-route5 with the lane of lane5,2,own checks over both levels,,19690,-2.0,-2.0,10.1,,,,top2-closure.rst
 top2-signoff4,2026-12-27,commit 2d70b58 (layout of top2-route4),2,signoff (stopped after 26 minutes: slack met but for the pending row; crossings FAIL on scan chain 0),75882,12848,,,,,0,53807,top2-closure.rst
+top2-mutants5,2026-12-27,commit f523556 (closure RTL; early-return testbench as an extra bench),2,signoff mutants and coverage,,,,,,,,,mutants-fourth.rst
