@@ -516,9 +516,9 @@ these five cases.
        ocv-once) times every data pin of both lanes with the views and flat, at SS and FF. The
        views now read between 2.1 ps pessimistic and 1.3 ps optimistic against flat, where they
        had been up to 19.2 ps pessimistic. The check fails where a view is more than 5 ps more
-       optimistic than flat. Open while sign-off's constraint check reads the lane models' 1.0 as
-       a derate under 5% (run ocv-once).
-     - open
+       optimistic than flat. Sign-off's constraint check takes the lane models' 1.0 once the
+       configuration gives its reason under ``[timing]`` (run top2-signoff5).
+     - closed
    * - U-1
      - Found by the unit benches, not by the reading. The smoke bench loads two keys and reads
        KEY_VALID_LO, then reads line 0x100 with key 1 after a full and a partial write. Its
