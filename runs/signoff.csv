@@ -32,20 +32,20 @@ iowaite_ime,setup_slack_ns,0.024416
 iowaite_ime,synth_cells,96051
 iowaite_ime,timed_endpoints,69466
 iowaite_ime,wire_length_um,1.17065e+06
-iowaite_ime_2lane,bench_line_cycles,5.17
-iowaite_ime_2lane,bench_power_from_ns,6335.3
-iowaite_ime_2lane,bench_power_to_ns,10729.7
+iowaite_ime_2lane,bench_line_cycles,5.02
+iowaite_ime_2lane,bench_power_from_ns,6115.5
+iowaite_ime_2lane,bench_power_to_ns,10385.1
 iowaite_ime_2lane,bench_release_cycles,6
-iowaite_ime_2lane,cell_area_um2,13450
-iowaite_ime_2lane,core_area_um2,51131.2
-iowaite_ime_2lane,die_area_um2,53159.8
+iowaite_ime_2lane,cell_area_um2,13559.9
+iowaite_ime_2lane,core_area_um2,51765.8
+iowaite_ime_2lane,die_area_um2,53807.4
 iowaite_ime_2lane,excepted_endpoints,591
 iowaite_ime_2lane,exceptions,21
-iowaite_ime_2lane,hold_slack_ns,0.001535
+iowaite_ime_2lane,hold_slack_ns,0.00638
 iowaite_ime_2lane,max_delays_ns,7.109
 iowaite_ime_2lane,period_ns,0.709
-iowaite_ime_2lane,power_mw,184.353
-iowaite_ime_2lane,setup_slack_ns,-0.06094
-iowaite_ime_2lane,synth_cells,74379
-iowaite_ime_2lane,timed_endpoints,58200
-iowaite_ime_2lane,wire_length_um,1.32623e+06
+iowaite_ime_2lane,power_mw,187.488
+iowaite_ime_2lane,setup_slack_ns,-0.001741
+iowaite_ime_2lane,synth_cells,75863
+iowaite_ime_2lane,timed_endpoints,58966
+iowaite_ime_2lane,wire_length_um,1.41963e+06

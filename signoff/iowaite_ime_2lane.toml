@@ -244,23 +244,27 @@ fails = "bench:run/test=workload"
 patch = "tests/faults/tl7_third_fill_id_dropped.patch"
 fails = "bench:run/test=workload"
 
-# These two slow the cold stream past its limit at seed 3 but not at seed 1, so the workload run at
+# This one slows the cold stream past its limit at seed 3 but not at seed 1, so the workload run at
 # seed 3 is a bench run of its own
 [[fault]]
 patch = "tests/faults/tl7_two_fill_slots.patch"
 fails = "bench:run/test=workload,seed=3"
 
+# On the closure's RTL this one fails the cold stream at seed 1 (5.82 against 5.75) and passes at
+# seed 3 (run top2-signoff5)
 [[fault]]
 patch = "tests/faults/tl7_stream_next_line_only.patch"
-fails = "bench:run/test=workload,seed=3"
+fails = "bench:run/test=workload"
 
 [[fault]]
 patch = "tests/faults/lr3_pad_write_with_release.patch"
 fails = "bench:run/test=hazard"
 
+# On the closure's RTL this one fails the cold stream only at seed 3, and by a hair (5.76 against 5.75,
+# run top2-signoff5)
 [[fault]]
 patch = "tests/faults/lr3_release_behind_pad.patch"
-fails = "bench:run/test=workload"
+fails = "bench:run/test=workload,seed=3"
 
 # The flush with retrying misses runs in a directed testbench, which the bench check does not run, so
 # its fault is judged by the project's own command
