@@ -96,3 +96,23 @@ Open
   tamper run.
 - tl7_stream_next_line_only clears the limit by 0.16 cycles a line at seed 3, so its catch is
   narrow as well.
+
+On the closure's RTL
+--------------------
+
+The whole run top2-signoff5 planted all 32 faults of the two-lane configuration in the closure's
+RTL and caught 28 by the run named. The faster write path moved four:
+
+==================================  ============================================================
+fault                               bench runs at two lanes, closure's RTL
+==================================  ============================================================
+``tl7_stream_next_line_only``       workload at seed 1: cold stream 5.82 (limit 5.75); passes at
+                                    seed 3, which was named, so the configuration now names seed 1
+``lr3_release_behind_pad``          workload at seed 3: cold stream 5.76; passes at seed 1, so the
+                                    configuration now names seed 3 (by 0.01 cycles a line)
+``m9_replay_waits_for_fill``        all eleven runs pass (workload 5.00 cycles a line); listed
+``tl7_prefetch_two_deep``           all eleven runs pass (cold stream 5.71 at seed 1); listed
+==================================  ============================================================
+
+The last two are bench misses. Each needs a directed run that holds a metadata fill back longer
+than the scheduler model does, which was not written in this pass.

@@ -107,3 +107,5 @@ top2-route5,2026-12-27,commit a38537b (closure RTL; scan chains kept off synchro
 checks2-route5,2026-12-27,commit a38537b: top2-route5 with the lane of lane5,2,own checks over both levels,,19690,-2.0,-2.0,10.1,,,,top2-closure.rst
 top2-signoff4,2026-12-27,commit 2d70b58 (layout of top2-route4),2,signoff (stopped after 26 minutes: slack met but for the pending row; crossings FAIL on scan chain 0),75882,12848,,,,,0,53807,top2-closure.rst
 top2-mutants5,2026-12-27,commit f523556 (closure RTL; early-return testbench as an extra bench),2,signoff mutants and coverage,,,,,,,,,mutants-fourth.rst
+top2-signoff5,2026-12-27,commit a38537b (layout of top2-route5),2,signoff (whole; faults 28 of 32),75863,12848,-1.7,-1.7,6.4,,0,53807,top2-closure.rst
+ci-one6,2026-12-27,commit f523556 (closure RTL at one lane; early-return testbench as an extra bench),1,signoff lock design bench mutants coverage (pass),,,,,,,,,mutants-fourth.rst

@@ -110,3 +110,37 @@ router violations                    0               0
 The one end that misses is an SRAM read of the counter cache's tags (``ctr_tag0``) through the
 tag compare into the enable of the line-state gate of field 3. Since the split that gate stands
 among its registers, and the path keeps only the gate's 80 ps setup after the SRAM's read.
+
+Whole sign-off of top2-route5
+-----------------------------
+
+Run top2-signoff5 was ``signoff run signoff/iowaite_ime_2lane.toml -j 8 --record`` on commit
+a38537b, on the layout of top2-route5 and the lane's run lane-signoff5, which took 1 hour 57 minutes (the faults check, which ran last, 32 minutes). It gave SIGNOFF FAIL: 24 checks pass, mutants, slack, clocks, sdc and faults fail, and goals stays open. The record check wrote 17 figures to ``runs/signoff.csv``.
+
+=============  ========  ===========================================================================
+check          verdict   figure or cause
+=============  ========  ===========================================================================
+slack          open      setup -1.7 ps at func SS on 1 of 28,832 ends (``ctr_tag0`` read into the
+                         enable of ``g_state_field[3].u_state_cg``), hold +6.4 ps at FF in both modes
+clocks         fail      only on its pending row for the port registers, which no longer miss
+sdc            fail      only on its pending row for the lanes' derate, which the reason under
+                         ``[timing]`` now covers
+mutants        error     the flush-with-fills testbench, added as an extra bench, reads the design's
+                         hierarchy and does not build in the mutant build; without it run
+                         top2-mutants5 passes (29 of 30, 17 of 20)
+goals          open      line rate 5.02 cycles a line against 5.0; the die (53,807 um2) and the read
+                         release (6 cycles) pass
+faults         fail      28 of 32 caught; m9_replay_waits_for_fill and tl7_prefetch_two_deep pass every
+                         bench run, and tl7_stream_next_line_only and lr3_release_behind_pad fail the
+                         workload run only at the other seed
+crossings      pass      the scan chains no longer end on a synchronizer's first stage
+levels         pass      the lane's run lane-signoff5 passes on the same GDS and RTL
+others         pass      lock, design, bench, coverage, gatesim, size, equiv, rtl, structure,
+                         placement, macros, grid, routing, power, ir (1.98% VDD, 1.81% VSS), drc (114
+                         of 570 windows), lvs, corners, parasitics, electrical, constrained,
+                         exceptions
+=============  ========  ===========================================================================
+
+The two rows whose items now pass were taken out of ``signoff/pending``, the flush-with-fills
+testbench left the extra benches, the two faults that moved to the other seed are named with it,
+and the setup miss and the two faults that no run catches are listed with their figures.

@@ -18,19 +18,22 @@ notes (`doc/release.rst`).
 The two-lane grade (release 2.0) is **not signed off**. It is built in two levels: the AES lane
 `ime_aes_lane` is hardened once and placed twice in the top level `iowaite_ime_2lane` (the RTL top
 `iowaite_ime` with `IME_LANES=2`). Both levels are routed with GDS, and both levels' hand-off views
-are built by make (the top's are read back by `make check2-views`). The lane passes every check of
-its own whole sign-off run (lane-signoff4). The top's whole run top2-signoff3, on the layout of run
-top2-route3, gave SIGNOFF FAIL, and every item that failed now stands in `signoff/pending`: setup misses by 60.9 ps at SS on 6 of
-28,449 ends, most of them clock-gate enables, the port registers lie up to 46.5 ps from the tree's
-mean, two planted faults were caught by other bench runs than the ones named (the configuration now names those runs), and the grade runs at 5.17 cycles a line against the goal of five. Over both levels the clock
-tree still misses its skew and insertion limits (run checks2-route3). The grade's RTL is frozen
-(section RTL freeze). The specification describes the grade in its section Two-lane grade.
+are built by make. The closure's RTL changes (section RTL freeze) split the wide clock-gate groups,
+register the lookup's result a stage early, bound the probes' hold on a cache port, and take load
+off the write buffer's data port. On that RTL, at commit a38537b, the lane's whole sign-off run
+lane-signoff5 gives SIGNOFF PASS, and the top's whole run top2-signoff5 on the layout of run
+top2-route5 gives SIGNOFF FAIL: setup misses by 1.7 ps at func SS on one end (an SRAM read into a clock gate's enable), the line rate misses its goal, two planted faults are no longer caught by any bench run, two others moved to the other workload seed (the configuration now names it), and the mutant check could not build a directed testbench added to it, which a run of that check without it passes. The clocks and constraint checks failed only on pending rows whose items now pass, and those rows are gone. Hold at FF passes by 6.4 ps. Every miss stands in `signoff/pending` with its figure.
+Over both levels flat timing misses by the same 2.0 ps, and the clock tree misses its insertion and
+skew limits at SS (397.4 ps and 63.6 ps, run checks2-route5), while every other own check passes.
+The grade runs at 5.02 cycles a line against the goal of five (`runs/line-rate-four.rst`). How the
+top came to this layout is recorded in `runs/top2-closure.rst`. The specification describes the
+grade in its section Two-lane grade.
 
-The main RTL carries the grade's changes at both sizes. Release 1.0's whole sign-off ran again on it
-(run onelevel5, `runs/one-level-grade-rtl.rst`): timing, function and layout pass, the record was
-renewed for the cells and wire that the grade added, and the one-lane block now fills 64.17% of
-release 1.0's frozen core, over the utilization band, which the locked die-area goal does not let
-it widen. That item stands in `signoff/pending`.
+The main RTL carries the grade's changes at both sizes. Release 1.0's whole sign-off ran on the
+grade's RTL before the closure (run onelevel5, `runs/one-level-grade-rtl.rst`), and the one-lane
+block then moved to a new outline of 173.232 um x 277.020 um, the 63% rule applied to that RTL
+(run onelevel6). On the closure's RTL it fills 63.46% and passes its route gate and floorplan check
+(run onelevel7). Its whole sign-off has not run on the closure's RTL.
 
 <img src="doc/layout_top2.png" alt="two-lane top" width="240">
 
@@ -79,34 +82,34 @@ timing. Figures that rest on the typical-only SRAM views are estimates.
 
 ## Targets and results of the two-lane grade
 
-Figures of the frozen grade: the lane's whole sign-off run lane-signoff4, the top's whole sign-off
-run top2-signoff3 on the layout of run top2-route3, and the own checks over both levels of run
-checks2-route3 on the same layout. Neither level's layout is closed yet, and a miss stands in
-`signoff/pending` with its figure. The first pass (runs top2-signoff2 and checks2-frozen) is
-recorded in `runs/top2-signoff-first.rst`, and the clock-tree work between the two passes in
-`runs/top2-clock.rst`.
+Figures of the closure's RTL at commit a38537b: the lane's whole sign-off run lane-signoff5, the
+top's whole sign-off run top2-signoff5 on the layout of run top2-route5, and the own checks over
+both levels of run checks2-route5 on the same layout. A miss stands in `signoff/pending` with its
+figure. The earlier passes are recorded in `runs/top2-signoff-first.rst`,
+`runs/top2-signoff-second.rst`, `runs/top2-clock.rst` and `runs/top2-closure.rst`.
 
 | target | limit | lane | top and both levels | from |
 | --- | --- | --- | --- | --- |
-| core_clk setup at SS | >= 0 | +38.0 ps | -60.9 ps at func SS on 6 ends, met at TT; flat -63.3 ps on 11 ends | sign-off; own flat timing |
-| hold at FF | >= 0 | +9.4 ps | met in sign-off; flat +5.5 ps at FF | sign-off; own flat timing |
-| clock insertion and skew over both levels | 380 ps, 60 ps | 25.2 ps skew in the lane | 389.7 ps latest, 86.5 ps skew at SS | own clock tree |
-| port registers from the mean | <= 35.5 ps | 19.2 ps | 46.5 ps at func SS (70 of 1,583 over), 36.7 ps at TT, met at FF | sign-off clocks |
+| core_clk setup at SS | >= 0 | +38.0 ps | -1.7 ps at func SS on 1 of 28,832 ends, met at TT; flat -2.0 ps on the same end | sign-off; own flat timing |
+| hold at FF | >= 0 | +9.4 ps | +6.4 ps at FF in both modes; flat +10.1 ps at FF | sign-off; own flat timing |
+| clock insertion and skew over both levels | 380 ps, 60 ps | 25.0 ps skew in the lane | 397.4 ps latest, 63.6 ps skew at SS; 307.2 and 53.9 ps at TT, 260.4 and 51.8 ps at FF | own clock tree |
+| port registers from the mean | <= 35.5 ps | 19.2 ps | met at every corner in sign-off; the own check over both levels reads 36.1 ps at SS (27.7 ps at TT, 23.6 ps at FF) | sign-off clocks; own clock tree |
 | router violations, DRC, LVS | clean | 0, 0, pass | 0 router violations, DRC pass (114 of 570 windows), LVS pass | sign-off |
-| static IR drop | 1.0% lane, 2.0% top | 0.29% | 1.93% on VDD, 1.74% on VSS (with the lane's, 2.2% of the sheet's 3%) | sign-off |
-| power, standard cells of both levels | reported | 28.4 mW a lane | 91.4 mW at full load | own power, TT |
-| idle and 30%-load power | <= 15%, <= 45% | | 7.7%, 34.2% | own power |
-| signals on M1-M7 (lane M1-M6) | layers | M2-M5, supply on M6 | M2-M7, nothing above M7 | sign-off routing |
-| utilization, outline | 63%, die 1.6 x width | 66.6% (lane's own density) | 63.73%, die 182.304 um x 291.600 um (1.5995) | own utilization |
-| scan chains | <= 32 of <= 700 | 6 of 575 or 576 | 32: 62, 12 lane chains, 19 of 665 or 666; shift passes | own scan shift |
-| flops behind clock gates | >= 92% | | 96.69% of 19,622 | own clock gating |
-| SLVT share | <= 28% | | 19.67% | own vt |
+| static IR drop | 1.0% lane, 2.0% top | 0.29% | 1.98% on VDD, 1.81% on VSS | sign-off |
+| power, standard cells of both levels | reported | 29.1 mW a lane | 93.6 mW at full load (top 35.1 mW) | own power, TT |
+| idle and 30%-load power | <= 15%, <= 45% | | 8.5%, 37.2% | own power |
+| signals on M1-M7 (lane M1-M6) | layers | M2-M5, supply on M6 | routing passes, nothing above M7 | sign-off routing |
+| utilization, outline | 63%, die 1.6 x width | 66.6% (lane's own density) | 63.36%, die 183.168 um x 293.760 um (1.6038), within the 53,810 um2 goal | own utilization |
+| scan chains | <= 32 of <= 700 | 6 of 575 or 576 | 32: 62, 12 lane chains, 19 of 672 or 673; shift passes | own scan shift, floorplan check |
+| flops behind clock gates | >= 92% | | 96.04% of 19,754 | own clock gating |
+| SLVT share | <= 28% | | 15.02% | own vt |
 | no unknown control output after reset | none | | none at two lanes | own reset X |
-| sustained line rate at two lanes | <= 5.0 cycles a line | | 5.17 (lost slots named in `runs/line-rate-three.rst`) | sign-off bench |
+| sustained line rate at two lanes | <= 5.0 cycles a line | | 5.02 at seed 1, 4.99 to 5.12 over seeds 1 to 5 (`runs/line-rate-four.rst`) | sign-off bench |
 | read release | <= 8 cycles | | 6 cycles | sign-off bench |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 100%, 95% | coverage passes; mutants 28 of 30 and 19 of 20 (survivors 3, 9 and 94) | sign-off |
-| planted faults | each caught | none planted | 25 of 27 caught by the run named; m9_replay_waits_for_fill and lr2_beat_queue_next_only were caught by other runs (short, hazard), which the configuration now names; the faults check has not run since on its 29 faults (`runs/faults-two-lanes.rst`) | sign-off faults |
-| hand-off views | read back | used by the top's flow and sign-off | every item passes (run checks2-route3) | own check2-views |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; pass | coverage passes (lines 99.1%, branches 97.2%); mutants 29 of 30 and 17 of 20, survivors 32, 90, 95 and 98 (`runs/mutants-fourth.rst`, run top2-mutants5, since the whole run's mutant check could not build a directed testbench that reads the design's hierarchy) | sign-off |
+| planted faults | each caught | none planted | 28 of 32 caught by the run named (run top2-signoff5); m9_replay_waits_for_fill and tl7_prefetch_two_deep pass every bench run (listed); tl7_stream_next_line_only and lr3_release_behind_pad were caught by the other workload seed, which the configuration now names (`runs/faults-two-lanes.rst`) | sign-off faults |
+| lane pins, views against flat | within 5 ps | | within 1.3 ps optimistic on every data pin (`runs/ocv-once.rst`) | own boundary timing |
+| hand-off views | read back | used by the top's flow and sign-off | every item passes | own check2-views |
 | equivalence | proved | pass | pass | sign-off; flow |
 | synthesized cells, flops | the netlists' own | 22,218, 3,453 | 74,398, 12,716 at the top | synthesis |
 
