@@ -182,7 +182,7 @@ Changes during closure, each for both sizes:
 | `make lane-eco lane-gds lane-views` | the lane's flow in `build/lane/flow` and its hand-off views in `build/lane/views` (abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) |
 | `make top2-eco top2-gds` | the two-lane top's flow in `build/top2/flow`, on the lane's views |
 | `make top2-views` | the top's hand-off views in `build/top2/views` (abstract, Liberty at SS, TT and FF each written in a session of its own, SPEF, SDC of both modes, netlist, GDS); `make check2-views` reads them back against the top's layout and its own timing |
-| `make top2-doc-image` | the picture of the routed top, `doc/layout_top2.png` (drawn by OpenROAD from the final DEF; the committed picture is of run top2-route3) |
+| `make top2-doc-image` | the picture of the routed top, `doc/layout_top2.png` (drawn by OpenROAD from the final DEF; the committed picture is of run top2-route5) |
 | `make signoff-2lane` | both levels rebuilt to GDS and views, the lane's and the top's whole sign-off runs, then the own checks over both levels (`make checks2`) and the floorplan checks of both levels |
 | `make checks2` | the own checks over both levels: flat timing from both levels' netlists and parasitics with the boundary paths listed, the clock tree through both levels, utilization, clock gating, SLVT share, power at idle, 30% and full load, scan shift through every chain, reset X at two lanes, the top's views read back |
 | `make checks` | the project's own checks (clock gating, SLVT share, utilization, clock tree, scan shift, reset X, power at idle, 30% load and full load, the views' readback) |
