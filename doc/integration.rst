@@ -5,67 +5,91 @@ iowaite-ime integration notes
 iowaite-ime is delivered as a hard macro for one DDR5 subchannel. It is placed in the channel's
 fixed slot between the request front end (west) and the DRAM scheduler (east), with its register
 port and scan on the south edge and its clock entering at the northeast corner, where the channel
-clock leaves the PHY. The block routes on M1 to M7 and leaves M8 and M9 to the chip grid.
+clock leaves the PHY. Release 2.0 is the two-lane grade, which carries one line every five cycles.
+Its top level ``iowaite_ime_2lane`` is the RTL top ``iowaite_ime`` built with ``IME_LANES=2``, and it
+contains the hardened AES lane ``ime_aes_lane`` twice, as ``u_keystream.u_lane[0]`` and
+``u_keystream.u_lane[1]``. The top routes on M1 to M7 and leaves M8 and M9 to the chip grid. The
+lanes route on M2 to M5 under the top's wires. Release 1.0, the one-lane block hardened flat, is
+described at the end (section Release 1.0 block).
 
-The figures below come from run signoff3 of the run table, ``make signoff`` from a clean
-checkout of commit 0449ef1, which gave SIGNOFF PASS. The same run built the hand-off views with
-``make views``, read them back with ``make check-views`` and ran the project's own power and
-clock-tree checks on the layout. The tables between the ``figures`` comments are written by
-``scripts/integration_figures.py`` from the build folder. After ``make signoff`` on a new layout,
-one command renews them with the names that the new runs get in the run table::
+Release 2.0 is not signed off. The figures come from the closure's RTL at commit a38537b: the top's
+routed layout of run top2-route5, the top's whole sign-off run top2-signoff5 on that layout, the
+lane's whole sign-off run lane-signoff5, and the project's own checks over both levels on the same
+layout, run checks2-route5. The lane passes its sign-off. The top's sign-off fails on 1.7 ps of
+setup at func SS, on the line rate, on two planted faults that no bench run catches and on a
+directed testbench that its mutant check cannot build. Every miss stands in the pending list with
+its figure. Each table names the run that made it. The tables between the ``figures``
+comments are written by ``scripts/integration_figures.py`` from the build folder that
+``make signoff-2lane`` fills. When the release runs are made, one command renews every table of
+release 2.0 with the names that those runs get in the run table::
 
-   python3 scripts/integration_figures.py --run signoff3 --signoff-run signoff3
+   python3 scripts/integration_figures.py --two-lane --build build --layout-run top2-route5 \
+       --run checks2-route5 --signoff-run top2-signoff5 --lane-run lane-signoff5
+
+``--layout-run`` names the top's routed layout, ``--run`` the own checks over both levels,
+``--signoff-run`` the top's sign-off and ``--lane-run`` the lane's sign-off.
 
 Outline
 =======
 
-The block is a rectangle of 171.504 um x 274.860 um, 1.6 times taller than wide. The abstract's
-origin is the lower left corner of that outline (``SIZE 171.504 BY 274.86``, ``FOREIGN iowaite_ime
-0 0``), and the GDS top cell ``iowaite_ime`` has the same origin and extent. The core is inset by
-2.16 um on each side. The block must be placed unmirrored (R0), because the pin edges follow the
-data flow: front end on the west, scheduler on the east. The outline is derived from the frozen
-netlist in the specification, section Outline.
+The top is a rectangle of 183.168 um x 293.760 um around a core of 178.848 um x 289.440 um, with a
+margin of 2.16 um on each side. It is the largest die that the specification's area goal allows on
+the placement grid, as derived in the specification, section Two-lane size. The abstract's origin is
+the lower left corner of the outline (``SIZE 183.168 BY 293.76``, ``FOREIGN iowaite_ime 0 0``), and the
+GDS top cell has the same origin and extent. The block must be placed unmirrored (R0), because the
+pin edges follow the data flow: front end on the west, scheduler on the east.
+
+Note that the views of release 2.0 are files named ``iowaite_ime_2lane``, but the cell that they
+define is ``iowaite_ime``, as in release 1.0 (the LEF macro, the Liberty cell, the netlist module and
+the GDS top cell). One chip library can therefore hold only one of the two releases.
+
+The two lanes stand side by side in the logic band, above the key macros. In run top2-route5
+lane 0 is placed unmirrored at (26.352, 92.880) and lane 1 mirrored about the y axis at
+(104.544, 92.880), so that both pin edges face the keystream logic between them. The top's GDS
+contains the layout of both lanes. The 17 SRAM macros are empty cells there, to be filled from
+their own GDS.
 
 Pins
 ====
 
-Signal pins are 0.024 um wide and reach 0.084 um into the block from the outline. West and east
-pins alternate between M4 and M6 along the logic band, and the south pins are on M5. The abstract
-blocks M1 to M7 over the whole outline, so the chip's wires must reach each pin from outside the
-outline on the pin's own layer.
+West and east pins alternate between M4 and M6 along the logic band, and the south pins are on M5
+along the whole south edge. The table gives the pitch between neighbouring pins of one layer and the
+shape of a pin, its width along the edge and its depth into the block. The abstract blocks M1 to M7
+over the whole outline, so the chip's wires must reach each pin from outside the outline on the
+pin's own layer.
 
-.. figures: pins
+.. figures: top2-pins
 
-From the routed layout of run signoff3, written by ``scripts/integration_figures.py``.
+From the routed layout of run top2-route5, written by ``scripts/integration_figures.py``.
 
-========  =====  ====  ===========================  ==============================================
-Edge      Layer  Pins  Centres along the edge (um)  Groups
-========  =====  ====  ===========================  ==============================================
-west      M4     314   101.5 to 207.3               fe_rsp 146, fe_wdata 142, fe_req 26
-west      M6     309   123.8 to 207.3               fe_wdata 149, fe_rsp 125, fe_req 35
-east      M4     289   139.0 to 207.3               sched_rdata 139, sched_wdata 125, sched_cmd 25
-east      M6     288   139.0 to 207.3               sched_wdata 134, sched_rdata 128, sched_cmd 26
-south     M5     151   9.8 to 168.9                 register port 85, scan 66
-north     M5     2     165.7 to 165.9               clock and reset 2
-top face  M7     30    straps across the block      supply 30
-========  =====  ====  ===========================  ==============================================
+========  =====  ====  ===========================  ==========  ==================  ==============================================
+Edge      Layer  Pins  Centres along the edge (um)  Pitch (um)  Width x depth (um)  Groups
+========  =====  ====  ===========================  ==========  ==================  ==============================================
+west      M4     311   90.6 to 226.7                0.192       0.024 x 0.084       fe_wdata 151, fe_rsp 129, fe_req 31
+west      M6     312   90.6 to 226.7                0.192       0.032 x 0.069       fe_rsp 142, fe_wdata 140, fe_req 30
+east      M4     290   90.6 to 226.7                0.192       0.024 x 0.084       sched_rdata 136, sched_wdata 125, sched_cmd 29
+east      M6     287   90.6 to 226.7                0.192       0.032 x 0.069       sched_wdata 134, sched_rdata 131, sched_cmd 22
+south     M5     151   9.6 to 180.4                 0.192       0.024 x 0.084       register port 85, scan 66
+north     M5     2     177.2 to 177.4               0.192       0.024 x 0.084       clock and reset 2
+top face  M7     33    straps across the block                  0.544 wide          supply 33
+========  =====  ====  ===========================  ==========  ==================  ==============================================
 
 .. end of figures
 
-The port list, the widths and the protocols are given in the interface specification. The clock
-and reset pins are:
+The port list, the widths and the protocols are those of release 1.0 and are given in the interface
+specification. The clock and reset pins are:
 
-.. figures: clock-pins
+.. figures: top2-clock-pins
 
-From the routed layout of run signoff3, written by ``scripts/integration_figures.py``.
+From the routed layout of run top2-route5, written by ``scripts/integration_figures.py``.
 
 ==============  =====  =====  ===========  =============
 Pin             Edge   Layer  Centre (um)  Shape (um)
 ==============  =====  =====  ===========  =============
-``core_clk``    north  M5     x = 165.660  0.024 x 0.084
-``core_rst_n``  north  M5     x = 165.852  0.024 x 0.084
-``reg_clk``     south  M5     x = 98.844   0.024 x 0.084
-``reg_rst_n``   south  M5     x = 103.260  0.024 x 0.084
+``core_clk``    north  M5     x = 177.372  0.024 x 0.084
+``core_rst_n``  north  M5     x = 177.180  0.024 x 0.084
+``reg_clk``     south  M5     x = 176.604  0.024 x 0.084
+``reg_rst_n``   south  M5     x = 171.228  0.024 x 0.084
 ==============  =====  =====  ===========  =============
 
 .. end of figures
@@ -73,34 +97,65 @@ Pin             Edge   Layer  Centre (um)  Shape (um)
 Clocks
 ======
 
-``core_clk`` (709 ps) enters on M5 at the north edge, 5.8 um from the northeast corner. A trunk
-on M6 and M7 runs from there to the centre of the logic band, and the clock gates sit at their
-registers. ``reg_clk`` (10 ns) enters on the south edge next to the register port and clocks only
-the handshake side of that port. The two clocks are asynchronous. In scan shift both run at 10 ns.
+``core_clk`` (709 ps) enters on M5 at the north edge, 5.8 um from the northeast corner. A trunk on
+M6 and M7 runs from there to the centre of the logic band. The top's clock gates sit at their
+registers, and each lane's ``clk`` pin is fed from a trunk net through a chain of strong buffers.
+``reg_clk`` (10 ns) enters on the south edge and clocks only the handshake side of the register
+port. The two clocks are asynchronous. In scan shift both run at 10 ns.
 
-The table gives the tree as built. Insertion is measured from the clock pin to every register and
-SRAM clock pin, without OCV, and it is what the timing models state as their clock-tree paths. The
-mean arrival is sign-off's figure over the registers. Skew and the offset of the port registers from
-the mean are those of the project's clock-tree check, which allows 60 ps and 30 ps.
+The first table gives the tree as built over both levels. Insertion, mean, skew and the offset of
+the port registers from the mean come from the project's clock-tree check, which times both levels'
+netlists and parasitics flat, without OCV, at every register and SRAM clock pin of the top and of
+both lanes. It allows 380 ps, 60 ps and 35.5 ps. The sign-off mean is sign-off's figure over the
+top's registers, with the lanes timed by their models. The model column is what the top's timing
+model states as the clock-tree paths of ``core_clk`` at the pin's transition.
 
-.. figures: clocks
+.. figures: top2-clocks
 
-From run signoff3, with the mean arrival from run signoff3, written by
+From run checks2-route5, with the mean arrival from run top2-signoff5, written by
 ``scripts/integration_figures.py``.
 
-======  =======================  =================  =========  ===================  ======================  =========
-Corner  core_clk insertion (ps)  mean arrival (ps)  skew (ps)  port registers (ps)  reg_clk insertion (ps)  skew (ps)
-======  =======================  =================  =========  ===================  ======================  =========
-SS      263.6 to 325.1           296.5              45.6       28.0                 99.9 to 111.9           5.4
-TT      200.1 to 244.7           225.5              33.9       17.2                 75.1 to 84.7            4.6
-FF      163.3 to 200.8           186.0              28.7       15.2                 62.1 to 69.9            3.9
-======  =======================  =================  =========  ===================  ======================  =========
+======  ============================  =========  =========  ===================  ==================  ==============  ==============  =========
+Corner  core_clk, all registers (ps)  mean (ps)  skew (ps)  port registers (ps)  sign-off mean (ps)  model (ps)      reg_clk (ps)    skew (ps)
+======  ============================  =========  =========  ===================  ==================  ==============  ==============  =========
+SS      333.8 to 397.4                361.3      63.6       36.1                 368.6               323.7 to 404.0  101.2 to 103.1  1.8
+TT      253.3 to 307.2                274.0      53.9       27.7                 280.6               246.3 to 311.6  73.7 to 77.2    3.5
+FF      208.6 to 260.4                225.4      51.8       23.6                 231.9               203.2 to 264.2  58.2 to 63.3    5.1
+======  ============================  =========  =========  ===================  ==================  ==============  ==============  =========
 
 .. end of figures
 
-The chip balances the block's mean arrival against the leaves of the front end and the scheduler,
-because the port budgets below count from that mean. At SS, for example, the chip's tree must reach
-``core_clk`` about 296 ps before it reaches the front end's registers.
+In run checks2-route5 the tree misses the check's insertion and skew limits at SS, which the
+pending list records. One port register of the MAC cache also stands just outside its bound in
+that check, which the pending row does not name. Sign-off passes its own port-register check at
+every corner, over the top's registers alone. A chip that times the block from its model will see
+the latest register as late as the model column says.
+
+Each lane has its own tree from its ``clk`` pin on M4 and M5 to its 3,453 registers. The top's tree
+reaches each lane's clock pin earlier than its own leaves by the lane's insertion, so that the
+registers of both levels share one mean. The next table gives that split. The lane clock pins'
+arrival is the top's tree, read from the top's views. The lane tree is the clock-tree path that the
+lane's model states at the pin's transition, and the lane's own mean is the mean arrival in the
+lane's sign-off, which drives its clock port through the boundary driver. The lane registers are
+those of both lanes flat in the top, and the share is the lane's own mean over their mean.
+
+.. figures: top2-lane-clock
+
+From run checks2-route5, with the lane's own mean from run lane-signoff5, written by
+``scripts/integration_figures.py``.
+
+======  ====================  =====================  ====================  ===================  ===============  ============
+Corner  lane clock pins (ps)  lane tree, model (ps)  lane's own mean (ps)  lane registers (ps)  their mean (ps)  lane's share
+======  ====================  =====================  ====================  ===================  ===============  ============
+SS      182.6 to 190.1        144.2 to 182.7         184.9                 338.2 to 365.8       358.9            52%
+TT      139.4 to 145.6        110.5 to 140.3         137.8                 257.3 to 279.7       272.5            51%
+FF      115.2 to 120.5        91.6 to 117.1          112.0                 212.3 to 232.0       224.4            50%
+======  ====================  =====================  ====================  ===================  ===============  ============
+
+.. end of figures
+
+About half of a lane register's clock delay is therefore spent inside the lane, and that part
+follows the lane's model. The chip balances the block as one macro at its ``core_clk`` pin.
 
 Port timing
 ===========
@@ -122,11 +177,418 @@ all, shift mode         5 ns            5 ns               5 ns
 
 The external minimum delay is 0 on all ports, and hold is met with 8 ps of uncertainty. Inputs are
 timed with a BUFx4 driver, west outputs with a 10 fF load and the other outputs with 4 fF. Each west
-and east port is registered at the edge, with only buffers between the register and the pin.
+and east port is registered at the edge in the top, with only buffers between the register and the
+pin. No port reaches a lane.
 
 The table gives, for each side, the slack of the port path with the least slack against these
-budgets, read from the delivered netlist, parasitics and functional constraints, as the chip reads
-them. The timing models agree with each of these paths within 2.3 ps, and within 0.6 ps at SS.
+budgets. It is read from the top's delivered netlist, parasitics and functional constraints, with
+the lanes linked to their timing models, as the chip reads them. The top's timing model agrees with
+each of these paths within 1.7 ps at SS, 0.9 ps at TT and 0.4 ps at FF (run checks2-route5).
+
+.. figures: top2-ports
+
+From run checks2-route5, written by ``scripts/integration_figures.py``.
+
+=====  ======  ======  ==============================  ===============================  ============================  ===========================
+Side   Budget  Corner  Input setup (ps)                Output setup (ps)                Input hold (ps)               Output hold (ps)
+=====  ======  ======  ==============================  ===============================  ============================  ===========================
+west   320 ps  SS      +8.1 (``fe_wdata[219]``)        +36.7 (``fe_req_ready``)         +34.5 (``fe_req_write``)      +67.5 (``fe_rsp_id[0]``)
+east   285 ps  SS      +120.3 (``sched_rdata[148]``)   +32.1 (``sched_rdata_credit``)   +38.2 (``sched_rdata[242]``)  +52.3 (``sched_cmd_id[3]``)
+south  5 ns    SS      +4690.1 (``reg_addr[15]``)      +532.2 (``reg_rdata[28]``)       +37.1 (``reg_addr[7]``)       +113.5 (``reg_ack``)
+west   320 ps  TT      +111.8 (``fe_wdata_valid``)     +113.9 (``fe_req_ready``)        +21.1 (``fe_req_write``)      +47.9 (``fe_rsp_id[0]``)
+east   285 ps  TT      +209.2 (``sched_rdata_valid``)  +123.8 (``sched_rdata_credit``)  +23.0 (``sched_rdata[242]``)  +31.6 (``sched_cmd_id[3]``)
+south  5 ns    TT      +4780.8 (``reg_addr[15]``)      +585.8 (``reg_rdata[28]``)       +22.0 (``reg_addr[7]``)       +73.5 (``reg_ack``)
+west   320 ps  FF      +159.5 (``fe_wdata_valid``)     +155.4 (``fe_req_ready``)        +12.2 (``fe_req_addr[4]``)    +35.8 (``fe_rsp_id[0]``)
+east   285 ps  FF      +251.5 (``sched_rdata_valid``)  +173.1 (``sched_rdata_credit``)  +11.1 (``sched_rdata[112]``)  +18.6 (``sched_cmd_id[3]``)
+south  5 ns    FF      +4831.4 (``reg_addr[15]``)      +614.8 (``reg_rdata[23]``)       +10.1 (``reg_addr[7]``)       +50.7 (``reg_ack``)
+=====  ======  ======  ==============================  ===============================  ============================  ===========================
+
+.. end of figures
+
+The block's worst setup path is not a port path. It runs from a counter-cache tag macro into the
+enable of a clock gate of the line state, and sign-off reads it at -1.7 ps at func SS (run
+top2-signoff5), the project's flat check at -2.0 ps. It is listed as pending (section SRAM paths).
+
+The constraints name one register as the reference of the mean arrival (``-reference_pin`` in the
+delivered SDC). Sign-off picks its reference in each corner alone, and the clock reconvergence
+credit between that register and a port's own register moves the port's slack by tens of
+picoseconds, so sign-off's port slacks differ from the ones above. The timing models do not depend
+on the choice, since their arcs count from the clock pin.
+
+Using the timing models
+-----------------------
+
+The top's Liberty models (SS, TT and FF, one file each) are each written in a session of their own
+from the functional constraints, without the boundary driver, so no driver delay is counted twice.
+They carry the 5% OCV of both levels in every arc, so the chip must not derate the block's instance
+again. They carry no clock uncertainty, which the chip applies itself. Insertion is given as the
+clock-tree paths of each clock pin and is nominal.
+
+Exceptions that end at a pin are not held in the models, which makes their arcs as tight as plain
+paths. This touches ``scan_out`` (bounded to one period in functional mode), the reset ports (which
+reach only the reset synchronizers) and ``reg_rdata``. The last also has an arc from ``core_clk``,
+because the core holds the read data. The register port's handshake keeps that data stable, so the
+chip treats ``core_clk`` to ``reg_rdata`` as an asynchronous crossing. Shift mode has no model: the
+chip times it flat, from the netlist, the SPEF and the shift-mode SDC (the shift-mode readback
+passes at SS, TT and FF in run checks2-route5).
+
+The hardened lane
+=================
+
+The top's views already contain the lanes, so the chip needs the lane's own views only to time
+the top flat from its netlist, whose two lane instances are black boxes, or to check the lane's
+layout. ``make lane-views`` writes them into ``build/lane/views`` from the lane's routed database.
+
+=============================  ====================================================================
+File                           Contents
+=============================  ====================================================================
+``ime_aes_lane.gds``           Layout of the lane, standard cells included, 52.272 um x 114.480 um
+``ime_aes_lane.lef``           Abstract on M1 to M6: 433 signal pins on M4 along the east edge, M1
+                               to M5 blocked, supply straps on M6 as the supply pins
+``ime_aes_lane.v``             Final netlist with the lane's six scan chains stitched
+``ime_aes_lane_SS.lib``,       Timing models at SS (0.63 V, 100 C), TT and FF, functional mode, each
+``_TT.lib``, ``_FF.lib``       written in a session of its own
+``ime_aes_lane_SS.spef``,      Parasitics of the lane's final layout, one file a corner
+``_TT.spef``, ``_FF.spef``
+``ime_aes_lane_func.sdc``,     The lane's constraints in the functional and the scan-shift mode
+``ime_aes_lane_shift.sdc``
+=============================  ====================================================================
+
+The lane's 5% OCV is applied once, in its timing models. They are written from the routed lane
+under its own constraints, so each clock-to-output arc is already scaled by 1.05 (late) and 0.95
+(early), and each input check is raised to what the lane's own derated timing needs. The top's
+constraints (``constraints/iowaite_ime_common.sdc``) therefore set the cell-delay derate of the lane
+models to 1.0 and derate only the top's own cells and wires by 5% and the SRAM macros by 10%. A chip
+that times the top flat from its netlist must read the lane's models the same way. The reasons and
+the comparison with flat timing are in the run record "OCV counted once on the lanes' timing views".
+Timed flat over both levels, the lane's cells take the top's 5%. The project's boundary check
+compares both ways at every data pin of both lanes, and in run checks2-route5 the views are never
+more than 1.3 ps more optimistic than flat.
+
+Power
+=====
+
+Supply pins and grid
+--------------------
+
+The top's grid runs from the cell rails on M1 and M2 through straps on M5 and M6 to straps on M7
+across the whole block, and the M7 straps are the top's supply pins. The block has no shape on M8
+or M9, and the chip's M8 straps must cross every M7 strap of their rail and feed it through vias at
+the crossings. Inside the top, each lane's supply pins are its own M6 straps, which run east to
+west under the top's M7 straps and are fed through vias at every crossing.
+
+.. figures: top2-supply
+
+From the abstracts of runs top2-route5 (top) and lane-signoff5 (lane), written by
+``scripts/integration_figures.py``.
+
+=====  ================  ===  =====  ======  ===========  ==========  ==========  ====================
+Level  Outline (um)      Net  Layer  Straps  Direction    Width (um)  Pitch (um)  Extent
+=====  ================  ===  =====  ======  ===========  ==========  ==========  ====================
+top    183.168 x 293.76  VDD  M7     16      north-south  0.544       10.800      x = 8.376 to 170.920
+top    183.168 x 293.76  VSS  M7     17      north-south  0.544       10.800      x = 7.288 to 180.632
+lane   52.272 x 114.48   VDD  M6     21      east-west    0.288       5.400       y = 1.833 to 110.121
+lane   52.272 x 114.48   VSS  M6     21      east-west    0.288       5.400       y = 1.449 to 109.737
+=====  ================  ===  =====  ======  ===========  ==========  ==========  ====================
+
+.. end of figures
+
+Static IR drop
+--------------
+
+The limit of 3% a rail covers the whole path from the bumps to the cells, and the drops of the
+levels add. The specification shares it out as 2.0% for the top (from its M7 pins to its own cells
+and to the lanes' M6 pins) and 1.0% for a lane (from its M6 pins to its cells). Sign-off measures
+each level with ideal supplies on its own supply pins, at TT with the workload run's activity and
+1.5 mW for each SRAM macro. The table adds the two levels' worst drops, although the top's worst
+spot lies at an SRAM and not at a lane, and leaves the rest to the chip's grid and bumps.
+
+.. figures: top2-ir
+
+From runs top2-signoff5 (top) and lane-signoff5 (lane), written by
+``scripts/integration_figures.py``. Every figure is an estimate, since the SRAMs are taken at 1.5 mW
+each.
+
+====  ===============  =========  ==============  ==========  ===========  ======================
+Rail  Top              Top share  Lane            Lane share  Both levels  Left to the chip of 3%
+====  ===============  =========  ==============  ==========  ===========  ======================
+VDD   1.98% (13.8 mV)  2.0%       0.29% (2.0 mV)  1.0%        2.27%        0.73% (5.1 mV)
+VSS   1.81% (12.7 mV)  2.0%       0.25% (1.7 mV)  1.0%        2.06%        0.94% (6.6 mV)
+====  ===============  =========  ==============  ==========  ===========  ======================
+
+.. end of figures
+
+The grid was sized before routing from the IR runs on the clock-tree database (run record
+"Two-lane top: IR drop at two-lane activity"), which gave the top 1.27% on VDD with uniform
+activity. Sign-off's figure on the final netlist, with the workload's activity, is the one that
+counts, and it takes nearly the whole of the top's share.
+
+Power as built
+--------------
+
+Power is taken at TT from the testbench's own runs on the final netlists of both levels, with
+extracted parasitics. The standard cells of the top and of each lane are given apart, and the
+targets (idle at most 15% and 30% load at most 45% of full load) count the standard cells of both
+levels. The 17 SRAM macros are given apart again. Their figure is their timing views' figure plus
+the allowance of 1.5 mW each that the sign-off configuration adds, so it and the block's total are
+estimates.
+
+.. figures: top2-power
+
+From run checks2-route5, written by ``scripts/integration_figures.py``. Figures marked * are
+estimates resting on the typical-only SRAM views.
+
+========================  ========  ===========  ===========  ===================  ============  ============================  ===========  ==========
+Load                      Top (mW)  Lane 0 (mW)  Lane 1 (mW)  Standard cells (mW)  Of full load  Macro views + allowance (mW)  Macros (mW)  Block (mW)
+========================  ========  ===========  ===========  ===================  ============  ============================  ===========  ==========
+full load (workload run)  35.12     29.27        29.25        93.64                100.0%        69.2 + 25.5                   94.7*        188.3*
+30% load (load30 run)     15.88     9.51         9.41         34.80                37.2%         67.5 + 25.5                   93.0*        127.8*
+idle (idle run)           6.46      0.73         0.73         7.91                 8.5%          66.7 + 25.5                   92.2*        100.1*
+========================  ========  ===========  ===========  ===================  ============  ============================  ===========  ==========
+
+.. end of figures
+
+Resets
+======
+
+``core_rst_n`` is the subchannel reset and must reach the front end and the scheduler as well, so
+that no transfer crosses it. ``reg_rst_n`` resets the register requester with the block's register
+side. Both are active low and may be asserted asynchronously, and each must be held for at least
+50 ns (5 ``reg_clk`` cycles and 70 ``core_clk`` cycles). Both clocks must run during a reset, because
+each reset is released through a synchronizer. After ``core_rst_n`` rises, ``fe_req_ready`` rises
+within 100 core cycles. The outcomes at the ports are given in the interface specification, section
+Resets. The lanes have no reset of their own: their ``rst_n`` comes from the top's synchronized core
+reset, so the rules above cover them.
+
+A core reset loses the dirty counter and tag lines held in the block. Before a planned reset:
+
+1. stop sending requests from the front end,
+2. read STATUS until idle is 1,
+3. write 1 to CTRL.FLUSH and read it until it returns 0,
+4. let the scheduler finish its queued writes,
+5. assert ``core_rst_n``.
+
+After the reset, write CTR_BASE and MAC_BASE, load the keys and set them valid before traffic
+resumes. A reset without a completed flush loses the memory written before it, and the keys must
+then be new, because the old ones would repeat counter values already used.
+
+Registers and keys
+==================
+
+The register map, the key programming sequence and the key change are given in the interface
+specification, sections Register map and Key programming. At two lanes the ID register reads
+32'h494D_4502. A key is changed for one key ID while other IDs carry traffic. Data written under the
+old key reads back poisoned under the new one, so data that must survive is copied to another key
+ID first.
+
+Scan
+====
+
+The block has 32 scan chains, chain n running from ``scan_in[n]`` to ``scan_out[n]``. Chain 0 holds
+the ``reg_clk`` domain. Chains 1 to 12 pass through the lanes, each through one of a lane's six
+chains, and the top's own core flops are on chains 13 to 31. A lane chain is a whole block chain,
+so the top adds no flop to it. The lengths below are those of the final netlists, and the project's
+scan check shifted through every chain.
+
+.. figures: top2-scan
+
+From run checks2-route5, written by ``scripts/integration_figures.py``.
+
+========  ============  =========================  ===========  =============
+Chains    Clock         Flops in                   Lane chains  Flops a chain
+========  ============  =========================  ===========  =============
+0         ``reg_clk``   top                                     62
+1 to 6    ``core_clk``  ``u_keystream.u_lane[0]``  0 to 5       575 or 576
+7 to 12   ``core_clk``  ``u_keystream.u_lane[1]``  0 to 5       575 or 576
+13 to 31  ``core_clk``  top                                     672 or 673
+0 to 31                                                         19,750 in all
+========  ============  =========================  ===========  =============
+
+.. end of figures
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. ``scan_en`` opens every
+clock gate of both levels, and ``test_mode`` passes both resets straight to the registers. In
+functional mode both pins must be tied to 0. The chain order comes from the layout, so patterns
+are generated on the delivered netlists of both levels. The scan flops have an inverted output
+only, so a chain may invert its data, and the netlists give the polarity of each.
+
+Line rate and read release
+==========================
+
+At two lanes the block is built to sustain one line every five cycles, reads and writes combined,
+which is 18 GB/s at 1.41 GHz, 80% of the subchannel's peak. The read release is counted from a
+line's last beat on ``sched_rdata`` to its first beat on ``fe_rsp_data``, with counter and MAC cache
+hits and nothing older pending. Both come from the testbench's own runs in sign-off, the line rate
+from the workload run and the release from the release run.
+
+.. figures: top2-bench
+
+From run top2-signoff5, written by ``scripts/integration_figures.py``.
+
+===========================  =========  ========  =====================  ======
+Figure                       Goal       Measured  Over the bench's runs  Result
+===========================  =========  ========  =====================  ======
+cycles a line, workload run  at most 5  5.02      4.99 to 5.02           missed
+read release, cycles         at most 8  6         6 to 6                 met
+===========================  =========  ========  =====================  ======
+
+.. end of figures
+
+The line rate misses its goal, because about 40 lane slots are still lost over the workload's
+window at seed 1, most of them behind a full beat queue of the write buffer. The record of the
+causes is the run record "Line rate at two lanes, the write buffer's data port", and the miss
+stands in the pending list. A scheduler that returns reads faster than the interface specification's shortest read
+return is still served correctly, but later.
+
+SRAM paths
+==========
+
+The 17 SRAM macros have typical-only timing views. The constraints derate them by 10% at every
+corner, twice the cells' OCV, so every slack on a path into or out of a macro is an estimate. At
+SS the worst path out of the SRAMs is the block's worst path, the tag read into a clock gate's
+enable described under Port timing.
+
+.. figures: top2-sram
+
+From run checks2-route5, written by ``scripts/integration_figures.py``. Every figure is an estimate,
+since the SRAM views are typical only.
+
+======  ==========================  =========  ============================  =========
+Corner  Into the SRAMs, setup (ps)  hold (ps)  Out of the SRAMs, setup (ps)  hold (ps)
+======  ==========================  =========  ============================  =========
+SS      +11.4                       +70.1      -2.0                          +139.4
+TT      +78.0                       +35.9      +78.0                         +153.0
+FF      +111.6                      +11.9      +111.6                        +159.5
+======  ==========================  =========  ============================  =========
+
+.. end of figures
+
+The figures of release 2.0 that rest on the typical-only SRAM views, and are therefore estimates,
+are: every slack into or out of a macro (the table above, and the block's worst setup path), the
+macros' power and the block's total power, and the static IR drop of the top. The standard-cell
+power, the clock tree, the port slacks, the scan chains and the lane's own figures do not depend
+on them.
+
+Hand-off views
+==============
+
+``make top2-views`` writes the top's views from its routed database into ``build/top2/views``, on the
+lane's views, and ``make check2-views`` reads them back: the abstract and the GDS against the routed
+layout, the ports of every view, and the models against the top's own timing with the lanes timed by
+their views. The readback passes in run checks2-route5. None of the views is kept in the repository.
+
+=================================  ================================================================
+File                               Contents
+=================================  ================================================================
+``iowaite_ime_2lane.gds``          Merged layout of cell ``iowaite_ime``, both lanes and the standard
+                                   cells included; the SRAM macros are empty cells to be filled
+                                   from their own GDS
+``iowaite_ime_2lane.lef``          Abstract of cell ``iowaite_ime``: outline, signal pins on M4 to
+                                   M6, supply pins on M7, M1 to M7 blocked
+``iowaite_ime_2lane.v``            Final netlist of the top with the scan chains stitched; the
+                                   lanes are instances of ``ime_aes_lane``
+``iowaite_ime_2lane_SS.lib``,      Timing models at SS (0.63 V, 100 C), TT and FF, functional mode,
+``_TT.lib``, ``_FF.lib``           each written in a session of its own
+``iowaite_ime_2lane_SS.spef``,     Parasitics of the top's final layout, the lanes as instances;
+``_TT.spef``, ``_FF.spef``         one set of extraction rules serves all three corners
+``iowaite_ime_2lane_func.sdc``,    Constraints of each mode in ps and fF, with the reference register
+``iowaite_ime_2lane_shift.sdc``    of the port budgets resolved
+=================================  ================================================================
+
+Not run
+=======
+
+- Timing of the chip with the block in place, flat or from the models. The block's own checks stop
+  at its pins.
+- Crosstalk. Both levels are extracted without coupling capacitance.
+- Dynamic IR drop and electromigration. The kit gives no current limits.
+- DRC on the whole die. Sign-off's deck ran on 114 of the top's 570 windows in run top2-signoff5,
+  and 101,103 markers of rules that stock blocks also break were not judged. The SRAM macros are
+  black boxes to DRC and LVS, and the top's LVS traces the lanes to their pins only. The lane's own
+  LVS passes in run lane-signoff5.
+- LVS with device extraction. The kit has no LVS deck, so the metal was traced to the cells' pins.
+- Antenna checks. The kit has no antenna rules, and the abstracts carry no antenna values.
+- Glitch power. The activity comes from simulation without cell delays.
+
+Release 1.0 block
+=================
+
+Release 1.0 is the one-lane block ``iowaite_ime``, hardened flat. It was signed off at commit
+0449ef1 (run signoff3, SIGNOFF PASS), and the tables of this section are of that run. The block
+shares the grade's RTL and now builds in a new outline of 173.232 um x 277.020 um, around a core of
+168.912 um x 272.700 um, which the specification derives in section Outline. The tables below are
+of the release-1.0 outline of 171.504 um x 274.860 um and will be renewed from the one-lane block's
+next whole sign-off. After ``make signoff``, one command renews them with the names that the new
+runs get in the run table::
+
+   python3 scripts/integration_figures.py --run signoff3 --signoff-run signoff3
+
+Everything that the sections above say of the two-lane top holds for this block too, except the
+figures, the lanes and what follows. It has one keystream lane, and its ID register reads
+32'h494D_4501. It sustains one line every ten cycles (9.99 in run signoff3).
+
+Outline and pins
+----------------
+
+The block is placed unmirrored (R0) with its origin at the lower left corner of the outline. Signal
+pins are 0.024 um wide and reach 0.084 um into the block. West and east pins alternate between M4
+and M6 along the logic band, and the south pins are on M5.
+
+.. figures: pins
+
+From the routed layout of run signoff3, written by ``scripts/integration_figures.py``.
+
+========  =====  ====  ===========================  ==============================================
+Edge      Layer  Pins  Centres along the edge (um)  Groups
+========  =====  ====  ===========================  ==============================================
+west      M4     314   101.5 to 207.3               fe_rsp 146, fe_wdata 142, fe_req 26
+west      M6     309   123.8 to 207.3               fe_wdata 149, fe_rsp 125, fe_req 35
+east      M4     289   139.0 to 207.3               sched_rdata 139, sched_wdata 125, sched_cmd 25
+east      M6     288   139.0 to 207.3               sched_wdata 134, sched_rdata 128, sched_cmd 26
+south     M5     151   9.8 to 168.9                 register port 85, scan 66
+north     M5     2     165.7 to 165.9               clock and reset 2
+top face  M7     30    straps across the block      supply 30
+========  =====  ====  ===========================  ==============================================
+
+.. end of figures
+
+.. figures: clock-pins
+
+From the routed layout of run signoff3, written by ``scripts/integration_figures.py``.
+
+==============  =====  =====  ===========  =============
+Pin             Edge   Layer  Centre (um)  Shape (um)
+==============  =====  =====  ===========  =============
+``core_clk``    north  M5     x = 165.660  0.024 x 0.084
+``core_rst_n``  north  M5     x = 165.852  0.024 x 0.084
+``reg_clk``     south  M5     x = 98.844   0.024 x 0.084
+``reg_rst_n``   south  M5     x = 103.260  0.024 x 0.084
+==============  =====  =====  ===========  =============
+
+.. end of figures
+
+Clocks and port timing
+----------------------
+
+The port budgets are those of the two-lane top (section Port timing). Insertion is measured from
+the clock pin to every register and SRAM clock pin, without OCV, as the timing models state it.
+Skew and the offset of the port registers are those of the project's clock-tree check, which allows
+60 ps and 30 ps.
+
+.. figures: clocks
+
+From run signoff3, with the mean arrival from run signoff3, written by
+``scripts/integration_figures.py``.
+
+======  =======================  =================  =========  ===================  ======================  =========
+Corner  core_clk insertion (ps)  mean arrival (ps)  skew (ps)  port registers (ps)  reg_clk insertion (ps)  skew (ps)
+======  =======================  =================  =========  ===================  ======================  =========
+SS      263.6 to 325.1           296.5              45.6       28.0                 99.9 to 111.9           5.4
+TT      200.1 to 244.7           225.5              33.9       17.2                 75.1 to 84.7            4.6
+FF      163.3 to 200.8           186.0              28.7       15.2                 62.1 to 69.9            3.9
+======  =======================  =================  =========  ===================  ======================  =========
+
+.. end of figures
 
 .. figures: ports
 
@@ -148,47 +610,12 @@ south  5 ns    FF      +4791.3 (``reg_addr[13]``)      +611.6 (``reg_rdata[3]``)
 
 .. end of figures
 
-The constraints name one register as the reference of the mean arrival, chosen over all three
-corners (``-reference_pin`` in the delivered SDC). Sign-off picks its reference in each corner
-alone, and the clock reconvergence credit between that register and a port's own register moves
-the port's slack by tens of picoseconds, so sign-off's port slacks differ from the ones above. The timing models do not depend on the
-choice, since their arcs count from the clock pin.
-
-Using the timing models
------------------------
-
-The Liberty models (SS, TT and FF, one file each) are written in one session per corner from the
-functional constraints, without the boundary driver, so no driver delay is counted twice. They carry
-the block's 5% OCV in every arc, so the chip must not derate the block's instance again. They carry
-no clock uncertainty, which the chip applies itself. Insertion is given as the clock-tree paths of
-each clock pin and is nominal.
-
-Exceptions that end at a pin are not held in the models, which makes their arcs as tight as plain
-paths. This touches ``scan_out`` (bounded to one period in functional mode), the reset ports (which
-reach only the reset synchronizers) and ``reg_rdata``. The last also has an arc from ``core_clk``,
-because the core holds the read data. The register port's handshake keeps that data stable, so the
-chip treats ``core_clk`` to ``reg_rdata`` as an asynchronous crossing. Shift mode has no model: the
-chip times it flat, from the netlist, the SPEF and the shift-mode SDC.
-
 Power
-=====
+-----
 
-Supply pins and grid
---------------------
-
-The block grid runs from the cell rails on M1 and M2 through straps on M5 and M6 to straps on M7.
-The M7 straps are the supply pins: 15 for ``VDD`` and 15 for ``VSS``, 0.544 um wide, on a 10.8 um
-pitch for each rail, from y = 2.151 um to 272.709 um (``VDD``) or 272.817 um (``VSS``). The block
-has no shape on M8 or M9. The chip's M8 straps must cross every M7 strap of their rail and feed it
-through vias at the crossings.
-
-Static IR drop
---------------
-
-The limit of 3% a rail covers the whole path from the bumps to the cells, and the drops of the two
-levels add. Sign-off measures the block's share with ideal supplies on all 15 M7 straps of each rail,
-at TT with the workload run's activity and 1.5 mW for each SRAM macro. The plan gave the block 1%,
-and as built it takes nearly 2%. What is left to the chip's grid and bumps is:
+The block grid ends in 15 M7 straps for ``VDD`` and 15 for ``VSS``, 0.544 um wide, on a 10.8 um pitch
+for each rail, which are the supply pins. The plan gave the block 1% of the 3% IR budget, and as
+built it takes nearly 2%. What is left to the chip's grid and bumps is:
 
 .. figures: ir
 
@@ -202,15 +629,6 @@ VSS   1.83% (12.8 mV)    1.17% (8.2 mV)
 ====  =================  ======================
 
 .. end of figures
-
-Power as built
---------------
-
-Power is taken at TT from the testbench's own runs on the final netlist, with extracted
-parasitics. Standard cells and the 17 SRAM macros are given apart. The macros' figure is their timing
-views' figure plus the allowance of 1.5 mW each that the sign-off configuration adds, so it and the
-block's total are estimates. The targets (idle at most 15% and 30% load at most 45% of full load)
-count standard cells only.
 
 .. figures: power
 
@@ -227,58 +645,13 @@ idle (idle run)           4.89                 10.0%         66.7 + 25.5        
 
 .. end of figures
 
-Resets
-======
+Scan and SRAM paths
+-------------------
 
-``core_rst_n`` is the subchannel reset and must reach the front end and the scheduler as well, so
-that no transfer crosses it. ``reg_rst_n`` resets the register requester with the block's register
-side. Both are active low and may be asserted asynchronously, and each must be held for at least 50
-ns (5 ``reg_clk`` cycles and 70 ``core_clk`` cycles). Both clocks must run during a reset, because
-each reset is released through a synchronizer. After ``core_rst_n`` rises, ``fe_req_ready`` rises
-within 100 core cycles. The outcomes at the ports are given in the interface specification, section
-Resets.
-
-A core reset loses the dirty counter and tag lines held in the block. Before a planned reset:
-
-1. stop sending requests from the front end,
-2. read STATUS until idle is 1,
-3. write 1 to CTRL.FLUSH and read it until it returns 0,
-4. let the scheduler finish its queued writes,
-5. assert ``core_rst_n``.
-
-After the reset, write CTR_BASE and MAC_BASE, load the keys and set them valid before traffic
-resumes. A reset without a completed flush loses the memory written before it, and the keys must
-then be new, because the old ones would repeat counter values already used.
-
-Registers and keys
-==================
-
-The register map, the key programming sequence and the key change are given in the interface
-specification, sections Register map and Key programming. The hardened block has one keystream
-lane, and its ID register reads 32'h494D_4501. A key is changed for one key ID while other IDs carry
-traffic. Data written under the old key reads back poisoned under the new one, so data that must
-survive is copied to another key ID first.
-
-Scan
-====
-
-The block has 32 scan chains between ``scan_in[n]`` and ``scan_out[n]``. Chain 0 holds the
-``reg_clk`` domain (62 flops) and chains 1 to 31 the core domain (506 or 507 flops each), 15,774
-flops in all (the project's scan check on the layout of run signoff3). In shift mode ``scan_en`` and
-``test_mode`` are 1 and both clocks run at 10 ns. ``scan_en`` opens every clock gate, and
-``test_mode`` passes both resets straight to the registers. In functional mode both pins must be
-tied to 0. The chain order comes from the layout, so patterns are generated on the delivered
-netlist. The scan flops have an inverted output only, so a chain may invert its data, and the
-netlist gives the polarity of each.
-
-SRAM paths
-==========
-
-The 17 SRAM macros have typical-only timing views. The constraints derate them by 10% at every
-corner, twice the cells' OCV, so every slack on a path into or out of a macro is an estimate. The
-worst setup path of the block at SS ends at an SRAM, the write data of a MAC-cache data macro.
-Sign-off read it at +24.4 ps (run signoff3). The delivered SPEF comes from the layout flow's own
-extraction, which reads the worst path into the SRAMs at +15.7 ps, as the table shows.
+The block has 32 scan chains. Chain 0 holds the ``reg_clk`` domain (62 flops) and chains 1 to 31 the
+core domain (506 or 507 flops each), 15,774 flops in all (the project's scan check, run signoff3).
+The worst setup path at SS ends at the write data of a MAC-cache data macro, which sign-off read
+at +24.4 ps (run signoff3). Sign-off's DRC deck ran on 101 of the die's 504 windows there.
 
 .. figures: sram
 
@@ -295,40 +668,6 @@ FF      +193.6                      +15.4      +165.1                        +17
 
 .. end of figures
 
-Hand-off views
-==============
-
-``make views`` writes the views from the routed database into ``build/views``, and
-``make check-views`` reads them back: the abstract and the GDS against the routed layout, the ports
-of every view, and the models against the block's own timing. None of them is kept in the
-repository.
-
-=============================  ====================================================================
-File                           Contents
-=============================  ====================================================================
-``iowaite_ime.gds``            Merged layout, standard cells included; the SRAM macros are empty
-                               cells to be filled from their own GDS
-``iowaite_ime.lef``            Abstract: outline, signal pins on M4 to M6, supply pins on M7, M1 to
-                               M7 blocked
-``iowaite_ime.v``              Final netlist with the scan chains stitched
-``iowaite_ime_ss.lib``,        Timing models at SS (0.63 V, 100 C), TT and FF, functional mode
-``_tt.lib``, ``_ff.lib``
-``iowaite_ime_ss.spef``,       Parasitics of the final layout; one set of extraction rules serves all
-``_tt.spef``, ``_ff.spef``     three corners, so the files hold the same values
-``iowaite_ime_func.sdc``,      Constraints of each mode in ps and fF, with the reference register of
-``iowaite_ime_shift.sdc``      the port budgets resolved
-=============================  ====================================================================
-
-Not run
-=======
-
-- Timing of the chip with the block in place, flat or from the models. The block's own checks stop
-  at its pins.
-- Crosstalk. The block is extracted without coupling capacitance.
-- Dynamic IR drop and electromigration. The kit gives no current limits.
-- DRC on the whole die. Sign-off's deck ran on 101 of the die's 504 windows in run signoff3, and
-  79,964 markers of rules that stock blocks also break were not judged. The SRAM macros are black
-  boxes to DRC and LVS.
-- LVS with device extraction. The kit has no LVS deck, so the metal was traced to the cells' pins.
-- Antenna checks. The kit has no antenna rules, and the abstract carries no antenna values.
-- Glitch power. The activity comes from simulation without cell delays.
+The views are written by ``make views`` into ``build/views`` under the cell's own name
+(``iowaite_ime.gds``, ``.lef``, ``.v``, ``_ss.lib``, ``_tt.lib``, ``_ff.lib``, ``_ss.spef`` and the
+others, ``_func.sdc`` and ``_shift.sdc``), and ``make check-views`` reads them back.
