@@ -5,7 +5,7 @@ iowaite-ime integration notes
 iowaite-ime is delivered as a hard macro for one DDR5 subchannel. It is placed in the channel's
 fixed slot between the request front end (west) and the DRAM scheduler (east), with its register
 port and scan on the south edge and its clock entering at the northeast corner, where the channel
-clock leaves the PHY. Release 2.0 is the two-lane grade, which carries one line every five cycles.
+clock leaves the PHY. Release 2.0 is the two-lane grade, built to carry one line every five cycles.
 Its top level ``iowaite_ime_2lane`` is the RTL top ``iowaite_ime`` built with ``IME_LANES=2``, and it
 contains the hardened AES lane ``ime_aes_lane`` twice, as ``u_keystream.u_lane[0]`` and
 ``u_keystream.u_lane[1]``. The top routes on M1 to M7 and leaves M8 and M9 to the chip grid. The
@@ -306,8 +306,8 @@ spot lies at an SRAM and not at a lane, and leaves the rest to the chip's grid a
 .. figures: top2-ir
 
 From runs top2-signoff5 (top) and lane-signoff5 (lane), written by
-``scripts/integration_figures.py``. Every figure is an estimate, since the SRAMs are taken at 1.5 mW
-each.
+``scripts/integration_figures.py``. The top's figures are estimates, since its SRAMs are taken at
+1.5 mW each.
 
 ====  ===============  =========  ==============  ==========  ===========  ======================
 Rail  Top              Top share  Lane            Lane share  Both levels  Left to the chip of 3%
@@ -437,8 +437,8 @@ read release, cycles         at most 8  6         6 to 6                 met
 The line rate misses its goal, because about 40 lane slots are still lost over the workload's
 window at seed 1, most of them behind a full beat queue of the write buffer. The record of the
 causes is the run record "Line rate at two lanes, the write buffer's data port", and the miss
-stands in the pending list. A scheduler that returns reads faster than the interface specification's shortest read
-return is still served correctly, but later.
+stands in the pending list. The release assumes the interface specification's shortest read return.
+A scheduler that returns reads faster is still served correctly, but later.
 
 SRAM paths
 ==========
@@ -466,8 +466,7 @@ FF      +111.6                      +11.9      +111.6                        +15
 The figures of release 2.0 that rest on the typical-only SRAM views, and are therefore estimates,
 are: every slack into or out of a macro (the table above, and the block's worst setup path), the
 macros' power and the block's total power, and the static IR drop of the top. The standard-cell
-power, the clock tree, the port slacks, the scan chains and the lane's own figures do not depend
-on them.
+power, the scan chains and the lane's own figures do not depend on them.
 
 Hand-off views
 ==============
@@ -518,10 +517,10 @@ Release 1.0 is the one-lane block ``iowaite_ime``, hardened flat. It was signed 
 shares the grade's RTL and now builds in a new outline of 173.232 um x 277.020 um, around a core of
 168.912 um x 272.700 um, which the specification derives in section Outline. The tables below are
 of the release-1.0 outline of 171.504 um x 274.860 um and will be renewed from the one-lane block's
-next whole sign-off. After ``make signoff``, one command renews them with the names that the new
-runs get in the run table::
+next whole sign-off. After ``make signoff``, one command renews them, with NAME the name that the
+new run gets in the run table::
 
-   python3 scripts/integration_figures.py --run signoff3 --signoff-run signoff3
+   python3 scripts/integration_figures.py --build build --run NAME --signoff-run NAME
 
 Everything that the sections above say of the two-lane top holds for this block too, except the
 figures, the lanes and what follows. It has one keystream lane, and its ID register reads

@@ -383,8 +383,8 @@ def two_lane(args, text):
         ("top2-sram", sram_table(build / "checks2/views"),
          f"From run {args.run}, {writer}. Every figure is an estimate, since the SRAM views are typical only."),
         ("top2-ir", two_lane_ir_table(signoff, lane_signoff),
-         f"From runs {args.signoff_run} (top) and {args.lane_run} (lane), {writer}. Every figure is an estimate, since "
-         f"the SRAMs are taken at 1.5 mW each."),
+         f"From runs {args.signoff_run} (top) and {args.lane_run} (lane), {writer}. The top's figures are estimates, "
+         f"since its SRAMs are taken at 1.5 mW each."),
         ("top2-power", two_lane_power_table(build / "checks2/power/report.txt"),
          f"From run {args.run}, {writer}. Figures marked * are estimates resting on the typical-only SRAM views."),
         ("top2-scan", scan_table(build / "checks2/scan"), f"From run {args.run}, {writer}."),
