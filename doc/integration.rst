@@ -26,7 +26,7 @@ release 2.0 with the names that those runs get in the run table::
    python3 scripts/integration_figures.py --two-lane --build build --layout-run top2-route5 \
        --run checks2-route5 --signoff-run top2-signoff5 --lane-run lane-signoff5
 
-``--layout-run`` names the top's routed layout, ``--run`` the own checks over both levels,
+``--layout-run`` names the top's routed layout, ``--run`` the project's checks over both levels,
 ``--signoff-run`` the top's sign-off and ``--lane-run`` the lane's sign-off.
 
 Outline
@@ -47,7 +47,7 @@ The two lanes stand side by side in the logic band, above the key macros. In run
 lane 0 is placed unmirrored at (26.352, 92.880) and lane 1 mirrored about the y axis at
 (104.544, 92.880), so that both pin edges face the keystream logic between them. The top's GDS
 contains the layout of both lanes. The 17 SRAM macros are empty cells there, to be filled from
-their own GDS.
+their GDS.
 
 Pins
 ====
@@ -127,12 +127,12 @@ FF      208.6 to 260.4                225.4      51.8       23.6                
 
 In run checks2-route5 the tree misses the check's insertion and skew limits at SS, which the
 pending list records. One port register of the MAC cache also stands just outside its bound in
-that check, which the pending row does not name. Sign-off passes its own port-register check at
+that check, which the pending row does not name. Sign-off passes its port-register check at
 every corner, over the top's registers alone. A chip that times the block from its model will see
 the latest register as late as the model column says.
 
 Each lane has its own tree from its ``clk`` pin on M4 and M5 to its 3,453 registers. The top's tree
-reaches each lane's clock pin earlier than its own leaves by the lane's insertion, so that the
+reaches each lane's clock pin earlier than its leaves by the lane's insertion, so that the
 registers of both levels share one mean. The next table gives that split. The lane clock pins'
 arrival is the top's tree, read from the top's views. The lane tree is the clock-tree path that the
 lane's model states at the pin's transition, and the lane's own mean is the mean arrival in the
@@ -211,7 +211,7 @@ top2-signoff5), the project's flat check at -2.0 ps. It is listed as pending (se
 
 The constraints name one register as the reference of the mean arrival (``-reference_pin`` in the
 delivered SDC). Sign-off picks its reference in each corner alone, and the clock reconvergence
-credit between that register and a port's own register moves the port's slack by tens of
+credit between that register and a port's register moves the port's slack by tens of
 picoseconds, so sign-off's port slacks differ from the ones above. The timing models do not depend
 on the choice, since their arcs count from the clock pin.
 
@@ -235,7 +235,7 @@ passes at SS, TT and FF in run checks2-route5).
 The hardened lane
 =================
 
-The top's views already contain the lanes, so the chip needs the lane's own views only to time
+The top's views already contain the lanes, so the chip needs the lane's views only to time
 the top flat from its netlist, whose two lane instances are black boxes, or to check the lane's
 layout. ``make lane-views`` writes them into ``build/lane/views`` from the lane's routed database.
 
@@ -256,7 +256,7 @@ File                           Contents
 
 The lane's 5% OCV is applied once, in its timing models. They are written from the routed lane
 under its own constraints, so each clock-to-output arc is already scaled by 1.05 (late) and 0.95
-(early), and each input check is raised to what the lane's own derated timing needs. The top's
+(early), and each input check is raised to what the lane's derated timing needs. The top's
 constraints (``constraints/iowaite_ime_common.sdc``) therefore set the cell-delay derate of the lane
 models to 1.0 and derate only the top's own cells and wires by 5% and the SRAM macros by 10%. A chip
 that times the top flat from its netlist must read the lane's models the same way. The reasons and
@@ -274,7 +274,7 @@ Supply pins and grid
 The top's grid runs from the cell rails on M1 and M2 through straps on M5 and M6 to straps on M7
 across the whole block, and the M7 straps are the top's supply pins. The block has no shape on M8
 or M9, and the chip's M8 straps must cross every M7 strap of their rail and feed it through vias at
-the crossings. Inside the top, each lane's supply pins are its own M6 straps, which run east to
+the crossings. Inside the top, each lane's supply pins are its M6 straps, which run east to
 west under the top's M7 straps and are fed through vias at every crossing.
 
 .. figures: top2-supply
@@ -299,7 +299,7 @@ Static IR drop
 The limit of 3% a rail covers the whole path from the bumps to the cells, and the drops of the
 levels add. The specification shares it out as 2.0% for the top (from its M7 pins to its own cells
 and to the lanes' M6 pins) and 1.0% for a lane (from its M6 pins to its cells). Sign-off measures
-each level with ideal supplies on its own supply pins, at TT with the workload run's activity and
+each level with ideal supplies on its supply pins, at TT with the workload run's activity and
 1.5 mW for each SRAM macro. The table adds the two levels' worst drops, although the top's worst
 spot lies at an SRAM and not at a lane, and leaves the rest to the chip's grid and bumps.
 
@@ -326,7 +326,7 @@ counts, and it takes nearly the whole of the top's share.
 Power as built
 --------------
 
-Power is taken at TT from the testbench's own runs on the final netlists of both levels, with
+Power is taken at TT from the testbench's runs on the final netlists of both levels, with
 extracted parasitics. The standard cells of the top and of each lane are given apart, and the
 targets (idle at most 15% and 30% load at most 45% of full load) count the standard cells of both
 levels. The 17 SRAM macros are given apart again. Their figure is their timing views' figure plus
@@ -418,7 +418,7 @@ Line rate and read release
 At two lanes the block is built to sustain one line every five cycles, reads and writes combined,
 which is 18 GB/s at 1.41 GHz, 80% of the subchannel's peak. The read release is counted from a
 line's last beat on ``sched_rdata`` to its first beat on ``fe_rsp_data``, with counter and MAC cache
-hits and nothing older pending. Both come from the testbench's own runs in sign-off, the line rate
+hits and nothing older pending. Both come from the testbench's runs in sign-off, the line rate
 from the workload run and the release from the release run.
 
 .. figures: top2-bench
@@ -466,7 +466,7 @@ FF      +111.6                      +11.9      +111.6                        +15
 The figures of release 2.0 that rest on the typical-only SRAM views, and are therefore estimates,
 are: every slack into or out of a macro (the table above, and the block's worst setup path), the
 macros' power and the block's total power, and the static IR drop of the top. The standard-cell
-power, the scan chains and the lane's own figures do not depend on them.
+power, the scan chains and the lane's figures do not depend on them.
 
 Hand-off views
 ==============
@@ -481,7 +481,7 @@ File                               Contents
 =================================  ================================================================
 ``iowaite_ime_2lane.gds``          Merged layout of cell ``iowaite_ime``, both lanes and the standard
                                    cells included; the SRAM macros are empty cells to be filled
-                                   from their own GDS
+                                   from their GDS
 ``iowaite_ime_2lane.lef``          Abstract of cell ``iowaite_ime``: outline, signal pins on M4 to
                                    M6, supply pins on M7, M1 to M7 blocked
 ``iowaite_ime_2lane.v``            Final netlist of the top with the scan chains stitched; the
