@@ -138,6 +138,14 @@ files = ["tb/ime_ref_pkg.sv", "tb/ime_sched_model.sv", "tb/directed/ime_early_re
 plusargs = ["+seed=1"]
 defines = { IME_LANES = "2" }
 
+# Metadata fills held back at the scheduler: replays around a fill's completion, and the prefetch
+# lead of a cold stream
+[[extra_bench]]
+top = "ime_held_fill_tb"
+files = ["tb/ime_ref_pkg.sv", "tb/ime_sched_model.sv", "tb/directed/ime_held_fill_tb.sv"]
+plusargs = ["+seed=1"]
+defines = { IME_LANES = "2" }
+
 # Faults: the serious functional cases of the design review and the faults of the two-lane RTL work, put
 # back into the RTL one at a time, each caught by the bench run named at two lanes
 [[fault]]
@@ -208,11 +216,13 @@ fails = "bench:run/test=miss"
 patch = "tests/faults/m9_no_fill_protection.patch"
 fails = "bench:run/test=miss"
 
+# A replay that finds its fill already complete, and a prefetch depth below three lines, show only
+# with a fill held back, which the directed testbench does and the bench does not
 [[fault]]
-patch = "tests/faults/m9_replay_waits_for_fill.patch"
-# Caught by the no-progress watchdog alone: a job that missed waits for good and no check of data
-# or order sees it. With three fill slots a cache the tamper run no longer waits on a fill.
-fails = "bench:run/test=short"
+name = "m9_replay_waits_for_fill"
+build = "patch -s -p1 < tests/faults/m9_replay_waits_for_fill.patch"
+command = "make directed DIRECTED_LANES=2 DIRECTED_BENCHES=held_fill"
+says = "replay wait: read of"
 
 [[fault]]
 patch = "tests/faults/m10_fill_passes_write_back.patch"
@@ -237,8 +247,10 @@ patch = "tests/faults/lr2_beat_queue_next_only.patch"
 fails = "bench:run/test=hazard"
 
 [[fault]]
-patch = "tests/faults/tl7_prefetch_two_deep.patch"
-fails = "bench:run/test=workload"
+name = "tl7_prefetch_two_deep"
+build = "patch -s -p1 < tests/faults/tl7_prefetch_two_deep.patch"
+command = "make directed DIRECTED_LANES=2 DIRECTED_BENCHES=held_fill"
+says = "prefetch lead: stream entered metadata line"
 
 [[fault]]
 patch = "tests/faults/tl7_third_fill_id_dropped.patch"
