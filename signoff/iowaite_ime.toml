@@ -108,6 +108,13 @@ top = "ime_early_return_tb"
 files = ["tb/ime_ref_pkg.sv", "tb/ime_sched_model.sv", "tb/directed/ime_early_return_tb.sv"]
 plusargs = ["+seed=1"]
 
+# Metadata fills held back at the scheduler: replays around a fill's completion, and the prefetch
+# lead of a cold stream
+[[extra_bench]]
+top = "ime_held_fill_tb"
+files = ["tb/ime_ref_pkg.sv", "tb/ime_sched_model.sv", "tb/directed/ime_held_fill_tb.sv"]
+plusargs = ["+seed=1"]
+
 # Faults: the serious functional cases of the design review put back into the RTL, each caught by the
 # bench run that sends the case
 [[fault]]
@@ -178,12 +185,13 @@ fails = "bench:run/test=miss"
 patch = "tests/faults/m9_no_fill_protection.patch"
 fails = "bench:run/test=miss"
 
+# The bench's hazard run stops with this fault only by its end-of-run idle check. The directed
+# testbench holds a fill back and sees the replay that waits past its fill.
 [[fault]]
-patch = "tests/faults/m9_replay_waits_for_fill.patch"
-# With three fill slots a cache the tamper run no longer waits on a fill; the hazard run stops instead.
-# The catch is by the end-of-run idle check alone (STATUS.idle never set), and no check of data or
-# order sees it.
-fails = "bench:run/test=hazard"
+name = "m9_replay_waits_for_fill"
+build = "patch -s -p1 < tests/faults/m9_replay_waits_for_fill.patch"
+command = "make directed DIRECTED_LANES=1 DIRECTED_BENCHES=held_fill"
+says = "replay wait: read of"
 
 [[fault]]
 patch = "tests/faults/m10_fill_passes_write_back.patch"
