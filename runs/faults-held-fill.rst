@@ -79,8 +79,9 @@ top2-design6 and top2-bm6)::
 Open
 ----
 
-- The race of the first part shows at one offset of the sweep, and the run ends there with the
-  fault, so it is not known whether the MAC-cache trials reach it as well. A change of the probe
+- The race of the first part shows first at offset -5, and the run ends there with the fault. A
+  copy of the testbench with the counter trials taken out (not committed) stops at offset -5 of the
+  MAC trials in the same way at two lanes, so both caches reach it. A change of the probe
   pipeline's timing moves the offset, which the sweep covers from 35 cycles earlier to 13 later.
 - The replay limit of 200 cycles is a margin over the 62 to 72 cycles measured, not a figure of the
   specification. A job that waits on another active fill (design review TL-11, the fill wake-up
