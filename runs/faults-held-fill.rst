@@ -70,11 +70,17 @@ hazard run's end-of-run idle check alone, and now names the directed run at one 
 Sign-off
 --------
 
-Sign-off's design and bench checks pass on commit 50c38e5 with the testbench listed (runs
-top2-design6 and top2-bm6)::
+Sign-off's design, bench and mutant checks pass on commit 50c38e5 with the testbench listed
+(runs top2-design6 and top2-bm6, ``--only bench,mutants -j 4``)::
 
   PASS  design       14 of 14 items passed, 12 s
   PASS  bench        15 of 15 items passed, 219 s
+  PASS  mutants      2 of 2 items passed, 1598 s
+        note: survivor 32 (all): rtl/ime_meta_cache.sv:352: u_mac_cache.rq_busy[0] stuck at 0 ...
+
+The survivors are the four of run top2-mutants5 (32, 90, 95 and 98), so the new testbench catches
+no mutant that the others missed. The mutant check took 27 minutes on a loaded machine, where it
+had taken 18 with two extra benches and coverage.
 
 Open
 ----

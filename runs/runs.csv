@@ -109,3 +109,6 @@ top2-signoff4,2026-12-27,commit 2d70b58 (layout of top2-route4),2,signoff (stopp
 top2-mutants5,2026-12-27,commit f523556 (closure RTL; early-return testbench as an extra bench),2,signoff mutants and coverage,,,,,,,,,mutants-fourth.rst
 top2-signoff5,2026-12-27,commit a38537b (layout of top2-route5),2,signoff (whole; faults 28 of 32),75863,12848,-1.7,-1.7,6.4,,0,53807,top2-closure.rst
 ci-one6,2026-12-27,commit f523556 (closure RTL at one lane; early-return testbench as an extra bench),1,signoff lock design bench mutants coverage (pass),,,,,,,,,mutants-fourth.rst
+held-fill1,2026-12-27,commit 1178b3f with each of two planted faults (scratch copies),2,directed testbench held_fill at one and two lanes (clean passes; both faults fail),,,,,,,,,faults-held-fill.rst
+top2-design6,2026-12-27,commit 50c38e5 (closure RTL; held-fill testbench as an extra bench),2,signoff design (pass),,,,,,,,,faults-held-fill.rst
+top2-bm6,2026-12-27,commit 50c38e5 (closure RTL; held-fill testbench as an extra bench),2,signoff bench and mutants (pass; survivors 32 90 95 98),,,,,,,,,faults-held-fill.rst
