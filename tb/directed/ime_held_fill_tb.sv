@@ -434,6 +434,9 @@ module ime_held_fill_tb;
     logic [39:0] line;
     logic [11:0] second;
     longint limit;
+    string cache;
+    cache = "counter";
+    if (hold_mac) cache = "MAC";
     line = REPLAY_BASE + 40'(trial) * 40'(TRIAL_STRIDE);
     held_addr = hold_mac ? model.mac_line(line) : model.ctr_line(line);
     held_command_at = -1;
@@ -461,7 +464,7 @@ module ime_held_fill_tb;
       model.fail($sformatf("replay trial %0d: held fill of %h never returned", trial, held_addr));
     end else if (!answered_at.exists(second) || answered_at[second] - held_return_at > REPLAY_LIMIT) begin
       model.fail($sformatf("replay wait: read of %h (id %h, offset %0d) not served within %0d cycles of its %s fill's return",
-                           line, second, offset, REPLAY_LIMIT, hold_mac ? "MAC" : "counter"));
+                           line, second, offset, REPLAY_LIMIT, cache));
     end else begin
       if (answered_at[second] - held_return_at > replay_worst) replay_worst = int'(answered_at[second] - held_return_at);
     end
