@@ -78,6 +78,27 @@ Sign-off's design, bench and mutant checks pass on commit 50c38e5 with the testb
   PASS  mutants      2 of 2 items passed, 1598 s
         note: survivor 32 (all): rtl/ime_meta_cache.sv:352: u_mac_cache.rq_busy[0] stuck at 0 ...
 
+Sign-off's faults check planted all 32 faults of the two-lane configuration on commit 50c38e5
+(run top2-faults6, ``--only faults -j 6``, 51 minutes on a loaded machine). Every fault was caught
+by the run or command named. The check failed only on the two pending rows of these faults, which
+had nothing left under them, and the rows are now removed::
+
+  FAIL  faults       32 of 34 items passed, 3072 s
+        fail pending/m9_replay_waits_for_fill: nothing fails under the pending row ...: remove the row
+        fail pending/tl7_prefetch_two_deep: nothing fails under the pending row ...: remove the row
+
+  m9_replay_waits_for_fill  pass  the command exited with 2 and printed 'replay wait: read of'
+  tl7_prefetch_two_deep     pass  the command exited with 2 and printed 'prefetch lead: stream
+                                  entered metadata line'
+
+=============================  ==========================  ==============================
+Faults of the two-lane grade   top2-signoff5               top2-faults6
+=============================  ==========================  ==============================
+caught by the run named        28 of 32                    32 of 32
+m9_replay_waits_for_fill       every bench run passes      held-fill run, replay wait
+tl7_prefetch_two_deep          every bench run passes      held-fill run, prefetch lead
+=============================  ==========================  ==============================
+
 The survivors are the four of run top2-mutants5 (32, 90, 95 and 98), so the new testbench catches
 no mutant that the others missed. The mutant check took 27 minutes on a loaded machine, where it
 had taken 18 with two extra benches and coverage.
@@ -92,4 +113,8 @@ Open
 - The replay limit of 200 cycles is a margin over the 62 to 72 cycles measured, not a figure of the
   specification. A job that waits on another active fill (design review TL-11, the fill wake-up
   testbench) is not in this testbench, because no other fill of the cache is active in a trial.
-- The one-lane faults check was not rerun.
+- The one-lane faults check was not rerun, so its new entry for ``m9_replay_waits_for_fill`` rests
+  on the command run by hand above (run held-fill1).
+- The testbench's message was changed after these runs (commit 31fcabd) so that the held cache is
+  named without padding. The lines that sign-off looks for are unchanged, and the testbench passes
+  at both sizes after it.

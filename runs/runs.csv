@@ -112,3 +112,4 @@ ci-one6,2026-12-27,commit f523556 (closure RTL at one lane; early-return testben
 held-fill1,2026-12-27,commit 1178b3f with each of two planted faults (scratch copies),2,directed testbench held_fill at one and two lanes (clean passes; both faults fail),,,,,,,,,faults-held-fill.rst
 top2-design6,2026-12-27,commit 50c38e5 (closure RTL; held-fill testbench as an extra bench),2,signoff design (pass),,,,,,,,,faults-held-fill.rst
 top2-bm6,2026-12-27,commit 50c38e5 (closure RTL; held-fill testbench as an extra bench),2,signoff bench and mutants (pass; survivors 32 90 95 98),,,,,,,,,faults-held-fill.rst
+top2-faults6,2026-12-27,commit 50c38e5 (closure RTL; held-fill testbench names two faults),2,signoff faults (32 of 32 caught; failed only on two pending rows then removed),,,,,,,,,faults-held-fill.rst
