@@ -65,6 +65,7 @@ module ime_meta_cache #(
   input  logic         fill_arrive,
   input  logic [1:0]   fill_arrive_slot,
   input  logic [255:0] fill_arrive_data,
+  input  logic [255:0] fill_late_data,
   output logic         fill_direct,
 
   input  logic         flush_start,
@@ -334,10 +335,20 @@ module ime_meta_cache #(
     end
   end
 
-  // Direct fill: both beats into the read-modify-write register at 0 and +1, macro writes at +1 and +2,
-  // the tag with the second. Otherwise the line parks in the write buffer and is copied from there.
+  // Direct fill: each beat is loaded into the read-modify-write register and written into its macro a
+  // cycle later, the tag with the second beat. A beat can be loaded from the boundary register in its
+  // arrival cycle or from the scheduler interface's arrival register one cycle later, which gives three
+  // timings (loads at 0 and +1, at 0 and +2, at +1 and +2), tried in that order against the
+  // reservations. Otherwise the line parks in the write buffer and is copied from there.
   logic       fill_waits;
+  logic       fill_on_time;
+  logic       fill_second_late;
+  logic       fill_both_late;
   logic       fill_direct_second;
+  logic       fill_first_late;
+  logic       fill_second_wait;
+  logic       fill_second_from_late;
+  logic       fill_load_now;
   logic [1:0] fill_direct_slot;
 
   always_comb begin
@@ -349,16 +360,27 @@ module ime_meta_cache #(
     end
   end
 
-  assign fill_direct = fill_arrive && fill_waits && !rq_busy[0] && !rq_busy[1] && !dp_busy[1] && !dp_busy[2]
-                       && !tp_busy[2] && !fcp_cap_pending;
+  assign fill_on_time = !rq_busy[0] && !rq_busy[1] && !dp_busy[1] && !dp_busy[2] && !tp_busy[2] && !fcp_cap_pending;
+  assign fill_second_late = !rq_busy[0] && !rq_busy[2] && !dp_busy[1] && !dp_busy[3] && !tp_busy[3] && !fcp_cap_pending;
+  assign fill_both_late = !rq_busy[1] && !rq_busy[2] && !dp_busy[2] && !dp_busy[3] && !tp_busy[3];
+
+  assign fill_direct = fill_arrive && fill_waits && (fill_on_time || fill_second_late || fill_both_late);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_direct_second <= 1'b0;
+      fill_first_late <= 1'b0;
+      fill_second_wait <= 1'b0;
+      fill_second_from_late <= 1'b0;
     end else begin
-      fill_direct_second <= fill_direct;
+      fill_direct_second <= fill_direct && fill_on_time;
+      fill_first_late <= fill_direct && !fill_on_time && !fill_second_late;
+      fill_second_wait <= fill_direct && !fill_on_time;
+      fill_second_from_late <= fill_second_wait;
     end
   end
+
+  assign fill_load_now = fill_direct && (fill_on_time || fill_second_late);
 
   always_ff @(posedge clk) begin
     if (fill_direct) begin
@@ -414,11 +436,22 @@ module ime_meta_cache #(
     victim_start = 1'b0;
     victim_slot = '0;
 
-    if (fill_direct) begin
+    if (fill_direct && fill_on_time) begin
       rq_b[1] = 1'b1;
       dp[1] = 1'b1;
       dp[2] = 1'b1;
       tp[2] = 1'b1;
+    end else if (fill_direct && fill_second_late) begin
+      rq_b[2] = 1'b1;
+      dp[1] = 1'b1;
+      dp[3] = 1'b1;
+      tp[3] = 1'b1;
+    end else if (fill_direct) begin
+      rq_b[1] = 1'b1;
+      rq_b[2] = 1'b1;
+      dp[2] = 1'b1;
+      dp[3] = 1'b1;
+      tp[3] = 1'b1;
     end
 
     if (fcp_req && fcp_gnt) begin
@@ -558,11 +591,22 @@ module ime_meta_cache #(
       dp_take[2] = 1'b1;
       tp_take[2] = 1'b1;
     end
-    if (fill_direct) begin
+    if (fill_direct && fill_on_time) begin
       rq_take[1] = 1'b1;
       dp_take[1] = 1'b1;
       dp_take[2] = 1'b1;
       tp_take[2] = 1'b1;
+    end else if (fill_direct && fill_second_late) begin
+      rq_take[2] = 1'b1;
+      dp_take[1] = 1'b1;
+      dp_take[3] = 1'b1;
+      tp_take[3] = 1'b1;
+    end else if (fill_direct) begin
+      rq_take[1] = 1'b1;
+      rq_take[2] = 1'b1;
+      dp_take[2] = 1'b1;
+      dp_take[3] = 1'b1;
+      tp_take[3] = 1'b1;
     end
     if (upd_start) begin
       dp_take[0] = 1'b1;
@@ -817,9 +861,13 @@ module ime_meta_cache #(
       rq_load = 1'b1;
       rq_next = wb_rdata;
     end
-    if (fill_direct || fill_direct_second) begin
+    if (fill_load_now || fill_direct_second) begin
       rq_load = 1'b1;
       rq_next = fill_arrive_data;
+    end
+    if (fill_first_late || fill_second_from_late) begin
+      rq_load = 1'b1;
+      rq_next = fill_late_data;
     end
   end
 
@@ -904,7 +952,8 @@ module ime_meta_cache #(
       fcp_wr_pending <= 1'b0;
     end else begin
       fcp_cap_pending <= fcp_start;
-      fcp_wr_pending <= fcp_cap_pending || fill_direct || fill_direct_second;
+      fcp_wr_pending <= fcp_cap_pending || fill_load_now || fill_direct_second || fill_first_late
+                        || fill_second_from_late;
     end
   end
 
@@ -917,11 +966,15 @@ module ime_meta_cache #(
       fcp_wr_slot <= fcp_cap_slot;
       fcp_wr_beat <= fcp_cap_beat;
     end
-    if (fill_direct) begin
+    if (fill_load_now) begin
       fcp_wr_slot <= fill_arrive_slot;
       fcp_wr_beat <= 1'b0;
     end
-    if (fill_direct_second) begin
+    if (fill_first_late) begin
+      fcp_wr_slot <= fill_direct_slot;
+      fcp_wr_beat <= 1'b0;
+    end
+    if (fill_direct_second || fill_second_from_late) begin
       fcp_wr_slot <= fill_direct_slot;
       fcp_wr_beat <= 1'b1;
     end

@@ -98,6 +98,7 @@ module ime_sched_if (
   output logic         mac_fill_arrive,
   output logic [1:0]   fill_arrive_slot,
   output logic [255:0] fill_arrive_data,
+  output logic [255:0] fill_late_data,
   input  logic         ctr_fill_direct,
   input  logic         mac_fill_direct,
 
@@ -510,6 +511,7 @@ module ime_sched_if (
   assign park_line = ar_line;
   assign park_beat = ar_last;
   assign park_data = ar_data;
+  assign fill_late_data = ar_data;
   assign park_next = br_valid && br_park;
   assign amr_valid = ar_valid && ar_check && !ar_last;
   assign amr_line = ar_line;

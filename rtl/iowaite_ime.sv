@@ -328,6 +328,7 @@ module iowaite_ime #(
   logic         mac_fill_arrive;
   logic [1:0]   fill_arrive_slot;
   logic [255:0] fill_arrive_data;
+  logic [255:0] fill_late_data;
   logic         ctr_fill_direct;
   logic         mac_fill_direct;
 
@@ -665,6 +666,7 @@ module iowaite_ime #(
     .fill_arrive       (ctr_fill_arrive),
     .fill_arrive_slot  (fill_arrive_slot),
     .fill_arrive_data  (fill_arrive_data),
+    .fill_late_data    (fill_late_data),
     .fill_direct       (ctr_fill_direct),
     .flush_start       (cache_flush_start),
     .flush_busy        (ctr_flush_busy),
@@ -716,6 +718,7 @@ module iowaite_ime #(
     .fill_arrive       (mac_fill_arrive),
     .fill_arrive_slot  (fill_arrive_slot),
     .fill_arrive_data  (fill_arrive_data),
+    .fill_late_data    (fill_late_data),
     .fill_direct       (mac_fill_direct),
     .flush_start       (cache_flush_start),
     .flush_busy        (mac_flush_busy),
@@ -885,6 +888,7 @@ module iowaite_ime #(
     .mac_fill_arrive       (mac_fill_arrive),
     .fill_arrive_slot      (fill_arrive_slot),
     .fill_arrive_data      (fill_arrive_data),
+    .fill_late_data        (fill_late_data),
     .ctr_fill_direct       (ctr_fill_direct),
     .mac_fill_direct       (mac_fill_direct),
     .k1_rd                 (k1_rd),
