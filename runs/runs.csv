@@ -109,3 +109,7 @@ top2-signoff4,2026-12-27,commit 2d70b58 (layout of top2-route4),2,signoff (stopp
 top2-mutants5,2026-12-27,commit f523556 (closure RTL; early-return testbench as an extra bench),2,signoff mutants and coverage,,,,,,,,,mutants-fourth.rst
 top2-signoff5,2026-12-27,commit a38537b (layout of top2-route5),2,signoff (whole; faults 28 of 32),75863,12848,-1.7,-1.7,6.4,,0,53807,top2-closure.rst
 ci-one6,2026-12-27,commit f523556 (closure RTL at one lane; early-return testbench as an extra bench),1,signoff lock design bench mutants coverage (pass),,,,,,,,,mutants-fourth.rst
+line-rate5,2026-12-27,commits 5fd7d88 and 41db969 with the lane-slot and fill park probes bound in,2,rtl,,,,,,,,,line-rate-five.rst
+line-rate5a,2026-12-27,commits 5fd7d88 and 41db969 with the lane-slot and fill park probes bound in,1,rtl,,,,,,,,,line-rate-five.rst
+rtl5,2026-12-27,commit 41db969,2,sign-off bench at both sizes,,,,,,,,,line-rate-five.rst
+top2-synth5,2026-12-27,commit 41db969,2,synth,76378,12854,,,,,,31931,line-rate-five.rst

@@ -281,3 +281,7 @@ fails = "bench:run/test=hazard"
 [[fault]]
 patch = "tests/faults/lr4_fill_direct_over_reservations.patch"
 fails = "bench:run/test=miss"
+
+[[fault]]
+patch = "tests/faults/lr5_fill_late_from_boundary.patch"
+fails = "bench:run/test=workload"
