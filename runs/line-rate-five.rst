@@ -120,8 +120,12 @@ equivalence proof of that netlist against the RTL gives EQUIVALENT.
 The fix was put back as fault ``lr5_fill_late_from_boundary``, which loads a late beat from the
 boundary register instead of the arrival register. At two lanes and seed 1 it fails eight of the
 ten bench runs with poisoned reads, write commands whose counter matches no pending write and wrong
-tags in memory (``workload`` first), and ``keys`` and ``reset`` pass. Fault
-``lr4_fill_direct_over_reservations`` was rewritten for the new timing check.
+tags in memory (``workload`` first), and ``keys`` and ``reset`` pass. At one lane it fails
+``workload``, ``miss``, ``hazard`` and ``short`` (the four runs tried) in the same way. Both
+sign-off configurations name it with the workload run, and a check of data catches it, not the
+no-progress watchdog. Fault ``lr4_fill_direct_over_reservations`` was rewritten for the new timing
+check, and at two lanes it still fails ``miss`` (a write command encrypted with a stale counter) and
+``workload``. These builds ran from scratch copies of 41db969 with the patch applied (run faults5).
 
 Open
 ----
