@@ -8,7 +8,8 @@
 module ime_meta_cache #(
   parameter int KIND = 0,
   parameter int FILL_LINE_BASE = 64,
-  parameter int FILL_ID_BASE = 64
+  parameter int FILL_ID_BASE = 64,
+  parameter bit LATE_FILLS = 1'b1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -339,7 +340,10 @@ module ime_meta_cache #(
   // cycle later, the tag with the second beat. A beat can be loaded from the boundary register in its
   // arrival cycle or from the scheduler interface's arrival register one cycle later, which gives three
   // timings (loads at 0 and +1, at 0 and +2, at +1 and +2), tried in that order against the
-  // reservations. Otherwise the line parks in the write buffer and is copied from there.
+  // reservations. Otherwise the line parks in the write buffer and is copied from there. The later
+  // timings are built only at two lanes (LATE_FILLS). At one lane the port has room, and they moved
+  // only the bench's window figure (9.99 to 10.01 cycles a line with the same block rate), so one lane
+  // keeps the on-time fill.
   logic       fill_waits;
   logic       fill_on_time;
   logic       fill_second_late;
@@ -361,8 +365,8 @@ module ime_meta_cache #(
   end
 
   assign fill_on_time = !rq_busy[0] && !rq_busy[1] && !dp_busy[1] && !dp_busy[2] && !tp_busy[2] && !fcp_cap_pending;
-  assign fill_second_late = !rq_busy[0] && !rq_busy[2] && !dp_busy[1] && !dp_busy[3] && !tp_busy[3] && !fcp_cap_pending;
-  assign fill_both_late = !rq_busy[1] && !rq_busy[2] && !dp_busy[2] && !dp_busy[3] && !tp_busy[3];
+  assign fill_second_late = LATE_FILLS && !rq_busy[0] && !rq_busy[2] && !dp_busy[1] && !dp_busy[3] && !tp_busy[3] && !fcp_cap_pending;
+  assign fill_both_late = LATE_FILLS && !rq_busy[1] && !rq_busy[2] && !dp_busy[2] && !dp_busy[3] && !tp_busy[3];
 
   assign fill_direct = fill_arrive && fill_waits && (fill_on_time || fill_second_late || fill_both_late);
 

@@ -625,7 +625,8 @@ module iowaite_ime #(
   ime_meta_cache #(
     .KIND           (0),
     .FILL_LINE_BASE (64),
-    .FILL_ID_BASE   (64)
+    .FILL_ID_BASE   (64),
+    .LATE_FILLS     (LANES > 1)
   ) u_counter_cache (
     .clk               (core_clk),
     .rst_n             (rst_n),
@@ -677,7 +678,8 @@ module iowaite_ime #(
   ime_meta_cache #(
     .KIND           (1),
     .FILL_LINE_BASE (68),
-    .FILL_ID_BASE   (68)
+    .FILL_ID_BASE   (68),
+    .LATE_FILLS     (LANES > 1)
   ) u_mac_cache (
     .clk               (core_clk),
     .rst_n             (rst_n),

@@ -210,10 +210,6 @@ fails = "bench:run/test=miss"
 patch = "tests/faults/lr4_fill_direct_over_reservations.patch"
 fails = "bench:run/test=miss"
 
-[[fault]]
-patch = "tests/faults/lr5_fill_late_from_boundary.patch"
-fails = "bench:run/test=workload"
-
 # Faults of the project's own checks: each bad input from tests/cases put in place of the layout or
 # RTL in sign-off's copy, where the check must fail with that figure
 [[fault]]
