@@ -328,6 +328,7 @@ module iowaite_ime #(
   logic         mac_fill_arrive;
   logic [1:0]   fill_arrive_slot;
   logic [255:0] fill_arrive_data;
+  logic [255:0] fill_late_data;
   logic         ctr_fill_direct;
   logic         mac_fill_direct;
 
@@ -624,7 +625,8 @@ module iowaite_ime #(
   ime_meta_cache #(
     .KIND           (0),
     .FILL_LINE_BASE (64),
-    .FILL_ID_BASE   (64)
+    .FILL_ID_BASE   (64),
+    .LATE_FILLS     (LANES > 1)
   ) u_counter_cache (
     .clk               (core_clk),
     .rst_n             (rst_n),
@@ -665,6 +667,7 @@ module iowaite_ime #(
     .fill_arrive       (ctr_fill_arrive),
     .fill_arrive_slot  (fill_arrive_slot),
     .fill_arrive_data  (fill_arrive_data),
+    .fill_late_data    (fill_late_data),
     .fill_direct       (ctr_fill_direct),
     .flush_start       (cache_flush_start),
     .flush_busy        (ctr_flush_busy),
@@ -675,7 +678,8 @@ module iowaite_ime #(
   ime_meta_cache #(
     .KIND           (1),
     .FILL_LINE_BASE (68),
-    .FILL_ID_BASE   (68)
+    .FILL_ID_BASE   (68),
+    .LATE_FILLS     (LANES > 1)
   ) u_mac_cache (
     .clk               (core_clk),
     .rst_n             (rst_n),
@@ -716,6 +720,7 @@ module iowaite_ime #(
     .fill_arrive       (mac_fill_arrive),
     .fill_arrive_slot  (fill_arrive_slot),
     .fill_arrive_data  (fill_arrive_data),
+    .fill_late_data    (fill_late_data),
     .fill_direct       (mac_fill_direct),
     .flush_start       (cache_flush_start),
     .flush_busy        (mac_flush_busy),
@@ -885,6 +890,7 @@ module iowaite_ime #(
     .mac_fill_arrive       (mac_fill_arrive),
     .fill_arrive_slot      (fill_arrive_slot),
     .fill_arrive_data      (fill_arrive_data),
+    .fill_late_data        (fill_late_data),
     .ctr_fill_direct       (ctr_fill_direct),
     .mac_fill_direct       (mac_fill_direct),
     .k1_rd                 (k1_rd),

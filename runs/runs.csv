@@ -113,3 +113,9 @@ held-fill1,2026-12-27,commit 1178b3f with each of two planted faults (scratch co
 top2-design6,2026-12-27,commit 50c38e5 (closure RTL; held-fill testbench as an extra bench),2,signoff design (pass),,,,,,,,,faults-held-fill.rst
 top2-bm6,2026-12-27,commit 50c38e5 (closure RTL; held-fill testbench as an extra bench),2,signoff bench and mutants (pass; survivors 32 90 95 98),,,,,,,,,faults-held-fill.rst
 top2-faults6,2026-12-27,commit 50c38e5 (closure RTL; held-fill testbench names two faults),2,signoff faults (32 of 32 caught; failed only on two pending rows then removed),,,,,,,,,faults-held-fill.rst
+line-rate5,2026-12-27,commits 5fd7d88 and 41db969 with the lane-slot and fill park probes bound in,2,rtl,,,,,,,,,line-rate-five.rst
+line-rate5a,2026-12-27,commits 5fd7d88 and 41db969 with the lane-slot and fill park probes bound in,1,rtl,,,,,,,,,line-rate-five.rst
+rtl5,2026-12-27,commit 41db969,2,sign-off bench at both sizes,,,,,,,,,line-rate-five.rst
+top2-synth5,2026-12-27,commit 41db969,2,synth,76378,12854,,,,,,31931,line-rate-five.rst
+faults5,2026-12-27,commit 41db969 with faults lr5_fill_late_from_boundary (both sizes) and lr4_fill_direct_over_reservations (two lanes) in scratch copies,2,rtl,,,,,,,,,line-rate-five.rst
+rtl5b,2026-12-27,commit 462e5e0 (late direct fills at two lanes only),1 and 2,rtl (sign-off bench at both sizes),,,,,,,,,line-rate-five.rst
