@@ -578,6 +578,23 @@ these five cases.
        on u_reg_port.u_handshake.u_core_sync.meta\[0\]$_SDFF_PP0_)``, and passes on the layout
        built after the fix (run top2-route5).
      - closed
+   * - TL-16
+     - Found by the two-lane workload run with a probe of parked fills, not by the reading. After
+       TL-13, 131 of the 260 metadata fills of the workload run at seed 1 still parked in the
+       write buffer, because a probe read (102), an increment (19), a tag update (8) or another
+       fill's copy (2) had booked the cache's ports in the fill's two cycles. The lanes lost 40
+       slots and the run gave 5.02 cycles a line (run line-rate5).
+     - serious
+     - At two lanes a direct fill may load its second beat, or both beats, one cycle later from
+       the scheduler interface's arrival register, which holds each beat a second cycle. The
+       cache tries the three timings in order and parks the line only if none is free (commits
+       41db969 and 462e5e0). One lane keeps the on-time fill (parameter ``LATE_FILLS``).
+     - Workload run 4.95 cycles a line at seed 1, 4.99 to 5.03 over seeds 1 to 5, no lane slot
+       lost at seed 1 (run line-rate5); one lane 9.99 (run rtl5b). Fault
+       lr5_fill_late_from_boundary (a late beat loaded from the boundary register) fails the
+       workload run at two lanes with poisoned reads and wrong tags (run faults5). The
+       synthesized netlist of 41db969 is proved equal to its RTL (run top2-synth5).
+     - closed
 
 Closure changes
 ===============

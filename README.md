@@ -170,6 +170,11 @@ Changes during closure, each for both sizes:
   straight into its cache when its ports are free, parking in the write buffer only otherwise.
   Fills and a full beat queue had cost the two-lane mixed window 200 lane slots (review row TL-13,
   `runs/line-rate-four.rst`).
+- Commits 41db969 and 462e5e0: at two lanes a direct fill may load one or both beats a cycle
+  later from the scheduler interface's arrival register, so that a port booked by a probe no
+  longer parks it. Half the fills still parked at 5.02 cycles a line (review row TL-16,
+  `runs/line-rate-five.rst`). One lane keeps the on-time fill, where the later timings moved only
+  the bench's window figure.
 
 ## Using the repository
 
