@@ -69,6 +69,45 @@ proc both_level_mean {latencies} {
   expr {$sum / $count}
 }
 
+# Late SRAM clocks on the extracted wires
+# The tree stage hangs each SRAM's clock buffer on a branch by estimated wires. Routed, the counter
+# cache's tag macros came 25 to 30 ps after the registers' mean, and the late launch of ctr_tag0
+# missed a clock gate's enable by 2 ps (run top2-route5). A macro that is later than the mean by
+# more than sram_clock_tolerance and launches an end within the setup margin moves its buffer one
+# level up the routed tree, as long as the paths into it keep that margin.
+proc worst_slack {args} {
+  set worst 1e9
+  foreach path_end [find_timing_paths {*}$args -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set worst [get_property $path_end slack]
+  }
+  return $worst
+}
+
+if {$mode eq "func"} {
+  set target [mean [dict values [register_latencies core_clk SS]]]
+  set raised {}
+  foreach buffer [$block getInsts] {
+    if {![string match sram_clock_*_buffer [$buffer getName]]} continue
+    set macro [lindex [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]}
+    }] 0]
+    set cell [get_cells [$macro getName]]
+    set latency [pin_latency [get_pins [$macro getName]/clk] core_clk SS]
+    set driver [net_driver [[$buffer findITerm A] getNet]]
+    if {$latency eq "" || $latency <= $target + $sram_clock_tolerance || $driver eq ""
+        || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
+    set launch [worst_slack -from $cell]
+    set level [expr {[pin_latency [get_pins [$buffer getName]/A] core_clk SS] - [pin_latency [get_pins [$driver getName]/A] core_clk SS]}]
+    set capture [worst_slack -to $cell]
+    if {$launch >= $eco_setup_margin || $capture - $level < $eco_setup_margin} continue
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    lappend raised [format "%s %.1f ps after the mean, launch slack %.1f ps, %.1f ps up" [$macro getName] \
+      [expr {$latency - $target}] $launch $level]
+  }
+  puts "late SRAM clocks: [llength $raised] moved up a level\n  [join $raised "\n  "]"
+}
+
 if {$mode eq "func"} {
   lassign [lane_tree_delay SS $lane_clock_slew] lane_early lane_late
   set latencies [register_latencies core_clk SS]
