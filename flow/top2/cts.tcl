@@ -41,7 +41,9 @@ clock_tree_synthesis {*}[tree_options $clock_max_skew] -apply_ndr none -buf_list
 # The tree builder puts buffers behind a clock gate even where the gate could drive its few registers
 # itself, and those registers then come about 40 ps after the mean (u_reorder_buffer.head behind its
 # pointer gate at 404 ps, against a mean of 364, in the first layout of the split gates). A gate with at
-# most gate_direct_sinks registers drives them directly, and the buffers behind it go.
+# most gate_direct_sinks registers drives them directly, and the buffers behind it go. The registers
+# must lie near the gate: the write buffer's ICGx1 u_pw_cg, driving 16 registers spread over 70 um,
+# gave them a clock slew of 387 ps.
 proc gated_subtree {net} {
   set buffers {}
   set sinks {}
@@ -67,6 +69,13 @@ foreach inst $gates {
   if {$gated eq "NULL"} continue
   lassign [gated_subtree $gated] buffers sinks
   if {![llength $buffers] || [llength $sinks] > $gate_direct_sinks} continue
+  lassign [$inst getLocation] gate_x gate_y
+  set reach 0
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    set reach [expr {max($reach, abs($x - $gate_x) + abs($y - $gate_y))}]
+  }
+  if {$reach > $gate_direct_reach * [$block getDbUnitsPerMicron]} continue
   foreach sink $sinks {
     $sink disconnect
     $sink connect $gated

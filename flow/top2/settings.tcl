@@ -54,8 +54,10 @@ set lane_clock_rounds 4
 set gate_launch_aim 20
 set launch_move_slack 20
 
-# A clock gate with at most gate_direct_sinks registers drives them without buffers of the tree
+# A clock gate with at most gate_direct_sinks registers, each within gate_direct_reach of it, drives
+# them without buffers of the tree
 set gate_direct_sinks 16
+set gate_direct_reach 20
 
 # IR drop at two-lane activity: the top's cells, each lane and each SRAM (mW), fed along the M7 straps
 # every ir_source_step um. A lane draws what its own layout's IR run gives, and an SRAM the
