@@ -603,7 +603,12 @@ The closure's RTL changes were read once more, in the same way, against the orde
 specification: the eight-entry beat queue (commit 3165b51), the direct metadata fills as merged
 with the clock-gate split (commits 8cdbcd4 and 9ecc262), the probe hold for a waiting port
 (commit 501ac1c) and the registered kind and slot of a lookup result (commits f50a679 and
-c25fe48). The reading found one case that a testbench shows (run review-closure).
+c25fe48). The reading found one case that a testbench shows (run review-closure). The late direct
+fills (commits 41db969 and 462e5e0) were read in the same way against the cache's reservations and
+the scheduler interface's arrival registers, with a new directed testbench ``ime_late_fill_tb``
+that reaches each of the three timings, back-to-back fills of both caches and an increment between
+a fill's beats. That reading found no fault in the design (run review-late-fills), and rows TL-17
+to TL-19 below.
 
 .. list-table::
    :header-rows: 1
@@ -635,6 +640,36 @@ c25fe48). The reading found one case that a testbench shows (run review-closure)
        waits at two lanes, 5 at one). The locked bench's miss run at two lanes shows 47 late
        waits, 16 of them over 40 cycles (run review-closure).
      - open
+   * - TL-17
+     - Found by the second reading of the late direct fills (run review-late-fills), not caused by
+       them. Over 80 seeds of the two-lane workload run, the cold stream misses its bar of 5.75
+       cycles a line at one seed: seed 17 gives 5.88 with the late fills and 5.17 without them,
+       and seed 14 gives 5.77 without them. The stream stops for 158 cycles behind the fill of
+       its third counter line, which the scheduler model returned after 187 cycles.
+     - minor
+     - None yet. A stream could prefetch four lines at its start, or the bar could be stated for
+       the slowest return. Sign-off judges seed 1 (5.24).
+     - Locked bench ``+test=workload +seed=17`` at two lanes fails on the cold-stream bar.
+     - open
+   * - TL-18
+     - Found by the second reading. The specification described only the on-time direct fill
+       and gave the parked share of the fills from before the later timings.
+     - minor
+     - The specification, sections Port load and Lookup and metadata, describes the three fill
+       timings and ``LATE_FILLS``, with the parked share of run line-rate5.
+     - Reading only.
+     - closed
+   * - TL-19
+     - Found by the second reading. No planted fault covered the data and tag port checks of the
+       two later fill timings: lr4_fill_direct_over_reservations weakens only the on-time check
+       and lr5_fill_late_from_boundary only the late data source. An RTL copy without those
+       checks fails the locked bench's miss, workload, hazard and short runs at seed 1 and the
+       new testbench ``ime_late_fill_tb`` (run review-late-fills).
+     - minor
+     - Fault lr5_late_fill_over_reservations drops those checks, and the two-lane configuration
+       names it with the miss run.
+     - Sign-off's faults check of the release run.
+     - closed
 
 The reading checked these cases and found them sound, each shown by a run where one was
 possible (run review-closure). A fill taken straight in books the data port for both of its

@@ -376,7 +376,8 @@ five cycles. The rate is stated for full lines. A write that merges into a resid
 read-modify-write of its beats and mask, and a partial line adds its merge read. A read line
 checked late, because it came back before its keystream, reads its parked data and mask entry
 once more. A metadata fill that its cache cannot take straight in parks and is copied, which
-is four more accesses, and about half the fills do so in the workload run (run line-rate4).
+is four more accesses. At two lanes 15 of the 260 fills of the workload run park (run line-rate5),
+where half did before the later fill timings below (run line-rate4).
 Keystream writes and arrival parking have fixed timing, because
 neither AES nor the read data can stall. The read-data credits bound the arrival bursts.
 
@@ -424,8 +425,14 @@ waits in the ordering rules below.
 Each cache has three fill slots. A fill evicts its victim (with a write-back when the line is
 dirty) and reads the metadata line through the scheduler. When the first beat reaches the
 scheduler interface's boundary register, the cache takes both beats straight into its data macro
-if its data port is free in the next two cycles and its tag port in the second. Otherwise the line
-parks in the fill line of its slot in the write buffer and is copied into the cache from there. A demand miss also prefetches the next metadata
+if its data port is free in the next two cycles and its tag port in the second. Each beat passes
+through the cache's read-modify-write register and is written a cycle after it is loaded. At two
+lanes a beat may also be loaded a cycle late from the interface's arrival register, which holds
+each beat one cycle after the boundary register, so the cache tries three timings in order: both
+beats on time, the second beat late, and both late, with the data writes and the tag write moving
+with them. Otherwise the line parks in the fill line of its slot in the write buffer and is copied
+into the cache from there. One lane builds only the on-time fill (``LATE_FILLS``), since its data
+port has room. A demand miss also prefetches the next metadata
 line. When the previous demand miss was on the line before, or on another word of the same
 metadata line, it prefetches the three lines after it instead, because the requests then form a
 stream. The first hit on a prefetched line prefetches the three lines after that line. A

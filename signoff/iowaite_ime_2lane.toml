@@ -297,3 +297,7 @@ fails = "bench:run/test=miss"
 [[fault]]
 patch = "tests/faults/lr5_fill_late_from_boundary.patch"
 fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/lr5_late_fill_over_reservations.patch"
+fails = "bench:run/test=miss"
