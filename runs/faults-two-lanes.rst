@@ -116,3 +116,78 @@ fault                               bench runs at two lanes, closure's RTL
 
 The last two are bench misses. Each needs a directed run that holds a metadata fill back longer
 than the scheduler model does, which was not written in this pass.
+
+With the late direct fills
+--------------------------
+
+The late direct fills of the metadata caches (commits 41db969 and 462e5e0) move the fill timing at
+two lanes, so we planted every bench-caught fault of the two-lane configuration again in a scratch
+copy of commit 4a52854 (run faults6). The bench was built with the simulator as sign-off builds it
+(same options and macro models, ``IME_LANES=2``), with the C++ compiled at ``-O0`` to save time.
+The clean copy gives the same figures as sign-off's bench check (4.95 cycles a line and a cold
+stream of 5.24 at seed 1, 5.02 and 5.19 at seed 3). Seven faults of the rate and prefetch work
+(dr3_no_prefetch, tl7_two_fill_slots, tl7_stream_next_line_only, lr3_release_behind_pad,
+lr2_beat_queue_next_only, lr4_beat_queue_scan_four and lr4_fill_direct_over_reservations) ran
+all eleven bench runs. For the others the named run came first, and the rest followed only where
+it passed.
+
+==================================  ======================  ==================================================
+Fault                               Named run               Result on this RTL
+==================================  ======================  ==================================================
+dr1_free_at_command                 hazard                  fails: read of 20000 poisoned
+dr2_stale_tag_entry                 miss                    fails: read of 1000040006 poisoned
+dr3_no_prefetch                     workload                fails: cold stream 14.88 (limit 5.75)
+dr4_keystream_dropped               workload                fails: write command matches no pending write
+dr5_check_before_hash               short                   fails: read of 1041 poisoned
+dr6_merge_while_draining            hazard                  fails: no progress (watchdog only)
+dr7_merge_any_key                   hazard                  fails: write command matches no pending write
+dr8_counter_wrap                    miss                    fails: write command with no write pending there
+dr8_keys_kept                       reset                   fails: metadata read with slot ID 0
+r2_1_merge_needs_read_slot          hazard                  fails: no progress (watchdog only)
+r2_2_counter_read_only              hazard                  fails: read of 20000 poisoned
+r2_3_flush_skips_dirty              reset                   fails: read of 8000 poisoned
+r2_4_merge_after_read               hazard                  fails: no progress (watchdog only)
+r2_5_no_lost_write_mark             miss                    fails: read of 1000090008 not poisoned
+m7_no_same_set_hold                 miss                    fails: read of 1000040000 poisoned
+m8_miss_keeps_credit                miss                    fails: no progress (watchdog only)
+m9_no_fill_protection               miss                    fails: no progress (watchdog only)
+m10_fill_passes_write_back          miss                    fails: read of 10000b0000 poisoned
+m1_drain_not_held                   hazard                  fails: read of 20032 poisoned
+tl4_release_over_hold               short                   fails: the reorder buffer's hold assertion
+lr2_alloc_live_match                miss                    fails: read of 1000040000 poisoned
+lr2_beat_queue_next_only            hazard                  fails: no progress (watchdog only)
+tl7_third_fill_id_dropped           workload                fails: no progress (watchdog only)
+tl7_two_fill_slots                  workload, seed 3        passes, cold stream 5.34: **miss**
+tl7_stream_next_line_only           workload                passes, cold stream 5.34: **miss**
+lr3_pad_write_with_release          hazard                  fails: read of 20000 out of order
+lr3_release_behind_pad              workload, seed 3        passes, cold stream 5.46: **miss**
+lr4_beat_queue_scan_four            hazard                  fails: no progress (watchdog only)
+lr4_fill_direct_over_reservations   miss                    fails: write command with a stale counter
+lr5_fill_late_from_boundary         workload                fails: write command matches no pending write
+==================================  ======================  ==================================================
+
+The three misses pass all eleven bench runs. Their cold streams, in cycles a line against 5.75:
+
+==========================  =============  =============
+Workload run                seed 1         seed 3
+==========================  =============  =============
+clean RTL                   5.24           5.19
+tl7_two_fill_slots          5.12           5.34
+tl7_stream_next_line_only   5.34           5.41
+lr3_release_behind_pad      5.53           5.46
+==========================  =============  =============
+
+The cause was not traced. A likely one is that a direct fill ends two cycles after its last beat,
+and with the later timings nearly every fill goes straight in, so a cold stream that waits for a
+fill slot, fetches one line ahead or loses release windows still keeps within the limit. Their
+entries stay as they are, with these figures in their comments, and each has a pending row. Eight
+of the faults still caught are caught by the watchdog alone (marked above), among them
+r2_4_merge_after_read, which a data check caught in the first faults run. Each of their entries
+now says so in a comment.
+
+At one lane, where the caches keep the on-time fill, lr4_fill_direct_over_reservations fails its
+named run (``miss``, a write command encrypted with counter 2 where 1 was expected) and
+dr3_no_prefetch fails ``workload`` (cold stream 19.51 against 11.50). The other one-lane faults of
+the metadata cache were not rerun.
+
+Not run here: sign-off's own faults check, and seeds other than 1 and 3.

@@ -119,3 +119,4 @@ rtl5,2026-12-27,commit 41db969,2,sign-off bench at both sizes,,,,,,,,,line-rate-
 top2-synth5,2026-12-27,commit 41db969,2,synth,76378,12854,,,,,,31931,line-rate-five.rst
 faults5,2026-12-27,commit 41db969 with faults lr5_fill_late_from_boundary (both sizes) and lr4_fill_direct_over_reservations (two lanes) in scratch copies,2,rtl,,,,,,,,,line-rate-five.rst
 rtl5b,2026-12-27,commit 462e5e0 (late direct fills at two lanes only),1 and 2,rtl (sign-off bench at both sizes),,,,,,,,,line-rate-five.rst
+faults6,2026-12-27,commit 4a52854 (late direct fills) with each bench-caught fault of the two-lane configuration in a scratch copy; two one-lane faults,2,rtl,,,,,,,,,faults-two-lanes.rst

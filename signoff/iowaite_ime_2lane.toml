@@ -168,6 +168,7 @@ fails = "bench:run/test=workload"
 patch = "tests/faults/dr5_check_before_hash.patch"
 fails = "bench:run/test=short"
 
+# Caught by the no-progress watchdog alone: a write merged into a draining line waits for good
 [[fault]]
 patch = "tests/faults/dr6_merge_while_draining.patch"
 fails = "bench:run/test=hazard"
@@ -184,6 +185,7 @@ fails = "bench:run/test=miss"
 patch = "tests/faults/dr8_keys_kept.patch"
 fails = "bench:run/test=reset"
 
+# Caught by the no-progress watchdog alone: a merge read waits for good with 52 reads outstanding
 [[fault]]
 patch = "tests/faults/r2_1_merge_needs_read_slot.patch"
 fails = "bench:run/test=hazard"
@@ -196,6 +198,7 @@ fails = "bench:run/test=hazard"
 patch = "tests/faults/r2_3_flush_skips_dirty.patch"
 fails = "bench:run/test=reset"
 
+# Caught by the no-progress watchdog alone: the read and the line merged after it wait for each other
 [[fault]]
 patch = "tests/faults/r2_4_merge_after_read.patch"
 fails = "bench:run/test=hazard"
@@ -208,10 +211,12 @@ fails = "bench:run/test=miss"
 patch = "tests/faults/m7_no_same_set_hold.patch"
 fails = "bench:run/test=miss"
 
+# Caught by the no-progress watchdog alone: misses use up the issue credits and no replay launches
 [[fault]]
 patch = "tests/faults/m8_miss_keeps_credit.patch"
 fails = "bench:run/test=miss"
 
+# Caught by the no-progress watchdog alone: two fills of one set evict each other, and their reads wait
 [[fault]]
 patch = "tests/faults/m9_no_fill_protection.patch"
 fails = "bench:run/test=miss"
@@ -252,18 +257,22 @@ build = "patch -s -p1 < tests/faults/tl7_prefetch_two_deep.patch"
 command = "make directed DIRECTED_LANES=2 DIRECTED_BENCHES=held_fill"
 says = "prefetch lead: stream entered metadata line"
 
+# Caught by the no-progress watchdog alone: the fill of a third slot never ends, and no check of data or
+# order fails first at seed 1
 [[fault]]
 patch = "tests/faults/tl7_third_fill_id_dropped.patch"
 fails = "bench:run/test=workload"
 
 # This one slows the cold stream past its limit at seed 3 but not at seed 1, so the workload run at
-# seed 3 is a bench run of its own
+# seed 3 is a bench run of its own. With the late direct fills no bench run catches it (cold stream 5.12
+# at seed 1 and 5.34 at seed 3 against 5.75, run faults6), a listed miss.
 [[fault]]
 patch = "tests/faults/tl7_two_fill_slots.patch"
 fails = "bench:run/test=workload,seed=3"
 
-# On the closure's RTL this one fails the cold stream at seed 1 (5.82 against 5.75) and passes at
-# seed 3 (run top2-signoff5)
+# On the closure's RTL this one failed the cold stream at seed 1 (5.82 against 5.75, run top2-signoff5).
+# With the late direct fills no bench run catches it (5.34 at seed 1, 5.41 at seed 3, run faults6), a
+# listed miss.
 [[fault]]
 patch = "tests/faults/tl7_stream_next_line_only.patch"
 fails = "bench:run/test=workload"
@@ -272,8 +281,9 @@ fails = "bench:run/test=workload"
 patch = "tests/faults/lr3_pad_write_with_release.patch"
 fails = "bench:run/test=hazard"
 
-# On the closure's RTL this one fails the cold stream only at seed 3, and by a hair (5.76 against 5.75,
-# run top2-signoff5)
+# On the closure's RTL this one failed the cold stream only at seed 3, and by a hair (5.76 against 5.75,
+# run top2-signoff5). With the late direct fills no bench run catches it (5.53 at seed 1, 5.46 at seed
+# 3, run faults6), a listed miss.
 [[fault]]
 patch = "tests/faults/lr3_release_behind_pad.patch"
 fails = "bench:run/test=workload,seed=3"
@@ -286,6 +296,8 @@ build = "patch -s -p1 < tests/faults/tl9_probe_port_no_patience.patch"
 command = "make directed DIRECTED_LANES=2 DIRECTED_BENCHES=flush_traffic"
 says = "DIRECTED flush_traffic_lanes2 FAIL"
 
+# Caught by the no-progress watchdog alone: traffic stops behind a write line opened too early, and no
+# check of data or order fails first at seed 1
 [[fault]]
 patch = "tests/faults/lr4_beat_queue_scan_four.patch"
 fails = "bench:run/test=hazard"
