@@ -191,3 +191,10 @@ dr3_no_prefetch fails ``workload`` (cold stream 19.51 against 11.50). The other 
 the metadata cache were not rerun.
 
 Not run here: sign-off's own faults check, and seeds other than 1 and 3.
+
+The held-fill testbench was then run with each of the three misses applied at two lanes (run
+faults6a, ``make directed DIRECTED_LANES=2 DIRECTED_BENCHES="held_fill late_fill"`` in scratch
+copies of commit 0c7e350). ``tl7_stream_next_line_only`` fails its prefetch lead ("stream entered
+metadata line 1 of the counter cache before line 2 was fetched"), so the configuration now names
+that command for it. ``tl7_two_fill_slots`` and ``lr3_release_behind_pad`` pass both testbenches
+and stay listed.

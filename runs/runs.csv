@@ -121,3 +121,4 @@ faults5,2026-12-27,commit 41db969 with faults lr5_fill_late_from_boundary (both 
 rtl5b,2026-12-27,commit 462e5e0 (late direct fills at two lanes only),1 and 2,rtl (sign-off bench at both sizes),,,,,,,,,line-rate-five.rst
 review-late-fills,2026-12-27,commit 462e5e0 (late direct fills) and scratch copies without some checks of the later timings or with LATE_FILLS tied to 0,2,rtl (directed testbench and locked bench over seeds),,,,,,,,,review-late-fills.rst
 faults6,2026-12-27,commit 4a52854 (late direct fills) with each bench-caught fault of the two-lane configuration in a scratch copy; two one-lane faults,2,rtl,,,,,,,,,faults-two-lanes.rst
+faults6a,2026-12-27,commit 0c7e350 with each of three faults in scratch copies (held-fill and late-fill testbenches),2,rtl,,,,,,,,,faults-two-lanes.rst

@@ -270,12 +270,14 @@ fails = "bench:run/test=workload"
 patch = "tests/faults/tl7_two_fill_slots.patch"
 fails = "bench:run/test=workload,seed=3"
 
-# On the closure's RTL this one failed the cold stream at seed 1 (5.82 against 5.75, run top2-signoff5).
-# With the late direct fills no bench run catches it (5.34 at seed 1, 5.41 at seed 3, run faults6), a
-# listed miss.
+# With the late direct fills the locked bench's cold stream no longer catches it (5.34 at seed 1 and
+# 5.41 at seed 3 against 5.75, run faults6). The held-fill testbench's prefetch lead does: the stream
+# enters a metadata line before the line after it was fetched.
 [[fault]]
-patch = "tests/faults/tl7_stream_next_line_only.patch"
-fails = "bench:run/test=workload"
+name = "tl7_stream_next_line_only"
+build = "patch -s -p1 < tests/faults/tl7_stream_next_line_only.patch"
+command = "make directed DIRECTED_LANES=2 DIRECTED_BENCHES=held_fill"
+says = "prefetch lead: stream entered metadata line"
 
 [[fault]]
 patch = "tests/faults/lr3_pad_write_with_release.patch"
