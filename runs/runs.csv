@@ -122,3 +122,5 @@ rtl5b,2026-12-27,commit 462e5e0 (late direct fills at two lanes only),1 and 2,rt
 review-late-fills,2026-12-27,commit 462e5e0 (late direct fills) and scratch copies without some checks of the later timings or with LATE_FILLS tied to 0,2,rtl (directed testbench and locked bench over seeds),,,,,,,,,review-late-fills.rst
 faults6,2026-12-27,commit 4a52854 (late direct fills) with each bench-caught fault of the two-lane configuration in a scratch copy; two one-lane faults,2,rtl,,,,,,,,,faults-two-lanes.rst
 faults6a,2026-12-27,commit 0c7e350 with each of three faults in scratch copies (held-fill and late-fill testbenches),2,rtl,,,,,,,,,faults-two-lanes.rst
+top2-route6,2026-12-27,commit beab582 (late direct fills; gate reach and late-SRAM ECO steps),2,eco,76378,12854,10.4,0,8.7,0,0,53807,top2-closure.rst
+top2-eco-leaf,2026-12-27,commit 76851a6 with leaf sizing in the ECO on top2-route5 (stopped in the route),2,eco (stopped),,,-8.1,,,1873,,53807,top2-closure.rst

@@ -144,3 +144,41 @@ others         pass      lock, design, bench, coverage, gatesim, size, equiv, rt
 The two rows whose items now pass were taken out of ``signoff/pending``, the flush-with-fills
 testbench left the extra benches, the two faults that moved to the other seed are named with it,
 and the setup miss and the two faults that no run catches are listed with their figures.
+
+Layout of the late direct fills
+-------------------------------
+
+Run top2-route6 is ``make top2-gds THREADS=4`` on the RTL of the late direct fills (commits
+41db969 and 462e5e0, 76,378 cells and 12,854 flops from synthesis), with two flow changes that
+this section explains. The release runs rebuild the same layout from a clean checkout.
+
+The first tree of that RTL gave the write buffer's 16 registers behind ``u_pw_cg`` a clock slew of
+387 ps at SS. The small-gated-group step had taken the buffers out from behind that ICGx1, whose
+registers stand up to 75 um from it. A gate now drives its registers directly only when every one
+lies within 20 um of it (commit a76c83d). In this layout no gate meets that, so none is flattened.
+
+The ECO gained a step for SRAMs that launch late: on the extracted wires, a macro more than 10 ps
+after the registers' mean whose worst launched end is within the setup margin moves its clock
+buffer one level up the tree, if its own inputs keep the margin (commit 940b528). On the database of
+top2-route5 it moved ``ctr_tag0`` (30 ps after the mean), and the gate enable that missed by 2.0 ps
+read +2.1 ps before any reroute. In top2-route6 no macro qualifies. A wider step was tried first
+and dropped. It sized every clock buffer whose registers came more than 15 ps after the mean of
+both levels to the size nearest that mean. It sized 351 leaf buffers (BUFx4 and BUFx8 to
+BUFx12f), the larger footprints left an overflow of 1,873 in the incremental route, and the gate
+enable then read -8.1 ps, since the macros' buffers were already at their fastest size and the
+rest of the tree moved early round them. That run was stopped in its route.
+
+===================================  ==============  ==============
+SS unless named                      top2-route5     top2-route6
+===================================  ==============  ==============
+setup at the tree stage              not kept        -42.6 ps (reset register to ``fe_req_ready``)
+setup at global route                not kept        -19.9 ps (``cx_send`` to the command queue)
+setup after detailed route           -8.4 ps         -3.0 ps
+setup after the ECO's repair rounds  not kept        +10.9 ps
+setup, final                         -2.0 ps         +10.4 ps
+hold at FF, final                    +10.1 ps        +8.7 ps
+clock over both levels (flow)        334 to 398 ps   308.6 to 395.6 ps, spread 86.9 ps
+===================================  ==============  ==============
+
+The flow's clock report times the lanes by their models, so its spread is not the own check's.
+The tree over both levels still misses 380 ps and 60 ps at SS in the flow's own figures.
