@@ -96,3 +96,24 @@ commit 2d70b58, the closure's RTL at one lane in the new outline. Synthesis give
 16,214 registers (15,009 um2 counted as scan flops), which fill the core to 63.46%. The route gate
 passes (``eco: violations 0, setup 12.1 ps, hold 5.2 ps``), and so do the floorplan and scan check
 (17 of 17) and the utilization check. Release 1.0's whole sign-off has not run on this RTL.
+
+Whole sign-off on the closure's RTL
+-----------------------------------
+
+Run one-signoff7 was ``make signoff THREADS=4 SIGNOFF_JOBS=6`` on commit 5fd7d88 in a worktree
+outside the project's folder (so sign-off's lock check had no lock to compare, N/A), from an empty
+build folder, in 2 hours 40 minutes beside other runs. It gave SIGNOFF FAIL with 27 checks passing
+and two failing, neither on the design::
+
+  FAIL  faults       30 of 31 items passed, 2026 s
+        fail pending/utilization_wide | nothing fails under the pending row iowaite_ime:faults:utilization_wide: remove the row
+  FAIL  record       16 of 19 items passed, 0 s
+        fail cell_area_um2 | 16668, recorded as 16209 (within 324)
+        fail timed_endpoints | 71450, recorded as 69466 (within 1.39e+03)
+        fail wire_length_um | 1.2812e+06, recorded as 1.1706e+06 (within 2.34e+04)
+
+The utilization fault is caught, so its pending row went (commit 4a52854). The record still held
+release 1.0's figures from before the grade's RTL and the new outline. The block meets setup by
+16.6 ps and hold by 2.3 ps, and gives 9.99 cycles a line, 143.1 mW, 1.94% IR drop, 0 DRC
+violations and 99.1% lines and 97.2% branches. The late direct fills that followed are built only
+at two lanes, so this run's RTL behaves as the release's at one lane.

@@ -124,3 +124,4 @@ faults6,2026-12-27,commit 4a52854 (late direct fills) with each bench-caught fau
 faults6a,2026-12-27,commit 0c7e350 with each of three faults in scratch copies (held-fill and late-fill testbenches),2,rtl,,,,,,,,,faults-two-lanes.rst
 top2-route6,2026-12-27,commit beab582 (late direct fills; gate reach and late-SRAM ECO steps),2,eco,76378,12854,10.4,0,8.7,0,0,53807,top2-closure.rst
 top2-eco-leaf,2026-12-27,commit 76851a6 with leaf sizing in the ECO on top2-route5 (stopped in the route),2,eco (stopped),,,-8.1,,,1873,,53807,top2-closure.rst
+one-signoff7,2026-12-27,commit 5fd7d88 (closure RTL at one lane; new outline),1,signoff (whole; faults and record fail on a stale row and old figures),114307,16214,16.6,0,2.3,,0,47989,one-level-grade-rtl.rst
