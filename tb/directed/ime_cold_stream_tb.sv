@@ -1,0 +1,508 @@
+// Directed testbench: a cold read stream at the full line rate with every metadata fill held to
+// the scheduler's slowest return
+module ime_cold_stream_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import ime_ref_pkg::*;
+
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_STATUS = 16'h0008;
+  localparam logic [15:0] REG_ERR_MAC = 16'h0010;
+  localparam logic [15:0] REG_CTR_BASE_LO = 16'h0020;
+  localparam logic [15:0] REG_CTR_BASE_HI = 16'h0024;
+  localparam logic [15:0] REG_MAC_BASE_LO = 16'h0028;
+  localparam logic [15:0] REG_MAC_BASE_HI = 16'h002C;
+  localparam logic [15:0] REG_KEY_SELECT = 16'h0030;
+  localparam logic [15:0] REG_KEY_CMD = 16'h003C;
+  localparam logic [15:0] REG_KEY_ENC0 = 16'h0100;
+  localparam logic [15:0] REG_KEY_MAC0 = 16'h0110;
+  localparam logic [15:0] REG_HPOW1 = 16'h0120;
+
+  localparam int KEY_A = 5;
+  localparam logic [39:0] CTR_BASE = 40'h80_0000_0000;
+  localparam logic [39:0] MAC_BASE = 40'hC0_0000_0000;
+  localparam logic [39:0] STREAM_BASE = 40'h00_0300_0000;
+  localparam int STALL_CYCLES = 5000;
+
+  // Scheduler returns: every metadata line at the slowest stated return, data at the shortest
+  localparam int META_RETURN = 200;
+  localparam int DATA_RETURN = 24;
+
+  // Stream of STREAM_META metadata lines, all requests queued at once so the front end offers one
+  // every cycle. The rate is measured over the middle, between request MEASURE_FIRST and
+  // MEASURE_LAST, as the workload run measures its cold stream.
+  localparam int STREAM_META = 20;
+  localparam int STREAM_LINES = 16 * STREAM_META;
+  localparam int STREAM_DEPTH = 3;
+  localparam int MEASURE_FIRST = 32;
+  localparam int MEASURE_LAST = STREAM_LINES - 32;
+
+  // The lanes give ten cycles a line for each lane. With three lines fetched ahead a fill of
+  // 200 + 15 cycles ends before the stream needs its line, so the stream must keep within 15% of
+  // the lanes' rate. Two lines ahead give 215 / 32 = 6.7 cycles a line at two lanes.
+  localparam real LINE_MARGIN = 1.15;
+
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         reg_clk;
+  logic         reg_rst_n;
+  logic         fe_req_valid;
+  logic         fe_req_ready;
+  logic         fe_req_write;
+  logic [39:0]  fe_req_addr;
+  logic [5:0]   fe_req_key;
+  logic [11:0]  fe_req_id;
+  logic         fe_wdata_valid;
+  logic         fe_wdata_ready;
+  logic [255:0] fe_wdata;
+  logic [31:0]  fe_wdata_strb;
+  logic         fe_wdata_last;
+  logic         fe_rsp_valid;
+  logic [255:0] fe_rsp_data;
+  logic [11:0]  fe_rsp_id;
+  logic         fe_rsp_poison;
+  logic         fe_rsp_last;
+  logic         sched_cmd_valid;
+  logic         sched_cmd_ready;
+  logic         sched_cmd_write;
+  logic [39:0]  sched_cmd_addr;
+  logic [7:0]   sched_cmd_id;
+  logic         sched_wdata_valid;
+  logic         sched_wdata_ready;
+  logic [255:0] sched_wdata;
+  logic         sched_wdata_last;
+  logic         sched_rdata_valid;
+  logic [255:0] sched_rdata;
+  logic [7:0]   sched_rdata_id;
+  logic         sched_rdata_last;
+  logic         sched_rdata_credit;
+  logic         reg_req;
+  logic         reg_ack;
+  logic         reg_write;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic [31:0]  reg_rdata;
+  logic [31:0]  scan_out;
+
+  iowaite_ime dut (
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .reg_clk            (reg_clk),
+    .reg_rst_n          (reg_rst_n),
+    .fe_req_valid       (fe_req_valid),
+    .fe_req_ready       (fe_req_ready),
+    .fe_req_write       (fe_req_write),
+    .fe_req_addr        (fe_req_addr),
+    .fe_req_key         (fe_req_key),
+    .fe_req_id          (fe_req_id),
+    .fe_wdata_valid     (fe_wdata_valid),
+    .fe_wdata_ready     (fe_wdata_ready),
+    .fe_wdata           (fe_wdata),
+    .fe_wdata_strb      (fe_wdata_strb),
+    .fe_wdata_last      (fe_wdata_last),
+    .fe_rsp_valid       (fe_rsp_valid),
+    .fe_rsp_data        (fe_rsp_data),
+    .fe_rsp_id          (fe_rsp_id),
+    .fe_rsp_poison      (fe_rsp_poison),
+    .fe_rsp_last        (fe_rsp_last),
+    .sched_cmd_valid    (sched_cmd_valid),
+    .sched_cmd_ready    (sched_cmd_ready),
+    .sched_cmd_write    (sched_cmd_write),
+    .sched_cmd_addr     (sched_cmd_addr),
+    .sched_cmd_id       (sched_cmd_id),
+    .sched_wdata_valid  (sched_wdata_valid),
+    .sched_wdata_ready  (sched_wdata_ready),
+    .sched_wdata        (sched_wdata),
+    .sched_wdata_last   (sched_wdata_last),
+    .sched_rdata_valid  (sched_rdata_valid),
+    .sched_rdata        (sched_rdata),
+    .sched_rdata_id     (sched_rdata_id),
+    .sched_rdata_last   (sched_rdata_last),
+    .sched_rdata_credit (sched_rdata_credit),
+    .reg_req            (reg_req),
+    .reg_ack            (reg_ack),
+    .reg_write          (reg_write),
+    .reg_addr           (reg_addr),
+    .reg_wdata          (reg_wdata),
+    .reg_rdata          (reg_rdata),
+    .scan_en            (1'b0),
+    .test_mode          (1'b0),
+    .scan_in            (32'd0),
+    .scan_out           (scan_out)
+  );
+
+  int sched_reads_pending;
+  int sched_writes_pending;
+  int sched_credits;
+  int sched_held_passed;
+  logic checking = 1'b0;
+  int sched_delay;
+  bit trace;
+
+  // The model draws a read's return when it takes the command, so the delay follows the address
+  // in the same cycle. Both metadata bases lie above CTR_BASE and every data line below it.
+  always_comb begin
+    if (sched_cmd_valid && !sched_cmd_write && sched_cmd_addr >= CTR_BASE) begin
+      sched_delay = META_RETURN;
+    end else begin
+      sched_delay = DATA_RETURN;
+    end
+  end
+
+  ime_sched_model u_sched (
+    .clk                (core_clk),
+    .rst_n              (core_rst_n),
+    .checking           (checking),
+    .min_delay          (sched_delay),
+    .max_delay          (sched_delay),
+    .cmd_ready_pct      (100),
+    .wdata_ready_pct    (100),
+    .cmd_hold           (1'b0),
+    .in_order           (1'b0),
+    .hold_addr          (40'd0),
+    .hold_lines         (0),
+    .trace              (trace),
+    .sched_cmd_valid    (sched_cmd_valid),
+    .sched_cmd_ready    (sched_cmd_ready),
+    .sched_cmd_write    (sched_cmd_write),
+    .sched_cmd_addr     (sched_cmd_addr),
+    .sched_cmd_id       (sched_cmd_id),
+    .sched_wdata_valid  (sched_wdata_valid),
+    .sched_wdata_ready  (sched_wdata_ready),
+    .sched_wdata        (sched_wdata),
+    .sched_wdata_last   (sched_wdata_last),
+    .sched_rdata_valid  (sched_rdata_valid),
+    .sched_rdata        (sched_rdata),
+    .sched_rdata_id     (sched_rdata_id),
+    .sched_rdata_last   (sched_rdata_last),
+    .sched_rdata_credit (sched_rdata_credit),
+    .reads_pending      (sched_reads_pending),
+    .writes_pending     (sched_writes_pending),
+    .credits            (sched_credits),
+    .held_passed        (sched_held_passed)
+  );
+
+  // Front-end queues
+  typedef struct {
+    logic [39:0] addr;
+    logic [11:0] id;
+  } request_t;
+
+  request_t requests [$];
+  logic [11:0] next_id = '0;
+  longint core_cycle = 0;
+  longint last_progress = 0;
+  bit rsp_second = 0;
+  logic [255:0] rsp_data0;
+  logic [11:0] rsp_id0;
+  logic rsp_poison0;
+
+  // Port events
+  longint accepted_at [logic [11:0]];
+  longint commanded_at [logic [39:0]];
+  logic [39:0] meta_by_id [logic [7:0]];
+  int in_flight [2] = '{0, 0};
+  int in_flight_most [2] = '{0, 0};
+  bit stream_on = 0;
+  int stream_checks = 0;
+  longint stream_lead = -1;
+
+  // Clocks and resets
+  int core_high_ps;
+  int core_low_ps;
+
+  initial begin
+    real period_ns;
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.709;
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    core_high_ps = int'(period_ns * 1000.0) / 2;
+    core_low_ps = int'(period_ns * 1000.0) - core_high_ps;
+
+    core_clk = 1'b0;
+    reg_clk = 1'b0;
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    fe_req_valid = 1'b0;
+    fe_req_write = 1'b0;
+    fe_req_addr = '0;
+    fe_req_key = '0;
+    fe_req_id = '0;
+    fe_wdata_valid = 1'b0;
+    fe_wdata = '0;
+    fe_wdata_strb = '0;
+    fe_wdata_last = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    model = new;
+
+    fork
+      forever begin
+        #(core_low_ps * 1ps) core_clk = 1'b1;
+        #(core_high_ps * 1ps) core_clk = 1'b0;
+      end
+      begin
+        #3217ps;
+        forever begin
+          reg_clk = ~reg_clk;
+          #5ns;
+        end
+      end
+    join_none
+
+    #100ps;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #60ns;
+    core_rst_n = 1'b1;
+    #1300ps;
+    reg_rst_n = 1'b1;
+    repeat (4) @(posedge core_clk);
+    checking = 1'b1;
+    run();
+  end
+
+  initial begin
+    #200us;
+    model.fail("watchdog: run did not end within 200 us");
+    end_run();
+  end
+
+  // Front-end drivers, response checks and the east port's events
+  always @(posedge core_clk) begin
+    bit request_valid;
+    int cache;
+    core_cycle++;
+    model.cycle = core_cycle;
+
+    if (core_rst_n) begin
+      request_valid = fe_req_valid;
+      if (request_valid && fe_req_ready) begin
+        accepted_at[requests[0].id] = core_cycle;
+        if (stream_on) stream_entry(requests[0].addr);
+        void'(requests.pop_front());
+        request_valid = 0;
+        last_progress = core_cycle;
+      end
+      if (!request_valid && requests.size() > 0) begin
+        fe_req_addr <= requests[0].addr;
+        fe_req_key <= 6'(KEY_A);
+        fe_req_id <= requests[0].id;
+        request_valid = 1;
+      end
+      fe_req_valid <= request_valid;
+
+      if (rsp_second) begin
+        rsp_second = 0;
+        if (fe_rsp_valid !== 1'b1 || fe_rsp_last !== 1'b1 || fe_rsp_id !== rsp_id0) begin
+          model.fail($sformatf("fe_rsp id %h: second beat missing or wrong", rsp_id0));
+        end else begin
+          model.check_response(rsp_id0, rsp_poison0, {fe_rsp_data, rsp_data0});
+        end
+        last_progress = core_cycle;
+      end else if (fe_rsp_valid === 1'b1) begin
+        rsp_data0 = fe_rsp_data;
+        rsp_id0 = fe_rsp_id;
+        rsp_poison0 = fe_rsp_poison;
+        rsp_second = 1;
+      end
+
+      // Metadata reads in flight, from command to first beat
+      if (sched_rdata_valid && !sched_rdata_last && meta_by_id.exists(sched_rdata_id)) begin
+        cache = meta_by_id[sched_rdata_id] >= MAC_BASE;
+        in_flight[cache]--;
+        meta_by_id.delete(sched_rdata_id);
+      end
+      if (sched_cmd_valid && sched_cmd_ready && !sched_cmd_write) begin
+        if (!commanded_at.exists(sched_cmd_addr)) commanded_at[sched_cmd_addr] = core_cycle;
+        if (sched_cmd_addr >= CTR_BASE) begin
+          cache = sched_cmd_addr >= MAC_BASE;
+          meta_by_id[sched_cmd_id] = sched_cmd_addr;
+          in_flight[cache]++;
+          if (in_flight[cache] > in_flight_most[cache]) in_flight_most[cache] = in_flight[cache];
+        end
+      end
+
+      if (requests.size() == 0 && model.expected.size() == 0) begin
+        last_progress = core_cycle;
+      end else if (core_cycle - last_progress > STALL_CYCLES) begin
+        model.fail($sformatf("no progress for %0d cycles: %0d requests queued, %0d reads outstanding",
+                             STALL_CYCLES, requests.size(), model.expected.size()));
+        end_run();
+      end
+    end
+  end
+
+  // Stimulus
+
+  function automatic logic [511:0] random_line();
+    logic [511:0] value;
+    for (int i = 0; i < 16; i++) value[32*i +: 32] = $urandom();
+    return value;
+  endfunction
+
+  function automatic logic [11:0] push_read(logic [39:0] addr);
+    read_expect_t outcome;
+    request_t request;
+    request.addr = addr;
+    request.id = next_id;
+    next_id++;
+    if (!model.lines.exists(addr)) model.preset_line(addr, KEY_A, random_line(), 32'(1 + $urandom_range(1000)));
+    outcome = model.accept_read(addr, KEY_A, request.id);
+    requests.push_back(request);
+    return request.id;
+  endfunction
+
+  // Register port, four-phase
+  task automatic reg_access(bit write, logic [15:0] addr, logic [31:0] data, output logic [31:0] rdata);
+    int waited;
+    @(posedge reg_clk);
+    #1ns;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = data;
+    @(posedge reg_clk);
+    #1ns;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 400);
+    if (waited >= 400) model.fail($sformatf("register transfer at %h never acknowledged", addr));
+    rdata = reg_rdata;
+    #1ns;
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < 400) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+  endtask
+
+  task automatic reg_wr(logic [15:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1, addr, data, unused);
+  endtask
+
+  task automatic reg_rd(logic [15:0] addr, output logic [31:0] data);
+    reg_access(0, addr, '0, data);
+  endtask
+
+  task automatic load_key(int id);
+    ime_key_t key;
+    key.enc = {$urandom(), $urandom(), $urandom(), $urandom()};
+    key.mac = {$urandom(), $urandom(), $urandom(), $urandom()};
+    key.hpow = hash_powers($urandom() | 32'h1);
+    reg_wr(REG_KEY_SELECT, 32'(id));
+    for (int n = 0; n < 4; n++) reg_wr(REG_KEY_ENC0 + 16'(4*n), key.enc[127 - 32*n -: 32]);
+    for (int n = 0; n < 4; n++) reg_wr(REG_KEY_MAC0 + 16'(4*n), key.mac[127 - 32*n -: 32]);
+    for (int n = 1; n <= 8; n++) reg_wr(REG_HPOW1 + 16'(4*(n - 1)), hash_power(key.hpow, n));
+    reg_wr(REG_KEY_CMD, 32'd1);
+    model.key_load(id, key);
+    model.key_set_valid(id, 1);
+  endtask
+
+  task automatic wait_quiet();
+    logic [31:0] value;
+    int polls;
+    while (requests.size() > 0 || model.expected.size() > 0) @(posedge core_clk);
+    polls = 0;
+    do begin
+      reg_rd(REG_STATUS, value);
+      polls++;
+    end while (!value[0] && polls < 100);
+    if (!value[0]) model.fail($sformatf("STATUS.idle never set (STATUS %h)", value));
+  endtask
+
+  task automatic wait_cycles(longint end_cycle);
+    while (core_cycle < end_cycle) @(posedge core_clk);
+  endtask
+
+  // Prefetch lead. A hit on a prefetched metadata line fetches the three lines after it, so when
+  // the stream's first read of metadata line K is taken in, lines K to K + 2 of both caches must
+  // already have gone east. The first two lines come from the demand miss and the second request.
+  function automatic void lead_check(logic [39:0] meta, logic [39:0] base, string cache);
+    logic [39:0] line;
+    for (int ahead = 0; ahead < STREAM_DEPTH; ahead++) begin
+      line = base + meta + 40'(ahead);
+      stream_checks++;
+      if (!commanded_at.exists(line)) begin
+        model.fail($sformatf("cold stream lead: stream entered metadata line %0d of the %s cache before line %0d was fetched",
+                             meta - (STREAM_BASE >> 4), cache, meta + 40'(ahead) - (STREAM_BASE >> 4)));
+      end else if (ahead == STREAM_DEPTH - 1 && (stream_lead < 0 || core_cycle - commanded_at[line] < stream_lead)) begin
+        stream_lead = core_cycle - commanded_at[line];
+      end
+    end
+  endfunction
+
+  function automatic void stream_entry(logic [39:0] addr);
+    logic [39:0] offset;
+    offset = addr - STREAM_BASE;
+    if (offset[3:0] == 4'd0 && offset >= 40'd32 && offset < 40'(STREAM_LINES)) begin
+      lead_check(addr >> 4, CTR_BASE, "counter");
+      lead_check(addr >> 4, MAC_BASE, "MAC");
+    end
+  endfunction
+
+  task automatic run();
+    logic [31:0] value;
+    logic [11:0] first;
+    logic [11:0] last;
+    real cycles_per_line;
+    real limit;
+    reg_wr(REG_CTR_BASE_LO, CTR_BASE[31:0]);
+    reg_wr(REG_CTR_BASE_HI, {24'h0, CTR_BASE[39:32]});
+    reg_wr(REG_MAC_BASE_LO, MAC_BASE[31:0]);
+    reg_wr(REG_MAC_BASE_HI, {24'h0, MAC_BASE[39:32]});
+    model.set_bases(CTR_BASE, MAC_BASE);
+    load_key(KEY_A);
+    reg_rd(REG_ID, value);
+    limit = LINE_MARGIN * 10.0 / real'(value[3:0]);
+
+    // Every line of a metadata line is written to memory before the first of them is fetched
+    for (int n = 0; n < 16 * (STREAM_META + STREAM_DEPTH); n++) begin
+      model.preset_line(STREAM_BASE + 40'(n), KEY_A, random_line(), 32'(1 + $urandom_range(1000)));
+    end
+
+    // Stream
+    stream_on = 1;
+    for (int n = 0; n < STREAM_LINES; n++) begin
+      if (n == MEASURE_FIRST) first = next_id;
+      if (n == MEASURE_LAST) last = next_id;
+      void'(push_read(STREAM_BASE + 40'(n)));
+    end
+    wait_quiet();
+    stream_on = 0;
+
+    // Rate and fills in flight
+    cycles_per_line = real'(accepted_at[last] - accepted_at[first]) / real'(MEASURE_LAST - MEASURE_FIRST);
+    $display("cold stream: %0.2f cycles a line (limit %0.2f), most fills in flight %0d (counter) and %0d (MAC), least lead %0d cycles",
+             cycles_per_line, limit, in_flight_most[0], in_flight_most[1], stream_lead);
+    if (cycles_per_line > limit) begin
+      model.fail($sformatf("cold stream rate: %0.2f cycles a line with %0d-cycle fills, limit %0.2f",
+                           cycles_per_line, META_RETURN, limit));
+    end
+    if (in_flight_most[0] < STREAM_DEPTH) model.fail($sformatf("cold stream fills: at most %0d counter fills in flight", in_flight_most[0]));
+    if (in_flight_most[1] < STREAM_DEPTH) model.fail($sformatf("cold stream fills: at most %0d MAC fills in flight", in_flight_most[1]));
+
+    repeat (200) @(posedge core_clk);
+    model.final_check();
+    reg_rd(REG_ERR_MAC, value);
+    if (value !== 32'(model.err_mac)) model.fail($sformatf("ERR_MAC %0d, expected %0d", value, model.err_mac));
+    end_run();
+  endtask
+
+  task automatic end_run();
+    $display("summary: cold stream, %0d core cycles, %0d lead checks (least lead %0d cycles), %0d reads checked",
+             core_cycle, stream_checks, stream_lead, model.reads_checked);
+    if (model.failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d failed checks", model.failures);
+    $finish;
+  endtask
+
+endmodule
