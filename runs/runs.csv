@@ -124,3 +124,4 @@ faults6,2026-12-27,commit 4a52854 (late direct fills) with each bench-caught fau
 faults6a,2026-12-27,commit 0c7e350 with each of three faults in scratch copies (held-fill and late-fill testbenches),2,rtl,,,,,,,,,faults-two-lanes.rst
 top2-route6,2026-12-27,commit beab582 (late direct fills; gate reach and late-SRAM ECO steps),2,eco,76378,12854,10.4,0,8.7,0,0,53807,top2-closure.rst
 top2-eco-leaf,2026-12-27,commit 76851a6 with leaf sizing in the ECO on top2-route5 (stopped in the route),2,eco (stopped),,,-8.1,,,1873,,53807,top2-closure.rst
+cold-stream1,2026-12-27,commit 14de1de (cold-stream and release testbenches) with tl7_two_fill_slots and lr3_release_behind_pad in scratch copies,2,directed testbenches cold_stream and release_pad (clean passes at two lanes; both faults fail; cold_stream fails one lead check at one lane),,,,,,,,,faults-cold-stream.rst

@@ -263,12 +263,14 @@ says = "prefetch lead: stream entered metadata line"
 patch = "tests/faults/tl7_third_fill_id_dropped.patch"
 fails = "bench:run/test=workload"
 
-# This one slows the cold stream past its limit at seed 3 but not at seed 1, so the workload run at
-# seed 3 is a bench run of its own. With the late direct fills no bench run catches it (cold stream 5.12
-# at seed 1 and 5.34 at seed 3 against 5.75, run faults6), a listed miss.
+# With the late direct fills no bench run catches it (cold stream 5.12 at seed 1 and 5.34 at seed 3
+# against 5.75, run faults6). The cold-stream testbench does, with every metadata fill at 200 cycles:
+# the stream enters a metadata line before the second line after it was fetched.
 [[fault]]
-patch = "tests/faults/tl7_two_fill_slots.patch"
-fails = "bench:run/test=workload,seed=3"
+name = "tl7_two_fill_slots"
+build = "patch -s -p1 < tests/faults/tl7_two_fill_slots.patch"
+command = "make directed DIRECTED_LANES=2 DIRECTED_BENCHES=cold_stream"
+says = "cold stream lead: stream entered metadata line"
 
 # With the late direct fills the locked bench's cold stream no longer catches it (5.34 at seed 1 and
 # 5.41 at seed 3 against 5.75, run faults6). The held-fill testbench's prefetch lead does: the stream
@@ -283,12 +285,14 @@ says = "prefetch lead: stream entered metadata line"
 patch = "tests/faults/lr3_pad_write_with_release.patch"
 fails = "bench:run/test=hazard"
 
-# On the closure's RTL this one failed the cold stream only at seed 3, and by a hair (5.76 against 5.75,
-# run top2-signoff5). With the late direct fills no bench run catches it (5.53 at seed 1, 5.46 at seed
-# 3, run faults6), a listed miss.
+# With the late direct fills no bench run catches it (cold stream 5.53 at seed 1 and 5.46 at seed 3
+# against 5.75, run faults6). The release testbench does: a release that meets a younger read's pad
+# write takes 7 cycles instead of 6.
 [[fault]]
-patch = "tests/faults/lr3_release_behind_pad.patch"
-fails = "bench:run/test=workload,seed=3"
+name = "lr3_release_behind_pad"
+build = "patch -s -p1 < tests/faults/lr3_release_behind_pad.patch"
+command = "make directed DIRECTED_LANES=2 DIRECTED_BENCHES=release_pad"
+says = "cycles from last beat east to first beat west"
 
 # The flush with retrying misses runs in a directed testbench, which the bench check does not run, so
 # its fault is judged by the project's own command
