@@ -455,8 +455,14 @@ these five cases.
        lr3_release_behind_pad (``+test=workload``) and lr3_pad_write_with_release
        (``+test=hazard``). The slot count alone (tl7_two_fill_slots) and the next-line-only
        prefetch (tl7_stream_next_line_only) pass at seed 1 and fail the workload run at seed 3
-       (6.07 and 5.91), which is a bench run of its own (run faults4). The pipeline model's
-       three fill slots are row TL-10.
+       (6.07 and 5.91), which is a bench run of its own (run faults4). With the late direct
+       fills the workload run no longer catches tl7_two_fill_slots, tl7_stream_next_line_only or
+       lr3_release_behind_pad (run faults6), and the configuration names directed testbenches
+       for them: ``ime_cold_stream_tb`` (three lines in flight and a cold stream of at most 5.75
+       cycles a line with every fill returning after 200 cycles), ``ime_held_fill_tb``'s
+       prefetch lead and ``ime_release_pad_tb`` (a release of at most six cycles behind a pad
+       write), which fail with those faults (runs faults6a and cold-stream1). The pipeline
+       model's three fill slots are row TL-10.
      - open
    * - TL-8
      - Found by the top's sign-off, not by the reading. A finished lookup took its kind and slot
@@ -670,6 +676,20 @@ to TL-19 below.
        names it with the miss run.
      - Sign-off's faults check of the release run.
      - closed
+   * - TL-20
+     - Found by the cold-stream testbench, not by the reading. At one lane the MAC cache's reads of
+       a stream's third metadata line miss while its fill is on the way, and their next-line
+       prefetch waits for a fill slot. The prefetcher takes a first hit on a prefetched line
+       only while it is idle, so the first hit on that line, which comes during the wait, starts
+       no prefetch of the three lines after it. The stream then enters a metadata line 42 cycles
+       before the line two ahead of it was fetched. Latency only, and data stays correct. The
+       same loss can happen at two lanes, where it was not seen.
+     - minor
+     - None yet. The prefetcher could remember a first hit that arrives while it waits and
+       start its three lines when the slot frees.
+     - Directed testbench ``ime_cold_stream_tb`` fails 1 of its 108 lead checks at one lane
+       (run cold-stream1), listed as pending, and passes at two lanes (5.51 cycles a line).
+     - open
 
 The reading checked these cases and found them sound, each shown by a run where one was
 possible (run review-closure). A fill taken straight in books the data port for both of its
