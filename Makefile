@@ -25,8 +25,10 @@ all: place
 # the placed level and equivalence of its final netlist; sign-off's lock, design, bench, mutant and
 # coverage checks of the two-lane top; and the same checks of the one-level block and of the lane. The
 # one-level block's layout leaves the landing checks, since it does not fit beside the two levels:
-# test-one-level runs its former landing checks, and make signoff rebuilds it.
-TEST_LEVEL_THREADS ?= 8
+# test-one-level runs its former landing checks, and make signoff rebuilds it. The levels are laid out
+# at the release runs' four threads, so that the landing checks rebuild the signed-off layout exactly
+# (at eight threads the top comes out another layout of the same RTL).
+TEST_LEVEL_THREADS ?= 4
 TEST_SIGNOFF_JOBS ?= 4
 
 test:
