@@ -1,7 +1,7 @@
 name,figure,value
-ime_aes_lane,bench_line_cycles,5.02
-ime_aes_lane,bench_power_from_ns,6115.5
-ime_aes_lane,bench_power_to_ns,10385.1
+ime_aes_lane,bench_line_cycles,4.95
+ime_aes_lane,bench_power_from_ns,6118.3
+ime_aes_lane,bench_power_to_ns,10328.4
 ime_aes_lane,cell_area_um2,3709.97
 ime_aes_lane,core_area_um2,5628.58
 ime_aes_lane,die_area_um2,5984.1
@@ -10,42 +10,42 @@ ime_aes_lane,exceptions,5
 ime_aes_lane,hold_slack_ns,0.009443
 ime_aes_lane,max_delays_ns,0.709
 ime_aes_lane,period_ns,0.709
-ime_aes_lane,power_mw,29.1429
+ime_aes_lane,power_mw,29.3203
 ime_aes_lane,setup_slack_ns,0.03797
 ime_aes_lane,synth_cells,22218
 ime_aes_lane,timed_endpoints,14234
 ime_aes_lane,wire_length_um,126564
 iowaite_ime,bench_line_cycles,9.99
-iowaite_ime,bench_power_from_ns,7188.2
-iowaite_ime,bench_power_to_ns,15690.5
+iowaite_ime,bench_power_from_ns,7098.2
+iowaite_ime,bench_power_to_ns,15601.9
 iowaite_ime,bench_release_cycles,6
-iowaite_ime,cell_area_um2,16208.9
-iowaite_ime,core_area_um2,45230
-iowaite_ime,die_area_um2,47139.6
+iowaite_ime,cell_area_um2,16766.4
+iowaite_ime,core_area_um2,46062.3
+iowaite_ime,die_area_um2,47988.7
 iowaite_ime,excepted_endpoints,591
 iowaite_ime,exceptions,21
-iowaite_ime,hold_slack_ns,0.006111
+iowaite_ime,hold_slack_ns,0.008033
 iowaite_ime,max_delays_ns,7.109
 iowaite_ime,period_ns,0.709
-iowaite_ime,power_mw,141.118
-iowaite_ime,setup_slack_ns,0.024416
-iowaite_ime,synth_cells,96051
-iowaite_ime,timed_endpoints,69466
-iowaite_ime,wire_length_um,1.17065e+06
-iowaite_ime_2lane,bench_line_cycles,5.02
-iowaite_ime_2lane,bench_power_from_ns,6115.5
-iowaite_ime_2lane,bench_power_to_ns,10385.1
+iowaite_ime,power_mw,142.172
+iowaite_ime,setup_slack_ns,0.011094
+iowaite_ime,synth_cells,98501
+iowaite_ime,timed_endpoints,71466
+iowaite_ime,wire_length_um,1.22107e+06
+iowaite_ime_2lane,bench_line_cycles,4.95
+iowaite_ime_2lane,bench_power_from_ns,6118.3
+iowaite_ime_2lane,bench_power_to_ns,10328.4
 iowaite_ime_2lane,bench_release_cycles,6
-iowaite_ime_2lane,cell_area_um2,13559.9
+iowaite_ime_2lane,cell_area_um2,13728.1
 iowaite_ime_2lane,core_area_um2,51765.8
 iowaite_ime_2lane,die_area_um2,53807.4
 iowaite_ime_2lane,excepted_endpoints,591
 iowaite_ime_2lane,exceptions,21
-iowaite_ime_2lane,hold_slack_ns,0.00638
+iowaite_ime_2lane,hold_slack_ns,0.004368
 iowaite_ime_2lane,max_delays_ns,7.109
 iowaite_ime_2lane,period_ns,0.709
-iowaite_ime_2lane,power_mw,187.488
-iowaite_ime_2lane,setup_slack_ns,-0.001741
-iowaite_ime_2lane,synth_cells,75863
-iowaite_ime_2lane,timed_endpoints,58966
-iowaite_ime_2lane,wire_length_um,1.41963e+06
+iowaite_ime_2lane,power_mw,187.832
+iowaite_ime_2lane,setup_slack_ns,0.010856
+iowaite_ime_2lane,synth_cells,76359
+iowaite_ime_2lane,timed_endpoints,58990
+iowaite_ime_2lane,wire_length_um,1.42716e+06
