@@ -2,6 +2,146 @@
 iowaite-ime release notes
 ==========================
 
+Release 2.0
+===========
+
+Release 2.0 hands the two-lane grade of iowaite-ime to chip integration: the top
+``iowaite_ime_2lane`` with the hardened AES lane ``ime_aes_lane`` placed twice, built to carry one
+line every five cycles. It is built from commit beab582. The release runs were made from clean
+clones of that commit on empty build folders, with ``make signoff-2lane THREADS=4
+SIGNOFF_FLAGS=--record`` for the grade and ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` for
+release 1.0's block (run record "Release runs of release 2.0"). The README's figures of the grade
+and the integration notes' tables come from them.
+
+Release 2.0 is **not signed off**. The lane is: its whole sign-off (run release2-lane) gives
+SIGNOFF PASS, and sign-off's release bars pass on the same build (run release2-bars, 27 checks with
+the record). The top's whole sign-off (run release2-top) gives SIGNOFF FAIL with 28 checks passing,
+on one check, and one more open on listed items:
+
+=========  ========  ===========================================================================
+Check      Verdict   What
+=========  ========  ===========================================================================
+clocks     fail      clock-pin slew 100.0 ps at TT against 60 ps on 14 of 12,854 pins. The tree
+                     stage moved late launch registers and two SRAM clock buffers of the MAC
+                     cache up a level onto a net that a BUFx4 drives, and nothing sized that
+                     buffer again.
+faults     open      32 of 34 caught. ``tl7_two_fill_slots`` and ``lr3_release_behind_pad`` passed
+                     every bench run with the faster fills, as the pending list said at the
+                     release commit. Directed testbenches catch both since commit f5a182a.
+others     pass      setup +10.9 ps at func SS, hold +4.4 ps at FF, line rate 4.95 cycles a line,
+                     read release 6 cycles, die 53,807 um2, DRC, LVS, IR 1.98%, equivalence,
+                     crossings, mutants (29 of 30, 17 of 20), coverage, gate simulation, levels
+=========  ========  ===========================================================================
+
+The project's own checks over both levels (run release2-checks) pass but for the clock tree,
+which misses 380 ps and 60 ps at SS (395.1 ps latest and 81.7 ps skew, between the MAC cache's two
+data macros) and the skew at TT (60.2 ps). Flat timing over both levels passes (+10.4 ps setup,
++8.7 ps hold).
+
+Changes since the grade's first pass
+------------------------------------
+
+The closure's RTL changes were made for both sizes, each for a reason from a report, a review row
+or a failing test (README, section RTL freeze):
+
+- Wide clock-gate groups are split into gates of about 64 registers, so that each gate stands
+  among its registers (review row TL-14).
+- The lookup registers a job's kind and slot at stage 4, which took 408 ps of logic off the path
+  that frees a write line (TL-8).
+- A metadata cache holds new probes once a victim read, write-back read or fill copy has waited
+  seven cycles for a booked port, which a flush with retrying misses needed to end (TL-9).
+- The beat queue holds eight writes, and a metadata fill goes straight into its cache when its
+  ports are free (TL-13). At two lanes a fill may also load one or both beats a cycle late from the
+  arrival register (TL-16). The grade runs at 4.95 cycles a line at seed 1, against 5.17 at the
+  grade's first pass.
+
+The flow counts OCV once (the lanes' views carry it, and the top takes them at 1.0), keeps scan
+chains off synchronizers' first stages, builds the top's tree with late gates and launch registers
+moved up a level, drives a small gated group from its gate only when its registers stand near it,
+and moves a late SRAM clock up the routed tree in the ECO when its macro launches a near-failing
+end.
+
+Contents
+--------
+
+The views are written by make from the final layouts and are not kept in the repository.
+
+=============================  =====================================================  ==========================================
+Item                           Top ``iowaite_ime_2lane``                              Lane ``ime_aes_lane``
+=============================  =====================================================  ==========================================
+Folder                         ``build/top2/views``                                   ``build/lane/views``
+GDS                            both lanes merged in, SRAMs as empty cells             complete
+Abstract LEF                   M1 to M7                                               M1 to M6
+Netlist                        final, lanes as instances                              final
+Liberty                        SS, TT and FF, functional mode, each written alone     SS, TT and FF, each written alone
+SPEF                           SS, TT and FF                                          SS, TT and FF
+SDC                            functional and scan shift                              functional and scan shift
+Integration notes              outline, pins, clocks, port timing, IR, power, scan,   section The hardened lane
+                               resets, line rate
+=============================  =====================================================  ==========================================
+
+The views' files are named ``iowaite_ime_2lane``, but the cell that they define is
+``iowaite_ime``, as in release 1.0, so one chip library holds only one of the two releases.
+
+Rebuilding
+----------
+
+From a clean checkout, with the tools of the README:
+
+- ``make signoff-2lane`` builds the lane to GDS and views, then the top on those views, proves both
+  netlists equal to the RTL, runs the lane's and the top's whole sign-off and then the project's own
+  checks over both levels. ``SIGNOFF_FLAGS=--release`` adds sign-off's release bars.
+- ``make signoff`` does the same for the one-lane block of release 1.0.
+- ``python3 scripts/integration_figures.py --two-lane ...`` renews the tables of the integration
+  notes from the build folder (the command is given in the notes).
+
+The layout flow repeats exactly at its pinned thread count (``THREADS=4`` for the release runs).
+CI's landing checks build the levels at eight threads, which gives another layout of the same RTL.
+
+Known limits
+------------
+
+- The SRAM macros have typical-only timing views. Every path into or out of them, the macros'
+  power and the IR drop rest on those views and are estimates (integration notes, section
+  SRAM paths).
+- The views' cell is named ``iowaite_ime`` at both sizes, so one chip library holds one release.
+- Sign-off's DRC deck judges the rules that stock blocks pass; 102,863 markers of the others were
+  not judged. The SRAM macros are black boxes to DRC and LVS.
+- Mutants 32, 90, 95 and 98 of sign-off's draw survive at two lanes (run record "Fourth mutant
+  run"): 32 is proved equivalent, the others are argued by reading, not proved.
+- The line rate meets five cycles a line at seed 1, which sign-off judges. Over 80 seeds of the
+  workload run its mean is 5.007, and 37 seeds read above 5.0 (design review row TL-17).
+- Fault catches by the no-progress watchdog alone (eight at two lanes) depend on timing, as
+  the faults' record says.
+- At one lane the late-fill path is built but left unused by its parameter, and synthesis keeps
+  about 800 cells of it (98,501 cells, against 97,690 before the change).
+
+Open items
+----------
+
+The pending list (``signoff/pending``) holds each with its figure:
+
+- Clock-pin slew at the top (above), and the clock tree over both levels at SS and TT.
+- Review row TL-11: a lookup job that enters its wait after its fill completed waits up to about
+  100 cycles for another fill (latency only; directed testbench ``ime_fill_wake_tb`` fails).
+- Review row TL-20: at one lane the prefetcher drops a first hit that arrives while it waits for a
+  fill slot (latency only; ``ime_cold_stream_tb`` fails one of 108 checks at one lane).
+- Review row TL-17: the cold stream misses its bar at one seed in 80.
+- Review row U-1: the locked smoke bench drives its register requests at the clock edge and fails.
+- Review row TL-10: the pipeline model checks three fills at once only at fixed timing.
+- Chip-level timing with the block in place has not been run.
+
+Release 1.0
+===========
+
+Since release 2.0 the one-lane block builds from the same main in a new outline of 173.232 um x
+277.020 um, the 63% rule applied to the closure's RTL. Its whole sign-off on the release commit
+(run release1-again) passed every check but the router's rule check, which the kernel ended for
+memory while the top's sign-off ran beside it, so that run reads SIGNOFF FAIL. Run alone on the
+same build, that check passes (run release1-routing). Its own checks pass. The block is therefore
+not signed off again as one whole run in the new outline, and its release bars were not run there.
+The text below is release 1.0's as it was signed off.
+
 Release 1.0 hands iowaite-ime to chip integration as a hard macro. It is built from commit
 0449ef1, whose whole sign-off run from a clean checkout (run signoff3, ``make signoff``) gives
 SIGNOFF PASS, with the project's own checks passing on the same layout. Sign-off's release bars
@@ -11,7 +151,7 @@ and in the integration notes are those of run signoff3 and of the own checks tha
 made.
 
 Contents
-========
+--------
 
 ============================  ===================================================================
 Item                          Where
@@ -28,7 +168,7 @@ Specifications                The specification and the interface specification 
 ============================  ===================================================================
 
 Rebuilding
-==========
+----------
 
 From a clean checkout, with the tools of the README:
 
@@ -44,7 +184,7 @@ The layout flow repeats exactly at its pinned thread count. Run ci6, the landing
 clean clone, rebuilt the layout of signoff3 byte for byte.
 
 Changes since the first sign-off
-================================
+--------------------------------
 
 - The write-after-read rule now holds the drain of the new write line instead of the intake, so
   the block sustains one line every ten cycles at one lane (9.99 in the workload run).
@@ -56,7 +196,7 @@ Changes since the first sign-off
   inputs of five own checks.
 
 Known limits
-============
+------------
 
 - The SRAM macros have typical-only timing views. Every path into or out of them, the macros'
   power and the IR drop rest on those views and are estimates. The constraints derate the macros
@@ -75,7 +215,7 @@ Known limits
   (interface specification, section Merging).
 
 Open items
-==========
+----------
 
 - Review row M-9 (progress of missed lookups) is checked by the pipeline model only at its sizes
   and timings, and the model does not reproduce the two fills of one tag set taking turns that the
