@@ -513,18 +513,20 @@ Release 1.0 block
 =================
 
 Release 1.0 is the one-lane block ``iowaite_ime``, hardened flat. It was signed off at commit
-0449ef1 (run signoff3, SIGNOFF PASS), and the tables of this section are of that run. The block
-shares the grade's RTL and now builds in a new outline of 173.232 um x 277.020 um, around a core of
-168.912 um x 272.700 um, which the specification derives in section Outline. The tables below are
-of the release-1.0 outline of 171.504 um x 274.860 um and will be renewed from the one-lane block's
-next whole sign-off. After ``make signoff``, one command renews them, with NAME the name that the
-new run gets in the run table::
+0449ef1 (run signoff3, SIGNOFF PASS). The block shares the grade's RTL and now builds in a new
+outline of 173.232 um x 277.020 um, around a core of 168.912 um x 272.700 um, which the
+specification derives in section Outline. The tables of this section are of that outline, from the
+block's whole sign-off on release 2.0's commit beab582 (run release1-again). That run passed every
+check but the router's rule check, which the kernel ended for memory and which passes when run
+again alone (run release1-routing), so the block is not signed off again as one whole run. After
+``make signoff``, one command renews the tables, with NAME the name that the new run gets in the
+run table::
 
    python3 scripts/integration_figures.py --build build --run NAME --signoff-run NAME
 
 Everything that the sections above say of the two-lane top holds for this block too, except the
 figures, the lanes and what follows. It has one keystream lane, and its ID register reads
-32'h494D_4501. It sustains one line every ten cycles (9.99 in run signoff3).
+32'h494D_4501. It sustains one line every ten cycles (9.99 in run release1-again).
 
 Outline and pins
 ----------------
@@ -535,33 +537,33 @@ and M6 along the logic band, and the south pins are on M5.
 
 .. figures: pins
 
-From the routed layout of run signoff3, written by ``scripts/integration_figures.py``.
+From the routed layout of run release1-again, written by ``scripts/integration_figures.py``.
 
 ========  =====  ====  ===========================  ==============================================
 Edge      Layer  Pins  Centres along the edge (um)  Groups
 ========  =====  ====  ===========================  ==============================================
-west      M4     314   101.5 to 207.3               fe_rsp 146, fe_wdata 142, fe_req 26
-west      M6     309   123.8 to 207.3               fe_wdata 149, fe_rsp 125, fe_req 35
-east      M4     289   139.0 to 207.3               sched_rdata 139, sched_wdata 125, sched_cmd 25
-east      M6     288   139.0 to 207.3               sched_wdata 134, sched_rdata 128, sched_cmd 26
-south     M5     151   9.8 to 168.9                 register port 85, scan 66
-north     M5     2     165.7 to 165.9               clock and reset 2
-top face  M7     30    straps across the block      supply 30
+west      M4     311   101.5 to 206.7               fe_wdata 152, fe_rsp 122, fe_req 37
+west      M6     312   121.9 to 206.9               fe_rsp 149, fe_wdata 139, fe_req 24
+east      M4     289   141.5 to 209.4               sched_rdata 137, sched_wdata 112, sched_cmd 40
+east      M6     288   141.6 to 209.4               sched_wdata 147, sched_rdata 130, sched_cmd 11
+south     M5     151   3.4 to 169.9                 register port 85, scan 66
+north     M5     2     167.4 to 167.6               clock and reset 2
+top face  M7     32    straps across the block      supply 32
 ========  =====  ====  ===========================  ==============================================
 
 .. end of figures
 
 .. figures: clock-pins
 
-From the routed layout of run signoff3, written by ``scripts/integration_figures.py``.
+From the routed layout of run release1-again, written by ``scripts/integration_figures.py``.
 
 ==============  =====  =====  ===========  =============
 Pin             Edge   Layer  Centre (um)  Shape (um)
 ==============  =====  =====  ===========  =============
-``core_clk``    north  M5     x = 165.660  0.024 x 0.084
-``core_rst_n``  north  M5     x = 165.852  0.024 x 0.084
-``reg_clk``     south  M5     x = 98.844   0.024 x 0.084
-``reg_rst_n``   south  M5     x = 103.260  0.024 x 0.084
+``core_clk``    north  M5     x = 167.580  0.024 x 0.084
+``core_rst_n``  north  M5     x = 167.388  0.024 x 0.084
+``reg_clk``     south  M5     x = 113.052  0.024 x 0.084
+``reg_rst_n``   south  M5     x = 112.092  0.024 x 0.084
 ==============  =====  =====  ===========  =============
 
 .. end of figures
@@ -576,36 +578,36 @@ Skew and the offset of the port registers are those of the project's clock-tree 
 
 .. figures: clocks
 
-From run signoff3, with the mean arrival from run signoff3, written by
+From run release1-again, with the mean arrival from run release1-again, written by
 ``scripts/integration_figures.py``.
 
 ======  =======================  =================  =========  ===================  ======================  =========
 Corner  core_clk insertion (ps)  mean arrival (ps)  skew (ps)  port registers (ps)  reg_clk insertion (ps)  skew (ps)
 ======  =======================  =================  =========  ===================  ======================  =========
-SS      263.6 to 325.1           296.5              45.6       28.0                 99.9 to 111.9           5.4
-TT      200.1 to 244.7           225.5              33.9       17.2                 75.1 to 84.7            4.6
-FF      163.3 to 200.8           186.0              28.7       15.2                 62.1 to 69.9            3.9
+SS      264.2 to 326.8           303.4              44.9       20.3                 79.0 to 85.5            3.1
+TT      200.5 to 247.0           231.0              33.7       15.6                 59.0 to 63.2            1.7
+FF      165.4 to 202.1           190.5              27.9       14.7                 46.8 to 51.7            3.0
 ======  =======================  =================  =========  ===================  ======================  =========
 
 .. end of figures
 
 .. figures: ports
 
-From run signoff3, written by ``scripts/integration_figures.py``.
+From run release1-again, written by ``scripts/integration_figures.py``.
 
-=====  ======  ======  ==============================  ===============================  ===========================  ===========================
-Side   Budget  Corner  Input setup (ps)                Output setup (ps)                Input hold (ps)              Output hold (ps)
-=====  ======  ======  ==============================  ===============================  ===========================  ===========================
-west   320 ps  SS      +45.9 (``fe_wdata_valid``)      +66.3 (``fe_req_ready``)         +46.1 (``fe_req_write``)     +100.5 (``fe_rsp_id[0]``)
-east   285 ps  SS      +125.2 (``sched_rdata_valid``)  +72.4 (``sched_rdata_credit``)   +41.8 (``sched_rdata[68]``)  +53.2 (``sched_wdata[20]``)
-south  5 ns    SS      +4625.7 (``reg_addr[13]``)      +522.3 (``reg_rdata[3]``)        +26.4 (``reg_wdata[2]``)     +155.5 (``reg_ack``)
-west   320 ps  TT      +136.6 (``fe_wdata_valid``)     +146.5 (``fe_req_ready``)        +27.9 (``fe_wdata[161]``)    +66.3 (``fe_rsp_valid``)
-east   285 ps  TT      +207.2 (``sched_rdata_valid``)  +160.8 (``sched_rdata_credit``)  +26.3 (``sched_rdata[76]``)  +33.7 (``sched_wdata[20]``)
-south  5 ns    TT      +4733.7 (``reg_addr[13]``)      +579.4 (``reg_rdata[3]``)        +16.6 (``reg_wdata[2]``)     +109.4 (``reg_ack``)
-west   320 ps  FF      +188.5 (``fe_wdata_valid``)     +192.8 (``fe_req_ready``)        +14.3 (``fe_wdata[161]``)    +43.6 (``fe_rsp_valid``)
-east   285 ps  FF      +248.1 (``sched_rdata_valid``)  +211.8 (``sched_rdata_credit``)  +13.9 (``sched_rdata[68]``)  +20.8 (``sched_wdata[20]``)
-south  5 ns    FF      +4791.3 (``reg_addr[13]``)      +611.6 (``reg_rdata[3]``)        +6.9 (``reg_wdata[2]``)      +82.2 (``reg_ack``)
-=====  ======  ======  ==============================  ===============================  ===========================  ===========================
+=====  ======  ======  ==============================  ==============================  =============================  ==============================
+Side   Budget  Corner  Input setup (ps)                Output setup (ps)               Input hold (ps)                Output hold (ps)
+=====  ======  ======  ==============================  ==============================  =============================  ==============================
+west   320 ps  SS      +44.7 (``fe_wdata_valid``)      +86.3 (``fe_rsp_valid``)        +41.6 (``fe_req_addr[3]``)     +85.8 (``fe_rsp_data[180]``)
+east   285 ps  SS      +113.1 (``sched_cmd_ready``)    +72.1 (``sched_wdata_valid``)   +51.9 (``sched_rdata_valid``)  +60.0 (``sched_cmd_addr[21]``)
+south  5 ns    SS      +4682.8 (``reg_addr[14]``)      +561.2 (``reg_rdata[29]``)      +29.7 (``reg_wdata[1]``)       +111.6 (``reg_rdata[31]``)
+west   320 ps  TT      +140.8 (``fe_wdata_valid``)     +159.6 (``fe_rsp_valid``)       +22.8 (``fe_req_addr[3]``)     +56.7 (``fe_rsp_data[180]``)
+east   285 ps  TT      +205.7 (``sched_rdata_valid``)  +164.4 (``sched_wdata_valid``)  +32.3 (``sched_rdata_id[6]``)  +38.4 (``sched_cmd_id[7]``)
+south  5 ns    TT      +4777.5 (``reg_addr[14]``)      +603.7 (``reg_rdata[29]``)      +18.8 (``reg_wdata[1]``)       +76.2 (``reg_rdata[31]``)
+west   320 ps  FF      +192.1 (``fe_wdata_valid``)     +199.7 (``fe_rsp_valid``)       +12.8 (``fe_req_key[0]``)      +39.7 (``fe_rsp_data[180]``)
+east   285 ps  FF      +248.2 (``sched_rdata_valid``)  +216.3 (``sched_wdata_valid``)  +20.0 (``sched_rdata_id[6]``)  +25.4 (``sched_cmd_id[7]``)
+south  5 ns    FF      +4829.4 (``reg_addr[14]``)      +627.8 (``reg_rdata[29]``)      +8.6 (``reg_wdata[1]``)        +55.0 (``reg_rdata[31]``)
+=====  ======  ======  ==============================  ==============================  =============================  ==============================
 
 .. end of figures
 
@@ -618,28 +620,28 @@ built it takes nearly 2%. What is left to the chip's grid and bumps is:
 
 .. figures: ir
 
-From run signoff3, written by ``scripts/integration_figures.py``.
+From run release1-again, written by ``scripts/integration_figures.py``.
 
 ====  =================  ======================
 Rail  Drop in the block  Left to the chip of 3%
 ====  =================  ======================
-VDD   1.98% (13.8 mV)    1.02% (7.2 mV)
-VSS   1.83% (12.8 mV)    1.17% (8.2 mV)
+VDD   1.94% (13.6 mV)    1.06% (7.4 mV)
+VSS   1.82% (12.8 mV)    1.18% (8.2 mV)
 ====  =================  ======================
 
 .. end of figures
 
 .. figures: power
 
-From run signoff3, written by ``scripts/integration_figures.py``. Figures marked * are estimates
-resting on the typical-only SRAM views.
+From run release1-again, written by ``scripts/integration_figures.py``. Figures marked * are
+estimates resting on the typical-only SRAM views.
 
 ========================  ===================  ============  ============================  ===========  ==========
 Load                      Standard cells (mW)  Of full load  Macro views + allowance (mW)  Macros (mW)  Block (mW)
 ========================  ===================  ============  ============================  ===========  ==========
-full load (workload run)  48.77                100.0%        67.6 + 25.5                   93.1*        141.9*
-30% load (load30 run)     17.26                35.4%         67.0 + 25.5                   92.5*        109.7*
-idle (idle run)           4.89                 10.0%         66.7 + 25.5                   92.2*        97.1*
+full load (workload run)  49.71                100.0%        67.7 + 25.5                   93.2*        142.9*
+30% load (load30 run)     18.20                36.6%         67.0 + 25.5                   92.5*        110.7*
+idle (idle run)           6.27                 12.6%         66.7 + 25.5                   92.2*        98.5*
 ========================  ===================  ============  ============================  ===========  ==========
 
 .. end of figures
@@ -648,21 +650,21 @@ Scan and SRAM paths
 -------------------
 
 The block has 32 scan chains. Chain 0 holds the ``reg_clk`` domain (62 flops) and chains 1 to 31 the
-core domain (506 or 507 flops each), 15,774 flops in all (the project's scan check, run signoff3).
-The worst setup path at SS ends at the write data of a MAC-cache data macro, which sign-off read
-at +24.4 ps (run signoff3). Sign-off's DRC deck ran on 101 of the die's 504 windows there.
+core domain (521 or 522 flops each), 16,216 flops in all (the project's scan check, run
+release1-again). The worst setup path at func SS ends at the write data of the write buffer's mask
+macro, which sign-off read at +22.0 ps (run release1-again).
 
 .. figures: sram
 
-From run signoff3, written by ``scripts/integration_figures.py``. Every figure is an estimate, since
-the SRAM views are typical only.
+From run release1-again, written by ``scripts/integration_figures.py``. Every figure is an estimate,
+since the SRAM views are typical only.
 
 ======  ==========================  =========  ============================  =========
 Corner  Into the SRAMs, setup (ps)  hold (ps)  Out of the SRAMs, setup (ps)  hold (ps)
 ======  ==========================  =========  ============================  =========
-SS      +15.7                       +63.5      +40.9                         +157.1
-TT      +152.0                      +34.7      +122.8                        +166.7
-FF      +193.6                      +15.4      +165.1                        +171.9
+SS      +18.7                       +65.0      +38.6                         +155.7
+TT      +163.0                      +32.5      +134.1                        +166.9
+FF      +198.1                      +12.5      +172.8                        +171.9
 ======  ==========================  =========  ============================  =========
 
 .. end of figures
