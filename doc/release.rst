@@ -33,10 +33,14 @@ others     pass      setup +10.9 ps at func SS, hold +4.4 ps at FF, line rate 4.
                      crossings, mutants (29 of 30, 17 of 20), coverage, gate simulation, levels
 =========  ========  ===========================================================================
 
-The project's own checks over both levels (run release2-checks) pass but for the clock tree,
-which misses 380 ps and 60 ps at SS (395.1 ps latest and 81.7 ps skew, between the MAC cache's two
-data macros) and the skew at TT (60.2 ps). Flat timing over both levels passes (+10.4 ps setup,
-+8.7 ps hold).
+The project's own checks over both levels (run release2-checks) pass but for two. The clock tree
+misses 380 ps and 60 ps at SS (395.1 ps latest and 81.7 ps skew, between the MAC cache's two data
+macros) and the skew at TT (60.2 ps). The readback of the top's views finds its timing model 3.3
+and 3.7 ps more optimistic than the top's own timing on two input hold paths at SS, against 3.0 ps.
+Flat timing over both levels passes (+10.4 ps setup, +8.7 ps hold), and so do utilization
+(63.41%), clock gating (96.01%), the SLVT share (16.67%), reset X, scan shift through all 32
+chains, power (idle 8.5% and 30% load 35.6% of full load), the boundary timing of the lanes'
+views (within 1.2 ps of flat) and both levels' floorplan checks.
 
 Changes since the grade's first pass
 ------------------------------------
@@ -121,7 +125,8 @@ Open items
 
 The pending list (``signoff/pending``) holds each with its figure:
 
-- Clock-pin slew at the top (above), and the clock tree over both levels at SS and TT.
+- Clock-pin slew at the top (above), the clock tree over both levels at SS and TT, and two
+  input hold paths of the top's timing model 0.3 and 0.7 ps past the readback's tolerance.
 - Review row TL-11: a lookup job that enters its wait after its fill completed waits up to about
   100 cycles for another fill (latency only; directed testbench ``ime_fill_wake_tb`` fails).
 - Review row TL-20: at one lane the prefetcher drops a first hit that arrives while it waits for a

@@ -126,3 +126,9 @@ top2-route6,2026-12-27,commit beab582 (late direct fills; gate reach and late-SR
 top2-eco-leaf,2026-12-27,commit 76851a6 with leaf sizing in the ECO on top2-route5 (stopped in the route),2,eco (stopped),,,-8.1,,,1873,,53807,top2-closure.rst
 one-signoff7,2026-12-27,commit 5fd7d88 (closure RTL at one lane; new outline),1,signoff (whole; faults and record fail on a stale row and old figures),114307,16214,16.6,0,2.3,,0,47989,one-level-grade-rtl.rst
 cold-stream1,2026-12-27,commit 14de1de (cold-stream and release testbenches) with tl7_two_fill_slots and lr3_release_behind_pad in scratch copies,2,directed testbenches cold_stream and release_pad (clean passes at two lanes; both faults fail; cold_stream fails one lead check at one lane),,,,,,,,,faults-cold-stream.rst
+release2-lane,2026-12-27,commit beab582 from a clean clone (make signoff-2lane THREADS=4 SIGNOFF_FLAGS=--record),2,signoff (whole; PASS),24413,3453,38.0,0,9.4,,0,5984,release-two.rst
+release2-bars,2026-12-27,commit beab582 (signoff run --release of the lane on the build of release2-lane),2,signoff release bars (PASS),24413,3453,38.0,0,9.4,,0,5984,release-two.rst
+release2-top,2026-12-27,commit beab582 from a clean clone (the same make),2,signoff (whole; FAIL on clock-pin slew; faults open),97243,12854,10.9,0,4.4,,0,53807,release-two.rst
+release2-checks,2026-12-27,commit beab582 from a clean clone (the same make),2,own checks over both levels (clock tree and views-top2 fail),,19760,10.4,0,8.7,,,,release-two.rst
+release1-again,2026-12-27,commit beab582 from a clean clone (make signoff THREADS=4 SIGNOFF_FLAGS=--record),1,signoff (whole; FAIL: routing rule check ended by the kernel for memory),115580,16220,11.1,0,8.0,,0,47989,release-two.rst
+release1-routing,2026-12-27,commit beab582 (signoff run --only routing on the build of release1-again),1,signoff routing (PASS),,,,,,,0,47989,release-two.rst

@@ -9,31 +9,30 @@ for 1.41 GHz at SS, 0.63 V, 100 C, with 17 SRAM macros.
 
 <img src="doc/layout.png" alt="layout" width="240">
 
-**Status.** Release 1.0, the one-lane block hardened flat, is signed off: it is built from commit
-0449ef1, and its whole sign-off run signoff3 (`make signoff` from a clean checkout on an empty build
-folder) gave SIGNOFF PASS, with the project's own checks passing on the same layout and sign-off's
-release bars passing on that build (run release1). What stays open in it is listed in the release
-notes (`doc/release.rst`).
+**Status.** Release 2.0, the two-lane grade, is built from commit beab582 and is **not signed
+off**. It is built in two levels: the AES lane `ime_aes_lane` is hardened once and placed twice in
+the top level `iowaite_ime_2lane` (the RTL top `iowaite_ime` with `IME_LANES=2`), and both levels'
+hand-off views are built by make. The release runs rebuilt everything from clean clones of that
+commit on empty build folders (`runs/release-two.rst`). The lane's whole sign-off, run
+release2-lane, gives SIGNOFF PASS, and sign-off's release bars pass on the same build (run
+release2-bars). The top's whole sign-off, run release2-top, gives SIGNOFF FAIL on one check:
+fourteen register clock pins see 100.0 ps of clock slew at TT against 60 ps. Setup (+10.9 ps at
+func SS), hold (+4.4 ps at FF), the line rate (4.95 cycles a line against five), DRC, LVS, IR,
+mutants and coverage pass there, and two planted faults stood open as listed misses; both are
+caught by directed testbenches since (commit f5a182a). Over both levels, run release2-checks,
+flat timing passes and the clock tree misses its limits at SS (395.1 ps latest and 81.7 ps skew)
+and its skew at TT (60.2 ps), and the top's timing model reads two input hold paths at SS 3.3 and
+3.7 ps more than the top's own timing, against 3.0 ps. The other own checks pass. The release notes
+(`doc/release.rst`) list every open item, and the integration notes (`doc/integration.rst`)
+describe the top for chip integration.
 
-The two-lane grade (release 2.0) is **not signed off**. It is built in two levels: the AES lane
-`ime_aes_lane` is hardened once and placed twice in the top level `iowaite_ime_2lane` (the RTL top
-`iowaite_ime` with `IME_LANES=2`). Both levels are routed with GDS, and both levels' hand-off views
-are built by make. The closure's RTL changes (section RTL freeze) split the wide clock-gate groups,
-register the lookup's result a stage early, bound the probes' hold on a cache port, and take load
-off the write buffer's data port. On that RTL, at commit a38537b, the lane's whole sign-off run
-lane-signoff5 gives SIGNOFF PASS, and the top's whole run top2-signoff5 on the layout of run
-top2-route5 gives SIGNOFF FAIL: setup misses by 1.7 ps at func SS on one end (an SRAM read into a clock gate's enable), the line rate misses its goal, two planted faults are no longer caught by any bench run, two others moved to the other workload seed (the configuration now names it), and the mutant check could not build a directed testbench added to it, which a run of that check without it passes. The clocks and constraint checks failed only on pending rows whose items now pass, and those rows are gone. Hold at FF passes by 6.4 ps. Every miss stands in `signoff/pending` with its figure.
-Over both levels flat timing misses by the same 2.0 ps, and the clock tree misses its insertion and
-skew limits at SS (397.4 ps and 63.6 ps, run checks2-route5), while every other own check passes.
-The grade runs at 5.02 cycles a line against the goal of five (`runs/line-rate-four.rst`). How the
-top came to this layout is recorded in `runs/top2-closure.rst`. The specification describes the
-grade in its section Two-lane grade.
-
-The main RTL carries the grade's changes at both sizes. Release 1.0's whole sign-off ran on the
-grade's RTL before the closure (run onelevel5, `runs/one-level-grade-rtl.rst`), and the one-lane
-block then moved to a new outline of 173.232 um x 277.020 um, the 63% rule applied to that RTL
-(run onelevel6). On the closure's RTL it fills 63.46% and passes its route gate and floorplan check
-(run onelevel7). Its whole sign-off has not run on the closure's RTL.
+Release 1.0, the one-lane block hardened flat, was signed off at commit 0449ef1 (run signoff3,
+release bars run release1). It now builds in a new outline of 173.232 um x 277.020 um, the 63%
+rule applied to the closure's RTL, from the same main. Its whole sign-off on the release commit,
+run release1-again, passes every check but one item that did not run to its end: the kernel ended
+the router's rule check for memory while the top's sign-off ran beside it, so the run reads
+SIGNOFF FAIL. That check passes when run again alone on the same build. Its own checks all pass.
+Release 1.0 is therefore not yet signed off again in its new outline as a whole run.
 
 <img src="doc/layout_top2.png" alt="two-lane top" width="240">
 
@@ -80,38 +79,48 @@ timing. Figures that rest on the typical-only SRAM views are estimates.
 | placed cells | the netlist's own (the sheet's 82,000 is an estimate) | 112,064 placed, 94,020 synthesized, 15,778 flops | sign-off placement, signoff3; own size-report, size2 |
 | SRAM macros | 17 | 17 | sign-off macros, signoff3 |
 
+In its new outline of 173.232 um x 277.020 um, on the release commit beab582, the block's whole
+sign-off (run release1-again, `make signoff THREADS=4 SIGNOFF_FLAGS=--record` from a clean clone)
+meets setup by 11.1 ps (shift SS, 22.0 ps func) and hold by 8.0 ps at FF, and gives 9.99 cycles a
+line, 142.2 mW, 1.94% IR drop, no DRC violation, 98.4% lines and 96.8% branches and 30 of 30 planted
+faults caught. Its own checks pass (utilization 63.60%, clock tree 322.4 ps and 44.9 ps at SS, idle
+12.6% and 30% load 36.6% of full load, views). The router's rule check of that run was ended by the
+kernel for memory, since the top's sign-off ran beside it, and the run reads SIGNOFF FAIL for it. The
+same check passes when run again alone on that build (run release1-routing, 6 of 6 items).
+
 ## Targets and results of the two-lane grade
 
-Figures of the closure's RTL at commit a38537b: the lane's whole sign-off run lane-signoff5, the
-top's whole sign-off run top2-signoff5 on the layout of run top2-route5, and the own checks over
-both levels of run checks2-route5 on the same layout. A miss stands in `signoff/pending` with its
-figure. The earlier passes are recorded in `runs/top2-signoff-first.rst`,
-`runs/top2-signoff-second.rst`, `runs/top2-clock.rst` and `runs/top2-closure.rst`.
+Figures of the release runs from clean clones of commit beab582 (`runs/release-two.rst`): the
+lane's whole sign-off release2-lane, the top's whole sign-off release2-top and the own checks over
+both levels release2-checks, all from one `make signoff-2lane THREADS=4 SIGNOFF_FLAGS=--record`, and
+the lane's release bars release2-bars on the same build. A miss stands in `signoff/pending` with its
+figure. How the top came to this layout is recorded in `runs/top2-closure.rst`.
 
 | target | limit | lane | top and both levels | from |
 | --- | --- | --- | --- | --- |
-| core_clk setup at SS | >= 0 | +38.0 ps | -1.7 ps at func SS on 1 of 28,832 ends, met at TT; flat -2.0 ps on the same end | sign-off; own flat timing |
-| hold at FF | >= 0 | +9.4 ps | +6.4 ps at FF in both modes; flat +10.1 ps at FF | sign-off; own flat timing |
-| clock insertion and skew over both levels | 380 ps, 60 ps | 25.0 ps skew in the lane | 397.4 ps latest, 63.6 ps skew at SS; 307.2 and 53.9 ps at TT, 260.4 and 51.8 ps at FF | own clock tree |
-| port registers from the mean | <= 35.5 ps | 19.2 ps | met at every corner in sign-off; the own check over both levels reads 36.1 ps at SS (27.7 ps at TT, 23.6 ps at FF) | sign-off clocks; own clock tree |
-| router violations, DRC, LVS | clean | 0, 0, pass | 0 router violations, DRC pass (114 of 570 windows), LVS pass | sign-off |
+| core_clk setup at SS | >= 0 | +38.0 ps | +10.9 ps func, +27.1 ps shift; flat over both levels +10.4 ps | sign-off slack; own flat timing |
+| hold at FF | >= 0 | +9.4 ps | +4.4 ps in both modes; flat +8.7 ps | sign-off slack; own flat timing |
+| clock insertion and skew over both levels | 380 ps, 60 ps | 25.0 ps skew in the lane | 395.1 ps latest and 81.7 ps skew at SS (the MAC cache's data macros, 313.4 and 395.1 ps), 300.0 and 60.2 ps at TT, 251.5 and 54.8 ps at FF | own clock tree |
+| port registers from the mean | <= 35.5 ps | 19.2 ps | 24.8 ps at SS and 21.0 ps at TT in sign-off; the own check over both levels reads 43.9 ps at SS | sign-off clocks; own clock tree |
+| clock-pin slew | <= 60 ps | 26.2 ps | 100.0 ps at TT on 14 of 12,854 pins (the registers and SRAM buffers that the tree stage moved up onto a net driven by a BUFx4) | sign-off clocks |
+| router violations, DRC, LVS | clean | 0, 0, pass | 0 router violations, DRC pass (102,863 markers of rules that stock blocks break, not judged), LVS pass | sign-off |
 | static IR drop | 1.0% lane, 2.0% top | 0.29% | 1.98% on VDD, 1.81% on VSS | sign-off |
-| power, standard cells of both levels | reported | 29.1 mW a lane | 93.6 mW at full load (top 35.1 mW) | own power, TT |
-| idle and 30%-load power | <= 15%, <= 45% | | 8.5%, 37.2% | own power |
+| power | reported | 29.3 mW a lane | 187.8 mW in the workload run at TT, 153.2 mW of it the macros' views and allowances | sign-off power |
+| idle and 30%-load power, standard cells of both levels | <= 15%, <= 45% of full load | | idle 8.5% (7.96 mW), 30% load 35.6% (33.53 mW) of full load (94.16 mW: top 35.3, each lane 29.5), standard cells at TT | own power |
 | signals on M1-M7 (lane M1-M6) | layers | M2-M5, supply on M6 | routing passes, nothing above M7 | sign-off routing |
-| utilization, outline | 63%, die 1.6 x width | 66.6% (lane's own density) | 63.36%, die 183.168 um x 293.760 um (1.6038), within the 53,810 um2 goal | own utilization |
-| scan chains | <= 32 of <= 700 | 6 of 575 or 576 | 32: 62, 12 lane chains, 19 of 672 or 673; shift passes | own scan shift, floorplan check |
-| flops behind clock gates | >= 92% | | 96.04% of 19,754 | own clock gating |
-| SLVT share | <= 28% | | 15.02% | own vt |
+| utilization, outline | 63%, die 1.6 x width | 66.6% (lane's own density) | 63.41%, die 183.168 um x 293.760 um (1.6038), 53,807 um2 within the 53,810 um2 goal | own utilization; sign-off goals |
+| scan chains | <= 32 of <= 700 | 6 of 575 or 576 | 32: 62 (reg_clk), 12 through the lanes, 19 of 673 or 674; shift passes | own scan shift, floorplan check |
+| flops behind clock gates | >= 92% | | 96.01% | own clock gating |
+| SLVT share | <= 28% | | 16.67% | own vt |
 | no unknown control output after reset | none | | none at two lanes | own reset X |
-| sustained line rate at two lanes | <= 5.0 cycles a line | | 5.02 at seed 1, 4.99 to 5.12 over seeds 1 to 5 (`runs/line-rate-four.rst`) | sign-off bench |
-| read release | <= 8 cycles | | 6 cycles | sign-off bench |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; pass | coverage passes (lines 99.1%, branches 97.2%); mutants 29 of 30 and 17 of 20, survivors 32, 90, 95 and 98 (`runs/mutants-fourth.rst`, run top2-mutants5, since the whole run's mutant check could not build a directed testbench that reads the design's hierarchy) | sign-off |
-| planted faults | each caught | none planted | 28 of 32 caught by the run named (run top2-signoff5); m9_replay_waits_for_fill and tl7_prefetch_two_deep pass every bench run (listed); tl7_stream_next_line_only and lr3_release_behind_pad were caught by the other workload seed, which the configuration now names (`runs/faults-two-lanes.rst`) | sign-off faults |
-| lane pins, views against flat | within 5 ps | | within 1.3 ps optimistic on every data pin (`runs/ocv-once.rst`) | own boundary timing |
-| hand-off views | read back | used by the top's flow and sign-off | every item passes | own check2-views |
-| equivalence | proved | pass | pass | sign-off; flow |
-| synthesized cells, flops | the netlists' own | 22,218, 3,453 | 74,398, 12,716 at the top | synthesis |
+| sustained line rate at two lanes | <= 5.0 cycles a line | | 4.95 at seed 1 (5.02 at seed 3; `runs/line-rate-five.rst`) | sign-off bench and goals |
+| read release | <= 8 cycles | | 6 cycles | sign-off bench and goals |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; pass | 99.1% lines, 97.2% branches; 29 of 30 and 17 of 20 | sign-off |
+| planted faults | each caught | none planted | 32 of 34 caught by the run named; tl7_two_fill_slots and lr3_release_behind_pad were listed, and directed testbenches catch them since (`runs/faults-cold-stream.rst`) | sign-off faults |
+| lane pins, views against flat | within 5 ps | | within 1.2 ps on every data pin of both lanes | own boundary timing |
+| hand-off views | read back | used by the top's flow and sign-off | two items over: input hold at SS reads 3.3 ps (`fe_wdata_strb[18]`) and 3.7 ps (`sched_rdata[241]`) more in the top's model than in its own timing, against 3.0 ps; the rest passes | own check2-views |
+| equivalence | proved | pass | pass | sign-off |
+| synthesized cells, flops | the netlists' own | 22,218, 3,453 | 76,359 and 12,854 at the top; 120,483 cells over both levels | sign-off |
 
 The block is hardened at LANES = 1. Trial synthesis gave 116,417 cells at two lanes and about 92,000
 at one, and the rule of the trial netlist takes the size nearest the sheet's 82,000 placed cells
@@ -180,19 +189,19 @@ Changes during closure, each for both sizes:
 
 | command | what it does |
 | --- | --- |
-| `make test` | the landing checks, run by CI (`.ci/run`), in three chains side by side: the lane's flow through detailed routing and the ECO, then the top's on the lane's views, each with its route gate (router violations, unrouted nets, negative slack not in `signoff/pending`), floorplan and scan check, early sign-off and equivalence; sign-off's lock, design, bench, mutant and coverage checks of the two-lane top; and the same checks of the one-level block and of the lane. The one-level layout no longer fits beside the two levels and has left the landing checks: `make test-one-level` runs its former landing checks, and `make signoff` rebuilds it |
+| `make test` | the landing checks, run by CI (`.ci/run`), in three chains side by side: the lane's flow through detailed routing and the ECO, then the top's on the lane's views (both at the release runs' four threads, so the top's layout is the released one), each with its route gate (router violations, unrouted nets, negative slack not in `signoff/pending`), floorplan and scan check, early sign-off and equivalence; sign-off's lock, design, bench, mutant and coverage checks of the two-lane top; and the same checks of the one-level block and of the lane. The one-level layout no longer fits beside the two levels and has left the landing checks: `make test-one-level` runs its former landing checks, and `make signoff` rebuilds it |
 | `make eco gds` | the layout flow: synthesis, floorplan, placement, clock tree, routing, the ECO on the routed layout, GDS, each stage in `build/flow/` and rerun only when the content of its inputs changes |
 | `make views` | the hand-off views in `build/views`: GDS, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes; `make check-views` reads them back against the layout and the block's own timing |
 | `make signoff` | every result rebuilt to GDS, views and equivalence, then the whole sign-off run and the project's own checks (about two hours from a clean checkout in run signoff3, 20 minutes of it the 25 planted faults); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make lane-eco lane-gds lane-views` | the lane's flow in `build/lane/flow` and its hand-off views in `build/lane/views` (abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) |
 | `make top2-eco top2-gds` | the two-lane top's flow in `build/top2/flow`, on the lane's views |
 | `make top2-views` | the top's hand-off views in `build/top2/views` (abstract, Liberty at SS, TT and FF each written in a session of its own, SPEF, SDC of both modes, netlist, GDS); `make check2-views` reads them back against the top's layout and its own timing |
-| `make top2-doc-image` | the picture of the routed top, `doc/layout_top2.png` (drawn by OpenROAD from the final DEF; the committed picture is of run top2-route5) |
-| `make signoff-2lane` | both levels rebuilt to GDS and views, the lane's and the top's whole sign-off runs, then the own checks over both levels (`make checks2`) and the floorplan checks of both levels |
+| `make top2-doc-image` | the picture of the routed top, `doc/layout_top2.png` (drawn by OpenROAD from the final DEF; the committed picture is of the release build, run release2-top) |
+| `make signoff-2lane` | both levels rebuilt to GDS and views, the lane's and the top's whole sign-off runs, then the own checks over both levels (`make checks2`) and the floorplan checks of both levels (about three and a half hours from a clean clone in the release runs) |
 | `make checks2` | the own checks over both levels: flat timing from both levels' netlists and parasitics with the boundary paths listed, the clock tree through both levels, utilization, clock gating, SLVT share, power at idle, 30% and full load, scan shift through every chain, reset X at two lanes, the top's views read back |
 | `make checks` | the project's own checks (clock gating, SLVT share, utilization, clock tree, scan shift, reset X, power at idle, 30% load and full load, the views' readback) |
 | `make size-report` | synthesized cells and flops by unit against the plan, and the cells that layout adds by kind (`runs/size-as-built.txt`) |
-| `make directed` | the directed testbenches beside the locked bench (flush with retrying misses, flush with fills arriving, fill wake-up, early returns), at both sizes; `DIRECTED_BENCHES` and `DIRECTED_LANES` pick some |
+| `make directed` | the directed testbenches beside the locked bench (flush with retrying misses, flush with fills arriving, fill wake-up, early returns, a held fill, the late fill timings, a cold stream with slow fills, a release behind a pad write), at both sizes; `ime_fill_wake_tb` at both sizes and `ime_cold_stream_tb` at one lane fail as listed misses; `DIRECTED_BENCHES` and `DIRECTED_LANES` pick some |
 | `make check2-boundary` | every data pin of both lanes timed with the lanes' timing views and flat over both levels, side by side |
 | `make model` | the two protocol models (Murphi; outside CI) |
 | `make unit` | the unit benches of the AES lanes, the MAC unit, the register port and the reference model |
