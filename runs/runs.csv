@@ -129,6 +129,6 @@ cold-stream1,2026-12-27,commit 14de1de (cold-stream and release testbenches) wit
 release2-lane,2026-12-27,commit beab582 from a clean clone (make signoff-2lane THREADS=4 SIGNOFF_FLAGS=--record),2,signoff (whole; PASS),24413,3453,38.0,0,9.4,,0,5984,release-two.rst
 release2-bars,2026-12-27,commit beab582 (signoff run --release of the lane on the build of release2-lane),2,signoff release bars (PASS),24413,3453,38.0,0,9.4,,0,5984,release-two.rst
 release2-top,2026-12-27,commit beab582 from a clean clone (the same make),2,signoff (whole; FAIL on clock-pin slew; faults open),97243,12854,10.9,0,4.4,,0,53807,release-two.rst
-release2-checks,2026-12-27,commit beab582 from a clean clone (the same make),2,own checks over both levels (clock tree and views-top2 fail),,19760,10.4,0,8.7,,,,release-two.rst
+release2-checks,2026-12-27,commit beab582 from a clean clone (the same make),2,own checks over both levels (clock tree and views-top2 fail),,,10.4,0,8.7,,,,release-two.rst
 release1-again,2026-12-27,commit beab582 from a clean clone (make signoff THREADS=4 SIGNOFF_FLAGS=--record),1,signoff (whole; FAIL: routing rule check ended by the kernel for memory),115580,16220,11.1,0,8.0,,0,47989,release-two.rst
 release1-routing,2026-12-27,commit beab582 (signoff run --only routing on the build of release1-again),1,signoff routing (PASS),,,,,,,0,47989,release-two.rst
