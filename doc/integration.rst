@@ -12,19 +12,20 @@ contains the hardened AES lane ``ime_aes_lane`` twice, as ``u_keystream.u_lane[0
 lanes route on M2 to M5 under the top's wires. Release 1.0, the one-lane block hardened flat, is
 described at the end (section Release 1.0 block).
 
-Release 2.0 is not signed off. The figures come from the closure's RTL at commit a38537b: the top's
-routed layout of run top2-route5, the top's whole sign-off run top2-signoff5 on that layout, the
-lane's whole sign-off run lane-signoff5, and the project's own checks over both levels on the same
-layout, run checks2-route5. The lane passes its sign-off. The top's sign-off fails on 1.7 ps of
-setup at func SS, on the line rate, on two planted faults that no bench run catches and on a
-directed testbench that its mutant check cannot build. Every miss stands in the pending list with
-its figure. Each table names the run that made it. The tables between the ``figures``
-comments are written by ``scripts/integration_figures.py`` from the build folder that
-``make signoff-2lane`` fills. When the release runs are made, one command renews every table of
-release 2.0 with the names that those runs get in the run table::
+Release 2.0 is built from commit beab582 and is not signed off. The figures come from its release
+runs, made from a clean clone of that commit: the lane's whole sign-off run release2-lane, the top's
+whole sign-off run release2-top and the project's own checks over both levels, run release2-checks,
+all from one ``make signoff-2lane``. The lane passes its sign-off and its release bars. The top's
+sign-off fails on the clock-pin slew of 14 registers (100.0 ps at TT against 60 ps), and the own
+checks fail on the clock tree over both levels and on two input hold paths of the top's timing
+model. Every miss stands in the pending list with its figure, and the release notes give them all.
+Each table names the run that made it. The tables between the ``figures`` comments are written by
+``scripts/integration_figures.py`` from the build folder that ``make signoff-2lane`` fills. After
+a new ``make signoff-2lane``, one command renews every table of release 2.0 with the names that
+the new runs get in the run table::
 
-   python3 scripts/integration_figures.py --two-lane --build build --layout-run top2-route5 \
-       --run checks2-route5 --signoff-run top2-signoff5 --lane-run lane-signoff5
+   python3 scripts/integration_figures.py --two-lane --build build --layout-run release2-top \
+       --run release2-checks --signoff-run release2-top --lane-run release2-lane
 
 ``--layout-run`` names the top's routed layout, ``--run`` the project's checks over both levels,
 ``--signoff-run`` the top's sign-off and ``--lane-run`` the lane's sign-off.
@@ -43,7 +44,7 @@ Note that the views of release 2.0 are files named ``iowaite_ime_2lane``, but th
 define is ``iowaite_ime``, as in release 1.0 (the LEF macro, the Liberty cell, the netlist module and
 the GDS top cell). One chip library can therefore hold only one of the two releases.
 
-The two lanes stand side by side in the logic band, above the key macros. In run top2-route5
+The two lanes stand side by side in the logic band, above the key macros. In run release2-top
 lane 0 is placed unmirrored at (26.352, 92.880) and lane 1 mirrored about the y axis at
 (104.544, 92.880), so that both pin edges face the keystream logic between them. The top's GDS
 contains the layout of both lanes. The 17 SRAM macros are empty cells there, to be filled from
@@ -60,16 +61,16 @@ pin's own layer.
 
 .. figures: top2-pins
 
-From the routed layout of run top2-route5, written by ``scripts/integration_figures.py``.
+From the routed layout of run release2-top, written by ``scripts/integration_figures.py``.
 
 ========  =====  ====  ===========================  ==========  ==================  ==============================================
 Edge      Layer  Pins  Centres along the edge (um)  Pitch (um)  Width x depth (um)  Groups
 ========  =====  ====  ===========================  ==========  ==================  ==============================================
-west      M4     311   90.6 to 226.7                0.192       0.024 x 0.084       fe_wdata 151, fe_rsp 129, fe_req 31
-west      M6     312   90.6 to 226.7                0.192       0.032 x 0.069       fe_rsp 142, fe_wdata 140, fe_req 30
-east      M4     290   90.6 to 226.7                0.192       0.024 x 0.084       sched_rdata 136, sched_wdata 125, sched_cmd 29
-east      M6     287   90.6 to 226.7                0.192       0.032 x 0.069       sched_wdata 134, sched_rdata 131, sched_cmd 22
-south     M5     151   9.6 to 180.4                 0.192       0.024 x 0.084       register port 85, scan 66
+west      M4     314   90.6 to 226.7                0.192       0.024 x 0.084       fe_rsp 171, fe_wdata 114, fe_req 29
+west      M6     309   90.6 to 226.7                0.192       0.032 x 0.069       fe_wdata 177, fe_rsp 100, fe_req 32
+east      M4     290   90.6 to 226.7                0.192       0.024 x 0.084       sched_wdata 133, sched_rdata 132, sched_cmd 25
+east      M6     287   90.6 to 226.7                0.192       0.032 x 0.069       sched_rdata 135, sched_wdata 126, sched_cmd 26
+south     M5     151   3.4 to 169.9                 0.192       0.024 x 0.084       register port 85, scan 66
 north     M5     2     177.2 to 177.4               0.192       0.024 x 0.084       clock and reset 2
 top face  M7     33    straps across the block                  0.544 wide          supply 33
 ========  =====  ====  ===========================  ==========  ==================  ==============================================
@@ -81,15 +82,15 @@ specification. The clock and reset pins are:
 
 .. figures: top2-clock-pins
 
-From the routed layout of run top2-route5, written by ``scripts/integration_figures.py``.
+From the routed layout of run release2-top, written by ``scripts/integration_figures.py``.
 
 ==============  =====  =====  ===========  =============
 Pin             Edge   Layer  Centre (um)  Shape (um)
 ==============  =====  =====  ===========  =============
 ``core_clk``    north  M5     x = 177.372  0.024 x 0.084
 ``core_rst_n``  north  M5     x = 177.180  0.024 x 0.084
-``reg_clk``     south  M5     x = 176.604  0.024 x 0.084
-``reg_rst_n``   south  M5     x = 171.228  0.024 x 0.084
+``reg_clk``     south  M5     x = 138.588  0.024 x 0.084
+``reg_rst_n``   south  M5     x = 143.388  0.024 x 0.084
 ==============  =====  =====  ===========  =============
 
 .. end of figures
@@ -112,23 +113,25 @@ model states as the clock-tree paths of ``core_clk`` at the pin's transition.
 
 .. figures: top2-clocks
 
-From run checks2-route5, with the mean arrival from run top2-signoff5, written by
+From run release2-checks, with the mean arrival from run release2-top, written by
 ``scripts/integration_figures.py``.
 
-======  ============================  =========  =========  ===================  ==================  ==============  ==============  =========
-Corner  core_clk, all registers (ps)  mean (ps)  skew (ps)  port registers (ps)  sign-off mean (ps)  model (ps)      reg_clk (ps)    skew (ps)
-======  ============================  =========  =========  ===================  ==================  ==============  ==============  =========
-SS      333.8 to 397.4                361.3      63.6       36.1                 368.6               323.7 to 404.0  101.2 to 103.1  1.8
-TT      253.3 to 307.2                274.0      53.9       27.7                 280.6               246.3 to 311.6  73.7 to 77.2    3.5
-FF      208.6 to 260.4                225.4      51.8       23.6                 231.9               203.2 to 264.2  58.2 to 63.3    5.1
-======  ============================  =========  =========  ===================  ==================  ==============  ==============  =========
+======  ============================  =========  =========  ===================  ==================  ==============  ============  =========
+Corner  core_clk, all registers (ps)  mean (ps)  skew (ps)  port registers (ps)  sign-off mean (ps)  model (ps)      reg_clk (ps)  skew (ps)
+======  ============================  =========  =========  ===================  ==================  ==============  ============  =========
+SS      313.4 to 395.1                344.5      81.7       43.9                 351.9               300.9 to 398.5  89.4 to 95.7  6.2
+TT      239.8 to 300.0                260.6      60.2       27.8                 267.5               231.2 to 302.6  63.5 to 68.6  5.2
+FF      196.7 to 251.5                213.9      54.8       19.6                 220.5               190.2 to 253.8  49.2 to 53.9  4.7
+======  ============================  =========  =========  ===================  ==================  ==============  ============  =========
 
 .. end of figures
 
-In run checks2-route5 the tree misses the check's insertion and skew limits at SS, which the
-pending list records. One port register of the MAC cache also stands just outside its bound in
-that check, which the pending row does not name. Sign-off passes its port-register check at
-every corner, over the top's registers alone. A chip that times the block from its model will see
+In run release2-checks the tree misses the check's insertion and skew limits at SS and its skew
+limit at TT, which the pending list records. The earliest and the latest sinks are the MAC cache's
+two data macros, whose clock buffers hang on different branches, and the reset synchronizer's first
+stage stands 43.9 ps from the mean there. Sign-off passes its port-register check at every corner,
+over the top's registers alone (24.8 ps at SS). Fourteen registers of the MAC cache see a clock slew
+of 100 ps at TT, the one check that the top's sign-off fails. A chip that times the block from its model will see
 the latest register as late as the model column says.
 
 Each lane has its own tree from its ``clk`` pin on M4 and M5 to its 3,453 registers. The top's tree
@@ -141,15 +144,15 @@ those of both lanes flat in the top, and the share is the lane's own mean over t
 
 .. figures: top2-lane-clock
 
-From run checks2-route5, with the lane's own mean from run lane-signoff5, written by
+From run release2-checks, with the lane's own mean from run release2-lane, written by
 ``scripts/integration_figures.py``.
 
 ======  ====================  =====================  ====================  ===================  ===============  ============
 Corner  lane clock pins (ps)  lane tree, model (ps)  lane's own mean (ps)  lane registers (ps)  their mean (ps)  lane's share
 ======  ====================  =====================  ====================  ===================  ===============  ============
-SS      182.6 to 190.1        144.2 to 182.7         184.9                 338.2 to 365.8       358.9            52%
-TT      139.4 to 145.6        110.5 to 140.3         137.8                 257.3 to 279.7       272.5            51%
-FF      115.2 to 120.5        91.6 to 117.1          112.0                 212.3 to 232.0       224.4            50%
+SS      159.1 to 166.2        144.2 to 182.7         184.9                 317.2 to 345.0       338.0            55%
+TT      120.4 to 126.5        110.5 to 140.3         137.8                 239.8 to 262.8       255.4            54%
+FF      98.5 to 103.7         91.5 to 117.1          112.0                 196.7 to 217.0       209.2            54%
 ======  ====================  =====================  ====================  ===================  ===============  ============
 
 .. end of figures
@@ -183,31 +186,32 @@ pin. No port reaches a lane.
 The table gives, for each side, the slack of the port path with the least slack against these
 budgets. It is read from the top's delivered netlist, parasitics and functional constraints, with
 the lanes linked to their timing models, as the chip reads them. The top's timing model agrees with
-each of these paths within 1.7 ps at SS, 0.9 ps at TT and 0.4 ps at FF (run checks2-route5).
+each of these paths within 3.7 ps at SS, 1.9 ps at TT and 0.8 ps at FF (run release2-checks), and the
+readback fails on the two input hold paths at SS that differ by more than its 3.0 ps.
 
 .. figures: top2-ports
 
-From run checks2-route5, written by ``scripts/integration_figures.py``.
+From run release2-checks, written by ``scripts/integration_figures.py``.
 
-=====  ======  ======  ==============================  ===============================  ============================  ===========================
-Side   Budget  Corner  Input setup (ps)                Output setup (ps)                Input hold (ps)               Output hold (ps)
-=====  ======  ======  ==============================  ===============================  ============================  ===========================
-west   320 ps  SS      +8.1 (``fe_wdata[219]``)        +36.7 (``fe_req_ready``)         +34.5 (``fe_req_write``)      +67.5 (``fe_rsp_id[0]``)
-east   285 ps  SS      +120.3 (``sched_rdata[148]``)   +32.1 (``sched_rdata_credit``)   +38.2 (``sched_rdata[242]``)  +52.3 (``sched_cmd_id[3]``)
-south  5 ns    SS      +4690.1 (``reg_addr[15]``)      +532.2 (``reg_rdata[28]``)       +37.1 (``reg_addr[7]``)       +113.5 (``reg_ack``)
-west   320 ps  TT      +111.8 (``fe_wdata_valid``)     +113.9 (``fe_req_ready``)        +21.1 (``fe_req_write``)      +47.9 (``fe_rsp_id[0]``)
-east   285 ps  TT      +209.2 (``sched_rdata_valid``)  +123.8 (``sched_rdata_credit``)  +23.0 (``sched_rdata[242]``)  +31.6 (``sched_cmd_id[3]``)
-south  5 ns    TT      +4780.8 (``reg_addr[15]``)      +585.8 (``reg_rdata[28]``)       +22.0 (``reg_addr[7]``)       +73.5 (``reg_ack``)
-west   320 ps  FF      +159.5 (``fe_wdata_valid``)     +155.4 (``fe_req_ready``)        +12.2 (``fe_req_addr[4]``)    +35.8 (``fe_rsp_id[0]``)
-east   285 ps  FF      +251.5 (``sched_rdata_valid``)  +173.1 (``sched_rdata_credit``)  +11.1 (``sched_rdata[112]``)  +18.6 (``sched_cmd_id[3]``)
-south  5 ns    FF      +4831.4 (``reg_addr[15]``)      +614.8 (``reg_rdata[23]``)       +10.1 (``reg_addr[7]``)       +50.7 (``reg_ack``)
-=====  ======  ======  ==============================  ===============================  ============================  ===========================
+=====  ======  ======  ==============================  ==============================  =============================  ============================
+Side   Budget  Corner  Input setup (ps)                Output setup (ps)               Input hold (ps)                Output hold (ps)
+=====  ======  ======  ==============================  ==============================  =============================  ============================
+west   320 ps  SS      +23.5 (``fe_wdata_valid``)      +40.9 (``fe_req_ready``)        +34.2 (``fe_wdata_strb[18]``)  +72.8 (``fe_rsp_data[152]``)
+east   285 ps  SS      +84.8 (``sched_rdata_valid``)   +70.2 (``sched_wdata_valid``)   +37.0 (``sched_rdata[241]``)   +43.6 (``sched_cmd_id[1]``)
+south  5 ns    SS      +4651.6 (``reg_addr[15]``)      +518.4 (``reg_rdata[15]``)      +32.4 (``reg_wdata[4]``)       +129.9 (``reg_ack``)
+west   320 ps  TT      +121.1 (``fe_wdata_valid``)     +119.2 (``fe_req_ready``)       +22.2 (``fe_wdata_strb[21]``)  +54.4 (``fe_rsp_data[29]``)
+east   285 ps  TT      +177.6 (``sched_rdata_valid``)  +159.0 (``sched_wdata_valid``)  +21.9 (``sched_rdata[184]``)   +25.6 (``sched_cmd_id[1]``)
+south  5 ns    TT      +4755.7 (``reg_addr[15]``)      +572.1 (``reg_rdata[15]``)      +21.0 (``reg_wdata[4]``)       +88.5 (``reg_ack``)
+west   320 ps  FF      +166.4 (``fe_wdata_valid``)     +160.1 (``fe_req_ready``)       +11.6 (``fe_req_addr[9]``)     +37.6 (``fe_rsp_data[29]``)
+east   285 ps  FF      +220.6 (``sched_rdata_valid``)  +203.2 (``sched_cmd_valid``)    +12.0 (``sched_rdata[58]``)    +14.6 (``sched_cmd_id[1]``)
+south  5 ns    FF      +4813.0 (``reg_addr[15]``)      +602.5 (``reg_rdata[15]``)      +11.0 (``reg_wdata[4]``)       +64.5 (``reg_ack``)
+=====  ======  ======  ==============================  ==============================  =============================  ============================
 
 .. end of figures
 
-The block's worst setup path is not a port path. It runs from a counter-cache tag macro into the
-enable of a clock gate of the line state, and sign-off reads it at -1.7 ps at func SS (run
-top2-signoff5), the project's flat check at -2.0 ps. It is listed as pending (section SRAM paths).
+The block's worst setup path is not a port path. It runs inside the MAC unit, from the H-power
+input registers to the accumulator, and sign-off reads it at +10.9 ps at func SS (run
+release2-top), the project's flat check at +10.4 ps.
 
 The constraints name one register as the reference of the mean arrival (``-reference_pin`` in the
 delivered SDC). Sign-off picks its reference in each corner alone, and the clock reconvergence
@@ -230,7 +234,7 @@ reach only the reset synchronizers) and ``reg_rdata``. The last also has an arc 
 because the core holds the read data. The register port's handshake keeps that data stable, so the
 chip treats ``core_clk`` to ``reg_rdata`` as an asynchronous crossing. Shift mode has no model: the
 chip times it flat, from the netlist, the SPEF and the shift-mode SDC (the shift-mode readback
-passes at SS, TT and FF in run checks2-route5).
+passes at SS, TT and FF in run release2-checks).
 
 The hardened lane
 =================
@@ -262,8 +266,8 @@ models to 1.0 and derate only the top's own cells and wires by 5% and the SRAM m
 that times the top flat from its netlist must read the lane's models the same way. The reasons and
 the comparison with flat timing are in the run record "OCV counted once on the lanes' timing views".
 Timed flat over both levels, the lane's cells take the top's 5%. The project's boundary check
-compares both ways at every data pin of both lanes, and in run checks2-route5 the views are never
-more than 1.3 ps more optimistic than flat.
+compares both ways at every data pin of both lanes, and in run release2-checks the views are never
+more than 1.2 ps more optimistic than flat.
 
 Power
 =====
@@ -279,7 +283,7 @@ west under the top's M7 straps and are fed through vias at every crossing.
 
 .. figures: top2-supply
 
-From the abstracts of runs top2-route5 (top) and lane-signoff5 (lane), written by
+From the abstracts of runs release2-top (top) and release2-lane (lane), written by
 ``scripts/integration_figures.py``.
 
 =====  ================  ===  =====  ======  ===========  ==========  ==========  ====================
@@ -305,7 +309,7 @@ spot lies at an SRAM and not at a lane, and leaves the rest to the chip's grid a
 
 .. figures: top2-ir
 
-From runs top2-signoff5 (top) and lane-signoff5 (lane), written by
+From runs release2-top (top) and release2-lane (lane), written by
 ``scripts/integration_figures.py``. The top's figures are estimates, since its SRAMs are taken at
 1.5 mW each.
 
@@ -335,15 +339,15 @@ estimates.
 
 .. figures: top2-power
 
-From run checks2-route5, written by ``scripts/integration_figures.py``. Figures marked * are
+From run release2-checks, written by ``scripts/integration_figures.py``. Figures marked * are
 estimates resting on the typical-only SRAM views.
 
 ========================  ========  ===========  ===========  ===================  ============  ============================  ===========  ==========
 Load                      Top (mW)  Lane 0 (mW)  Lane 1 (mW)  Standard cells (mW)  Of full load  Macro views + allowance (mW)  Macros (mW)  Block (mW)
 ========================  ========  ===========  ===========  ===================  ============  ============================  ===========  ==========
-full load (workload run)  35.12     29.27        29.25        93.64                100.0%        69.2 + 25.5                   94.7*        188.3*
-30% load (load30 run)     15.88     9.51         9.41         34.80                37.2%         67.5 + 25.5                   93.0*        127.8*
-idle (idle run)           6.46      0.73         0.73         7.91                 8.5%          66.7 + 25.5                   92.2*        100.1*
+full load (workload run)  35.26     29.45        29.46        94.16                100.0%        69.1 + 25.5                   94.6*        188.8*
+30% load (load30 run)     15.65     8.80         9.08         33.53                35.6%         67.4 + 25.5                   92.9*        126.5*
+idle (idle run)           6.50      0.73         0.73         7.96                 8.5%          66.7 + 25.5                   92.2*        100.1*
 ========================  ========  ===========  ===========  ===================  ============  ============================  ===========  ==========
 
 .. end of figures
@@ -392,7 +396,7 @@ scan check shifted through every chain.
 
 .. figures: top2-scan
 
-From run checks2-route5, written by ``scripts/integration_figures.py``.
+From run release2-checks, written by ``scripts/integration_figures.py``.
 
 ========  ============  =========================  ===========  =============
 Chains    Clock         Flops in                   Lane chains  Flops a chain
@@ -400,8 +404,8 @@ Chains    Clock         Flops in                   Lane chains  Flops a chain
 0         ``reg_clk``   top                                     62
 1 to 6    ``core_clk``  ``u_keystream.u_lane[0]``  0 to 5       575 or 576
 7 to 12   ``core_clk``  ``u_keystream.u_lane[1]``  0 to 5       575 or 576
-13 to 31  ``core_clk``  top                                     672 or 673
-0 to 31                                                         19,750 in all
+13 to 31  ``core_clk``  top                                     673 or 674
+0 to 31                                                         19,756 in all
 ========  ============  =========================  ===========  =============
 
 .. end of figures
@@ -423,21 +427,21 @@ from the workload run and the release from the release run.
 
 .. figures: top2-bench
 
-From run top2-signoff5, written by ``scripts/integration_figures.py``.
+From run release2-top, written by ``scripts/integration_figures.py``.
 
 ===========================  =========  ========  =====================  ======
 Figure                       Goal       Measured  Over the bench's runs  Result
 ===========================  =========  ========  =====================  ======
-cycles a line, workload run  at most 5  5.02      4.99 to 5.02           missed
+cycles a line, workload run  at most 5  4.95      4.95 to 5.02           met
 read release, cycles         at most 8  6         6 to 6                 met
 ===========================  =========  ========  =====================  ======
 
 .. end of figures
 
-The line rate misses its goal, because about 40 lane slots are still lost over the workload's
-window at seed 1, most of them behind a full beat queue of the write buffer. The record of the
-causes is the run record "Line rate at two lanes, the write buffer's data port", and the miss
-stands in the pending list. The release assumes the interface specification's shortest read return.
+The line rate meets its goal at seed 1, which sign-off judges: the window loses no lane slot once
+a metadata fill may load its beats a cycle late (run record "Line rate at two lanes, late direct
+fills"). Over 80 seeds the mean is 5.007 cycles a line, and 37 seeds read above 5.0, so a chip
+should budget for about 5.07 in the worst case seen. The release assumes the interface specification's shortest read return.
 A scheduler that returns reads faster is still served correctly, but later.
 
 SRAM paths
@@ -450,15 +454,15 @@ enable described under Port timing.
 
 .. figures: top2-sram
 
-From run checks2-route5, written by ``scripts/integration_figures.py``. Every figure is an estimate,
-since the SRAM views are typical only.
+From run release2-checks, written by ``scripts/integration_figures.py``. Every figure is an
+estimate, since the SRAM views are typical only.
 
 ======  ==========================  =========  ============================  =========
 Corner  Into the SRAMs, setup (ps)  hold (ps)  Out of the SRAMs, setup (ps)  hold (ps)
 ======  ==========================  =========  ============================  =========
-SS      +11.4                       +70.1      -2.0                          +139.4
-TT      +78.0                       +35.9      +78.0                         +153.0
-FF      +111.6                      +11.9      +111.6                        +159.5
+SS      +11.1                       +65.3      +15.5                         +147.4
+TT      +103.8                      +33.2      +75.0                         +153.3
+FF      +121.5                      +10.5      +89.1                         +156.9
 ======  ==========================  =========  ============================  =========
 
 .. end of figures
@@ -474,7 +478,8 @@ Hand-off views
 ``make top2-views`` writes the top's views from its routed database into ``build/top2/views``, on the
 lane's views, and ``make check2-views`` reads them back: the abstract and the GDS against the routed
 layout, the ports of every view, and the models against the top's own timing with the lanes timed by
-their views. The readback passes in run checks2-route5. None of the views is kept in the repository.
+their views. In run release2-checks the readback passes but for two input hold paths at SS (section
+Port timing). None of the views is kept in the repository.
 
 =================================  ================================================================
 File                               Contents
@@ -501,10 +506,10 @@ Not run
   at its pins.
 - Crosstalk. Both levels are extracted without coupling capacitance.
 - Dynamic IR drop and electromigration. The kit gives no current limits.
-- DRC on the whole die. Sign-off's deck ran on 114 of the top's 570 windows in run top2-signoff5,
-  and 101,103 markers of rules that stock blocks also break were not judged. The SRAM macros are
+- DRC on the whole die. Sign-off's deck ran on 114 of the top's 570 windows in run release2-top,
+  and 102,863 markers of rules that stock blocks also break were not judged. The SRAM macros are
   black boxes to DRC and LVS, and the top's LVS traces the lanes to their pins only. The lane's own
-  LVS passes in run lane-signoff5.
+  LVS passes in run release2-lane.
 - LVS with device extraction. The kit has no LVS deck, so the metal was traced to the cells' pins.
 - Antenna checks. The kit has no antenna rules, and the abstracts carry no antenna values.
 - Glitch power. The activity comes from simulation without cell delays.
