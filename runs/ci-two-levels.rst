@@ -28,3 +28,12 @@ The lane's layout built in the clean clone at eight threads is the same, byte fo
 built at four threads in the project's own build folder (final DEF sha256 da6135899e42). The top's
 early sign-off took 203 s and its equivalence 22 s in the layout runs of the top, so a full landing
 run is expected at about 27 minutes; that was not measured here.
+
+Landing time after the closure's tree work
+------------------------------------------
+
+The landing checks of commit 5fd7d88 (the closure's RTL, the top laid out at eight threads) passed
+on the CI machine in 2,480 s, about 41 minutes, as the landing service reported it. The levels now
+lay out at four threads (commit 65a48ab), the release runs' count, so that CI rebuilds the released
+top. The top's flow then takes about 35 minutes instead of about 25, and a landing run is expected
+at about 50 minutes; that was not measured in this session.
