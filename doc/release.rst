@@ -27,7 +27,8 @@ clocks     fail      clock-pin slew 100.0 ps at TT against 60 ps on 14 of 12,854
                      buffer again.
 faults     open      32 of 34 caught. ``tl7_two_fill_slots`` and ``lr3_release_behind_pad`` passed
                      every bench run with the faster fills, as the pending list said at the
-                     release commit. Directed testbenches catch both since commit f5a182a.
+                     release commit. Directed testbenches catch both since commit f5a182a,
+                     and sign-off's faults check then passes 34 of 34 (run faults7).
 others     pass      setup +10.9 ps at func SS, hold +4.4 ps at FF, line rate 4.95 cycles a line,
                      read release 6 cycles, die 53,807 um2, DRC, LVS, IR 1.98%, equivalence,
                      crossings, mutants (29 of 30, 17 of 20), coverage, gate simulation, levels

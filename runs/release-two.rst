@@ -110,3 +110,9 @@ faults check has not run on that configuration.
 The readback of the top's views finds the model's input hold 3.3 and 3.7 ps above the top's own
 timing on two pins at SS, where the check allows 3.0 ps. Both paths have over 34 ps of hold; the
 cause was not traced in this session.
+
+After the release commit the two faults named with the cold-stream and release-behind-pad
+testbenches were judged by sign-off: run faults7 was ``signoff run signoff/iowaite_ime_2lane.toml
+--only faults -j 8`` on commit 10b39e8 with the build folder of the release runs (27 minutes)::
+
+  PASS  faults       34 of 34 items passed, 1646 s

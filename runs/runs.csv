@@ -132,3 +132,4 @@ release2-top,2026-12-27,commit beab582 from a clean clone (the same make),2,sign
 release2-checks,2026-12-27,commit beab582 from a clean clone (the same make),2,own checks over both levels (clock tree and views-top2 fail),,,10.4,0,8.7,,,,release-two.rst
 release1-again,2026-12-27,commit beab582 from a clean clone (make signoff THREADS=4 SIGNOFF_FLAGS=--record),1,signoff (whole; FAIL: routing rule check ended by the kernel for memory),115580,16220,11.1,0,8.0,,0,47989,release-two.rst
 release1-routing,2026-12-27,commit beab582 (signoff run --only routing on the build of release1-again),1,signoff routing (PASS),,,,,,,0,47989,release-two.rst
+faults7,2026-12-27,commit 10b39e8 on the build of the release runs (signoff --only faults of the two-lane configuration),2,signoff faults (PASS; 34 of 34),,,,,,,,,release-two.rst

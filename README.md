@@ -19,7 +19,8 @@ release2-bars). The top's whole sign-off, run release2-top, gives SIGNOFF FAIL o
 fourteen register clock pins see 100.0 ps of clock slew at TT against 60 ps. Setup (+10.9 ps at
 func SS), hold (+4.4 ps at FF), the line rate (4.95 cycles a line against five), DRC, LVS, IR,
 mutants and coverage pass there, and two planted faults stood open as listed misses; both are
-caught by directed testbenches since (commit f5a182a). Over both levels, run release2-checks,
+caught by directed testbenches since (commit f5a182a), and sign-off's faults check then passes 34 of
+34 (run faults7). Over both levels, run release2-checks,
 flat timing passes and the clock tree misses its limits at SS (395.1 ps latest and 81.7 ps skew)
 and its skew at TT (60.2 ps), and the top's timing model reads two input hold paths at SS 3.3 and
 3.7 ps more than the top's own timing, against 3.0 ps. The other own checks pass. The release notes
@@ -116,7 +117,7 @@ figure. How the top came to this layout is recorded in `runs/top2-closure.rst`.
 | sustained line rate at two lanes | <= 5.0 cycles a line | | 4.95 at seed 1 (5.02 at seed 3; `runs/line-rate-five.rst`) | sign-off bench and goals |
 | read release | <= 8 cycles | | 6 cycles | sign-off bench and goals |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; pass | 99.1% lines, 97.2% branches; 29 of 30 and 17 of 20 | sign-off |
-| planted faults | each caught | none planted | 32 of 34 caught by the run named; tl7_two_fill_slots and lr3_release_behind_pad were listed, and directed testbenches catch them since (`runs/faults-cold-stream.rst`) | sign-off faults |
+| planted faults | each caught | none planted | 32 of 34 caught by the run named in release2-top, where tl7_two_fill_slots and lr3_release_behind_pad stood listed; with the directed testbenches that catch them since, 34 of 34 (run faults7 on commit 10b39e8, `runs/faults-cold-stream.rst`) | sign-off faults |
 | lane pins, views against flat | within 5 ps | | within 1.2 ps on every data pin of both lanes | own boundary timing |
 | hand-off views | read back | used by the top's flow and sign-off | two items over: input hold at SS reads 3.3 ps (`fe_wdata_strb[18]`) and 3.7 ps (`sched_rdata[241]`) more in the top's model than in its own timing, against 3.0 ps; the rest passes | own check2-views |
 | equivalence | proved | pass | pass | sign-off |
