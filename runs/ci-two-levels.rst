@@ -36,4 +36,4 @@ The landing checks of commit 5fd7d88 (the closure's RTL, the top laid out at eig
 on the CI machine in 2,480 s, about 41 minutes, as the landing service reported it. The levels now
 lay out at four threads (commit 65a48ab), the release runs' count, so that CI rebuilds the released
 top. The top's flow then takes about 35 minutes instead of about 25, and a landing run is expected
-at about 50 minutes; that was not measured in this session.
+at about 50 minutes; that was not measured.

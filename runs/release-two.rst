@@ -98,7 +98,7 @@ feeds their leaf. In this layout ten registers of the MAC cache and the clock bu
 with 17 loads over about 30 um x 77 um. No step sizes that buffer again, so its sinks see 100 ps of
 slew at TT and 138 ps at SS, and ``mac_data1`` comes 82 ps after ``mac_data0``, which is the
 skew of the own check over both levels. The move steps should size the driver of the net they
-load, or skip a net whose driver can't take the load. That was not tried in this session.
+load, or skip a net whose driver can't take the load. That was not tried yet.
 
 The one-lane block's routing check needs the machine to itself, or at least no top sign-off beside
 it; its whole run was not repeated.
@@ -109,7 +109,7 @@ faults check has not run on that configuration.
 
 The readback of the top's views finds the model's input hold 3.3 and 3.7 ps above the top's own
 timing on two pins at SS, where the check allows 3.0 ps. Both paths have over 34 ps of hold; the
-cause was not traced in this session.
+cause was not traced.
 
 After the release commit the two faults named with the cold-stream and release-behind-pad
 testbenches were judged by sign-off: run faults7 was ``signoff run signoff/iowaite_ime_2lane.toml
