@@ -257,7 +257,8 @@ Metadata traffic
 The counter and MAC caches fetch a metadata line with one read command (ID 64 to 70), and write
 a dirty line back with one whole-line write command. Dirty lines are written back on eviction
 and when a flush runs, and at no other time. The block may prefetch metadata lines that no
-request has needed yet.
+request has needed yet. A prefetch may read up to three lines past the last line of a region;
+such lines are never written.
 
 Ordering outcomes
 =================
@@ -338,7 +339,8 @@ The two writes then leave as one write command east under one new counter, or ar
 line when the counter is saturated (see Counters). The line holds W1's bytes overwritten by the
 bytes that W2 enables, and a merge read runs only if the two together leave bytes unwritten.
 The rule applies along a chain, so W1, W2 and W3 leave as one command when W2 meets it with W1
-and W3 meets it with W2.
+and W3 meets it with W2. A request refused for its key ID closes no line and does not count as a
+request between two writes.
 
 The window comes from the write buffer. W1's line stays open while its beats are written, and
 its drain starts three cycles after W1's second beat at the earliest, when the drain engine is
@@ -396,7 +398,9 @@ all of them until ``reg_ack`` rises. It then drops ``reg_req``, the block drops 
 the next transfer may start once ``reg_ack`` is low. Addresses are multiples of 4. An address
 with either low bit set, and any address not in the map, reads 0 and ignores writes.
 
-The access itself is made in the core domain. A transfer normally takes 8 to 12 reg_clk cycles.
+The access itself is made in the core domain. A transfer normally takes 8 to 12 reg_clk cycles,
+counted from the first reg_clk edge that samples ``reg_req`` high to the first that samples
+``reg_ack`` low again, with ``reg_req`` dropped after the edge that samples ``reg_ack`` high.
 A key word write is a read-modify-write of its key macro, and it waits for as long as pipeline
 reads occupy that macro in every cycle. ``reg_rdata`` reads 0 whenever ``reg_ack`` is low, and
 also while it is high for a write or an aborted transfer. The one exception is a register reset,
@@ -430,7 +434,7 @@ Address               Name                Access     Reset    Contents
 0x0120 to 0x013C      HPOW1 to 8          WO         \-       H^1 to H^8
 ====================  ==================  =========  =======  ==================================
 
-Bits not listed read 0. WC means that any write clears the register, whatever its data. The five
+Bits not listed read 0. Write-only registers read 0. WC means that any write clears the register, whatever its data. The five
 error counters are 16 bits wide and stop at 16'hFFFF. An event in the same cycle as the clearing
 write counts after the clear, so the counter then reads 1. The hardened block has one lane and
 its ID reads 32'h494D_4501 (32'h494D_4502 at two lanes).
@@ -451,7 +455,8 @@ Bit    STATUS field   Meaning
                       Writing 1 to bit 3 clears it. If a write line sets it in
                       the cycle of the clear, the bit stays set.
 31     reg_abort      Sticky. A transfer was ended by a core reset. Kept on the
-                      reg_clk side and cleared when STATUS is read.
+                      reg_clk side and cleared when STATUS is read. The
+                      read that clears it returns it as 1.
 =====  =============  ==============================================================
 
 A request is in flight from its acceptance until the block is done with it. A read is done with
@@ -522,7 +527,8 @@ data, and never makes its access twice.
      - Outcome
    * - Its request reached the core before the reset, and the core finished it
      - Completes normally with valid data, even if the reset follows.
-   * - Caught by the reset
+   * - Raised before the core reset and not yet finished by the core, or raised during it
+       earlier than its last two ``reg_clk`` cycles (caught by the reset)
      - Completes with ``reg_rdata`` = 0 and STATUS.reg_abort set. A write so ended may or may
        not have taken effect.
    * - Request raised in about the last two ``reg_clk`` cycles of the reset
@@ -541,7 +547,8 @@ Register-side reset alone
 ``reg_rst_n`` falls and stays 0 until the synchronized reset is released. The core domain keeps
 all its state. A transfer that the core had already taken up when it saw the reset is finished
 on the core side, where its access may take effect, and ERR_REG counts it. A request that had
-not yet crossed to the core is lost without a count. STATUS.reg_abort is cleared.
+not yet crossed to the core is lost without a count. A transfer whose ``reg_ack`` had already
+risen may or may not be counted. STATUS.reg_abort is cleared.
 
 Both resets
 -----------
@@ -566,8 +573,11 @@ Two figures are measured by the testbench:
      - Limit
    * - ``line_cycles``
      - Core cycles from the 300th to the 1,500th request taken in at the west port of the
-       workload run, divided by 1,200. The run mixes reads and writes of full lines, with
-       out-of-order returns, hits and misses, and a sequential stream larger than the caches.
+       workload run, divided by 1,200. The run has 55% reads of full lines; 70% of the requests
+       walk a sequential stream of 1,280 lines and the rest fall at random on 128 other lines,
+       all with counters in memory; returns come 24 to 200 cycles after their commands, in any
+       order; up to 16 requests are queued at the front end. Traffic whose metadata lines miss
+       at random is slower, and no rate is given for it.
      - 5.0 at LANES = 2, 10.0 at LANES = 1
    * - ``release_cycles``
      - Largest number of cycles from the last beat of a line on ``sched_rdata`` (cycle 0) to its
