@@ -351,6 +351,54 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "late launch registers: [llength $moved] moved up a level\n  [join $moved "\n  "]"
 
+# Loaded tree nets
+# The moves above hang registers and SRAM clock buffers on nets whose drivers the tree builder sized for
+# fewer loads: in the first two-lane release a BUFx4 ended with 17 loads over 30 x 77 um, and its sinks
+# saw 138 ps of slew at SS. A tree buffer whose sinks see more than clock_slew_aim takes the next
+# stronger buffer, for a few rounds on fresh estimates. An SRAM's own clock buffer is left as it is: its
+# slew comes from the wire to the macro's pin, which a stronger buffer hardly shortens.
+proc sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin]} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+set resized {}
+for {set round 0} {$round < $clock_slew_rounds} {incr round} {
+  estimate_parasitics -placement
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set master [[$driver getMaster] getName]
+    set step [lsearch -exact $clock_buffers $master]
+    if {$step < 0 || $step == [llength $clock_buffers] - 1} continue
+    set slew [sink_slew $net]
+    if {$slew <= $clock_slew_aim} continue
+    set stronger [lindex $clock_buffers [expr {$step + 1}]]
+    replace_cell [$driver getName] $stronger
+    lappend resized [format "%s %s to %s, %d loads, %.1f ps" [$driver getName] $master $stronger \
+      [expr {[llength [$net getITerms]] - 1}] $slew]
+    incr count
+  }
+  if {!$count} break
+}
+set over {}
+estimate_parasitics -placement
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [sink_slew $net] > $clock_slew_aim} {
+    lappend over [format "%s %.1f ps" [$net getName] [sink_slew $net]]
+  }
+}
+puts "loaded tree nets: [llength $resized] drivers resized, [llength $over] nets still over $clock_slew_aim ps\n  [join [concat $resized $over] "\n  "]"
+
 # Lane clocks
 # A lane's registers sit behind its own tree, so its clock pin must see the clock earlier than the top's
 # registers by the lane's tree delay (its timing model's clock tree arcs at SS). The pin is fed by a

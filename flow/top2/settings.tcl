@@ -54,6 +54,11 @@ set lane_clock_rounds 4
 set gate_launch_aim 20
 set launch_move_slack 20
 
+# Sign-off holds clock pins to 60 ps of slew at TT, which is about 80 ps at SS. The tree stage sizes its
+# buffers for 60 ps at SS on estimated wires, leaving the rest for the routed ones.
+set clock_slew_aim 60
+set clock_slew_rounds 4
+
 # A clock gate with at most gate_direct_sinks registers, each within gate_direct_reach of it, drives
 # them without buffers of the tree
 set gate_direct_sinks 16
