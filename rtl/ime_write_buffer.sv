@@ -1152,8 +1152,19 @@ module ime_write_buffer (
   assign merge_alloc = (d_state == D_MJOB) && wb_job_ready;
   assign merge_key = d_key;
 
-  // The merge slot is released once its old data has been merged
-  assign merge_release = (d_state == D_M1RMW) && d_data_req;
+  // The merge slot is released once its old data has been merged, or a cycle after the lookup
+  // refused the line at a saturated counter, in which case no merge read was issued
+  logic merge_refused;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_refused <= 1'b0;
+    end else begin
+      merge_refused <= (d_state == D_MWAIT) && merge_res_valid;
+    end
+  end
+
+  assign merge_release = ((d_state == D_M1RMW) && d_data_req) || merge_refused;
 
   // Send engine: one write context at a time, in allocation order; the request carries the
   // write command, so it waits for the line-info port
