@@ -673,6 +673,14 @@ module ime_sched_if (
   logic [255:0] cb_wbk_data;
   logic wd_load;
   logic wd_beat;
+  logic wd_free;
+  logic cb_next_ready;
+  logic cb_take;
+  logic [255:0] cb_next_data;
+  logic hold_valid;
+  logic hold_load;
+  logic hold_last;
+  logic [255:0] hold_data;
 
   assign cb_grant = gnt_ctr || gnt_mac || gnt_wb;
   assign cb_wbk_beat_valid = (cb_owner == OWN_CTR) ? ctr_wbk_beat_valid : ((cb_owner == OWN_MAC) ? mac_wbk_beat_valid : 1'b0);
@@ -726,10 +734,50 @@ module ime_sched_if (
     assign cb_beat1[64*g +: 64] = beat1_q;
   end
 
-  // East write data register
-  assign wd_load = cb_busy && cb_to_east && (cb_sent != 2'b11) && cb_loaded[cb_sent[0]]
-                   && (!wdata_valid_q || wd_take_q);
-  assign wd_beat = cb_sent[0];
+  // East write data: the output register and a hold register for the beat behind it. The
+  // output register sees the scheduler's ready a cycle late and takes a beat every second cycle
+  // at best, so the hold takes the line buffer's next beat meanwhile, which frees the buffer for
+  // the next line as its last beat leaves.
+  assign wd_free = !wdata_valid_q || wd_take_q;
+  assign cb_next_ready = cb_busy && cb_to_east && (cb_sent != 2'b11) && cb_loaded[cb_sent[0]];
+  assign cb_take = cb_next_ready && !hold_valid;
+  assign cb_next_data = cb_sent[0] ? cb_beat1 : cb_beat0;
+  assign hold_load = cb_take && !wd_free;
+  assign wd_load = wd_free && (hold_valid || cb_next_ready);
+  assign wd_beat = hold_valid ? hold_last : cb_sent[0];
+
+  logic [3:0] hold_clk;
+
+  for (genvar g = 0; g < 4; g++) begin : g_hold_quarter
+    logic [63:0] data_q;
+
+    ime_clock_gate u_hold_cg (
+      .clk     (clk),
+      .en      (hold_load),
+      .test_en (test_en),
+      .gclk    (hold_clk[g])
+    );
+
+    always_ff @(posedge hold_clk[g]) begin
+      data_q <= cb_next_data[64*g +: 64];
+    end
+
+    assign hold_data[64*g +: 64] = data_q;
+  end
+
+  always_ff @(posedge hold_clk[0]) begin
+    hold_last <= cb_sent[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else if (hold_load) begin
+      hold_valid <= 1'b1;
+    end else if (wd_free) begin
+      hold_valid <= 1'b0;
+    end
+  end
 
   logic [3:0] wd_clk;
 
@@ -744,7 +792,7 @@ module ime_sched_if (
     );
 
     always_ff @(posedge wd_clk[g]) begin
-      data_q <= wd_beat ? cb_beat1[64*g +: 64] : cb_beat0[64*g +: 64];
+      data_q <= hold_valid ? hold_data[64*g +: 64] : cb_next_data[64*g +: 64];
     end
 
     assign sched_wdata[64*g +: 64] = data_q;
@@ -771,7 +819,7 @@ module ime_sched_if (
 
   assign cb_free = !cb_busy || cb_done;
   // The east side counts from its registered state, so the scheduler's ready never reaches the grants
-  assign cb_done = cb_busy && (cb_loaded == 2'b11) && (!cb_to_east || cb_sent == 2'b11)
+  assign cb_done = cb_busy && (cb_loaded == 2'b11) && (!cb_to_east || cb_sent == 2'b11 || (cb_sent[0] && cb_take))
                    && (!cb_to_mac || cb_fed || cf_state == CF_SECOND);
 
   logic desc_clk;
@@ -828,8 +876,8 @@ module ime_sched_if (
         if (cb_busy && cb_owner != OWN_WB && cb_wbk_beat_valid) begin
           cb_wbk_beat <= 1'b1;
         end
-        if (wd_load) begin
-          cb_sent <= {wd_beat, 1'b1};
+        if (cb_take) begin
+          cb_sent <= {cb_sent[0], 1'b1};
         end
         if (cf_state == CF_SECOND) begin
           cb_fed <= 1'b1;
@@ -838,7 +886,7 @@ module ime_sched_if (
     end
   end
 
-  assign idle = !cb_busy && (cq_count == 2'd0) && !sched_cmd_valid && !sched_wdata_valid && !br_valid && !ar_valid
+  assign idle = !cb_busy && (cq_count == 2'd0) && !sched_cmd_valid && !sched_wdata_valid && !hold_valid && !br_valid && !ar_valid
                 && (cf_state == CF_IDLE);
 
 endmodule
