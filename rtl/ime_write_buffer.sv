@@ -551,15 +551,29 @@ module ime_write_buffer (
 
   // Data port: a release reads both beats on consecutive cycles and the front-end ID with the first
   logic data_reserved;
+  logic data_second_rel;
   logic bw_mask_rmw_pending;
 
-  assign rel_wb_ok = !park_valid && !park_next && !data_reserved && !amr_valid && !bw_mask_rmw_pending;
+  // Park skid. A release may start the cycle before an arriving line parks: its second read keeps
+  // the port, and the line's first beat waits here and is written in the next cycle that no park
+  // or reserved second cycle takes. Every other user of the port, and the next release, waits while
+  // the skid is full, so nothing reads the line before its first beat is in place.
+  logic         skid_full;
+  logic         skid_load;
+  logic         skid_write;
+  logic [6:0]   skid_line;
+  logic [255:0] skid_data;
+
+  assign skid_load = park_valid && data_second_rel;
+  assign skid_write = skid_full && !park_valid && !data_reserved;
+
+  assign rel_wb_ok = !park_valid && !data_reserved && !amr_valid && !bw_mask_rmw_pending && !skid_full;
 
   logic d_data_req;
 
   always_comb begin
     logic busy;
-    busy = park_valid || data_reserved || rel_start;
+    busy = park_valid || data_reserved || rel_start || skid_full;
     d_data_req = 1'b0;
     ctr_fcp_gnt = 1'b0;
     mac_fcp_gnt = 1'b0;
@@ -613,7 +627,6 @@ module ime_write_buffer (
   end
 
   // Data port drive
-  logic         data_second_rel;
   logic [6:0]   rel_line_q;
   logic         d_rmw_pending;
   logic         d_rmw_beat;
@@ -637,14 +650,14 @@ module ime_write_buffer (
     data_we = 1'b0;
     data_addr = '0;
     data_wdata = beat_data;
-    if (park_valid) begin
+    if (data_second_rel) begin
+      data_ce = 1'b1;
+      data_addr = {rel_line_q, 1'b1};
+    end else if (park_valid) begin
       data_ce = 1'b1;
       data_we = 1'b1;
       data_addr = {park_line, park_beat};
       data_wdata = park_data;
-    end else if (data_second_rel) begin
-      data_ce = 1'b1;
-      data_addr = {rel_line_q, 1'b1};
     end else if (d_rmw_pending) begin
       data_ce = 1'b1;
       data_we = 1'b1;
@@ -655,6 +668,11 @@ module ime_write_buffer (
       data_we = 1'b1;
       data_addr = {bq_line[bq_rd], bw_beat};
       data_wdata = intake_merge_beat;
+    end else if (skid_full) begin
+      data_ce = 1'b1;
+      data_we = 1'b1;
+      data_addr = {skid_line, 1'b0};
+      data_wdata = skid_data;
     end else if (rel_start) begin
       data_ce = 1'b1;
       data_addr = {rel_line, 1'b0};
@@ -707,6 +725,40 @@ module ime_write_buffer (
   end
 
   assign data_reserved = data_second_rel || d_rmw_pending || bw_rmw_pending;
+
+  // Skid register, loaded only with a line's first beat (the release cannot start on a park)
+  logic [3:0] skid_clk;
+
+  for (genvar g = 0; g < 4; g++) begin : g_skid_quarter
+    logic [63:0] data_q;
+
+    ime_clock_gate u_skid_cg (
+      .clk     (clk),
+      .en      (skid_load),
+      .test_en (test_en),
+      .gclk    (skid_clk[g])
+    );
+
+    always_ff @(posedge skid_clk[g]) begin
+      data_q <= park_data[64*g +: 64];
+    end
+
+    assign skid_data[64*g +: 64] = data_q;
+  end
+
+  always_ff @(posedge skid_clk[0]) begin
+    skid_line <= park_line;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_full <= 1'b0;
+    end else if (skid_load) begin
+      skid_full <= 1'b1;
+    end else if (skid_write) begin
+      skid_full <= 1'b0;
+    end
+  end
 
   // Mask port
   logic d_mask_req;
@@ -1798,7 +1850,7 @@ module ime_write_buffer (
     end
   end
 
-  assign idle = no_write_lines && (bq_count == '0) && !pw_full && (cx_count == 5'd0)
+  assign idle = no_write_lines && (bq_count == '0) && !pw_full && !skid_full && (cx_count == 5'd0)
                 && (uq_count == 2'd0) && (d_state == D_IDLE) && (s_state == S_IDLE) && !s_pad_pending
                 && (k_state == K_IDLE);
 
