@@ -91,7 +91,9 @@ The context's four keystream blocks go into the reorder buffer and its pad into 
 entry. A send engine takes the contexts in allocation order. It reads the line and its keystream,
 XORs them into the scheduler interface's line buffer and sends one write command with two data
 beats east. The same buffer feeds the ciphertext to the MAC unit, and the new tag is written into
-the MAC cache by read-modify-write when the MAC unit delivers it.
+the MAC cache by read-modify-write when the MAC unit delivers it. Each beat leaves the buffer into
+the east write-data register, or into a hold register behind it while that register still waits
+for the scheduler, so the buffer can take the next line as soon as its second beat has left.
 
 A write line stays allocated, and a later read can still match it, until its command has been
 accepted east and both its counter and its tag are in the caches. Only then is the line
@@ -355,9 +357,9 @@ contexts, and 63 the merge read.
 Port load
 ---------
 
-The port of each SRAM group is counted in accesses per line. Each read owns its write-buffer line
-from intake to release, which gives its parked data and its check values a place that no
-other line competes for.
+The port of each SRAM group is counted in accesses per line, and the line buffer and the east
+write-data register in cycles per line. Each read owns its write-buffer line from intake to
+release, which gives its parked data and its check values a place that no other line competes for.
 
 =================  ===========================================  ====================================
 Group              Write line                                   Read line
@@ -369,17 +371,27 @@ reorder buffer     2 writes from AES, 2 reads at send           2 writes from AE
 metadata data      1 read, 1 read-modify-write for the update   1 read
 metadata tags      1 read, 1 write on a fill                    1 read, 1 write on a fill
 key store          1 read of each macro                         1 read of each macro
+line buffer        4 cycles                                     only for a late check
+east write data    2 beats, 2 cycles each                       none
 =================  ===========================================  ====================================
 
 No group sees more than four accesses a line, which is 80% of the cycles at one line every
-five cycles. The rate is stated for full lines. A write that merges into a resident line adds a
+five cycles. The east write-data register sees the scheduler's ready a cycle late, so it takes a
+beat every second cycle at most, and a write line needs four of its five cycles there. A write
+line holds the line buffer for four cycles when the write buffer's ports are free: two cycles of
+reads of the line and its keystream, a cycle in which the first beat moves into the east register,
+and a cycle in which the second moves into the hold register behind it. The buffer is granted
+again in that last cycle. A metadata write-back takes the line buffer and the east register in the
+same way. The rate is stated for full lines. A write that merges into a resident line adds a
 read-modify-write of its beats and mask, and a partial line adds its merge read. A read line
 checked late, because it came back before its keystream, reads its parked data and mask entry
 once more. A metadata fill that its cache cannot take straight in parks and is copied, which
 is four more accesses. At two lanes 15 of the 260 fills of the workload run park (run line-rate5),
 where half did before the later fill timings below (run line-rate4).
 Keystream writes and arrival parking have fixed timing, because
-neither AES nor the read data can stall. The read-data credits bound the arrival bursts.
+neither AES nor the read data can stall. Only a release can delay the parking of an arriving
+first beat, into the skid register described below. The read-data credits bound the arrival
+bursts.
 
 A one-block hold in each half of the reorder buffer absorbs a keystream write that meets a read,
 and one block a half is enough at both sizes. The even blocks of a line go to the low half and the
@@ -395,12 +407,21 @@ release wrong data without poison.
 
 A slot is not read for release before its keystream and expected hash have been written.
 
+A release starts in a cycle in which no line parks and no second cycle of an earlier access is
+reserved. When the first beat of an arriving line would park in the release's second cycle, the
+release keeps the port and the beat waits in a one-beat skid register of the write buffer. The
+skid is written in the next cycle without a park or a reserved second cycle. While it is full,
+every other user of the data port waits, the next release included, so nothing reads the line
+before its first beat is in place. A release therefore needs one free cycle, not two, and the
+single free cycles that parks leave between them when returns are spread in time are not lost.
+
 A release reads the mask entry in its first cycle, and it takes the mask port ahead of a pending
-pad write, which waits one cycle. The pad register holds one pad, and pads come at most one every
-five cycles, so the wait never meets the next pad. A release starts only when no line is parked
-in either of its two cycles, so the parking of an arriving line leaves the mask port free in the
-next cycle, and the pad is written then. In the cold stream a release that waited for the pad
-write lost its window between two parked lines, and the head then waited for the next window
+pad write. The pad register holds one pad, and pads come at most one every five cycles. A pad
+write also waits for an arrival's mask read and for the write half of a mask read-modify-write.
+At most three such cycles come in a row (a read-modify-write, a release, and the mask read of a
+line whose first beat went into the skid), so the pad is written before the next one arrives,
+which an assertion in the write buffer checks. In the cold stream a release that waited for the
+pad write lost its window between two parked lines, and the head then waited for the next window
 while the read slots filled (run line-rate3).
 
 The fakeram libraries are typical-only, so the figures that rest on them are estimates, and
