@@ -458,6 +458,13 @@ Tag updates are read-modify-writes of the 256-bit entry, made when the MAC unit 
 in line order. A dirty line is written back on eviction and when software starts a flush, and
 nothing else writes metadata.
 
+A flush waits until every write line has drained, and then each cache walks its 64 ways and
+writes back every dirty one. A write-back is granted when its command enters the scheduler
+interface's two-entry command queue, which may still wait for ``sched_cmd_ready`` long after the
+walk has ended. The interface therefore marks the write-backs granted during a walk, and FLUSH
+falls only once both walks are done and no marked command or data beat is left in the queue, the
+command register, the line buffer or the write-data register.
+
 A probe books the tag port one cycle ahead and the data port three cycles ahead (five for an
 increment), before victim tag reads, write-back reads and fill copies choose their cycles. A job
 that misses while no fill of its cache is active probes again six cycles later, and during a

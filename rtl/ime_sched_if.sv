@@ -53,6 +53,11 @@ module ime_sched_if (
   input  logic         mac_wbk_beat_valid,
   input  logic [255:0] mac_wbk_beat_data,
 
+  // Write-backs granted while a cache's flush walk runs, and whether any is still on its way east
+  input  logic         ctr_wbk_flush,
+  input  logic         mac_wbk_flush,
+  output logic         flush_wbk_east,
+
   // Write-buffer users of the line buffer
   input  logic         ctb_req,
   output logic         ctb_gnt,
@@ -837,6 +842,47 @@ module ime_sched_if (
       end
     end
   end
+
+  // Flush write-backs on their way east: in the queue, in the command register, in the line buffer
+  // or in the write data register
+  logic          push_flush;
+  logic [QD-1:0] cq_flush;
+  logic          cmd_flush_q;
+  logic          cb_flush_q;
+  logic          wd_flush_q;
+
+  assign push_flush = (gnt_ctr && ctr_wbk_flush) || (gnt_mac && mac_wbk_flush);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cq_flush <= '0;
+      cmd_flush_q <= 1'b0;
+      cb_flush_q <= 1'b0;
+      wd_flush_q <= 1'b0;
+    end else begin
+      if (push) begin
+        cq_flush[cq_wr] <= push_flush;
+      end
+      if (cmd_load) begin
+        cmd_flush_q <= cq_flush[cq_rd];
+      end else if (cmd_take_q) begin
+        cmd_flush_q <= 1'b0;
+      end
+      if (cb_grant) begin
+        cb_flush_q <= push_flush;
+      end else if (cb_done) begin
+        cb_flush_q <= 1'b0;
+      end
+      if (wd_load) begin
+        wd_flush_q <= cb_flush_q;
+      end else if (wd_take_q) begin
+        wd_flush_q <= 1'b0;
+      end
+    end
+  end
+
+  assign flush_wbk_east = ((cq_count != 2'd0) && cq_flush[cq_rd]) || ((cq_count == 2'(QD)) && cq_flush[!cq_rd])
+                          || cmd_flush_q || cb_flush_q || wd_flush_q;
 
   assign idle = !cb_busy && (cq_count == 2'd0) && !sched_cmd_valid && !sched_wdata_valid && !br_valid && !ar_valid
                 && (cf_state == CF_IDLE);

@@ -1,6 +1,7 @@
 // Status toward the register port: idle, flush sequencing and key use.
 // A flush first waits until every write line has drained, then has both caches write
-// back their dirty lines, and reports busy until both are done.
+// back their dirty lines, and reports busy until both are done and the scheduler has taken
+// every command and data beat of those write-backs.
 module ime_status (
   input  logic clk,
   input  logic rst_n,
@@ -10,6 +11,7 @@ module ime_status (
   output logic cache_flush_start,
   input  logic ctr_flush_busy,
   input  logic mac_flush_busy,
+  input  logic flush_wbk_east,
   output logic sts_flush_busy,
 
   input  logic request_idle,
@@ -55,7 +57,7 @@ module ime_status (
           state <= F_WAIT;
         end
         F_WAIT: begin
-          if (!ctr_flush_busy && !mac_flush_busy) begin
+          if (!ctr_flush_busy && !mac_flush_busy && !flush_wbk_east) begin
             state <= F_IDLE;
           end
         end

@@ -348,6 +348,7 @@ module iowaite_ime #(
   logic         cache_flush_start;
   logic         ctr_flush_busy;
   logic         mac_flush_busy;
+  logic         flush_wbk_east;
   logic         no_write_lines;
   logic         request_idle;
   logic         lookup_idle;
@@ -850,6 +851,9 @@ module iowaite_ime #(
     .mac_wbk_addr          (mac_wbk_addr),
     .mac_wbk_beat_valid    (mac_wbk_beat_valid),
     .mac_wbk_beat_data     (mac_wbk_beat_data),
+    .ctr_wbk_flush         (ctr_flush_busy),
+    .mac_wbk_flush         (mac_flush_busy),
+    .flush_wbk_east        (flush_wbk_east),
     .ctb_req               (ctb_req),
     .ctb_gnt               (ctb_gnt),
     .ctb_late              (ctb_late),
@@ -1001,6 +1005,7 @@ module iowaite_ime #(
     .cache_flush_start     (cache_flush_start),
     .ctr_flush_busy        (ctr_flush_busy),
     .mac_flush_busy        (mac_flush_busy),
+    .flush_wbk_east        (flush_wbk_east),
     .sts_flush_busy        (sts_flush_busy),
     .request_idle          (request_idle),
     .lookup_idle           (lookup_idle),
