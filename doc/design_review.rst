@@ -696,8 +696,8 @@ possible (run review-closure). A fill taken straight in books the data port for 
 writes, the tag port for the second and the read-modify-write register for both captures, ahead
 of every other user in its cycle, so no probe, increment, tag update, write-back read or fill
 copy meets it. A fill racing a flush is safe because the flush writes back only valid ways that
-no fill holds, starts a write-back only while every fill slot is idle, and no miss starts a fill
-during a flush. The new testbench ``ime_flush_fills_tb`` starts the flush behind 32 missing
+no fill holds, victim choice leaves out the way that the flush checks or writes back, and at a
+dirty way that a fill evicts the flush waits until the fill's write-back is granted. The testbench ``ime_flush_fills_tb`` starts the flush behind 32 missing
 reads, with three to six fills arriving during the walk, and every read and the memory image
 stay correct at both sizes and under east back-pressure, while fault
 lr4_fill_direct_over_reservations fails it. A fill taken straight in returns its credit at its

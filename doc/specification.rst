@@ -459,7 +459,10 @@ in line order. A dirty line is written back on eviction and when software starts
 nothing else writes metadata.
 
 A flush waits until every write line has drained, and then each cache walks its 64 ways and
-writes back every dirty one. A write-back is granted when its command enters the scheduler
+writes back every dirty one. Probes, fills and tag updates go on during the walk, so a flush
+written amid traffic ends. The walker keeps the way that it checks or writes back out of victim
+choice, and at a dirty way that a fill is evicting it waits until the fill's own write-back is
+granted. A line made dirty behind the walker stays dirty. A write-back is granted when its command enters the scheduler
 interface's two-entry command queue, which may still wait for ``sched_cmd_ready`` long after the
 walk has ended. The interface therefore marks the write-backs granted during a walk, and FLUSH
 falls only once both walks are done and no marked command or data beat is left in the queue, the
@@ -467,10 +470,10 @@ command register, the line buffer or the write-data register.
 
 A probe books the tag port one cycle ahead and the data port three cycles ahead (five for an
 increment), before victim tag reads, write-back reads and fill copies choose their cycles. A job
-that misses while no fill of its cache is active probes again six cycles later, and during a
-flush every miss is such a job, so six of them could keep the flush's own reads out for good.
-A cache therefore holds new probes once a victim tag read, write-back read or fill copy has
-waited seven cycles for a booked port, until it starts (review row TL-9).
+that misses while no fill of its cache is active probes again six cycles later, so a few such
+jobs could keep those reads out for good. A cache therefore holds new probes once a victim tag
+read, write-back read or fill copy has waited seven cycles for a booked port, until it starts
+(review row TL-9).
 
 A counter saturates instead of wrapping. The last value used for encryption is 32'hFFFF_FFFE.
 A write that finds 32'hFFFF_FFFE is refused and leaves 32'hFFFF_FFFF behind as the mark of a

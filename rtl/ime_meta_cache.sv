@@ -282,6 +282,16 @@ module ime_meta_cache #(
     return hit;
   endfunction
 
+  // The way the flush walker is checking or writing back stays out of eviction, so its tag and data
+  // are still the line's when they are read
+  logic walk_hold;
+
+  assign walk_hold = (w_state == W_CHECK) || (w_state == W_VTAG) || (w_state == W_WBREQ) || (w_state == W_WBREAD);
+
+  function automatic logic walked_way(input logic [4:0] set, input logic way);
+    return walk_hold && w_index[5:1] == set && w_index[0] == way;
+  endfunction
+
   // Fill slot summary
   logic [FILLS-1:0] f_idle;
   logic [FILLS-1:0] f_unsent;
@@ -315,8 +325,10 @@ module ime_meta_cache #(
       set = f_set[f];
       free0 = !valid[0][set] && !filling[0][set];
       free1 = !valid[1][set] && !filling[1][set];
-      evict0 = valid[0][set] && !filling[0][set] && !pinned[{set, 1'b0}] && !protected_way(set, 1'b0);
-      evict1 = valid[1][set] && !filling[1][set] && !pinned[{set, 1'b1}] && !protected_way(set, 1'b1);
+      evict0 = valid[0][set] && !filling[0][set] && !pinned[{set, 1'b0}] && !protected_way(set, 1'b0)
+               && !walked_way(set, 1'b0);
+      evict1 = valid[1][set] && !filling[1][set] && !pinned[{set, 1'b1}] && !protected_way(set, 1'b1)
+               && !walked_way(set, 1'b1);
       victim_ok_c[f] = 1'b1;
       if (free0) begin
         victim_way_c[f] = 1'b0;
@@ -526,9 +538,9 @@ module ime_meta_cache #(
   assign probe_start = probe_valid && probe_ready;
 
   // Port patience. A probe books its ports three to five cycles ahead, so lookups that retry in
-  // every cycle (misses during a flush, refused pins) can keep a victim tag read, a write-back
-  // read or a fill copy out for good. After PORT_PATIENCE cycles in which one of them waited for
-  // a booked port, new probes are held until it starts.
+  // every cycle (refused pins) can keep a victim tag read, a write-back read or a fill copy out for
+  // good. After PORT_PATIENCE cycles in which one of them waited for a booked port, new probes are
+  // held until it starts.
   localparam int PORT_PATIENCE = 7;
 
   logic       port_wait;
@@ -1107,7 +1119,7 @@ module ime_meta_cache #(
     end
     miss_slot_free = |f_idle;
     miss_slot = first_idle;
-    miss_take = miss_seen && !miss_dup && miss_slot_free && !flush_busy;
+    miss_take = miss_seen && !miss_dup && miss_slot_free;
   end
 
   logic        pf_demand;
@@ -1421,14 +1433,16 @@ module ime_meta_cache #(
   end
   assign fills_active = !(&f_idle);
 
-  // Flush walker: write back every dirty way once, waiting on pinned ones
+  // Flush walker: write back every way that is dirty when the walk reaches it. Fills, probes and
+  // updates go on meanwhile. A way whose victim write-back has not been granted yet is waited for,
+  // so that the walk ends only after every dirty line it passed has a granted write-back.
   logic w_valid_way;
+  logic w_filling_way;
   logic w_dirty_way;
-  logic w_pinned;
 
   assign w_valid_way = valid[w_index[0]][w_index[5:1]] && !filling[w_index[0]][w_index[5:1]];
+  assign w_filling_way = filling[w_index[0]][w_index[5:1]];
   assign w_dirty_way = dirty[w_index[0]][w_index[5:1]];
-  assign w_pinned = pinned[w_index];
 
   logic walk_clk;
 
@@ -1453,9 +1467,10 @@ module ime_meta_cache #(
           end
         end
         W_CHECK: begin
-          if (!w_valid_way || !w_dirty_way) begin
+          // A victim start in this cycle was chosen before the way was held
+          if (!w_dirty_way || !(w_valid_way || w_filling_way)) begin
             w_state <= W_NEXT;
-          end else if (!w_pinned && !set_busy(w_index[5:1]) && (&f_idle)) begin
+          end else if (w_valid_way && !victim_start) begin
             w_state <= W_VTAG;
           end
         end

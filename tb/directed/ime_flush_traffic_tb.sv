@@ -438,9 +438,8 @@ module ime_flush_traffic_tb;
     for (int i = 0; i < DIRTY_LINES; i++) push_write(DIRTY_BASE + 40'(16*i));
     wait_quiet();
 
-    // Misses offered while the flush walks the caches. No fill starts during a flush, so the
-    // lookups keep probing until it ends, and the flush needs each cache's ports for its
-    // victim tags and write-back reads.
+    // Misses offered while the flush walks the caches. Their fills and probes share each
+    // cache's ports with the flush's victim tag and write-back reads.
     reg_wr(REG_CTRL, 32'h1);
     for (int i = 0; i < COLD_READS; i++) push_read(COLD_BASE + 40'(16*i));
     for (int i = 0; i < FRESH_WRITES; i++) push_write(FRESH_BASE + 40'(16*i));
