@@ -1,8 +1,8 @@
 # Scan stitching of the two-lane top by location: chain 0 takes the reg_clk flops, and the top's own
 # core_clk flops share the chains that the lanes leave free (top_core_chains). Chains 1 to 12 run through
-# the lanes in the RTL and are left as they are. The core flops are ordered along a serpentine of
-# horizontal strips and cut into equal runs, so each chain covers one compact patch. SDFH has only QN,
-# so every link inverts the shifted data.
+# the lanes in the RTL. The core flops are ordered along a serpentine of horizontal strips and cut into
+# equal runs, so each chain covers one compact patch. SDFH has only QN, so every link inverts the
+# shifted data.
 
 set block [ord::get_db_block]
 
@@ -46,8 +46,49 @@ foreach inst [$block getInsts] {
   }
 }
 set core_chains [llength $top_core_chains]
-if {[llength $reg_flops] > $scan_chain_limit || [llength $core_flops] > $core_chains * $scan_chain_limit} {
-  error "scan: [llength $reg_flops] reg_clk and [llength $core_flops] core_clk flops exceed 1 + $core_chains chains of $scan_chain_limit"
+set lane_room [expr {[llength $lane_chains] * $lane_chain_room}]
+if {[llength $reg_flops] > $scan_chain_limit || [llength $core_flops] > $core_chains * $scan_chain_limit + $lane_room} {
+  error "scan: [llength $reg_flops] reg_clk and [llength $core_flops] core_clk flops exceed 1 + $core_chains chains of $scan_chain_limit and $lane_room ahead of the lanes"
+}
+
+# Flops ahead of the lanes
+# Only the flops beyond the top's own chains go there, each lane chain taking the unassigned flops
+# nearest its pin on the lane.
+set surplus [expr {[llength $core_flops] - $core_chains * $scan_chain_limit}]
+set lane_prefixes {}
+if {$surplus > 0} {
+  set free [dict create]
+  foreach inst $core_flops {
+    dict set free [$inst getId] $inst
+  }
+  set count [llength $lane_chains]
+  for {set index 0} {$index < $count} {incr index} {
+    set chain [lindex $lane_chains $index]
+    set share [expr {($index + 1) * $surplus / $count - $index * $surplus / $count}]
+    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set lane_pin ""
+    foreach iterm [$port_net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set lane_pin $iterm
+      }
+    }
+    if {$lane_pin eq ""} {
+      error "scan: chain $chain reaches no lane from its scan input"
+    }
+    set box [$lane_pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set ranked [lsort -integer -index 0 [lmap inst [dict values $free] {
+      lassign [$inst getLocation] x y
+      list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $inst
+    }]]
+    set taken [lmap entry [lrange $ranked 0 [expr {$share - 1}]] { lindex $entry 1 }]
+    foreach inst $taken {
+      dict unset free [$inst getId]
+    }
+    dict set lane_prefixes $chain [list $lane_pin $taken]
+  }
+  set core_flops [dict values $free]
 }
 
 # Serpentine order
@@ -79,6 +120,22 @@ proc synchronizer_input {inst} {
 
 # Links
 set lengths {}
+dict for {chain entry} $lane_prefixes {
+  lassign $entry lane_pin flops
+  set shift_net [$lane_pin getNet]
+  $lane_pin disconnect
+  foreach inst $flops {
+    [$inst findITerm SI] connect $shift_net
+    set output [$inst findITerm QN]
+    set shift_net [$output getNet]
+    if {$shift_net eq "NULL"} {
+      set shift_net [odb::dbNet_create $block "scan_link_${chain}_[$inst getId]"]
+      $output connect $shift_net
+    }
+  }
+  $lane_pin connect $shift_net
+  lappend lengths $chain:[llength $flops]+lane
+}
 dict for {chain flops} $chains {
   if {[llength $flops] && [synchronizer_input [lindex $flops end]]} {
     for {set index [expr {[llength $flops] - 2}]} {$index >= 0} {incr index -1} {
