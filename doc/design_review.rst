@@ -653,10 +653,11 @@ to TL-19 below.
        and seed 14 gives 5.77 without them. The stream stops for 158 cycles behind the fill of
        its third counter line, which the scheduler model returned after 187 cycles.
      - minor
-     - None yet. A stream could prefetch four lines at its start, or the bar could be stated for
-       the slowest return. Sign-off judges seed 1 (5.24).
-     - Locked bench ``+test=workload +seed=17`` at two lanes fails on the cold-stream bar.
-     - open
+     - The east write-data hold register and the write buffer's park skid (rows P-5 and P-6
+       below) took the cold stream to 5.00 cycles a line at seed 17, and to at most 5.14 over
+       seeds 1 to 80 (run port-faults).
+     - Locked bench ``+test=workload +seed=17`` at two lanes.
+     - closed
    * - TL-18
      - Found by the second reading. The specification described only the on-time direct fill
        and gave the parked share of the fills from before the later timings.
@@ -711,3 +712,71 @@ a row. A fill copy that waits for the write buffer, or a command that waits for 
 does not hold probes, so the hold cannot wait on the east side. A lookup entry stays busy from
 its launch to its result, so its kind and slot cannot change between stages 4 and 5, and the
 registered copies are loaded only for a job at stage 4.
+
+Faults at the ports
+===================
+
+Six faults were found at the block's ports by runs of legal traffic that the locked bench does not
+make: a flush with a stalled scheduler, a flush written amid traffic, metadata lines that crowd one
+set, a partial write refused at a saturated counter, and two-lane streams of writes alone and of reads
+with spread returns. Each has a directed testbench that failed on the RTL before its fix (run
+port-faults).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 7 22 30 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P-1
+     - CTRL.FLUSH read 0 while one to three write-backs of the flush still waited in the scheduler
+       interface's command queue. A core reset at that point lost them.
+     - serious
+     - Each write-back granted during a flush walk is marked up to the scheduler, and FLUSH stays
+       set until no marked command or beat remains.
+     - ``ime_flush_east_tb``, both sizes.
+     - closed
+   * - P-2
+     - Cold requests whose counter and tag lines crowd one set of each cache evict each other's
+       half-fetched lines, and a fill slot waits in its victim choice while retrying lookups keep
+       the set busy. Eight writes on four metadata lines of one set are never answered, and eight
+       on eight take up to twice as long as served one at a time.
+     - serious
+     - None yet. A job that waits with a retried pin could wait for a fill, and the oldest write
+       context could keep the ways it has until its probe succeeds.
+     - ``ime_set_conflict_tb`` fails at both sizes, listed as pending.
+     - open
+   * - P-3
+     - A flush written amid traffic never ended. Its walk waited at a pinned or busy way while
+       misses could not start fills.
+     - serious
+     - Misses start fills during a walk. Victim choice skips the way the walk checks or writes
+       back, and the walk waits only for a fill's write-back of the way it checks.
+     - ``ime_flush_amid_tb``, both sizes.
+     - closed
+   * - P-4
+     - STATUS.idle stayed 0 after a partial write refused at a saturated counter, since the
+       merge slot of the reorder buffer was never released.
+     - minor
+     - The drain releases the merge slot one cycle after the refusal.
+     - ``ime_refused_idle_tb``, both sizes.
+     - closed
+   * - P-5
+     - At two lanes a stream of full-line writes ran at 6.0 cycles a line, since a write line held
+       the line buffer for six cycles behind the one-beat east write-data register.
+     - minor
+     - A hold register behind the east write-data register frees the line buffer as its last beat
+       leaves. One lane runs at 10.042 cycles a line in the same stream, listed as pending.
+     - ``ime_write_rate_tb``, both sizes.
+     - closed at two lanes
+   * - P-6
+     - At two lanes reads with returns spread over 24 to 90 cycles ran at 5.27 cycles a line,
+       since a release waited for two data-port cycles free of arrival parking.
+     - minor
+     - A one-beat park skid lets a release keep the port when an arrival meets its second read.
+     - ``ime_spread_return_tb``, both sizes.
+     - closed

@@ -125,6 +125,12 @@ macro_mw.fakeram7_128x64 = 1.5
 macro_mw.fakeram7_64x256 = 1.5
 macro_mw.fakeram_32x46 = 1.5
 
+# The line rate goal of the limits reads the workload run at seed 1 alone. The bench runs the workload at
+# seeds 1 and 3, and the worse of the two is held to the same five cycles a line.
+[[goal]]
+figure = "bench_max_line_cycles"
+max = 5.0
+
 # A metadata flush with lookups that miss and retry while it runs (design review row TL-9)
 [[extra_bench]]
 top = "ime_flush_traffic_tb"
