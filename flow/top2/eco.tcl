@@ -74,7 +74,9 @@ proc both_level_mean {latencies} {
 # cache's tag macros came 25 to 30 ps after the registers' mean, and the late launch of ctr_tag0
 # missed a clock gate's enable by 2 ps (run top2-route5). A macro that is later than the mean by
 # more than sram_clock_tolerance and launches an end within the setup margin moves its buffer one
-# level up the routed tree, as long as the paths into it keep that margin.
+# level up the routed tree, as long as the paths into it keep that margin. So does a macro at the
+# mean that launches a failing end: mac_tag0 at the mean missed the MAC cache's state gate enables by
+# 7.8 ps, which no repair could mend (run port-faults).
 proc worst_slack {args} {
   set worst 1e9
   foreach path_end [find_timing_paths {*}$args -path_delay max -group_path_count 1 -endpoint_path_count 1] {
@@ -94,9 +96,9 @@ if {$mode eq "func"} {
     set cell [get_cells [$macro getName]]
     set latency [pin_latency [get_pins [$macro getName]/clk] core_clk SS]
     set driver [net_driver [[$buffer findITerm A] getNet]]
-    if {$latency eq "" || $latency <= $target + $sram_clock_tolerance || $driver eq ""
-        || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
+    if {$latency eq "" || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
     set launch [worst_slack -from $cell]
+    if {$latency <= $target + $sram_clock_tolerance && $launch >= 0} continue
     set level [expr {[pin_latency [get_pins [$buffer getName]/A] core_clk SS] - [pin_latency [get_pins [$driver getName]/A] core_clk SS]}]
     set capture [worst_slack -to $cell]
     if {$launch >= $eco_setup_margin || $capture - $level < $eco_setup_margin} continue
