@@ -191,7 +191,7 @@ if {[info exists lane_blocked_layers]} {
 }
 
 # Scan chains: chain 0 on reg_clk and chains 13 to 31 through the top's flops on core_clk; chains 1 to 12
-# through one lane chain each
+# through one lane chain each, with any of the top's flops ahead of it
 set clocks [list reg_clk]
 for {set chain 1} {$chain < $scan_chains} {incr chain} {
   lappend clocks core_clk
@@ -211,9 +211,15 @@ foreach entry $chains {
   if {$last ne "" && [regexp {(^|\.)meta(\\?\[\d+\\?\])?\$} [$last getName]]} {
     lappend broken "$chain (ends on [$last getName])"
   }
-  if {!$through_lane} {
-    incr chained $length
+  # A lane chain counts only the top's flops ahead of its lane
+  set own $length
+  foreach pass $crossed {
+    set pin [lindex [split $pass :] end]
+    if {[dict exists $lane_chain_lengths $pin]} {
+      incr own -[dict get $lane_chain_lengths $pin]
+    }
   }
+  incr chained $own
   incr chain
 }
 verdict scan_chains [expr {[llength $broken] == 0}] "$scan_chains chains, lengths $lengths, at most $scan_chain_limit [lrange $broken 0 3]"

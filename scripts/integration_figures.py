@@ -360,6 +360,11 @@ def bench_table(signoff):
         limit = re.search(r"\((.*)\)", goal["text"]).group(1)
         spread = f"{figures[f'bench_min_{name}']:g} to {figures[f'bench_max_{name}']:g}"
         rows.append([label, limit, f"{figures[f'bench_{name}']:g}", spread, "met" if goal["status"] == "pass" else "missed"])
+        worst = goals.get(f"bench_max_{name}")
+        if worst is not None:
+            limit = re.search(r"\((.*)\)", worst["text"]).group(1)
+            rows.append([label.replace("workload run", "worse workload run"), limit,
+                         f"{figures[f'bench_max_{name}']:g}", spread, "met" if worst["status"] == "pass" else "missed"])
     return table(["Figure", "Goal", "Measured", "Over the bench's runs", "Result"], rows)
 
 
