@@ -73,23 +73,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
-  # A chain whose flops run ahead of a hardened block's chain hands on to the block's scan input, which
-  # then follows the new last flop
-  set block_inputs {}
-  set pending [list [[[lindex $flops end] findITerm QN] getNet]]
-  while {[llength $pending]} {
-    set pending [lassign $pending current]
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} {
-        lappend block_inputs $iterm
-      } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-
   # Links: each SI on the QN net of the flop before it
   set shift_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set previous ""
@@ -110,15 +93,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set shift_net [odb::dbNet_create $block "scan_link_${chain}_[$inst getId]"]
       [$inst findITerm QN] connect $shift_net
     }
-  }
-
-  if {[llength $block_inputs]} {
-    foreach iterm $block_inputs {
-      $iterm disconnect
-      $iterm connect $shift_net
-    }
-    lappend reordered [llength $order]+block
-    continue
   }
 
   # The scan output has a buffer of its own beside the last flop

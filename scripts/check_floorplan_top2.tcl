@@ -191,7 +191,7 @@ if {[info exists lane_blocked_layers]} {
 }
 
 # Scan chains: chain 0 on reg_clk and chains 13 to 31 through the top's flops on core_clk; chains 1 to 12
-# through one lane chain each, with any of the top's flops ahead of it
+# through one lane chain each, with any of the top's flops behind it
 set clocks [list reg_clk]
 for {set chain 1} {$chain < $scan_chains} {incr chain} {
   lappend clocks core_clk
@@ -211,7 +211,7 @@ foreach entry $chains {
   if {$last ne "" && [regexp {(^|\.)meta(\\?\[\d+\\?\])?\$} [$last getName]]} {
     lappend broken "$chain (ends on [$last getName])"
   }
-  # A lane chain counts only the top's flops ahead of its lane
+  # A lane chain counts only the top's flops behind its lane
   set own $length
   foreach pass $crossed {
     set pin [lindex [split $pass :] end]

@@ -48,14 +48,15 @@ foreach inst [$block getInsts] {
 set core_chains [llength $top_core_chains]
 set lane_room [expr {[llength $lane_chains] * $lane_chain_room}]
 if {[llength $reg_flops] > $scan_chain_limit || [llength $core_flops] > $core_chains * $scan_chain_limit + $lane_room} {
-  error "scan: [llength $reg_flops] reg_clk and [llength $core_flops] core_clk flops exceed 1 + $core_chains chains of $scan_chain_limit and $lane_room ahead of the lanes"
+  error "scan: [llength $reg_flops] reg_clk and [llength $core_flops] core_clk flops exceed 1 + $core_chains chains of $scan_chain_limit and $lane_room behind the lanes"
 }
 
-# Flops ahead of the lanes
+# Flops behind the lanes
 # Only the flops beyond the top's own chains go there, each lane chain taking the unassigned flops
-# nearest its pin on the lane.
+# nearest its scan output on the lane. They follow the lane, not lead it, because sign-off compares a
+# hardened block's inputs with the RTL, where the lane's scan inputs come straight from the ports.
 set surplus [expr {[llength $core_flops] - $core_chains * $scan_chain_limit}]
-set lane_prefixes {}
+set lane_suffixes {}
 if {$surplus > 0} {
   set free [dict create]
   foreach inst $core_flops {
@@ -65,7 +66,7 @@ if {$surplus > 0} {
   for {set index 0} {$index < $count} {incr index} {
     set chain [lindex $lane_chains $index]
     set share [expr {($index + 1) * $surplus / $count - $index * $surplus / $count}]
-    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set lane_pin ""
     foreach iterm [$port_net getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -73,7 +74,7 @@ if {$surplus > 0} {
       }
     }
     if {$lane_pin eq ""} {
-      error "scan: chain $chain reaches no lane from its scan input"
+      error "scan: chain $chain leaves no lane at its scan output"
     }
     set box [$lane_pin getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -86,7 +87,7 @@ if {$surplus > 0} {
     foreach inst $taken {
       dict unset free [$inst getId]
     }
-    dict set lane_prefixes $chain [list $lane_pin $taken]
+    dict set lane_suffixes $chain [list $lane_pin $taken]
   }
   set core_flops [dict values $free]
 }
@@ -120,10 +121,11 @@ proc synchronizer_input {inst} {
 
 # Links
 set lengths {}
-dict for {chain entry} $lane_prefixes {
+dict for {chain entry} $lane_suffixes {
   lassign $entry lane_pin flops
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set shift_net [$lane_pin getNet]
-  $lane_pin disconnect
+  $scan_out disconnect
   foreach inst $flops {
     [$inst findITerm SI] connect $shift_net
     set output [$inst findITerm QN]
@@ -133,8 +135,8 @@ dict for {chain entry} $lane_prefixes {
       $output connect $shift_net
     }
   }
-  $lane_pin connect $shift_net
-  lappend lengths $chain:[llength $flops]+lane
+  $scan_out connect $shift_net
+  lappend lengths $chain:lane+[llength $flops]
 }
 dict for {chain flops} $chains {
   if {[llength $flops] && [synchronizer_input [lindex $flops end]]} {

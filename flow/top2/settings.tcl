@@ -28,7 +28,7 @@ set lane_power_layer M6
 set lane_edge_reach 1.0
 
 # Scan: the lanes' chains, 1 to 12, are wired through them in the RTL; the top stitches its own flops into
-# chain 0 (reg_clk) and chains 13 to 31, and those beyond 19 x 700 ahead of the lanes, up to
+# chain 0 (reg_clk) and chains 13 to 31, and those beyond 19 x 700 behind the lanes, up to
 # lane_chain_room a chain (the lanes' 3,453 flops leave 124 free in each of their six chains)
 set lane_chains {1 2 3 4 5 6 7 8 9 10 11 12}
 set top_core_chains {13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31}
