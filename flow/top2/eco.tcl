@@ -233,6 +233,17 @@ if {$mode eq "func"} {
 }
 set violations [detailed_route_num_drvs]
 
+# Port names on inner nets
+# A lane's scan output net keeps the name of the port that the scan stitch moved behind the top's
+# flops, and a reader of the DEF then joins it to that port, giving the port two drivers. It takes a
+# name of its own.
+foreach bterm [$block getBTerms] {
+  set named [$block findNet [$bterm getName]]
+  if {$named ne "NULL" && $named ne [$bterm getNet]} {
+    $named rename "[string trim [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _] _]_lane"
+  }
+}
+
 write_db $out/eco_$mode.odb
 write_def $out/final.def
 write_verilog -remove_cells $physical_cells $out/final.v
