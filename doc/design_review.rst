@@ -493,10 +493,12 @@ these five cases.
      - Each cache holds new probes once a victim tag read, write-back read or fill copy has
        waited seven cycles for a booked port, until it starts. Waits for the line buffer or the
        scheduler do not count.
-     - Directed testbench ``ime_flush_traffic_tb`` (``make directed``, both sizes) passes, and
-       fault tl9_probe_port_no_patience fails it at both sizes. Bench line rate unchanged (5.17
-       and 9.99). The refused-pin case of run line-rate3 has no test of its own (run lookup1).
-     - closed
+     - Directed testbench ``ime_flush_traffic_tb`` (``make directed``, both sizes) passes. Since
+       misses may start fills during a flush (row P-3), fault tl9_probe_port_no_patience no longer
+       fails it, nor ``ime_flush_amid_tb``, at either size, and no testbench starves a waiter of
+       its port; the fault stands in the pending list (run port-faults). The refused-pin case of
+       run line-rate3 has no test of its own (run lookup1).
+     - closed, fault uncovered
    * - TL-10
      - Found by running the pipeline model with the RTL's three fill slots, which it had kept at
        two. None of its runs missed on three metadata lines at once, so no third fill ever started

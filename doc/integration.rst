@@ -438,10 +438,12 @@ read release, cycles         at most 8  6         6 to 6                 met
 
 .. end of figures
 
-The line rate meets its goal at seed 1, which sign-off judges: the window loses no lane slot once
-a metadata fill may load its beats a cycle late (run record "Line rate at two lanes, late direct
-fills"). Over 80 seeds the mean is 5.007 cycles a line, and 37 seeds read above 5.0, so a chip
-should budget for about 5.07 in the worst case seen. The release assumes the interface specification's shortest read return.
+The line rate misses its goal. Sign-off judges the workload run at seed 1 and the worse of the
+runs at seeds 1 and 3, and over 80 seeds of the same run the mean is 5.012 cycles a line and the
+worst 5.07, with 52 seeds above 5.0 (run record "Faults at the ports"). A chip should budget 5.07
+cycles a line, 17.8 GB/s at 1.41 GHz. A stream of full-line writes alone and reads with returns
+spread over 24 to 90 cycles each run at 5.00. Traffic whose metadata lines crowd one set of a
+cache is much slower, and can stop the block (design review row P-2). The release assumes the interface specification's shortest read return.
 A scheduler that returns reads faster is still served correctly, but later.
 
 SRAM paths

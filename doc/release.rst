@@ -114,8 +114,9 @@ Known limits
   not judged. The SRAM macros are black boxes to DRC and LVS.
 - Mutants 32, 90, 95 and 98 of sign-off's draw survive at two lanes (run record "Fourth mutant
   run"): 32 is proved equivalent, the others are argued by reading, not proved.
-- The line rate meets five cycles a line at seed 1, which sign-off judges. Over 80 seeds of the
-  workload run its mean is 5.007, and 37 seeds read above 5.0 (design review row TL-17).
+- The line rate misses five cycles a line. Sign-off judged the workload run at seed 1 alone (4.95);
+  the run at seed 3 reads 5.02, and over 80 seeds the mean is 5.007 and the worst 5.07, with 37
+  seeds above 5.0.
 - Fault catches by the no-progress watchdog alone (eight at two lanes) depend on timing, as
   the faults' record says.
 - At one lane the late-fill path is built but left unused by its parameter, and synthesis keeps

@@ -151,3 +151,38 @@ ECO, shift                   +9.5    10.1
 The clock over both levels after the ECO: latest sink 376.8 ps and spread 74.1 ps at SS, 286.4 ps
 and 55.3 ps at TT, 235.3 ps and 46.9 ps at FF (own check, run checks2-8). The SS spread comes from
 the top's registers (303.0 to 377.1 ps), with mac_tag0 moved up.
+
+The top's own checks over both levels (run checks2-8, ``make checks2``) pass but for two: the clock
+tree (skew 74.1 ps at SS against 60, port register ``u_reg_port.state_q[2]`` 41.7 ps off the mean,
+and the SRAM ``ctr_data1`` at 69.2 ps of clock-pin slew at TT) and the views' readback, whose first
+run crashed while the views were being written again and whose second run finds one item::
+
+  FAIL  timing/SS/west/input/setup: fe_req_valid: block slack 39.3 ps, model 35.8 ps (slack -3.6 ps, at most 3.0)
+
+Flat timing +9.6 ps setup and +9.8 ps hold, utilization 63.74%, clock gating 96.07%, SLVT 20.73%,
+reset X, scan shift, power (idle 8.7% and 30% load 34.9% of 97.03 mW of cells), the lanes' boundary
+(1.2 ps) and both floorplan checks pass. The floorplan check of the top first counted the 17 flops
+behind the lane chains as off every chain (13,362 of 13,379) and was corrected.
+
+One-lane block (run one-signoff8)
+---------------------------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`` on the same main, in the outline of
+release 2.0. The run started beside the lane's sign-off and, for its last half hour, beside the
+top's; no check was cut short. It reads::
+
+  FAIL  faults       28 of 30 items passed, 2691 s
+        error utilization_wide: the command fails without the fault: make[1]: *** [scripts/checks.mk:31: check-utilization] Error 1
+        fail tl9_probe_port_no_patience: the command exited with 0 and did not print 'DIRECTED flush_traffic_lanes1 FAIL'
+  SIGNOFF FAIL iowaite_ime (not signed off): 28 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels, record
+
+The own utilization check reads 64.20% against 63 +- 1%: the hold register and the park skid are
+built at both sizes, and the outline was sized for the RTL before them. With the fault
+tl9_probe_port_no_patience planted, ``ime_flush_traffic_tb``, ``ime_flush_amid_tb`` and
+``ime_flush_east_tb`` all pass at both sizes, since misses may now start fills during a flush walk.
+Every other check passes: setup +25.7 ps (func SS), hold +6.6 ps, 116,921 placed cells, 9.98 cycles
+a line, 142.8 mW, IR 1.94%, DRC and LVS clean, coverage 98.4% lines and 96.9% branches, mutants 28
+of 30 and 16 of 20.
+
+Not done: the one-lane outline for this RTL, a testbench that starves a port waiter, and a fault
+for each of the new mends.

@@ -133,3 +133,9 @@ release2-checks,2026-12-27,commit beab582 from a clean clone (the same make),2,o
 release1-again,2026-12-27,commit beab582 from a clean clone (make signoff THREADS=4 SIGNOFF_FLAGS=--record),1,signoff (whole; FAIL: routing rule check ended by the kernel for memory),115580,16220,11.1,0,8.0,,0,47989,release-two.rst
 release1-routing,2026-12-27,commit beab582 (signoff run --only routing on the build of release1-again),1,signoff routing (PASS),,,,,,,0,47989,release-two.rst
 faults7,2026-12-27,commit 10b39e8 on the build of the release runs (signoff --only faults of the two-lane configuration),2,signoff faults (PASS; 34 of 34),,,,,,,,,release-two.rst
+port-faults,2026-12-28,commits 877a306 and c66ed75 (port-fault fixes; set-conflict testbench),1 and 2,rtl (directed testbenches; locked bench workload over seeds 1 to 80),,,,,,,,,port-faults.rst
+mutants2-8,2026-12-28,commit 877a306,2,signoff mutants and coverage (pass; survivors 90 95 98),,,,,,,,,port-faults.rst
+lane-signoff8,2026-12-28,commit 877a306 (lane RTL unchanged since beab582),2,signoff of the lane (whole; PASS),24413,3453,38.0,0,9.4,,0,5984,port-faults.rst
+top2-route8,2026-12-28,commit e756a82 (port-fault fixes; scan surplus behind the lane chains; tree buffer sizing; late-SRAM ECO rule),2,eco,,13379,10.0,0,10.1,0,0,53807,port-faults.rst
+checks2-8,2026-12-28,commit e756a82: top2-route8 with the lane of lane-signoff8,2,own checks over both levels (clock tree and views-top2 fail),,,9.6,0,9.8,,,,port-faults.rst
+one-signoff8,2026-12-28,commit e756a82 (port-fault fixes at one lane; release 2.0 outline),1,signoff (whole; FAIL on faults: utilization_wide and tl9),116921,16749,25.7,0,6.6,,0,47989,port-faults.rst

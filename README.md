@@ -9,31 +9,34 @@ for 1.41 GHz at SS, 0.63 V, 100 C, with 17 SRAM macros.
 
 <img src="doc/layout.png" alt="layout" width="240">
 
-**Status.** Release 2.0, the two-lane grade, is built from commit beab582 and is **not signed
-off**. It is built in two levels: the AES lane `ime_aes_lane` is hardened once and placed twice in
-the top level `iowaite_ime_2lane` (the RTL top `iowaite_ime` with `IME_LANES=2`), and both levels'
-hand-off views are built by make. The release runs rebuilt everything from clean clones of that
-commit on empty build folders (`runs/release-two.rst`). The lane's whole sign-off, run
-release2-lane, gives SIGNOFF PASS, and sign-off's release bars pass on the same build (run
-release2-bars). The top's whole sign-off, run release2-top, gives SIGNOFF FAIL on one check:
-fourteen register clock pins see 100.0 ps of clock slew at TT against 60 ps. Setup (+10.9 ps at
-func SS), hold (+4.4 ps at FF), the line rate (4.95 cycles a line against five), DRC, LVS, IR,
-mutants and coverage pass there, and two planted faults stood open as listed misses; both are
-caught by directed testbenches since (commit f5a182a), and sign-off's faults check then passes 34 of
-34 (run faults7). Over both levels, run release2-checks,
-flat timing passes and the clock tree misses its limits at SS (395.1 ps latest and 81.7 ps skew)
-and its skew at TT (60.2 ps), and the top's timing model reads two input hold paths at SS 3.3 and
-3.7 ps more than the top's own timing, against 3.0 ps. The other own checks pass. The release notes
-(`doc/release.rst`) list every open item, and the integration notes (`doc/integration.rst`)
-describe the top for chip integration.
+**Status.** Main carries the fixes of five faults at the block's ports that were found after
+release 2.0 (the flush that ended early or never, STATUS.idle after a refused partial line, and the
+two-lane rate of write streams and of reads with spread returns), and both sizes were laid out
+again from it at four threads (`runs/port-faults.rst`). A sixth fault stays open: cold requests
+whose metadata lines crowd one set can stop the block (`ime_set_conflict_tb`, review row P-2). On
+this build the lane's whole sign-off (run lane-signoff8) gives **SIGNOFF PASS**. The top of this build meets setup by 10.0 ps (func SS) and hold by 10.1 ps after its ECO, and its whole sign-off (run top2-signoff8) can at best read SIGNOFF OPEN: the worse workload run misses the line-rate goal, and the planted fault tl9_probe_port_no_patience is no longer caught by any testbench, both listed. One-lane results follow below.
+
+The two-lane line rate misses its goal of five cycles a line: the workload run reads 5.00 at seed 1
+and 5.01 at seed 3, which sign-off now also judges, and over seeds 1 to 80 the mean is 5.012 and the
+worst 5.07 (52 seeds above 5.0). Over both levels (run checks2-8) flat timing passes (+9.6 ps
+setup, +9.8 ps hold), and the clock tree misses its skew at SS (74.1 ps against 60), a port
+register's offset (41.7 ps) and the clock-pin slew of one SRAM at TT (69.2 ps). The top's timing
+model reads one input setup path 3.6 ps more pessimistic than the top's own timing, against 3.0
+ps. The other own checks pass. Every open item stands in `signoff/pending` with its figure.
+
+Release 2.0 (commit beab582) and release 1.0 (commit 0449ef1) are described in the release notes
+(`doc/release.rst`); the integration notes (`doc/integration.rst`) describe the two-lane top of
+main for chip integration.
 
 Release 1.0, the one-lane block hardened flat, was signed off at commit 0449ef1 (run signoff3,
-release bars run release1). It now builds in a new outline of 173.232 um x 277.020 um, the 63%
-rule applied to the closure's RTL, from the same main. Its whole sign-off on the release commit,
-run release1-again, passes every check but one item that did not run to its end: the kernel ended
-the router's rule check for memory while the top's sign-off ran beside it, so the run reads
-SIGNOFF FAIL. That check passes when run again alone on the same build. Its own checks all pass.
-Release 1.0 is therefore not yet signed off again in its new outline as a whole run.
+release bars run release1). On main it builds in the outline of 173.232 um x 277.020 um that the
+63% rule gave the closure's RTL. Its whole sign-off on this build, run one-signoff8, reads
+SIGNOFF FAIL on the faults check alone: the fixes' hold register and park skid raise the block to
+64.20% of that outline against 63 +- 1%, so the own utilization check fails on the clean layout and
+its planted fault can't be judged, and fault tl9_probe_port_no_patience is no longer caught (see
+above). Every other check passes there (setup +25.7 ps, hold +6.6 ps, 9.98 cycles a line, DRC,
+LVS, IR 1.94%), and so do its other own checks. The outline has not been grown yet, so the block
+is not signed off again.
 
 <img src="doc/layout_top2.png" alt="two-lane top" width="240">
 
@@ -80,14 +83,14 @@ timing. Figures that rest on the typical-only SRAM views are estimates.
 | placed cells | the netlist's own (the sheet's 82,000 is an estimate) | 112,064 placed, 94,020 synthesized, 15,778 flops | sign-off placement, signoff3; own size-report, size2 |
 | SRAM macros | 17 | 17 | sign-off macros, signoff3 |
 
-In its new outline of 173.232 um x 277.020 um, on the release commit beab582, the block's whole
-sign-off (run release1-again, `make signoff THREADS=4 SIGNOFF_FLAGS=--record` from a clean clone)
-meets setup by 11.1 ps (shift SS, 22.0 ps func) and hold by 8.0 ps at FF, and gives 9.99 cycles a
-line, 142.2 mW, 1.94% IR drop, no DRC violation, 98.4% lines and 96.8% branches and 30 of 30 planted
-faults caught. Its own checks pass (utilization 63.60%, clock tree 322.4 ps and 44.9 ps at SS, idle
-12.6% and 30% load 36.6% of full load, views). The router's rule check of that run was ended by the
-kernel for memory, since the top's sign-off ran beside it, and the run reads SIGNOFF FAIL for it. The
-same check passes when run again alone on that build (run release1-routing, 6 of 6 items).
+On main, in the outline of 173.232 um x 277.020 um, the block's whole sign-off (run one-signoff8,
+`make signoff THREADS=4 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`) meets setup by 25.7 ps (func SS,
+64.5 ps shift) and hold by 6.6 ps at FF, and gives 9.98 cycles a line, 142.8 mW, 1.94% IR drop, no
+DRC violation, 98.4% lines and 96.9% branches, 28 of 30 and 16 of 20 mutants killed, and 28 of 30
+planted faults caught. The two others are the utilization check, which fails on the clean layout at
+64.20% against 63 +- 1%, and tl9_probe_port_no_patience, which no testbench catches any more (both
+in `signoff/pending`). The other own checks pass (clock tree 316.6 ps and 43.5 ps at SS, clock
+gating 95.36%, SLVT 16.34%, scan shift, reset X).
 
 ## Targets and results of the two-lane grade
 
