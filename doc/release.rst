@@ -2,6 +2,40 @@
 iowaite-ime release notes
 ==========================
 
+Main after release 2.0
+======================
+
+Main mends five faults at the block's ports that release 2.0 carries, at both sizes, and the two
+levels and the one-lane block were laid out again from it at four threads (run record "Faults at
+the ports"). These changes are not yet a release.
+
+- CTRL.FLUSH and STATUS.flush_busy stay 1 until the scheduler has accepted every write-back of the
+  flush. In release 2.0 they could fall with up to three write-backs still queued, and a core reset
+  at that point lost them (review row P-1).
+- A flush written while traffic runs ends. In release 2.0 it could stop the block (P-3).
+- STATUS.idle returns after a partial write refused at a saturated counter (P-4).
+- At two lanes a stream of full-line writes runs at 5.0 cycles a line (6.0 in release 2.0), and reads
+  with returns spread over 24 to 90 cycles at 5.0 (5.27), from a hold register behind the east
+  write-data register and a park skid in the write buffer (P-5, P-6). At one lane the write stream
+  runs at 10.04 cycles a line, 0.4% over its bar.
+- The scan stitch of the top puts the 17 flops beyond its 19 chains of 700 behind the lane chains.
+- The tree stage sizes the buffers that its moves overload, so the top's clock-pin slew is within
+  its limit, and the ECO moves an SRAM clock up the tree when the macro launches a failing end.
+
+Still open at both sizes: cold requests whose counter and tag lines crowd one set of each metadata
+cache can stop the block, and take up to twice as long as served one at a time where they do not
+(P-2, ``ime_set_conflict_tb``). A chip should keep such traffic away until it is mended.
+
+The two-lane line rate misses its goal. Sign-off now judges the worse of its two workload runs: 5.00
+cycles a line at seed 1 and 5.01 at seed 3. Over seeds 1 to 80 the mean is 5.012, the worst 5.07,
+and 52 seeds read above 5.0, so a chip should budget 5.07 cycles a line, 17.8 GB/s at 1.41 GHz.
+
+Results on main (run record "Faults at the ports"): the lane's whole sign-off passes (run
+lane-signoff8). The top closes setup at +10.0 ps (func SS) and hold at +10.1 ps after its ECO, and
+its whole sign-off is run top2-signoff8. The one-lane block's whole sign-off (run one-signoff8)
+fails on its faults check alone, since the fixes fill its outline to 64.20% against 63 +- 1% and
+fault tl9_probe_port_no_patience is no longer caught; both are listed.
+
 Release 2.0
 ===========
 
