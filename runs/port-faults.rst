@@ -184,5 +184,14 @@ Every other check passes: setup +25.7 ps (func SS), hold +6.6 ps, 116,921 placed
 a line, 142.8 mW, IR 1.94%, DRC and LVS clean, coverage 98.4% lines and 96.9% branches, mutants 28
 of 30 and 16 of 20.
 
+A search for traffic that catches fault tl9_probe_port_no_patience again (an exploratory testbench
+at two lanes, not in the tree) found none: with the fault planted the longest port wait grew by one
+to three cycles at most. Since every miss now starts a fill or finds one running, only drains refused
+a pin still retry without a wait, and starving a write-back read or a fill copy needs three such
+drains at once. The same search stopped the clean RTL once: three families of data lines on each
+of four sets, 90% writes, east write data ready in half the cycles and returns of 150 to 200 cycles
+gave 24,314 refused pins in 27,493 lookup launches, STATUS.idle never set and CTRL.FLUSH stayed 1,
+while the faulted RTL finished the same run. It is listed (``probe-refused-pins``) beside row P-2.
+
 Not done: the one-lane outline for this RTL, a testbench that starves a port waiter, and a fault
 for each of the new mends.
