@@ -189,6 +189,14 @@ Changes during closure, each for both sizes:
   `runs/line-rate-five.rst`). One lane keeps the on-time fill, where the later timings moved only
   the bench's window figure.
 
+Changes after release 2.0, each for both sizes:
+
+- Commits 3e803bd, 7abd051, 12b98a6, 70b8b42 and b0ef1d7 (merged in 2369f3b and 877a306): FLUSH
+  waits for the flush's write-backs to be taken east, misses may start fills during a flush walk,
+  the merge slot is released after a refused partial line, a hold register stands behind the east
+  write-data register and a park skid beside the write buffer's data port. Each was shown by a
+  directed testbench that failed before (review rows P-1 and P-3 to P-6, `runs/port-faults.rst`).
+
 ## Using the repository
 
 | command | what it does |
@@ -200,7 +208,7 @@ Changes during closure, each for both sizes:
 | `make lane-eco lane-gds lane-views` | the lane's flow in `build/lane/flow` and its hand-off views in `build/lane/views` (abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) |
 | `make top2-eco top2-gds` | the two-lane top's flow in `build/top2/flow`, on the lane's views |
 | `make top2-views` | the top's hand-off views in `build/top2/views` (abstract, Liberty at SS, TT and FF each written in a session of its own, SPEF, SDC of both modes, netlist, GDS); `make check2-views` reads them back against the top's layout and its own timing |
-| `make top2-doc-image` | the picture of the routed top, `doc/layout_top2.png` (drawn by OpenROAD from the final DEF; the committed picture is of the release build, run release2-top) |
+| `make top2-doc-image` | the picture of the routed top, `doc/layout_top2.png` (drawn by OpenROAD from the final DEF; the committed picture is of run top2-route8) |
 | `make signoff-2lane` | both levels rebuilt to GDS and views, the lane's and the top's whole sign-off runs, then the own checks over both levels (`make checks2`) and the floorplan checks of both levels (about three and a half hours from a clean clone in the release runs) |
 | `make checks2` | the own checks over both levels: flat timing from both levels' netlists and parasitics with the boundary paths listed, the clock tree through both levels, utilization, clock gating, SLVT share, power at idle, 30% and full load, scan shift through every chain, reset X at two lanes, the top's views read back |
 | `make checks` | the project's own checks (clock gating, SLVT share, utilization, clock tree, scan shift, reset X, power at idle, 30% load and full load, the views' readback) |
