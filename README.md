@@ -94,37 +94,35 @@ gating 95.36%, SLVT 16.34%, scan shift, reset X).
 
 ## Targets and results of the two-lane grade
 
-Figures of the release runs from clean clones of commit beab582 (`runs/release-two.rst`): the
-lane's whole sign-off release2-lane, the top's whole sign-off release2-top and the own checks over
-both levels release2-checks, all from one `make signoff-2lane THREADS=4 SIGNOFF_FLAGS=--record`, and
-the lane's release bars release2-bars on the same build. A miss stands in `signoff/pending` with its
-figure. How the top came to this layout is recorded in `runs/top2-closure.rst`.
+Figures of this build of main (`runs/port-faults.rst`): the lane's whole sign-off lane-signoff8,
+the top's whole sign-off top2-signoff8 (`signoff run signoff/iowaite_ime_2lane.toml -j 6
+--record`) and the own checks over both levels checks2-8 (`make checks2`), on the layout of run
+top2-route8 built at four threads. A miss stands in `signoff/pending` with its figure.
 
 | target | limit | lane | top and both levels | from |
 | --- | --- | --- | --- | --- |
-| core_clk setup at SS | >= 0 | +38.0 ps | +10.9 ps func, +27.1 ps shift; flat over both levels +10.4 ps | sign-off slack; own flat timing |
-| hold at FF | >= 0 | +9.4 ps | +4.4 ps in both modes; flat +8.7 ps | sign-off slack; own flat timing |
-| clock insertion and skew over both levels | 380 ps, 60 ps | 25.0 ps skew in the lane | 395.1 ps latest and 81.7 ps skew at SS (the MAC cache's data macros, 313.4 and 395.1 ps), 300.0 and 60.2 ps at TT, 251.5 and 54.8 ps at FF | own clock tree |
-| port registers from the mean | <= 35.5 ps | 19.2 ps | 24.8 ps at SS and 21.0 ps at TT in sign-off; the own check over both levels reads 43.9 ps at SS | sign-off clocks; own clock tree |
-| clock-pin slew | <= 60 ps | 26.2 ps | 100.0 ps at TT on 14 of 12,854 pins (the registers and SRAM buffers that the tree stage moved up onto a net driven by a BUFx4) | sign-off clocks |
-| router violations, DRC, LVS | clean | 0, 0, pass | 0 router violations, DRC pass (102,863 markers of rules that stock blocks break, not judged), LVS pass | sign-off |
-| static IR drop | 1.0% lane, 2.0% top | 0.29% | 1.98% on VDD, 1.81% on VSS | sign-off |
-| power | reported | 29.3 mW a lane | 187.8 mW in the workload run at TT, 153.2 mW of it the macros' views and allowances | sign-off power |
-| idle and 30%-load power, standard cells of both levels | <= 15%, <= 45% of full load | | idle 8.5% (7.96 mW), 30% load 35.6% (33.53 mW) of full load (94.16 mW: top 35.3, each lane 29.5), standard cells at TT | own power |
-| signals on M1-M7 (lane M1-M6) | layers | M2-M5, supply on M6 | routing passes, nothing above M7 | sign-off routing |
-| utilization, outline | 63%, die 1.6 x width | 66.6% (lane's own density) | 63.41%, die 183.168 um x 293.760 um (1.6038), 53,807 um2 within the 53,810 um2 goal | own utilization; sign-off goals |
-| scan chains | <= 32 of <= 700 | 6 of 575 or 576 | 32: 62 (reg_clk), 12 through the lanes, 19 of 673 or 674; shift passes | own scan shift, floorplan check |
-| flops behind clock gates | >= 92% | | 96.01% | own clock gating |
-| SLVT share | <= 28% | | 16.67% | own vt |
+| core_clk setup at SS | >= 0 | +38.0 ps | +6.3 ps func; shift -0.8 ps on one end (core_rst_n to the register port's core-side synchronizer, listed); flat over both levels +9.6 ps | sign-off slack; own flat timing |
+| hold at FF | >= 0 | +9.4 ps | +5.4 ps in both modes; flat +9.8 ps | sign-off slack; own flat timing |
+| clock insertion and skew over both levels | 380 ps, 60 ps | 25.0 ps skew in the lane | 376.8 ps latest and 74.1 ps skew at SS (the top's registers 303.0 to 377.1 ps), 286.4 and 55.3 ps at TT, 235.3 and 46.9 ps at FF | own clock tree |
+| port registers from the mean | <= 35.45 ps | 19.2 ps | 35.5 ps at SS in sign-off (u_sched_if.wd_take_q, 0.05 ps over); the own check reads 41.7 ps at SS | sign-off clocks; own clock tree |
+| clock-pin slew | <= 60 ps | 26.2 ps | within the limit (the item passes) at TT on the registers; the own check reads 69.2 ps at TT on the SRAM ctr_data1's pin | sign-off clocks; own clock tree |
+| router violations, DRC, LVS | clean | 0, 0, pass | 0 router violations, DRC pass (106,142 markers of rules that stock blocks break, not judged), LVS pass | sign-off |
+| static IR drop | 1.0% lane, 2.0% top | 0.29% | passes (ideal supplies over the M7 pin shapes; figure in the run's report) | sign-off |
+| power | reported | 29.3 mW a lane | passes (each lane counted at 29.31 mW of its own run) in the workload run at TT | sign-off power |
+| idle and 30%-load power, standard cells of both levels | <= 15%, <= 45% of full load | | idle 8.7% (8.44 mW), 30% load 34.9% (33.91 mW) of full load (97.03 mW: top 38.1, each lane 29.4), standard cells at TT | own power |
+| utilization, outline | 63%, die 1.6 x width | 66.6% (lane's own density) | 63.74%, die 183.168 um x 293.760 um (1.6038), 53,807 um2 | own utilization; sign-off goals |
+| scan chains | <= 32 of <= 700 | 6 of 575 or 576 | 32: 62 (reg_clk), 12 through the lanes with one or two of the top's flops behind each (576 to 578), 19 of 700; shift passes | own scan shift, floorplan check |
+| flops behind clock gates | >= 92% | | 96.07% | own clock gating |
+| SLVT share | <= 28% | | 20.73% | own vt |
 | no unknown control output after reset | none | | none at two lanes | own reset X |
-| sustained line rate at two lanes | <= 5.0 cycles a line | | 4.95 at seed 1 (5.02 at seed 3; `runs/line-rate-five.rst`) | sign-off bench and goals |
+| sustained line rate at two lanes | <= 5.0 cycles a line | | missed: 5.00 at seed 1 and 5.01 at seed 3; over 80 seeds mean 5.012, worst 5.07 | sign-off bench and goals; `scripts/line_rate_seeds.sh` |
 | read release | <= 8 cycles | | 6 cycles | sign-off bench and goals |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; pass | 99.1% lines, 97.2% branches; 29 of 30 and 17 of 20 | sign-off |
-| planted faults | each caught | none planted | 32 of 34 caught by the run named in release2-top, where tl7_two_fill_slots and lr3_release_behind_pad stood listed; with the directed testbenches that catch them since, 34 of 34 (run faults7 on commit 10b39e8, `runs/faults-cold-stream.rst`) | sign-off faults |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; pass | 99.2% lines, 97.2% branches; 29 of 30 and 17 of 20 (96.7% and 85.0%) | sign-off |
+| planted faults | each caught | none planted | judged in top2-signoff8; tl9_probe_port_no_patience is no longer caught by any testbench (listed) | sign-off faults |
 | lane pins, views against flat | within 5 ps | | within 1.2 ps on every data pin of both lanes | own boundary timing |
-| hand-off views | read back | used by the top's flow and sign-off | two items over: input hold at SS reads 3.3 ps (`fe_wdata_strb[18]`) and 3.7 ps (`sched_rdata[241]`) more in the top's model than in its own timing, against 3.0 ps; the rest passes | own check2-views |
+| hand-off views | read back | used by the top's flow and sign-off | one item over: input setup of `fe_req_valid` at SS reads 3.6 ps more pessimistic in the top's model than in its own timing, against 3.0 ps | own check2-views |
 | equivalence | proved | pass | pass | sign-off |
-| synthesized cells, flops | the netlists' own | 22,218, 3,453 | 76,359 and 12,854 at the top; 120,483 cells over both levels | sign-off |
+| synthesized cells, flops | the netlists' own | 22,218, 3,453 | see the run's report (13,379 scan flops at the top) | sign-off |
 
 The block is hardened at LANES = 1. Trial synthesis gave 116,417 cells at two lanes and about 92,000
 at one, and the rule of the trial netlist takes the size nearest the sheet's 82,000 placed cells
