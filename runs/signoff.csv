@@ -32,20 +32,20 @@ iowaite_ime,setup_slack_ns,0.025737
 iowaite_ime,synth_cells,99638
 iowaite_ime,timed_endpoints,73598
 iowaite_ime,wire_length_um,1.3042e+06
-iowaite_ime_2lane,bench_line_cycles,4.95
-iowaite_ime_2lane,bench_power_from_ns,6118.3
-iowaite_ime_2lane,bench_power_to_ns,10328.4
+iowaite_ime_2lane,bench_line_cycles,5
+iowaite_ime_2lane,bench_power_from_ns,6138.2
+iowaite_ime_2lane,bench_power_to_ns,10387.9
 iowaite_ime_2lane,bench_release_cycles,6
-iowaite_ime_2lane,cell_area_um2,13728.1
+iowaite_ime_2lane,cell_area_um2,14078.4
 iowaite_ime_2lane,core_area_um2,51765.8
 iowaite_ime_2lane,die_area_um2,53807.4
 iowaite_ime_2lane,excepted_endpoints,591
 iowaite_ime_2lane,exceptions,21
-iowaite_ime_2lane,hold_slack_ns,0.004368
+iowaite_ime_2lane,hold_slack_ns,0.005445
 iowaite_ime_2lane,max_delays_ns,7.109
 iowaite_ime_2lane,period_ns,0.709
-iowaite_ime_2lane,power_mw,187.832
-iowaite_ime_2lane,setup_slack_ns,0.010856
-iowaite_ime_2lane,synth_cells,76359
-iowaite_ime_2lane,timed_endpoints,58990
-iowaite_ime_2lane,wire_length_um,1.42716e+06
+iowaite_ime_2lane,power_mw,190.404
+iowaite_ime_2lane,setup_slack_ns,-0.000766
+iowaite_ime_2lane,synth_cells,76577
+iowaite_ime_2lane,timed_endpoints,61122
+iowaite_ime_2lane,wire_length_um,1.50056e+06
