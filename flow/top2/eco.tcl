@@ -7,6 +7,9 @@ source flow/top2/clock_report.tcl
 source $::env(ECO_HOOKS)
 set out $::env(FLOW_OUT)
 set mode $::env(ECO_MODE)
+if {$mode eq "shift"} {
+  set eco_setup_margin $eco_shift_setup_margin
+}
 set reports $out/reports
 file mkdir $reports
 
@@ -133,6 +136,37 @@ if {$mode eq "func"} {
     lappend sized [format "%s %s, %.1f ps from the mean" [$buffer getName] $best $best_error]
   }
   puts "lane clock buffers:\n  [join $sized "\n  "]"
+}
+
+# Early port registers on the extracted wires
+# The port budgets count from the mean arrival of both levels, and sign-off held one port register,
+# 28 ps before that mean in the flow and 35.5 ps before it flat, to 35.45 ps (run top2-signoff8). In the
+# functional pass each core port register earlier than the mean by more than port_register_aim gets a
+# buffer of its own at its clock pin, of the size in early_port_buffers that brings it nearest the mean.
+if {$mode eq "func"} {
+  set latencies [register_latencies core_clk SS]
+  set mean [both_level_mean $latencies]
+  set delayed {}
+  foreach pin [port_registers] {
+    if {![dict exists $latencies $pin] || [dict get $latencies $pin] >= $mean - $port_register_aim} continue
+    set before [dict get $latencies $pin]
+    set buffer [insert_buffer -buffer_cell [lindex $early_port_buffers 0] -load_pins $pin -buffer_name early_port \
+      -net_name early_port]
+    set best ""
+    set best_error 1e9
+    foreach size $early_port_buffers {
+      replace_cell [get_cells [$buffer getName]] [get_lib_cells $size]
+      set error [expr {abs([pin_latency [get_pins $pin] core_clk SS] - $mean)}]
+      if {$error < $best_error} {
+        set best $size
+        set best_error $error
+      }
+    }
+    replace_cell [get_cells [$buffer getName]] [get_lib_cells $best]
+    lappend delayed [format "%s %.1f ps before the mean, %s, now %.1f ps from it" $pin [expr {$mean - $before}] $best \
+      [expr {[pin_latency [get_pins $pin] core_clk SS] - $mean}]]
+  }
+  puts "early port registers: mean of both levels [format %.1f $mean] ps at SS, [llength $delayed] delayed\n  [join $delayed "\n  "]"
 }
 
 # Slew and load first, with scan_en and test_mode free. Under the modes' case analysis their trees

@@ -77,3 +77,11 @@ set ir_source_step 5.4
 # ECO on the routed top: sign-off read hold at FF 4 ps below the flow (run top2-signoff3), so the top
 # keeps a wider hold margin than the one-level block
 set eco_hold_margin 10
+
+# Shift mode's reset crossings are timed from the mean core clock arrival, which sign-off takes over
+# both levels flat and the ECO over the top's registers alone: sign-off read it 6.2 ps later, and
+# core_rst_n to u_core_sync.meta[0] missed by 0.8 ps where the ECO had left 9.5 (run top2-signoff8)
+set eco_shift_setup_margin 25
+
+# Buffers that delay an early port register's clock pin
+set early_port_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
