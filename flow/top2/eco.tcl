@@ -177,7 +177,13 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 read_sdc constraints/iowaite_ime_$mode.sdc
 set_propagated_clock [all_clocks]
 
-repair_timing -setup -setup_margin $eco_setup_margin {*}[eco_repair_options setup]
+# Shift repair makes no cell smaller or slower: the functional pass has timed them all, and a shift
+# pass that sized down eight cells of the core reset's tree left fe_rsp_valid 3.6 ps short at func SS
+set setup_options [eco_repair_options setup]
+if {$mode eq "shift"} {
+  lappend setup_options -skip_size_down -skip_vt_swap
+}
+repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_options
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin {*}[eco_repair_options hold]
 
