@@ -771,14 +771,17 @@ port-faults).
      - At two lanes a stream of full-line writes ran at 6.0 cycles a line, since a write line held
        the line buffer for six cycles behind the one-beat east write-data register.
      - minor
-     - A hold register behind the east write-data register frees the line buffer as its last beat
-       leaves. One lane runs at 10.042 cycles a line in the same stream, listed as pending.
+     - At two lanes a hold register behind the east write-data register frees the line buffer as
+       its last beat leaves. One lane has no hold register and runs the same stream at 9.996 cycles
+       a line (10.042 with it).
      - ``ime_write_rate_tb``, both sizes.
-     - closed at two lanes
+     - closed
    * - P-6
      - At two lanes reads with returns spread over 24 to 90 cycles ran at 5.27 cycles a line,
        since a release waited for two data-port cycles free of arrival parking.
      - minor
-     - A one-beat park skid lets a release keep the port when an arrival meets its second read.
+     - At two lanes a one-beat park skid lets a release keep the port when an arrival meets its
+       second read. One lane, which runs the same reads at 10.0 cycles a line without it, has no
+       skid.
      - ``ime_spread_return_tb``, both sizes.
      - closed

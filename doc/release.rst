@@ -16,8 +16,9 @@ the ports"). These changes are not yet a release.
 - STATUS.idle returns after a partial write refused at a saturated counter (P-4).
 - At two lanes a stream of full-line writes runs at 5.0 cycles a line (6.0 in release 2.0), and reads
   with returns spread over 24 to 90 cycles at 5.0 (5.27), from a hold register behind the east
-  write-data register and a park skid in the write buffer (P-5, P-6). At one lane the write stream
-  runs at 10.04 cycles a line, 0.4% over its bar.
+  write-data register and a park skid in the write buffer (P-5, P-6). Both are built at two lanes
+  only. One lane runs the write stream at 9.996 cycles a line and the spread returns at 10.0
+  without them.
 - The scan stitch of the top puts the 17 flops beyond its 19 chains of 700 behind the lane chains.
 - The tree stage sizes the buffers that its moves overload, so the top's clock-pin slew is within
   its limit, and the ECO moves an SRAM clock up the tree when the macro launches a failing end.

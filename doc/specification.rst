@@ -92,8 +92,9 @@ entry. A send engine takes the contexts in allocation order. It reads the line a
 XORs them into the scheduler interface's line buffer and sends one write command with two data
 beats east. The same buffer feeds the ciphertext to the MAC unit, and the new tag is written into
 the MAC cache by read-modify-write when the MAC unit delivers it. Each beat leaves the buffer into
-the east write-data register, or into a hold register behind it while that register still waits
-for the scheduler, so the buffer can take the next line as soon as its second beat has left.
+the east write-data register. At two lanes a hold register behind it takes the next beat while that
+register still waits for the scheduler, so the buffer can take the next line as soon as its second
+beat has left. One lane, at a line every ten cycles, has no hold register.
 
 A write line stays allocated, and a later read can still match it, until its command has been
 accepted east and both its counter and its tag are in the caches. Only then is the line
@@ -381,7 +382,8 @@ beat every second cycle at most, and a write line needs four of its five cycles 
 line holds the line buffer for four cycles when the write buffer's ports are free: two cycles of
 reads of the line and its keystream, a cycle in which the first beat moves into the east register,
 and a cycle in which the second moves into the hold register behind it. The buffer is granted
-again in that last cycle. A metadata write-back takes the line buffer and the east register in the
+again in that last cycle. At one lane, without the hold register, the buffer is held until the
+second beat has moved into the east register. A metadata write-back takes the line buffer and the east register in the
 same way. The rate is stated for full lines. A write that merges into a resident line adds a
 read-modify-write of its beats and mask, and a partial line adds its merge read. A read line
 checked late, because it came back before its keystream, reads its parked data and mask entry
@@ -408,12 +410,15 @@ release wrong data without poison.
 A slot is not read for release before its keystream and expected hash have been written.
 
 A release starts in a cycle in which no line parks and no second cycle of an earlier access is
-reserved. When the first beat of an arriving line would park in the release's second cycle, the
-release keeps the port and the beat waits in a one-beat skid register of the write buffer. The
+reserved. At one lane it also waits for a cycle in which no line parks next, so it has two free
+cycles. At two lanes, when the first beat of an arriving line would park in the release's second
+cycle, the release keeps the port and the beat waits in a one-beat skid register of the write
+buffer. The
 skid is written in the next cycle without a park or a reserved second cycle. While it is full,
 every other user of the data port waits, the next release included, so nothing reads the line
-before its first beat is in place. A release therefore needs one free cycle, not two, and the
-single free cycles that parks leave between them when returns are spread in time are not lost.
+before its first beat is in place. A release at two lanes therefore needs one free cycle, not two,
+and the single free cycles that parks leave between them when returns are spread in time are not
+lost.
 
 A release reads the mask entry in its first cycle, and it takes the mask port ahead of a pending
 pad write. The pad register holds one pad, and pads come at most one every five cycles. A pad

@@ -4,7 +4,9 @@
 // write buffer and, when the expected hash is already in place, checks the line in the
 // MAC unit on the same two cycles. Other MAC work (write tags, late checks) waits for two
 // free MAC cycles, which are known one cycle ahead from the two arrival registers.
-module ime_sched_if (
+module ime_sched_if #(
+  parameter bit EAST_HOLD = 1'b1
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_en,
@@ -739,21 +741,22 @@ module ime_sched_if (
     assign cb_beat1[64*g +: 64] = beat1_q;
   end
 
-  // East write data: the output register and a hold register for the beat behind it. The
-  // output register sees the scheduler's ready a cycle late and takes a beat every second cycle
-  // at best, so the hold takes the line buffer's next beat meanwhile, which frees the buffer for
-  // the next line as its last beat leaves.
+  // East write data: the output register and, at two lanes (EAST_HOLD), a hold register for the
+  // beat behind it. The output register sees the scheduler's ready a cycle late and takes a beat
+  // every second cycle at best, so the hold takes the line buffer's next beat meanwhile, which frees
+  // the buffer for the next line as its last beat leaves. One lane needs a line every ten cycles,
+  // which the output register alone gives.
   assign wd_free = !wdata_valid_q || wd_take_q;
   assign cb_next_ready = cb_busy && cb_to_east && (cb_sent != 2'b11) && cb_loaded[cb_sent[0]];
-  assign cb_take = cb_next_ready && !hold_valid;
+  assign cb_take = cb_next_ready && (EAST_HOLD ? !hold_valid : wd_free);
   assign cb_next_data = cb_sent[0] ? cb_beat1 : cb_beat0;
-  assign hold_load = cb_take && !wd_free;
+  assign hold_load = EAST_HOLD && cb_take && !wd_free;
   assign wd_load = wd_free && (hold_valid || cb_next_ready);
   assign wd_beat = hold_valid ? hold_last : cb_sent[0];
 
   logic [3:0] hold_clk;
 
-  for (genvar g = 0; g < 4; g++) begin : g_hold_quarter
+  for (genvar g = 0; g < (EAST_HOLD ? 4 : 0); g++) begin : g_hold_quarter
     logic [63:0] data_q;
 
     ime_clock_gate u_hold_cg (
@@ -770,18 +773,25 @@ module ime_sched_if (
     assign hold_data[64*g +: 64] = data_q;
   end
 
-  always_ff @(posedge hold_clk[0]) begin
-    hold_last <= cb_sent[0];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_valid <= 1'b0;
-    end else if (hold_load) begin
-      hold_valid <= 1'b1;
-    end else if (wd_free) begin
-      hold_valid <= 1'b0;
+  if (EAST_HOLD) begin : g_hold_state
+    always_ff @(posedge hold_clk[0]) begin
+      hold_last <= cb_sent[0];
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hold_valid <= 1'b0;
+      end else if (hold_load) begin
+        hold_valid <= 1'b1;
+      end else if (wd_free) begin
+        hold_valid <= 1'b0;
+      end
+    end
+  end else begin : g_no_hold
+    assign hold_clk = '0;
+    assign hold_valid = 1'b0;
+    assign hold_last = 1'b0;
+    assign hold_data = '0;
   end
 
   logic [3:0] wd_clk;
@@ -824,7 +834,7 @@ module ime_sched_if (
 
   assign cb_free = !cb_busy || cb_done;
   // The east side counts from its registered state, so the scheduler's ready never reaches the grants
-  assign cb_done = cb_busy && (cb_loaded == 2'b11) && (!cb_to_east || cb_sent == 2'b11 || (cb_sent[0] && cb_take))
+  assign cb_done = cb_busy && (cb_loaded == 2'b11) && (!cb_to_east || cb_sent == 2'b11 || (EAST_HOLD && cb_sent[0] && cb_take))
                    && (!cb_to_mac || cb_fed || cf_state == CF_SECOND);
 
   logic desc_clk;

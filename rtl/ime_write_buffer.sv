@@ -5,7 +5,9 @@
 // write command is accepted and their tag is in the tag cache. The unit also owns both
 // macro ports: parking of arriving lines and release reads have fixed timing and come
 // first, every other user takes the free cycles.
-module ime_write_buffer (
+module ime_write_buffer #(
+  parameter bit PARK_SKID = 1'b1
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_en,
@@ -554,20 +556,23 @@ module ime_write_buffer (
   logic data_second_rel;
   logic bw_mask_rmw_pending;
 
-  // Park skid. A release may start the cycle before an arriving line parks: its second read keeps
-  // the port, and the line's first beat waits here and is written in the next cycle that no park
-  // or reserved second cycle takes. Every other user of the port, and the next release, waits while
-  // the skid is full, so nothing reads the line before its first beat is in place.
+  // Park skid, built at two lanes (PARK_SKID). A release may start the cycle before an arriving
+  // line parks: its second read keeps the port, and the line's first beat waits here and is written
+  // in the next cycle that no park or reserved second cycle takes. Every other user of the port, and
+  // the next release, waits while the skid is full, so nothing reads the line before its first beat
+  // is in place. Without the skid a release waits for a cycle with no park next, which costs one lane
+  // nothing at its line every ten cycles.
   logic         skid_full;
   logic         skid_load;
   logic         skid_write;
   logic [6:0]   skid_line;
   logic [255:0] skid_data;
 
-  assign skid_load = park_valid && data_second_rel;
+  assign skid_load = PARK_SKID && park_valid && data_second_rel;
   assign skid_write = skid_full && !park_valid && !data_reserved;
 
-  assign rel_wb_ok = !park_valid && !data_reserved && !amr_valid && !bw_mask_rmw_pending && !skid_full;
+  assign rel_wb_ok = !park_valid && (PARK_SKID || !park_next) && !data_reserved && !amr_valid && !bw_mask_rmw_pending
+                     && !skid_full;
 
   logic d_data_req;
 
@@ -729,7 +734,7 @@ module ime_write_buffer (
   // Skid register, loaded only with a line's first beat (the release cannot start on a park)
   logic [3:0] skid_clk;
 
-  for (genvar g = 0; g < 4; g++) begin : g_skid_quarter
+  for (genvar g = 0; g < (PARK_SKID ? 4 : 0); g++) begin : g_skid_quarter
     logic [63:0] data_q;
 
     ime_clock_gate u_skid_cg (
@@ -746,18 +751,25 @@ module ime_write_buffer (
     assign skid_data[64*g +: 64] = data_q;
   end
 
-  always_ff @(posedge skid_clk[0]) begin
-    skid_line <= park_line;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      skid_full <= 1'b0;
-    end else if (skid_load) begin
-      skid_full <= 1'b1;
-    end else if (skid_write) begin
-      skid_full <= 1'b0;
+  if (PARK_SKID) begin : g_skid_state
+    always_ff @(posedge skid_clk[0]) begin
+      skid_line <= park_line;
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        skid_full <= 1'b0;
+      end else if (skid_load) begin
+        skid_full <= 1'b1;
+      end else if (skid_write) begin
+        skid_full <= 1'b0;
+      end
+    end
+  end else begin : g_no_skid
+    assign skid_clk = '0;
+    assign skid_full = 1'b0;
+    assign skid_line = '0;
+    assign skid_data = '0;
   end
 
   // Mask port

@@ -421,7 +421,9 @@ module iowaite_ime #(
     .idle             (request_idle)
   );
 
-  ime_write_buffer u_write_buffer (
+  ime_write_buffer #(
+    .PARK_SKID (LANES > 1)
+  ) u_write_buffer (
     .clk               (core_clk),
     .rst_n             (rst_n),
     .test_en           (scan_en),
@@ -811,7 +813,9 @@ module iowaite_ime #(
     .idle             (reorder_idle)
   );
 
-  ime_sched_if u_sched_if (
+  ime_sched_if #(
+    .EAST_HOLD (LANES > 1)
+  ) u_sched_if (
     .clk                   (core_clk),
     .rst_n                 (rst_n),
     .test_en               (scan_en),

@@ -211,7 +211,7 @@ Changes after release 2.0, each for both sizes:
 | `make checks2` | the own checks over both levels: flat timing from both levels' netlists and parasitics with the boundary paths listed, the clock tree through both levels, utilization, clock gating, SLVT share, power at idle, 30% and full load, scan shift through every chain, reset X at two lanes, the top's views read back |
 | `make checks` | the project's own checks (clock gating, SLVT share, utilization, clock tree, scan shift, reset X, power at idle, 30% load and full load, the views' readback) |
 | `make size-report` | synthesized cells and flops by unit against the plan, and the cells that layout adds by kind (`runs/size-as-built.txt`) |
-| `make directed` | the directed testbenches beside the locked bench (flush with retrying misses, flush with fills arriving, fill wake-up, early returns, a held fill, the late fill timings, a cold stream with slow fills, a release behind a pad write, STATUS.idle after refused partial lines, a write stream and a read stream with spread returns at the full line rate, a flush whose last write-backs meet a stalled scheduler, flushes written amid traffic, requests whose metadata lines crowd one set), at both sizes; `ime_fill_wake_tb` and `ime_set_conflict_tb` at both sizes and `ime_cold_stream_tb` and `ime_write_rate_tb` at one lane fail as listed misses; `DIRECTED_BENCHES` and `DIRECTED_LANES` pick some |
+| `make directed` | the directed testbenches beside the locked bench (flush with retrying misses, flush with fills arriving, fill wake-up, early returns, a held fill, the late fill timings, a cold stream with slow fills, a release behind a pad write, STATUS.idle after refused partial lines, a write stream and a read stream with spread returns at the full line rate, a flush whose last write-backs meet a stalled scheduler, flushes written amid traffic, requests whose metadata lines crowd one set), at both sizes; `ime_fill_wake_tb` and `ime_set_conflict_tb` at both sizes and `ime_cold_stream_tb` at one lane fail as listed misses; `DIRECTED_BENCHES` and `DIRECTED_LANES` pick some |
 | `make check2-boundary` | every data pin of both lanes timed with the lanes' timing views and flat over both levels, side by side |
 | `make model` | the two protocol models (Murphi; outside CI) |
 | `make unit` | the unit benches of the AES lanes, the MAC unit, the register port and the reference model |
