@@ -139,3 +139,6 @@ lane-signoff8,2026-12-28,commit 877a306 (lane RTL unchanged since beab582),2,sig
 top2-route8,2026-12-28,commit e756a82 (port-fault fixes; scan surplus behind the lane chains; tree buffer sizing; late-SRAM ECO rule),2,eco,,13379,10.0,0,10.1,0,0,53807,port-faults.rst
 checks2-8,2026-12-28,commit e756a82: top2-route8 with the lane of lane-signoff8,2,own checks over both levels (clock tree and views-top2 fail),,,9.6,0,9.8,,,,port-faults.rst
 one-signoff8,2026-12-28,commit e756a82 (port-fault fixes at one lane; release 2.0 outline),1,signoff (whole; FAIL on faults: utilization_wide and tl9),116921,16749,25.7,0,6.6,,0,47989,port-faults.rst
+top2-route9,2026-12-28,commit 145443e (RTL of 261557e; early port register buffers and 25 ps shift repair in the ECO),2,eco,,13379,10.2,0,10.1,0,0,53807,top2-eco9.rst
+top2-timing9,2026-12-28,commit 145443e: top2-route9,2,signoff (timing and connectivity items only; FAIL on the two removed pending rows alone),,,7.9,0,6.4,,,,top2-eco9.rst
+trim9,2026-12-28,commit 838c94e (hold register and park skid at two lanes only),1,floorplan (utilization 63.69%) and sign-off --only bench (9.99 cycles a line),,,,,,,,47989,top2-eco9.rst
