@@ -14,15 +14,24 @@ release 2.0 (the flush that ended early or never, STATUS.idle after a refused pa
 two-lane rate of write streams and of reads with spread returns), and both sizes were laid out
 again from it at four threads (`runs/port-faults.rst`). A sixth fault stays open: cold requests
 whose metadata lines crowd one set can stop the block (`ime_set_conflict_tb`, review row P-2). On
-this build the lane's whole sign-off (run lane-signoff8) gives **SIGNOFF PASS**. The top of this build meets setup by 10.0 ps (func SS) and hold by 10.1 ps after its ECO, and its whole sign-off (run top2-signoff8) can at best read SIGNOFF OPEN: the worse workload run misses the line-rate goal, and the planted fault tl9_probe_port_no_patience is no longer caught by any testbench, both listed. One-lane results follow below.
+this build the lane's whole sign-off (run lane-signoff8) gives **SIGNOFF PASS**. The top's whole
+sign-off (run top2-signoff8, layout top2-route8) reads SIGNOFF FAIL: its shift-mode setup missed by
+0.8 ps and one port register sat 0.05 ps over its limit, the worse workload run misses the
+line-rate goal, and the planted fault tl9_probe_port_no_patience is no longer caught by any
+testbench. The top's ECO now mends the first two: on the new layout (run top2-route9) sign-off's
+timing and connectivity items (run top2-timing9) read setup +7.9 ps at func SS and +9.5 ps in
+shift mode, hold +6.4 ps at FF and the worst port register 32.8 ps from the mean (limit 35.45),
+with LVS and routing clean. DRC, power, IR and the function checks were not run on top2-route9
+(`runs/top2-eco9.rst`). One-lane results follow below.
 
 The two-lane line rate misses its goal of five cycles a line: the workload run reads 5.00 at seed 1
 and 5.01 at seed 3, which sign-off now also judges, and over seeds 1 to 80 the mean is 5.012 and the
-worst 5.07 (52 seeds above 5.0). Over both levels (run checks2-8) flat timing passes (+9.6 ps
-setup, +9.8 ps hold), and the clock tree misses its skew at SS (74.1 ps against 60), a port
-register's offset (41.7 ps) and the clock-pin slew of one SRAM at TT (69.2 ps). The top's timing
-model reads one input setup path 3.6 ps more pessimistic than the top's own timing, against 3.0
-ps. The other own checks pass. Every open item stands in `signoff/pending` with its figure.
+worst 5.07 (52 seeds above 5.0). Over both levels (run checks2-8, layout top2-route8) flat timing
+passes (+9.6 ps setup, +9.8 ps hold), and the clock tree misses its skew at SS (74.1 ps against
+60), a port register's offset (41.7 ps) and the clock-pin slew of one SRAM at TT (69.2 ps). The
+top's timing model reads one input setup path 3.6 ps more pessimistic than the top's own timing,
+against 3.0 ps. The other own checks pass. Every open item stands in `signoff/pending` with its
+figure.
 
 Release 2.0 (commit beab582) and release 1.0 (commit 0449ef1) are described in the release notes
 (`doc/release.rst`); the integration notes (`doc/integration.rst`) describe the two-lane top of
@@ -30,13 +39,14 @@ main for chip integration.
 
 Release 1.0, the one-lane block hardened flat, was signed off at commit 0449ef1 (run signoff3,
 release bars run release1). On main it builds in the outline of 173.232 um x 277.020 um that the
-63% rule gave the closure's RTL. Its whole sign-off on this build, run one-signoff8, reads
-SIGNOFF FAIL on the faults check alone: the fixes' hold register and park skid raise the block to
-64.20% of that outline against 63 +- 1%, so the own utilization check fails on the clean layout and
-its planted fault can't be judged, and fault tl9_probe_port_no_patience is no longer caught (see
-above). Every other check passes there (setup +25.7 ps, hold +6.6 ps, 9.98 cycles a line, DRC,
-LVS, IR 1.94%), and so do its other own checks. The outline has not been grown yet, so the block
-is not signed off again.
+63% rule gave the closure's RTL. Its last whole sign-off, run one-signoff8, read SIGNOFF FAIL on
+the faults check alone: the hold register and park skid raised the block to 64.20% of that outline
+against 63 +- 1%, so the own utilization check failed on the clean layout and its planted fault
+could not be judged, and fault tl9_probe_port_no_patience was no longer caught. Every other check
+passed there (setup +25.7 ps, hold +6.6 ps, 9.98 cycles a line, DRC, LVS, IR 1.94%). Both
+registers are now built at two lanes only, since they mend two-lane rates: the one-lane floorplan
+fills 63.69% (run trim9), the write stream of `ime_write_rate_tb` runs at 9.996 cycles a line and
+the locked bench's workload at 9.99. The block has not been laid out or signed off from this RTL.
 
 <img src="doc/layout_top2.png" alt="two-lane top" width="240">
 
@@ -97,7 +107,11 @@ gating 95.36%, SLVT 16.34%, scan shift, reset X).
 Figures of this build of main (`runs/port-faults.rst`): the lane's whole sign-off lane-signoff8,
 the top's whole sign-off top2-signoff8 (`signoff run signoff/iowaite_ime_2lane.toml -j 6
 --record`) and the own checks over both levels checks2-8 (`make checks2`), on the layout of run
-top2-route8 built at four threads. A miss stands in `signoff/pending` with its figure.
+top2-route8 built at four threads. A miss stands in `signoff/pending` with its figure. On the later
+layout top2-route9, sign-off's timing items (run top2-timing9) read setup +7.9 ps func and +9.5 ps
+shift at SS, hold +6.4 ps at FF and the worst core port register 32.8 ps from the mean, so the
+shift-mode miss and the port register's 0.05 ps of the table's runs are mended there
+(`runs/top2-eco9.rst`); the table's other figures are not renewed for it.
 
 | target | limit | lane | top and both levels | from |
 | --- | --- | --- | --- | --- |
@@ -194,6 +208,11 @@ Changes after release 2.0, each for both sizes:
   the merge slot is released after a refused partial line, a hold register stands behind the east
   write-data register and a park skid beside the write buffer's data port. Each was shown by a
   directed testbench that failed before (review rows P-1 and P-3 to P-6, `runs/port-faults.rst`).
+- Commit 838c94e: the hold register and the park skid are built at two lanes only (one lane runs
+  its write stream at 9.996 cycles a line without the hold register, and fills 63.69% of its
+  outline). Commits fe561a3 and 145443e: the top's ECO gives early core port registers a clock
+  buffer of their own and repairs shift mode to 25 ps without sizing cells down
+  (`runs/top2-eco9.rst`).
 
 ## Using the repository
 
@@ -206,7 +225,7 @@ Changes after release 2.0, each for both sizes:
 | `make lane-eco lane-gds lane-views` | the lane's flow in `build/lane/flow` and its hand-off views in `build/lane/views` (abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) |
 | `make top2-eco top2-gds` | the two-lane top's flow in `build/top2/flow`, on the lane's views |
 | `make top2-views` | the top's hand-off views in `build/top2/views` (abstract, Liberty at SS, TT and FF each written in a session of its own, SPEF, SDC of both modes, netlist, GDS); `make check2-views` reads them back against the top's layout and its own timing |
-| `make top2-doc-image` | the picture of the routed top, `doc/layout_top2.png` (drawn by OpenROAD from the final DEF; the committed picture is of run top2-route8) |
+| `make top2-doc-image` | the picture of the routed top, `doc/layout_top2.png` (drawn by OpenROAD from the final DEF; the committed picture is of run top2-route9) |
 | `make signoff-2lane` | both levels rebuilt to GDS and views, the lane's and the top's whole sign-off runs, then the own checks over both levels (`make checks2`) and the floorplan checks of both levels (about three and a half hours from a clean clone in the release runs) |
 | `make checks2` | the own checks over both levels: flat timing from both levels' netlists and parasitics with the boundary paths listed, the clock tree through both levels, utilization, clock gating, SLVT share, power at idle, 30% and full load, scan shift through every chain, reset X at two lanes, the top's views read back |
 | `make checks` | the project's own checks (clock gating, SLVT share, utilization, clock tree, scan shift, reset X, power at idle, 30% load and full load, the views' readback) |
