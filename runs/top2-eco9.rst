@@ -71,5 +71,9 @@ check utilization, PASS), inside the die of the area goal. The one-lane block ha
 out or signed off from it. The earlier record's note that a two-lane-only hold brought the one-lane
 workload to 10.01 was made with the skid still built at one lane.
 
+Sign-off's landing checks (lock, design, bench, mutants, coverage) pass on this RTL at both sizes,
+and the two-lane netlist from synthesis is byte for byte that of commit 261557e, so the top's layout
+(top2-route9) stands for it.
+
 Not run on this RTL: the one-lane layout and either size's whole sign-off, and a search for a
 testbench that catches fault tl9_probe_port_no_patience again.
