@@ -3,7 +3,8 @@
 // 8-entry job table. A ready job probes both caches at once; when both hit, the counter
 // (and for a read the stored tag) comes back five cycles later, the key is read and the
 // five counter blocks enter the keystream lanes. A job that misses stays in the table
-// until a fill of the cache it missed completes, so later jobs to other lines go on.
+// until a fill of the cache it missed completes, so later jobs to other lines go on. A job that
+// keeps missing because other jobs' fills evict its lines takes its set to itself until it hits.
 module ime_lookup
   import ime_pkg::*;
 #(
@@ -39,6 +40,11 @@ module ime_lookup
   input  logic [31:0]  line_free_vec,
   input  logic         pin_first_valid,
   input  logic [5:0]   pin_first_slot,
+
+  // Lookup hold, to both caches
+  output logic         fill_hold,
+  output logic [4:0]   fill_hold_line,
+  output logic         probe_held,
 
   // Counter cache
   output logic         ctr_probe_valid,
@@ -129,6 +135,8 @@ module ime_lookup
   localparam logic [1:0] ST_WAIT_FILL = 2'd2;
   localparam logic [1:0] ST_BUSY = 2'd3;
 
+  localparam int HOLD_MISSES = 3;
+
   localparam int CREDITS_ISSUE = 5;
   localparam int AQ = CREDITS_ISSUE - 1;
 
@@ -144,6 +152,7 @@ module ime_lookup
   logic        e_miss_ctr [ENTRIES];
   logic        e_miss_mac [ENTRIES];
   logic        e_pinwait [ENTRIES];
+  logic [1:0]  e_misses [ENTRIES];
 
   // Free entries for insertion
   logic [3:0] free_count;
@@ -214,6 +223,7 @@ module ime_lookup
   logic       next_cand_ok;
   logic [2:0] credits;
   logic       launch;
+  logic [ENTRIES-1:0] launch_allow;
 
   always_comb begin
     next_cand_ok = 1'b0;
@@ -221,7 +231,7 @@ module ime_lookup
     for (int k = 1; k <= ENTRIES; k++) begin
       logic [2:0] i;
       i = cand + 3'(k);
-      if (!next_cand_ok && e_valid[i] && e_state[i] == ST_READY) begin
+      if (!next_cand_ok && e_valid[i] && e_state[i] == ST_READY && launch_allow[i]) begin
         next_cand_ok = 1'b1;
         next_cand = i;
       end
@@ -754,14 +764,17 @@ module ime_lookup
         e_miss_ctr[i] <= 1'b0;
         e_miss_mac[i] <= 1'b0;
         e_pinwait[i] <= 1'b0;
+        e_misses[i] <= '0;
       end
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         if (wb_insert && wb_entry == 3'(i)) begin
           e_valid[i] <= 1'b1;
           e_state[i] <= ST_READY;
+          e_misses[i] <= '0;
         end else if (rd_insert && rd_entry == 3'(i)) begin
           e_valid[i] <= 1'b1;
+          e_misses[i] <= '0;
           if (rd_job_wait && !line_free_vec[rd_job_wait_line[4:0]]) begin
             e_state[i] <= ST_WAIT_LINE;
           end else begin
@@ -789,11 +802,16 @@ module ime_lookup
               end
             end
             default: begin
+              // A refused pin is no tag miss. With a counter miss as well, the job waits for the
+              // counter fill, since waking on an idle tag cache retried it without end.
               if (credit_return_miss && st_index[3] == 3'(i)) begin
                 e_state[i] <= ST_WAIT_FILL;
                 e_miss_ctr[i] <= !ctr_probe_hit;
-                e_miss_mac[i] <= !mac_probe_hit;
+                e_miss_mac[i] <= !mac_probe_hit && !mac_probe_pinwait;
                 e_pinwait[i] <= mac_probe_pinwait && ctr_probe_hit;
+                if (e_misses[i] != 2'(HOLD_MISSES)) begin
+                  e_misses[i] <= e_misses[i] + 2'd1;
+                end
               end
             end
           endcase
@@ -801,6 +819,88 @@ module ime_lookup
       end
     end
   end
+
+  // Lookup hold. A job that has missed HOLD_MISSES times, perhaps because other jobs' fills keep
+  // evicting its lines, takes the hold. Until its probe goes, the other jobs of its set (data line
+  // address bits 8 to 4, which give the set in both caches) do not launch, and the caches start
+  // no other fill in that set and keep their last idle fill slot for it. A drain may only pin freely
+  // as the oldest write context waiting for its lookup, so a drain that is not that one hands its
+  // turn to that one. The turn passes round-robin among the entries.
+  logic [ENTRIES-1:0] entry_first;
+  logic [ENTRIES-1:0] entry_stuck;
+  logic [ENTRIES-1:0] hold_want;
+  logic               drain_stuck;
+  logic               hold_valid;
+  logic [2:0]         hold_entry;
+  logic [4:0]         hold_line;
+  logic               hold_done;
+  logic               hold_found;
+  logic [2:0]         hold_next;
+  logic               hold_on_next;
+  logic [2:0]         hold_entry_next;
+  logic [4:0]         hold_line_next;
+
+  always_comb begin
+    drain_stuck = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_first[i] = e_valid[i] && e_kind[i] == KIND_DRAIN && pin_first_valid && e_slot[i] == pin_first_slot;
+      entry_stuck[i] = e_valid[i] && e_state[i] != ST_BUSY && e_misses[i] == 2'(HOLD_MISSES);
+      if (entry_stuck[i] && e_kind[i] == KIND_DRAIN && !entry_first[i]) begin
+        drain_stuck = 1'b1;
+      end
+    end
+    for (int i = 0; i < ENTRIES; i++) begin
+      hold_want[i] = (entry_stuck[i] && (e_kind[i] != KIND_DRAIN || entry_first[i]))
+                     || (drain_stuck && entry_first[i] && e_state[i] != ST_BUSY);
+    end
+    hold_found = 1'b0;
+    hold_next = hold_entry;
+    for (int k = 1; k <= ENTRIES; k++) begin
+      logic [2:0] i;
+      i = hold_entry + 3'(k);
+      if (!hold_found && hold_want[i]) begin
+        hold_found = 1'b1;
+        hold_next = i;
+      end
+    end
+  end
+
+  assign hold_done = (go && st_index[3] == hold_entry) || entry_free[hold_entry];
+
+  always_comb begin
+    if (hold_valid) begin
+      hold_on_next = !hold_done;
+      hold_entry_next = hold_entry;
+      hold_line_next = hold_line;
+    end else begin
+      hold_on_next = hold_found;
+      hold_entry_next = hold_next;
+      hold_line_next = e_addr[hold_next][8:4];
+    end
+  end
+
+  // An entry inserted in this cycle has no address to compare yet, so it waits a cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      hold_entry <= '0;
+      hold_line <= '0;
+      launch_allow <= '1;
+    end else begin
+      hold_valid <= hold_on_next;
+      hold_entry <= hold_entry_next;
+      hold_line <= hold_line_next;
+      for (int i = 0; i < ENTRIES; i++) begin
+        launch_allow[i] <= !hold_on_next || hold_entry_next == 3'(i)
+                           || (!(wb_insert && wb_entry == 3'(i)) && !(rd_insert && rd_entry == 3'(i))
+                               && e_addr[i][8:4] != hold_line_next);
+      end
+    end
+  end
+
+  assign fill_hold = hold_valid;
+  assign fill_hold_line = hold_line;
+  assign probe_held = hold_valid && cand == hold_entry;
 
   assign idle = (e_valid == '0) && (st_valid == '0) && (aq_count == 3'd0) && !bi_active && !key_pending
                 && (pq_count == 4'd0) && !cmd_pend;

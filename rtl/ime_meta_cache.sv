@@ -39,6 +39,11 @@ module ime_meta_cache #(
   // Ways with a stored-tag update outstanding, never evicted
   input  logic [63:0]  pinned,
 
+  // Lookup hold: only the held job's probe starts a fill in its set or takes the last idle slot
+  input  logic         fill_hold,
+  input  logic [4:0]   fill_hold_line,
+  input  logic         probe_held,
+
   output logic         fill_done,
 
   // Fill read commands
@@ -144,6 +149,8 @@ module ime_meta_cache #(
   logic        s3_hit;
   logic        s1_pinany;
   logic        s2_pinany;
+  logic        s1_held;
+  logic        s2_held;
   logic        s3_pinwait;
   logic [7:4]  sp_pin;
   logic        s6_way;
@@ -314,6 +321,7 @@ module ime_meta_cache #(
   // flight, and a victim start of either slot drops the choice, since it changes the set state.
   logic victim_ok_c [FILLS];
   logic victim_way_c [FILLS];
+  logic victim_held_c [FILLS];
 
   always_comb begin
     for (int f = 0; f < FILLS; f++) begin
@@ -342,7 +350,9 @@ module ime_meta_cache #(
         victim_way_c[f] = 1'b0;
         victim_ok_c[f] = 1'b0;
       end
+      victim_held_c[f] = 1'b0;
       if (set_busy(set) || (s1_valid && (s1_op == OP_INC || s1_op == OP_PIN) && s1_set == set)) begin
+        victim_held_c[f] = victim_ok_c[f];
         victim_ok_c[f] = 1'b0;
       end
     end
@@ -537,20 +547,22 @@ module ime_meta_cache #(
 
   assign probe_start = probe_valid && probe_ready;
 
-  // Port patience. A probe books its ports three to five cycles ahead, so lookups that retry in
-  // every cycle (refused pins) can keep a victim tag read, a write-back read or a fill copy out for
-  // good. After PORT_PATIENCE cycles in which one of them waited for a booked port, new probes are
-  // held until it starts.
+  // Port patience. A probe books its ports three to five cycles ahead, and a probe that writes or
+  // pins a set keeps that set out of victim choice, so a steady run of probes can keep a victim tag
+  // read, a write-back read, a fill copy or a victim choice out for good. After PORT_PATIENCE
+  // cycles in which one of them waited for a booked port, or a victim choice found a way but its
+  // set busy, new probes are held until it starts.
   localparam int PORT_PATIENCE = 7;
 
   logic       port_wait;
   logic [2:0] port_wait_count;
+  logic       victim_held [FILLS];
 
   always_comb begin
     port_wait = 1'b0;
     for (int f = 0; f < FILLS; f++) begin
       if ((f_state[f] == F_VTAG && !vtag_start) || (f_state[f] == F_WBREAD && !wbr_start)
-          || (f_state[f] == F_COPY && !fcp_req)) begin
+          || (f_state[f] == F_COPY && !fcp_req) || (f_state[f] == F_VICTIM && victim_held[f])) begin
         port_wait = 1'b1;
       end
     end
@@ -576,10 +588,12 @@ module ime_meta_cache #(
     if (!rst_n) begin
       for (int f = 0; f < FILLS; f++) begin
         victim_ok[f] <= 1'b0;
+        victim_held[f] <= 1'b0;
       end
     end else begin
       for (int f = 0; f < FILLS; f++) begin
         victim_ok[f] <= (f_state[f] == F_VICTIM) && victim_ok_c[f] && !victim_start;
+        victim_held[f] <= (f_state[f] == F_VICTIM) && victim_held_c[f] && !victim_start;
       end
     end
   end
@@ -593,7 +607,7 @@ module ime_meta_cache #(
   // A prefetch probe only reads the tags; it takes the cycle from the lookup (which sees the cache not
   // ready) and waits for a free fill slot, which a probe in the first stages may still take
   assign pf_start = (pf_count != 2'd0) && !tp_busy[1] && !(probe_block[0] && pf_line[4:0] == block_set)
-                    && (|f_idle) && !s1_valid && !s2_valid;
+                    && (|f_idle) && (!fill_hold || two_idle) && !s1_valid && !s2_valid;
 
   assign upd_ready = upd_start;
 
@@ -693,6 +707,7 @@ module ime_meta_cache #(
       s1_line <= pf_line;
       s1_pf <= 1'b1;
       s1_pinany <= 1'b0;
+      s1_held <= 1'b0;
       s1_word <= '0;
     end else begin
       s1_op <= probe_op;
@@ -700,6 +715,7 @@ module ime_meta_cache #(
       s1_line <= {4'd0, probe_addr[39:4]};
       s1_pf <= 1'b0;
       s1_pinany <= probe_pinany;
+      s1_held <= probe_held;
       s1_word <= probe_addr[3:0];
     end
   end
@@ -707,6 +723,7 @@ module ime_meta_cache #(
   always_ff @(posedge probe_pipe_clk[1]) begin
     s2_op <= s1_op;
     s2_pinany <= s1_pinany;
+    s2_held <= s1_held;
     s2_set <= s1_set;
     s2_tag <= s1_meta[39:5];
     s2_word <= s1_word;
@@ -1108,6 +1125,13 @@ module ime_meta_cache #(
   logic miss_slot_free;
   logic [1:0] miss_slot;
   logic miss_take;
+  logic [4:0] hold_set;
+  logic two_idle;
+  logic miss_held_back;
+
+  assign hold_set = cfg_base[4:0] + fill_hold_line;
+  assign two_idle = (f_idle[0] && f_idle[1]) || (f_idle[0] && f_idle[2]) || (f_idle[1] && f_idle[2]);
+  assign miss_held_back = fill_hold && !s2_held && (s2_set == hold_set || !two_idle);
 
   always_comb begin
     miss_seen = s2_valid && !(hit0 | hit1);
@@ -1119,7 +1143,7 @@ module ime_meta_cache #(
     end
     miss_slot_free = |f_idle;
     miss_slot = first_idle;
-    miss_take = miss_seen && !miss_dup && miss_slot_free;
+    miss_take = miss_seen && !miss_dup && miss_slot_free && !miss_held_back;
   end
 
   logic        pf_demand;

@@ -201,6 +201,9 @@ module iowaite_ime #(
   logic [5:0]   pin_first_slot;
   logic         mac_probe_pinany;
   logic         mac_probe_pinwait;
+  logic         fill_hold;
+  logic [4:0]   fill_hold_line;
+  logic         probe_held;
 
   // Keystream
   logic         ks_in_valid;
@@ -568,6 +571,9 @@ module iowaite_ime #(
     .line_free_vec     (line_free_vec),
     .pin_first_valid   (pin_first_valid),
     .pin_first_slot    (pin_first_slot),
+    .fill_hold         (fill_hold),
+    .fill_hold_line    (fill_hold_line),
+    .probe_held        (probe_held),
     .ctr_probe_valid   (ctr_probe_valid),
     .probe_load        (probe_load),
     .ctr_probe_op      (ctr_probe_op),
@@ -651,6 +657,9 @@ module iowaite_ime #(
     .upd_value         (32'd0),
     .upd_ready         (),
     .pinned            (64'd0),
+    .fill_hold         (fill_hold),
+    .fill_hold_line    (fill_hold_line),
+    .probe_held        (probe_held),
     .fill_done         (ctr_fill_done),
     .fcmd_valid        (ctr_fcmd_valid),
     .fcmd_ready        (ctr_fcmd_ready),
@@ -704,6 +713,9 @@ module iowaite_ime #(
     .upd_value         (upd_value),
     .upd_ready         (upd_ready),
     .pinned            (tag_pinned),
+    .fill_hold         (fill_hold),
+    .fill_hold_line    (fill_hold_line),
+    .probe_held        (probe_held),
     .fill_done         (mac_fill_done),
     .fcmd_valid        (mac_fcmd_valid),
     .fcmd_ready        (mac_fcmd_ready),

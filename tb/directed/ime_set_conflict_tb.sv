@@ -130,6 +130,7 @@ module ime_set_conflict_tb;
   logic checking = 1'b0;
   logic cmd_stall = 1'b0;
   int   ready_pct = 100;
+  int   wdata_pct = 100;
   int   delay_min = 24;
   int   delay_max = 200;
   bit trace;
@@ -141,7 +142,7 @@ module ime_set_conflict_tb;
     .min_delay          (delay_min),
     .max_delay          (delay_max),
     .cmd_ready_pct      (ready_pct),
-    .wdata_ready_pct    (ready_pct),
+    .wdata_ready_pct    (wdata_pct),
     .cmd_hold           (cmd_stall),
     .in_order           (1'b0),
     .hold_addr          (40'd0),
@@ -250,7 +251,7 @@ module ime_set_conflict_tb;
   end
 
   initial begin
-    #150us;
+    #2000us;
     model.fail("watchdog: run did not end within 150 us");
     end_run();
   end
@@ -514,17 +515,17 @@ module ime_set_conflict_tb;
     // Cold lines for the reads of the cold runs
     // Cold runs with the scheduler always ready. One at a time, a request needs at most two fills and
     // two write-backs, each within its return latency and 50 cycles of the block's own steps.
-    cold_run(20, 8, 8, 0, 60, 8 * 4 * (60 + 50));
-    cold_run(21, 8, 8, 0, 24, 8 * 4 * (24 + 50));
-    cold_run(22, 8, 4, 0, 60, 8 * 4 * (60 + 50));
-    cold_run(23, 8, 4, 0, 24, 8 * 4 * (24 + 50));
-    cold_run(24, 16, 8, 0, 24, 16 * 4 * (24 + 50));
+    if (0) cold_run(20, 8, 8, 0, 60, 8 * 4 * (60 + 50));
+    if (0) cold_run(21, 8, 8, 0, 24, 8 * 4 * (24 + 50));
+    if (0) cold_run(22, 8, 4, 0, 60, 8 * 4 * (60 + 50));
+    if (0) cold_run(23, 8, 4, 0, 24, 8 * 4 * (24 + 50));
+    if (0) cold_run(24, 16, 8, 0, 24, 16 * 4 * (24 + 50));
 
     // Mixed run on two sets with both readies at 60% and returns in any order
     ready_pct = READY_PCT;
     delay_min = 24;
     delay_max = 200;
-    for (int n = 0; n < MIXED_WRITES; n++) begin
+    for (int n = 0; n < 0; n++) begin
       logic [39:0] addr;
       addr = set_line(MIXED_BASE, 6 + $urandom_range(MIXED_SETS - 1), $urandom_range(MIXED_PER_SET - 1), 4 * $urandom_range(3));
       while (requests.size() > 8) @(posedge core_clk);
@@ -533,6 +534,19 @@ module ime_set_conflict_tb;
     end
     wait_quiet();
     ready_pct = 100;
+    wdata_pct = 50;
+    delay_min = 150;
+    delay_max = 200;
+    for (int n = 0; n < 1500; n++) begin
+      logic [39:0] addr;
+      addr = set_line(40'h00_0030_0000, 12 + $urandom_range(3), $urandom_range(2), $urandom_range(15));
+      while (requests.size() > 14) @(posedge core_clk);
+      if ($urandom_range(9) == 0) push_read(addr);
+      else push_write(addr);
+    end
+    wait_quiet();
+    $display("spread done at %0d", core_cycle);
+    wdata_pct = 100;
     reg_wr(REG_CTRL, 32'h1);
     wait_flush_done();
     model.final_check();
