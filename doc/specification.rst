@@ -480,26 +480,72 @@ those two cycles, so it reads the incremented entry. A drain pins its way of the
 its tag update is written, and a pinned way is never evicted. Only the oldest write context that
 still waits for its lookup may pin the second way of a tag set. Younger contexts could otherwise
 pin both ways of the set the oldest one needs, and since contexts send in order, none would move.
+A drain that is refused the pin waits for a write line to finish, or for its counter fill when
+its counter missed as well.
 Tag updates are read-modify-writes of the 256-bit entry, made when the MAC unit delivers the tag,
 in line order. A dirty line is written back on eviction and when software starts a flush, and
 nothing else writes metadata.
 
-A flush waits until every write line has drained, and then each cache walks its 64 ways and
-writes back every dirty one. Probes, fills and tag updates go on during the walk, so a flush
-written amid traffic ends. The walker keeps the way that it checks or writes back out of victim
+A flush first waits until the write lines of the writes accepted before it have drained. The
+write buffer marks the lines in use in the cycle that the flush starts, and a mark clears when
+its line is freed, so lines allocated later do not hold the flush. Writes accepted during the
+flush therefore do not delay it, and a write still in the intake when the flush starts counts as
+one of them. Each cache then walks its 64 ways and writes back every dirty one. Probes, fills and
+tag updates go on during the walk, so a flush written amid traffic ends in a time that does not
+depend on that traffic. The walker keeps the way that it checks or writes back out of victim
 choice, and at a dirty way that a fill is evicting it waits until the fill's own write-back is
-granted. A line made dirty behind the walker stays dirty. A write-back is granted when its command enters the scheduler
+granted. A line made dirty behind the walker stays dirty, as can any metadata line of a write
+accepted during the flush. A write-back is granted when its command enters the scheduler
 interface's two-entry command queue, which may still wait for ``sched_cmd_ready`` long after the
 walk has ended. The interface therefore marks the write-backs granted during a walk, and FLUSH
 falls only once both walks are done and no marked command or data beat is left in the queue, the
 command register, the line buffer or the write-data register.
 
 A probe books the tag port one cycle ahead and the data port three cycles ahead (five for an
-increment), before victim tag reads, write-back reads and fill copies choose their cycles. A job
-that misses while no fill of its cache is active probes again six cycles later, so a few such
-jobs could keep those reads out for good. A cache therefore holds new probes once a victim tag
-read, write-back read or fill copy has waited seven cycles for a booked port, until it starts
-(review row TL-9).
+increment), before victim tag reads, write-back reads and fill copies choose their cycles. A probe
+that increments or pins also keeps its set out of victim choice until it has passed. A job that
+misses while no fill of its cache is active probes again six cycles later, so a few such jobs
+could keep those steps out for good. A cache therefore holds new probes once a victim tag read,
+write-back read or fill copy has waited seven cycles for a booked port, or a victim choice has
+found a way and waited seven cycles for its set, until it starts (review rows TL-9 and P-2).
+
+Forward progress
+----------------
+
+When the metadata lines of several jobs crowd one set, a fill for one job can evict a line that
+another job has fetched but not yet probed, and the jobs can go on evicting each other's lines.
+For example, eight cold writes whose counter and tag lines all fall in one set need sixteen lines
+in two ways of each cache. A job that has missed three times therefore takes the lookup hold.
+Until its probe goes, the other jobs of its set do not launch, and neither cache starts a fill in
+that set for any other probe (prefetches included) or gives another probe its last idle fill
+slot. Bits 8 to 4 of the data line address give the set in both caches, so the hold is set by
+them. Jobs of other sets go on. A drain takes the hold only if it is the oldest write context
+still waiting for its lookup, because only that one may pin any way. A younger drain that has
+missed three times gives the hold to that context instead. The hold passes round-robin over the
+eight table entries.
+
+Reads are answered in request order and write contexts are sent in allocation order, so nothing
+moves for long unless the oldest read and the oldest write context finish their lookups. Every
+job does, the oldest ones included, for these reasons:
+
+- A job that misses probes again after a fill of the cache that it missed completes, or after a
+  write line finishes when its pin was refused. Fills end (see below), so within three misses a
+  job takes the hold or passes it to the oldest write context. A job that wants the hold gets it
+  after at most seven other holds.
+- While a job holds, only its own probes start fills in its set, apart from the fills that were
+  already running (three in each cache). Each of these fills ends, because its victim choice
+  waits only for ways being filled, pinned ways, the 32 cycles of a fresh line and the flush
+  walker's way, and the probe hold above stops other probes from keeping its set busy. A slot is
+  always left for the held job. Once the earlier fills have ended, the lines that it fetches stay
+  until its next probe, and that probe hits both caches.
+- A held drain is the oldest write context waiting for its lookup, so its pin is never refused.
+  Younger contexts pin at most one way of a set, and older contexts have finished their lookups.
+  Their pins go once their lines are sent and their tags written, which needs no lookup. A held
+  read or merge read needs no pin, and the pins in its tag set go the same way.
+
+Holds are rare in normal traffic and touch only one set, so the workload run of the locked
+testbench keeps its line rate. The set-conflict testbench checks the result against the time the
+requests would take served one at a time.
 
 A counter saturates instead of wrapping. The last value used for encryption is 32'hFFFF_FFFE.
 A write that finds 32'hFFFF_FFFE is refused and leaves 32'hFFFF_FFFF behind as the mark of a
@@ -569,9 +615,10 @@ Metadata:
   and a full table stops only new jobs at the intake (M-8).
 - A job that missed is probed again, in turn with the other ready jobs, after a fill of the cache
   it missed completes, or at once if no fill of that cache is active. A filled way is kept from
-  eviction for 32 cycles, so that the jobs that waited for it can hit it. The models' rule that a
-  replay is the oldest lookup of its line (M-9) has no counterpart, because the table keeps no
-  order between jobs.
+  eviction for 32 cycles, so that the jobs that waited for it can hit it. A job that has missed
+  three times takes the lookup hold (see Forward progress). The models' rule that a replay is the
+  oldest lookup of its line (M-9) has no counterpart, because the table keeps no order between
+  jobs.
 - A drain's probe holds every later probe of its set for two cycles, so the next data read of
   the entry comes after its increment is written (M-7).
 - A metadata write-back has priority over every other command east, but it also needs the line

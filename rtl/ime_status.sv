@@ -1,13 +1,15 @@
 // Status toward the register port: idle, flush sequencing and key use.
-// A flush first waits until every write line has drained, then has both caches write
-// back their dirty lines, and reports busy until both are done and the scheduler has taken
-// every command and data beat of those write-backs.
+// A flush first waits until the write lines that were in use when it started have drained,
+// then has both caches write back their dirty lines, and reports busy until both are done
+// and the scheduler has taken every command and data beat of those write-backs. Lines
+// allocated during the flush do not hold it.
 module ime_status (
   input  logic clk,
   input  logic rst_n,
 
   input  logic cfg_flush_start,
-  input  logic no_write_lines,
+  output logic flush_start,
+  input  logic flush_lines_drained,
   output logic cache_flush_start,
   input  logic ctr_flush_busy,
   input  logic mac_flush_busy,
@@ -49,7 +51,7 @@ module ime_status (
           end
         end
         F_DRAIN: begin
-          if (no_write_lines) begin
+          if (flush_lines_drained) begin
             state <= F_CACHES;
           end
         end
@@ -68,6 +70,7 @@ module ime_status (
     end
   end
 
+  assign flush_start = (state == F_IDLE) && cfg_flush_start;
   assign cache_flush_start = (state == F_CACHES);
   assign sts_flush_busy = (state != F_IDLE);
 

@@ -156,7 +156,8 @@ module ime_write_buffer #(
 
   input  logic [5:0]   cfg_key_select,
   output logic         key_busy,
-  output logic         no_write_lines,
+  input  logic         flush_start,
+  output logic         flush_lines_drained,
   output logic         idle
 );
 
@@ -1853,6 +1854,8 @@ module ime_write_buffer #(
     end
   end
 
+  logic no_write_lines;
+
   always_comb begin
     no_write_lines = 1'b1;
     for (int i = 0; i < WL; i++) begin
@@ -1865,6 +1868,27 @@ module ime_write_buffer #(
   assign idle = no_write_lines && (bq_count == '0) && !pw_full && !skid_full && (cx_count == 5'd0)
                 && (uq_count == 2'd0) && (d_state == D_IDLE) && (s_state == S_IDLE) && !s_pad_pending
                 && (k_state == K_IDLE);
+
+  // A flush marks the lines in use when it starts and waits only for those, so writes that keep
+  // arriving cannot hold it. A line passes through L_FREE before it is allocated again, which
+  // clears its mark.
+  logic [WL-1:0] l_flush_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l_flush_wait <= '0;
+    end else begin
+      for (int i = 0; i < WL; i++) begin
+        if (flush_start) begin
+          l_flush_wait[i] <= (l_state[i] != L_FREE);
+        end else if (l_state[i] == L_FREE) begin
+          l_flush_wait[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign flush_lines_drained = ~|l_flush_wait;
 
   // Checked only once a reset has acted, so a random start state is never judged
   logic reset_seen;

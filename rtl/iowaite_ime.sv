@@ -352,7 +352,8 @@ module iowaite_ime #(
   logic         ctr_flush_busy;
   logic         mac_flush_busy;
   logic         flush_wbk_east;
-  logic         no_write_lines;
+  logic         flush_start;
+  logic         flush_lines_drained;
   logic         request_idle;
   logic         lookup_idle;
   logic         write_buffer_idle;
@@ -541,7 +542,8 @@ module iowaite_ime #(
     .mask_rdata        (mask_rdata),
     .cfg_key_select    (cfg_key_select),
     .key_busy          (write_buffer_key_busy),
-    .no_write_lines    (no_write_lines),
+    .flush_start       (flush_start),
+    .flush_lines_drained (flush_lines_drained),
     .idle              (write_buffer_idle)
   );
 
@@ -1017,7 +1019,8 @@ module iowaite_ime #(
     .clk                   (core_clk),
     .rst_n                 (rst_n),
     .cfg_flush_start       (cfg_flush_start),
-    .no_write_lines        (no_write_lines),
+    .flush_start           (flush_start),
+    .flush_lines_drained   (flush_lines_drained),
     .cache_flush_start     (cache_flush_start),
     .ctr_flush_busy        (ctr_flush_busy),
     .mac_flush_busy        (mac_flush_busy),
