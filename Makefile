@@ -14,8 +14,8 @@ include flow/flow.mk
 -include flow/top2.mk
 -include scripts/checks2.mk
 
-.PHONY: all test test-levels test-function-top2 test-function-others test-one-level lint unit directed model signoff-ci \
-	signoff-ci-2lane signoff-ci-lane signoff-early signoff signoff-2lane clean
+.PHONY: all test test-levels test-function-top2 test-function-others test-one-level lint unit directed line-rate model \
+	signoff-ci signoff-ci-2lane signoff-ci-lane signoff-early signoff signoff-2lane clean
 
 all: place
 
@@ -103,6 +103,19 @@ DIRECTED_BENCHES ?= flush_traffic flush_fills fill_wake early_return held_fill l
 
 directed:
 	BUILD=$(BUILD) DIRECTED_LANES="$(DIRECTED_LANES)" DIRECTED_BENCHES="$(DIRECTED_BENCHES)" scripts/run_directed.sh
+
+# Line rate at two lanes over many seeds, outside CI: workloads a and b of the line-rate testbench and the
+# locked testbench's workload run, each into a table under runs/
+LINE_RATE_SEEDS ?= 80
+LINE_RATE_JOBS ?= 3
+
+line-rate:
+	set -o pipefail; status=0; \
+	for workload in a b locked; do \
+		BUILD=$(BUILD) scripts/line_rate_seeds.sh -w $$workload -j $(LINE_RATE_JOBS) -c runs/line-rate-$$workload.csv \
+			2 1 $(LINE_RATE_SEEDS) | tail -n 1 || status=1; \
+	done; \
+	exit $$status
 
 # Protocol models, outside CI
 model:
