@@ -76,7 +76,8 @@
       "+test=keys",
       "+test=reset",
       "+test=short",
-      "+test=workload +seed=3"
+      "+test=workload +seed=3",
+      "+test=workload +seed=16"
     ],
     "defines": {
       "IME_LANES": "2"

@@ -748,10 +748,12 @@ port-faults).
        the set busy. Eight writes on four metadata lines of one set are never answered, and eight
        on eight take up to twice as long as served one at a time.
      - serious
-     - None yet. A job that waits with a retried pin could wait for a fill, and the oldest write
-       context could keep the ways it has until its probe succeeds.
-     - ``ime_set_conflict_tb`` fails at both sizes, listed as pending.
-     - open
+     - A job that has missed three times takes the lookup hold, and no other job launches until
+       its probe goes. A drain takes it only as the oldest write context waiting for its lookup.
+       A refused pin with a counter miss waits for the counter fill, and a victim choice that
+       waits seven cycles for a busy set holds new probes (specification, Forward progress).
+     - ``ime_set_conflict_tb``, both sizes.
+     - closed
    * - P-3
      - A flush written amid traffic never ended. Its walk waited at a pinned or busy way while
        misses could not start fills.

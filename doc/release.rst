@@ -12,7 +12,11 @@ the ports"). These changes are not yet a release.
 - CTRL.FLUSH and STATUS.flush_busy stay 1 until the scheduler has accepted every write-back of the
   flush. In release 2.0 they could fall with up to three write-backs still queued, and a core reset
   at that point lost them (review row P-1).
-- A flush written while traffic runs ends. In release 2.0 it could stop the block (P-3).
+- A flush written while traffic runs ends, in a time that does not depend on that traffic. It
+  waits for the write lines of the writes accepted before it was written to drain. Writes accepted
+  during the flush do not delay it, and the metadata lines that they make dirty may stay dirty. In
+  release 2.0 such a flush could stop the block (P-3), or wait for as long as writes kept coming
+  (``ime_flush_steady_tb``). This RTL is not yet laid out.
 - STATUS.idle returns after a partial write refused at a saturated counter (P-4).
 - At two lanes a stream of full-line writes runs at 5.0 cycles a line (6.0 in release 2.0), and reads
   with returns spread over 24 to 90 cycles at 5.0 (5.27), from a hold register behind the east
@@ -22,14 +26,15 @@ the ports"). These changes are not yet a release.
 - The scan stitch of the top puts the 17 flops beyond its 19 chains of 700 behind the lane chains.
 - The tree stage sizes the buffers that its moves overload, so the top's clock-pin slew is within
   its limit, and the ECO moves an SRAM clock up the tree when the macro launches a failing end.
+- Requests whose counter and tag lines crowd one set of each metadata cache are answered, within
+  the time they would take served one at a time. A job that keeps missing takes a lookup hold on
+  its set (P-2, ``ime_set_conflict_tb``). This RTL is not yet laid out.
 
-Still open at both sizes: cold requests whose counter and tag lines crowd one set of each metadata
-cache can stop the block, and take up to twice as long as served one at a time where they do not
-(P-2, ``ime_set_conflict_tb``). A chip should keep such traffic away until it is mended.
-
-The two-lane line rate misses its goal. Sign-off now judges the worse of its two workload runs: 5.00
-cycles a line at seed 1 and 5.01 at seed 3. Over seeds 1 to 80 the mean is 5.012, the worst 5.07,
-and 52 seeds read above 5.0, so a chip should budget 5.07 cycles a line, 17.8 GB/s at 1.41 GHz.
+The two-lane line rate misses its goal. Sign-off now judges the worst of three workload runs: 5.00
+cycles a line at seeds 1 and 3 and 5.05 at seed 16, the worst of seeds 1 to 80 (mean 5.009). The
+line-rate testbench reaches 5.120 at worst over 80 seeds of the interface specification's workload
+and 5.088 for reads and writes under two keys, so a chip should budget 5.12 cycles a line, 17.6
+GB/s at 1.41 GHz (run line-rate6).
 
 Results on main (run record "Faults at the ports"): the lane's whole sign-off passes (run
 lane-signoff8). The top closes setup at +10.0 ps (func SS) and hold at +10.1 ps after its ECO, and

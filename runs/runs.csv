@@ -142,3 +142,4 @@ one-signoff8,2026-12-28,commit e756a82 (port-fault fixes at one lane; release 2.
 top2-route9,2026-12-28,commit 145443e (RTL of 261557e; early port register buffers and 25 ps shift repair in the ECO),2,eco,,13379,10.2,0,10.1,0,0,53807,top2-eco9.rst
 top2-timing9,2026-12-28,commit 145443e: top2-route9,2,signoff (timing and connectivity items only; FAIL on the two removed pending rows alone),,,7.9,0,6.4,,,,top2-eco9.rst
 trim9,2026-12-28,commit 838c94e (hold register and park skid at two lanes only),1,floorplan (utilization 63.69%) and sign-off --only bench (9.99 cycles a line),,,,,,,,47989,top2-eco9.rst
+line-rate6,2026-12-28,commit 8b0353e (RTL of 564cacc; workloads a and b of the line-rate testbench and the locked workload run over seeds 1 to 80),2,rtl (worst 5.120; locked worst 5.05),,,,,,,,,line-rate-six.rst
