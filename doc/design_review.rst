@@ -320,7 +320,8 @@ run signoff3 the bench run named for each of the 20 faults failed.
        and in pipeline_fixed_timing and pipeline_fixed_slow_fills (a merge read and reads on
        three metadata lines of one set, one pinned, fixed fill latencies of 4 and 40 cycles), and
        all pass. ``+test=miss``, sequences m9_same_set_fills and m9_pinned_set, passes. Fault
-       m9_no_fill_protection fails ``+test=miss`` (sequence m9_pinned_set). Fault
+       m9_no_fill_protection is caught at both sizes by the fill-protection testbench, where the
+       jobs of a pinned set that lose their filled line wait for a second fetch. Fault
        m9_replay_waits_for_fill stops ``+test=hazard`` at one lane and ``+test=short`` at two,
        by the progress checks alone and only at some seeds (run faults4). Open: without the protection the model still passes,
        so it does not reproduce the two fills of one tag set taking turns that the bench shows,

@@ -181,9 +181,14 @@ fails = "bench:run/test=miss"
 patch = "tests/faults/m8_miss_keeps_credit.patch"
 fails = "bench:run/test=miss"
 
+# Since the lookup hold, two fills of one set no longer evict each other for good, and the
+# bench's miss run passes with this fault. The directed testbench times the jobs that wait for
+# those fills, and a lost line costs them a second fetch.
 [[fault]]
-patch = "tests/faults/m9_no_fill_protection.patch"
-fails = "bench:run/test=miss"
+name = "m9_no_fill_protection"
+build = "patch -s -p1 < tests/faults/m9_no_fill_protection.patch"
+command = "make directed DIRECTED_LANES=1 DIRECTED_BENCHES=fill_protect"
+says = "fill wait:"
 
 # The bench's hazard run stops with this fault only by its end-of-run idle check. The directed
 # testbench holds a fill back and sees the replay that waits past its fill.

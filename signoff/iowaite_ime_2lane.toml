@@ -223,10 +223,14 @@ fails = "bench:run/test=miss"
 patch = "tests/faults/m8_miss_keeps_credit.patch"
 fails = "bench:run/test=miss"
 
-# Caught by the no-progress watchdog alone: two fills of one set evict each other, and their reads wait
+# Since the lookup hold, two fills of one set no longer evict each other for good, and the
+# bench's miss run passes with this fault. The directed testbench times the jobs that wait for
+# those fills, and a lost line costs them a second fetch.
 [[fault]]
-patch = "tests/faults/m9_no_fill_protection.patch"
-fails = "bench:run/test=miss"
+name = "m9_no_fill_protection"
+build = "patch -s -p1 < tests/faults/m9_no_fill_protection.patch"
+command = "make directed DIRECTED_LANES=2 DIRECTED_BENCHES=fill_protect"
+says = "fill wait:"
 
 # A replay that finds its fill already complete, and a prefetch depth below three lines, show only
 # with a fill held back, which the directed testbench does and the bench does not
@@ -255,8 +259,9 @@ fails = "bench:run/test=miss"
 [[fault]]
 patch = "tests/faults/lr2_beat_queue_next_only.patch"
 # Caught by the no-progress watchdog alone: traffic stops with write lines that never finish, and no
-# check of data or order fails first at any seed from 1 to 5
-fails = "bench:run/test=hazard"
+# check of data or order fails first. Since the lookup hold the hazard run ends at two lanes with the
+# fault planted, and the workload run stops (run top2-signoff11).
+fails = "bench:run/test=workload"
 
 [[fault]]
 name = "tl7_prefetch_two_deep"
@@ -313,7 +318,8 @@ says = "DIRECTED flush_traffic_lanes2 FAIL"
 # check of data or order fails first at seed 1
 [[fault]]
 patch = "tests/faults/lr4_beat_queue_scan_four.patch"
-fails = "bench:run/test=hazard"
+# As lr2_beat_queue_next_only: the workload run stops at two lanes (run top2-signoff11)
+fails = "bench:run/test=workload"
 
 [[fault]]
 patch = "tests/faults/lr4_fill_direct_over_reservations.patch"
