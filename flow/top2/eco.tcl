@@ -167,6 +167,46 @@ if {$mode eq "func"} {
       [expr {[pin_latency [get_pins $pin] core_clk SS] - $mean}]]
   }
   puts "early port registers: mean of both levels [format %.1f $mean] ps at SS, [llength $delayed] delayed\n  [join $delayed "\n  "]"
+
+  # Late port registers. The port skew limit is 5% of the period, and the flow's mean reads about 8 ps
+  # below sign-off's while its latencies read about 4 ps below (run top2-signoff11 held u_request.rq_wr
+  # 39.1 ps after the mean). A leaf buffer whose every register is a port register later than the mean
+  # by more than the limit takes the size that brings them nearest the mean. Nothing else moves
+  # earlier, since an earlier capture takes time from the paths that end there.
+  set port_register_late_limit 35.45
+  set late_leaf_buffers {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  set late {}
+  foreach pin [port_registers] {
+    if {[dict exists $latencies $pin] && [dict get $latencies $pin] > $mean + $port_register_late_limit} {
+      lappend late $pin
+    }
+  }
+  set block [ord::get_db_block]
+  set resized {}
+  set seen {}
+  foreach pin $late {
+    set leaf [net_driver [[[$block findInst [get_full_name [[get_pins $pin] instance]]] findITerm CLK] getNet]]
+    if {$leaf eq "" || ![regexp {^BUF} [[$leaf getMaster] getName]] || [$leaf getName] in $seen} continue
+    lappend seen [$leaf getName]
+    set sinks [lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+    }]
+    if {[llength [lmap sink $sinks { expr {$sink in $late ? [continue] : $sink} }]]} continue
+    set best ""
+    set best_error 1e9
+    foreach size $late_leaf_buffers {
+      replace_cell [get_cells [$leaf getName]] [get_lib_cells $size]
+      set error [expr {abs([mean [lmap sink $sinks { pin_latency [get_pins $sink] core_clk SS }]] - $mean)}]
+      if {$error < $best_error} {
+        set best $size
+        set best_error $error
+      }
+    }
+    replace_cell [get_cells [$leaf getName]] [get_lib_cells $best]
+    lappend resized [format "%s %s, %d registers, now %.1f ps from the mean" [$leaf getName] $best [llength $sinks] $best_error]
+  }
+  puts "late port registers: [llength $late] over [format %.2f $port_register_late_limit] ps, [llength $resized] leaves resized\n  [join $resized "\n  "]"
 }
 
 # Slew and load first, with scan_en and test_mode free. Under the modes' case analysis their trees
