@@ -483,7 +483,8 @@ pin both ways of the set the oldest one needs, and since contexts send in order,
 A drain that is refused the pin waits for a write line to finish, or for its counter fill when
 its counter missed as well.
 Tag updates are read-modify-writes of the 256-bit entry, made when the MAC unit delivers the tag,
-in line order. A dirty line is written back on eviction and when software starts a flush, and
+in line order. A tag update takes the cache's ports ahead of a fill copy, since the copy's grant
+from the write buffer comes late in the cycle. A dirty line is written back on eviction and when software starts a flush, and
 nothing else writes metadata.
 
 A flush first waits until the write lines of the writes accepted before it have drained. The
@@ -522,7 +523,10 @@ slot. Bits 8 to 4 of the data line address give the set in both caches, so the h
 them. Jobs of other sets go on. A drain takes the hold only if it is the oldest write context
 still waiting for its lookup, because only that one may pin any way. A younger drain that has
 missed three times gives the hold to that context instead. The hold passes round-robin over the
-eight table entries.
+eight table entries. It is given on the table's state of the cycle before and ends the cycle after
+the held probe goes, so that neither the table nor the caches' acceptance lies on the path that
+decides which jobs may launch. A hold that lands on an entry that has probed or been reused in
+that cycle lasts until that entry's next probe, which costs time only.
 
 Reads are answered in request order and write contexts are sent in allocation order, so nothing
 moves for long unless the oldest read and the oldest write context finish their lookups. Every

@@ -825,10 +825,15 @@ module ime_lookup
   // address bits 8 to 4, which give the set in both caches) do not launch, and the caches start
   // no other fill in that set and keep their last idle fill slot for it. A drain may only pin freely
   // as the oldest write context waiting for its lookup, so a drain that is not that one hands its
-  // turn to that one. The turn passes round-robin among the entries.
+  // turn to that one. The turn passes round-robin among the entries. The choice works on the wishes
+  // of the cycle before, and a hold ends the cycle after its probe goes, which keeps both the table's
+  // state and the caches' acceptance off the path to launch_allow. A hold given to an entry that has
+  // meanwhile probed or been reused lasts until that entry's next probe, which costs only time.
   logic [ENTRIES-1:0] entry_first;
   logic [ENTRIES-1:0] entry_stuck;
   logic [ENTRIES-1:0] hold_want;
+  logic [ENTRIES-1:0] hold_want_q;
+  logic               hold_done_q;
   logic               drain_stuck;
   logic               hold_valid;
   logic [2:0]         hold_entry;
@@ -858,7 +863,7 @@ module ime_lookup
     for (int k = 1; k <= ENTRIES; k++) begin
       logic [2:0] i;
       i = hold_entry + 3'(k);
-      if (!hold_found && hold_want[i]) begin
+      if (!hold_found && hold_want_q[i]) begin
         hold_found = 1'b1;
         hold_next = i;
       end
@@ -869,7 +874,7 @@ module ime_lookup
 
   always_comb begin
     if (hold_valid) begin
-      hold_on_next = !hold_done;
+      hold_on_next = !hold_done_q;
       hold_entry_next = hold_entry;
       hold_line_next = hold_line;
     end else begin
@@ -879,21 +884,38 @@ module ime_lookup
     end
   end
 
+  // Entries of the held set. A new hold's set comes from a table of address matches between entries,
+  // which stands beside the round-robin choice rather than behind it.
+  logic [ENTRIES-1:0] same_set [ENTRIES];
+  logic [ENTRIES-1:0] in_hold_set;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        same_set[i][j] = e_addr[i][8:4] == e_addr[j][8:4];
+      end
+      in_hold_set[i] = hold_valid ? (e_addr[i][8:4] == hold_line) : same_set[i][hold_next];
+    end
+  end
+
   // An entry inserted in this cycle has no address to compare yet, so it waits a cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
       hold_entry <= '0;
       hold_line <= '0;
+      hold_want_q <= '0;
+      hold_done_q <= 1'b0;
       launch_allow <= '1;
     end else begin
       hold_valid <= hold_on_next;
       hold_entry <= hold_entry_next;
       hold_line <= hold_line_next;
+      hold_want_q <= hold_want;
+      hold_done_q <= hold_valid && !hold_done_q && hold_done;
       for (int i = 0; i < ENTRIES; i++) begin
         launch_allow[i] <= !hold_on_next || hold_entry_next == 3'(i)
-                           || (!(wb_insert && wb_entry == 3'(i)) && !(rd_insert && rd_entry == 3'(i))
-                               && e_addr[i][8:4] != hold_line_next);
+                           || (!(wb_insert && wb_entry == 3'(i)) && !(rd_insert && rd_entry == 3'(i)) && !in_hold_set[i]);
       end
     end
   end

@@ -414,6 +414,13 @@ module ime_meta_cache #(
     end
   end
 
+  // Tag update: read now, capture at +1, write at +2; one at a time. It goes ahead of a fill copy,
+  // so that its start does not wait for the write buffer's grant, which comes late in the cycle.
+  logic upd_go;
+
+  assign upd_go = upd_valid && !u1_valid && !u2_valid && !dp_busy[0] && !rq_busy[1] && !dp_busy[2]
+                  && !(fill_direct && (fill_on_time || !fill_second_late));
+
   // Copy of a parked fill line: wb read now, capture at +1, macro write at +2
   logic [1:0] fcp_slot;
 
@@ -423,7 +430,7 @@ module ime_meta_cache #(
     fcp_slot = '0;
     for (int f = 0; f < FILLS; f++) begin
       if (!fcp_req && f_state[f] == F_COPY && !rq_busy[1] && !dp_busy[2] && !tp_busy[2] && !fcp_cap_pending
-          && !fill_direct) begin
+          && !fill_direct && !upd_go) begin
         fcp_req = 1'b1;
         fcp_slot = 2'(f);
         fcp_addr = {7'(FILL_LINE_BASE + f), f_beat[f]};
@@ -487,8 +494,7 @@ module ime_meta_cache #(
       tp[2] = 1'b1;
     end
 
-    // Tag update: read now, capture at +1, write at +2; one at a time
-    if (upd_valid && !u1_valid && !u2_valid && !dp[0] && !rq_b[1] && !dp[2]) begin
+    if (upd_go) begin
       upd_start = 1'b1;
       dp[0] = 1'b1;
       rq_b[1] = 1'b1;
