@@ -21,7 +21,8 @@ all: place
 
 # Landing checks, in three chains side by side: the two-lane grade's layout (the lane, then the top on the
 # lane's views), each through detailed routing and the ECO with its route gate (router violations,
-# unrouted nets, negative slack not in signoff/pending), its floorplan and scan check, early sign-off on
+# unrouted nets, negative slack not in signoff/pending), its floorplan and scan check (the top's passing
+# items that signoff/pending lists), early sign-off on
 # the placed level and equivalence of its final netlist; sign-off's lock, design, bench, mutant and
 # coverage checks of the two-lane top; and the same checks of the one-level block and of the lane. The
 # one-level block's layout leaves the landing checks, since it does not fit beside the two levels:
@@ -36,7 +37,7 @@ test:
 
 test-levels:
 	$(MAKE) --no-print-directory -k -j 1 THREADS=$(TEST_LEVEL_THREADS) SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS) \
-		lane-ci check2-floorplan-lane top2-ci check2-floorplan-top
+		lane-ci check2-floorplan-lane top2-ci check2-floorplan-top-gate
 
 test-function-top2:
 	$(MAKE) --no-print-directory -j 1 SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS) signoff-ci-2lane

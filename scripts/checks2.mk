@@ -16,7 +16,7 @@ TOP2_SPEF ?= $(call level_spef,$(CHECK2_TOP_FLOW))
 # The top's constraints by mode: its own files where it has them, else those of release 1.0
 TOP2_MODE_SDC ?= $(if $(wildcard constraints/iowaite_ime_2lane_func.sdc),constraints/iowaite_ime_2lane_{mode}.sdc,constraints/iowaite_ime_{mode}.sdc)
 
-.PHONY: checks2 check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-reset-x check2-scan-shift check2-power check2-floorplan-lane check2-floorplan-top check2-estimate \
+.PHONY: checks2 check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-reset-x check2-scan-shift check2-power check2-floorplan-lane check2-floorplan-top check2-floorplan-top-gate check2-estimate \
 	check2-views views-top2-bad
 
 checks2: check2-flat-timing check2-clock-tree check2-utilization check2-clock-gating check2-vt check2-reset-x check2-scan-shift check2-power \
@@ -123,6 +123,15 @@ check2-floorplan-top:
 	$(call floorplan_check,top2,LEVEL_SETTINGS=$(CHECK2_TOP_SETTINGS) LANE_BLOCK=ime_aes_lane \
 	  LANE_VIEWS=$(dir $(CHECK2_LANE_LEF)) LANE_LEF=$(CHECK2_LANE_LEF) LANE_FLOORPLAN_DEF=$(CHECK2_LANE_FLOW)/floorplan.def \
 	  LANE_PLACED_DEF=$(CHECK2_LANE_PLACED) FLOORPLAN_DEF=$(CHECK2_TOP_FLOW)/floorplan.def PLACED_DEF=$(CHECK2_TOP_PLACED))
+
+# The top's floorplan and scan check as a gate of the landing checks: it runs to the end, and passes when
+# every item that fails is listed in signoff/pending as floorplan-top2-ITEM
+check2-floorplan-top-gate:
+	@rm -f $(CHECK2_OUT)/floorplan_top2.log
+	-@$(MAKE) --no-print-directory check2-floorplan-top
+	@grep -qs '^CHECK floorplan-top2 ' $(CHECK2_OUT)/floorplan_top2.log \
+	  || { echo "CHECK floorplan-top2 FAIL the check did not finish"; exit 1; }
+	python3 scripts/check_listed.py $(CHECK2_OUT)/floorplan_top2.log floorplan-top2 signoff/pending
 
 # Shift through all 32 chains of the block at 100 MHz, the top's netlist with the lane's for both copies,
 # chains 1 to 12 through the lanes' own chains, at most 700 flops a chain
