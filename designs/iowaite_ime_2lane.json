@@ -77,7 +77,7 @@
       "+test=reset",
       "+test=short",
       "+test=workload +seed=3",
-      "+test=workload +seed=16"
+      "+test=workload +seed=66"
     ],
     "defines": {
       "IME_LANES": "2"

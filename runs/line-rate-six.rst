@@ -28,7 +28,8 @@ locked      ``iowaite_ime_tb +test=workload``, the locked testbench's workload r
 Every run passed, so the figures are those of runs whose reads all came back with the data and
 integrity that the reference model gives. The tables are ``runs/line-rate-a.csv``,
 ``runs/line-rate-b.csv`` and ``runs/line-rate-locked.csv`` (seed, ``line_cycles``, verdict), generated
-by the script.
+by the script. Run line-rate7 has since written them again for the RTL of commit a78aed9 (run record
+"Layouts of the lookup hold and the flush wait"), so the figures of this run stand in the text below.
 
 Results
 -------

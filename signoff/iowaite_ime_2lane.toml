@@ -126,7 +126,7 @@ macro_mw.fakeram7_64x256 = 1.5
 macro_mw.fakeram_32x46 = 1.5
 
 # The line rate goal of the limits reads the workload run at seed 1 alone. The bench also runs the workload
-# at seed 3 and at seed 16, the worst of seeds 1 to 80 (run line-rate6), and the worst of the three is held
+# at seed 3 and at seed 66, the worst of seeds 1 to 80 (run line-rate7), and the worst of the three is held
 # to the same five cycles a line.
 [[goal]]
 figure = "bench_max_line_cycles"
