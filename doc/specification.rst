@@ -709,7 +709,7 @@ Floorplan
    :width: 40%
    :alt: Layout of iowaite_ime
 
-   Layout of the hardened block.
+   Layout of the hardened one-lane block (layout one-route12, drawn by ``make doc-image``).
 
 Outline
 -------
