@@ -143,3 +143,23 @@ top2-route9,2026-12-28,commit 145443e (RTL of 261557e; early port register buffe
 top2-timing9,2026-12-28,commit 145443e: top2-route9,2,signoff (timing and connectivity items only; FAIL on the two removed pending rows alone),,,7.9,0,6.4,,,,top2-eco9.rst
 trim9,2026-12-28,commit 838c94e (hold register and park skid at two lanes only),1,floorplan (utilization 63.69%) and sign-off --only bench (9.99 cycles a line),,,,,,,,47989,top2-eco9.rst
 line-rate6,2026-12-28,commit 8b0353e (RTL of 564cacc; workloads a and b of the line-rate testbench and the locked workload run over seeds 1 to 80),2,rtl (worst 5.120; locked worst 5.05),,,,,,,,,line-rate-six.rst
+lane11,2026-12-28,RTL of commit 564cacc (lane RTL unchanged since beab582),2,eco of the lane,22218,3453,32.3,0,9.9,0,0,5984,lookup-hold-layout.rst
+lane-signoff11,2026-12-28,RTL of commit 564cacc: lane11,2,signoff of the lane (whole; PASS),24413,3453,38.0,0,9.4,,0,5984,lookup-hold-layout.rst
+one-route11,2026-12-28,RTL of commit 564cacc (lookup hold; flush wait),1,eco,,,10.1,0,5.4,0,0,47989,lookup-hold-layout.rst
+one-signoff11,2026-12-28,RTL of commit 564cacc: one-route11,1,signoff (whole; FAIL on faults),,,12.8,0,4.5,,0,47989,lookup-hold-layout.rst
+top2-route11,2026-12-28,RTL of commit 564cacc (lookup hold; flush wait),2,eco,,,-41.9,,10.0,0,0,53807,lookup-hold-layout.rst
+top2-signoff11,2026-12-28,RTL of commit 564cacc: top2-route11 with lane11,2,signoff (whole; FAIL on clocks and faults; slack open),,,-43.0,-2420,,,0,53807,lookup-hold-layout.rst
+top2-trials11,2026-12-28,RTL of commit 564cacc,2,route and ECO trials on top2-route11 (none gained; not committed),,,-41.6,,,,,53807,lookup-hold-layout.rst
+rtl12,2026-12-29,commit a78aed9,1 and 2,rtl (make directed; fill_wake at both sizes and cold_stream at one lane fail as listed),,,,,,,,,lookup-hold-layout.rst
+line-rate7,2026-12-29,commit a78aed9,2,rtl (three workloads over seeds 1 to 80; worst 5.105; locked worst 5.10 at seed 66),,,,,,,,,lookup-hold-layout.rst
+top2-route12,2026-12-29,RTL of commit a78aed9 with the top ECO of 8f4c447,2,eco,,13467,-27.5,-693,9.7,0,0,53807,lookup-hold-layout.rst
+one-route12,2026-12-29,RTL of commit a78aed9,1,eco,,16311,13.7,0,6.3,0,0,47989,lookup-hold-layout.rst
+checks2-12,2026-12-29,commit a78aed9: top2-route12 with lane11,2,own checks over both levels (flat timing; clock tree; utilization; floorplan-top2 fail),,,-34.6,-707,5.7,,,,lookup-hold-layout.rst
+top2-signoff12,2026-12-29,commit a78aed9: top2-route12 with lane11,2,signoff (whole; FAIL: levels and goals; faults not judged as the disk filled),78917,13467,-16.1,-403,6.7,,0,53807,lookup-hold-layout.rst
+one-signoff12,2026-12-29,commit a78aed9: one-route12,1,signoff (whole; FAIL: faults not judged as the disk filled; goals 10.01),98299,16311,20.0,0,3.6,,0,47989,lookup-hold-layout.rst
+line-rate-one1,2026-12-29,commits a78aed9 and 31d36e7,1,rtl (locked workload over seeds 1 to 80; mean 10.001 worst 10.06; 31d36e7 mean 9.994),,,,,,,,,lookup-hold-layout.rst
+lane-signoff13,2026-12-29,commit a97f20c: lane11,2,signoff of the lane (whole; PASS),24413,3453,38.0,0,9.4,,0,5984,lookup-hold-layout.rst
+top2-signoff13,2026-12-29,commit a97f20c with the pending list of 95c414b: top2-route12 with lane11,2,signoff (whole; FAIL on levels; slack goals faults open),78917,13467,-16.1,-403,6.7,,0,53807,lookup-hold-layout.rst
+top2-levels13,2026-12-29,commit a97f20c: top2-route12 after lane-signoff13,2,signoff --only levels (PASS),,,,,,,,,lookup-hold-layout.rst
+one-signoff13,2026-12-29,commit a97f20c with the pending list of 95c414b: one-route12,1,signoff (whole; OPEN on goals and faults; own clock tree fails),98299,16311,20.0,0,3.6,,0,47989,lookup-hold-layout.rst
+mut13,2026-12-29,commit a97f20c with one mutant planted in a scratch copy,1 and 2,rtl (directed testbenches on three surviving mutants),,,,,,,,,lookup-hold-layout.rst
