@@ -5,9 +5,9 @@ iowaite-ime release notes
 Main after release 2.0
 ======================
 
-Main mends five faults at the block's ports that release 2.0 carries, at both sizes, and the two
-levels and the one-lane block were laid out again from it at four threads (run record "Faults at
-the ports"). These changes are not yet a release.
+Main mends six faults at the block's ports that release 2.0 carries, at both sizes, and the top
+and the one-lane block were laid out again from it at four threads (run records "Faults at the
+ports" and "Layouts of the lookup hold and the flush wait"). These changes are not yet a release.
 
 - CTRL.FLUSH and STATUS.flush_busy stay 1 until the scheduler has accepted every write-back of the
   flush. In release 2.0 they could fall with up to three write-backs still queued, and a core reset
@@ -16,7 +16,7 @@ the ports"). These changes are not yet a release.
   waits for the write lines of the writes accepted before it was written to drain. Writes accepted
   during the flush do not delay it, and the metadata lines that they make dirty may stay dirty. In
   release 2.0 such a flush could stop the block (P-3), or wait for as long as writes kept coming
-  (``ime_flush_steady_tb``). This RTL is not yet laid out.
+  (``ime_flush_steady_tb``).
 - STATUS.idle returns after a partial write refused at a saturated counter (P-4).
 - At two lanes a stream of full-line writes runs at 5.0 cycles a line (6.0 in release 2.0), and reads
   with returns spread over 24 to 90 cycles at 5.0 (5.27), from a hold register behind the east
@@ -28,19 +28,29 @@ the ports"). These changes are not yet a release.
   its limit, and the ECO moves an SRAM clock up the tree when the macro launches a failing end.
 - Requests whose counter and tag lines crowd one set of each metadata cache are answered, within
   the time they would take served one at a time. A job that keeps missing takes a lookup hold on
-  its set (P-2, ``ime_set_conflict_tb``). This RTL is not yet laid out.
+  its set (P-2, ``ime_set_conflict_tb``).
+- A tag update takes the MAC cache's ports ahead of a fill copy, and the lookup hold is chosen and
+  ended from registers. Both shorten the top's worst setup paths, and neither changes what is seen
+  at the ports.
 
-The two-lane line rate misses its goal. Sign-off now judges the worst of three workload runs: 5.00
-cycles a line at seeds 1 and 3 and 5.05 at seed 16, the worst of seeds 1 to 80 (mean 5.009). The
-line-rate testbench reaches 5.120 at worst over 80 seeds of the interface specification's workload
-and 5.088 for reads and writes under two keys, so a chip should budget 5.12 cycles a line, 17.6
-GB/s at 1.41 GHz (run line-rate6).
+The two-lane line rate misses its goal. Sign-off judges the workload run at seed 1 (5.05 cycles a
+line) and the worst of the runs at seeds 1, 3 and 66, the worst of seeds 1 to 80 (5.10, mean
+5.009). The line-rate testbench reaches 5.058 at worst over 80 seeds of the interface
+specification's workload and 5.105 for reads and writes under two keys, so a chip should budget
+5.11 cycles a line, 17.7 GB/s at 1.41 GHz (run line-rate7).
 
-Results on main (run record "Faults at the ports"): the lane's whole sign-off passes (run
-lane-signoff8). The top closes setup at +10.0 ps (func SS) and hold at +10.1 ps after its ECO, and
-its whole sign-off is run top2-signoff8. The one-lane block's whole sign-off (run one-signoff8)
-fails on its faults check alone, since the fixes fill its outline to 64.20% against 63 +- 1% and
-fault tl9_probe_port_no_patience is no longer caught; both are listed.
+At one lane the workload run reads 10.01 cycles a line at seed 1 against 10.0, and over seeds 1
+to 80 a mean of 10.001 and at worst 10.06 (run line-rate-one1); the RTL before the lookup hold
+read a mean of 9.994 and at worst 10.03.
+
+Results on main (run record "Layouts of the lookup hold and the flush wait"): the lane's whole
+sign-off passes (run lane-signoff13). The top's whole sign-off (run top2-signoff13) fails: setup
+misses by 16.1 ps at func SS on 67 ends, the line-rate goals and fault tl9_probe_port_no_patience
+stand open on listed rows, and its levels check, which failed because the lane's earlier run
+predated the RTL, passes after lane-signoff13 (run top2-levels13). Hold (+6.7 ps), DRC, LVS, IR
+(1.98%), power, gate simulation, coverage and mutants pass. The one-lane block's whole sign-off
+(run one-signoff13) is open on its line rate and on fault tl9_probe_port_no_patience, with setup
++20.0 ps and hold +3.6 ps; its own clock-tree check misses skew at SS (66.8 ps against 60).
 
 Release 2.0
 ===========

@@ -9,46 +9,54 @@ for 1.41 GHz at SS, 0.63 V, 100 C, with 17 SRAM macros.
 
 <img src="doc/layout.png" alt="layout" width="240">
 
-**Status.** Main carries the fixes of five faults at the block's ports that were found after
-release 2.0 (the flush that ended early or never, STATUS.idle after a refused partial line, and the
-two-lane rate of write streams and of reads with spread returns), and both sizes were laid out
-again from it at four threads (`runs/port-faults.rst`). A sixth fault stays open: cold requests
-whose metadata lines crowd one set can stop the block (`ime_set_conflict_tb`, review row P-2). On
-this build the lane's whole sign-off (run lane-signoff8) gives **SIGNOFF PASS**. The top's whole
-sign-off (run top2-signoff8, layout top2-route8) reads SIGNOFF FAIL: its shift-mode setup missed by
-0.8 ps and one port register sat 0.05 ps over its limit, the worse workload run misses the
-line-rate goal, and the planted fault tl9_probe_port_no_patience is no longer caught by any
-testbench. The top's ECO now mends the first two: on the new layout (run top2-route9) sign-off's
-timing and connectivity items (run top2-timing9) read setup +7.9 ps at func SS and +9.5 ps in
-shift mode, hold +6.4 ps at FF and the worst port register 32.8 ps from the mean (limit 35.45),
-with LVS and routing clean. DRC, power, IR and the function checks were not run on top2-route9
-(`runs/top2-eco9.rst`). One-lane results follow below.
+*The one-lane block, layout one-route12 (`make doc-image`).*
 
-The two-lane line rate misses its goal of five cycles a line: the workload run reads 5.00 at seed 1
-and 5.01 at seed 3, which sign-off now also judges, and over seeds 1 to 80 the mean is 5.012 and the
-worst 5.07 (52 seeds above 5.0). Over both levels (run checks2-8, layout top2-route8) flat timing
-passes (+9.6 ps setup, +9.8 ps hold), and the clock tree misses its skew at SS (74.1 ps against
-60), a port register's offset (41.7 ps) and the clock-pin slew of one SRAM at TT (69.2 ps). The
-top's timing model reads one input setup path 3.6 ps more pessimistic than the top's own timing,
-against 3.0 ps. The other own checks pass. Every open item stands in `signoff/pending` with its
-figure.
+**Status.** Main carries the mends of six faults at the block's ports that were found after release
+2.0 (a flush that ended early, never, or only once writes stopped; STATUS.idle after a refused
+partial line; the two-lane rate of write streams and of reads with spread returns; requests whose
+metadata lines crowd one set, which could stop the block), and shorter paths into the lookup's
+launch gate and the MAC cache's tag update. The top and the one-lane block were laid out again
+from it at four threads (layouts top2-route12 and one-route12, `runs/lookup-hold-layout.rst`). The
+lane's RTL did not change: its layout lane11 passes its whole sign-off on this RTL (run
+lane-signoff13, **SIGNOFF PASS**).
+
+Neither the top nor the one-lane block is signed off. The top's whole sign-off (run top2-signoff13)
+reads **SIGNOFF FAIL**: 26 checks pass, setup, the line-rate goals and one planted fault stand open
+on listed rows, and the levels check failed because the lane's sign-off of its own then predated
+the RTL; after run lane-signoff13 that check passes (run top2-levels13, `--only levels`). Setup
+misses by 16.1 ps at func SS on 67 of 30,078 ends, from the write buffer's drain-queue pointer to
+its line states. Hold (+6.7 ps at FF), clocks and port skew (31.2 ps against 35.45), DRC, LVS, IR
+(1.98%), gate simulation, coverage and mutants pass. The one-lane block's whole sign-off (run
+one-signoff13) reads **SIGNOFF OPEN**: 27 checks pass, with setup +20.0 ps and hold +3.6 ps, and
+only its line rate (10.01 cycles a line at seed 1 against 10.0) and one planted fault stand open;
+its own clock-tree check misses skew at SS (66.8 ps against 60). Fault tl9_probe_port_no_patience
+is caught by no testbench at either size, and two mutants that survive sign-off's mutant check (a
+new lookup hold's set taken as every entry for one cycle, and no probe hold while the counter
+cache's victim choice waits) are caught by none of the directed testbenches run on them (run
+mut13, `runs/lookup-hold-layout.rst`).
+
+The two-lane line rate is 5.05 cycles a line at seed 1 of the workload run against five, and over
+seeds 1 to 80 of three workloads the mean is 5.009 to 5.039 and the worst 5.105 (run line-rate7),
+so a chip should budget 5.11 cycles a line. At one lane the workload run's mean over seeds 1 to 80
+is 10.001 and the worst 10.06 (run line-rate-one1). Over both levels (run checks2-12) flat timing
+misses setup by 34.6 ps at func SS on a port path that sign-off reads at +12.1 ps, the clock tree
+misses its insertion (400.4 ps against 380) and skew (82.3 ps against 60) at SS, and the top's core
+holds 64.25% of cells and SRAMs against 63 +- 1%, since the mends added logic to a frozen outline.
+The other own checks pass. Every open item stands in `signoff/pending` with its figure.
 
 Release 2.0 (commit beab582) and release 1.0 (commit 0449ef1) are described in the release notes
-(`doc/release.rst`); the integration notes (`doc/integration.rst`) describe the two-lane top of
-main for chip integration.
+(`doc/release.rst`); the integration notes (`doc/integration.rst`) describe the two-lane top for
+chip integration, with the as-built tables of release 2.0 and the line rate of main.
 
 Release 1.0, the one-lane block hardened flat, was signed off at commit 0449ef1 (run signoff3,
 release bars run release1). On main it builds in the outline of 173.232 um x 277.020 um that the
-63% rule gave the closure's RTL. Its last whole sign-off, run one-signoff8, read SIGNOFF FAIL on
-the faults check alone: the hold register and park skid raised the block to 64.20% of that outline
-against 63 +- 1%, so the own utilization check failed on the clean layout and its planted fault
-could not be judged, and fault tl9_probe_port_no_patience was no longer caught. Every other check
-passed there (setup +25.7 ps, hold +6.6 ps, 9.98 cycles a line, DRC, LVS, IR 1.94%). Both
-registers are now built at two lanes only, since they mend two-lane rates: the one-lane floorplan
-fills 63.69% (run trim9), the write stream of `ime_write_rate_tb` runs at 9.996 cycles a line and
-the locked bench's workload at 9.99. The block has not been laid out or signed off from this RTL.
+63% rule gave the closure's RTL, and fills 63.70% of it. Its layout one-route12 is of the RTL of
+commit a78aed9, and its whole sign-off (run one-signoff13) reads SIGNOFF OPEN, as told above. The
+hold register and park skid are built at two lanes only, since they mend two-lane rates.
 
 <img src="doc/layout_top2.png" alt="two-lane top" width="240">
+
+*The two-lane top with its two lanes, layout top2-route12 (`make top2-doc-image`).*
 
 The layout and sign-off scripts are in `flow/` and `signoff/`, and `tools/README.rst` names the
 tools that run each step.
@@ -93,50 +101,50 @@ timing. Figures that rest on the typical-only SRAM views are estimates.
 | placed cells | the netlist's own (the sheet's 82,000 is an estimate) | 112,064 placed, 94,020 synthesized, 15,778 flops | sign-off placement, signoff3; own size-report, size2 |
 | SRAM macros | 17 | 17 | sign-off macros, signoff3 |
 
-On main, in the outline of 173.232 um x 277.020 um, the block's whole sign-off (run one-signoff8,
-`make signoff THREADS=4 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`) meets setup by 25.7 ps (func SS,
-64.5 ps shift) and hold by 6.6 ps at FF, and gives 9.98 cycles a line, 142.8 mW, 1.94% IR drop, no
-DRC violation, 98.4% lines and 96.9% branches, 28 of 30 and 16 of 20 mutants killed, and 28 of 30
-planted faults caught. The two others are the utilization check, which fails on the clean layout at
-64.20% against 63 +- 1%, and tl9_probe_port_no_patience, which no testbench catches any more (both
-in `signoff/pending`). The other own checks pass (clock tree 316.6 ps and 43.5 ps at SS, clock
-gating 95.36%, SLVT 16.34%, scan shift, reset X).
+On main, in the outline of 173.232 um x 277.020 um, the block's whole sign-off on layout one-route12
+(run one-signoff13, `make signoff THREADS=4 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`) meets setup by
+20.0 ps (func SS, 28.3 ps shift) and hold by 3.6 ps at FF, and gives 142.6 mW, 1.94% IR drop, no
+DRC violation (81,631 markers of rules that stock blocks break, not judged), 98.5% lines and 97.0%
+branches, 27 of 30 and 18 of 20 mutants killed, and 29 of 30 planted faults caught. Two items stand
+open on listed rows: the workload run reads 10.01 cycles a line at seed 1 against 10.0 (mean
+10.001 over seeds 1 to 80, 9.994 on the RTL before the lookup hold), and
+tl9_probe_port_no_patience is no longer caught by any testbench. Of the own checks, the clock tree
+misses skew at SS (66.8 ps against 60, and one port register 38.8 ps from the mean against 35.5;
+listed); utilization (63.70%), clock gating (94.76%), SLVT (14.42%), power, scan shift, reset X and
+the views' readback pass.
 
 ## Targets and results of the two-lane grade
 
-Figures of this build of main (`runs/port-faults.rst`): the lane's whole sign-off lane-signoff8,
-the top's whole sign-off top2-signoff8 (`signoff run signoff/iowaite_ime_2lane.toml -j 6
---record`) and the own checks over both levels checks2-8 (`make checks2`), on the layout of run
-top2-route8 built at four threads. A miss stands in `signoff/pending` with its figure. On the later
-layout top2-route9, sign-off's timing items (run top2-timing9) read setup +7.9 ps func and +9.5 ps
-shift at SS, hold +6.4 ps at FF and the worst core port register 32.8 ps from the mean, so the
-shift-mode miss and the port register's 0.05 ps of the table's runs are mended there
-(`runs/top2-eco9.rst`); the table's other figures are not renewed for it.
+Figures of this build of main (`runs/lookup-hold-layout.rst`): the lane's whole sign-off
+lane-signoff13 on layout lane11, the top's whole sign-off top2-signoff13 (`signoff run
+signoff/iowaite_ime_2lane.toml -j 4 --record`) on layout top2-route12, built at four threads, and
+the own checks over both levels checks2-12 (`make -k checks2 check2-floorplan-lane
+check2-floorplan-top`) on the same layouts. A miss stands in `signoff/pending` with its figure.
 
 | target | limit | lane | top and both levels | from |
 | --- | --- | --- | --- | --- |
-| core_clk setup at SS | >= 0 | +38.0 ps | +6.3 ps func; shift -0.8 ps on one end (core_rst_n to the register port's core-side synchronizer, listed); flat over both levels +9.6 ps | sign-off slack; own flat timing |
-| hold at FF | >= 0 | +9.4 ps | +5.4 ps in both modes; flat +9.8 ps | sign-off slack; own flat timing |
-| clock insertion and skew over both levels | 380 ps, 60 ps | 25.0 ps skew in the lane | 376.8 ps latest and 74.1 ps skew at SS (the top's registers 303.0 to 377.1 ps), 286.4 and 55.3 ps at TT, 235.3 and 46.9 ps at FF | own clock tree |
-| port registers from the mean | <= 35.45 ps | 19.2 ps | 35.5 ps at SS in sign-off (u_sched_if.wd_take_q, 0.05 ps over); the own check reads 41.7 ps at SS | sign-off clocks; own clock tree |
-| clock-pin slew | <= 60 ps | 26.2 ps | within the limit (the item passes) at TT on the registers; the own check reads 69.2 ps at TT on the SRAM ctr_data1's pin | sign-off clocks; own clock tree |
-| router violations, DRC, LVS | clean | 0, 0, pass | 0 router violations, DRC pass (106,142 markers of rules that stock blocks break, not judged), LVS pass | sign-off |
-| static IR drop | 1.0% lane, 2.0% top | 0.29% | passes (ideal supplies over the M7 pin shapes; figure in the run's report) | sign-off |
-| power | reported | 29.3 mW a lane | passes (each lane counted at 29.31 mW of its own run) in the workload run at TT | sign-off power |
-| idle and 30%-load power, standard cells of both levels | <= 15%, <= 45% of full load | | idle 8.7% (8.44 mW), 30% load 34.9% (33.91 mW) of full load (97.03 mW: top 38.1, each lane 29.4), standard cells at TT | own power |
-| utilization, outline | 63%, die 1.6 x width | 66.6% (lane's own density) | 63.74%, die 183.168 um x 293.760 um (1.6038), 53,807 um2 | own utilization; sign-off goals |
-| scan chains | <= 32 of <= 700 | 6 of 575 or 576 | 32: 62 (reg_clk), 12 through the lanes with one or two of the top's flops behind each (576 to 578), 19 of 700; shift passes | own scan shift, floorplan check |
-| flops behind clock gates | >= 92% | | 96.07% | own clock gating |
-| SLVT share | <= 28% | | 20.73% | own vt |
+| core_clk setup at SS | >= 0 | +38.0 ps | -16.1 ps func on 67 of 30,078 ends (listed), +17.4 ps shift; flat over both levels -34.6 ps on the port path u_core_reset.held to fe_wdata_ready (listed) | sign-off slack; own flat timing |
+| hold at FF | >= 0 | +9.4 ps | +6.7 ps in both modes; flat +5.7 ps | sign-off slack; own flat timing |
+| clock insertion and skew over both levels | 380 ps, 60 ps | 25.2 ps skew in the lane | 400.4 ps latest and 82.3 ps skew at SS (the top's registers 330.5 to 400.4 ps), 304.5 and 62.7 ps at TT, 251.3 and 52.3 ps at FF (listed) | own clock tree |
+| port registers from the mean | <= 35.45 ps | 19.2 ps | 31.2 ps in sign-off; the own check reads 32.4 ps at SS | sign-off clocks; own clock tree |
+| clock-pin slew | <= 60 ps | 26.2 ps | 51.1 ps in sign-off; the own check reads 74.7 ps at SS and 64.6 ps at TT on the clock pin of the gate u_sched_if.g_cb_quarter[0].u_cb0_cg (listed with the clock tree) | sign-off clocks; own clock tree |
+| router violations, DRC, LVS | clean | 0, 0, pass | 0 router violations, DRC pass (109,324 markers of rules that stock blocks break, not judged), LVS pass | sign-off |
+| static IR drop | 1.0% lane, 2.0% top | 0.29% | 1.98% (ideal supplies over the M7 pin shapes) | sign-off |
+| power | reported | 29.1 mW a lane | 191.4 mW, each lane counted at 29.17 mW of its own run, SRAMs from their views and an allowance (an estimate) | sign-off power |
+| idle and 30%-load power, standard cells of both levels | <= 15%, <= 45% of full load | | idle 9.0% (8.76 mW), 30% load 36.2% (35.29 mW) of full load (97.49 mW: top 39.1, each lane 29.2), standard cells at TT | own power |
+| utilization, outline | 63%, die 1.6 x width | 66.6% (lane's own density) | 64.25% (listed), die 183.168 um x 293.760 um (1.6038), 53,807 um2 | own utilization; sign-off goals |
+| scan chains | <= 32 of <= 700 | 6 of 575 or 576 | 32: 62 (reg_clk), 12 through the lanes with the top's flops behind them (583 to 585), 19 of 700; shift passes | own scan shift, floorplan check |
+| flops behind clock gates | >= 92% | | 95.70% | own clock gating |
+| SLVT share | <= 28% | | 19.53% | own vt |
 | no unknown control output after reset | none | | none at two lanes | own reset X |
-| sustained line rate at two lanes | <= 5.0 cycles a line | | missed: 5.00 at seed 1 and 5.01 at seed 3; over 80 seeds mean 5.012, worst 5.07 | sign-off bench and goals; `scripts/line_rate_seeds.sh` |
+| sustained line rate at two lanes | <= 5.0 cycles a line | | missed: 5.05 at seed 1, 5.10 at seed 66 (listed); over seeds 1 to 80 of three workloads the mean is 5.009 to 5.039 and the worst 5.105 | sign-off bench and goals; `scripts/line_rate_seeds.sh`, run line-rate7 |
 | read release | <= 8 cycles | | 6 cycles | sign-off bench and goals |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; pass | 99.2% lines, 97.2% branches; 29 of 30 and 17 of 20 (96.7% and 85.0%) | sign-off |
-| planted faults | each caught | none planted | judged in top2-signoff8; tl9_probe_port_no_patience is no longer caught by any testbench (listed) | sign-off faults |
-| lane pins, views against flat | within 5 ps | | within 1.2 ps on every data pin of both lanes | own boundary timing |
-| hand-off views | read back | used by the top's flow and sign-off | one item over: input setup of `fe_req_valid` at SS reads 3.6 ps more pessimistic in the top's model than in its own timing, against 3.0 ps | own check2-views |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 30 of 30 and 19 of 20 | 99.2% lines, 97.4% branches; 28 of 30 and 18 of 20 (93.3% and 90.0%) | sign-off |
+| planted faults | each caught | none planted | 33 of 34; tl9_probe_port_no_patience is no longer caught by any testbench (listed) | sign-off faults |
+| lane pins, views against flat | within 5 ps | | within 1.3 ps on every data pin of both lanes | own boundary timing |
+| hand-off views | read back | used by the top's flow and sign-off | pass | own check2-views |
 | equivalence | proved | pass | pass | sign-off |
-| synthesized cells, flops | the netlists' own | 22,218, 3,453 | see the run's report (13,379 scan flops at the top) | sign-off |
+| synthesized cells, flops | the netlists' own | 22,218, 3,453 | 78,917 cells, 13,467 flops at the top | sign-off |
 
 The block is hardened at LANES = 1. Trial synthesis gave 116,417 cells at two lanes and about 92,000
 at one, and the rule of the trial netlist takes the size nearest the sheet's 82,000 placed cells
@@ -213,6 +221,14 @@ Changes after release 2.0, each for both sizes:
   outline). Commits fe561a3 and 145443e: the top's ECO gives early core port registers a clock
   buffer of their own and repairs shift mode to 25 ps without sizing cells down
   (`runs/top2-eco9.rst`).
+- Commit 06df47f: a lookup job that has missed three times takes a hold on its metadata set until
+  it hits, so requests whose metadata lines crowd one set are answered (review row P-2,
+  `ime_set_conflict_tb`). Commit 564cacc: a flush waits only for the write lines in use when it
+  starts, so it ends while writes keep arriving (`ime_flush_steady_tb`).
+- Commit a78aed9: a tag update goes ahead of a fill copy in the MAC cache, and the lookup hold is
+  chosen and ended from registers, which shortened the top's worst setup paths from -43.0 to
+  -27.5 ps (`runs/lookup-hold-layout.rst`). Commit 8f4c447: the top's ECO sizes the leaf buffer of a
+  late port register that it clocks alone.
 
 ## Using the repository
 
@@ -225,12 +241,13 @@ Changes after release 2.0, each for both sizes:
 | `make lane-eco lane-gds lane-views` | the lane's flow in `build/lane/flow` and its hand-off views in `build/lane/views` (abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) |
 | `make top2-eco top2-gds` | the two-lane top's flow in `build/top2/flow`, on the lane's views |
 | `make top2-views` | the top's hand-off views in `build/top2/views` (abstract, Liberty at SS, TT and FF each written in a session of its own, SPEF, SDC of both modes, netlist, GDS); `make check2-views` reads them back against the top's layout and its own timing |
-| `make top2-doc-image` | the picture of the routed top, `doc/layout_top2.png` (drawn by OpenROAD from the final DEF; the committed picture is of run top2-route9) |
+| `make top2-doc-image` | the picture of the routed top, `doc/layout_top2.png` (drawn by OpenROAD from the final DEF; the committed picture is of run top2-route12) |
 | `make signoff-2lane` | both levels rebuilt to GDS and views, the lane's and the top's whole sign-off runs, then the own checks over both levels (`make checks2`) and the floorplan checks of both levels (about three and a half hours from a clean clone in the release runs) |
 | `make checks2` | the own checks over both levels: flat timing from both levels' netlists and parasitics with the boundary paths listed, the clock tree through both levels, utilization, clock gating, SLVT share, power at idle, 30% and full load, scan shift through every chain, reset X at two lanes, the top's views read back |
 | `make checks` | the project's own checks (clock gating, SLVT share, utilization, clock tree, scan shift, reset X, power at idle, 30% load and full load, the views' readback) |
 | `make size-report` | synthesized cells and flops by unit against the plan, and the cells that layout adds by kind (`runs/size-as-built.txt`) |
-| `make directed` | the directed testbenches beside the locked bench (flush with retrying misses, flush with fills arriving, fill wake-up, early returns, a held fill, the late fill timings, a cold stream with slow fills, a release behind a pad write, STATUS.idle after refused partial lines, a write stream and a read stream with spread returns at the full line rate, a flush whose last write-backs meet a stalled scheduler, flushes written amid traffic, requests whose metadata lines crowd one set), at both sizes; `ime_fill_wake_tb` and `ime_set_conflict_tb` at both sizes and `ime_cold_stream_tb` at one lane fail as listed misses; `DIRECTED_BENCHES` and `DIRECTED_LANES` pick some |
+| `make directed` | the directed testbenches beside the locked bench (flush with retrying misses, flush with fills arriving, fill wake-up, early returns, a held fill, the late fill timings, a cold stream with slow fills, a release behind a pad write, STATUS.idle after refused partial lines, a write stream and a read stream with spread returns at the full line rate, a flush whose last write-backs meet a stalled scheduler, flushes written amid traffic, flushes that must end while reads and writes keep arriving, requests whose metadata lines crowd one set, jobs that wait for fills of a pinned set), at both sizes; `ime_fill_wake_tb` at both sizes and `ime_cold_stream_tb` at one lane fail as listed misses; `DIRECTED_BENCHES` and `DIRECTED_LANES` pick some |
+| `make line-rate` | the two-lane line rate over 80 seeds of the locked bench's workload run and of the two workloads of `ime_line_rate_tb`, into `runs/line-rate-*.csv` (outside CI, about an hour) |
 | `make check2-boundary` | every data pin of both lanes timed with the lanes' timing views and flat over both levels, side by side |
 | `make model` | the two protocol models (Murphi; outside CI) |
 | `make unit` | the unit benches of the AES lanes, the MAC unit, the register port and the reference model |
