@@ -555,9 +555,48 @@ module ime_set_conflict_tb;
     end_run();
   endtask
 
+  // Lookup hold: an entry is kept from launching only by a hold on its own metadata set (the
+  // specification, section Forward progress: until the held probe goes, the other jobs of its set do
+  // not launch, and jobs of other sets go on). Judged at each falling edge against the launch
+  // permissions that the rising edge loaded: an entry inserted in the cycle before waits one cycle by
+  // design and is not judged.
+  logic [7:0] hold_inserted;
+  int hold_blocked = 0;
+  int hold_other_set = 0;
+  int hold_wrong = 0;
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      hold_inserted <= '0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        if (dut.u_lookup.e_valid[i] && !dut.u_lookup.launch_allow[i] && !hold_inserted[i]) begin
+          hold_blocked++;
+          if (!dut.u_lookup.hold_valid || dut.u_lookup.hold_entry == 3'(i)
+              || dut.u_lookup.e_addr[i][8:4] != dut.u_lookup.hold_line) begin
+            hold_wrong++;
+            if (hold_wrong <= 3) begin
+              model.fail($sformatf("lookup entry %0d (set %0d) kept from launching by a hold on set %0d (hold %s, entry %0d)",
+                                   i, dut.u_lookup.e_addr[i][8:4], dut.u_lookup.hold_line,
+                                   dut.u_lookup.hold_valid ? "on" : "off", dut.u_lookup.hold_entry));
+            end
+          end
+        end
+        if (dut.u_lookup.hold_valid && dut.u_lookup.e_valid[i] && dut.u_lookup.launch_allow[i]
+            && dut.u_lookup.e_addr[i][8:4] != dut.u_lookup.hold_line) begin
+          hold_other_set++;
+        end
+        hold_inserted[i] <= (dut.u_lookup.wb_insert && dut.u_lookup.wb_entry == 3'(i))
+                            || (dut.u_lookup.rd_insert && dut.u_lookup.rd_entry == 3'(i));
+      end
+    end
+  end
+
   task automatic end_run();
     $display("summary: metadata set conflicts, %0d core cycles, %0d reads checked, %0d metadata write-backs",
              core_cycle, model.reads_checked, model.meta_writes_east);
+    $display("summary: lookup hold, %0d entry-cycles held back, %0d of them not by their own set; %0d entry-cycles of other sets free during a hold",
+             hold_blocked, hold_wrong, hold_other_set);
     if (model.failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failed checks", model.failures);
     $finish;
