@@ -44,10 +44,9 @@ to 80 a mean of 10.001 and at worst 10.06 (run line-rate-one1); the RTL before t
 read a mean of 9.994 and at worst 10.03.
 
 Results on main (run record "Layouts of the lookup hold and the flush wait"): the lane's whole
-sign-off passes (run lane-signoff13). The top's whole sign-off (run top2-signoff13) fails: setup
-misses by 16.1 ps at func SS on 67 ends, the line-rate goals and fault tl9_probe_port_no_patience
-stand open on listed rows, and its levels check, which failed because the lane's earlier run
-predated the RTL, passes after lane-signoff13 (run top2-levels13). Hold (+6.7 ps), DRC, LVS, IR
+sign-off passes (run lane-signoff13). The top's whole sign-off (run top2-signoff14) is open: setup
+misses by 16.1 ps at func SS on 67 ends, and the line-rate goals and fault
+tl9_probe_port_no_patience stand open on listed rows. Hold (+6.7 ps), DRC, LVS, IR
 (1.98%), power, gate simulation, coverage and mutants pass. The one-lane block's whole sign-off
 (run one-signoff13) is open on its line rate and on fault tl9_probe_port_no_patience, with setup
 +20.0 ps and hold +3.6 ps; its own clock-tree check misses skew at SS (66.8 ps against 60).

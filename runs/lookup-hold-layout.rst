@@ -239,6 +239,18 @@ write buffer data SRAM ports (three families)              3     -4.4 ps
 write buffer drain-queue pointer, drain fail flag          1     -1.1 ps
 =========================================================  ====  ========
 
+With lane-signoff13 in place the top's whole sign-off was run once more on the same layouts,
+``signoff run signoff/iowaite_ime_2lane.toml -j 3 --record`` (run top2-signoff14, 2 h 22 min)::
+
+  OPEN  slack        41 of 42 items passed
+  PASS  levels       1 of 1 items passed, 0 s
+  OPEN  goals        2 of 4 items passed, 0 s
+  OPEN  faults       33 of 34 items passed, 2505 s
+  SIGNOFF OPEN iowaite_ime_2lane (not signed off): 27 passed; open: slack, goals, faults; not
+  applicable: frozen, antenna, rebuilt, record
+
+Its figures equal those of top2-signoff13 but power, 191.2 mW against 191.4 mW.
+
 ``make THREADS=4 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record signoff`` (run one-signoff13), excerpt::
 
   OPEN  goals        2 of 3 items passed, 0 s
@@ -279,7 +291,7 @@ both    ctrl   ime_meta_cache.sv:570, MAC port patience                         
 
 The three new survivors were planted by hand in scratch copies of the RTL, outside the repository,
 and run through some of the directed testbenches (run mut13). The hold-set mutant, at one lane,
-passed ``ime_set_conflict_tb``, ``ime_fill_protect_tb``, ``ime_flush_steady_tb``,
+passed, before the check below was added, ``ime_set_conflict_tb``, ``ime_fill_protect_tb``, ``ime_flush_steady_tb``,
 ``ime_flush_amid_tb``, ``ime_late_fill_tb`` and ``ime_held_fill_tb``. The victim-hold mutant, at two
 lanes, passed ``ime_set_conflict_tb``, ``ime_fill_protect_tb``, ``ime_flush_traffic_tb``,
 ``ime_flush_amid_tb``, ``ime_flush_steady_tb`` and ``ime_held_fill_tb``. The other directed
@@ -289,16 +301,40 @@ testbenches were not run on them. The write-line mutant, at one lane, fails ``im
 that run was stopped. Sign-off's mutant check runs only the locked bench and the extra benches of
 its configuration, which do not include these two.
 
-The hold-set and victim-hold mutants stand as weaknesses of the tests. By reading the RTL, the
-first makes a new hold block the launches of every entry, not only those of its set, for the
-hold's first cycle, and the second removes the probe hold while a victim choice of the counter
-cache waits, whose starvation the lookup hold of commit 06df47f now also prevents. Neither was
-proved harmless, and no better test was written in this run.
+By reading the RTL, the hold-set mutant makes a new hold keep every entry from launching, not only
+those of its set, for the hold's first cycle. ``ime_set_conflict_tb`` now judges every entry that
+the lookup keeps from launching: it must be held by a hold on its own set, unless it was inserted
+the cycle before (commit 9f96981). On the RTL of main the check passes at both sizes (176,593 and
+196,601 entry-cycles held back, none wrongly; 373,392 and 389,287 entry-cycles of other sets free
+during a hold). With the mutant planted it fails at both sizes::
+
+  BENCH FAIL: cycle 4176: lookup entry 0 (set 13) kept from launching by a hold on set 14 (hold  on, entry 1)
+
+Sign-off's mutant check does not run this testbench, so the mutant still survives there.
+
+The victim-hold mutant stands as a weakness of the tests. It removes the probe hold while a victim
+choice of the counter cache waits, whose starvation the lookup hold of commit 06df47f now also
+prevents, so a test would have to show a victim choice that waits without end while no job takes
+the lookup hold; none was found or written in this run, and the mutant was not proved harmless.
 
 Not run
 -------
 
-- The landing checks on the final commit: see the next section.
 - No RTL change was made for the one-lane rate, the top's setup miss, the flat-timing path or the
   clock tree; these stay listed.
 - The exploratory testbench of row ``probe-refused-pins`` was not run again.
+
+Landing checks (run landing13)
+------------------------------
+
+``.ci/run`` on a clean clone of commit 95c414b, with an empty HOME and an empty build folder
+(``make test``), passed in 43 min 27 s (real; 243 min of CPU). Both levels were laid out again at
+four threads, and their final DEFs are the same files, byte for byte, as those of layouts lane11
+and top2-route12 that the sign-off runs judged. The top's route gate passed with its setup miss
+listed, and the top's floorplan check passed through its gate with the utilization item listed::
+
+  floorplan-top2: utilization fails and is listed as pending
+  CHECK floorplan-top2 PASS (14 of 15 items pass)
+
+The commits after 95c414b change only documents, run records and the directed testbench
+``ime_set_conflict_tb``, which ``make test`` does not run.

@@ -163,3 +163,5 @@ top2-signoff13,2026-12-29,commit a97f20c with the pending list of 95c414b: top2-
 top2-levels13,2026-12-29,commit a97f20c: top2-route12 after lane-signoff13,2,signoff --only levels (PASS),,,,,,,,,lookup-hold-layout.rst
 one-signoff13,2026-12-29,commit a97f20c with the pending list of 95c414b: one-route12,1,signoff (whole; OPEN on goals and faults; own clock tree fails),98299,16311,20.0,0,3.6,,0,47989,lookup-hold-layout.rst
 mut13,2026-12-29,commit a97f20c with one mutant planted in a scratch copy,1 and 2,rtl (directed testbenches on three surviving mutants),,,,,,,,,lookup-hold-layout.rst
+landing13,2026-12-29,commit 95c414b,1 and 2,landing checks (.ci/run on a clean clone; pass in 43 min 27 s; both levels' final DEFs equal those of lane11 and top2-route12),,,,,,,,,lookup-hold-layout.rst
+top2-signoff14,2026-12-29,commit c3d7c9e (RTL a78aed9): top2-route12 with lane11 after lane-signoff13,2,signoff (whole; OPEN on slack goals faults),78917,13467,-16.1,-403,6.7,,0,53807,lookup-hold-layout.rst

@@ -44,7 +44,7 @@ iowaite_ime_2lane,exceptions,21
 iowaite_ime_2lane,hold_slack_ns,0.006658
 iowaite_ime_2lane,max_delays_ns,7.109
 iowaite_ime_2lane,period_ns,0.709
-iowaite_ime_2lane,power_mw,191.394
+iowaite_ime_2lane,power_mw,191.178
 iowaite_ime_2lane,setup_slack_ns,-0.016111
 iowaite_ime_2lane,synth_cells,78917
 iowaite_ime_2lane,timed_endpoints,61458

@@ -20,20 +20,18 @@ from it at four threads (layouts top2-route12 and one-route12, `runs/lookup-hold
 lane's RTL did not change: its layout lane11 passes its whole sign-off on this RTL (run
 lane-signoff13, **SIGNOFF PASS**).
 
-Neither the top nor the one-lane block is signed off. The top's whole sign-off (run top2-signoff13)
-reads **SIGNOFF FAIL**: 26 checks pass, setup, the line-rate goals and one planted fault stand open
-on listed rows, and the levels check failed because the lane's sign-off of its own then predated
-the RTL; after run lane-signoff13 that check passes (run top2-levels13, `--only levels`). Setup
+Neither the top nor the one-lane block is signed off. The top's whole sign-off (run top2-signoff14)
+reads **SIGNOFF OPEN**: 27 checks pass, and setup, the line-rate goals and one planted fault stand
+open on listed rows. Setup
 misses by 16.1 ps at func SS on 67 of 30,078 ends, from the write buffer's drain-queue pointer to
 its line states. Hold (+6.7 ps at FF), clocks and port skew (31.2 ps against 35.45), DRC, LVS, IR
 (1.98%), gate simulation, coverage and mutants pass. The one-lane block's whole sign-off (run
 one-signoff13) reads **SIGNOFF OPEN**: 27 checks pass, with setup +20.0 ps and hold +3.6 ps, and
 only its line rate (10.01 cycles a line at seed 1 against 10.0) and one planted fault stand open;
 its own clock-tree check misses skew at SS (66.8 ps against 60). Fault tl9_probe_port_no_patience
-is caught by no testbench at either size, and two mutants that survive sign-off's mutant check (a
-new lookup hold's set taken as every entry for one cycle, and no probe hold while the counter
-cache's victim choice waits) are caught by none of the directed testbenches run on them (run
-mut13, `runs/lookup-hold-layout.rst`).
+is caught by no testbench at either size, and a mutant that survives sign-off's mutant check (no
+probe hold while the counter cache's victim choice waits) is caught by none of the directed
+testbenches run on it (run mut13, `runs/lookup-hold-layout.rst`).
 
 The two-lane line rate is 5.05 cycles a line at seed 1 of the workload run against five, and over
 seeds 1 to 80 of three workloads the mean is 5.009 to 5.039 and the worst 5.105 (run line-rate7),
@@ -116,8 +114,8 @@ the views' readback pass.
 ## Targets and results of the two-lane grade
 
 Figures of this build of main (`runs/lookup-hold-layout.rst`): the lane's whole sign-off
-lane-signoff13 on layout lane11, the top's whole sign-off top2-signoff13 (`signoff run
-signoff/iowaite_ime_2lane.toml -j 4 --record`) on layout top2-route12, built at four threads, and
+lane-signoff13 on layout lane11, the top's whole sign-off top2-signoff14 (`signoff run
+signoff/iowaite_ime_2lane.toml -j 3 --record`) on layout top2-route12, built at four threads, and
 the own checks over both levels checks2-12 (`make -k checks2 check2-floorplan-lane
 check2-floorplan-top`) on the same layouts. A miss stands in `signoff/pending` with its figure.
 
@@ -130,7 +128,7 @@ check2-floorplan-top`) on the same layouts. A miss stands in `signoff/pending` w
 | clock-pin slew | <= 60 ps | 26.2 ps | 51.1 ps in sign-off; the own check reads 74.7 ps at SS and 64.6 ps at TT on the clock pin of the gate u_sched_if.g_cb_quarter[0].u_cb0_cg (listed with the clock tree) | sign-off clocks; own clock tree |
 | router violations, DRC, LVS | clean | 0, 0, pass | 0 router violations, DRC pass (109,324 markers of rules that stock blocks break, not judged), LVS pass | sign-off |
 | static IR drop | 1.0% lane, 2.0% top | 0.29% | 1.98% (ideal supplies over the M7 pin shapes) | sign-off |
-| power | reported | 29.1 mW a lane | 191.4 mW, each lane counted at 29.17 mW of its own run, SRAMs from their views and an allowance (an estimate) | sign-off power |
+| power | reported | 29.1 mW a lane | 191.2 mW, each lane counted at 29.17 mW of its own run, SRAMs from their views and an allowance (an estimate) | sign-off power |
 | idle and 30%-load power, standard cells of both levels | <= 15%, <= 45% of full load | | idle 9.0% (8.76 mW), 30% load 36.2% (35.29 mW) of full load (97.49 mW: top 39.1, each lane 29.2), standard cells at TT | own power |
 | utilization, outline | 63%, die 1.6 x width | 66.6% (lane's own density) | 64.25% (listed), die 183.168 um x 293.760 um (1.6038), 53,807 um2 | own utilization; sign-off goals |
 | scan chains | <= 32 of <= 700 | 6 of 575 or 576 | 32: 62 (reg_clk), 12 through the lanes with the top's flops behind them (583 to 585), 19 of 700; shift passes | own scan shift, floorplan check |
