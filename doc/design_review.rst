@@ -749,8 +749,8 @@ port-faults).
        the set busy. Eight writes on four metadata lines of one set are never answered, and eight
        on eight take up to twice as long as served one at a time.
      - serious
-     - A job that has missed three times takes the lookup hold, and no other job launches until
-       its probe goes. A drain takes it only as the oldest write context waiting for its lookup.
+     - A job whose misses have started three fills takes the lookup hold, and no other job of
+       its set launches until its probe goes. A drain takes it only as the oldest write context waiting for its lookup.
        A refused pin with a counter miss waits for the counter fill, and a victim choice that
        waits seven cycles for a busy set holds new probes (specification, Forward progress).
      - ``ime_set_conflict_tb``, both sizes.

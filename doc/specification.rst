@@ -514,28 +514,36 @@ Forward progress
 ----------------
 
 When the metadata lines of several jobs crowd one set, a fill for one job can evict a line that
-another job has fetched but not yet probed, and the jobs can go on evicting each other's lines.
-For example, eight cold writes whose counter and tag lines all fall in one set need sixteen lines
-in two ways of each cache. A job that has missed three times therefore takes the lookup hold.
-Until its probe goes, the other jobs of its set do not launch, and neither cache starts a fill in
-that set for any other probe (prefetches included) or gives another probe its last idle fill
-slot. Bits 8 to 4 of the data line address give the set in both caches, so the hold is set by
-them. Jobs of other sets go on. A drain takes the hold only if it is the oldest write context
-still waiting for its lookup, because only that one may pin any way. A younger drain that has
-missed three times gives the hold to that context instead. The hold passes round-robin over the
-eight table entries. It is given on the table's state of the cycle before and ends the cycle after
-the held probe goes, so that neither the table nor the caches' acceptance lies on the path that
-decides which jobs may launch. A hold that lands on an entry that has probed or been reused in
-that cycle lasts until that entry's next probe, which costs time only.
+another job has fetched but not yet probed, and the jobs can go on evicting each other's lines. For
+example, eight cold writes whose counter and tag lines all fall in one set need sixteen lines in
+two ways of each cache. A job whose misses have started three fills therefore takes the lookup
+hold. Only a miss that starts a fill counts. A miss on a line that a fill is already fetching, a
+miss that finds every fill slot busy and a refused pin wait without counting, so a job that only
+waits for a slow return or a free slot takes no hold. Until its probe goes, the other jobs of its
+set do not launch, and neither cache starts a fill in that set for any other probe (prefetches
+included) or gives another probe its last idle fill slot. Bits 8 to 4 of the data line address give
+the set in both caches, so the hold is set by them. Jobs of other sets go on. A drain takes the
+hold only if it is the oldest write context still waiting for its lookup, because only that one may
+pin any way. A younger drain that has reached three such fills gives the hold to that context
+instead. The hold passes round-robin over the eight table entries. It is given on the table's state
+of the cycle before and ends the cycle after the held probe goes, so that neither the table nor the
+caches' acceptance lies on the path that decides which jobs may launch. A hold that lands on an
+entry that has probed or been reused in that cycle lasts until that entry's next probe, which costs
+time only.
 
 Reads are answered in request order and write contexts are sent in allocation order, so nothing
 moves for long unless the oldest read and the oldest write context finish their lookups. Every
 job does, the oldest ones included, for these reasons:
 
 - A job that misses probes again after a fill of the cache that it missed completes, or after a
-  write line finishes when its pin was refused. Fills end (see below), so within three misses a
-  job takes the hold or passes it to the oldest write context. A job that wants the hold gets it
-  after at most seven other holds.
+  write line finishes when its pin was refused. Fills end (see below), and as they end their slots
+  come free. A miss that waits for a fill on its way hits once that fill is done, unless the line
+  is evicted first, and its next miss then starts a fill and counts. So a job whose lines keep
+  being lost takes the hold, or passes it to the oldest write context, by its third fill. A job
+  that wants the hold gets it after at most seven other holds.
+- A job whose misses find every slot busy, or whose pin is refused, waits for other jobs and
+  fills, and each of these ends. Once the oldest read and the oldest write context stop, new
+  requests stop too, so the slots and the pins come free for the waiting job.
 - While a job holds, only its own probes start fills in its set, apart from the fills that were
   already running (three in each cache). Each of these fills ends, because its victim choice
   waits only for ways being filled, pinned ways, the 32 cycles of a fresh line and the flush
@@ -547,8 +555,8 @@ job does, the oldest ones included, for these reasons:
   Their pins go once their lines are sent and their tags written, which needs no lookup. A held
   read or merge read needs no pin, and the pins in its tag set go the same way.
 
-Holds are rare in normal traffic and touch only one set, so the workload run of the locked
-testbench keeps its line rate. The set-conflict testbench checks the result against the time the
+Holds are rare in normal traffic and touch only one set. A job whose line is still on its way
+never counts, so the workload run of the locked testbench keeps its line rate. The set-conflict testbench checks the result against the time the
 requests would take served one at a time.
 
 A counter saturates instead of wrapping. The last value used for encryption is 32'hFFFF_FFFE.
@@ -619,8 +627,8 @@ Metadata:
   and a full table stops only new jobs at the intake (M-8).
 - A job that missed is probed again, in turn with the other ready jobs, after a fill of the cache
   it missed completes, or at once if no fill of that cache is active. A filled way is kept from
-  eviction for 32 cycles, so that the jobs that waited for it can hit it. A job that has missed
-  three times takes the lookup hold (see Forward progress). The models' rule that a replay is the
+  eviction for 32 cycles, so that the jobs that waited for it can hit it. A job whose misses have
+  started three fills takes the lookup hold (see Forward progress). The models' rule that a replay is the
   oldest lookup of its line (M-9) has no counterpart, because the table keeps no order between
   jobs.
 - A drain's probe holds every later probe of its set for two cycles, so the next data read of

@@ -53,6 +53,7 @@ module ime_lookup
   output logic [39:0]  ctr_probe_addr,
   input  logic         ctr_probe_ready,
   input  logic         ctr_probe_hit,
+  input  logic         ctr_probe_fetch,
   output logic         ctr_probe_go,
   input  logic [31:0]  ctr_probe_word,
   input  logic         ctr_fill_done,
@@ -65,6 +66,7 @@ module ime_lookup
   output logic [39:0]  mac_probe_addr,
   input  logic         mac_probe_ready,
   input  logic         mac_probe_hit,
+  input  logic         mac_probe_fetch,
   input  logic         mac_probe_pinwait,
   input  logic [9:0]   mac_probe_pos,
   output logic         mac_probe_go,
@@ -756,6 +758,14 @@ module ime_lookup
 
   assign pin_wake = |line_free_vec;
 
+  // A miss counts toward the hold only when it starts a fill, so that a job reaches the hold once its
+  // lines have been fetched three times. A miss on a line that a fill is still fetching, one that
+  // finds every fill slot busy and a refused pin wait without counting, since each ends as the
+  // fills and older write contexts finish.
+  logic miss_counts;
+
+  assign miss_counts = (!ctr_probe_hit && ctr_probe_fetch) || (!mac_probe_hit && mac_probe_fetch);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       e_valid <= '0;
@@ -809,7 +819,7 @@ module ime_lookup
                 e_miss_ctr[i] <= !ctr_probe_hit;
                 e_miss_mac[i] <= !mac_probe_hit && !mac_probe_pinwait;
                 e_pinwait[i] <= mac_probe_pinwait && ctr_probe_hit;
-                if (e_misses[i] != 2'(HOLD_MISSES)) begin
+                if (miss_counts && e_misses[i] != 2'(HOLD_MISSES)) begin
                   e_misses[i] <= e_misses[i] + 2'd1;
                 end
               end
@@ -820,7 +830,7 @@ module ime_lookup
     end
   end
 
-  // Lookup hold. A job that has missed HOLD_MISSES times, perhaps because other jobs' fills keep
+  // Lookup hold. A job whose misses have started HOLD_MISSES fills, because other jobs' fills keep
   // evicting its lines, takes the hold. Until its probe goes, the other jobs of its set (data line
   // address bits 8 to 4, which give the set in both caches) do not launch, and the caches start
   // no other fill in that set and keep their last idle fill slot for it. A drain may only pin freely

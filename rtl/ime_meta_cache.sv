@@ -24,6 +24,7 @@ module ime_meta_cache #(
   input  logic [39:0]  probe_addr,
   output logic         probe_ready,
   output logic         probe_hit,
+  output logic         probe_fetch,
   input  logic         probe_pinany,
   output logic         probe_pinwait,
   output logic [9:0]   probe_pos,
@@ -147,6 +148,7 @@ module ime_meta_cache #(
   logic [4:0]  s3_set;
   logic [3:0]  s3_word;
   logic        s3_hit;
+  logic        s3_fetch;
   logic        s1_pinany;
   logic        s2_pinany;
   logic        s1_held;
@@ -842,6 +844,7 @@ module ime_meta_cache #(
   end
 
   assign probe_hit = s3_hit;
+  assign probe_fetch = s3_fetch;
   assign probe_pos = {s3_set, s3_way, s3_word};
 
   // Word select after the data read
@@ -1150,6 +1153,11 @@ module ime_meta_cache #(
     miss_slot_free = |f_idle;
     miss_slot = first_idle;
     miss_take = miss_seen && !miss_dup && miss_slot_free && !miss_held_back;
+  end
+
+  // Whether the probe's miss started a fill, for the lookup's hold
+  always_ff @(posedge probe_pipe_clk[2]) begin
+    s3_fetch <= miss_take;
   end
 
   logic        pf_demand;

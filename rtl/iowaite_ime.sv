@@ -181,6 +181,7 @@ module iowaite_ime #(
   logic [39:0]  ctr_probe_addr;
   logic         ctr_probe_ready;
   logic         ctr_probe_hit;
+  logic         ctr_probe_fetch;
   logic [9:0]   ctr_probe_pos;
   logic         ctr_probe_go;
   logic [31:0]  ctr_probe_word;
@@ -191,6 +192,7 @@ module iowaite_ime #(
   logic [39:0]  mac_probe_addr;
   logic         mac_probe_ready;
   logic         mac_probe_hit;
+  logic         mac_probe_fetch;
   logic [9:0]   mac_probe_pos;
   logic         mac_probe_go;
   logic [31:0]  mac_probe_word;
@@ -582,6 +584,7 @@ module iowaite_ime #(
     .ctr_probe_addr    (ctr_probe_addr),
     .ctr_probe_ready   (ctr_probe_ready),
     .ctr_probe_hit     (ctr_probe_hit),
+    .ctr_probe_fetch   (ctr_probe_fetch),
     .ctr_probe_go      (ctr_probe_go),
     .ctr_probe_word    (ctr_probe_word),
     .ctr_fill_done     (ctr_fill_done),
@@ -592,6 +595,7 @@ module iowaite_ime #(
     .mac_probe_addr    (mac_probe_addr),
     .mac_probe_ready   (mac_probe_ready),
     .mac_probe_hit     (mac_probe_hit),
+    .mac_probe_fetch   (mac_probe_fetch),
     .mac_probe_pinwait (mac_probe_pinwait),
     .mac_probe_pos     (mac_probe_pos),
     .mac_probe_go      (mac_probe_go),
@@ -649,6 +653,7 @@ module iowaite_ime #(
     .probe_addr        (ctr_probe_addr),
     .probe_ready       (ctr_probe_ready),
     .probe_hit         (ctr_probe_hit),
+    .probe_fetch       (ctr_probe_fetch),
     .probe_pinany      (1'b0),
     .probe_pinwait     (),
     .probe_pos         (ctr_probe_pos),
@@ -705,6 +710,7 @@ module iowaite_ime #(
     .probe_addr        (mac_probe_addr),
     .probe_ready       (mac_probe_ready),
     .probe_hit         (mac_probe_hit),
+    .probe_fetch       (mac_probe_fetch),
     .probe_pinany      (mac_probe_pinany),
     .probe_pinwait     (mac_probe_pinwait),
     .probe_pos         (mac_probe_pos),
