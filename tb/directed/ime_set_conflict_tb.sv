@@ -251,8 +251,8 @@ module ime_set_conflict_tb;
   end
 
   initial begin
-    #2000us;
-    model.fail("watchdog: run did not end within 150 us");
+    #400us;
+    model.fail("watchdog: run did not end within 400 us");
     end_run();
   end
 
@@ -515,17 +515,17 @@ module ime_set_conflict_tb;
     // Cold lines for the reads of the cold runs
     // Cold runs with the scheduler always ready. One at a time, a request needs at most two fills and
     // two write-backs, each within its return latency and 50 cycles of the block's own steps.
-    if (0) cold_run(20, 8, 8, 0, 60, 8 * 4 * (60 + 50));
-    if (0) cold_run(21, 8, 8, 0, 24, 8 * 4 * (24 + 50));
-    if (0) cold_run(22, 8, 4, 0, 60, 8 * 4 * (60 + 50));
-    if (0) cold_run(23, 8, 4, 0, 24, 8 * 4 * (24 + 50));
-    if (0) cold_run(24, 16, 8, 0, 24, 16 * 4 * (24 + 50));
+    cold_run(20, 8, 8, 0, 60, 8 * 4 * (60 + 50));
+    cold_run(21, 8, 8, 0, 24, 8 * 4 * (24 + 50));
+    cold_run(22, 8, 4, 0, 60, 8 * 4 * (60 + 50));
+    cold_run(23, 8, 4, 0, 24, 8 * 4 * (24 + 50));
+    cold_run(24, 16, 8, 0, 24, 16 * 4 * (24 + 50));
 
     // Mixed run on two sets with both readies at 60% and returns in any order
     ready_pct = READY_PCT;
     delay_min = 24;
     delay_max = 200;
-    for (int n = 0; n < 0; n++) begin
+    for (int n = 0; n < MIXED_WRITES; n++) begin
       logic [39:0] addr;
       addr = set_line(MIXED_BASE, 6 + $urandom_range(MIXED_SETS - 1), $urandom_range(MIXED_PER_SET - 1), 4 * $urandom_range(3));
       while (requests.size() > 8) @(posedge core_clk);
@@ -534,6 +534,8 @@ module ime_set_conflict_tb;
     end
     wait_quiet();
     ready_pct = 100;
+
+    // Spread run: writes on three lines of each of four sets, slow returns and write data at 50%
     wdata_pct = 50;
     delay_min = 150;
     delay_max = 200;
