@@ -1164,9 +1164,19 @@ module ime_meta_cache #(
   logic        pf_touch;
   logic [39:0] s2_line;
 
+  // A touch clears its way's mark a cycle later, which keeps the tag compare off the state gates. Until
+  // then the mark reads as cleared, so a second probe of the line does not count as a touch.
+  logic       touch_q;
+  logic       touch_way_q;
+  logic [4:0] touch_set_q;
+  logic [1:0] pf_live;
+
+  assign pf_live[0] = pf_way[0][s2_set] && !(touch_q && !touch_way_q && touch_set_q == s2_set);
+  assign pf_live[1] = pf_way[1][s2_set] && !(touch_q && touch_way_q && touch_set_q == s2_set);
+
   assign s2_line = {s2_tag, s2_set};
   assign pf_demand = miss_seen && (s2_op != OP_PREFETCH);
-  assign pf_touch = s2_valid && (s2_op != OP_PREFETCH) && ((hit0 && pf_way[0][s2_set]) || (hit1 && pf_way[1][s2_set]));
+  assign pf_touch = s2_valid && (s2_op != OP_PREFETCH) && ((hit0 && pf_live[0]) || (hit1 && pf_live[1]));
 
   logic        pf_en;
   logic        pf_clk;
@@ -1189,9 +1199,11 @@ module ime_meta_cache #(
     if (!rst_n) begin
       pfq_demand <= 1'b0;
       pfq_touch <= 1'b0;
+      touch_q <= 1'b0;
     end else begin
       pfq_demand <= pf_demand;
       pfq_touch <= pf_touch;
+      touch_q <= pf_touch;
     end
   end
 
@@ -1203,6 +1215,8 @@ module ime_meta_cache #(
   );
 
   always_ff @(posedge pfq_clk) begin
+    touch_way_q <= hit1;
+    touch_set_q <= s2_set;
     pfq_line <= s2_line + 40'd1;
     pfq_low <= s2_line[7:0];
     pfq_word <= s2_word;
@@ -1292,7 +1306,9 @@ module ime_meta_cache #(
 
   logic fill_state_en;
 
-  assign fill_state_en = !rst_n || miss_take || !(&f_idle) || fill_parked_valid;
+  // The gate opens for every probe at stage 2 rather than for its miss, which keeps the tag compare off
+  // the gate's enable
+  assign fill_state_en = !rst_n || s2_valid || !(&f_idle) || fill_parked_valid;
 
   // One gate for each fill slot, all on the same enable
   for (genvar f = 0; f < FILLS; f++) begin : g_fill_slot
@@ -1551,7 +1567,7 @@ module ime_meta_cache #(
   // Line state updates
   logic state_en;
 
-  assign state_en = !rst_n || (s3_valid && probe_go) || victim_start || fill_done || s5_inc || u2_valid || pf_touch
+  assign state_en = !rst_n || (s3_valid && probe_go) || victim_start || fill_done || s5_inc || u2_valid || touch_q
                     || (wbk_ready && wbk_valid);
 
   // Five gates on the same enable, one for each field
@@ -1641,8 +1657,8 @@ module ime_meta_cache #(
       pf_way[0] <= '0;
       pf_way[1] <= '0;
     end else begin
-      if (pf_touch) begin
-        pf_way[hit1][s2_set] <= 1'b0;
+      if (touch_q) begin
+        pf_way[touch_way_q][touch_set_q] <= 1'b0;
       end
       if (fill_done) begin
         pf_way[f_way[fcp_wr_slot]][f_set[fcp_wr_slot]] <= f_pf[fcp_wr_slot];

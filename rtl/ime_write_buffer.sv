@@ -434,7 +434,23 @@ module ime_write_buffer #(
     end
   end
 
-  assign dq_head = dq_line[dq_rd];
+  // The head is kept in a register, so that the drain start's line choice begins at a flop. A line
+  // allocated into an empty queue, or right behind a popped head, comes from the allocation itself.
+  logic [4:0] rd_after;
+  logic [6:0] head_now;
+  logic [6:0] head_after;
+
+  assign rd_after = dq_rd + 5'd1;
+  assign head_now = (ia_alloc && dq_wr == dq_rd) ? free_line : dq_line[dq_rd];
+  assign head_after = (ia_alloc && dq_wr == rd_after) ? free_line : dq_line[rd_after];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dq_head <= '0;
+    end else begin
+      dq_head <= dq_pop ? head_after : head_now;
+    end
+  end
 
   // Write contexts: keystream slot, line, merge result and tag position of a drain
   logic [3:0]     cx_alloc;
@@ -486,9 +502,12 @@ module ime_write_buffer #(
   logic        s_mask_gnt;
   logic        s_data_gnt;
   logic [6:0]  s_line;
+  logic        send_advance;
+  logic [3:0]  send_after;
+  logic [6:0]  send_line_now;
+  logic [6:0]  send_line_after;
   logic [5:0]  s_slot;
 
-  assign s_line = line_by_ctx[cx_send];
   assign s_slot = 6'(CTX_SLOT) + {2'd0, cx_send};
 
   // One line-info read port: the drain engine takes it the cycle after it starts a line, the send
@@ -638,16 +657,33 @@ module ime_write_buffer #(
   logic         d_rmw_beat;
   logic         bw_rmw_pending;
   logic [255:0] pt_old;
-  logic [255:0] merge_beat;
-  logic [255:0] intake_merge_beat;
   logic [31:0]  d_mask_half;
+  logic         rmw_write;
+  logic [31:0]  rmw_old_byte;
+  logic [255:0] write_other;
 
   assign d_mask_half = d_rmw_beat ? d_mask[63:32] : d_mask[31:0];
 
+  // Write data. The bytes that a read-modify-write keeps come straight from the macro's read data
+  // through one mux, since that read arrives late in the cycle; every other choice is made ahead
+  // of it from registers.
+  assign rmw_write = !data_second_rel && !park_valid && (d_rmw_pending || bw_rmw_pending);
+
   always_comb begin
     for (int b = 0; b < 32; b++) begin
-      merge_beat[8 * b +: 8] = d_mask_half[b] ? wb_rdata[8 * b +: 8] : pt_old[8 * b +: 8];
-      intake_merge_beat[8 * b +: 8] = beat_strb[b] ? beat_data[8 * b +: 8] : wb_rdata[8 * b +: 8];
+      rmw_old_byte[b] = rmw_write && (d_rmw_pending ? d_mask_half[b] : !beat_strb[b]);
+    end
+    if (rmw_write) begin
+      write_other = d_rmw_pending ? pt_old : beat_data;
+    end else if (!data_second_rel && park_valid) begin
+      write_other = park_data;
+    end else if (!data_second_rel && skid_full) begin
+      write_other = skid_data;
+    end else begin
+      write_other = beat_data;
+    end
+    for (int b = 0; b < 32; b++) begin
+      data_wdata[8 * b +: 8] = rmw_old_byte[b] ? wb_rdata[8 * b +: 8] : write_other[8 * b +: 8];
     end
   end
 
@@ -655,7 +691,6 @@ module ime_write_buffer #(
     data_ce = 1'b0;
     data_we = 1'b0;
     data_addr = '0;
-    data_wdata = beat_data;
     if (data_second_rel) begin
       data_ce = 1'b1;
       data_addr = {rel_line_q, 1'b1};
@@ -663,22 +698,18 @@ module ime_write_buffer #(
       data_ce = 1'b1;
       data_we = 1'b1;
       data_addr = {park_line, park_beat};
-      data_wdata = park_data;
     end else if (d_rmw_pending) begin
       data_ce = 1'b1;
       data_we = 1'b1;
       data_addr = {d_line, d_rmw_beat};
-      data_wdata = merge_beat;
     end else if (bw_rmw_pending) begin
       data_ce = 1'b1;
       data_we = 1'b1;
       data_addr = {bq_line[bq_rd], bw_beat};
-      data_wdata = intake_merge_beat;
     end else if (skid_full) begin
       data_ce = 1'b1;
       data_we = 1'b1;
       data_addr = {skid_line, 1'b0};
-      data_wdata = skid_data;
     end else if (rel_start) begin
       data_ce = 1'b1;
       data_addr = {rel_line, 1'b0};
@@ -1247,6 +1278,7 @@ module ime_write_buffer #(
   assign send_ready_by_ctx = 16'(send_ready);
   assign send_skip_by_ctx = 16'(send_skip);
   assign s_want = (s_state == S_IDLE) && !s_pad_pending && cx_send_valid && send_ready_by_ctx[cx_send];
+  assign send_advance = (s_state == S_BEAT1 && s_data_gnt) || (s_state == S_IDLE && cx_send_valid && send_skip_by_ctx[cx_send]);
 
   logic k_go;
 
@@ -1502,6 +1534,22 @@ module ime_write_buffer #(
   logic [3:0]     res_ctx;
 
   assign cx_take = d_job_insert;
+
+  // The line of the context to send is kept in a register, which takes the context choice off the
+  // paths to the command address and the data port. A context taken into an empty ring, or right
+  // behind the one just sent, comes from the drain itself.
+  assign send_after = (cx_send == 4'(CTX - 1)) ? 4'd0 : cx_send + 4'd1;
+  assign send_line_now = (cx_take && cx_alloc == cx_send) ? d_line : line_by_ctx[cx_send];
+  assign send_line_after = (cx_take && cx_alloc == send_after) ? d_line : line_by_ctx[send_after];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_line <= '0;
+    end else begin
+      s_line <= send_advance ? send_line_after : send_line_now;
+    end
+  end
+
   assign res_ctx = 4'(drain_res_slot - 6'(CTX_SLOT));
 
   always_comb begin
@@ -1565,9 +1613,8 @@ module ime_write_buffer #(
         end
       end
       // Refused drains are skipped by the send pointer
-      if ((s_state == S_BEAT1 && s_data_gnt)
-          || (s_state == S_IDLE && cx_send_valid && send_skip_by_ctx[cx_send])) begin
-        cx_send <= (cx_send == 4'(CTX - 1)) ? 4'd0 : cx_send + 4'd1;
+      if (send_advance) begin
+        cx_send <= send_after;
       end
       if (cx_retire) begin
         cx_head <= (cx_head == 4'(CTX - 1)) ? 4'd0 : cx_head + 4'd1;
