@@ -26,7 +26,8 @@ module ime_reg_handshake (
     .clk       (reg_clk),
     .rst_n_in  (reg_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (reset_n)
+    .rst_n_out (reset_n),
+    .rst_n_port ()
   );
 
   // Core domain state

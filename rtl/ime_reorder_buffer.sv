@@ -7,6 +7,7 @@
 module ime_reorder_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         test_en,
 
   // Slot allocation at intake
@@ -451,7 +452,7 @@ module ime_reorder_buffer (
   end
 
   // Held low for the whole reset, from its asynchronous assertion on
-  assign fe_rsp_valid = rsp_valid_q && rst_n;
+  assign fe_rsp_valid = rsp_valid_q && port_rst_n;
 
   // Arrival: key for the H powers, and whether the expected hash is already in place
   assign arr_key = (arr_slot < 6'(RS)) ? sl_key[arr_slot] : merge_key;

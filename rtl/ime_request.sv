@@ -7,6 +7,7 @@
 module ime_request (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         test_en,
 
   // West ports
@@ -97,8 +98,8 @@ module ime_request (
   logic req_ready_q;
   logic wdata_ready_q;
 
-  assign fe_req_ready = req_ready_q && rst_n;
-  assign fe_wdata_ready = wdata_ready_q && rst_n;
+  assign fe_req_ready = req_ready_q && port_rst_n;
+  assign fe_wdata_ready = wdata_ready_q && port_rst_n;
   assign rq_push = fe_req_valid && fe_req_ready;
 
   // One gate an entry, placed among that entry's registers

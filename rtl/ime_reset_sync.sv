@@ -1,9 +1,12 @@
 // Reset synchronizer: asynchronous assertion, release after two clock edges
-module ime_reset_sync (
+module ime_reset_sync #(
+  parameter bit PORT_COPY = 1'b0
+) (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_port
 );
 
   logic meta;
@@ -36,5 +39,19 @@ module ime_reset_sync (
     .B2 (test_mode_n),
     .Y  (rst_n_out)
   );
+
+  // A second bypass drives only the gating of the block's outputs, so that their paths leave the
+  // reset's buffer tree out
+  if (PORT_COPY) begin : g_port_copy
+    AO22x1_ASAP7_75t_L u_port_bypass (
+      .A1 (rst_n_in),
+      .A2 (test_mode),
+      .B1 (held),
+      .B2 (test_mode_n),
+      .Y  (rst_n_port)
+    );
+  end else begin : g_no_port_copy
+    assign rst_n_port = rst_n_out;
+  end
 
 endmodule

@@ -9,6 +9,7 @@ module ime_sched_if #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         test_en,
 
   // East ports
@@ -341,9 +342,9 @@ module ime_sched_if #(
   end
 
   // Valids and the credit are held low for the whole reset, from its asynchronous assertion on
-  assign sched_cmd_valid = cmd_valid_q && !cmd_take_q && rst_n;
-  assign sched_wdata_valid = wdata_valid_q && !wd_take_q && rst_n;
-  assign sched_rdata_credit = credit_q && rst_n;
+  assign sched_cmd_valid = cmd_valid_q && !cmd_take_q && port_rst_n;
+  assign sched_wdata_valid = wdata_valid_q && !wd_take_q && port_rst_n;
+  assign sched_rdata_credit = credit_q && port_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

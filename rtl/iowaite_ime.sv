@@ -71,11 +71,16 @@ module iowaite_ime #(
 
   logic rst_n;
 
-  ime_reset_sync u_core_reset (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (rst_n)
+  logic port_rst_n;
+
+  ime_reset_sync #(
+    .PORT_COPY (1'b1)
+  ) u_core_reset (
+    .clk        (core_clk),
+    .rst_n_in   (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (rst_n),
+    .rst_n_port (port_rst_n)
   );
 
   // Configuration and status
@@ -369,6 +374,7 @@ module iowaite_ime #(
   ime_request u_request (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .port_rst_n       (port_rst_n),
     .test_en          (scan_en),
     .fe_req_valid     (fe_req_valid),
     .fe_req_ready     (fe_req_ready),
@@ -773,6 +779,7 @@ module iowaite_ime #(
   ime_reorder_buffer u_reorder_buffer (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .port_rst_n       (port_rst_n),
     .test_en          (scan_en),
     .slot_ok          (slot_ok),
     .slot_next        (slot_next),
@@ -838,6 +845,7 @@ module iowaite_ime #(
   ) u_sched_if (
     .clk                   (core_clk),
     .rst_n                 (rst_n),
+    .port_rst_n            (port_rst_n),
     .test_en               (scan_en),
     .sched_cmd_valid       (sched_cmd_valid),
     .sched_cmd_ready       (sched_cmd_ready),
