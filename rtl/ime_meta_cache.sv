@@ -838,7 +838,8 @@ module ime_meta_cache #(
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
       s4_valid <= s3_valid && probe_go && s3_hit && (s3_op != OP_PIN);
-      s4_inc <= s3_valid && probe_go && s3_hit && (s3_op == OP_INC);
+      // Only the counter cache increments, and the constant takes the adder off the tag cache's writes
+      s4_inc <= (KIND == 0) && s3_valid && probe_go && s3_hit && (s3_op == OP_INC);
       s5_inc <= s4_inc;
     end
   end

@@ -33,6 +33,8 @@ module ime_reorder_buffer (
   input  logic [5:0]   poison_mask_slot,
 
   // Arrival
+  input  logic         arr_next_valid,
+  input  logic [5:0]   arr_next_slot,
   input  logic [5:0]   arr_slot,
   output logic [5:0]   arr_key,
   output logic         arr_check,
@@ -455,7 +457,14 @@ module ime_reorder_buffer (
   assign fe_rsp_valid = rsp_valid_q && port_rst_n;
 
   // Arrival: key for the H powers, and whether the expected hash is already in place
-  assign arr_key = (arr_slot < 6'(RS)) ? sl_key[arr_slot] : merge_key;
+  // The key is looked up as the beat enters the scheduler interface's boundary register and is
+  // registered beside it, which keeps the slot choice off the key store's address. A slot's key and
+  // the merge key stay put while its read is outstanding.
+  always_ff @(posedge clk) begin
+    if (arr_next_valid) begin
+      arr_key <= (arr_next_slot < 6'(RS)) ? sl_key[arr_next_slot] : merge_key;
+    end
+  end
   assign arr_check = slot_here(arr_slot) && mask_by_slot[sx(arr_slot)] && (state_by_slot[sx(arr_slot)] == SL_PEND);
 
   // Late check of the head, or of the merge slot, when the arrival could not check it

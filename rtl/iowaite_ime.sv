@@ -797,6 +797,8 @@ module iowaite_ime #(
     .mw_done_lost     (mw_done_lost),
     .poison_mask_done (poison_mask_done),
     .poison_mask_slot (poison_mask_slot),
+    .arr_next_valid   (sched_rdata_valid),
+    .arr_next_slot    (sched_rdata_id[5:0]),
     .arr_slot         (arr_slot),
     .arr_key          (arr_key),
     .arr_check        (arr_check),
