@@ -100,7 +100,7 @@ unit:
 # Directed testbenches beside the locked bench, at both sizes unless DIRECTED_LANES names one
 DIRECTED_LANES ?= 1 2
 DIRECTED_BENCHES ?= flush_traffic flush_fills fill_wake early_return held_fill late_fill cold_stream release_pad hold_wait \
-	refused_idle write_rate spread_return flush_east flush_amid set_conflict flush_steady fill_protect
+	refused_idle write_rate spread_return flush_east flush_amid set_conflict flush_steady fill_protect port_patience
 
 directed:
 	BUILD=$(BUILD) DIRECTED_LANES="$(DIRECTED_LANES)" DIRECTED_BENCHES="$(DIRECTED_BENCHES)" scripts/run_directed.sh

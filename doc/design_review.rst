@@ -496,10 +496,14 @@ these five cases.
        scheduler do not count.
      - Directed testbench ``ime_flush_traffic_tb`` (``make directed``, both sizes) passes. Since
        misses may start fills during a flush (row P-3), fault tl9_probe_port_no_patience no longer
-       fails it, nor ``ime_flush_amid_tb``, at either size, and no testbench starves a waiter of
-       its port; the fault stands in the pending list (run port-faults). The refused-pin case of
-       run line-rate3 has no test of its own (run lookup1).
-     - closed, fault uncovered
+       fails it, nor ``ime_flush_amid_tb``, at either size (run port-faults). Directed testbench
+       ``ime_port_patience_tb`` reads around a stream of refused writes that keeps one set busy;
+       with the fault planted a fill waits in its victim choice for the whole stream and a read
+       goes unanswered for 1,000 cycles, at both sizes (seeds 1 to 40; clean at most 471
+       cycles). No traffic that the block sustains was found to starve a tag read, write-back
+       read or fill copy of its port, so that part of the patience has no test. The refused-pin
+       case of run line-rate3 has no test of its own (run lookup1).
+     - closed
    * - TL-10
      - Found by running the pipeline model with the RTL's three fill slots, which it had kept at
        two. None of its runs missed on three metadata lines at once, so no third fill ever started

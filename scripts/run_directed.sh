@@ -28,7 +28,7 @@ run() {
 
 for lanes in ${DIRECTED_LANES:-1 2}; do
   for bench in ${DIRECTED_BENCHES:-flush_traffic flush_fills fill_wake early_return held_fill late_fill cold_stream release_pad hold_wait \
-      refused_idle write_rate spread_return flush_east flush_amid set_conflict flush_steady fill_protect}; do
+      refused_idle write_rate spread_return flush_east flush_amid set_conflict flush_steady fill_protect port_patience}; do
     run ${bench}_lanes$lanes ime_${bench}_tb "$lanes" tb/directed/ime_${bench}_tb.sv
   done
 done

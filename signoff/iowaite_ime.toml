@@ -259,10 +259,12 @@ build = "patch -s -p1 -d rtl < tests/cases/reset_x_credit_unreset.patch"
 command = "make check-reset-x"
 says = "sched_rdata_credit is X"
 
-# The flush with retrying misses runs in a directed testbench, which the bench check does not run, so
-# its fault is judged by the project's own command
+# Since misses start fills during a flush walk, retrying jobs no longer book the ports in every cycle,
+# and the flush with retrying misses passes with this fault. What is left of the patience is the victim
+# choice that waits for a set kept busy: a directed testbench reads around a stream of refused writes on
+# one set, which the bench check does not run, so the fault is judged by the project's own command
 [[fault]]
 name = "tl9_probe_port_no_patience"
 build = "patch -s -p1 < tests/faults/tl9_probe_port_no_patience.patch"
-command = "make directed DIRECTED_LANES=1 DIRECTED_BENCHES=flush_traffic"
-says = "DIRECTED flush_traffic_lanes1 FAIL"
+command = "make directed DIRECTED_LANES=1 DIRECTED_BENCHES=port_patience"
+says = "DIRECTED port_patience_lanes1 FAIL"

@@ -306,13 +306,15 @@ build = "patch -s -p1 < tests/faults/lr3_release_behind_pad.patch"
 command = "make directed DIRECTED_LANES=2 DIRECTED_BENCHES=release_pad"
 says = "cycles from last beat east to first beat west"
 
-# The flush with retrying misses runs in a directed testbench, which the bench check does not run, so
-# its fault is judged by the project's own command
+# Since misses start fills during a flush walk, retrying jobs no longer book the ports in every cycle,
+# and the flush with retrying misses passes with this fault. What is left of the patience is the victim
+# choice that waits for a set kept busy: a directed testbench reads around a stream of refused writes on
+# one set, which the bench check does not run, so the fault is judged by the project's own command
 [[fault]]
 name = "tl9_probe_port_no_patience"
 build = "patch -s -p1 < tests/faults/tl9_probe_port_no_patience.patch"
-command = "make directed DIRECTED_LANES=2 DIRECTED_BENCHES=flush_traffic"
-says = "DIRECTED flush_traffic_lanes2 FAIL"
+command = "make directed DIRECTED_LANES=2 DIRECTED_BENCHES=port_patience"
+says = "DIRECTED port_patience_lanes2 FAIL"
 
 # Caught by the no-progress watchdog alone: traffic stops behind a write line opened too early, and no
 # check of data or order fails first at seed 1
