@@ -19,6 +19,7 @@ module ime_reg_port #(
   input  logic        test_en,
   input  logic        core_clk,
   input  logic        core_rst_n_sync,
+  input  logic        core_rst_n_port,
   output logic [39:0] cfg_ctr_base,
   output logic [39:0] cfg_mac_base,
   output logic [5:0]  cfg_key_select,
@@ -67,6 +68,7 @@ module ime_reg_port #(
   logic        reject_q;
   logic [31:0] rdata_q;
 
+  // The reset state crosses to reg_clk from the outputs' copy of the synchronized reset
   ime_reg_handshake u_handshake (
     .reg_clk         (reg_clk),
     .reg_rst_n       (reg_rst_n),
@@ -78,7 +80,7 @@ module ime_reg_port #(
     .reg_rdata       (reg_rdata),
     .reset_n         (reg_reset_n),
     .request         (request),
-    .core_rst_n_sync (core_rst_n_sync),
+    .core_rst_n_sync (core_rst_n_port),
     .core_done       (done_q),
     .core_reject     (reject_q),
     .core_rdata      (rdata_q)

@@ -460,9 +460,20 @@ module ime_reorder_buffer (
   // The key is looked up as the beat enters the scheduler interface's boundary register and is
   // registered beside it, which keeps the slot choice off the key store's address. A slot's key and
   // the merge key stay put while its read is outstanding.
+  logic [5:0] key_by_id [64];
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      key_by_id[i] = merge_key;
+    end
+    for (int i = 0; i < RS; i++) begin
+      key_by_id[i] = sl_key[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (arr_next_valid) begin
-      arr_key <= (arr_next_slot < 6'(RS)) ? sl_key[arr_next_slot] : merge_key;
+      arr_key <= key_by_id[arr_next_slot];
     end
   end
   assign arr_check = slot_here(arr_slot) && mask_by_slot[sx(arr_slot)] && (state_by_slot[sx(arr_slot)] == SL_PEND);

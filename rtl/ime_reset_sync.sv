@@ -40,8 +40,9 @@ module ime_reset_sync #(
     .Y  (rst_n_out)
   );
 
-  // A second bypass drives only the gating of the block's outputs, so that their paths leave the
-  // reset's buffer tree out
+  // A second bypass drives only the gating of the block's outputs and the reset state that crosses
+  // to reg_clk, so that their paths, which start at ports in scan shift, leave the reset's buffer
+  // tree out
   if (PORT_COPY) begin : g_port_copy
     AO22x1_ASAP7_75t_L u_port_bypass (
       .A1 (rst_n_in),

@@ -1007,6 +1007,7 @@ module iowaite_ime #(
     .reg_rdata        (reg_rdata),
     .core_clk         (core_clk),
     .core_rst_n_sync  (rst_n),
+    .core_rst_n_port  (port_rst_n),
     .test_mode        (test_mode),
     .test_en          (scan_en),
     .cfg_ctr_base     (cfg_ctr_base),
