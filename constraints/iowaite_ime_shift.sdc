@@ -42,9 +42,11 @@ set_output_delay {*}$reg_edge -min 0 $reg_out
 # Resets
 # With test_mode at 1 the reset ports drive the registers of both domains directly, and shift holds them
 # inactive. A reset that reaches the other clock's registers is bounded like the held register inputs
-# of the functional mode, by its own 5 ns budget plus one core period, and its hold is dropped.
-set_max_delay [expr {5000 + $crossing_bound}] -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks reg_clk]
-set_max_delay [expr {$reg_budget + $crossing_bound}] -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_clocks core_clk]
+# of the functional mode, by its own 5 ns budget plus one core period of this mode, and its hold is
+# dropped. The bound had been the functional period, which made the layout's shift repair buffer the
+# core reset's whole tree and slowed its functional paths.
+set_max_delay [expr {5000 + $core_period}] -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks reg_clk]
+set_max_delay [expr {$reg_budget + $core_period}] -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_ports reg_rst_n] -to [get_clocks core_clk]
 
