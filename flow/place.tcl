@@ -12,8 +12,10 @@ global_placement -skip_io -density $place_density
 source flow/scan_stitch.tcl
 source flow/pins.tcl
 
-# Every port meets a buffer of its own first, not the logic behind it
+# Every port meets a buffer of its own first, not the logic behind it. The buffers stay through every
+# repair, since timing repair had removed those of two scheduler inputs that lead straight into logic.
 buffer_ports -inputs -outputs
+set_dont_touch [get_cells {input* output*}]
 
 global_placement -timing_driven -routability_driven -density $place_density
 
