@@ -12,10 +12,20 @@ global_placement -skip_io -density $place_density
 source flow/scan_stitch.tcl
 source flow/pins.tcl
 
-# Every port meets a buffer of its own first, not the logic behind it. The buffers stay through every
-# repair, since timing repair had removed those of two scheduler inputs that lead straight into logic.
+# Every port meets a buffer of its own first, not the logic behind it. The buffers of the functional
+# ports stay through every repair, since timing repair had removed those of two scheduler inputs that
+# lead straight into logic. The scan ports' buffers stay free for the chains' reordering after the tree.
 buffer_ports -inputs -outputs
-set_dont_touch [get_cells {input* output*}]
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[string match scan_* [$bterm getName]] || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
 
 global_placement -timing_driven -routability_driven -density $place_density
 
