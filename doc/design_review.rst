@@ -723,11 +723,11 @@ registered copies are loaded only for a job at stage 4.
 Faults at the ports
 ===================
 
-Six faults were found at the block's ports by runs of legal traffic that the locked bench does not
+Seven faults were found at the block's ports by runs of legal traffic that the locked bench does not
 make: a flush with a stalled scheduler, a flush written amid traffic, metadata lines that crowd one
-set, a partial write refused at a saturated counter, and two-lane streams of writes alone and of reads
-with spread returns. Each has a directed testbench that failed on the RTL before its fix (run
-port-faults).
+set, a partial write refused at a saturated counter, two-lane streams of writes alone and of reads
+with spread returns, and slow metadata returns amid other fills. Each has a directed testbench that
+failed on the RTL before its fix (runs port-faults and hold-fills).
 
 .. list-table::
    :header-rows: 1
@@ -791,4 +791,14 @@ port-faults).
        second read. One lane, which runs the same reads at 10.0 cycles a line without it, has no
        skid.
      - ``ime_spread_return_tb``, both sizes.
+     - closed
+   * - P-7
+     - The lookup hold was taken in ordinary traffic. A job counted every miss, also while the
+       fill of its own line was still on its way or every fill slot was busy, and a younger
+       drain counted its refused pins. Workload a of the line-rate testbench took 188 holds over
+       seeds 1 to 16 at two lanes, and each held up the stream's fills in its set.
+     - minor
+     - A miss counts toward the hold only when it starts a fill. The workload takes no hold.
+     - ``ime_hold_wait_tb``, both sizes (8 and 5 holds before the fix), and
+       ``ime_set_conflict_tb``.
      - closed

@@ -33,15 +33,23 @@ ports" and "Layouts of the lookup hold and the flush wait"). These changes are n
   ended from registers. Both shorten the top's worst setup paths, and neither changes what is seen
   at the ports.
 
-The two-lane line rate misses its goal. Sign-off judges the workload run at seed 1 (5.05 cycles a
-line) and the worst of the runs at seeds 1, 3 and 66, the worst of seeds 1 to 80 (5.10, mean
-5.009). The line-rate testbench reaches 5.058 at worst over 80 seeds of the interface
-specification's workload and 5.105 for reads and writes under two keys, so a chip should budget
-5.11 cycles a line, 17.7 GB/s at 1.41 GHz (run line-rate7).
+- A lookup miss counts toward the hold only when it starts a fill, so a job that waits for a slow
+  return, a free fill slot or a refused pin takes no hold (P-7, ``ime_hold_wait_tb``). Several
+  paths of the top were shortened without a change of function, and the outputs are gated by a
+  copy of the synchronized reset of their own.
 
-At one lane the workload run reads 10.01 cycles a line at seed 1 against 10.0, and over seeds 1
-to 80 a mean of 10.001 and at worst 10.06 (run line-rate-one1); the RTL before the lookup hold
-read a mean of 9.994 and at worst 10.03.
+The two-lane line rate misses its goal by a little. Sign-off judges the workload run at seed 1
+(4.98 cycles a line) and the worst of the runs at seeds 1, 3 and 66 (5.01 at seed 3). Over seeds
+1 to 80 of the locked workload the mean is 5.012 and the worst 5.07, and the line-rate testbench
+reaches 5.090 at worst over 80 seeds of the interface specification's workload and 5.100 for
+reads and writes under two keys, so a chip should budget 5.11 cycles a line, 17.7 GB/s at 1.41 GHz
+(run line-rate15).
+
+At one lane the workload run reads 10.02 cycles a line at seed 1 against 10.0, and over seeds 1
+to 80 a mean of 9.996 and at worst 10.05 (run line-rate15); the RTL before the lookup hold read a
+mean of 9.994 and at worst 10.03. A figure at one seed moves by some hundredths with RTL changes
+that do not change function, most likely because the benches draw random numbers in several
+processes, whose order in simulation follows the design's structure.
 
 Results on main (run record "Layouts of the lookup hold and the flush wait"): the lane's whole
 sign-off passes (run lane-signoff13). The top's whole sign-off (run top2-signoff14) is open: setup

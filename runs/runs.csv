@@ -165,3 +165,19 @@ one-signoff13,2026-12-29,commit a97f20c with the pending list of 95c414b: one-ro
 mut13,2026-12-29,commit a97f20c with one mutant planted in a scratch copy,1 and 2,rtl (directed testbenches on three surviving mutants),,,,,,,,,lookup-hold-layout.rst
 landing13,2026-12-29,commit 95c414b,1 and 2,landing checks (.ci/run on a clean clone; pass in 43 min 27 s; both levels' final DEFs equal those of lane11 and top2-route12),,,,,,,,,lookup-hold-layout.rst
 top2-signoff14,2026-12-29,commit c3d7c9e (RTL a78aed9): top2-route12 with lane11 after lane-signoff13,2,signoff (whole; OPEN on slack goals faults),78917,13467,-16.1,-403,6.7,,0,53807,lookup-hold-layout.rst
+hold-counts15,2026-12-30,commits a78aed9 and 797a601 and two trial rules (scratch copies with a print at each hold),2,rtl (holds in workload a of ime_line_rate_tb over seeds 1 to 16: 188 97 60 0),,,,,,,,,hold-fills-layout.rst
+hold-wait15,2026-12-30,commits a78aed9 and 797a601,1 and 2,rtl (ime_hold_wait_tb fails on a78aed9 with 8 and 5 holds and passes on 797a601 at seeds 1 to 30; ime_set_conflict_tb with its cold runs back passes on both),,,,,,,,,hold-fills-layout.rst
+sim-order15,2026-12-30,scratch copies of 797a601 with the hold off,2,rtl (seed 1 of workload a reads 5.012 5.007 and 5.025 with logic that has no effect),,,,,,,,,hold-fills-layout.rst
+bisect15,2026-12-30,commits 31d36e7 to 069180d,1,rtl (one-lane workload run at seed 1: 9.99 9.97 9.97 10.01 10.02 10.02 10.02),,,,,,,,,hold-fills-layout.rst
+port-patience15,2026-12-30,commit 069180d with fault tl9_probe_port_no_patience planted in a scratch copy,1 and 2,rtl (ime_port_patience_tb passes clean and fails with the fault at seeds 1 to 40),,,,,,,,,hold-fills-layout.rst
+top2-trial15a,2026-12-30,working tree of the first mend with the drain queue head in a register,2,eco,,,-38.0,-436,9.5,,,53807,hold-fills-layout.rst
+top2-trial15b,2026-12-30,commit 718ced6,2,route (ECO not run),,,-52.5,-913,,,,53807,hold-fills-layout.rst
+top2-trial15c,2026-12-30,commit 069180d,2,eco,,,-16.6,-46,10.1,,,53807,hold-fills-layout.rst
+top2-trial15d,2026-12-30,commit 3ef23d8,2,eco,,,-49.5,-121,10.2,,,53807,hold-fills-layout.rst
+lane15,2026-12-30,commit 3ef23d8 (lane RTL unchanged since beab582; rebuilt from an empty build folder),2,eco of the lane,22218,3453,32.3,0,9.9,0,0,5984,hold-fills-layout.rst
+lane-signoff15,2026-12-30,commit 3ef23d8: lane15,2,signoff of the lane (whole; PASS),24413,3453,38.0,0,9.4,,0,5984,hold-fills-layout.rst
+top2-route15,2026-12-30,RTL of commit 3ef23d8 with the shift constraints of 00bd3ef,2,eco,,,1.6,0,10.2,0,0,53807,hold-fills-layout.rst
+checks2-15,2026-12-30,commit 00bd3ef: top2-route15 with lane15,2,own checks over both levels (clock tree and views-top2 fail; flat timing and utilization pass),,,1.6,0,4.6,,,,hold-fills-layout.rst
+line-rate15,2026-12-30,commit 3ef23d8,1 and 2,rtl (80 seeds: locked two lanes 5.012 worst 5.07; a 5.011 worst 5.090; b 5.040 worst 5.100; locked one lane 9.996 worst 10.05),,,,,,,,,hold-fills-layout.rst
+directed15,2026-12-30,commit 3ef23d8,1 and 2,rtl (make directed: 33 of 36 pass; fill_wake at both sizes and cold_stream at one lane fail as listed),,,,,,,,,hold-fills-layout.rst
+top2-signoff15,2026-12-30,commit 297f399 (RTL 3ef23d8; shift constraints 00bd3ef): top2-route15 with lane15 after lane-signoff15,2,signoff (whole; FAIL on clocks; goals and faults on two out-of-date entries; slack open),77534,13439,-0.7,-0.7,6.5,,0,53807,hold-fills-layout.rst

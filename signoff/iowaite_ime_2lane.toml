@@ -316,12 +316,11 @@ build = "patch -s -p1 < tests/faults/tl9_probe_port_no_patience.patch"
 command = "make directed DIRECTED_LANES=2 DIRECTED_BENCHES=port_patience"
 says = "DIRECTED port_patience_lanes2 FAIL"
 
-# Caught by the no-progress watchdog alone: traffic stops behind a write line opened too early, and no
-# check of data or order fails first at seed 1
+# Traffic stops behind a write line opened too early. On the RTL of 3ef23d8 the workload run passes with
+# the fault and the hazard run stops, STATUS.idle never setting after its traffic (run top2-signoff15)
 [[fault]]
 patch = "tests/faults/lr4_beat_queue_scan_four.patch"
-# As lr2_beat_queue_next_only: the workload run stops at two lanes (run top2-signoff11)
-fails = "bench:run/test=workload"
+fails = "bench:run/test=hazard"
 
 [[fault]]
 patch = "tests/faults/lr4_fill_direct_over_reservations.patch"

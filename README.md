@@ -9,38 +9,43 @@ for 1.41 GHz at SS, 0.63 V, 100 C, with 17 SRAM macros.
 
 <img src="doc/layout.png" alt="layout" width="240">
 
-*The one-lane block, layout one-route12 (`make doc-image`).*
+*The one-lane block, layout one-route15 (`make doc-image`).*
 
-**Status.** Main carries the mends of six faults at the block's ports that were found after release
-2.0 (a flush that ended early, never, or only once writes stopped; STATUS.idle after a refused
-partial line; the two-lane rate of write streams and of reads with spread returns; requests whose
-metadata lines crowd one set, which could stop the block), and shorter paths into the lookup's
-launch gate and the MAC cache's tag update. The top and the one-lane block were laid out again
-from it at four threads (layouts top2-route12 and one-route12, `runs/lookup-hold-layout.rst`). The
-lane's RTL did not change: its layout lane11 passes its whole sign-off on this RTL (run
-lane-signoff13, **SIGNOFF PASS**).
+**Status.** Main carries the mends of seven faults at the block's ports that were found after
+release 2.0 (a flush that ended early, never, or only once writes stopped; STATUS.idle after a
+refused partial line; the two-lane rate of write streams and of reads with spread returns;
+requests whose metadata lines crowd one set; a lookup hold taken in ordinary traffic), and RTL
+changes that shorten the top's setup paths without a change of function. Both sizes were laid out
+again from the RTL of commit 3ef23d8 with the shift constraints of commit 00bd3ef, the one-lane
+block also with the placement of commit 297f399, at four threads (layouts lane11 rebuilt,
+top2-route15 and one-route15, `runs/hold-fills-layout.rst`). The lane's
+whole sign-off on this RTL passes (run lane-signoff15, **SIGNOFF PASS**).
 
-Neither the top nor the one-lane block is signed off. The top's whole sign-off (run top2-signoff14)
-reads **SIGNOFF OPEN**: 27 checks pass, and setup, the line-rate goals and one planted fault stand
-open on listed rows. Setup
-misses by 16.1 ps at func SS on 67 of 30,078 ends, from the write buffer's drain-queue pointer to
-its line states. Hold (+6.7 ps at FF), clocks and port skew (31.2 ps against 35.45), DRC, LVS, IR
-(1.98%), gate simulation, coverage and mutants pass. The one-lane block's whole sign-off (run
-one-signoff13) reads **SIGNOFF OPEN**: 27 checks pass, with setup +20.0 ps and hold +3.6 ps, and
-only its line rate (10.01 cycles a line at seed 1 against 10.0) and one planted fault stand open;
-its own clock-tree check misses skew at SS (66.8 ps against 60). Fault tl9_probe_port_no_patience
-is caught by no testbench at either size, and a mutant that survives sign-off's mutant check (no
-probe hold while the counter cache's victim choice waits) is caught by none of the directed
-testbenches run on it (run mut13, `runs/lookup-hold-layout.rst`).
+Neither the top nor the one-lane block is signed off. The top's whole sign-off (run
+top2-signoff15) reads **SIGNOFF FAIL** on its clocks: 104 of 1,589 port registers lie up to
+46.4 ps from the mean clock arrival at SS against 35.45, and 41 clock pins see up to 70.3 ps of
+slew at TT against 60. Its goals and faults checks also failed on two entries that were out of date
+and are corrected since: the pending row of the seed-1 line rate, which passes now (4.98), and the
+fault entry told below. Setup misses by 0.7 ps on one end at func SS (the 67 ends of -16.1 ps before
+these changes pass), and the worst of the line-rate runs at seeds 1, 3 and 66 reads 5.01 cycles a
+line against five; all three are listed in `signoff/pending`. Flat timing over both levels passes
+(+1.6 ps at func SS, +4.6 ps hold at FF) and the cells and SRAMs fill 63.98% of the frozen outline,
+but the clock over both levels reaches its latest sink at 435.6 ps against 380 with 110.6 ps of
+skew (run checks2-15): the routed clock wires spread the top's registers twice as far as the tree
+stage estimated. The layout before these changes (top2-route12) met the clock items and missed
+setup by 16.1 ps.
 
-The two-lane line rate is 5.05 cycles a line at seed 1 of the workload run against five, and over
-seeds 1 to 80 of three workloads the mean is 5.009 to 5.039 and the worst 5.105 (run line-rate7),
-so a chip should budget 5.11 cycles a line. At one lane the workload run's mean over seeds 1 to 80
-is 10.001 and the worst 10.06 (run line-rate-one1). Over both levels (run checks2-12) flat timing
-misses setup by 34.6 ps at func SS on a port path that sign-off reads at +12.1 ps, the clock tree
-misses its insertion (400.4 ps against 380) and skew (82.3 ps against 60) at SS, and the top's core
-holds 64.25% of cells and SRAMs against 63 +- 1%, since the mends added logic to a frozen outline.
-The other own checks pass. Every open item stands in `signoff/pending` with its figure.
+Fault tl9_probe_port_no_patience is caught again, by the new testbench `ime_port_patience_tb`. The
+whole run counted 33 of 34 planted faults: lr4_beat_queue_scan_four now stops the hazard run rather
+than the workload run that its entry named. The entry names the hazard run now, and the faults
+check was run again on its own (run top2-faults15). The set-conflict testbench had run only its
+spread run since commit 06df47f, and runs all of its runs again.
+
+The two-lane line rate is 4.98 cycles a line at seed 1 of the workload run, and over seeds 1 to 80
+of three workloads the mean is 5.011 to 5.040 and the worst 5.100 (run line-rate15), so a chip
+should budget 5.11 cycles a line. At one lane the workload run's mean over seeds 1 to 80 is 9.996
+and the worst 10.05, and seed 1 reads 10.02 against the goal of 10.0 (listed). Every open item
+stands in `signoff/pending` with its figure.
 
 Release 2.0 (commit beab582) and release 1.0 (commit 0449ef1) are described in the release notes
 (`doc/release.rst`); the integration notes (`doc/integration.rst`) describe the two-lane top for
@@ -54,7 +59,7 @@ hold register and park skid are built at two lanes only, since they mend two-lan
 
 <img src="doc/layout_top2.png" alt="two-lane top" width="240">
 
-*The two-lane top with its two lanes, layout top2-route12 (`make top2-doc-image`).*
+*The two-lane top with its two lanes, layout top2-route15 (`make top2-doc-image`).*
 
 The layout and sign-off scripts are in `flow/` and `signoff/`, and `tools/README.rst` names the
 tools that run each step.
@@ -113,36 +118,36 @@ the views' readback pass.
 
 ## Targets and results of the two-lane grade
 
-Figures of this build of main (`runs/lookup-hold-layout.rst`): the lane's whole sign-off
-lane-signoff13 on layout lane11, the top's whole sign-off top2-signoff14 (`signoff run
-signoff/iowaite_ime_2lane.toml -j 3 --record`) on layout top2-route12, built at four threads, and
-the own checks over both levels checks2-12 (`make -k checks2 check2-floorplan-lane
+Figures of this build of main (`runs/hold-fills-layout.rst`): the lane's whole sign-off
+lane-signoff15 on layout lane11 rebuilt, the top's whole sign-off top2-signoff15 (`signoff run
+signoff/iowaite_ime_2lane.toml -j 4 --record`) on layout top2-route15, built at four threads, and
+the own checks over both levels checks2-15 (`make -k checks2 check2-floorplan-lane
 check2-floorplan-top`) on the same layouts. A miss stands in `signoff/pending` with its figure.
 
 | target | limit | lane | top and both levels | from |
 | --- | --- | --- | --- | --- |
-| core_clk setup at SS | >= 0 | +38.0 ps | -16.1 ps func on 67 of 30,078 ends (listed), +17.4 ps shift; flat over both levels -34.6 ps on the port path u_core_reset.held to fe_wdata_ready (listed) | sign-off slack; own flat timing |
-| hold at FF | >= 0 | +9.4 ps | +6.7 ps in both modes; flat +5.7 ps | sign-off slack; own flat timing |
-| clock insertion and skew over both levels | 380 ps, 60 ps | 25.2 ps skew in the lane | 400.4 ps latest and 82.3 ps skew at SS (the top's registers 330.5 to 400.4 ps), 304.5 and 62.7 ps at TT, 251.3 and 52.3 ps at FF (listed) | own clock tree |
-| port registers from the mean | <= 35.45 ps | 19.2 ps | 31.2 ps in sign-off; the own check reads 32.4 ps at SS | sign-off clocks; own clock tree |
-| clock-pin slew | <= 60 ps | 26.2 ps | 51.1 ps in sign-off; the own check reads 74.7 ps at SS and 64.6 ps at TT on the clock pin of the gate u_sched_if.g_cb_quarter[0].u_cb0_cg (listed with the clock tree) | sign-off clocks; own clock tree |
-| router violations, DRC, LVS | clean | 0, 0, pass | 0 router violations, DRC pass (109,324 markers of rules that stock blocks break, not judged), LVS pass | sign-off |
-| static IR drop | 1.0% lane, 2.0% top | 0.29% | 1.98% (ideal supplies over the M7 pin shapes) | sign-off |
-| power | reported | 29.1 mW a lane | 191.2 mW, each lane counted at 29.17 mW of its own run, SRAMs from their views and an allowance (an estimate) | sign-off power |
-| idle and 30%-load power, standard cells of both levels | <= 15%, <= 45% of full load | | idle 9.0% (8.76 mW), 30% load 36.2% (35.29 mW) of full load (97.49 mW: top 39.1, each lane 29.2), standard cells at TT | own power |
-| utilization, outline | 63%, die 1.6 x width | 66.6% (lane's own density) | 64.25% (listed), die 183.168 um x 293.760 um (1.6038), 53,807 um2 | own utilization; sign-off goals |
+| core_clk setup at SS | >= 0 | +38.0 ps | -0.7 ps func on 1 of 30,149 ends (listed), met in shift; flat over both levels +1.6 ps | sign-off slack; own flat timing |
+| hold at FF | >= 0 | +9.4 ps | +6.5 ps in both modes; flat +4.6 ps | sign-off slack; own flat timing |
+| clock insertion and skew over both levels | 380 ps, 60 ps | 25.2 ps skew in the lane | 435.6 ps latest and 110.6 ps skew at SS (the top's registers 346.0 to 435.6 ps), 341.7 and 95.6 ps at TT, 290.3 and 88.3 ps at FF (listed) | own clock tree |
+| port registers from the mean | <= 35.45 ps | 19.2 ps | missed: 46.4 ps at SS, 104 of 1,589 over (40.7 ps at TT, 37.8 ps at FF; listed); the own check reads 60.7 ps at SS | sign-off clocks; own clock tree |
+| clock-pin slew | <= 60 ps | 26.2 ps | missed: 70.3 ps at TT on 41 pins, worst u_mac_unit.g_input_gate[1].hpow_part[13] (listed); the own check reads 90.8 ps at SS | sign-off clocks; own clock tree |
+| router violations, DRC, LVS | clean | 0, 0, pass | 0 router violations, DRC pass (105,333 markers of rules that stock blocks break, not judged), LVS pass | sign-off |
+| static IR drop | 1.0% lane, 2.0% top | 0.29% | 1.81% (ideal supplies over the M7 pin shapes) | sign-off |
+| power | reported | 29.3 mW a lane | 189.4 mW, each lane counted at 29.28 mW of its own run, SRAMs from their views and an allowance (an estimate) | sign-off power |
+| idle and 30%-load power, standard cells of both levels | <= 15%, <= 45% of full load | | idle 9.4% (9.00 mW), 30% load 35.6% (34.05 mW) of full load (95.69 mW: top 36.9, each lane 29.4), standard cells at TT | own power |
+| utilization, outline | 63%, die 1.6 x width | 66.6% (lane's own density) | 63.98%, die 183.168 um x 293.760 um (1.6038), 53,807 um2 | own utilization; sign-off goals |
 | scan chains | <= 32 of <= 700 | 6 of 575 or 576 | 32: 62 (reg_clk), 12 through the lanes with the top's flops behind them (583 to 585), 19 of 700; shift passes | own scan shift, floorplan check |
-| flops behind clock gates | >= 92% | | 95.70% | own clock gating |
-| SLVT share | <= 28% | | 19.53% | own vt |
+| flops behind clock gates | >= 92% | | 95.60% | own clock gating |
+| SLVT share | <= 28% | | 20.14% | own vt |
 | no unknown control output after reset | none | | none at two lanes | own reset X |
-| sustained line rate at two lanes | <= 5.0 cycles a line | | missed: 5.05 at seed 1, 5.10 at seed 66 (listed); over seeds 1 to 80 of three workloads the mean is 5.009 to 5.039 and the worst 5.105 | sign-off bench and goals; `scripts/line_rate_seeds.sh`, run line-rate7 |
+| sustained line rate at two lanes | <= 5.0 cycles a line | | 4.98 at seed 1; missed at seed 3, 5.01 (listed); over seeds 1 to 80 of three workloads the mean is 5.011 to 5.040 and the worst 5.100 | sign-off bench and goals; `scripts/line_rate_seeds.sh`, run line-rate15 |
 | read release | <= 8 cycles | | 6 cycles | sign-off bench and goals |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 30 of 30 and 19 of 20 | 99.2% lines, 97.4% branches; 28 of 30 and 18 of 20 (93.3% and 90.0%) | sign-off |
-| planted faults | each caught | none planted | 33 of 34; tl9_probe_port_no_patience is no longer caught by any testbench (listed) | sign-off faults |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 30 of 30 and 19 of 20 | 99.2% lines, 97.3% branches; 28 of 30 and 18 of 20 (93.3% and 90.0%) | sign-off |
+| planted faults | each caught | none planted | 33 of 34 in the whole run; tl9_probe_port_no_patience is caught by `ime_port_patience_tb`, and lr4_beat_queue_scan_four now stops the hazard run instead of the workload run that its entry named, so the entry was corrected and the faults check run again (run top2-faults15) | sign-off faults |
 | lane pins, views against flat | within 5 ps | | within 1.3 ps on every data pin of both lanes | own boundary timing |
-| hand-off views | read back | used by the top's flow and sign-off | pass | own check2-views |
+| hand-off views | read back, within 3 ps of the layout | used by the top's flow and sign-off | missed by 0.3 ps: the top's Liberty is 3.3 ps optimistic on the hold of sched_rdata[131] at SS (listed); every other arc within 3 ps | own check2-views |
 | equivalence | proved | pass | pass | sign-off |
-| synthesized cells, flops | the netlists' own | 22,218, 3,453 | 78,917 cells, 13,467 flops at the top | sign-off |
+| synthesized cells, flops | the netlists' own | 22,218, 3,453 | 77,534 cells, 13,439 flops at the top | sign-off; own clock tree |
 
 The block is hardened at LANES = 1. Trial synthesis gave 116,417 cells at two lanes and about 92,000
 at one, and the rule of the trial netlist takes the size nearest the sheet's 82,000 placed cells
@@ -227,6 +232,17 @@ Changes after release 2.0, each for both sizes:
   chosen and ended from registers, which shortened the top's worst setup paths from -43.0 to
   -27.5 ps (`runs/lookup-hold-layout.rst`). Commit 8f4c447: the top's ECO sizes the leaf buffer of a
   late port register that it clocks alone.
+- Commit 797a601: a lookup miss counts toward the hold only when it starts a fill, so a job that
+  waits for a slow return, a free fill slot or a refused pin takes no hold (review row P-7,
+  `ime_hold_wait_tb`; `runs/hold-fills-layout.rst`).
+- Commits 718ced6, 76d5911, 069180d and 3ef23d8: the drain queue's head line and the send engine's
+  line in registers, the write buffer's write data through one mux after a read-modify-write's
+  read, no tag compare into a clock gate enable, the outputs gated by a copy of the synchronized
+  reset of their own (which also carries the reset state to reg_clk), the arrival key registered
+  at the scheduler interface's boundary, and no increment in the tag cache's writes. Each shortens
+  a family of the top's setup paths without a change of function. Commit 00bd3ef gives the shift
+  constraints' reset crossing the shift period, and commit 392553b keeps the ports' own
+  buffers in the one-lane placement.
 
 ## Using the repository
 
@@ -244,7 +260,7 @@ Changes after release 2.0, each for both sizes:
 | `make checks2` | the own checks over both levels: flat timing from both levels' netlists and parasitics with the boundary paths listed, the clock tree through both levels, utilization, clock gating, SLVT share, power at idle, 30% and full load, scan shift through every chain, reset X at two lanes, the top's views read back |
 | `make checks` | the project's own checks (clock gating, SLVT share, utilization, clock tree, scan shift, reset X, power at idle, 30% load and full load, the views' readback) |
 | `make size-report` | synthesized cells and flops by unit against the plan, and the cells that layout adds by kind (`runs/size-as-built.txt`) |
-| `make directed` | the directed testbenches beside the locked bench (flush with retrying misses, flush with fills arriving, fill wake-up, early returns, a held fill, the late fill timings, a cold stream with slow fills, a release behind a pad write, STATUS.idle after refused partial lines, a write stream and a read stream with spread returns at the full line rate, a flush whose last write-backs meet a stalled scheduler, flushes written amid traffic, flushes that must end while reads and writes keep arriving, requests whose metadata lines crowd one set, jobs that wait for fills of a pinned set), at both sizes; `ime_fill_wake_tb` at both sizes and `ime_cold_stream_tb` at one lane fail as listed misses; `DIRECTED_BENCHES` and `DIRECTED_LANES` pick some |
+| `make directed` | the directed testbenches beside the locked bench (flush with retrying misses, flush with fills arriving, fill wake-up, early returns, a held fill, the late fill timings, a cold stream with slow fills, a release behind a pad write, STATUS.idle after refused partial lines, a write stream and a read stream with spread returns at the full line rate, a flush whose last write-backs meet a stalled scheduler, flushes written amid traffic, flushes that must end while reads and writes keep arriving, requests whose metadata lines crowd one set, jobs that wait for fills of a pinned set, a job whose own metadata lines come back slowly while other fills complete, reads of a set that refused writes keep busy), at both sizes; `ime_fill_wake_tb` at both sizes and `ime_cold_stream_tb` at one lane fail as listed misses; `DIRECTED_BENCHES` and `DIRECTED_LANES` pick some |
 | `make line-rate` | the two-lane line rate over 80 seeds of the locked bench's workload run and of the two workloads of `ime_line_rate_tb`, into `runs/line-rate-*.csv` (outside CI, about an hour) |
 | `make check2-boundary` | every data pin of both lanes timed with the lanes' timing views and flat over both levels, side by side |
 | `make model` | the two protocol models (Murphi; outside CI) |
