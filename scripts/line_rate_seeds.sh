@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Line rate over many seeds, of the locked testbench's workload run or of a workload of the line-rate testbench.
-# Usage: scripts/line_rate_seeds.sh [-w locked|a|b] [-j JOBS] [-c CSV] [-b BUDGET] LANES [FIRST LAST [GOAL]]
+# Usage: scripts/line_rate_seeds.sh [-w locked|a|b|c|c-random-key] [-j JOBS] [-c CSV] [-b BUDGET] LANES [FIRST LAST [GOAL]]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -22,7 +22,8 @@ if [ -z "$budget" ] && [ "$lanes" = 2 ]; then budget=5.11; fi
 
 case $workload in
   locked) top=iowaite_ime_tb bench=tb/iowaite_ime_tb.sv plusargs=+test=workload ;;
-  a | b) top=ime_line_rate_tb bench=tb/directed/ime_line_rate_tb.sv plusargs=+workload=$workload ;;
+  a | b | c) top=ime_line_rate_tb bench=tb/directed/ime_line_rate_tb.sv plusargs=+workload=$workload ;;
+  c-random-key) top=ime_line_rate_tb bench=tb/directed/ime_line_rate_tb.sv plusargs="+workload=c +random_key=1" ;;
   *) echo "unknown workload $workload" >&2; exit 2 ;;
 esac
 

@@ -1,4 +1,4 @@
-// Directed testbench: the line rate of two sustained mixes of full-line reads and writes
+// Directed testbench: the line rate of three sustained mixes of full-line reads and writes
 module ime_line_rate_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -167,12 +167,16 @@ module ime_line_rate_tb;
     string name;
     int reads_pct;
     int key_count;
+    int first_key;
+    int second_key;
+    bit random_key;
     int stream_pct;
     int stream_lines;
     int scatter_lines;
     int reuse_distance;
     int request_depth;
     int beat_depth;
+    int front_depth;
     int write_lead;
   } workload_t;
 
@@ -200,6 +204,7 @@ module ime_line_rate_tb;
   int writes_pushed = 0;
   longint window_first_cycle = 0;
   longint window_last_cycle = 0;
+  longint release_cycle = 0;
   logic [11:0] next_id = '0;
   longint core_cycle = 0;
   longint last_progress = 0;
@@ -216,15 +221,18 @@ module ime_line_rate_tb;
     real period_ns;
     int seed;
     string name;
+    int random_key;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.709;
     if (!$value$plusargs("workload=%s", name)) name = "a";
+    if (!$value$plusargs("random_key=%d", random_key)) random_key = 0;
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     core_high_ps = int'(period_ns * 1000.0) / 2;
     core_low_ps = int'(period_ns * 1000.0) - core_high_ps;
     model = new;
     select_workload(name);
+    workload.random_key = random_key != 0 && workload.key_count > 1;
 
     core_clk = 1'b0;
     reg_clk = 1'b0;
@@ -278,9 +286,13 @@ module ime_line_rate_tb;
 
   // Workload a is the mix of the locked bench's workload run under one key. Workload b has more writes, a
   // stream four times what the metadata caches hold, two keys, faster returns and a shallow front end whose
-  // write beats may run ahead of their requests.
+  // write beats may run ahead of their requests. Workload c is b under key IDs 1 and 2, with at most six
+  // requests and write beats together waiting at the front end.
   task automatic select_workload(string name);
     workload.name = name;
+    workload.first_key = KEY_A;
+    workload.second_key = KEY_B;
+    workload.front_depth = 3 * REQUESTS;
     case (name)
       "a": begin
         workload.reads_pct = 55;
@@ -304,6 +316,22 @@ module ime_line_rate_tb;
         workload.reuse_distance = 80;
         workload.request_depth = 6;
         workload.beat_depth = 6;
+        workload.write_lead = REQUESTS;
+        min_delay = 24;
+        max_delay = 64;
+      end
+      "c": begin
+        workload.reads_pct = 50;
+        workload.key_count = 2;
+        workload.first_key = 1;
+        workload.second_key = 2;
+        workload.stream_pct = 50;
+        workload.stream_lines = 4096;
+        workload.scatter_lines = 384;
+        workload.reuse_distance = 80;
+        workload.request_depth = 6;
+        workload.beat_depth = 6;
+        workload.front_depth = 6;
         workload.write_lead = REQUESTS;
         min_delay = 24;
         max_delay = 64;
@@ -378,6 +406,8 @@ module ime_line_rate_tb;
                              STALL_CYCLES, requests.size(), model.expected.size()));
         end_run();
       end
+    end else begin
+      release_cycle = core_cycle;
     end
   end
 
@@ -391,8 +421,14 @@ module ime_line_rate_tb;
 
   // Each group of 16 lines, which shares a counter line and a tag line, has one key
   function automatic int key_for(logic [39:0] addr);
-    if (workload.key_count == 1 || addr[4] == 1'b0) return KEY_A;
-    return KEY_B;
+    if (workload.key_count == 1 || addr[4] == 1'b0) return workload.first_key;
+    return workload.second_key;
+  endfunction
+
+  // A random key may differ from the key of the line's last write, and the model then expects the read poisoned
+  function automatic int request_key(logic [39:0] addr);
+    if (!workload.random_key) return key_for(addr);
+    return $urandom_range(1) == 0 ? workload.first_key : workload.second_key;
   endfunction
 
   task automatic push_read(logic [39:0] addr);
@@ -400,7 +436,7 @@ module ime_line_rate_tb;
     request_t request;
     request.write = 0;
     request.addr = addr;
-    request.key = key_for(addr);
+    request.key = request_key(addr);
     request.id = next_id;
     next_id++;
     outcome = model.accept_read(addr, request.key, request.id);
@@ -414,7 +450,7 @@ module ime_line_rate_tb;
     data = random_line();
     request.write = 1;
     request.addr = addr;
-    request.key = key_for(addr);
+    request.key = request_key(addr);
     request.id = next_id;
     next_id++;
     model.accept_write(addr, request.key, data, '1);
@@ -485,8 +521,8 @@ module ime_line_rate_tb;
     reg_wr(REG_MAC_BASE_LO, MAC_BASE[31:0]);
     reg_wr(REG_MAC_BASE_HI, {24'h0, MAC_BASE[39:32]});
     model.set_bases(CTR_BASE, MAC_BASE);
-    load_key(KEY_A);
-    if (workload.key_count > 1) load_key(KEY_B);
+    load_key(workload.first_key);
+    if (workload.key_count > 1) load_key(workload.second_key);
   endtask
 
   task automatic preset_region(logic [39:0] base, int count);
@@ -541,6 +577,11 @@ module ime_line_rate_tb;
     return SCATTER_BASE + 40'(line);
   endfunction
 
+  // The front depth counts queued requests and write beats together
+  function automatic bit front_full(int entries);
+    return requests.size() + beats.size() + entries > workload.front_depth;
+  endfunction
+
   task automatic run();
     logic [39:0] addr;
     int stream_position;
@@ -553,12 +594,12 @@ module ime_line_rate_tb;
     stream_position = 0;
     // A read waits for a request place only, and a write also for room for both of its beats
     for (int n = 0; n < REQUESTS; n++) begin
-      while (requests.size() >= workload.request_depth) @(posedge core_clk);
+      while (requests.size() >= workload.request_depth || front_full(1)) @(posedge core_clk);
       addr = next_address(n, stream_position, last_use);
       if ($urandom_range(99) < workload.reads_pct) begin
         push_read(addr);
       end else begin
-        while (beats.size() + 2 > workload.beat_depth) @(posedge core_clk);
+        while (beats.size() + 2 > workload.beat_depth || front_full(3)) @(posedge core_clk);
         push_write(addr);
       end
     end
@@ -566,6 +607,7 @@ module ime_line_rate_tb;
 
     line_cycles = real'(window_last_cycle - window_first_cycle) / real'(WINDOW_LAST - WINDOW_FIRST);
     $display("FIGURE line_cycles %0.3f", line_cycles);
+    $display("WINDOW first %0d last %0d", window_first_cycle - release_cycle, window_last_cycle - release_cycle);
 
     end_checks();
     end_run();
