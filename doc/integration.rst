@@ -439,11 +439,13 @@ read release, cycles         at most 8  6         6 to 6                 met
 .. end of figures
 
 The line rate misses its goal by a little. Sign-off judges the workload run at seed 1 (4.98 cycles
-a line) and the worst of the runs at seeds 1, 3 and 66 (5.01). Over seeds 1 to 80 of that run the
-mean is 5.012 and the worst 5.07, and the project's line-rate testbench reads at worst 5.090 for the
-interface specification's workload and 5.100 for full-line reads and writes under two keys, with
-means of 5.011 and 5.040 over 80 seeds each (run line-rate15, run record "Lookup hold counted by
-fills, and the layouts of the mends"). A chip should budget 5.11 cycles a line, 17.7 GB/s at
+a line) and the worst of the runs at seeds 1, 3, 66 and 33 (5.07 at seed 33). Over seeds 1 to 80
+of that run the mean is 5.012 and the worst 5.07. The project's line-rate testbench reads at worst
+5.090 for the interface specification's workload (run line-rate15) and, for full-line reads and
+writes under two keys, means of 5.038 to 5.043 and at worst 5.159 over 2,000 seeds where the
+front end's six places are shared by requests and write beats (run line-rate16, run record "Line
+rate at two lanes with six front-end places shared by requests and write beats"). The tail is thin,
+since 99.9% of those runs stay within 5.146. A chip should budget 5.16 cycles a line, 17.5 GB/s at
 1.41 GHz. A stream of
 full-line writes alone and reads with returns spread over 24 to 90 cycles each run at 5.00, and
 requests whose metadata lines crowd one set of a cache take no longer than they would one at a

@@ -39,11 +39,12 @@ ports" and "Layouts of the lookup hold and the flush wait"). These changes are n
   copy of the synchronized reset of their own.
 
 The two-lane line rate misses its goal by a little. Sign-off judges the workload run at seed 1
-(4.98 cycles a line) and the worst of the runs at seeds 1, 3 and 66 (5.01 at seed 3). Over seeds
-1 to 80 of the locked workload the mean is 5.012 and the worst 5.07, and the line-rate testbench
-reaches 5.090 at worst over 80 seeds of the interface specification's workload and 5.100 for
-reads and writes under two keys, so a chip should budget 5.11 cycles a line, 17.7 GB/s at 1.41 GHz
-(run line-rate15).
+(4.98 cycles a line) and the worst of the runs at seeds 1, 3, 66 and 33 (5.07 at seed 33). Over
+seeds 1 to 80 of the locked workload the mean is 5.012 and the worst 5.07. The line-rate testbench
+reaches 5.090 at worst over 80 seeds of the interface specification's workload (run line-rate15),
+and 5.159 over 2,000 seeds of full-line reads and writes under two keys whose requests and write
+beats share the front end's six places (run line-rate16), so a chip should budget 5.16 cycles a
+line, 17.5 GB/s at 1.41 GHz.
 
 At one lane the workload run reads 10.02 cycles a line at seed 1 against 10.0, and over seeds 1
 to 80 a mean of 9.996 and at worst 10.05 (run line-rate15); the RTL before the lookup hold read a

@@ -18,7 +18,7 @@ shift $((OPTIND - 1))
 lanes=${1:?lanes} first=${2:-1} last=${3:-80} goal=${4:-$(( 10 / lanes )).0}
 
 # The budget that the integration notes give a chip at two lanes
-if [ -z "$budget" ] && [ "$lanes" = 2 ]; then budget=5.11; fi
+if [ -z "$budget" ] && [ "$lanes" = 2 ]; then budget=5.16; fi
 
 case $workload in
   locked) top=iowaite_ime_tb bench=tb/iowaite_ime_tb.sv plusargs=+test=workload ;;

@@ -41,9 +41,10 @@ than the workload run that its entry named. The entry names the hazard run now, 
 check was run again on its own (run top2-faults15). The set-conflict testbench had run only its
 spread run since commit 06df47f, and runs all of its runs again.
 
-The two-lane line rate is 4.98 cycles a line at seed 1 of the workload run, and over seeds 1 to 80
-of three workloads the mean is 5.011 to 5.040 and the worst 5.100 (run line-rate15), so a chip
-should budget 5.11 cycles a line. At one lane the workload run's mean over seeds 1 to 80 is 9.996
+The two-lane line rate is 4.98 cycles a line at seed 1 of the workload run and 5.07 at worst over
+its seeds 1 to 80. Full-line reads and writes under two keys, with requests and write beats sharing
+the front end's six places, read a mean of 5.042 and at worst 5.159 over 2,000 seeds (run
+line-rate16, `runs/line-rate-seven.rst`), so a chip should budget 5.16 cycles a line. At one lane the workload run's mean over seeds 1 to 80 is 9.996
 and the worst 10.05, and seed 1 reads 10.02 against the goal of 10.0 (listed). Every open item
 stands in `signoff/pending` with its figure.
 
@@ -140,7 +141,7 @@ check2-floorplan-top`) on the same layouts. A miss stands in `signoff/pending` w
 | flops behind clock gates | >= 92% | | 95.60% | own clock gating |
 | SLVT share | <= 28% | | 20.14% | own vt |
 | no unknown control output after reset | none | | none at two lanes | own reset X |
-| sustained line rate at two lanes | <= 5.0 cycles a line | | 4.98 at seed 1; missed at seed 3, 5.01 (listed); over seeds 1 to 80 of three workloads the mean is 5.011 to 5.040 and the worst 5.100 | sign-off bench and goals; `scripts/line_rate_seeds.sh`, run line-rate15 |
+| sustained line rate at two lanes | <= 5.0 cycles a line | | 4.98 at seed 1; missed at seed 33, 5.07 (listed); over 2,000 seeds of full-line reads and writes under two keys the mean is 5.042 and the worst 5.159, so a chip budgets 5.16 | sign-off bench and goals; `scripts/line_rate_seeds.sh`, runs line-rate15 and line-rate16 |
 | read release | <= 8 cycles | | 6 cycles | sign-off bench and goals |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 30 of 30 and 19 of 20 | 99.2% lines, 97.3% branches; 28 of 30 and 18 of 20 (93.3% and 90.0%) | sign-off |
 | planted faults | each caught | none planted | 33 of 34 in the whole run; tl9_probe_port_no_patience is caught by `ime_port_patience_tb`, and lr4_beat_queue_scan_four now stops the hazard run instead of the workload run that its entry named, so the entry was corrected and the faults check run again (run top2-faults15) | sign-off faults |
