@@ -3,8 +3,8 @@
 
 # Repair on the extracted wires of a routed design, in rounds that route and extract again and are
 # undone where they lose. The fillers must be out, since new and larger cells need room.
-proc repair_on_routes {rules setup_margin hold_margin bottom_layer top_layer} {
+proc repair_on_routes {rules setup_margin hold_margin bottom_layer top_layer {route_options {}}} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] \
-    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+    -route_args [concat [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer] $route_options]
 }

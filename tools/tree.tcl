@@ -1,5 +1,5 @@
-# Clock-tree steps of the two-lane top that need laypnr's own commands. Only the top's clock-tree stage
-# reads this file, so that a change here leaves the lane and the earlier stages as they are.
+# Clock-tree steps of the two-lane top that need laypnr's own commands. Only the top's clock-tree and ECO
+# stages read this file, so that a change here leaves the lane and the earlier stages as they are.
 
 # Nets that the routers keep to a range of layers, as far as they can; ways into pins may leave it
 proc keep_nets_to_layers {names layers} {
@@ -15,4 +15,10 @@ proc keep_nets_to_layers {names layers} {
 proc tree_options {max_skew} {
   set_opt_config -close_reachable 1
   list -max_skew $max_skew
+}
+
+# Options of detailed_route that route these nets first and have them give way last. Left to take their
+# turn, the top's clock nets were moved aside by the ECO's routes, one trunk net from 186 to 281 um.
+proc first_route_options {names} {
+  list -first_nets $names
 }
