@@ -104,7 +104,7 @@ TOP2_ECO = $(TOP2_OUT)/eco.odb
 top2-eco: $(TOP2_ECO)
 
 $(TOP2_OUT)/eco.inputs: $(TOP2_ROUTED) FORCE
-	$(call stamp,$(TOP2_ROUTED) $(TOP2_SCRIPTS) flow/top2/eco.tcl $(ECO_HOOKS) flow/top2/eco_timing.tcl flow/clock_report.tcl \
+	$(call stamp,$(TOP2_ROUTED) $(TOP2_SCRIPTS) flow/top2/eco.tcl $(ECO_HOOKS) $(TREE_HOOKS) flow/top2/eco_timing.tcl flow/clock_report.tcl \
 		flow/top2/clock_report.tcl $(SDC_FILES))
 
 $(TOP2_ECO): $(TOP2_OUT)/eco.inputs

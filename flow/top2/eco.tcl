@@ -5,6 +5,7 @@ set timing_corners {SS TT FF}
 source flow/top2/setup.tcl
 source flow/top2/clock_report.tcl
 source $::env(ECO_HOOKS)
+source $::env(TREE_HOOKS)
 set out $::env(FLOW_OUT)
 set mode $::env(ECO_MODE)
 if {$mode eq "shift"} {
@@ -51,22 +52,27 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # Lane clocks on the extracted wires
-# The routed tree comes out some 50 ps later than the clock-tree stage's estimate, and not evenly: the
-# lanes' single-stage chains gain less than the top's deeper branches. In the functional pass each lane's
-# chain buffer takes the size that brings the lane's registers nearest the mean of both levels, which
-# changes no wire. Moving late leaves or SRAM clock buffers up a level on the routed tree was tried and
+# The routed tree comes out some 25 ps later than the clock-tree stage's estimate, and not evenly: the
+# lanes' short chains gain less than the top's deeper branches. In the functional pass each lane's last
+# chain buffer takes the size that brings the lane's registers nearest the mean of both levels, with the
+# lane's own tree taken at the slew that its clock pin then sees, which changes no wire. Moving late leaves or SRAM clock buffers up a level on the routed tree was tried and
 # spread the top's registers further and clocked the MAC cache's data macros 80 ps before their drivers.
 proc net_driver {net} {
   lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0
 }
 
+# Mean arrival at a lane's registers: its clock pin, then its own tree at the slew that the pin sees
+proc lane_arrival {pin} {
+  lassign [lane_tree_delay SS [get_property $pin slew_max]] early late
+  expr {[pin_latency $pin core_clk SS] + ($early + $late) / 2}
+}
+
 proc both_level_mean {latencies} {
   set sum [tcl::mathop::+ {*}[dict values $latencies]]
   set count [dict size $latencies]
-  lassign [lane_tree_delay SS $::lane_clock_slew] early late
   set lane_registers [lane_register_count]
   foreach pin [block_clock_pins lane] {
-    set sum [expr {$sum + $lane_registers * ([pin_latency $pin core_clk SS] + ($early + $late) / 2)}]
+    set sum [expr {$sum + $lane_registers * [lane_arrival $pin]}]
     incr count $lane_registers
   }
   expr {$sum / $count}
@@ -114,7 +120,6 @@ if {$mode eq "func"} {
 }
 
 if {$mode eq "func"} {
-  lassign [lane_tree_delay SS $lane_clock_slew] lane_early lane_late
   set latencies [register_latencies core_clk SS]
   set sized {}
   foreach lane [$block getInsts] {
@@ -123,10 +128,11 @@ if {$mode eq "func"} {
     set buffer [net_driver [[$lane findITerm clk] getNet]]
     set best ""
     set best_error 1e9
-    foreach size $clock_buffers {
+    foreach size $lane_chain_sizes {
       replace_cell [get_cells [$buffer getName]] [get_lib_cells $size]
+      if {[get_property $pin slew_max] > $lane_clock_slew_limit} continue
       set mean [both_level_mean $latencies]
-      set error [expr {abs([pin_latency $pin core_clk SS] + ($lane_early + $lane_late) / 2 - $mean)}]
+      set error [expr {abs([lane_arrival $pin] - $mean)}]
       if {$error < $best_error} {
         set best $size
         set best_error $error
@@ -207,6 +213,43 @@ if {$mode eq "func"} {
     lappend resized [format "%s %s, %d registers, now %.1f ps from the mean" [$leaf getName] $best [llength $sinks] $best_error]
   }
   puts "late port registers: [llength $late] over [format %.2f $port_register_late_limit] ps, [llength $resized] leaves resized\n  [join $resized "\n  "]"
+
+  # Late branches. The plan holds the clock's latest sink to 380 ps, and routing leaves a few of the
+  # top's branches later than that. A tree buffer above registers later than late_branch_aim takes the
+  # next stronger size where that brings its latest register earlier by late_branch_gain, first at the
+  # leaves and then one level higher each round, up to late_branch_levels, and then once more.
+  set upsized {}
+  for {set round 0} {$round < $late_branch_rounds} {incr round} {
+    set latencies [register_latencies core_clk SS]
+    set drivers {}
+    foreach {pin latency} $latencies {
+      if {$latency <= $late_branch_aim} continue
+      set driver [net_driver [[[$block findInst [get_full_name [[get_pins $pin] instance]]] findITerm CLK] getNet]]
+      for {set level 0} {$level < $round % $late_branch_levels && $driver ne ""} {incr level} {
+        set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+        set driver [expr {$input eq "NULL" ? "" : [net_driver [$input getNet]]}]
+      }
+      if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+        dict lappend drivers [$driver getName] $pin
+      }
+    }
+    dict for {name pins} $drivers {
+      set master [[[$block findInst $name] getMaster] getName]
+      set step [lsearch -exact $late_branch_buffers $master]
+      if {$step < 0 || $step == [llength $late_branch_buffers] - 1} continue
+      set before [tcl::mathfunc::max {*}[lmap pin $pins { pin_latency [get_pins $pin] core_clk SS }]]
+      set stronger [lindex $late_branch_buffers [expr {$step + 1}]]
+      replace_cell [get_cells $name] [get_lib_cells $stronger]
+      set after [tcl::mathfunc::max {*}[lmap pin $pins { pin_latency [get_pins $pin] core_clk SS }]]
+      if {$after > $before - $late_branch_gain} {
+        replace_cell [get_cells $name] [get_lib_cells $master]
+        continue
+      }
+      lappend upsized [format "%s %s to %s, %d late registers, latest %.1f to %.1f ps" $name $master $stronger \
+        [llength $pins] $before $after]
+    }
+  }
+  puts "late branches: [llength $upsized] buffers upsized\n  [join $upsized "\n  "]"
 }
 
 # Slew and load first, with scan_en and test_mode free. Under the modes' case analysis their trees
@@ -290,8 +333,9 @@ global_connect
 check_placement
 
 global_route -end_incremental
+set clock_nets [lmap net [$block getNets] { expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]} }]
 detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -output_drc $reports/eco_drc.rpt -verbose 1
+  -output_drc $reports/eco_drc.rpt -verbose 1 {*}[first_route_options $clock_nets]
 set wiring_faults [close_routes]
 
 # In the functional pass, repair again on the extracted wires of that route, rounds of repair, routing
@@ -300,12 +344,12 @@ set wiring_faults [close_routes]
 if {$mode eq "func"} {
   remove_fillers
   repair_on_routes $platform_dir/rcx_patterns.rules $eco_setup_margin $eco_hold_margin \
-    [lindex [split $signal_layers -] 0] [lindex [split $signal_layers -] 1]
+    [lindex [split $signal_layers -] 0] [lindex [split $signal_layers -] 1] [first_route_options $clock_nets]
   filler_placement [concat $decap_cells $filler_cells]
   global_connect
   check_placement
   detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -output_drc $reports/eco_drc.rpt -verbose 1
+    -output_drc $reports/eco_drc.rpt -verbose 1 {*}[first_route_options $clock_nets]
   set wiring_faults [close_routes]
   set added [llength [lmap inst [$block getInsts] {
     expr {[dict exists $masters [$inst getName]] || [[$inst getMaster] getName] in $physical_cells ? [continue] : $inst}

@@ -49,6 +49,19 @@ set lane_clock_slew 20
 set lane_clock_tolerance 8
 set lane_clock_rounds 4
 
+# Sizes of a lane's last chain buffer in the ECO, and the slew at SS that the lane's clock pin may see
+set lane_chain_sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set lane_clock_slew_limit 50
+
+# ECO: tree buffers above registers clocked later than late_branch_aim at SS grow a size at a time
+set late_branch_aim 365
+set late_branch_gain 1.0
+set late_branch_levels 5
+set late_branch_rounds 10
+set late_branch_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx24_ASAP7_75t_L}
+
 # A register that launches an end within launch_move_slack of failing may move up the tree to no earlier
 # than the mean less gate_launch_aim, which keeps 10 ps of the plan's 60 ps skew for the routed wires.
 # Ends lost about 20 ps from the tree's estimates to global routing in the first layouts of the split
@@ -60,6 +73,10 @@ set launch_move_slack 20
 # buffers for 60 ps at SS on estimated wires, leaving the rest for the routed ones.
 set clock_slew_aim 60
 set clock_slew_rounds 4
+
+# The top's tree takes no BUFx4: its leaves came out 40 to 50 ps a stage at SS once routed, and the
+# registers behind them up to 90 ps after the tree stage's estimate.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # A clock gate with at most gate_direct_sinks registers, each within gate_direct_reach of it, drives
 # them without buffers of the tree
