@@ -717,7 +717,7 @@ Floorplan
    :width: 40%
    :alt: Layout of iowaite_ime
 
-   Layout of the hardened one-lane block (layout one-route12, drawn by ``make doc-image``).
+   Layout of the hardened one-lane block (layout one-route16, drawn by ``make doc-image``).
 
 Outline
 -------

@@ -65,17 +65,20 @@ Line rate
 ``scripts/line_rate_seeds.sh`` over seeds 1 to 80 (mean and worst, cycles a line):
 
 ==========================  ==============  ==============  ==============
-Workload                    31d36e7         a78aed9         718ced6
+Workload                    31d36e7         a78aed9         3ef23d8
 ==========================  ==============  ==============  ==============
-locked, two lanes                           5.009, 5.10     5.012, 5.07
-a, two lanes                                5.011, 5.058    5.011, 5.090
-b, two lanes                                5.039, 5.105    5.040, 5.100
+locked, two lanes           not run         5.009, 5.10     5.012, 5.07
+a, two lanes                not run         5.011, 5.058    5.011, 5.090
+b, two lanes                not run         5.039, 5.105    5.040, 5.100
 locked, one lane            9.994, 10.03    10.001, 10.06   9.996, 10.05
 ==========================  ==============  ==============  ==============
 
-Every two-lane run stays within the 5.11 that a chip is told to budget. The one-lane mean is back
-to that before the hold. Seed 1 of the one-lane workload run, which the sign-off goal reads, is
-10.02 on the new RTL (9.97 on 06df47f and 564cacc, 10.01 on a78aed9).
+The RTL of 718ced6 read the same means and worst figures (run line-rate15 is of 3ef23d8, whose
+tables are ``runs/line-rate-*.csv``, written by ``scripts/line_rate_seeds.sh``). Every two-lane
+run stays within the 5.11 that a chip is told to budget. The one-lane mean is back to that before
+the hold. Seed 1 of the one-lane workload run, which the sign-off goal reads, is 10.02 on the new
+RTL (run bisect15: 9.99 on 31d36e7, 9.97 on 06df47f and 564cacc, 10.01 on a78aed9, 10.02 from
+797a601 on), and the same with the hold switched off at seeds 1 to 4.
 
 A weakness of these figures showed up while we compared scratch copies. Copies of the RTL that
 differ only in logic without effect read different figures at a seed: with the hold switched off,
@@ -118,6 +121,72 @@ constraints bounded that path by the 5 ns budget plus the functional period, whe
 comment gives the mode's period (10 ns in shift). Commit 3ef23d8 moved the synchronizer onto the
 outputs' reset copy, and the shift pass then slowed that copy instead (a BUFx2 with 104 ps of slew
 on the way to fe_req_ready). The shift bound now takes the mode's period (commit 00bd3ef).
+
+The last layouts (run top2-route15)
+-----------------------------------
+
+With the shift bound at the mode's period (commit 00bd3ef) the top's ECO met setup in both passes.
+On the RTL of 3ef23d8 its stages read:
+
+=====================================  ============
+Stage (flow, func SS)                  top2-route15
+=====================================  ============
+clock tree                             +2.4 ps
+global route, after its repair         -85.3 ps
+detailed route                         -21.0 ps
+ECO, functional pass                   +0.6 ps
+ECO                                    +1.6 ps
+ECO, shift mode                        +485.8 ps
+hold after the ECO, FF                 +10.2 ps
+=====================================  ============
+
+The one-lane block's first sign-off on this RTL failed its electrical check, since placement's
+timing repair had removed the port buffers of sched_rdata_id[0] and [1] once the arrival key was
+looked up from those ports. Placement now keeps the functional ports' buffers (commits 392553b and
+297f399; the first version also marked the scan ports' buffers, which the chain reordering
+replaces, and stopped the tree stage with ODB-0362). No layout of the one-lane block on these
+commits was finished in this session. Layout one-route16 and its sign-off are in the run record
+"The top's clock after routing, on the RTL of the port mends".
+
+``signoff run signoff/ime_aes_lane.toml -j 3 --record`` (run lane-signoff15)::
+
+  SIGNOFF PASS ime_aes_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+``signoff run signoff/iowaite_ime_2lane.toml -j 4 --record`` (run top2-signoff15), excerpt::
+
+  OPEN  slack        41 of 42 items passed, 975 s
+          fail setup/func/SS: -0.000702 ns (at least 0), u_write_buffer.data_second_rel$_SDFF_PP0_/QN to
+          u_write_buffer.wb_data1.u_macro/wd_in[5]; 1 of 30149 endpoints miss
+  FAIL  clocks       11 of 16 items passed, 3100 s
+          fail port_skew/func/SS/core_clk: 0.046379 ns (at most 0.03545), ...; 104 of 1589 port registers over
+          fail slew/func/TT: 70.324 ps (at most 60), u_mac_unit.g_input_gate[1].hpow_part[13]$_DFF_P_/CLK; 41 of 13503 pins over
+  FAIL  goals        3 of 5 items passed, 0 s
+          fail pending/bench_line_cycles: nothing fails under the pending row ...: remove the row
+          fail bench_max_line_cycles: 5.01 (at most 5) [open: ...]
+  FAIL  faults       33 of 34 items passed, 2194 s
+          fail lr4_beat_queue_scan_four: no item of bench:run/test=workload went from pass to fail
+          (fail run/test=hazard: BENCH FAIL: cycle 74542: STATUS.idle never set after traffic ended ...)
+  SIGNOFF FAIL iowaite_ime_2lane (not signed off): 26 passed; failed: clocks, goals, faults; open: slack
+
+Hold +6.5 ps at FF, IR 1.81%, 189.4 mW (an estimate), DRC clean with 105,333 markers of rules that
+stock blocks break, LVS, gate simulation, levels and crossings pass, 99.2% lines and 97.3%
+branches, mutants 28 of 30 and 18 of 20 (survivors 2, 32, 90 and 98, as before), 77,534 synthesized
+cells. The goals row of seed 1 was removed before the run ended, and the fault's entry now names
+the hazard run. Fault tl9_probe_port_no_patience was caught by ``ime_port_patience_tb``.
+
+The own checks over both levels (``make -k THREADS=4 checks2 check2-floorplan-lane
+check2-floorplan-top``, run checks2-15): flat timing +1.6 ps setup and +4.6 ps hold, utilization
+63.98%, clock gating 95.60%, SLVT 20.14%, power at idle 9.4% and at 30% load 35.6% of full load,
+scan shift, reset X, the lanes' boundary and both floorplan checks pass. The clock over both levels
+misses (435.6 ps latest and 110.6 ps skew at SS, a port register 60.7 ps from the mean, 90.8 ps of
+clock-pin slew), and the top's Liberty view is 3.3 ps optimistic on the hold of sched_rdata[131]
+against 3.0.
+
+The clock is the price of this layout. The tree stage estimated the top's registers within 47.1 ps
+(314.5 to 361.6 ps); after routing they span 93.5 ps (354.9 to 448.5 ps), with the latest behind the
+gated leaves of the write buffer's line information and the MAC unit's inputs. Layout top2-route12
+(RTL a78aed9) met every clock item and missed setup by 16.1 ps. No ECO of the clock was tried on
+top2-route15, since a new whole sign-off would not have finished in this session.
 
 Also open after this work
 -------------------------

@@ -181,3 +181,17 @@ checks2-15,2026-12-30,commit 00bd3ef: top2-route15 with lane15,2,own checks over
 line-rate15,2026-12-30,commit 3ef23d8,1 and 2,rtl (80 seeds: locked two lanes 5.012 worst 5.07; a 5.011 worst 5.090; b 5.040 worst 5.100; locked one lane 9.996 worst 10.05),,,,,,,,,hold-fills-layout.rst
 directed15,2026-12-30,commit 3ef23d8,1 and 2,rtl (make directed: 33 of 36 pass; fill_wake at both sizes and cold_stream at one lane fail as listed),,,,,,,,,hold-fills-layout.rst
 top2-signoff15,2026-12-30,commit 297f399 (RTL 3ef23d8; shift constraints 00bd3ef): top2-route15 with lane15 after lane-signoff15,2,signoff (whole; FAIL on clocks; goals and faults on two out-of-date entries; slack open),77534,13439,-0.7,-0.7,6.5,,0,53807,hold-fills-layout.rst
+lane16,2027-01-01,commit 5ab71a3 (lane RTL unchanged since beab582; rebuilt from an empty build folder at four threads),2,eco of the lane,22218,3453,32.3,0,9.9,0,0,5984,top2-clock-routed.rst
+one-route16,2027-01-01,commit 5ab71a3 (RTL 3ef23d8; one-lane placement of 297f399),1,eco,98270,16347,28.1,0,6.5,0,0,46062,top2-clock-routed.rst
+one-signoff16,2027-01-01,commit 5ab71a3: one-route16,1,signoff (whole with make signoff; OPEN on the listed goal bench_line_cycles 10.02; own checks all pass),98270,16347,38.4,0,5.0,,0,46062,top2-clock-routed.rst
+line-rate16,2027-01-01,commit 7c25cb4 (RTL 3ef23d8),2,rtl (locked 1 to 80: 5.012 worst 5.07; b 1 to 400: 5.038 worst 5.101; c 1 to 2000: 5.042 worst 5.159; c with random keys 1 to 2000: 5.043 worst 5.128),,,,,,,,,line-rate-seven.rst
+clock16a,2027-01-01,RTL 3ef23d8; top2-route15's flow with clock nets held to 1.25 times their span,2,route (same as top2-route15),,,-21.0,-60,,,,53807,top2-clock-routed.rst
+clock16b,2027-01-01,RTL 3ef23d8; no BUFx4 in the top's tree,2,route (registers 337.4 to 391.4 ps at SS),,,14.7,0,,,,53807,top2-clock-routed.rst
+clock16c,2027-01-01,RTL 3ef23d8; clock16b without the trunk's double-width rule,2,route (336.6 to 392.1 ps),,,5.5,0,,,,53807,top2-clock-routed.rst
+clock16d,2027-01-01,RTL 3ef23d8; BUFx12f as the smallest tree cell,2,route (315.1 to 393.2 ps),,,0.2,0,,,,53807,top2-clock-routed.rst
+clock16e,2027-01-01,RTL 3ef23d8; clock16b with a tree skew bound of 35 ps,2,clock tree (same as clock16b),,,,,,,,53807,top2-clock-routed.rst
+clock16f,2027-01-01,RTL 3ef23d8; clock16b with clock nets routed first in routing,2,route (341.2 to 399.4 ps),,,0.9,0,,,,53807,top2-clock-routed.rst
+clock16g,2027-01-01,RTL 3ef23d8; clock16b with the ECO's routes taking clock nets first and lane sizes at slew,2,eco func pass (337.3 to 398.1 ps),,,,,,,,53807,top2-clock-routed.rst
+clock16h,2027-01-01,RTL 3ef23d8; clock16g with late leaves and parents upsized,2,eco (340.0 to 395.3 ps),,,13.3,0,10.1,,,53807,top2-clock-routed.rst
+clock16i,2027-01-01,RTL 3ef23d8; clock16h up to four levels above the leaves,2,eco func pass (336.4 to 387.5 ps),,,13.8,0,10.1,,,53807,top2-clock-routed.rst
+clock16j,2027-01-01,RTL 3ef23d8; clock16i with aim 365 ps and two sweeps,2,eco func pass (335.2 to 389.9 ps),,,11.8,0,10.1,,,53807,top2-clock-routed.rst

@@ -9,7 +9,7 @@ for 1.41 GHz at SS, 0.63 V, 100 C, with 17 SRAM macros.
 
 <img src="doc/layout.png" alt="layout" width="240">
 
-*The one-lane block, layout one-route15 (`make doc-image`).*
+*The one-lane block, layout one-route16 (`make doc-image`).*
 
 **Status.** Main carries the mends of seven faults at the block's ports that were found after
 release 2.0 (a flush that ended early, never, or only once writes stopped; STATUS.idle after a
@@ -105,17 +105,16 @@ timing. Figures that rest on the typical-only SRAM views are estimates.
 | placed cells | the netlist's own (the sheet's 82,000 is an estimate) | 112,064 placed, 94,020 synthesized, 15,778 flops | sign-off placement, signoff3; own size-report, size2 |
 | SRAM macros | 17 | 17 | sign-off macros, signoff3 |
 
-On main, in the outline of 173.232 um x 277.020 um, the block's whole sign-off on layout one-route12
-(run one-signoff13, `make signoff THREADS=4 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`) meets setup by
-20.0 ps (func SS, 28.3 ps shift) and hold by 3.6 ps at FF, and gives 142.6 mW, 1.94% IR drop, no
-DRC violation (81,631 markers of rules that stock blocks break, not judged), 98.5% lines and 97.0%
-branches, 27 of 30 and 18 of 20 mutants killed, and 29 of 30 planted faults caught. Two items stand
-open on listed rows: the workload run reads 10.01 cycles a line at seed 1 against 10.0 (mean
-10.001 over seeds 1 to 80, 9.994 on the RTL before the lookup hold), and
-tl9_probe_port_no_patience is no longer caught by any testbench. Of the own checks, the clock tree
-misses skew at SS (66.8 ps against 60, and one port register 38.8 ps from the mean against 35.5;
-listed); utilization (63.70%), clock gating (94.76%), SLVT (14.42%), power, scan shift, reset X and
-the views' readback pass.
+On main, in the outline of 173.232 um x 277.020 um, the block's whole sign-off on layout one-route16
+(run one-signoff16, `make signoff THREADS=3 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record`) reads SIGNOFF
+OPEN. It meets setup by 38.4 ps (func SS, 458.8 ps shift) and hold by 5.0 ps at FF, and gives
+143.0 mW, 1.94% IR drop, no DRC violation (81,459 markers of rules that stock blocks break, not
+judged), 98.5% lines and 97.1% branches, 28 of 30 and 18 of 20 mutants killed (survivors 1, 7, 90
+and 98), and 30 of 30 planted faults caught. The one open item stands on a listed row: the workload
+run reads 10.02 cycles a line at seed 1 against 10.0 (mean 9.996 over seeds 1 to 80). The own checks
+of the same `make signoff` all pass: the clock tree (315.5 ps latest sink and 36.3 ps skew at SS),
+utilization (63.76%), clock gating (94.64%), SLVT (14.00%), power (idle 13.4% and 30% load 37.2% of
+full load), scan shift, reset X and the views' readback.
 
 ## Targets and results of the two-lane grade
 
