@@ -77,7 +77,7 @@
       "+test=reset",
       "+test=short",
       "+test=workload +seed=3",
-      "+test=workload +seed=66", "+test=workload +seed=33"
+      "+test=workload +seed=33"
     ],
     "defines": {
       "IME_LANES": "2"

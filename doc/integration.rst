@@ -439,7 +439,7 @@ read release, cycles         at most 8  6         6 to 6                 met
 .. end of figures
 
 The line rate misses its goal by a little. Sign-off judges the workload run at seed 1 (4.98 cycles
-a line) and the worst of the runs at seeds 1, 3, 66 and 33 (5.07 at seed 33). Over seeds 1 to 80
+a line) and the worst of the runs at seeds 1, 3 and 33 (5.07 at seed 33). Over seeds 1 to 80
 of that run the mean is 5.012 and the worst 5.07. The project's line-rate testbench reads at worst
 5.090 for the interface specification's workload (run line-rate15) and, for full-line reads and
 writes under two keys, means of 5.038 to 5.043 and at worst 5.159 over 2,000 seeds where the

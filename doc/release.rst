@@ -39,7 +39,7 @@ ports" and "Layouts of the lookup hold and the flush wait"). These changes are n
   copy of the synchronized reset of their own.
 
 The two-lane line rate misses its goal by a little. Sign-off judges the workload run at seed 1
-(4.98 cycles a line) and the worst of the runs at seeds 1, 3, 66 and 33 (5.07 at seed 33). Over
+(4.98 cycles a line) and the worst of the runs at seeds 1, 3 and 33 (5.07 at seed 33). Over
 seeds 1 to 80 of the locked workload the mean is 5.012 and the worst 5.07. The line-rate testbench
 reaches 5.090 at worst over 80 seeds of the interface specification's workload (run line-rate15),
 and 5.159 over 2,000 seeds of full-line reads and writes under two keys whose requests and write

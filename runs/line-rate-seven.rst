@@ -39,7 +39,9 @@ seeds 1 to 80 of c read at worst 5.098. The budget that a chip is given is there
 line, 17.5 GB/s of 64-byte lines at 1.41 GHz, up from 5.11. The lookup takes no hold in these
 runs. Where the lost slots of the worst runs go was not traced.
 
-Sign-off's worst-of goal now reads the locked workload run at seeds 1, 3, 66 and 33, the last being
-the worst of seeds 1 to 80, so the whole run shows 5.07 against the goal of 5.0. The tables are
+Sign-off's worst-of goal now reads the locked workload run at seeds 1, 3 and 33, the last being the
+worst of seeds 1 to 80, so the whole run shows 5.07 against the goal of 5.0. Seed 33 takes the place
+of seed 66 (5.00), since the limits allow the bench twelve runs: the first whole run with both
+stopped in its design check (13 runs). The tables are
 ``runs/line-rate-locked.csv``, ``runs/line-rate-b.csv``, ``runs/line-rate-c.csv`` and
 ``runs/line-rate-c-random-key.csv`` (seed, ``line_cycles``, verdict), written by the script.

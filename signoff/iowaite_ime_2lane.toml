@@ -126,8 +126,8 @@ macro_mw.fakeram7_64x256 = 1.5
 macro_mw.fakeram_32x46 = 1.5
 
 # The line rate goal of the limits reads the workload run at seed 1 alone. The bench also runs the workload
-# at seeds 3, 66 and 33, the worst of seeds 1 to 80 in runs line-rate7 and line-rate16, and the worst of
-# the four is held to the same five cycles a line.
+# at seed 3 and at seed 33, the worst of seeds 1 to 80 (run line-rate16), and the worst of the three is
+# held to the same five cycles a line. The limits allow twelve runs of the bench.
 [[goal]]
 figure = "bench_max_line_cycles"
 max = 5.0
