@@ -55,8 +55,9 @@ global_route -start_incremental
 # The routed tree comes out some 25 ps later than the clock-tree stage's estimate, and not evenly: the
 # lanes' short chains gain less than the top's deeper branches. In the functional pass each lane's last
 # chain buffer takes the size that brings the lane's registers nearest the mean of both levels, with the
-# lane's own tree taken at the slew that its clock pin then sees, which changes no wire. Moving late leaves or SRAM clock buffers up a level on the routed tree was tried and
-# spread the top's registers further and clocked the MAC cache's data macros 80 ps before their drivers.
+# lane's own tree taken at the slew that its clock pin then sees, which changes no wire. Moving late
+# leaves or SRAM clock buffers up a level on the routed tree was tried and spread the top's registers
+# further and clocked the MAC cache's data macros 80 ps before their drivers.
 proc net_driver {net} {
   lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0
 }
