@@ -298,10 +298,8 @@ puts "port register gates: [llength $moved] moved up a level\n  [join $moved "\n
 # A gate stands a few levels above its registers, so its enable has that much less time than a path
 # between registers, and a register on a deep leaf launches every one of its paths late. A register
 # that launches an end within launch_move_slack of failing moves one level up the tree, unless its own
-# inputs would then fail, it would come earlier than the mean less gate_launch_aim, or it lies farther
-# than launch_move_reach from the buffer that would drive it. The bound is above zero because the routed
-# wires take more than these estimates give. The reach keeps the clock pin's slew: u_request.wd_rd, moved
-# onto a branch 84 um away, saw 92 ps at TT once routed.
+# inputs would then fail or it would come earlier than the mean less gate_launch_aim. The bound is
+# above zero because the routed wires take more than these estimates give.
 proc setup_slack {pin} {
   set worst ""
   foreach path_end [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
@@ -344,11 +342,6 @@ for {set round 0} {$round < 3} {incr round} {
       }
     }
     if {$latency - $level < $target - $gate_launch_aim || $inputs - $level < $setup_margin} continue
-    set feeder [net_driver [[$leaf findITerm A] getNet]]
-    if {$feeder eq ""} continue
-    lassign [$feeder getLocation] feeder_x feeder_y
-    lassign [$inst getLocation] x y
-    if {abs($x - $feeder_x) + abs($y - $feeder_y) > $launch_move_reach * [$block getDbUnitsPerMicron]} continue
     [$inst findITerm CLK] disconnect
     [$inst findITerm CLK] connect [[$leaf findITerm A] getNet]
     lappend moved [format "%s %.1f ps, %.1f ps up" $name $slack $level]

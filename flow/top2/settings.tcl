@@ -68,7 +68,6 @@ set late_branch_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L 
 # clock gates.
 set gate_launch_aim 20
 set launch_move_slack 20
-set launch_move_reach 30
 
 # Sign-off holds clock pins to 60 ps of slew at TT, which is about 80 ps at SS. The tree stage sizes its
 # buffers for 60 ps at SS on estimated wires, leaving the rest for the routed ones.
