@@ -195,3 +195,7 @@ clock16g,2027-01-01,RTL 3ef23d8; clock16b with the ECO's routes taking clock net
 clock16h,2027-01-01,RTL 3ef23d8; clock16g with late leaves and parents upsized,2,eco (340.0 to 395.3 ps),,,13.3,0,10.1,,,53807,top2-clock-routed.rst
 clock16i,2027-01-01,RTL 3ef23d8; clock16h up to four levels above the leaves,2,eco func pass (336.4 to 387.5 ps),,,13.8,0,10.1,,,53807,top2-clock-routed.rst
 clock16j,2027-01-01,RTL 3ef23d8; clock16i with aim 365 ps and two sweeps,2,eco func pass (335.2 to 389.9 ps),,,11.8,0,10.1,,,53807,top2-clock-routed.rst
+clock16k,2027-01-01,commit 3ab252f (RTL 3ef23d8; late launch registers only within 30 um of their new driver),2,route (341.5 to 511.4 ps; taken back),,,-75.2,-20006,,,,53807,top2-clock-routed.rst
+checks2-16a,2027-01-01,commit 443c6e8: the first build of top2-route16 with lane16,2,own checks over both levels (stopped after flat timing +12.2 ps and hold +8.9 ps; clock tree fails at 389.4 ps latest and 62.5 ps skew at SS and 92.1 ps of clock-pin slew at TT; utilization 63.98% and the rest that ran pass),,,12.2,0,8.9,,,,top2-clock-routed.rst
+top2-signoff16a,2027-01-01,commit f38090c: the first build of top2-route16 with lane16,2,signoff (stopped: design fails on 13 bench runs against 12),,,,,,,,,top2-clock-routed.rst
+lane-signoff16,2027-01-01,commit 443c6e8: lane16,2,signoff of the lane (whole; PASS),24413,3453,38.0,0,9.4,,0,5984,top2-clock-routed.rst

@@ -38,6 +38,7 @@ clock16g        b, ECO routes clock nets first, lane sizes at slew              
 clock16h        g, and late leaves and their parents upsized                          340.0 to 395.3
 clock16i        h, up to four levels above the leaves                                 336.4 to 387.5
 clock16j        i, aim 365 ps and two sweeps (the flow now)                           335.2 to 389.9
+clock16k        j, late launch registers moved only within 30 um     341.5 to 511.4
 ==============  ===================================================  ===============  ===============
 
 Without BUFx4 the tree estimate drops by 18 ps and its routed spread from 93.5 to 54.0 ps, and
@@ -56,3 +57,13 @@ them 13 and 19 ps early. A new step upsizes tree buffers above registers later t
 first and then up to four levels higher; in run clock16i ``clkbuf_4_1__f_core_clk`` (BUFx8 to
 BUFx12f) brought 251 registers from 389.7 to 379.8 ps by the ECO's own timing. The routes that the
 upsized cells need give back part of the gain, so the top's latest register stays near 390 ps.
+
+Layout top2-route16 is clock16j built in the flow, with the same figures: setup +12.2 ps at func SS
+and +505.0 ps in shift, hold +10.1 ps at FF by the ECO's timing, and the top's registers at 335.2 to
+389.9 ps at SS. Over both levels its own check (run checks2-16a, on the same layout) found one clock
+pin with 92.1 ps of slew at TT: the tree stage had moved the late launch register ``u_request.wd_rd``
+up a level onto a branch whose buffer stands 84 um away. Run clock16k bounded that move to 30 um of
+the new driver. Its tree estimate was as good (296.7 to 340.5 ps), but routing took one branch the
+long way, and the top's registers came out at up to 511.4 ps with setup at -75.2 ps, so the bound
+was taken back and the slew stays a listed miss. Routing here is chaotic: small moves of the tree's
+cells change the trunk's detours by tens of picoseconds, which the tree stage cannot see.
