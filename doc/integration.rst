@@ -30,6 +30,15 @@ the new runs get in the run table::
 ``--layout-run`` names the top's routed layout, ``--run`` the project's checks over both levels,
 ``--signoff-run`` the top's sign-off and ``--lane-run`` the lane's sign-off.
 
+Main has moved on from release 2.0 by the mends of seven faults at the ports, and its layouts are
+rebuilt from the RTL of commit 3ef23d8 (layouts lane16 and top2-route16). The top's whole sign-off
+on them (run top2-signoff16b) is open on two listed rows, the clock-pin slew of 7 registers (91.8 ps
+at TT against 60) and the worst line-rate run (5.07 cycles a line). Setup is met by 17.9 ps at func
+SS and hold by 8.3 ps at FF, the port registers lie within 26.7 ps of the mean clock arrival, and
+the lane passes (run lane-signoff16). Over both levels the clock reaches its latest sink at 389.4 ps
+with 62.5 ps of skew at SS (run checks2-16). The tables below stay those of release 2.0, and section
+Line rate and read release gives the rate of main.
+
 Outline
 =======
 

@@ -52,13 +52,17 @@ mean of 9.994 and at worst 10.03. A figure at one seed moves by some hundredths 
 that do not change function, most likely because the benches draw random numbers in several
 processes, whose order in simulation follows the design's structure.
 
-Results on main (run record "Layouts of the lookup hold and the flush wait"): the lane's whole
-sign-off passes (run lane-signoff13). The top's whole sign-off (run top2-signoff14) is open: setup
-misses by 16.1 ps at func SS on 67 ends, and the line-rate goals and fault
-tl9_probe_port_no_patience stand open on listed rows. Hold (+6.7 ps), DRC, LVS, IR
-(1.98%), power, gate simulation, coverage and mutants pass. The one-lane block's whole sign-off
-(run one-signoff13) is open on its line rate and on fault tl9_probe_port_no_patience, with setup
-+20.0 ps and hold +3.6 ps; its own clock-tree check misses skew at SS (66.8 ps against 60).
+Results on main (run record "The top's clock after routing, on the RTL of the port mends"): every
+level was laid out again from the RTL of commit 3ef23d8 (layouts lane16, top2-route16 and
+one-route16). The lane's whole sign-off passes (run lane-signoff16). The top's whole sign-off (run
+top2-signoff16b) is open on two listed rows: 7 clock pins see up to 91.8 ps of slew at TT against
+60, and the worst of the line-rate runs at seeds 1, 3 and 33 reads 5.07 cycles a line. Setup
+(+17.9 ps at func SS), hold (+8.3 ps at FF), the port registers' skew (26.7 ps), DRC, LVS, IR
+(1.98%), power, gate simulation, coverage, mutants and all 34 planted faults pass. Over both levels
+flat timing and the views pass, and the clock reaches its latest sink at 389.4 ps against 380 with
+62.5 ps of skew at SS (run checks2-16, listed). The one-lane block's whole sign-off (run
+one-signoff16) is open on its line rate alone, with setup +38.4 ps and hold +5.0 ps, and its own
+clock-tree check passes (36.3 ps of skew at SS).
 
 Release 2.0
 ===========

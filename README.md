@@ -15,38 +15,35 @@ for 1.41 GHz at SS, 0.63 V, 100 C, with 17 SRAM macros.
 release 2.0 (a flush that ended early, never, or only once writes stopped; STATUS.idle after a
 refused partial line; the two-lane rate of write streams and of reads with spread returns;
 requests whose metadata lines crowd one set; a lookup hold taken in ordinary traffic), and RTL
-changes that shorten the top's setup paths without a change of function. Both sizes were laid out
-again from the RTL of commit 3ef23d8 with the shift constraints of commit 00bd3ef, the one-lane
-block also with the placement of commit 297f399, at four threads (layouts lane11 rebuilt,
-top2-route15 and one-route15, `runs/hold-fills-layout.rst`). The lane's
-whole sign-off on this RTL passes (run lane-signoff15, **SIGNOFF PASS**).
+changes that shorten the top's setup paths without a change of function. Every level was laid out
+again from the RTL of commit 3ef23d8 on an empty build folder at four threads: the lane (lane16),
+the one-lane block (one-route16) and the two-lane top (top2-route16), the top with the clock-tree
+and ECO changes of commit 443c6e8 (run record `runs/top2-clock-routed.rst`).
 
-Neither the top nor the one-lane block is signed off. The top's whole sign-off (run
-top2-signoff15) reads **SIGNOFF FAIL** on its clocks: 104 of 1,589 port registers lie up to
-46.4 ps from the mean clock arrival at SS against 35.45, and 41 clock pins see up to 70.3 ps of
-slew at TT against 60. Its goals and faults checks also failed on two entries that were out of date
-and are corrected since: the pending row of the seed-1 line rate, which passes now (4.98), and the
-fault entry told below. Setup misses by 0.7 ps on one end at func SS (the 67 ends of -16.1 ps before
-these changes pass), and the worst of the line-rate runs at seeds 1, 3 and 66 reads 5.01 cycles a
-line against five; all three are listed in `signoff/pending`. Flat timing over both levels passes
-(+1.6 ps at func SS, +4.6 ps hold at FF) and the cells and SRAMs fill 63.98% of the frozen outline,
-but the clock over both levels reaches its latest sink at 435.6 ps against 380 with 110.6 ps of
-skew (run checks2-15): the routed clock wires spread the top's registers twice as far as the tree
-stage estimated. The layout before these changes (top2-route12) met the clock items and missed
-setup by 16.1 ps.
+The lane's whole sign-off passes (run lane-signoff16, **SIGNOFF PASS**). The one-lane block's whole
+sign-off (run one-signoff16) reads **SIGNOFF OPEN** on its listed line rate alone, and every own
+check of the block passes, its clock tree among them.
 
-Fault tl9_probe_port_no_patience is caught again, by the new testbench `ime_port_patience_tb`. The
-whole run counted 33 of 34 planted faults: lr4_beat_queue_scan_four now stops the hazard run rather
-than the workload run that its entry named. The entry names the hazard run now, and the faults
-check was run again on its own (run top2-faults15). The set-conflict testbench had run only its
-spread run since commit 06df47f, and runs all of its runs again.
+The top is not signed off. Its whole sign-off (run top2-signoff16b, on layout top2-route16 with
+lane16) reads **SIGNOFF OPEN**: every check passes but two, and both fail only on listed rows. Seven
+of 13,503 clock pins see more than 60 ps of slew at TT, worst 91.8 ps at `u_request.wd_rd`, a late
+launch register that the tree stage hung on a branch 84 um away, and the worst of the line-rate runs
+at seeds 1, 3 and 33 reads 5.07 cycles a line against five. Setup is met by 17.9 ps at func SS,
+hold by 8.3 ps at FF, and the port registers lie within 26.7 ps of the mean clock arrival against
+35.45, where layout top2-route15 missed by 46.4 ps. All 34 planted faults are caught. An earlier
+whole run on the same layout (run top2-signoff16) read SIGNOFF FAIL only because it began before
+four pending rows that no longer failed were removed. Over both levels (run checks2-16) flat timing
+passes (+12.2 ps setup at func SS, +8.9 ps hold at FF) and the top's views agree with its layout,
+but the clock reaches its latest sink at 389.4 ps against 380 with 62.5 ps of skew at SS (listed).
+Layout top2-route15 read 435.6 ps and 110.6 ps, and the layouts before the port mends 376.8 ps and
+74.1 ps.
 
 The two-lane line rate is 4.98 cycles a line at seed 1 of the workload run and 5.07 at worst over
 its seeds 1 to 80. Full-line reads and writes under two keys, with requests and write beats sharing
 the front end's six places, read a mean of 5.042 and at worst 5.159 over 2,000 seeds (run
-line-rate16, `runs/line-rate-seven.rst`), so a chip should budget 5.16 cycles a line. At one lane the workload run's mean over seeds 1 to 80 is 9.996
-and the worst 10.05, and seed 1 reads 10.02 against the goal of 10.0 (listed). Every open item
-stands in `signoff/pending` with its figure.
+line-rate16, `runs/line-rate-seven.rst`), so a chip should budget 5.16 cycles a line. At one lane
+the workload run's mean over seeds 1 to 80 is 9.996 and the worst 10.05, and seed 1 reads 10.02
+against the goal of 10.0 (listed). Every open item stands in `signoff/pending` with its figure.
 
 Release 2.0 (commit beab582) and release 1.0 (commit 0449ef1) are described in the release notes
 (`doc/release.rst`); the integration notes (`doc/integration.rst`) describe the two-lane top for
@@ -54,13 +51,13 @@ chip integration, with the as-built tables of release 2.0 and the line rate of m
 
 Release 1.0, the one-lane block hardened flat, was signed off at commit 0449ef1 (run signoff3,
 release bars run release1). On main it builds in the outline of 173.232 um x 277.020 um that the
-63% rule gave the closure's RTL, and fills 63.70% of it. Its layout one-route12 is of the RTL of
-commit a78aed9, and its whole sign-off (run one-signoff13) reads SIGNOFF OPEN, as told above. The
+63% rule gave the closure's RTL, and fills 63.76% of it. Its layout one-route16 is of the current
+RTL, and its whole sign-off (run one-signoff16) is told below. The
 hold register and park skid are built at two lanes only, since they mend two-lane rates.
 
 <img src="doc/layout_top2.png" alt="two-lane top" width="240">
 
-*The two-lane top with its two lanes, layout top2-route15 (`make top2-doc-image`).*
+*The two-lane top with its two lanes, layout top2-route16 (`make top2-doc-image`).*
 
 The layout and sign-off scripts are in `flow/` and `signoff/`, and `tools/README.rst` names the
 tools that run each step.
@@ -118,34 +115,35 @@ full load), scan shift, reset X and the views' readback.
 
 ## Targets and results of the two-lane grade
 
-Figures of this build of main (`runs/hold-fills-layout.rst`): the lane's whole sign-off
-lane-signoff15 on layout lane11 rebuilt, the top's whole sign-off top2-signoff15 (`signoff run
-signoff/iowaite_ime_2lane.toml -j 4 --record`) on layout top2-route15, built at four threads, and
-the own checks over both levels checks2-15 (`make -k checks2 check2-floorplan-lane
-check2-floorplan-top`) on the same layouts. A miss stands in `signoff/pending` with its figure.
+Figures of this build of main (`runs/top2-clock-routed.rst`): the lane's whole sign-off
+lane-signoff16 on layout lane16, the top's whole sign-off top2-signoff16b (`signoff run
+signoff/iowaite_ime_2lane.toml -j 3 --record`) on layout top2-route16, both built at four threads
+from an empty build folder, and the own checks over both levels checks2-16 (`make -k checks2
+check2-floorplan-lane check2-floorplan-top`) on the same layouts. A miss stands in
+`signoff/pending` with its figure.
 
 | target | limit | lane | top and both levels | from |
 | --- | --- | --- | --- | --- |
-| core_clk setup at SS | >= 0 | +38.0 ps | -0.7 ps func on 1 of 30,149 ends (listed), met in shift; flat over both levels +1.6 ps | sign-off slack; own flat timing |
-| hold at FF | >= 0 | +9.4 ps | +6.5 ps in both modes; flat +4.6 ps | sign-off slack; own flat timing |
-| clock insertion and skew over both levels | 380 ps, 60 ps | 25.2 ps skew in the lane | 435.6 ps latest and 110.6 ps skew at SS (the top's registers 346.0 to 435.6 ps), 341.7 and 95.6 ps at TT, 290.3 and 88.3 ps at FF (listed) | own clock tree |
-| port registers from the mean | <= 35.45 ps | 19.2 ps | missed: 46.4 ps at SS, 104 of 1,589 over (40.7 ps at TT, 37.8 ps at FF; listed); the own check reads 60.7 ps at SS | sign-off clocks; own clock tree |
-| clock-pin slew | <= 60 ps | 26.2 ps | missed: 70.3 ps at TT on 41 pins, worst u_mac_unit.g_input_gate[1].hpow_part[13] (listed); the own check reads 90.8 ps at SS | sign-off clocks; own clock tree |
-| router violations, DRC, LVS | clean | 0, 0, pass | 0 router violations, DRC pass (105,333 markers of rules that stock blocks break, not judged), LVS pass | sign-off |
-| static IR drop | 1.0% lane, 2.0% top | 0.29% | 1.81% (ideal supplies over the M7 pin shapes) | sign-off |
-| power | reported | 29.3 mW a lane | 189.4 mW, each lane counted at 29.28 mW of its own run, SRAMs from their views and an allowance (an estimate) | sign-off power |
-| idle and 30%-load power, standard cells of both levels | <= 15%, <= 45% of full load | | idle 9.4% (9.00 mW), 30% load 35.6% (34.05 mW) of full load (95.69 mW: top 36.9, each lane 29.4), standard cells at TT | own power |
+| core_clk setup at SS | >= 0 | +38.0 ps | +17.9 ps func, +511.3 ps shift; flat over both levels +12.2 ps | sign-off slack; own flat timing |
+| hold at FF | >= 0 | +9.4 ps | +8.3 ps in both modes; flat +8.9 ps | sign-off slack; own flat timing |
+| clock insertion and skew over both levels | 380 ps, 60 ps | 25.2 ps skew in the lane | 389.4 ps latest and 62.5 ps skew at SS (listed), 302.6 and 54.2 ps at TT, 256.4 and 52.5 ps at FF | own clock tree |
+| port registers from the mean | <= 35.45 ps | 19.2 ps | 26.7 ps; the own check reads 32.1 ps at SS | sign-off clocks; own clock tree |
+| clock-pin slew | <= 60 ps | 26.2 ps | missed: 91.8 ps at TT on 7 of 13,503 pins, worst u_request.wd_rd (listed); the own check reads 97.8 ps at SS | sign-off clocks; own clock tree |
+| router violations, DRC, LVS | clean | 0, 0, pass | 0 router violations, DRC pass (100,625 markers of rules that stock blocks break, not judged), LVS pass | sign-off |
+| static IR drop | 1.0% lane, 2.0% top | 0.29% | 1.98% (ideal supplies over the M7 pin shapes) | sign-off |
+| power | reported | 29.3 mW a lane | 188.8 mW, each lane counted at 29.28 mW of its own run, SRAMs from their views and an allowance (an estimate) | sign-off power |
+| idle and 30%-load power, standard cells of both levels | <= 15%, <= 45% of full load | | idle 9.0% (8.56 mW), 30% load 35.3% (33.65 mW) of full load (95.22 mW: top 36.4, each lane 29.4), standard cells at TT | own power |
 | utilization, outline | 63%, die 1.6 x width | 66.6% (lane's own density) | 63.98%, die 183.168 um x 293.760 um (1.6038), 53,807 um2 | own utilization; sign-off goals |
 | scan chains | <= 32 of <= 700 | 6 of 575 or 576 | 32: 62 (reg_clk), 12 through the lanes with the top's flops behind them (583 to 585), 19 of 700; shift passes | own scan shift, floorplan check |
 | flops behind clock gates | >= 92% | | 95.60% | own clock gating |
-| SLVT share | <= 28% | | 20.14% | own vt |
+| SLVT share | <= 28% | | 19.09% | own vt |
 | no unknown control output after reset | none | | none at two lanes | own reset X |
 | sustained line rate at two lanes | <= 5.0 cycles a line | | 4.98 at seed 1; missed at seed 33, 5.07 (listed); over 2,000 seeds of full-line reads and writes under two keys the mean is 5.042 and the worst 5.159, so a chip budgets 5.16 | sign-off bench and goals; `scripts/line_rate_seeds.sh`, runs line-rate15 and line-rate16 |
 | read release | <= 8 cycles | | 6 cycles | sign-off bench and goals |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 30 of 30 and 19 of 20 | 99.2% lines, 97.3% branches; 28 of 30 and 18 of 20 (93.3% and 90.0%) | sign-off |
-| planted faults | each caught | none planted | 33 of 34 in the whole run; tl9_probe_port_no_patience is caught by `ime_port_patience_tb`, and lr4_beat_queue_scan_four now stops the hazard run instead of the workload run that its entry named, so the entry was corrected and the faults check run again (run top2-faults15) | sign-off faults |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 30 of 30 and 19 of 20 | 99.2% lines, 97.5% branches; 28 of 30 and 18 of 20 (survivors 2, 32, 90 and 98) | sign-off |
+| planted faults | each caught | none planted | 34 of 34 | sign-off faults |
 | lane pins, views against flat | within 5 ps | | within 1.3 ps on every data pin of both lanes | own boundary timing |
-| hand-off views | read back, within 3 ps of the layout | used by the top's flow and sign-off | missed by 0.3 ps: the top's Liberty is 3.3 ps optimistic on the hold of sched_rdata[131] at SS (listed); every other arc within 3 ps | own check2-views |
+| hand-off views | read back, within 3 ps of the layout | used by the top's flow and sign-off | every arc within 3 ps | own check2-views |
 | equivalence | proved | pass | pass | sign-off |
 | synthesized cells, flops | the netlists' own | 22,218, 3,453 | 77,534 cells, 13,439 flops at the top | sign-off; own clock tree |
 
