@@ -199,3 +199,6 @@ clock16k,2027-01-01,commit 3ab252f (RTL 3ef23d8; late launch registers only with
 checks2-16a,2027-01-01,commit 443c6e8: the first build of top2-route16 with lane16,2,own checks over both levels (stopped after flat timing +12.2 ps and hold +8.9 ps; clock tree fails at 389.4 ps latest and 62.5 ps skew at SS and 92.1 ps of clock-pin slew at TT; utilization 63.98% and the rest that ran pass),,,12.2,0,8.9,,,,top2-clock-routed.rst
 top2-signoff16a,2027-01-01,commit f38090c: the first build of top2-route16 with lane16,2,signoff (stopped: design fails on 13 bench runs against 12),,,,,,,,,top2-clock-routed.rst
 lane-signoff16,2027-01-01,commit 443c6e8: lane16,2,signoff of the lane (whole; PASS),24413,3453,38.0,0,9.4,,0,5984,top2-clock-routed.rst
+top2-route16,2027-01-01,commit e3aa34d (RTL 3ef23d8; flow of 443c6e8),2,eco,77534,13439,12.2,0,10.1,0,0,53807,top2-clock-routed.rst
+checks2-16,2027-01-01,commit e3aa34d: top2-route16 with lane16,2,own checks over both levels (clock tree fails: 389.4 ps latest and 62.5 ps skew at SS and 97.8 ps of clock-pin slew; flat timing; views and the rest pass),,,12.2,0,8.9,,,,top2-clock-routed.rst
+top2-signoff16,2027-01-01,commit e3aa34d: top2-route16 with lane16 after lane-signoff16,2,signoff (whole; FAIL on four pending rows removed after it began and on the clock-pin slew; goals open),77534,13439,17.9,0,8.3,,0,53807,top2-clock-routed.rst

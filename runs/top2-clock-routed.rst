@@ -67,3 +67,44 @@ the new driver. Its tree estimate was as good (296.7 to 340.5 ps), but routing t
 long way, and the top's registers came out at up to 511.4 ps with setup at -75.2 ps, so the bound
 was taken back and the slew stays a listed miss. Routing here is chaotic: small moves of the tree's
 cells change the trunk's detours by tens of picoseconds, which the tree stage cannot see.
+
+Sign-off
+--------
+
+``signoff run signoff/ime_aes_lane.toml -j 3 --record`` (run lane-signoff16)::
+
+  SIGNOFF PASS ime_aes_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+``make signoff THREADS=3 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record`` on one-route16 (run one-signoff16)::
+
+  OPEN  goals        2 of 3 items passed
+          fail bench_line_cycles: 10.02 (at most 10) [open: ...]
+  PASS  faults       30 of 30 items passed, 2117 s
+  SIGNOFF OPEN iowaite_ime (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, record
+  CHECK clock-tree PASS 315.5/36.3 380/60
+
+``signoff run signoff/iowaite_ime_2lane.toml -j 4 --record`` on top2-route16 (run top2-signoff16),
+excerpt::
+
+  FAIL  slack        42 of 43 items passed, 1036 s
+          fail pending/setup/func/SS: nothing fails under the pending row iowaite_ime_2lane:slack:setup/func/SS: remove the row
+  FAIL  clocks       14 of 19 items passed, 2634 s
+          fail pending/port_skew/func/SS/core_clk: nothing fails under the pending row ...: remove the row
+          fail slew/func/TT: 91.806 ps (at most 60), u_request.wd_rd$_SDFFE_PP0P_/CLK; 7 of 13503 pins over
+  PASS  faults       34 of 34 items passed, 1724 s
+  SIGNOFF FAIL iowaite_ime_2lane (not signed off): 27 passed; failed: slack, clocks; open: goals; ...
+
+The run reads the pending list when it begins, and four rows of the old layout's misses (setup at
+func SS and the port registers' skew at SS, TT and FF) were removed only after it had begun; each
+of those items passes. Setup +17.9 ps at func SS and +511.3 ps in shift, hold +8.3 ps at FF, port
+registers within 26.7 ps of the mean, IR 1.98%, 188.8 mW (an estimate), DRC clean with 100,625
+markers of rules that stock blocks break, LVS, gate simulation and levels pass, 99.2% lines and
+97.5% branches, mutants 28 of 30 and 18 of 20 (survivors 2, 32, 90 and 98, as before). The goal
+of the worst line-rate run reads 5.07 (listed). The whole run was made again with the corrected
+list (run top2-signoff16b, `-j 3`).
+
+The own checks over both levels (run checks2-16): flat timing +12.2 ps setup and +8.9 ps hold,
+utilization 63.98%, clock gating 95.60%, SLVT 19.09%, power at idle 9.0% and at 30% load 35.3% of
+full load, scan shift, reset X, the views (every arc within 3 ps), the lanes' boundary (1.3 ps) and
+both floorplan checks pass. The clock over both levels misses: 389.4 ps latest and 62.5 ps skew at
+SS, and 97.8 ps of clock-pin slew at ``u_request.wd_rd``.
