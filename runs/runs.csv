@@ -202,3 +202,4 @@ lane-signoff16,2027-01-01,commit 443c6e8: lane16,2,signoff of the lane (whole; P
 top2-route16,2027-01-01,commit e3aa34d (RTL 3ef23d8; flow of 443c6e8),2,eco,77534,13439,12.2,0,10.1,0,0,53807,top2-clock-routed.rst
 checks2-16,2027-01-01,commit e3aa34d: top2-route16 with lane16,2,own checks over both levels (clock tree fails: 389.4 ps latest and 62.5 ps skew at SS and 97.8 ps of clock-pin slew; flat timing; views and the rest pass),,,12.2,0,8.9,,,,top2-clock-routed.rst
 top2-signoff16,2027-01-01,commit e3aa34d: top2-route16 with lane16 after lane-signoff16,2,signoff (whole; FAIL on four pending rows removed after it began and on the clock-pin slew; goals open),77534,13439,17.9,0,8.3,,0,53807,top2-clock-routed.rst
+top2-signoff16b,2027-01-01,commit b7de621: top2-route16 with lane16 after lane-signoff16,2,signoff (whole; OPEN on the listed clock-pin slew and line-rate goal),77534,13439,17.9,0,8.3,,0,53807,top2-clock-routed.rst

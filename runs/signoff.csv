@@ -36,16 +36,16 @@ iowaite_ime_2lane,bench_line_cycles,4.98
 iowaite_ime_2lane,bench_power_from_ns,6211.9
 iowaite_ime_2lane,bench_power_to_ns,10446.1
 iowaite_ime_2lane,bench_release_cycles,6
-iowaite_ime_2lane,cell_area_um2,14339.3
+iowaite_ime_2lane,cell_area_um2,14222.6
 iowaite_ime_2lane,core_area_um2,51765.8
 iowaite_ime_2lane,die_area_um2,53807.4
 iowaite_ime_2lane,excepted_endpoints,591
 iowaite_ime_2lane,exceptions,21
-iowaite_ime_2lane,hold_slack_ns,0.006521
+iowaite_ime_2lane,hold_slack_ns,0.008314
 iowaite_ime_2lane,max_delays_ns,22.109
 iowaite_ime_2lane,period_ns,0.709
-iowaite_ime_2lane,power_mw,189.355
-iowaite_ime_2lane,setup_slack_ns,-0.000702
+iowaite_ime_2lane,power_mw,188.792
+iowaite_ime_2lane,setup_slack_ns,0.017882
 iowaite_ime_2lane,synth_cells,77534
 iowaite_ime_2lane,timed_endpoints,61600
-iowaite_ime_2lane,wire_length_um,1.51007e+06
+iowaite_ime_2lane,wire_length_um,1.45871e+06

@@ -108,3 +108,18 @@ utilization 63.98%, clock gating 95.60%, SLVT 19.09%, power at idle 9.0% and at 
 full load, scan shift, reset X, the views (every arc within 3 ps), the lanes' boundary (1.3 ps) and
 both floorplan checks pass. The clock over both levels misses: 389.4 ps latest and 62.5 ps skew at
 SS, and 97.8 ps of clock-pin slew at ``u_request.wd_rd``.
+
+``signoff run signoff/iowaite_ime_2lane.toml -j 3 --record --out build/signoff/top2-signoff16b``
+on the same layout, excerpt::
+
+  PASS  slack        42 of 42 items passed, 1861 s
+  OPEN  clocks       14 of 16 items passed, 4740 s
+          fail slew/func/TT: 91.806 ps (at most 60), u_request.wd_rd$_SDFFE_PP0P_/CLK; 7 of 13503 pins over [open: ...]
+  OPEN  goals        3 of 4 items passed
+          fail bench_max_line_cycles: 5.07 (at most 5) [open: ...]
+  PASS  faults       34 of 34 items passed, 1931 s
+  SIGNOFF OPEN iowaite_ime_2lane (not signed off): 28 passed; open: clocks, goals; not applicable: frozen, antenna, rebuilt, record
+
+Its figures are those of run top2-signoff16. What stays open: the clock-pin slew of 7 pins at TT,
+the clock over both levels (389.4 ps latest against 380, 62.5 ps skew against 60) and the line
+rate (5.07 against 5.0).
